@@ -1,0 +1,629 @@
+Chongqing-PCS interface
+=======================
+
+Chongqing-PCS terminates four 5 Gbaud SerDes lanes, each carrying four
+1 Gb/s ports in QSGMII or QUSGMII format, and presents the sixteen ports to
+a switch as GMII with a timestamp sideband. This document gives what you can
+see at the pins of the bank (``pcs_bank``) and of a lane partition
+(``pcs_lane``), and in the registers. It is written so that a testbench can
+be built from it alone. The clocking, floorplan and sizes are in the plan
+(``doc/plan.rst``).
+
+Port n of the sixteen is lane n/4, slot n%4 of that lane. Within a lane the
+ports are called 0 to 3.
+
+Bank ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``lane<n>_rx_clk``
+     - in
+     - 1
+     -
+     - receive word clock of lane n from the CDR, 125 MHz +-100 ppm, may stop
+   * - ``lane<n>_rx_word``
+     - in
+     - 40
+     - ``lane<n>_rx_clk``
+     - four received code groups, stable 2.8 to 8.8 ns after the clock edge
+   * - ``lane<n>_tx_word``
+     - out
+     - 40
+     - ``core_clk``
+     - four transmitted code groups
+   * - ``gmii_txd``, ``gmii_tx_en``, ``gmii_tx_er``
+     - in
+     - 128, 16, 16
+     - ``core_clk``
+     - transmit GMII, port p on bits ``[8p+7:8p]`` and bit p
+   * - ``gmii_tx_ts``
+     - in
+     - 512
+     - ``core_clk``
+     - transmit timestamp of port p on ``[32p+31:32p]``
+   * - ``gmii_tx_ce``
+     - out
+     - 16
+     - ``core_clk``
+     - transmit byte strobe of port p
+   * - ``gmii_rxd``, ``gmii_rx_dv``, ``gmii_rx_er``
+     - out
+     - 128, 16, 16
+     - ``core_clk``
+     - receive GMII
+   * - ``gmii_rx_ts``
+     - out
+     - 512
+     - ``core_clk``
+     - receive timestamp of port p
+   * - ``gmii_rx_ce``
+     - out
+     - 16
+     - ``core_clk``
+     - receive byte strobe of port p
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     -
+     - main clock and its reset (asserted low, asynchronous)
+   * - ``reg_clk``, ``reg_rst_n``
+     - in
+     - 1, 1
+     -
+     - register port clock (50 MHz) and its reset (asserted low, asynchronous)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 16, 32
+     - ``reg_clk``
+     - register request
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - ``reg_clk``
+     - register acknowledge and read data
+   * - ``tod``
+     - in
+     - 32
+     - ``core_clk``
+     - time of day, sampled every cycle
+   * - ``lane_lock``
+     - in
+     - 4
+     - none
+     - CDR lock of each lane, asynchronous
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1, 1, 1
+     -
+     - test controls, held at 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - ``scan_clk``
+     - scan chains; bits 4n to 4n+3 belong to lane n, bits 16 to 19 to the bank
+
+Lane partition ports
+--------------------
+
+A partition has the lane's share of the bank's ports with the prefixes and
+port indices removed: ``lane_rx_clk``, ``rx_word[39:0]``, ``tx_word[39:0]``,
+``gmii_*`` for its four ports (``gmii_txd[31:0]``, ``gmii_tx_ts[127:0]`` and
+so on), ``core_clk``, ``core_rst_n`` (released synchronously by the bank),
+``lane_lock``, ``tod[31:0]`` (the bank's registered copy), ``scan_clk``,
+``scan_en``, ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``. It also
+has these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 1, 1, 12, 32
+     - register request on ``core_clk``
+   * - ``csr_ack``, ``csr_rdata``
+     - out
+     - 1, 32
+     - register acknowledge and read data
+   * - ``stat_event``
+     - out
+     - 128
+     - counter events, one cycle each, bit ``32p+i`` for counter i of port p
+
+``csr_req`` is a one-cycle pulse with ``csr_write``, ``csr_addr`` and
+``csr_wdata`` valid in that cycle. The partition answers with a one-cycle
+``csr_ack`` two cycles later, with ``csr_rdata`` valid in the same cycle
+(zero for a write). The bank sends at most one request until the
+acknowledge.
+
+Line coding
+-----------
+
+Each lane word holds four 10-bit code groups. Bit 0 of a word is the first
+bit on the line, and the code group in bits ``[10k+9:10k]`` carries the bits
+a, b, c, d, e, i, f, g, h, j from bit ``10k`` upward. Code groups use the
+8b/10b code of IEEE 802.3 Clause 36, which is the code given in the reference
+document on the USB 3.0 physical layer, section 6.3.
+
+On transmit, port p always uses code group slot p of ``tx_word``. On
+receive, the partition finds the code group boundary (one of ten bit
+offsets) from commas and the slot of port 0 from the K28.1 marker, so a
+port's code groups may lie in any slot and may straddle two words.
+
+Every port runs the ordered sets of Clause 36 on its own, one code group a
+cycle: idles /I1/ (K28.5 D5.6) and /I2/ (K28.5 D16.2), configuration sets
+/C1/ (K28.5 D21.5 and two data groups) and /C2/ (K28.5 D2.2 and two data
+groups), start /S/ (K27.7), end /T/ (K29.7), carrier extend /R/ (K23.7) and
+error propagation /V/ (K30.7). A frame starts only in an even code group
+position.
+
+Port 0 marks its slot by sending K28.1 in place of K28.5 in every idle and
+every configuration set. Ports 1 to 3 send K28.5. A receiver accepts K28.1
+as a comma in any slot and treats it as K28.5 after the slot map is known.
+
+Receive
+-------
+
+Alignment and slot map
+~~~~~~~~~~~~~~~~~~~~~~
+
+The aligner looks for the comma pattern (0011111 or 1100000 in bits a to
+f and i) at each of the 40 bit positions of every word. It moves to a new
+position only after four commas at that same position with no comma at the
+current boundary in between. The first lock after a reset follows the same
+rule. A comma at any slot of the current boundary clears the count. Data
+can form a false comma across two ports' code groups, and this rule keeps
+such a comma from moving a good boundary.
+
+The slot map is set when two K28.1 in a row are seen in the same slot. It is
+cleared whenever the boundary moves. Boundary and slot map are kept through
+a software stop (the lane's clock gate closes but the CDR stays locked), and
+are cleared by a low ``lane_lock``, a software lane reset or the core reset.
+
+Decode and synchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot has its own running disparity and its own synchronization state
+machine (Clause 36, figure 36-9), and these run as soon as the boundary is
+known, before the slot map. The state moves with its slot to the port that
+the slot map gives. A slot's running disparity is seeded by the comma on
+which it acquires synchronization, and again after every loss and regain
+(reference document on the USB 3.0 physical layer, section 6.3.2, rules 2
+and 3). It then updates once a cycle from each received code group.
+
+A code group that is in neither column of the code table is a code error. A
+code group that is in the column for the other running disparity is a
+disparity error. Either kind is replaced by the error code K28.4 and
+counted while the port is in sync. Errors are not counted while a port is out
+of sync.
+
+Frames
+~~~~~~
+
+The receive function of Clause 36 maps code groups to GMII:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received
+     - ``gmii_rx_dv``
+     - ``gmii_rx_er``
+     - ``gmii_rxd``
+   * - idle or configuration set
+     - 0
+     - 0
+     - 0x00
+   * - /S/
+     - 1
+     - 0
+     - 0x55
+   * - data code group inside a frame
+     - 1
+     - 0
+     - the byte
+   * - /V/, K28.4 or any other control group inside a frame
+     - 1
+     - 1
+     - undefined
+   * - /T/ and what follows until the next /S/
+     - 0
+     - 0
+     - 0x00
+   * - a non-idle code group outside a frame (false carrier)
+     - 0
+     - 1
+     - 0x0E
+   * - a frame cut by loss of sync, lane stop or buffer underrun
+     - 1
+     - 1 in its last cycle
+     - undefined
+
+A frame is either delivered whole or ends with ``gmii_rx_er``. Idles
+between frames may be added or removed by the elastic buffer, so you can't
+rely on the number of idle cycles between two received frames.
+
+Speeds and replication
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 1000 Mb/s ``gmii_rx_ce`` is 1 in every cycle out of reset. At 100 Mb/s the
+far end repeats each byte of the GMII stream ten times and at 10 Mb/s one
+hundred times, idles included. The receiver keeps one copy of each byte and
+marks the cycle that carries it with ``gmii_rx_ce``, one cycle in ten (or a
+hundred). ``gmii_rxd``, ``gmii_rx_dv`` and ``gmii_rx_er`` are valid only
+where ``gmii_rx_ce`` is 1. Copies are counted from the /S/, so the first copy
+of each byte is kept. A port's speed is the one that autonegotiation found,
+or the forced speed when autonegotiation is off.
+
+Timestamps
+~~~~~~~~~~
+
+``LANE_CONFIG.qusgmii`` selects the lane's format.
+
+In QUSGMII format the four code groups that follow /S/ carry the frame's
+32-bit timestamp, least significant byte first, in place of preamble bytes.
+The receiver presents them on ``gmii_rxd`` as 0x55 and places the stamp on
+``gmii_rx_ts``.
+
+In QSGMII format ``gmii_rx_ts`` carries the value of ``tod`` at which the
+frame's /S/ entered the elastic buffer. The offset between the cycle in which
+the /S/ code group is at the west pins and the ``tod`` value in the stamp is
+the same for every frame, port and buffer fill, within one ``core_clk``
+cycle. It is at most 16 cycles.
+
+In both formats ``gmii_rx_ts`` is valid from the cycle that presents the
+SFD (the first byte 0xD5 of the frame) and holds until the SFD of the
+port's next frame.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each port has a 256-entry buffer, written on the lane clock and read on
+``core_clk``. The write side removes an /I2/ pair when its view of the fill
+is at or above 24 entries. The read side inserts an /I2/ pair (two idle
+cycles on GMII) when its view is at or below 8 entries. Neither happens
+inside a frame or a configuration set. The read side never reads an entry
+that the write side has not committed. A write is committed three lane
+cycles after it, so that entries written while a lane reset was reaching the
+write pointer are never read.
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Limit
+     - Measured between
+   * - west pin to buffer write
+     - 7 lane cycles
+     - the ``lane_rx_clk`` edge that captures the word at the pins and the edge that writes the code group's entry
+   * - buffer read to east pin
+     - 5 ``core_clk`` cycles
+     - the edge that reads the entry and the edge that launches its byte on ``gmii_rxd``
+   * - east pin to west pin (transmit)
+     - 8 ``core_clk`` cycles, constant
+     - the edge that samples a byte at the east pins and the edge that launches its code group on ``tx_word``
+
+Lane stop and restart
+~~~~~~~~~~~~~~~~~~~~~
+
+A lane stops when ``lane_lock`` falls (the CDR may then stop its clock), when
+``LANE_CONTROL.run`` is cleared, or while ``LANE_CONTROL.reset`` holds it. Every stop and
+every lane reset, however short, is handled the same way:
+
+1. The core side sets ``LANE_RX_STATUS.stopped`` within 16 ``core_clk``
+   cycles of the lane's last clock edge.
+2. From then on each of the lane's ports ends an open frame with
+   ``gmii_rx_er``, delivers no bytes, generates no receive counter events
+   except those of the cut frame, and keeps its transmit side running.
+3. When the lane clock runs again and the lane is out of reset, the core side
+   clears ``stopped`` and delivers from the next frame start of each port.
+   Data resumes within 2,000 cycles of the restart (autonegotiation aside),
+   with every port in sync and every frame that starts from then on
+   delivered, for frames up to 1,522 bytes. Other lanes are not disturbed.
+
+A read that would reach the write pointer inside a frame, before the stop
+flag, ends the frame with ``gmii_rx_er`` at once and freezes the port as the
+flag does.
+
+When a software stop and a loss of lock meet, the lane is stopped while
+either holds, and the boundary and slot map are cleared if ``lane_lock``
+was low at any time.
+
+Transmit
+--------
+
+Each port takes one byte a ``gmii_tx_ce`` cycle: every cycle at 1000 Mb/s,
+one in ten at 100 Mb/s and one in a hundred at 10 Mb/s. Bytes are sampled in
+the cycle in which ``gmii_tx_ce`` is 1, and each byte is sent ten or a
+hundred times at the lower speeds. ``gmii_tx_ce`` is 0 while the core domain
+is in reset, so no byte is accepted then.
+
+A frame is the run of ``gmii_tx_en``. Its first byte must be a preamble byte
+and the frame must hold at least seven bytes before the SFD. The transmitter
+replaces the first byte by /S/, sends the data, then /T/ and /R/ (and one more
+/R/ if needed to end on an even position), then idles. ``gmii_tx_er`` inside
+a frame sends /V/. If ``gmii_tx_en`` rises in an odd position, the
+transmitter completes the idle and drops the frame's first byte, as in
+Clause 36, so every byte of the frame still leaves after the same number of
+cycles. In QUSGMII format the four bytes after /S/ are replaced by
+``gmii_tx_ts``, least significant byte first, sampled in the cycle in which
+``gmii_tx_en`` rises. Because at least five bytes follow the /S/ before the
+SFD even when a preamble byte is dropped, the stamp always fits.
+
+While autonegotiation sends configuration sets, frames from the switch are
+not sent and their bytes are dropped. ``tx_word`` is all zeros while the
+core domain is in reset.
+
+Autonegotiation
+---------------
+
+Each port runs Clause 37 autonegotiation with the SGMII link timer
+(``LINK_TIMER`` cycles, 200,000 by default, which is 1.6 ms). The port sends
+``AN_ADVERT`` (default 0x4001) and takes the partner's word into
+``AN_PARTNER``. When it completes, the port's speed is taken from bits 11:10
+of the partner's word (00 for 10 Mb/s, 01 for 100 Mb/s, 10 for 1000 Mb/s).
+Configuration sets received after completion restart it.
+
+Registers
+---------
+
+Register access
+~~~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``reg_clk``. You hold
+``reg_req`` high with ``reg_addr``, ``reg_write`` and ``reg_wdata`` until
+``reg_ack`` rises. ``reg_ack`` stays high with ``reg_rdata`` until you lower
+``reg_req``, and then falls. A new request may start in the cycle after
+``reg_ack`` has fallen. Addresses are word addresses. A read of an unused
+address returns 0 and a write to it is acknowledged and ignored.
+
+While the core domain is in reset, a request is not acknowledged until that
+reset ends. After ``reg_rst_n`` has been asserted, the port takes no request
+until the core side has finished the request that the reset cut. A request
+cut by ``reg_rst_n`` may or may not take effect.
+
+Bank registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5043_5301
+     -
+   * - 0x0001
+     - ``COUNTER_STATUS``
+     - RO
+     -
+     - bit 0: the initial sweep has ended
+   * - 0x1000 + 32p + i
+     - counter i of port p
+     - RC
+     - 0
+     - read: the count; write: clear
+   * - 0x2000 + 0x1000n + a
+     - lane n register a
+     -
+     -
+     - see the lane registers
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Address a is the partition's ``csr_addr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``LANE_CONFIG``
+     - RW
+     - 0x0
+     - bit 0 ``qusgmii``
+   * - 0x001
+     - ``LINK_TIMER``
+     - RW
+     - 200000
+     - bits 17:0, link timer in ``core_clk`` cycles
+   * - 0x002
+     - ``LANE_RX_STATUS``
+     - RO
+     -
+     - bit 0 boundary locked, bit 1 slot map valid, bits 5:2 boundary offset, bits 7:6 slot of port 0, bit 8 stopped, bit 9 ``lane_lock`` (synchronized)
+   * - 0x003
+     - ``LANE_CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``run``: the lane may run, bit 1 ``reset``: the lane is held in reset
+   * - 0x010 + 0x10p
+     - ``PORT_CONFIG``
+     - RW
+     - 0x6
+     - bits 1:0 forced speed, bit 2 autonegotiation on, bit 3 restart (reads 0)
+   * - 0x011 + 0x10p
+     - ``PORT_STATUS``
+     - RO
+     -
+     - bit 0 sync, bit 1 autonegotiation complete, bit 2 partner link, bits 4:3 speed in use
+   * - 0x012 + 0x10p
+     - ``AN_ADVERT``
+     - RW
+     - 0x4001
+     - bits 15:0
+   * - 0x013 + 0x10p
+     - ``AN_PARTNER``
+     - RO
+     - 0
+     - bits 15:0
+   * - 0x014 + 0x10p
+     - ``BUFFER_FILL``
+     - RO
+     -
+     - bits 8:0, the read side's view of the fill
+
+Counters
+--------
+
+Every port has the 32 counters below. A counter is 32 bits and wraps. Each
+one belongs to a class that sets how many events it can see between two
+visits of the sweep (see the plan for the sizes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Class
+     - One event for each
+   * - 0
+     - ``rx_octets``
+     - fast
+     - byte delivered with ``gmii_rx_dv`` (and ``gmii_rx_ce``)
+   * - 1
+     - ``tx_octets``
+     - fast
+     - byte accepted with ``gmii_tx_en``
+   * - 2
+     - ``rx_code_errors``
+     - fast
+     - code error while in sync
+   * - 3
+     - ``rx_disparity_errors``
+     - fast
+     - disparity error while in sync
+   * - 4
+     - ``rx_idle_inserts``
+     - fast
+     - /I2/ pair inserted by the read side
+   * - 5
+     - ``rx_idle_deletes``
+     - fast
+     - /I2/ pair removed by the write side
+   * - 6
+     - ``rx_false_carriers``
+     - fast
+     - false carrier
+   * - 7
+     - ``tx_frames``
+     - fast
+     - rise of ``gmii_tx_en``
+   * - 8
+     - ``tx_error_frames``
+     - fast
+     - transmitted frame with ``gmii_tx_er``
+   * - 9
+     - ``tx_fragments``
+     - fast
+     - transmitted frame with fewer than 64 bytes after the SFD
+   * - 10
+     - ``rx_frames``
+     - fragment
+     - /S/ received
+   * - 11
+     - ``rx_fragments``
+     - fragment
+     - received frame with fewer than 64 bytes after the SFD
+   * - 12
+     - ``rx_error_frames``
+     - fragment
+     - received frame with ``gmii_rx_er``
+   * - 13
+     - ``rx_cut_frames``
+     - fragment
+     - received frame cut by a stop or an underrun
+   * - 14
+     - ``rx_sync_losses``
+     - fragment
+     - loss of sync
+   * - 15
+     - ``an_restarts``
+     - fragment
+     - start of autonegotiation
+   * - 16 to 22
+     - ``rx_frames_64``, ``_65_127``, ``_128_255``, ``_256_511``, ``_512_1023``, ``_1024_1518``, ``_oversize``
+     - frame
+     - received frame without error, by the number of bytes after the SFD
+   * - 23
+     - ``rx_broadcast``
+     - frame
+     - received frame of 64 bytes or more without error, destination all ones
+   * - 24
+     - ``rx_multicast``
+     - frame
+     - the same with the group bit set and not broadcast
+   * - 25 to 31
+     - ``tx_frames_64`` to ``tx_oversize``
+     - frame
+     - transmitted frame without ``gmii_tx_er``, by the number of bytes after the SFD
+
+The byte counts and length classes count the bytes after the SFD up to the
+end of the frame, with the frame check sequence. A frame without an SFD has
+length zero.
+
+Counter events cross to the bank as one-cycle pulses on ``stat_event``.
+A sweep visits each of a counter bank's 256 entries once every 256
+``core_clk`` cycles. At its visit the entry is read, the accumulator is added
+to it and written back, and the accumulator restarts from the event of that
+cycle. Register accesses to a counter are served at its visit:
+
+- a read returns the entry plus the accumulator as they stand before the
+  visit, so it counts every event up to the cycle before the visit;
+- a write clears the counter: the entry is written as 0 and the
+  accumulator restarts from the event of the visit's cycle, so events in
+  and after that cycle are counted and earlier ones are not;
+- an event is never lost, whatever it meets.
+
+A counter access is acknowledged at most 300 ``core_clk`` cycles after it
+reaches the core domain. After the core reset, the first sweep writes every
+entry from its accumulator alone, because the memories start unknown, and
+counter requests wait until it ends.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - What keeps running
+   * - ``core_rst_n``
+     - all ``core_clk`` logic of bank and lanes, the lanes' receive paths, boundaries and slot maps, the counters (which restart with the initial sweep), the lane registers
+     - the ``reg_clk`` half of the register port, which holds a request until the core side answers it
+   * - ``reg_rst_n``
+     - the ``reg_clk`` half of the register port
+     - everything else; a request in the core domain finishes
+   * - ``LANE_CONTROL.reset`` of lane n
+     - lane n's receive path, boundary and slot map, as a stop
+     - the lane's transmit side, registers and counters, and the other lanes
+   * - ``lane_lock[n]`` low
+     - lane n's receive path, boundary and slot map, as a stop
+     - the same
+
+Every reset asserts at once and is released synchronously to its own clock.
+The first register access after ``core_rst_n`` or ``reg_rst_n`` ends is
+served normally. Counter accesses wait for the initial sweep.
