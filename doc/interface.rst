@@ -248,6 +248,10 @@ The receive function of Clause 36 maps code groups to GMII:
      - 1 in its last cycle
      - undefined
 
+As in Clause 36, a /S/ starts a frame only when it follows an idle or a
+configuration set. A /S/ anywhere else outside a frame is a false carrier.
+Frame starts are therefore at least six cycles apart on a port.
+
 A frame is either delivered whole or ends with ``gmii_rx_er``. Idles
 between frames may be added or removed by the elastic buffer, so you can't
 rely on the number of idle cycles between two received frames.
@@ -542,7 +546,7 @@ visits of the sweep (see the plan for the sizes).
    * - 10
      - ``rx_frames``
      - fragment
-     - /S/ received
+     - /S/ received that starts a frame
    * - 11
      - ``rx_fragments``
      - fragment
