@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the requirements and the plan. Each finding below
+was shown with a failing case. A second review of the plan, also by reading
+only, added cases C1 to C6. The table gives each case, its severity, the fix
+that the plan now carries and the test or run that covers it. Runs of the
+testbench are named by their ``+test`` argument (see
+``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A burst of invalid code groups gives one symbol-error event a cycle
+       on each port of a bank. A 4-bit accumulator holds 15 events, but the
+       sweep returns only every 256 cycles or more. Back-to-back fragments
+       ask for more octet adds than a bank has slots.
+     - high
+     - Three counter classes with their own accumulator widths: fast
+       (9 bits), fragment (6 bits) and frame (``ACC_WIDTH``). The sweep
+       visits every entry exactly every 256 cycles and register accesses use
+       the visit, so no slot is ever taken away. The plan shows the sum for
+       each class.
+     - ``errors`` (symbol-error burst on all eight ports of a bank,
+       back-to-back fragments, every counter against the model); unit test
+       of the counter bank; overflow assertions in the RTL
+   * - R2
+     - A software lane reset or a one-cycle ``lane_lock`` low in mid-frame.
+       The heartbeat keeps counting, no stop is flagged, and the reader
+       splices the frame to later bytes with no error.
+     - high
+     - The heartbeat counts only while the datapath is out of reset, and the
+       datapath reset is held at least 16 lane cycles, so every lane reset is
+       seen as a stop.
+     - ``stop_restart``, ``resets`` (the cut frame ends with
+       ``gmii_rx_er``, nothing spurious follows)
+   * - R3
+     - A port at the low fill mark is stopped mid-frame. Writes end up to
+       19 cycles before the flag, and the reader empties the buffer inside
+       the frame.
+     - medium
+     - The reader never reads at or past the synchronized write pointer.
+       Reaching it inside a frame ends the frame with ``gmii_rx_er`` and
+       the port restarts from the next frame.
+     - ``stop_restart`` at both ppm extremes
+   * - R4
+     - The lane reset asserts while the gated clock still runs. The write
+       enable falls at a random phase and the Gray pointer can jump.
+     - high
+     - Write pointer, write enables and heartbeat are never cleared by the
+       datapath reset. They stop on the synchronized reset or freeze with the
+       clock. A software stop closes the gate before the reset asserts.
+     - ``stop_restart`` on RTL and on the routed netlist from random start
+       states; assertion that the committed pointer moves by at most one
+   * - R5
+     - Pointer and heartbeat flops were released by the core reset on
+       ``core_clk``, at an arbitrary lane phase.
+     - medium
+     - A lane pointer reset, asserted by the core reset alone and released
+       by its own synchronizer on the lane clock.
+     - sign-off crossings and recovery and removal slack at both corners;
+       ``resets`` (core reset alone in mid-traffic)
+   * - R6
+     - The counter memories are never cleared, so a read in the first cycle
+       after reset returns the power-up word.
+     - medium
+     - An initial sweep after the core reset writes every entry from its
+       accumulator alone. Counter accesses wait until it ends.
+     - ``resets`` (counter read in the first cycle after the core reset) on
+       RTL and on both netlists from random starts
+   * - R7
+     - ``reg_rst_n`` pulses during a counter read, and the old acknowledge
+       answers a new request.
+     - medium
+     - The core half holds a busy level until its acknowledge falls, and the
+       register half takes no request after its reset until that level is
+       low. A cut request may or may not take effect.
+     - ``resets`` (``reg_rst_n`` during a counter read, then a read in the
+       first cycle after it ends)
+   * - R8
+     - Ports at +100 and -100 ppm sit at different fill levels, and a stamp
+       taken after the buffer differs by the fill.
+     - medium
+     - The QSGMII stamp is the ``tod`` at which the frame's /S/ was written,
+       through a start-of-frame toggle, so its offset from the west pin is
+       fixed within one cycle.
+     - ``speeds_stamps`` at both ppm extremes
+   * - R9
+     - A gate stop reset the slot map, which then waited behind a
+       1,518-byte frame on port 0, and resumption took over 3,000 cycles.
+     - medium
+     - A gate stop keeps the boundary and the slot map. Resumption is
+       defined per port, and the bound holds for 1,522-byte frames after a
+       loss of lock (see C3).
+     - ``stop_restart`` with maximum-length frames and both kinds of stop
+   * - R10
+     - At a boundary offset of 3 the aligned word needs bits of the next
+       word, which made eight stages to the buffer write.
+     - medium
+     - The shifter takes the next word straight from the pins, after their
+       hold delay, so the aligned word is complete at the second stage.
+     - ``latency`` at every bit offset; ``tests/latency``; placed timing of
+       the pin-to-shifter path at the slow corner
+   * - R11
+     - The rotated counter banks have their Metal4 supply pins east to west,
+       parallel to Metal5 and TopMetal2, so the planned grid can't reach
+       them.
+     - medium
+     - Their macro grid uses TopMetal1 straps with stacked vias, and the
+       GMII feedthroughs cross them on Metal5 only.
+     - the bank floorplan's supply check in CI; sign-off grid and IR drop at
+       the bank
+   * - R12
+     - The first symbol after reset came from the aligner's reset offset,
+       so about half the ports seeded the wrong disparity.
+     - low
+     - Each slot seeds its running disparity from the comma on which it
+       acquires sync, and again after every loss and regain.
+     - ``errors`` (no error counted on a restart of a clean stream)
+   * - C1
+     - Port 0 sent K28.1 only in idles. Two blocks that start with
+       autonegotiation send only configuration sets, so neither can find its
+       slot map and the link never comes up.
+     - high
+     - Port 0 sends K28.1 in place of K28.5 in configuration sets as well as
+       in idles, and the receiver accepts it in both.
+     - ``autoneg`` (both ends negotiate from the start)
+   * - C2
+     - Data of two ports can form an exact K28.5 across their code groups
+       (D21.3 at positive disparity followed by D23.0 at negative
+       disparity). An aligner that follows any comma takes a wrong boundary
+       and the lane hangs.
+     - high
+     - The boundary moves only after four commas at the same bit position
+       with no comma at the current boundary in between. The slot map is
+       cleared when it moves.
+     - ``errors`` (false comma across two ports)
+   * - C3
+     - With 1,522-byte frames, port 1's idle gap fell before port 0's first
+       K28.1 after a loss of lock. Port 1 could sync only at its next gap,
+       after about 3,060 cycles.
+     - medium
+     - Synchronization and running disparity run per slot as soon as the
+       boundary is known, and move with the slot to its port when the slot
+       map is set.
+     - ``stop_restart`` (losses of lock with maximum-length frames)
+   * - C4
+     - A frame whose first byte falls on an odd code group either shifts the
+       whole frame by a cycle or loses a preamble byte and with it the
+       QUSGMII stamp.
+     - medium
+     - The transmitter drops the first byte, as in Clause 36. The stamp
+       follows the /S/ directly and at least five bytes precede the SFD, so
+       it always fits and the latency stays constant.
+     - ``speeds_stamps`` (odd start in QUSGMII); unit test of the transmit
+       path
+   * - C5
+     - A lane reset clears the write data at once while the write enable and
+       pointer run on for two edges. Two entries of byte 0x00 are delivered
+       as good bytes before the stop flag.
+     - high
+     - A write is committed to the core side only three lane cycles after
+       it, and the write pointer returns to the committed value when the
+       synchronized reset arrives.
+     - ``stop_restart`` and ``resets`` (no corrupted or spurious byte)
+   * - C6
+     - 8-byte fragments every 28 cycles overflow frame accumulators that were
+       sized for one frame per 84 cycles.
+     - medium
+     - Every counter that a fragment can increment is in the fast or
+       fragment class. The fragment class is sized for one frame start every
+       six cycles, which Clause 36 allows at most.
+     - ``errors`` (fragments every 28 and every 6 cycles)

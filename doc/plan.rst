@@ -1,0 +1,391 @@
+Chongqing-PCS plan
+==================
+
+Chongqing-PCS is a four-lane QSGMII/QUSGMII PCS bank for a 16-port
+industrial access switch, built in IHP SG13G2 at 125 MHz. Each of four
+identical partitions terminates one 5 Gbaud SerDes lane that carries four
+1 Gb/s ports. The bank level around them holds the register port, reset and
+clock control, the statistics counters and the east-side feedthroughs to the
+switch. What you see at the pins and in the registers is specified in
+``doc/interface.rst``. This document gives the structure behind it, the
+clocking and the floorplan, and derives the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off configuration
+   * - Bank (top)
+     - ``pcs_bank``
+     - 1
+     - ``signoff/pcs_bank.toml``
+   * - Lane partition (hardened)
+     - ``pcs_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - ``signoff/pcs_lane.toml``
+
+The partition is hardened once and placed four times. Its RTL has no
+parameters that the bank overrides.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Level
+     - Relation
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.0 ns
+     - bank and lanes
+     - main clock, also the SerDes transmit clock
+   * - ``lane0_rx_clk`` to ``lane3_rx_clk``
+     - same
+     - 7.999 ns
+     - bank
+     - CDR clock, asynchronous, stops on loss of lock
+   * - ``lane_rx_clk``
+     - ``lane_rx_clk``
+     - 7.999 ns
+     - lane
+     - the same clock at the partition
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 20.0 ns
+     - bank
+     - asynchronous
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 20.0 ns
+     - bank and lanes
+     - shift mode only
+
+The 7.999 ns lane period covers the +100 ppm end of the CDR clock. Setup
+uncertainty is 3% of the period (0.24 ns at 8 ns, 0.6 ns at 20 ns) and hold
+uncertainty 0.05 ns. Timing is signed off at the slow corner
+(1.08 V, 125 C) for setup and at the slow and fast corners for hold,
+recovery and removal, with 5% on-chip variation.
+
+There are two modes. In ``func`` all clocks but ``scan_clk`` run. In
+``shift``, ``test_mode`` and ``scan_en`` are 1, every root mux selects
+``scan_clk``, every reset is held inactive, and only ``scan_clk`` is
+defined. The 10 and 100 Mb/s rates use per-port enables on ``core_clk``, so
+there is no divided clock.
+
+Clock roots
+~~~~~~~~~~~
+
+Each level muxes its own roots through ``pcs_clock_mux``, a wrapper around
+the kit's ``sg13g2_mux2_2``:
+
+- Lane root: ``lane_rx_clk`` into a mux with ``scan_clk`` (select
+  ``test_mode``), then the software stop gate ``pcs_clock_gate``
+  (``sg13g2_slgcp_1``, test enable ``test_mode``), then the lane tree. The
+  gate's enable is the lane's ``run`` bit, synchronized on the ungated lane
+  clock.
+- Partition core root: ``core_clk`` into a mux with ``scan_clk``.
+- Bank roots: ``core_clk`` and ``reg_clk`` each into a mux with
+  ``scan_clk``. The bank's core tree drives its own registers, the two
+  counter banks and the four partitions' ``core_clk`` pins, balanced against
+  the partitions' own insertion from their timing views.
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew
+     - Measured by
+   * - lane clocks, ``reg_clk``
+     - at most 2.7 ns
+     - at most 0.5 ns
+     - project script, from the bank port to every sink
+   * - ``core_clk``
+     - at most 5.1 ns
+     - at most 0.8 ns
+     - project script on flat timing through all levels
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Asserted by
+     - Released by
+   * - core
+     - every ``core_clk`` flop of bank and lanes
+     - ``core_rst_n``, asynchronously
+     - one two-flop synchronizer at the bank, buffered to the bank's core
+       logic and to each partition's ``core_rst_n``
+   * - reg
+     - ``reg_clk`` flops
+     - ``reg_rst_n``
+     - a synchronizer at the bank
+   * - lane datapath
+     - a lane's receive datapath
+     - core reset, ``lane_lock`` low, ``LANE_CONTROL.reset``, or a software
+       stop
+     - a two-flop synchronizer on the gated lane clock and a hold counter,
+       at least 16 lane cycles after the last source clears
+   * - lane alignment
+     - boundary and slot map
+     - core reset, ``lane_lock`` low or ``LANE_CONTROL.reset``
+     - a synchronizer on the gated lane clock
+   * - lane pointer
+     - write pointer, write enables, committed pointer, heartbeat
+     - core reset only
+     - its own two-flop synchronizer on the gated lane clock
+
+A reset of one clock domain alone has these effects:
+
+- The core reset clears everything on ``core_clk`` and, through the lane
+  resets, each lane's receive path. Transmit sends zeros, ``gmii_tx_ce`` is
+  low, no byte is received, and the counters start again with the initial
+  sweep. A register request held during it is acknowledged after it ends.
+- The register reset clears only the ``reg_clk`` half of the register port.
+  The core half finishes the request it holds, and the register half takes
+  no new request until the core half's busy level has fallen.
+- A lane reset (``lane_lock`` low or ``LANE_CONTROL.reset``) clears the
+  lane's receive datapath, boundary and slot map, and is seen by the core
+  side as a stop. Transmit, registers, counters and the other lanes go on.
+- A software stop (``LANE_CONTROL.run`` cleared) closes the lane's gate and
+  then resets its datapath, but keeps its boundary and slot map.
+
+The write pointer and its companions are never cleared by the datapath
+reset, so that reset can't make the pointer jump however it falls against
+the clock. They sample the datapath reset through their own synchronizer and
+stop writing when it arrives. A write becomes visible to the core side
+(committed) only three lane cycles after it, and when the synchronized reset
+arrives the write pointer returns to the committed value. Entries written
+while the asynchronous reset was clearing the write data are therefore never
+read.
+
+Receive path
+------------
+
+.. list-table:: Lane receive pipeline (gated lane clock)
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - capture of ``rx_word``
+   * - 2
+     - barrel shift of the capture register and the next word straight from
+       the pins; comma search at all 40 positions
+   * - 3
+     - decode of each slot with its running disparity
+   * - 4
+     - synchronization of each slot; slot map from K28.1
+   * - 5
+     - replication removal at 10 and 100 Mb/s
+   * - 6
+     - QUSGMII stamp flag, idle removal
+   * - 7
+     - buffer write
+
+The shifter needs the next word's first nine bits at the second stage, so
+those bits come from the pins after their hold delay (review R10). Decode
+and synchronization run per slot before the slot map is known, so that a
+port whose idle gap comes before port 0's first K28.1 is already in sync
+when the map is set.
+
+Each port writes one 16-bit entry a code group into its buffer
+(``RM_IHPSG13_2P_256x16_c2_bm_bist``, port A on the gated lane clock):
+
+.. list-table:: Buffer entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - decoded byte (K28.4 for an invalid group)
+   * - 8
+     - control
+   * - 9
+     - code error, while in sync
+   * - 10
+     - disparity error, while in sync
+   * - 11
+     - port out of sync
+   * - 12
+     - an /I2/ pair was removed ahead of this entry
+   * - 13
+     - QUSGMII stamp byte
+   * - 15:14
+     - zero
+
+The stamp bytes are written as received and flagged, so the timestamp
+crosses with its frame and adds no lane cycle.
+
+The core side reads each buffer on ``core_clk`` (port B). It reads one
+entry a cycle at 1000 Mb/s, and one a byte slot inside frames at 10 and
+100 Mb/s. The read pipeline is the SRAM read, a data register, the receive
+function with idle insertion, and the output register, which is four edges
+against the limit of five. The write side removes an /I2/ pair when its
+fill is at or above 24 entries, and the read side inserts one when its fill
+is at or below 8. With the far ends 200 ppm apart the fill drifts one entry
+in 5,000 cycles, far below what one idle gap corrects.
+
+Lane clock stop and restart
+---------------------------
+
+A 2-bit Gray heartbeat on the gated lane clock counts while the datapath is
+out of reset. The core side synchronizes it, and if it does not change for
+8 core cycles the lane is flagged stopped. That is within 16 cycles of the
+last lane edge, two cycles of synchronizer and at most one partial cycle
+included. Because the datapath reset is held at least 16 lane cycles,
+every lane reset stops the heartbeat long enough to be seen (review R2).
+The flag freezes the lane's core side as the specification states, and
+transmit continues. When the heartbeat moves again, each reader skips to the
+synchronized write pointer and delivers from the next frame start in sync.
+
+Resumption after a loss of lock takes the datapath reset (2 synchronizer
+cycles and 16 hold cycles), the boundary (four commas at one position,
+eight cycles in an idle gap), the per-slot synchronization (three commas)
+and the slot map (two K28.1 in port 0's idles). The longest wait is for an
+idle gap on every port. With frames of up to 1,522 bytes and a 12-cycle
+minimum gap, every port has had a gap within about 1,540 cycles, and each
+port needs only its own gap because synchronization runs per slot. Port 0's
+gap sets the slot map. Every frame starting after that is delivered, so the
+2,000-cycle bound holds.
+
+Transmit path
+-------------
+
+.. list-table:: Transmit pipeline (``core_clk``)
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - capture of the GMII inputs
+   * - 2
+     - QUSGMII header from ``gmii_tx_ts``
+   * - 3
+     - replication and ordered sets
+   * - 4
+     - 8b/10b encode with the port's running disparity
+   * - 5
+     - interleave into ``tx_word``
+   * - 6
+     - output register
+
+The latency is constant, because a frame whose first byte falls on an odd
+code group drops that byte instead of moving the frame (review case C4).
+
+Counters
+--------
+
+Each port has 32 counters, 512 in all, held as 32-bit entries in the two
+counter banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``, ports 0 to 7 and 8 to
+15) behind flop accumulators. A free-running sweep visits every entry of a
+bank exactly once every 256 cycles. It reads the entry, adds the
+accumulator, writes the sum back and restarts the accumulator from the event
+of the visit's cycle. Register reads and clears are served at the visit, so
+they never take a sweep slot, and a write-back can never meet a read of the
+same entry.
+
+An accumulator of width w holds 2^w - 1 events. Between two visits a counter
+sees at most 256 times its highest event rate, so the width must satisfy
+256 x rate <= 2^w - 1:
+
+.. list-table:: Counter classes
+   :header-rows: 1
+
+   * - Class
+     - Counters
+     - Highest rate
+     - Events in 256 cycles
+     - Width
+     - Capacity
+   * - fast
+     - 0 to 9 (octets, code and disparity errors, idle changes, false carriers, transmit frame starts, errors and fragments)
+     - 1 a cycle
+     - 256
+     - 9
+     - 511
+   * - fragment
+     - 10 to 15 (received frames, fragments, error and cut frames, sync losses, autonegotiation starts)
+     - 1 in 6 cycles
+     - 43
+     - 6
+     - 63
+   * - frame
+     - 16 to 31 (frames of 64 bytes or more by length and kind)
+     - 1 in 65 cycles
+     - 4
+     - ``ACC_WIDTH`` (3 to 6)
+     - 7 to 63
+
+Received frame starts are at least six cycles apart because a /S/ must follow
+an idle (two code groups) and a frame needs /S/, /T/ and /R/. Transmitted
+frame starts have no such bound at the east pins, so they count in the fast
+class. A frame of 64 bytes or more occupies at least 65 cycles (SFD and
+64 bytes), so the frame class sees at most ceil(256/65) = 4 events, which
+every accepted ``ACC_WIDTH`` holds.
+
+After the core reset the first sweep writes every entry from its
+accumulator alone, because the memories start unknown (review R6). Counter
+registers are not acknowledged until it ends, 256 cycles after the reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Port A
+     - Port B
+   * - Elastic buffer, one a port
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (420 x 137 um)
+     - 16, four a partition
+     - write, gated lane clock
+     - read, ``core_clk``
+   * - Counter banks
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (703 x 137 um)
+     - 2, at the bank
+     - read, ``core_clk``
+     - write, ``core_clk``
+
+``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs to 0. The ports
+have no conflict handling. The buffer reader never reads an uncommitted
+entry, and the counter sweep never reads an entry whose write-back is
+pending.
+
+Power
+-----
+
+Each partition has Metal1 rails, Metal5 straps crossing the SRAMs' Metal4
+supply pins, and TopMetal1 straps, with its supply pins on TopMetal1. The
+bank adds TopMetal2 straps and joins each partition by a macro grid with
+connections only. The rotated counter banks have their Metal4 supply pins
+east to west, so their macro grid uses TopMetal1 straps crossing them with
+stacked vias (review R11). Static IR drop is at most 1.5% a rail in each
+partition and 1.5% at the bank, because the drops of the two levels add and
+the requirement allows 3% in all.
+
+Scan
+----
+
+Chains use ``sg13g2_sdfrbpq_1`` and never mix clock trees, so no lockup
+latch is needed. Each partition has two lane chains and two core chains on
+its ``scan_in[3:0]``, and the bank has three core chains and one register
+chain on ``scan_in[19:16]``. Bank scan ports 4n to 4n+3 belong to lane n. No
+chain ends on a synchronizer's first stage, and ``scan_en`` gets a buffer
+tree.
