@@ -1,0 +1,108 @@
+// Word capture and comma alignment
+module pcs_rx_align (
+  input  logic        clk,
+  input  logic        datapath_rst_n,
+  input  logic        align_rst_n,
+  input  logic [39:0] rx_word,
+  output logic [39:0] aligned,
+  output logic        locked,
+  output logic        moved,
+  output logic [3:0]  offset
+);
+
+  logic [39:0] captured;
+  logic [79:0] window;
+  logic [39:0] comma_hit;
+  logic [39:0] comma_hit_next;
+  logic [39:0] aligned_next;
+
+  logic [9:0]  offset_select;
+  logic [39:0] boundary_mask;
+  logic        boundary_hit;
+  logic [1:0]  comma_count [40];
+  logic [39:0] fire;
+  logic [9:0]  class_fire;
+  logic [9:0]  class_first;
+  logic        move;
+  logic [3:0]  offset_next;
+
+  // Join the captured word with the next word straight from the pins
+  assign window = {rx_word, captured};
+
+  // Shift by the one-hot offset and look for commas at all 40 positions
+  always_comb begin
+    for (int i = 0; i < 40; i++) begin
+      aligned_next[i] = |(offset_select & window[i +: 10]);
+      comma_hit_next[i] = (window[i +: 7] == 7'b1111100) | (window[i +: 7] == 7'b0000011);
+    end
+  end
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      captured <= '0;
+      aligned <= '0;
+      comma_hit <= '0;
+    end else begin
+      captured <= rx_word;
+      aligned <= aligned_next;
+      comma_hit <= comma_hit_next;
+    end
+  end
+
+  // A comma at the current boundary in any slot clears every candidate
+  assign boundary_mask = {4{offset_select}};
+  assign boundary_hit = locked & |(comma_hit & boundary_mask);
+
+  // Fire on the fourth comma at one position
+  always_comb begin
+    for (int p = 0; p < 40; p++) begin
+      fire[p] = comma_hit[p] & (comma_count[p] == 2'd3) & ~boundary_hit;
+    end
+    for (int j = 0; j < 10; j++) begin
+      class_fire[j] = fire[j] | fire[j + 10] | fire[j + 20] | fire[j + 30];
+    end
+  end
+
+  assign move = |class_fire;
+
+  // Take the lowest offset when several fire together
+  always_comb begin
+    class_first = '0;
+    offset_next = 4'd0;
+    for (int j = 9; j >= 0; j--) begin
+      if (class_fire[j]) begin
+        class_first = '0;
+        class_first[j] = 1'b1;
+        offset_next = 4'(j);
+      end
+    end
+  end
+
+  // Count commas per position and move the boundary
+  always_ff @(posedge clk or negedge align_rst_n) begin
+    if (!align_rst_n) begin
+      for (int p = 0; p < 40; p++) begin
+        comma_count[p] <= 2'd0;
+      end
+      offset_select <= 10'b00_0000_0001;
+      offset <= 4'd0;
+      locked <= 1'b0;
+      moved <= 1'b0;
+    end else begin
+      for (int p = 0; p < 40; p++) begin
+        if (move | boundary_hit) begin
+          comma_count[p] <= 2'd0;
+        end else if (comma_hit[p]) begin
+          comma_count[p] <= comma_count[p] + 2'd1;
+        end
+      end
+      if (move) begin
+        offset_select <= class_first;
+        offset <= offset_next;
+        locked <= 1'b1;
+      end
+      moved <= move;
+    end
+  end
+
+endmodule

@@ -1,0 +1,106 @@
+// Slot to port map
+module pcs_rx_slot_map (
+  input  logic        clk,
+  input  logic        align_rst_n,
+  input  logic        datapath_rst_n,
+  input  logic        clear,
+  input  logic        settle,
+  input  logic [51:0] slot_groups,
+  output logic [47:0] port_groups,
+  output logic [47:0] port_groups_next,
+  output logic        map_valid,
+  output logic [1:0]  slot0
+);
+
+  import pcs_pkg::*;
+
+  // Slot group fields, 13 bits a slot
+  localparam int SLOT_WIDTH = 13;
+  localparam int SLOT_MARKER = 11;
+  localparam int SLOT_IN_SYNC = 12;
+
+  // Reset value of the port groups, out of sync
+  localparam logic [47:0] PORTS_OUT_OF_SYNC = {4{12'h800}};
+
+  logic [3:0] marker;
+  logic       marker_seen;
+  logic [1:0] marker_slot;
+  logic       remap;
+  logic       last_valid;
+  logic [1:0] last_slot;
+  logic [1:0] slot_index [4];
+  logic [12:0] source [4];
+  logic [3:0] port_in_sync;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      marker[s] = slot_groups[SLOT_WIDTH * s + SLOT_MARKER];
+    end
+  end
+
+  // Find the lowest slot carrying a K28.1
+  assign marker_seen = |marker & ~settle;
+
+  always_comb begin
+    marker_slot = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      if (marker[s]) begin
+        marker_slot = 2'(s);
+      end
+    end
+  end
+
+  // Set the map on two K28.1 in a row in one slot. A new slot marks every port
+  // out of sync for one group, so that no frame continues from another slot.
+  always_ff @(posedge clk or negedge align_rst_n) begin
+    if (!align_rst_n) begin
+      map_valid <= 1'b0;
+      slot0 <= 2'd0;
+      remap <= 1'b0;
+      last_valid <= 1'b0;
+      last_slot <= 2'd0;
+    end else if (clear) begin
+      map_valid <= 1'b0;
+      slot0 <= 2'd0;
+      remap <= 1'b0;
+      last_valid <= 1'b0;
+      last_slot <= 2'd0;
+    end else begin
+      remap <= 1'b0;
+      if (marker_seen) begin
+        if (last_valid & (last_slot == marker_slot)) begin
+          map_valid <= 1'b1;
+          slot0 <= marker_slot;
+          remap <= map_valid & (slot0 != marker_slot);
+        end
+        last_valid <= 1'b1;
+        last_slot <= marker_slot;
+      end
+    end
+  end
+
+  // Rotate slots to ports. A port counts as in sync only once the map is
+  // known, so that no slot's frame reaches another port's buffer.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      slot_index[p] = slot0 + 2'(p);
+      source[p] = slot_groups[SLOT_WIDTH * slot_index[p] +: SLOT_WIDTH];
+      port_in_sync[p] = source[p][SLOT_IN_SYNC] & map_valid & ~remap;
+      port_groups_next[12 * p + ENTRY_NO_SYNC] = ~port_in_sync[p];
+      port_groups_next[12 * p + ENTRY_DISPARITY_ERROR] = source[p][ENTRY_DISPARITY_ERROR] & port_in_sync[p];
+      port_groups_next[12 * p + ENTRY_CODE_ERROR] = source[p][ENTRY_CODE_ERROR] & port_in_sync[p];
+      port_groups_next[12 * p + ENTRY_CTRL] = source[p][ENTRY_CTRL];
+      port_groups_next[12 * p + 7] = source[p][7] | (source[p][SLOT_MARKER] & map_valid);
+      port_groups_next[12 * p +: 7] = source[p][6:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      port_groups <= PORTS_OUT_OF_SYNC;
+    end else begin
+      port_groups <= port_groups_next;
+    end
+  end
+
+endmodule
