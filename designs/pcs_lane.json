@@ -1,0 +1,98 @@
+{
+  "top": "pcs_lane",
+  "files": [
+    "rtl/pcs_pkg.sv",
+    "rtl/pcs_sync_cell.sv",
+    "rtl/pcs_reset_sync.sv",
+    "rtl/pcs_clock_mux.sv",
+    "rtl/pcs_clock_gate.sv",
+    "rtl/pcs_buffer_ram.sv",
+    "rtl/pcs_lane_clock.sv",
+    "rtl/pcs_lane_reset.sv",
+    "rtl/pcs_heartbeat.sv",
+    "rtl/pcs_rx_align.sv",
+    "rtl/pcs_rx_decode.sv",
+    "rtl/pcs_rx_sync.sv",
+    "rtl/pcs_rx_slot_map.sv",
+    "rtl/pcs_rx_port.sv",
+    "rtl/pcs_lane_rx.sv",
+    "rtl/pcs_stop_detect.sv",
+    "rtl/pcs_rx_stamp.sv",
+    "rtl/pcs_rx_stats.sv",
+    "rtl/pcs_rx_read.sv",
+    "rtl/pcs_lane_rxcore.sv",
+    "rtl/pcs_an.sv",
+    "rtl/pcs_lane_csr.sv",
+    "rtl/pcs_tx_encode.sv",
+    "rtl/pcs_tx_stats.sv",
+    "rtl/pcs_tx_port.sv",
+    "rtl/pcs_lane_tx.sv",
+    "rtl/pcs_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "lane_rx_clk",
+      "period_ns": 7.999,
+      "target_ns": 7.999
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pcs_bank_tb",
+    "files": [
+      "rtl/pcs_counter_ram.sv",
+      "rtl/pcs_counter_accumulators.sv",
+      "rtl/pcs_counter_bank.sv",
+      "rtl/pcs_reg_slave.sv",
+      "rtl/pcs_reg_core.sv",
+      "rtl/pcs_reg_bus.sv",
+      "rtl/pcs_tod.sv",
+      "rtl/pcs_bank.sv",
+      "model/pcs_model_pkg.sv",
+      "tb/pcs_bank_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pcs_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pcs_lane/settings.tcl",
+    "sdc": [
+      "constraints/pcs_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
