@@ -1,0 +1,999 @@
+// Lane core-side unit testbench
+`timescale 1ns / 1fs
+
+module tb_lane_core;
+  import pcs_pkg::*;
+
+  // Frame record shared by the writer model and the scoreboard
+  class frame_t;
+    byte unsigned bytes[$];
+    int           length;
+    bit           optional;
+    bit           written;
+    bit           expect_error;
+    int           start_addr;
+    longint       start_tod;
+    logic [31:0]  stamp;
+  endclass
+
+  localparam real CORE_HALF = 4.0;
+  localparam logic [15:0] PARTNER_1000 = 16'h9801;
+  localparam logic [15:0] PARTNER_100 = 16'h9401;
+
+  // Run options
+  bit     lane_slow;
+  bit     qusgmii;
+  real    lane_half;
+  int     errors;
+  longint cycle;
+
+  logic core_clk;
+  logic lane_free_clk;
+  logic lane_run;
+  logic lane_clk;
+  logic core_rst_n;
+
+  // Lane side of the buffers, driven by the writer model
+  logic [3:0]   ram_write_enable;
+  logic [31:0]  ram_write_addr;
+  logic [63:0]  ram_write_data;
+  logic [35:0]  wr_ptr_gray;
+  logic [3:0]   sof_toggle;
+  logic [1:0]   heartbeat_gray;
+
+  // Core side
+  logic [3:0]   read_enable;
+  logic [31:0]  read_addr;
+  logic [63:0]  read_data;
+  logic [35:0]  rd_ptr_gray;
+  logic [31:0]  gmii_rxd;
+  logic [3:0]   gmii_rx_dv;
+  logic [3:0]   gmii_rx_er;
+  logic [3:0]   gmii_rx_ce;
+  logic [127:0] gmii_rx_ts;
+  logic         stopped;
+  logic [35:0]  buffer_fill;
+  logic [3:0]   port_in_sync;
+  logic [3:0]   config_valid;
+  logic [63:0]  config_word;
+  logic [3:0]   idle_valid;
+  logic [127:0] rx_stat_event;
+  logic [31:0]  tod;
+
+  logic [3:0]   an_enable;
+  logic [7:0]   forced_speed;
+  logic [3:0]   an_restart;
+  logic [3:0]   an_send_config;
+  logic [63:0]  an_send_word;
+  logic [7:0]   port_speed;
+  logic [3:0]   an_complete;
+  logic [63:0]  an_partner;
+  logic [3:0]   an_event_restart;
+
+  logic         csr_req;
+  logic         csr_write;
+  logic [11:0]  csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic         qusgmii_reg;
+  logic [17:0]  link_timer;
+  logic         run;
+  logic         soft_reset;
+  logic [63:0]  an_advert;
+
+  // Clocks
+  initial begin
+    core_clk = 1'b0;
+    forever #(CORE_HALF) core_clk = ~core_clk;
+  end
+
+  initial begin
+    lane_free_clk = 1'b0;
+    #(1.37);
+    forever #(lane_half) lane_free_clk = ~lane_free_clk;
+  end
+
+  // Gate the lane clock only while it is low, as the kit's gate does
+  logic lane_clk_enable;
+
+  always @(negedge lane_free_clk) begin
+    lane_clk_enable <= lane_run;
+  end
+
+  assign lane_clk = lane_free_clk && lane_clk_enable;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  assign tod = 32'(cycle);
+
+  // Units under test
+  for (genvar p = 0; p < 4; p++) begin : g_ram
+    pcs_buffer_ram u_ram (
+      .write_clk(lane_clk),
+      .write_enable(ram_write_enable[p]),
+      .write_addr(ram_write_addr[8*p+7:8*p]),
+      .write_data(ram_write_data[16*p+15:16*p]),
+      .read_clk(core_clk),
+      .read_enable(read_enable[p]),
+      .read_addr(read_addr[8*p+7:8*p]),
+      .read_data(read_data[16*p+15:16*p])
+    );
+  end
+
+  pcs_lane_rxcore u_rxcore (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .heartbeat_gray(heartbeat_gray),
+    .wr_ptr_gray(wr_ptr_gray),
+    .sof_toggle(sof_toggle),
+    .tod(tod),
+    .qusgmii(qusgmii_reg),
+    .port_speed(port_speed),
+    .read_enable(read_enable),
+    .read_addr(read_addr),
+    .read_data(read_data),
+    .rd_ptr_gray(rd_ptr_gray),
+    .gmii_rxd(gmii_rxd),
+    .gmii_rx_dv(gmii_rx_dv),
+    .gmii_rx_er(gmii_rx_er),
+    .gmii_rx_ce(gmii_rx_ce),
+    .gmii_rx_ts(gmii_rx_ts),
+    .stopped(stopped),
+    .buffer_fill(buffer_fill),
+    .port_in_sync(port_in_sync),
+    .config_valid(config_valid),
+    .config_word(config_word),
+    .idle_valid(idle_valid),
+    .an_event_restart(an_event_restart),
+    .rx_stat_event(rx_stat_event)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_an
+    pcs_an u_an (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .enable(an_enable[p]),
+      .forced_speed(forced_speed[2*p+1:2*p]),
+      .restart(an_restart[p]),
+      .advert(an_advert[16*p+15:16*p]),
+      .link_timer(link_timer),
+      .sync(port_in_sync[p]),
+      .config_valid(config_valid[p]),
+      .config_word(config_word[16*p+15:16*p]),
+      .idle_valid(idle_valid[p]),
+      .send_config(an_send_config[p]),
+      .send_word(an_send_word[16*p+15:16*p]),
+      .speed(port_speed[2*p+1:2*p]),
+      .complete(an_complete[p]),
+      .partner(an_partner[16*p+15:16*p]),
+      .event_restart(an_event_restart[p])
+    );
+  end
+
+  pcs_lane_csr u_csr (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .csr_req(csr_req),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata),
+    .lane_lock(1'b1),
+    .status_boundary_locked(1'b1),
+    .status_slot_map_valid(1'b1),
+    .status_offset(4'd3),
+    .status_slot0(2'd1),
+    .status_port_sync(4'hF),
+    .stopped(stopped),
+    .an_complete(an_complete),
+    .an_partner(an_partner),
+    .port_speed(port_speed),
+    .buffer_fill(buffer_fill),
+    .qusgmii(qusgmii_reg),
+    .link_timer(link_timer),
+    .run(run),
+    .soft_reset(soft_reset),
+    .an_enable(an_enable),
+    .forced_speed(forced_speed),
+    .an_restart(an_restart),
+    .an_advert(an_advert)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Lane writer model: one code group entry a lane cycle a port, commits the
+  // pointer three cycles after the write, removes /I2/ pairs at the high mark
+  // and writes only the kept copies inside 10 and 100 Mb/s frames.
+
+  logic [15:0] line_entry[4][$];
+  int          line_hold[4][$];
+  frame_t      line_frame[4][$];
+  frame_t      expect_frames[4][$];
+  bit          writer_active;
+  bit          writer_no_sync;
+  bit          writer_stall;
+  int          hold_left[4];
+  int          idle_phase[4];
+  bit          deleted_ahead[4];
+  logic [8:0]  write_ptr[4];
+  logic [8:0]  commit_pipe[4][4];
+  logic [8:0]  read_gray_lane[4][2];
+  int          sent_deletes[4];
+  int          sent_code_errors[4];
+  int          sent_sync_losses[4];
+  int          expected_cuts[4];
+
+  function automatic logic [8:0] to_gray(input logic [8:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [8:0] from_gray(input logic [8:0] g);
+    logic [8:0] b;
+    b[8] = g[8];
+    for (int i = 7; i >= 0; i--) begin
+      b[i] = b[i + 1] ^ g[i];
+    end
+    return b;
+  endfunction
+
+  function automatic logic [15:0] ctrl(input logic [7:0] code);
+    return {8'h01, code};
+  endfunction
+
+  function automatic logic [15:0] data(input logic [7:0] value);
+    return {8'h00, value};
+  endfunction
+
+  always @(posedge lane_clk) begin
+    heartbeat_gray <= writer_active ? {heartbeat_gray[0], ~heartbeat_gray[1]} : heartbeat_gray;
+    for (int p = 0; p < 4; p++) begin
+      logic [15:0] entry;
+      logic [8:0]  fill;
+      frame_t      record;
+      bit          do_write;
+
+      read_gray_lane[p][0] <= rd_ptr_gray[9*p+:9];
+      read_gray_lane[p][1] <= read_gray_lane[p][0];
+      commit_pipe[p][0] <= write_ptr[p];
+      for (int i = 1; i < 4; i++) begin
+        commit_pipe[p][i] <= commit_pipe[p][i - 1];
+      end
+      wr_ptr_gray[9*p+:9] <= to_gray(commit_pipe[p][3]);
+      ram_write_enable[p] <= 1'b0;
+      do_write = 1'b0;
+
+      if (writer_stall) begin
+        // Writes pause while the heartbeat runs on
+      end else if (writer_active && hold_left[p] > 0) begin
+        hold_left[p]--;
+      end else if (writer_active && writer_no_sync) begin
+        entry = 16'h0800 | 16'($urandom_range(0, 255));
+        do_write = 1'b1;
+      end else if (writer_active) begin
+        fill = commit_pipe[p][3] - from_gray(read_gray_lane[p][1]);
+        if (line_entry[p].size() == 0 || idle_phase[p] == 1) begin
+          // Remove an idle pair at the high mark, else send /I2/. The flag of a removal
+          // rides on the next entry, so one pair is written between two removals.
+          if (idle_phase[p] == 0 && fill >= 9'(BUFFER_HIGH_MARK) && !deleted_ahead[p]) begin
+            deleted_ahead[p] = 1'b1;
+            hold_left[p] = 1;
+          end else begin
+            entry = idle_phase[p] == 0 ? ctrl(K28_5) : data(D16_2);
+            idle_phase[p] = 1 - idle_phase[p];
+            do_write = 1'b1;
+          end
+        end else begin
+          entry = line_entry[p].pop_front();
+          hold_left[p] = line_hold[p].pop_front() - 1;
+          record = line_frame[p].pop_front();
+          if (record != null) begin
+            record.start_addr = int'(write_ptr[p][7:0]);
+            record.start_tod = cycle;
+            record.written = 1'b1;
+            sof_toggle[p] <= ~sof_toggle[p];
+          end
+          do_write = 1'b1;
+        end
+      end
+
+      if (do_write) begin
+        if (deleted_ahead[p]) begin
+          entry[ENTRY_IDLE_DELETED] = 1'b1;
+          deleted_ahead[p] = 1'b0;
+          sent_deletes[p]++;
+        end
+        if (entry[ENTRY_CODE_ERROR]) begin
+          sent_code_errors[p]++;
+        end
+        ram_write_enable[p] <= 1'b1;
+        ram_write_addr[8*p+:8] <= write_ptr[p][7:0];
+        ram_write_data[16*p+:16] <= entry;
+        write_ptr[p] <= write_ptr[p] + 9'd1;
+      end
+    end
+  end
+
+  // Queue a frame of the given length (bytes after the SFD) on a port
+  task automatic send_frame(input int p, input int length, input int speed_div, input bit broadcast,
+                            input bit multicast);
+    frame_t record;
+    int     hold;
+    record = new();
+    record.length = length;
+    record.stamp = $urandom();
+    hold = speed_div;
+    line_entry[p].push_back(ctrl(K27_7));
+    line_hold[p].push_back(hold);
+    line_frame[p].push_back(record);
+    record.bytes.push_back(8'h55);
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] entry;
+      entry = data(8'h55);
+      if (qusgmii && i < 4) begin
+        entry = data(record.stamp[8*i+:8]) | 16'h2000;
+      end
+      line_entry[p].push_back(entry);
+      line_hold[p].push_back(hold);
+      line_frame[p].push_back(null);
+      record.bytes.push_back(8'h55);
+    end
+    line_entry[p].push_back(data(8'hD5));
+    line_hold[p].push_back(hold);
+    line_frame[p].push_back(null);
+    record.bytes.push_back(8'hD5);
+    for (int i = 0; i < length; i++) begin
+      byte unsigned value;
+      value = 8'($urandom());
+      if (i < 6 && broadcast) begin
+        value = 8'hFF;
+      end else if (i == 0 && multicast) begin
+        value = value | 8'h01;
+      end else if (i == 0) begin
+        value = value & 8'hFE;
+      end
+      line_entry[p].push_back(data(value));
+      line_hold[p].push_back(hold);
+      line_frame[p].push_back(null);
+      record.bytes.push_back(value);
+    end
+    line_entry[p].push_back(ctrl(K29_7));
+    line_hold[p].push_back(1);
+    line_frame[p].push_back(null);
+    line_entry[p].push_back(ctrl(K23_7));
+    line_hold[p].push_back(1);
+    line_frame[p].push_back(null);
+    if ((length + 8) % 2 == 1) begin
+      line_entry[p].push_back(ctrl(K23_7));
+      line_hold[p].push_back(1);
+      line_frame[p].push_back(null);
+    end
+    expect_frames[p].push_back(record);
+  endtask
+
+  // Queue a frame that loses sync after the given number of bytes, then idles in sync
+  task automatic send_sync_loss(input int p, input int bytes_before);
+    frame_t record;
+    record = new();
+    record.length = bytes_before;
+    record.expect_error = 1'b1;
+    line_entry[p].push_back(ctrl(K27_7));
+    line_hold[p].push_back(1);
+    line_frame[p].push_back(record);
+    for (int i = 0; i < bytes_before + 8; i++) begin
+      line_entry[p].push_back(data(i == 7 ? 8'hD5 : 8'h55));
+      line_hold[p].push_back(1);
+      line_frame[p].push_back(null);
+    end
+    for (int i = 0; i < 12; i++) begin
+      line_entry[p].push_back(16'h0800 | 16'($urandom_range(0, 255)));
+      line_hold[p].push_back(1);
+      line_frame[p].push_back(null);
+    end
+    expect_frames[p].push_back(record);
+    sent_sync_losses[p]++;
+  endtask
+
+  // Queue one data group outside a frame, then close the ordered set with /I2/
+  task automatic send_false_carrier(input int p);
+    line_entry[p].push_back(data(8'h4A));
+    line_hold[p].push_back(1);
+    line_frame[p].push_back(null);
+    line_entry[p].push_back(data(8'h4A));
+    line_hold[p].push_back(1);
+    line_frame[p].push_back(null);
+  endtask
+
+  // Queue an idle whose second group carries a code error
+  task automatic send_code_error(input int p);
+    line_entry[p].push_back(ctrl(K28_5));
+    line_hold[p].push_back(1);
+    line_frame[p].push_back(null);
+    line_entry[p].push_back(ctrl(K28_4) | 16'h0200);
+    line_hold[p].push_back(1);
+    line_frame[p].push_back(null);
+  endtask
+
+  // Queue a configuration set
+  task automatic send_config(input int p, input logic [15:0] word, input bit second);
+    line_entry[p].push_back(ctrl(K28_5));
+    line_entry[p].push_back(data(second ? D2_2 : D21_5));
+    line_entry[p].push_back(data(word[7:0]));
+    line_entry[p].push_back(data(word[15:8]));
+    repeat (4) begin
+      line_hold[p].push_back(1);
+      line_frame[p].push_back(null);
+    end
+  endtask
+
+  task automatic wait_line_empty(input int p);
+    while (line_entry[p].size() != 0) begin
+      @(posedge lane_free_clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Simple link partner on port 0: sends its word until it has seen our word
+  // three times, then acknowledges, and goes idle once it has seen our
+  // acknowledge three times and a few more sets have passed.
+
+  logic [15:0] partner_word;
+  bit          partner_active;
+
+  task automatic partner_negotiate(input logic [15:0] word, input int zero_sets);
+    logic [15:0] last_seen;
+    int          seen;
+    int          acked;
+    bit          second;
+    partner_word = word;
+    seen = 0;
+    acked = 0;
+    second = 1'b0;
+    last_seen = 16'hFFFF;
+    partner_active = 1'b1;
+    repeat (zero_sets) begin
+      send_config(0, 16'h0000, second);
+      second = !second;
+      wait_line_empty(0);
+    end
+    while (acked < 12) begin
+      logic [15:0] ours;
+      ours = an_send_config[0] ? an_send_word[15:0] : 16'hFFFF;
+      if (ours != 16'hFFFF && ours != 16'h0000 && (ours & 16'hBFFF) == (last_seen & 16'hBFFF)) begin
+        seen++;
+      end else begin
+        seen = 0;
+      end
+      last_seen = ours;
+      if (seen >= 3 && ours[14]) begin
+        acked++;
+      end
+      send_config(0, seen >= 3 ? word | 16'h4000 : word, second);
+      second = !second;
+      wait_line_empty(0);
+    end
+    partner_active = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // GMII monitor and scoreboard, sampled on the core clock
+
+  byte unsigned current[4][$];
+  bit           current_er[4];
+  bit           in_gmii_frame[4];
+  bit           sfd_checked[4];
+  int           good_frames[4];
+  int           error_frames[4];
+  int           octet_cycles[4];
+  int           expected_bins[4][7];
+  int           expected_broadcast[4];
+  int           expected_multicast[4];
+  int           expected_fragments[4];
+  int           event_count[4][32];
+  int           read_cycle[4][256];
+  longint       first_delivery_after_restart;
+  longint       restart_time;
+  bit           watch_resume;
+  int           latency_checks;
+  int           stamp_checks;
+
+  task automatic fail(input string message);
+    $display("%t  FAIL %s", $realtime, message);
+    errors++;
+  endtask
+
+  task automatic finish_frame(input int p);
+    frame_t head;
+    if (current_er[p]) begin
+      error_frames[p]++;
+      if (expect_frames[p].size() == 0) begin
+        fail($sformatf("port %0d: cut frame with nothing expected", p));
+      end else begin
+        head = expect_frames[p].pop_front();
+        if (!head.optional && !head.expect_error) begin
+          fail($sformatf("port %0d: frame of %0d bytes ended with rx_er", p, head.length));
+        end
+        if (!head.expect_error) begin
+          expected_cuts[p]++;
+        end
+        if (current[p].size() < 72) begin
+          expected_fragments[p]++;
+        end
+      end
+    end else begin
+      bit matched;
+      matched = 1'b0;
+      while (expect_frames[p].size() != 0 && !matched) begin
+        head = expect_frames[p].pop_front();
+        if (head.bytes == current[p]) begin
+          matched = 1'b1;
+        end else if (!head.optional) begin
+          fail($sformatf("port %0d: frame of %0d bytes delivered as %0d bytes, first difference %0d", p,
+                         head.length, current[p].size(), first_difference(head.bytes, current[p])));
+          matched = 1'b1;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("port %0d: spurious frame of %0d bytes", p, current[p].size()));
+      end else begin
+        int length;
+        good_frames[p]++;
+        length = current[p].size() - 8;
+        if (length < 64) begin
+          expected_fragments[p]++;
+        end
+        if (length <= 64) expected_bins[p][0]++;
+        else if (length <= 127) expected_bins[p][1]++;
+        else if (length <= 255) expected_bins[p][2]++;
+        else if (length <= 511) expected_bins[p][3]++;
+        else if (length <= 1023) expected_bins[p][4]++;
+        else if (length <= 1518) expected_bins[p][5]++;
+        else expected_bins[p][6]++;
+        if (length >= 64 && all_ones(current[p])) begin
+          expected_broadcast[p]++;
+        end else if (length >= 64 && current[p][8][0]) begin
+          expected_multicast[p]++;
+        end
+      end
+    end
+    current[p].delete();
+  endtask
+
+  function automatic bit all_ones(input byte unsigned a[$]);
+    for (int i = 8; i < 14; i++) begin
+      if (a[i] != 8'hFF) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int first_difference(input byte unsigned a[$], input byte unsigned b[$]);
+    for (int i = 0; i < a.size() && i < b.size(); i++) begin
+      if (a[i] != b[i]) begin
+        return i;
+      end
+    end
+    return a.size() < b.size() ? a.size() : b.size();
+  endfunction
+
+  bit stopped_before;
+
+  always @(posedge core_clk) begin
+    stopped_before <= stopped;
+  end
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (read_enable[p]) begin
+        read_cycle[p][read_addr[8*p+:8]] = int'(cycle);
+      end
+      for (int i = 0; i < 32; i++) begin
+        if (rx_stat_event[32*p+i]) begin
+          event_count[p][i]++;
+        end
+      end
+      if (core_rst_n && gmii_rx_ce[p]) begin
+        if (gmii_rx_dv[p]) begin
+          if (!in_gmii_frame[p]) begin
+            frame_t head;
+            in_gmii_frame[p] = 1'b1;
+            current_er[p] = 1'b0;
+            sfd_checked[p] = 1'b0;
+            if (watch_resume && first_delivery_after_restart == 0) begin
+              first_delivery_after_restart = cycle;
+            end
+            // Check the read-to-pin latency of the /S/ entry
+            if (expect_frames[p].size() != 0) begin
+              head = expect_frames[p][0];
+              if (head.written && !head.optional) begin
+                if (int'(cycle) - 1 - read_cycle[p][head.start_addr] != 2) begin
+                  fail($sformatf("port %0d: /S/ read at %0d left at %0d", p, read_cycle[p][head.start_addr],
+                                 cycle - 1));
+                end
+                latency_checks++;
+              end
+            end
+          end
+          if (stopped_before && !gmii_rx_er[p]) begin
+            fail($sformatf("port %0d: byte delivered while stopped", p));
+          end
+          octet_cycles[p]++;
+          current_er[p] |= gmii_rx_er[p];
+          if (!gmii_rx_er[p]) begin
+            current[p].push_back(gmii_rxd[8*p+:8]);
+          end
+          // Check the stamp from the SFD on
+          if (!sfd_checked[p] && gmii_rxd[8*p+:8] == 8'hD5 && !gmii_rx_er[p] && expect_frames[p].size() != 0) begin
+            frame_t head;
+            head = expect_frames[p][0];
+            sfd_checked[p] = 1'b1;
+            if (!head.optional && !head.expect_error) begin
+              if (qusgmii && gmii_rx_ts[32*p+:32] != head.stamp) begin
+                fail($sformatf("port %0d: stamp %h, sent %h", p, gmii_rx_ts[32*p+:32], head.stamp));
+              end
+              if (!qusgmii && (longint'(gmii_rx_ts[32*p+:32]) < head.start_tod
+                               || longint'(gmii_rx_ts[32*p+:32]) > head.start_tod + 5)) begin
+                fail($sformatf("port %0d: stamp %0d for /S/ written at %0d", p, gmii_rx_ts[32*p+:32],
+                               head.start_tod));
+              end
+              stamp_checks++;
+            end
+          end
+        end else if (in_gmii_frame[p]) begin
+          in_gmii_frame[p] = 1'b0;
+          finish_frame(p);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register access
+
+  task automatic csr_access(input bit write, input logic [11:0] addr, input logic [31:0] value,
+                            output logic [31:0] result);
+    @(negedge core_clk);
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = value;
+    @(negedge core_clk);
+    csr_req = 1'b0;
+    if (csr_ack) begin
+      fail("acknowledge one cycle after the request");
+    end
+    @(negedge core_clk);
+    if (!csr_ack) begin
+      fail($sformatf("no acknowledge two cycles after the request to %h", addr));
+    end
+    result = csr_rdata;
+    @(negedge core_clk);
+    if (csr_ack) begin
+      fail("acknowledge longer than one cycle");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stop the lane clock in the middle of the frames on every port
+
+  task automatic stop_and_restart(input bit by_reset, input bit drain_first);
+    int      detect;
+    // Every frame not yet delivered may be lost or cut
+    for (int p = 0; p < 4; p++) begin
+      foreach (expect_frames[p][i]) begin
+        expect_frames[p][i].optional = 1'b1;
+      end
+    end
+    // Let the readers drain to the write pointer inside their frames before the flag
+    if (drain_first) begin
+      writer_stall = 1'b1;
+      repeat (40) @(posedge lane_free_clk);
+    end
+    @(negedge lane_free_clk);
+    if (by_reset) begin
+      writer_active = 1'b0;
+    end else begin
+      lane_run = 1'b0;
+    end
+    @(posedge lane_free_clk);
+    detect = 0;
+    while (!stopped) begin
+      @(posedge core_clk);
+      detect++;
+      if (detect > 40) begin
+        break;
+      end
+    end
+    // The last lane edge was half a lane cycle before the count began
+    detect++;
+    $display("%t  lane %s, flagged after %0d core cycles", $realtime, by_reset ? "reset" : "stopped", detect);
+    if (detect > 16) begin
+      fail($sformatf("stop flagged %0d cycles after the last lane edge", detect));
+    end
+
+    // Lose what was on the line
+    for (int p = 0; p < 4; p++) begin
+      line_entry[p].delete();
+      line_hold[p].delete();
+      line_frame[p].delete();
+      hold_left[p] = 0;
+      idle_phase[p] = 0;
+    end
+    repeat (150) @(posedge core_clk);
+    if (!stopped) begin
+      fail("stop flag cleared while the lane was stopped");
+    end
+
+    // Restart: reset held, then a burst out of sync, then idles
+    restart_time = cycle;
+    first_delivery_after_restart = 0;
+    writer_active = 1'b0;
+    writer_stall = 1'b0;
+    lane_run = 1'b1;
+    repeat (20) @(posedge lane_free_clk);
+    writer_no_sync = 1'b1;
+    writer_active = 1'b1;
+    repeat (30) @(posedge lane_free_clk);
+    writer_no_sync = 1'b0;
+    if (stopped) begin
+      fail("stop flag still set after the restart");
+    end
+    watch_resume = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+
+  int          sizes[6] = '{64, 65, 128, 300, 1018, 1518};
+  logic [31:0] value;
+
+  initial begin
+    if (!$value$plusargs("lane_slow=%d", lane_slow)) begin
+      lane_slow = 1'b0;
+    end
+    if (!$value$plusargs("qusgmii=%d", qusgmii)) begin
+      qusgmii = 1'b0;
+    end
+    // 200 ppm either way, twice the line tolerance, to exercise both marks
+    lane_half = lane_slow ? 4.0008 : 3.9992;
+    $display("lane_core: lane clock %s, %s", lane_slow ? "slow" : "fast", qusgmii ? "QUSGMII" : "QSGMII");
+
+    errors = 0;
+    cycle = 0;
+    core_rst_n = 1'b0;
+    lane_run = 1'b1;
+    writer_active = 1'b0;
+    writer_no_sync = 1'b0;
+    writer_stall = 1'b0;
+    heartbeat_gray = 2'b00;
+    sof_toggle = 4'b0000;
+    ram_write_enable = 4'b0000;
+    ram_write_addr = 32'd0;
+    ram_write_data = 64'd0;
+    wr_ptr_gray = 36'd0;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = 12'd0;
+    csr_wdata = 32'd0;
+    partner_active = 1'b0;
+    watch_resume = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      write_ptr[p] = 9'd0;
+      for (int i = 0; i < 4; i++) begin
+        commit_pipe[p][i] = 9'd0;
+      end
+      read_gray_lane[p][0] = 9'd0;
+      read_gray_lane[p][1] = 9'd0;
+      hold_left[p] = 0;
+      idle_phase[p] = 0;
+    end
+
+    repeat (5) @(posedge core_clk);
+    core_rst_n = 1'b1;
+
+    // Check the register defaults and set up: port 0 negotiates, port 1 forced 1000,
+    // port 2 forced 10, port 3 forced 100
+    csr_access(1'b0, 12'h003, 0, value);
+    if (value != 32'h1) fail($sformatf("LANE_CONTROL reads %h", value));
+    csr_access(1'b0, 12'h001, 0, value);
+    if (value != 32'd200000) fail($sformatf("LINK_TIMER reads %0d", value));
+    csr_access(1'b0, 12'h012, 0, value);
+    if (value != 32'h4001) fail($sformatf("AN_ADVERT reads %h", value));
+    csr_access(1'b0, 12'h010, 0, value);
+    if (value != 32'h6) fail($sformatf("PORT_CONFIG reads %h", value));
+    csr_access(1'b0, 12'h00F, 0, value);
+    if (value != 32'h0) fail($sformatf("unused address reads %h", value));
+    csr_access(1'b0, 12'h002, 0, value);
+    if (value[8] != 1'b1) fail("LANE_RX_STATUS does not show the stop before the lane runs");
+    csr_access(1'b1, 12'h001, 300, value);
+    csr_access(1'b1, 12'h000, {31'd0, qusgmii}, value);
+    csr_access(1'b1, 12'h020, 32'h2, value);
+    csr_access(1'b1, 12'h030, 32'h0, value);
+    csr_access(1'b1, 12'h040, 32'h1, value);
+
+    // Start the lane
+    writer_active = 1'b1;
+    repeat (40) @(posedge core_clk);
+    if (stopped) fail("stop flag still set with the lane running");
+
+    // Negotiate 1000 Mb/s on port 0
+    partner_negotiate(PARTNER_1000, 0);
+    repeat (1000) @(posedge core_clk);
+    if (!an_complete[0]) fail("autonegotiation did not complete");
+    if (an_partner[15:0] != (PARTNER_1000 | 16'h4000)) fail($sformatf("partner word %h", an_partner[15:0]));
+    if (port_speed[1:0] != SPEED_1000) fail("port 0 speed after negotiation");
+    csr_access(1'b0, 12'h011, 0, value);
+    if (value[4:0] != 5'b10111) fail($sformatf("PORT_STATUS of port 0 reads %h", value));
+    $display("%t  port 0 negotiated, partner %h, %0d restarts", $realtime, an_partner[15:0],
+             event_count[0][STAT_AN_RESTARTS]);
+
+    // Frames on every port
+    for (int i = 0; i < 6; i++) begin
+      send_frame(0, sizes[i], 1, i == 1, i == 2);
+      send_frame(1, sizes[5 - i], 1, i == 3, i == 0);
+    end
+    send_frame(0, 20, 1, 0, 0);
+    send_false_carrier(1);
+    send_frame(1, 64, 1, 0, 0);
+    send_code_error(1);
+    send_frame(1, 70, 1, 1, 0);
+    send_frame(2, 64, 100, 0, 1);
+    send_frame(3, 64, 10, 1, 0);
+    send_frame(3, 100, 10, 0, 0);
+    send_frame(3, 46, 10, 0, 0);
+    for (int p = 0; p < 4; p++) begin
+      wait_line_empty(p);
+    end
+    repeat (300) @(posedge core_clk);
+    csr_access(1'b0, 12'h014, 0, value);
+    $display("%t  frames on all ports done, port 0 fill %0d", $realtime, value);
+    if (value > 40) fail($sformatf("BUFFER_FILL of port 0 reads %0d", value));
+
+    // The partner restarts negotiation at 100 Mb/s from link OK
+    partner_negotiate(PARTNER_100, 6);
+    repeat (1000) @(posedge core_clk);
+    if (!an_complete[0] || port_speed[1:0] != SPEED_100) fail("renegotiation to 100 Mb/s failed");
+    send_frame(0, 64, 10, 0, 0);
+    send_frame(0, 65, 10, 1, 0);
+    wait_line_empty(0);
+    repeat (300) @(posedge core_clk);
+
+    // A register restart
+    csr_access(1'b1, 12'h010, 32'hE, value);
+    repeat (5) @(posedge core_clk);
+    if (an_complete[0]) fail("restart bit did not restart negotiation");
+    partner_negotiate(PARTNER_1000, 0);
+    repeat (1000) @(posedge core_clk);
+    if (!an_complete[0] || port_speed[1:0] != SPEED_1000) fail("negotiation after the restart bit failed");
+    send_frame(0, 64, 1, 0, 0);
+    wait_line_empty(0);
+    repeat (400) @(posedge core_clk);
+
+    // Stop the lane clock in mid-frame, restart, and send again
+    send_frame(0, 1518, 1, 0, 0);
+    send_frame(1, 1518, 1, 0, 0);
+    send_frame(3, 300, 10, 0, 0);
+    repeat (600) @(posedge lane_free_clk);
+    stop_and_restart(1'b0, 1'b0);
+    repeat (40) @(posedge lane_free_clk);
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        send_frame(p, 64 + 30 * i, p == 3 ? 10 : p == 2 ? 100 : 1, 0, 0);
+      end
+    end
+    wait_line_empty(0);
+    wait_line_empty(1);
+    wait_line_empty(3);
+    repeat (300) @(posedge core_clk);
+    if (first_delivery_after_restart == 0 || first_delivery_after_restart - restart_time > 2000) begin
+      fail($sformatf("data resumed %0d cycles after the restart", first_delivery_after_restart - restart_time));
+    end
+    $display("%t  data resumed %0d cycles after the restart", $realtime, first_delivery_after_restart - restart_time);
+    watch_resume = 1'b0;
+    wait_line_empty(2);
+    repeat (300) @(posedge core_clk);
+
+    // A lane reset with the clock running stops the heartbeat and the writes alike
+    send_frame(0, 1000, 1, 0, 0);
+    send_frame(1, 1000, 1, 0, 0);
+    repeat (300) @(posedge lane_free_clk);
+    stop_and_restart(1'b1, 1'b0);
+    repeat (40) @(posedge lane_free_clk);
+    send_frame(0, 200, 1, 0, 0);
+    send_frame(1, 200, 1, 0, 1);
+    wait_line_empty(0);
+    wait_line_empty(1);
+    repeat (300) @(posedge core_clk);
+    watch_resume = 1'b0;
+
+    // Writes end well before the clock, so the readers reach the write pointer in mid-frame
+    send_frame(0, 800, 1, 0, 0);
+    send_frame(1, 800, 1, 0, 0);
+    send_frame(3, 200, 10, 0, 0);
+    repeat (400) @(posedge lane_free_clk);
+    stop_and_restart(1'b0, 1'b1);
+    repeat (40) @(posedge lane_free_clk);
+    send_frame(0, 100, 1, 0, 0);
+    send_frame(1, 100, 1, 0, 0);
+    send_frame(3, 70, 10, 0, 0);
+    wait_line_empty(0);
+    wait_line_empty(1);
+    wait_line_empty(3);
+    repeat (300) @(posedge core_clk);
+    watch_resume = 1'b0;
+
+    // Loss of sync inside a frame on port 1
+    send_sync_loss(1, 40);
+    send_frame(1, 64, 1, 0, 0);
+    wait_line_empty(1);
+    repeat (300) @(posedge core_clk);
+
+    check_counters();
+    $display("lane_core: %0d latency checks, %0d stamp checks", latency_checks, stamp_checks);
+    if (latency_checks < 20 || stamp_checks < 20) begin
+      fail("too few latency or stamp checks");
+    end
+    if (errors == 0) begin
+      $display("lane_core: PASS");
+    end else begin
+      $display("lane_core: FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // Compare the counter events with the scoreboard
+  task automatic check_counters();
+    for (int p = 0; p < 4; p++) begin
+      int frames;
+      for (int i = 0; i < expect_frames[p].size(); i++) begin
+        if (!expect_frames[p][i].optional) begin
+          fail($sformatf("port %0d: frame of %0d bytes never delivered", p, expect_frames[p][i].length));
+        end
+      end
+      frames = good_frames[p] + error_frames[p];
+      $display("port %0d: %0d good, %0d cut, %0d inserts, %0d deletes (%0d sent), %0d false carriers, %0d restarts",
+               p, good_frames[p], error_frames[p], event_count[p][STAT_RX_IDLE_INSERTS],
+               event_count[p][STAT_RX_IDLE_DELETES], sent_deletes[p], event_count[p][STAT_RX_FALSE_CARRIERS],
+               event_count[p][STAT_AN_RESTARTS]);
+      check_count(p, "rx_frames", STAT_RX_FRAMES, frames);
+      check_count(p, "rx_octets", STAT_RX_OCTETS, octet_cycles[p] - expected_cuts[p]);
+      check_count(p, "rx_error_frames", STAT_RX_ERROR_FRAMES, error_frames[p]);
+      check_count(p, "rx_cut_frames", STAT_RX_CUT_FRAMES, expected_cuts[p]);
+      check_count(p, "rx_sync_losses", STAT_RX_SYNC_LOSSES, sent_sync_losses[p]);
+      check_count(p, "rx_fragments", STAT_RX_FRAGMENTS, expected_fragments[p]);
+      for (int b = 0; b < 7; b++) begin
+        check_count(p, $sformatf("length bin %0d", b), STAT_RX_FRAMES_64 + b, expected_bins[p][b]);
+      end
+      check_count(p, "rx_broadcast", STAT_RX_BROADCAST, expected_broadcast[p]);
+      check_count(p, "rx_multicast", STAT_RX_MULTICAST, expected_multicast[p]);
+      check_count(p, "rx_code_errors", STAT_RX_CODE_ERRORS, sent_code_errors[p]);
+      check_count(p, "rx_false_carriers", STAT_RX_FALSE_CARRIERS, p == 1 ? 1 : 0);
+      check_count(p, "rx_idle_deletes", STAT_RX_IDLE_DELETES, sent_deletes[p]);
+      if (lane_slow && event_count[p][STAT_RX_IDLE_INSERTS] == 0) begin
+        fail($sformatf("port %0d: no idle insertion with a slow lane", p));
+      end
+    end
+    // One restart from link OK and one by the register; stops restart uncounted
+    check_count(0, "an_restarts", STAT_AN_RESTARTS, 2);
+    for (int p = 1; p < 4; p++) begin
+      check_count(p, "an_restarts", STAT_AN_RESTARTS, 0);
+    end
+  endtask
+
+  task automatic check_count(input int p, input string name, input int index, input int expected);
+    if (event_count[p][index] != expected) begin
+      fail($sformatf("port %0d: %s counted %0d, expected %0d", p, name, event_count[p][index], expected));
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    #(3ms);
+    $display("lane_core: FAIL, watchdog");
+    $finish;
+  end
+
+endmodule
