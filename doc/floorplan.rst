@@ -1,0 +1,312 @@
+Floorplan
+=========
+
+The bank is built in two levels. The lane partition ``pcs_lane`` is hardened once and
+placed four times (``u_lane0`` to ``u_lane3``) as 2:1 stripes stacked from north to
+south. The bank level ``pcs_bank`` places its own logic in a strip along the east edge
+and in narrow margins on the west, north and south edges. Every outline below is derived
+from the synthesized cell area by the floorplan stage of each level
+(``flow/pcs_lane/floorplan.tcl`` and ``flow/pcs_bank/floorplan.tcl``), which writes the
+figures to ``build/pnr/LEVEL/reports/floorplan.rpt``. Setting ``core_size`` in a level's
+settings freezes its outline.
+
+.. image:: images/pcs_lane_placed.png
+   :width: 560
+
+.. image:: images/pcs_bank_placed.png
+   :width: 400
+
+Sizing rule
+-----------
+
+Utilization is standard-cell area over placeable area, where placeable area is the core
+less every placement keep-out (macros with their halos and, at the bank, the partitions
+and the channels between them). The targets are 52% in the partition and 54% at the bank,
+measured after routing. The floorplan stage therefore sizes the core for the area that
+the cells will have after routing, not for the synthesized area:
+
+* the scan swap is counted exactly, as the area of each flop's scan twin less its own
+  (``sg13g2_dfrbpq_1`` is 49.0 um2, ``sg13g2_sdfrbpq_1`` 63.5 um2);
+* the clock tree, timing repair and hold buffers are allowed 15% on top.
+
+Rows are 3.78 um high and sites 0.48 um wide, so every outline is rounded up to whole
+rows and sites.
+
+Lane partition
+--------------
+
+Data flows from west to east. The four buffer SRAMs (``RM_IHPSG13_2P_256x16_c2_bm_bist``,
+419.95 x 136.97 um) stand in two pairs, side by side on the north edge at R0 and on the
+south edge at MX. Their pins, all on one long edge, then face the middle band. Each pair
+is centred east to west, so that the write logic in the west and the read logic in the
+east reach the pins equally. The lane logic settles in the west of the band and the core
+logic in the east, pulled there by the SerDes pins on the west edge and the GMII pins on
+the east edge.
+
+Each SRAM has a hard keep-out of 20 um on its pin side, where its 212 signal pins leave
+on Metal2 at about 2 um spacing, and 10 um on its ends. The two SRAMs of a pair stand
+20 um apart, which is two end halos. A pair with its keep-outs is therefore
+2 x 419.95 + 20 + 2 x 10 = 879.9 um wide and 136.97 + 20 = 157.0 um high.
+
+.. list-table:: Lane partition outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Synthesized cell area
+     - 262,188 um2
+     - 14,821 cells, 3,271 of them flops
+   * - Scan swap
+     - 47,479 um2
+     - 3,271 flops at 14.5 um2 each
+   * - Planned cell area
+     - 356,117 um2
+     - (262,188 + 47,479) x 1.15
+   * - Placeable area needed
+     - 684,841 um2
+     - 356,117 / 0.52
+   * - Keep-outs
+     - 276,240 um2
+     - 2 pairs of 879.9 x 157.0 um
+   * - Core
+     - 1391.04 x 695.52 um
+     - 2:1 over 961,081 um2, rounded to 184 rows
+   * - Die
+     - 1410.24 x 710.64 um
+     - core with 9.6 um (x) and 7.56 um (y) margins
+   * - Placeable area
+     - 691,256 um2
+     - planned utilization 51.5%
+
+The outline is close to the first estimate of 1,380 x 690 um. The margin between core and
+die keeps the first TopMetal1 strap and its via stack clear of the edge pins.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The 81 SerDes pins (``lane_rx_clk``, ``rx_word``, ``tx_word``) are on the west edge and
+the other 597, scan included, on the east edge. All are on Metal3 and Metal5, at least
+1.68 um apart (four tracks of 0.42 um) and 15 um from the corners. The east edge then
+offers 2 x (710.64 - 30) / 1.68 = 810 places, of which 74% are used. The supply pins are
+the TopMetal1 straps of the grid.
+
+Partition power grid
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 3.78 um
+   * - TopMetal1
+     - upright straps, VDD and VSS, supply pins
+     - 2.2 um
+     - 76.8 um (offset 19.2 um)
+   * - Metal5
+     - straps over each SRAM only
+     - 2.0 um
+     - 15.12 um (offset 3.78 um)
+
+The SRAMs' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on Metal4, with
+``VDD!`` only in the lowest 47 um of the macro. A Metal5 pitch of four rows puts at least
+three VDD straps across every ``VDD!`` pin, and each Metal5 strap meets five or six
+TopMetal1 straps over the macro. The rails are not what limits the pitch. A rail of
+0.44 um on Metal1 (0.135 ohm per square) has 0.31 ohm/um, and its drop midway between
+straps is i r p^2 / 8. With p = 76.8 um it stays under 5 mV for any row current below
+22 uA/um, far above what the cells draw. The pitch is chosen instead to meet each SRAM
+with several straps and to keep the via stacks, which block a little of Metal2 to Metal5,
+sparse. The static drop is judged by the sign-off at 1.5% a rail.
+
+Signals route on Metal2 to Metal5. Metal1 carries only the rails and the cells' own pins.
+
+Bank
+----
+
+The four partitions stand at R0 in a column 30 um from the west edge, with 30 um between
+them and 30 um margins on the north and south edges. The channels have no rows and a hard
+keep-out, so they hold no cells. Each partition has a 5 um keep-out along its east edge
+for access to its pins. The bank logic fills the strip east of the partitions and the
+margins, where the port buffers sit.
+
+The two counter banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 um) are
+turned R270, so that their pins face west toward the accumulators beside the
+partitions' east edges. One is centred on the channel between lanes 0 and 1, the other
+on the channel between lanes 2 and 3. Each has a keep-out of 20 um on its pin side and
+10 um elsewhere, and a 30 um margin east of it holds the GMII port buffers.
+
+.. list-table:: Bank outline
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Synthesized cell area
+     - 325,476 um2
+     - 17,559 cells besides the partitions and SRAMs, 4,116 flops
+   * - Scan swap
+     - 59,745 um2
+     - 4,116 flops at 14.5 um2 each
+   * - Planned cell area
+     - 443,004 um2
+     - (325,476 + 59,745) x 1.15
+   * - Die height
+     - 2993.76 um
+     - 4 x 710.64 + 3 x 30 + 2 x 30, rounded to rows
+   * - Keep-outs
+     - 4,391,658 um2
+     - partitions with their east halos, channels, counter banks with halos
+   * - Die width from area
+     - 1754.82 um
+     - 443,004 / 0.54 plus keep-outs, over the core height
+   * - Die width from structure
+     - 1702.21 um
+     - 30 + 1410.24 + 5 + 60 (accumulators) + 20 + 136.97 + 10 + 30
+   * - Die
+     - 1754.88 x 2993.76 um
+     - the larger width, core 4.8 um (x) and 3.78 um (y) inside
+   * - Placeable area
+     - 820,097 um2
+     - planned utilization 54.0%
+
+The strip east of the partitions is 314.6 um wide. If the bank logic shrinks below the
+structural width, the strip keeps its structural width and the utilization falls below
+54%.
+
+Bank pins
+~~~~~~~~~
+
+The 324 SerDes pins are on the west edge, the 1,378 GMII, ``core_clk`` and ``core_rst_n``
+pins on the east edge, and the 164 register, time-of-day, lock and test pins on the north
+edge. West and east pins use Metal3 and Metal5, north pins Metal4, all at least 1.68 um
+apart and 40 um from the corners. The east edge offers 2 x (2993.76 - 80) / 1.68 = 3,469
+places, of which 40% are used. The GMII wires cross the strip from east to west over the
+counter banks on Metal5, since the banks block Metal1 to Metal4 and TopMetal1 runs north
+to south.
+
+Bank power grid
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 3.78 um
+   * - TopMetal1
+     - upright straps over the strip and margins
+     - 2.2 um
+     - 76.8 um (offset 19.2 um)
+   * - TopMetal2
+     - straps across the whole die, supply pins
+     - 4.0 um
+     - 50.4 um (offset 12.6 um)
+   * - TopMetal1
+     - straps over each counter bank only
+     - 2.2 um
+     - 19.68 um (offset 4.92 um)
+
+Each partition is joined to the TopMetal2 straps that cross it by a macro grid that holds
+only a TopMetal1 to TopMetal2 connection, so every full crossing of a partition's supply
+pin with a strap of its net gets a via. A strap that only grazes the end of a pin gets
+none, and the grid stage reports each such end. The turned counter banks have their
+Metal4 supply pins running east to west, parallel to Metal5 and TopMetal2, so their own
+grid lays TopMetal1 straps across them and joins Metal4 to TopMetal1 with stacked vias.
+Signals route on Metal2 to TopMetal1.
+
+Scan
+----
+
+Flops are swapped for their scan twins (``sg13g2_sdfrbpq_1``, or ``sg13g2_sdfrbp_1``
+where ``Q_N`` is used) after the floorplan and before the grid. Until the stitch each
+flop's scan input is looped to its own output, so that no input floats. After the first
+global placement the flops of each clock are split into chains by height and ordered as a
+loop from the east edge, west through the upper half of the chain's flops and back east
+through the lower half, in columns of 40 um. No chain ever holds two clocks, and none ends
+on a synchronizer's first stage. ``scan_en`` is buffered by the design repair that
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+   * - ``pcs_lane``
+     - two on ``lane_rx_clk``, two on ``core_clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``pcs_bank``
+     - three on ``core_clk``, one on ``reg_clk``
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+
+Bank ports ``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]`` connect to lane n.
+
+Building the layout
+-------------------
+
+Each level runs as six stages, each a script under ``flow/LEVEL`` that reads the previous
+stage's database and writes its own database and DEF under ``build/pnr/LEVEL``. A stage
+runs again only when the content of one of its inputs changes (its scripts, the
+settings, the constraints, the netlist or the previous stage's DEF), and you can restart
+the flow at any stage with its own target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Database
+   * - ``pnr-LEVEL-floorplan``
+     - outline, macros, keep-outs, pins
+     - ``1_floorplan``
+   * - ``pnr-LEVEL-scan_swap``
+     - scan flop swap
+     - ``2_swap``
+   * - ``pnr-LEVEL-pdn``
+     - power grid
+     - ``3_pdn``
+   * - ``pnr-LEVEL-place``
+     - global placement
+     - ``4_place``
+   * - ``pnr-LEVEL-scan_stitch``
+     - scan chains
+     - ``5_stitch``
+   * - ``pnr-LEVEL-detail_place``
+     - design repair, setup repair, detailed placement
+     - ``6_detail_place``
+
+``make views-pcs_lane`` writes the partition's abstract (``build/views/pcs_lane.lef``)
+and one timing view a corner (``pcs_lane_slow.lib``, ``_typ``, ``_fast``), each from a
+session with that corner alone and from the constraints without their driving cells, so
+that no view carries the slow corner's buffer into its arcs. The bank's stages need them.
+``make pnr`` builds both levels and the views, and ``make ci-flow`` runs the partition
+through global placement.
+
+Every stage stops with an error when the constraints name an object that the design
+lacks, or leave an endpoint, a register clock or a loop untimed in a mode. Scan ports
+and scan data pins count as timed when the shift mode times them. The floorplan, placement stages and detailed placement stop on an illegal
+macro, and the grid and later stages on a supply pin off its net or a grid that is not
+connected. The timing at the slow corner, with the derates and uncertainties of the
+constraints and ideal clocks, is written to ``build/pnr/LEVEL/reports``.
+
+Checking a placed level
+-----------------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on both placed levels. It
+holds each to the figures above: utilization, keep-outs and empty channels, macro edges
+and orientations, partition supply vias, pin sides and layers, routing layers against
+the level's limits, and the chains traced through the netlist with the clock of every
+flop. ``make check-floorplan-test`` runs it on the faulty placement in
+``tests/cases/check_floorplan_bad`` and passes only if the check reports the faults
+listed there.

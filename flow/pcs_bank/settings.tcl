@@ -1,0 +1,123 @@
+# Bank layout settings
+
+set design pcs_bank
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set build_dir $root/build/pnr/$design
+set views_dir $root/build/views
+set thread_count 8
+
+# Inputs
+set netlist $root/build/synth/$design/$design.v
+if {[info exists ::env(PNR_NETLIST)]} {
+    set netlist $::env(PNR_NETLIST)
+}
+set sdc_file $root/constraints/$design.sdc
+if {[info exists ::env(PNR_SDC)]} {
+    set sdc_file $::env(PNR_SDC)
+}
+set sdc_mode func
+set sdc_modes {func shift}
+
+# Scan ports and scan data pins are timed in shift only
+set check_exempt [dict create func {(^|/)scan_(in|out)\[|/SCD$}]
+# The partitions' views hold the functional mode only, so their pins and the scan
+# outputs that they drive are checked in shift by the partition's own run.
+dict set check_exempt shift {u_lane[^/]*/|^scan_out\[([0-9]|1[0-5])\]$}
+
+# Libraries
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set partition pcs_lane
+set counter_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set lef_files [list \
+    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/$counter_macro.lef \
+    $views_dir/$partition.lef]
+set lib_files [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${counter_macro}_slow_1p08V_125C.lib \
+    $views_dir/${partition}_slow.lib]
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set manufacturing_grid 0.005
+
+# Floorplan: outline
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set target_utilization 0.54
+set growth_allowance 0.15
+set edge_margin 30.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set channel 30.0
+set core_size {}
+
+# Floorplan: partitions, north to south
+set partition_halo_east 5.0
+
+# Floorplan: counter banks, turned with their pins to the west
+set counter_orientation R270
+set halo_pin_side 20.0
+set halo_counter 10.0
+set east_port_margin 30.0
+set accumulator_width 60.0
+
+# Floorplan: tracks, layer offset x pitch y offset y pitch
+set track_plan {
+    Metal1 0.0 0.48 0.0 0.42
+    Metal2 0.0 0.48 0.0 0.42
+    Metal3 0.0 0.48 0.0 0.42
+    Metal4 0.0 0.48 0.0 0.42
+    Metal5 0.0 0.48 0.0 0.42
+    TopMetal1 1.64 3.28 1.64 3.28
+    TopMetal2 2.0 4.0 2.0 4.0
+}
+
+# Floorplan: pins
+set west_pins {lane*_rx_clk lane*_rx_word[*] lane*_tx_word[*]}
+set east_pins {gmii_* core_clk core_rst_n}
+set pin_layers {Metal3 Metal5}
+set pin_layers_vertical {Metal4}
+set pin_spacing 1.68
+set pin_corner_keepout 40.0
+
+# Floorplan: routing
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Power grid
+set supply_nets {VDD VSS}
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 76.8
+set strap_offset 19.2
+set top_strap_layer TopMetal2
+set top_strap_width 4.0
+set top_strap_pitch 50.4
+set top_strap_offset 12.6
+set counter_strap_width 2.2
+set counter_strap_pitch 19.68
+set counter_strap_offset 4.92
+
+# Scan: flop, plain twin and twin with Q_N
+set scan_twins {
+    sg13g2_dfrbpq_1 {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1}
+    sg13g2_dfrbpq_2 {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+    sg13g2_dfrbp_1 {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1}
+    sg13g2_dfrbp_2 {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {16 core_clk 17 core_clk 18 core_clk 19 reg_clk}
+set sync_first_stages {*u_first}
+set scan_column_width 40.0
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+source $root/flow/common.tcl
+source $root/flow/scan.tcl

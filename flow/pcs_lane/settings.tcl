@@ -1,0 +1,115 @@
+# Lane partition layout settings
+
+set design pcs_lane
+set root [file normalize [file join [file dirname [info script]] ../..]]
+set build_dir $root/build/pnr/$design
+set views_dir $root/build/views
+set thread_count 8
+
+# Inputs
+set netlist $root/build/synth/$design/$design.v
+if {[info exists ::env(PNR_NETLIST)]} {
+    set netlist $::env(PNR_NETLIST)
+}
+set sdc_file $root/constraints/$design.sdc
+if {[info exists ::env(PNR_SDC)]} {
+    set sdc_file $::env(PNR_SDC)
+}
+set sdc_mode func
+set sdc_modes {func shift}
+
+# Scan ports and scan data pins are timed in shift only
+set check_exempt [dict create func {(^|/)scan_(in|out)\[|/SCD$}]
+
+# Libraries
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set buffer_macro RM_IHPSG13_2P_256x16_c2_bm_bist
+set lef_files [list \
+    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/$buffer_macro.lef]
+set lib_files [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${buffer_macro}_slow_1p08V_125C.lib]
+set corner_lib_files [dict create \
+    slow $lib_files \
+    fast [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $kit/sg13g2_sram/lib/${buffer_macro}_fast_1p32V_m55C.lib] \
+    typ [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        $kit/sg13g2_sram/lib/${buffer_macro}_typ_1p20V_25C.lib]]
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set manufacturing_grid 0.005
+
+# Floorplan: outline
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set target_utilization 0.52
+set aspect_ratio 2.0
+set growth_allowance 0.15
+set core_margin_x 9.6
+set core_margin_y 7.56
+set core_size {}
+
+# Floorplan: buffer SRAMs
+set macro_gap 20.0
+set halo_band 20.0
+set halo_side 10.0
+set side_room 50.0
+
+# Floorplan: tracks, layer offset x pitch y offset y pitch
+set track_plan {
+    Metal1 0.0 0.48 0.0 0.42
+    Metal2 0.0 0.48 0.0 0.42
+    Metal3 0.0 0.48 0.0 0.42
+    Metal4 0.0 0.48 0.0 0.42
+    Metal5 0.0 0.48 0.0 0.42
+    TopMetal1 1.64 3.28 1.64 3.28
+}
+
+# Floorplan: pins
+set west_pins {lane_rx_clk rx_word[*] tx_word[*]}
+set pin_layers {Metal3 Metal5}
+set pin_layers_vertical {Metal4}
+set pin_spacing 1.68
+set pin_corner_keepout 15.0
+
+# Floorplan: routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+set supply_nets {VDD VSS}
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 76.8
+set strap_offset 19.2
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 15.12
+set macro_strap_offset 3.78
+
+# Scan: flop, plain twin and twin with Q_N
+set scan_twins {
+    sg13g2_dfrbpq_1 {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1}
+    sg13g2_dfrbpq_2 {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+    sg13g2_dfrbp_1 {sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1}
+    sg13g2_dfrbp_2 {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
+}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains {0 lane_rx_clk 1 lane_rx_clk 2 core_clk 3 core_clk}
+set sync_first_stages {*u_first}
+set scan_column_width 40.0
+
+# Placement
+set place_density 0.60
+set place_seed 1
+
+source $root/flow/common.tcl
+source $root/flow/scan.tcl
