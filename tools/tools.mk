@@ -1,0 +1,84 @@
+# Tool commands for synthesis and equivalence
+#
+# Included by the Makefile at the project's root; every path counts from there.
+
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS := $(foreach sram,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# Read the file lists of both levels
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+BANK_FILES = $(call design_files,design.json)
+LANE_FILES = $(call design_files,designs/pcs_lane.json)
+
+SYNTH_DIR := build/synth
+LANE_NETLIST := $(SYNTH_DIR)/pcs_lane/pcs_lane.v
+BANK_NETLIST := $(SYNTH_DIR)/pcs_bank/pcs_bank.v
+
+.PHONY: synth synth-lane synth-bank cell-counts acc-width-counts equiv-lane
+
+synth: synth-lane synth-bank
+synth-lane: $(LANE_NETLIST)
+synth-bank: $(BANK_NETLIST)
+
+# Synthesize the partition alone
+$(LANE_NETLIST): tools/synth.tcl constraints/pcs_lane.sdc designs/pcs_lane.json $(LANE_FILES)
+	@mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl pcs_lane $(@D) constraints/pcs_lane.sdc $(LANE_FILES) > $(@D)/synth.log 2>&1 \
+		|| { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Synthesize the bank with the hardened partition as a black box
+$(BANK_NETLIST): tools/synth.tcl constraints/pcs_bank.sdc design.json $(BANK_FILES)
+	@mkdir -p $(@D)
+	SYNTH_BLACKBOXES=pcs_lane $(GATESYN) tools/synth.tcl pcs_bank $(@D) constraints/pcs_bank.sdc $(BANK_FILES) > $(@D)/synth.log 2>&1 \
+		|| { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Count cells of both levels
+cell-counts: $(LANE_NETLIST) $(BANK_NETLIST)
+	$(PYTHON) scripts/count_cells.py --lane $(LANE_NETLIST) --bank $(BANK_NETLIST)
+
+# Count cells at each accepted accumulator width
+ACC_WIDTHS ?= 3 4 5 6
+acc-width-counts: $(LANE_NETLIST)
+	@for width in $(ACC_WIDTHS); do \
+		out=$(SYNTH_DIR)/acc_width/$$width; mkdir -p $$out; \
+		echo "synthesizing pcs_bank at ACC_WIDTH=$$width"; \
+		SYNTH_BLACKBOXES=pcs_lane SYNTH_PARAMETERS=ACC_WIDTH=$$width \
+			$(GATESYN) tools/synth.tcl pcs_bank $$out constraints/pcs_bank.sdc $(BANK_FILES) > $$out/synth.log 2>&1 \
+			|| { tail -30 $$out/synth.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/count_cells.py --lane $(LANE_NETLIST) \
+		$(foreach width,$(ACC_WIDTHS),--bank $(SYNTH_DIR)/acc_width/$(width)/pcs_bank.v --label ACC_WIDTH=$(width))
+
+# Prove a partition netlist equal to the RTL. The checker refuses inputs in its working folder
+# and paths through links, so it runs in the real folder with its inputs one level below.
+EQUIV_LANE_NETLIST ?= $(LANE_NETLIST)
+EQUIV_LANE_STAGES ?= $(SYNTH_DIR)/pcs_lane/stages
+EQUIV_LANE_DIR ?= $(SYNTH_DIR)/pcs_lane/equiv
+EQUIV_REGISTERS ?= free
+EQUIV_WALL_S ?= 3600
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))
+
+equiv-lane: $(EQUIV_LANE_NETLIST)
+	rm -rf $(EQUIV_LANE_DIR) && mkdir -p $(EQUIV_LANE_DIR)/in
+	$(GATESYN) ref --top pcs_lane --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQUIV_LANE_DIR)/in/ref.findings -o $(EQUIV_LANE_DIR)/in/ref.v $(LANE_FILES) \
+		> $(EQUIV_LANE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_LANE_DIR)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/remove_ports.py $(EQUIV_LANE_NETLIST) $(EQUIV_LANE_DIR)/in/netlist.v pcs_lane scan_out
+	cp -r $(EQUIV_LANE_STAGES) $(EQUIV_LANE_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@REGISTERS@|$(EQUIV_REGISTERS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' \
+		tools/eqcheck/pcs_lane.yaml > $(EQUIV_LANE_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_LANE_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; tail -3 eqcheck.out; \
+		if [ $$status -ne 0 ]; then echo "equiv-lane: FAIL (exit $$status)"; exit 1; fi; \
+		echo "equiv-lane: PASS"
