@@ -366,9 +366,24 @@ cycles. In QUSGMII format the four bytes after /S/ are replaced by
 ``gmii_tx_en`` rises. Because at least five bytes follow the /S/ before the
 SFD even when a preamble byte is dropped, the stamp always fits.
 
-While autonegotiation sends configuration sets, frames from the switch are
-not sent and their bytes are dropped. ``tx_word`` is all zeros while the
-core domain is in reset.
+At 10 and 100 Mb/s the stamp replaces the four bytes after the /S/ byte,
+and each of them is sent ten or a hundred times like any other byte. All
+ports at the lower speeds share one strobe phase, so their frames always
+start on an even code group.
+
+A frame whose first byte is sampled while autonegotiation sends
+configuration sets is dropped. A frame already running when
+configuration sets begin is finished first. A frame whose first byte
+arrives before the previous frame's /T/, /R/ and one whole idle have been
+sent (a gap of three bytes or less at 1000 Mb/s) is dropped as well,
+because the latency is fixed and the frame can't be delayed. A dropped frame
+is not counted, except in ``tx_octets``, which counts every byte accepted
+with ``gmii_tx_en``, the first byte of an odd start included.
+``gmii_tx_er`` outside a frame is ignored.
+
+``tx_word`` is all zeros while the core domain is in reset and for one cycle
+after it. The line then carries the D5.6 that ends an idle, followed by
+whole idles.
 
 Autonegotiation
 ---------------
