@@ -601,7 +601,14 @@ visits of the sweep (see the plan for the sizes).
 
 The byte counts and length classes count the bytes after the SFD up to the
 end of the frame, with the frame check sequence. A frame without an SFD has
-length zero.
+length zero. A frame of fewer than 64 bytes counts as a fragment, with or
+without an error, and never in a length class. ``rx_octets`` counts the bytes
+taken from the buffer; the closing cycle of a frame cut by a stop or an
+underrun carries no byte and is not counted. A loss of sync inside a frame
+makes it an error frame, not a cut frame. While a lane is stopped its ports
+count no receive event and no start of autonegotiation, the cut frames
+aside. The write side removes at most one /I2/ pair between two written
+entries, so every removal is counted.
 
 Counter events cross to the bank as one-cycle pulses on ``stat_event``.
 A sweep visits each of a counter bank's 256 entries once every 256

@@ -386,7 +386,7 @@ module pcs_rx_read
       gmii_rx_er <= er_next;
       gmii_rx_ce <= entry_ce;
       if (sfd_now) begin
-        gmii_rx_ts <= stamp_head;
+        gmii_rx_ts <= stamp_pending;
       end
       frame_byte <= frame_entry && sfd_seen && !frame_close;
       frame_end <= cut_now || frame_close;

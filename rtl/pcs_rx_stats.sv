@@ -51,8 +51,8 @@ module pcs_rx_stats (
   assign event_error_frame = frame_end && frame_bad;
   assign event_cut_frame = frame_end && frame_cut;
 
-  // Sort good frames by length; the first bin also takes short frames
-  assign event_length[0] = good && length <= 11'd64;
+  // Sort good frames of 64 bytes or more by length; shorter ones are only fragments
+  assign event_length[0] = good && length == 11'd64;
   assign event_length[1] = good && length >= 11'd65 && length <= 11'd127;
   assign event_length[2] = good && length >= 11'd128 && length <= 11'd255;
   assign event_length[3] = good && length >= 11'd256 && length <= 11'd511;
