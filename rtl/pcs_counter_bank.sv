@@ -27,6 +27,8 @@ module pcs_counter_bank
   logic                  hit;
   logic                  add_valid;
   logic                  add_hit;
+  logic [FAST_WIDTH:0]   low_sum;
+  logic [31-FAST_WIDTH:0] high_next;
   logic [31:0]           sum_q;
   logic                  write_valid;
   logic [7:0]            write_addr;
@@ -103,7 +105,12 @@ module pcs_counter_bank
     end
   end
 
-  // Add the accumulator, or clear the entry for a register write
+  // Add the accumulator, or clear the entry for a register write. The upper
+  // bits are incremented beside the low add and picked by its carry, which
+  // keeps the 32-bit add well inside the cycle.
+  assign low_sum = {1'b0, entry_q[FAST_WIDTH-1:0]} + {1'b0, taken};
+  assign high_next = entry_q[31:FAST_WIDTH] + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q <= '0;
@@ -111,7 +118,11 @@ module pcs_counter_bank
       write_addr <= '0;
       access_ack <= 1'b0;
     end else begin
-      sum_q <= (add_hit && access_write) ? 32'd0 : entry_q + 32'(taken);
+      if (add_hit && access_write) begin
+        sum_q <= '0;
+      end else begin
+        sum_q <= {low_sum[FAST_WIDTH] ? high_next : entry_q[31:FAST_WIDTH], low_sum[FAST_WIDTH-1:0]};
+      end
       write_valid <= add_valid;
       write_addr <= visit - 8'd1;
       access_ack <= add_hit;

@@ -50,7 +50,10 @@ module pcs_reg_slave (
   // A core reset clears the read data at any time. The data is taken once
   // the acknowledge is seen, and the acknowledge is passed on only if it is
   // still high in a sample taken after that, else the request waits for the
-  // answer that follows the core reset.
+  // answer that follows the core reset. The request level falls with
+  // reg_ack, so a core reset after the answer can't serve it twice, and busy
+  // keeps the next request out until the core half has dropped its
+  // acknowledge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -64,7 +67,7 @@ module pcs_reg_slave (
     end else begin
       case (state)
         IDLE: begin
-          if (reg_req && !busy_sync && !ack_sync) begin
+          if (reg_req && !busy_sync) begin
             req_level <= 1'b1;
             req_write <= reg_write;
             req_addr <= reg_addr;
@@ -91,7 +94,7 @@ module pcs_reg_slave (
           end
         end
         DONE: begin
-          if (!reg_req && !ack_sync) begin
+          if (!reg_req) begin
             reg_ack <= 1'b0;
             state <= IDLE;
           end

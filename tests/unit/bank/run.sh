@@ -48,7 +48,7 @@ simulate() {
   "$build_dir/$name/$name" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && tail -n 5 "$log" | grep -q ": PASS" && ! grep -q -e "%Error" -e "FAIL" "$log"; then
-    echo "unit/bank: $name seed $seed passed ($(grep -h -e "events," -e "answered," "$log" | head -1 | sed 's/^[a-z_]*: //'))"
+    echo "unit/bank: $name seed $seed passed ($(grep -h -e "events," -e "answered," "$log" | tail -1 | sed 's/^[a-z_]*: //'))"
   else
     echo "unit/bank: $name seed $seed FAILED (exit $status), see $log"
     grep -h -m 5 -e "FAIL" -e "%Error" "$log"

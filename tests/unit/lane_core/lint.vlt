@@ -9,3 +9,5 @@ lint_off -rule UNUSEDSIGNAL -file "*/pcs_lane_csr.sv" -match "*csr_wdata*"
 lint_off -rule DECLFILENAME -file "*/kit_cells.sv"
 // The kit's memory models are not ours to lint
 lint_off -file "*/sg13g2_sram/verilog/*"
+// The lane side samples its datapath reset through a synchronizer on purpose
+lint_off -rule SYNCASYNCNET -file "*/pcs_lane.sv" -match "*datapath_rst_n*"
