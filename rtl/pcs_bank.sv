@@ -1,6 +1,6 @@
 // Bank top level
 module pcs_bank #(
-  parameter int ACC_WIDTH = 4
+  parameter int ACC_WIDTH = 5
 ) (
   input  logic         lane0_rx_clk,
   input  logic         lane1_rx_clk,
