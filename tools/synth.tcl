@@ -1,8 +1,4 @@
 # Synthesis of one level
-#
-# gatesyn tools/synth.tcl LEVEL OUT_DIR SDC FILE..
-# SYNTH_PARAMETERS holds NAME=VALUE words for the top, SYNTH_BLACKBOXES the hardened blocks,
-# SDC_MODE the constraint mode (func).
 
 lassign $argv level out_dir sdc_file
 set rtl_files [lrange $argv 3 end]

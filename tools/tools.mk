@@ -1,6 +1,4 @@
-# Tool commands for synthesis and equivalence
-#
-# Included by the Makefile at the project's root; every path counts from there.
+# Synthesis and equivalence commands
 
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
@@ -12,7 +10,7 @@ STDCELL_SLOW_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125
 SRAM_SLOW_LIBS := $(foreach sram,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 # Read the file lists of both levels
-design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 BANK_FILES = $(call design_files,design.json)
 LANE_FILES = $(call design_files,designs/pcs_lane.json)
 
