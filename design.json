@@ -105,7 +105,8 @@
   "model": "model/pcs_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "pcs_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
