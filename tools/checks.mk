@@ -2,5 +2,6 @@
 
 POPPY ?= poppy
 
-# Run a testbench in four states: file list, top, seed, log
-four_state_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) > $(4) 2>&1
+# Run a testbench in four states: file list, top, seed, plusargs, log
+four_state_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(CHECK_THREADS) \
+	--build-threads $(CHECK_THREADS) $(4) > $(5) 2>&1
