@@ -1,0 +1,172 @@
+# Reset and scan checks of the project
+
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+CHECK_THREADS ?= 4
+CHECKS_DIR := build/checks
+
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_LIBERTY := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(CHECK_KIT)/sg13g2_sram/verilog/$(model).v)
+CELL_MODELS := $(CHECKS_DIR)/cells/sg13g2_cells.v
+
+.PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad check-scan-flush check-scan-flush-lane \
+	check-scan-flush-bank check-scan-flush-bad
+
+# Write cell models from the Liberty functions
+$(CELL_MODELS): scripts/liberty_models.py $(CHECK_LIBERTY)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/liberty_models.py $(CHECK_LIBERTY) -o $@
+
+# Reset simulation in four states
+RESET_X_DIR := $(CHECKS_DIR)/reset_x
+RESET_X_SEED ?= 1
+RESET_X_LANE_NETLIST ?= build/synth/pcs_lane/pcs_lane.v
+RESET_X_BANK_NETLIST ?= build/synth/pcs_bank/pcs_bank.v
+RESET_X_BENCH := model/pcs_model_pkg.sv tests/reset_x/reset_x_tb.sv
+RESET_X_FAULT := tests/cases/reset_x_bad/pcs_reset_sync.sv
+reset_x_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Run one case: file list, name, expected outcome (pass or fail), plusargs. The
+# simulator's command, four_state_sim, stands in tools/checks.mk.
+define reset_x_case
+	@echo "reset_x: $(2) with seed $(RESET_X_SEED), log in $(RESET_X_DIR)/$(2).log"
+	@start=$$(date +%s); \
+	$(call four_state_sim,$(RESET_X_DIR)/$(1).f,reset_x_tb,$(RESET_X_SEED),$(4),$(RESET_X_DIR)/$(2).log); \
+	status=$$?; \
+	grep "^reset_x:" $(RESET_X_DIR)/$(2).log; \
+	errors=$$(grep -cE "^(ERROR|FATAL)|error:" $(RESET_X_DIR)/$(2).log); \
+	if [ $$errors -gt 0 ]; then \
+		echo "reset_x: $$errors error lines in the log, the first three:"; \
+		grep -m 3 -A 1 -E "^(ERROR|FATAL)|error:" $(RESET_X_DIR)/$(2).log; \
+	fi; \
+	echo "reset_x: $(2) ran in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -eq 0 ] && grep -q "^reset_x: PASS" $(RESET_X_DIR)/$(2).log; then outcome=pass; else outcome=fail; fi; \
+	if [ "$(3)" = pass ]; then \
+		if [ $$outcome = pass ]; then echo "check-reset-x: $(2): PASS"; else echo "check-reset-x: $(2): FAIL"; exit 1; fi; \
+	else \
+		if [ $$outcome = fail ] && grep -q "^reset_x: FAIL" $(RESET_X_DIR)/$(2).log; then \
+			echo "check-reset-x: $(2): PASS, the deliberate fault was caught"; \
+		else \
+			echo "check-reset-x: $(2): FAIL, the deliberate fault went unseen"; exit 1; \
+		fi; \
+	fi
+endef
+
+# Each level runs twice: receive words held at zero, then looped back from transmit
+check-reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(reset_x_rtl) tests/reset_x/kit_cells.sv $(CHECK_SRAM_MODELS) \
+		$(RESET_X_BENCH) > $(RESET_X_DIR)/rtl.f
+	$(call reset_x_case,rtl,rtl,pass,)
+	$(call reset_x_case,rtl,rtl_loopback,pass,+loopback)
+
+check-reset-x-bad:
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(subst rtl/pcs_reset_sync.sv,$(RESET_X_FAULT),$(reset_x_rtl)) \
+		tests/reset_x/kit_cells.sv $(CHECK_SRAM_MODELS) $(RESET_X_BENCH) > $(RESET_X_DIR)/bad.f
+	@grep -qx "$(RESET_X_FAULT)" $(RESET_X_DIR)/bad.f || { echo "check-reset-x: bad: FAIL, no file to replace"; exit 1; }
+	$(call reset_x_case,bad,bad,fail,)
+
+# The bank netlist holds the partition as a black box, so the partition netlist goes under it
+check-reset-x-netlist: $(CELL_MODELS)
+	@mkdir -p $(RESET_X_DIR)
+	@for netlist in $(RESET_X_LANE_NETLIST) $(RESET_X_BANK_NETLIST); do \
+		test -f $$netlist || { echo "check-reset-x: netlist: FAIL, no $$netlist"; exit 1; }; \
+	done
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(CHECK_SRAM_MODELS) $(RESET_X_LANE_NETLIST) \
+		$(RESET_X_BANK_NETLIST) $(RESET_X_BENCH) > $(RESET_X_DIR)/netlist.f
+	@echo "reset_x: netlists $(RESET_X_LANE_NETLIST) and $(RESET_X_BANK_NETLIST)"
+	$(call reset_x_case,netlist,netlist,pass,)
+	$(call reset_x_case,netlist,netlist_loopback,pass,+loopback)
+
+# Scan flush through every chain
+SCAN_FLUSH_DIR := $(CHECKS_DIR)/scan_flush
+SCAN_FLUSH_SEED ?= 1
+SCAN_LANE_NETLIST ?= build/pnr/pcs_lane/5_stitch.v
+SCAN_BANK_NETLIST ?= build/pnr/pcs_bank/5_stitch.v
+SCAN_LANE_REPORT ?= build/pnr/pcs_lane/reports/scan_chains.rpt
+SCAN_BANK_REPORT ?= build/pnr/pcs_bank/reports/scan_chains.rpt
+SCAN_FLUSH_VERILATOR := verilator --binary --timing -j $(CHECK_THREADS) --x-initial unique --x-assign unique \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT +define+FUNCTIONAL --top-module scan_flush_tb \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+# Build the flush testbench of one case: name, netlists, extra options. The list of
+# inputs is rewritten only when it changes, so that another netlist rebuilds the testbench.
+define scan_flush_build
+$(SCAN_FLUSH_DIR)/$(1)/inputs.txt: checks-force
+	@mkdir -p $$(@D)
+	@echo "$(2) $(3)" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(SCAN_FLUSH_DIR)/$(1)/obj/scan_flush: $(CELL_MODELS) $(2) tests/scan_flush/scan_flush_tb.sv $(SCAN_FLUSH_DIR)/$(1)/inputs.txt
+	@mkdir -p $(SCAN_FLUSH_DIR)/$(1)
+	@echo "scan_flush: $(1): building the testbench"
+	@start=$$$$(date +%s); \
+	$(SCAN_FLUSH_VERILATOR) $(3) -Mdir $(SCAN_FLUSH_DIR)/$(1)/obj -o scan_flush $(CELL_MODELS) $(CHECK_SRAM_MODELS) \
+		$(2) tests/scan_flush/scan_flush_tb.sv > $(SCAN_FLUSH_DIR)/$(1)/build.log 2>&1 \
+		|| { tail -20 $(SCAN_FLUSH_DIR)/$(1)/build.log; echo "scan_flush: $(1): FAIL, the build stopped"; exit 1; }; \
+	echo "scan_flush: $(1): built in $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Trace the chains and flush them: name, top, netlists, tracer options
+define scan_flush_run
+	@echo "scan_flush: $(1): tracing the chains of $(2) in $(3)"
+	@$(PYTHON) tests/scan_flush/scan_chains.py $(3) --top $(2) $(4) -o $(SCAN_FLUSH_DIR)/$(1)/chains.txt \
+		> $(SCAN_FLUSH_DIR)/$(1)/trace.log 2>&1; \
+	echo $$? > $(SCAN_FLUSH_DIR)/$(1)/trace.status; cat $(SCAN_FLUSH_DIR)/$(1)/trace.log
+	@start=$$(date +%s); \
+	$(SCAN_FLUSH_DIR)/$(1)/obj/scan_flush +verilator+rand+reset+2 +verilator+seed+$(SCAN_FLUSH_SEED) \
+		+chains=$(SCAN_FLUSH_DIR)/$(1)/chains.txt > $(SCAN_FLUSH_DIR)/$(1)/flush.log 2>&1; \
+	status=$$?; \
+	grep "^scan_flush:" $(SCAN_FLUSH_DIR)/$(1)/flush.log | grep -v "cycles shifted"; \
+	echo "scan_flush: $(1): flushed in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	if [ $$status -eq 0 ] && [ "$$(cat $(SCAN_FLUSH_DIR)/$(1)/trace.status)" = 0 ] \
+		&& grep -q "^scan_flush: PASS" $(SCAN_FLUSH_DIR)/$(1)/flush.log; then \
+		echo "check-scan-flush: $(1): PASS"; \
+	else \
+		echo "check-scan-flush: $(1): FAIL"; exit 1; \
+	fi
+endef
+
+SCAN_LANE_FILES := $(SCAN_LANE_NETLIST)
+SCAN_BANK_FILES := $(SCAN_LANE_NETLIST) $(SCAN_BANK_NETLIST)
+SCAN_BAD_NETLIST := $(SCAN_FLUSH_DIR)/bad/pcs_lane_cut.v
+
+$(eval $(call scan_flush_build,lane,$(SCAN_LANE_FILES),))
+$(eval $(call scan_flush_build,bank,$(SCAN_BANK_FILES),+define+SCAN_FLUSH_BANK))
+$(eval $(call scan_flush_build,bad,$(SCAN_BAD_NETLIST),))
+
+check-scan-flush: check-scan-flush-lane check-scan-flush-bank
+	@echo "check-scan-flush: PASS"
+
+check-scan-flush-lane: $(SCAN_FLUSH_DIR)/lane/obj/scan_flush
+	$(call scan_flush_run,lane,pcs_lane,$(SCAN_LANE_FILES),$(if $(wildcard $(SCAN_LANE_REPORT)),--report $(SCAN_LANE_REPORT)))
+
+check-scan-flush-bank: $(SCAN_FLUSH_DIR)/bank/obj/scan_flush
+	$(call scan_flush_run,bank,pcs_bank,$(SCAN_BANK_FILES),$(if $(wildcard $(SCAN_BANK_REPORT)),--report \
+		$(SCAN_BANK_REPORT)) $(if $(wildcard $(SCAN_LANE_REPORT)),--partition-report $(SCAN_LANE_REPORT)))
+
+# Cut one stitch of the partition's chain 1; the check must fail there and pass the other chains
+$(SCAN_BAD_NETLIST): tests/cases/scan_flush_bad/cut_stitch.py tests/scan_flush/scan_chains.py $(SCAN_LANE_NETLIST)
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/scan_flush_bad/cut_stitch.py $(SCAN_LANE_NETLIST) --top pcs_lane --chain 1 -o $@
+
+check-scan-flush-bad: $(SCAN_FLUSH_DIR)/bad/obj/scan_flush
+	@echo "scan_flush: expecting chain 1 of the cut netlist to fail"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-flush-bad-run > $(SCAN_FLUSH_DIR)/bad/check.log 2>&1; \
+	status=$$?; cat $(SCAN_FLUSH_DIR)/bad/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-scan-flush-bad: FAIL, the cut netlist passed"; exit 1; fi; \
+	while read -r pattern; do \
+		grep -qE -- "$$pattern" $(SCAN_FLUSH_DIR)/bad/check.log \
+			|| { echo "check-scan-flush-bad: FAIL, no line matches: $$pattern"; exit 1; }; \
+	done < tests/cases/scan_flush_bad/expected.txt; \
+	echo "check-scan-flush-bad: PASS, the cut chain was caught"
+
+scan-flush-bad-run:
+	$(call scan_flush_run,bad,pcs_lane,$(SCAN_BAD_NETLIST),$(if $(wildcard $(SCAN_LANE_REPORT)),--report $(SCAN_LANE_REPORT)))
+
+.PHONY: scan-flush-bad-run checks-force
+
+checks-force:
