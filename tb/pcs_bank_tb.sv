@@ -1,0 +1,1754 @@
+// PCS bank testbench
+`timescale 1ns/1ps
+
+module pcs_bank_tb;
+  import pcs_model_pkg::*;
+
+  // Run settings
+  string test;
+  int seed;
+  real period = 8.0;
+
+  // Bank pins
+  logic         lane_clock [4];
+  logic [39:0]  lane_word [4];
+  logic [39:0]  tx_word [4];
+  logic [127:0] gmii_txd;
+  logic [15:0]  gmii_tx_en;
+  logic [15:0]  gmii_tx_er;
+  logic [511:0] gmii_tx_ts;
+  logic [127:0] gmii_rxd;
+  logic [15:0]  gmii_rx_dv;
+  logic [15:0]  gmii_rx_er;
+  logic [511:0] gmii_rx_ts;
+  logic [15:0]  gmii_tx_ce;
+  logic [15:0]  gmii_rx_ce;
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [31:0]  tod;
+  logic [3:0]   lane_lock;
+  logic         scan_clk;
+  logic         scan_en;
+  logic         test_mode;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  pcs_bank dut (
+    .lane0_rx_clk(lane_clock[0]),
+    .lane1_rx_clk(lane_clock[1]),
+    .lane2_rx_clk(lane_clock[2]),
+    .lane3_rx_clk(lane_clock[3]),
+    .lane0_rx_word(lane_word[0]),
+    .lane1_rx_word(lane_word[1]),
+    .lane2_rx_word(lane_word[2]),
+    .lane3_rx_word(lane_word[3]),
+    .lane0_tx_word(tx_word[0]),
+    .lane1_tx_word(tx_word[1]),
+    .lane2_tx_word(tx_word[2]),
+    .lane3_tx_word(tx_word[3]),
+    .gmii_txd(gmii_txd),
+    .gmii_tx_en(gmii_tx_en),
+    .gmii_tx_er(gmii_tx_er),
+    .gmii_tx_ts(gmii_tx_ts),
+    .gmii_rxd(gmii_rxd),
+    .gmii_rx_dv(gmii_rx_dv),
+    .gmii_rx_er(gmii_rx_er),
+    .gmii_rx_ts(gmii_rx_ts),
+    .gmii_tx_ce(gmii_tx_ce),
+    .gmii_rx_ce(gmii_rx_ce),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .tod(tod),
+    .lane_lock(lane_lock),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Register map
+  localparam logic [15:0] ID_ADDRESS = 16'h0000;
+  localparam logic [15:0] COUNTER_STATUS_ADDRESS = 16'h0001;
+  localparam logic [31:0] ID_VALUE = 32'h5043_5301;
+  localparam int LANE_CONFIG = 'h000;
+  localparam int LINK_TIMER = 'h001;
+  localparam int LANE_RX_STATUS = 'h002;
+  localparam int LANE_CONTROL = 'h003;
+  localparam int PORT_CONFIG = 'h010;
+  localparam int PORT_STATUS = 'h011;
+  localparam int AN_ADVERT = 'h012;
+  localparam int AN_PARTNER = 'h013;
+  localparam int BUFFER_FILL = 'h014;
+
+  // Limits of the specification
+  localparam int TRANSMIT_LATENCY_LIMIT = 8;
+  localparam int STOP_FLAG_LIMIT = 16;
+  localparam int READ_PIPELINE = 5;
+  localparam int RESUME_LIMIT = 2000;
+  localparam int STAMP_OFFSET_LIMIT = 16;
+  localparam int COUNTER_ACCESS_LIMIT = 300;
+  // West pin to buffer write, buffer read to east pin, and the buffer's high mark with commit and pointer crossing
+  localparam real RECEIVE_LATENCY_LIMIT = 7.0 + 5.0 + 24.0 + 3.0 + 3.0;
+
+  function automatic logic [15:0] lane_address(int lane, int offset);
+    return 16'h2000 + 16'(lane) * 16'h1000 + 16'(offset);
+  endfunction
+
+  function automatic logic [15:0] port_address(int port, int offset);
+    return lane_address(port / 4, offset + 16 * (port % 4));
+  endfunction
+
+  function automatic logic [15:0] counter_address(int port, int index);
+    return 16'h1000 + 16'(32 * port + index);
+  endfunction
+
+  // Model
+  counter_model counters;
+  far_end_lane far_lanes [4];
+  switch_source sources [16];
+  tx_checker transmit_checks [16];
+  rx_checker receive_checks [16];
+  an_partner partners [16];
+  bit partner_active [16];
+
+  // Settings of the run
+  bit lane_qusgmii [4];
+  int port_speed [16];
+  bit port_an [16];
+  int next_frame_id = 0;
+
+  // Lane clocks: far-end clock always runs, the pin clock stops with lane_running
+  bit lane_running [4];
+  real lane_high [4];
+  real lane_low [4];
+  real lane_pause [4];
+  real lane_last_edge [4];
+  frame pending_frames [4][$];
+  longint pending_words [4][$];
+  bit lane_disturbed [4];
+  real lane_disturbed_until [4];
+  int false_comma_count [4];
+  bit count_false_commas [4];
+  logic [39:0] last_lane_word [4];
+
+  // Core cycle state
+  longint cycle = -1;
+  real time_zero = 0.0;
+  logic [31:0] tod_base;
+  bit core_reset_low;
+  bit tx_ce_check [16];
+  bit rx_ce_check [16];
+  longint tx_ce_last [16];
+  int parse_step [16];
+  logic [7:0] parse_low [16];
+  bit an_comma_check;
+  bit tx_first_word [4];
+
+  // Register port state
+  bit reg_busy = 0;
+  real last_request_time;
+  real last_ack_time;
+  longint last_request_cycle;
+  longint last_ack_cycle;
+  int register_accesses = 0;
+
+  // Clocks
+  initial begin
+    core_clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period)) ;
+    forever #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    forever #10.0 reg_clk = ~reg_clk;
+  end
+
+  // Pin word and capture time of each frame start
+  function automatic void lane_edge(int n);
+    longint captured = far_lanes[n].word_index - 1;
+    lane_last_edge[n] = $realtime;
+    while (pending_words[n].size() > 0 && pending_words[n][0] <= captured) begin
+      if (pending_words[n][0] == captured) pending_frames[n][0].west_time = $realtime;
+      void'(pending_frames[n].pop_front());
+      void'(pending_words[n].pop_front());
+    end
+  endfunction
+
+  function automatic void lane_word_sent(int n, logic [39:0] word);
+    real now = $realtime;
+    while (far_lanes[n].started_frames.size() > 0) begin
+      frame f = far_lanes[n].started_frames.pop_front();
+      longint index = far_lanes[n].started_words.pop_front();
+      f.sent_time = now;
+      f.qusgmii = lane_qusgmii[n];
+      f.droppable = lane_disturbed[n] || now < lane_disturbed_until[n];
+
+      // A /S/ that follows no idle is a false carrier, not a frame
+      if (f.false_start) begin
+        receive_checks[f.port].carriers_allowed++;
+        counters.add(f.port, RX_FALSE_CARRIERS);
+        continue;
+      end
+      receive_checks[f.port].expected.push_back(f);
+      pending_frames[n].push_back(f);
+      pending_words[n].push_back(index);
+    end
+    while (far_lanes[n].ended_frames.size() > 0) begin
+      frame f = far_lanes[n].ended_frames.pop_front();
+      f.end_time = now;
+    end
+
+    // Count commas off the code group boundary
+    if (count_false_commas[n]) begin
+      logic [79:0] both = {word, last_lane_word[n]};
+      for (int bit_index = 40; bit_index < 80; bit_index++) begin
+        logic [9:0] window = both[bit_index - 40 +: 10];
+        if (is_comma(window) && ((bit_index - 40) % 10) != (far_lanes[n].shift % 10)) false_comma_count[n]++;
+      end
+    end
+    last_lane_word[n] = word;
+  endfunction
+
+  // Drive each word at the falling edge, inside its valid window and in a time step the clocks need anyway
+  task automatic lane_loop(int n);
+    logic [39:0] word;
+    real pause;
+    forever begin
+      if (lane_running[n]) begin
+        lane_clock[n] = 1'b1;
+        lane_edge(n);
+      end
+      #(lane_high[n]);
+      lane_clock[n] = 1'b0;
+      word = far_lanes[n].next_word();
+      lane_word[n] = word;
+      lane_word_sent(n, word);
+      #(lane_low[n]);
+      if (lane_pause[n] > 0.0) begin
+        pause = lane_pause[n];
+        lane_pause[n] = 0.0;
+        #(pause);
+      end
+    end
+  endtask
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane
+    initial begin
+      lane_clock[n] = 1'b0;
+      lane_word[n] = '0;
+      #(0.1);
+      lane_loop(n);
+    end
+  end
+
+  // Receive configuration words of one port from tx_word
+  function automatic void partner_step(int p, logic [9:0] group);
+    decoded_t entry = decode_table[group];
+    logic [15:0] word;
+    bit valid = entry.valid_minus || entry.valid_plus;
+    if (valid && entry.k && (entry.value == K28_5 || entry.value == K28_1)) begin
+      if (an_comma_check && entry.value != ((p % 4 == 0) ? K28_1 : K28_5))
+        fail($sformatf("port %0d sends %s in its ordered sets", p, symbol_name(group)));
+      parse_step[p] = 1;
+    end else if (parse_step[p] == 1) begin
+      if (valid && !entry.k && (entry.value == D21_5 || entry.value == D2_2)) parse_step[p] = 2;
+      else begin
+        if (valid && !entry.k && (entry.value == D5_6 || entry.value == D16_2)) partners[p].receive_idle();
+        parse_step[p] = 0;
+      end
+    end else if (parse_step[p] == 2) begin
+      parse_low[p] = entry.value;
+      parse_step[p] = 3;
+    end else if (parse_step[p] == 3) begin
+      partners[p].receive_config({entry.value, parse_low[p]});
+      parse_step[p] = 0;
+    end
+    partners[p].tick();
+    far_lanes[p / 4].ports[p % 4].pcs.send_config = partners[p].sending(word);
+    far_lanes[p / 4].ports[p % 4].pcs.config_word = word;
+  endfunction
+
+  // Sample outputs and drive inputs once a core cycle
+  function automatic void core_step();
+    logic [127:0] txd = gmii_txd;
+    logic [15:0] tx_en = gmii_tx_en;
+    logic [15:0] tx_er = gmii_tx_er;
+    logic [511:0] tx_ts = gmii_tx_ts;
+    bit in_reset = core_reset_low && !core_rst_n;
+    cycle++;
+    if (cycle == 0) time_zero = $realtime - period / 2.0;
+    tod = tod_base + 32'(cycle);
+
+    for (int p = 0; p < 16; p++) begin
+      bit enable;
+      bit error;
+      logic [7:0] value;
+      logic [31:0] stamp = random32();
+      bit ce = gmii_tx_ce[p] === 1'b1;
+
+      // Nothing crosses a port whose logic is in reset
+      if (in_reset) begin
+        if (gmii_tx_ce[p] !== 1'b0) fail($sformatf("port %0d gmii_tx_ce high during the core reset", p));
+        if (gmii_rx_dv[p] !== 1'b0) fail($sformatf("port %0d gmii_rx_dv high during the core reset", p));
+      end
+
+      // Byte strobes
+      if (tx_ce_check[p]) begin
+        if (port_speed[p] == 2 && !ce) fail($sformatf("port %0d gmii_tx_ce low at 1000 Mb/s in cycle %0d", p, cycle));
+        if (port_speed[p] != 2 && ce) begin
+          longint spacing = cycle - tx_ce_last[p];
+          int expected = port_speed[p] == 1 ? 10 : 100;
+          if (tx_ce_last[p] >= 0 && spacing != expected)
+            fail($sformatf("port %0d gmii_tx_ce spacing %0d where %0d is due", p, spacing, expected));
+        end
+      end
+      if (ce) tx_ce_last[p] = cycle;
+      if (rx_ce_check[p] && port_speed[p] == 2 && gmii_rx_ce[p] !== 1'b1)
+        fail($sformatf("port %0d gmii_rx_ce low at 1000 Mb/s in cycle %0d", p, cycle));
+
+      sources[p].drive(ce, cycle, enable, error, value);
+      txd[8 * p +: 8] = value;
+      tx_en[p] = enable;
+      tx_er[p] = error;
+      tx_ts[32 * p +: 32] = stamp;
+      transmit_checks[p].record(cycle, ce, enable, error, value, stamp);
+      receive_checks[p].sample(cycle, $realtime, gmii_rx_ce[p], gmii_rx_dv[p], gmii_rx_er[p],
+                               gmii_rxd[8 * p +: 8], gmii_rx_ts[32 * p +: 32]);
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      if (in_reset && tx_word[n] !== 40'h0) fail($sformatf("lane %0d tx_word %010h during the core reset", n, tx_word[n]));
+
+      // The first word after the core reset ends an idle in every slot
+      if (in_reset) tx_first_word[n] = 1;
+      else if (tx_first_word[n] && tx_word[n] !== 40'h0) begin
+        tx_first_word[n] = 0;
+        for (int q = 0; q < 4; q++)
+          if (!is_data(tx_word[n][10 * q +: 10], D5_6))
+            fail($sformatf("lane %0d slot %0d starts with %s after the core reset, not D5.6", n, q, symbol_name(tx_word[n][10 * q +: 10])));
+      end
+      for (int q = 0; q < 4; q++) begin
+        transmit_checks[4 * n + q].observe(cycle, tx_word[n][10 * q +: 10]);
+        if (partner_active[4 * n + q]) partner_step(4 * n + q, tx_word[n][10 * q +: 10]);
+      end
+    end
+
+    gmii_txd = txd;
+    gmii_tx_en = tx_en;
+    gmii_tx_er = tx_er;
+    gmii_tx_ts = tx_ts;
+    core_reset_low = !core_rst_n;
+  endfunction
+
+  // Sample and drive at the falling edge, half a cycle from both edges
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      core_step();
+    end
+  end
+
+  // Register port protocol
+  bit monitor_ack = 0;
+  logic [31:0] monitor_data;
+  bit reg_reset_low = 0;
+  initial begin
+    forever begin
+      @(negedge reg_clk);
+      if (reg_reset_low && !reg_rst_n && reg_ack !== 1'b0) fail("reg_ack high during the register reset");
+      if (reg_rst_n && reg_ack === 1'b1 && !monitor_ack && reg_req !== 1'b1) fail("reg_ack rises without a request");
+      if (reg_ack === 1'b1 && monitor_ack && reg_req === 1'b1 && reg_rdata !== monitor_data)
+        fail($sformatf("reg_rdata changes from %08h to %08h while reg_ack is high", monitor_data, reg_rdata));
+      monitor_ack = reg_ack === 1'b1;
+      monitor_data = reg_rdata;
+      reg_reset_low = !reg_rst_n;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data, output logic [31:0] result);
+    int waited = 0;
+    while (reg_busy) @(reg_busy);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    last_request_time = $realtime;
+    last_request_cycle = cycle;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) break;
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("no acknowledge for the %s of %04h", write ? "write" : "read", address));
+        break;
+      end
+    end
+    result = reg_rdata;
+    last_ack_time = $realtime;
+    last_ack_cycle = cycle;
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1) break;
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("reg_ack stays high after the request for %04h", address));
+        break;
+      end
+    end
+    register_accesses++;
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
+    logic [31:0] result;
+    reg_access(1'b1, address, data, result);
+  endtask
+
+  task automatic reg_read_word(logic [15:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %04h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  // Counter access against the model's range
+  task automatic check_counter(int port, int index);
+    logic [31:0] data;
+    reg_read_word(counter_address(port, index), data);
+    if (last_ack_cycle - last_request_cycle > COUNTER_ACCESS_LIMIT + 16)
+      fail($sformatf("counter %0d of port %0d answered after %0d cycles", index, port, last_ack_cycle - last_request_cycle));
+    if (!counters.holds(port, index, data))
+      fail($sformatf("counter %0d of port %0d reads %0d, expected %0d to %0d", index, port, data,
+                     counters.low[port][index], counters.high[port][index]));
+  endtask
+
+  // Read counters in an order that follows a sweep of one entry a cycle with 32 entries a port,
+  // so that a read seldom waits for a whole sweep
+  task automatic check_counters(int ports [$], int indices [$]);
+    int entries [$];
+    int position = 0;
+    foreach (ports[k]) foreach (indices[i]) entries.push_back(256 * (ports[k] / 8) + 32 * (ports[k] % 8) + indices[i]);
+    while (entries.size() > 0) begin
+      int best = 0;
+      int best_distance = 1000;
+      foreach (entries[k]) begin
+        int distance = ((entries[k] % 256) - position - 40 + 512) % 256;
+        if (distance < best_distance) begin
+          best_distance = distance;
+          best = k;
+        end
+      end
+      position = entries[best] % 256;
+      check_counter((entries[best] / 256) * 8 + (entries[best] % 256) / 32, entries[best] % 32);
+      entries.delete(best);
+    end
+  endtask
+
+  // Frames
+  function automatic frame make_frame(int port, int payload, int gap, int destination = 0);
+    frame f = new();
+    f.id = next_frame_id++;
+    f.port = port;
+    f.gap = gap;
+    for (int i = 0; i < 7; i++) begin
+      f.bytes.push_back(PREAMBLE);
+      f.error.push_back(0);
+    end
+    f.bytes.push_back(SFD);
+    f.error.push_back(0);
+    for (int i = 0; i < payload; i++) begin
+      logic [7:0] value = 8'(random32());
+      if (i < 6 && destination == 1) value = 8'hFF;
+      if (i == 0 && destination == 0) value[0] = 1'b0;
+      if (i == 0 && destination == 2) value = 8'h01;
+      f.bytes.push_back(value);
+      f.error.push_back(0);
+    end
+    f.payload = payload;
+    f.stamp = random32();
+    return f;
+  endfunction
+
+  // Shortest frame the receiver reports: /S/ and one byte
+  function automatic frame make_runt(int port, int gap);
+    frame f = new();
+    f.id = next_frame_id++;
+    f.port = port;
+    f.gap = gap;
+    f.bytes.push_back(PREAMBLE);
+    f.error.push_back(0);
+    f.bytes.push_back(PREAMBLE);
+    f.error.push_back(0);
+    f.stamp = random32();
+    return f;
+  endfunction
+
+  function automatic void inject(frame f, int position, int kind);
+    f.inject.push_back(position);
+    f.inject_kind.push_back(kind);
+    f.error[position] = 1;
+    f.has_error = 1;
+    if (kind == INJECT_CODE_ERROR) f.code_errors++;
+    if (kind == INJECT_DISPARITY_ERROR) f.disparity_errors++;
+  endfunction
+
+  function automatic void send_receive(frame f);
+    far_lanes[f.port / 4].ports[f.port % 4].queue.push_back(f);
+  endfunction
+
+  function automatic void send_transmit(frame f);
+    sources[f.port].queue.push_back(f);
+  endfunction
+
+  function automatic int random_length();
+    return random_range(64, 1522);
+  endfunction
+
+  // Queue frames in both directions until each port has about this many cycles of traffic
+  // Runs other than the workload and stop_restart leave slot 3 of each lane mostly idle, so that
+  // commas keep flowing at the boundary: long runs without any idle let false commas across ports
+  // move the boundary (see the verification plan).
+  bit spare_slot = 0;
+
+  function automatic void fill_traffic(int port, int cycles, int low, int high, bit receive = 1, bit transmit = 1);
+    int used = 0;
+    int scale = port_speed[port] == 2 ? 1 : (port_speed[port] == 1 ? 10 : 100);
+    bit spare = spare_slot && port % 4 == 3;
+    while (used < cycles) begin
+      int length = spare ? random_range(64, 100) : random_range(low, high);
+      int gap = spare ? 300 : 12;
+      int kind = random_range(0, 9);
+      int destination = kind == 0 ? 1 : (kind == 1 ? 2 : 0);
+      if (receive) send_receive(make_frame(port, length, gap, destination));
+      if (transmit) send_transmit(make_frame(port, length, gap + random_range(0, 1), destination));
+      used += (length + 8 + gap) * scale;
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit traffic_pending();
+    for (int p = 0; p < 16; p++) begin
+      if (far_lanes[p / 4].ports[p % 4].busy()) return 1;
+      if (sources[p].busy()) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited = 0;
+    while (traffic_pending() && waited < limit) begin
+      wait_cycles(50);
+      waited += 50;
+    end
+    if (traffic_pending()) fail("traffic still queued at the end of the drain");
+    wait_cycles(200);
+  endtask
+
+  // Mark the frames that a disturbance on a lane may cut or lose
+  function automatic void disturb(int n);
+    real margin = 64.0 * period;
+    lane_disturbed[n] = 1;
+    for (int q = 0; q < 4; q++) begin
+      receive_checks[4 * n + q].previous_frame = null;
+      foreach (receive_checks[4 * n + q].expected[i]) begin
+        frame f = receive_checks[4 * n + q].expected[i];
+        if (f.end_time < 0.0 || f.end_time > $realtime - margin) f.droppable = 1;
+      end
+    end
+  endfunction
+
+  function automatic void settle(int n, real restart_time, int cycles);
+    lane_disturbed[n] = 0;
+    lane_disturbed_until[n] = restart_time + real'(cycles) * period;
+  endfunction
+
+  // Start-up and configuration
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    lane_lock = 4'h0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    gmii_txd = '0;
+    gmii_tx_en = '0;
+    gmii_tx_er = '0;
+    gmii_tx_ts = '0;
+    tod = '0;
+    for (int n = 0; n < 4; n++) begin
+      lane_pause[n] = real'(random_range(0, 7999)) / 1000.0;
+      lane_running[n] = 1;
+    end
+    #(37.0 + real'(random_range(0, 20000)) / 1000.0);
+    reg_rst_n = 1'b1;
+    #(real'(random_range(0, 16000)) / 1000.0);
+    core_rst_n = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      #(real'(random_range(0, 24000)) / 1000.0);
+      lane_lock[n] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_sweep();
+    logic [31:0] data = 0;
+    int polls = 0;
+    while (!data[0] && polls < 40) begin
+      reg_read_word(COUNTER_STATUS_ADDRESS, data);
+      polls++;
+    end
+    if (!data[0]) fail("the initial counter sweep never ends");
+  endtask
+
+  task automatic configure(int link_timer = 0);
+    for (int n = 0; n < 4; n++) begin
+      if (lane_qusgmii[n]) reg_write_word(lane_address(n, LANE_CONFIG), 32'h1);
+      if (link_timer > 0) reg_write_word(lane_address(n, LINK_TIMER), 32'(link_timer));
+    end
+    for (int p = 0; p < 16; p++) begin
+      logic [31:0] value = {29'h0, port_an[p], 2'(port_speed[p])};
+      if (value != 32'h6) reg_write_word(port_address(p, PORT_CONFIG), value);
+    end
+    apply_speeds();
+  endtask
+
+  function automatic void apply_speeds();
+    for (int p = 0; p < 16; p++) begin
+      int replication = port_speed[p] == 2 ? 1 : (port_speed[p] == 1 ? 10 : 100);
+      far_lanes[p / 4].ports[p % 4].replication = replication;
+      far_lanes[p / 4].ports[p % 4].pcs.qusgmii = lane_qusgmii[p / 4];
+      far_lanes[p / 4].ports[p % 4].pcs.replication = replication;
+      transmit_checks[p].replication = replication;
+      receive_checks[p].replication = replication;
+      transmit_checks[p].qusgmii = lane_qusgmii[p / 4];
+    end
+  endfunction
+
+  // Wait for boundary, slot map and sync, then start checking the lane's ports
+  task automatic wait_ready(int n, int polls_limit = 60);
+    logic [31:0] status = 0;
+    int polls = 0;
+    while (!(status[0] && status[1] && !status[8]) && polls < polls_limit) begin
+      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+      polls++;
+    end
+    if (!(status[0] && status[1])) fail($sformatf("lane %0d never locks (LANE_RX_STATUS %08h)", n, status));
+    if (status[5:2] != 4'(far_lanes[n].shift % 10) || status[7:6] != 2'(far_lanes[n].shift / 10))
+      fail($sformatf("lane %0d reports offset %0d slot %0d, the line is shifted by %0d bits (offset %0d slot %0d)",
+                     n, status[5:2], status[7:6], far_lanes[n].shift, far_lanes[n].shift % 10, far_lanes[n].shift / 10));
+    if (status[31:10] != 0) fail($sformatf("lane %0d LANE_RX_STATUS unused bits set: %08h", n, status));
+    for (int q = 0; q < 4; q++) begin
+      logic [31:0] port_status = 0;
+      polls = 0;
+      while (!port_status[0] && polls < 20) begin
+        reg_read_word(port_address(4 * n + q, PORT_STATUS), port_status);
+        polls++;
+      end
+      if (!port_status[0]) fail($sformatf("port %0d never reaches sync", 4 * n + q));
+      if (!port_an[4 * n + q] && port_status[4:3] != 2'(port_speed[4 * n + q]))
+        fail($sformatf("port %0d reports speed %0d, forced %0d", 4 * n + q, port_status[4:3], port_speed[4 * n + q]));
+    end
+  endtask
+
+  function automatic void start_checks(int n);
+    for (int q = 0; q < 4; q++) begin
+      int p = 4 * n + q;
+      receive_checks[p].enable();
+      rx_ce_check[p] = 1;
+      tx_ce_check[p] = 1;
+      tx_ce_last[p] = -1;
+      transmit_checks[p].arm();
+      sources[p].frames_sent = 0;
+      transmit_checks[p].frames = 0;
+    end
+  endfunction
+
+  function automatic void stop_checks(int n);
+    for (int q = 0; q < 4; q++) begin
+      int p = 4 * n + q;
+      receive_checks[p].enabled = 0;
+      receive_checks[p].armed = 0;
+      receive_checks[p].reset();
+      rx_ce_check[p] = 0;
+      tx_ce_check[p] = 0;
+      transmit_checks[p].disarm();
+    end
+  endfunction
+
+  task automatic bring_up(int link_timer = 0);
+    power_up();
+    wait_sweep();
+    configure(link_timer);
+    for (int n = 0; n < 4; n++) wait_ready(n);
+    for (int n = 0; n < 4; n++) start_checks(n);
+    wait_cycles(40);
+  endtask
+
+  // End of run
+  function automatic void close_receive();
+    for (int p = 0; p < 16; p++) begin
+      if (receive_checks[p].in_frame) fail($sformatf("port %0d frame still open at the end", p));
+      if (receive_checks[p].carriers_allowed > 0)
+        fail($sformatf("port %0d reported %0d false carriers fewer than caused", p, receive_checks[p].carriers_allowed));
+      while (receive_checks[p].expected.size() > 0) begin
+        frame f = receive_checks[p].expected.pop_front();
+        if (!f.droppable) fail($sformatf("port %0d frame %0d (%0d bytes) was never delivered", p, f.id, f.bytes.size()));
+        else begin
+          counters.receive_frame(f, 0);
+          receive_checks[p].lost++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void close_transmit();
+    for (int p = 0; p < 16; p++) begin
+      if (transmit_checks[p].mode == 3 && transmit_checks[p].frames != sources[p].frames_sent)
+        fail($sformatf("port %0d: %0d frames sent into GMII, %0d checked on tx_word (%0d code groups)", p,
+                       sources[p].frames_sent, transmit_checks[p].frames, transmit_checks[p].checked_groups));
+      if (sources[p].frames_sent > 0 && transmit_checks[p].mode != 3)
+        fail($sformatf("port %0d transmit check never locked", p));
+    end
+    if (transmit_latency > TRANSMIT_LATENCY_LIMIT)
+      fail($sformatf("transmit latency %0d cycles, limit %0d", transmit_latency, TRANSMIT_LATENCY_LIMIT));
+  endfunction
+
+  // At 10 and 100 Mb/s the /S/ also waits for the port's byte strobe
+  function automatic void print_receive_figures();
+    real low = 1.0e9;
+    real high = -1.0;
+    for (int p = 0; p < 16; p++) begin
+      if (receive_checks[p].replication > 1) continue;
+      if (receive_checks[p].latency_min < low) low = receive_checks[p].latency_min;
+      if (receive_checks[p].latency_max > high) high = receive_checks[p].latency_max;
+    end
+    for (int p = 0; p < 16; p++) begin
+      real limit = RECEIVE_LATENCY_LIMIT + (receive_checks[p].replication > 1 ? real'(receive_checks[p].replication) : 0.0);
+      if (receive_checks[p].latency_max > limit)
+        fail($sformatf("port %0d receive latency %0.2f cycles, above %0.1f", p, receive_checks[p].latency_max, limit));
+    end
+    if (high >= 0.0) begin
+      $display("FIGURE rx_latency_min_cycles %0.2f", low);
+      $display("FIGURE rx_latency_max_cycles %0.2f", high);
+    end
+    if (transmit_latency >= 0) $display("FIGURE tx_latency_cycles %0d", transmit_latency);
+  endfunction
+
+  // Stamp offsets of QSGMII frames lie within one cycle of a constant
+  function automatic void check_stamps();
+    real low = 1.0e9;
+    real high = -1.0e9;
+    int count = 0;
+    for (int p = 0; p < 16; p++) begin
+      foreach (receive_checks[p].offsets[i]) begin
+        real offset = receive_checks[p].offsets[i];
+        if (offset < low) low = offset;
+        if (offset > high) high = offset;
+        count++;
+      end
+    end
+    if (count == 0) return;
+    $display("QSGMII stamps: %0d frames, offset %0.2f to %0.2f cycles after the /S/ at the west pins", count, low, high);
+    $display("FIGURE qsgmii_stamp_offset_min %0.2f", low);
+    $display("FIGURE qsgmii_stamp_offset_max %0.2f", high);
+    if (high - low > 2.0) fail($sformatf("QSGMII stamp offsets spread over %0.2f cycles", high - low));
+    if (high > real'(STAMP_OFFSET_LIMIT) + 1.0 || low < -1.0)
+      fail($sformatf("QSGMII stamp offset up to %0.2f cycles, limit %0d", high, STAMP_OFFSET_LIMIT));
+  endfunction
+
+  function automatic real throughput();
+    real lowest = 1.0e9;
+    for (int p = 0; p < 16; p++) begin
+      if (receive_checks[p].cycles_in_frames > 0) begin
+        real ratio = real'(receive_checks[p].bytes_in_frames) / real'(receive_checks[p].cycles_in_frames);
+        if (ratio < lowest) lowest = ratio;
+      end else lowest = 0.0;
+      if (sources[p].cycles_in_frames > 0) begin
+        real ratio = real'(sources[p].bytes_in_frames) / real'(sources[p].cycles_in_frames);
+        if (ratio < lowest) lowest = ratio;
+      end else lowest = 0.0;
+    end
+    return lowest;
+  endfunction
+
+  task automatic finish_run();
+    close_receive();
+    close_transmit();
+    print_receive_figures();
+    check_stamps();
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d register accesses, %0d cycles", register_accesses, cycle);
+    if (failures > 0) $display("BENCH FAIL: %0d failures in %s", failures, test);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Lane stop bookkeeping
+  bit lane_stopped [4];
+
+  function automatic void free_counter(int index);
+    for (int p = 0; p < 16; p++) counters.free(p, index);
+  endfunction
+
+  function automatic void free_lane_counters(int n);
+    for (int q = 0; q < 4; q++) begin
+      counters.free(4 * n + q, RX_IDLE_INSERTS);
+      counters.free(4 * n + q, RX_IDLE_DELETES);
+      counters.free(4 * n + q, RX_FALSE_CARRIERS);
+      counters.free(4 * n + q, RX_SYNC_LOSSES);
+    end
+  endfunction
+
+  // The open frame of every port of a stopped lane ends with rx_er in time
+  task automatic watch_detection(int n, real cause_time);
+    fork
+      begin
+        automatic int lane = n;
+        automatic real due = cause_time + real'(STOP_FLAG_LIMIT + READ_PIPELINE + 8) * period;
+        if (due > $realtime) #(due - $realtime);
+        for (int q = 0; q < 4; q++)
+          if (receive_checks[4 * lane + q].enabled && receive_checks[4 * lane + q].in_frame)
+            fail($sformatf("port %0d frame still open %0d cycles after lane %0d stopped", 4 * lane + q,
+                           STOP_FLAG_LIMIT + READ_PIPELINE + 8, lane));
+        if (lane_stopped[lane]) for (int q = 0; q < 4; q++) receive_checks[4 * lane + q].quiet = 1;
+      end
+    join_none
+  endtask
+
+  function automatic void lane_restarted(int n, real restart_time);
+    lane_stopped[n] = 0;
+    for (int q = 0; q < 4; q++) receive_checks[4 * n + q].quiet = 0;
+    settle(n, restart_time, RESUME_LIMIT);
+  endfunction
+
+  task automatic expect_stopped(int n, bit lock_low);
+    logic [31:0] status;
+    reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+    if (!status[8]) fail($sformatf("lane %0d LANE_RX_STATUS %08h does not show the stop", n, status));
+    if (lock_low && status[9]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows lane_lock high", n, status));
+  endtask
+
+  // Resumed lane: stop flag clear, boundary and slot map valid, every port in sync
+  task automatic expect_resumed(int n);
+    logic [31:0] status;
+    reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+    if (status[8] || !status[0] || !status[1] || status[5:2] != 4'(far_lanes[n].shift % 10) || status[7:6] != 2'(far_lanes[n].shift / 10))
+      fail($sformatf("lane %0d LANE_RX_STATUS %08h after the resumption bound, line shift %0d", n, status, far_lanes[n].shift));
+    for (int q = 0; q < 4; q++) reg_expect(port_address(4 * n + q, PORT_STATUS), 32'h1, 32'h1);
+  endtask
+
+  // Stop kinds
+  localparam int SOFTWARE_STOP = 0;
+  localparam int SOFTWARE_RESET = 1;
+  localparam int LOCK_LOSS = 2;
+  localparam int LOCK_PULSE = 3;
+
+  task automatic lane_event(int kind, int n, output real restart_time);
+    real cause_time;
+    disturb(n);
+    free_lane_counters(n);
+    lane_stopped[n] = 1;
+    case (kind)
+      SOFTWARE_STOP, SOFTWARE_RESET: begin
+        reg_write_word(lane_address(n, LANE_CONTROL), kind == SOFTWARE_STOP ? 32'h0 : 32'h3);
+        cause_time = last_ack_time;
+        watch_detection(n, cause_time);
+        wait_cycles(random_range(100, 1200));
+        expect_stopped(n, 0);
+        reg_write_word(lane_address(n, LANE_CONTROL), 32'h1);
+        restart_time = last_ack_time;
+      end
+      LOCK_LOSS: begin
+        lane_lock[n] = 1'b0;
+        #(real'(random_range(0, 24000)) / 1000.0);
+        lane_running[n] = 0;
+        #(real'(random_range(9000, 12000)) / 1000.0);
+        cause_time = lane_last_edge[n];
+        watch_detection(n, cause_time);
+        wait_cycles(random_range(100, 1200));
+        expect_stopped(n, 1);
+        far_lanes[n].shift = random_range(0, 39);
+        lane_pause[n] = real'(random_range(0, 7999)) / 1000.0;
+        lane_running[n] = 1;
+        wait_cycles(random_range(0, 20));
+        #(real'(random_range(0, 7999)) / 1000.0);
+        lane_lock[n] = 1'b1;
+        restart_time = $realtime;
+      end
+      default: begin
+        lane_lock[n] = 1'b0;
+        cause_time = $realtime;
+        #(period);
+        lane_lock[n] = 1'b1;
+        restart_time = $realtime;
+        watch_detection(n, cause_time);
+      end
+    endcase
+    lane_restarted(n, restart_time);
+  endtask
+
+  function automatic void flush_queues();
+    for (int p = 0; p < 16; p++) begin
+      far_lanes[p / 4].ports[p % 4].queue.delete();
+      sources[p].queue.delete();
+    end
+  endfunction
+
+  task automatic progress(string name, int limit);
+    int waited = 0;
+    while (traffic_pending() && waited < limit) begin
+      int delivered = 0;
+      wait_cycles(2000);
+      waited += 2000;
+      for (int p = 0; p < 16; p++) delivered += receive_checks[p].delivered;
+      $display("%s: cycle %0d, %0d frames delivered, %0d failures", name, cycle, delivered, failures);
+    end
+  endtask
+
+  // Sustained traffic on every port in both directions
+  task automatic run_workload();
+    int checked_ports [4] = '{0, 6, 11, 13};
+    lane_qusgmii = '{1, 0, 1, 0};
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+    for (int p = 0; p < 16; p++) fill_traffic(p, 5000, 64, 1522);
+    $display("workload: traffic starts at cycle %0d", cycle);
+    progress("workload", 20000);
+    drain(4000);
+    $display("FIGURE port_bytes_per_cycle %0.3f", throughput());
+    for (int p = 0; p < 16; p++) begin
+      int inserts_low = receive_checks[p].idle_net > 0 ? int'(receive_checks[p].idle_net) : 0;
+      int deletes_low = receive_checks[p].idle_net < 0 ? int'(-receive_checks[p].idle_net) : 0;
+      counters.low[p][RX_IDLE_INSERTS] = inserts_low;
+      counters.low[p][RX_IDLE_DELETES] = deletes_low;
+    end
+    foreach (checked_ports[i]) begin
+      int p = checked_ports[i];
+      check_counter(p, RX_FRAMES);
+      check_counter(p, RX_OCTETS);
+      check_counter(p, TX_FRAMES);
+      check_counter(p, TX_OCTETS);
+      check_counter(p, RX_IDLE_INSERTS);
+      check_counter(p, RX_IDLE_DELETES);
+    end
+    finish_run();
+  endtask
+
+  function automatic string event_name(int kind);
+    case (kind)
+      SOFTWARE_STOP: return "software stop";
+      SOFTWARE_RESET: return "software reset";
+      LOCK_LOSS: return "loss of lock with the clock stopped";
+      default: return "one-cycle lock pulse";
+    endcase
+  endfunction
+
+  // Four stops and restarts on one lane, each mid-frame, each followed by the resumption check
+  task automatic lane_events(int n, int kinds [16], int delay);
+    real restart_time;
+    wait_cycles(delay);
+    for (int k = 4 * n; k < 4 * n + 4; k++) begin
+      int waited = 0;
+      far_end_port port0 = far_lanes[n].ports[0];
+      while (!(port0.current != null && port0.position > 40 && port0.position < 1400) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      #(real'(random_range(0, 7999)) / 1000.0);
+      $display("stop_restart: %s on lane %0d at cycle %0d", event_name(kinds[k]), n, cycle);
+      lane_event(kinds[k], n, restart_time);
+      #(restart_time + real'(RESUME_LIMIT + 50) * period - $realtime);
+      expect_resumed(n);
+      wait_cycles(random_range(1600, 1800));
+    end
+  endtask
+
+  // Sixteen stops and restarts of four kinds at random phase, staggered over the lanes
+  task automatic run_stop_restart();
+    int kinds [16];
+    longint first_event;
+    lane_qusgmii = '{1, 0, 0, 1};
+    for (int k = 0; k < 16; k++) kinds[k] = k % 4;
+    for (int k = 15; k > 0; k--) begin
+      int j = random_range(0, k);
+      int swap = kinds[k];
+      kinds[k] = kinds[j];
+      kinds[j] = swap;
+    end
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+
+    // Mostly maximum-length frames with minimum gaps
+    for (int p = 0; p < 16; p++) begin
+      int used = 0;
+      while (used < 26000) begin
+        int length = random_range(0, 4) == 0 ? random_length() : 1522;
+        send_receive(make_frame(p, length, 12));
+        send_transmit(make_frame(p, length, 12));
+        used += length + 20;
+      end
+    end
+    wait_cycles(1000);
+    first_event = cycle;
+    fork
+      lane_events(0, kinds, 0);
+      lane_events(1, kinds, 950);
+      lane_events(2, kinds, 1900);
+      lane_events(3, kinds, 2850);
+    join
+    $display("stop_restart: 16 events in %0d cycles", cycle - first_event);
+    if (cycle - first_event >= 50000) fail("the sixteen events took 50,000 cycles or more");
+
+    flush_queues();
+    drain(8000);
+    for (int n = 0; n < 4; n++) begin
+      int cut = 0;
+      for (int q = 0; q < 4; q++) begin
+        $display("port %0d: %0d frames whole, %0d cut, %0d lost", 4 * n + q, receive_checks[4 * n + q].delivered,
+                 receive_checks[4 * n + q].cut, receive_checks[4 * n + q].lost);
+        cut += receive_checks[4 * n + q].cut;
+      end
+      if (cut == 0) fail($sformatf("no frame of lane %0d was cut by its four stops", n));
+    end
+    for (int p = 0; p < 16; p += 3) check_counter(p, TX_FRAMES);
+    check_counter(3, TX_OCTETS);
+    check_counter(12, RX_CODE_ERRORS);
+    check_counter(6, RX_DISPARITY_ERRORS);
+    finish_run();
+  endtask
+
+  // Register reset during a counter read, then an access in the first cycle after it
+  task automatic register_reset_cut();
+    while (reg_busy) @(reg_busy);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = counter_address(3, RX_OCTETS);
+    repeat (random_range(2, 5)) @(posedge reg_clk);
+    #(real'(random_range(1000, 18000)) / 1000.0);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    #(real'(random_range(1000, 18000)) / 1000.0);
+    reg_rst_n = 1'b1;
+    reg_busy = 0;
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    reg_expect(lane_address(0, LANE_CONTROL), 32'h1);
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    real restart_time;
+    lane_qusgmii = '{0, 1, 0, 0};
+    spare_slot = 1;
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+    for (int p = 0; p < 16; p++) fill_traffic(p, 16000, 64, 400);
+    wait_cycles(1500);
+
+    // Core reset alone
+    #(real'(random_range(0, 7999)) / 1000.0);
+    $display("resets: core reset at cycle %0d", cycle);
+    core_rst_n = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      disturb(n);
+      stop_checks(n);
+    end
+    for (int p = 0; p < 16; p++) begin
+      sources[p].abandon();
+      sources[p].hold = 1;
+    end
+    #(real'(random_range(20000, 80000)) / 1000.0);
+    counters.clear_all();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+    for (int n = 0; n < 4; n++) free_lane_counters(n);
+    core_rst_n = 1'b1;
+    transmit_latency = transmit_latency;
+    reg_read_word(counter_address(0, TX_OCTETS), data);
+    if (data !== 32'h0) fail($sformatf("tx_octets of port 0 reads %0d in the first access after the core reset", data));
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    check_counter(0, RX_CODE_ERRORS);
+    reg_expect(lane_address(1, LANE_CONFIG), 32'h0);
+    reg_expect(lane_address(1, LINK_TIMER), 32'd200000);
+    reg_expect(lane_address(1, LANE_CONTROL), 32'h1);
+    reg_expect(port_address(5, PORT_CONFIG), 32'h6);
+    reg_expect(port_address(5, AN_ADVERT), 32'h4001);
+    configure();
+    for (int n = 0; n < 4; n++) wait_ready(n);
+    for (int n = 0; n < 4; n++) begin
+      start_checks(n);
+      settle(n, $realtime, 100);
+    end
+    for (int p = 0; p < 16; p++) sources[p].hold = 0;
+    wait_cycles(1500);
+
+    // Register reset alone during a counter read
+    $display("resets: register reset at cycle %0d", cycle);
+    register_reset_cut();
+    wait_cycles(800);
+
+    // Software lane reset alone
+    $display("resets: software reset of lane 2 at cycle %0d", cycle);
+    disturb(2);
+    free_lane_counters(2);
+    lane_stopped[2] = 1;
+    reg_write_word(lane_address(2, LANE_CONTROL), 32'h3);
+    watch_detection(2, last_ack_time);
+    wait_cycles(random_range(50, 300));
+    reg_write_word(lane_address(2, LANE_CONTROL), 32'h1);
+    restart_time = last_ack_time;
+    reg_expect(lane_address(2, LANE_CONTROL), 32'h1);
+    lane_restarted(2, restart_time);
+    wait_cycles(RESUME_LIMIT + 100);
+    expect_resumed(2);
+
+    // One-cycle loss of lock alone
+    $display("resets: lane_lock pulse on lane 3 at cycle %0d", cycle);
+    #(real'(random_range(0, 7999)) / 1000.0);
+    disturb(3);
+    free_lane_counters(3);
+    lane_stopped[3] = 1;
+    lane_lock[3] = 1'b0;
+    restart_time = $realtime;
+    #(period);
+    lane_lock[3] = 1'b1;
+    watch_detection(3, restart_time);
+    reg_read_word(lane_address(3, LANE_RX_STATUS), data);
+    if (data[31:10] != 0) fail($sformatf("LANE_RX_STATUS %08h has unused bits set", data));
+    lane_restarted(3, $realtime);
+    wait_cycles(RESUME_LIMIT + 100);
+    expect_resumed(3);
+
+    wait_cycles(1000);
+    flush_queues();
+    drain(6000);
+    for (int p = 0; p < 16; p += 5) begin
+      check_counter(p, TX_FRAMES);
+      check_counter(p, TX_OCTETS);
+      check_counter(p, RX_FRAMES);
+      check_counter(p, RX_CODE_ERRORS);
+    end
+    finish_run();
+  endtask
+
+  // 10 and 100 Mb/s, QUSGMII headers and QSGMII stamps at both ppm extremes
+  task automatic run_speeds_stamps();
+    int odd = 0;
+    lane_qusgmii = '{1, 0, 1, 0};
+    for (int p = 0; p < 16; p++) begin
+      int q = p % 4;
+      int n = p / 4;
+      port_speed[p] = q == 1 ? 1 : ((q == 2 && (n == 0 || n == 3)) ? 0 : 2);
+    end
+    spare_slot = 1;
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+    for (int p = 0; p < 16; p++) begin
+      if (port_speed[p] == 0) begin
+        send_receive(make_frame(p, 64, 12));
+        send_transmit(make_frame(p, 64, 12));
+      end else if (port_speed[p] == 1) begin
+        for (int k = 0; k < 3; k++) begin
+          send_receive(make_frame(p, random_range(64, 90), 70));
+          send_transmit(make_frame(p, random_range(64, 90), 70));
+        end
+      end
+      else fill_traffic(p, 8000, 64, 900);
+    end
+    progress("speeds_stamps", 30000);
+    drain(4000);
+    for (int p = 0; p < 16; p++) begin
+      $display("port %0d at %0d Mb/s: %0d frames received, %0d transmitted, %0d started on an odd code group",
+               p, port_speed[p] == 2 ? 1000 : (port_speed[p] == 1 ? 100 : 10), receive_checks[p].delivered,
+               transmit_checks[p].frames, transmit_checks[p].odd_starts);
+      if (lane_qusgmii[p / 4]) odd += transmit_checks[p].odd_starts;
+      if (receive_checks[p].delivered == 0) fail($sformatf("port %0d received no frame", p));
+    end
+    if (odd == 0) fail("no QUSGMII frame started on an odd code group");
+    check_counter(2, RX_FRAMES);
+    check_counter(2, TX_OCTETS);
+    check_counter(5, RX_OCTETS);
+    check_counter(14, TX_FRAMES);
+    finish_run();
+  endtask
+
+  // Clause 37 against a partner on lane 0
+  task automatic run_autoneg();
+    logic [15:0] words [4] = '{16'h9801, 16'h9401, 16'h9001, 16'h9801};
+    logic [31:0] data;
+    logic [31:0] restarts;
+    int polls;
+    for (int p = 0; p < 4; p++) port_an[p] = 1;
+    for (int p = 4; p < 16; p++) port_an[p] = 0;
+    spare_slot = 1;
+    power_up();
+    wait_sweep();
+    configure(400);
+    for (int n = 1; n < 4; n++) wait_ready(n);
+    for (int n = 1; n < 4; n++) start_checks(n);
+
+    // Both ends restart together, then lane 0 loses lock while only configuration sets flow
+    for (int p = 0; p < 4; p++) reg_write_word(port_address(p, PORT_CONFIG), 32'hE);
+    for (int p = 0; p < 4; p++) begin
+      partners[p] = new(words[p], 400);
+      partners[p].restart();
+      partner_active[p] = 1;
+    end
+    an_comma_check = 1;
+    free_counter(AN_RESTARTS);
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_lane_counters(0);
+    wait_cycles(30);
+    lane_lock[0] = 1'b0;
+    #(period);
+    lane_lock[0] = 1'b1;
+    $display("autoneg: both ends negotiating from cycle %0d", cycle);
+
+    for (int p = 0; p < 4; p++) begin
+      data = 0;
+      polls = 0;
+      while (!data[1] && polls < 200) begin
+        reg_read_word(port_address(p, PORT_STATUS), data);
+        polls++;
+      end
+      if (!data[1]) fail($sformatf("port %0d autonegotiation never completes (PORT_STATUS %08h)", p, data));
+      if (!data[2]) fail($sformatf("port %0d PORT_STATUS %08h misses the partner's link", p, data));
+      if (data[4:3] != words[p][11:10]) fail($sformatf("port %0d speed %0d, the partner offers %0d", p, data[4:3], words[p][11:10]));
+      reg_expect(port_address(p, AN_PARTNER), {16'h0, words[p]}, 32'hFFFF_BFFF);
+    end
+    polls = 0;
+    while (polls < 100) begin
+      bit done = 1;
+      for (int p = 0; p < 4; p++) if (partners[p].state != AN_LINK_OK) done = 0;
+      if (done) break;
+      wait_cycles(50);
+      polls++;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (partners[p].state != AN_LINK_OK) fail($sformatf("partner of port %0d stays in state %0d", p, partners[p].state));
+      if ((partners[p].partner_word & 16'hBFFF) != 16'h0001)
+        fail($sformatf("port %0d advertised %04h, AN_ADVERT holds 4001", p, partners[p].partner_word));
+    end
+    $display("autoneg: complete at cycle %0d", cycle);
+    wait_ready(0);
+
+    // Data at the negotiated speeds
+    for (int p = 0; p < 4; p++) port_speed[p] = int'(words[p][11:10]);
+    apply_speeds();
+    start_checks(0);
+    wait_cycles(40);
+    for (int p = 0; p < 4; p++) begin
+      send_receive(make_frame(p, 64, 12));
+      send_transmit(make_frame(p, 64, 12));
+    end
+    for (int p = 4; p < 16; p++) fill_traffic(p, 3000, 64, 600);
+    progress("autoneg", 20000);
+    drain(4000);
+
+    // Configuration sets after completion restart it
+    reg_read_word(counter_address(1, AN_RESTARTS), restarts);
+    transmit_checks[1].disarm();
+    receive_checks[1].enabled = 0;
+    tx_ce_check[1] = 0;
+    rx_ce_check[1] = 0;
+    partners[1].restart();
+    $display("autoneg: partner of port 1 restarts at cycle %0d", cycle);
+    wait_cycles(100);
+    polls = 0;
+    while (partners[1].state != AN_LINK_OK && polls < 100) begin
+      wait_cycles(50);
+      polls++;
+    end
+    if (partners[1].state != AN_LINK_OK) fail("the second negotiation of port 1 never completes at the partner");
+    reg_expect(port_address(1, PORT_STATUS), 32'h2, 32'h2);
+    reg_read_word(counter_address(1, AN_RESTARTS), data);
+    if (data != restarts + 1) fail($sformatf("an_restarts of port 1 went from %0d to %0d on the partner's restart", restarts, data));
+    receive_checks[1].enable();
+    transmit_checks[1].arm();
+    tx_ce_check[1] = 1;
+    tx_ce_last[1] = -1;
+    rx_ce_check[1] = 1;
+    wait_cycles(40);
+    send_receive(make_frame(1, 64, 12));
+    send_transmit(make_frame(1, 64, 12));
+    drain(4000);
+    finish_run();
+  endtask
+
+  // Code and disparity errors, sync loss, fragments, false carrier and a false comma
+  task automatic run_errors();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    real restart_time;
+    int error_ports [5] = '{2, 5, 9, 12, 15};
+    int short_gaps [4] = '{3, 2, 1, 4};
+    lane_qusgmii = '{0, 0, 0, 0};
+    spare_slot = 1;
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+
+    // Errors inside frames, one bad group among five at most
+    foreach (error_ports[i]) begin
+      int p = error_ports[i];
+      for (int k = 0; k < 4; k++) begin
+        frame f = make_frame(p, random_range(80, 300), 12);
+        frame t = make_frame(p, random_range(80, 300), 12);
+        int position = 12 + random_range(0, 5);
+        while (position < f.bytes.size() - 4) begin
+          inject(f, position, random_range(INJECT_CODE_ERROR, INJECT_VIOLATION));
+          position += random_range(5, 40);
+        end
+        if (k % 2 == 0) begin
+          t.error[20] = 1;
+          t.has_error = 1;
+        end
+        send_receive(f);
+        send_transmit(t);
+        send_receive(make_frame(p, 64, 12));
+      end
+    end
+    progress("errors", 20000);
+    drain(4000);
+
+    // Symbol errors on all eight ports of the first counter bank
+    $display("errors: symbol error burst on ports 0 to 7 at cycle %0d", cycle);
+    // Frames of 60 bytes in a period of 84 cycles, the slots started 21 cycles apart, so that one
+    // port of each lane is always between frames and commas keep flowing at the boundary
+    for (int p = 0; p < 8; p++) far_lanes[p / 4].ports[p % 4].hold = 1;
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 12; k++) begin
+        frame f = make_frame(p, 52, 24);
+        for (int position = 10 + k % 5; position < f.bytes.size() - 4; position += 5)
+          inject(f, position, (p + k) % 2 == 0 ? INJECT_CODE_ERROR : INJECT_DISPARITY_ERROR);
+        send_receive(f);
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      far_lanes[0].ports[q].hold = 0;
+      far_lanes[1].ports[q].hold = 0;
+      wait_cycles(21);
+    end
+    drain(8000);
+
+    // Back-to-back fragments: every 6 cycles, then 8 bytes every 28 cycles
+    $display("errors: fragments on ports 0 to 7 at cycle %0d", cycle);
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 100; k++) send_receive(make_runt(p, 4));
+      for (int k = 0; k < 50; k++) begin
+        send_receive(make_frame(p, 8, 12));
+        send_transmit(make_frame(p, 8, 12));
+      end
+    end
+    drain(8000);
+
+    // Loss and regain of sync on port 6
+    $display("errors: sync loss on port 6 at cycle %0d", cycle);
+    receive_checks[6].lenient = 1;
+    counters.free(6, RX_FALSE_CARRIERS);
+    counters.add(6, RX_SYNC_LOSSES);
+    repeat (12) far_lanes[1].ports[2].raw_idle.push_back(RAW_COMMA);
+    wait_cycles(300);
+    receive_checks[6].lenient = 0;
+    reg_expect(port_address(6, PORT_STATUS), 32'h1, 32'h1);
+    for (int k = 0; k < 3; k++) send_receive(make_frame(6, random_range(64, 200), 12));
+
+    // False carrier on port 10
+    receive_checks[10].carriers_allowed = 1;
+    counters.add(10, RX_FALSE_CARRIERS);
+    far_lanes[2].ports[2].raw_idle.push_back(RAW_DATA);
+    drain(4000);
+    if (receive_checks[10].false_carriers != 1)
+      fail($sformatf("port 10 shows %0d false carriers for one injected", receive_checks[10].false_carriers));
+
+    // Frames after short gaps: a /S/ right after /T/ /R/ is a false carrier, and the transmitter
+    // drops a frame that starts three bytes or less after the previous one
+    $display("errors: short gaps on port 13 at cycle %0d", cycle);
+    send_receive(make_runt(13, 2));
+    send_receive(make_runt(13, 4));
+    send_receive(make_frame(13, 64, 3));
+    send_receive(make_frame(13, 64, 12));
+    send_receive(make_frame(13, 64, 12));
+    foreach (short_gaps[i]) begin
+      send_transmit(make_frame(13, random_range(64, 80), short_gaps[i]));
+      send_transmit(make_frame(13, random_range(64, 80), 12));
+    end
+    drain(4000);
+    if (sources[13].frames_dropped != 3) fail($sformatf("%0d transmit frames after short gaps instead of 3", sources[13].frames_dropped));
+
+    // False comma from port 8's D21.3 at positive disparity and port 9's D23.0 at negative disparity
+    $display("errors: false commas on lane 2 at cycle %0d", cycle);
+    reg_read_word(lane_address(2, LANE_RX_STATUS), status_before);
+    begin
+      frame first = make_frame(8, 601, 12);
+      frame second = make_frame(9, 601, 12);
+      first.bytes[8] = 8'h03;
+      for (int i = 9; i < first.bytes.size(); i++) first.bytes[i] = 8'h75;
+      for (int i = 8; i < second.bytes.size(); i++) second.bytes[i] = 8'h17;
+      far_lanes[2].ports[0].hold = 1;
+      far_lanes[2].ports[1].hold = 1;
+      wait_cycles(4);
+      send_receive(first);
+      send_receive(second);
+      count_false_commas[2] = 1;
+      false_comma_count[2] = 0;
+      far_lanes[2].ports[0].hold = 0;
+      far_lanes[2].ports[1].hold = 0;
+    end
+    drain(4000);
+    count_false_commas[2] = 0;
+    $display("errors: %0d false commas sent on lane 2", false_comma_count[2]);
+    if (false_comma_count[2] < 100) fail("the stream formed no run of false commas");
+    reg_read_word(lane_address(2, LANE_RX_STATUS), status_after);
+    if (status_after[7:0] != status_before[7:0])
+      fail($sformatf("false commas moved lane 2 from status %08h to %08h", status_before, status_after));
+
+    // Restart of a clean stream counts no error
+    $display("errors: lane 3 restarts on a clean stream at cycle %0d", cycle);
+    lane_event(LOCK_PULSE, 3, restart_time);
+    wait_cycles(RESUME_LIMIT + 100);
+    expect_resumed(3);
+    for (int p = 12; p < 16; p++) send_receive(make_frame(p, 100, 12));
+    drain(4000);
+
+    // Counters
+    begin
+      int bank_ports [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      int bank_indices [$] = '{RX_OCTETS, TX_OCTETS, RX_CODE_ERRORS, RX_DISPARITY_ERRORS, TX_FRAGMENTS, RX_FRAMES, RX_FRAGMENTS};
+      check_counters(bank_ports, bank_indices);
+    end
+    check_counter(0, RX_ERROR_FRAMES);
+    check_counter(5, RX_ERROR_FRAMES);
+    check_counter(3, RX_FRAMES_64);
+    check_counter(6, RX_SYNC_LOSSES);
+    check_counter(6, RX_CODE_ERRORS);
+    check_counter(10, RX_FALSE_CARRIERS);
+    check_counter(8, RX_SYNC_LOSSES);
+    check_counter(9, RX_OCTETS);
+    foreach (error_ports[i]) begin
+      int p = error_ports[i];
+      check_counter(p, RX_CODE_ERRORS);
+      check_counter(p, RX_DISPARITY_ERRORS);
+      check_counter(p, RX_ERROR_FRAMES);
+      check_counter(p, TX_ERROR_FRAMES);
+    end
+    check_counter(13, RX_CODE_ERRORS);
+    check_counter(13, RX_FALSE_CARRIERS);
+    check_counter(13, RX_FRAMES);
+    check_counter(13, TX_FRAMES);
+    check_counter(13, TX_OCTETS);
+    check_counter(14, RX_DISPARITY_ERRORS);
+    finish_run();
+  endtask
+
+  // Octet events between two cycles, from the bench's own log
+  function automatic int events_between(longint log[$], longint first, longint last);
+    int count = 0;
+    foreach (log[i]) if (log[i] >= first && log[i] < last) count++;
+    return count;
+  endfunction
+
+  task automatic check_logged(string name, int port, int index, longint log[$], longint first_low, longint first_high,
+                              longint last_low, longint last_high);
+    logic [31:0] data;
+    int low;
+    int high;
+    reg_read_word(counter_address(port, index), data);
+    low = events_between(log, first_high, last_low);
+    high = events_between(log, first_low, last_high);
+    if (data < low || data > high) fail($sformatf("%s of port %0d reads %0d, expected %0d to %0d", name, port, data, low, high));
+  endtask
+
+  // Counter reads and clears, with sweep and events meeting
+  task automatic run_counters();
+    int lengths [17] = '{64, 65, 100, 127, 128, 255, 256, 511, 512, 1023, 1024, 1518, 1519, 1522, 40, 63, 300};
+    int ports [4] = '{0, 7, 9, 15};
+    int cleared [8] = '{0, 1, 7, 10, 16, 21, 25, 30};
+    logic [31:0] data;
+    longint clear_request [2];
+    longint clear_ack [2];
+    longint read_request;
+    longint read_ack;
+    longint octets_before;
+    lane_qusgmii = '{0, 0, 0, 1};
+    spare_slot = 1;
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+
+    // Registers other than counters
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    reg_write_word(ID_ADDRESS, 32'h0);
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    reg_expect(COUNTER_STATUS_ADDRESS, 32'h1, 32'h1);
+    reg_expect(16'h0002, 32'h0);
+    reg_expect(16'h1200, 32'h0);
+    reg_expect(lane_address(1, 16'h005), 32'h0);
+    reg_write_word(lane_address(1, AN_ADVERT + 16), 32'h1234_5678);
+    reg_expect(lane_address(1, AN_ADVERT + 16), 32'h5678);
+    reg_write_word(lane_address(2, LINK_TIMER), 32'hFFFF_FFFF);
+    reg_expect(lane_address(2, LINK_TIMER), 32'h3FFFF);
+    reg_write_word(lane_address(2, LINK_TIMER), 32'd200000);
+    reg_expect(port_address(6, PORT_CONFIG), 32'h2);
+    reg_expect(lane_address(3, LANE_CONFIG), 32'h1);
+    reg_expect(port_address(14, BUFFER_FILL), 32'h0, 32'hFFFF_FE00);
+
+    // Every class of frame both ways
+    foreach (ports[k]) begin
+      int p = ports[k];
+      foreach (lengths[i]) begin
+        send_receive(make_frame(p, lengths[i], 12, i % 3));
+        send_transmit(make_frame(p, lengths[i], 12, i % 3));
+      end
+      begin
+        frame f = make_frame(p, 200, 12);
+        frame t = make_frame(p, 300, 12);
+        inject(f, 40, INJECT_VIOLATION);
+        inject(f, 90, INJECT_CODE_ERROR);
+        t.error[50] = 1;
+        t.has_error = 1;
+        send_receive(f);
+        send_transmit(t);
+      end
+    end
+    progress("counters", 20000);
+    drain(4000);
+
+    $display("counters: reading every counter of ports 0, 7, 9 and 15 at cycle %0d", cycle);
+    begin
+      int all_ports [$] = '{0, 7, 9, 15};
+      int all_indices [$];
+      for (int i = 0; i < 32; i++) all_indices.push_back(i);
+      check_counters(all_ports, all_indices);
+    end
+
+    // Clears without events
+    foreach (cleared[i]) begin
+      int index = cleared[i];
+      reg_write_word(counter_address(7, index), 32'h0);
+      counters.clear(7, index);
+      check_counter(7, index);
+    end
+
+    // Reads and clears while events arrive
+    $display("counters: reads and clears meeting events at cycle %0d", cycle);
+    sources[9].log_octets = 1;
+    receive_checks[9].log_octets = 1;
+    octets_before = counters.low[9][TX_OCTETS];
+    fill_traffic(9, 6000, 64, 300);
+    wait_cycles(600);
+    reg_read_word(counter_address(9, TX_OCTETS), data);
+    read_request = last_request_cycle;
+    read_ack = last_ack_cycle;
+    begin
+      int low = int'(octets_before) + events_between(sources[9].octet_cycles, 0, read_request - 64);
+      int high = int'(octets_before) + events_between(sources[9].octet_cycles, 0, read_ack + 64);
+      if (data < low || data > high) fail($sformatf("tx_octets of port 9 reads %0d during traffic, expected %0d to %0d", data, low, high));
+    end
+    reg_write_word(counter_address(9, RX_OCTETS), 32'h0);
+    clear_request[0] = last_request_cycle;
+    clear_ack[0] = last_ack_cycle;
+    wait_cycles(random_range(10, 200));
+    reg_write_word(counter_address(9, TX_OCTETS), 32'h0);
+    clear_request[1] = last_request_cycle;
+    clear_ack[1] = last_ack_cycle;
+    drain(10000);
+    check_logged("rx_octets", 9, RX_OCTETS, receive_checks[9].octet_cycles, clear_request[0] - 64, clear_ack[0] + 64, cycle, cycle);
+    check_logged("tx_octets", 9, TX_OCTETS, sources[9].octet_cycles, clear_request[1] - 64, clear_ack[1] + 64, cycle, cycle);
+    counters.free(9, RX_OCTETS);
+    counters.free(9, TX_OCTETS);
+    check_counter(9, RX_FRAMES);
+    check_counter(9, TX_FRAMES);
+    finish_run();
+  endtask
+
+  // Latency at every bit offset and slot rotation
+  task automatic run_latency();
+    real lane_max [4];
+    lane_qusgmii = '{0, 1, 0, 1};
+    spare_slot = 1;
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+    for (int n = 0; n < 4; n++) free_lane_counters(n);
+    for (int k = 0; k < 10; k++) begin
+      // Relock every lane at offset k, lane n at slot rotation (n + k) % 4
+      for (int n = 0; n < 4; n++) begin
+        disturb(n);
+        lane_lock[n] = 1'b0;
+        lane_running[n] = 0;
+      end
+      wait_cycles(20);
+      for (int n = 0; n < 4; n++) begin
+        far_lanes[n].shift = 10 * ((n + k) % 4) + k;
+        lane_pause[n] = real'(random_range(0, 7999)) / 1000.0;
+        lane_running[n] = 1;
+      end
+      wait_cycles(2);
+      for (int n = 0; n < 4; n++) begin
+        #(real'(random_range(0, 3000)) / 1000.0);
+        lane_lock[n] = 1'b1;
+      end
+      for (int n = 0; n < 4; n++) wait_ready(n);
+      for (int n = 0; n < 4; n++) settle(n, $realtime, 0);
+      for (int p = 0; p < 16; p++) begin
+        receive_checks[p].latency_min = 1.0e9;
+        receive_checks[p].latency_max = -1.0;
+        if (p % 4 == 3) continue;
+        for (int i = 0; i < 2; i++) begin
+          send_receive(make_frame(p, random_range(64, 128), 12));
+          send_transmit(make_frame(p, random_range(64, 128), 12));
+        end
+      end
+      drain(4000);
+      for (int p = 3; p < 16; p += 4) begin
+        send_receive(make_frame(p, random_range(64, 128), 12));
+        send_transmit(make_frame(p, random_range(64, 128), 12));
+      end
+      drain(4000);
+      for (int n = 0; n < 4; n++) begin
+        real low = 1.0e9;
+        real high = -1.0;
+        for (int q = 0; q < 4; q++) begin
+          if (receive_checks[4 * n + q].latency_min < low) low = receive_checks[4 * n + q].latency_min;
+          if (receive_checks[4 * n + q].latency_max > high) high = receive_checks[4 * n + q].latency_max;
+        end
+        $display("latency: offset %0d slot %0d (lane %0d): receive %0.2f to %0.2f cycles, transmit %0d cycles",
+                 k, (n + k) % 4, n, low, high, transmit_latency);
+        if (high < 0.0) fail($sformatf("lane %0d delivered no frame at offset %0d", n, k));
+        if (high > lane_max[n]) lane_max[n] = high;
+        if (high > RECEIVE_LATENCY_LIMIT) fail($sformatf("receive latency %0.2f cycles at offset %0d slot %0d", high, k, (n + k) % 4));
+      end
+    end
+    for (int p = 0; p < 16; p++) receive_checks[p].latency_max = lane_max[p / 4];
+    finish_run();
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_ns = 2.0e6;
+    if ($value$plusargs("watchdog_ns=%f", limit_ns)) ;
+    #(limit_ns);
+    $display("BENCH FAIL: watchdog after %0.0f ns in %s", limit_ns, test);
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_seed(seed);
+    build_tables();
+    tod_base = random32();
+    counters = new();
+    for (int n = 0; n < 4; n++) begin
+      far_lanes[n] = new(n);
+      far_lanes[n].shift = random_range(0, 39);
+      lane_high[n] = 4.0;
+      lane_low[n] = 4.0;
+      lane_running[n] = 0;
+      lane_pause[n] = 0.0;
+      lane_disturbed[n] = 0;
+      lane_disturbed_until[n] = 0.0;
+      count_false_commas[n] = 0;
+      false_comma_count[n] = 0;
+      lane_qusgmii[n] = 0;
+    end
+    for (int p = 0; p < 16; p++) begin
+      sources[p] = new(p, counters);
+      transmit_checks[p] = new(p);
+      receive_checks[p] = new(p, counters);
+      receive_checks[p].period = period;
+      receive_checks[p].tod_base = tod_base;
+      partners[p] = new(16'h0000, 0);
+      partner_active[p] = 0;
+      port_speed[p] = 2;
+      port_an[p] = 0;
+      tx_ce_check[p] = 0;
+      rx_ce_check[p] = 0;
+      tx_ce_last[p] = -1;
+      parse_step[p] = 0;
+    end
+    an_comma_check = 0;
+    core_reset_low = 1;
+    $display("test %s seed %0d core period %0.3f ns", test, seed, period);
+
+    // Far ends at +100 ppm on lanes 0 and 1, -100 ppm on lanes 2 and 3
+    lane_high[0] = 3.999;
+    lane_high[1] = 3.999;
+    lane_low[2] = 4.001;
+    lane_low[3] = 4.001;
+
+    case (test)
+      "workload": run_workload();
+      "stop_restart": run_stop_restart();
+      "resets": run_resets();
+      "speeds_stamps": run_speeds_stamps();
+      "autoneg": run_autoneg();
+      "errors": run_errors();
+      "counters": run_counters();
+      "latency": run_latency();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test);
+        $finish;
+        #(1.0);
+      end
+    endcase
+  end
+
+  initial begin
+    // Record the time origin when the receive checkers need it
+    wait (cycle == 1);
+    for (int p = 0; p < 16; p++) receive_checks[p].time_zero = time_zero;
+  end
+
+endmodule
