@@ -35,7 +35,8 @@ proc flow_save {stage} {
     file mkdir $::build_dir
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
-    puts "flow: wrote $::build_dir/$stage.odb and .def"
+    write_verilog $::build_dir/$stage.v
+    puts "flow: wrote $::build_dir/$stage.odb, .def and .v"
 }
 
 proc flow_report_file {name} {
@@ -66,11 +67,12 @@ proc flow_macros {pattern} {
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
+# Sum the area of the standard cells, leaving out fillers
 proc flow_cell_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isCore]} {
+        if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
             set area [expr {$area + [flow_microns [$master getWidth]] * [flow_microns [$master getHeight]]}]
         }
     }

@@ -87,6 +87,11 @@ load_ff = 10.0
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The partition is tested where it stands, by the bank's bench, whose counter banks need
+# their model too. Without it the workload for power and static drop does not build.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

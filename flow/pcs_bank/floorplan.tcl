@@ -38,7 +38,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set planned_area [expr {($cell_area + $scan_area) * (1.0 + $growth_allowance)}]
 set die_height [flow_snap [expr {2 * $edge_margin + 4 * $lane_height + 3 * $channel}] $row_height]
-set counter_blocked [expr {2 * ($counter_width + $halo_pin_side + $halo_counter) * ($counter_height + 2 * $halo_counter)}]
+set counter_east [expr {$halo_counter + $east_port_margin - $core_margin_x}]
+set counter_blocked [expr {2 * ($counter_width + $halo_pin_side + $counter_east) * ($counter_height + 2 * $halo_counter)}]
 set lane_blocked [expr {4 * ($lane_width + $partition_halo_east) * $lane_height + 3 * $lane_width * $channel}]
 set area_width [expr {($planned_area / $target_utilization + $counter_blocked + $lane_blocked)
     / ($die_height - 2 * $core_margin_y) + 2 * $core_margin_x}]
@@ -71,8 +72,13 @@ foreach inst $lanes {
     incr index
 }
 
-# Turn the counter banks, pins west toward the accumulators, one beside lanes 0 and 1, one beside 2 and 3
-set counter_x [expr {floor(($die_width - $east_port_margin - $halo_counter - $counter_width) / $site_width) * $site_width}]
+# Turn the counter banks, pins west toward the accumulators, one beside lanes 0 and 1, one beside 2 and 3.
+# Their keep-out reaches the east edge: logic in the gap east of a bank could reach the
+# accumulators only around the bank's corners, which global routing could not fit. The
+# GMII ports beside a bank cross it on Metal5 to their buffers west of it. The pin edge
+# lies on a global routing cell boundary, because a cell that a bank cuts short at its corner
+# overflowed.
+set counter_x [expr {floor(($die_width - $east_port_margin - $halo_counter - $counter_width) / $route_gcell) * $route_gcell}]
 foreach inst $counters pair {0 2} {
     set middle [expr {$lane_bottom($pair) - $channel / 2}]
     set y [expr {round(($middle - $counter_height / 2) / $manufacturing_grid) * $manufacturing_grid}]
@@ -80,9 +86,16 @@ foreach inst $counters pair {0 2} {
     $inst setPlacementStatus FIRM
     dict set orientations [$inst getName] $counter_orientation
     flow_keep_out [expr {$counter_x - $halo_pin_side}] [expr {$y - $halo_counter}] \
-        [expr {$counter_x + $counter_width + $halo_counter}] [expr {$y + $counter_height + $halo_counter}]
+        $die_width [expr {$y + $counter_height + $halo_counter}]
 }
 cut_rows
+
+# Keep the north and south margins over the partitions free of cells. Logic there has to
+# reach the strip along a 30 um band, which global routing could not fit.
+set strip_x [expr {$lane_x + $lane_width + $partition_halo_east}]
+set lane0_top [expr {$lane_bottom(0) + $lane_height}]
+flow_keep_out 0 $lane0_top $strip_x $die_height
+flow_keep_out 0 0 $strip_x $lane_bottom(3)
 
 # Remove the rows in the channels, which hold no cells
 set channel_boxes {}
@@ -112,7 +125,8 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*
-set_io_pin_constraint -pin_names $north_ports -region top:*
+set north_start [flow_snap [expr {$strip_x - $north_pin_overhang}] $site_width]
+set_io_pin_constraint -pin_names $north_ports -region top:$north_start-[expr {$die_width - $pin_corner_keepout}]
 place_pins -hor_layers $pin_layers -ver_layers $pin_layers_vertical \
     -min_distance $pin_spacing -corner_avoidance $pin_corner_keepout
 

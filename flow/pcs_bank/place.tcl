@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 flow_load 3_pdn
 
+# Buffer the ports, so that no port drives or is driven by a partition or a gate directly
+buffer_ports -buffer_cell $port_buffer
+
 # Place for timing and routes
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

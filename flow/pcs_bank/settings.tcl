@@ -4,7 +4,10 @@ set design pcs_bank
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set build_dir $root/build/pnr/$design
 set views_dir $root/build/views
-set thread_count 8
+set thread_count 6
+if {[info exists ::env(PNR_THREADS)]} {
+    set thread_count $::env(PNR_THREADS)
+}
 
 # Inputs
 set netlist $root/build/synth/$design/$design.v
@@ -15,29 +18,48 @@ set sdc_file $root/constraints/$design.sdc
 if {[info exists ::env(PNR_SDC)]} {
     set sdc_file $::env(PNR_SDC)
 }
-set sdc_mode func
+# Every stage times both modes in one session with the test controls free. In the
+# functional mode alone scan_clk is a plain net, which repair once buffered into a 3 ns
+# chain to the partitions.
+set sdc_mode layout
 set sdc_modes {func shift}
+set layout_mode layout
 
 # Scan ports and scan data pins are timed in shift only
 set check_exempt [dict create func {(^|/)scan_(in|out)\[|/SCD$}]
 # The partitions' views hold the functional mode only, so their pins and the scan
 # outputs that they drive are checked in shift by the partition's own run.
 dict set check_exempt shift {u_lane[^/]*/|^scan_out\[([0-9]|1[0-5])\]$}
+# The lock inputs end at partition pins that have no check in the views, because each
+# partition takes lock through its own synchronizer. The partition's run times that path,
+# and the bank keeps only the bound from the pins.
+dict append check_exempt func {|^u_lane[0-3]/lane_lock$}
 
 # Libraries
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set partition pcs_lane
 set counter_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The sign-off reads the layout with the platform's technology LEF, whose via rules the
+# layout must then use too
 set lef_files [list \
-    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/$counter_macro.lef \
     $views_dir/$partition.lef]
 set lib_files [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${counter_macro}_slow_1p08V_125C.lib \
     $views_dir/${partition}_slow.lib]
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set corner_lib_files [dict create \
+    slow $lib_files \
+    fast [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $kit/sg13g2_sram/lib/${counter_macro}_fast_1p32V_m55C.lib \
+        $views_dir/${partition}_fast.lib]]
+set rc_file $platform/setRC.tcl
+set rcx_rules $platform/IHP_rcx_patterns.rules
 set manufacturing_grid 0.005
 
 # Floorplan: outline
@@ -45,7 +67,9 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set target_utilization 0.54
-set growth_allowance 0.15
+# The tree, repairs, hold buffers, port buffers and partition diodes added 20% to the
+# scan netlist's area in the routed bank
+set growth_allowance 0.22
 set edge_margin 30.0
 set core_margin_x 4.8
 set core_margin_y 3.78
@@ -57,10 +81,11 @@ set partition_halo_east 5.0
 
 # Floorplan: counter banks, turned with their pins to the west
 set counter_orientation R270
-set halo_pin_side 20.0
+set halo_pin_side 30.0
 set halo_counter 10.0
 set east_port_margin 30.0
 set accumulator_width 60.0
+set route_gcell 7.2
 
 # Floorplan: tracks, layer offset x pitch y offset y pitch
 set track_plan {
@@ -80,11 +105,15 @@ set pin_layers {Metal3 Metal5}
 set pin_layers_vertical {Metal4}
 set pin_spacing 1.68
 set pin_corner_keepout 40.0
+set north_pin_overhang 65.0
 
 # Floorplan: routing
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.2 Metal3 0.15 Metal4 0.05 Metal5 0.1 TopMetal1 0.05}
+# Global routing keeps a little less in hand on Metal2 than the placer plans for, which
+# cleared a last track of overflow at a counter bank's corner
+set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.1 TopMetal1 0.05}
 
 # Power grid
 set supply_nets {VDD VSS}
@@ -115,9 +144,32 @@ set scan_chains {16 core_clk 17 core_clk 18 core_clk 19 reg_clk}
 set sync_first_stages {*u_first}
 set scan_column_width 40.0
 
-# Placement
-set place_density 0.62
+# Placement. With the north and south margins kept free, the strip holds all the logic but
+# the west port buffers. At a lower density the placer leaves some of the accumulator logic
+# over the partitions, and legalizing moves it into the west margin, 1.4 mm from its loads.
+set port_buffer sg13g2_buf_4
+set place_density 0.75
 set place_seed 1
+
+# Clock tree: leaves within the fanout limit of 8
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set scan_root_buffer sg13g2_buf_16
+
+# Timing repair. The counter banks need about 0.9 ns of hold on their write data and
+# address at the slow corner, so hold is padded beyond the uncertainty.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Routed timing: the sign-off extracts each corner with its own rules, about 12% either side
+# of nominal capacitance, so the routed wires are timed at that spread
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+set routed_hold_margin 0.05
 
 source $root/flow/common.tcl
 source $root/flow/scan.tcl

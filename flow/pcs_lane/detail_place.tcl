@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 flow_load 5_stitch
 
+# Put a buffer on every port, so that no port meets logic directly
+buffer_ports
+
 # Buffer the high fanout nets, scan_en among them, and repair slew and load
 estimate_parasitics -placement
 repair_design

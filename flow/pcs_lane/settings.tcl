@@ -18,15 +18,24 @@ if {[info exists ::env(PNR_SDC)]} {
 set sdc_mode func
 set sdc_modes {func shift}
 
-# Scan ports and scan data pins are timed in shift only
-set check_exempt [dict create func {(^|/)scan_(in|out)\[|/SCD$}]
+# Both modes in one session, the test controls free, from the clock tree on
+set layout_mode layout
+
+# Scan ports and scan data pins are timed in shift only. The first stage of the lock status
+# synchronizer has only a set_max_delay from lane_lock, an unclocked port, which the router's
+# check counts as unconstrained though it times the bound.
+set check_exempt [dict create func {(^|/)scan_(in|out)\[|/SCD$|^u_csr\.g_status_sync\[12\]\.u_sync\.g_low\.u_first/D$}]
 
 # Libraries
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set buffer_macro RM_IHPSG13_2P_256x16_c2_bm_bist
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The sign-off reads the layout with the platform's technology LEF, whose via rules the
+# layout must then use too
 set lef_files [list \
-    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
-    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
     $kit/sg13g2_sram/lef/$buffer_macro.lef]
 set lib_files [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -39,7 +48,7 @@ set corner_lib_files [dict create \
     typ [list \
         $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
         $kit/sg13g2_sram/lib/${buffer_macro}_typ_1p20V_25C.lib]]
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_file $platform/setRC.tcl
 set manufacturing_grid 0.005
 
 # Floorplan: outline
@@ -110,6 +119,31 @@ set scan_column_width 40.0
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Timing repair
+set repair_corners {slow fast}
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set setup_margin 0.1
+set hold_margin 0.05
+set hold_uncertainty 0.05
+set macro_clock_pins {A_CLK B_CLK}
+set macro_hold_margin 0.1
+
+# Clock trees, with the router's own options from the make include
+set cts_cluster_size 8
+set cts_options {}
+if {[info exists ::env(PNR_CTS_OPTIONS)]} {
+    set cts_options $::env(PNR_CTS_OPTIONS)
+}
+
+# Routing
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Finish: extraction spread of each corner, as the sign-off takes it
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 source $root/flow/common.tcl
 source $root/flow/scan.tcl

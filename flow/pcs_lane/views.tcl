@@ -7,24 +7,16 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 set lib_files [dict get $corner_lib_files $corner]
 
-# Drop the driving cells, which would count a slow-corner buffer into every arc
+# Leave out the driving cells, which would count a slow-corner buffer into every arc
+set ::env(SDC_VIEWS) 1
+
+# Load the routed partition at one corner only, with the trees built
+set clock_tree_built 1
+flow_load final
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final_$corner.spef
+
 file mkdir $views_dir
-set source [open $sdc_file]
-set views_sdc $views_dir/${design}_views.sdc
-set target [open $views_sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match *set_driving_cell* $line]} {
-        puts $target $line
-    }
-}
-close $source
-close $target
-set sdc_file $views_sdc
-
-# Load one corner only
-flow_load 6_detail_place
-estimate_parasitics -placement
-
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 puts "flow: wrote $views_dir/${design}_$corner.lib"
 

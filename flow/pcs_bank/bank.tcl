@@ -1,0 +1,109 @@
+# Bank stage procedures
+
+# Read the libraries of both corners, partition views included
+proc bank_read_corners {} {
+    define_corners {*}[dict keys $::corner_lib_files]
+    foreach lef $::lef_files {
+        read_lef $lef
+    }
+    dict for {corner libs} $::corner_lib_files {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Load a stage in the layout mode. Behind the clock tree the clocks are propagated, and
+# the port budgets count from the mean arrival of each tree.
+proc bank_load {stage {built 1}} {
+    set_thread_count $::thread_count
+    bank_read_corners
+    read_db $::build_dir/$stage.odb
+    set ::clock_tree_built $built
+    flow_read_constraints $::layout_mode
+    if {$built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Read the constraints again once the trees stand
+proc bank_propagate {} {
+    set ::clock_tree_built 1
+    flow_read_constraints $::layout_mode
+    set_propagated_clock [all_clocks]
+}
+
+# Router options that go beyond OpenROAD's, kept with the tools
+proc bank_hook {name args} {
+    if {[info commands ::hook_$name] eq ""} {
+        return {}
+    }
+    ::hook_$name {*}$args
+}
+
+set hooks [file join $root tools bank_hooks.tcl]
+if {[file exists $hooks]} {
+    source $hooks
+}
+
+# Write slack, hold and the recovery and removal checks at each corner
+proc bank_report_timing {stage} {
+    set summary [flow_report_file ${stage}_summary.rpt]
+    set channel [open $summary w]
+    puts $channel "design $::design"
+    puts $channel "stage $stage"
+    puts $channel "instances [llength [[ord::get_db_block] getInsts]]"
+    puts $channel "cell_area_um2 [format %.1f [flow_cell_area]]"
+    puts $channel "utilization_pct [format %.2f [expr {100.0 * [flow_cell_area] / [flow_placeable_area]}]]"
+    foreach corner [dict keys $::corner_lib_files] {
+        report_checks -corner $corner -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} \
+            -digits 3 > [flow_report_file ${stage}_${corner}_setup.rpt]
+        report_checks -corner $corner -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} \
+            -digits 3 > [flow_report_file ${stage}_${corner}_hold.rpt]
+        foreach {side name} {max setup min hold} {
+            set wns [worst_slack -$side -corner $corner]
+            set tns [total_negative_slack -$side -corner $corner]
+            puts $channel "${name}_wns_${corner}_ns [format %.3f $wns]"
+            puts $channel "${name}_tns_${corner}_ns [format %.3f $tns]"
+            puts "timing: $stage $corner $name wns [format %.3f $wns] tns [format %.3f $tns]"
+        }
+    }
+    report_clock_skew -digits 3 > [flow_report_file ${stage}_skew.rpt]
+    report_clock_latency -digits 3 >> [flow_report_file ${stage}_skew.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [flow_report_file ${stage}_limits.rpt]
+    close $channel
+    puts "flow: timing of $stage in [file dirname $summary]"
+}
+
+# Extract the routed wires once and time each corner with its capacitance scaled by the
+# spread of the rules. Write the database first, because extraction drops the router's patches.
+proc bank_extract {name} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    set spef $::build_dir/$name.spef
+    write_spef $spef
+    set channel [open $spef]
+    set nominal [read $channel]
+    close $channel
+    dict for {corner scale} $::corner_capacitance_scale {
+        set channel [open $::build_dir/${name}_$corner.spef w]
+        puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+        close $channel
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
+    puts "flow: wrote $spef and one file a corner"
+}
+
+# Check the routed wires against the rules and return the count of markers
+proc bank_check_route {report} {
+    detailed_route -check_only -output_drc $report
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    puts "flow: $count routing violations in $report"
+    return $count
+}
