@@ -50,7 +50,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "pcs_bank_tb",
