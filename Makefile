@@ -21,14 +21,14 @@ bench:
 # Constraints of each level before routing
 early: early-lane early-bank
 
-early-lane: $(PNR_DIR)/pcs_lane/5_stitch.def
+early-lane: $(PNR_DIR)/pcs_lane/6_detail_place.def
 	$(SIGNOFF) run signoff/pcs_lane.toml --early $<
 
 early-bank: $(BANK_NETLIST)
 	$(SIGNOFF) run signoff/pcs_bank.toml --early $<
 
 # Floorplan and scan targets of the flow that CI runs
-check-floorplan-ci: $(PNR_DIR)/pcs_lane/5_stitch.def
+check-floorplan-ci: $(PNR_DIR)/pcs_lane/6_detail_place.def
 	$(PYTHON) scripts/check_floorplan.py pcs_lane --def $<
 
 # Continuous integration

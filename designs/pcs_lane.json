@@ -70,7 +70,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stop_restart +seed=1",
+      "+test=resets +seed=1",
+      "+test=speeds_stamps +seed=1",
+      "+test=autoneg +seed=1",
+      "+test=errors +seed=1",
+      "+test=counters +seed=1",
+      "+test=latency +seed=1",
+      "+test=stop_restart +seed=2",
+      "+test=resets +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -179,11 +179,14 @@ Alignment and slot map
 
 The aligner looks for the comma pattern (0011111 or 1100000 in bits a to
 f and i) at each of the 40 bit positions of every word. It moves to a new
-position only after four commas at that same position with no comma at the
-current boundary in between. The first lock after a reset follows the same
-rule. A comma at any slot of the current boundary clears the count. Data
-can form a false comma across two ports' code groups, and this rule keeps
-such a comma from moving a good boundary.
+position only while no slot of the lane is in sync, and only after four
+commas at that same position with no comma at the current boundary in
+between. The first lock after a reset follows the same rule. A comma at any
+slot of the current boundary clears the count. Data can form a false comma
+across two ports' code groups, about three times in a hundred words when
+every port is inside a frame. Such commas can't move a boundary on which any
+slot is in sync, and a boundary taken from them is left again, because no
+slot can sync on it.
 
 The slot map is set when two K28.1 in a row are seen in the same slot. It is
 cleared whenever the boundary moves. Boundary and slot map are kept through

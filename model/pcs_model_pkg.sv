@@ -213,8 +213,8 @@ package pcs_model_pkg;
     tables_built = 1;
   endfunction
 
+  // The tables are built once, by build_tables before the first use
   function automatic encoded_t encode(logic [7:0] value, bit k, logic rd);
-    build_tables();
     if (k) return special_table[value][rd];
     return data_table[value][rd];
   endfunction
@@ -646,6 +646,10 @@ package pcs_model_pkg;
       same_count = 0;
       ack_count = 0;
       idle_count = 0;
+      have_word = 0;
+      last_word = 16'h0;
+      partner_word = 16'h0;
+      timer = 0;
     endfunction
 
     function void restart();
@@ -876,6 +880,7 @@ package pcs_model_pkg;
     int previous_gap;
     bit active_dropped;
     int frames_dropped;
+    bit drop_all;
 
     function new(int port_index, counter_model model);
       port = port_index;
@@ -890,6 +895,7 @@ package pcs_model_pkg;
       frames_sent = 0;
       previous_gap = 1000;
       frames_dropped = 0;
+      drop_all = 0;
     endfunction
 
     function bit busy();
@@ -927,8 +933,9 @@ package pcs_model_pkg;
             active = queue.pop_front();
             position = 0;
 
-            // The transmitter drops a frame that starts three bytes or less after the previous one
-            active_dropped = previous_gap <= 3;
+            // The transmitter drops a frame that starts three bytes or less after the previous one,
+            // or while autonegotiation sends configuration sets
+            active_dropped = previous_gap <= 3 || drop_all;
             if (active_dropped) frames_dropped++;
             else frames_sent++;
           end
@@ -1004,6 +1011,8 @@ package pcs_model_pkg;
       held_error = 0;
       held_value = 0;
       held_stamp = 0;
+      have_last = 0;
+      backlog_end = 0;
     endfunction
 
     function void record(longint cycle, bit ce, bit enable, bit error, logic [7:0] value, logic [31:0] stamp);
@@ -1150,6 +1159,7 @@ package pcs_model_pkg;
     int port;
     frame expected[$];
     bit enabled;
+    bit armed;
     bit in_frame;
     logic [7:0] got_value[$];
     bit got_error[$];
@@ -1207,6 +1217,7 @@ package pcs_model_pkg;
       latency_min = 1.0e9;
       latency_max = -1.0;
       log_octets = 0;
+      armed = 0;
       idle_net = 0;
       odd_gaps = 0;
       previous_frame = null;
@@ -1326,8 +1337,6 @@ package pcs_model_pkg;
         counters.high[port][RX_CUT_FRAMES] -= 1;
       end
     endfunction
-
-    bit armed;
 
     // Start checking at the first strobe without rx_dv
     function void enable();

@@ -25,8 +25,8 @@ step() {
 }
 
 step function signoff run signoff/pcs_bank.toml --only lock,design,bench,mutants
-step flow make pnr-pcs_lane-scan_stitch
-step equivalence make equiv-lane EQUIV_LANE_NETLIST=build/pnr/pcs_lane/5_stitch.v
+step flow make pnr-pcs_lane-detail_place
+step equivalence make equiv-lane EQUIV_LANE_NETLIST=build/pnr/pcs_lane/6_detail_place.v
 step early-lane make early-lane
 step early-bank make early-bank
 step floorplan make check-floorplan-ci

@@ -532,8 +532,8 @@ module pcs_bank_tb;
 
   // Queue frames in both directions until each port has about this many cycles of traffic
   // Runs other than the workload and stop_restart leave slot 3 of each lane mostly idle, so that
-  // commas keep flowing at the boundary: long runs without any idle let false commas across ports
-  // move the boundary (see the verification plan).
+  // commas keep flowing at the boundary. Long runs without any idle let false commas across ports
+  // move the boundary, which only those two runs are meant to show.
   bit spare_slot = 0;
 
   function automatic void fill_traffic(int port, int cycles, int low, int high, bit receive = 1, bit transmit = 1);
@@ -670,6 +670,7 @@ module pcs_bank_tb;
       fail($sformatf("lane %0d reports offset %0d slot %0d, the line is shifted by %0d bits (offset %0d slot %0d)",
                      n, status[5:2], status[7:6], far_lanes[n].shift, far_lanes[n].shift % 10, far_lanes[n].shift / 10));
     if (status[31:10] != 0) fail($sformatf("lane %0d LANE_RX_STATUS unused bits set: %08h", n, status));
+    if (!status[9]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows lane_lock low", n, status));
     for (int q = 0; q < 4; q++) begin
       logic [31:0] port_status = 0;
       polls = 0;
@@ -1116,6 +1117,7 @@ module pcs_bank_tb;
     reg_expect(lane_address(1, LANE_CONTROL), 32'h1);
     reg_expect(port_address(5, PORT_CONFIG), 32'h6);
     reg_expect(port_address(5, AN_ADVERT), 32'h4001);
+    reg_expect(port_address(5, AN_PARTNER), 32'h0);
     configure();
     for (int n = 0; n < 4; n++) wait_ready(n);
     for (int n = 0; n < 4; n++) begin
@@ -1222,6 +1224,8 @@ module pcs_bank_tb;
     logic [15:0] words [4] = '{16'h9801, 16'h9401, 16'h9001, 16'h9801};
     logic [31:0] data;
     logic [31:0] restarts;
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
     int polls;
     for (int p = 0; p < 4; p++) port_an[p] = 1;
     for (int p = 4; p < 16; p++) port_an[p] = 0;
@@ -1234,6 +1238,7 @@ module pcs_bank_tb;
 
     // Both ends restart together, then lane 0 loses lock while only configuration sets flow
     for (int p = 0; p < 4; p++) reg_write_word(port_address(p, PORT_CONFIG), 32'hE);
+    reg_expect(port_address(2, PORT_CONFIG), 32'h6);
     for (int p = 0; p < 4; p++) begin
       partners[p] = new(words[p], 400);
       partners[p].restart();
@@ -1299,7 +1304,20 @@ module pcs_bank_tb;
     rx_ce_check[1] = 0;
     partners[1].restart();
     $display("autoneg: partner of port 1 restarts at cycle %0d", cycle);
+
+    // A frame from the switch while configuration sets are sent is dropped, its bytes still counted
     wait_cycles(100);
+    reg_read_word(counter_address(1, TX_FRAMES), frames_before);
+    sources[1].drop_all = 1;
+    send_transmit(make_frame(1, 64, 12));
+    polls = 0;
+    while (sources[1].busy() && polls < 200) begin
+      wait_cycles(10);
+      polls++;
+    end
+    sources[1].drop_all = 0;
+    reg_read_word(counter_address(1, TX_FRAMES), frames_after);
+    if (frames_after != frames_before) fail($sformatf("tx_frames of port 1 counts a frame sent during autonegotiation"));
     polls = 0;
     while (partners[1].state != AN_LINK_OK && polls < 100) begin
       wait_cycles(50);
@@ -1318,6 +1336,10 @@ module pcs_bank_tb;
     send_receive(make_frame(1, 64, 12));
     send_transmit(make_frame(1, 64, 12));
     drain(4000);
+    check_counter(1, TX_FRAMES);
+    check_counter(1, TX_OCTETS);
+    check_counter(2, RX_FRAMES);
+    check_counter(2, RX_OCTETS);
     finish_run();
   endtask
 
@@ -1682,7 +1704,9 @@ module pcs_bank_tb;
     $finish;
   end
 
-  // Main sequence
+  // Settings of the run
+  bit set_up = 0;
+  bit known;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1728,22 +1752,24 @@ module pcs_bank_tb;
     lane_low[2] = 4.001;
     lane_low[3] = 4.001;
 
-    case (test)
-      "workload": run_workload();
-      "stop_restart": run_stop_restart();
-      "resets": run_resets();
-      "speeds_stamps": run_speeds_stamps();
-      "autoneg": run_autoneg();
-      "errors": run_errors();
-      "counters": run_counters();
-      "latency": run_latency();
-      default: begin
-        $display("BENCH FAIL: unknown test %s", test);
-        $finish;
-        #(1.0);
-      end
-    endcase
+    known = test == "workload" || test == "stop_restart" || test == "resets" || test == "speeds_stamps" ||
+            test == "autoneg" || test == "errors" || test == "counters" || test == "latency";
+    if (!known) begin
+      $display("BENCH FAIL: unknown test %s", test);
+      $finish;
+    end
+    set_up = 1;
   end
+
+  // One process a run keeps each one's code apart
+  initial begin wait (set_up); if (test == "workload") run_workload(); end
+  initial begin wait (set_up); if (test == "stop_restart") run_stop_restart(); end
+  initial begin wait (set_up); if (test == "resets") run_resets(); end
+  initial begin wait (set_up); if (test == "speeds_stamps") run_speeds_stamps(); end
+  initial begin wait (set_up); if (test == "autoneg") run_autoneg(); end
+  initial begin wait (set_up); if (test == "errors") run_errors(); end
+  initial begin wait (set_up); if (test == "counters") run_counters(); end
+  initial begin wait (set_up); if (test == "latency") run_latency(); end
 
   initial begin
     // Record the time origin when the receive checkers need it

@@ -99,9 +99,11 @@ module pcs_latency_tb;
   end
 
   // Buffer probes of one lane
-  // The write pointer only ever moves by one, across every stop
+  // The write pointer moves by one, or after a lane reset back by at most four entries, which were
+  // written in the three lane cycles before their commit
   logic [8:0] last_write [16];
   int pointer_jumps = 0;
+  int pointer_rewinds = 0;
 
   `define PROBE_LANE(n) \
     for (genvar p = 0; p < 4; p++) begin : g_probe``n \
@@ -112,8 +114,11 @@ module pcs_latency_tb;
         end \
         if (`WRITE_ENABLE(n, p)) begin \
           if (!last_write[4 * n + p][8] && `WRITE_ADDR(n, p) != last_write[4 * n + p][7:0] + 8'd1) begin \
-            $display("LATENCY FAIL port %0d write address %0d after %0d", 4 * n + p, `WRITE_ADDR(n, p), last_write[4 * n + p][7:0]); \
-            pointer_jumps++; \
+            if (8'(last_write[4 * n + p][7:0] + 8'd1 - `WRITE_ADDR(n, p)) <= 8'd4) pointer_rewinds++; \
+            else begin \
+              $display("LATENCY FAIL port %0d write address %0d after %0d", 4 * n + p, `WRITE_ADDR(n, p), last_write[4 * n + p][7:0]); \
+              pointer_jumps++; \
+            end \
           end \
           last_write[4 * n + p] = {1'b0, `WRITE_ADDR(n, p)}; \
         end \
@@ -208,6 +213,7 @@ module pcs_latency_tb;
     failures_here += pointer_jumps;
     $display("worst west pin to buffer write %0d lane cycles (limit %0d), buffer read to east pin %0d core cycles (limit %0d)",
              write_max, WRITE_LIMIT, read_max, READ_LIMIT);
+    $display("write pointer: %0d rewinds over uncommitted entries, %0d other jumps", pointer_rewinds, pointer_jumps);
     if (failures_here == 0 && write_max > 0) $display("LATENCY PASS");
     else $display("LATENCY FAIL: %0d failures", failures_here);
     $finish;

@@ -1,0 +1,294 @@
+Verification
+============
+
+The bank is verified by one self-checking testbench, ``tb/pcs_bank_tb.sv``
+(top ``pcs_bank_tb``), against a reference model written from
+``doc/interface.rst``, ``model/pcs_model_pkg.sv``. The testbench drives
+every pin of ``pcs_bank`` and checks every output in every cycle where the
+specification defines it. It never looks inside the design. A separate test
+in ``tests/latency/`` probes the elastic buffers to split the receive
+latency.
+
+How the testbench works
+-----------------------
+
+The model holds the 8b/10b code of IEEE 802.3 Clause 36 (the same code as
+the reference document on the USB 3.0 physical layer, section 6.3), built
+from the 5b/6b and 3b/4b sub-block tables and the running disparity rules of
+the sub-blocks. Decoding classifies a code group as good, as a disparity
+error (it is in the column of the other disparity) or as a code error (it is
+in neither column). The running disparity after any group, valid or not, is
+taken from its sub-blocks.
+
+On the west side, each lane has a far-end transmitter with four ports. Each
+port runs the Clause 36 ordered sets one code group a cycle (idles, /C1/ and
+/C2/, /S/, /T/, /R/, /V/), sends K28.1 in port 0's idles and configuration
+sets, inserts the QUSGMII stamp, repeats bytes ten or a hundred times at 100
+and 10 Mb/s, and can put a raw code group in place of any group (code
+errors, disparity errors, commas at the wrong position, a data group in place
+of an idle's K28.5). The four groups are interleaved and delayed by a line
+shift of 0 to 39 bits, so the comma offset is the shift modulo 10 and the
+slot of port 0 is the shift divided by 10. The lane clocks run at 7.999 ns
+(lanes 0 and 1) and 8.001 ns (lanes 2 and 3), start at random phases, and can
+stop and restart at a random phase while the far end keeps sending. The
+receive word changes at the falling edge of the lane clock.
+
+On the east side, a switch-side source per port feeds frames into the
+transmit GMII. It presents a byte only in a cycle with ``gmii_tx_ce``, drives
+random values on ``gmii_txd``, ``gmii_tx_en`` and ``gmii_tx_er`` in every
+other cycle, drives ``gmii_tx_er`` at random between frames, and drives a
+new random ``gmii_tx_ts`` in every cycle. ``tod`` counts core cycles from a
+random start. Inputs are driven and outputs sampled at the falling edge of
+``core_clk`` (and of ``reg_clk`` for the register port).
+
+The checks are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Check
+   * - ``lane<n>_tx_word``
+     - Cycle-exact against a reference transmitter fed with the sampled GMII
+       stream. The reference locks to the first idle after a reset, finds the
+       latency once from the first frame, and from then on predicts every code
+       group of every slot (idles, /I1/ or /I2/, K28.1 on port 0, /S/, the
+       QUSGMII stamp, data, /V/, /T/, /R/, the dropped first byte of an odd
+       start, frames dropped after a short gap, replication). All zeros
+       during the core reset, then D5.6 in every slot.
+   * - ``gmii_rx_*``
+     - Every frame (a run of ``gmii_rx_dv`` at ``gmii_rx_ce``) equals a frame
+       sent, with ``gmii_rx_er`` exactly where an error was sent. A frame that
+       ends with ``gmii_rx_er`` is accepted only where a stop may cut it, and
+       must then be a prefix of a frame sent. Between frames ``gmii_rxd`` is 0
+       and ``gmii_rx_er`` is 0, except in a false carrier (0x0E), which must
+       have been caused. Frames may be lost only around a stop.
+   * - ``gmii_rx_ts``
+     - QUSGMII: the stamp that the far end sent. QSGMII: its offset from the
+       cycle in which the /S/ starts at the west pins (the capture edge of the
+       word holding its first bit) lies within one cycle of a constant, at
+       most 16 cycles. In every cycle the value holds from one SFD to the
+       next.
+   * - ``gmii_tx_ce``, ``gmii_rx_ce``
+     - 1 in every cycle at 1000 Mb/s. At 10 and 100 Mb/s ``gmii_tx_ce`` comes
+       exactly every 100 or 10 cycles, and ``gmii_rx_ce`` within one cycle of
+       that spacing inside a frame. ``gmii_tx_ce`` and ``gmii_rx_dv`` are 0
+       during the core reset.
+   * - Elastic buffer
+     - Between two whole frames the idle cycles at GMII differ from the idle
+       groups sent by a whole number of /I2/ pairs. The net count bounds the
+       insert and delete counters.
+   * - ``reg_ack``, ``reg_rdata``
+     - Four-phase handshake: no acknowledge without a request, read data
+       stable while the acknowledge is high, acknowledge low during the
+       register reset, counter accesses answered within 300 cycles.
+   * - Counters
+     - Every read is compared with the model's count, a range where the
+       specification leaves the outcome open (cut frames, events around a
+       read or a clear, insertions and deletions).
+
+Runs
+----
+
+Each run is selected by ``+test=NAME`` and ``+seed=N``. The sign-off adds
+``+period_ns=8``. Every run has a watchdog (``+watchdog_ns``, default 2 ms),
+prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+     - Review findings and cases
+     - Figures
+   * - ``workload``
+     - All 16 ports at 1000 Mb/s both ways for about 5,000 cycles of traffic,
+       random frames of 64 to 1,522 bytes with gaps of 12 bytes, lanes 0 and 2
+       in QUSGMII, far ends at +100 ppm (lanes 0 and 1) and -100 ppm (lanes 2
+       and 3). Gives the activity for power.
+     - R8 (stamps at both ppm extremes)
+     - ``port_bytes_per_cycle``, ``tx_latency_cycles``,
+       ``rx_latency_min_cycles``, ``rx_latency_max_cycles``,
+       ``qsgmii_stamp_offset_min``, ``qsgmii_stamp_offset_max``, ``cycles``
+   * - ``stop_restart``
+     - Sixteen stops at random phase inside frames, four on each lane,
+       staggered over the lanes: software stops, software lane resets, losses
+       of lock with the clock stopped for 100 to 1,200 cycles and a new line
+       shift, and one-cycle ``lane_lock`` pulses with the clock running.
+       Frames are mostly 1,522 bytes. Checks detection (open frames end with
+       ``gmii_rx_er`` within 29 cycles of the cause, no byte while stopped,
+       ``LANE_RX_STATUS.stopped``), resumption (every frame whose /S/ reaches
+       the pins 2,000 cycles after the restart is whole, every port in sync,
+       boundary and slot map at the new shift) and the other lanes.
+     - R2, R3, R4, R9; write data cleared while writes continue; resumption
+       with 1,522-byte frames after a loss of lock
+     - as above
+   * - ``resets``
+     - Each reset alone in mid-traffic: ``core_rst_n``, ``reg_rst_n`` during a
+       counter read, a software lane reset, a one-cycle ``lane_lock`` low.
+       Each is followed by a register access in the first cycle after it
+       ends. After the core reset the first access is a counter read, then
+       the reset values of the registers are read.
+     - R5, R6, R7, R2
+     - as above
+   * - ``speeds_stamps``
+     - Forced 10 and 100 Mb/s ports with replication and strobes, QUSGMII
+       headers both ways at all speeds, QSGMII stamps at both ppm extremes,
+       frames starting on an odd code group in QUSGMII.
+     - R8
+     - as above
+   * - ``autoneg``
+     - Clause 37 on the four ports of lane 0 against a partner model with a
+       400-cycle link timer. Both ends restart together and the lane loses
+       lock while only configuration sets flow, so the slot map must come
+       from K28.1 in configuration sets. Speeds 1000, 100, 10 and 1000 come
+       from the partners' words, then a frame each way at those speeds, then
+       a restart by configuration sets received after completion, with a
+       frame from the switch that must be dropped while they are sent.
+     - K28.1 in configuration sets, no deadlock
+     - as above
+   * - ``errors``
+     - Code errors, disparity errors and /V/ inside frames; a burst on all
+       eight ports of the first counter bank; back-to-back fragments every 6
+       cycles and 8-byte fragments every 28 cycles; sync loss and regain;
+       a false carrier; a /S/ right after /T/ /R/; transmit frames after gaps
+       of 1 to 4 bytes; 600 false commas from port 8's D21.3 at positive
+       disparity before port 9's D23.0 at negative disparity; a lane restart
+       on a clean stream.
+     - R1, R12, false comma across two ports
+     - as above
+   * - ``counters``
+     - All 32 counters of ports 0, 7, 9 and 15 after frames of every length
+       class, broadcast and multicast, with errors, both ways; clears;
+       reads and clears while octets arrive every cycle; other registers,
+       unused addresses and read-only writes.
+     - R1 (revisit), R6
+     - as above
+   * - ``latency``
+     - Relocks every lane at each of the ten bit offsets, each lane at a
+       different slot rotation, so that all forty combinations are seen, and
+       checks the reported offset and slot, the transmit latency and the
+       receive latency.
+     - R10
+     - as above
+
+The bench entry for the sign-off is::
+
+    {"top": "pcs_bank_tb", "files": ["model/pcs_model_pkg.sv", "tb/pcs_bank_tb.sv"],
+     "inc": [], "data": [], "timescale": "1ns/1ps", "seconds": 40,
+     "plusargs": ["+test=workload +seed=1", "+test=stop_restart +seed=1",
+                  "+test=resets +seed=1", "+test=speeds_stamps +seed=1",
+                  "+test=autoneg +seed=1", "+test=errors +seed=1",
+                  "+test=counters +seed=1", "+test=latency +seed=1",
+                  "+test=stop_restart +seed=2", "+test=resets +seed=2"]}
+
+Together the runs simulate about 215,000 core cycles, in about 24 seconds.
+
+Limits used by the checks
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Derivation
+   * - Transmit latency
+     - at most 8 cycles, the same for every port and frame
+     - specification
+   * - Receive latency, west pin to east pin
+     - 42 cycles at 1000 Mb/s, plus one byte time at 10 and 100 Mb/s
+     - 7 + 5 cycles of pipeline, 24 entries of buffer at the high mark,
+       3 cycles of commit and 3 of pointer crossing
+   * - Stop detection
+     - open frames end within 29 cycles of the cause
+     - 16 cycles to the flag, 5 of read pipeline, 8 of synchronizers and
+       register path
+   * - Resumption
+     - 2,000 cycles after the restart
+     - specification
+   * - QSGMII stamp offset
+     - spread at most 2 cycles, offset at most 17
+     - one cycle either side of a constant of at most 16
+
+The restart time is the acknowledge of the register write for software stops
+and resets, the rise of ``lane_lock`` for losses of lock, and the end of the
+pulse for a one-cycle pulse.
+
+Readings of the specification
+-----------------------------
+
+Where the specification can be read two ways, the testbench takes the reading
+below. A design that takes the other reading fails the run named.
+
+- ``tx_octets`` and ``rx_octets`` count every byte of a frame, preamble and
+  SFD included, as "every byte accepted with ``gmii_tx_en``" and "the bytes
+  taken from the buffer" say. Frame lengths for the length classes and
+  fragments count the bytes after the SFD. (``workload``, ``counters``)
+- At 10 and 100 Mb/s the QUSGMII stamp occupies the four bytes after the /S/
+  byte on receive as well as on transmit, each repeated like any byte.
+  (``speeds_stamps``)
+- ``LANE_RX_STATUS`` reports the line shift as offset (bits 5:2) and slot of
+  port 0 (bits 7:6). (every run)
+- ``gmii_rx_ce`` stays 1 at 1000 Mb/s while a lane is stopped, because the
+  port's core side is not in reset. (``stop_restart``, ``resets``)
+- Errors are counted while in sync, and the Clause 36 synchronization state
+  machine allows at most one bad code group in five without a loss of sync,
+  so the burst of R1 has that density, not one a cycle.
+
+Running it
+----------
+
+The sign-off builds the testbench with Verilator and runs each entry. To run
+one entry yourself, build the same files with ``verilator --binary --timing
+-DFUNCTIONAL``, the kit's two-port SRAM models
+(``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v`` with the two macro
+wrappers) and functional models of the three kit cells that the RTL
+instantiates (``tests/unit/lane_core/kit_cells.sv``), then run the binary
+with ``+test=NAME +seed=N +period_ns=8``. A build takes about six minutes,
+and each run two to four seconds.
+
+``tests/latency/run.sh`` builds and runs the latency split. It relocks every
+lane at each bit offset and slot rotation, by a loss of lock on even steps and
+by a software lane reset on odd ones. For every port it measures the lane
+edges from the capture of the word holding the /S/ to the buffer write of its
+entry (at most 7), and the core edges from the buffer read of that entry to
+the launch of the byte on ``gmii_rxd`` (at most 5). It also checks that the
+write pointer only steps by one, except that after a lane reset it may go back
+by at most four entries, those written before their commit (R4). The probe
+points are one list of macros at the top of the test. On the current RTL the
+worst cases are 6 lane cycles and 2 core cycles, and every one of the 160
+relocks rewinds the pointer by four entries.
+
+Open faults
+-----------
+
+These runs fail on the current RTL. Each is listed in ``tb/pending``.
+
+- The aligner moves a good boundary when all four ports of a lane are inside
+  frames. Random data forms false commas across two ports' code groups at
+  about 2.7 in 100 words, all six bits into a code group, so four of them
+  come without a real comma in between within about 150 words. All frames
+  of the lane are then cut. ``workload`` and ``stop_restart`` carry such
+  traffic and fail. The other runs keep slot 3 of each lane mostly idle, so
+  that they test what they are meant to.
+- A data code group in place of the K28.5 of an idle is not reported as a
+  false carrier (``errors``, port 10).
+- A /S/ that follows /T/ /R/ with no idle is delivered as a frame, not as a
+  false carrier (``errors``, port 13).
+- Bytes of a transmit frame that is dropped are not counted in
+  ``tx_octets``, both after a short gap (``errors``, port 13) and during
+  autonegotiation (``autoneg``, port 1).
+
+What is not covered
+-------------------
+
+- A frame from the switch that is already running when configuration sets
+  begin, which must be finished first.
+- The scan path, the clock gates' test inputs and ``test_mode``.
+- Insertion and deletion counts are bounded, not predicted, because the
+  buffer's fill at start-up is the design's own.
+- Gate-level and routed netlists are run by the sign-off, not by the project
+  scripts here.
+- The stop and restart run on the routed netlist with random start states
+  (R4's second half) is the sign-off's gate simulation of ``stop_restart``.
