@@ -139,9 +139,12 @@ testbench are named by their ``+test`` argument (see
        disparity). An aligner that follows any comma takes a wrong boundary
        and the lane hangs.
      - high
-     - The boundary moves only after four commas at the same bit position
-       with no comma at the current boundary in between. The slot map is
-       cleared when it moves.
+     - The boundary moves only while no slot of the lane is in sync, and
+       only after four commas at the same bit position with no comma at the
+       current boundary in between. The slot map is cleared when it moves.
+       The first version had only the four-comma rule, and the workload run
+       showed false commas moving a good boundary when all four ports were
+       inside frames.
      - ``errors`` (false comma across two ports)
    * - C3
      - With 1,522-byte frames, port 1's idle gap fell before port 0's first
