@@ -36,6 +36,7 @@ module pcs_lane_rx (
   logic [1:0]  realign;
   logic        restart;
   logic        settle;
+  logic        slot_sync;
 
   logic [51:0] slot_groups;
   logic [47:0] port_groups;
@@ -50,6 +51,7 @@ module pcs_lane_rx (
     .datapath_rst_n(datapath_rst_n),
     .align_rst_n(align_rst_n),
     .rx_word(rx_word),
+    .slot_sync(slot_sync),
     .aligned(aligned),
     .locked(status_boundary_locked),
     .moved(moved),
@@ -98,6 +100,9 @@ module pcs_lane_rx (
       .in_sync(slot_groups[13 * s + 12])
     );
   end
+
+  // Gather the sync state of the four slots
+  assign slot_sync = slot_groups[12] | slot_groups[25] | slot_groups[38] | slot_groups[51];
 
   // Map slots to ports
   pcs_rx_slot_map u_slot_map (

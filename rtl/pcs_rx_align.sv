@@ -4,6 +4,7 @@ module pcs_rx_align (
   input  logic        datapath_rst_n,
   input  logic        align_rst_n,
   input  logic [39:0] rx_word,
+  input  logic        slot_sync,
   output logic [39:0] aligned,
   output logic        locked,
   output logic        moved,
@@ -19,7 +20,9 @@ module pcs_rx_align (
   logic [9:0]  offset_select;
   logic [39:0] boundary_mask;
   logic        boundary_hit;
+  logic        sync_hold;
   logic [1:0]  comma_count [40];
+  logic [1:0]  comma_age [40];
   logic [39:0] fire;
   logic [9:0]  class_fire;
   logic [9:0]  class_first;
@@ -42,10 +45,12 @@ module pcs_rx_align (
       captured <= '0;
       aligned <= '0;
       comma_hit <= '0;
+      sync_hold <= 1'b0;
     end else begin
       captured <= rx_word;
       aligned <= aligned_next;
       comma_hit <= comma_hit_next;
+      sync_hold <= slot_sync;
     end
   end
 
@@ -63,7 +68,10 @@ module pcs_rx_align (
     end
   end
 
-  assign move = |class_fire;
+  // Hold the boundary while any slot is in sync. False commas across two ports'
+  // data can't move it then, and a boundary taken from them is left again because
+  // no slot syncs on it.
+  assign move = |class_fire & ~sync_hold;
 
   // Take the lowest offset when several fire together
   always_comb begin
@@ -78,11 +86,15 @@ module pcs_rx_align (
     end
   end
 
-  // Count commas per position and move the boundary
+  // Count commas per position and move the boundary. A count restarts after three words
+  // without a comma at its position. Idles and configuration sets repeat a comma at least
+  // every fourth word, while false commas in frame data are scattered, so they can't add up
+  // to a move in the long gaps between idles on every port.
   always_ff @(posedge clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       for (int p = 0; p < 40; p++) begin
         comma_count[p] <= 2'd0;
+        comma_age[p] <= 2'd0;
       end
       offset_select <= 10'b00_0000_0001;
       offset <= 4'd0;
@@ -90,10 +102,17 @@ module pcs_rx_align (
       moved <= 1'b0;
     end else begin
       for (int p = 0; p < 40; p++) begin
-        if (move | boundary_hit) begin
+        if (move | boundary_hit | sync_hold) begin
           comma_count[p] <= 2'd0;
         end else if (comma_hit[p]) begin
           comma_count[p] <= comma_count[p] + 2'd1;
+        end else if (comma_age[p] == 2'd3) begin
+          comma_count[p] <= 2'd0;
+        end
+        if (comma_hit[p]) begin
+          comma_age[p] <= 2'd0;
+        end else if (comma_age[p] != 2'd3) begin
+          comma_age[p] <= comma_age[p] + 2'd1;
         end
       end
       if (move) begin

@@ -72,6 +72,7 @@ module pcs_rx_read
   logic        false_carrier;
   logic        after_comma;
   logic        after_end;
+  logic        after_idle;
   logic        idle_done;
   logic [1:0]  config_left;
   logic [7:0]  config_low;
@@ -87,6 +88,8 @@ module pcs_rx_read
   logic        is_extend;
   logic        is_idle_data;
   logic        is_config_data;
+  logic        idle_end;
+  logic        start_allowed;
   logic        live;
   logic        reject_insert;
   logic        reject_start;
@@ -164,6 +167,11 @@ module pcs_rx_read
   assign is_idle_data = !entry_ctrl && (entry_byte == D5_6 || entry_byte == D16_2);
   assign is_config_data = !entry_ctrl && (entry_byte == D21_5 || entry_byte == D2_2);
 
+  // A /S/ starts a frame only right after an idle or a configuration set. An /I2/ pair that
+  // the write side removed counts as such an idle.
+  assign idle_end = !entry_no_sync && ((after_comma && is_idle_data) || (config_left == 2'd1 && !entry_ctrl));
+  assign start_allowed = after_idle || entry[ENTRY_IDLE_DELETED];
+
   // A 10 Mb/s frame start waits at least 16 cycles after it is first seen. A 1,530-byte
   // frame at 10 Mb/s drifts 15 cycles at 100 ppm, and the margin keeps its last byte
   // from overtaking the write side when the fill sits at the low mark.
@@ -173,10 +181,10 @@ module pcs_rx_read
   // costs exactly two idle cycles.
   assign live = entry_valid && !stopped;
   assign reject_insert = live && !in_frame && idle_done && fill_low;
-  assign reject_start = live && !in_frame && is_start && slow && !start_ready;
+  assign reject_start = live && !in_frame && is_start && start_allowed && slow && !start_ready;
   assign reject = reject_insert || reject_start;
   assign accept = live && !reject;
-  assign start_now = accept && !in_frame && is_start;
+  assign start_now = accept && !in_frame && is_start && start_allowed;
   assign rewind = reject || (start_now && slow);
 
   // Cut an open frame on a byte slot with no entry. A frame that a stop caught between
@@ -192,13 +200,13 @@ module pcs_rx_read
   assign frame_close = frame_entry && (is_end || is_comma || entry_no_sync);
   assign sfd_now = frame_entry && !sfd_seen && !entry_ctrl && !entry[ENTRY_STAMP_BYTE] && entry_byte == 8'hD5;
 
-  // Find false carrier outside frames
-  assign carrier_start = accept && !in_frame && !hunt && !entry_no_sync && !is_comma && !is_start
+  // Find false carrier outside frames, once an idle has shown where frames lie
+  assign carrier_start = accept && !in_frame && !hunt && !entry_no_sync && !is_comma && !start_now
                          && !after_comma && config_left == 2'd0 && !(after_end && is_extend);
 
   always_comb begin
     false_carrier_next = false_carrier;
-    if (stopped || (accept && (is_comma || is_start || entry_no_sync))) begin
+    if (stopped || start_now || (accept && (is_comma || entry_no_sync))) begin
       false_carrier_next = 1'b0;
     end else if (carrier_start) begin
       false_carrier_next = 1'b1;
@@ -264,6 +272,7 @@ module pcs_rx_read
       false_carrier <= 1'b0;
       after_comma <= 1'b0;
       after_end <= 1'b0;
+      after_idle <= 1'b0;
       idle_done <= 1'b0;
       config_left <= 2'd0;
       config_low <= 8'd0;
@@ -275,10 +284,11 @@ module pcs_rx_read
         in_frame <= 1'b0;
       end
 
-      // Deliver again only from a frame start after a stop, cut or loss of sync
+      // Hunt after a stop, cut or loss of sync until an idle or a frame start, because
+      // the reader may resume inside a frame
       if (stopped || underrun_cut || (accept && entry_no_sync)) begin
         hunt <= 1'b1;
-      end else if (start_now) begin
+      end else if (start_now || (accept && idle_end)) begin
         hunt <= 1'b0;
       end
 
@@ -303,10 +313,16 @@ module pcs_rx_read
         in_sync <= !entry_no_sync;
       end
 
-      if (accept) begin
+      // Forget the ordered set across a stop, because reads resume elsewhere
+      if (stopped) begin
+        after_comma <= 1'b0;
+        after_end <= 1'b0;
+        after_idle <= 1'b0;
+        config_left <= 2'd0;
+      end else if (accept) begin
         after_comma <= is_comma && !entry_no_sync;
         after_end <= (frame_entry && is_end) || (after_end && is_extend);
-        idle_done <= after_comma && is_idle_data;
+        after_idle <= idle_end;
         if (after_comma && is_config_data) begin
           config_left <= 2'd2;
         end else if (config_left != 2'd0 && !entry_ctrl && !entry_no_sync) begin
@@ -314,6 +330,10 @@ module pcs_rx_read
         end else begin
           config_left <= 2'd0;
         end
+      end
+
+      if (accept) begin
+        idle_done <= after_comma && is_idle_data;
         if (config_left == 2'd2) begin
           config_low <= entry_byte;
         end

@@ -66,6 +66,7 @@ module pcs_tx_port
   logic        frame_accepted;
   logic        frame_ended;
   logic        byte_accepted;
+  logic        byte_taken;
   logic        symbol_data;
   logic        symbol_control;
   logic [7:0]  symbol_byte;
@@ -177,7 +178,7 @@ module pcs_tx_port
   // Run the ordered sets. A frame starts in an even position after a whole idle, or in the odd
   // position that completes an idle with /S/ in the next one. A frame whose first byte comes
   // with configuration requested, or while the line still ends a frame or a configuration set,
-  // is dropped whole and not counted, because the fixed latency leaves no room to delay it.
+  // is dropped whole, because the fixed latency leaves no room to delay it. Only its octets count.
   assign frame_start = header_first && header_start;
 
   always_comb begin
@@ -268,6 +269,9 @@ module pcs_tx_port
 
   assign byte_accepted = header_first && header_en && (frame_accepted || line_state == LINE_FRAME);
 
+  // Count octets of dropped frames too, every byte sampled with tx_en
+  assign byte_taken = header_first && header_en;
+
   // Reset leaves the second half of an idle in the symbol register, so the line starts with a
   // whole idle at negative disparity
   always_ff @(posedge clk or negedge rst_n) begin
@@ -303,6 +307,7 @@ module pcs_tx_port
     .clk(clk),
     .rst_n(rst_n),
     .byte_accepted(byte_accepted),
+    .byte_taken(byte_taken),
     .frame_accepted(frame_accepted),
     .frame_ended(frame_ended),
     .byte_error(header_er),

@@ -3,6 +3,7 @@ module pcs_tx_stats (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       byte_accepted,
+  input  logic       byte_taken,
   input  logic       frame_accepted,
   input  logic       frame_ended,
   input  logic       byte_error,
@@ -71,7 +72,7 @@ module pcs_tx_stats (
       event_fragment <= 1'b0;
       event_length <= '0;
     end else begin
-      event_octet <= byte_accepted;
+      event_octet <= byte_taken;
       event_frame <= frame_accepted;
       event_error_frame <= frame_ended && error_seen;
       event_fragment <= frame_ended && (length < 11'd64);

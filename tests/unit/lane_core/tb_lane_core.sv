@@ -293,6 +293,9 @@ module tb_lane_core;
             record.start_addr = int'(write_ptr[p][7:0]);
             record.start_tod = cycle;
             record.written = 1'b1;
+          end
+          // Mark every /S/ written, a false start included, as the write side does
+          if (entry == ctrl(K27_7)) begin
             sof_toggle[p] <= ~sof_toggle[p];
           end
           do_write = 1'b1;
@@ -316,6 +319,16 @@ module tb_lane_core;
     end
   end
 
+  // Queue an /I2/, because a /S/ starts a frame only right after an idle
+  task automatic send_idle(input int p);
+    line_entry[p].push_back(ctrl(K28_5));
+    line_entry[p].push_back(data(D16_2));
+    repeat (2) begin
+      line_hold[p].push_back(1);
+      line_frame[p].push_back(null);
+    end
+  endtask
+
   // Queue a frame of the given length (bytes after the SFD) on a port
   task automatic send_frame(input int p, input int length, input int speed_div, input bit broadcast,
                             input bit multicast);
@@ -325,6 +338,7 @@ module tb_lane_core;
     record.length = length;
     record.stamp = $urandom();
     hold = speed_div;
+    send_idle(p);
     line_entry[p].push_back(ctrl(K27_7));
     line_hold[p].push_back(hold);
     line_frame[p].push_back(record);
@@ -379,6 +393,7 @@ module tb_lane_core;
     record = new();
     record.length = bytes_before;
     record.expect_error = 1'b1;
+    send_idle(p);
     line_entry[p].push_back(ctrl(K27_7));
     line_hold[p].push_back(1);
     line_frame[p].push_back(record);
@@ -404,6 +419,20 @@ module tb_lane_core;
     line_entry[p].push_back(data(8'h4A));
     line_hold[p].push_back(1);
     line_frame[p].push_back(null);
+  endtask
+
+  // Queue a /S/ straight after the previous frame's /T/ /R/, which is a false carrier
+  task automatic send_false_start(input int p);
+    line_entry[p].push_back(ctrl(K27_7));
+    repeat (4) begin
+      line_entry[p].push_back(data(8'h55));
+    end
+    line_entry[p].push_back(ctrl(K29_7));
+    line_entry[p].push_back(ctrl(K23_7));
+    repeat (7) begin
+      line_hold[p].push_back(1);
+      line_frame[p].push_back(null);
+    end
   endtask
 
   // Queue an idle whose second group carries a code error
@@ -541,10 +570,8 @@ module tb_lane_core;
         int length;
         good_frames[p]++;
         length = current[p].size() - 8;
-        if (length < 64) begin
-          expected_fragments[p]++;
-        end
-        if (length <= 64) expected_bins[p][0]++;
+        if (length < 64) expected_fragments[p]++;
+        else if (length == 64) expected_bins[p][0]++;
         else if (length <= 127) expected_bins[p][1]++;
         else if (length <= 255) expected_bins[p][2]++;
         else if (length <= 511) expected_bins[p][3]++;
@@ -840,6 +867,8 @@ module tb_lane_core;
     send_frame(1, 64, 1, 0, 0);
     send_code_error(1);
     send_frame(1, 70, 1, 1, 0);
+    send_false_start(1);
+    send_frame(1, 64, 1, 0, 0);
     send_frame(2, 64, 100, 0, 1);
     send_frame(3, 64, 10, 1, 0);
     send_frame(3, 100, 10, 0, 0);
@@ -970,7 +999,7 @@ module tb_lane_core;
       check_count(p, "rx_broadcast", STAT_RX_BROADCAST, expected_broadcast[p]);
       check_count(p, "rx_multicast", STAT_RX_MULTICAST, expected_multicast[p]);
       check_count(p, "rx_code_errors", STAT_RX_CODE_ERRORS, sent_code_errors[p]);
-      check_count(p, "rx_false_carriers", STAT_RX_FALSE_CARRIERS, p == 1 ? 1 : 0);
+      check_count(p, "rx_false_carriers", STAT_RX_FALSE_CARRIERS, p == 1 ? 2 : 0);
       check_count(p, "rx_idle_deletes", STAT_RX_IDLE_DELETES, sent_deletes[p]);
       if (lane_slow && event_count[p][STAT_RX_IDLE_INSERTS] == 0) begin
         fail($sformatf("port %0d: no idle insertion with a slow lane", p));

@@ -57,6 +57,7 @@ module tb_lane_rx;
   int          stamps [4];
   int          error_entries [4];
   int          read_lag;
+  bit          false_comma_run = 1'b0;
   int          reset_assert_edge;
   int          reset_release_edge;
 
@@ -507,7 +508,58 @@ module tb_lane_rx;
     end
   endtask
 
+  // Ports 0 and 1 send D21.3 at positive and D23.0 at negative disparity, which form a
+  // comma across their groups in every word. Ports 2 and 3 send random data at the same
+  // time, so that no comma arrives at the boundary and only the slots' sync holds it.
+  task automatic build_false_comma_streams(input int words, input int run_bytes);
+    for (int p = 0; p < 4; p++) begin
+      length[p] = 0;
+      port_rd[p] = 1'b0;
+      for (int i = 0; i < 16 + 2 * p; i++) begin
+        push_idle(p);
+      end
+      push(p, K27_7, 1, 1, 1, 0, 0);
+      for (int i = 1; i < 7; i++) begin
+        push(p, 8'h55, 0, 1, 1, 0, 0);
+      end
+      push(p, 8'hD5, 0, 1, 1, 0, 0);
+      if (p < 2 && port_rd[p] == 1'(p)) begin
+        push(p, 8'h03, 0, 1, 1, 0, 0);
+      end
+      for (int i = 0; i < run_bytes; i++) begin
+        if (p == 0) push(p, 8'h75, 0, 1, 1, 0, 0);
+        else if (p == 1) push(p, 8'h17, 0, 1, 1, 0, 0);
+        else push(p, 8'($urandom()), 0, 1, 1, 0, 0);
+      end
+      push(p, K29_7, 1, 0, 1, 0, 0);
+      push(p, K23_7, 1, 0, 1, 0, 0);
+      if (length[p] % 2 == 1) begin
+        push(p, K23_7, 1, 0, 1, 0, 0);
+      end
+      while (length[p] < words + 16) begin
+        push_idle(p);
+      end
+    end
+  endtask
+
+  // Count commas off the code group boundary at the pins
+  function automatic int false_commas_at_pins(input int words);
+    int count = 0;
+    logic [79:0] window;
+    for (int n = 0; n < words; n++) begin
+      window = {pin_word(n + 1), pin_word(n)};
+      for (int i = 0; i < 40; i++) begin
+        if ((window[i +: 7] == 7'b1111100 || window[i +: 7] == 7'b0000011) && (i + 40 - shift_of(n)) % 10 != 0) count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic build_streams(input int words, input logic [7:0] speeds, input bit with_stamps);
+    if (false_comma_run) begin
+      build_false_comma_streams(words, words - 200);
+      return;
+    end
     for (int p = 0; p < 4; p++) begin
       int copies = (speeds[2 * p +: 2] == SPEED_10) ? 100 : (speeds[2 * p +: 2] == SPEED_100) ? 10 : 1;
       length[p] = 0;
@@ -750,6 +802,16 @@ module tb_lane_rx;
     run_position(17, SLOW_WORDS, 8'b10_00_10_10, 1'b0, 3, 0, -1);
     $display("bit slip from shift 23 to 6");
     run_position(23, WORDS, 8'hAA, 1'b0, 3, 0, 6);
+    $display("false commas across ports 0 and 1 at shift 12");
+    false_comma_run = 1'b1;
+    run_position(12, WORDS, 8'hAA, 1'b0, 30, 0, -1);
+    begin
+      int count;
+      count = false_commas_at_pins(WORDS);
+      $display("false commas at the pins: %0d", count);
+      if (count < 400) fail("the stream formed too few false commas");
+    end
+    false_comma_run = 1'b0;
     if (total_deletions == 0) fail("no idle pair was deleted");
     if (total_stamps == 0) fail("no stamp flag was checked");
     if (errors == 0) begin

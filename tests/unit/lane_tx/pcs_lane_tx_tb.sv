@@ -527,6 +527,11 @@ module pcs_lane_tx_tb;
       held_edge[p] = m - LATENCY;
     end
 
+    // Count the octets of every frame sampled, dropped ones included
+    if (taken && record_rise[p][r]) begin
+      expected_events[p][1] += frame_octets[p][held_frame[p] % MAX_FRAMES];
+    end
+
     // Expected group: kind 0 ends an idle, 1 data, 2 control
     mode_in = mode[p];
     expect_kind = 2;
@@ -542,7 +547,6 @@ module pcs_lane_tx_tb;
               current_frame[p] = held_frame[p];
               frames_odd[p]++;
               expected_events[p][7]++;
-              expected_events[p][1] += frame_octets[p][held_frame[p] % MAX_FRAMES];
             end else begin
               frames_dropped_config[p]++;
             end
@@ -554,7 +558,6 @@ module pcs_lane_tx_tb;
           start_index[p] = held_index[p];
           frames_even[p]++;
           expected_events[p][7]++;
-          expected_events[p][1] += frame_octets[p][held_frame[p] % MAX_FRAMES];
           note_latency(1'b0, m - frame_rise_edge[p][held_frame[p] % MAX_FRAMES]);
         end else begin
           if (taken && record_rise[p][r]) begin
