@@ -179,14 +179,15 @@ Alignment and slot map
 
 The aligner looks for the comma pattern (0011111 or 1100000 in bits a to
 f and i) at each of the 40 bit positions of every word. It moves to a new
-position only while no slot of the lane is in sync, and only after four
-commas at that same position with no comma at the current boundary in
-between. The first lock after a reset follows the same rule. A comma at any
-slot of the current boundary clears the count. Data can form a false comma
-across two ports' code groups, about three times in a hundred words when
-every port is inside a frame. Such commas can't move a boundary on which any
-slot is in sync, and a boundary taken from them is left again, because no
-slot can sync on it.
+position only while no slot of the lane is in sync, and only after three
+commas at that same position, each at most four words after the one before.
+Idles and configuration sets repeat a comma in their slot every two or four
+words. The first lock after a reset follows the same rule. Data can form a
+false comma across two ports' code groups, about three times in a hundred
+words when every port is inside a frame, but such commas are scattered and
+seldom repeat at one position within four words. They can't move a boundary
+on which any slot is in sync, and a boundary taken from them is left again,
+because no slot can sync on it.
 
 The slot map is set when two K28.1 in a row are seen in the same slot. It is
 cleared whenever the boundary moves. Boundary and slot map are kept through
@@ -198,7 +199,10 @@ Decode and synchronization
 
 Each slot has its own running disparity and its own synchronization state
 machine (Clause 36, figure 36-9), and these run as soon as the boundary is
-known, before the slot map. The state moves with its slot to the port that
+known, before the slot map. The slot whose commas moved the boundary starts
+its state machine with two of those commas counted, so it acquires sync on
+its next comma. A port therefore needs four commas of one idle gap to find
+the boundary and sync, and a 12-byte gap holds five. The state moves with its slot to the port that
 the slot map gives. A slot's running disparity is seeded by the comma on
 which it acquires synchronization, and again after every loss and regain
 (reference document on the USB 3.0 physical layer, section 6.3.2, rules 2

@@ -253,14 +253,18 @@ transmit continues. When the heartbeat moves again, each reader skips to the
 synchronized write pointer and delivers from the next frame start in sync.
 
 Resumption after a loss of lock takes the datapath reset (2 synchronizer
-cycles and 16 hold cycles), the boundary (four commas at one position,
-eight cycles in an idle gap), the per-slot synchronization (three commas)
-and the slot map (two K28.1 in port 0's idles). The longest wait is for an
-idle gap on every port. With frames of up to 1,522 bytes and a 12-cycle
-minimum gap, every port has had a gap within about 1,540 cycles, and each
-port needs only its own gap because synchronization runs per slot. Port 0's
-gap sets the slot map. Every frame starting after that is delivered, so the
-2,000-cycle bound holds.
+cycles and 16 hold cycles), the boundary, the per-slot synchronization and the
+slot map. The boundary moves after three commas at one position, and the slot
+that gave them starts its synchronization with two of them counted, so one
+idle gap with four commas sets both. A 12-byte gap holds five commas (after
+/T/ and /R/), which leaves one to spare. The longest wait is for an idle gap
+on every port. With frames of up to 1,522 bytes and a 12-cycle minimum gap,
+every port has had a gap within about 1,540 cycles, and each port needs only
+its own gap because synchronization runs per slot. Port 0's gap sets the slot
+map. Every frame starting after that is delivered, so the 2,000-cycle bound
+holds. The first aligner needed four commas for the boundary and three more
+for synchronization, more than one gap holds, and the ``stop_restart`` run
+showed a port missing the bound after a relock.
 
 Transmit path
 -------------
