@@ -33,6 +33,8 @@ module pcs_lane_rx (
 
   logic [39:0] aligned;
   logic        moved;
+  logic [7:0]  credit;
+  logic [7:0]  credit_held;
   logic [1:0]  realign;
   logic        restart;
   logic        settle;
@@ -55,15 +57,20 @@ module pcs_lane_rx (
     .aligned(aligned),
     .locked(status_boundary_locked),
     .moved(moved),
+    .credit(credit),
     .offset(status_offset)
   );
 
-  // Track the groups still in flight from the old boundary after a move
+  // Track the two groups still in flight from the old boundary after a move. Each
+  // slot's credit lands with the second of them, so its next comma, two words after
+  // the last at the earliest, meets a machine that already counts those commas.
   always_ff @(posedge lane_clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       realign <= 2'b00;
+      credit_held <= 8'h00;
     end else begin
       realign <= {realign[0], moved};
+      credit_held <= credit;
     end
   end
 
@@ -79,6 +86,7 @@ module pcs_lane_rx (
     pcs_rx_decode u_decode (
       .clk(lane_clk),
       .rst_n(datapath_rst_n),
+      .restart(restart),
       .group(aligned[10 * s +: 10]),
       .symbol(slot_groups[13 * s +: 8]),
       .control(slot_groups[13 * s + 8]),
@@ -94,6 +102,7 @@ module pcs_lane_rx (
       .clk(lane_clk),
       .rst_n(datapath_rst_n),
       .restart(restart),
+      .credit(credit_held[2 * s +: 2]),
       .comma(comma),
       .invalid(invalid),
       .data(data),

@@ -8,6 +8,7 @@ module pcs_rx_align (
   output logic [39:0] aligned,
   output logic        locked,
   output logic        moved,
+  output logic [7:0]  credit,
   output logic [3:0]  offset
 );
 
@@ -26,6 +27,8 @@ module pcs_rx_align (
   logic [39:0] fire;
   logic [9:0]  class_fire;
   logic [9:0]  class_first;
+  logic [7:0]  slot_credit;
+  logic [2:0]  seen;
   logic        move;
   logic [3:0]  offset_next;
 
@@ -58,10 +61,10 @@ module pcs_rx_align (
   assign boundary_mask = {4{offset_select}};
   assign boundary_hit = locked & |(comma_hit & boundary_mask);
 
-  // Fire on the fourth comma at one position
+  // Fire on the third comma at one position
   always_comb begin
     for (int p = 0; p < 40; p++) begin
-      fire[p] = comma_hit[p] & (comma_count[p] == 2'd3) & ~boundary_hit;
+      fire[p] = comma_hit[p] & (comma_count[p] == 2'd2) & ~boundary_hit;
     end
     for (int j = 0; j < 10; j++) begin
       class_fire[j] = fire[j] | fire[j + 10] | fire[j + 20] | fire[j + 30];
@@ -86,6 +89,21 @@ module pcs_rx_align (
     end
   end
 
+  // Credit each slot with the commas already seen at its position of the new
+  // boundary, at most two, so an idle gap that straddles the move is not lost
+  always_comb begin
+    slot_credit = '0;
+    seen = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 10; j++) begin
+        if (class_first[j]) begin
+          seen = 3'(comma_count[10 * s + j]) + 3'(comma_hit[10 * s + j]);
+          slot_credit[2 * s +: 2] = (seen >= 3'd2) ? 2'd2 : seen[1:0];
+        end
+      end
+    end
+  end
+
   // Count commas per position and move the boundary. A count restarts after three words
   // without a comma at its position. Idles and configuration sets repeat a comma at least
   // every fourth word, while false commas in frame data are scattered, so they can't add up
@@ -100,6 +118,7 @@ module pcs_rx_align (
       offset <= 4'd0;
       locked <= 1'b0;
       moved <= 1'b0;
+      credit <= 8'h00;
     end else begin
       for (int p = 0; p < 40; p++) begin
         if (move | boundary_hit | sync_hold) begin
@@ -121,6 +140,7 @@ module pcs_rx_align (
         locked <= 1'b1;
       end
       moved <= move;
+      credit <= move ? slot_credit : 8'h00;
     end
   end
 

@@ -2,6 +2,7 @@
 module pcs_rx_decode (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       restart,
   input  logic [9:0] group,
   output logic [7:0] symbol,
   output logic       control,
@@ -55,6 +56,8 @@ module pcs_rx_decode (
   logic       table_sets;
 
   logic       disparity_positive;
+  logic       disparity_known;
+  logic       valid_column;
   logic       valid_now;
 
   // Split into abcdei and fghj, first bit on the left
@@ -253,8 +256,11 @@ module pcs_rx_decode (
     end
   end
 
-  // Check against the running disparity
-  assign valid_now = disparity_positive ? table_valid_plus : table_valid_minus;
+  // Check against the running disparity. Until a comma has seeded it after a
+  // reset or a move, a group of either column is taken, because the groups
+  // before it may have been decoded at another boundary.
+  assign valid_column = disparity_positive ? table_valid_plus : table_valid_minus;
+  assign valid_now = disparity_known ? valid_column : (table_valid_minus | table_valid_plus);
   assign invalid = ~valid_now;
   assign comma = table_comma;
   assign data = valid_now & ~table_control;
@@ -264,6 +270,7 @@ module pcs_rx_decode (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disparity_positive <= 1'b0;
+      disparity_known <= 1'b0;
       symbol <= 8'h00;
       control <= 1'b0;
       code_error <= 1'b0;
@@ -272,6 +279,11 @@ module pcs_rx_decode (
     end else begin
       if (table_forces) begin
         disparity_positive <= table_sets;
+      end
+      if (restart) begin
+        disparity_known <= 1'b0;
+      end else if (table_comma) begin
+        disparity_known <= 1'b1;
       end
       symbol <= valid_now ? table_byte : K28_4;
       control <= table_control | ~valid_now;

@@ -3,6 +3,7 @@ module pcs_rx_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic restart,
+  input  logic [1:0] credit,
   input  logic comma,
   input  logic invalid,
   input  logic data,
@@ -55,8 +56,14 @@ module pcs_rx_sync (
       SYNC_ACQUIRED_4A: state_next = bad ? LOSS_OF_SYNC : (good_run ? SYNC_ACQUIRED_3 : SYNC_ACQUIRED_4A);
       default: state_next = LOSS_OF_SYNC;
     endcase
+
+    // Start with the commas that the aligner already counted at this slot
     if (restart) begin
-      state_next = LOSS_OF_SYNC;
+      case (credit)
+        2'd2: state_next = ACQUIRE_SYNC_2;
+        2'd1: state_next = ACQUIRE_SYNC_1;
+        default: state_next = LOSS_OF_SYNC;
+      endcase
     end
   end
 
@@ -68,6 +75,9 @@ module pcs_rx_sync (
       COMMA_DETECT_3: rx_even_next = 1'b1;
       default: rx_even_next = ~rx_even;
     endcase
+    if (restart & |credit) begin
+      rx_even_next = 1'b0;
+    end
     case (state_next)
       SYNC_ACQUIRED_2: good_count_next = 2'd0;
       SYNC_ACQUIRED_3: good_count_next = 2'd0;

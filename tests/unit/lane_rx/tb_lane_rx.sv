@@ -9,6 +9,7 @@ module tb_lane_rx;
   localparam int MAX_GROUPS = 8192;
   localparam int WORDS = 700;
   localparam int SLOW_WORDS = 3200;
+  localparam int RELOCK_WORDS = 1100;
 
   // Design under test
   logic        lane_clk = 1'b0;
@@ -58,6 +59,11 @@ module tb_lane_rx;
   int          error_entries [4];
   int          read_lag;
   bit          false_comma_run = 1'b0;
+  bit          relock_run = 1'b0;
+  int          relock_word = -1;
+  int          gap_rank [4];
+  int          gap_last [4];
+  int          gap_checks;
   int          reset_assert_edge;
   int          reset_release_edge;
 
@@ -287,6 +293,7 @@ module tb_lane_rx;
   pcs_rx_decode probe (
     .clk(lane_clk),
     .rst_n(probe_rst_n),
+    .restart(1'b0),
     .group(probe_group),
     .symbol(probe_symbol),
     .control(probe_control),
@@ -542,6 +549,45 @@ module tb_lane_rx;
     end
   endtask
 
+  // Send a frame of random data whose /T/ lands near the given group
+  task automatic push_clean_frame(input int p, input int end_group);
+    push(p, K27_7, 1, 1, 1, 0, 0);
+    for (int i = 1; i < 7; i++) begin
+      push(p, 8'h55, 0, 1, 1, 0, 0);
+    end
+    push(p, 8'hD5, 0, 1, 1, 0, 0);
+    while (length[p] < end_group) begin
+      push(p, 8'($urandom()), 0, 1, 1, 0, 0);
+    end
+    push(p, K29_7, 1, 0, 1, 0, 0);
+    push(p, K23_7, 1, 0, 1, 0, 0);
+    if (length[p] % 2 == 1) begin
+      push(p, K23_7, 1, 0, 1, 0, 0);
+    end
+  endtask
+
+  // Every port is inside a long frame at the relock and then has one minimum gap of
+  // five idles, at the time its rank gives. No other comma reaches the pins until the
+  // last of these gaps has passed.
+  task automatic build_relock_streams(input int words);
+    for (int p = 0; p < 4; p++) begin
+      length[p] = 0;
+      port_rd[p] = 1'b0;
+      for (int i = 0; i < 16 + 2 * p; i++) begin
+        push_idle(p);
+      end
+      push_clean_frame(p, relock_word + 120 + 130 * gap_rank[p]);
+      for (int i = 0; i < 5; i++) begin
+        push_idle(p);
+      end
+      gap_last[p] = length[p] - 1;
+      push_clean_frame(p, relock_word + 120 + 130 * 4 + 20);
+      while (length[p] < words + 16) begin
+        push_idle(p);
+      end
+    end
+  endtask
+
   // Count commas off the code group boundary at the pins
   function automatic int false_commas_at_pins(input int words);
     int count = 0;
@@ -558,6 +604,10 @@ module tb_lane_rx;
   task automatic build_streams(input int words, input logic [7:0] speeds, input bit with_stamps);
     if (false_comma_run) begin
       build_false_comma_streams(words, words - 200);
+      return;
+    end
+    if (relock_run) begin
+      build_relock_streams(words);
       return;
     end
     for (int p = 0; p < 4; p++) begin
@@ -693,6 +743,23 @@ module tb_lane_rx;
     heartbeat_previous = heartbeat_gray;
   end
 
+  // Check each port at the last group of its gap, or of port 0's gap where that comes
+  // later, because no port shows sync before the slot map is set
+  task automatic check_gap_sync(input int shift);
+    if (edge_index == reset_release_edge + 10 && status_port_sync != 4'h0) begin
+      fail($sformatf("relock: ports %b still in sync inside their frames", status_port_sync));
+    end
+    for (int p = 0; p < 4; p++) begin
+      int window = gap_last[p] + (10 * p + shift) / 40;
+      if (window < gap_last[0]) window = gap_last[0];
+      if (edge_index == window + 5) begin
+        gap_checks++;
+        if (!status_port_sync[p]) fail($sformatf("relock: port %0d not in sync at the end of its gap", p));
+        else $display("relock: port %0d in sync at the end of its gap, edge %0d", p, edge_index);
+      end
+    end
+  endtask
+
   // Run the stream at one shift, with optional resets and a slip
   task automatic run_position(input int shift, input int words, input logic [7:0] speeds, input bit with_stamps,
                               input int lag, input int resets, input int slip_to);
@@ -751,6 +818,22 @@ module tb_lane_rx;
         datapath_rst_n = 1'b1;
         resets--;
         if (heartbeat_still < 16) fail($sformatf("heartbeat stopped only %0d cycles", heartbeat_still));
+      end
+      // Relock inside the frames: align and datapath resets together at a random phase
+      if (relock_run && w == relock_word) begin
+        realtime phase = $urandom_range(5, 795) * 0.01;
+        #(phase);
+        align_rst_n = 1'b0;
+        datapath_rst_n = 1'b0;
+        reset_assert_edge = edge_index;
+        repeat (20) @(posedge lane_clk);
+        reset_release_edge = edge_index;
+        #0.5;
+        align_rst_n = 1'b1;
+        datapath_rst_n = 1'b1;
+      end
+      if (relock_run && reset_release_edge > 0) begin
+        check_gap_sync(shift);
       end
       if (slip_to >= 0 && w == words / 2) begin
         slip_word = edge_index + 1;
@@ -812,6 +895,19 @@ module tb_lane_rx;
       if (count < 400) fail("the stream formed too few false commas");
     end
     false_comma_run = 1'b0;
+    $display("relock inside frames, then one minimum gap a port, port 0's first, at shift 7");
+    relock_run = 1'b1;
+    relock_word = 300;
+    gap_rank = '{0, 1, 2, 3};
+    gap_checks = 0;
+    run_position(7, RELOCK_WORDS, 8'hAA, 1'b0, 30, 0, -1);
+    if (gap_checks != 4) fail($sformatf("relock: %0d of 4 ports checked", gap_checks));
+    $display("relock with port 2's gap first and port 0's second, at shift 26");
+    gap_rank = '{1, 3, 0, 2};
+    gap_checks = 0;
+    run_position(26, RELOCK_WORDS, 8'hAA, 1'b0, 3, 0, -1);
+    if (gap_checks != 4) fail($sformatf("relock: %0d of 4 ports checked", gap_checks));
+    relock_run = 1'b0;
     if (total_deletions == 0) fail("no idle pair was deleted");
     if (total_stamps == 0) fail("no stamp flag was checked");
     if (errors == 0) begin
