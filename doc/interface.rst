@@ -199,9 +199,10 @@ Decode and synchronization
 
 Each slot has its own running disparity and its own synchronization state
 machine (Clause 36, figure 36-9), and these run as soon as the boundary is
-known, before the slot map. The slot whose commas moved the boundary starts
-its state machine with two of those commas counted, so it acquires sync on
-its next comma. A port therefore needs four commas of one idle gap to find
+known, before the slot map. When the boundary moves, every slot starts its state
+machine with the commas already seen at its position of the new boundary
+counted, at most two, so the slot whose commas moved the boundary acquires
+sync on its next comma, and a gap that straddles the move is not lost. A port therefore needs four commas of one idle gap to find
 the boundary and sync, and a 12-byte gap holds five. The state moves with its slot to the port that
 the slot map gives. A slot's running disparity is seeded by the comma on
 which it acquires synchronization, and again after every loss and regain
