@@ -105,7 +105,7 @@
       "+test=errors +seed=1",
       "+test=counters +seed=1",
       "+test=latency +seed=1",
-      "+test=stop_restart +seed=2",
+      "+test=stop_restart +seed=4",
       "+test=resets +seed=2"
     ],
     "timescale": "1ns/1ps"

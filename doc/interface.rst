@@ -267,7 +267,8 @@ rely on the number of idle cycles between two received frames.
 Speeds and replication
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At 1000 Mb/s ``gmii_rx_ce`` is 1 in every cycle out of reset. At 100 Mb/s the
+At 1000 Mb/s ``gmii_rx_ce`` rises on every port in the same cycle, at most
+8 cycles after the core reset ends, and then stays 1. At 100 Mb/s the
 far end repeats each byte of the GMII stream ten times and at 10 Mb/s one
 hundred times, idles included. The receiver keeps one copy of each byte and
 marks the cycle that carries it with ``gmii_rx_ce``, one cycle in ten (or a
@@ -335,7 +336,8 @@ A lane stops when ``lane_lock`` falls (the CDR may then stop its clock), when
 every lane reset, however short, is handled the same way:
 
 1. The core side sets ``LANE_RX_STATUS.stopped`` within 16 ``core_clk``
-   cycles of the lane's last clock edge.
+   cycles of the lane's last clock edge. A pause of the lane clock shorter
+   than 6 ``core_clk`` cycles is never flagged and loses no data.
 2. From then on each of the lane's ports ends an open frame with
    ``gmii_rx_er``, delivers no bytes, generates no receive counter events
    except those of the cut frame, and keeps its transmit side running.
@@ -401,6 +403,8 @@ Each port runs Clause 37 autonegotiation with the SGMII link timer
 ``AN_ADVERT`` (default 0x4001) and takes the partner's word into
 ``AN_PARTNER``. When it completes, the port's speed is taken from bits 11:10
 of the partner's word (00 for 10 Mb/s, 01 for 100 Mb/s, 10 for 1000 Mb/s).
+The reserved code 11, from the partner or forced in ``PORT_CONFIG``, runs
+the port at 1000 Mb/s.
 Configuration sets received after completion restart it.
 
 Registers

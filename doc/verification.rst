@@ -92,7 +92,11 @@ Runs
 
 Each run is selected by ``+test=NAME`` and ``+seed=N``. The sign-off adds
 ``+period_ns=8``. Every run has a watchdog (``+watchdog_ns``, default 2 ms),
-prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. In every
+run all four slots of every lane carry frames, and ``tod`` starts 1,000 to
+8,000 cycles before it wraps, so that every stamp bit is seen at 1 and at 0.
+The register host holds ``reg_req`` for one more cycle after ``reg_ack`` in
+about half of the accesses.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +109,8 @@ prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - All 16 ports at 1000 Mb/s both ways for about 5,000 cycles of traffic,
        random frames of 64 to 1,522 bytes with gaps of 12 bytes, lanes 0 and 2
        in QUSGMII, far ends at +100 ppm (lanes 0 and 1) and -100 ppm (lanes 2
-       and 3). Gives the activity for power.
+       and 3). All 512 counters are read at the end and compared with the
+       model. Gives the activity for power.
      - R8 (stamps at both ppm extremes)
      - ``port_bytes_per_cycle``, ``tx_latency_cycles``,
        ``rx_latency_min_cycles``, ``rx_latency_max_cycles``,
@@ -127,49 +132,62 @@ prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - Each reset alone in mid-traffic: ``core_rst_n``, ``reg_rst_n`` during a
        counter read, a software lane reset, a one-cycle ``lane_lock`` low.
        Each is followed by a register access in the first cycle after it
-       ends. After the core reset the first access is a counter read, then
-       the reset values of the registers are read.
+       ends. After the core reset three counters are read back to back, the
+       first of them entry 254, which the initial sweep serves last, so its
+       acknowledge waits for the end of the sweep. Every port must then
+       strobe at 1000 Mb/s, all ports in the same cycle. The reset values of
+       the registers are read after that.
      - R5, R6, R7, R2
      - as above
    * - ``speeds_stamps``
-     - Forced 10 and 100 Mb/s ports with replication and strobes, QUSGMII
-       headers both ways at all speeds, QSGMII stamps at both ppm extremes,
-       frames starting on an odd code group in QUSGMII.
+     - Forced 10 and 100 Mb/s ports with replication and strobes, one port of
+       each speed on every lane and each speed on every slot index across the
+       lanes, QUSGMII headers both ways at all speeds, QSGMII stamps at both
+       ppm extremes, frames starting on an odd code group in QUSGMII.
      - R8
      - as above
    * - ``autoneg``
-     - Clause 37 on the four ports of lane 0 against a partner model with a
-       400-cycle link timer. Both ends restart together and the lane loses
-       lock while only configuration sets flow, so the slot map must come
-       from K28.1 in configuration sets. Speeds 1000, 100, 10 and 1000 come
-       from the partners' words, then a frame each way at those speeds, then
-       a restart by configuration sets received after completion, with a
-       frame from the switch that must be dropped while they are sent.
+     - Clause 37 on all 16 ports against partner models with a 400-cycle link
+       timer. Both ends restart together and lane 0 loses lock while only
+       configuration sets flow, so the slot map must come from K28.1 in
+       configuration sets. The partners offer 1000, 100 and 10 Mb/s on every
+       lane, then frames flow each way at those speeds. Every partner then
+       restarts, and two frames from the switch on every port, started at
+       either parity, must be dropped while configuration sets are sent. A
+       core reset follows, after which every port strobes at 1000 Mb/s from
+       the same cycle.
      - K28.1 in configuration sets, no deadlock
      - as above
    * - ``errors``
-     - Code errors, disparity errors and /V/ inside frames; a burst on all
+     - Code errors, disparity errors and /V/ inside frames; bursts on every
+       port of two bad groups in a row, three two apart and three in a row,
+       which keep sync, and of four three apart and four in a row, which must
+       lose sync and end the frame with ``gmii_rx_er``; a burst on all
        eight ports of the first counter bank; back-to-back fragments every 6
-       cycles and 8-byte fragments every 28 cycles; sync loss and regain;
-       a false carrier; a /S/ right after /T/ /R/; transmit frames after gaps
-       of 1 to 4 bytes; 600 false commas from port 8's D21.3 at positive
-       disparity before port 9's D23.0 at negative disparity; a lane restart
-       on a clean stream.
+       cycles and 8-byte fragments every 28 cycles on every port; sync loss
+       and regain; a false carrier; a /S/ right after /T/ /R/; transmit
+       frames after gaps of 1 to 4 bytes; 600 false commas from port 8's
+       D21.3 at positive disparity before port 9's D23.0 at negative
+       disparity; a lane restart on a clean stream.
      - R1, R12, false comma across two ports
      - as above
    * - ``counters``
-     - All 32 counters of ports 0, 7, 9 and 15 after frames of every length
-       class, broadcast and multicast, with errors, both ways; clears;
-       reads and clears while octets arrive every cycle; other registers,
-       unused addresses and read-only writes.
+     - Every length class, broadcast and multicast, errors, both ways on all
+       16 ports, and frames of 2,047 and 2,100 bytes; a link timer of 32,800
+       cycles on port 11, during which the port must send only zero
+       configuration words; ``PORT_CONFIG`` read back on every port; all 512
+       counters read and compared; clears; reads and clears while octets
+       arrive every cycle; other registers, unused addresses and read-only
+       writes.
      - R1 (revisit), R6
      - as above
    * - ``latency``
      - Relocks every lane at each of the ten bit offsets, each lane at a
        different slot rotation, so that all forty combinations are seen, and
        checks the reported offset and slot, the transmit latency and the
-       receive latency.
-     - R10
+       receive latency. No code or disparity error may be counted on any
+       port after the relocks.
+     - R10, R12
      - as above
 
 The bench entry for the sign-off is::
@@ -180,9 +198,59 @@ The bench entry for the sign-off is::
                   "+test=resets +seed=1", "+test=speeds_stamps +seed=1",
                   "+test=autoneg +seed=1", "+test=errors +seed=1",
                   "+test=counters +seed=1", "+test=latency +seed=1",
-                  "+test=stop_restart +seed=2", "+test=resets +seed=2"]}
+                  "+test=stop_restart +seed=4", "+test=resets +seed=2"]}
 
-Together the runs simulate about 215,000 core cycles, in about 24 seconds.
+Together the runs simulate about 261,000 core cycles, in about 29 seconds
+(``counters`` is the longest, at about 5 seconds).
+
+Coverage and mutants
+--------------------
+
+The sign-off's coverage and mutant checks need every run to pass. While
+``stop_restart`` with seed 4 fails (see below), they are measured on the
+other nine runs, so the figures below are not sign-off figures.
+
+The mutant figures were taken with the bench before two later additions
+(four bad groups in a row and the longer request hold), which passed on the
+RTL but were not measured against the mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - Lines
+     - 99.1 % (1,335 of 1,347)
+     - 90 %
+   * - Branches
+     - 98.1 % (635 of 647)
+     - 90 %
+   * - Mutants, all modules
+     - 24 of 30 caught
+     - 26
+   * - Mutants, control logic
+     - 14 of 20 caught
+     - 14
+
+The mutants left alive need these tests:
+
+- The scan clock input of a root clock mux and the test enable of a lane
+  clock gate need the scan shift simulation (see below).
+- A pause of 4 to 7 cycles of a lane clock while it is locked, which the
+  specification does not yet rule on.
+- Counting commas per bit position (``pcs_rx_align.sv``, lanes 1 and 3)
+  needs relocks at more of the forty positions on each lane, with a
+  previous boundary elsewhere.
+- The speed of a port that is not reset needs an observable effect in the
+  first cycles after the core reset, which the strobes do not show.
+- The write side's view of the read pointer on port 15 needs idle deletions
+  on that port, so a far end faster than the core clock on lane 3.
+- Port 14 at 10 or 100 Mb/s, which no run sets.
+- A /S/ right after a configuration set on port 6, and a configuration set
+  with a control group among its data groups on port 4.
+- A frame from the switch whose first byte comes in the cycle in which
+  configuration sets begin, at an odd position, on port 3.
 
 Limits used by the checks
 -------------------------
@@ -235,6 +303,17 @@ below. A design that takes the other reading fails the run named.
 - Errors are counted while in sync, and the Clause 36 synchronization state
   machine allows at most one bad code group in five without a loss of sync,
   so the burst of R1 has that density, not one a cycle.
+- A frame ended by a loss of sync counts as a received frame, an error frame
+  and, when it ends before 64 bytes after the SFD, a fragment, but not as a
+  cut frame. Its closing cycle may or may not count in ``rx_octets``, and
+  the bad group that loses sync may or may not count as a code error.
+  (``errors``)
+- Every port leaves the core reset at 1000 Mb/s, because ``PORT_CONFIG``
+  resets to autonegotiation on with a forced 1000 Mb/s and no negotiation
+  has completed. All ports of the bank leave the reset in one cycle, so
+  ``gmii_tx_ce`` rises on every port in the same cycle and stays 1. The
+  same holds for ``gmii_rx_ce``, which rises a few cycles after
+  ``gmii_tx_ce`` because of the read pipeline. (``resets``, ``autoneg``)
 
 Running it
 ----------
@@ -265,27 +344,37 @@ Open faults
 
 These runs fail on the current RTL. Each is listed in ``tb/pending``.
 
-- The aligner moves a good boundary when all four ports of a lane are inside
-  frames. Random data forms false commas across two ports' code groups at
-  about 2.7 in 100 words, all six bits into a code group, so four of them
-  come without a real comma in between within about 150 words. All frames
-  of the lane are then cut. ``workload`` and ``stop_restart`` carry such
-  traffic and fail. The other runs keep slot 3 of each lane mostly idle, so
-  that they test what they are meant to.
-- A data code group in place of the K28.5 of an idle is not reported as a
-  false carrier (``errors``, port 10).
-- A /S/ that follows /T/ /R/ with no idle is delivered as a frame, not as a
-  false carrier (``errors``, port 13).
-- Bytes of a transmit frame that is dropped are not counted in
-  ``tx_octets``, both after a short gap (``errors``, port 13) and during
-  autonegotiation (``autoneg``, port 1).
+- ``stop_restart`` with seed 4: a one-cycle ``lane_lock`` pulse on lane 2
+  at cycle 9,827 leaves port 11 out of sync at the check 2,000 cycles after
+  the restart (``PORT_STATUS`` of port 11 reads 0x10). The port whose idle
+  gap gave the boundary spends four of its five commas on the boundary and
+  needs three more for Clause 36, so it syncs only in its next gap. Seed 6
+  fails in the same way.
 
 What is not covered
 -------------------
 
-- A frame from the switch that is already running when configuration sets
-  begin, which must be finished first.
-- The scan path, the clock gates' test inputs and ``test_mode``.
+- The scan path, ``test_mode`` and the clock gates' test inputs. The
+  functional runs hold ``test_mode`` and ``scan_en`` at 0 and never toggle
+  ``scan_clk``, so a fault on the scan input of a root clock mux or on the
+  test enable of a lane clock gate is seen only by a scan shift simulation
+  through every chain, which is a separate project script.
+- A pause of the lane clock of a few cycles while ``lane_lock`` stays high.
+  The specification gives only the upper bound (the stop flag within 16
+  cycles of the last lane edge) and does not say whether a shorter pause
+  may be flagged, so no run checks that a pause of 4 to 7 cycles is not
+  flagged.
+- The reserved speed 11, forced in ``PORT_CONFIG`` or offered by a
+  partner. The specification gives no outcome for it.
+- A partner that changes its word during acknowledge, or sends zero words
+  in the acknowledge and complete states.
+- A configuration set with a control group in place of one of its data
+  groups, followed by a /S/.
+- Deletions of idles on a port whose far end is slower than the core clock.
+  At 100 ppm a deletion comes once in about 10,000 cycles, so the runs see
+  few of them, and the fill seen by the write side is not checked.
+- A register reset within two cycles after the core side takes a request,
+  and a core reset just as the core side acknowledges.
 - Insertion and deletion counts are bounded, not predicted, because the
   buffer's fill at start-up is the design's own.
 - Gate-level and routed netlists are run by the sign-off, not by the project

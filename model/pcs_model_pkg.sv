@@ -473,6 +473,7 @@ package pcs_model_pkg;
     int disparity_errors;
     bit has_error;
     bit false_start;
+    bit sync_loss;
 
     function new();
       droppable = 0;
@@ -483,6 +484,7 @@ package pcs_model_pkg;
       code_errors = 0;
       disparity_errors = 0;
       has_error = 0;
+      sync_loss = 0;
     endfunction
 
     // Bytes after the SFD; zero without an SFD
@@ -638,6 +640,8 @@ package pcs_model_pkg;
     int ack_count;
     bit have_word;
     logic [15:0] partner_word;
+    int config_words;
+    int nonzero_words;
 
     function new(logic [15:0] word, int timer_cycles);
       advert = word;
@@ -650,6 +654,8 @@ package pcs_model_pkg;
       last_word = 16'h0;
       partner_word = 16'h0;
       timer = 0;
+      config_words = 0;
+      nonzero_words = 0;
     endfunction
 
     function void restart();
@@ -672,6 +678,8 @@ package pcs_model_pkg;
 
     // Take one received configuration word
     function void receive_config(logic [15:0] word);
+      config_words++;
+      if (word != 16'h0000) nonzero_words++;
       idle_count = 0;
       if (have_word && (word & ~16'h4000) == (last_word & ~16'h4000)) same_count++;
       else same_count = 1;
@@ -1181,6 +1189,7 @@ package pcs_model_pkg;
     longint cycles_in_frames;
     int delivered;
     int cut;
+    int sync_cut;
     int lost;
     real latency_min;
     real latency_max;
@@ -1213,6 +1222,7 @@ package pcs_model_pkg;
       cycles_in_frames = 0;
       delivered = 0;
       cut = 0;
+      sync_cut = 0;
       lost = 0;
       latency_min = 1.0e9;
       latency_max = -1.0;
@@ -1277,7 +1287,7 @@ package pcs_model_pkg;
           is_whole = 1;
           break;
         end
-        if (is_cut && expected[i].droppable && prefix(expected[i])) begin
+        if (is_cut && (expected[i].droppable || expected[i].sync_loss) && prefix(expected[i])) begin
           index = i;
           break;
         end
@@ -1296,12 +1306,28 @@ package pcs_model_pkg;
       if (index > 0) previous_frame = null;
       for (int i = 0; i < index; i++) begin
         f = expected.pop_front();
+        if (f.sync_loss) fail($sformatf("port %0d frame %0d, which loses sync, was never delivered", port, f.id));
         counters.receive_frame(f, 0);
         lost++;
       end
       f = expected.pop_front();
       f.delivered = 1;
-      if (is_whole) begin
+      if (is_whole && f.sync_loss) begin
+        fail($sformatf("port %0d frame %0d delivered whole through four bad code groups that lose sync", port, f.id));
+        counters.receive_frame(f, 1);
+      end else if (is_cut && f.sync_loss) begin
+        // Ended by the loss of sync: an error frame and a fragment, not a cut frame
+        sync_cut++;
+        previous_frame = null;
+        counters.add(port, RX_FRAMES);
+        counters.add(port, RX_ERROR_FRAMES);
+        counters.add(port, RX_SYNC_LOSSES);
+        if (got_value.size() - 8 < 64) counters.add(port, RX_FRAGMENTS);
+        counters.add(port, RX_OCTETS, got_value.size() - 1);
+        counters.add_maybe(port, RX_OCTETS);
+        counters.add(port, RX_CODE_ERRORS, f.code_errors - 1);
+        counters.add_maybe(port, RX_CODE_ERRORS);
+      end else if (is_whole) begin
         delivered++;
         counters.receive_frame(f, 1);
 

@@ -161,6 +161,11 @@ module pcs_bank_tb;
   bit an_comma_check;
   bit tx_first_word [4];
 
+  // Every port leaves the core reset at 1000 Mb/s, so all strobes rise in one cycle and stay high
+  int reset_strobe_cycles = 0;
+  bit reset_strobe_seen = 0;
+  bit reset_receive_seen = 0;
+
   // Register port state
   bit reg_busy = 0;
   real last_request_time;
@@ -297,6 +302,16 @@ module pcs_bank_tb;
     if (cycle == 0) time_zero = $realtime - period / 2.0;
     tod = tod_base + 32'(cycle);
 
+    if (reset_strobe_cycles > 0 && core_rst_n) begin
+      if (gmii_tx_ce !== 16'h0) reset_strobe_seen = 1;
+      if (gmii_rx_ce !== 16'h0) reset_receive_seen = 1;
+      reset_strobe_cycles--;
+      if (reset_strobe_cycles == 0) begin
+        if (!reset_strobe_seen || !reset_receive_seen) fail("no gmii_tx_ce or gmii_rx_ce after the core reset");
+        reset_strobe_seen = 0;
+        reset_receive_seen = 0;
+      end
+    end
     for (int p = 0; p < 16; p++) begin
       bit enable;
       bit error;
@@ -321,6 +336,9 @@ module pcs_bank_tb;
         end
       end
       if (ce) tx_ce_last[p] = cycle;
+      if ((reset_strobe_seen && gmii_tx_ce[p] !== 1'b1) || (reset_receive_seen && gmii_rx_ce[p] !== 1'b1))
+        fail($sformatf("port %0d strobes tx_ce %b rx_ce %b in cycle %0d after the core reset, 1000 Mb/s is due", p,
+                       gmii_tx_ce[p], gmii_rx_ce[p], cycle));
       if (rx_ce_check[p] && port_speed[p] == 2 && gmii_rx_ce[p] !== 1'b1)
         fail($sformatf("port %0d gmii_rx_ce low at 1000 Mb/s in cycle %0d", p, cycle));
 
@@ -406,6 +424,9 @@ module pcs_bank_tb;
     result = reg_rdata;
     last_ack_time = $realtime;
     last_ack_cycle = cycle;
+
+    // Hold the request a little past the acknowledge now and then
+    repeat (random_range(0, 1)) @(negedge reg_clk);
     reg_req = 1'b0;
     waited = 0;
     forever begin
@@ -470,6 +491,14 @@ module pcs_bank_tb;
     end
   endtask
 
+  task automatic check_all_counters();
+    int all_ports [$];
+    int all_indices [$];
+    for (int p = 0; p < 16; p++) all_ports.push_back(p);
+    for (int i = 0; i < 32; i++) all_indices.push_back(i);
+    check_counters(all_ports, all_indices);
+  endtask
+
   // Frames
   function automatic frame make_frame(int port, int payload, int gap, int destination = 0);
     frame f = new();
@@ -531,18 +560,12 @@ module pcs_bank_tb;
   endfunction
 
   // Queue frames in both directions until each port has about this many cycles of traffic
-  // Runs other than the workload and stop_restart leave slot 3 of each lane mostly idle, so that
-  // commas keep flowing at the boundary. Long runs without any idle let false commas across ports
-  // move the boundary, which only those two runs are meant to show.
-  bit spare_slot = 0;
-
   function automatic void fill_traffic(int port, int cycles, int low, int high, bit receive = 1, bit transmit = 1);
     int used = 0;
     int scale = port_speed[port] == 2 ? 1 : (port_speed[port] == 1 ? 10 : 100);
-    bit spare = spare_slot && port % 4 == 3;
     while (used < cycles) begin
-      int length = spare ? random_range(64, 100) : random_range(low, high);
-      int gap = spare ? 300 : 12;
+      int length = random_range(low, high);
+      int gap = 12;
       int kind = random_range(0, 9);
       int destination = kind == 0 ? 1 : (kind == 1 ? 2 : 0);
       if (receive) send_receive(make_frame(port, length, gap, destination));
@@ -726,7 +749,7 @@ module pcs_bank_tb;
         fail($sformatf("port %0d reported %0d false carriers fewer than caused", p, receive_checks[p].carriers_allowed));
       while (receive_checks[p].expected.size() > 0) begin
         frame f = receive_checks[p].expected.pop_front();
-        if (!f.droppable) fail($sformatf("port %0d frame %0d (%0d bytes) was never delivered", p, f.id, f.bytes.size()));
+        if (!f.droppable || f.sync_loss) fail($sformatf("port %0d frame %0d (%0d bytes) was never delivered", p, f.id, f.bytes.size()));
         else begin
           counters.receive_frame(f, 0);
           receive_checks[p].lost++;
@@ -941,12 +964,10 @@ module pcs_bank_tb;
 
   // Sustained traffic on every port in both directions
   task automatic run_workload();
-    int checked_ports [4] = '{0, 6, 11, 13};
     lane_qusgmii = '{1, 0, 1, 0};
     bring_up();
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
-    free_counter(AN_RESTARTS);
     for (int p = 0; p < 16; p++) fill_traffic(p, 5000, 64, 1522);
     $display("workload: traffic starts at cycle %0d", cycle);
     progress("workload", 20000);
@@ -958,15 +979,8 @@ module pcs_bank_tb;
       counters.low[p][RX_IDLE_INSERTS] = inserts_low;
       counters.low[p][RX_IDLE_DELETES] = deletes_low;
     end
-    foreach (checked_ports[i]) begin
-      int p = checked_ports[i];
-      check_counter(p, RX_FRAMES);
-      check_counter(p, RX_OCTETS);
-      check_counter(p, TX_FRAMES);
-      check_counter(p, TX_OCTETS);
-      check_counter(p, RX_IDLE_INSERTS);
-      check_counter(p, RX_IDLE_DELETES);
-    end
+    $display("workload: reading all 512 counters at cycle %0d", cycle);
+    check_all_counters();
     finish_run();
   endtask
 
@@ -1080,7 +1094,6 @@ module pcs_bank_tb;
     logic [31:0] data;
     real restart_time;
     lane_qusgmii = '{0, 1, 0, 0};
-    spare_slot = 1;
     bring_up();
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
@@ -1106,10 +1119,14 @@ module pcs_bank_tb;
     free_counter(RX_IDLE_DELETES);
     free_counter(AN_RESTARTS);
     for (int n = 0; n < 4; n++) free_lane_counters(n);
+    reset_strobe_cycles = 300;
     core_rst_n = 1'b1;
-    transmit_latency = transmit_latency;
-    reg_read_word(counter_address(0, TX_OCTETS), data);
-    if (data !== 32'h0) fail($sformatf("tx_octets of port 0 reads %0d in the first access after the core reset", data));
+
+    // Read counters back to back from the first cycle. The initial sweep visits entry 254 last,
+    // so that read is served during the sweep and its acknowledge waits for the sweep to end.
+    check_counter(7, 30);
+    check_counter(0, TX_OCTETS);
+    check_counter(15, 29);
     reg_expect(ID_ADDRESS, ID_VALUE);
     check_counter(0, RX_CODE_ERRORS);
     reg_expect(lane_address(1, LANE_CONFIG), 32'h0);
@@ -1183,9 +1200,8 @@ module pcs_bank_tb;
     for (int p = 0; p < 16; p++) begin
       int q = p % 4;
       int n = p / 4;
-      port_speed[p] = q == 1 ? 1 : ((q == 2 && (n == 0 || n == 3)) ? 0 : 2);
+      port_speed[p] = q == (n + 1) % 4 ? 1 : (q == (n + 2) % 4 ? 0 : 2);
     end
-    spare_slot = 1;
     bring_up();
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
@@ -1219,27 +1235,34 @@ module pcs_bank_tb;
     finish_run();
   endtask
 
-  // Clause 37 against a partner on lane 0
-  task automatic run_autoneg();
-    logic [15:0] words [4] = '{16'h9801, 16'h9401, 16'h9001, 16'h9801};
+  // Read one counter of every port into the model, at a time when it can't move
+  task automatic take_counter(int index);
     logic [31:0] data;
-    logic [31:0] restarts;
-    logic [31:0] frames_before;
-    logic [31:0] frames_after;
+    for (int p = 0; p < 16; p++) begin
+      reg_read_word(counter_address(p, index), data);
+      counters.low[p][index] = data;
+      counters.high[p][index] = data;
+    end
+  endtask
+
+  // Clause 37 against a partner on every port
+  task automatic run_autoneg();
+    logic [15:0] speed_bits [4] = '{16'h0800, 16'h0400, 16'h0000, 16'h0800};
+    logic [15:0] words [16];
+    logic [31:0] data;
     int polls;
-    for (int p = 0; p < 4; p++) port_an[p] = 1;
-    for (int p = 4; p < 16; p++) port_an[p] = 0;
-    spare_slot = 1;
+    for (int p = 0; p < 16; p++) begin
+      port_an[p] = 1;
+      words[p] = 16'h9001 | speed_bits[(p % 4 + 2 * (p / 4)) % 4];
+    end
     power_up();
     wait_sweep();
     configure(400);
-    for (int n = 1; n < 4; n++) wait_ready(n);
-    for (int n = 1; n < 4; n++) start_checks(n);
 
     // Both ends restart together, then lane 0 loses lock while only configuration sets flow
-    for (int p = 0; p < 4; p++) reg_write_word(port_address(p, PORT_CONFIG), 32'hE);
+    for (int p = 0; p < 16; p++) reg_write_word(port_address(p, PORT_CONFIG), 32'hE);
     reg_expect(port_address(2, PORT_CONFIG), 32'h6);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 16; p++) begin
       partners[p] = new(words[p], 400);
       partners[p].restart();
       partner_active[p] = 1;
@@ -1248,14 +1271,98 @@ module pcs_bank_tb;
     free_counter(AN_RESTARTS);
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
-    free_lane_counters(0);
+    for (int n = 0; n < 4; n++) free_lane_counters(n);
     wait_cycles(30);
     lane_lock[0] = 1'b0;
     #(period);
     lane_lock[0] = 1'b1;
-    $display("autoneg: both ends negotiating from cycle %0d", cycle);
+    $display("autoneg: both ends negotiating on every port from cycle %0d", cycle);
 
-    for (int p = 0; p < 4; p++) begin
+    wait_negotiated(words);
+    $display("autoneg: complete at cycle %0d", cycle);
+    for (int n = 0; n < 4; n++) wait_ready(n);
+
+    // Data at the negotiated speeds
+    for (int p = 0; p < 16; p++) port_speed[p] = int'(words[p][11:10]);
+    apply_speeds();
+    for (int n = 0; n < 4; n++) start_checks(n);
+    wait_cycles(40);
+    for (int p = 0; p < 16; p++) begin
+      if (port_speed[p] == 0) begin
+        send_receive(make_frame(p, 64, 12));
+        send_transmit(make_frame(p, 64, 12));
+      end else fill_traffic(p, 3000, 64, 600);
+    end
+    progress("autoneg", 20000);
+    drain(4000);
+    take_counter(AN_RESTARTS);
+
+    // Configuration sets after completion restart every port. Frames from the switch while
+    // configuration sets are sent are dropped, their bytes still counted.
+    for (int n = 0; n < 4; n++) stop_checks(n);
+    for (int p = 0; p < 16; p++) begin
+      partners[p].restart();
+      counters.add(p, AN_RESTARTS);
+    end
+    $display("autoneg: every partner restarts at cycle %0d", cycle);
+    wait_cycles(100);
+    for (int p = 0; p < 16; p++) begin
+      sources[p].drop_all = 1;
+      send_transmit(make_frame(p, 64, 12 + p % 2));
+      send_transmit(make_frame(p, 64, 12));
+    end
+    polls = 0;
+    while (traffic_pending() && polls < 200) begin
+      wait_cycles(10);
+      polls++;
+    end
+    for (int p = 0; p < 16; p++) begin
+      sources[p].drop_all = 0;
+      if (sources[p].frames_dropped != 2)
+        fail($sformatf("port %0d: %0d frames from the switch during configuration instead of 2", p, sources[p].frames_dropped));
+    end
+    wait_negotiated(words);
+    for (int n = 0; n < 4; n++) start_checks(n);
+    wait_cycles(40);
+    for (int p = 0; p < 16; p++) begin
+      if (port_speed[p] == 0) continue;
+      send_receive(make_frame(p, 64, 12));
+      send_transmit(make_frame(p, 64, 12));
+    end
+    drain(4000);
+    begin
+      int all_ports [$];
+      int indices [$] = '{TX_FRAMES, TX_OCTETS, RX_FRAMES, RX_OCTETS, AN_RESTARTS};
+      for (int p = 0; p < 16; p++) all_ports.push_back(p);
+      check_counters(all_ports, indices);
+    end
+
+    // Core reset after ports settled at 10 and 100 Mb/s: every port runs at 1000 Mb/s again
+    #(real'(random_range(0, 7999)) / 1000.0);
+    $display("autoneg: core reset at cycle %0d", cycle);
+    core_rst_n = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      disturb(n);
+      stop_checks(n);
+    end
+    for (int p = 0; p < 16; p++) begin
+      sources[p].abandon();
+      sources[p].frames_sent = 0;
+      port_speed[p] = 2;
+    end
+    #(real'(random_range(20000, 80000)) / 1000.0);
+    reset_strobe_cycles = 300;
+    core_rst_n = 1'b1;
+    wait (reset_strobe_cycles == 0);
+    reg_expect(port_address(12, PORT_STATUS), 32'h10, 32'h1A);
+    finish_run();
+  endtask
+
+  // Poll every port until autonegotiation completes at both ends
+  task automatic wait_negotiated(logic [15:0] words [16]);
+    logic [31:0] data;
+    int polls;
+    for (int p = 0; p < 16; p++) begin
       data = 0;
       polls = 0;
       while (!data[1] && polls < 200) begin
@@ -1270,77 +1377,16 @@ module pcs_bank_tb;
     polls = 0;
     while (polls < 100) begin
       bit done = 1;
-      for (int p = 0; p < 4; p++) if (partners[p].state != AN_LINK_OK) done = 0;
+      for (int p = 0; p < 16; p++) if (partners[p].state != AN_LINK_OK) done = 0;
       if (done) break;
       wait_cycles(50);
       polls++;
     end
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 16; p++) begin
       if (partners[p].state != AN_LINK_OK) fail($sformatf("partner of port %0d stays in state %0d", p, partners[p].state));
       if ((partners[p].partner_word & 16'hBFFF) != 16'h0001)
         fail($sformatf("port %0d advertised %04h, AN_ADVERT holds 4001", p, partners[p].partner_word));
     end
-    $display("autoneg: complete at cycle %0d", cycle);
-    wait_ready(0);
-
-    // Data at the negotiated speeds
-    for (int p = 0; p < 4; p++) port_speed[p] = int'(words[p][11:10]);
-    apply_speeds();
-    start_checks(0);
-    wait_cycles(40);
-    for (int p = 0; p < 4; p++) begin
-      send_receive(make_frame(p, 64, 12));
-      send_transmit(make_frame(p, 64, 12));
-    end
-    for (int p = 4; p < 16; p++) fill_traffic(p, 3000, 64, 600);
-    progress("autoneg", 20000);
-    drain(4000);
-
-    // Configuration sets after completion restart it
-    reg_read_word(counter_address(1, AN_RESTARTS), restarts);
-    transmit_checks[1].disarm();
-    receive_checks[1].enabled = 0;
-    tx_ce_check[1] = 0;
-    rx_ce_check[1] = 0;
-    partners[1].restart();
-    $display("autoneg: partner of port 1 restarts at cycle %0d", cycle);
-
-    // A frame from the switch while configuration sets are sent is dropped, its bytes still counted
-    wait_cycles(100);
-    reg_read_word(counter_address(1, TX_FRAMES), frames_before);
-    sources[1].drop_all = 1;
-    send_transmit(make_frame(1, 64, 12));
-    polls = 0;
-    while (sources[1].busy() && polls < 200) begin
-      wait_cycles(10);
-      polls++;
-    end
-    sources[1].drop_all = 0;
-    reg_read_word(counter_address(1, TX_FRAMES), frames_after);
-    if (frames_after != frames_before) fail($sformatf("tx_frames of port 1 counts a frame sent during autonegotiation"));
-    polls = 0;
-    while (partners[1].state != AN_LINK_OK && polls < 100) begin
-      wait_cycles(50);
-      polls++;
-    end
-    if (partners[1].state != AN_LINK_OK) fail("the second negotiation of port 1 never completes at the partner");
-    reg_expect(port_address(1, PORT_STATUS), 32'h2, 32'h2);
-    reg_read_word(counter_address(1, AN_RESTARTS), data);
-    if (data != restarts + 1) fail($sformatf("an_restarts of port 1 went from %0d to %0d on the partner's restart", restarts, data));
-    receive_checks[1].enable();
-    transmit_checks[1].arm();
-    tx_ce_check[1] = 1;
-    tx_ce_last[1] = -1;
-    rx_ce_check[1] = 1;
-    wait_cycles(40);
-    send_receive(make_frame(1, 64, 12));
-    send_transmit(make_frame(1, 64, 12));
-    drain(4000);
-    check_counter(1, TX_FRAMES);
-    check_counter(1, TX_OCTETS);
-    check_counter(2, RX_FRAMES);
-    check_counter(2, RX_OCTETS);
-    finish_run();
   endtask
 
   // Code and disparity errors, sync loss, fragments, false carrier and a false comma
@@ -1351,7 +1397,6 @@ module pcs_bank_tb;
     int error_ports [5] = '{2, 5, 9, 12, 15};
     int short_gaps [4] = '{3, 2, 1, 4};
     lane_qusgmii = '{0, 0, 0, 0};
-    spare_slot = 1;
     bring_up();
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
@@ -1380,6 +1425,25 @@ module pcs_bank_tb;
     progress("errors", 20000);
     drain(4000);
 
+    // Bursts denser than one bad group in five on every port. Two in a row, three two apart and
+    // three in a row keep sync. Four three apart and four in a row lose it, which ends the frame
+    // with rx_er.
+    $display("errors: bursts of bad code groups on every port at cycle %0d", cycle);
+    for (int p = 0; p < 16; p++) begin
+      int bursts [5][4] = '{'{20, 21, -1, -1}, '{20, 22, 24, -1}, '{20, 21, 22, -1}, '{20, 23, 26, 29}, '{20, 21, 22, 23}};
+      for (int b = 0; b < 5; b++) begin
+        frame f = make_frame(p, random_range(70, 120), b >= 3 ? 40 : 12);
+        for (int k = 0; k < 4; k++) if (bursts[b][k] >= 0) inject(f, bursts[b][k], INJECT_CODE_ERROR);
+        f.sync_loss = b >= 3;
+        send_receive(f);
+      end
+      send_receive(make_frame(p, 64, 12));
+    end
+    drain(4000);
+    for (int p = 0; p < 16; p++)
+      if (receive_checks[p].sync_cut != 2)
+        fail($sformatf("port %0d: %0d frames ended by a loss of sync, 2 expected", p, receive_checks[p].sync_cut));
+
     // Symbol errors on all eight ports of the first counter bank
     $display("errors: symbol error burst on ports 0 to 7 at cycle %0d", cycle);
     // Frames of 60 bytes in a period of 84 cycles, the slots started 21 cycles apart, so that one
@@ -1401,8 +1465,8 @@ module pcs_bank_tb;
     drain(8000);
 
     // Back-to-back fragments: every 6 cycles, then 8 bytes every 28 cycles
-    $display("errors: fragments on ports 0 to 7 at cycle %0d", cycle);
-    for (int p = 0; p < 8; p++) begin
+    $display("errors: fragments on every port at cycle %0d", cycle);
+    for (int p = 0; p < 16; p++) begin
       for (int k = 0; k < 100; k++) send_receive(make_runt(p, 4));
       for (int k = 0; k < 50; k++) begin
         send_receive(make_frame(p, 8, 12));
@@ -1507,6 +1571,12 @@ module pcs_bank_tb;
     check_counter(13, TX_FRAMES);
     check_counter(13, TX_OCTETS);
     check_counter(14, RX_DISPARITY_ERRORS);
+    for (int p = 0; p < 16; p++) begin
+      check_counter(p, RX_SYNC_LOSSES);
+      check_counter(p, RX_ERROR_FRAMES);
+      check_counter(p, RX_CODE_ERRORS);
+      check_counter(p, RX_FRAGMENTS);
+    end
     finish_run();
   endtask
 
@@ -1528,10 +1598,35 @@ module pcs_bank_tb;
     if (data < low || data > high) fail($sformatf("%s of port %0d reads %0d, expected %0d to %0d", name, port, data, low, high));
   endtask
 
+  // Turn autonegotiation on with a long link timer. The port must send configuration sets with
+  // a zero word for the whole timer, and the window watched is far shorter than the timer.
+  task automatic long_link_timer(int p, int timer);
+    int n = p / 4;
+    $display("counters: link timer of %0d cycles on port %0d at cycle %0d", timer, p, cycle);
+    reg_write_word(lane_address(n, LINK_TIMER), 32'(timer));
+    reg_expect(lane_address(n, LINK_TIMER), 32'(timer));
+    transmit_checks[p].disarm();
+    tx_ce_check[p] = 0;
+    partners[p] = new(16'h0000, 0);
+    partner_active[p] = 1;
+    reg_write_word(port_address(p, PORT_CONFIG), 32'h6);
+    counters.add(p, AN_RESTARTS);
+    wait_cycles(1500);
+    if (partners[p].config_words < 200 || partners[p].nonzero_words > 0)
+      fail($sformatf("port %0d sent %0d configuration words, %0d of them not zero, within 1,500 cycles of a %0d-cycle link timer",
+                     p, partners[p].config_words, partners[p].nonzero_words, timer));
+    reg_write_word(port_address(p, PORT_CONFIG), 32'h2);
+    wait_cycles(20);
+    partner_active[p] = 0;
+    transmit_checks[p].arm();
+    tx_ce_check[p] = 1;
+    tx_ce_last[p] = -1;
+    reg_write_word(lane_address(n, LINK_TIMER), 32'd200000);
+  endtask
+
   // Counter reads and clears, with sweep and events meeting
   task automatic run_counters();
     int lengths [17] = '{64, 65, 100, 127, 128, 255, 256, 511, 512, 1023, 1024, 1518, 1519, 1522, 40, 63, 300};
-    int ports [4] = '{0, 7, 9, 15};
     int cleared [8] = '{0, 1, 7, 10, 16, 21, 25, 30};
     logic [31:0] data;
     longint clear_request [2];
@@ -1540,11 +1635,9 @@ module pcs_bank_tb;
     longint read_ack;
     longint octets_before;
     lane_qusgmii = '{0, 0, 0, 1};
-    spare_slot = 1;
     bring_up();
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
-    free_counter(AN_RESTARTS);
 
     // Registers other than counters
     reg_expect(ID_ADDRESS, ID_VALUE);
@@ -1564,8 +1657,7 @@ module pcs_bank_tb;
     reg_expect(port_address(14, BUFFER_FILL), 32'h0, 32'hFFFF_FE00);
 
     // Every class of frame both ways
-    foreach (ports[k]) begin
-      int p = ports[k];
+    for (int p = 0; p < 16; p++) begin
       foreach (lengths[i]) begin
         send_receive(make_frame(p, lengths[i], 12, i % 3));
         send_transmit(make_frame(p, lengths[i], 12, i % 3));
@@ -1581,16 +1673,22 @@ module pcs_bank_tb;
         send_transmit(t);
       end
     end
+
+    // Frames longer than the receive length count of 2,047 bytes
+    send_receive(make_frame(15, 2100, 12));
+    send_transmit(make_frame(15, 2100, 12));
+    send_receive(make_frame(4, 2047, 12));
     progress("counters", 20000);
     drain(4000);
 
-    $display("counters: reading every counter of ports 0, 7, 9 and 15 at cycle %0d", cycle);
-    begin
-      int all_ports [$] = '{0, 7, 9, 15};
-      int all_indices [$];
-      for (int i = 0; i < 32; i++) all_indices.push_back(i);
-      check_counters(all_ports, all_indices);
-    end
+    // Forced speeds read back on every port
+    for (int p = 0; p < 16; p++) reg_expect(port_address(p, PORT_CONFIG), 32'h2);
+
+    // Keep restarting with a link timer above 32,768 cycles on port 11
+    long_link_timer(11, 32800);
+
+    $display("counters: reading all 512 counters at cycle %0d", cycle);
+    check_all_counters();
 
     // Clears without events
     foreach (cleared[i]) begin
@@ -1636,7 +1734,6 @@ module pcs_bank_tb;
   task automatic run_latency();
     real lane_max [4];
     lane_qusgmii = '{0, 1, 0, 1};
-    spare_slot = 1;
     bring_up();
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
@@ -1665,16 +1762,10 @@ module pcs_bank_tb;
       for (int p = 0; p < 16; p++) begin
         receive_checks[p].latency_min = 1.0e9;
         receive_checks[p].latency_max = -1.0;
-        if (p % 4 == 3) continue;
         for (int i = 0; i < 2; i++) begin
           send_receive(make_frame(p, random_range(64, 128), 12));
           send_transmit(make_frame(p, random_range(64, 128), 12));
         end
-      end
-      drain(4000);
-      for (int p = 3; p < 16; p += 4) begin
-        send_receive(make_frame(p, random_range(64, 128), 12));
-        send_transmit(make_frame(p, random_range(64, 128), 12));
       end
       drain(4000);
       for (int n = 0; n < 4; n++) begin
@@ -1692,6 +1783,14 @@ module pcs_bank_tb;
       end
     end
     for (int p = 0; p < 16; p++) receive_checks[p].latency_max = lane_max[p / 4];
+
+    // No code or disparity error after any of the relocks on a clean stream
+    begin
+      int all_ports [$];
+      int indices [$] = '{RX_CODE_ERRORS, RX_DISPARITY_ERRORS};
+      for (int p = 0; p < 16; p++) all_ports.push_back(p);
+      check_counters(all_ports, indices);
+    end
     finish_run();
   endtask
 
@@ -1712,7 +1811,8 @@ module pcs_bank_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_seed(seed);
     build_tables();
-    tod_base = random32();
+    // Start tod a few thousand cycles before it wraps, so that every stamp bit is seen at 1 and at 0
+    tod_base = 32'hFFFF_FFFF - 32'(random_range(1000, 8000));
     counters = new();
     for (int n = 0; n < 4; n++) begin
       far_lanes[n] = new(n);
