@@ -36,3 +36,17 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: all bench early early-lane early-bank check-floorplan-ci ci
+
+# Receive latency split at the elastic buffer
+check-latency:
+	bash tests/latency/run.sh
+
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks
+signoff: pnr pictures
+	$(SIGNOFF) run signoff/pcs_lane.toml
+	$(SIGNOFF) run signoff/pcs_bank.toml
+	$(MAKE) check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad check-latency
+	$(MAKE) check-reset-x-netlist RESET_X_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v RESET_X_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
+	$(MAKE) check-bank check-bank-scripts-test check-floorplan check-floorplan-test
+
+.PHONY: check-latency signoff
