@@ -41,7 +41,7 @@ proc lane_propagate {} {
 }
 
 # Ask the repairs for more hold at the buffer SRAMs, whose hold checks are tight at the fast
-# corner. The added uncertainty lives in the session only, never in the constraints.
+# corner, and at the inputs in shift. Both live in the session only, never in the constraints.
 proc lane_hold_margins {} {
     set pins {}
     foreach inst [flow_macros $::buffer_macro] {
@@ -50,6 +50,12 @@ proc lane_hold_margins {} {
         }
     }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::macro_hold_margin}] [get_pins $pins]
+
+    # Time the functional inputs against scan_clk too, as the shift mode does while the
+    # tester holds them. The layout mode times them on the functional clocks only, which
+    # left their hold in shift unrepaired.
+    set held [get_ports -filter "direction == input" $::shift_held_inputs]
+    set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 -add_delay $held
 }
 
 # Write slack at each corner, the limits and the clock latency and skew

@@ -129,6 +129,7 @@ set hold_margin 0.05
 set hold_uncertainty 0.05
 set macro_clock_pins {A_CLK B_CLK}
 set macro_hold_margin 0.1
+set shift_held_inputs {rx_word[*] gmii_* core_rst_n lane_lock tod[*] csr_*}
 
 # Clock trees, with the router's own options from the make include
 set cts_cluster_size 8
