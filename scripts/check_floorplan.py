@@ -375,7 +375,7 @@ def check_chains(level, design, cells, settings):
         return found
 
     def next_links(net, seen):
-        """Scan inputs and ports reached from a net, through buffers."""
+        """Scan inputs and ports reached from a net, through buffers, delay cells and inverters."""
         if net in seen:
             return []
         seen.add(net)
@@ -386,8 +386,10 @@ def check_chains(level, design, cells, settings):
             master = components[instance]["master"]
             if pin == "SCD":
                 reached.append((instance, pin))
-            elif re.match(r"sg13g2_buf_", master) and cells[master]["pins"].get(pin) == "INPUT":
+            elif re.match(r"sg13g2_(buf|dlygate)", master) and cells[master]["pins"].get(pin) == "INPUT":
                 reached += next_links(pin_net.get((instance, "X"), ""), seen)
+            elif re.match(r"sg13g2_inv_", master) and cells[master]["pins"].get(pin) == "INPUT":
+                reached += next_links(pin_net.get((instance, "Y"), ""), seen)
         return reached
 
     scan_cells = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
