@@ -34,7 +34,8 @@ module pcs_lane_rx (
   logic [39:0] aligned;
   logic        moved;
   logic [7:0]  credit;
-  logic [7:0]  credit_held;
+  logic [3:0]  credit_comma;
+  logic [3:0]  credit_even;
   logic [1:0]  realign;
   logic        restart;
   logic        settle;
@@ -58,19 +59,18 @@ module pcs_lane_rx (
     .locked(status_boundary_locked),
     .moved(moved),
     .credit(credit),
+    .credit_comma(credit_comma),
+    .credit_even(credit_even),
     .offset(status_offset)
   );
 
-  // Track the two groups still in flight from the old boundary after a move. Each
-  // slot's credit lands with the second of them, so its next comma, two words after
-  // the last at the earliest, meets a machine that already counts those commas.
+  // Track the two groups still in flight from the old boundary after a move. The
+  // credits land with the second of them, which carries the word after the move.
   always_ff @(posedge lane_clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       realign <= 2'b00;
-      credit_held <= 8'h00;
     end else begin
       realign <= {realign[0], moved};
-      credit_held <= credit;
     end
   end
 
@@ -102,7 +102,9 @@ module pcs_lane_rx (
       .clk(lane_clk),
       .rst_n(datapath_rst_n),
       .restart(restart),
-      .credit(credit_held[2 * s +: 2]),
+      .credit(credit[2 * s +: 2]),
+      .credit_comma(credit_comma[s]),
+      .credit_even(credit_even[s]),
       .comma(comma),
       .invalid(invalid),
       .data(data),

@@ -9,6 +9,8 @@ module pcs_rx_align (
   output logic        locked,
   output logic        moved,
   output logic [7:0]  credit,
+  output logic [3:0]  credit_comma,
+  output logic [3:0]  credit_even,
   output logic [3:0]  offset
 );
 
@@ -29,6 +31,11 @@ module pcs_rx_align (
   logic [9:0]  class_first;
   logic [7:0]  slot_credit;
   logic [2:0]  seen;
+  logic [7:0]  credit_seen;
+  logic [7:0]  credit_next;
+  logic [3:0]  comma_now;
+  logic [3:0]  age_odd;
+  logic [2:0]  total;
   logic        move;
   logic [3:0]  offset_next;
 
@@ -104,6 +111,24 @@ module pcs_rx_align (
     end
   end
 
+  // Add the comma of the word after the move. That word still passes the decoder
+  // at the old boundary, so the slot machine never sees it. A slot whose commas
+  // fall between those of the moving slot would otherwise lose it and take the
+  // wrong group parity. The age of the last comma gives that parity.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      comma_now[s] = |(comma_hit[10 * s +: 10] & offset_select);
+      age_odd[s] = 1'b0;
+      for (int j = 0; j < 10; j++) begin
+        if (offset_select[j]) begin
+          age_odd[s] = comma_age[10 * s + j][0];
+        end
+      end
+      total = 3'(credit_seen[2 * s +: 2]) + 3'(comma_now[s]);
+      credit_next[2 * s +: 2] = (total >= 3'd2) ? 2'd2 : total[1:0];
+    end
+  end
+
   // Count commas per position and move the boundary. A count restarts after three words
   // without a comma at its position. Idles and configuration sets repeat a comma at least
   // every fourth word, while false commas in frame data are scattered, so they can't add up
@@ -118,7 +143,10 @@ module pcs_rx_align (
       offset <= 4'd0;
       locked <= 1'b0;
       moved <= 1'b0;
+      credit_seen <= 8'h00;
       credit <= 8'h00;
+      credit_comma <= 4'h0;
+      credit_even <= 4'h0;
     end else begin
       for (int p = 0; p < 40; p++) begin
         if (move | boundary_hit | sync_hold) begin
@@ -140,7 +168,10 @@ module pcs_rx_align (
         locked <= 1'b1;
       end
       moved <= move;
-      credit <= move ? slot_credit : 8'h00;
+      credit_seen <= move ? slot_credit : 8'h00;
+      credit <= moved ? credit_next : 8'h00;
+      credit_comma <= moved ? comma_now : 4'h0;
+      credit_even <= moved ? (comma_now | age_odd) : 4'h0;
     end
   end
 

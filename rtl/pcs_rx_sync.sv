@@ -4,6 +4,8 @@ module pcs_rx_sync (
   input  logic rst_n,
   input  logic restart,
   input  logic [1:0] credit,
+  input  logic credit_comma,
+  input  logic credit_even,
   input  logic comma,
   input  logic invalid,
   input  logic data,
@@ -57,11 +59,12 @@ module pcs_rx_sync (
       default: state_next = LOSS_OF_SYNC;
     endcase
 
-    // Start with the commas that the aligner already counted at this slot
+    // Start with the commas that the aligner already counted at this slot. When the
+    // last of them is the current group, start in the comma state that it enters.
     if (restart) begin
       case (credit)
-        2'd2: state_next = ACQUIRE_SYNC_2;
-        2'd1: state_next = ACQUIRE_SYNC_1;
+        2'd2: state_next = credit_comma ? COMMA_DETECT_2 : ACQUIRE_SYNC_2;
+        2'd1: state_next = credit_comma ? COMMA_DETECT_1 : ACQUIRE_SYNC_1;
         default: state_next = LOSS_OF_SYNC;
       endcase
     end
@@ -76,7 +79,7 @@ module pcs_rx_sync (
       default: rx_even_next = ~rx_even;
     endcase
     if (restart & |credit) begin
-      rx_even_next = 1'b0;
+      rx_even_next = credit_even;
     end
     case (state_next)
       SYNC_ACQUIRED_2: good_count_next = 2'd0;

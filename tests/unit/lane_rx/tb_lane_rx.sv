@@ -907,6 +907,13 @@ module tb_lane_rx;
     gap_checks = 0;
     run_position(26, RELOCK_WORDS, 8'hAA, 1'b0, 3, 0, -1);
     if (gap_checks != 4) fail($sformatf("relock: %0d of 4 ports checked", gap_checks));
+    // At shift 28 ports 2 and 3 lag ports 0 and 1 by one word, so port 3's commas fall
+    // between port 1's when both gaps start together and port 1's third comma moves the boundary
+    $display("relock with ports 1 and 3 in gaps a word apart, port 0's gap last, at shift 28");
+    gap_rank = '{2, 0, 1, 0};
+    gap_checks = 0;
+    run_position(28, RELOCK_WORDS, 8'hAA, 1'b0, 30, 0, -1);
+    if (gap_checks != 4) fail($sformatf("relock: %0d of 4 ports checked", gap_checks));
     relock_run = 1'b0;
     if (total_deletions == 0) fail("no idle pair was deleted");
     if (total_stamps == 0) fail("no stamp flag was checked");
