@@ -337,7 +337,11 @@ every lane reset, however short, is handled the same way:
 
 1. The core side sets ``LANE_RX_STATUS.stopped`` within 16 ``core_clk``
    cycles of the lane's last clock edge. A pause of the lane clock shorter
-   than 6 ``core_clk`` cycles is never flagged and loses no data.
+   than 6 ``core_clk`` cycles is never flagged. It loses no data when the
+   pauses that fall within one received frame add up to less than 6 cycles.
+   Otherwise the frame may end with ``gmii_rx_er``, as for a read that
+   reaches the write pointer, because the buffer can't be refilled inside a
+   frame.
 2. From then on each of the lane's ports ends an open frame with
    ``gmii_rx_er``, delivers no bytes, generates no receive counter events
    except those of the cut frame, and keeps its transmit side running.
