@@ -83,6 +83,9 @@ proc bank_report_timing {stage} {
 # Extract the routed wires once and time each corner with its capacitance scaled by the
 # spread of the rules. Write the database first, because extraction drops the router's patches.
 proc bank_extract {name} {
+    foreach {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::rcx_rules
     set spef $::build_dir/$name.spef
     write_spef $spef
@@ -106,4 +109,50 @@ proc bank_check_route {report} {
     close $channel
     puts "flow: $count routing violations in $report"
     return $count
+}
+
+# Put a buffer on every signal port that meets logic directly, and keep every port buffer.
+# Timing-driven placement and the scan stitch each took a port buffer away.
+proc bank_buffer_ports {} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set added 0
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+        set buffers {}
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+                && ([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])} {
+                lappend buffers $inst
+            } elseif {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+                set logic 1
+            }
+        }
+        if {$logic} {
+            set box [$bterm getBBox]
+            set location [list [flow_microns [$box xMin]] [flow_microns [$box yMin]]]
+            set loads {}
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                set loads [list -load_pins [get_ports [$bterm getName]]]
+            }
+            set buffer [insert_buffer -buffer_cell $::port_buffer -net [$net getName] {*}$loads -location $location \
+                -buffer_name port_buffer -net_name port_net]
+            set buffers [list [$block findInst [get_full_name $buffer]]]
+            incr added
+        }
+        foreach inst $buffers {
+            set_dont_touch [get_cells [$inst getName]]
+            incr kept
+        }
+    }
+    puts "flow: $added port buffers added, $kept kept"
 }

@@ -6,9 +6,13 @@ source [file join [file dirname [info script]] bank.tcl]
 bank_load 7_cts
 set block [ord::get_db_block]
 
+# Buffer the ports that lost their buffers, and keep all of them through repair
+bank_buffer_ports
+detailed_placement
+
 # Put a diode beside each partition input and beside each gate that a partition drives.
-# The partition abstract has no antenna areas, so the bank's antenna check can't see the
-# gates behind its pins or the drivers in front of them.
+# The bank's antenna check knows only what the partition abstract states of the gates and
+# metal behind its pins, which can leave a net across the edge unprotected in the GDS.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
 foreach lane [flow_macros $partition] {

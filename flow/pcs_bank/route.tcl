@@ -16,9 +16,10 @@ detailed_route -output_drc [flow_report_file 9_route_drc.rpt] -verbose 1 {*}[ban
 bank_extract 9_route_first
 bank_report_timing 9_route_first
 
-# Repair hold on the extracted wires and route the changes
+# Repair slew, load and hold on the extracted wires and route the changes
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -setup_margin 0
 detailed_placement

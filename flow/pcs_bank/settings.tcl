@@ -3,6 +3,9 @@
 set design pcs_bank
 set root [file normalize [file join [file dirname [info script]] ../..]]
 set build_dir $root/build/pnr/$design
+if {[info exists ::env(PNR_BUILD_DIR)]} {
+    set build_dir $::env(PNR_BUILD_DIR)
+}
 set views_dir $root/build/views
 set thread_count 6
 if {[info exists ::env(PNR_THREADS)]} {
@@ -169,6 +172,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Routed timing: the sign-off extracts each corner with its own rules, about 12% either side
 # of nominal capacitance, so the routed wires are timed at that spread
 set corner_capacitance_scale {slow 1.12 fast 0.88}
+
+# Extraction takes each cut's resistance in ohms from the technology LEF. The platform's
+# wire estimates set a tenth of it, which left a 2.9 mm net at a third of sign-off's slew.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set routed_hold_margin 0.05
 
 source $root/flow/common.tcl

@@ -32,12 +32,15 @@ $(BANK_DIR)/final.gds: $(call sums,flow/pcs_bank/gds.py $(BANK_DIR)/final.def $(
 
 pnr-pcs_bank-route: $(BANK_DIR)/final.def
 pnr-pcs_bank-gds: $(BANK_DIR)/final.gds
+pnr-pcs_bank: $(BANK_DIR)/final.gds
 
 # Picture of the routed bank
 $(PICTURE_DIR)/pcs_bank_routed.png: $(call sums,scripts/picture.tcl $(BANK_DIR)/final.def)
 	@mkdir -p $(PICTURE_DIR)
 	PICTURE_LEVEL=pcs_bank PICTURE_DEF=$(BANK_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=400 \
 	    $(PICTURE_RUN) scripts/picture.tcl
+
+pictures: $(PICTURE_DIR)/pcs_bank_routed.png
 
 # Flat checks through both levels, from each level's final netlist and parasitics. The
 # partition's files are read as they stand, and a missing one fails the check.
