@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 
 .DEFAULT_GOAL := all
 
@@ -43,8 +44,8 @@ check-latency:
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own checks
 signoff: pnr pictures
-	$(SIGNOFF) run signoff/pcs_lane.toml
-	$(SIGNOFF) run signoff/pcs_bank.toml
+	$(SIGNOFF) run signoff/pcs_lane.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/pcs_bank.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad check-latency
 	$(MAKE) check-reset-x-netlist RESET_X_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v RESET_X_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
 	$(MAKE) check-bank check-bank-scripts-test check-floorplan check-floorplan-test
