@@ -78,8 +78,9 @@
       "+test=errors +seed=1",
       "+test=counters +seed=1",
       "+test=latency +seed=1",
-      "+test=stop_restart +seed=2",
-      "+test=resets +seed=2"
+      "+test=stop_restart +seed=4",
+      "+test=resets +seed=2",
+      "+test=pauses +seed=1"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

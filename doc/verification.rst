@@ -73,11 +73,17 @@ The checks are these:
      - 1 in every cycle at 1000 Mb/s. At 10 and 100 Mb/s ``gmii_tx_ce`` comes
        exactly every 100 or 10 cycles, and ``gmii_rx_ce`` within one cycle of
        that spacing inside a frame. ``gmii_tx_ce`` and ``gmii_rx_dv`` are 0
-       during the core reset.
+       during the core reset. After every core reset, the first included,
+       ``gmii_rx_ce`` is 0 or 1 on all 16 ports together, is 1 on all of them
+       by the eighth rising edge of ``core_clk`` after ``core_rst_n`` rises,
+       and does not fall again within those eight cycles.
    * - Elastic buffer
      - Between two whole frames the idle cycles at GMII differ from the idle
        groups sent by a whole number of /I2/ pairs. The net count bounds the
-       insert and delete counters.
+       insert and delete counters. With a far end 1% faster than
+       ``core_clk``, ``BUFFER_FILL`` stays at or below 32 entries (the delete
+       mark of 24, two entries gained inside a 200-byte frame and six of
+       commit and pointer crossing).
    * - ``reg_ack``, ``reg_rdata``
      - Four-phase handshake: no acknowledge without a request, read data
        stable while the acknowledge is high, acknowledge low during the
@@ -142,16 +148,20 @@ about half of the accesses.
    * - ``speeds_stamps``
      - Forced 10 and 100 Mb/s ports with replication and strobes, one port of
        each speed on every lane and each speed on every slot index across the
-       lanes, QUSGMII headers both ways at all speeds, QSGMII stamps at both
-       ppm extremes, frames starting on an odd code group in QUSGMII.
+       lanes (port 14 at 100 Mb/s as well), QUSGMII headers both ways at all
+       speeds, QSGMII stamps at both ppm extremes, frames starting on an odd
+       code group in QUSGMII. Port 15 is forced to the reserved speed code 11
+       and must run at 1000 Mb/s both ways.
      - R8
      - as above
    * - ``autoneg``
      - Clause 37 on all 16 ports against partner models with a 400-cycle link
        timer. Both ends restart together and lane 0 loses lock while only
        configuration sets flow, so the slot map must come from K28.1 in
-       configuration sets. The partners offer 1000, 100 and 10 Mb/s on every
-       lane, then frames flow each way at those speeds. Every partner then
+       configuration sets. The partners offer 1000, 100 and 10 Mb/s and the
+       reserved code 11 (ports 3, 5, 11 and 13, which must run at 1000 Mb/s
+       and report it in ``PORT_STATUS``) on every lane, then frames flow each
+       way at those speeds. Every partner then
        restarts, and two frames from the switch on every port, started at
        either parity, must be dropped while configuration sets are sent. A
        core reset follows, after which every port strobes at 1000 Mb/s from
@@ -168,7 +178,11 @@ about half of the accesses.
        and regain; a false carrier; a /S/ right after /T/ /R/; transmit
        frames after gaps of 1 to 4 bytes; 600 false commas from port 8's
        D21.3 at positive disparity before port 9's D23.0 at negative
-       disparity; a lane restart on a clean stream.
+       disparity; a /S/ right after a /C1/ and right after a /C2/ on port 6,
+       which must start a frame; /V/ in place of the first data group of a
+       /C1/ on port 4, which must give one false carrier; the far end of
+       lane 3 1% fast for about 4,000 cycles of short frames, with the fill
+       of port 15 polled; a lane restart on a clean stream.
      - R1, R12, false comma across two ports
      - as above
    * - ``counters``
@@ -189,6 +203,15 @@ about half of the accesses.
        port after the relocks.
      - R10, R12
      - as above
+   * - ``pauses``
+     - Frames of 64 to 300 bytes on all 16 ports both ways, lanes 1 and 3 in
+       QUSGMII, during which every lane clock stops eight times inside
+       frames for 1 to 5 core cycles (each length at least once) with
+       ``lane_lock`` high. The pauses are at least 400 cycles apart, so no
+       frame sees two of them and none may be cut or lose a byte. All 512
+       counters are read and compared at the end.
+     - short pauses are never flagged
+     - as above
 
 The bench entry for the sign-off is::
 
@@ -198,21 +221,23 @@ The bench entry for the sign-off is::
                   "+test=resets +seed=1", "+test=speeds_stamps +seed=1",
                   "+test=autoneg +seed=1", "+test=errors +seed=1",
                   "+test=counters +seed=1", "+test=latency +seed=1",
-                  "+test=stop_restart +seed=4", "+test=resets +seed=2"]}
+                  "+test=stop_restart +seed=4", "+test=resets +seed=2",
+                  "+test=pauses +seed=1"]}
 
-Together the runs simulate about 261,000 core cycles, in about 29 seconds
-(``counters`` is the longest, at about 5 seconds).
+The same list stands in the bench entry of the partition's design file.
+Together the eleven runs take 28.5 to 38.6 seconds, depending on the load
+of the machine, when the sign-off runs three at a time (``counters`` is the
+longest, at 3.8 to 6.8 seconds, and ``pauses`` takes 2.5 to 3.5), so the
+margin to the limit of 40 seconds is small.
 
 Coverage and mutants
 --------------------
 
 The sign-off's coverage and mutant checks need every run to pass. While
-``stop_restart`` with seed 4 fails (see below), they are measured on the
-other nine runs, so the figures below are not sign-off figures.
-
-The mutant figures were taken with the bench before two later additions
-(four bad groups in a row and the longer request hold), which passed on the
-RTL but were not measured against the mutants.
+``pauses`` fails (see below), they are measured on the other ten runs, so the
+figures below are not sign-off figures. They were taken on the RTL in the
+working tree while the aligner fix was in progress, on which ``stop_restart``
+with seed 4 passes.
 
 .. list-table::
    :header-rows: 1
@@ -221,34 +246,39 @@ RTL but were not measured against the mutants.
      - Result
      - Limit
    * - Lines
-     - 99.1 % (1,335 of 1,347)
+     - 99.2 % (1,358 of 1,369)
      - 90 %
    * - Branches
-     - 98.1 % (635 of 647)
+     - 98.0 % (653 of 666)
      - 90 %
    * - Mutants, all modules
      - 24 of 30 caught
      - 26
    * - Mutants, control logic
-     - 14 of 20 caught
+     - 17 of 20 caught
      - 14
 
-The mutants left alive need these tests:
+The configuration set with a control group (``errors``, port 4), the /S/
+right after /C1/ (``errors``, port 6) and port 14 at 100 Mb/s
+(``speeds_stamps``) each catch a mutant that the runs missed before. The
+mutants left alive need these tests:
 
 - The scan clock input of a root clock mux and the test enable of a lane
   clock gate need the scan shift simulation (see below).
-- A pause of 4 to 7 cycles of a lane clock while it is locked, which the
-  specification does not yet rule on.
+- A stop counter bit stuck at 1 on lane 2 flags a pause that is too short.
+  ``pauses`` exercises it, but the run fails on the RTL already and is left
+  out of the measurement. The mutant fails it at the same place as the RTL,
+  so whether it catches the mutant is known only once the RTL passes.
 - Counting commas per bit position (``pcs_rx_align.sv``, lanes 1 and 3)
   needs relocks at more of the forty positions on each lane, with a
-  previous boundary elsewhere.
-- The speed of a port that is not reset needs an observable effect in the
-  first cycles after the core reset, which the strobes do not show.
-- The write side's view of the read pointer on port 15 needs idle deletions
-  on that port, so a far end faster than the core clock on lane 3.
-- Port 14 at 10 or 100 Mb/s, which no run sets.
-- A /S/ right after a configuration set on port 6, and a configuration set
-  with a control group among its data groups on port 4.
+  previous boundary held. Relocks after a loss of lock start from a cleared
+  boundary, and slips of a running line can hang (see below).
+- The speed of a port that is not reset. The register reloads from its next
+  value on every edge, and ``core_clk`` runs through the core reset, so it
+  holds 1000 Mb/s before the reset ends. No effect at the pins is known.
+- The write side's view of the read pointer on port 15. Its error moves the
+  delete decision by a few entries, which the fill bound of 32 with a far
+  end 1% fast does not see (the fill stays between 10 and 20).
 - A frame from the switch whose first byte comes in the cycle in which
   configuration sets begin, at an odd position, on port 3.
 
@@ -300,6 +330,18 @@ below. A design that takes the other reading fails the run named.
   port 0 (bits 7:6). (every run)
 - ``gmii_rx_ce`` stays 1 at 1000 Mb/s while a lane is stopped, because the
   port's core side is not in reset. (``stop_restart``, ``resets``)
+- The 8 cycles within which ``gmii_rx_ce`` rises after the core reset are
+  counted in rising edges of ``core_clk`` from the rise of ``core_rst_n`` at
+  the pin. (every run)
+- A port that runs at 1000 Mb/s because of the reserved speed code reports
+  10 (1000 Mb/s) as its speed in use in ``PORT_STATUS``. (``speeds_stamps``,
+  ``autoneg``)
+- A control group in place of a data group of a configuration set is a
+  non-idle code group outside a frame, so it is a false carrier.
+  (``errors``)
+- A pause of the lane clock of N cycles is a gap of N + 1 cycles between
+  two rising edges. The longest pause in the runs is 5 cycles, a gap of
+  5.9 to 6 cycles. (``pauses``)
 - Errors are counted while in sync, and the Clause 36 synchronization state
   machine allows at most one bad code group in five without a loss of sync,
   so the burst of R1 has that density, not one a cycle.
@@ -349,7 +391,15 @@ These runs fail on the current RTL. Each is listed in ``tb/pending``.
   the restart (``PORT_STATUS`` of port 11 reads 0x10). The port whose idle
   gap gave the boundary spends four of its five commas on the boundary and
   needs three more for Clause 36, so it syncs only in its next gap. Seed 6
-  fails in the same way.
+  fails in the same way. The run passes with the aligner change that is in
+  progress.
+- ``pauses``: no frame is cut, but the QSGMII stamp offsets of lanes 0
+  and 2 spread from 4.03 to 8.17 cycles after the /S/ at the west pins,
+  where the specification allows one cycle for every frame, port and
+  buffer fill. A pause that falls while a /S/ is in the lane pipeline
+  delays its buffer write, and so its stamp, by the length of the pause.
+  The specification gives no exception for pauses, so either it must give
+  one or the stamp must be taken in a way that a pause can't move.
 
 What is not covered
 -------------------
@@ -359,20 +409,28 @@ What is not covered
   ``scan_clk``, so a fault on the scan input of a root clock mux or on the
   test enable of a lane clock gate is seen only by a scan shift simulation
   through every chain, which is a separate project script.
-- A pause of the lane clock of a few cycles while ``lane_lock`` stays high.
-  The specification gives only the upper bound (the stop flag within 16
-  cycles of the last lane edge) and does not say whether a shorter pause
-  may be flagged, so no run checks that a pause of 4 to 7 cycles is not
-  flagged.
-- The reserved speed 11, forced in ``PORT_CONFIG`` or offered by a
-  partner. The specification gives no outcome for it.
+- A pause of the lane clock of 6 to 15 cycles, which the specification
+  leaves open, and pauses that add up to 6 cycles or more inside one frame,
+  which may cut it.
 - A partner that changes its word during acknowledge, or sends zero words
   in the acknowledge and complete states.
 - A configuration set with a control group in place of one of its data
-  groups, followed by a /S/.
-- Deletions of idles on a port whose far end is slower than the core clock.
-  At 100 ppm a deletion comes once in about 10,000 cycles, so the runs see
-  few of them, and the fill seen by the write side is not checked.
+  groups, followed directly by a /S/.
+- A frame from the switch whose first byte is sampled in the cycle in which
+  the port starts to send configuration sets. The runs cannot aim a
+  register write or a partner's restart at one core cycle.
+- Deletions of idles at the specified 100 ppm, which come once in about
+  10,000 cycles. Deletions are checked only with the far end of lane 3 1%
+  fast, and the write side's own view of the fill is seen only through
+  ``BUFFER_FILL`` and the latency.
+- A line slip on a running lane, where the bit position moves while
+  ``lane_lock`` stays high. With idles only, the four ports of a lane send
+  the same groups in the same words, and after a slip by some positions
+  three slots decode valid groups at the old boundary. They stay in sync,
+  so the aligner never moves and the fourth port never syncs. This was seen
+  on the RTL in about one slip in ten, over 40 random slips on each lane.
+  The specification allows it, because the boundary moves only while no
+  slot is in sync, so no run slips a running line.
 - A register reset within two cycles after the core side takes a request,
   and a core reset just as the core side acknowledges.
 - Insertion and deletion counts are bounded, not predicted, because the

@@ -747,6 +747,7 @@ package pcs_model_pkg;
     int gap_left;
     int raw_idle[$];
     bit raw_active;
+    bit config_control;
     frame started;
     frame ended;
     bit hold;
@@ -761,6 +762,7 @@ package pcs_model_pkg;
       current = null;
       gap_left = 0;
       raw_active = 0;
+      config_control = 0;
       hold = 0;
       frames_sent = 0;
     endfunction
@@ -803,6 +805,13 @@ package pcs_model_pkg;
           foreach (current.inject[i]) if (current.inject[i] == position) kind = current.inject_kind[i];
         if (kind == INJECT_VIOLATION) error = 1;
       end else if (gap_left > 0) gap_left--;
+
+      // Send /V/ in place of the first data group of the next /C1/
+      if (config_control && current == null && pcs.state == TX_CONFIG && pcs.config_step == 2 && !pcs.config_second) begin
+        config_control = 0;
+        code = pcs.step_raw(0, 0, 8'h00, 32'h0, encode(K30_7, 1, pcs.rd).code);
+        return code;
+      end
 
       if (kind == INJECT_CODE_ERROR) code = pcs.step_raw(enable, error, value, 32'h0, code_error_group(pcs.rd));
       else if (kind == INJECT_DISPARITY_ERROR) code = pcs.step_raw(enable, error, value, 32'h0, disparity_error_group(pcs.rd));

@@ -104,6 +104,11 @@ module pcs_bank_tb;
   localparam int RESUME_LIMIT = 2000;
   localparam int STAMP_OFFSET_LIMIT = 16;
   localparam int COUNTER_ACCESS_LIMIT = 300;
+  // Delete mark, two entries gained inside a 200-byte frame at 1%, and the three-cycle commit and crossing
+  localparam int FAST_FILL_LIMIT = 24 + 2 + 6;
+  // Pauses further apart than the longest frame with its preamble, /T/ and /R/, so no frame sees two
+  localparam int PAUSE_FRAME_LIMIT = 300;
+  localparam int PAUSE_SPACING = 400;
   // West pin to buffer write, buffer read to east pin, and the buffer's high mark with commit and pointer crossing
   localparam real RECEIVE_LATENCY_LIMIT = 7.0 + 5.0 + 24.0 + 3.0 + 3.0;
 
@@ -132,6 +137,7 @@ module pcs_bank_tb;
   bit lane_qusgmii [4];
   int port_speed [16];
   bit port_an [16];
+  int forced_code [16];
   int next_frame_id = 0;
 
   // Lane clocks: far-end clock always runs, the pin clock stops with lane_running
@@ -165,6 +171,9 @@ module pcs_bank_tb;
   int reset_strobe_cycles = 0;
   bit reset_strobe_seen = 0;
   bit reset_receive_seen = 0;
+  int reset_edges = -1;
+  bit receive_strobe_up = 0;
+  localparam int RECEIVE_STROBE_LIMIT = 8;
 
   // Register port state
   bit reg_busy = 0;
@@ -179,6 +188,12 @@ module pcs_bank_tb;
     core_clk = 1'b0;
     if ($value$plusargs("period_ns=%f", period)) ;
     forever #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Count core edges since the core reset pin was released
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) reset_edges = 0;
+    else if (reset_edges >= 0 && reset_edges < RECEIVE_STROBE_LIMIT + 1) reset_edges++;
   end
 
   initial begin
@@ -312,6 +327,15 @@ module pcs_bank_tb;
         reset_receive_seen = 0;
       end
     end
+    // At 1000 Mb/s gmii_rx_ce rises on all ports together within 8 edges of the reset's end
+    if (core_rst_n === 1'b1 && reset_edges >= 1 && reset_edges <= RECEIVE_STROBE_LIMIT) begin
+      if (gmii_rx_ce !== 16'h0 && gmii_rx_ce !== 16'hFFFF)
+        fail($sformatf("gmii_rx_ce %04h %0d cycles after the core reset, not every port together", gmii_rx_ce, reset_edges));
+      if ((reset_edges == RECEIVE_STROBE_LIMIT || receive_strobe_up) && gmii_rx_ce !== 16'hFFFF)
+        fail($sformatf("gmii_rx_ce %04h %0d cycles after the core reset", gmii_rx_ce, reset_edges));
+      receive_strobe_up = gmii_rx_ce === 16'hFFFF;
+    end else receive_strobe_up = 0;
+
     for (int p = 0; p < 16; p++) begin
       bit enable;
       bit error;
@@ -662,7 +686,7 @@ module pcs_bank_tb;
       if (link_timer > 0) reg_write_word(lane_address(n, LINK_TIMER), 32'(link_timer));
     end
     for (int p = 0; p < 16; p++) begin
-      logic [31:0] value = {29'h0, port_an[p], 2'(port_speed[p])};
+      logic [31:0] value = {29'h0, port_an[p], 2'(forced_code[p] >= 0 ? forced_code[p] : port_speed[p])};
       if (value != 32'h6) reg_write_word(port_address(p, PORT_CONFIG), value);
     end
     apply_speeds();
@@ -962,6 +986,43 @@ module pcs_bank_tb;
     end
   endtask
 
+  // Pause a lane clock for 1 to 5 core cycles inside frames, at most one pause in any frame.
+  // None may be flagged or lose a byte.
+  task automatic short_pauses(int n);
+    wait_cycles(100 + 50 * n);
+    for (int k = 0; k < 8; k++) begin
+      int length = k % 5 + 1;
+      int waited = 0;
+      far_end_port port0 = far_lanes[n].ports[0];
+      while (!(port0.current != null && port0.position > 20) && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      lane_pause[n] = real'(length) * period - real'(random_range(0, 900)) / 1000.0;
+      $display("pauses: lane %0d clock paused for %0d cycles at cycle %0d", n, length, cycle);
+      wait_cycles(random_range(PAUSE_SPACING, PAUSE_SPACING + 30));
+    end
+  endtask
+
+  // Short lane clock pauses under full traffic, then every counter
+  task automatic run_pauses();
+    lane_qusgmii = '{0, 1, 0, 1};
+    bring_up();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    for (int p = 0; p < 16; p++) fill_traffic(p, 3600, 64, PAUSE_FRAME_LIMIT);
+    fork
+      short_pauses(0);
+      short_pauses(1);
+      short_pauses(2);
+      short_pauses(3);
+    join_none
+    progress("pauses", 20000);
+    drain(4000);
+    check_all_counters();
+    finish_run();
+  endtask
+
   // Sustained traffic on every port in both directions
   task automatic run_workload();
     lane_qusgmii = '{1, 0, 1, 0};
@@ -1202,7 +1263,12 @@ module pcs_bank_tb;
       int n = p / 4;
       port_speed[p] = q == (n + 1) % 4 ? 1 : (q == (n + 2) % 4 ? 0 : 2);
     end
+    port_speed[14] = 1;
+
+    // The reserved speed code runs the port at 1000 Mb/s
+    forced_code[15] = 3;
     bring_up();
+    reg_expect(port_address(15, PORT_CONFIG), 32'h3);
     free_counter(RX_IDLE_INSERTS);
     free_counter(RX_IDLE_DELETES);
     free_counter(AN_RESTARTS);
@@ -1247,7 +1313,7 @@ module pcs_bank_tb;
 
   // Clause 37 against a partner on every port
   task automatic run_autoneg();
-    logic [15:0] speed_bits [4] = '{16'h0800, 16'h0400, 16'h0000, 16'h0800};
+    logic [15:0] speed_bits [4] = '{16'h0800, 16'h0400, 16'h0000, 16'h0C00};
     logic [15:0] words [16];
     logic [31:0] data;
     int polls;
@@ -1283,7 +1349,7 @@ module pcs_bank_tb;
     for (int n = 0; n < 4; n++) wait_ready(n);
 
     // Data at the negotiated speeds
-    for (int p = 0; p < 16; p++) port_speed[p] = int'(words[p][11:10]);
+    for (int p = 0; p < 16; p++) port_speed[p] = words[p][11:10] == 2'b11 ? 2 : int'(words[p][11:10]);
     apply_speeds();
     for (int n = 0; n < 4; n++) start_checks(n);
     wait_cycles(40);
@@ -1371,7 +1437,8 @@ module pcs_bank_tb;
       end
       if (!data[1]) fail($sformatf("port %0d autonegotiation never completes (PORT_STATUS %08h)", p, data));
       if (!data[2]) fail($sformatf("port %0d PORT_STATUS %08h misses the partner's link", p, data));
-      if (data[4:3] != words[p][11:10]) fail($sformatf("port %0d speed %0d, the partner offers %0d", p, data[4:3], words[p][11:10]));
+      if (data[4:3] != (words[p][11:10] == 2'b11 ? 2'b10 : words[p][11:10]))
+        fail($sformatf("port %0d speed %0d, the partner offers %0d", p, data[4:3], words[p][11:10]));
       reg_expect(port_address(p, AN_PARTNER), {16'h0, words[p]}, 32'hFFFF_BFFF);
     end
     polls = 0;
@@ -1396,6 +1463,7 @@ module pcs_bank_tb;
     real restart_time;
     int error_ports [5] = '{2, 5, 9, 12, 15};
     int short_gaps [4] = '{3, 2, 1, 4};
+    int carriers_before;
     lane_qusgmii = '{0, 0, 0, 0};
     bring_up();
     free_counter(RX_IDLE_INSERTS);
@@ -1486,6 +1554,43 @@ module pcs_bank_tb;
     reg_expect(port_address(6, PORT_STATUS), 32'h1, 32'h1);
     for (int k = 0; k < 3; k++) send_receive(make_frame(6, random_range(64, 200), 12));
 
+    // A /S/ right after /C1/ and right after /C2/ on port 6 starts a frame
+    $display("errors: frames right after configuration sets on port 6 at cycle %0d", cycle);
+    drain(4000);
+    for (int k = 0; k < 2; k++) begin
+      far_end_port port6 = far_lanes[1].ports[2];
+      int waited = 0;
+      port6.pcs.config_word = 16'h4001;
+      port6.pcs.send_config = 1;
+      wait_cycles(12);
+      send_receive(make_frame(6, random_range(64, 100), 12));
+      while (!(port6.pcs.state == TX_CONFIG && port6.pcs.config_step == 1 && port6.pcs.config_second == k) && waited < 100) begin
+        @(negedge lane_clock[1]);
+        waited++;
+      end
+      if (waited >= 100) fail("port 6 far end never reached the configuration set before the frame");
+      port6.pcs.send_config = 0;
+      drain(4000);
+    end
+
+    // A control group inside /C1/ outside a frame is a false carrier
+    $display("errors: /V/ inside a configuration set on port 4 at cycle %0d", cycle);
+    carriers_before = receive_checks[4].false_carriers;
+    far_lanes[1].ports[0].pcs.config_word = 16'h4001;
+    far_lanes[1].ports[0].config_control = 1;
+    far_lanes[1].ports[0].pcs.send_config = 1;
+    receive_checks[4].carriers_allowed = 1;
+    counters.add(4, RX_FALSE_CARRIERS);
+    wait_cycles(30);
+    far_lanes[1].ports[0].pcs.send_config = 0;
+    if (far_lanes[1].ports[0].config_control) fail("no /C1/ carried the /V/ on port 4");
+    wait_cycles(20);
+    if (receive_checks[4].false_carriers != carriers_before + 1)
+      fail($sformatf("port 4 shows %0d false carriers for a /V/ inside a configuration set",
+                     receive_checks[4].false_carriers - carriers_before));
+    send_receive(make_frame(4, 64, 12));
+    drain(4000);
+
     // False carrier on port 10
     receive_checks[10].carriers_allowed = 1;
     counters.add(10, RX_FALSE_CARRIERS);
@@ -1536,6 +1641,28 @@ module pcs_bank_tb;
     if (status_after[7:0] != status_before[7:0])
       fail($sformatf("false commas moved lane 2 from status %08h to %08h", status_before, status_after));
 
+    // Run lane 3's far end 1% fast so that the write side deletes idles often. The read side's
+    // fill must stay near the delete mark, 24 entries plus what a frame adds and the crossing lag.
+    $display("errors: lane 3 far end 1%% fast from cycle %0d", cycle);
+    lane_high[3] = 3.96;
+    lane_low[3] = 3.96;
+    for (int p = 12; p < 16; p++) fill_traffic(p, 4000, 64, 200);
+    begin
+      int fill_high = 0;
+      int fill_low = 256;
+      while (traffic_pending()) begin
+        logic [31:0] fill;
+        reg_read_word(port_address(15, BUFFER_FILL), fill);
+        if (fill > fill_high) fill_high = fill;
+        if (fill < fill_low) fill_low = fill;
+        if (fill > FAST_FILL_LIMIT) fail($sformatf("port 15 buffer fill %0d with a fast far end", fill));
+      end
+      $display("errors: port 15 fill %0d to %0d with a fast far end", fill_low, fill_high);
+    end
+    lane_high[3] = 4.0;
+    lane_low[3] = 4.001;
+    drain(4000);
+
     // Restart of a clean stream counts no error
     $display("errors: lane 3 restarts on a clean stream at cycle %0d", cycle);
     lane_event(LOCK_PULSE, 3, restart_time);
@@ -1556,6 +1683,8 @@ module pcs_bank_tb;
     check_counter(6, RX_SYNC_LOSSES);
     check_counter(6, RX_CODE_ERRORS);
     check_counter(10, RX_FALSE_CARRIERS);
+    check_counter(4, RX_FALSE_CARRIERS);
+    check_counter(6, RX_FRAMES);
     check_counter(8, RX_SYNC_LOSSES);
     check_counter(9, RX_OCTETS);
     foreach (error_ports[i]) begin
@@ -1837,6 +1966,7 @@ module pcs_bank_tb;
       partner_active[p] = 0;
       port_speed[p] = 2;
       port_an[p] = 0;
+      forced_code[p] = -1;
       tx_ce_check[p] = 0;
       rx_ce_check[p] = 0;
       tx_ce_last[p] = -1;
@@ -1853,7 +1983,7 @@ module pcs_bank_tb;
     lane_low[3] = 4.001;
 
     known = test == "workload" || test == "stop_restart" || test == "resets" || test == "speeds_stamps" ||
-            test == "autoneg" || test == "errors" || test == "counters" || test == "latency";
+            test == "autoneg" || test == "errors" || test == "counters" || test == "latency" || test == "pauses";
     if (!known) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
@@ -1870,6 +2000,7 @@ module pcs_bank_tb;
   initial begin wait (set_up); if (test == "errors") run_errors(); end
   initial begin wait (set_up); if (test == "counters") run_counters(); end
   initial begin wait (set_up); if (test == "latency") run_latency(); end
+  initial begin wait (set_up); if (test == "pauses") run_pauses(); end
 
   initial begin
     // Record the time origin when the receive checkers need it

@@ -57,7 +57,7 @@ set site_width 0.48
 set row_height 3.78
 set target_utilization 0.52
 set aspect_ratio 2.0
-set growth_allowance 0.15
+set growth_allowance 0.12
 set core_margin_x 9.6
 set core_margin_y 7.56
 set core_size {}
