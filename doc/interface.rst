@@ -291,7 +291,9 @@ In QSGMII format ``gmii_rx_ts`` carries the value of ``tod`` at which the
 frame's /S/ entered the elastic buffer. The offset between the cycle in which
 the /S/ code group is at the west pins and the ``tod`` value in the stamp is
 the same for every frame, port and buffer fill, within one ``core_clk``
-cycle. It is at most 16 cycles.
+cycle. It is at most 16 cycles. A pause of the lane clock while a /S/ is
+in the lane's receive pipeline (the 7 lane cycles from the west pins to the
+buffer) delays that frame's stamp by the length of the pause.
 
 In both formats ``gmii_rx_ts`` is valid from the cycle that presents the
 SFD (the first byte 0xD5 of the frame) and holds until the SFD of the
