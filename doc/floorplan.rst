@@ -27,7 +27,9 @@ the cells will have after routing, not for the synthesized area:
 
 * the scan swap is counted exactly, as the area of each flop's scan twin less its own
   (``sg13g2_dfrbpq_1`` is 49.0 um2, ``sg13g2_sdfrbpq_1`` 63.5 um2);
-* the clock tree, timing repair and hold buffers are allowed 15% on top.
+* the clock tree, timing repair, hold buffers and port buffers are allowed 12% on top
+  in the partition, which is what they added in its routed layouts, and 22% at the
+  bank, which also takes the diodes at the partition pins.
 
 Rows are 3.78 um high and sites 0.48 um wide, so every outline is rounded up to whole
 rows and sites.
@@ -55,29 +57,29 @@ on Metal2 at about 2 um spacing, and 10 um on its ends. The two SRAMs of a pair 
      - Value
      - Derivation
    * - Synthesized cell area
-     - 262,188 um2
-     - 14,821 cells, 3,271 of them flops
+     - 274,114 um2
+     - netlist of the final build
    * - Scan swap
-     - 47,479 um2
-     - 3,271 flops at 14.5 um2 each
+     - 49,134 um2
+     - 3,389 flops at 14.5 um2 each
    * - Planned cell area
-     - 356,117 um2
-     - (262,188 + 47,479) x 1.15
+     - 362,038 um2
+     - (274,114 + 49,134) x 1.12
    * - Placeable area needed
-     - 684,841 um2
-     - 356,117 / 0.52
+     - 696,227 um2
+     - 362,038 / 0.52
    * - Keep-outs
      - 276,240 um2
      - 2 pairs of 879.9 x 157.0 um
    * - Core
-     - 1391.04 x 695.52 um
-     - 2:1 over 961,081 um2, rounded to 184 rows
+     - 1398.72 x 699.30 um
+     - 2:1 over 972,467 um2, rounded to whole rows and sites
    * - Die
-     - 1410.24 x 710.64 um
+     - 1417.92 x 714.42 um
      - core with 9.6 um (x) and 7.56 um (y) margins
    * - Placeable area
-     - 691,256 um2
-     - planned utilization 51.5%
+     - 701,885 um2
+     - planned utilization 51.6%; 52.0% after routing
 
 The outline is close to the first estimate of 1,380 x 690 um. The margin between core and
 die keeps the first TopMetal1 strap and its via stack clear of the edge pins.
@@ -88,7 +90,7 @@ Partition pins
 The 81 SerDes pins (``lane_rx_clk``, ``rx_word``, ``tx_word``) are on the west edge and
 the other 597, scan included, on the east edge. All are on Metal3 and Metal5, at least
 1.68 um apart (four tracks of 0.42 um) and 15 um from the corners. The east edge then
-offers 2 x (710.64 - 30) / 1.68 = 810 places, of which 74% are used. The supply pins are
+offers 2 x (714.42 - 30) / 1.68 = 814 places, of which 73% are used. The supply pins are
 the TopMetal1 straps of the grid.
 
 Partition power grid
@@ -148,32 +150,33 @@ on the channel between lanes 2 and 3. Each has a keep-out of 20 um on its pin si
      - Value
      - Derivation
    * - Synthesized cell area
-     - 325,476 um2
-     - 17,559 cells besides the partitions and SRAMs, 4,116 flops
+     - 347,440 um2
+     - cells besides the partitions and SRAMs, 4,372 flops
    * - Scan swap
-     - 59,745 um2
-     - 4,116 flops at 14.5 um2 each
+     - 63,461 um2
+     - 4,372 flops at 14.5 um2 each
    * - Planned cell area
-     - 443,004 um2
-     - (325,476 + 59,745) x 1.15
+     - 501,298 um2
+     - (347,440 + 63,461) x 1.22
    * - Die height
-     - 2993.76 um
-     - 4 x 710.64 + 3 x 30 + 2 x 30, rounded to rows
+     - 3008.88 um
+     - 4 x 714.42 + 3 x 30 + 2 x 30, rounded to rows
    * - Keep-outs
-     - 4,391,658 um2
-     - partitions with their east halos, channels, counter banks with halos
+     - 4,567,958 um2
+     - partitions with their east halos, channels, margins over the partitions, counter banks with halos to the east edge
    * - Die width from area
-     - 1754.82 um
-     - 443,004 / 0.54 plus keep-outs, over the core height
+     - 1813.63 um
+     - 501,298 / 0.54 plus keep-outs, over the core height
    * - Die width from structure
-     - 1702.21 um
-     - 30 + 1410.24 + 5 + 60 (accumulators) + 20 + 136.97 + 10 + 30
+     - 1719.89 um
+     - 30 + 1417.92 + 5 + 60 (accumulators) + 30 + 136.97 + 10 + 30
    * - Die
-     - 1754.88 x 2993.76 um
+     - 1813.92 x 3008.88 um
      - the larger width, core 4.8 um (x) and 3.78 um (y) inside
    * - Placeable area
-     - 820,097 um2
-     - planned utilization 54.0%
+     - 847,383 um2
+     - 59.2% planned over the area the keep-outs leave; 53.5% after routing by the
+       specification's definition, which counts the margins as placeable
 
 The strip east of the partitions is 314.6 um wide. If the bank logic shrinks below the
 structural width, the strip keeps its structural width and the utilization falls below
@@ -285,6 +288,13 @@ the flow at any stage with its own target.
    * - ``pnr-LEVEL-detail_place``
      - design repair, setup repair, detailed placement
      - ``6_detail_place``
+
+Behind the six placement stages come the clock tree (``7_cts``), routing
+(``8_route`` in the partition; ``8_grt`` and ``9_route`` at the bank, with global and
+detailed routing apart) and the finish (``final``: checks, ``final.odb``, ``.def`` and
+``.v``, and parasitics for each corner), then the GDS merge (``pnr-LEVEL-gds``). Their
+settings and the reasons for them are recorded in ``runs/pcs_lane_route.rst`` and
+``runs/pcs_bank_route.rst``.
 
 ``make views-pcs_lane`` writes the partition's abstract (``build/views/pcs_lane.lef``)
 and one timing view a corner (``pcs_lane_slow.lib``, ``_typ``, ``_fast``), each from a
