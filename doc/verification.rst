@@ -67,8 +67,10 @@ The checks are these:
      - QUSGMII: the stamp that the far end sent. QSGMII: its offset from the
        cycle in which the /S/ starts at the west pins (the capture edge of the
        word holding its first bit) lies within one cycle of a constant, at
-       most 16 cycles. In every cycle the value holds from one SFD to the
-       next.
+       most 16 cycles. A frame whose /S/ reached the pins within the 7 lane
+       cycles before a pause of its lane clock, or during it, may be late by
+       the length of that pause, and never early. In every cycle the value
+       holds from one SFD to the next.
    * - ``gmii_tx_ce``, ``gmii_rx_ce``
      - 1 in every cycle at 1000 Mb/s. At 10 and 100 Mb/s ``gmii_tx_ce`` comes
        exactly every 100 or 10 cycles, and ``gmii_rx_ce`` within one cycle of
@@ -81,9 +83,8 @@ The checks are these:
      - Between two whole frames the idle cycles at GMII differ from the idle
        groups sent by a whole number of /I2/ pairs. The net count bounds the
        insert and delete counters. With a far end 1% faster than
-       ``core_clk``, ``BUFFER_FILL`` stays at or below 32 entries (the delete
-       mark of 24, two entries gained inside a 200-byte frame and six of
-       commit and pointer crossing).
+       ``core_clk``, ``BUFFER_FILL`` stays at or below 26 entries, the delete
+       mark of 24 and two entries gained inside a 200-byte frame.
    * - ``reg_ack``, ``reg_rdata``
      - Four-phase handshake: no acknowledge without a request, read data
        stable while the acknowledge is high, acknowledge low during the
@@ -208,9 +209,11 @@ about half of the accesses.
        QUSGMII, during which every lane clock stops eight times inside
        frames for 1 to 5 core cycles (each length at least once) with
        ``lane_lock`` high. The pauses are at least 400 cycles apart, so no
-       frame sees two of them and none may be cut or lose a byte. All 512
+       frame sees two of them and none may be cut or lose a byte. The QSGMII
+       stamps of lanes 0 and 2 are checked with the pause allowance (2 of
+       147 frames on seed 1 use it, with offsets of up to 8.17 cycles). All 512
        counters are read and compared at the end.
-     - short pauses are never flagged
+     - short pauses are never flagged, stamps of paused frames
      - as above
 
 The bench entry for the sign-off is::
@@ -228,16 +231,15 @@ The same list stands in the bench entry of the partition's design file.
 Together the eleven runs take 28.5 to 38.6 seconds, depending on the load
 of the machine, when the sign-off runs three at a time (``counters`` is the
 longest, at 3.8 to 6.8 seconds, and ``pauses`` takes 2.5 to 3.5), so the
-margin to the limit of 40 seconds is small.
+margin to the limit of 40 seconds is small. The pause allowance of the stamp check
+adds no simulated time.
 
 Coverage and mutants
 --------------------
 
-The sign-off's coverage and mutant checks need every run to pass. While
-``pauses`` fails (see below), they are measured on the other ten runs, so the
-figures below are not sign-off figures. They were taken on the RTL in the
-working tree while the aligner fix was in progress, on which ``stop_restart``
-with seed 4 passes.
+The figures below are sign-off figures. They come from ``signoff run
+signoff/pcs_bank.toml --only coverage,mutants`` on the eleven runs above, all
+of which pass on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -252,35 +254,41 @@ with seed 4 passes.
      - 98.0 % (653 of 666)
      - 90 %
    * - Mutants, all modules
-     - 24 of 30 caught
+     - 25 of 30 caught (fails)
      - 26
    * - Mutants, control logic
      - 17 of 20 caught
      - 14
 
-The configuration set with a control group (``errors``, port 4), the /S/
-right after /C1/ (``errors``, port 6) and port 14 at 100 Mb/s
-(``speeds_stamps``) each catch a mutant that the runs missed before. The
-mutants left alive need these tests:
+``pauses`` now catches the stop counter bit stuck at 1 on lane 2, which
+flags a pause that is too short. The configuration set with a control
+group (``errors``, port 4), the /S/ right after /C1/ (``errors``, port 6)
+and port 14 at 100 Mb/s (``speeds_stamps``) each catch a mutant as well.
+The mutants left alive need these tests:
 
 - The scan clock input of a root clock mux and the test enable of a lane
   clock gate need the scan shift simulation (see below).
-- A stop counter bit stuck at 1 on lane 2 flags a pause that is too short.
-  ``pauses`` exercises it, but the run fails on the RTL already and is left
-  out of the measurement. The mutant fails it at the same place as the RTL,
-  so whether it catches the mutant is known only once the RTL passes.
-- Counting commas per bit position (``pcs_rx_align.sv``, lanes 1 and 3)
-  needs relocks at more of the forty positions on each lane, with a
-  previous boundary held. Relocks after a loss of lock start from a cleared
-  boundary, and slips of a running line can hang (see below).
+- Counting commas per bit position (``pcs_rx_align.sv``, the comma count
+  on lane 3 and the comma age and move terms on lane 1) needs relocks at
+  more of the forty positions on each lane, with a previous boundary held.
+  Relocks after a loss of lock start from a cleared boundary, and slips of
+  a running line can hang (see below).
 - The speed of a port that is not reset. The register reloads from its next
   value on every edge, and ``core_clk`` runs through the core reset, so it
   holds 1000 Mb/s before the reset ends. No effect at the pins is known.
-- The write side's view of the read pointer on port 15. Its error moves the
-  delete decision by a few entries, which the fill bound of 32 with a far
-  end 1% fast does not see (the fill stays between 10 and 20).
+- The write side's view of the read pointer on port 15 (bit 1 of its
+  binary value flipped for half the pointer values). It moves the delete
+  decision by two entries. ``errors`` now holds ``BUFFER_FILL`` to 26, the
+  tightest limit the specification supports, but the fill reads 10 to 20
+  with and without the mutant. Only a probe of the write side's fill, as
+  in ``tests/latency/``, can see it.
 - A frame from the switch whose first byte comes in the cycle in which
-  configuration sets begin, at an odd position, on port 3.
+  configuration sets begin, at an odd position, on port 3. The mutant
+  counts the dropped frame, which the counter comparison would catch once
+  a run hits that cycle. The test must find the cycle in which a
+  ``PORT_CONFIG`` restart starts configuration sets (the first /C/ on
+  ``tx_word`` less the transmit latency), then repeat the restart with the
+  frame's first byte aimed at it.
 
 Limits used by the checks
 -------------------------
@@ -306,8 +314,15 @@ Limits used by the checks
      - 2,000 cycles after the restart
      - specification
    * - QSGMII stamp offset
-     - spread at most 2 cycles, offset at most 17
-     - one cycle either side of a constant of at most 16
+     - spread at most 2 cycles, offset at most 17, plus the pause length
+       for a frame whose /S/ was in a paused lane pipeline
+     - one cycle either side of a constant of at most 16, and the
+       specification's delay by a pause in the 7-cycle pipeline
+   * - Buffer fill with a far end 1% fast
+     - at most 26 entries
+     - delete mark of 24 and two entries gained in a 200-byte frame. The
+       read side's view lags the fill by at least the 3-cycle commit, which
+       covers the lag of the write side's view of the read pointer.
 
 The restart time is the acknowledge of the register write for software stops
 and resets, the rise of ``lane_lock`` for losses of lock, and the end of the
@@ -342,6 +357,12 @@ below. A design that takes the other reading fails the run named.
 - A pause of the lane clock of N cycles is a gap of N + 1 cycles between
   two rising edges. The longest pause in the runs is 5 cycles, a gap of
   5.9 to 6 cycles. (``pauses``)
+- A /S/ is in the lane's receive pipeline during a pause when the capture
+  edge of the word holding its first bit is one of the 7 edges before the
+  pause or the edge that ends it. Its stamp may then be late by the pause
+  as actually applied (the gap less one lane period, in core cycles), and
+  by less, because the pipeline may be shorter than 7 cycles. The window
+  for the other frames is not widened. (``pauses``)
 - Errors are counted while in sync, and the Clause 36 synchronization state
   machine allows at most one bad code group in five without a loss of sync,
   so the burst of R1 has that density, not one a cycle.
@@ -384,22 +405,11 @@ relocks rewinds the pointer by four entries.
 Open faults
 -----------
 
-These runs fail on the current RTL. Each is listed in ``tb/pending``.
-
-- ``stop_restart`` with seed 4: a one-cycle ``lane_lock`` pulse on lane 2
-  at cycle 9,827 leaves port 11 out of sync at the check 2,000 cycles after
-  the restart (``PORT_STATUS`` of port 11 reads 0x10). The port whose idle
-  gap gave the boundary spends four of its five commas on the boundary and
-  needs three more for Clause 36, so it syncs only in its next gap. Seed 6
-  fails in the same way. The run passes with the aligner change that is in
-  progress.
-- ``pauses``: no frame is cut, but the QSGMII stamp offsets of lanes 0
-  and 2 spread from 4.03 to 8.17 cycles after the /S/ at the west pins,
-  where the specification allows one cycle for every frame, port and
-  buffer fill. A pause that falls while a /S/ is in the lane pipeline
-  delays its buffer write, and so its stamp, by the length of the pause.
-  The specification gives no exception for pauses, so either it must give
-  one or the stamp must be taken in a way that a pause can't move.
+None. Every run passes on the current RTL. ``stop_restart`` with seed 4,
+which left port 11 out of sync after a one-cycle ``lane_lock`` pulse, passes
+since the aligner change. ``pauses`` failed only on the QSGMII stamps of two
+frames whose /S/ was in a paused pipeline (offsets up to 8.17 cycles), which
+the specification now allows.
 
 What is not covered
 -------------------

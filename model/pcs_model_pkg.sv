@@ -1206,6 +1206,7 @@ package pcs_model_pkg;
     real time_zero;
     logic [31:0] tod_base;
     real offsets[$];
+    real offset_west_times[$];
     longint idle_cycles;
     longint idle_gap;
     longint last_byte_cycle;
@@ -1362,6 +1363,7 @@ package pcs_model_pkg;
               fail($sformatf("port %0d frame %0d: rx_ts %08h, the header carried %08h", port, f.id, frame_stamp, f.stamp));
           end else if (f.west_time >= 0.0) begin
             offsets.push_back(real'(int'(frame_stamp - tod_base)) - (f.west_time - time_zero) / period);
+            offset_west_times.push_back(f.west_time);
           end
         end
       end else begin

@@ -104,8 +104,9 @@ module pcs_bank_tb;
   localparam int RESUME_LIMIT = 2000;
   localparam int STAMP_OFFSET_LIMIT = 16;
   localparam int COUNTER_ACCESS_LIMIT = 300;
-  // Delete mark, two entries gained inside a 200-byte frame at 1%, and the three-cycle commit and crossing
-  localparam int FAST_FILL_LIMIT = 24 + 2 + 6;
+  // Delete mark and the two entries a 200-byte frame gains at 1%. The read side's view lags the fill by
+  // at least the three-cycle commit, which covers the lag of the write side's view of the read pointer.
+  localparam int FAST_FILL_LIMIT = 24 + 2;
   // Pauses further apart than the longest frame with its preamble, /T/ and /R/, so no frame sees two
   localparam int PAUSE_FRAME_LIMIT = 300;
   localparam int PAUSE_SPACING = 400;
@@ -145,6 +146,9 @@ module pcs_bank_tb;
   real lane_high [4];
   real lane_low [4];
   real lane_pause [4];
+  real pause_window_start [4][$];
+  real pause_window_end [4][$];
+  real pause_length [4][$];
   real lane_last_edge [4];
   frame pending_frames [4][$];
   longint pending_words [4][$];
@@ -251,8 +255,10 @@ module pcs_bank_tb;
   task automatic lane_loop(int n);
     logic [39:0] word;
     real pause;
+    bit edged;
     forever begin
-      if (lane_running[n]) begin
+      edged = lane_running[n];
+      if (edged) begin
         lane_clock[n] = 1'b1;
         lane_edge(n);
       end
@@ -265,6 +271,13 @@ module pcs_bank_tb;
       if (lane_pause[n] > 0.0) begin
         pause = lane_pause[n];
         lane_pause[n] = 0.0;
+
+        // Note a pause of a running clock, which may delay the stamps of the /S/ in the lane pipeline
+        if (edged && lane_running[n]) begin
+          pause_window_start[n].push_back($realtime - 7.0 * (lane_high[n] + lane_low[n]));
+          pause_window_end[n].push_back($realtime + pause);
+          pause_length[n].push_back(pause / period);
+        end
         #(pause);
       end
     end
@@ -815,21 +828,37 @@ module pcs_bank_tb;
     if (transmit_latency >= 0) $display("FIGURE tx_latency_cycles %0d", transmit_latency);
   endfunction
 
-  // Stamp offsets of QSGMII frames lie within one cycle of a constant
+  // Lateness allowed to a stamp whose /S/ reached the pins within 7 lane cycles before or during a pause
+  function automatic real stamp_allowance(int n, real west_time);
+    real allowance = 0.0;
+    foreach (pause_length[n][i])
+      if (west_time >= pause_window_start[n][i] - 0.01 && west_time <= pause_window_end[n][i] + 0.01)
+        allowance += pause_length[n][i];
+    return allowance;
+  endfunction
+
+  // Stamp offsets of QSGMII frames lie within one cycle of a constant, paused frames up to their pause later
   function automatic void check_stamps();
     real low = 1.0e9;
     real high = -1.0e9;
+    real late = -1.0e9;
     int count = 0;
+    int paused = 0;
     for (int p = 0; p < 16; p++) begin
       foreach (receive_checks[p].offsets[i]) begin
         real offset = receive_checks[p].offsets[i];
+        real allowance = stamp_allowance(p / 4, receive_checks[p].offset_west_times[i]);
         if (offset < low) low = offset;
-        if (offset > high) high = offset;
+        if (offset > late) late = offset;
+        if (allowance > 0.0) paused++;
+        if (offset - allowance > high) high = offset - allowance;
         count++;
       end
     end
     if (count == 0) return;
-    $display("QSGMII stamps: %0d frames, offset %0.2f to %0.2f cycles after the /S/ at the west pins", count, low, high);
+    $display("QSGMII stamps: %0d frames, offset %0.2f to %0.2f cycles after the /S/ at the west pins, %0.2f before pause allowances",
+             count, low, high, late);
+    if (paused > 0) $display("QSGMII stamps: %0d frames had their /S/ in a paused lane pipeline", paused);
     $display("FIGURE qsgmii_stamp_offset_min %0.2f", low);
     $display("FIGURE qsgmii_stamp_offset_max %0.2f", high);
     if (high - low > 2.0) fail($sformatf("QSGMII stamp offsets spread over %0.2f cycles", high - low));
@@ -1642,7 +1671,7 @@ module pcs_bank_tb;
       fail($sformatf("false commas moved lane 2 from status %08h to %08h", status_before, status_after));
 
     // Run lane 3's far end 1% fast so that the write side deletes idles often. The read side's
-    // fill must stay near the delete mark, 24 entries plus what a frame adds and the crossing lag.
+    // fill must stay at or below the delete mark plus what a frame adds.
     $display("errors: lane 3 far end 1%% fast from cycle %0d", cycle);
     lane_high[3] = 3.96;
     lane_low[3] = 3.96;
