@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-step function signoff run signoff/pcs_bank.toml --only lock,design,bench,mutants
+step function signoff run signoff/pcs_bank.toml --only lock,design,bench,coverage,mutants
 step flow make pnr-pcs_lane-detail_place
 step equivalence make equiv-lane EQUIV_LANE_NETLIST=build/pnr/pcs_lane/6_detail_place.v
 step early-lane make early-lane
