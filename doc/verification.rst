@@ -162,12 +162,16 @@ about half of the accesses.
        configuration sets. The partners offer 1000, 100 and 10 Mb/s and the
        reserved code 11 (ports 3, 5, 11 and 13, which must run at 1000 Mb/s
        and report it in ``PORT_STATUS``) on every lane, then frames flow each
-       way at those speeds. Every partner then
+       way at those speeds. Port 3 is then restarted from ``PORT_CONFIG``
+       six times with a link timer of 100 cycles (see below), with a frame
+       from the switch aimed at the start of configuration sets in four of
+       them. Every partner then
        restarts, and two frames from the switch on every port, started at
        either parity, must be dropped while configuration sets are sent. A
        core reset follows, after which every port strobes at 1000 Mb/s from
        the same cycle.
-     - K28.1 in configuration sets, no deadlock
+     - K28.1 in configuration sets, no deadlock, a frame whose first byte
+       meets the start of configuration sets
      - as above
    * - ``errors``
      - Code errors, disparity errors and /V/ inside frames; bursts on every
@@ -216,6 +220,49 @@ about half of the accesses.
      - short pauses are never flagged, stamps of paused frames
      - as above
 
+The restarts of port 3 in ``autoneg`` aim a frame at one core cycle. The
+register clock is 2.5 core cycles, so a write started in a cycle whose
+number ends in 0 (phase 0) or in 5 (phase 1) always crosses with the same
+delay, while the code group position of the two phases differs. The first
+two restarts carry no frame, and the first /C/ on ``tx_word``, less the
+transmit latency, gives the cycle at which configuration sets begin. This
+is the cycle of the request in the phase that puts it on an even position
+and one cycle later in the other, so the smaller of the two offsets is the
+first cycle whose byte is sampled with configuration sets requested. The
+testbench fails if the two offsets do not differ by exactly one. The next
+four restarts each carry a 64-byte frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - First byte
+     - Position of the first byte
+     - Expected
+   * - request on an odd position
+     - one cycle before the request
+     - even
+     - sent whole, then configuration sets
+   * - request on an odd position
+     - at the request
+     - odd
+     - dropped
+   * - request on an odd position
+     - one cycle after the request
+     - even
+     - dropped
+   * - request on an even position
+     - one cycle before the request
+     - odd
+     - sent without its first byte, then configuration sets
+
+A frame sent must have its /S/ and /T/ at the cycles that the transmit
+latency gives, with no comma between them. For a frame dropped the line
+carries no /S/ and the first /C/ comes in the cycle that the measurement
+gives. ``tx_octets``, ``tx_frames`` and ``tx_frames_64`` of port 3 are then
+read and compared with the model, which counts only the octets of the two
+frames dropped.
+
 The bench entry for the sign-off is::
 
     {"top": "pcs_bank_tb", "files": ["model/pcs_model_pkg.sv", "tb/pcs_bank_tb.sv"],
@@ -232,7 +279,15 @@ Together the eleven runs take 28.5 to 38.6 seconds, depending on the load
 of the machine, when the sign-off runs three at a time (``counters`` is the
 longest, at 3.8 to 6.8 seconds, and ``pauses`` takes 2.5 to 3.5), so the
 margin to the limit of 40 seconds is small. The pause allowance of the stamp check
-adds no simulated time.
+adds no simulated time. The restarts of port 3 add 43 µs of simulated time
+to ``autoneg`` (255 µs in all). To make up for most of it, the traffic of
+port 9 during the reads and clears in ``counters`` was cut from 6,000 to
+3,000 cycles, which still runs well past the second clear, and ``counters``
+now ends at 363 µs instead of 388 µs. The net increase of 18 µs is under 1 % of
+the 2,361 µs that all runs simulate. With the sign-off's bench check at two
+at a time on a loaded machine the runs took 34.3 seconds (``counters``
+5.4, ``errors`` 5.2, ``autoneg`` 3.8), and the same runs on the coverage
+build took 37.5 seconds.
 
 Coverage and mutants
 --------------------
@@ -257,10 +312,18 @@ of which pass on the current RTL.
      - 25 of 30 caught (fails)
      - 26
    * - Mutants, control logic
-     - 17 of 20 caught
+     - 18 of 20 caught
      - 14
 
-``pauses`` now catches the stop counter bit stuck at 1 on lane 2, which
+The mutants over all modules are one short of the limit, so the check
+fails. The frames aimed at the start of configuration sets in ``autoneg``
+catch ``header_config`` stuck at 0 in the start condition of port 3
+(``pcs_tx_port.sv``). That mutant belongs to the control draw, which it
+raises from 17 to 18 of 20, and leaves the other draw at 25 of 30. With it
+the frame one cycle after the request is sent (its /S/ comes in cycle
+21,333 of seed 1) and ``tx_frames`` reads 11 where 10 are due. The frame at
+the request itself, on an odd position, is dropped with and without the
+mutant. ``pauses`` catches the stop counter bit stuck at 1 on lane 2, which
 flags a pause that is too short. The configuration set with a control
 group (``errors``, port 4), the /S/ right after /C1/ (``errors``, port 6)
 and port 14 at 100 Mb/s (``speeds_stamps``) each catch a mutant as well.
@@ -272,7 +335,9 @@ The mutants left alive need these tests:
   on lane 3 and the comma age and move terms on lane 1) needs relocks at
   more of the forty positions on each lane, with a previous boundary held.
   Relocks after a loss of lock start from a cleared boundary, and slips of
-  a running line can hang (see below).
+  a running line can hang (see below). The comma count on lane 3 is the
+  only survivor of the draw over all modules that a functional run is
+  expected to reach, so it is the next test to write.
 - The speed of a port that is not reset. The register reloads from its next
   value on every edge, and ``core_clk`` runs through the core reset, so it
   holds 1000 Mb/s before the reset ends. No effect at the pins is known.
@@ -282,13 +347,6 @@ The mutants left alive need these tests:
   tightest limit the specification supports, but the fill reads 10 to 20
   with and without the mutant. Only a probe of the write side's fill, as
   in ``tests/latency/``, can see it.
-- A frame from the switch whose first byte comes in the cycle in which
-  configuration sets begin, at an odd position, on port 3. The mutant
-  counts the dropped frame, which the counter comparison would catch once
-  a run hits that cycle. The test must find the cycle in which a
-  ``PORT_CONFIG`` restart starts configuration sets (the first /C/ on
-  ``tx_word`` less the transmit latency), then repeat the restart with the
-  frame's first byte aimed at it.
 
 Limits used by the checks
 -------------------------
@@ -371,6 +429,10 @@ below. A design that takes the other reading fails the run named.
   cut frame. Its closing cycle may or may not count in ``rx_octets``, and
   the bad group that loses sync may or may not count as a code error.
   (``errors``)
+- Configuration sets begin in the cycle in which autonegotiation requests
+  them, even when that cycle falls on an odd position and the first /C/
+  can only follow one cycle later. A frame whose first byte is sampled in
+  that cycle is dropped. (``autoneg``)
 - Every port leaves the core reset at 1000 Mb/s, because ``PORT_CONFIG``
   resets to autonegotiation on with a forced 1000 Mb/s and no negotiation
   has completed. All ports of the bank leave the reset in one cycle, so
@@ -426,9 +488,9 @@ What is not covered
   in the acknowledge and complete states.
 - A configuration set with a control group in place of one of its data
   groups, followed directly by a /S/.
-- A frame from the switch whose first byte is sampled in the cycle in which
-  the port starts to send configuration sets. The runs cannot aim a
-  register write or a partner's restart at one core cycle.
+- A frame from the switch at the start of configuration sets after a
+  partner's restart. Only restarts from ``PORT_CONFIG`` on port 3 are aimed
+  at one core cycle.
 - Deletions of idles at the specified 100 ppm, which come once in about
   10,000 cycles. Deletions are checked only with the far end of lane 3 1%
   fast, and the write side's own view of the fill is seen only through

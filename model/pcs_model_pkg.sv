@@ -898,6 +898,7 @@ package pcs_model_pkg;
     bit active_dropped;
     int frames_dropped;
     bit drop_all;
+    longint first_start;
 
     function new(int port_index, counter_model model);
       port = port_index;
@@ -913,6 +914,7 @@ package pcs_model_pkg;
       previous_gap = 1000;
       frames_dropped = 0;
       drop_all = 0;
+      first_start = -1;
     endfunction
 
     function bit busy();
@@ -947,14 +949,16 @@ package pcs_model_pkg;
         if (gap_left > 0) gap_left--;
         else if (queue.size() > 0) begin
           if (!hold) begin
-            active = queue.pop_front();
-            position = 0;
+            if (cycle >= first_start) begin
+              active = queue.pop_front();
+              position = 0;
 
-            // The transmitter drops a frame that starts three bytes or less after the previous one,
-            // or while autonegotiation sends configuration sets
-            active_dropped = previous_gap <= 3 || drop_all;
-            if (active_dropped) frames_dropped++;
-            else frames_sent++;
+              // The transmitter drops a frame that starts three bytes or less after the previous one,
+              // or while autonegotiation sends configuration sets
+              active_dropped = previous_gap <= 3 || drop_all;
+              if (active_dropped) frames_dropped++;
+              else frames_sent++;
+            end
           end
         end
       end

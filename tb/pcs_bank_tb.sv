@@ -179,6 +179,16 @@ module pcs_bank_tb;
   bit receive_strobe_up = 0;
   localparam int RECEIVE_STROBE_LIMIT = 8;
 
+  // Line watch of one port
+  int watch_port = -1;
+  int watch_even = -1;
+  bit watch_comma_last = 0;
+  longint watch_config;
+  longint watch_last_config = -1;
+  longint watch_start;
+  longint watch_end;
+  bit watch_comma_in_frame;
+
   // Register port state
   bit reg_busy = 0;
   real last_request_time;
@@ -319,6 +329,30 @@ module pcs_bank_tb;
     far_lanes[p / 4].ports[p % 4].pcs.config_word = word;
   endfunction
 
+  function automatic void watch_arm();
+    watch_config = -1;
+    watch_start = -1;
+    watch_end = -1;
+    watch_comma_in_frame = 0;
+  endfunction
+
+  // Note the first /C/, /S/ and /T/ of the watched port, and keep its commas on even positions
+  function automatic void watch_group(logic [9:0] group);
+    bit comma = is_special(group, K28_5);
+    if (watch_comma_last && (is_data(group, D21_5) || is_data(group, D2_2))) begin
+      if (watch_config < 0) watch_config = cycle - 1;
+      watch_last_config = cycle - 1;
+    end
+    if (comma) begin
+      if (watch_even < 0) watch_even = int'(cycle % 2);
+      else if (int'(cycle % 2) != watch_even) fail($sformatf("port %0d sends K28.5 on an odd position in cycle %0d", watch_port, cycle));
+      if (watch_start >= 0 && watch_end < 0) watch_comma_in_frame = 1;
+    end
+    if (is_special(group, K27_7) && watch_start < 0) watch_start = cycle;
+    if (is_special(group, K29_7) && watch_start >= 0 && watch_end < 0) watch_end = cycle;
+    watch_comma_last = comma;
+  endfunction
+
   // Sample outputs and drive inputs once a core cycle
   function automatic void core_step();
     logic [127:0] txd = gmii_txd;
@@ -403,6 +437,7 @@ module pcs_bank_tb;
       for (int q = 0; q < 4; q++) begin
         transmit_checks[4 * n + q].observe(cycle, tx_word[n][10 * q +: 10]);
         if (partner_active[4 * n + q]) partner_step(4 * n + q, tx_word[n][10 * q +: 10]);
+        if (watch_port == 4 * n + q) watch_group(tx_word[n][10 * q +: 10]);
       end
     end
 
@@ -1391,6 +1426,7 @@ module pcs_bank_tb;
     progress("autoneg", 20000);
     drain(4000);
     take_counter(AN_RESTARTS);
+    config_start_frames(3);
 
     // Configuration sets after completion restart every port. Frames from the switch while
     // configuration sets are sent are dropped, their bytes still counted.
@@ -1451,6 +1487,114 @@ module pcs_bank_tb;
     wait (reset_strobe_cycles == 0);
     reg_expect(port_address(12, PORT_STATUS), 32'h10, 32'h1A);
     finish_run();
+  endtask
+
+  // Restart port p from PORT_CONFIG in a cycle whose number ends in 0 (phase 0) or 5 (phase 1).
+  // The register clock is 2.5 core cycles, so both phases see the same crossing delay, and the
+  // code group position differs between them. A frame f, if given, starts aim cycles after that.
+  task automatic aimed_restart(int p, int phase, int aim, frame f, bit dropped, output longint origin);
+    int waited = 0;
+    origin = cycle + 40;
+    origin += (20 + 5 * phase - origin % 10) % 10;
+    watch_arm();
+    if (f != null) begin
+      sources[p].drop_all = dropped;
+      sources[p].first_start = origin + aim;
+      send_transmit(f);
+    end
+    wait (cycle == origin);
+    reg_write_word(port_address(p, PORT_CONFIG), 32'hE);
+
+    // Wait for both ends to settle with idles
+    while ((watch_config < 0 || partners[p].state != AN_LINK_OK || cycle - watch_last_config < 20) && waited < 4000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (waited >= 4000) fail($sformatf("port %0d does not settle after the restart in cycle %0d", p, origin));
+    sources[p].drop_all = 0;
+    sources[p].first_start = -1;
+  endtask
+
+  // Frames from the switch aimed at the cycle in which a restart starts configuration sets. The offset
+  // of the first /C/ is measured at both phases, and the smaller one gives the first cycle whose byte
+  // is sampled with configuration requested. Only one phase puts that cycle on an odd position.
+  task automatic config_start_frames(int p);
+    longint origin;
+    int first [2];
+    int rise;
+    int odd_phase;
+    int phases [4];
+    int aims [4];
+    logic [31:0] data;
+    if (transmit_latency < 0) begin
+      fail("no transmit latency measured before the configuration start cases");
+      return;
+    end
+    stop_checks(p / 4);
+    reg_write_word(lane_address(p / 4, LINK_TIMER), 100);
+    partners[p].link_timer = 100;
+    watch_port = p;
+    watch_even = -1;
+    wait_cycles(10);
+
+    // Measure the start of configuration sets at both phases
+    for (int k = 0; k < 2; k++) begin
+      aimed_restart(p, k, 0, null, 0, origin);
+      first[k] = int'(watch_config - origin) - transmit_latency;
+    end
+    if (first[0] - first[1] != 1 && first[1] - first[0] != 1) begin
+      fail($sformatf("port %0d: configuration sets start %0d and %0d cycles after restarts five cycles apart in phase",
+                     p, first[0], first[1]));
+      return;
+    end
+    odd_phase = first[0] > first[1] ? 0 : 1;
+    rise = first[odd_phase] - 1;
+    $display("autoneg: port %0d requests configuration sets %0d cycles after the write starts, phase %0d odd",
+             p, rise, odd_phase);
+
+    // Aim frames just before, at and after that cycle
+    phases = '{odd_phase, odd_phase, odd_phase, 1 - odd_phase};
+    aims = '{rise - 1, rise, rise + 1, rise - 1};
+    for (int c = 0; c < 4; c++) begin
+      frame f = make_frame(p, 64, 12);
+      bit dropped = aims[c] >= rise;
+      longint start;
+      bit odd;
+      aimed_restart(p, phases[c], aims[c], f, dropped, origin);
+      start = origin + aims[c];
+      odd = int'((start + transmit_latency) % 2) != watch_even;
+      $display("autoneg: port %0d frame in cycle %0d, %0d from the configuration request, %s position, %s",
+               p, start, aims[c] - rise, odd ? "odd" : "even", dropped ? "dropped" : "sent");
+      if (c == 1 && !odd) fail("the configuration request falls on an even position in the odd phase");
+      if (dropped) begin
+        if (watch_start >= 0)
+          fail($sformatf("port %0d sends /S/ in cycle %0d for a frame whose first byte came with configuration requested",
+                         p, watch_start));
+        if (watch_config != origin + first[phases[c]] + transmit_latency)
+          fail($sformatf("port %0d starts configuration sets in cycle %0d, %0d is due", p, watch_config,
+                         origin + first[phases[c]] + transmit_latency));
+      end else begin
+        if (watch_start != start + transmit_latency + odd)
+          fail($sformatf("port %0d sends /S/ in cycle %0d, %0d is due", p, watch_start, start + transmit_latency + odd));
+        if (watch_end != start + transmit_latency + f.bytes.size())
+          fail($sformatf("port %0d sends /T/ in cycle %0d, %0d is due", p, watch_end, start + transmit_latency + f.bytes.size()));
+        if (watch_comma_in_frame || watch_config <= watch_end)
+          fail($sformatf("port %0d starts configuration sets in cycle %0d inside a frame", p, watch_config));
+      end
+    end
+    watch_port = -1;
+    sources[p].frames_dropped = 0;
+
+    // Only the octets of a dropped frame count
+    begin
+      int indices [$] = '{TX_OCTETS, TX_FRAMES, TX_FRAMES_64};
+      check_counters('{p}, indices);
+    end
+    reg_read_word(counter_address(p, AN_RESTARTS), data);
+    counters.low[p][AN_RESTARTS] = data;
+    counters.high[p][AN_RESTARTS] = data;
+    reg_write_word(lane_address(p / 4, LINK_TIMER), 400);
+    partners[p].link_timer = 400;
   endtask
 
   // Poll every port until autonegotiation completes at both ends
@@ -1861,7 +2005,7 @@ module pcs_bank_tb;
     sources[9].log_octets = 1;
     receive_checks[9].log_octets = 1;
     octets_before = counters.low[9][TX_OCTETS];
-    fill_traffic(9, 6000, 64, 300);
+    fill_traffic(9, 3000, 64, 300);
     wait_cycles(600);
     reg_read_word(counter_address(9, TX_OCTETS), data);
     read_request = last_request_cycle;
