@@ -384,6 +384,53 @@ stacked vias (review R11). Static IR drop is at most 1.5% a rail in each
 partition and 1.5% at the bank, because the drops of the two levels add and
 the requirement allows 3% in all.
 
+Floorplan
+---------
+
+The four partitions are stacked as 2:1 stripes from north (``u_lane0``) to
+south (``u_lane3``), 30 um apart, with the bank logic in a strip along the east
+edge and 30 um margins on the west, north and south edges. Inside a partition
+data flows west to east, with two buffer SRAMs on the north edge at R0 and two
+on the south edge at MX, their pins facing the middle band. The counter banks
+stand turned in the bank strip, one beside lanes 0 and 1 and one beside lanes 2
+and 3, with their pins toward the accumulators. ``doc/floorplan.rst`` derives
+every outline, keep-out, pin pitch and grid pitch, and ``doc/constraints.rst``
+derives the partition's port budgets from the bank's.
+
+Sizes and RTL freeze
+--------------------
+
+The RTL is frozen. A later change needs a reason from a report, a review or a
+failing test. The figures below come from the final build (``runs/final.rst``)
+and are the die area goals from now on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells synthesized
+     - Standard-cell area after routing
+     - Utilization
+     - Core
+     - Die
+   * - ``pcs_lane``
+     - 15,659
+     - 364,850 um2
+     - 52.0% (target 52%)
+     - 1398.72 x 699.30 um (978,125 um2)
+     - 1417.92 x 714.42 um (1,012,990 um2)
+   * - ``pcs_bank``
+     - 19,017 of its own
+     - 494,758 um2 of its own
+     - 53.5% (target 54%)
+     - 1804.32 x 3001.32 um
+     - 1813.92 x 3008.88 um (5,457,859 um2)
+
+Utilization is the standard-cell area after routing, fill, decap and tap cells
+excluded, over the placeable area. The placeable area is the core less the
+macros with their halos, and at the bank also less the partitions and the
+channels. All levels together hold 78,591 cells against the planned 78,500.
+
 Scan
 ----
 

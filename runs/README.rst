@@ -1,0 +1,142 @@
+Runs
+====
+
+Each row is a layout run that decided something. Setup is the worst setup or
+recovery slack at the slow corner and hold the worst hold or removal slack
+over both corners, in ns, from the sign-off where the run had one and from the
+flow's own extraction otherwise. TNS was 0 ns in every routed run. Overflow
+counts global-routing tracks over capacity, DRC the sign-off's markers, and
+area the standard-cell area after routing. The records give the failing paths
+or report lines, the cause and the fix: ``pcs_lane_route.rst`` for the
+partition, ``pcs_bank_route.rst`` for the bank, and ``final.rst`` for the
+final build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Change
+     - Stage reached
+     - Setup
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - both
+     - first full-size placement
+     - detailed placement
+     - +1.256 / +1.416
+     - not repaired
+     - not routed
+     - not run
+     - 262,188 / 325,476 synthesized
+   * - L1
+     - lane
+     - first route, kit's technology LEF
+     - GDS; sign-off read no layout
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - 347,532
+   * - L2
+     - lane
+     - platform technology LEF
+     - whole sign-off, layout and timing pass
+     - 0.266
+     - 0.039
+     - 0
+     - 0
+     - 347,532
+   * - L3
+     - lane
+     - portable flow, GDS merged in KLayout
+     - whole sign-off, layout and timing pass
+     - 0.238
+     - 0.031
+     - 0
+     - 0
+     - 349,555
+   * - L4
+     - lane
+     - new netlist, port buffers kept
+     - whole sign-off; fails on the bench alone
+     - 0.324
+     - 0.003
+     - 0
+     - 0
+     - 359,367
+   * - L7
+     - lane
+     - shift hold repaired against held inputs
+     - partial sign-off, layout and timing pass
+     - 0.352
+     - 0.087
+     - 0
+     - not run
+     - 359,086
+   * - B1
+     - bank
+     - placement as first committed
+     - global route failed
+     - 0.24
+     - 0.10
+     - 11,668
+     - not routed
+     -
+   * - B2
+     - bank
+     - margins over partitions kept free, north pins above the strip
+     - global route
+     - 1.13
+     - 0.10
+     - 309
+     - not routed
+     -
+   * - B4
+     - bank
+     - counter bank keep-out to the east edge, 22% growth allowance
+     - final
+     - 0.70
+     - 0.02
+     - 0
+     - not run
+     -
+   * - B10
+     - bank
+     - port buffers kept; whole sign-off
+     - whole sign-off, DRC not finished
+     - 1.305
+     - 0.103
+     - 0
+     - not finished
+     -
+   * - B11
+     - bank
+     - via resistance of the technology LEF in extraction
+     - partial sign-off, slack and electrical pass
+     - 0.670
+     - 0.110
+     - 0
+     - not run
+     -
+   * - F
+     - lane
+     - final build, 12% allowance
+     - whole sign-off, OPEN on the mutant bar
+     - 0.241
+     - 0.088
+     - 0
+     - 0
+     - 364,850
+   * - F
+     - bank
+     - final build
+     - whole sign-off, OPEN on the mutant bar and levels
+     - 0.610
+     - 0.098
+     - 0
+     - 0
+     - 494,758
