@@ -140,9 +140,9 @@ testbench are named by their ``+test`` argument (see
        and the lane hangs.
      - high
      - The boundary moves only while no slot of the lane is in sync, and
-       only after four commas at the same bit position with no comma at the
-       current boundary in between. The slot map is cleared when it moves.
-       The first version had only the four-comma rule, and the workload run
+       only after three commas at the same bit position, each at most four
+       words after the one before. The slot map is cleared when it moves.
+       The first version had only a four-comma rule, and the workload run
        showed false commas moving a good boundary when all four ports were
        inside frames.
      - ``errors`` (false comma across two ports)
@@ -153,7 +153,10 @@ testbench are named by their ``+test`` argument (see
      - medium
      - Synchronization and running disparity run per slot as soon as the
        boundary is known, and move with the slot to its port when the slot
-       map is set.
+       map is set. When the boundary moves, every slot starts with the commas
+       already counted at its position (at most two), so one idle gap of five
+       commas sets the boundary and syncs its port. Without that credit the
+       ``stop_restart`` runs showed ports missing the 2,000-cycle bound.
      - ``stop_restart`` (losses of lock with maximum-length frames)
    * - C4
      - A frame whose first byte falls on an odd code group either shifts the
