@@ -82,3 +82,22 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_port_bytes_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 54% utilization of the routed bank
+[[goal]]
+figure = "die_area_um2"
+max = 5449500
+
+# Transmit latency, east pin to west pin, in core_clk cycles
+[[goal]]
+figure = "bench_tx_latency_cycles"
+max = 8
+
+# Lane clock stop: worst flag delay in core_clk cycles, worst resumption over every event and port
+[[goal]]
+figure = "bench_stop_flag_max_cycles"
+max = 16
+
+[[goal]]
+figure = "bench_resume_max_cycles"
+max = 2000

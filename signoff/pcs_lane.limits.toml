@@ -27,3 +27,17 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
+
+# Outline at RTL freeze: 52% utilization of the routed partition
+[[goal]]
+figure = "die_area_um2"
+max = 1013000
+
+# Lane clock stop: worst flag delay in core_clk cycles, worst resumption over every event and port
+[[goal]]
+figure = "bench_stop_flag_max_cycles"
+max = 16
+
+[[goal]]
+figure = "bench_resume_max_cycles"
+max = 2000
