@@ -12,8 +12,9 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
 TARGETS = {"pcs_lane": 52.0, "pcs_bank": 54.0}
 
-# The specification gives the targets without a tolerance; a routed level must lie this close
-TOLERANCE = 2.0
+# The specification gives the targets without a tolerance; a routed level must lie within half a
+# point, so that the outline follows the target and not only the placer's limit
+TOLERANCE = 0.5
 
 # Partitions stacked closer than this have a plain channel between them
 CHANNEL_MAX = 40.0
@@ -138,7 +139,7 @@ def measure(level, def_path, cells):
     target = TARGETS[level]
     verdict = "PASS" if abs(utilization - target) <= TOLERANCE else "FAIL"
     print(f"utilization: {verdict} {level} {utilization:.1f}% against the target {target:.0f}% "
-          f"(within {TOLERANCE:.0f} points)")
+          f"(within {TOLERANCE:.1f} point)")
     return verdict == "PASS"
 
 
