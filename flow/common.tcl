@@ -237,3 +237,52 @@ proc flow_report_timing {stage} {
     report_tns -digits 3
     puts "flow: timing of $stage in [file dirname $summary]"
 }
+
+# Masters of every cell but fill, by instance name
+proc flow_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_fill_* $master]} {
+            dict set masters [$inst getName] $master
+        }
+    }
+    return $masters
+}
+
+# Write and print the cells that an ECO added, resized and removed
+proc flow_report_changes {before report} {
+    set after [flow_masters]
+    set added [dict create]
+    set resized [dict create]
+    set removed 0
+    set kept 0
+    dict for {name master} $after {
+        if {![dict exists $before $name]} {
+            dict incr added $master
+        } elseif {[dict get $before $name] ne $master} {
+            dict incr resized "[dict get $before $name] -> $master"
+        } else {
+            incr kept
+        }
+    }
+    dict for {name master} $before {
+        if {![dict exists $after $name]} {
+            incr removed
+        }
+    }
+    set channel [open $report w]
+    foreach {label counts} [list added $added resized $resized] {
+        set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+        puts "eco: $total cells $label"
+        puts $channel "$label $total"
+        dict for {master count} $counts {
+            puts "eco:   $count $master"
+            puts $channel "  $count $master"
+        }
+    }
+    puts "eco: $removed cells removed, $kept cells unchanged"
+    puts $channel "removed $removed"
+    puts $channel "unchanged $kept"
+    close $channel
+}

@@ -3,18 +3,31 @@
 set flat_load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
-# Limits of the specification: insertion and skew in ns, from the bank's ports
-set limits {
-    core_clk     {5.1 0.8}
-    lane0_rx_clk {2.7 0.5}
-    lane1_rx_clk {2.7 0.5}
-    lane2_rx_clk {2.7 0.5}
-    lane3_rx_clk {2.7 0.5}
-    reg_clk      {2.7 0.5}
+# Limits of the specification: insertion and skew in ns, from the bank's ports. The
+# specification bounds no scan_clk tree; it shifts the same registers as core_clk, so it is
+# held to core_clk's limits. Each mode is loaded in a session of its own.
+set mode_limits {
+    func {
+        core_clk     {5.1 0.8}
+        lane0_rx_clk {2.7 0.5}
+        lane1_rx_clk {2.7 0.5}
+        lane2_rx_clk {2.7 0.5}
+        lane3_rx_clk {2.7 0.5}
+        reg_clk      {2.7 0.5}
+    }
+    shift {
+        scan_clk     {5.1 0.8}
+    }
 }
+set mode [flat_env FLAT_MODE func]
+if {![dict exists $mode_limits $mode]} {
+    puts "clock_tree: FAIL no limits for mode $mode"
+    exit 1
+}
+set limits [dict get $mode_limits $mode]
 set scale [flat_env CLOCK_LIMIT_SCALE 1.0]
 
-flat_load clock_tree func
+flat_load clock_tree $mode
 
 # Take every register and macro clock pin; the gates of the lane clocks are no sinks
 set sinks {}
@@ -40,7 +53,7 @@ foreach corner $corners {
 
 # Judge insertion and skew of each clock at each corner
 set failed 0
-set table [open $report_dir/clock_tree.rpt w]
+set table [open $report_dir/clock_tree_$mode.rpt w]
 puts $table [format "%-13s %-5s %6s %9s %9s %7s %s" clock corner sinks insertion limit skew limit]
 foreach {clock limit} $limits {
     lassign $limit insertion_limit skew_limit
@@ -70,7 +83,7 @@ foreach {clock limit} $limits {
 close $table
 
 if {$failed} {
-    puts "clock_tree: FAIL"
+    puts "clock_tree: FAIL $mode"
     exit 1
 }
-puts "clock_tree: PASS"
+puts "clock_tree: PASS $mode"

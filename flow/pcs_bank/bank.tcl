@@ -30,6 +30,13 @@ proc bank_load {stage {built 1}} {
     }
 }
 
+# Read each corner's parasitics of a stage
+proc bank_read_spef {name} {
+    foreach corner [dict keys $::corner_capacitance_scale] {
+        read_spef -corner $corner $::build_dir/${name}_$corner.spef
+    }
+}
+
 # Read the constraints again once the trees stand
 proc bank_propagate {} {
     set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] bank.tcl]
 
-bank_load 9_route
+bank_load 10_eco
 
 # Check the placement, wires, antennas and grid
 check_placement -verbose
@@ -21,6 +21,11 @@ flow_save final
 
 # Time both corners on extracted wires
 bank_extract final
+
+# Count the port budgets from the mean clock arrival on the extracted wires, and read the
+# wires again, which the port loads need
+bank_propagate
+bank_read_spef final
 bank_report_timing final
 report_check_types -recovery -removal -violators > [flow_report_file final_reset.rpt]
 

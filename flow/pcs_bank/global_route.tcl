@@ -47,6 +47,8 @@ puts "flow: $diodes diodes at the partition edges"
 # Route
 global_route -congestion_iterations 100 -congestion_report_file [flow_report_file 8_grt_congestion.rpt] -verbose
 estimate_parasitics -global_routing
+bank_propagate
+estimate_parasitics -global_routing
 bank_report_timing 8_grt_before_repair
 
 # Repair on routed estimates, then route the changes

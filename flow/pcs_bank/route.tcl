@@ -13,21 +13,6 @@ check_placement -verbose
 
 # Route
 detailed_route -output_drc [flow_report_file 9_route_drc.rpt] -verbose 1 {*}[bank_hook route_options]
-bank_extract 9_route_first
-bank_report_timing 9_route_first
-
-# Repair slew, load and hold on the extracted wires and route the changes
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $routed_hold_margin
-repair_timing -setup -setup_margin 0
-detailed_placement
-global_route -end_incremental
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc [flow_report_file 9_route_eco_drc.rpt] -verbose 1 {*}[bank_hook route_options]
 
 # Check the wires and antennas
 bank_check_route [flow_report_file 9_route_check.rpt]
@@ -36,4 +21,6 @@ check_antennas -report_file [flow_report_file 9_route_antenna.rpt]
 flow_check_supplies
 flow_save 9_route
 bank_extract 9_route
+bank_propagate
+bank_read_spef 9_route
 bank_report_timing 9_route

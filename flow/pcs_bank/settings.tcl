@@ -30,13 +30,15 @@ set layout_mode layout
 
 # Scan ports and scan data pins are timed in shift only
 set check_exempt [dict create func {(^|/)scan_(in|out)\[|/SCD$}]
-# The partitions' views hold the functional mode only, so their pins and the scan
-# outputs that they drive are checked in shift by the partition's own run.
+# The partitions' views hold the functional arcs and the scan_clk insertion only, so their
+# pins and the scan outputs that they drive are checked in shift by the partition's own run.
 dict set check_exempt shift {u_lane[^/]*/|^scan_out\[([0-9]|1[0-5])\]$}
 # The lock inputs end at partition pins that have no check in the views, because each
 # partition takes lock through its own synchronizer. The partition's run times that path,
 # and the bank keeps only the bound from the pins.
 dict append check_exempt func {|^u_lane[0-3]/lane_lock$}
+# The partitions' scan_clk pins are held low outside test
+dict append check_exempt func {|^u_lane[0-3]/scan_clk$}
 
 # Libraries
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -70,9 +72,9 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set target_utilization 0.54
-# The tree, repairs, hold buffers, port buffers and partition diodes added 20% to the
-# scan netlist's area in the routed bank
-set growth_allowance 0.22
+# The tree, repairs, hold buffers, port buffers and partition diodes added 20.4% to the
+# scan netlist's area in the routed bank (494,758 against 410,900 um2)
+set growth_allowance 0.204
 set edge_margin 30.0
 set core_margin_x 4.8
 set core_margin_y 3.78
@@ -157,7 +159,6 @@ set place_seed 1
 # Clock tree: leaves within the fanout limit of 8
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
-set scan_root_buffer sg13g2_buf_16
 
 # Timing repair. The counter banks need about 0.9 ns of hold on their write data and
 # address at the slow corner, so hold is padded beyond the uncertainty.
@@ -176,7 +177,11 @@ set corner_capacitance_scale {slow 1.12 fast 0.88}
 # Extraction takes each cut's resistance in ohms from the technology LEF. The platform's
 # wire estimates set a tenth of it, which left a 2.9 mm net at a third of sign-off's slew.
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set routed_hold_margin 0.05
+
+# ECO: the routed hold margin. The router pads endpoints that meet hold narrowly on its own,
+# and the sign-off read hold within 10 ps of the flow's on the last build, so 20 ps are kept
+# beyond that. At 50 ps the padding put 1.2% on the bank's routed cell area.
+set routed_hold_margin 0.02
 
 source $root/flow/common.tcl
 source $root/flow/scan.tcl

@@ -3,13 +3,15 @@
 BANK_DIR := $(PNR_DIR)/pcs_bank
 BANK_CHECKS := build/checks_bank
 BANK_STAGE_INPUTS := flow/pcs_bank/bank.tcl tools/bank_hooks.tcl $(VIEWS_DIR)/pcs_lane_fast.lib
-BANK_STAGES := 7_cts 8_grt 9_route final
+BANK_STAGES := 7_tree 7_cts 8_grt 9_route 10_eco final
 KLAYOUT ?= klayout
 
-$(eval $(call layout_stage,pcs_bank,7_cts,cts,$(BANK_DIR)/6_detail_place.def))
+$(eval $(call layout_stage,pcs_bank,7_tree,tree,$(BANK_DIR)/6_detail_place.def))
+$(eval $(call layout_stage,pcs_bank,7_cts,cts,$(BANK_DIR)/7_tree.def))
 $(eval $(call layout_stage,pcs_bank,8_grt,global_route,$(BANK_DIR)/7_cts.def))
 $(eval $(call layout_stage,pcs_bank,9_route,route,$(BANK_DIR)/8_grt.def))
-$(eval $(call layout_stage,pcs_bank,final,finish,$(BANK_DIR)/9_route.def))
+$(eval $(call layout_stage,pcs_bank,10_eco,eco,$(BANK_DIR)/9_route.def))
+$(eval $(call layout_stage,pcs_bank,final,finish,$(BANK_DIR)/10_eco.def))
 
 # The later stages also read the bank's procedures, the router options and the fast views
 $(foreach stage,$(BANK_STAGES),$(eval $(BANK_DIR)/$(stage).def: $(call sums,$(BANK_STAGE_INPUTS))))
@@ -50,8 +52,12 @@ FLAT_MODES := func shift
 # Clock insertion and skew of every clock at every sink
 check-clock-tree: $(BANK_FLAT_INPUTS) scripts/clock_tree.tcl
 	@mkdir -p $(BANK_CHECKS)/logs
-	@FLAT_REPORT_DIR=$(abspath $(BANK_CHECKS)) $(LAYOUT_RUN) scripts/clock_tree.tcl > $(BANK_CHECKS)/logs/clock_tree.log 2>&1; \
-	    status=$$?; grep "^clock_tree:" $(BANK_CHECKS)/logs/clock_tree.log; exit $$status
+	@failed=0; for mode in $(FLAT_MODES); do \
+	    FLAT_MODE=$$mode FLAT_REPORT_DIR=$(abspath $(BANK_CHECKS)) $(LAYOUT_RUN) scripts/clock_tree.tcl \
+	        > $(BANK_CHECKS)/logs/clock_tree_$$mode.log 2>&1 || failed=1; \
+	    grep "^clock_tree:" $(BANK_CHECKS)/logs/clock_tree_$$mode.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock_tree: FAIL"; exit 1; fi; echo "clock_tree: PASS"
 
 # Flat setup and hold at both corners in each mode
 check-flat-timing: $(BANK_FLAT_INPUTS)

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] lane.tcl]
 
-lane_load 8_route
+lane_load 9_eco
 
 # Check the routes
 set antennas [check_antennas -report_file [flow_report_file final_antennas.rpt]]
@@ -28,6 +28,13 @@ dict for {corner scale} $corner_capacitance_scale {
     puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
     close $channel
 }
+foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
+
+# Count the port budgets from the mean clock arrival on the extracted wires, and read the
+# wires again, which the port loads need
+lane_propagate
 foreach corner $repair_corners {
     read_spef -corner $corner $build_dir/final_$corner.spef
 }

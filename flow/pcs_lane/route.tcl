@@ -29,7 +29,10 @@ detailed_placement
 # Route globally
 global_route -verbose -congestion_report_file [flow_report_file 8_route_congestion.rpt]
 
-# Repair timing on the global routes
+# Repair timing on the global routes, with the port budgets counted from the mean clock
+# arrival on the routed estimates
+estimate_parasitics -global_routing
+lane_propagate
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
