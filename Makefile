@@ -12,6 +12,8 @@ include tools/flow.mk
 -include flow/pcs_bank/stages.mk
 -include tools/checks.mk
 -include tests/checks.mk
+-include tests/records.mk
+include flow/handoff.mk
 
 all: synth pnr pictures
 
