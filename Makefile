@@ -48,7 +48,9 @@ check-latency:
 signoff: pnr pictures
 	$(SIGNOFF) run signoff/pcs_lane.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/pcs_bank.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-reset-x check-reset-x-bad check-scan-flush check-scan-flush-bad check-latency
+	$(MAKE) check-reset-x check-reset-x-bad check-latency
+	$(MAKE) check-scan-flush check-scan-flush-bad SCAN_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v \
+	    SCAN_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
 	$(MAKE) check-reset-x-netlist RESET_X_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v RESET_X_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
 	$(MAKE) check-bank check-bank-scripts-test check-floorplan check-floorplan-test
 

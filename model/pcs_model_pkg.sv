@@ -275,6 +275,7 @@ package pcs_model_pkg;
     int low_run;
     bit idle_since_end;
     bit start_after_idle;
+    int marker_budget;
 
     function new(bit marker_port = 0);
       build_tables();
@@ -296,6 +297,7 @@ package pcs_model_pkg;
       had_frame = 0;
       low_run = 1000;
       idle_since_end = 1;
+      marker_budget = -1;
     endfunction
 
     function pcs_transmitter copy();
@@ -321,8 +323,11 @@ package pcs_model_pkg;
       return other;
     endfunction
 
+    // A marker budget of zero sends K28.5 in place of K28.1, so the slot marker can be lost
     function logic [7:0] comma_value();
-      return marker ? K28_1 : K28_5;
+      if (!marker || marker_budget == 0) return K28_5;
+      if (marker_budget > 0) marker_budget--;
+      return K28_1;
     endfunction
 
     // Choose the character of this position; the caller encodes it
@@ -753,10 +758,12 @@ package pcs_model_pkg;
     bit hold;
     int frames_sent;
     longint group_count;
+    longint commas_sent;
 
     function new(int port_index);
       port = port_index;
       group_count = 0;
+      commas_sent = 0;
       pcs = new(port_index % 4 == 0);
       replication = 1;
       current = null;
@@ -801,8 +808,11 @@ package pcs_model_pkg;
       if (current != null) begin
         enable = 1;
         value = current.bytes[position];
-        if (copy == 0 && replication == 1)
-          foreach (current.inject[i]) if (current.inject[i] == position) kind = current.inject_kind[i];
+        // A /V/ fills every copy of its byte at 10 and 100 Mb/s, other injections only at 1000 Mb/s
+        foreach (current.inject[i]) begin
+          if (current.inject[i] == position && current.inject_kind[i] == INJECT_VIOLATION) kind = INJECT_VIOLATION;
+          else if (current.inject[i] == position && copy == 0 && replication == 1) kind = current.inject_kind[i];
+        end
         if (kind == INJECT_VIOLATION) error = 1;
       end else if (gap_left > 0) gap_left--;
 
@@ -816,6 +826,7 @@ package pcs_model_pkg;
       if (kind == INJECT_CODE_ERROR) code = pcs.step_raw(enable, error, value, 32'h0, code_error_group(pcs.rd));
       else if (kind == INJECT_DISPARITY_ERROR) code = pcs.step_raw(enable, error, value, 32'h0, disparity_error_group(pcs.rd));
       else code = pcs.step(enable, error, value, current != null ? current.stamp : 32'h0);
+      if (is_comma(code)) commas_sent++;
       if (pcs.started) begin
         started = current;
         current.false_start = !pcs.start_after_idle;
@@ -1219,10 +1230,16 @@ package pcs_model_pkg;
     int odd_gaps;
     bit log_octets;
     longint octet_cycles[$];
+    longint last_cut_cycle;
+    longint resume_from;
+    longint resume_cycle;
 
     function new(int port_index, counter_model model);
       port = port_index;
       counters = model;
+      last_cut_cycle = -1;
+      resume_from = -1;
+      resume_cycle = -1;
       enabled = 0;
       in_frame = 0;
       stamp_valid = 0;
@@ -1344,6 +1361,7 @@ package pcs_model_pkg;
       end else if (is_whole) begin
         delivered++;
         counters.receive_frame(f, 1);
+        if (resume_from >= 0 && resume_cycle < 0 && start_cycle >= resume_from) resume_cycle = start_cycle;
 
         // Idles between two whole frames differ from those sent by whole /I2/ pairs
         if (previous_frame != null && replication == 1) begin
@@ -1372,6 +1390,7 @@ package pcs_model_pkg;
         end
       end else begin
         cut++;
+        last_cut_cycle = last_byte_cycle;
         previous_frame = null;
         counters.receive_frame(f, 0);
         counters.add(port, RX_CUT_FRAMES);

@@ -150,6 +150,7 @@ module pcs_bank_tb;
   real pause_window_end [4][$];
   real pause_length [4][$];
   real lane_last_edge [4];
+  longint lane_byte_log [4][$];
   frame pending_frames [4][$];
   longint pending_words [4][$];
   bit lane_disturbed [4];
@@ -197,11 +198,24 @@ module pcs_bank_tb;
   longint last_ack_cycle;
   int register_accesses = 0;
 
-  // Clocks
+  // Clocks. In test mode every root takes scan_clk, so the functional clocks stop low and the
+  // bench follows scan_clk instead.
+  localparam real SCAN_PERIOD = 20.0;
+  bit functional_clocks = 1;
+  bit scan_request = 0;
+  bit scan_clocking = 0;
+  logic bench_core_clock;
+  logic bench_reg_clock;
+  assign bench_core_clock = scan_clocking ? scan_clk : core_clk;
+  assign bench_reg_clock = scan_clocking ? scan_clk : reg_clk;
+
   initial begin
     core_clk = 1'b0;
     if ($value$plusargs("period_ns=%f", period)) ;
-    forever #(period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period / 2.0);
+      if (functional_clocks || core_clk) core_clk = ~core_clk;
+    end
   end
 
   // Count core edges since the core reset pin was released
@@ -212,7 +226,10 @@ module pcs_bank_tb;
 
   initial begin
     reg_clk = 1'b0;
-    forever #10.0 reg_clk = ~reg_clk;
+    forever begin
+      #10.0;
+      if (functional_clocks || reg_clk) reg_clk = ~reg_clk;
+    end
   end
 
   // Pin word and capture time of each frame start
@@ -220,7 +237,7 @@ module pcs_bank_tb;
     longint captured = far_lanes[n].word_index - 1;
     lane_last_edge[n] = $realtime;
     while (pending_words[n].size() > 0 && pending_words[n][0] <= captured) begin
-      if (pending_words[n][0] == captured) pending_frames[n][0].west_time = $realtime;
+      if (pending_words[n][0] == captured) pending_frames[n][0].west_time = scan_clocking ? -1.0 : $realtime;
       void'(pending_frames[n].pop_front());
       void'(pending_words[n].pop_front());
     end
@@ -267,6 +284,17 @@ module pcs_bank_tb;
     real pause;
     bit edged;
     forever begin
+      // Under scan_clk the far end sends one word a scan cycle and pauses during the change
+      if (scan_request) begin
+        wait (scan_clocking);
+        @(posedge scan_clk);
+        lane_edge(n);
+        @(negedge scan_clk);
+        word = far_lanes[n].next_word();
+        lane_word[n] = word;
+        lane_word_sent(n, word);
+        continue;
+      end
       edged = lane_running[n];
       if (edged) begin
         lane_clock[n] = 1'b1;
@@ -424,6 +452,12 @@ module pcs_bank_tb;
     end
 
     for (int n = 0; n < 4; n++) begin
+      longint total = 0;
+      for (int q = 0; q < 4; q++) total += receive_checks[4 * n + q].bytes_in_frames;
+      lane_byte_log[n].push_back(total);
+    end
+
+    for (int n = 0; n < 4; n++) begin
       if (in_reset && tx_word[n] !== 40'h0) fail($sformatf("lane %0d tx_word %010h during the core reset", n, tx_word[n]));
 
       // The first word after the core reset ends an idle in every slot
@@ -451,7 +485,7 @@ module pcs_bank_tb;
   // Sample and drive at the falling edge, half a cycle from both edges
   initial begin
     forever begin
-      @(negedge core_clk);
+      @(negedge bench_core_clock);
       core_step();
     end
   end
@@ -462,7 +496,7 @@ module pcs_bank_tb;
   bit reg_reset_low = 0;
   initial begin
     forever begin
-      @(negedge reg_clk);
+      @(negedge bench_reg_clock);
       if (reg_reset_low && !reg_rst_n && reg_ack !== 1'b0) fail("reg_ack high during the register reset");
       if (reg_rst_n && reg_ack === 1'b1 && !monitor_ack && reg_req !== 1'b1) fail("reg_ack rises without a request");
       if (reg_ack === 1'b1 && monitor_ack && reg_req === 1'b1 && reg_rdata !== monitor_data)
@@ -477,7 +511,7 @@ module pcs_bank_tb;
     int waited = 0;
     while (reg_busy) @(reg_busy);
     reg_busy = 1;
-    @(negedge reg_clk);
+    @(negedge bench_reg_clock);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
@@ -485,7 +519,7 @@ module pcs_bank_tb;
     last_request_time = $realtime;
     last_request_cycle = cycle;
     forever begin
-      @(negedge reg_clk);
+      @(negedge bench_reg_clock);
       if (reg_ack === 1'b1) break;
       waited++;
       if (waited > 1000) begin
@@ -498,11 +532,11 @@ module pcs_bank_tb;
     last_ack_cycle = cycle;
 
     // Hold the request a little past the acknowledge now and then
-    repeat (random_range(0, 1)) @(negedge reg_clk);
+    repeat (random_range(0, 1)) @(negedge bench_reg_clock);
     reg_req = 1'b0;
     waited = 0;
     forever begin
-      @(negedge reg_clk);
+      @(negedge bench_reg_clock);
       if (reg_ack !== 1'b1) break;
       waited++;
       if (waited > 100) begin
@@ -647,7 +681,7 @@ module pcs_bank_tb;
   endfunction
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(posedge bench_core_clock);
   endtask
 
   function automatic bit traffic_pending();
@@ -988,6 +1022,14 @@ module pcs_bank_tb;
   localparam int LOCK_LOSS = 2;
   localparam int LOCK_PULSE = 3;
 
+  // Last lane clock edge of the current stop of each lane, as the bench sees it
+  real flag_reference [4];
+
+  // Core cycle whose rising edge starts at or before a time
+  function automatic longint cycle_at(real t);
+    return longint'($floor((t - time_zero) / period + 0.001));
+  endfunction
+
   task automatic lane_event(int kind, int n, output real restart_time);
     real cause_time;
     disturb(n);
@@ -997,14 +1039,17 @@ module pcs_bank_tb;
       SOFTWARE_STOP, SOFTWARE_RESET: begin
         reg_write_word(lane_address(n, LANE_CONTROL), kind == SOFTWARE_STOP ? 32'h0 : 32'h3);
         cause_time = last_ack_time;
+        flag_reference[n] = last_ack_time;
         watch_detection(n, cause_time);
         wait_cycles(random_range(100, 1200));
         expect_stopped(n, 0);
+        take_comma_snapshot(n);
         reg_write_word(lane_address(n, LANE_CONTROL), 32'h1);
         restart_time = last_ack_time;
       end
       LOCK_LOSS: begin
         lane_lock[n] = 1'b0;
+        flag_reference[n] = lane_last_edge[n];
         #(real'(random_range(0, 24000)) / 1000.0);
         lane_running[n] = 0;
         #(real'(random_range(9000, 12000)) / 1000.0);
@@ -1014,6 +1059,7 @@ module pcs_bank_tb;
         expect_stopped(n, 1);
         far_lanes[n].shift = random_range(0, 39);
         lane_pause[n] = real'(random_range(0, 7999)) / 1000.0;
+        take_comma_snapshot(n);
         lane_running[n] = 1;
         wait_cycles(random_range(0, 20));
         #(real'(random_range(0, 7999)) / 1000.0);
@@ -1021,7 +1067,9 @@ module pcs_bank_tb;
         restart_time = $realtime;
       end
       default: begin
+        take_comma_snapshot(n);
         lane_lock[n] = 1'b0;
+        flag_reference[n] = lane_last_edge[n];
         cause_time = $realtime;
         #(period);
         lane_lock[n] = 1'b1;
@@ -1118,24 +1166,150 @@ module pcs_bank_tb;
     endcase
   endfunction
 
+  // Stop and restart record, one entry an event
+  int event_count = 0;
+  int event_lane [16];
+  int event_kind [16];
+  longint event_cycle [16];
+  longint event_restart [16];
+  int event_phase [16];
+  int event_flag [16];
+  int event_resume [16][4];
+  longint event_other_bytes [16];
+  int lane_last_event [4] = '{-1, -1, -1, -1};
+  longint comma_snapshot [4][4];
+
+  function automatic void take_comma_snapshot(int n);
+    for (int q = 0; q < 4; q++) comma_snapshot[n][q] = far_lanes[n].ports[q].commas_sent;
+  endfunction
+
+  // The flag shows at the east pins as the rx_er that ends the open frames of the lane. Take the
+  // latest of those cuts, because a port whose read reached the write pointer ends its frame earlier.
+  function automatic void record_flag(int number);
+    int n = event_lane[number];
+    longint latest = -1;
+    for (int q = 0; q < 4; q++)
+      if (receive_checks[4 * n + q].last_cut_cycle > latest) latest = receive_checks[4 * n + q].last_cut_cycle;
+    if (latest < 0) begin
+      fail($sformatf("no open frame of lane %0d ended with rx_er in event %0d", n, number));
+      event_flag[number] = 0;
+    end else event_flag[number] = int'(latest - cycle_at(flag_reference[n]));
+  endfunction
+
+  // First good byte of each port after the restart, and the bytes that the other lanes delivered until then
+  function automatic void record_resumption(int number);
+    int n = event_lane[number];
+    longint last = event_restart[number];
+    for (int q = 0; q < 4; q++) begin
+      longint first = receive_checks[4 * n + q].resume_cycle;
+      event_resume[number][q] = first < 0 ? -1 : int'(first - event_restart[number]);
+      if (first > last) last = first;
+    end
+    if (last == event_restart[number]) last += RESUME_LIMIT;
+    event_other_bytes[number] = 0;
+    for (int m = 0; m < 4; m++)
+      if (m != n && last < lane_byte_log[m].size())
+        event_other_bytes[number] += lane_byte_log[m][last] - lane_byte_log[m][event_cycle[number]];
+  endfunction
+
+  function automatic string kind_key(int kind);
+    case (kind)
+      SOFTWARE_STOP: return "gate";
+      SOFTWARE_RESET: return "reset";
+      LOCK_LOSS: return "lock";
+      default: return "lock_pulse";
+    endcase
+  endfunction
+
+  function automatic void print_events();
+    int flag_worst = 0;
+    int resume_worst = 0;
+    for (int number = 0; number < event_count; number++) begin
+      string resumes = "";
+      for (int q = 0; q < 4; q++) begin
+        if (q > 0) resumes = {resumes, ","};
+        resumes = {resumes, event_resume[number][q] < 0 ? "-" : $sformatf("%0d", event_resume[number][q])};
+        if (event_resume[number][q] > resume_worst) resume_worst = event_resume[number][q];
+      end
+      if (event_flag[number] > flag_worst) flag_worst = event_flag[number];
+      $display("stop_restart: event %0d lane %0d cycle %0d phase_ps %0d kind %s flag_cycles %0d resume_cycles %s other_lane_bytes %0d",
+               number, event_lane[number], event_cycle[number], event_phase[number], kind_key(event_kind[number]),
+               event_flag[number], resumes, event_other_bytes[number]);
+    end
+    $display("FIGURE stop_flag_max_cycles %0d", flag_worst);
+    $display("FIGURE resume_max_cycles %0d", resume_worst);
+    if (flag_worst > STOP_FLAG_LIMIT) fail($sformatf("stop flag %0d cycles after the last lane clock edge, limit %0d", flag_worst, STOP_FLAG_LIMIT));
+    if (resume_worst > RESUME_LIMIT) fail($sformatf("resumption %0d cycles after the restart, limit %0d", resume_worst, RESUME_LIMIT));
+  endfunction
+
+  // Follow the frames in flight with short ones, so that every port starts a frame soon after the
+  // slot map returns and the first good byte measures the resumption rather than the traffic
+  function automatic void shorten_frames(int n);
+    for (int q = 0; q < 4; q++) begin
+      int p = 4 * n + q;
+      frame rest [$] = far_lanes[n].ports[q].queue;
+      int used = 0;
+      far_lanes[n].ports[q].queue.delete();
+      while (used < RESUME_LIMIT) begin
+        int length = random_range(64, 200);
+        send_receive(make_frame(p, length, 12));
+        used += length + 20;
+      end
+      foreach (rest[i]) far_lanes[n].ports[q].queue.push_back(rest[i]);
+    end
+  endfunction
+
   // Four stops and restarts on one lane, each mid-frame, each followed by the resumption check
   task automatic lane_events(int n, int kinds [16], int delay);
     real restart_time;
+    real restart_edge;
+    int number = -1;
     wait_cycles(delay);
     for (int k = 4 * n; k < 4 * n + 4; k++) begin
       int waited = 0;
+      logic [31:0] status;
       far_end_port port0 = far_lanes[n].ports[0];
       while (!(port0.current != null && port0.position > 40 && port0.position < 1400) && waited < 2000) begin
         wait_cycles(1);
         waited++;
       end
       #(real'(random_range(0, 7999)) / 1000.0);
+      if (number >= 0) record_resumption(number);
+      number = event_count++;
+      event_lane[number] = n;
+      event_kind[number] = kinds[k];
+      event_cycle[number] = cycle;
+      for (int q = 0; q < 4; q++) begin
+        receive_checks[4 * n + q].last_cut_cycle = -1;
+        receive_checks[4 * n + q].resume_from = -1;
+        receive_checks[4 * n + q].resume_cycle = -1;
+      end
       $display("stop_restart: %s on lane %0d at cycle %0d", event_name(kinds[k]), n, cycle);
       lane_event(kinds[k], n, restart_time);
+
+      // Resumption counts from the first lane clock edge after the restart
+      while (lane_last_edge[n] <= restart_time) #(0.5);
+      restart_edge = lane_last_edge[n];
+      event_restart[number] = cycle_at(restart_edge);
+      event_phase[number] = int'((restart_edge - time_zero - real'(cycle_at(restart_edge)) * period) * 1000.0);
+      for (int q = 0; q < 4; q++) receive_checks[4 * n + q].resume_from = event_restart[number];
+      shorten_frames(n);
+
+      // A port can't be back in sync before its far end has sent three commas since the restart
+      wait_cycles(150);
+      record_flag(number);
+      for (int q = 0; q < 4; q++) begin
+        reg_read_word(port_address(4 * n + q, PORT_STATUS), status);
+        if (status[0] && far_lanes[n].ports[q].commas_sent - comma_snapshot[n][q] < 3)
+          fail($sformatf("port %0d in sync %0d cycles after the restart, after %0d commas", 4 * n + q,
+                         cycle - event_restart[number], far_lanes[n].ports[q].commas_sent - comma_snapshot[n][q]));
+      end
+
       #(restart_time + real'(RESUME_LIMIT + 50) * period - $realtime);
       expect_resumed(n);
       wait_cycles(random_range(1600, 1800));
     end
+    lane_last_event[n] = number;
   endtask
 
   // Sixteen stops and restarts of four kinds at random phase, staggered over the lanes
@@ -1143,12 +1317,16 @@ module pcs_bank_tb;
     int kinds [16];
     longint first_event;
     lane_qusgmii = '{1, 0, 0, 1};
+
+    // Every lane sees each kind once, in a random order
     for (int k = 0; k < 16; k++) kinds[k] = k % 4;
-    for (int k = 15; k > 0; k--) begin
-      int j = random_range(0, k);
-      int swap = kinds[k];
-      kinds[k] = kinds[j];
-      kinds[j] = swap;
+    for (int n = 0; n < 4; n++) begin
+      for (int k = 3; k > 0; k--) begin
+        int j = random_range(0, k);
+        int swap = kinds[4 * n + k];
+        kinds[4 * n + k] = kinds[4 * n + j];
+        kinds[4 * n + j] = swap;
+      end
     end
     bring_up();
     free_counter(RX_IDLE_INSERTS);
@@ -1178,6 +1356,8 @@ module pcs_bank_tb;
 
     flush_queues();
     drain(8000);
+    for (int n = 0; n < 4; n++) if (lane_last_event[n] >= 0) record_resumption(lane_last_event[n]);
+    print_events();
     for (int n = 0; n < 4; n++) begin
       int cut = 0;
       for (int q = 0; q < 4; q++) begin
@@ -1245,10 +1425,22 @@ module pcs_bank_tb;
     free_counter(AN_RESTARTS);
     for (int n = 0; n < 4; n++) free_lane_counters(n);
     reset_strobe_cycles = 300;
-    core_rst_n = 1'b1;
 
-    // Read counters back to back from the first cycle. The initial sweep visits entry 254 last,
-    // so that read is served during the sweep and its acknowledge waits for the sweep to end.
+    // Raise a read before the reset ends, so that it is served in the first cycle after it. Both
+    // buffer pointers restart from 0, so the fill reads 0 then. The speed and autonegotiation
+    // fields read their reset values a few cycles later, before any lane can have synchronized.
+    fork
+      begin
+        reg_expect(port_address(0, BUFFER_FILL), 32'h0);
+        reg_expect(port_address(1, PORT_STATUS), 32'h10, 32'h1E);
+      end
+    join_none
+    #(real'(random_range(30000, 40000)) / 1000.0);
+    core_rst_n = 1'b1;
+    #(1.0);
+
+    // Read counters back to back. The initial sweep visits entry 254 last, so that read is
+    // served during the sweep and its acknowledge waits for the sweep to end.
     check_counter(7, 30);
     check_counter(0, TX_OCTETS);
     check_counter(15, 29);
@@ -1284,6 +1476,7 @@ module pcs_bank_tb;
     wait_cycles(random_range(50, 300));
     reg_write_word(lane_address(2, LANE_CONTROL), 32'h1);
     restart_time = last_ack_time;
+    reg_expect(port_address(8, PORT_STATUS), 32'h10);
     reg_expect(lane_address(2, LANE_CONTROL), 32'h1);
     lane_restarted(2, restart_time);
     wait_cycles(RESUME_LIMIT + 100);
@@ -1309,13 +1502,105 @@ module pcs_bank_tb;
     wait_cycles(1000);
     flush_queues();
     drain(6000);
+
+    // A start of autonegotiation while the lane is stopped is not counted. Port 3 leaves its
+    // ability state for the restart state when its lane stops and loses sync.
+    $display("resets: autonegotiation on port 3 across a stop of lane 0 at cycle %0d", cycle);
+    transmit_checks[3].disarm();
+    tx_ce_check[3] = 0;
+    reg_write_word(lane_address(0, LINK_TIMER), 32'd100);
+    reg_write_word(port_address(3, PORT_CONFIG), 32'h6);
+    wait_cycles(300);
+    reg_read_word(counter_address(3, AN_RESTARTS), data);
+    lane_event(SOFTWARE_STOP, 0, restart_time);
+    wait_cycles(400);
+    reg_expect(counter_address(3, AN_RESTARTS), data);
+    reg_write_word(port_address(3, PORT_CONFIG), 32'h2);
+    reg_write_word(lane_address(0, LINK_TIMER), 32'd200000);
+    wait_cycles(20);
+    transmit_checks[3].arm();
+    tx_ce_check[3] = 1;
+    tx_ce_last[3] = -1;
+
     for (int p = 0; p < 16; p += 5) begin
       check_counter(p, TX_FRAMES);
       check_counter(p, TX_OCTETS);
       check_counter(p, RX_FRAMES);
       check_counter(p, RX_CODE_ERRORS);
     end
+    run_test_mode();
     finish_run();
+  endtask
+
+  // Outputs of the bank, for the check that they move only after a rising edge of scan_clk
+  function automatic logic [1400:0] output_pins();
+    return {tx_word[0], tx_word[1], tx_word[2], tx_word[3], gmii_rxd, gmii_rx_dv, gmii_rx_er, gmii_rx_ts,
+            gmii_tx_ce, gmii_rx_ce, reg_ack, reg_rdata};
+  endfunction
+
+  initial begin
+    logic [1400:0] early;
+    forever begin
+      @(posedge scan_clk);
+      if (scan_clocking) begin
+        #(SCAN_PERIOD / 4.0);
+        early = output_pins();
+        #(SCAN_PERIOD / 2.0);
+        if (output_pins() !== early) fail($sformatf("outputs change between the edges of scan_clk in cycle %0d", cycle));
+      end
+    end
+  end
+
+  // Test mode with scan_en low: every clock root passes scan_clk and a lane stopped by software
+  // still gets its clock, so lane 0 must deliver again and every lane must keep its traffic
+  task automatic run_test_mode();
+    logic [31:0] status;
+    int delivered [4];
+    for (int q = 0; q < 4; q++) delivered[q] = receive_checks[q].delivered;
+    $display("resets: software stop of lane 0 at cycle %0d", cycle);
+    for (int q = 0; q < 4; q++) far_lanes[0].ports[q].hold = 1;
+    disturb(0);
+    free_lane_counters(0);
+    lane_stopped[0] = 1;
+    reg_write_word(lane_address(0, LANE_CONTROL), 32'h0);
+    watch_detection(0, last_ack_time);
+    wait_cycles(100);
+    expect_stopped(0, 0);
+
+    // Stop the functional clocks low, then raise test_mode and start scan_clk
+    $display("resets: test mode from cycle %0d", cycle);
+    scan_request = 1;
+    functional_clocks = 0;
+    #(30.0);
+    for (int p = 0; p < 16; p++) foreach (receive_checks[p].expected[i]) receive_checks[p].expected[i].west_time = -1.0;
+    scan_clocking = 1;
+    test_mode = 1'b1;
+    #(5.0);
+    fork
+      forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    join_none
+    // test_mode releases the lane's reset at once rather than through its synchronizer, so the
+    // first groups after it may show as a false carrier
+    lane_restarted(0, $realtime);
+    for (int q = 0; q < 4; q++) receive_checks[q].lenient = 1;
+    wait_cycles(150);
+    for (int q = 0; q < 4; q++) receive_checks[q].lenient = 0;
+    reg_read_word(lane_address(0, LANE_RX_STATUS), status);
+    if (status[8] || !status[0] || !status[1])
+      fail($sformatf("lane 0 LANE_RX_STATUS %08h in test mode, its clock must run although software stopped it", status));
+    reg_expect(lane_address(0, LANE_CONTROL), 32'h0);
+    settle(0, $realtime, 0);
+    for (int q = 0; q < 4; q++) far_lanes[0].ports[q].hold = 0;
+
+    // Traffic both ways on every port under scan_clk
+    for (int p = 0; p < 16; p++) fill_traffic(p, 600, 64, 200);
+    drain(4000);
+    for (int n = 0; n < 4; n++) begin
+      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+      if (status[8]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows a stop in test mode", n, status));
+    end
+    for (int q = 0; q < 4; q++)
+      if (receive_checks[q].delivered == delivered[q]) fail($sformatf("port %0d delivered nothing in test mode", q));
   endtask
 
   // 10 and 100 Mb/s, QUSGMII headers and QSGMII stamps at both ppm extremes
@@ -1328,6 +1613,7 @@ module pcs_bank_tb;
       port_speed[p] = q == (n + 1) % 4 ? 1 : (q == (n + 2) % 4 ? 0 : 2);
     end
     port_speed[14] = 1;
+    port_speed[0] = 1;
 
     // The reserved speed code runs the port at 1000 Mb/s
     forced_code[15] = 3;
@@ -1342,7 +1628,11 @@ module pcs_bank_tb;
         send_transmit(make_frame(p, 64, 12));
       end else if (port_speed[p] == 1) begin
         for (int k = 0; k < 3; k++) begin
-          send_receive(make_frame(p, random_range(64, 90), 70));
+          frame f = make_frame(p, random_range(64, 90), 70);
+
+          // A /V/ repeated for one byte must stay one error byte, and the frame must go on
+          if (k == 1) inject(f, 20 + p % 8, INJECT_VIOLATION);
+          send_receive(f);
           send_transmit(make_frame(p, random_range(64, 90), 70));
         end
       end
@@ -1814,27 +2104,59 @@ module pcs_bank_tb;
     if (status_after[7:0] != status_before[7:0])
       fail($sformatf("false commas moved lane 2 from status %08h to %08h", status_before, status_after));
 
-    // Run lane 3's far end 1% fast so that the write side deletes idles often. The read side's
-    // fill must stay at or below the delete mark plus what a frame adds.
-    $display("errors: lane 3 far end 1%% fast from cycle %0d", cycle);
-    lane_high[3] = 3.96;
-    lane_low[3] = 3.96;
-    for (int p = 12; p < 16; p++) fill_traffic(p, 4000, 64, 200);
+    // Run the far ends of lanes 0 and 3 1% fast so that the write side deletes idles often. The read
+    // side's fill must stay at or below the delete mark plus what a frame adds, and every removal
+    // seen between two frames at the east pins must be counted.
+    $display("errors: lanes 0 and 3 far ends 1%% fast from cycle %0d", cycle);
     begin
-      int fill_high = 0;
-      int fill_low = 256;
-      while (traffic_pending()) begin
-        logic [31:0] fill;
-        reg_read_word(port_address(15, BUFFER_FILL), fill);
-        if (fill > fill_high) fill_high = fill;
-        if (fill < fill_low) fill_low = fill;
-        if (fill > FAST_FILL_LIMIT) fail($sformatf("port 15 buffer fill %0d with a fast far end", fill));
+      int fast_ports [5] = '{0, 1, 2, 3, 15};
+      longint net_before [5];
+      logic [31:0] deletes_before [5];
+      logic [31:0] inserts_before [5];
+      foreach (fast_ports[i]) begin
+        reg_read_word(counter_address(fast_ports[i], RX_IDLE_DELETES), deletes_before[i]);
+        reg_read_word(counter_address(fast_ports[i], RX_IDLE_INSERTS), inserts_before[i]);
+        net_before[i] = receive_checks[fast_ports[i]].idle_net;
       end
-      $display("errors: port 15 fill %0d to %0d with a fast far end", fill_low, fill_high);
+      lane_high[0] = 3.96;
+      lane_low[0] = 3.96;
+      lane_high[3] = 3.96;
+      lane_low[3] = 3.96;
+      for (int p = 0; p < 4; p++) fill_traffic(p, 3000, 64, 200);
+      for (int p = 12; p < 16; p++) fill_traffic(p, 3000, 64, 200);
+      begin
+        int fill_high = 0;
+        int fill_low = 256;
+        while (traffic_pending()) begin
+          logic [31:0] fill;
+          reg_read_word(port_address(15, BUFFER_FILL), fill);
+          if (fill > fill_high) fill_high = fill;
+          if (fill < fill_low) fill_low = fill;
+          if (fill > FAST_FILL_LIMIT) fail($sformatf("port 15 buffer fill %0d with a fast far end", fill));
+          reg_read_word(port_address(0, BUFFER_FILL), fill);
+          if (fill > FAST_FILL_LIMIT) fail($sformatf("port 0 buffer fill %0d with a fast far end", fill));
+        end
+        $display("errors: port 15 fill %0d to %0d with a fast far end", fill_low, fill_high);
+      end
+      lane_high[0] = 3.999;
+      lane_low[0] = 4.0;
+      lane_high[3] = 4.0;
+      lane_low[3] = 4.001;
+      drain(4000);
+      foreach (fast_ports[i]) begin
+        int p = fast_ports[i];
+        logic [31:0] deletes;
+        logic [31:0] inserts;
+        longint removed = -(receive_checks[p].idle_net - net_before[i]);
+        reg_read_word(counter_address(p, RX_IDLE_DELETES), deletes);
+        reg_read_word(counter_address(p, RX_IDLE_INSERTS), inserts);
+        $display("errors: port %0d removed %0d /I2/ pairs net between frames, counted %0d removals and %0d insertions",
+                 p, removed, deletes - deletes_before[i], inserts - inserts_before[i]);
+        if (longint'(deletes - deletes_before[i]) < removed)
+          fail($sformatf("port %0d counted %0d idle removals where %0d /I2/ pairs were removed between frames",
+                         p, deletes - deletes_before[i], removed));
+      end
     end
-    lane_high[3] = 4.0;
-    lane_low[3] = 4.001;
-    drain(4000);
 
     // Restart of a clean stream counts no error
     $display("errors: lane 3 restarts on a clean stream at cycle %0d", cycle);
@@ -2032,6 +2354,46 @@ module pcs_bank_tb;
     finish_run();
   endtask
 
+  // Once the lane is out of reset, port 0 of the lane sends idles and then a frame, which must be
+  // delivered because its idles alone give the boundary, its sync and the slot map
+  task automatic single_port_lock(int n);
+    logic [31:0] status = 32'h100;
+    int polls = 0;
+    while (status[8] && polls < 60) begin
+      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+      polls++;
+    end
+    if (status[8]) fail($sformatf("lane %0d stays stopped after the relock", n));
+    wait_cycles(40);
+    settle(n, $realtime, 0);
+    send_receive(make_frame(4 * n, 64, 12));
+    far_lanes[n].ports[0].hold = 0;
+    polls = 0;
+    while ((far_lanes[n].ports[1].busy() || far_lanes[n].ports[2].busy() || far_lanes[n].ports[3].busy()) && polls < 4000) begin
+      wait_cycles(10);
+      polls += 10;
+    end
+    wait_cycles(40);
+  endtask
+
+  // Once the boundary is found, let port 0 send a single K28.1. The slot map needs two in a row in
+  // one slot, so it must stay invalid until the marker returns.
+  task automatic single_marker(int n);
+    logic [31:0] status = 0;
+    int polls = 0;
+    while (!status[0] && polls < 40) begin
+      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+      polls++;
+    end
+    if (!status[0]) fail($sformatf("lane %0d finds no boundary without its slot marker", n));
+    far_lanes[n].ports[0].pcs.marker_budget = 1;
+    while (far_lanes[n].ports[0].pcs.marker_budget != 0) wait_cycles(1);
+    wait_cycles(40);
+    reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+    if (status[1]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows a slot map after a single K28.1", n, status));
+    far_lanes[n].ports[0].pcs.marker_budget = -1;
+  endtask
+
   // Latency at every bit offset and slot rotation
   task automatic run_latency();
     real lane_max [4];
@@ -2054,11 +2416,22 @@ module pcs_bank_tb;
         lane_pause[n] = real'(random_range(0, 7999)) / 1000.0;
         lane_running[n] = 1;
       end
+      // Lane 3 at offset 1 and slot 0 must find its boundary from port 12 alone, while ports 13
+      // to 15 are inside long frames
+      if (k == 1) begin
+        far_lanes[3].ports[0].hold = 1;
+        for (int q = 1; q < 4; q++) send_receive(make_frame(12 + q, 1500, 12));
+      end
       wait_cycles(2);
+
+      // Lane 0 at slot 0 loses its K28.1 marker for this relock
+      if (k == 4) far_lanes[0].ports[0].pcs.marker_budget = 0;
       for (int n = 0; n < 4; n++) begin
         #(real'(random_range(0, 3000)) / 1000.0);
         lane_lock[n] = 1'b1;
       end
+      if (k == 4) single_marker(0);
+      if (k == 1) single_port_lock(3);
       for (int n = 0; n < 4; n++) wait_ready(n);
       for (int n = 0; n < 4; n++) settle(n, $realtime, 0);
       for (int p = 0; p < 16; p++) begin
