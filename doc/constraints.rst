@@ -256,7 +256,15 @@ their budget only keeps every path timed. At the bank the lane clocks are held
 low by case analysis, because they reach only the partitions, whose root muxes
 pass ``scan_clk`` in shift.
 
-The partition's timing views must carry the shift arcs for the bank's
-``shift`` mode to time the partitions' chains. A view written in ``func`` has
-arcs to ``core_clk`` and ``lane_rx_clk`` only, so write the views in
-``layout``, which defines both clock sets.
+The partition's timing view is written in ``func``, so its arcs are those of
+``core_clk`` and ``lane_rx_clk``. It also takes the ``scan_clk`` insertion
+(``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``scan_clk`` pin)
+from a view written in ``shift``, so that the bank balances its ``scan_clk``
+tree against the partitions' registers as it balances ``core_clk``. Full
+``scan_clk`` arcs would leave that pin unclocked in the bank's ``func`` mode.
+In ``shift`` the bank's core mux also sends ``scan_clk`` to the partitions'
+``core_clk`` pins, so the bank's own run times the partition ports through the
+functional arcs, and the flat timing check (``make check-flat-timing``) times
+them through the partitions' netlists as they shift. The bank's tree stage
+alone reads views of both clock sets, written in ``layout``, because the tree
+builder counts a pin's insertion only where the pin clocks a check.

@@ -28,8 +28,10 @@ the cells will have after routing, not for the synthesized area:
 * the scan swap is counted exactly, as the area of each flop's scan twin less its own
   (``sg13g2_dfrbpq_1`` is 49.0 um2, ``sg13g2_sdfrbpq_1`` 63.5 um2);
 * the clock tree, timing repair, hold buffers and port buffers are allowed 12% on top
-  in the partition, which is what they added in its routed layouts, and 22% at the
-  bank, which also takes the diodes at the partition pins.
+  in the partition, which is what they added in its routed layouts, and 20.4% at the
+  bank, which also takes the diodes at the partition pins. The bank's figure is what the
+  routed bank of the last build before the outline was frozen measured: 494,758 um2 of
+  cells against 410,900 um2 after the scan swap.
 
 Rows are 3.78 um high and sites 0.48 um wide, so every outline is rounded up to whole
 rows and sites.
@@ -156,29 +158,33 @@ on the channel between lanes 2 and 3. Each has a keep-out of 20 um on its pin si
      - 63,461 um2
      - 4,372 flops at 14.5 um2 each
    * - Planned cell area
-     - 501,298 um2
-     - (347,440 + 63,461) x 1.22
+     - 494,724 um2
+     - (347,440 + 63,461) x 1.204
    * - Die height
      - 3008.88 um
      - 4 x 714.42 + 3 x 30 + 2 x 30, rounded to rows
    * - Keep-outs
-     - 4,567,958 um2
+     - 4,572,122 um2
      - partitions with their east halos, channels, margins over the partitions, counter banks with halos to the east edge
    * - Die width from area
-     - 1813.63 um
-     - 501,298 / 0.54 plus keep-outs, over the core height
+     - 1809.57 um
+     - 494,724 / 0.54 plus keep-outs, over the core height
    * - Die width from structure
      - 1719.89 um
      - 30 + 1417.92 + 5 + 60 (accumulators) + 30 + 136.97 + 10 + 30
    * - Die
-     - 1813.92 x 3008.88 um
-     - the larger width, core 4.8 um (x) and 3.78 um (y) inside
+     - 1809.60 x 3008.88 um
+     - the larger width rounded up to sites, core 4.8 um (x) and 3.78 um (y) inside;
+       5,444,869 um2 against the specification's limit of 5,449,500 um2
    * - Placeable area
-     - 847,383 um2
-     - 59.2% planned over the area the keep-outs leave; 53.5% after routing by the
-       specification's definition, which counts the margins as placeable
+     - 830,254 um2
+     - 59.6% planned over the area the keep-outs leave; 908,394 um2 and 54.1% after
+       routing by the specification's definition, which counts the margins as placeable
 
-The strip east of the partitions is 314.6 um wide. If the bank logic shrinks below the
+The strip east of the partitions is 310.3 um wide. The outline that the specification
+froze (at most 5,449,500 um2, 54% of the routed cell area of the build before it) leaves
+at most 1811.13 um of width at this height. The allowance above gives 1809.60 um, 4.32 um
+narrower than that build's 1813.92 um. If the bank logic shrinks below the
 structural width, the strip keeps its structural width and the utilization falls below
 54%.
 

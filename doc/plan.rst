@@ -96,7 +96,9 @@ the kit's ``sg13g2_mux2_2``:
 - Bank roots: ``core_clk`` and ``reg_clk`` each into a mux with
   ``scan_clk``. The bank's core tree drives its own registers, the two
   counter banks and the four partitions' ``core_clk`` pins, balanced against
-  the partitions' own insertion from their timing views.
+  the partitions' own insertion from their timing views. The ``scan_clk`` tree
+  reaches the bank's muxes and the partitions' ``scan_clk`` pins, balanced the
+  same way, so that every register shifts within the flat skew of ``core_clk``.
 
 .. list-table:: Clock tree targets
    :header-rows: 1
