@@ -75,6 +75,9 @@ proc flat_load {tag mode} {
     read_verilog [dict get $::netlists pcs_bank]
     link_design -hier pcs_bank
 
+    # Read the wires first, so that the port budgets count from the mean clock arrival on
+    # them, and again after the constraints, which the port loads need
+    flat_read_spef $spefs
     set ::clock_tree_built 1
     set ::env(SDC_MODE) $mode
     read_sdc $::root/constraints/pcs_bank.sdc
@@ -92,16 +95,20 @@ proc flat_load {tag mode} {
             set_false_path -hold -from [get_clocks core_clk] -to $lane_clock
         }
     }
+    flat_read_spef $spefs
     foreach corner $::corners {
-        set bank_spef [dict get $spefs $corner pcs_bank]
-        set lane_spef [dict get $spefs $corner pcs_lane]
-        puts "$tag: $corner parasitics $bank_spef, and $lane_spef in each partition"
-        read_spef -corner $corner $bank_spef
-        foreach partition $::partitions {
-            read_spef -corner $corner -path $partition $lane_spef
-        }
+        puts "$tag: $corner parasitics [dict get $spefs $corner pcs_bank], and [dict get $spefs $corner pcs_lane] in each partition"
     }
     puts "$tag: [llength [get_cells -hierarchical *]] instances in $mode mode"
+}
+
+proc flat_read_spef {spefs} {
+    foreach corner $::corners {
+        read_spef -corner $corner [dict get $spefs $corner pcs_bank]
+        foreach partition $::partitions {
+            read_spef -corner $corner -path $partition [dict get $spefs $corner pcs_lane]
+        }
+    }
 }
 
 # The clock tree check loads the same session and measures on its own

@@ -23,6 +23,7 @@ proc bank_load {stage {built 1}} {
     flow_read_constraints $::layout_mode
     if {$built} {
         set_propagated_clock [all_clocks]
+        bank_shift_ports
     }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     foreach {layer adjustment} $::route_adjustments {
@@ -42,6 +43,21 @@ proc bank_propagate {} {
     set ::clock_tree_built 1
     flow_read_constraints $::layout_mode
     set_propagated_clock [all_clocks]
+    bank_shift_ports
+}
+
+# Time the ports of the bank's own registers against scan_clk too, as the shift mode does
+# while the tester holds them, with more hold on either side. The layout mode times them on
+# the functional clocks only. The flat mean scan_clk arrival also takes in the partitions'
+# registers, so flat timing counts these ports from an edge up to the trim tolerance away.
+# The delays live in the session only.
+proc bank_shift_ports {} {
+
+    set scan_mean [at_mean_arrival scan_clk]
+    set inputs [get_ports -filter "direction == input" $::shift_register_inputs]
+    set_input_delay {*}$scan_mean -min [expr {-$::shift_hold_margin}] -add_delay $inputs
+    set outputs [get_ports -filter "direction == output" $::shift_register_outputs]
+    set_output_delay {*}$scan_mean -min $::shift_hold_margin -add_delay $outputs
 }
 
 # Router options that go beyond OpenROAD's, kept with the tools
@@ -162,4 +178,27 @@ proc bank_buffer_ports {} {
         }
     }
     puts "flow: $added port buffers added, $kept kept"
+}
+
+# Late insertion of a partition clock pin in its view, at the third slew of the table
+proc bank_view_insertion {lib pin} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set end [string first "\n    pin(" $text [expr {$start + 1}]]
+    set block [string range $text $start $end]
+    if {$start < 0 || ![regexp {max_clock_tree_path;.*?cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"} $block -> values]} {
+        error "no max_clock_tree_path for $pin in $lib"
+    }
+    return [lindex [split $values ,] 2]
+}
+
+# Early rising arrival of a clock at a pin, at one corner
+proc bank_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin]}
+    if {![regexp -line "^\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+        error "no arrival of $clock at $pin"
+    }
+    return $early
 }

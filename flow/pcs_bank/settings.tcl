@@ -165,6 +165,12 @@ set cts_cluster_diameter 60.0
 set setup_margin 0.05
 set hold_margin 0.1
 
+# Shift: ports of the bank's own registers, held to this much more hold, which covers the
+# trim tolerance below, by which flat and bank-alone mean scan_clk arrivals can differ
+set shift_register_inputs {tod[*] reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+set shift_register_outputs {reg_ack reg_rdata[*] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+set shift_hold_margin 0.05
+
 # Routing
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
@@ -177,6 +183,13 @@ set corner_capacitance_scale {slow 1.12 fast 0.88}
 # Extraction takes each cut's resistance in ohms from the technology LEF. The platform's
 # wire estimates set a tenth of it, which left a 2.9 mm net at a third of sign-off's slew.
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# ECO: trim of the partitions' scan_clk branches, a cell at a time up to this many, until
+# each lies within the tolerance (ns) of its target at the slow corner
+set core_mux_output u_core_clock_mux.u_mux/X
+set scan_trim_cell sg13g2_buf_2
+set scan_trim_cells 6
+set scan_trim_tolerance 0.04
 
 # ECO: the routed hold margin. The router pads endpoints that meet hold narrowly on its own,
 # and the sign-off read hold within 10 ps of the flow's on the last build, so 20 ps are kept
