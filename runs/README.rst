@@ -8,8 +8,10 @@ flow's own extraction otherwise. TNS was 0 ns in every routed run. Overflow
 counts global-routing tracks over capacity, DRC the sign-off's markers, and
 area the standard-cell area after routing. The records give the failing paths
 or report lines, the cause and the fix: ``pcs_lane_route.rst`` for the
-partition, ``pcs_bank_route.rst`` for the bank, and ``final.rst`` for the
-final build.
+partition, ``pcs_bank_route.rst`` for the bank, ``scan_balance.rst`` for the
+runs S1 to S10 that froze the bank's outline and balanced ``scan_clk``, and
+``final.rst`` for the final build. The S runs give the flow's own figures
+after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +142,48 @@ final build.
      - 0
      - 0
      - 494,758
+   * - S1
+     - bank
+     - views of both clock sets, one tree
+     - GDS; early sign-off fails
+     - flow only
+     - flat shift +0.017
+     - 0
+     - not run
+     - 504,287
+   * - S3
+     - bank
+     - functional views with scan_clk insertion
+     - GDS
+     - flow only
+     - flat scan_clk skew 1.946
+     - 0
+     - not run
+     - 491,004
+   * - S4
+     - bank
+     - tree stage with views of both clock sets
+     - GDS
+     - flow only
+     - flat shift +0.046
+     - 0
+     - not run
+     - 489,708
+   * - S5
+     - both
+     - ECO stages, routed hold margin 0.05 ns
+     - GDS
+     - 0.933
+     - 0.094
+     - 0
+     - not run
+     - 496,997
+   * - S10
+     - both
+     - scan_clk trim in the ECO, bank ports timed in shift (83fe0aa)
+     - GDS; partition sign-off without the bench groups
+     - 0.551
+     - flat shift +0.035
+     - 0
+     - partition 0
+     - 493,989
