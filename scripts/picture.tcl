@@ -22,27 +22,26 @@ file mkdir [file dirname $png_file]
 if {![info exists ::env(PICTURE_NETS)] || $::env(PICTURE_NETS) eq ""} {
     save_image -width $width $png_file
     puts "picture: wrote $png_file"
-    return
-}
-
-# Highlight each element of PICTURE_NETS, a list of net name patterns, in a colour of its own
-# over the floorplan, with every other wire hidden. Highlights exist only in the
-# viewer's GUI mode, which also needs the die as the area to draw.
-if {![gui::enabled]} {
-    puts "picture: FAIL highlighted nets need the viewer in GUI mode"
-    exit 1
-}
-set group 0
-foreach patterns $::env(PICTURE_NETS) {
-    foreach pattern $patterns {
-        select -type Net -name $pattern -highlight $group
+} else {
+    # Highlight each element of PICTURE_NETS, a list of net name patterns, in a colour of
+    # its own over the floorplan, with every other wire hidden. Highlights exist only in the
+    # viewer's GUI mode, which also needs the die as the area to draw.
+    if {![gui::enabled]} {
+        puts "picture: FAIL highlighted nets need the viewer in GUI mode"
+        exit 1
     }
-    puts "picture: highlight group $group, [llength $patterns] net patterns"
-    incr group
+    set group 0
+    foreach patterns $::env(PICTURE_NETS) {
+        foreach pattern $patterns {
+            select -type Net -name $pattern -highlight $group
+        }
+        puts "picture: highlight group $group, [llength $patterns] net patterns"
+        incr group
+    }
+    gui::set_display_controls "Nets/*" visible false
+    set die [[ord::get_db_block] getDieArea]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }] \
+        -width $width $png_file
+    puts "picture: wrote $png_file"
 }
-gui::set_display_controls "Nets/*" visible false
-set die [[ord::get_db_block] getDieArea]
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }] \
-    -width $width $png_file
-puts "picture: wrote $png_file"
