@@ -44,14 +44,22 @@ ci:
 check-latency:
 	bash tests/latency/run.sh
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own checks
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks.
+# Every step runs, and the target fails at the end if any failed.
+SIGNOFF_NETLISTS := SCAN_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v SCAN_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v \
+    RESET_X_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v RESET_X_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
+SIGNOFF_CHECKS := check-reset-x check-reset-x-bad check-latency check-scan-flush check-scan-flush-bad \
+    check-reset-x-netlist check-bank check-bank-scripts-test check-floorplan check-floorplan-test
+
 signoff: pnr pictures
-	$(SIGNOFF) run signoff/pcs_lane.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/pcs_bank.toml $(SIGNOFF_FLAGS)
-	$(MAKE) check-reset-x check-reset-x-bad check-latency
-	$(MAKE) check-scan-flush check-scan-flush-bad SCAN_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v \
-	    SCAN_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
-	$(MAKE) check-reset-x-netlist RESET_X_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v RESET_X_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
-	$(MAKE) check-bank check-bank-scripts-test check-floorplan check-floorplan-test
+	@failed=""; \
+	for level in pcs_lane pcs_bank; do \
+	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(SIGNOFF_NETLISTS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check ran, none failed"
 
 .PHONY: check-latency signoff
