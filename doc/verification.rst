@@ -26,9 +26,10 @@ port runs the Clause 36 ordered sets one code group a cycle (idles, /C1/ and
 sets, inserts the QUSGMII stamp, repeats bytes ten or a hundred times at 100
 and 10 Mb/s, and can put a raw code group in place of any group (code
 errors, disparity errors, commas at the wrong position, a data group in place
-of an idle's K28.5). The four groups are interleaved and delayed by a line
-shift of 0 to 39 bits, so the comma offset is the shift modulo 10 and the
-slot of port 0 is the shift divided by 10. The lane clocks run at 7.999 ns
+of an idle's K28.5). Port 0 can also send K28.5 in place of K28.1 for a
+while, as if the slot marker were lost. The four groups are interleaved and
+delayed by a line shift of 0 to 39 bits, so the comma offset is the shift
+modulo 10 and the slot of port 0 is the shift divided by 10. The lane clocks run at 7.999 ns
 (lanes 0 and 1) and 8.001 ns (lanes 2 and 3), start at random phases, and can
 stop and restart at a random phase while the far end keeps sending. The
 receive word changes at the falling edge of the lane clock.
@@ -40,6 +41,14 @@ other cycle, drives ``gmii_tx_er`` at random between frames, and drives a
 new random ``gmii_tx_ts`` in every cycle. ``tod`` counts core cycles from a
 random start. Inputs are driven and outputs sampled at the falling edge of
 ``core_clk`` (and of ``reg_clk`` for the register port).
+
+In test mode (``test_mode`` high, ``scan_en`` low) every clock root of the
+bank takes ``scan_clk``. The testbench then stops ``core_clk``, ``reg_clk``
+and the lane clocks low, raises ``test_mode`` and runs ``scan_clk`` at
+20 ns. The far ends send one word a ``scan_clk`` cycle, and every input and
+output is driven and sampled at the falling edge of ``scan_clk``. Latencies
+and QSGMII stamp offsets are not measured there, because they are given in
+functional cycles.
 
 The checks are these:
 
@@ -92,7 +101,16 @@ The checks are these:
    * - Counters
      - Every read is compared with the model's count, a range where the
        specification leaves the outcome open (cut frames, events around a
-       read or a clear, insertions and deletions).
+       read or a clear, insertions and deletions). ``rx_idle_deletes``
+       must count at least the /I2/ pairs removed between whole frames at
+       the east pins, which the receive check measures.
+   * - ``LANE_RX_STATUS``, ``PORT_STATUS``
+     - After every restart, a port may report sync only once its far end
+       has sent three commas since the restart. The slot map stays
+       invalid until two K28.1 have been seen in one slot.
+   * - All outputs in test mode
+     - Every output holds from a quarter to three quarters of each
+       ``scan_clk`` cycle, so it moves only after the rising edge.
 
 Runs
 ----
@@ -103,7 +121,9 @@ prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. In every
 run all four slots of every lane carry frames, and ``tod`` starts 1,000 to
 8,000 cycles before it wraps, so that every stamp bit is seen at 1 and at 0.
 The register host holds ``reg_req`` for one more cycle after ``reg_ack`` in
-about half of the accesses.
+about half of the accesses. Frames end with /T/R/ or /T/R/R/ depending on
+the parity of their length, so every run receives both, and the runts of
+``errors`` (a /S/ and one preamble byte) are frames without an SFD.
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +144,25 @@ about half of the accesses.
        ``qsgmii_stamp_offset_min``, ``qsgmii_stamp_offset_max``, ``cycles``
    * - ``stop_restart``
      - Sixteen stops at random phase inside frames, four on each lane,
-       staggered over the lanes: software stops, software lane resets, losses
-       of lock with the clock stopped for 100 to 1,200 cycles and a new line
-       shift, and one-cycle ``lane_lock`` pulses with the clock running.
-       Frames are mostly 1,522 bytes. Checks detection (open frames end with
-       ``gmii_rx_er`` within 29 cycles of the cause, no byte while stopped,
-       ``LANE_RX_STATUS.stopped``), resumption (every frame whose /S/ reaches
-       the pins 2,000 cycles after the restart is whole, every port in sync,
-       boundary and slot map at the new shift) and the other lanes.
+       staggered over the lanes, each lane seeing every kind once in a
+       random order: software stops, software lane resets, losses of lock
+       with the clock stopped for 100 to 1,200 cycles and a new line shift,
+       and one-cycle ``lane_lock`` pulses with the clock running. Frames are
+       mostly 1,522 bytes. After each restart the lane's ports go on with
+       frames of 64 to 200 bytes for about 2,000 cycles, so that the first
+       good byte shows when the port is ready again, and the lane's next
+       event follows 100 to 400 cycles after the resumption check, inside
+       a 1,522-byte frame of port 0 again. Checks detection (open
+       frames end with ``gmii_rx_er`` within 29 cycles of the cause, no byte
+       while stopped, ``LANE_RX_STATUS.stopped``), the sync of every port 150
+       cycles after the restart against the commas sent since, resumption
+       (every frame whose /S/ reaches the pins 2,000 cycles after the
+       restart is whole, every port in sync, boundary and slot map at the
+       new shift) and the other lanes. Prints one line for each event (see
+       below).
      - R2, R3, R4, R9; write data cleared while writes continue; resumption
        with 1,522-byte frames after a loss of lock
-     - as above
+     - as above, ``stop_flag_max_cycles``, ``resume_max_cycles``
    * - ``resets``
      - Each reset alone in mid-traffic: ``core_rst_n``, ``reg_rst_n`` during a
        counter read, a software lane reset, a one-cycle ``lane_lock`` low.
@@ -143,16 +171,29 @@ about half of the accesses.
        first of them entry 254, which the initial sweep serves last, so its
        acknowledge waits for the end of the sweep. Every port must then
        strobe at 1000 Mb/s, all ports in the same cycle. The reset values of
-       the registers are read after that.
-     - R5, R6, R7, R2
+       the registers are read after that. The first read after the core
+       reset is requested before the reset ends and must find
+       ``BUFFER_FILL`` at 0, and the first read after the software lane
+       reset finds the port out of sync at 1000 Mb/s. Port 3 then runs
+       autonegotiation with a link timer of 100 cycles and no partner while
+       lane 0 is stopped by software for 100 cycles, and its
+       ``an_restarts`` must not count the restart that the stop causes.
+       Last, lane 0 is stopped by software, its four ports enter 400-byte
+       frames, and the bank enters test mode for about 1,200 ``scan_clk``
+       cycles. Lane 0 must run again, no port of it may report sync before
+       its far end has sent three commas, and every port carries traffic
+       both ways.
+     - R5, R6, R7, R2; test mode
      - as above
    * - ``speeds_stamps``
      - Forced 10 and 100 Mb/s ports with replication and strobes, one port of
        each speed on every lane and each speed on every slot index across the
-       lanes (port 14 at 100 Mb/s as well), QUSGMII headers both ways at all
-       speeds, QSGMII stamps at both ppm extremes, frames starting on an odd
-       code group in QUSGMII. Port 15 is forced to the reserved speed code 11
-       and must run at 1000 Mb/s both ways.
+       lanes (ports 0 and 14 at 100 Mb/s as well), QUSGMII headers both ways
+       at all speeds, QSGMII stamps at both ppm extremes, frames starting on
+       an odd code group in QUSGMII. At 100 Mb/s one frame of every port
+       carries a /V/ in all ten copies of one byte, which must reach GMII
+       as one byte with ``gmii_rx_er``. Port 15 is forced to the reserved
+       speed code 11 and must run at 1000 Mb/s both ways.
      - R8
      - as above
    * - ``autoneg``
@@ -185,9 +226,10 @@ about half of the accesses.
        D21.3 at positive disparity before port 9's D23.0 at negative
        disparity; a /S/ right after a /C1/ and right after a /C2/ on port 6,
        which must start a frame; /V/ in place of the first data group of a
-       /C1/ on port 4, which must give one false carrier; the far end of
-       lane 3 1% fast for about 4,000 cycles of short frames, with the fill
-       of port 15 polled; a lane restart on a clean stream.
+       /C1/ on port 4, which must give one false carrier; the far ends of
+       lanes 0 and 3 1% fast for about 3,000 cycles of short frames, with
+       the fill of ports 0 and 15 polled and the removals of ports 0 to 3
+       and 15 compared with the counters; a lane restart on a clean stream.
      - R1, R12, false comma across two ports
      - as above
    * - ``counters``
@@ -205,7 +247,15 @@ about half of the accesses.
        different slot rotation, so that all forty combinations are seen, and
        checks the reported offset and slot, the transmit latency and the
        receive latency. No code or disparity error may be counted on any
-       port after the relocks.
+       port after the relocks. In three relocks one port sends idles while
+       the other ports of its lane are inside 800-byte frames: port 12 at
+       bit position 1 of lane 3 (offset 1), port 5 at position 6 of lane 1
+       (offset 6) and port 4 at position 18 of lane 1 (offset 8). Its
+       commas alone must give the boundary, and for ports 12 and 4, which
+       are port 0 of their lanes, also the sync and the slot map, so their
+       next frame must be delivered. At offset 4, port 0 of lane 0 (slot 0)
+       sends K28.5 in place of K28.1 through the relock, then a single
+       K28.1, after which the slot map must still be invalid.
      - R10, R12
      - as above
    * - ``pauses``
@@ -275,26 +325,111 @@ The bench entry for the sign-off is::
                   "+test=pauses +seed=1"]}
 
 The same list stands in the bench entry of the partition's design file.
-Together the eleven runs take 28.5 to 38.6 seconds, depending on the load
-of the machine, when the sign-off runs three at a time (``counters`` is the
-longest, at 3.8 to 6.8 seconds, and ``pauses`` takes 2.5 to 3.5), so the
-margin to the limit of 40 seconds is small. The pause allowance of the stamp check
-adds no simulated time. The restarts of port 3 add 43 µs of simulated time
-to ``autoneg`` (255 µs in all). To make up for most of it, the traffic of
-port 9 during the reads and clears in ``counters`` was cut from 6,000 to
-3,000 cycles, which still runs well past the second clear, and ``counters``
-now ends at 363 µs instead of 388 µs. The net increase of 18 µs is under 1 % of
-the 2,361 µs that all runs simulate. With the sign-off's bench check at two
-at a time on a loaded machine the runs took 34.3 seconds (``counters``
-5.4, ``errors`` 5.2, ``autoneg`` 3.8), and the same runs on the coverage
-build took 37.5 seconds.
+All runs together simulate 2,368 µs, about what they did before test mode,
+the stop and restart figures and the relocks from one port were added
+(2,361 µs). To make room, the events of ``stop_restart`` now follow each
+other 100 to 400 cycles after the resumption check instead of 1,600 to
+1,800, which brings each run from 209 to 168 µs, the fast far ends of
+``errors`` were cut from 4,000 to 3,000 cycles of traffic, and the restart
+of lane 3 on a clean stream in ``errors`` waits for the lane to be ready
+instead of the full 2,000 cycles. The sixteen events take 15,570 and
+15,573 cycles on seeds 1 and 4, under the 50,000 that the specification's
+exit criteria allow.
+
+The time that the sign-off's bench check (``signoff run
+signoff/pcs_bank.toml --only lock,design,bench``) measures depends on the
+load of the machine. The eleven runs used 34.5 to 38.0 seconds of processor
+time in two such checks, with 47.0 and 51.8 seconds on the clock under a
+load of 9 to 13 from other work, and 38.8 seconds when run one after the
+other under a load of about 11. The bench logs of the final build show
+35.1 seconds of processor time and 38.1 on the clock, so the margin to the
+limit of 40 seconds is as small as it was. The three runs that read all 512
+counters spend about 20,000 cycles each on the reads, which follow the
+sweep one register round trip apart and can't be made faster.
+
+Stop and restart figures
+------------------------
+
+Each ``stop_restart`` run prints one line for each of its sixteen events
+before its result, for example::
+
+    stop_restart: event 4 lane 0 cycle 5793 phase_ps 6628 kind lock flag_cycles 12 resume_cycles 147,165,287,278 other_lane_bytes 2893
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``event``
+     - number of the event, 0 to 15, in the order in which they start
+   * - ``lane``
+     - lane stopped
+   * - ``cycle``
+     - core cycle in which the event starts
+   * - ``phase_ps``
+     - phase of the lane clock at the restart: the time from the rising
+       edge of ``core_clk`` to the first rising edge of the lane clock after
+       the restart, in ps
+   * - ``kind``
+     - ``gate`` for a software stop (``LANE_CONTROL.run`` cleared),
+       ``reset`` for a software lane reset, ``lock`` for ``lane_lock`` low
+       with the lane clock stopped, ``lock_pulse`` for a one-cycle
+       ``lane_lock`` low with the clock running
+   * - ``flag_cycles``
+     - F, defined below
+   * - ``resume_cycles``
+     - R of ports 0 to 3 of the lane, defined below, or ``-`` for a port
+       that delivered no whole frame before the lane's next event because
+       it had no traffic
+   * - ``other_lane_bytes``
+     - bytes delivered with ``gmii_rx_dv`` on the other three lanes from the
+       start of the event to the latest first good byte of its ports
+       (2,000 cycles after the restart if there is none), every one of them
+       checked against the frames sent
+
+F is the number of ``core_clk`` cycles from the lane's last clock edge to
+the core side's stop flag. The flag freezes the lane, and every open frame
+of the lane ends with ``gmii_rx_er`` from then on. Each event starts inside
+a frame of port 0, so the testbench sees the flag at the east pins as the
+latest cycle that carries such a ``gmii_rx_er`` on the lane. That cycle
+follows the flag by the read pipeline, so F can only be larger than the
+flag's own delay. For ``lock`` and ``lock_pulse`` the last edge is the last
+rising edge of the lane clock pin before ``lane_lock`` falls, because the
+lane reset asserts with it. For ``gate`` and ``reset`` the lane clock stops,
+or the datapath resets, inside the bank, where the pins can't show it. F
+then counts from the acknowledge of the ``LANE_CONTROL`` write, by which the
+write has taken effect, and it is negative when the lane froze before the
+acknowledge reached the pins. A read of ``LANE_RX_STATUS`` can't time the
+flag, because one read takes about 28 cycles.
+
+R is the number of ``core_clk`` cycles from the first rising edge of the
+lane clock after the restart to the first byte, at the east pins, of the
+first frame that the port delivers whole after the restart. The restart is
+the acknowledge of the write that sets ``LANE_CONTROL`` back to 1 for
+``gate`` and ``reset``, and the rise of ``lane_lock`` for ``lock`` and
+``lock_pulse``. Autonegotiation is off in this run.
+
+``FIGURE stop_flag_max_cycles`` is the largest F of the run and ``FIGURE
+resume_max_cycles`` the largest R, both printed before the result. The run
+fails when any event has F above 16 or R above 2,000, the specification's
+bounds.
+
+``make stop-restart-record`` runs ``scripts/stop_restart_record.py``, which
+reads the logs of both ``stop_restart`` runs of the bank's sign-off, on RTL
+and on the synthesized and routed netlists from every start, and writes
+``runs/stop_restart.rst``. It fails on a missing log, an event line it
+can't read or a count other than sixteen, and ``make
+check-stop-restart-record-bad`` shows that on the logs in
+``tests/cases/stop_restart_record_bad``.
 
 Coverage and mutants
 --------------------
 
 The figures below are sign-off figures. They come from ``signoff run
-signoff/pcs_bank.toml --only coverage,mutants`` on the eleven runs above, all
-of which pass on the current RTL.
+signoff/pcs_bank.toml --only coverage`` and from ``signoff run
+signoff/NAME.toml --only mutants`` for both levels, on the eleven runs
+above, all of which pass on the current RTL. The partition's mutants are
+drawn in ``u_lane0`` and simulated through the bank's bench.
 
 .. list-table::
    :header-rows: 1
@@ -308,45 +443,112 @@ of which pass on the current RTL.
    * - Branches
      - 98.0 % (653 of 666)
      - 90 %
-   * - Mutants, all modules
-     - 25 of 30 caught (fails)
+   * - Mutants of the bank, all modules
+     - 28 of 30 caught
      - 26
-   * - Mutants, control logic
-     - 18 of 20 caught
+   * - Mutants of the bank, control logic
+     - 20 of 20 caught
+     - 14
+   * - Mutants of the partition, all modules
+     - 28 of 30 caught
+     - 26
+   * - Mutants of the partition, control logic
+     - 17 of 20 caught
      - 14
 
-The mutants over all modules are one short of the limit, so the check
-fails. The frames aimed at the start of configuration sets in ``autoneg``
-catch ``header_config`` stuck at 0 in the start condition of port 3
-(``pcs_tx_port.sv``). That mutant belongs to the control draw, which it
-raises from 17 to 18 of 20, and leaves the other draw at 25 of 30. With it
-the frame one cycle after the request is sent (its /S/ comes in cycle
-21,333 of seed 1) and ``tx_frames`` reads 11 where 10 are due. The frame at
-the request itself, on an odd position, is dropped with and without the
-mutant. ``pauses`` catches the stop counter bit stuck at 1 on lane 2, which
-flags a pause that is too short. The configuration set with a control
-group (``errors``, port 4), the /S/ right after /C1/ (``errors``, port 6)
-and port 14 at 100 Mb/s (``speeds_stamps``) each catch a mutant as well.
-The mutants left alive need these tests:
+These survivors of the earlier draws are now caught:
 
-- The scan clock input of a root clock mux and the test enable of a lane
-  clock gate need the scan shift simulation (see below).
-- Counting commas per bit position (``pcs_rx_align.sv``, the comma count
-  on lane 3 and the comma age and move terms on lane 1) needs relocks at
-  more of the forty positions on each lane, with a previous boundary held.
-  Relocks after a loss of lock start from a cleared boundary, and slips of
-  a running line can hang (see below). The comma count on lane 3 is the
-  only survivor of the draw over all modules that a functional run is
-  expected to reach, so it is the next test to write.
-- The speed of a port that is not reset. The register reloads from its next
-  value on every edge, and ``core_clk`` runs through the core reset, so it
-  holds 1000 Mb/s before the reset ends. No effect at the pins is known.
-- The write side's view of the read pointer on port 15 (bit 1 of its
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Run
+     - Seen as
+   * - bank
+     - comma count of bit position 1 of lane 3 never leaves 0
+     - ``latency``
+     - no boundary from port 12's idles alone at offset 1
+   * - bank
+     - comma count of position 6 of lane 1 always cleared (move stuck at 1)
+     - ``latency``
+     - no boundary from port 5's idles alone at offset 6
+   * - bank
+     - comma age test of position 18 of lane 1 inverted
+     - ``latency``
+     - no boundary from port 4's idles alone at offset 8
+   * - bank
+     - scan clock inverted at the core root mux of lane 1
+     - ``resets``
+     - in test mode the outputs of lane 1 change at the falling edge of
+       ``scan_clk``
+   * - bank
+     - test enable of the stop gate of lane 0 inverted
+     - ``resets``
+     - in test mode lane 0 stays stopped
+   * - partition
+     - sync state of slot 2 never reset
+     - ``resets``
+     - test mode releases the lane reset with no clock edge inside it, so
+       the slot keeps its sync from before the stop, and its port reports
+       sync inside a frame
+   * - partition
+     - bit 2 of ``BUFFER_FILL`` inverted in the register read
+     - ``resets``
+     - 4 in the first read after the core reset
+   * - partition
+     - ``an_restarts`` of port 3 counted while stopped
+     - ``resets``
+     - one restart too many across the stop of lane 0
+   * - partition
+     - a pending removal ignored in the delete decision of port 3
+     - ``errors``
+     - two /I2/ pairs removed for one count, fewer removals counted than
+       seen between frames
+   * - partition
+     - /T/ compare inverted in the write side's frame tracking of port 0
+     - ``speeds_stamps``
+     - a /V/ at 100 Mb/s ends the frame on the write side, so its copies
+       are written as bytes
+   * - partition
+     - slot map set after one K28.1
+     - ``latency``
+     - slot map valid after the single K28.1 at offset 4
+
+The survivors left have no effect at the pins in any case that the
+specification defines, or need a case it doesn't define:
+
+- The negotiated speed of a port not reset (bank, ``pcs_an.sv``). The
+  register reloads from its next value on every edge, which is 1000 Mb/s
+  while the state machine is held in its restart state, and ``core_clk``
+  runs through the core reset, which the bank's synchronizer holds for at
+  least two edges. ``test_mode`` holds the reset inactive, so test mode
+  doesn't reach it either.
+- The write side's view of the read pointer of port 15 (bank, bit 1 of its
   binary value flipped for half the pointer values). It moves the delete
-  decision by two entries. ``errors`` now holds ``BUFFER_FILL`` to 26, the
-  tightest limit the specification supports, but the fill reads 10 to 20
-  with and without the mutant. Only a probe of the write side's fill, as
-  in ``tests/latency/``, can see it.
+  decision by two entries. The specification gives the marks but not the
+  lag of either side's view of the fill, so the cycle of a removal can't be
+  predicted at the pins, and ``BUFFER_FILL`` reads 10 to 20 with and
+  without the mutant. Only a probe of the write side's fill, as in
+  ``tests/latency/``, can see it.
+- The restart of slot 0's decoder while the boundary is not locked
+  (partition, ``pcs_lane_rx.sv``). The boundary is unlocked only from a
+  reset of the aligner, which always comes with the datapath reset that
+  clears the decoder, and every boundary move restarts the decoder again.
+- ``stat_event`` not reset (partition, ``pcs_lane.sv``). It reloads from the
+  events on every edge, which are 0 while the core reset holds the logic
+  behind them, and the bank's counters are held in the same reset.
+- The SFD test of port 0 taking any later 0xD5 as well (partition,
+  ``pcs_rx_read.sv``). It reloads ``gmii_rx_ts`` with the frame's stamp,
+  which stays the same through the frame once its header has been read, so
+  nothing at the pins changes.
+- Two comma count terms of the aligner (partition, ``pcs_rx_align.sv``): a
+  count that restarts at 1 instead of 0 after a move, a boundary hit or a
+  slot in sync, and a count that never restarts after three words without a
+  comma. Both let the aligner move earlier, never later. Only a run in which
+  every slot of a lane loses sync while the boundary is held, with false
+  commas at another position, could show it, and a slip of a running line
+  can hang the lane (see below), so no run does that.
 
 Limits used by the checks
 -------------------------
@@ -368,9 +570,20 @@ Limits used by the checks
      - open frames end within 29 cycles of the cause
      - 16 cycles to the flag, 5 of read pipeline, 8 of synchronizers and
        register path
-   * - Resumption
-     - 2,000 cycles after the restart
+   * - Stop flag
+     - F at most 16 cycles in every event
      - specification
+   * - Resumption
+     - 2,000 cycles after the restart, and R at most 2,000 cycles in every
+       event
+     - specification
+   * - Sync after a restart
+     - not before three commas from the far end since the restart
+     - Clause 36, figure 36-9
+   * - Removal count
+     - ``rx_idle_deletes`` grows at least by the /I2/ pairs removed between
+       whole frames
+     - the specification's "every removal is counted"
    * - QSGMII stamp offset
      - spread at most 2 cycles, offset at most 17, plus the pause length
        for a frame whose /S/ was in a paused lane pipeline
@@ -439,6 +652,34 @@ below. A design that takes the other reading fails the run named.
   ``gmii_tx_ce`` rises on every port in the same cycle and stays 1. The
   same holds for ``gmii_rx_ce``, which rises a few cycles after
   ``gmii_tx_ce`` because of the read pipeline. (``resets``, ``autoneg``)
+- ``BUFFER_FILL`` reads 0 when the read is served in the first cycle after
+  the core reset, because both pointers of the buffer restart from 0 and
+  no write can have been committed by then. (``resets``)
+- Every stop and every lane reset restarts the lane's receive path, so
+  after the restart a port is in sync only once its far end has sent the
+  three commas that Clause 36 (figure 36-9) needs. The commas are counted
+  from the restart write for software stops and resets, from the return of
+  the clock for losses of lock, and from the fall of ``lane_lock`` for a
+  pulse. (``stop_restart``)
+- A port whose lane stops loses sync, which restarts its autonegotiation.
+  That start comes while the lane is stopped, so ``an_restarts`` does not
+  count it. (``resets``)
+- At 10 and 100 Mb/s a /V/ from the far end fills every copy of its byte
+  and reaches GMII as one byte with ``gmii_rx_er``. (``speeds_stamps``)
+- The sentence "a port therefore needs four commas of one idle gap to find
+  the boundary and sync" holds for any one port of a lane whose other ports
+  are inside frames. Once ``LANE_RX_STATUS.stopped`` has cleared after a
+  loss of lock, 40 cycles of idles from that port must have given the
+  boundary at its position. For port 0 its own K28.1 also give the slot
+  map, so a frame that it starts then must be delivered. (``latency``)
+- In test mode (``test_mode`` high, ``scan_en`` low) every clock root of
+  the bank and its lanes passes ``scan_clk``, the lane's stop gate stays
+  open and every reset is held inactive, as the plan's clocking section
+  gives for the roots and the gate. A lane stopped by software therefore
+  runs again and delivers from the next frame start. Its reset is then
+  released at once rather than through its synchronizer, so the first
+  groups may show as a false carrier for up to 150 cycles. Every output
+  changes only after a rising edge of ``scan_clk``. (``resets``)
 
 Running it
 ----------
@@ -476,11 +717,10 @@ the specification now allows.
 What is not covered
 -------------------
 
-- The scan path, ``test_mode`` and the clock gates' test inputs. The
-  functional runs hold ``test_mode`` and ``scan_en`` at 0 and never toggle
-  ``scan_clk``, so a fault on the scan input of a root clock mux or on the
-  test enable of a lane clock gate is seen only by a scan shift simulation
-  through every chain, which is a separate project script.
+- Scan shift. ``resets`` runs the bank in test mode with ``scan_en`` low,
+  which reaches the scan input of every root clock mux and the test enable
+  of the lane clock gates, but the shift through the chains is the
+  separate scan flush script, and ``scan_en`` stays low in every run.
 - A pause of the lane clock of 6 to 15 cycles, which the specification
   leaves open, and pauses that add up to 6 cycles or more inside one frame,
   which may cut it.
@@ -492,9 +732,9 @@ What is not covered
   partner's restart. Only restarts from ``PORT_CONFIG`` on port 3 are aimed
   at one core cycle.
 - Deletions of idles at the specified 100 ppm, which come once in about
-  10,000 cycles. Deletions are checked only with the far end of lane 3 1%
-  fast, and the write side's own view of the fill is seen only through
-  ``BUFFER_FILL`` and the latency.
+  10,000 cycles. Deletions are checked only with the far ends of lanes 0
+  and 3 1% fast, and the write side's own view of the fill is seen only
+  through ``BUFFER_FILL`` and the latency.
 - A line slip on a running lane, where the bit position moves while
   ``lane_lock`` stays high. With idles only, the four ports of a lane send
   the same groups in the same words, and after a slip by some positions
@@ -505,8 +745,11 @@ What is not covered
   slot is in sync, so no run slips a running line.
 - A register reset within two cycles after the core side takes a request,
   and a core reset just as the core side acknowledges.
-- Insertion and deletion counts are bounded, not predicted, because the
-  buffer's fill at start-up is the design's own.
+- The cycle of each insertion and deletion. It follows from the write and
+  read sides' views of the fill, which lag the fill by pointer crossings
+  that the specification doesn't give, so the testbench can't predict it.
+  Insertion counts are bounded by the idles seen at GMII, and deletion
+  counts are held from below by the /I2/ pairs removed between frames.
 - Gate-level and routed netlists are run by the sign-off, not by the project
   scripts here.
 - The stop and restart run on the routed netlist with random start states

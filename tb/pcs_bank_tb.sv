@@ -1307,7 +1307,7 @@ module pcs_bank_tb;
 
       #(restart_time + real'(RESUME_LIMIT + 50) * period - $realtime);
       expect_resumed(n);
-      wait_cycles(random_range(1600, 1800));
+      wait_cycles(random_range(100, 400));
     end
     lane_last_event[n] = number;
   endtask
@@ -1512,8 +1512,16 @@ module pcs_bank_tb;
     reg_write_word(port_address(3, PORT_CONFIG), 32'h6);
     wait_cycles(300);
     reg_read_word(counter_address(3, AN_RESTARTS), data);
-    lane_event(SOFTWARE_STOP, 0, restart_time);
-    wait_cycles(400);
+    disturb(0);
+    free_lane_counters(0);
+    lane_stopped[0] = 1;
+    reg_write_word(lane_address(0, LANE_CONTROL), 32'h0);
+    watch_detection(0, last_ack_time);
+    wait_cycles(100);
+    expect_stopped(0, 0);
+    reg_write_word(lane_address(0, LANE_CONTROL), 32'h1);
+    lane_restarted(0, last_ack_time);
+    wait_cycles(300);
     reg_expect(counter_address(3, AN_RESTARTS), data);
     reg_write_word(port_address(3, PORT_CONFIG), 32'h2);
     reg_write_word(lane_address(0, LINK_TIMER), 32'd200000);
@@ -1533,13 +1541,13 @@ module pcs_bank_tb;
   endtask
 
   // Outputs of the bank, for the check that they move only after a rising edge of scan_clk
-  function automatic logic [1400:0] output_pins();
+  function automatic logic [916:0] output_pins();
     return {tx_word[0], tx_word[1], tx_word[2], tx_word[3], gmii_rxd, gmii_rx_dv, gmii_rx_er, gmii_rx_ts,
-            gmii_tx_ce, gmii_rx_ce, reg_ack, reg_rdata};
+            gmii_tx_ce, gmii_rx_ce, reg_ack, reg_rdata, scan_out};
   endfunction
 
   initial begin
-    logic [1400:0] early;
+    logic [916:0] early;
     forever begin
       @(posedge scan_clk);
       if (scan_clocking) begin
@@ -1567,33 +1575,59 @@ module pcs_bank_tb;
     wait_cycles(100);
     expect_stopped(0, 0);
 
+    // Put every port of lane 0 inside a frame for the change
+    for (int q = 0; q < 4; q++) begin
+      send_receive(make_frame(q, 400, 12));
+      far_lanes[0].ports[q].hold = 0;
+    end
+    begin
+      int waited = 0;
+      while (waited < 100) begin
+        bit all_in_frames = 1;
+        for (int q = 0; q < 4; q++)
+          if (far_lanes[0].ports[q].current == null || far_lanes[0].ports[q].position < 20) all_in_frames = 0;
+        if (all_in_frames) break;
+        wait_cycles(1);
+        waited++;
+      end
+    end
+
     // Stop the functional clocks low, then raise test_mode and start scan_clk
     $display("resets: test mode from cycle %0d", cycle);
     scan_request = 1;
     functional_clocks = 0;
     #(30.0);
     for (int p = 0; p < 16; p++) foreach (receive_checks[p].expected[i]) receive_checks[p].expected[i].west_time = -1.0;
+    take_comma_snapshot(0);
     scan_clocking = 1;
     test_mode = 1'b1;
     #(5.0);
     fork
       forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
     join_none
+
     // test_mode releases the lane's reset at once rather than through its synchronizer, so the
     // first groups after it may show as a false carrier
     lane_restarted(0, $realtime);
     for (int q = 0; q < 4; q++) receive_checks[q].lenient = 1;
-    wait_cycles(150);
+
+    // The reset restarted every slot, so a port inside its frame can't be in sync yet
+    wait_cycles(30);
+    for (int q = 0; q < 4; q++) begin
+      reg_read_word(port_address(q, PORT_STATUS), status);
+      if (status[0] && far_lanes[0].ports[q].commas_sent - comma_snapshot[0][q] < 3)
+        fail($sformatf("port %0d in sync in test mode after %0d commas", q, far_lanes[0].ports[q].commas_sent - comma_snapshot[0][q]));
+    end
+    wait_cycles(120);
     for (int q = 0; q < 4; q++) receive_checks[q].lenient = 0;
     reg_read_word(lane_address(0, LANE_RX_STATUS), status);
     if (status[8] || !status[0] || !status[1])
       fail($sformatf("lane 0 LANE_RX_STATUS %08h in test mode, its clock must run although software stopped it", status));
     reg_expect(lane_address(0, LANE_CONTROL), 32'h0);
     settle(0, $realtime, 0);
-    for (int q = 0; q < 4; q++) far_lanes[0].ports[q].hold = 0;
 
     // Traffic both ways on every port under scan_clk
-    for (int p = 0; p < 16; p++) fill_traffic(p, 600, 64, 200);
+    for (int p = 0; p < 16; p++) fill_traffic(p, 400, 64, 200);
     drain(4000);
     for (int n = 0; n < 4; n++) begin
       reg_read_word(lane_address(n, LANE_RX_STATUS), status);
@@ -2112,10 +2146,8 @@ module pcs_bank_tb;
       int fast_ports [5] = '{0, 1, 2, 3, 15};
       longint net_before [5];
       logic [31:0] deletes_before [5];
-      logic [31:0] inserts_before [5];
       foreach (fast_ports[i]) begin
         reg_read_word(counter_address(fast_ports[i], RX_IDLE_DELETES), deletes_before[i]);
-        reg_read_word(counter_address(fast_ports[i], RX_IDLE_INSERTS), inserts_before[i]);
         net_before[i] = receive_checks[fast_ports[i]].idle_net;
       end
       lane_high[0] = 3.96;
@@ -2146,12 +2178,10 @@ module pcs_bank_tb;
       foreach (fast_ports[i]) begin
         int p = fast_ports[i];
         logic [31:0] deletes;
-        logic [31:0] inserts;
         longint removed = -(receive_checks[p].idle_net - net_before[i]);
         reg_read_word(counter_address(p, RX_IDLE_DELETES), deletes);
-        reg_read_word(counter_address(p, RX_IDLE_INSERTS), inserts);
-        $display("errors: port %0d removed %0d /I2/ pairs net between frames, counted %0d removals and %0d insertions",
-                 p, removed, deletes - deletes_before[i], inserts - inserts_before[i]);
+        $display("errors: port %0d removed %0d /I2/ pairs net between frames, counted %0d removals", p, removed,
+                 deletes - deletes_before[i]);
         if (longint'(deletes - deletes_before[i]) < removed)
           fail($sformatf("port %0d counted %0d idle removals where %0d /I2/ pairs were removed between frames",
                          p, deletes - deletes_before[i], removed));
@@ -2161,8 +2191,7 @@ module pcs_bank_tb;
     // Restart of a clean stream counts no error
     $display("errors: lane 3 restarts on a clean stream at cycle %0d", cycle);
     lane_event(LOCK_PULSE, 3, restart_time);
-    wait_cycles(RESUME_LIMIT + 100);
-    expect_resumed(3);
+    wait_ready(3);
     for (int p = 12; p < 16; p++) send_receive(make_frame(p, 100, 12));
     drain(4000);
 
@@ -2354,22 +2383,34 @@ module pcs_bank_tb;
     finish_run();
   endtask
 
-  // Once the lane is out of reset, port 0 of the lane sends idles and then a frame, which must be
-  // delivered because its idles alone give the boundary, its sync and the slot map
-  task automatic single_port_lock(int n);
+  function automatic void single_port_frames(int n, int idle_port);
+    far_lanes[n].ports[idle_port].hold = 1;
+    for (int q = 0; q < 4; q++) if (q != idle_port) send_receive(make_frame(4 * n + q, 800, 12));
+  endfunction
+
+  // Once the lane is out of reset, the idles of one port alone must give the boundary. When that
+  // port is port 0 they also give its sync and the slot map, so its next frame must be delivered.
+  task automatic single_port_lock(int n, int idle_port);
     logic [31:0] status = 32'h100;
     int polls = 0;
+    bit others_busy = 1;
     while (status[8] && polls < 60) begin
       reg_read_word(lane_address(n, LANE_RX_STATUS), status);
       polls++;
     end
     if (status[8]) fail($sformatf("lane %0d stays stopped after the relock", n));
     wait_cycles(40);
+    reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+    if (!status[0] || status[5:2] != 4'(far_lanes[n].shift % 10))
+      fail($sformatf("lane %0d LANE_RX_STATUS %08h with only port %0d sending idles at offset %0d", n, status,
+                     4 * n + idle_port, far_lanes[n].shift % 10));
     settle(n, $realtime, 0);
-    send_receive(make_frame(4 * n, 64, 12));
-    far_lanes[n].ports[0].hold = 0;
+    if (idle_port == 0) send_receive(make_frame(4 * n, 64, 12));
+    far_lanes[n].ports[idle_port].hold = 0;
     polls = 0;
-    while ((far_lanes[n].ports[1].busy() || far_lanes[n].ports[2].busy() || far_lanes[n].ports[3].busy()) && polls < 4000) begin
+    while (others_busy && polls < 4000) begin
+      others_busy = 0;
+      for (int q = 0; q < 4; q++) if (q != idle_port && far_lanes[n].ports[q].busy()) others_busy = 1;
       wait_cycles(10);
       polls += 10;
     end
@@ -2416,12 +2457,12 @@ module pcs_bank_tb;
         lane_pause[n] = real'(random_range(0, 7999)) / 1000.0;
         lane_running[n] = 1;
       end
-      // Lane 3 at offset 1 and slot 0 must find its boundary from port 12 alone, while ports 13
-      // to 15 are inside long frames
-      if (k == 1) begin
-        far_lanes[3].ports[0].hold = 1;
-        for (int q = 1; q < 4; q++) send_receive(make_frame(12 + q, 1500, 12));
-      end
+      // One port sends idles through the relock while the others of its lane are inside long
+      // frames: port 12 at bit position 1 of lane 3, port 5 at position 6 and port 4 at
+      // position 18 of lane 1
+      if (k == 1) single_port_frames(3, 0);
+      if (k == 6) single_port_frames(1, 1);
+      if (k == 8) single_port_frames(1, 0);
       wait_cycles(2);
 
       // Lane 0 at slot 0 loses its K28.1 marker for this relock
@@ -2431,7 +2472,9 @@ module pcs_bank_tb;
         lane_lock[n] = 1'b1;
       end
       if (k == 4) single_marker(0);
-      if (k == 1) single_port_lock(3);
+      if (k == 1) single_port_lock(3, 0);
+      if (k == 6) single_port_lock(1, 1);
+      if (k == 8) single_port_lock(1, 0);
       for (int n = 0; n < 4; n++) wait_ready(n);
       for (int n = 0; n < 4; n++) settle(n, $realtime, 0);
       for (int p = 0; p < 16; p++) begin

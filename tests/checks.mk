@@ -170,3 +170,25 @@ scan-flush-bad-run:
 .PHONY: scan-flush-bad-run checks-force
 
 checks-force:
+
+# Stop and restart record from the bank's sign-off logs
+STOP_RESTART_SIGNOFF ?= build/signoff/pcs_bank
+STOP_RESTART_BAD := tests/cases/stop_restart_record_bad
+
+.PHONY: stop-restart-record check-stop-restart-record-bad
+
+stop-restart-record:
+	$(PYTHON) scripts/stop_restart_record.py --signoff $(STOP_RESTART_SIGNOFF) --design design.json --out runs/stop_restart.rst
+
+# The bad logs hold 15 events in one run, an unknown kind in the other and no gate-level logs
+check-stop-restart-record-bad:
+	@mkdir -p $(CHECKS_DIR)/stop_restart
+	@$(PYTHON) scripts/stop_restart_record.py --signoff $(STOP_RESTART_BAD) --design design.json \
+		--out $(CHECKS_DIR)/stop_restart/bad.rst > $(CHECKS_DIR)/stop_restart/bad.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/stop_restart/bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-stop-restart-record-bad: FAIL, the bad logs were recorded"; exit 1; fi; \
+	while read -r pattern; do \
+		grep -qE -- "$$pattern" $(CHECKS_DIR)/stop_restart/bad.log \
+			|| { echo "check-stop-restart-record-bad: FAIL, no line matches: $$pattern"; exit 1; }; \
+	done < $(STOP_RESTART_BAD)/expected.txt; \
+	echo "check-stop-restart-record-bad: PASS, the script refused the bad logs"
