@@ -3,39 +3,43 @@ pcs_bank,bench_cycles,30501
 pcs_bank,bench_port_bytes_per_cycle,1
 pcs_bank,bench_qsgmii_stamp_offset_max,4.97
 pcs_bank,bench_qsgmii_stamp_offset_min,4.01
+pcs_bank,bench_resume_max_cycles,1630
 pcs_bank,bench_rx_latency_max_cycles,22.49
 pcs_bank,bench_rx_latency_min_cycles,20.51
+pcs_bank,bench_stop_flag_max_cycles,14
 pcs_bank,bench_tx_latency_cycles,5
-pcs_bank,cell_area_um2,494758
-pcs_bank,core_area_um2,5.41534e+06
-pcs_bank,die_area_um2,5.45787e+06
-pcs_bank,excepted_endpoints,306
+pcs_bank,cell_area_um2,493989
+pcs_bank,core_area_um2,5.40238e+06
+pcs_bank,die_area_um2,5.44487e+06
+pcs_bank,excepted_endpoints,304
 pcs_bank,exceptions,17
-pcs_bank,hold_slack_ns,0.098369
+pcs_bank,hold_slack_ns,0.097976
 pcs_bank,max_delays_ns,18
 pcs_bank,period_ns,8
-pcs_bank,power_mw,238.893
-pcs_bank,setup_slack_ns,0.609865
+pcs_bank,power_mw,239.464
+pcs_bank,setup_slack_ns,0.771349
 pcs_bank,synth_cells,19017
-pcs_bank,timed_endpoints,25951
-pcs_bank,wire_length_um,2.40636e+06
+pcs_bank,timed_endpoints,25950
+pcs_bank,wire_length_um,2.44211e+06
 pcs_lane,bench_cycles,30501
 pcs_lane,bench_port_bytes_per_cycle,1
 pcs_lane,bench_qsgmii_stamp_offset_max,4.97
 pcs_lane,bench_qsgmii_stamp_offset_min,4.01
+pcs_lane,bench_resume_max_cycles,1630
 pcs_lane,bench_rx_latency_max_cycles,22.49
 pcs_lane,bench_rx_latency_min_cycles,20.51
+pcs_lane,bench_stop_flag_max_cycles,14
 pcs_lane,bench_tx_latency_cycles,5
-pcs_lane,cell_area_um2,364850
+pcs_lane,cell_area_um2,365308
 pcs_lane,core_area_um2,978125
 pcs_lane,die_area_um2,1.01299e+06
 pcs_lane,excepted_endpoints,252
 pcs_lane,exceptions,14
-pcs_lane,hold_slack_ns,0.088225
+pcs_lane,hold_slack_ns,0.083254
 pcs_lane,max_delays_ns,17
 pcs_lane,period_ns,8
-pcs_lane,power_mw,47.6234
-pcs_lane,setup_slack_ns,0.240809
+pcs_lane,power_mw,47.6398
+pcs_lane,setup_slack_ns,0.233771
 pcs_lane,synth_cells,15659
 pcs_lane,timed_endpoints,20405
-pcs_lane,wire_length_um,966611
+pcs_lane,wire_length_um,967299
