@@ -21,15 +21,15 @@ global_route -start_incremental
 # Trim each partition's scan_clk branch. The tree stage balances it on placement estimates,
 # but routing adds more delay to the core tree, through which the bank's registers shift,
 # than to the short scan branches, so the partitions would shift early. Delay a branch
-# until its lag behind the partition's core_clk pin matches the bank's: the lead of
-# scan_clk over core_clk at the core mux output, less the partition's extra scan_clk
+# until its lag behind the partition's core_clk pin matches the bank's: the lag of
+# scan_clk behind core_clk at the core mux output, less the partition's extra scan_clk
 # insertion, at the slow corner.
 set views_slow [lindex [dict get $corner_lib_files slow] end]
 set insertion_gap [expr {[bank_view_insertion $views_slow scan_clk] - [bank_view_insertion $views_slow core_clk]}]
-set mux_lead [expr {[bank_arrival $core_mux_output scan_clk slow] - [bank_arrival $core_mux_output core_clk slow]}]
-set target [expr {$mux_lead - $insertion_gap}]
-puts [format "eco: scan_clk leads core_clk by %.3f ns at the core mux, partitions add %.3f ns of insertion" \
-    $mux_lead $insertion_gap]
+set mux_lag [expr {[bank_arrival $core_mux_output scan_clk slow] - [bank_arrival $core_mux_output core_clk slow]}]
+set target [expr {$mux_lag - $insertion_gap}]
+puts [format "eco: scan_clk arrives %.3f ns after core_clk at the core mux, partitions add %.3f ns of insertion" \
+    $mux_lag $insertion_gap]
 foreach lane [lsort [lmap inst [flow_macros $partition] {$inst getName}]] {
     set scan_pin $lane/scan_clk
     for {set step 0} {1} {incr step} {
