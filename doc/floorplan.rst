@@ -193,7 +193,7 @@ Bank pins
 
 The 324 SerDes pins are on the west edge, the 1,378 GMII, ``core_clk`` and ``core_rst_n``
 pins on the east edge, and the 164 register, time-of-day, lock and test pins on the north
-edge, gathered above the strip from 65 um west of it to the corner keep-out, so that
+edge, gathered above the strip from about 60 um west of it to the corner keep-out, so that
 their wires don't cross the margin over ``u_lane0``. West and east pins use Metal3 and
 Metal5, north pins Metal4, all at least 1.68 um apart and 40 um from the corners. The
 east edge offers 2 x (3008.88 - 80) / 1.68 = 3,487 places, of which 40% are used. The GMII wires cross the strip from east to west over the

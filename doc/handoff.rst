@@ -25,7 +25,7 @@ make prerequisite on them: the stages depend on checksums in ``build/pnr/sums/``
 prerequisite, even an order-only one, would let make rebuild the layout from synthesis
 whenever those checksums are newer than the routed files or missing. Instead the target
 stops at once, naming each file that is missing. Its sessions run one after another on
-four threads and took 34 to 57 s in three runs on the final build's routed files.
+four threads and took 41 s on the release build.
 
 Views
 -----
@@ -104,12 +104,14 @@ Timing views
 Each view is written from the routed bank with the parasitics of its corner and
 propagated clocks, from the bank's SDC without driving cells (``SDC_VIEWS=1``), because
 a driving cell on the clock port would be counted into every arc. The SDC is read in the
-``layout`` mode, as the partition's views are, so a view holds the functional clocks and
-``scan_clk`` together, with the test controls free. ``scan_clk`` and the functional
-clocks meet only at the root muxes and are physically exclusive, so no path mixes them.
-The chip can then time shift as well as the functional mode from one view. The writer
-leaves out exceptions given with ``-through`` or ``-to``, and warns that the model may be
-too tight there.
+``func`` mode, as for the partition's views, so a view holds the functional arcs. A
+second session of the corner writes a view in ``shift``, whose ``scan_clk`` insertion
+(``min_clock_tree_path`` and ``max_clock_tree_path``) ``flow/pcs_lane/view_insertion.py``
+then adds to the functional view, so that the chip can balance its ``scan_clk`` tree
+against the block's registers. A view with every ``scan_clk`` arc would leave that pin
+unclocked in the chip's functional mode. Time shift at the chip flat, or from the
+block's shift constraints. The writer leaves out exceptions given with ``-through`` or
+``-to``, and warns that the model may be too tight there.
 
 The ``core_clk`` port budgets of both levels count from the mean arrival of the block's
 own tree, and the chip balances the block's ``core_clk`` neighbours to equal insertion.
@@ -118,10 +120,8 @@ slow corner of the bank) that the neighbours' own insertion cancels. Timed from 
 clock at the port, the bank misses hold by 2.2 ns. That figure says nothing about the
 block.
 
-Note that the partition's views come along as ``build/views`` holds them. The views of
-the final build were written in the functional mode, before ``flow/pcs_lane/views.tcl``
-took the ``layout`` mode, so they carry no ``scan_clk`` arcs until that target is run
-again.
+Note that the partition's views come along as ``build/views`` holds them, written the
+same way by ``flow/pcs_lane/views.tcl``.
 
 Parasitics
 ----------
@@ -214,7 +214,8 @@ inputs.
 Results
 -------
 
-``make handoff`` on the final build's routed files (``runs/final.rst``) gave:
+``make handoff`` on the release build (``runs/release.rst``) wrote 22 views in 41 s and
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +224,7 @@ Results
      - Bank
      - Partition
    * - LEF
-     - PASS, 1,866 signal pins, VDD and VSS, 1813.920 x 3008.880 um
+     - PASS, 1,866 signal pins, VDD and VSS, 1809.600 x 3008.880 um
      - PASS, 678 signal pins, VDD and VSS, 1417.920 x 714.420 um
    * - Liberty, slow, typ and fast
      - PASS, 1,866 pins

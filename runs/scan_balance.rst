@@ -127,8 +127,9 @@ registers shifted 0.47 ns before the bank's at the slow corner and only 0.19 ns 
 them in ``func``. Routing adds more delay to the core tree, through which the bank's
 registers shift behind the core mux, than to the short scan branches. The ECO measures, on
 the extracted wires, each partition's ``scan_clk`` pin against its ``core_clk`` pin, and
-adds buffers until that lag matches the bank's own (the lead of ``scan_clk`` at the core
-mux output, 0.628 ns, less the partition's extra ``scan_clk`` insertion, 0.762 ns)::
+adds buffers until that lag matches the bank's own (the lag of ``scan_clk`` behind
+``core_clk`` at the core mux output, 0.628 ns, less the partition's extra ``scan_clk``
+insertion, 0.762 ns)::
 
     eco: u_lane1 scan_clk lag -0.337 ns against a target of -0.134 ns
     eco: u_lane1 scan_clk lag -0.229 ns against a target of -0.134 ns
