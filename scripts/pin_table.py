@@ -197,7 +197,8 @@ def pin_tables(box, pins, build):
             directions = sorted({pin["direction"].lower() for pin in group})
             detail.append([key[1], edge, str(len(group)), "/".join(directions), layer_counts(group),
                            f"{min(positions):.2f} to {max(positions):.2f}",
-                           ", ".join(pitches) if pitches else "single pin"])
+                           ", ".join(pitches) if pitches else "single pin" if len(group) == 1
+                           else "one pin on each layer"])
 
     coordinate = "y on west and east, x on north and south (um)"
     return (list_table("Signal pins by edge",
