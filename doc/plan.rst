@@ -403,8 +403,9 @@ Sizes and RTL freeze
 --------------------
 
 The RTL is frozen. A later change needs a reason from a report, a review or a
-failing test. The figures below come from the final build (``runs/final.rst``)
-and are the die area goals from now on.
+failing test. The specification's outline limits, set at the freeze, are
+1,013,000 um2 for the partition and 5,449,500 um2 for the bank. The figures
+below come from the release build (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -417,16 +418,16 @@ and are the die area goals from now on.
      - Die
    * - ``pcs_lane``
      - 15,659
-     - 364,850 um2
+     - 365,308 um2
      - 52.0% (target 52%)
      - 1398.72 x 699.30 um (978,125 um2)
      - 1417.92 x 714.42 um (1,012,990 um2)
    * - ``pcs_bank``
      - 19,017 of its own
-     - 494,758 um2 of its own
-     - 53.5% (target 54%)
-     - 1804.32 x 3001.32 um
-     - 1813.92 x 3008.88 um (5,457,859 um2)
+     - 493,989 um2 of its own
+     - 54.4% (target 54%)
+     - 1800.00 x 3001.32 um
+     - 1809.60 x 3008.88 um (5,444,869 um2)
 
 Utilization is the standard-cell area after routing, fill, decap and tap cells
 excluded, over the placeable area. The placeable area is the core less the
