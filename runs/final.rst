@@ -1,6 +1,9 @@
 Final build
 ===========
 
+This is the record of the build before the RTL freeze's outline limits. The release build
+that followed is recorded in ``release.rst``.
+
 The final build ran ``make pnr pictures`` on a clean clone of the frozen RTL, then a
 whole sign-off of the partition and then of the bank, each with ``--record``, and the
 project's own checks. The layout is that of commit 52b7751 (the flow and RTL have not
