@@ -178,21 +178,37 @@ Alignment and slot map
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The aligner looks for the comma pattern (0011111 or 1100000 in bits a to
-f and i) at each of the 40 bit positions of every word. It moves to a new
-position only while no slot of the lane is in sync, and only after three
-commas at that same position, each at most four words after the one before.
-Idles and configuration sets repeat a comma in their slot every two or four
-words. The first lock after a reset follows the same rule. Data can form a
-false comma across two ports' code groups, about three times in a hundred
-words when every port is inside a frame, but such commas are scattered and
-seldom repeat at one position within four words. They can't move a boundary
-on which any slot is in sync, and a boundary taken from them is left again,
-because no slot can sync on it.
+f and i) at each of the 40 bit positions of every word, and counts the
+commas at each position. A count goes up by one for each comma at its
+position that comes at most four words after the one before, and restarts
+after a longer gap, after every comma at the current boundary in any slot,
+and after every move. A position fires on its third comma and on every
+later one. The aligner then moves to it in two cases:
+
+- while no slot of the lane is in sync;
+- while a slot is in sync, on the sixth fire at one offset (the bit
+  position within the code group, in any slot) with no comma at the
+  current boundary since the first of them. When all the commas come at
+  one position, that is its eighth comma. This finds a line slip (see
+  below).
+
+When several positions fire in one word, the lowest offset is taken. Idles
+and configuration sets repeat a comma in their slot every two or four
+words, so an idle gap of 12 bytes holds five or six. The first lock after a
+reset follows the first rule. Data can form a false comma across two ports'
+code groups, about three times in a hundred words when every port is inside
+a frame, but such commas are scattered and seldom repeat at one position
+within four words. They can't move a boundary on which any slot is in sync,
+since six fires at one offset don't occur, and a boundary taken from
+them while no slot is in sync is left again, because no slot can sync on it.
 
 The slot map is set when two K28.1 in a row are seen in the same slot. It is
-cleared whenever the boundary moves. Boundary and slot map are kept through
-a software stop (the lane's clock gate closes but the CDR stays locked), and
-are cleared by a low ``lane_lock``, a software lane reset or the core reset.
+cleared whenever the boundary moves, and when two K28.5 in a row are seen
+in the slot of port 0 while that slot is in sync (port 0 sends K28.1 only,
+so its code groups have moved to another slot). Boundary and slot map are
+kept through a software stop (the lane's clock gate closes but the CDR
+stays locked), and are cleared by a low ``lane_lock``, a software lane reset
+or the core reset.
 
 Decode and synchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,6 +376,73 @@ flag does.
 When a software stop and a loss of lock meet, the lane is stopped while
 either holds, and the boundary and slot map are cleared if ``lane_lock``
 was low at any time.
+
+Line slip
+~~~~~~~~~
+
+A line slip is a shift of the bit position at which the CDR starts its words
+while ``lane_lock`` stays high, by 1 to 39 bits. Code groups then arrive at
+another position of the 40, so the boundary, the slot of each port or both
+are wrong. A slip by a whole number of code groups (10, 20 or 30 bits)
+keeps the boundary and moves every port to another slot.
+
+After a slip that moves the boundary, the slots decode at the old boundary
+until the aligner moves. Slots whose ports carry frames see code errors and
+lose sync within a few words. Slots whose ports send idles may go on
+decoding valid data groups at the old boundary and stay in sync, because the
+idles of neighbouring ports join into regular patterns, but they see no
+comma there. The aligner moves on the sixth fire at the new offset (the
+eighth comma of one idle port, about 16 words), or on the third comma once
+every slot has lost sync. A slot thus stays out of sync while another
+keeps the boundary for no longer than it takes the ports of the lane to
+send that many commas at the new offset, or every other slot to lose
+sync.
+
+After a slip by whole code groups, the boundary stays and the slot map
+follows port 0's K28.1 to its new slot on the second K28.1 in a row there,
+or is cleared first by two K28.5 in a row in port 0's old slot. While the
+map is cleared every port of the lane is out of sync.
+
+A move of the boundary or a new slot map puts every port of the lane out of
+sync for at least one code group. Each port then ends an open frame with
+``gmii_rx_er``, and syncs again on the commas of its next idle gap. Within
+2,000 ``core_clk`` cycles of the slip, every port of the lane is in sync and
+delivers every frame that starts from then on, for frames up to 1,522 bytes
+and with autonegotiation complete, as after a lane restart. The other lanes
+are not disturbed, and the transmit side keeps running.
+
+A byte that was not sent is delivered with ``gmii_rx_dv`` only inside a
+frame that ends with ``gmii_rx_er``, with two exceptions that can't be told
+from good data:
+
+- After a slip that moves the boundary, the code groups of a frame open at
+  the slip, decoded at the old boundary, may happen to be valid data groups
+  followed by a valid /T/ before the port loses sync.
+- After a slip by whole code groups, every code group is still valid, so a
+  port's slot carries another port's groups until the slot map is cleared
+  or set again. A frame open at the slip then continues with the other
+  port's groups and ends with its /T/, and a frame that another port starts
+  and ends in that time is delivered whole on the wrong port. Where the two
+  ports' running disparities differ, the first group after the slip is a
+  disparity error and the frame carries ``gmii_rx_er`` there, as any error
+  inside a frame does (see Frames). The slot map is cleared as soon as the
+  port now in port 0's slot sends two idles, or set again when port 0 sends
+  two, so the exposure ends at the first idle gap of either port.
+
+The frame check sequence of the MAC catches both.
+
+Software sees the slip through ``LANE_RX_STATUS`` (a new boundary offset or
+slot of port 0, and ``slot map valid`` low while the map is cleared),
+``PORT_STATUS.sync`` low on the ports out of sync, and the counters:
+``rx_sync_losses`` counts one event on every port that was in sync when the
+boundary moved or the map changed, ``rx_error_frames`` the frames ended by
+it, and ``rx_code_errors`` and ``rx_disparity_errors`` the errors decoded
+before each port lost sync. ``LANE_RX_STATUS.boundary locked`` stays 1 and
+``stopped`` stays 0, because the lane clock keeps running.
+
+Release 1.0 moved the boundary only while no slot was in sync and never
+cleared the slot map on K28.5. Its lane could stay with one port out of sync
+after a slip while every port sent idles, until ``lane_lock`` fell.
 
 Transmit
 --------
