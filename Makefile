@@ -14,6 +14,8 @@ include tools/flow.mk
 -include tests/checks.mk
 -include tests/records.mk
 include flow/handoff.mk
+include tools/eco.mk
+include eco/eco.mk
 
 all: synth pnr pictures
 

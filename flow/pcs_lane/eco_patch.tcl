@@ -1,0 +1,166 @@
+# Lane partition functional ECO on the released database
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] lane.tcl]
+
+# The released database stands in this folder as 0_release
+lane_load 0_release
+set block [ord::get_db_block]
+set before [flow_masters]
+set nets_before [llength [$block getNets]]
+
+# Note where every released cell stands
+set released_status [dict create]
+foreach inst [$block getInsts] {
+    dict set released_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# Apply the patch: new registers and logic, rewired D inputs, dead gates removed. The patch
+# keeps the names of every net that it touches in eco_touched.
+remove_fillers
+global_route -start_incremental
+set eco_touched {}
+source $::env(ECO_PATCH)
+puts "eco: [llength $eco_added] cells created by the patch"
+
+# Place each new cell at the middle of the placed cells that it connects to. Cells that
+# connect only to other new cells wait for those, so a few passes place them all.
+proc eco_neighbour_center {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || [$neighbour getPlacementStatus] in {NONE UNPLACED}} continue
+            lassign [$neighbour getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        return {}
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set waiting $eco_added
+for {set pass 0} {[llength $waiting] && $pass < 20} {incr pass} {
+    set still {}
+    foreach inst $waiting {
+        set center [eco_neighbour_center $inst]
+        if {![llength $center]} {
+            lappend still $inst
+            continue
+        }
+        $inst setLocation {*}$center
+        $inst setPlacementStatus PLACED
+    }
+    set waiting $still
+}
+if {[llength $waiting]} {
+    error "[llength $waiting] new cells connect to no placed cell"
+}
+
+# Legalize the new cells in the free space with every released cell locked
+proc eco_lock_released {before status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+            && [dict get $status $name] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc eco_unlock_released {status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $status [$inst getName]]
+        }
+    }
+}
+eco_lock_released $before $released_status
+detailed_placement
+eco_unlock_released $released_status
+global_connect
+
+# Buffer the new logic's long nets and size its cells on estimated wires. The new cells
+# come from synthesis at their smallest size, and their paths run through the aligner's
+# candidate logic, which the release closed only by sizing. Timing is repaired again on
+# the extracted routes by the partition's own ECO stage that follows.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+eco_lock_released $before $released_status
+detailed_placement
+eco_unlock_released $released_status
+check_placement -verbose
+
+# Reroute every net whose pins changed: the patch's nets and those of new or resized cells
+set after [flow_masters]
+dict for {name master} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend eco_touched [$net getName]
+            }
+        }
+    }
+}
+set rerouted 0
+foreach name [lsort -unique $eco_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets rerouted"
+global_route -end_incremental
+
+# Repair antennas on the new routes, fill the rows and route in detail
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+flow_check_supplies
+detailed_route -output_drc [flow_report_file 8_route_drc.rpt]
+set channel [open [flow_report_file 8_route_drc.rpt]]
+set markers [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+if {$markers} {
+    error "$markers routing violations remain"
+}
+check_antennas -report_file [flow_report_file 8_route_antennas.rpt]
+
+# List every cell added, removed and resized
+set after [flow_masters]
+set channel [open [flow_report_file eco_cells.rpt] w]
+set counts [dict create added 0 removed 0 resized 0]
+dict for {name master} $after {
+    if {![dict exists $before $name]} {
+        puts $channel "added $name $master"
+        dict incr counts added
+    } elseif {[dict get $before $name] ne $master} {
+        puts $channel "resized $name [dict get $before $name] $master"
+        dict incr counts resized
+    }
+}
+dict for {name master} $before {
+    if {![dict exists $after $name]} {
+        puts $channel "removed $name $master"
+        dict incr counts removed
+    }
+}
+puts $channel "nets_rerouted $rerouted"
+close $channel
+puts "eco: [dict get $counts added] cells added, [dict get $counts removed] removed,\
+    [dict get $counts resized] resized, $rerouted nets rerouted"
+puts "eco: nets before [set nets_before], after [llength [$block getNets]]"
+
+# Save under the routed stage's name, so that the partition's own ECO and finish stages
+# run on it unchanged
+flow_save 8_route
