@@ -185,3 +185,90 @@ testbench are named by their ``+test`` argument (see
        fragment class. The fragment class is sized for one frame start every
        six cycles, which Clause 36 allows at most.
      - ``errors`` (fragments every 28 and every 6 cycles)
+
+Line slip change (release 1.1)
+------------------------------
+
+The change to the specification for release 1.1 (the aligner's slip rule,
+the slot map's K28.5 check and the bound after a line slip) was reviewed in
+the same way, from the specification and the change alone, with cases
+worked by hand and with a small model of the text. The reviewed text had a
+simpler slip rule (the eighth comma at one position, whatever the sync
+state) and cleared the slot map on two K28.5 in a row. The table gives the
+findings and what the released change does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - No slip. Ports 1 and 2 send frames of the repeated byte 0x68, which
+       forms a comma at bit 16 of every word. With no idle on any port the
+       eighth comma moved a good boundary while every slot was in sync, and
+       false K28.1 at the new boundary set a wrong slot map.
+     - high
+     - The slip rule acts only while some slots are in sync and others are
+       not, so a boundary on which every slot is in sync never moves. It
+       counts only commas that did not also come at that position in the
+       word before. The slot map is set only from a slot in sync.
+     - ``speeds_stamps``, ``workload`` and ``errors`` runs of the ECO's
+       bench (no boundary move without a slip); open: no run sends frames of
+       one repeated byte on two neighbouring ports
+   * - S2
+     - Slip by 10 bits. Port 1's later frames reach port 2's GMII whole,
+       with a good frame check sequence, until port 0 or the port now in
+       port 0's slot sends an idle gap (up to about 1,520 words). A frame
+       open at the slip can close on the neighbour's /T/ with no error.
+     - high
+     - No fix: every code group stays valid and only K28.1 marks a slot.
+       The map is now cleared by the first K28.5 in port 0's slot. The
+       specification states both cases as exceptions to the byte rule and
+       bounds the exposure by one frame and its gap.
+     - ``line_slip`` (slips by 10, 20 and 30 bits; such frames are counted
+       and printed apart)
+   * - S3
+     - Slip by 30 bits under load. A slot whose new port sends idles at the
+       other parity sees only cgbad commas, loses sync in the gap and can't
+       acquire again from the one comma left, so the port is out of sync
+       until about 3,050 cycles.
+     - high
+     - A slot in sync that sees a comma at the wrong parity starts
+       acquisition from that comma, so one 12-byte gap suffices. The
+       specification states the bound for 1000 Mb/s, 1,522-byte frames and
+       gaps of at least 12 bytes.
+     - ``line_slip`` (``FIGURE slip_resync_max_cycles``)
+   * - S4
+     - Slip by 1 to 9 bits while two neighbouring ports send frames of
+       0x00, 0x55 or 0xFF. Old-boundary slots stay in sync on the payload,
+       the third-comma rule can't act and the eighth comma doesn't come in
+       one 12-byte gap. A frame starting 2,052 cycles after the slip was
+       lost.
+     - high
+     - Counted fires add up across idle gaps while no comma comes at the
+       current boundary, so several short gaps move the boundary. The
+       specification states that while every slot stays in sync at the old
+       boundary the aligner doesn't move.
+     - ``line_slip`` (random payloads only); open: no run slips under
+       repeated-byte payloads, and a lane whose every slot stays in sync
+       after a slip is outside the bound
+   * - S5
+     - "On its third comma" could mean that the count becomes three or that
+       it is three or more, and the two give different move times.
+     - medium
+     - The specification says that a position fires when its count is three
+       or more.
+     - ``line_slip``, ``stop_restart``
+   * - S6
+     - The status list left out false carriers, promised one sync loss per
+       slip where there can be two, and a slip during a long stop could not
+       meet a bound counted from the slip.
+     - low
+     - The specification lists false carriers, gives one or two sync losses
+       per port, and counts the bound from the restart for a slip during a
+       stop.
+     - ``line_slip`` (status and counters after each round)

@@ -179,36 +179,39 @@ Alignment and slot map
 
 The aligner looks for the comma pattern (0011111 or 1100000 in bits a to
 f and i) at each of the 40 bit positions of every word, and counts the
-commas at each position. A count goes up by one for each comma at its
-position that comes at most four words after the one before, and restarts
-after a longer gap, after every comma at the current boundary in any slot,
-and after every move. A position fires on its third comma and on every
-later one. The aligner then moves to it in two cases:
+commas at each position. A count goes up for each comma at its position
+that comes at most four words after the one before, and restarts after a
+longer gap, after every comma at the current boundary in any slot, and
+after every move. A position fires when its count is three or more, that
+is on its third comma and on every later one. The aligner then moves to it
+in two cases:
 
 - while no slot of the lane is in sync;
-- while a slot is in sync, on the sixth fire at one offset (the bit
-  position within the code group, in any slot) with no comma at the
-  current boundary since the first of them. When all the commas come at
-  one position, that is its eighth comma. This finds a line slip (see
-  below).
+- while some slots are in sync and others are not, after a slip (see
+  Line slip). A fire counts toward a slip when its comma did not also come
+  at that position in the word before. Counted fires at one offset (the
+  bit position within the code group, in any slot) add up while no comma
+  comes at the current boundary, and the next such fire after five counted
+  ones moves the boundary. A fire is counted one word after it occurs, so
+  with idles this is the sixth fire, the eighth comma of one idle port.
 
 When several positions fire in one word, the lowest offset is taken. Idles
 and configuration sets repeat a comma in their slot every two or four
 words, so an idle gap of 12 bytes holds five or six. The first lock after a
 reset follows the first rule. Data can form a false comma across two ports'
 code groups, about three times in a hundred words when every port is inside
-a frame, but such commas are scattered and seldom repeat at one position
-within four words. They can't move a boundary on which any slot is in sync,
-since six fires at one offset don't occur, and a boundary taken from
-them while no slot is in sync is left again, because no slot can sync on it.
+a frame, and repeated payload bytes can form one at the same position in
+every word or every second word. None of these can move a boundary on
+which every slot is in sync. A boundary taken from them while no slot is in
+sync is left again, because no slot can sync on it.
 
-The slot map is set when two K28.1 in a row are seen in the same slot. It is
-cleared whenever the boundary moves, and when two K28.5 in a row are seen
-in the slot of port 0 while that slot is in sync (port 0 sends K28.1 only,
-so its code groups have moved to another slot). Boundary and slot map are
-kept through a software stop (the lane's clock gate closes but the CDR
-stays locked), and are cleared by a low ``lane_lock``, a software lane reset
-or the core reset.
+The slot map is set when two K28.1 in a row are seen in the same slot, and
+only from a slot that is in sync. It is cleared whenever the boundary
+moves, and when a K28.5 is seen in the slot of port 0 while that slot is in
+sync, because port 0 sends K28.1 only. A K28.5 can't be made from a K28.1
+by a single bit error. Boundary and slot map are kept through a software
+stop (the lane's clock gate closes but the CDR stays locked), and are
+cleared by a low ``lane_lock``, a software lane reset or the core reset.
 
 Decode and synchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,6 +227,15 @@ the slot map gives. A slot's running disparity is seeded by the comma on
 which it acquires synchronization, and again after every loss and regain
 (reference document on the USB 3.0 physical layer, section 6.3.2, rules 2
 and 3). It then updates once a cycle from each received code group.
+
+The state machine departs from figure 36-9 in one place. A slot in sync
+that sees a comma in an odd code group position leaves sync at once and
+starts acquisition from that comma, as from the first comma after a loss
+of sync, where Clause 36 counts it as one bad group of four. Inside a
+frame such a comma ends the frame with an error either way, and after a
+slip by whole code groups the commas of the slot's new port can all fall
+at odd positions, which Clause 36 would not acquire from within one short
+idle gap.
 
 A code group that is in neither column of the code table is a code error. A
 code group that is in the column for the other running disparity is a
@@ -387,62 +399,77 @@ are wrong. A slip by a whole number of code groups (10, 20 or 30 bits)
 keeps the boundary and moves every port to another slot.
 
 After a slip that moves the boundary, the slots decode at the old boundary
-until the aligner moves. Slots whose ports carry frames see code errors and
-lose sync within a few words. Slots whose ports send idles may go on
-decoding valid data groups at the old boundary and stay in sync, because the
-idles of neighbouring ports join into regular patterns, but they see no
-comma there. The aligner moves on the sixth fire at the new offset (the
-eighth comma of one idle port, about 16 words), or on the third comma once
-every slot has lost sync. A slot thus stays out of sync while another
-keeps the boundary for no longer than it takes the ports of the lane to
-send that many commas at the new offset, or every other slot to lose
-sync.
+until the aligner moves. Slots whose ports carry frames of varied data see
+code errors and lose sync within a few words. Slots whose ports send idles,
+or frames of one repeated byte, may go on decoding valid data groups at the
+old boundary and stay in sync, because neighbouring code groups join into
+regular patterns, but they see no comma there. The aligner moves on the
+slip rule once some slot has lost sync and the commas of an idle port have
+fired six times at the new offset (about 16 words of idles), or on the
+third comma once every slot has lost sync. Counted fires keep adding up
+across idle gaps, so the five or six commas of several 12-byte gaps
+suffice. While every slot stays in sync at the old boundary, the aligner
+doesn't move, and the ports show false carriers and deliver no frame.
 
-After a slip by whole code groups, the boundary stays and the slot map
-follows port 0's K28.1 to its new slot on the second K28.1 in a row there,
-or is cleared first by two K28.5 in a row in port 0's old slot. While the
-map is cleared every port of the lane is out of sync.
+After a slip by whole code groups, the boundary stays and each slot
+carries another port's code groups. The slot map is cleared by the first
+K28.5 in port 0's old slot and set again by the second K28.1 in a row in
+port 0's new slot, so it follows at the first idle gap of port 0 or of the
+port now in port 0's slot. While the map is cleared every port of the lane
+is out of sync. A slot whose new port sends its idles at the other parity
+sees a comma at the wrong parity and acquires sync again from that comma,
+so the commas of one 12-byte gap suffice.
 
 A move of the boundary or a new slot map puts every port of the lane out of
 sync for at least one code group. Each port then ends an open frame with
-``gmii_rx_er``, and syncs again on the commas of its next idle gap. Within
-2,000 ``core_clk`` cycles of the slip, every port of the lane is in sync and
-delivers every frame that starts from then on, for frames up to 1,522 bytes
-and with autonegotiation complete, as after a lane restart. The other lanes
-are not disturbed, and the transmit side keeps running.
+``gmii_rx_er``, and syncs again on the commas of its next idle gap. At
+1000 Mb/s, with frames up to 1,522 bytes, idle gaps of at least 12 bytes
+and autonegotiation complete, every port of the lane is in sync and
+delivers every frame that starts from then on within 2,000 ``core_clk``
+cycles of the slip, as after a lane restart. The exception is a slip while
+every slot stays in sync at the old boundary (above). At 10 and 100 Mb/s a
+port that lost sync inside a frame waits for its next idle gap, ten or a
+hundred times later. For a slip while the lane is stopped, the bound counts
+from the restart. The other lanes are not disturbed, and the transmit side
+keeps running.
 
-A byte that was not sent is delivered with ``gmii_rx_dv`` only inside a
-frame that ends with ``gmii_rx_er``, with two exceptions that can't be told
-from good data:
+A byte that was not sent on a port is delivered there with ``gmii_rx_dv``
+only inside a frame that carries ``gmii_rx_er``, with two exceptions that
+can't be told from good data:
 
 - After a slip that moves the boundary, the code groups of a frame open at
   the slip, decoded at the old boundary, may happen to be valid data groups
-  followed by a valid /T/ before the port loses sync.
+  followed by a valid /T/ before the port loses sync. The frame check
+  sequence of the MAC rejects such a frame.
 - After a slip by whole code groups, every code group is still valid, so a
   port's slot carries another port's groups until the slot map is cleared
-  or set again. A frame open at the slip then continues with the other
-  port's groups and ends with its /T/, and a frame that another port starts
-  and ends in that time is delivered whole on the wrong port. Where the two
-  ports' running disparities differ, the first group after the slip is a
-  disparity error and the frame carries ``gmii_rx_er`` there, as any error
-  inside a frame does (see Frames). The slot map is cleared as soon as the
-  port now in port 0's slot sends two idles, or set again when port 0 sends
-  two, so the exposure ends at the first idle gap of either port.
+  or set again. A frame open at the slip continues with the other port's
+  groups and ends with its /T/. Where the two ports' running disparities
+  differ, the first group after the slip is a disparity error and the frame
+  carries ``gmii_rx_er`` there, as any error inside a frame does (see
+  Frames); otherwise only its frame check sequence shows the splice. A
+  frame that another port of the lane starts and ends before the slot map
+  is cleared is delivered whole, with a good frame check sequence, on the
+  wrong port. This lasts until port 0 or the port now in port 0's slot
+  sends an idle gap, at most one frame of 1,522 bytes and its gap (about
+  1,540 cycles).
 
-The frame check sequence of the MAC catches both.
-
-Software sees the slip through ``LANE_RX_STATUS`` (a new boundary offset or
+Software sees a slip through ``LANE_RX_STATUS`` (a new boundary offset or
 slot of port 0, and ``slot map valid`` low while the map is cleared),
 ``PORT_STATUS.sync`` low on the ports out of sync, and the counters:
-``rx_sync_losses`` counts one event on every port that was in sync when the
-boundary moved or the map changed, ``rx_error_frames`` the frames ended by
-it, and ``rx_code_errors`` and ``rx_disparity_errors`` the errors decoded
-before each port lost sync. ``LANE_RX_STATUS.boundary locked`` stays 1 and
-``stopped`` stays 0, because the lane clock keeps running.
+``rx_sync_losses`` counts each loss of sync (one or two on each port for a
+slip, the second where a slot acquires again from a comma at the wrong
+parity), ``rx_error_frames`` the frames ended by it, ``rx_false_carriers``
+the data groups decoded outside frames at the old boundary, and
+``rx_code_errors`` and ``rx_disparity_errors`` the errors decoded while in
+sync. ``LANE_RX_STATUS.boundary locked`` stays 1 and ``stopped`` stays 0,
+because the lane clock keeps running.
 
-Release 1.0 moved the boundary only while no slot was in sync and never
-cleared the slot map on K28.5. Its lane could stay with one port out of sync
-after a slip while every port sent idles, until ``lane_lock`` fell.
+Release 1.0 moved the boundary only while no slot was in sync, set the slot
+map from slots out of sync, and never cleared it on K28.5. Its slots lost
+sync on commas at the wrong parity as Clause 36 does. A lane of release 1.0
+could stay with one port out of sync after a slip while every port sent
+idles, until ``lane_lock`` fell.
 
 Transmit
 --------
