@@ -555,8 +555,10 @@ def main():
     dead = sorted(dead)
     print(f"eco_patch: {len(dead)} cells of the start database drive only the replaced logic")
 
-    # Siblings give each new register its clock, reset, scan enable and place in a chain
+    # Siblings give each new register its clock, reset and scan enable, and its place in a
+    # chain. The layout stage keeps their nets within the fanout limit.
     siblings = {}
+    net_siblings = {}
     for name in added_registers:
         new_pins = new.instances[new_registers[name]][1]
         candidates = [other for other in new_registers
@@ -568,6 +570,7 @@ def main():
         prefix = re.sub(r"\[\d+\]$", "", name)
         scope = name.rsplit(".", 1)[0]
         candidates.sort(key=lambda other: (not other.startswith(prefix), not other.startswith(scope), other))
+        net_siblings[name] = candidates[0]
         for other in candidates:
             if other not in siblings.values() and len(chain_followers(start, start_registers[other])) == 1:
                 siblings[name] = other
@@ -654,8 +657,8 @@ def main():
     for name in added_registers:
         cell, pins = new.instances[new_registers[name]]
         master = twins.get(cell, cell)
-        sibling = start.instances[start_registers[siblings[name]]]
-        lines.append(f"# new register {name} beside {siblings[name]}")
+        sibling = start.instances[start_registers[net_siblings[name]]]
+        lines.append(f"# new register {name}, clocked as {net_siblings[name]}, chained after {siblings[name]}")
         lines.append(f"set inst [odb::dbInst_create $block [eco_master {master}] {tcl_name(new_registers[name])}]")
         lines.append("lappend eco_added $inst")
         for pin in ("CLK", "RESET_B", "SCE"):
@@ -714,7 +717,8 @@ def main():
         "new_logic_cells": len(cone),
         "tie_cells": tie_count,
         "removed_cells": dead,
-        "siblings": siblings,
+        "chain_siblings": siblings,
+        "net_siblings": net_siblings,
     }
     with open(arguments.summary, "w") as handle:
         json.dump(summary, handle, indent=1)

@@ -22,6 +22,7 @@ global_route -start_incremental
 set eco_touched {}
 source $::env(ECO_PATCH)
 puts "eco: [llength $eco_added] cells created by the patch"
+set max_fanout 8
 
 # Place each new cell at the middle of the placed cells that it connects to. Cells that
 # connect only to other new cells wait for those, so a few passes place them all.
@@ -62,6 +63,59 @@ if {[llength $waiting]} {
     error "[llength $waiting] new cells connect to no placed cell"
 }
 
+# Keep the clock nets within the SDC's fanout limit. The tree's leaves are full, so the
+# new flops on an over-full leaf, and the nearest of its old sinks that the limit needs,
+# move behind a buffer of the leaf's own cell.
+set clock_buffers 0
+set clock_nets {}
+foreach inst $eco_added {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend clock_nets [[$iterm getNet] getName]
+    }
+}
+foreach name [lsort -unique $clock_nets] {
+    set net [$block findNet $name]
+    set driver NULL
+    set new_sinks {}
+    set old_sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[lsearch -exact $eco_added [$iterm getInst]] >= 0} {
+            lappend new_sinks $iterm
+        } else {
+            lappend old_sinks $iterm
+        }
+    }
+    set excess [expr {[llength $new_sinks] + [llength $old_sinks] - $max_fanout}]
+    if {$excess <= 0} continue
+
+    # Take the old sinks nearest the first new flop
+    lassign [[[lindex $new_sinks 0] getInst] getLocation] x0 y0
+    set ranked {}
+    foreach iterm $old_sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {hypot($x - $x0, $y - $y0)}] $iterm]
+    }
+    set moved $new_sinks
+    foreach item [lsort -real -index 0 $ranked] {
+        if {[llength $moved] > $excess} break
+        lappend moved [lindex $item 1]
+    }
+    set pins {}
+    foreach iterm $moved {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name eco_clkbuf_$clock_buffers \
+        -net_name eco_clknet_$clock_buffers -location [list [flow_microns $x0] [flow_microns $y0]]]
+    lappend eco_added [$block findInst [get_full_name $buffer]]
+    lappend eco_touched $name
+    incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers keep the leaves within a fanout of $max_fanout"
+
 # Legalize the new cells in the free space with every released cell locked
 proc eco_lock_released {before status} {
     foreach inst [[ord::get_db_block] getInsts] {
@@ -90,7 +144,7 @@ global_connect
 # the extracted routes by the partition's own ECO stage that follows.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0
 eco_lock_released $before $released_status
 detailed_placement
 eco_unlock_released $released_status
