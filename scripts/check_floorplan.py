@@ -153,7 +153,8 @@ def read_def(path):
     nets = {}
     for item in items(parts.get("NETS", "")):
         name = item.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
+        # Connections come before the first option, and routed wires after it
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item.split(" + ")[0])
     design["nets"] = nets
 
     vias = defaultdict(list)
