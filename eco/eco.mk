@@ -133,3 +133,26 @@ $(ECO_BANK_DIR)/final.gds: $(call sums,flow/pcs_bank/gds.py $(BANK_DIR)/final.de
 eco-pnr: eco-pnr-lane eco-views-lane $(ECO_BANK_DIR)/final.gds
 
 .PHONY: eco-check-lef eco-views-lane eco-pnr
+
+# Hand-off views of the ECO. The release's hand-off steps run unchanged from a tree in
+# which the bank is release 1.0's database with the ECO's GDS, and the partition and its
+# views are the ECO's. Paths are absolute, because the router runs inside the tree.
+ECO_HANDOFF_TREE := $(abspath $(ECO_DIR)/handoff_tree)
+ECO_HANDOFF_DIR := $(abspath $(ECO_DIR)/handoff)
+ECO_HANDOFF_FLOW := $(wildcard flow/*.tcl flow/pcs_bank/*.tcl flow/pcs_lane/*.tcl)
+
+eco-handoff-tree: $(ECO_BANK_DIR)/final.gds eco-views-lane
+	@rm -rf $(ECO_HANDOFF_TREE)
+	@mkdir -p $(ECO_HANDOFF_TREE)/flow/pcs_bank $(ECO_HANDOFF_TREE)/flow/pcs_lane $(ECO_HANDOFF_TREE)/build/pnr/pcs_bank
+	@for file in $(ECO_HANDOFF_FLOW); do ln -s $(abspath $$file) $(ECO_HANDOFF_TREE)/$$file; done
+	@for folder in constraints scripts tools; do ln -s $(abspath $$folder) $(ECO_HANDOFF_TREE)/$$folder; done
+	@for file in $(BANK_DIR)/final*; do ln -s $(abspath $$file) $(ECO_HANDOFF_TREE)/build/pnr/pcs_bank/; done
+	@ln -sfn $(abspath $(ECO_BANK_DIR)/final.gds) $(ECO_HANDOFF_TREE)/build/pnr/pcs_bank/final.gds
+	@ln -s $(abspath $(ECO_LANE_DIR)) $(ECO_HANDOFF_TREE)/build/pnr/pcs_lane
+	@ln -s $(abspath $(ECO_VIEWS_DIR)) $(ECO_HANDOFF_TREE)/build/views
+
+eco-handoff: eco-handoff-tree eco-check-lef
+	@$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_HANDOFF_TREE)/build/pnr VIEWS_DIR=$(ECO_HANDOFF_TREE)/build/views \
+	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) LAYOUT_RUN="env -C $(ECO_HANDOFF_TREE) $(LAYOUT_RUN)"
+
+.PHONY: eco-handoff-tree eco-handoff

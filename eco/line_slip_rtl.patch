@@ -161,9 +161,9 @@ diff -ru a/rtl/pcs_rx_align.sv b/rtl/pcs_rx_align.sv
 +      for (int j = 0; j < 10; j++) begin
 +        held[j] <= sync_partial & (spaced_fire[j] | spaced_fire[j + 10] | spaced_fire[j + 20] | spaced_fire[j + 30]);
 +      end
-+      if (move | boundary_hit) begin
++      if (moved | boundary_hit) begin
 +        slip_count <= 3'd0;
-+      end else if (|held & ~moved) begin
++      end else if (|held) begin
 +        slip_select <= held_first;
 +        slip_count <= |(held_first & slip_select) ? slip_count + 3'd1 : 3'd1;
 +      end

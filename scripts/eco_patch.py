@@ -556,9 +556,11 @@ def main():
     print(f"eco_patch: {len(dead)} cells of the start database drive only the replaced logic")
 
     # Siblings give each new register its clock, reset and scan enable, and its place in a
-    # chain. The layout stage keeps their nets within the fanout limit.
+    # chain. New registers are spread over the clock leaves, at most two on a leaf, and the
+    # layout stage keeps every leaf within the fanout limit.
     siblings = {}
     net_siblings = {}
+    leaf_loads = collections.Counter()
     for name in added_registers:
         new_pins = new.instances[new_registers[name]][1]
         candidates = [other for other in new_registers
@@ -570,7 +572,14 @@ def main():
         prefix = re.sub(r"\[\d+\]$", "", name)
         scope = name.rsplit(".", 1)[0]
         candidates.sort(key=lambda other: (not other.startswith(prefix), not other.startswith(scope), other))
-        net_siblings[name] = candidates[0]
+        for other in candidates:
+            clock = start.instances[start_registers[other]][1]["CLK"]
+            if leaf_loads[clock] < 2:
+                net_siblings[name] = other
+                leaf_loads[clock] += 1
+                break
+        else:
+            sys.exit(f"eco_patch: new register {name} finds no clock leaf with room")
         for other in candidates:
             if other not in siblings.values() and len(chain_followers(start, start_registers[other])) == 1:
                 siblings[name] = other

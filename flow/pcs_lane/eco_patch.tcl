@@ -9,6 +9,20 @@ set block [ord::get_db_block]
 set before [flow_masters]
 set nets_before [llength [$block getNets]]
 
+# Keep the partition's ports as released. The cells and nets on every port stay as they
+# are, so that its abstract and its timing at the pins, on which the bank was built, stay.
+set port_cells 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+        incr port_cells
+    }
+}
+puts "eco: $port_cells cells on the ports are left untouched"
+
 # Note where every released cell stands
 set released_status [dict create]
 foreach inst [$block getInsts] {
