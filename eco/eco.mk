@@ -156,3 +156,38 @@ eco-handoff: eco-handoff-tree eco-check-lef
 	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) LAYOUT_RUN="env -C $(ECO_HANDOFF_TREE) $(LAYOUT_RUN)"
 
 .PHONY: eco-handoff-tree eco-handoff
+
+# The project's own checks on the ECO's netlists: reset in four states on the patched RTL
+# and on the netlists, scan flush through every chain, flat clock trees and timing through
+# both levels, utilization, floorplan and the partition's LEF. Each writes under build/eco.
+ECO_CHECK_VARS := CHECKS_DIR=$(ECO_DIR)/checks BANK_CHECKS=$(ECO_DIR)/checks_bank \
+    'reset_x_rtl=$(call design_files,eco/pcs_bank.json)' \
+    RESET_X_LANE_NETLIST=$(ECO_LANE_DIR)/final.v RESET_X_BANK_NETLIST=$(BANK_DIR)/final.v \
+    SCAN_LANE_NETLIST=$(ECO_LANE_DIR)/final.v SCAN_BANK_NETLIST=$(BANK_DIR)/final.v \
+    SCAN_LANE_REPORT=$(ECO_PATCH_DIR)/scan_chains.rpt SCAN_BANK_REPORT=$(BANK_DIR)/reports/scan_chains.rpt
+ECO_FLAT_ENV := FLAT_LANE_NETLIST=$(abspath $(ECO_LANE_DIR)/final.v) FLAT_SIGNOFF_DIR=$(abspath $(ECO_DIR)/signoff_levels)
+ECO_SIGNOFF_CHECKS := eco-check-reset-x eco-check-scan-flush eco-check-flat eco-check-utilization \
+    eco-check-floorplan eco-check-lef
+
+eco-check-reset-x:
+	@$(MAKE) --no-print-directory check-reset-x check-reset-x-netlist $(ECO_CHECK_VARS)
+
+eco-check-scan-flush:
+	@$(MAKE) --no-print-directory check-scan-flush $(ECO_CHECK_VARS)
+
+# Flat checks read the sign-off runs' parasitics of the ECO's configurations where they
+# are newer than the netlists, through folders named after the levels
+eco-check-flat:
+	@mkdir -p $(ECO_DIR)/signoff_levels
+	@ln -sfn $(abspath build/signoff/pcs_lane_eco) $(ECO_DIR)/signoff_levels/pcs_lane
+	@ln -sfn $(abspath build/signoff/pcs_bank_eco) $(ECO_DIR)/signoff_levels/pcs_bank
+	@$(ECO_FLAT_ENV) $(MAKE) --no-print-directory check-clock-tree check-flat-timing $(ECO_CHECK_VARS)
+
+eco-check-utilization: $(ECO_LANE_DIR)/final.def
+	@$(PYTHON) scripts/utilization.py --lane-def $(ECO_LANE_DIR)/final.def
+
+eco-check-floorplan: $(ECO_LANE_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py pcs_lane --def $(ECO_LANE_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py pcs_bank
+
+.PHONY: $(ECO_SIGNOFF_CHECKS)
