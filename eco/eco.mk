@@ -152,8 +152,14 @@ eco-handoff-tree: $(ECO_BANK_DIR)/final.gds eco-views-lane
 	@ln -s $(abspath $(ECO_VIEWS_DIR)) $(ECO_HANDOFF_TREE)/build/views
 
 eco-handoff: eco-handoff-tree eco-check-lef
-	@$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_HANDOFF_TREE)/build/pnr VIEWS_DIR=$(ECO_HANDOFF_TREE)/build/views \
-	    HANDOFF_DIR=$(ECO_HANDOFF_DIR) LAYOUT_RUN="env -C $(ECO_HANDOFF_TREE) $(LAYOUT_RUN)"
+	@$(MAKE) --no-print-directory handoff ECO_HANDOFF_INNER=1 PNR_DIR=$(ECO_HANDOFF_TREE)/build/pnr \
+	    VIEWS_DIR=$(ECO_HANDOFF_TREE)/build/views HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+	    LAYOUT_RUN="env -C $(ECO_HANDOFF_TREE) $(LAYOUT_RUN)"
+
+# make handoff writes the ECO's views too
+ifndef ECO_HANDOFF_INNER
+handoff: eco-handoff
+endif
 
 .PHONY: eco-handoff-tree eco-handoff
 
