@@ -113,8 +113,15 @@ eco-check-lef: $(ECO_VIEWS_DIR)/pcs_lane.lef $(VIEWS_DIR)/pcs_lane.lef
 
 eco-views-lane: $(ECO_VIEWS_DIR)/pcs_lane.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/pcs_lane_$(corner).lib)
 
-# The bank keeps release 1.0's database. Its GDS takes the ECO's partition.
+# The bank keeps release 1.0's database. The ECO saves it as its own, with a first line
+# that names it, so that the frozen check compares two files. Its GDS takes the ECO's
+# partition.
 ECO_BANK_DIR := $(ECO_DIR)/pnr/pcs_bank
+
+$(ECO_BANK_DIR)/final.def: $(call sums,$(BANK_DIR)/final.def)
+	@mkdir -p $(@D)
+	@{ echo "# pcs_bank of the line slip ECO: release 1.0's database, unchanged"; cat $(BANK_DIR)/final.def; } > $@
+	@echo "eco: pcs_bank keeps release 1.0's database, saved as $@"
 
 $(ECO_BANK_DIR)/final.gds: $(call sums,flow/pcs_bank/gds.py $(BANK_DIR)/final.def $(ECO_LANE_DIR)/final.gds) \
     $(ECO_VIEWS_DIR)/pcs_lane.lef
@@ -130,7 +137,7 @@ $(ECO_BANK_DIR)/final.gds: $(call sums,flow/pcs_bank/gds.py $(BANK_DIR)/final.de
 	    || { tail -n 20 $(ECO_BANK_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -n 3 $(ECO_BANK_DIR)/logs/gds.log
 
-eco-pnr: eco-pnr-lane eco-views-lane $(ECO_BANK_DIR)/final.gds
+eco-pnr: eco-pnr-lane eco-views-lane $(ECO_BANK_DIR)/final.def $(ECO_BANK_DIR)/final.gds
 
 .PHONY: eco-check-lef eco-views-lane eco-pnr
 

@@ -9,11 +9,12 @@ views = "build/eco/views"
 lane_pnr = "build/eco/pnr/pcs_lane"
 eco_pnr = "build/eco/pnr/pcs_bank"
 
-# The bank's netlist and database are release 1.0's: the patch changes only the partition,
-# whose pins, outline and abstract stay as released. The GDS takes the ECO's partition.
+# The bank's netlist and database are release 1.0's, the database copied as the ECO's: the
+# patch changes only the partition, whose pins, outline and abstract stay as released. The
+# GDS takes the ECO's partition.
 [files]
 synth = "$synth/pcs_bank.v"
-def = "$pnr/final.def"
+def = "$eco_pnr/final.def"
 gds = "$eco_pnr/final.gds"
 
 # Everything that the bank's database holds stays as released
