@@ -705,6 +705,121 @@ points are one list of macros at the top of the test. On the current RTL the
 worst cases are 6 lane cycles and 2 core cycles, and every one of the 160
 relocks rewinds the pointer by four entries.
 
+Release 1.1: line slip
+----------------------
+
+The line slip ECO keeps this testbench and its model as released and
+changes them only through ``eco/line_slip_tb.patch``, which ``make
+eco-source`` applies to a copy in ``build/eco/src`` together with the RTL
+patch. The patched testbench adds the run ``line_slip`` (the twelfth) and
+shortens some of the others, so that all twelve stay within 40 s. The ECO's
+design files (``eco/pcs_bank.json`` and ``eco/pcs_lane.json``) list the
+copy. The figures in this section are from the simulator runs named in
+``runs/eco_line_slip.rst``.
+
+``line_slip`` has 13 rounds. In each, three lanes slip within about 20
+cycles of each other and the fourth lane runs untouched as the witness,
+with its bytes checked exactly. The 39 slips use every bit position from 1
+to 39 once, in a shuffled order and at random phases against ``core_clk``.
+A slip changes the far end's bit shift between two words while ``lane_lock``
+stays high and the lane clock runs. Round 0 carries frames of up to 1,522
+bytes, rounds 1, 5 and 9 slip with every port of the slipping lanes idle,
+rounds 2, 6 and 10 with some ports idle, and the others with frames of 64
+to 400 bytes. Round 3 is set up for a whole frame of another port (the
+second exception of the byte rule), round 4 slips during autonegotiation
+and round 7 during a software stop.
+
+For each slip and port, R is the number of ``core_clk`` cycles from the slip
+to the first byte at the east pins of the first frame that the port
+delivers whole and whose /S/ reached the west pins after the slip, with
+every later frame of the port delivered whole, as ``stop_restart`` measures
+resumption. For the slip during a stop R counts from the restart, and the
+slip during autonegotiation is printed apart (``FIGURE
+slip_autoneg_cycles``) because the bound holds with autonegotiation
+complete. Any R over 2,000 fails the run, and ``FIGURE
+slip_resync_max_cycles`` gives the largest. An idle port must be in sync at
+the new boundary within 2,000 cycles.
+
+A frame that matches nothing sent on its port after a slip is judged by the
+byte rule. A frame that ends with ``gmii_rx_er`` may carry anything. A frame
+that carries ``gmii_rx_er`` only inside must be exactly what the port's old
+slot decodes at the old boundary, which the testbench computes from the
+words it drove at the pins. A frame without ``gmii_rx_er`` must be one of the
+specification's two exceptions: the old boundary's decode ending in a valid
+/T/, or, after a slip by whole code groups, a whole frame of the port whose
+groups took the slot. Each such frame is printed with its slip, and any
+other frame fails. ``LANE_RX_STATUS`` is polled during every recovery
+(boundary locked, not stopped) and read after it, ``PORT_STATUS`` shows sync
+on all four ports, and at the end ``rx_sync_losses`` of every port lies
+between one and two for each slip of its lane.
+
+The first version of the run failed on the patched RTL with five frames of
+one kind: frames open at a slip that carry ``gmii_rx_er`` at the splice (a
+disparity error where two ports' streams join after a slip by whole code
+groups, or a code error after a slip by 2 bits) and end with a clean /T/.
+The specification then said that such bytes may appear only in a frame that
+ends with ``gmii_rx_er``. After the review of the change (item S2) it says
+that they may appear only in a frame that carries ``gmii_rx_er``, as GMII
+marks a bad frame, and the run checks these frames against the old slot's
+decode instead of failing them. A receiver that also ended such frames with
+``gmii_rx_er`` would need a change in the core side's reader, which the ECO
+does not make.
+
+Shortenings of the older runs in the ECO's testbench, each of which keeps
+every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Runs
+     - What it gives up
+   * - Progress waits in steps of 500 cycles instead of 2,000
+     - ``workload``, ``pauses``, ``speeds_stamps``, ``autoneg``, ``errors``, ``counters``
+     - up to 1,500 idle cycles after the traffic
+   * - The drain ends 100 cycles after the traffic instead of 200
+     - all
+     - nothing, 100 cycles is over twice the receive latency
+   * - End-of-run counter reads in sweep order
+     - ``errors``, ``resets``, ``stop_restart``, ``speeds_stamps``
+     - nothing, the same counters and ranges are read
+   * - Traffic of 3,000 cycles a port instead of 5,000
+     - ``workload``
+     - about 40% of the frames, and activity for power
+   * - Stops and resets of 100 to 700 cycles instead of 100 to 1,200, the first 500 cycles after traffic starts
+     - ``stop_restart``
+     - stops of 700 to 1,200 cycles
+   * - Traffic around the resets of 1,000 cycles instead of 1,500, and 500 before the flush instead of 1,000
+     - ``resets``
+     - time in traffic between resets; every reset still lands in traffic
+   * - Far ends 1% fast for 2,000 cycles instead of 3,000
+     - ``errors``
+     - about a third of the idle removals
+   * - Traffic during the reads and clears of 2,000 cycles instead of 3,000
+     - ``counters``
+     - a shorter window, in which both clears are still served
+
+The shorter ``resets`` moved the lock pulse of ``resets +seed=2`` between the
+last byte of a frame of port 12 and its /T/. Both RTLs then deliver all 155
+bytes and the closing ``gmii_rx_er`` cycle, which the specification allows,
+and the model's prefix check rejected the closing cycle. The patch corrects
+that check in the model copy.
+
+``line_slip`` does not cover slips at 10 and 100 Mb/s, a second slip during
+the recovery from the first, a slip together with a loss of lock, slips in
+test mode, or long frames right after a slip: the frames that follow a slip
+are 64 to 200 bytes, as in ``stop_restart``, so the bound is not tried with a
+new 1,522-byte frame on a port that loses sync a second time when the slot
+map is set. Only seed 1 runs, because the sign-off allows twelve runs. The
+order in which the testbench's processes draw from one random generator
+changes with the build, so the slip cycles and phases of a run differ between
+builds of the same source. ``rx_code_errors``, ``rx_disparity_errors`` and
+the frame counters of slipping lanes are not checked. Frames of one repeated
+byte on two neighbouring ports, and replicated bytes at 10 and 100 Mb/s while
+a slot is out of sync, can form a comma at one position in every second word
+and move a boundary under the slip rule. No run has such traffic with a slot
+out of sync.
+
 Open faults
 -----------
 
@@ -735,14 +850,13 @@ What is not covered
   10,000 cycles. Deletions are checked only with the far ends of lanes 0
   and 3 1% fast, and the write side's own view of the fill is seen only
   through ``BUFFER_FILL`` and the latency.
-- A line slip on a running lane, where the bit position moves while
-  ``lane_lock`` stays high. With idles only, the four ports of a lane send
-  the same groups in the same words, and after a slip by some positions
-  three slots decode valid groups at the old boundary. They stay in sync,
-  so the aligner never moves and the fourth port never syncs. This was seen
-  on the RTL in about one slip in ten, over 40 random slips on each lane.
-  The specification allows it, because the boundary moves only while no
-  slot is in sync, so no run slips a running line.
+- A line slip on a running lane, in release 1.0's testbench, where the
+  bit position moves while ``lane_lock`` stays high. With idles only, the
+  four ports of a lane send the same groups in the same words, and after a
+  slip by some positions three slots decode valid groups at the old
+  boundary. They stay in sync, so the aligner of release 1.0 never moves
+  and the fourth port never syncs. The ECO's testbench has a run for it
+  (see Release 1.1: line slip).
 - A register reset within two cycles after the core side takes a request,
   and a core reset just as the core side acknowledges.
 - The cycle of each insertion and deletion. It follows from the write and
