@@ -204,3 +204,16 @@ eco-check-floorplan: $(ECO_LANE_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py pcs_bank
 
 .PHONY: $(ECO_SIGNOFF_CHECKS)
+
+# Picture of the ECO's partition with the patch's nets highlighted, which needs the
+# viewer's GUI mode
+ECO_PICTURE := doc/images/pcs_lane_eco.png
+
+eco-picture: $(ECO_LANE_DIR)/final.def
+	@PICTURE_LEVEL=pcs_lane PICTURE_DEF=$(ECO_LANE_DIR)/final.def PICTURE_PNG=$(ECO_PICTURE) PICTURE_WIDTH=500 \
+	    PICTURE_NETS="eco_net_* eco_clknet_*" $(patsubst -exit,-gui -exit,$(PICTURE_RUN)) scripts/picture.tcl \
+	    > $(ECO_LANE_DIR)/logs/picture.log 2>&1; \
+	status=$$?; grep "^picture:" $(ECO_LANE_DIR)/logs/picture.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^picture: wrote" $(ECO_LANE_DIR)/logs/picture.log; then echo "eco-picture: FAIL"; exit 1; fi
+
+.PHONY: eco-picture
