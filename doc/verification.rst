@@ -717,10 +717,15 @@ design files (``eco/pcs_bank.json`` and ``eco/pcs_lane.json``) list the
 copy. The figures in this section are from the simulator runs named in
 ``runs/eco_line_slip.rst``.
 
-``line_slip`` has 13 rounds. In each, three lanes slip within about 20
+``line_slip`` has 15 rounds. In each, three lanes slip within about 20
 cycles of each other and the fourth lane runs untouched as the witness,
-with its bytes checked exactly. The 39 slips use every bit position from 1
-to 39 once, in a shuffled order and at random phases against ``core_clk``.
+with its bytes checked exactly. The first 39 slips use every bit position
+from 1 to 39 once, in a shuffled order and at random phases against
+``core_clk``. Rounds 13 and 14 slip every lane once more by 36 bits with
+every port idle, a slip after which three slots of a lane can go on decoding
+valid groups at the old boundary, so that only the slip rule moves the
+boundary. They were added when a mutant that disabled the slip rule in one
+lane survived the first draw on the ECO's RTL.
 A slip changes the far end's bit shift between two words while ``lane_lock``
 stays high and the lane clock runs. Round 0 carries frames of up to 1,522
 bytes, rounds 1, 5 and 9 slip with every port of the slipping lanes idle,
