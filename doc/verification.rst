@@ -722,10 +722,11 @@ cycles of each other and the fourth lane runs untouched as the witness,
 with its bytes checked exactly. The first 39 slips use every bit position
 from 1 to 39 once, in a shuffled order and at random phases against
 ``core_clk``. Rounds 13 and 14 slip every lane once more by 36 bits with
-every port idle, a slip after which three slots of a lane can go on decoding
-valid groups at the old boundary, so that only the slip rule moves the
-boundary. They were added when a mutant that disabled the slip rule in one
-lane survived the first draw on the ECO's RTL.
+every port idle. That slip left three slots of lane 0 of release 1.0 in sync
+at the old boundary, where only the new slip rule moves it. The rounds were
+added after a mutant that disabled the slip rule of lane 3 survived a draw
+on the ECO's RTL. Which lanes reach the same state in these rounds was not
+measured.
 A slip changes the far end's bit shift between two words while ``lane_lock``
 stays high and the lane clock runs. Round 0 carries frames of up to 1,522
 bytes, rounds 1, 5 and 9 slip with every port of the slipping lanes idle,
