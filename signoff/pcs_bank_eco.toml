@@ -28,6 +28,23 @@ layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 figure = "bench_slip_resync_max_cycles"
 max = 2000
 
+# The ECO's size at the bank, whose database stays as released
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 # Modes
 [[mode]]
 name = "func"

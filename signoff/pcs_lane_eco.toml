@@ -23,6 +23,24 @@ keep = ["ports", "pins", "pin_order", "outline"]
 figure = "bench_slip_resync_max_cycles"
 max = 2000
 
+# The ECO's size, against a budget: at most 5% of the partition's 20,400 placed cells
+# added, removed or resized, and at most a fifth of its 20,500 nets rerouted
+[[goal]]
+figure = "cells_added"
+max = 1020
+
+[[goal]]
+figure = "cells_removed"
+max = 1020
+
+[[goal]]
+figure = "cells_resized"
+max = 1020
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4100
+
 # Modes
 [[mode]]
 name = "func"
