@@ -268,6 +268,15 @@ holds. The first aligner needed four commas for the boundary and three more
 for synchronization, more than one gap holds, and the ``stop_restart`` run
 showed a port missing the bound after a relock.
 
+Release 1.1 adds recovery from a line slip (Chongqing-PCS interface, section
+Line slip) with the same bound. A slot that still decodes valid groups at the
+old boundary holds it, and the slip rule moves the boundary on the sixth
+counted fire at one offset, which one idle port gives in about 16 words, or
+several short gaps together. The wait then follows the restart case above:
+each port syncs on its own next gap, and port 0's gap, or that of the port
+that a slip by whole code groups moved into its slot, sets the slot map.
+``line_slip`` measured at most 1,655 cycles over 45 slips.
+
 Transmit path
 -------------
 
