@@ -9,8 +9,9 @@ counts global-routing tracks over capacity, DRC the sign-off's markers, and
 area the standard-cell area after routing. The records give the failing paths
 or report lines, the cause and the fix: ``pcs_lane_route.rst`` for the
 partition, ``pcs_bank_route.rst`` for the bank, ``scan_balance.rst`` for the
-runs S1 to S10 that froze the bank's outline and balanced ``scan_clk``, and
-``final.rst`` for the final build. The S runs give the flow's own figures
+runs S1 to S10 that froze the bank's outline and balanced ``scan_clk``,
+``final.rst`` for the final build, and ``eco_line_slip.rst`` for the runs E1
+to E4 of the line slip ECO on the release's partition. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -187,3 +188,39 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - partition 0
      - 493,989
+   * - E1
+     - lane
+     - line slip ECO, slip rule on the eighth comma (withdrawn after review)
+     - GDS
+     - flow only, 0.075
+     - 0.248
+     - 0
+     - not run
+     - 365,847 (52.12%)
+   * - E2
+     - lane
+     - reviewed patch: slip rule while slots disagree, resync on a wrong-parity comma
+     - GDS
+     - flow only, -0.633
+     - 0.248
+     - 0
+     - not run
+     - about 370,170 (52.74%)
+   * - E3
+     - lane
+     - fires counted a word late; new logic sized at a margin of 0.1 ns
+     - GDS
+     - flow only, 0.131
+     - 0.249
+     - 0
+     - not run
+     - about 368,770 (52.54%, fails the utilization check)
+   * - E4
+     - lane
+     - sized at a margin of 0, ports untouched, leaves split by buffers
+     - whole sign-off (release 1.1)
+     - 0.225
+     - 0.086
+     - 0
+     - 0
+     - 368,069 (52.44%)
