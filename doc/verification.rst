@@ -759,6 +759,21 @@ other frame fails. ``LANE_RX_STATUS`` is polled during every recovery
 on all four ports, and at the end ``rx_sync_losses`` of every port lies
 between one and two for each slip of its lane.
 
+The sign-off draws its mutants on the patched RTL of the ECO's design
+files. On the clean build of release 1.1 the partition caught 28 of 30 and 16
+of 20 in control logic, and the bank 28 of 30 and 20 of 20 (figures in
+``runs/eco_line_slip.rst``). The partition's survivors are release 1.0's
+four kinds above (the decoder's restart while unlocked, ``stat_event`` not
+reset, the SFD test of port 0, a comma count that never restarts after three
+words without a comma, drawn twice) and one new one: the slot map taking a
+K28.1 as the second in a row when it is the first after a clear, which sets
+the map one K28.1 early and only in slot 0. It can set a wrong map only from
+a single false K28.1 in slot 0 of a slot in sync, which no run makes. A
+first draw on the ECO's RTL at the bank also left the slip count of lane 3
+with a bit stuck at 0, which disables its slip rule; rounds 13 and 14 were
+added for it (above), and the bank's draw on the clean build has no such
+survivor.
+
 The first version of the run failed on the patched RTL with five frames of
 one kind: frames open at a slip that carry ``gmii_rx_er`` at the splice (a
 disparity error where two ports' streams join after a slip by whole code
