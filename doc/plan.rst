@@ -275,7 +275,7 @@ counted fire at one offset, which one idle port gives in about 16 words, or
 several short gaps together. The wait then follows the restart case above:
 each port syncs on its own next gap, and port 0's gap, or that of the port
 that a slip by whole code groups moved into its slot, sets the slot map.
-``line_slip`` measured at most 1,655 cycles over 45 slips.
+``line_slip`` measured at most 1,527 cycles over 45 slips.
 
 Transmit path
 -------------

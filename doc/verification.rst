@@ -725,8 +725,8 @@ from 1 to 39 once, in a shuffled order and at random phases against
 every port idle. That slip left three slots of lane 0 of release 1.0 in sync
 at the old boundary, where only the new slip rule moves it. The rounds were
 added after a mutant that disabled the slip rule of lane 3 survived a draw
-on the ECO's RTL. Which lanes reach the same state in these rounds was not
-measured.
+on the ECO's RTL, and ``line_slip`` now catches it. Which other lanes reach
+the same state in these rounds was not measured.
 A slip changes the far end's bit shift between two words while ``lane_lock``
 stays high and the lane clock runs. Round 0 carries frames of up to 1,522
 bytes, rounds 1, 5 and 9 slip with every port of the slipping lanes idle,
@@ -761,18 +761,25 @@ between one and two for each slip of its lane.
 
 The sign-off draws its mutants on the patched RTL of the ECO's design
 files. On the clean build of release 1.1 the partition caught 28 of 30 and 16
-of 20 in control logic, and the bank 28 of 30 and 20 of 20 (figures in
-``runs/eco_line_slip.rst``). The partition's survivors are release 1.0's
+of 20 in control logic, and the bank 26 of 30, the bar exactly, and 20 of 20
+(``runs/eco_line_slip.rst``). The partition's survivors are release 1.0's
 four kinds above (the decoder's restart while unlocked, ``stat_event`` not
-reset, the SFD test of port 0, a comma count that never restarts after three
-words without a comma, drawn twice) and one new one: the slot map taking a
-K28.1 as the second in a row when it is the first after a clear, which sets
-the map one K28.1 early and only in slot 0. It can set a wrong map only from
-a single false K28.1 in slot 0 of a slot in sync, which no run makes. A
-first draw on the ECO's RTL at the bank also left the slip count of lane 3
-with a bit stuck at 0, which disables its slip rule; rounds 13 and 14 were
-added for it (above), and the bank's draw on the clean build has no such
-survivor.
+reset, the SFD test of port 0, and a comma count that never restarts after
+three words without a comma, drawn twice) and one new one: the slot map
+taking a K28.1 as the second in a row when it is the first after a clear,
+which sets the map one K28.1 early and only in slot 0. It can set a wrong
+map only from a single false K28.1 in slot 0 of a slot in sync, which no run
+makes. The bank's survivors are release 1.0's two (the negotiated speed not
+reset, the write side's view of a read pointer) and two new ones. One
+inverts the saturation of a comma count, so that a position fires on its
+second comma; like the release 1.0 survivors of the count, it moves a
+boundary earlier, never later, and only from commas at a new position. The
+other lets a K28.5 in port 0's slot clear the map while that slot is out of
+sync. Such a slot has just restarted acquisition, and the map is cleared on
+its next K28.5 in sync either way, so only the clear's cycle moves. A first
+draw on the ECO's RTL at the bank also left the slip count of lane 3 with a
+bit stuck at 0, which disables its slip rule. Rounds 13 and 14 were added for
+it (above), and on the clean build ``line_slip`` catches it.
 
 The first version of the run failed on the patched RTL with five frames of
 one kind: frames open at a slip that carry ``gmii_rx_er`` at the splice (a
