@@ -21,6 +21,30 @@ pcs_bank,setup_slack_ns,0.771349
 pcs_bank,synth_cells,19017
 pcs_bank,timed_endpoints,25950
 pcs_bank,wire_length_um,2.44211e+06
+pcs_bank_eco,bench_cycles,26916
+pcs_bank_eco,bench_port_bytes_per_cycle,1
+pcs_bank_eco,bench_qsgmii_stamp_offset_max,4.98
+pcs_bank_eco,bench_qsgmii_stamp_offset_min,4.02
+pcs_bank_eco,bench_resume_max_cycles,1570
+pcs_bank_eco,bench_rx_latency_max_cycles,21.61
+pcs_bank_eco,bench_rx_latency_min_cycles,20.51
+pcs_bank_eco,bench_slip_autoneg_cycles,536
+pcs_bank_eco,bench_slip_resync_max_cycles,1527
+pcs_bank_eco,bench_stop_flag_max_cycles,14
+pcs_bank_eco,bench_tx_latency_cycles,5
+pcs_bank_eco,cell_area_um2,493989
+pcs_bank_eco,core_area_um2,5.40238e+06
+pcs_bank_eco,die_area_um2,5.44487e+06
+pcs_bank_eco,excepted_endpoints,304
+pcs_bank_eco,exceptions,17
+pcs_bank_eco,hold_slack_ns,0.097976
+pcs_bank_eco,max_delays_ns,18
+pcs_bank_eco,period_ns,8
+pcs_bank_eco,power_mw,241.823
+pcs_bank_eco,setup_slack_ns,0.763174
+pcs_bank_eco,synth_cells,19017
+pcs_bank_eco,timed_endpoints,25950
+pcs_bank_eco,wire_length_um,2.44211e+06
 pcs_lane,bench_cycles,30501
 pcs_lane,bench_port_bytes_per_cycle,1
 pcs_lane,bench_qsgmii_stamp_offset_max,4.97
@@ -43,3 +67,27 @@ pcs_lane,setup_slack_ns,0.233771
 pcs_lane,synth_cells,15659
 pcs_lane,timed_endpoints,20405
 pcs_lane,wire_length_um,967299
+pcs_lane_eco,bench_cycles,26916
+pcs_lane_eco,bench_port_bytes_per_cycle,1
+pcs_lane_eco,bench_qsgmii_stamp_offset_max,4.98
+pcs_lane_eco,bench_qsgmii_stamp_offset_min,4.02
+pcs_lane_eco,bench_resume_max_cycles,1570
+pcs_lane_eco,bench_rx_latency_max_cycles,21.61
+pcs_lane_eco,bench_rx_latency_min_cycles,20.51
+pcs_lane_eco,bench_slip_autoneg_cycles,536
+pcs_lane_eco,bench_slip_resync_max_cycles,1527
+pcs_lane_eco,bench_stop_flag_max_cycles,14
+pcs_lane_eco,bench_tx_latency_cycles,5
+pcs_lane_eco,cell_area_um2,368069
+pcs_lane_eco,core_area_um2,978125
+pcs_lane_eco,die_area_um2,1.01299e+06
+pcs_lane_eco,excepted_endpoints,252
+pcs_lane_eco,exceptions,14
+pcs_lane_eco,hold_slack_ns,0.086305
+pcs_lane_eco,max_delays_ns,17
+pcs_lane_eco,period_ns,8
+pcs_lane_eco,power_mw,48.2351
+pcs_lane_eco,setup_slack_ns,0.224774
+pcs_lane_eco,synth_cells,15708
+pcs_lane_eco,timed_endpoints,20525
+pcs_lane_eco,wire_length_um,1.01493e+06
