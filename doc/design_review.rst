@@ -271,4 +271,5 @@ findings and what the released change does about each.
      - The specification lists false carriers, gives one or two sync losses
        per port, and counts the bound from the restart for a slip during a
        stop.
-     - ``line_slip`` (status and counters after each round)
+     - ``line_slip`` (status after each recovery, one or two sync losses
+       per slip and port); false carrier counts are not checked
