@@ -13,10 +13,12 @@ def = "$pnr/final.def"
 gds = "$pnr/final.gds"
 
 # The ECO starts from release 1.0's routed and repaired database. The bank's floorplan and
-# routing rely on the partition's pins, their order and its outline.
+# routing rely on the partition's pins, their order and its outline, and on its supply
+# straps on TopMetal1. Other layers carry the ECO's new wires.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
 
 # The slip bound of the specification, worst over every slip and port
 [[goal]]
