@@ -139,7 +139,8 @@ wires and added 32 buffers and resized 5 cells. ``eco_cells.rpt`` and
      - 3,343
      - 0
    * - Kept as released (frozen check)
-     - ports, pins, pin order, outline
+     - ports, pins, pin order, outline, wires on TopMetal1 (the supply
+       straps)
      - ports, netlist, clock tree, logic, placement, base layers, pins, pin
        order, outline, wires on Metal1 to TopMetal2 (16 items)
 
@@ -263,8 +264,8 @@ LEF and SPEF and the partition's LEF are byte for byte release 1.0's.
      - 99.6%, 98.8%
      - 99.3%, 98.7%
    * - Testbench time, twelve runs
-     - 40.1 s (42.1 s in the release run)
-     - 42.7 s
+     - 40.1 s (42.1 and 45.1 s in the release runs)
+     - 42.7 s (40.8 s in the release run)
    * - ``FIGURE slip_resync_max_cycles``, ``slip_autoneg_cycles``
      - 1,527, 536
      - 1,527, 536
@@ -281,14 +282,16 @@ took 34.3 s of processor time on a quiet machine.
 
 On the same build the two ECO configurations were then run with the release
 bars (``runs/pcs_lane_eco_signoff_excerpt.txt`` and
-``runs/pcs_bank_eco_signoff_excerpt.txt``)::
+``runs/pcs_bank_eco_signoff_excerpt.txt``). The partition's release run was
+repeated at commit 6e45d5f, which adds the partition's TopMetal1 straps to
+its frozen table and changes nothing else that the run reads::
 
     SIGNOFF PASS pcs_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS pcs_bank_eco: 32 passed; not applicable: rebuilt, faults
 
-In these runs the testbench took 42.1 s (partition) and 40.8 s (bank), and
-the record check found every recorded figure within 2% of the ``--record``
-run's.
+In these runs the testbench took 42.1 and 45.1 s (partition, first run and
+repeat) and 40.8 s (bank), and the record check found every recorded figure
+within 2% of the ``--record`` run's.
 
 Not run, or weak
 ----------------
