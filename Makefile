@@ -14,8 +14,6 @@ include tools/flow.mk
 -include tests/checks.mk
 -include tests/records.mk
 include flow/handoff.mk
-include tools/eco.mk
-include eco/eco.mk
 
 all: synth pnr pictures
 
@@ -46,27 +44,20 @@ ci:
 check-latency:
 	bash tests/latency/run.sh
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own checks, first
-# of release 1.0 and then of its line slip ECO.
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks.
 # Every step runs, and the target fails at the end if any failed.
 SIGNOFF_NETLISTS := SCAN_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v SCAN_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v \
     RESET_X_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v RESET_X_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
 SIGNOFF_CHECKS := check-reset-x check-reset-x-bad check-latency check-scan-flush check-scan-flush-bad \
     check-reset-x-netlist check-bank check-bank-scripts-test check-floorplan check-floorplan-test
 
-signoff: pnr pictures eco-pnr
+signoff: pnr pictures
 	@failed=""; \
 	for level in pcs_lane pcs_bank; do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(SIGNOFF_NETLISTS) || failed="$$failed $$check"; \
-	done; \
-	for level in pcs_lane_eco pcs_bank_eco; do \
-	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
-	done; \
-	for check in $(ECO_SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check ran, none failed"

@@ -107,7 +107,8 @@
       "+test=latency +seed=1",
       "+test=stop_restart +seed=4",
       "+test=resets +seed=2",
-      "+test=pauses +seed=1"
+      "+test=pauses +seed=1",
+      "+test=line_slip +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

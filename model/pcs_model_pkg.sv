@@ -1186,6 +1186,14 @@ package pcs_model_pkg;
     endfunction
   endclass
 
+  // A frame as delivered at the receive GMII
+  class received_frame;
+    int port;
+    logic [7:0] bytes[$];
+    bit error[$];
+    longint start_cycle;
+  endclass
+
   // Check of one port's receive GMII against the frames sent
   class rx_checker;
     int port;
@@ -1234,12 +1242,26 @@ package pcs_model_pkg;
     longint resume_from;
     longint resume_cycle;
 
+    // After a line slip, frames that match nothing are handed to the bench, and the first whole
+    // frame sent after the slip ends the slip
+    bit slip_mode;
+    bit carriers_free;
+    real resume_west;
+    bit resume_strict;
+    bit resumed;
+    received_frame unmatched[$];
+
     function new(int port_index, counter_model model);
       port = port_index;
       counters = model;
       last_cut_cycle = -1;
       resume_from = -1;
       resume_cycle = -1;
+      resume_west = -1.0;
+      slip_mode = 0;
+      carriers_free = 0;
+      resume_strict = 0;
+      resumed = 0;
       enabled = 0;
       in_frame = 0;
       stamp_valid = 0;
@@ -1284,8 +1306,9 @@ package pcs_model_pkg;
       return 1;
     endfunction
 
+    // The closing cycle of a cut frame carries no byte, and it may follow the frame's last byte
     function bit prefix(frame f);
-      if (got_value.size() > f.bytes.size() || !got_error[$]) return 0;
+      if (got_value.size() > f.bytes.size() + 1 || !got_error[$]) return 0;
       for (int i = 0; i < got_value.size() - 1; i++) begin
         if (f.error[i]) begin
           if (!got_error[i]) return 0;
@@ -1324,6 +1347,16 @@ package pcs_model_pkg;
         end
         if (!expected[i].droppable) break;
       end
+      if (index < 0 && slip_mode) begin
+        received_frame record = new();
+        record.port = port;
+        record.bytes = got_value;
+        record.error = got_error;
+        record.start_cycle = start_cycle;
+        unmatched.push_back(record);
+        previous_frame = null;
+        return;
+      end
       if (index < 0) begin
         if (is_cut && expected.size() > 0 && prefix(expected[0]))
           fail($sformatf("port %0d frame %0d (%0d bytes) from cycle %0d cut with rx_er after %0d bytes, on a lane that was not stopped",
@@ -1361,7 +1394,18 @@ package pcs_model_pkg;
       end else if (is_whole) begin
         delivered++;
         counters.receive_frame(f, 1);
-        if (resume_from >= 0 && resume_cycle < 0 && start_cycle >= resume_from) resume_cycle = start_cycle;
+        if (slip_mode) previous_frame = null;
+        if (resume_from >= 0 && resume_cycle < 0 && start_cycle >= resume_from && (resume_west < 0.0 || f.west_time > resume_west)) begin
+          resume_cycle = start_cycle;
+
+          // Every frame sent from the resumption on must arrive whole
+          if (resume_strict) begin
+            foreach (expected[i]) expected[i].droppable = 0;
+            slip_mode = 0;
+            carriers_free = 0;
+            resumed = 1;
+          end
+        end
 
         // Idles between two whole frames differ from those sent by whole /I2/ pairs
         if (previous_frame != null && replication == 1) begin
@@ -1417,6 +1461,8 @@ package pcs_model_pkg;
       // Stamp holds from one SFD to the next
       sfd_now = ce && dv && in_frame && !frame_sfd && value == SFD && !er;
       if (sfd_now) foreach (got_value[i]) if (got_value[i] != PREAMBLE || got_error[i]) sfd_now = 0;
+      // A frame decoded from a slipped line may carry 0xD5 anywhere
+      if (slip_mode && ce && dv && value == SFD) sfd_now = 1;
       if (stamp_valid && !sfd_now && stamp !== held_stamp) begin
         fail($sformatf("port %0d rx_ts changed from %08h to %08h outside an SFD", port, held_stamp, stamp));
         held_stamp = stamp;
@@ -1464,7 +1510,7 @@ package pcs_model_pkg;
             if (!in_false_carrier) begin
               false_carriers++;
               if (carriers_allowed > 0) carriers_allowed--;
-              else if (!lenient) fail($sformatf("port %0d unexpected false carrier at cycle %0d", port, cycle));
+              else if (!lenient && !carriers_free) fail($sformatf("port %0d unexpected false carrier at cycle %0d", port, cycle));
             end
             in_false_carrier = 1;
           end else if (!lenient) fail($sformatf("port %0d rx_er with rxd %02h outside a frame at cycle %0d", port, value, cycle));

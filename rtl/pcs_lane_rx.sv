@@ -40,6 +40,7 @@ module pcs_lane_rx (
   logic        restart;
   logic        settle;
   logic        slot_sync;
+  logic        slot_sync_all;
 
   logic [51:0] slot_groups;
   logic [47:0] port_groups;
@@ -55,6 +56,7 @@ module pcs_lane_rx (
     .align_rst_n(align_rst_n),
     .rx_word(rx_word),
     .slot_sync(slot_sync),
+    .slot_sync_all(slot_sync_all),
     .aligned(aligned),
     .locked(status_boundary_locked),
     .moved(moved),
@@ -114,6 +116,7 @@ module pcs_lane_rx (
 
   // Gather the sync state of the four slots
   assign slot_sync = slot_groups[12] | slot_groups[25] | slot_groups[38] | slot_groups[51];
+  assign slot_sync_all = slot_groups[12] & slot_groups[25] & slot_groups[38] & slot_groups[51];
 
   // Map slots to ports
   pcs_rx_slot_map u_slot_map (

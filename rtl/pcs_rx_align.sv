@@ -5,6 +5,7 @@ module pcs_rx_align (
   input  logic        align_rst_n,
   input  logic [39:0] rx_word,
   input  logic        slot_sync,
+  input  logic        slot_sync_all,
   output logic [39:0] aligned,
   output logic        locked,
   output logic        moved,
@@ -24,9 +25,11 @@ module pcs_rx_align (
   logic [39:0] boundary_mask;
   logic        boundary_hit;
   logic        sync_hold;
+  logic        sync_partial;
   logic [1:0]  comma_count [40];
   logic [1:0]  comma_age [40];
   logic [39:0] fire;
+  logic [39:0] spaced_fire;
   logic [9:0]  class_fire;
   logic [9:0]  class_first;
   logic [7:0]  slot_credit;
@@ -38,6 +41,11 @@ module pcs_rx_align (
   logic [2:0]  total;
   logic        move;
   logic [3:0]  offset_next;
+  logic [9:0]  held;
+  logic [9:0]  held_first;
+  logic        slip;
+  logic [9:0]  slip_select;
+  logic [2:0]  slip_count;
 
   // Join the captured word with the next word straight from the pins
   assign window = {rx_word, captured};
@@ -56,11 +64,13 @@ module pcs_rx_align (
       aligned <= '0;
       comma_hit <= '0;
       sync_hold <= 1'b0;
+      sync_partial <= 1'b0;
     end else begin
       captured <= rx_word;
       aligned <= aligned_next;
       comma_hit <= comma_hit_next;
       sync_hold <= slot_sync;
+      sync_partial <= slot_sync & ~slot_sync_all;
     end
   end
 
@@ -68,10 +78,13 @@ module pcs_rx_align (
   assign boundary_mask = {4{offset_select}};
   assign boundary_hit = locked & |(comma_hit & boundary_mask);
 
-  // Fire on the third comma at one position
+  // Fire on the third and every later comma at one position. Only a comma that did not
+  // also come in the word before counts toward a slip, because repeated payload bytes
+  // can form a false comma at one position in every word.
   always_comb begin
     for (int p = 0; p < 40; p++) begin
-      fire[p] = comma_hit[p] & (comma_count[p] == 2'd2) & ~boundary_hit;
+      fire[p] = comma_hit[p] & comma_count[p][1] & ~boundary_hit;
+      spaced_fire[p] = fire[p] & (comma_age[p] != 2'd0);
     end
     for (int j = 0; j < 10; j++) begin
       class_fire[j] = fire[j] | fire[j + 10] | fire[j + 20] | fire[j + 30];
@@ -80,8 +93,24 @@ module pcs_rx_align (
 
   // Hold the boundary while any slot is in sync. False commas across two ports'
   // data can't move it then, and a boundary taken from them is left again because
-  // no slot syncs on it.
-  assign move = |class_fire & ~sync_hold;
+  // no slot syncs on it. A slip is the exception: while some slots are in sync and
+  // others are not, the sixth held fire at one offset with no comma at the boundary
+  // between moves it, even though slots that decode valid groups at the old boundary
+  // stay in sync. On a good boundary every slot is in sync, or a comma at the
+  // boundary comes with every idle gap.
+  assign slip = (slip_count == 3'd5) & sync_partial & |(spaced_fire & {4{slip_select}});
+
+  // Take the lowest offset of the held fires, which are counted a word later
+  always_comb begin
+    held_first = '0;
+    for (int j = 9; j >= 0; j--) begin
+      if (held[j]) begin
+        held_first = '0;
+        held_first[j] = 1'b1;
+      end
+    end
+  end
+  assign move = (|class_fire & ~sync_hold) | slip;
 
   // Take the lowest offset when several fire together
   always_comb begin
@@ -130,9 +159,10 @@ module pcs_rx_align (
   end
 
   // Count commas per position and move the boundary. A count restarts after three words
-  // without a comma at its position. Idles and configuration sets repeat a comma at least
-  // every fourth word, while false commas in frame data are scattered, so they can't add up
-  // to a move in the long gaps between idles on every port.
+  // without a comma at its position and on a comma at the boundary, and holds once it has
+  // seen two. Idles and configuration sets repeat a comma at least every fourth word,
+  // while false commas in frame data are scattered, so they can't add up to a move in the
+  // long gaps between idles on every port.
   always_ff @(posedge clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       for (int p = 0; p < 40; p++) begin
@@ -140,6 +170,9 @@ module pcs_rx_align (
         comma_age[p] <= 2'd0;
       end
       offset_select <= 10'b00_0000_0001;
+      slip_select <= 10'b00_0000_0001;
+      held <= 10'h000;
+      slip_count <= 3'd0;
       offset <= 4'd0;
       locked <= 1'b0;
       moved <= 1'b0;
@@ -149,10 +182,10 @@ module pcs_rx_align (
       credit_even <= 4'h0;
     end else begin
       for (int p = 0; p < 40; p++) begin
-        if (move | boundary_hit | sync_hold) begin
+        if (move | boundary_hit) begin
           comma_count[p] <= 2'd0;
         end else if (comma_hit[p]) begin
-          comma_count[p] <= comma_count[p] + 2'd1;
+          comma_count[p] <= comma_count[p] | {comma_count[p][0], 1'b1};
         end else if (comma_age[p] == 2'd3) begin
           comma_count[p] <= 2'd0;
         end
@@ -161,6 +194,15 @@ module pcs_rx_align (
         end else if (comma_age[p] != 2'd3) begin
           comma_age[p] <= comma_age[p] + 2'd1;
         end
+      end
+      for (int j = 0; j < 10; j++) begin
+        held[j] <= sync_partial & (spaced_fire[j] | spaced_fire[j + 10] | spaced_fire[j + 20] | spaced_fire[j + 30]);
+      end
+      if (moved | boundary_hit) begin
+        slip_count <= 3'd0;
+      end else if (|held) begin
+        slip_select <= held_first;
+        slip_count <= |(held_first & slip_select) ? slip_count + 3'd1 : 3'd1;
       end
       if (move) begin
         offset_select <= class_first;

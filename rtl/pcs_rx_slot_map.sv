@@ -31,12 +31,20 @@ module pcs_rx_slot_map (
   logic [1:0] slot_index [4];
   logic [12:0] source [4];
   logic [3:0] port_in_sync;
+  logic [3:0] idle_comma;
+  logic       stray_comma;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      marker[s] = slot_groups[SLOT_WIDTH * s + SLOT_MARKER];
+      marker[s] = slot_groups[SLOT_WIDTH * s + SLOT_MARKER] & slot_groups[SLOT_WIDTH * s + SLOT_IN_SYNC];
+      idle_comma[s] = slot_groups[SLOT_WIDTH * s + SLOT_IN_SYNC] & slot_groups[SLOT_WIDTH * s + ENTRY_CTRL]
+          & (slot_groups[SLOT_WIDTH * s +: 8] == K28_5);
     end
   end
+
+  // Port 0 sends K28.1 only, so a K28.5 in its slot means that a slip by whole code
+  // groups has moved the ports to other slots
+  assign stray_comma = map_valid & idle_comma[slot0] & ~settle;
 
   // Find the lowest slot carrying a K28.1
   assign marker_seen = |marker & ~settle;
@@ -50,8 +58,9 @@ module pcs_rx_slot_map (
     end
   end
 
-  // Set the map on two K28.1 in a row in one slot. A new slot marks every port
-  // out of sync for one group, so that no frame continues from another slot.
+  // Set the map on two K28.1 in a row in one slot that is in sync. A new slot marks
+  // every port out of sync for one group, so that no frame continues from another
+  // slot. A K28.5 in the slot of port 0 clears the map.
   always_ff @(posedge clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       map_valid <= 1'b0;
@@ -67,6 +76,9 @@ module pcs_rx_slot_map (
       last_slot <= 2'd0;
     end else begin
       remap <= 1'b0;
+      if (stray_comma) begin
+        map_valid <= 1'b0;
+      end
       if (marker_seen) begin
         if (last_valid & (last_slot == marker_slot)) begin
           map_valid <= 1'b1;

@@ -59,6 +59,13 @@ module pcs_rx_sync (
       default: state_next = LOSS_OF_SYNC;
     endcase
 
+    // Acquire again from a comma at the wrong parity. A slip by whole code groups can
+    // hand the slot another port's groups, whose idles have the other parity, and the
+    // commas of one short idle gap then suffice.
+    if (state[3] & comma & rx_even) begin
+      state_next = COMMA_DETECT_1;
+    end
+
     // Start with the commas that the aligner already counted at this slot. When the
     // last of them is the current group, start in the comma state that it enters.
     if (restart) begin

@@ -25,8 +25,6 @@ step() {
 }
 
 step function signoff run signoff/pcs_bank.toml --only lock,design,bench,coverage,mutants
-step eco-source make eco-source
-step eco-function signoff run signoff/pcs_bank_eco.toml --only lock,design,bench,coverage,mutants
 step flow make pnr-pcs_lane-detail_place
 step equivalence make equiv-lane EQUIV_LANE_NETLIST=build/pnr/pcs_lane/6_detail_place.v
 step early-lane make early-lane
