@@ -383,8 +383,8 @@ have no conflict handling. The buffer reader never reads an uncommitted
 entry, and the counter sweep never reads an entry whose write-back is
 pending.
 
-Power
------
+Power grid
+----------
 
 Each partition has Metal1 rails, Metal5 straps crossing the SRAMs' Metal4
 supply pins, and TopMetal1 straps, with its supply pins on TopMetal1. The
@@ -394,6 +394,165 @@ east to west, so their macro grid uses TopMetal1 straps crossing them with
 stacked vias (review R11). Static IR drop is at most 1.5% a rail in each
 partition and 1.5% at the bank, because the drops of the two levels add and
 the requirement allows 3% in all.
+
+Power
+-----
+
+Release 1.1 takes 48.24 mW a partition and 241.82 mW for the bank in the
+workload run at the typical corner (sign-off's power check on the build of
+commit 4f3fdeb, ``runs/power.rst``). Registers take 21.5 mW of a
+partition's 48.2, almost all of it in their clock pins: a register that
+holds its value still draws about 5.3 uW at 125 MHz, and every one of the
+partition's 3,409 registers takes every edge. The four elastic buffers take
+16.5 mW and the clock trees 6.7 mW. The bank's own logic takes 48.9 mW, of
+which 17.7 mW are the 3,296 accumulator registers and 14.9 mW the two
+counter banks. Release 1.2 cuts this by clock gates on register banks that
+hold their value for most cycles, and by writing a counter entry back only
+when its sum changes. The targets are 43.4 mW a partition and 217.6 mW for
+the bank, each 10% below release 1.1.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is ``pcs_clock_gate``, the wrapper of the kit's latch-based
+``sg13g2_slgcp_1`` that the lane's stop gate already uses. Its test enable
+(``SCE``) is ``scan_en``, so in ``shift`` every gate is open and every gated
+register shifts on its chain. In ``func`` ``scan_en`` is 0 and the gate
+follows its enable. The gate's latch is open while the clock is low and holds
+the enable while the clock is high, so the enable is taken at the rising edge
+and the gated clock cannot glitch.
+
+A gate's enable is the OR of the load conditions of every register behind
+it, so a gate is open in every cycle in which any of its registers can take
+a new value. The enable also holds the gate open while the registers' reset
+is asserted. The registers take their asynchronous reset without a clock
+edge, but a simulation that starts with the reset already asserted sees no
+falling reset edge, and a register behind a closed gate would then keep its
+initial value. Each register keeps its own enable in the RTL. The gate
+therefore changes no register's value, with the gate open or closed, and
+the gated design is equal register by register to release 1.1. A bank gets
+a gate only if it has at least 16 registers that hold their value for most
+cycles of the workload. Below that, the gate, its enable logic and the tree
+leaf that it adds cost about as much as they save.
+
+.. list-table:: Gated register banks
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Gates
+     - Registers
+     - Enable
+   * - receive stamp queue (``u_rxcore.g_port[n].u_stamp``)
+     - the four stamp slots
+     - 4 a partition
+     - 512
+     - a stamp is stored or taken
+   * - receive stamp output (``u_rxcore.g_port[n].u_read``)
+     - ``stamp_pending``, ``gmii_rx_ts``
+     - 4 a partition
+     - 256
+     - a frame start or a stamp byte is read, or the SFD leaves
+   * - transmit stamp (``u_lane_tx.g_port[n].u_port``)
+     - ``stamp``
+     - 4 a partition
+     - 128
+     - the stamp is sampled between frames
+   * - autonegotiation (``g_an[n].u_an``)
+     - received word, match counts, state, ability, partner, link timer
+     - 4 a partition
+     - 296
+     - a configuration word or idle is received, the state changes, the
+       link timer runs, or a restart holds the timer
+   * - lane configuration (``u_csr``)
+     - lane, link timer, port and advertisement registers
+     - 1 a partition
+     - 97
+     - a register write
+   * - lane read data (``u_csr``)
+     - ``csr_rdata``
+     - 1 a partition
+     - 32
+     - a read is pending or acknowledged
+   * - accumulators (``u_counter_bank0/1.u_accumulators``)
+     - the accumulators of one counter index in the bank's eight ports, for
+       every index but the two octet counters
+     - 60 at the bank
+     - 3,008
+     - an event of one of the eight, or a visit of one of them
+   * - register request (``u_reg_slave``, ``reg_clk``)
+     - request address, data and direction, read data
+     - 1 at the bank
+     - 81
+     - a request is taken or its read data returns
+   * - register bus (``u_reg_core``, ``u_reg_bus``)
+     - bus address, data and direction, bus read data
+     - 2 at the bank
+     - 81
+     - a request is passed on, or read data is taken
+
+A partition gets 18 gates in front of 1,321 of its 3,409 registers, and the
+bank 63 gates in front of 3,170 of its 4,372. Not gated are the registers
+that load in nearly every cycle of traffic (the receive and transmit
+pipelines, the buffer pointers, the frame length counters, the event
+registers ``stat_event`` and ``event_q``, and the time of day), the lane
+clock's registers, which the stop gate already stops as a whole, the
+synchronizers, and the registers that must clear themselves in the next
+cycle (``an_restart``, acknowledges), because a pulse behind a closed gate
+would never end. The accumulators of the receive and transmit octet counters
+(indices 0 and 1) are not gated either. One busy port of the eight opens such
+a gate in nearly every cycle of traffic, so it would save nothing while
+adding a gate's load to the clock.
+
+The placer puts each gate beside its registers, since its output net joins
+only them before the tree is built. Clock tree synthesis builds a subtree
+behind each gate and balances gated and free sinks within the tree targets
+of the table above. The gate's setup and hold checks against the clock at
+its ``CLK`` pin are timed with every other path, at both corners and in both
+modes. The enable must be stable before the rising edge at the gate, as a
+register's data input must, but the gate's clock arrives earlier than its
+registers' clock by the subtree behind it, so an enable path has that much
+less of the period than a register-to-register path.
+
+Counter banks
+~~~~~~~~~~~~~
+
+The sweep still reads one entry every cycle and visits every entry once in
+256 cycles, and a register access is still served at the visit of its
+entry. The write-back of a visit is skipped when its sum equals the entry,
+which is when the accumulator held zero and no clear is served, so the
+memory keeps the same value. The first sweep after the core reset writes
+every entry, because the entries start unknown. A register read returns the
+same value as before, because it takes the sum and never the memory. Nothing
+that software can see changes. The read cannot be skipped the same way: the
+sweep reads an entry one cycle before its visit, and knowing then whether
+the accumulator is zero takes a 256-way select of per-entry flags in each
+bank (about 1.4 points of the bank's utilization), which the bank's area
+band cannot take.
+
+The elastic buffers already enable each port of their memory only for an
+access, so they are not changed.
+
+Checks
+~~~~~~
+
+- The equivalence checker proves each level's synthesized netlist equal to
+  the same RTL with every new gate replaced by a wire, which shows that no
+  gate changes what a register holds, and the partition's netlist equal to
+  release 1.1's RTL. Its reports list the registers proved.
+- A property check proves that a counter write-back is skipped only after the
+  first sweep, with a zero accumulator and no clear served, and that the sum
+  then equals the entry.
+- An assertion beside each gate whose enable is not a term of every load
+  condition checks that no register behind the closed gate would have taken a
+  new value. The simulator runs them in a bench build with assertions on,
+  because sign-off's bench runs leave them out.
+- The scan flush shifts through every chain with the gates open, and the
+  four-state reset check runs on the RTL and the routed netlists.
+- The flat clock tree report gives the sinks behind gates and the skew
+  between gated and free sinks of each clock.
+- The power of the workload run is a goal of each level's sign-off
+  configuration (43.4 mW and 217.6 mW), and utilization stays a project check.
 
 Floorplan
 ---------

@@ -4,6 +4,7 @@ module pcs_an
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [1:0]  forced_speed,
   input  logic        restart,
@@ -50,36 +51,44 @@ module pcs_an
   logic        timer_done;
   logic        same_ability;
   logic [1:0]  speed_next;
+  logic [15:0] rx_word_next;
+  logic [1:0]  ability_count_next;
+  logic [1:0]  ack_count_next;
+  logic [1:0]  idle_count_next;
+  logic [15:0] ability_word_next;
+  logic [15:0] partner_next;
+  logic [17:0] timer_next;
+  logic        protocol_enable;
+  logic        protocol_clk;
 
   // Match received words and idles
   assign same_ability = (config_word & ~ACK_BIT) == (rx_word & ~ACK_BIT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_word <= 16'd0;
-      ability_count <= 2'd0;
-      ack_count <= 2'd0;
-      idle_count <= 2'd0;
-    end else if (config_valid) begin
-      rx_word <= config_word;
-      idle_count <= 2'd0;
+  always_comb begin
+    rx_word_next = rx_word;
+    ability_count_next = ability_count;
+    ack_count_next = ack_count;
+    idle_count_next = idle_count;
+    if (config_valid) begin
+      rx_word_next = config_word;
+      idle_count_next = 2'd0;
       if (!same_ability) begin
-        ability_count <= 2'd1;
+        ability_count_next = 2'd1;
       end else if (ability_count != 2'd3) begin
-        ability_count <= ability_count + 2'd1;
+        ability_count_next = ability_count + 2'd1;
       end
       if (!config_word[14]) begin
-        ack_count <= 2'd0;
+        ack_count_next = 2'd0;
       end else if (config_word != rx_word) begin
-        ack_count <= 2'd1;
+        ack_count_next = 2'd1;
       end else if (ack_count != 2'd3) begin
-        ack_count <= ack_count + 2'd1;
+        ack_count_next = ack_count + 2'd1;
       end
     end else if (idle_valid) begin
-      ability_count <= 2'd0;
-      ack_count <= 2'd0;
+      ability_count_next = 2'd0;
+      ack_count_next = 2'd0;
       if (idle_count != 2'd3) begin
-        idle_count <= idle_count + 2'd1;
+        idle_count_next = idle_count + 2'd1;
       end
     end
   end
@@ -144,31 +153,66 @@ module pcs_an
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    ability_word_next = ability_word;
+    partner_next = partner;
+    timer_next = timer;
+    if (state == ABILITY_DETECT && state_next == ACKNOWLEDGE_DETECT) begin
+      ability_word_next = rx_word;
+    end
+    if (state == ACKNOWLEDGE_DETECT && state_next == COMPLETE_ACKNOWLEDGE) begin
+      partner_next = rx_word;
+    end
+
+    // Start the link timer on entry to each timed state, and hold it while restarting
+    if (state_next == RESTART && (state != RESTART || !sync || restart)) begin
+      timer_next = link_timer;
+    end else if (state_next != state && (state_next == COMPLETE_ACKNOWLEDGE || state_next == IDLE_DETECT)) begin
+      timer_next = link_timer;
+    end else if (!timer_done) begin
+      timer_next = timer - 18'd1;
+    end
+  end
+
+  // Gate the protocol's clock while no word or idle arrives, the state holds and the timer
+  // has expired, which is most of the time once the link is up
+  assign protocol_enable = config_valid || idle_valid || state_next != state || !timer_done
+                           || (state_next == RESTART && (!sync || restart)) || !rst_n;
+
+  pcs_clock_gate u_protocol_gate (
+    .clk(clk),
+    .enable(protocol_enable),
+    .test_enable(scan_en),
+    .clk_gated(protocol_clk)
+  );
+
+  always_ff @(posedge protocol_clk or negedge rst_n) begin
     if (!rst_n) begin
+      rx_word <= 16'd0;
+      ability_count <= 2'd0;
+      ack_count <= 2'd0;
+      idle_count <= 2'd0;
       state <= RESTART;
       ability_word <= 16'd0;
       partner <= 16'd0;
       timer <= 18'd0;
     end else begin
+      rx_word <= rx_word_next;
+      ability_count <= ability_count_next;
+      ack_count <= ack_count_next;
+      idle_count <= idle_count_next;
       state <= state_next;
-      if (state == ABILITY_DETECT && state_next == ACKNOWLEDGE_DETECT) begin
-        ability_word <= rx_word;
-      end
-      if (state == ACKNOWLEDGE_DETECT && state_next == COMPLETE_ACKNOWLEDGE) begin
-        partner <= rx_word;
-      end
-
-      // Start the link timer on entry to each timed state, and hold it while restarting
-      if (state_next == RESTART && (state != RESTART || !sync || restart)) begin
-        timer <= link_timer;
-      end else if (state_next != state && (state_next == COMPLETE_ACKNOWLEDGE || state_next == IDLE_DETECT)) begin
-        timer <= link_timer;
-      end else if (!timer_done) begin
-        timer <= timer - 18'd1;
-      end
+      ability_word <= ability_word_next;
+      partner <= partner_next;
+      timer <= timer_next;
     end
   end
+
+  a_protocol_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !protocol_enable |-> rx_word_next == rx_word && ability_count_next == ability_count
+                         && ack_count_next == ack_count && idle_count_next == idle_count
+                         && state_next == state && ability_word_next == ability_word
+                         && partner_next == partner && timer_next == timer);
 
   assign event_restart = state_next == RESTART && (state != RESTART || restart);
 

@@ -2,10 +2,10 @@
 module pcs_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic test_enable,
   output logic clk_gated
 );
 
-  sg13g2_slgcp_1 u_gate (.CLK(clk), .GATE(enable), .SCE(test_mode), .GCLK(clk_gated));
+  sg13g2_slgcp_1 u_gate (.CLK(clk), .GATE(enable), .SCE(test_enable), .GCLK(clk_gated));
 
 endmodule

@@ -6,6 +6,7 @@ module pcs_counter_accumulators
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [255:0]          stat_event,
   input  logic                  visit_valid,
   input  logic [7:0]            visit,
@@ -15,6 +16,8 @@ module pcs_counter_accumulators
   logic [255:0]          event_q;
   logic [255:0]          selected;
   logic [FAST_WIDTH-1:0] count [256];
+  logic [31:0]           index_enable;
+  logic [31:0]           index_clk;
 
   // Register the events at the bank edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -31,6 +34,30 @@ module pcs_counter_accumulators
     selected[visit] = visit_valid;
   end
 
+  // Gate the clock of each counter index's eight accumulators while none of
+  // them has an event or a visit. The octet counters take an event in nearly
+  // every cycle of traffic, so their accumulators stay on the free clock.
+  for (genvar i = 0; i < 32; i++) begin : g_index
+    logic [7:0] index_events;
+
+    for (genvar k = 0; k < 8; k++) begin : g_port
+      assign index_events[k] = event_q[32 * k + i];
+    end
+
+    assign index_enable[i] = (|index_events) || (visit_valid && visit[4:0] == 5'(i)) || !rst_n;
+
+    if (i == STAT_RX_OCTETS || i == STAT_TX_OCTETS) begin : g_free
+      assign index_clk[i] = clk;
+    end else begin : g_gated
+      pcs_clock_gate u_index_gate (
+        .clk(clk),
+        .enable(index_enable[i]),
+        .test_enable(scan_en),
+        .clk_gated(index_clk[i])
+      );
+    end
+  end
+
   // One accumulator an entry, sized by the class of its counter index.
   // An entry is visited every 256 cycles and restarts from the event of its
   // visit cycle, so between two visits it holds the events of 256 cycles:
@@ -43,16 +70,20 @@ module pcs_counter_accumulators
                            (INDEX <= STAT_FRAGMENT_LAST) ? FRAGMENT_WIDTH : ACC_WIDTH;
 
     logic [WIDTH-1:0] acc;
+    logic [WIDTH-1:0] acc_next;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign acc_next = selected[e] ? WIDTH'(event_q[e]) : acc + WIDTH'(event_q[e]);
+
+    always_ff @(posedge index_clk[INDEX] or negedge rst_n) begin
       if (!rst_n) begin
         acc <= '0;
-      end else if (selected[e]) begin
-        acc <= WIDTH'(event_q[e]);
       end else begin
-        acc <= acc + WIDTH'(event_q[e]);
+        acc <= acc_next;
       end
     end
+
+    a_index_gate: assert property (@(posedge clk) disable iff (!rst_n)
+      !index_enable[INDEX] |-> acc_next == acc);
 
     assign count[e] = FAST_WIDTH'(acc);
 

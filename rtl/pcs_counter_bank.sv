@@ -6,6 +6,7 @@ module pcs_counter_bank
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [255:0] stat_event,
   input  logic         access_req,
   input  logic         access_write,
@@ -27,6 +28,9 @@ module pcs_counter_bank
   logic                  hit;
   logic                  add_valid;
   logic                  add_hit;
+  logic                  add_first;
+  logic [31:0]           sum_next;
+  logic                  write_next;
   logic [FAST_WIDTH:0]   low_sum;
   logic [31-FAST_WIDTH:0] high_next;
   logic [31:0]           sum_q;
@@ -73,6 +77,7 @@ module pcs_counter_bank
   ) u_accumulators (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .stat_event(stat_event),
     .visit_valid(visit_valid),
     .visit(visit),
@@ -98,10 +103,12 @@ module pcs_counter_bank
       entry_q <= '0;
       add_valid <= 1'b0;
       add_hit <= 1'b0;
+      add_first <= 1'b0;
     end else begin
       entry_q <= first_pass ? 32'd0 : read_data;
       add_valid <= visit_valid;
       add_hit <= hit;
+      add_first <= first_pass;
     end
   end
 
@@ -111,6 +118,18 @@ module pcs_counter_bank
   assign low_sum = {1'b0, entry_q[FAST_WIDTH-1:0]} + {1'b0, taken};
   assign high_next = entry_q[31:FAST_WIDTH] + 1'b1;
 
+  always_comb begin
+    if (add_hit && access_write) begin
+      sum_next = '0;
+    end else begin
+      sum_next = {low_sum[FAST_WIDTH] ? high_next : entry_q[31:FAST_WIDTH], low_sum[FAST_WIDTH-1:0]};
+    end
+  end
+
+  // Write back only a changed entry: one of the first sweep, whose memory is
+  // unknown, a cleared one, or one whose accumulator held events
+  assign write_next = add_valid && (add_first || (add_hit && access_write) || taken != '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q <= '0;
@@ -118,16 +137,15 @@ module pcs_counter_bank
       write_addr <= '0;
       access_ack <= 1'b0;
     end else begin
-      if (add_hit && access_write) begin
-        sum_q <= '0;
-      end else begin
-        sum_q <= {low_sum[FAST_WIDTH] ? high_next : entry_q[31:FAST_WIDTH], low_sum[FAST_WIDTH-1:0]};
-      end
-      write_valid <= add_valid;
+      sum_q <= sum_next;
+      write_valid <= write_next;
       write_addr <= visit - 8'd1;
       access_ack <= add_hit;
     end
   end
+
+  a_skip_unchanged: assert property (@(posedge clk) disable iff (!rst_n)
+    add_valid && !write_next |-> sum_next == entry_q);
 
   // Write back; a read sees the sum that is being written
   assign access_rdata = sum_q;

@@ -152,6 +152,7 @@ module pcs_lane (
   pcs_lane_rxcore u_rxcore (
     .clk(core_root),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .heartbeat_gray(heartbeat_gray),
     .wr_ptr_gray(wr_ptr_gray),
     .sof_toggle(sof_toggle),
@@ -182,6 +183,7 @@ module pcs_lane (
     pcs_an u_an (
       .clk(core_root),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .enable(an_enable[p]),
       .forced_speed(forced_speed[2*p+1:2*p]),
       .restart(an_restart[p]),
@@ -204,6 +206,7 @@ module pcs_lane (
   pcs_lane_tx u_lane_tx (
     .clk(core_root),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .gmii_txd(gmii_txd),
     .gmii_tx_en(gmii_tx_en),
     .gmii_tx_er(gmii_tx_er),
@@ -221,6 +224,7 @@ module pcs_lane (
   pcs_lane_csr u_csr (
     .clk(core_root),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .csr_req(csr_req),
     .csr_write(csr_write),
     .csr_addr(csr_addr),

@@ -29,7 +29,7 @@ module pcs_lane_clock (
   pcs_clock_gate u_stop_gate (
     .clk(lane_root_clk),
     .enable(run_sync),
-    .test_mode(test_mode),
+    .test_enable(test_mode),
     .clk_gated(lane_clk)
   );
 

@@ -2,6 +2,7 @@
 module pcs_lane_csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        csr_req,
   input  logic        csr_write,
   input  logic [11:0] csr_addr,
@@ -50,6 +51,10 @@ module pcs_lane_csr (
   logic        read_port_valid;
   logic [31:0] read_value;
   logic [3:0]  port_sync;
+  logic        config_clk;
+  logic        read_clk;
+  logic        read_enable;
+  logic [31:0] csr_rdata_next;
 
   // Synchronize the lane status and lock, one cell a bit
   assign status_raw = {lane_lock, status_port_sync, status_slot0, status_offset, status_slot_map_valid,
@@ -73,7 +78,15 @@ module pcs_lane_csr (
     assign port_write[p] = write_now && csr_addr[11:4] == 8'(p + 1) && csr_addr[3:0] == PORT_CONFIG;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gate the configuration registers' clock between writes
+  pcs_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(write_now || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       qusgmii <= 1'b0;
       link_timer <= 18'd200000;
@@ -98,14 +111,12 @@ module pcs_lane_csr (
 
     assign advert_write = write_now && csr_addr[11:4] == 8'(p + 1) && csr_addr[3:0] == AN_ADVERT;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
       if (!rst_n) begin
         forced_speed[2*p+1:2*p] <= 2'b10;
         an_enable[p] <= 1'b1;
-        an_restart[p] <= 1'b0;
         an_advert[16*p+15:16*p] <= 16'h4001;
       end else begin
-        an_restart[p] <= port_write[p] && csr_wdata[3];
         if (port_write[p]) begin
           forced_speed[2*p+1:2*p] <= csr_wdata[1:0];
           an_enable[p] <= csr_wdata[2];
@@ -113,6 +124,15 @@ module pcs_lane_csr (
         if (advert_write) begin
           an_advert[16*p+15:16*p] <= csr_wdata[15:0];
         end
+      end
+    end
+
+    // Keep the restart pulse on the free clock, because it must clear itself
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        an_restart[p] <= 1'b0;
+      end else begin
+        an_restart[p] <= port_write[p] && csr_wdata[3];
       end
     end
   end
@@ -160,14 +180,34 @@ module pcs_lane_csr (
       read_pending <= 1'b0;
       read_addr <= 12'd0;
       csr_ack <= 1'b0;
-      csr_rdata <= 32'd0;
     end else begin
       request_pending <= csr_req;
       read_pending <= csr_req && !csr_write;
       read_addr <= csr_addr;
       csr_ack <= request_pending;
-      csr_rdata <= read_pending ? read_value : 32'd0;
     end
   end
+
+  // Gate the read data's clock outside the read and the cycle that clears it
+  assign csr_rdata_next = read_pending ? read_value : 32'd0;
+  assign read_enable = read_pending || csr_ack || !rst_n;
+
+  pcs_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .clk_gated(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      csr_rdata <= 32'd0;
+    end else begin
+      csr_rdata <= csr_rdata_next;
+    end
+  end
+
+  a_read_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !read_enable |-> csr_rdata_next == csr_rdata);
 
 endmodule

@@ -4,6 +4,7 @@ module pcs_lane_rxcore
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   heartbeat_gray,
   input  logic [35:0]  wr_ptr_gray,
   input  logic [3:0]   sof_toggle,
@@ -48,6 +49,7 @@ module pcs_lane_rxcore
     pcs_rx_stamp u_stamp (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .sof_toggle(sof_toggle[p]),
       .tod(tod),
       .flush(stopped),
@@ -58,6 +60,7 @@ module pcs_lane_rxcore
     pcs_rx_read u_read (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .speed(port_speed[2*p+1:2*p]),
       .qusgmii(qusgmii),
       .stopped(stopped),

@@ -4,6 +4,7 @@ module pcs_lane_tx
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [31:0]  gmii_txd,
   input  logic [3:0]   gmii_tx_en,
   input  logic [3:0]   gmii_tx_er,
@@ -60,6 +61,7 @@ module pcs_lane_tx
     ) u_port (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .txd(gmii_txd[8*p +: 8]),
       .tx_en(gmii_tx_en[p]),
       .tx_er(gmii_tx_er[p]),

@@ -4,6 +4,7 @@ module pcs_rx_read
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  speed,
   input  logic        qusgmii,
   input  logic        stopped,
@@ -77,6 +78,10 @@ module pcs_rx_read
   logic [1:0]  config_left;
   logic [7:0]  config_low;
   logic [31:0] stamp_pending;
+  logic [31:0] stamp_pending_next;
+  logic [31:0] stamp_out_next;
+  logic        stamp_enable;
+  logic        stamp_clk;
 
   logic [7:0]  entry_byte;
   logic        entry_ctrl;
@@ -351,15 +356,39 @@ module pcs_rx_read
   // Collect the frame's stamp: the queued tod in QSGMII, the header bytes in QUSGMII
   assign stamp_pop = accept && is_start_code;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stamp_pending <= 32'd0;
-    end else if (start_now && !qusgmii) begin
-      stamp_pending <= stamp_head;
+  always_comb begin
+    stamp_pending_next = stamp_pending;
+    if (start_now && !qusgmii) begin
+      stamp_pending_next = stamp_head;
     end else if (frame_entry && entry[ENTRY_STAMP_BYTE]) begin
-      stamp_pending <= {entry_byte, stamp_pending[31:8]};
+      stamp_pending_next = {entry_byte, stamp_pending[31:8]};
     end
   end
+
+  assign stamp_out_next = sfd_now ? stamp_pending : gmii_rx_ts;
+
+  // Gate the stamp registers' clock between a frame's stamp bytes and its SFD
+  assign stamp_enable = (start_now && !qusgmii) || (frame_entry && entry[ENTRY_STAMP_BYTE]) || sfd_now || !rst_n;
+
+  pcs_clock_gate u_stamp_gate (
+    .clk(clk),
+    .enable(stamp_enable),
+    .test_enable(scan_en),
+    .clk_gated(stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_pending <= 32'd0;
+      gmii_rx_ts <= 32'd0;
+    end else begin
+      stamp_pending <= stamp_pending_next;
+      gmii_rx_ts <= stamp_out_next;
+    end
+  end
+
+  a_stamp_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !stamp_enable |-> stamp_pending_next == stamp_pending && stamp_out_next == gmii_rx_ts);
 
   // Map the entry to GMII
   always_comb begin
@@ -395,7 +424,6 @@ module pcs_rx_read
       gmii_rx_dv <= 1'b0;
       gmii_rx_er <= 1'b0;
       gmii_rx_ce <= 1'b0;
-      gmii_rx_ts <= 32'd0;
       frame_byte <= 1'b0;
       frame_end <= 1'b0;
       frame_bad <= 1'b0;
@@ -405,9 +433,6 @@ module pcs_rx_read
       gmii_rx_dv <= dv_next;
       gmii_rx_er <= er_next;
       gmii_rx_ce <= entry_ce;
-      if (sfd_now) begin
-        gmii_rx_ts <= stamp_pending;
-      end
       frame_byte <= frame_entry && sfd_seen && !frame_close;
       frame_end <= cut_now || frame_close;
       frame_bad <= cut_now || frame_error || frame_error_entry;

@@ -6,6 +6,7 @@ module pcs_tx_port
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  txd,
   input  logic        tx_en,
   input  logic        tx_er,
@@ -41,6 +42,8 @@ module pcs_tx_port
   logic        capture_config;
   logic [31:0] stamp;
   logic        stamp_hold;
+  logic [31:0] stamp_next;
+  logic        stamp_clk;
   logic        frame_rise;
   logic        odd_start;
   logic [2:0]  stamp_step;
@@ -115,13 +118,26 @@ module pcs_tx_port
   // value sampled with the first byte even when the gap before the frame is one byte
   assign stamp_hold = capture_valid ? capture_en : header_en;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign stamp_next = stamp_hold ? stamp : tx_ts;
+
+  // Gate the stamp's clock while it holds
+  pcs_clock_gate u_stamp_gate (
+    .clk(clk),
+    .enable(!stamp_hold || !rst_n),
+    .test_enable(scan_en),
+    .clk_gated(stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp <= '0;
-    end else if (!stamp_hold) begin
-      stamp <= tx_ts;
+    end else begin
+      stamp <= stamp_next;
     end
   end
+
+  a_stamp_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    stamp_hold |-> stamp_next == stamp);
 
   // Step through the bytes after the start. Steps 3 to 6 carry the stamp. An odd start
   // begins one step earlier, because its first byte gives way to the end of an idle.
