@@ -273,3 +273,68 @@ findings and what the released change does about each.
        stop.
      - ``line_slip`` (status after each recovery, one or two sync losses
        per slip and port); false carrier counts are not checked
+
+Power change (release 1.2)
+--------------------------
+
+The plan's section Power (clock gates on register banks and the skipped
+counter write-back) was reviewed in the same way, from the specification
+and the plan alone, against the cases of a synchronous clear behind a closed
+gate, a gate closed in shift or in the four-state reset check, a counter
+event or register access at a skipped write-back, a gate on the lane clock,
+a stop or slip while a gate closes, and enable timing at both corners. None
+of these showed a fault in the plan. The table gives what did, and what the
+release does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The bank's utilization leaves its band. At release 1.1's 54.4% only
+       about 900 um2 is left below 54.5%, and 67 gate cells with their
+       enable logic add 4,300 to 5,600 um2.
+     - high
+     - No fix in the plan's gates. A fresh implementation of release 1.1
+       routes the bank at 53.0% (fewer repair buffers with the new
+       partition's views), so the gates' area falls inside the band's room.
+       The octet gates were dropped (P3).
+     - utilization check on the release build (``runs/power.rst``)
+   * - P2
+     - The bank's gates get no equivalence proof, because the skipped
+       write-back changes a memory pin and a check against release 1.1 then
+       fails at the bank.
+     - medium
+     - Each level's netlist is proved equal to its own RTL with the gates
+       replaced by wires, and the skip is proved by a property check.
+     - equivalence and property runs (``runs/power.rst``)
+   * - P3
+     - The accumulator gates of the receive and transmit octet counters
+       never close while one of their eight ports carries traffic, so they
+       cost a gate's load and save nothing.
+     - low
+     - Indices 0 and 1 stay on the free clock: 60 accumulator gates, not 64.
+     - ``workload`` power run
+   * - P4
+     - The plan said that the gate's enable is latched while the clock is
+       low. The kit's latch is open while the clock is low and holds while
+       it is high.
+     - low
+     - The plan's wording is corrected.
+     - none needed
+   * - P5
+     - The 10% targets were stated, not derived. With every gated register
+       stopped a partition saves at most 7.0 mW against the 4.84 mW needed,
+       and on a lane that sends only idles the transmit stamp and
+       autonegotiation gates open often.
+     - low
+     - The saving of each gate is taken from how often its enable is open
+       in the workload run, and the power goals stand in each level's
+       sign-off configuration.
+     - ``workload`` power run, goals in ``signoff/pcs_lane.toml`` and
+       ``signoff/pcs_bank.toml``

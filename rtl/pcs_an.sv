@@ -209,10 +209,10 @@ module pcs_an
   end
 
   a_protocol_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    !protocol_enable |-> rx_word_next == rx_word && ability_count_next == ability_count
-                         && ack_count_next == ack_count && idle_count_next == idle_count
-                         && state_next == state && ability_word_next == ability_word
-                         && partner_next == partner && timer_next == timer);
+    protocol_enable || (rx_word_next == rx_word && ability_count_next == ability_count
+                        && ack_count_next == ack_count && idle_count_next == idle_count
+                        && state_next == state && ability_word_next == ability_word
+                        && partner_next == partner && timer_next == timer));
 
   assign event_restart = state_next == RESTART && (state != RESTART || restart);
 

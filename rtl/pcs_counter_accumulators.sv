@@ -16,8 +16,9 @@ module pcs_counter_accumulators
   logic [255:0]          event_q;
   logic [255:0]          selected;
   logic [FAST_WIDTH-1:0] count [256];
-  logic [31:0]           index_enable;
-  logic [31:0]           index_clk;
+  logic [2:0]            visit_class;
+  logic [23:0]           class_enable;
+  logic [23:0]           class_clk;
 
   // Register the events at the bank edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -34,26 +35,26 @@ module pcs_counter_accumulators
     selected[visit] = visit_valid;
   end
 
-  // Gate the clock of each counter index's eight accumulators while none of
-  // them has an event or a visit. The octet counters take an event in nearly
-  // every cycle of traffic, so their accumulators stay on the free clock.
-  for (genvar i = 0; i < 32; i++) begin : g_index
-    logic [7:0] index_events;
+  // Gate the clock of each port's accumulators of one class while none of them
+  // has an event or a visit. The octet counters take an event in nearly every
+  // cycle of traffic, so their accumulators stay on the free clock.
+  assign visit_class[0] = visit[4:0] > 5'(STAT_TX_OCTETS) && visit[4:0] <= 5'(STAT_FAST_LAST);
+  assign visit_class[1] = visit[4:0] > 5'(STAT_FAST_LAST) && visit[4:0] <= 5'(STAT_FRAGMENT_LAST);
+  assign visit_class[2] = visit[4:0] > 5'(STAT_FRAGMENT_LAST);
 
-    for (genvar k = 0; k < 8; k++) begin : g_port
-      assign index_events[k] = event_q[32 * k + i];
-    end
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    for (genvar c = 0; c < 3; c++) begin : g_class
+      localparam int FIRST = (c == 0) ? STAT_TX_OCTETS + 1 : (c == 1) ? STAT_FAST_LAST + 1 : STAT_FRAGMENT_LAST + 1;
+      localparam int LAST = (c == 0) ? STAT_FAST_LAST : (c == 1) ? STAT_FRAGMENT_LAST : 31;
 
-    assign index_enable[i] = (|index_events) || (visit_valid && visit[4:0] == 5'(i)) || !rst_n;
+      assign class_enable[3 * p + c] = (|event_q[32 * p + LAST : 32 * p + FIRST])
+                                       || (visit_valid && visit[7:5] == 3'(p) && visit_class[c]) || !rst_n;
 
-    if (i == STAT_RX_OCTETS || i == STAT_TX_OCTETS) begin : g_free
-      assign index_clk[i] = clk;
-    end else begin : g_gated
-      pcs_clock_gate u_index_gate (
+      pcs_clock_gate u_class_gate (
         .clk(clk),
-        .enable(index_enable[i]),
+        .enable(class_enable[3 * p + c]),
         .test_enable(scan_en),
-        .clk_gated(index_clk[i])
+        .clk_gated(class_clk[3 * p + c])
       );
     end
   end
@@ -69,12 +70,20 @@ module pcs_counter_accumulators
     localparam int WIDTH = (INDEX <= STAT_FAST_LAST) ? FAST_WIDTH :
                            (INDEX <= STAT_FRAGMENT_LAST) ? FRAGMENT_WIDTH : ACC_WIDTH;
 
+    localparam bit GATED = INDEX > STAT_TX_OCTETS;
+    localparam int CLASS = (INDEX <= STAT_FAST_LAST) ? 0 : (INDEX <= STAT_FRAGMENT_LAST) ? 1 : 2;
+    localparam int GROUP = 3 * (e / 32) + CLASS;
+
     logic [WIDTH-1:0] acc;
     logic [WIDTH-1:0] acc_next;
+    logic             acc_clk;
+    logic             acc_enable;
 
     assign acc_next = selected[e] ? WIDTH'(event_q[e]) : acc + WIDTH'(event_q[e]);
+    assign acc_clk = GATED ? class_clk[GROUP] : clk;
+    assign acc_enable = GATED ? class_enable[GROUP] : 1'b1;
 
-    always_ff @(posedge index_clk[INDEX] or negedge rst_n) begin
+    always_ff @(posedge acc_clk or negedge rst_n) begin
       if (!rst_n) begin
         acc <= '0;
       end else begin
@@ -82,8 +91,8 @@ module pcs_counter_accumulators
       end
     end
 
-    a_index_gate: assert property (@(posedge clk) disable iff (!rst_n)
-      !index_enable[INDEX] |-> acc_next == acc);
+    a_class_gate: assert property (@(posedge clk) disable iff (!rst_n)
+      acc_enable || acc_next == acc);
 
     assign count[e] = FAST_WIDTH'(acc);
 

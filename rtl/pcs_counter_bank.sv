@@ -145,7 +145,7 @@ module pcs_counter_bank
   end
 
   a_skip_unchanged: assert property (@(posedge clk) disable iff (!rst_n)
-    add_valid && !write_next |-> sum_next == entry_q);
+    !add_valid || write_next || sum_next == entry_q);
 
   // Write back; a read sees the sum that is being written
   assign access_rdata = sum_q;

@@ -208,6 +208,6 @@ module pcs_lane_csr (
   end
 
   a_read_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    !read_enable |-> csr_rdata_next == csr_rdata);
+    read_enable || csr_rdata_next == csr_rdata);
 
 endmodule

@@ -388,7 +388,7 @@ module pcs_rx_read
   end
 
   a_stamp_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    !stamp_enable |-> stamp_pending_next == stamp_pending && stamp_out_next == gmii_rx_ts);
+    stamp_enable || (stamp_pending_next == stamp_pending && stamp_out_next == gmii_rx_ts));
 
   // Map the entry to GMII
   always_comb begin

@@ -137,7 +137,7 @@ module pcs_tx_port
   end
 
   a_stamp_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    stamp_hold |-> stamp_next == stamp);
+    !stamp_hold || stamp_next == stamp);
 
   // Step through the bytes after the start. Steps 3 to 6 carry the stamp. An odd start
   // begins one step earlier, because its first byte gives way to the end of an idle.

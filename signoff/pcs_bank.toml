@@ -107,3 +107,8 @@ reason = "request words, held from before the request level rises until the ackn
 scheme = "qualified"
 from = ["u_reg_bus.bus_rdata"]
 reason = "read data, held while the acknowledge level stays high"
+
+# Workload power at the typical corner, 10% below release 1.1 (48.24 and 241.82 mW)
+[[goal]]
+figure = "power_mw"
+max = 217.6

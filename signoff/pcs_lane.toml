@@ -154,3 +154,8 @@ reason = "lock status of the CDR, an outside pin with no clock"
 what = "unread_input"
 names = ["csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the bank's register bus is 32 bits wide and the widest lane register (LINK_TIMER) holds 18"
+
+# Workload power at the typical corner, 10% below release 1.1 (48.24 and 241.82 mW)
+[[goal]]
+figure = "power_mw"
+max = 43.4

@@ -192,3 +192,83 @@ check-stop-restart-record-bad:
 			|| { echo "check-stop-restart-record-bad: FAIL, no line matches: $$pattern"; exit 1; }; \
 	done < $(STOP_RESTART_BAD)/expected.txt; \
 	echo "check-stop-restart-record-bad: PASS, the script refused the bad logs"
+
+# Clock gate assertions. Sign-off's bench runs leave the design's assertions out, so every
+# run of the bench is repeated in the four-state simulator, which checks them. The bad case
+# drops the take from the receive stamp queue's gate enable, which the queue's assertion
+# must catch.
+GATE_CHECK_DIR := $(CHECKS_DIR)/gate_assertions
+GATE_CHECK_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_CHECK_BENCH := model/pcs_model_pkg.sv tb/pcs_bank_tb.sv
+GATE_CHECK_BAD := tests/cases/gate_assertion_bad/pcs_rx_stamp.sv
+
+.PHONY: check-gate-assertions check-gate-assertions-bad
+
+# Run one bench run in the shell variable run (plusargs joined by commas): file list, expected
+# outcome
+define gate_check_run
+	name=$$(echo "$$run" | tr -d '+' | tr ',=' '__'); \
+	log=$(GATE_CHECK_DIR)/$(1)_$$name.log; \
+	echo "gate_assertions: $(1) $$run"; \
+	$(call four_state_sim,$(GATE_CHECK_DIR)/$(1).f,pcs_bank_tb,1,--timescale 1ns/1ps $$(echo $$run | tr ',' ' '),$$log); \
+	status=$$?; \
+	failures=$$(grep -c "concurrent assertion failed" $$log); \
+	passed=$$(grep -c "^BENCH PASS" $$log); \
+	echo "gate_assertions: $(1) $$run: exit $$status, $$failures assertion failures, $$passed bench pass lines"; \
+	if [ "$(2)" = pass ]; then \
+		if [ $$status -ne 0 ] || [ $$failures -ne 0 ] || [ $$passed -ne 1 ]; then \
+			grep -m 5 "ERROR" $$log; echo "check-gate-assertions: FAIL"; exit 1; \
+		fi; \
+	else \
+		if [ $$failures -eq 0 ]; then echo "check-gate-assertions-bad: FAIL, the broken enable went unseen"; exit 1; fi; \
+		grep -m 1 "concurrent assertion failed" $$log; \
+	fi
+endef
+
+check-gate-assertions:
+	@mkdir -p $(GATE_CHECK_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(BANK_FILES) tests/reset_x/kit_cells.sv $(CHECK_SRAM_MODELS) \
+		$(GATE_CHECK_BENCH) > $(GATE_CHECK_DIR)/rtl.f
+	@test -n "$(GATE_CHECK_RUNS)" || { echo "check-gate-assertions: FAIL, no bench runs in design.json"; exit 1; }
+	@for run in $(GATE_CHECK_RUNS); do \
+		$(call gate_check_run,rtl,pass); \
+	done
+	@echo "check-gate-assertions: PASS, $(words $(GATE_CHECK_RUNS)) runs with every assertion held"
+
+check-gate-assertions-bad:
+	@mkdir -p $(GATE_CHECK_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(subst rtl/pcs_rx_stamp.sv,$(GATE_CHECK_BAD),$(BANK_FILES)) \
+		tests/reset_x/kit_cells.sv $(CHECK_SRAM_MODELS) $(GATE_CHECK_BENCH) > $(GATE_CHECK_DIR)/bad.f
+	@grep -qx "$(GATE_CHECK_BAD)" $(GATE_CHECK_DIR)/bad.f || { echo "check-gate-assertions-bad: FAIL, no file to replace"; exit 1; }
+	@run=+test=speeds_stamps,+seed=1; \
+	$(call gate_check_run,bad,fail)
+	@echo "check-gate-assertions-bad: PASS, the broken enable was caught"
+
+# Property check of the counter write-back skip and the accumulator gates. The bad case leaves
+# the clear out of the write-back rule, which the proof must refuse.
+FORMAL_DIR := $(CHECKS_DIR)/formal
+
+.PHONY: check-counter-skip check-counter-skip-bad
+
+define counter_skip_proof
+	@rm -rf $(FORMAL_DIR)/$(1) && mkdir -p $(FORMAL_DIR)
+	@sed -e 's|@BANK@|$(abspath $(2))|' -e 's|^\([a-z_]*\.sv\) \([a-z]\)|\1 $(CURDIR)/\2|' tests/formal/counter_skip.sby \
+		> $(FORMAL_DIR)/$(1).sby
+	@echo "counter_skip: proving $(1) with $(2), log in $(FORMAL_DIR)/$(1).log"
+	@cd $(FORMAL_DIR) && timeout 600 sby -f $(1).sby > $(1).log 2>&1; \
+	status=$$?; grep "summary: \|DONE" $(1).log | tail -3; \
+	if [ "$(3)" = pass ]; then \
+		if [ $$status -eq 0 ] && grep -q "DONE (PASS" $(1).log; then echo "check-counter-skip: PASS"; \
+		else echo "check-counter-skip: FAIL (exit $$status)"; exit 1; fi; \
+	else \
+		if [ $$status -ne 0 ] && grep -q "DONE (FAIL" $(1).log && grep -q "a_skip_unchanged" $(1).log; then \
+			echo "check-counter-skip-bad: PASS, the proof refused the broken rule"; \
+		else echo "check-counter-skip-bad: FAIL, the broken rule was not refused (exit $$status)"; exit 1; fi; \
+	fi
+endef
+
+check-counter-skip:
+	$(call counter_skip_proof,counter_skip,rtl/pcs_counter_bank.sv,pass)
+
+check-counter-skip-bad:
+	$(call counter_skip_proof,counter_skip_bad,tests/cases/counter_skip_bad/pcs_counter_bank.sv,fail)

@@ -79,7 +79,8 @@ set edge_margin 30.0
 set core_margin_x 4.8
 set core_margin_y 3.78
 set channel 30.0
-set core_size {}
+# Hold release 1.1's die, which the clock gates' cells would otherwise widen by a few sites
+set core_size {1809.60 3008.88}
 
 # Floorplan: partitions, north to south
 set partition_halo_east 5.0

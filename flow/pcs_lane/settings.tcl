@@ -60,7 +60,8 @@ set aspect_ratio 2.0
 set growth_allowance 0.12
 set core_margin_x 9.6
 set core_margin_y 7.56
-set core_size {}
+# Hold release 1.1's outline, so that the partition's LEF and the bank's floorplan stay
+set core_size {1398.72 699.30}
 
 # Floorplan: buffer SRAMs
 set macro_gap 20.0
