@@ -55,11 +55,9 @@ acc-width-counts: $(LANE_NETLIST)
 	$(PYTHON) scripts/count_cells.py --lane $(LANE_NETLIST) \
 		$(foreach width,$(ACC_WIDTHS),--bank $(SYNTH_DIR)/acc_width/$(width)/pcs_bank.v --label ACC_WIDTH=$(width))
 
-# Prove a partition netlist equal to the RTL. The checker refuses inputs in its working folder
-# and paths through links, so it runs in the real folder with its inputs one level below.
-EQUIV_LANE_NETLIST ?= $(LANE_NETLIST)
-EQUIV_LANE_STAGES ?= $(SYNTH_DIR)/pcs_lane/stages
-EQUIV_LANE_DIR ?= $(SYNTH_DIR)/pcs_lane/equiv
+# Prove a netlist equal to a reference written from RTL: level, netlist, reference files, job
+# template, folder, black boxes. The hints are the level's synthesis stages. The checker refuses inputs in its working folder and paths
+# through links, so it runs in the real folder with its inputs one level below.
 EQUIV_REGISTERS ?= free
 EQUIV_WALL_S ?= 3600
 empty :=
@@ -67,16 +65,44 @@ space := $(empty) $(empty)
 comma := ,
 EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),'$(lib)'))
 
-equiv-lane: $(EQUIV_LANE_NETLIST)
-	rm -rf $(EQUIV_LANE_DIR) && mkdir -p $(EQUIV_LANE_DIR)/in
-	$(GATESYN) ref --top pcs_lane --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
-		--remove-port scan_out --findings $(EQUIV_LANE_DIR)/in/ref.findings -o $(EQUIV_LANE_DIR)/in/ref.v $(LANE_FILES) \
-		> $(EQUIV_LANE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_LANE_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/eqcheck/remove_ports.py $(EQUIV_LANE_NETLIST) $(EQUIV_LANE_DIR)/in/netlist.v pcs_lane scan_out
-	cp -r $(EQUIV_LANE_STAGES) $(EQUIV_LANE_DIR)/in/stages
+define equiv_run
+	rm -rf $(5) && mkdir -p $(5)/in
+	$(GATESYN) ref --top $(1) --lib $(STDCELL_SLOW_LIB) $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) \
+		$(foreach box,$(6),--blackbox $(box)) --remove-port scan_out --findings $(5)/in/ref.findings \
+		-o $(5)/in/ref.v $(3) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/remove_ports.py $(2) $(5)/in/netlist.v $(1) scan_out
+	cp -r $(SYNTH_DIR)/$(1)/stages $(5)/in/stages
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@REGISTERS@|$(EQUIV_REGISTERS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' \
-		tools/eqcheck/pcs_lane.yaml > $(EQUIV_LANE_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_LANE_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		$(4) > $(5)/job.yaml
+	cd "$$(realpath $(5))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; tail -3 eqcheck.out; \
-		if [ $$status -ne 0 ]; then echo "equiv-lane: FAIL (exit $$status)"; exit 1; fi; \
-		echo "equiv-lane: PASS"
+		if [ $$status -ne 0 ]; then echo "$@: FAIL (exit $$status)"; exit 1; fi; \
+		echo "$@: PASS"
+endef
+
+# Prove a partition netlist equal to the RTL
+EQUIV_LANE_NETLIST ?= $(LANE_NETLIST)
+EQUIV_LANE_DIR ?= $(SYNTH_DIR)/pcs_lane/equiv
+
+equiv-lane: $(EQUIV_LANE_NETLIST)
+	$(call equiv_run,pcs_lane,$(EQUIV_LANE_NETLIST),$(LANE_FILES),tools/eqcheck/pcs_lane.yaml,$(EQUIV_LANE_DIR),)
+
+# Prove that the clock gates change no register. The partition is compared with release 1.1's
+# RTL, taken from its commit, which has the stop gate and no other. The bank is compared with
+# its own RTL in which every gate is a wire, since its counter write-back changed too.
+EQUIV_BASE_COMMIT ?= 3e193b6
+EQUIV_BASE_DIR := $(SYNTH_DIR)/release_1_1
+EQUIV_WIRE_GATE := tests/equiv/pcs_clock_gate_wire.sv
+
+$(EQUIV_BASE_DIR)/rtl.txt:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(EQUIV_BASE_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
+	cd $(@D) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pcs_lane.json"))["files"]))' > rtl.txt
+
+equiv-lane-gates: $(LANE_NETLIST) $(EQUIV_BASE_DIR)/rtl.txt
+	$(call equiv_run,pcs_lane,$(LANE_NETLIST),$(addprefix $(EQUIV_BASE_DIR)/,$(shell cat $(EQUIV_BASE_DIR)/rtl.txt)),tools/eqcheck/pcs_lane_gates.yaml,$(SYNTH_DIR)/pcs_lane/equiv_gates,)
+
+equiv-bank-gates: $(BANK_NETLIST) $(EQUIV_WIRE_GATE)
+	$(call equiv_run,pcs_bank,$(BANK_NETLIST),$(subst rtl/pcs_clock_gate.sv,$(EQUIV_WIRE_GATE),$(BANK_FILES)),tools/eqcheck/pcs_bank.yaml,$(SYNTH_DIR)/pcs_bank/equiv_gates,pcs_lane)
+
+.PHONY: equiv-lane-gates equiv-bank-gates
