@@ -303,7 +303,7 @@ release does about each.
      - No fix in the plan's gates. A fresh implementation of release 1.1
        routes the bank at 53.0% (fewer repair buffers with the new
        partition's views), so the gates' area falls inside the band's room.
-       The octet gates were dropped (P3).
+       The octet gates were dropped (P3), and the bank has 51 gates.
      - utilization check on the release build (``runs/power.rst``)
    * - P2
      - The bank's gates get no equivalence proof, because the skipped
@@ -318,7 +318,9 @@ release does about each.
        never close while one of their eight ports carries traffic, so they
        cost a gate's load and save nothing.
      - low
-     - Indices 0 and 1 stay on the free clock: 60 accumulator gates, not 64.
+     - Indices 0 and 1 stay on the free clock. The other accumulators are
+       gated by port and class (48 gates), which also keeps each gate's
+       registers together.
      - ``workload`` power run
    * - P4
      - The plan said that the gate's enable is latched while the clock is

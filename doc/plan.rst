@@ -475,11 +475,11 @@ leaf that it adds cost about as much as they save.
      - 32
      - a read is pending or acknowledged
    * - accumulators (``u_counter_bank0/1.u_accumulators``)
-     - the accumulators of one counter index in the bank's eight ports, for
-       every index but the two octet counters
-     - 60 at the bank
+     - the accumulators of one port and one counter class (fast, fragment,
+       frame), the two octet counters left out
+     - 48 at the bank
      - 3,008
-     - an event of one of the eight, or a visit of one of them
+     - an event of one of them, or a visit of one of them
    * - register request (``u_reg_slave``, ``reg_clk``)
      - request address, data and direction, read data
      - 1 at the bank
@@ -492,7 +492,7 @@ leaf that it adds cost about as much as they save.
      - a request is passed on, or read data is taken
 
 A partition gets 18 gates in front of 1,321 of its 3,409 registers, and the
-bank 63 gates in front of 3,170 of its 4,372. Not gated are the registers
+bank 51 gates in front of 3,170 of its 4,372. Not gated are the registers
 that load in nearly every cycle of traffic (the receive and transmit
 pipelines, the buffer pointers, the frame length counters, the event
 registers ``stat_event`` and ``event_q``, and the time of day), the lane
@@ -500,9 +500,12 @@ clock's registers, which the stop gate already stops as a whole, the
 synchronizers, and the registers that must clear themselves in the next
 cycle (``an_restart``, acknowledges), because a pulse behind a closed gate
 would never end. The accumulators of the receive and transmit octet counters
-(indices 0 and 1) are not gated either. One busy port of the eight opens such
-a gate in nearly every cycle of traffic, so it would save nothing while
-adding a gate's load to the clock.
+(indices 0 and 1) are not gated either, because a port in traffic counts an
+octet in nearly every cycle. The other accumulators are gated by port and
+class, not by counter index, so that the registers behind a gate lie
+together: one index's accumulators of eight ports are spread over the bank's
+strip, and a gate for them needed a tree across it. A class's visits open its
+gate for 8, 6 or 16 cycles of every 256.
 
 The placer puts each gate beside its registers, since its output net joins
 only them before the tree is built. Clock tree synthesis builds a subtree

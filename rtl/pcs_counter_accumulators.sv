@@ -16,9 +16,6 @@ module pcs_counter_accumulators
   logic [255:0]          event_q;
   logic [255:0]          selected;
   logic [FAST_WIDTH-1:0] count [256];
-  logic [2:0]            visit_class;
-  logic [23:0]           class_enable;
-  logic [23:0]           class_clk;
 
   // Register the events at the bank edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,30 +32,6 @@ module pcs_counter_accumulators
     selected[visit] = visit_valid;
   end
 
-  // Gate the clock of each port's accumulators of one class while none of them
-  // has an event or a visit. The octet counters take an event in nearly every
-  // cycle of traffic, so their accumulators stay on the free clock.
-  assign visit_class[0] = visit[4:0] > 5'(STAT_TX_OCTETS) && visit[4:0] <= 5'(STAT_FAST_LAST);
-  assign visit_class[1] = visit[4:0] > 5'(STAT_FAST_LAST) && visit[4:0] <= 5'(STAT_FRAGMENT_LAST);
-  assign visit_class[2] = visit[4:0] > 5'(STAT_FRAGMENT_LAST);
-
-  for (genvar p = 0; p < 8; p++) begin : g_port
-    for (genvar c = 0; c < 3; c++) begin : g_class
-      localparam int FIRST = (c == 0) ? STAT_TX_OCTETS + 1 : (c == 1) ? STAT_FAST_LAST + 1 : STAT_FRAGMENT_LAST + 1;
-      localparam int LAST = (c == 0) ? STAT_FAST_LAST : (c == 1) ? STAT_FRAGMENT_LAST : 31;
-
-      assign class_enable[3 * p + c] = (|event_q[32 * p + LAST : 32 * p + FIRST])
-                                       || (visit_valid && visit[7:5] == 3'(p) && visit_class[c]) || !rst_n;
-
-      pcs_clock_gate u_class_gate (
-        .clk(clk),
-        .enable(class_enable[3 * p + c]),
-        .test_enable(scan_en),
-        .clk_gated(class_clk[3 * p + c])
-      );
-    end
-  end
-
   // One accumulator an entry, sized by the class of its counter index.
   // An entry is visited every 256 cycles and restarts from the event of its
   // visit cycle, so between two visits it holds the events of 256 cycles:
@@ -70,18 +43,28 @@ module pcs_counter_accumulators
     localparam int WIDTH = (INDEX <= STAT_FAST_LAST) ? FAST_WIDTH :
                            (INDEX <= STAT_FRAGMENT_LAST) ? FRAGMENT_WIDTH : ACC_WIDTH;
 
-    localparam bit GATED = INDEX > STAT_TX_OCTETS;
-    localparam int CLASS = (INDEX <= STAT_FAST_LAST) ? 0 : (INDEX <= STAT_FRAGMENT_LAST) ? 1 : 2;
-    localparam int GROUP = 3 * (e / 32) + CLASS;
-
     logic [WIDTH-1:0] acc;
     logic [WIDTH-1:0] acc_next;
     logic             acc_clk;
     logic             acc_enable;
 
     assign acc_next = selected[e] ? WIDTH'(event_q[e]) : acc + WIDTH'(event_q[e]);
-    assign acc_clk = GATED ? class_clk[GROUP] : clk;
-    assign acc_enable = GATED ? class_enable[GROUP] : 1'b1;
+    assign acc_enable = event_q[e] || selected[e] || !rst_n;
+
+    // Gate an accumulator of eight registers or fewer while it has no event and
+    // no visit. Its gate then drives the registers in place of the tree's leaf
+    // buffer and adds no level to the tree. The fast class's nine registers
+    // would need a buffer behind the gate, so they stay on the free clock.
+    if (WIDTH <= 8) begin : g_gated
+      pcs_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(acc_enable),
+        .test_enable(scan_en),
+        .clk_gated(acc_clk)
+      );
+    end else begin : g_free
+      assign acc_clk = clk;
+    end
 
     always_ff @(posedge acc_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -91,7 +74,7 @@ module pcs_counter_accumulators
       end
     end
 
-    a_class_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    a_entry_gate: assert property (@(posedge clk) disable iff (!rst_n)
       acc_enable || acc_next == acc);
 
     assign count[e] = FAST_WIDTH'(acc);

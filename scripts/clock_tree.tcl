@@ -40,6 +40,46 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "clock_tree: [llength $sinks] register and macro clock pins"
 
+# Find the power gate in front of a sink, through the tree's buffers and inverters. The
+# lanes' stop gates are part of every lane clock's root, so they count as none.
+proc sink_gate {pin} {
+    set current $pin
+    for {set step 0} {$step < 64} {incr step} {
+        set net [get_nets -quiet -of_objects $current]
+        if {$net eq ""} {
+            return ""
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $drivers]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_slgcp* $master]} {
+            if {[string match *u_stop_gate* [get_full_name $cell]]} {
+                return ""
+            }
+            return [get_full_name $cell]
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return ""
+        }
+        set current [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    error "no end to the clock path of [get_full_name $pin]"
+}
+
+set gated {}
+set gates {}
+foreach pin $sinks {
+    set gate [sink_gate $pin]
+    if {$gate ne ""} {
+        dict set gated [get_full_name $pin] $gate
+        dict set gates $gate 1
+    }
+}
+puts "clock_tree: [dict size $gated] sinks behind [dict size $gates] clock gates"
+
 # Read the late arrival of each clock's rising edge at every sink and corner
 set arrivals {}
 foreach corner $corners {
@@ -78,6 +118,27 @@ foreach {clock limit} $limits {
             $clock $corner [llength $sorted] $latest $insertion_limit $skew $skew_limit $verdict]
         puts "clock_tree: $line"
         puts $table "$line\n    latest $last_pin\n    earliest $first_pin"
+
+        # Split the sinks into those behind a power gate and the free ones
+        set split {}
+        foreach item $sorted {
+            dict lappend split [expr {[dict exists $gated [lindex $item 1]] ? "gated" : "free"}] [lindex $item 0]
+        }
+        set ranges {}
+        foreach kind {gated free} {
+            if {[dict exists $split $kind]} {
+                set values [dict get $split $kind]
+                lappend ranges [format "%s %d from %.3f to %.3f" $kind [llength $values] \
+                    [lindex $values 0] [lindex $values end]]
+            }
+        }
+        if {[dict exists $split gated] && [dict exists $split free]} {
+            set gated_mean [expr {[tcl::mathop::+ {*}[dict get $split gated]] / [llength [dict get $split gated]]}]
+            set free_mean [expr {[tcl::mathop::+ {*}[dict get $split free]] / [llength [dict get $split free]]}]
+            lappend ranges [format "mean gated less free %.3f" [expr {$gated_mean - $free_mean}]]
+        }
+        puts "clock_tree: $clock $corner [join $ranges {, }]"
+        puts $table "    [join $ranges {, }]"
     }
 }
 close $table

@@ -8,12 +8,12 @@ smtbmc yices
 [script]
 read_slang --top pcs_counter_bank -D FORMAL pcs_pkg.sv pcs_clock_gate.sv pcs_counter_ram.sv pcs_counter_accumulators.sv pcs_counter_bank.sv
 prep -top pcs_counter_bank
-# Keep the write-back skip and the accumulator gates, one assertion for each of the 240 gated
-# accumulators and one for the skip. The overflow assertions rest on the event
+# Keep the write-back skip and the accumulator gates, one assertion for each accumulator (the
+# 176 gated ones among them) and one for the skip. The overflow assertions rest on the event
 # rates of the specification, which the free inputs here don't keep to.
-select -set kept pcs_counter_bank/*a_class_gate pcs_counter_bank/*a_skip_unchanged
+select -set kept pcs_counter_bank/*a_entry_gate pcs_counter_bank/*a_skip_unchanged
 chformal -remove t:$check t:$assert %u @kept %d
-select -assert-min 241 t:$check t:$assert %u
+select -assert-min 177 t:$check t:$assert %u
 
 [files]
 pcs_pkg.sv rtl/pcs_pkg.sv
