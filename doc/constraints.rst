@@ -246,6 +246,20 @@ An asynchronous input or a crossing between unrelated clocks keeps a bound
      - 8.0
      - no functional data; at the partition the bound is set once the chains are stitched
 
+Clock gates
+-----------
+
+The clock gates of release 1.2 (``pcs_clock_gate``, the kit's
+``sg13g2_slgcp_1``) need no constraint of their own. The timer takes the
+cell's setup and hold checks of ``GATE`` against the rising edge at ``CLK``
+from Liberty, so every enable path is timed as a register's data path is, in
+``func`` at the slow and fast corners, in the partition, at the bank and flat
+through both. The gate's ``CLK`` is earlier than its registers' clock pins by
+the gate and the wire behind it, which the enable path loses. In ``shift``
+``scan_en`` is 1 by case analysis, so every gate is open and its enable is
+not timed, and the gated registers shift on the same edges as the free ones.
+The enables' slack is in ``runs/power.rst``.
+
 Scan shift
 ----------
 

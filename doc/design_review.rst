@@ -300,28 +300,27 @@ release does about each.
        about 900 um2 is left below 54.5%, and 67 gate cells with their
        enable logic add 4,300 to 5,600 um2.
      - high
-     - No fix in the plan's gates. A fresh implementation of release 1.1
-       routes the bank at 53.0% (fewer repair buffers with the new
-       partition's views), so the gates' area falls inside the band's room.
-       The octet gates were dropped (P3), and the bank has 51 gates.
-     - utilization check on the release build (``runs/power.rst``)
+     - The bank gets no clock gate. Three trial layouts with gated
+       accumulators took 56 to 59% (mostly hold buffers behind a later
+       tree), and a fresh layout of release 1.1 takes 53.0%, so the band is
+       missed either way (``signoff/pending``).
+     - utilization check, trial layouts in ``runs/power.rst``
    * - P2
      - The bank's gates get no equivalence proof, because the skipped
        write-back changes a memory pin and a check against release 1.1 then
        fails at the bank.
      - medium
-     - Each level's netlist is proved equal to its own RTL with the gates
-       replaced by wires, and the skip is proved by a property check.
-     - equivalence and property runs (``runs/power.rst``)
+     - The bank has no gate. The partition's netlist is proved equal to
+       release 1.1's RTL from a reset, and the skip by a property check.
+     - ``equiv-lane-gates``, ``check-counter-skip``
    * - P3
      - The accumulator gates of the receive and transmit octet counters
        never close while one of their eight ports carries traffic, so they
        cost a gate's load and save nothing.
      - low
-     - Indices 0 and 1 stay on the free clock. The other accumulators are
-       gated by port and class (48 gates), which also keeps each gate's
-       registers together.
-     - ``workload`` power run
+     - The octet accumulators were left free in the trial layouts, and the
+       bank has no gate in the release.
+     - trial layouts in ``runs/power.rst``
    * - P4
      - The plan said that the gate's enable is latched while the clock is
        low. The kit's latch is open while the clock is low and holds while

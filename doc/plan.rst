@@ -407,8 +407,8 @@ partition's 3,409 registers takes every edge. The four elastic buffers take
 16.5 mW and the clock trees 6.7 mW. The bank's own logic takes 48.9 mW, of
 which 17.7 mW are the 3,296 accumulator registers and 14.9 mW the two
 counter banks. Release 1.2 cuts this by clock gates on register banks that
-hold their value for most cycles, and by writing a counter entry back only
-when its sum changes. The targets are 43.4 mW a partition and 217.6 mW for
+hold their value for most cycles in the partitions, and by writing a
+counter entry back only when its sum changes. The targets are 43.4 mW a partition and 217.6 mW for
 the bank, each 10% below release 1.1.
 
 Clock gates
@@ -474,38 +474,29 @@ leaf that it adds cost about as much as they save.
      - 1 a partition
      - 32
      - a read is pending or acknowledged
-   * - accumulators (``u_counter_bank0/1.u_accumulators``)
-     - the accumulators of one port and one counter class (fast, fragment,
-       frame), the two octet counters left out
-     - 48 at the bank
-     - 3,008
-     - an event of one of them, or a visit of one of them
-   * - register request (``u_reg_slave``, ``reg_clk``)
-     - request address, data and direction, read data
-     - 1 at the bank
-     - 81
-     - a request is taken or its read data returns
-   * - register bus (``u_reg_core``, ``u_reg_bus``)
-     - bus address, data and direction, bus read data
-     - 2 at the bank
-     - 81
-     - a request is passed on, or read data is taken
 
-A partition gets 18 gates in front of 1,321 of its 3,409 registers, and the
-bank 51 gates in front of 3,170 of its 4,372. Not gated are the registers
-that load in nearly every cycle of traffic (the receive and transmit
-pipelines, the buffer pointers, the frame length counters, the event
-registers ``stat_event`` and ``event_q``, and the time of day), the lane
+A partition gets 18 gates in front of 1,321 of its 3,409 registers. Not
+gated are the registers that load in nearly every cycle of traffic (the
+receive and transmit pipelines, the buffer pointers, the frame length
+counters, the event registers ``stat_event`` and the time of day), the lane
 clock's registers, which the stop gate already stops as a whole, the
 synchronizers, and the registers that must clear themselves in the next
 cycle (``an_restart``, acknowledges), because a pulse behind a closed gate
-would never end. The accumulators of the receive and transmit octet counters
-(indices 0 and 1) are not gated either, because a port in traffic counts an
-octet in nearly every cycle. The other accumulators are gated by port and
-class, not by counter index, so that the registers behind a gate lie
-together: one index's accumulators of eight ports are spread over the bank's
-strip, and a gate for them needed a tree across it. A class's visits open its
-gate for 8, 6 or 16 cycles of every 256.
+would never end.
+
+The bank gets no clock gate. Its accumulators (3,296 registers, 17.7 mW)
+and its register port were gated in three trial layouts, by counter index
+across eight ports (60 gates), by port and counter class (48 gates) and by
+accumulator (352 gates, each gate driving its five or six registers in
+place of a leaf buffer). The kit's only gate cell with a test enable has the
+drive of the smallest buffer, so every gated branch needed buffers behind
+its gate, and the tree builder delayed every other register of the bank to
+match, by about 1 ns at the slow corner. The partitions' event paths and the
+bank's ports, whose budgets count from the registers' mean clock arrival,
+then took 3,000 to 4,000 hold buffers, and the bank's utilization rose to
+56 to 59% against its 54% (``runs/power.rst``). The bank's top power fell
+from 48.9 mW to about 20 mW in those layouts, so about 20 mW more could be
+had with a stronger gate cell or a hand-built tree behind the gates.
 
 The placer puts each gate beside its registers, since its output net joins
 only them before the tree is built. Clock tree synthesis builds a subtree
@@ -539,10 +530,10 @@ access, so they are not changed.
 Checks
 ~~~~~~
 
-- The equivalence checker proves each level's synthesized netlist equal to
-  the same RTL with every new gate replaced by a wire, which shows that no
-  gate changes what a register holds, and the partition's netlist equal to
-  release 1.1's RTL. Its reports list the registers proved.
+- The equivalence checker proves the partition's synthesized netlist equal
+  to release 1.1's RTL from a reset, register by register, which shows that
+  no gate changes what a register holds. Sign-off's own checks prove each
+  level's netlists equal to its RTL.
 - A property check proves that a counter write-back is skipped only after the
   first sweep, with a zero accumulator and no clear served, and that the sum
   then equals the entry.

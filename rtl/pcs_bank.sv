@@ -115,7 +115,6 @@ module pcs_bank #(
   pcs_reg_slave u_reg_slave (
     .clk(reg_root),
     .rst_n(reg_rst_sync_n),
-    .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -134,7 +133,6 @@ module pcs_bank #(
   pcs_reg_core u_reg_core (
     .clk(core_root),
     .rst_n(core_rst_sync_n),
-    .scan_en(scan_en),
     .req_level(req_level),
     .req_write(req_write),
     .req_addr(req_addr),
@@ -151,7 +149,6 @@ module pcs_bank #(
   pcs_reg_bus u_reg_bus (
     .clk(core_root),
     .rst_n(core_rst_sync_n),
-    .scan_en(scan_en),
     .bus_req(bus_req),
     .bus_write(bus_write),
     .bus_addr(bus_addr),
@@ -186,7 +183,6 @@ module pcs_bank #(
   ) u_counter_bank0 (
     .clk(core_root),
     .rst_n(core_rst_sync_n),
-    .scan_en(scan_en),
     .stat_event(stat_event[255:0]),
     .access_req(counter_req[0]),
     .access_write(counter_write),
@@ -201,7 +197,6 @@ module pcs_bank #(
   ) u_counter_bank1 (
     .clk(core_root),
     .rst_n(core_rst_sync_n),
-    .scan_en(scan_en),
     .stat_event(stat_event[511:256]),
     .access_req(counter_req[1]),
     .access_write(counter_write),

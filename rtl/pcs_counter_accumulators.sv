@@ -6,7 +6,6 @@ module pcs_counter_accumulators
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
   input  logic [255:0]          stat_event,
   input  logic                  visit_valid,
   input  logic [7:0]            visit,
@@ -44,38 +43,16 @@ module pcs_counter_accumulators
                            (INDEX <= STAT_FRAGMENT_LAST) ? FRAGMENT_WIDTH : ACC_WIDTH;
 
     logic [WIDTH-1:0] acc;
-    logic [WIDTH-1:0] acc_next;
-    logic             acc_clk;
-    logic             acc_enable;
 
-    assign acc_next = selected[e] ? WIDTH'(event_q[e]) : acc + WIDTH'(event_q[e]);
-    assign acc_enable = event_q[e] || selected[e] || !rst_n;
-
-    // Gate an accumulator of eight registers or fewer while it has no event and
-    // no visit. Its gate then drives the registers in place of the tree's leaf
-    // buffer and adds no level to the tree. The fast class's nine registers
-    // would need a buffer behind the gate, so they stay on the free clock.
-    if (WIDTH <= 8) begin : g_gated
-      pcs_clock_gate u_entry_gate (
-        .clk(clk),
-        .enable(acc_enable),
-        .test_enable(scan_en),
-        .clk_gated(acc_clk)
-      );
-    end else begin : g_free
-      assign acc_clk = clk;
-    end
-
-    always_ff @(posedge acc_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         acc <= '0;
+      end else if (selected[e]) begin
+        acc <= WIDTH'(event_q[e]);
       end else begin
-        acc <= acc_next;
+        acc <= acc + WIDTH'(event_q[e]);
       end
     end
-
-    a_entry_gate: assert property (@(posedge clk) disable iff (!rst_n)
-      acc_enable || acc_next == acc);
 
     assign count[e] = FAST_WIDTH'(acc);
 

@@ -2,7 +2,6 @@
 module pcs_reg_bus (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         bus_req,
   input  logic         bus_write,
   input  logic [15:0]  bus_addr,
@@ -34,7 +33,6 @@ module pcs_reg_bus (
   logic        source_ack;
   logic [31:0] source_rdata;
   logic        counter_wait;
-  logic        answer_clk;
 
   assign counters_ready = &counter_done;
 
@@ -95,25 +93,13 @@ module pcs_reg_bus (
     if (!rst_n) begin
       counter_wait <= 1'b0;
       bus_ack <= 1'b0;
+      bus_rdata <= '0;
     end else begin
       counter_wait <= (counter_wait || (|counter_ack)) && !counters_ready;
       bus_ack <= (source_ack && (counters_ready || !(|counter_ack))) || (counter_wait && counters_ready);
-    end
-  end
-
-  // Gate the read data's clock between answers
-  pcs_clock_gate u_answer_gate (
-    .clk(clk),
-    .enable(source_ack || !rst_n),
-    .test_enable(scan_en),
-    .clk_gated(answer_clk)
-  );
-
-  always_ff @(posedge answer_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_rdata <= '0;
-    end else if (source_ack) begin
-      bus_rdata <= source_rdata;
+      if (source_ack) begin
+        bus_rdata <= source_rdata;
+      end
     end
   end
 

@@ -2,7 +2,6 @@
 module pcs_reg_core (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        req_level,
   input  logic        req_write,
   input  logic [15:0] req_addr,
@@ -26,8 +25,6 @@ module pcs_reg_core (
   state_t     state;
   logic [1:0] settle;
   logic       req_sync;
-  logic       take_request;
-  logic       request_clk;
 
   pcs_sync_cell u_req_sync (
     .clk(clk),
@@ -40,8 +37,6 @@ module pcs_reg_core (
   // once it is seen, and issued only if it is still high in a sample taken
   // after that, so that a half-cleared address or data never reaches the bus.
   // Busy holds from taking a request until its acknowledge has fallen.
-  assign take_request = state == IDLE && req_sync;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -49,12 +44,18 @@ module pcs_reg_core (
       core_ack <= 1'b0;
       core_busy <= 1'b0;
       bus_req <= 1'b0;
+      bus_write <= 1'b0;
+      bus_addr <= '0;
+      bus_wdata <= '0;
     end else begin
       bus_req <= 1'b0;
       case (state)
         IDLE: begin
-          if (take_request) begin
+          if (req_sync) begin
             core_busy <= 1'b1;
+            bus_write <= req_write;
+            bus_addr <= req_addr;
+            bus_wdata <= req_wdata;
             settle <= 2'd2;
             state <= CHECK;
           end
@@ -84,26 +85,6 @@ module pcs_reg_core (
           end
         end
       endcase
-    end
-  end
-
-  // Gate the clock of the bus request registers between requests
-  pcs_clock_gate u_request_gate (
-    .clk(clk),
-    .enable(take_request || !rst_n),
-    .test_enable(scan_en),
-    .clk_gated(request_clk)
-  );
-
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_write <= 1'b0;
-      bus_addr <= '0;
-      bus_wdata <= '0;
-    end else if (take_request) begin
-      bus_write <= req_write;
-      bus_addr <= req_addr;
-      bus_wdata <= req_wdata;
     end
   end
 

@@ -2,7 +2,6 @@
 module pcs_reg_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -29,10 +28,6 @@ module pcs_reg_slave (
   logic [1:0] settle;
   logic       ack_sync;
   logic       busy_sync;
-  logic       take_request;
-  logic       take_answer;
-  logic       data_enable;
-  logic       data_clk;
 
   pcs_sync_cell u_ack_sync (
     .clk(clk),
@@ -59,25 +54,30 @@ module pcs_reg_slave (
   // reg_ack, so a core reset after the answer can't serve it twice, and busy
   // keeps the next request out until the core half has dropped its
   // acknowledge.
-  assign take_request = state == IDLE && reg_req && !busy_sync;
-  assign take_answer = state == WAIT && ack_sync;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       settle <= '0;
       req_level <= 1'b0;
+      req_write <= 1'b0;
+      req_addr <= '0;
+      req_wdata <= '0;
       reg_ack <= 1'b0;
+      reg_rdata <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (take_request) begin
+          if (reg_req && !busy_sync) begin
             req_level <= 1'b1;
+            req_write <= reg_write;
+            req_addr <= reg_addr;
+            req_wdata <= reg_wdata;
             state <= WAIT;
           end
         end
         WAIT: begin
-          if (take_answer) begin
+          if (ack_sync) begin
+            reg_rdata <= core_rdata;
             settle <= 2'd2;
             state <= CHECK;
           end
@@ -100,34 +100,6 @@ module pcs_reg_slave (
           end
         end
       endcase
-    end
-  end
-
-  // Gate the clock of the request and answer registers between their loads
-  assign data_enable = take_request || take_answer || !rst_n;
-
-  pcs_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(data_enable),
-    .test_enable(scan_en),
-    .clk_gated(data_clk)
-  );
-
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-      reg_rdata <= '0;
-    end else begin
-      if (take_request) begin
-        req_write <= reg_write;
-        req_addr <= reg_addr;
-        req_wdata <= reg_wdata;
-      end
-      if (take_answer) begin
-        reg_rdata <= core_rdata;
-      end
     end
   end
 

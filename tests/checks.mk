@@ -244,8 +244,8 @@ check-gate-assertions-bad:
 	$(call gate_check_run,bad,fail)
 	@echo "check-gate-assertions-bad: PASS, the broken enable was caught"
 
-# Property check of the counter write-back skip and the accumulator gates. The bad case leaves
-# the clear out of the write-back rule, which the proof must refuse.
+# Property check of the counter write-back skip. The bad case leaves the clear out of the
+# write-back rule, which the proof must refuse.
 FORMAL_DIR := $(CHECKS_DIR)/formal
 
 .PHONY: check-counter-skip check-counter-skip-bad

@@ -6,7 +6,6 @@ module pcs_counter_bank
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic [255:0] stat_event,
   input  logic         access_req,
   input  logic         access_write,
@@ -77,7 +76,6 @@ module pcs_counter_bank
   ) u_accumulators (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .stat_event(stat_event),
     .visit_valid(visit_valid),
     .visit(visit),
