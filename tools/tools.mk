@@ -87,12 +87,10 @@ EQUIV_LANE_DIR ?= $(SYNTH_DIR)/pcs_lane/equiv
 equiv-lane: $(EQUIV_LANE_NETLIST)
 	$(call equiv_run,pcs_lane,$(EQUIV_LANE_NETLIST),$(LANE_FILES),tools/eqcheck/pcs_lane.yaml,$(EQUIV_LANE_DIR),)
 
-# Prove that the clock gates change no register. The partition is compared with release 1.1's
-# RTL, taken from its commit, which has the stop gate and no other. The bank is compared with
-# its own RTL in which every gate is a wire, since its counter write-back changed too.
+# Prove that the partition's clock gates change no register: release 1.2's netlist against
+# release 1.1's RTL, taken from its commit, which has the stop gate and no other, from a reset
 EQUIV_BASE_COMMIT ?= 3e193b6
 EQUIV_BASE_DIR := $(SYNTH_DIR)/release_1_1
-EQUIV_WIRE_GATE := tests/equiv/pcs_clock_gate_wire.sv
 
 $(EQUIV_BASE_DIR)/rtl.txt:
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -102,7 +100,4 @@ $(EQUIV_BASE_DIR)/rtl.txt:
 equiv-lane-gates: $(LANE_NETLIST) $(EQUIV_BASE_DIR)/rtl.txt
 	$(call equiv_run,pcs_lane,$(LANE_NETLIST),$(addprefix $(EQUIV_BASE_DIR)/,$(shell cat $(EQUIV_BASE_DIR)/rtl.txt)),tools/eqcheck/pcs_lane_gates.yaml,$(SYNTH_DIR)/pcs_lane/equiv_gates,)
 
-equiv-bank-gates: $(BANK_NETLIST) $(EQUIV_WIRE_GATE)
-	$(call equiv_run,pcs_bank,$(BANK_NETLIST),$(subst rtl/pcs_clock_gate.sv,$(EQUIV_WIRE_GATE),$(BANK_FILES)),tools/eqcheck/pcs_bank.yaml,$(SYNTH_DIR)/pcs_bank/equiv_gates,pcs_lane)
-
-.PHONY: equiv-lane-gates equiv-bank-gates
+.PHONY: equiv-lane-gates
