@@ -848,6 +848,49 @@ a slot is out of sync, can form a comma at one position in every second word
 and move a boundary under the slip rule. No run has such traffic with a slot
 out of sync.
 
+Release 1.2: clock gates and counter write-back
+-----------------------------------------------
+
+Release 1.2 keeps the testbench, the reference model and the twelve runs of
+release 1.1, unchanged. The clock gates change no value that a run can see,
+so the bench alone can't tell a gate that is open too often from a correct
+one, and sees a gate that closes too early only where the register that it
+holds is read afterwards. Four more checks cover the new logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - What it shows
+   * - Gate assertions
+     - ``check-gate-assertions``
+     - Beside each partition gate, an assertion checks in every cycle that
+       no register behind the closed gate would have taken a new value
+       (``a_slot_gate``, ``a_stamp_gate``, ``a_protocol_gate``,
+       ``a_read_gate``). The sign-off's bench build leaves the design's
+       assertions out, so the twelve runs are repeated in the four-state
+       simulator, which checks them. ``check-gate-assertions-bad`` drops the
+       take from the receive stamp queue's enable, and the assertion fires
+       121 times in ``speeds_stamps`` while that run's own checks still
+       pass.
+   * - Gate equivalence
+     - ``equiv-lane-gates``
+     - The equivalence checker compares the synthesized partition of
+       release 1.2 with release 1.1's RTL, taken from commit 3e193b6, from a
+       reset, register by register.
+   * - Write-back skip
+     - ``check-counter-skip``
+     - A property check of the counter bank proves, from any state, that a
+       write-back is skipped only when the sum equals the entry read.
+       ``check-counter-skip-bad`` leaves the clear out of the rule, and the
+       proof fails on ``a_skip_unchanged``.
+   * - Scan and reset
+     - ``check-scan-flush``, ``check-reset-x``, ``check-reset-x-netlist``
+     - Every chain flushes through the gated registers with ``scan_en`` high,
+       and no control output is unknown after reset on the RTL and the routed
+       netlists.
+
 Open faults
 -----------
 

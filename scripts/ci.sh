@@ -31,6 +31,10 @@ step early-lane make early-lane
 step early-bank make early-bank
 step floorplan make check-floorplan-ci
 step floorplan-bad-input make check-floorplan-test
+step gate-proofs make check-gate-proofs
+step gate-proofs-bad-input make check-gate-proofs-bad
+step counter-skip make check-counter-skip
+step counter-skip-bad-input make check-counter-skip-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"

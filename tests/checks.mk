@@ -272,3 +272,32 @@ check-counter-skip:
 
 check-counter-skip-bad:
 	$(call counter_skip_proof,counter_skip_bad,tests/cases/counter_skip_bad/pcs_counter_bank.sv,fail)
+
+# Property checks of the partition's clock gates: each gate's assertion proved on its module,
+# with free inputs, by induction. The bad case takes the receive stamp queue whose enable
+# misses the take, which the proof must refuse.
+.PHONY: check-gate-proofs check-gate-proofs-bad
+
+define gate_proofs
+	@rm -rf $(FORMAL_DIR)/$(1) $(FORMAL_DIR)/$(1)_* && mkdir -p $(FORMAL_DIR)
+	@sed -e 's|@STAMP@|$(abspath $(2))|' -e 's|^\([a-z_]*\.sv\) \([a-z]\)|\1 $(CURDIR)/\2|' tests/formal/lane_gates.sby \
+		> $(FORMAL_DIR)/$(1).sby
+	@echo "gate_proofs: proving the partition's gates with $(2), log in $(FORMAL_DIR)/$(1).log"
+	@cd $(FORMAL_DIR) && timeout 900 sby -f $(1).sby > $(1).log 2>&1; \
+	status=$$?; grep "DONE" $(1).log; \
+	passed=$$(grep -c "DONE (PASS" $(1).log); failed=$$(grep -c "DONE (FAIL" $(1).log); \
+	if [ "$(3)" = pass ]; then \
+		if [ $$status -eq 0 ] && [ $$passed -eq 5 ]; then echo "check-gate-proofs: PASS, 5 of 5 proved"; \
+		else echo "check-gate-proofs: FAIL, $$passed of 5 proved (exit $$status)"; exit 1; fi; \
+	else \
+		if [ $$failed -ge 1 ] && grep -q "failed assertion pcs_rx_stamp.a_slot_gate" $(1).log; then \
+			echo "check-gate-proofs-bad: PASS, the proof refused the broken enable"; \
+		else echo "check-gate-proofs-bad: FAIL, the broken enable was not refused"; exit 1; fi; \
+	fi
+endef
+
+check-gate-proofs:
+	$(call gate_proofs,lane_gates,rtl/pcs_rx_stamp.sv,pass)
+
+check-gate-proofs-bad:
+	$(call gate_proofs,lane_gates_bad,$(GATE_CHECK_BAD),fail)

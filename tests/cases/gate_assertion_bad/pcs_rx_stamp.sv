@@ -1,4 +1,4 @@
-// QSGMII receive stamp queue
+// QSGMII receive stamp queue whose gate misses the take (deliberate fault)
 module pcs_rx_stamp (
   input  logic        clk,
   input  logic        rst_n,
@@ -95,8 +95,8 @@ module pcs_rx_stamp (
   end
 
   a_slot_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    !slot_enable |-> slot_next[0] == slot[0] && slot_next[1] == slot[1] && slot_next[2] == slot[2] &&
-                     slot_next[3] == slot[3]);
+    slot_enable || (slot_next[0] == slot[0] && slot_next[1] == slot[1] && slot_next[2] == slot[2]
+                    && slot_next[3] == slot[3]));
 
   assign head = slot[0];
 
