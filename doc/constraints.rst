@@ -253,12 +253,18 @@ The clock gates of release 1.2 (``pcs_clock_gate``, the kit's
 ``sg13g2_slgcp_1``) need no constraint of their own. The timer takes the
 cell's setup and hold checks of ``GATE`` against the rising edge at ``CLK``
 from Liberty, so every enable path is timed as a register's data path is, in
-``func`` at the slow and fast corners, in the partition, at the bank and flat
-through both. The gate's ``CLK`` is earlier than its registers' clock pins by
-the gate and the wire behind it, which the enable path loses. In ``shift``
-``scan_en`` is 1 by case analysis, so every gate is open and its enable is
-not timed, and the gated registers shift on the same edges as the free ones.
-The enables' slack is in ``runs/power.rst``.
+both modes at the slow, typical and fast corners, in the partition and flat
+through both levels. The gate's ``CLK`` is earlier than its registers' clock
+pins by the gate and the wire behind it, which the enable path loses. In
+``shift`` ``scan_en`` is 1 by case analysis, so every gate is open and the
+gated registers shift on the same edges as the free ones, and the enables are
+still timed against ``scan_clk``.
+
+In the release build the worst enable path is the reset into the receive
+stamp queue's gate (``core_rst_n`` to ``u_rxcore.g_port[0].u_stamp.u_slot_gate``),
+with 0.868 ns of setup slack in ``func`` at the slow corner, which is also
+the partition's worst setup path. No enable path is among the worst hold
+paths of either corner.
 
 Scan shift
 ----------

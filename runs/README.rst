@@ -10,8 +10,9 @@ area the standard-cell area after routing. The records give the failing paths
 or report lines, the cause and the fix: ``pcs_lane_route.rst`` for the
 partition, ``pcs_bank_route.rst`` for the bank, ``scan_balance.rst`` for the
 runs S1 to S10 that froze the bank's outline and balanced ``scan_clk``,
-``final.rst`` for the final build, and ``eco_line_slip.rst`` for the runs E1
-to E4 of the line slip ECO on the release's partition. The S runs give the flow's own figures
+``final.rst`` for the final build, ``eco_line_slip.rst`` for the runs E1
+to E4 of the line slip ECO on the release's partition, and ``power.rst`` for
+the runs W0 to W4 of release 1.2, whose figures are lane / bank. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -224,3 +225,48 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0
      - 368,069 (52.44%)
+   * - W0
+     - both
+     - release 1.1 folded into the sources, implemented afresh (baseline of release 1.2)
+     - sign-off of timing, layout and power at both levels
+     - 0.350 / 1.093
+     - 0.083 / 0.090
+     - 0
+     - not run
+     - 363,880 (51.8%) / 481,721 (53.0%)
+   * - W1
+     - both
+     - 18 gates a partition; bank accumulators gated by counter index (60 gates) and register port (3)
+     - GDS
+     - flow only, 0.078 / 0.109
+     - 0.088 / 0.083
+     - 0
+     - not run
+     - 367,902 (52.4%) / 519,704 (56.2% with the die 3.84 um wider)
+   * - W2
+     - bank
+     - accumulators gated by port and class (48 gates), outlines held at release 1.1's
+     - GDS
+     - flow only, 0.505
+     - 0.043
+     - 0
+     - not run
+     - 530,347 (58.4%)
+   * - W3
+     - bank
+     - each accumulator of eight registers or fewer gated on its own (352 gates)
+     - GDS, power
+     - flow only, 1.053
+     - 0.057
+     - 0
+     - not run
+     - 532,156 (58.6%)
+   * - W4
+     - bank
+     - no bank gate; counter write-back skip kept
+     - GDS, project checks
+     - flow only, 0.977
+     - 0.091
+     - 0
+     - not run
+     - 497,859 (54.8%)

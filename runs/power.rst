@@ -1,0 +1,346 @@
+Power recovery (release 1.2)
+============================
+
+Release 1.2 takes the workload power of release 1.1 down by clock gates in
+the partitions and by skipping counter write-backs that change nothing. All
+power figures are the sign-off's power check on the ``workload`` run (seed
+1, the whole run, 215 us) at the typical corner with the routed parasitics,
+unless a row names another source. The sign-off leaves glitch power out, and
+the SRAMs' power is the Liberty's energy per access.
+
+Builds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - What it is
+     - Source of the figures
+   * - release 1.1
+     - the line slip ECO on release 1.0, clean build of commit 22b555f
+     - ``runs/signoff.csv`` at commit 4f3fdeb
+   * - fresh 1.1 (W0)
+     - release 1.1 folded into the sources (commit 3e193b6) and implemented
+       afresh with the release's flow
+     - sign-off of timing, layout and power at both levels
+   * - release 1.2
+     - clean build of commit e1c4fa1, ``make signoff``
+     - the release runs, ``runs/signoff.csv``
+
+The fresh build separates what a new implementation moves from what the
+power changes move. It draws 47.25 mW a partition where the ECO'd partition
+drew 48.24 mW, mostly in the clock network (5.72 mW against 6.60 mW), and
+its bank has 1,180 fewer repair buffers (53.0% utilization against 54.4%).
+
+Where the power went
+--------------------
+
+.. list-table:: Partition, by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Fresh 1.1
+   * - Clock network (tree cells and the stop gate)
+     - 6.60
+     - 5.72
+   * - Registers (internal, their clock pins included, and their outputs)
+     - 21.47
+     - 21.50
+   * - Combinational logic
+     - 3.71
+     - 3.57
+   * - SRAM macros (four elastic buffers)
+     - 16.45
+     - 16.46
+   * - Leakage
+     - 0.005
+     - 0.005
+   * - Total
+     - 48.24
+     - 47.25
+
+.. list-table:: Bank's own cells, by group (mW); the bank's total adds four partitions
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1
+     - Fresh 1.1
+   * - Clock network
+     - 8.71
+     - 8.07
+   * - Registers
+     - 23.16
+     - 23.19
+   * - Combinational logic
+     - 2.12
+     - 1.82
+   * - SRAM macros (two counter banks)
+     - 14.89
+     - 14.89
+   * - Leakage
+     - 0.006
+     - 0.006
+   * - Bank's own cells
+     - 48.88
+     - 47.97
+   * - Bank with four partitions
+     - 241.82
+     - 236.96
+
+.. list-table:: Largest units, fresh 1.1 (mW)
+   :header-rows: 1
+
+   * - Partition unit
+     - Power
+     - Bank unit
+     - Power
+   * - four elastic buffers (``g_buffer[n].u_ram``)
+     - 4 x 4.11
+     - accumulators (``u_counter_bank0/1.u_accumulators``)
+     - 2 x 10.24
+   * - clock network
+     - 5.72
+     - clock network
+     - 8.07
+   * - aligner (``u_lane_rx.u_align``)
+     - 2.43
+     - counter banks (``u_counter_bank0/1.u_ram``)
+     - 2 x 7.44
+   * - receive core port (``u_rxcore.g_port[n]``), of which ``u_read`` 1.10
+     - 4 x 1.89
+     - time of day (``u_tod``)
+     - 0.87
+   * - transmit port (``u_lane_tx.g_port[n]``)
+     - 4 x 0.85
+     - sweep and sum (``u_counter_bank0/1``)
+     - 2 x 0.56
+   * - lane registers (``u_csr``)
+     - 0.79
+     - register port (``u_reg_core``)
+     - 0.29
+   * - autonegotiation (``g_an[n].u_an``)
+     - 4 x 0.41
+     -
+     -
+
+The groups and units come from ``scripts/power_units.py`` on the sign-off's
+table of instance power (``build/signoff/LEVEL/power/instances.tsv``), for
+example ``python3 scripts/power_units.py build/signoff/pcs_lane/power/instances.tsv
+--depth 3``. Cells that synthesis left without a hierarchical name (1.8 to
+3.6 mW of combinational logic) are counted as one unit, and the clock network
+is every ``clkbuf`` and ``clkload`` cell and clock gate. The script fails on a
+table without the sign-off's columns or with an unparsed figure (tried on an
+empty file and on a header alone).
+
+Registers take 44% of a partition's power, almost all of it in their clock
+pins. A register that holds its value still draws about 5.3 uW at 125 MHz.
+The four elastic buffers are the next largest group (16.5 mW), but they
+already enable each port of their memory only for an access, and in the
+workload every port writes and reads in nearly every cycle. At the bank the
+accumulators (3,296 registers, 20.5 mW with their logic) and the two counter
+banks (14.9 mW, read and written in every cycle) lead.
+
+The plan that followed (``doc/plan.rst``, section Power) gates the register
+banks of the partition that hold their value for most cycles (the stamp
+queues and stamp outputs, the transmit stamps, autonegotiation, and the lane
+registers), and writes a counter entry back only when its sum changes.
+
+Windows of the workload and of ``stop_restart``
+------------------------------------------------
+
+@WINDOWS@
+
+What each change gave
+---------------------
+
+.. list-table:: Totals (mW)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Fresh 1.1
+     - Release 1.2
+     - Goal
+     - Change against release 1.1
+   * - Partition
+     - 48.24
+     - 47.25
+     - 41.48
+     - at most 43.4
+     - -6.75 (-14.0%)
+   * - Bank with four partitions
+     - 241.82
+     - 236.96
+     - 205.77
+     - at most 217.6
+     - -36.05 (-14.9%)
+   * - Bank's own cells
+     - 48.88
+     - 47.97
+     - 39.84
+     -
+     - -9.04
+
+.. list-table:: Partition by group, fresh 1.1 and release 1.2 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Fresh 1.1
+     - Release 1.2
+   * - Clock network (tree cells, stop gate and 18 gates)
+     - 5.72
+     - 4.77
+   * - Registers
+     - 21.50
+     - 16.71
+   * - Combinational logic
+     - 3.57
+     - 3.55
+   * - SRAM macros
+     - 16.46
+     - 16.45
+   * - Leakage
+     - 0.005
+     - 0.005
+
+.. list-table:: What each change gave in the workload, fresh 1.1 to release 1.2
+   :header-rows: 1
+
+   * - Change
+     - Registers behind it
+     - Gate open (share of cycles)
+     - Saving a partition
+     - Saving at the bank
+   * - receive stamp queue gates
+     - 4 x 128
+     - 0.05 to 0.07%
+     - 2.74 mW
+     - 10.97 mW
+   * - counter write-back skip
+     -
+     -
+     -
+     - 8.35 mW (counter banks 14.89 to 6.54 mW)
+   * - receive stamp output gates
+     - 4 x 64
+     - 0.09 to 0.12%
+     - 1.24 mW
+     - 4.96 mW
+   * - clock tree behind the gates
+     -
+     -
+     - 0.94 mW
+     - 3.78 mW
+   * - lane register gates
+     - 97 + 32
+     - 0.05% and 0.09%
+     - 0.69 mW
+     - 2.77 mW
+   * - transmit stamp gates
+     - 4 x 32
+     - 87 to 89%
+     - 0.07 mW
+     - 0.28 mW
+   * - autonegotiation gates
+     - 4 x 74
+     - 100%
+     - 0.01 mW
+     - 0.03 mW
+
+The shares of open cycles are the gates' enable duty in the sign-off's
+activity of the workload (``build/signoff/pcs_lane/activity/activity.tcl``).
+Two gates save almost nothing in this run. The workload writes ``PORT_CONFIG``
+with autonegotiation off after the reset has loaded the link timer with
+200,000, so the timer counts down through the whole run and keeps that gate
+open; on a link whose autonegotiation completes, or that has been off for
+1.6 ms, it closes. The transmit stamp is sampled in every cycle between
+frames, and the workload's transmit side is outside a frame 88% of the time.
+
+The partition's timing moved little. Setup slack is 0.106 ns (fresh 1.1:
+0.350 ns), on the recovery of the lane reset synchronizers from
+``core_rst_n``, which now also holds the gates open in reset. Hold is
+0.075 ns (0.083 ns). The bank's setup slack is 1.193 ns and hold 0.104 ns.
+@TREES@
+
+Tried and dropped
+-----------------
+
+The bank's accumulators and register port were gated in three trial
+layouts. Each built and routed, and each took the bank far past its
+utilization band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gates at the bank
+     - Core tree (cells, levels, latency at the slow corner)
+     - Hold buffers
+     - Bank cell area
+     - Top power
+   * - W0 (fresh 1.1)
+     - none
+     - 751 cells, 12 levels, 1.08 to 2.19 ns
+     - 982
+     - 481,721 um2 (53.0%)
+     - 47.97 mW
+   * - W1
+     - 60 by counter index, 3 on the register port
+     - 1,821 cells, 16 levels
+     - 3,444
+     - 519,704 um2 (56.2%, die 3.84 um wider)
+     - 20.01 mW
+   * - W2
+     - 48 by port and class, 3 on the register port
+     - 1,094 cells
+     - 4,006
+     - 530,347 um2 (58.4%)
+     - not run
+   * - W3
+     - 352, one an accumulator of eight registers or fewer, 3 on the register port
+     - 1,213 cells, 16 levels, 1.56 to 3.02 ns
+     - 3,203
+     - 532,156 um2 (58.6%)
+     - 31.59 mW
+
+In W1 one gate served the same counter index in eight ports, whose
+accumulators are spread over the bank's strip, so each gate needed a tree of
+its own across it (clock wire 199,618 um against 72,160). W2 grouped by port
+and class, so each gate's registers lay together, and W3 let each gate drive
+its five or six registers directly in place of a leaf buffer. In every case
+the tree builder delayed the bank's other registers to meet the gated ones,
+because the kit's only gate cell with a test enable has the drive of the
+smallest buffer and every gated branch needed buffers behind it. The
+``reg_clk`` tree, with one gate in front of 81 of its 93 registers, went
+from 0.585 ns to 1.69 ns of insertion. The bank's ports count their budgets
+from the registers' mean clock arrival, and the partitions' event paths end
+on free registers, so both took hold buffers, about 3,000 to 4,000 in all.
+The bank therefore has no clock gate in release 1.2 (W4 and the release).
+W3's figures show what a gated bank could give: the top's own power fell
+from 48 mW to 32 mW, and in W1 to 20 mW, so 15 to 28 mW more could be had
+with a stronger gate cell or with a tree built by hand behind the gates,
+which the kit and the flow don't offer now.
+
+What more could be had
+----------------------
+
+- Hold the autonegotiation link timer while autonegotiation is off. It
+  counts only for the restart that follows, which loads it again, so nothing
+  at the pins changes, but the timer's registers then hold a value that
+  release 1.1's don't, so the change is no longer proved equal to release
+  1.1 register by register. It would close the four gates of a partition in
+  this workload, about 1.5 mW a partition, 6 mW at the bank.
+- Sample the transmit stamp only in the cycle that a frame starts, not in
+  every idle cycle, which needs the start detected one cycle earlier on the
+  transmit path. About 0.6 mW a partition in this workload.
+- Gate the bank's accumulators, which the trial layouts show at 15 to 28 mW,
+  once a stronger gate cell or a hand-built tree keeps the bank's clock from
+  moving later.
+- Skip the counter banks' reads too. An entry is read one cycle before its
+  visit, so the skip needs a per-entry zero flag and a 256-way select in
+  each bank, about 1.4 points of the bank's utilization, for about 3 mW.
+- Power the elastic buffers down between frames. Their 16.5 mW a partition
+  follow the traffic, and only a buffer that stores no idles could save
+  more, which changes how idles are inserted and deleted.
