@@ -891,6 +891,34 @@ holds is read afterwards. Four more checks cover the new logic:
        and no control output is unknown after reset on the RTL and the routed
        netlists.
 
+On the release build of commit e1c4fa1 the partition caught 27 of 30 drawn
+mutants and 15 of 20 in control logic, and the bank 27 of 30 and 19 of 20.
+Three survivors lie in logic that release 1.2 changed:
+
+- The configuration gate's clock inverted (partition, ``pcs_clock_gate`` in
+  ``u_csr``). The lane registers then load on the falling edge of
+  ``core_clk``, half a cycle after the write's request cycle and before any
+  reader samples them, so every read and every use of ``run``,
+  ``qusgmii``, the link timer and the port registers sees the same value a
+  cycle later as before.
+- The stamp byte condition stuck at 1 (partition, ``pcs_rx_read.sv``).
+  ``stamp_pending`` then shifts in every cycle that its gate is open, which
+  outside the stamp bytes is only the frame start, where the load of the
+  queued stamp takes priority, and the cycle of the SFD, whose edge copies
+  ``stamp_pending`` to ``gmii_rx_ts`` before the shift lands. Nothing at the
+  pins changes. In release 1.1 the same mutant shifted in every cycle and
+  was caught, so this one survives because the gate now holds the register.
+- One bit of the link timer's reload inverted (bank, ``pcs_an.sv``). The
+  timer loads a value 2 away from ``LINK_TIMER``, which moves the end of
+  each timed autonegotiation state by 2 cycles of 8 ns in timers of
+  thousands of cycles. The testbench checks that autonegotiation completes,
+  not its cycle.
+
+The other survivors are of kinds argued above for releases 1.0 and 1.1:
+the decoder's restart while unlocked, ``stat_event`` not reset, the SFD test
+of a port taking a later 0xD5, comma count terms of the aligner, the slot
+map's last-valid flag, and the write side's view of a read pointer.
+
 Open faults
 -----------
 

@@ -262,7 +262,41 @@ The partition's timing moved little. Setup slack is 0.106 ns (fresh 1.1:
 0.350 ns), on the recovery of the lane reset synchronizers from
 ``core_rst_n``, which now also holds the gates open in reset. Hold is
 0.075 ns (0.083 ns). The bank's setup slack is 1.193 ns and hold 0.104 ns.
-@TREES@
+
+.. list-table:: Flat clock trees at the slow corner, insertion / skew (ns), from ``scripts/clock_tree.tcl`` (fresh 1.1: the script run by hand on the W0 build, ``func`` only)
+   :header-rows: 1
+
+   * - Clock
+     - Limit
+     - Fresh 1.1
+     - Release 1.2
+   * - ``core_clk``
+     - 5.1 / 0.8
+     - 2.376 / 0.258
+     - 2.849 / 0.319
+   * - lane clock of lane 0
+     - 2.7 / 0.5
+     - 1.383 / 0.035
+     - 1.315 / 0.058
+   * - ``reg_clk``
+     - 2.7 / 0.5
+     - 0.585 / 0.013
+     - 0.544 / 0.008
+   * - ``scan_clk``
+     - 5.1 / 0.8
+     - not run
+     - 4.092 / 0.400
+
+Of ``core_clk``'s 14,189 sinks, 5,284 sit behind the 72 gates of the four
+partitions. At the slow corner the gated sinks see 2.604 to 2.691 ns and the
+free ones 2.530 to 2.849 ns, so the gated sinks' mean is 0.039 ns earlier;
+at the fast corner 0.003 ns earlier. The partition's tree builder balanced
+the gated branches by moving the whole core tree about 0.3 ns later (the
+partition's insertion went from 0.92 to 1.13 ns to 1.15 to 1.45 ns), and the
+bank followed, which is what cost the bank its hold buffers (Open items of
+the README). Flat timing through both levels meets setup by 1.191 ns and
+hold by 0.093 ns in ``func``, and hold by 0.048 ns in ``shift``.
+
 
 Tried and dropped
 -----------------

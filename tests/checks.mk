@@ -301,3 +301,22 @@ check-gate-proofs:
 
 check-gate-proofs-bad:
 	$(call gate_proofs,lane_gates_bad,$(GATE_CHECK_BAD),fail)
+
+# The partition's LEF against release 1.1's outline and pin shapes. The bad case moves one
+# pin of the table by a track, which the comparison must refuse.
+LEF_TABLE := flow/pcs_lane/pins_release_1_1.txt
+
+.PHONY: check-lane-lef check-lane-lef-bad
+
+check-lane-lef: build/views/pcs_lane.lef
+	@$(PYTHON) scripts/lef_pins.py build/views/pcs_lane.lef --compare $(LEF_TABLE) \
+		&& echo "check-lane-lef: PASS" || { echo "check-lane-lef: FAIL"; exit 1; }
+
+check-lane-lef-bad: build/views/pcs_lane.lef
+	@mkdir -p $(CHECKS_DIR)/lef
+	@sed -e '0,/^PIN core_clk INPUT \(\S*\) \(\S*\) \(\S*\) /s//PIN core_clk INPUT \1 \2 0.42 /' $(LEF_TABLE) \
+		> $(CHECKS_DIR)/lef/moved_pin.txt
+	@! cmp -s $(LEF_TABLE) $(CHECKS_DIR)/lef/moved_pin.txt || { echo "check-lane-lef-bad: FAIL, no pin moved"; exit 1; }
+	@if $(PYTHON) scripts/lef_pins.py build/views/pcs_lane.lef --compare $(CHECKS_DIR)/lef/moved_pin.txt; then \
+		echo "check-lane-lef-bad: FAIL, the moved pin went unseen"; exit 1; \
+	else echo "check-lane-lef-bad: PASS, the moved pin was caught"; fi

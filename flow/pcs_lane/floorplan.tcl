@@ -82,8 +82,27 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -pin_names $west_ports -region left:*
 set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers $pin_layers -ver_layers $pin_layers_vertical \
-    -min_distance $pin_spacing -corner_avoidance $pin_corner_keepout
+if {$pin_table eq ""} {
+    place_pins -hor_layers $pin_layers -ver_layers $pin_layers_vertical \
+        -min_distance $pin_spacing -corner_avoidance $pin_corner_keepout
+} else {
+    # Put every signal pin where the released partition had it, so that its LEF and the
+    # bank's floorplan stay
+    set placed 0
+    foreach line [split [read [open $pin_table]] \n] {
+        if {![regexp {^PIN (\S+) (INPUT|OUTPUT) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name direction layer x1 y1 x2 y2]} {
+            continue
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
+    set signal_ports [llength [get_ports -filter "direction != inout" *]]
+    if {$placed != $signal_ports} {
+        error "the pin table $pin_table places $placed pins of $signal_ports"
+    }
+    puts "flow: placed $placed pins from $pin_table"
+}
 
 # Record the derivation
 set report [open [flow_report_file floorplan.rpt] w]

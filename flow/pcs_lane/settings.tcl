@@ -85,6 +85,8 @@ set pin_layers {Metal3 Metal5}
 set pin_layers_vertical {Metal4}
 set pin_spacing 1.68
 set pin_corner_keepout 15.0
+# Release 1.1's pins (from its LEF by scripts/lef_pins.py); empty places them anew
+set pin_table [file join [file dirname [info script]] pins_release_1_1.txt]
 
 # Floorplan: routing
 set signal_layers Metal2-Metal5
