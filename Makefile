@@ -14,6 +14,7 @@ include tools/flow.mk
 -include tests/checks.mk
 -include tests/records.mk
 include flow/handoff.mk
+-include tools/power.mk
 
 all: synth pnr pictures
 
