@@ -260,10 +260,10 @@ pins by the gate and the wire behind it, which the enable path loses. In
 gated registers shift on the same edges as the free ones, and the enables are
 still timed against ``scan_clk``.
 
-In the release build the worst enable path is the reset into the receive
-stamp queue's gate (``core_rst_n`` to ``u_rxcore.g_port[0].u_stamp.u_slot_gate``),
-with 0.868 ns of setup slack in ``func`` at the slow corner, which is also
-the partition's worst setup path. No enable path is among the worst hold
+In the release build of commit c02d4b5 the worst enable path is the reset
+into a receive stamp queue's gate (``core_rst_n`` to
+``u_rxcore.g_port[2].u_stamp.u_slot_gate``), with 1.145 ns of setup slack in
+``func`` at the slow corner, which is also the partition's worst setup path. No enable path is among the worst hold
 paths of either corner.
 
 Scan shift

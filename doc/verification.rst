@@ -891,7 +891,7 @@ holds is read afterwards. Four more checks cover the new logic:
        and no control output is unknown after reset on the RTL and the routed
        netlists.
 
-On the release build of commit e1c4fa1 the partition caught 27 of 30 drawn
+On the release build of commit c02d4b5 the partition caught 27 of 30 drawn
 mutants and 15 of 20 in control logic, and the bank 27 of 30 and 19 of 20.
 Three survivors lie in logic that release 1.2 changed:
 
@@ -917,7 +917,8 @@ Three survivors lie in logic that release 1.2 changed:
 The other survivors are of kinds argued above for releases 1.0 and 1.1:
 the decoder's restart while unlocked, ``stat_event`` not reset, the SFD test
 of a port taking a later 0xD5, comma count terms of the aligner, the slot
-map's last-valid flag, and the write side's view of a read pointer.
+map's last-valid flag, a K28.5 clearing the slot map while its slot is out
+of sync, and the write side's view of a read pointer.
 
 Open faults
 -----------

@@ -25,7 +25,7 @@ Builds
        afresh with the release's flow
      - sign-off of timing, layout and power at both levels
    * - release 1.2
-     - clean build of commit e1c4fa1, ``make signoff``
+     - clean build of commit c02d4b5, ``make signoff``
      - the release runs, ``runs/signoff.csv``
 
 The fresh build separates what a new implementation moves from what the
@@ -150,7 +150,54 @@ registers), and writes a counter entry back only when its sum changes.
 Windows of the workload and of ``stop_restart``
 ------------------------------------------------
 
-@WINDOWS@
+``make power-windows`` (``scripts/power_window.tcl`` with the bench's
+window module ``tests/power/power_window.sv``) simulates the routed
+netlists of both levels in the bank's testbench and takes the power of a
+window of cycles from the switching activity of that window, at the typical
+corner with the nominal extraction of each level. The windows are placed
+from the cycle numbers that an RTL run of the same test prints, and the
+gate-level run must print the same lines. The idle window runs from 32
+cycles after the last frame of the workload run at the GMII pins (cycle
+5956) to the first counter read (cycle 6263), 275 cycles in which every port
+sends and receives idles. The stopped window takes the longest stop of a lane
+clock in ``stop_restart`` (seed 1), a loss of lock of lane 1 whose clock
+stops after cycle 5937 and restarts in cycle 6595, from 32 cycles after the
+last edge to one cycle before the restart (625 cycles).
+
+.. list-table:: Power by window from ``make power-windows`` (mW, typical corner; the script's own figures)
+   :header-rows: 1
+
+   * - Window
+     - Cycles
+     - Fresh 1.1: bank, lane 0, bank's own
+     - Release 1.2: bank, lane 0, bank's own
+   * - workload, whole run
+     - 26,916
+     - 192.34, 38.94, 36.74
+     - 172.85, 35.94, 29.17
+   * - idle, cycles 5988 to 6263
+     - 275
+     - 193.45, 39.24, 36.61
+     - 174.30, 36.33, 29.04
+   * - stopped lane 1, cycles 5969 to 6594
+     - 625
+     - 161.50; lane 1 12.78 (clock 4.05, registers 7.68, logic 1.04, SRAM 0); lane 0 37.30
+     - 139.90; lane 1 9.24 (clock 3.21, registers 4.96, logic 1.07, SRAM 0); lane 0 33.77
+
+The release 1.2 windows come from the release build of commit c02d4b5, the
+fresh 1.1 windows from W0, each with 381,592 signal pins annotated and none
+missing.
+
+Note that the script's whole-run figures lie 19 to 21% below the sign-off's
+for the same run. Its SRAM and combinational groups agree with the sign-off
+within 3%, and the gap is in the registers, whose clock pins the script
+charges with the Liberty's internal energy of about 2.7 uW a register at
+125 MHz, half the sign-off's figure. The cause was not found, so the
+windows are compared with the same script's whole run, never with the
+sign-off's figures. In an idle lane the elastic buffers still write and read
+every idle, and the aligner sees more commas, so an idle lane draws as much as
+a busy one. A stopped lane's buffers draw nothing, and its ``core_clk`` side
+still draws about a third of a running lane.
 
 What each change gave
 ---------------------
@@ -167,21 +214,21 @@ What each change gave
    * - Partition
      - 48.24
      - 47.25
-     - 41.48
+     - 41.94
      - at most 43.4
-     - -6.75 (-14.0%)
+     - -6.30 (-13.1%)
    * - Bank with four partitions
      - 241.82
      - 236.96
-     - 205.77
+     - 208.16
      - at most 217.6
-     - -36.05 (-14.9%)
+     - -33.66 (-13.9%)
    * - Bank's own cells
      - 48.88
      - 47.97
-     - 39.84
+     - 40.39
      -
-     - -9.04
+     - -8.49
 
 .. list-table:: Partition by group, fresh 1.1 and release 1.2 (mW)
    :header-rows: 1
@@ -191,13 +238,13 @@ What each change gave
      - Release 1.2
    * - Clock network (tree cells, stop gate and 18 gates)
      - 5.72
-     - 4.77
+     - 5.14
    * - Registers
      - 21.50
-     - 16.71
+     - 16.73
    * - Combinational logic
      - 3.57
-     - 3.55
+     - 3.62
    * - SRAM macros
      - 16.46
      - 16.45
@@ -216,8 +263,8 @@ What each change gave
    * - receive stamp queue gates
      - 4 x 128
      - 0.05 to 0.07%
-     - 2.74 mW
-     - 10.97 mW
+     - 2.75 mW
+     - 10.98 mW
    * - counter write-back skip
      -
      -
@@ -226,28 +273,28 @@ What each change gave
    * - receive stamp output gates
      - 4 x 64
      - 0.09 to 0.12%
-     - 1.24 mW
-     - 4.96 mW
+     - 1.29 mW
+     - 5.15 mW
    * - clock tree behind the gates
      -
      -
-     - 0.94 mW
-     - 3.78 mW
+     - 0.57 mW
+     - 2.30 mW
    * - lane register gates
      - 97 + 32
      - 0.05% and 0.09%
-     - 0.69 mW
-     - 2.77 mW
+     - 0.68 mW
+     - 2.73 mW
    * - transmit stamp gates
      - 4 x 32
      - 87 to 89%
-     - 0.07 mW
-     - 0.28 mW
+     - 0.08 mW
+     - 0.33 mW
    * - autonegotiation gates
      - 4 x 74
      - 100%
-     - 0.01 mW
-     - 0.03 mW
+     - 0.00 mW
+     - 0.00 mW
 
 The shares of open cycles are the gates' enable duty in the sign-off's
 activity of the workload (``build/signoff/pcs_lane/activity/activity.tcl``).
@@ -258,10 +305,14 @@ open; on a link whose autonegotiation completes, or that has been off for
 1.6 ms, it closes. The transmit stamp is sampled in every cycle between
 frames, and the workload's transmit side is outside a frame 88% of the time.
 
-The partition's timing moved little. Setup slack is 0.106 ns (fresh 1.1:
-0.350 ns), on the recovery of the lane reset synchronizers from
-``core_rst_n``, which now also holds the gates open in reset. Hold is
-0.075 ns (0.083 ns). The bank's setup slack is 1.193 ns and hold 0.104 ns.
+The partition's timing moved little. Its worst setup slack is 0.191 ns
+(fresh 1.1: 0.350 ns), on the recovery of the lane reset synchronizers from
+``core_rst_n``, which now also holds the gates open in reset, and its worst
+hold slack 0.085 ns (0.083 ns). The bank's setup slack is 1.150 ns and hold
+0.091 ns. The partition keeps release 1.1's pins, which the floorplan now
+places from a table of release 1.1's LEF, because a fresh placement moved
+675 of its 678 signal pins; its LEF has release 1.1's size and pin shapes
+(``make check-lane-lef``).
 
 .. list-table:: Flat clock trees at the slow corner, insertion / skew (ns), from ``scripts/clock_tree.tcl`` (fresh 1.1: the script run by hand on the W0 build, ``func`` only)
    :header-rows: 1
@@ -273,29 +324,29 @@ The partition's timing moved little. Setup slack is 0.106 ns (fresh 1.1:
    * - ``core_clk``
      - 5.1 / 0.8
      - 2.376 / 0.258
-     - 2.849 / 0.319
+     - 2.591 / 0.390
    * - lane clock of lane 0
      - 2.7 / 0.5
      - 1.383 / 0.035
-     - 1.315 / 0.058
+     - 1.462 / 0.060
    * - ``reg_clk``
      - 2.7 / 0.5
      - 0.585 / 0.013
-     - 0.544 / 0.008
+     - 0.641 / 0.005
    * - ``scan_clk``
      - 5.1 / 0.8
      - not run
-     - 4.092 / 0.400
+     - 3.315 / 0.390
 
 Of ``core_clk``'s 14,189 sinks, 5,284 sit behind the 72 gates of the four
-partitions. At the slow corner the gated sinks see 2.604 to 2.691 ns and the
-free ones 2.530 to 2.849 ns, so the gated sinks' mean is 0.039 ns earlier;
-at the fast corner 0.003 ns earlier. The partition's tree builder balanced
+partitions. At the slow corner the gated sinks see 2.328 to 2.432 ns and the
+free ones 2.201 to 2.591 ns, so the gated sinks' mean is 0.052 ns earlier;
+at the fast corner 0.021 ns earlier. The partition's tree builder balanced
 the gated branches by moving the whole core tree about 0.3 ns later (the
 partition's insertion went from 0.92 to 1.13 ns to 1.15 to 1.45 ns), and the
 bank followed, which is what cost the bank its hold buffers (Open items of
-the README). Flat timing through both levels meets setup by 1.191 ns and
-hold by 0.093 ns in ``func``, and hold by 0.048 ns in ``shift``.
+the README). Flat timing through both levels meets setup by 1.015 ns and
+hold by 0.066 ns in ``func``, and hold by 0.052 ns in ``shift``.
 
 
 Tried and dropped
@@ -338,6 +389,12 @@ utilization band.
      - 3,203
      - 532,156 um2 (58.6%)
      - 31.59 mW
+   * - release 1.2
+     - none (write-back skip only)
+     - 929 cells
+     - 2,566
+     - 500,167 um2 (55.1%)
+     - 40.39 mW
 
 In W1 one gate served the same counter index in eight ports, whose
 accumulators are spread over the bank's strip, so each gate needed a tree of
