@@ -27,17 +27,9 @@ whenever those checksums are newer than the routed files or missing. Instead the
 stops at once, naming each file that is missing. Its sessions run one after another on
 four threads and took 41 s on the release build.
 
-``make handoff`` also writes release 1.1's views, those of the line slip ECO, into
-``build/eco/handoff/`` with the same steps and checks (``make eco-handoff`` alone). It
-runs the steps from a tree of links in ``build/eco/handoff_tree``, in which the bank is
-release 1.0's database with the ECO's GDS and the partition and its views are the ECO's,
-so the scripts stay as released. Before it writes anything, ``make eco-check-lef``
-compares the ECO's partition LEF with release 1.0's and stops unless they are equal
-byte for byte. The bank's netlist, SPEF and SDC and the partition's LEF and SDC are then
-release 1.0's; the GDS files, the partition's netlist, SPEF and Liberty views, and the
-bank's Liberty views are the ECO's. Unlike release 1.0's steps, the ECO's have make
-prerequisites on the ECO's layout, so run them after ``make signoff`` or ``make
-eco-pnr``, when nothing is left to build.
+The head builds release 1.2 only, so ``make handoff`` writes release 1.2's
+views. Release 1.1's views come from ``make handoff`` at its own commit
+(e3b292e), which writes them into ``build/eco/handoff/``.
 
 Views
 -----

@@ -591,6 +591,9 @@ below come from the release build (``runs/release.rst``).
      - 1800.00 x 3001.32 um
      - 1809.60 x 3008.88 um (5,444,869 um2)
 
+In release 1.2 the partition synthesizes to 15,654 cells and routes at
+52.6%, and the bank to 19,032 of its own and 55.1% (``runs/power.rst``).
+
 Utilization is the standard-cell area after routing, fill, decap and tap cells
 excluded, over the placeable area. The placeable area is the core less the
 macros with their halos, and at the bank also less the partitions and the

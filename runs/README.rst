@@ -12,7 +12,7 @@ partition, ``pcs_bank_route.rst`` for the bank, ``scan_balance.rst`` for the
 runs S1 to S10 that froze the bank's outline and balanced ``scan_clk``,
 ``final.rst`` for the final build, ``eco_line_slip.rst`` for the runs E1
 to E4 of the line slip ECO on the release's partition, and ``power.rst`` for
-the runs W0 to W4 of release 1.2, whose figures are lane / bank. The S runs give the flow's own figures
+the runs W0 to W5 of release 1.2, whose figures are lane / bank. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -270,3 +270,12 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - not run
      - 497,859 (54.8%)
+   * - W5
+     - both
+     - release 1.2: W4 with the partition's pins placed from release 1.1's LEF
+     - whole sign-off (release build of commit c02d4b5)
+     - 0.191 / 1.150
+     - 0.085 / 0.091
+     - 0
+     - 0
+     - 368,955 (52.6%) / 500,167 (55.1%)
