@@ -708,13 +708,11 @@ relocks rewinds the pointer by four entries.
 Release 1.1: line slip
 ----------------------
 
-The line slip ECO keeps this testbench and its model as released and
-changes them only through ``eco/line_slip_tb.patch``, which ``make
-eco-source`` applies to a copy in ``build/eco/src`` together with the RTL
-patch. The patched testbench adds the run ``line_slip`` (the twelfth) and
-shortens some of the others, so that all twelve stay within 40 s. The ECO's
-design files (``eco/pcs_bank.json`` and ``eco/pcs_lane.json``) list the
-copy. The figures in this section are from the simulator runs named in
+The line slip ECO of release 1.1 changed this testbench and its model
+through a patch, which release 1.2 has folded into ``tb/`` and ``model/``.
+The patch added the run ``line_slip`` (the twelfth) and shortened some of
+the others, so that all twelve stayed within 40 s in release 1.1. The
+figures in this section are from the simulator runs named in
 ``runs/eco_line_slip.rst``.
 
 ``line_slip`` has 15 rounds. In each, three lanes slip within about 20
