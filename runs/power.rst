@@ -188,8 +188,10 @@ The release 1.2 windows come from the release build of commit c02d4b5, the
 fresh 1.1 windows from W0, each with 381,592 signal pins annotated and none
 missing.
 
-Note that the script's whole-run figures lie 19 to 21% below the sign-off's
-for the same run. Its SRAM and combinational groups agree with the sign-off
+Note that the script's whole-run figures lie 14 to 19% below the sign-off's
+for the same build (fresh 1.1: 192.34 against 236.96 mW at the bank; release
+1.2: 172.85 against 208.16 mW), less in release 1.2, whose gated registers
+draw little in either. Its SRAM and combinational groups agree with the sign-off
 within 3%, and the gap is in the registers, whose clock pins the script
 charges with the Liberty's internal energy of about 2.7 uW a register at
 125 MHz, half the sign-off's figure. The cause was not found, so the
