@@ -298,6 +298,31 @@ What each change gave
      - 0.00 mW
      - 0.00 mW
 
+.. list-table:: Partition by clock domain, registers and named logic (mW)
+   :header-rows: 1
+
+   * - Domain
+     - Fresh 1.1
+     - Release 1.2
+   * - ``core_clk`` (receive cores, transmit, autonegotiation, lane registers, events)
+     - 14.83
+     - 10.04
+   * - ``lane_rx_clk`` (aligner, slot map, decoders, buffer write side, resets)
+     - 6.68
+     - 6.71
+   * - logic without a unit's name
+     - 3.56
+     - 3.61
+   * - clock network, SRAMs (apart)
+     - 5.72, 16.46
+     - 5.14, 16.45
+
+The domains come from ``scripts/power_units.py`` with ``--domain`` prefixes
+(``u_lane_rx``, ``u_lane_reset`` and ``u_lane_clock`` for ``lane_rx_clk``,
+the other units for ``core_clk``). All of the saving is in ``core_clk``, as
+no gate was put on the lane clock beside its stop gate. The bank's own cells
+are all on ``core_clk`` but the register port's ``reg_clk`` half (0.20 mW).
+
 The shares of open cycles are the gates' enable duty in the sign-off's
 activity of the workload (``build/signoff/pcs_lane/activity/activity.tcl``).
 Two gates save almost nothing in this run. The workload writes ``PORT_CONFIG``

@@ -27,6 +27,8 @@ def main():
     parser.add_argument("table", help="instances.tsv of a sign-off power run")
     parser.add_argument("--depth", type=int, default=2, help="levels of hierarchy that name a unit")
     parser.add_argument("--top", type=int, default=12, help="units to list")
+    parser.add_argument("--domain", action="append", default=[], metavar="PREFIX=CLOCK",
+                        help="count units whose name starts with PREFIX in the domain of CLOCK")
     arguments = parser.parse_args()
 
     try:
@@ -37,6 +39,12 @@ def main():
     if not rows or not needed <= set(rows[0]):
         sys.exit(f"power_units: FAIL {arguments.table} has no rows with {sorted(needed)}")
 
+    domains = []
+    for entry in arguments.domain:
+        if "=" not in entry:
+            sys.exit(f"power_units: FAIL --domain {entry} is not PREFIX=CLOCK")
+        domains.append(tuple(entry.split("=", 1)))
+    by_domain = defaultdict(float)
     groups = defaultdict(float)
     units = defaultdict(float)
     total = 0.0
@@ -67,10 +75,18 @@ def main():
                 unit = "(top registers)" if group == "registers" else "(logic without a unit's name)"
         units[unit] += power + leakage
         total += power + leakage
+        if domains:
+            if group in ("clock network", "SRAM macros"):
+                domain = f"({group}, apart)"
+            else:
+                domain = next((clock for prefix, clock in domains if unit.startswith(prefix)), "(other)")
+            by_domain[domain] += power + leakage
 
     print(f"power_units: {arguments.table}: {len(rows)} instances, {total * 1e3:.3f} mW")
     for group in ("clock network", "registers", "combinational", "SRAM macros", "physical cells", "leakage"):
         print(f"power_units: group {group:15s} {groups[group] * 1e3:8.3f} mW")
+    for domain, power in sorted(by_domain.items()):
+        print(f"power_units: domain {domain:25s} {power * 1e3:8.3f} mW")
     for unit, power in sorted(units.items(), key=lambda item: -item[1])[:arguments.top]:
         print(f"power_units: unit {unit:40s} {power * 1e3:8.3f} mW")
 
