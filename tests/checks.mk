@@ -320,3 +320,22 @@ check-lane-lef-bad: build/views/pcs_lane.lef
 	@if $(PYTHON) scripts/lef_pins.py build/views/pcs_lane.lef --compare $(CHECKS_DIR)/lef/moved_pin.txt; then \
 		echo "check-lane-lef-bad: FAIL, the moved pin went unseen"; exit 1; \
 	else echo "check-lane-lef-bad: PASS, the moved pin was caught"; fi
+
+# The bank's pins against the edges and order of release 1.2's. The bad case swaps two pins
+# of the north edge in a copy of the table, which the comparison must refuse.
+BANK_PIN_TABLE := flow/pcs_bank/pins_release_1_2.txt
+
+.PHONY: check-bank-pins check-bank-pins-bad
+
+check-bank-pins: $(PNR_DIR)/pcs_bank/final.def
+	@$(PYTHON) scripts/lef_pins.py $(PNR_DIR)/pcs_bank/final.def --order $(BANK_PIN_TABLE) \
+		&& echo "check-bank-pins: PASS" || { echo "check-bank-pins: FAIL"; exit 1; }
+
+check-bank-pins-bad: $(PNR_DIR)/pcs_bank/final.def
+	@mkdir -p $(CHECKS_DIR)/lef
+	@sed -e 's/^PIN tod\[0\] /PIN swapped /; s/^PIN tod\[31\] /PIN tod[0] /; s/^PIN swapped /PIN tod[31] /' \
+		$(BANK_PIN_TABLE) > $(CHECKS_DIR)/lef/swapped_pins.txt
+	@! cmp -s $(BANK_PIN_TABLE) $(CHECKS_DIR)/lef/swapped_pins.txt || { echo "check-bank-pins-bad: FAIL, no pin swapped"; exit 1; }
+	@if $(PYTHON) scripts/lef_pins.py $(PNR_DIR)/pcs_bank/final.def --order $(CHECKS_DIR)/lef/swapped_pins.txt; then \
+		echo "check-bank-pins-bad: FAIL, the swapped pins went unseen"; exit 1; \
+	else echo "check-bank-pins-bad: PASS, the swapped pins were caught"; fi

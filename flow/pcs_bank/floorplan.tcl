@@ -38,17 +38,42 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set planned_area [expr {($cell_area + $scan_area) * (1.0 + $growth_allowance)}]
 set die_height [flow_snap [expr {2 * $edge_margin + 4 * $lane_height + 3 * $channel}] $row_height]
-set counter_east [expr {$halo_counter + $east_port_margin - $core_margin_x}]
-set counter_blocked [expr {2 * ($counter_width + $halo_pin_side + $counter_east) * ($counter_height + 2 * $halo_counter)}]
 set lane_blocked [expr {4 * ($lane_width + $partition_halo_east) * $lane_height + 3 * $lane_width * $channel}]
-set area_width [expr {($planned_area / $target_utilization + $counter_blocked + $lane_blocked)
-    / ($die_height - 2 * $core_margin_y) + 2 * $core_margin_x}]
 set structure_width [expr {$edge_margin + $lane_width + $partition_halo_east + $accumulator_width
     + $halo_pin_side + $counter_width + $halo_counter + $east_port_margin}]
+
+# The counter banks stand on a global routing cell boundary and their keep-outs reach the
+# east edge, so the blocked area steps with the die's width
+proc counter_x {die_width} {
+    expr {floor(($die_width - $::east_port_margin - $::halo_counter - $::counter_width) / $::route_gcell) * $::route_gcell}
+}
+proc planned_placeable {die_width} {
+    set core_height [expr {$::die_height - 2 * $::core_margin_y}]
+    set counter_blocked [expr {2 * ($die_width - $::core_margin_x - [counter_x $die_width] + $::halo_pin_side)
+        * ($::counter_height + 2 * $::halo_counter)}]
+    expr {($die_width - 2 * $::core_margin_x) * $core_height - $counter_blocked - $::lane_blocked}
+}
+
+# Widen the die a site at a time until the planned cells fall below the target
+# utilization, and take the width that comes nearest the target
+set width [flow_snap $structure_width $site_width]
+set area_width $width
+set nearest inf
+while {1} {
+    set share [expr {$planned_area / [planned_placeable $width]}]
+    if {abs($share - $target_utilization) < $nearest} {
+        set nearest [expr {abs($share - $target_utilization)}]
+        set area_width $width
+    }
+    if {$share <= $target_utilization} {
+        break
+    }
+    set width [expr {$width + $site_width}]
+}
 if {[llength $core_size]} {
     lassign $core_size die_width die_height
 } else {
-    set die_width [flow_snap [expr {max($area_width, $structure_width)}] $site_width]
+    set die_width $area_width
 }
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
@@ -78,7 +103,7 @@ foreach inst $lanes {
 # GMII ports beside a bank cross it on Metal5 to their buffers west of it. The pin edge
 # lies on a global routing cell boundary, because a cell that a bank cuts short at its corner
 # overflowed.
-set counter_x [expr {floor(($die_width - $east_port_margin - $halo_counter - $counter_width) / $route_gcell) * $route_gcell}]
+set counter_x [counter_x $die_width]
 foreach inst $counters pair {0 2} {
     set middle [expr {$lane_bottom($pair) - $channel / 2}]
     set y [expr {round(($middle - $counter_height / 2) / $manufacturing_grid) * $manufacturing_grid}]
@@ -123,12 +148,49 @@ foreach port [get_ports *] {
         lappend north_ports [get_full_name $port]
     }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-set north_start [flow_snap [expr {$strip_x - $north_pin_overhang}] $site_width]
-set_io_pin_constraint -pin_names $north_ports -region top:$north_start-[expr {$die_width - $pin_corner_keepout}]
-place_pins -hor_layers $pin_layers -ver_layers $pin_layers_vertical \
-    -min_distance $pin_spacing -corner_avoidance $pin_corner_keepout
+if {$pin_table eq ""} {
+    set_io_pin_constraint -pin_names $west_ports -region left:*
+    set_io_pin_constraint -pin_names $east_ports -region right:*
+    set north_start [flow_snap [expr {$strip_x - $north_pin_overhang}] $site_width]
+    set_io_pin_constraint -pin_names $north_ports -region top:$north_start-[expr {$die_width - $pin_corner_keepout}]
+    place_pins -hor_layers $pin_layers -ver_layers $pin_layers_vertical \
+        -min_distance $pin_spacing -corner_avoidance $pin_corner_keepout
+} else {
+    # Put every signal pin where the released bank had it, so that its ports keep their
+    # edges and order. Pins on the east and north edges keep their distance from the
+    # north-east corner when the die's width changes.
+    set table [open $pin_table]
+    set lines [split [read $table] \n]
+    close $table
+    set table_width ""
+    set placed 0
+    foreach line $lines {
+        if {[regexp {^SIZE (\S+) (\S+)$} $line -> table_width table_height]} {
+            if {abs($table_height - $die_height) > $manufacturing_grid} {
+                error "the pin table $pin_table is for a die $table_height um high, not $die_height"
+            }
+            continue
+        }
+        if {![regexp {^PIN (\S+) (INPUT|OUTPUT) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name direction layer x1 y1 x2 y2]} {
+            continue
+        }
+        if {$table_width eq ""} {
+            error "the pin table $pin_table has no SIZE line ahead of its pins"
+        }
+        if {abs($x2 - $table_width) < $manufacturing_grid || abs($y2 - $table_height) < $manufacturing_grid} {
+            set x1 [expr {$x1 + $die_width - $table_width}]
+            set x2 [expr {$x2 + $die_width - $table_width}]
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
+    set signal_ports [llength [get_ports -filter "direction != inout" *]]
+    if {$placed != $signal_ports} {
+        error "the pin table $pin_table places $placed pins of $signal_ports"
+    }
+    puts "flow: placed $placed pins from $pin_table"
+}
 
 # Record the derivation
 set report [open [flow_report_file floorplan.rpt] w]
@@ -140,6 +202,7 @@ puts $report "area_width_um [format %.2f $area_width]"
 puts $report "structure_width_um [format %.2f $structure_width]"
 puts $report "blocked_area_um2 [format %.1f [flow_blocked_area]]"
 puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
+puts $report "planned_placeable_um2 [format %.1f [planned_placeable $die_width]]"
 puts $report "placeable_area_um2 [format %.1f [flow_placeable_area]]"
 puts $report "planned_utilization_pct [format %.1f [expr {100.0 * $planned_area / [flow_placeable_area]}]]"
 close $report

@@ -44,6 +44,15 @@ $(PICTURE_DIR)/pcs_bank_routed.png: $(call sums,scripts/picture.tcl $(BANK_DIR)/
 
 pictures: $(PICTURE_DIR)/pcs_bank_routed.png
 
+# Hold buffers of the routed bank by the path that each repairs
+hold-classes: $(BANK_DIR)/final.def scripts/hold_classes.tcl
+	@mkdir -p $(BANK_CHECKS)/logs
+	@HOLD_OUTPUT=$(abspath $(BANK_CHECKS))/hold_classes.tsv $(LAYOUT_RUN) scripts/hold_classes.tcl \
+	    > $(BANK_CHECKS)/logs/hold_classes.log 2>&1 || { tail -n 20 $(BANK_CHECKS)/logs/hold_classes.log; exit 1; }
+	@grep "^hold_classes:" $(BANK_CHECKS)/logs/hold_classes.log
+
+.PHONY: hold-classes
+
 # Flat checks through both levels, from each level's final netlist and parasitics. The
 # partition's files are read as they stand, and a missing one fails the check.
 BANK_FLAT_INPUTS := $(BANK_DIR)/final.def scripts/flat_timing.tcl
