@@ -153,6 +153,21 @@ less the shortest port path, 0.3 - 0.05 + 0.1 = 0.35 ns. GMII ports take the
 east feedthrough and the level skew, 4.0 + 0.6 + 0.1 = 4.7 ns, while for
 hold the shortest feedthrough covers the level skew, so the minimum stays 0.
 
+The level skew holds only if the bank's tree meets the partitions' port
+registers. The bank's tree builder balances its registers against the
+insertion that the partition's tree view gives at the ``core_clk`` pin. From
+release 1.2.1 that view gives the early arrival of the partition's port
+registers, the registers that launch to or capture from its data ports on
+``core_clk``, in place of the spread of all its sinks
+(``flow/pcs_lane/view_balance.py``). Release 1.2's gated branches had moved
+the partition's latest sinks 0.14 ns later, the bank's registers followed them,
+and at the fast corner they were clocked 0.106 ns after the port registers,
+past the allowance. Hold repair then padded about 2,000 paths out of the
+partitions that met hold without it (``runs/hold_repair.rst``). The
+constraints did not change: the budgets still count from the register nearest
+the mean arrival, which now lies close to the partitions' port registers as
+well.
+
 The other partition ports meet the bank's own ``core_clk`` registers. Their
 budgets split the 8 ns cycle so that the bank side covers a register, up to
 2.3 mm of buffered wire from the north end of the strip to lane 3, and its
