@@ -428,12 +428,38 @@ a new value. The enable also holds the gate open while the registers' reset
 is asserted. The registers take their asynchronous reset without a clock
 edge, but a simulation that starts with the reset already asserted sees no
 falling reset edge, and a register behind a closed gate would then keep its
-initial value. Each register keeps its own enable in the RTL. The gate
-therefore changes no register's value, with the gate open or closed, and
-the gated design is equal register by register to release 1.1. A bank gets
-a gate only if it has at least 16 registers that hold their value for most
-cycles of the workload. Below that, the gate, its enable logic and the tree
-leaf that it adds cost about as much as they save.
+initial value. A register that loads in only some of the cycles in which
+its gate is open keeps its own enable in the RTL, so the gate changes its
+value neither open nor closed. This holds for every register behind the
+stamp queue's gates (each slot loads by its position), the stamp output's gates
+(``stamp_pending`` and ``gmii_rx_ts`` load on different conditions), the
+autonegotiation gates (each register loads on its own events of the state
+machine) and the configuration gate (each register loads on its own
+address).
+
+Two registers have no hold path of their own and are held by their gate
+alone. From release 1.2.1 the transmit stamp ``stamp`` (32 registers a
+port) loads ``gmii_tx_ts`` at every edge that its gate lets through, because
+the gate's enable, the last sampled byte lying outside a frame, is exactly
+the condition on which release 1.2 loaded it, and the hold multiplexer did
+nothing that the gate does not. Taking it out saves 1,922 um2 of standard
+cells a partition by the synthesis estimate (273,953 against 275,875 um2).
+The lane read data ``csr_rdata`` has loaded at every edge of its gate since
+release 1.2, and the gate then leaves it at zero outside a read. Such a
+register takes its data input whenever its gate is open, so the gate must
+also be open where the register has to take something other than its load
+condition: in reset, which the enable's ``!rst_n`` term gives (the
+asynchronous reset clears both registers in any case), and in ``shift``,
+which the test enable ``scan_en`` gives, so that the register shifts on its
+chain. Both gates meet both conditions. In ``shift`` the RTL stamp would
+load ``gmii_tx_ts`` where release 1.2 held it, but the stitched netlist
+shifts the chain there, so no function changes. The gated partition is
+equal register by register to release 1.1 and, from release 1.2.1, to
+release 1.2, in both cases from a reset.
+
+A bank gets a gate only if it has at least 16 registers that hold their
+value for most cycles of the workload. Below that, the gate, its enable
+logic and the tree leaf that it adds cost about as much as they save.
 
 .. list-table:: Gated register banks
    :header-rows: 1
@@ -532,14 +558,19 @@ Checks
 
 - The equivalence checker proves the partition's synthesized netlist equal
   to release 1.1's RTL from a reset, register by register, which shows that
-  no gate changes what a register holds. Sign-off's own checks prove each
-  level's netlists equal to its RTL.
+  no gate changes what a register holds. From release 1.2.1 it also proves
+  the netlist equal to release 1.2's RTL, which shows that the transmit
+  stamps lost nothing with their hold multiplexers. Sign-off's own checks
+  prove each level's netlists equal to its RTL.
 - A property check proves that a counter write-back is skipped only after the
   first sweep, with a zero accumulator and no clear served, and that the sum
   then equals the entry.
 - An assertion beside each gate whose enable is not a term of every load
   condition checks that no register behind the closed gate would have taken a
-  new value. The simulator runs them in a bench build with assertions on,
+  new value. The transmit stamp's assertion checks instead that its gate's
+  enable is exactly the stamp's load condition of release 1.2, and a second
+  one checks that the stamp is unchanged after every cycle in which it was
+  held. The simulator runs them in a bench build with assertions on,
   because sign-off's bench runs leave them out.
 - The scan flush shifts through every chain with the gates open, and the
   four-state reset check runs on the RTL and the routed netlists.

@@ -918,6 +918,60 @@ of a port taking a later 0xD5, comma count terms of the aligner, the slot
 map's last-valid flag, a K28.5 clearing the slot map while its slot is out
 of sync, and the write side's view of a read pointer.
 
+Release 1.2.1: transmit stamp without its hold multiplexer
+----------------------------------------------------------
+
+Release 1.2.1 takes the hold multiplexer out of the transmit stamp of every
+port (``stamp`` in ``u_lane_tx.g_port[n].u_port``, 128 registers a
+partition), which now loads ``gmii_tx_ts`` at every edge that its gate lets
+through. No other register changes. The testbench, the reference model and
+the twelve runs are those of release 1.2. The bench sees the stamp only
+through the QUSGMII headers of the transmit stream, which it checks cycle by
+cycle, so it would catch a stamp taken in the wrong cycle only where that
+changes a header. The checks below cover the stamp:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - What it shows for the stamp
+   * - Equivalence with release 1.2
+     - ``equiv-lane-release-1-2``
+     - The synthesized partition equals release 1.2's RTL (commit c02d4b5)
+       from a reset, every register included, with ``scan_en`` and
+       ``test_mode`` held low. With ``test_mode`` free the checker ends
+       without an answer on the 128 stamp registers, having found no
+       difference. A netlist with one stamp register moved to the free clock
+       is refused.
+   * - Equivalence with release 1.1
+     - ``equiv-lane-gates``
+     - The same netlist equals release 1.1's RTL from a reset, with
+       ``scan_en`` held low and ``test_mode`` free. Release 1.1 loads the
+       stamp through its multiplexer on the free clock, so this also covers
+       the stamp in test mode.
+   * - Gate property check
+     - ``check-gate-proofs`` (task ``transmit_stamp``)
+     - ``a_stamp_gate`` is proved from any state: outside reset the gate's
+       enable equals the load condition of release 1.2 (the stamp is not
+       held), in both directions. The property checks take the gate for a
+       wire, so they say nothing about the value that the stamp holds. An
+       enable with one more term fails in the first step.
+   * - Gate assertions
+     - ``check-gate-assertions``
+     - ``a_stamp_held`` checks in every run, with the kit gate's model, that
+       the stamp is unchanged after every cycle in which it was held, and
+       ``a_stamp_gate`` is checked as above. With the gate's test enable tied
+       high, ``a_stamp_held`` failed 54,949 times in ``workload`` and the
+       bench failed on the transmit stream of the QUSGMII lanes.
+
+You can run the four with ``make equiv-lane-release-1-2 equiv-lane-gates
+check-gate-proofs check-gate-assertions``, and ``make signoff`` runs them
+among its checks. ``scan_en`` is held low in every one of them. In
+``shift`` the RTL stamp loads where release 1.2 held it, and only the scan
+flush of the routed netlist shows that the chain through the stamp
+registers shifts.
+
 Open faults
 -----------
 

@@ -42,7 +42,7 @@ module pcs_tx_port
   logic        capture_config;
   logic [31:0] stamp;
   logic        stamp_hold;
-  logic [31:0] stamp_next;
+  logic        stamp_enable;
   logic        stamp_clk;
   logic        frame_rise;
   logic        odd_start;
@@ -118,12 +118,13 @@ module pcs_tx_port
   // value sampled with the first byte even when the gap before the frame is one byte
   assign stamp_hold = capture_valid ? capture_en : header_en;
 
-  assign stamp_next = stamp_hold ? stamp : tx_ts;
+  // Gate the stamp's clock while it holds. The stamp loads tx_ts at every edge that the gate
+  // lets through, so the gate alone holds it.
+  assign stamp_enable = !stamp_hold || !rst_n;
 
-  // Gate the stamp's clock while it holds
   pcs_clock_gate u_stamp_gate (
     .clk(clk),
-    .enable(!stamp_hold || !rst_n),
+    .enable(stamp_enable),
     .test_enable(scan_en),
     .clk_gated(stamp_clk)
   );
@@ -132,12 +133,16 @@ module pcs_tx_port
     if (!rst_n) begin
       stamp <= '0;
     end else begin
-      stamp <= stamp_next;
+      stamp <= tx_ts;
     end
   end
 
+  // Check that the gate opens exactly when the stamp is taken, and that it holds otherwise
   a_stamp_gate: assert property (@(posedge clk) disable iff (!rst_n)
-    !stamp_hold || stamp_next == stamp);
+    stamp_enable == !stamp_hold);
+
+  a_stamp_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(stamp_hold) || stamp == $past(stamp));
 
   // Step through the bytes after the start. Steps 3 to 6 carry the stamp. An odd start
   // begins one step earlier, because its first byte gives way to the end of an idle.

@@ -24,7 +24,8 @@ transmit_stamp: prep -top pcs_tx_port
 autonegotiation: prep -top pcs_an
 read_data: prep -top lane_csr_check
 # Keep the gate's assertion alone. The module's other assertions rest on its neighbours,
-# which free inputs stand in for here.
+# which free inputs stand in for here, or on the gate's own hold, which the gate model of
+# these checks, a wire, lacks (a_stamp_held of the transmit stamp).
 stamp_queue: select -set kept pcs_rx_stamp/a_slot_gate
 stamp_output: select -set kept pcs_rx_read/a_stamp_gate
 transmit_stamp: select -set kept pcs_tx_port/a_stamp_gate
