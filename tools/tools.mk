@@ -107,4 +107,20 @@ $(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv
 equiv-lane-gates: $(LANE_NETLIST) $(EQUIV_BASE_DIR)/rtl.txt
 	$(call equiv_run,pcs_lane,$(LANE_NETLIST),$(addprefix $(EQUIV_BASE_DIR)/,$(shell cat $(EQUIV_BASE_DIR)/rtl.txt)),tools/eqcheck/pcs_lane_gates.yaml,$(SYNTH_DIR)/pcs_lane/equiv_gates,)
 
-.PHONY: equiv-lane-gates
+# Prove that the transmit stamps, written without their hold multiplexer in release 1.2.1,
+# change nothing: the partition's netlist against release 1.2's RTL, taken from its commit,
+# from a reset. With test_mode free the checker finds no relation for the 128 stamp
+# registers, which both sides gate (exit 2, no trace), so the job also holds test_mode at 0
+# and compares the functional clocks only.
+EQUIV_RELEASE_1_2_COMMIT ?= c02d4b5
+EQUIV_RELEASE_1_2_DIR := $(SYNTH_DIR)/release_1_2
+
+$(EQUIV_RELEASE_1_2_DIR)/rtl.txt:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(EQUIV_RELEASE_1_2_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
+	cd $(@D) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pcs_lane.json"))["files"]))' > rtl.txt
+
+equiv-lane-release-1-2: $(LANE_NETLIST) $(EQUIV_RELEASE_1_2_DIR)/rtl.txt
+	$(call equiv_run,pcs_lane,$(LANE_NETLIST),$(addprefix $(EQUIV_RELEASE_1_2_DIR)/,$(shell cat $(EQUIV_RELEASE_1_2_DIR)/rtl.txt)),tools/eqcheck/pcs_lane_release_1_2.yaml,$(SYNTH_DIR)/pcs_lane/equiv_release_1_2,)
+
+.PHONY: equiv-lane-gates equiv-lane-release-1-2
