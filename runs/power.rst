@@ -190,16 +190,71 @@ missing.
 
 Note that the script's whole-run figures lie 14 to 19% below the sign-off's
 for the same build (fresh 1.1: 192.34 against 236.96 mW at the bank; release
-1.2: 172.85 against 208.16 mW), less in release 1.2, whose gated registers
-draw little in either. Its SRAM and combinational groups agree with the sign-off
-within 3%, and the gap is in the registers, whose clock pins the script
-charges with the Liberty's internal energy of about 2.7 uW a register at
-125 MHz, half the sign-off's figure. The cause was not found, so the
-windows are compared with the same script's whole run, never with the
-sign-off's figures. In an idle lane the elastic buffers still write and read
-every idle, and the aligner sees more commas, so an idle lane draws as much as
-a busy one. A stopped lane's buffers draw nothing, and its ``core_clk`` side
-still draws about a third of a running lane.
+1.2: 172.85 against 208.16 mW, 35.94 against 41.94 mW a partition and 29.17
+against 40.39 mW in the bank's own cells). Its SRAM and combinational groups
+agree with the sign-off within 3%, and the gap is in the internal power of the
+registers. Both count two transitions of a clock pin in each cycle at a duty
+of 0.50, and they differ in the tables that they charge for each transition.
+The clock pin of ``sg13g2_sdfrbpq_1`` has seven state-dependent internal power
+tables, each under a ``when`` condition, and a default table whose rise values
+are those of the state with D and Q low and whose fall values are those of
+the state with both high. The script charges each state-dependent table for
+the time that its condition holds, and the default table only for the time
+that no condition holds. The sign-off's figures are matched by charging the
+default table for the whole run on top of the state-dependent ones, so a
+register whose data holds counts two tables for every clock edge. The D, SCD
+and SCE pins carry a default table as well and add a little more. This was
+found by comparing the sign-off's figures with hand calculations. The
+sign-off's own scripts were not read.
+
+A register whose clock runs and whose data holds shows the difference alone
+(``u_lane_clock.u_run_sync.g_high.u_first`` in lane 0). Its clock pin sees
+0.250 transitions a nanosecond at slews of 28 ps (rise) and 23 ps (fall),
+where the state's tables give 0.010784 and 0.010656 pJ. That is 2.680 uW, the
+script's figure for the cell. The sign-off gives 5.406 uW, and the state's
+table and the default table together give 5.405 uW. On a one-register case at
+zero slew the open timer (OpenSTA 3.1.0, as installed) gives 5.461 uW and the
+router's timer 2.709 uW.
+
+.. list-table:: Internal power of the registers in the workload run of release 1.2 (mW)
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Script
+     - Sign-off
+     - Gap
+     - Default tables charged again
+     - Of these, at clock pins
+   * - Partition (lane 0)
+     - 3,409
+     - 9.65
+     - 15.75
+     - 6.10
+     - 5.87
+     - 5.27
+   * - Bank's own cells
+     - 4,374
+     - 11.66
+     - 22.99
+     - 11.33
+     - 11.28
+     - 11.24
+
+Without the default tables charged again, the sign-off's totals become 36.08
+mW a partition, 29.10 mW in the bank's own cells and 173.41 mW at the bank,
+within 0.4% of the script's. The rest of the partition's gap (0.23 mW) is in
+registers whose data changes at least once in eight cycles, and was not
+traced. The model takes the pins' states as independent. The windows are
+therefore compared with the same script's whole run, never with the
+sign-off's figures, and the power goals are judged on the sign-off's figures,
+which are the higher ones. The script's table of cells now keeps six decimals
+of a milliwatt, so that one register can be compared, and a rerun on the
+release 1.2 build gave the window figures above to the last digit. In an idle
+lane the elastic buffers still write and read every idle, and the aligner
+sees more commas, so an idle lane draws as much as a busy one. A stopped
+lane's buffers draw nothing, and its ``core_clk`` side still draws about a
+third of a running lane.
 
 What each change gave
 ---------------------

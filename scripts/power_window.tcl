@@ -17,10 +17,10 @@ proc power_fail {message} {
     exit 1
 }
 
-proc mw {watts} {
-    set text [format %.3f [expr {$watts * 1e3}]]
-    if {$text eq "-0.000"} {
-        return 0.000
+proc mw {watts {digits 3}} {
+    set text [format %.${digits}f [expr {$watts * 1e3}]]
+    if {$text == 0} {
+        return [format %.${digits}f 0.0]
     }
     return $text
 }
@@ -387,7 +387,8 @@ foreach name [array names cell_info] {
     set level_unit($level,$unit) 1
 }
 
-# Write every cell with power
+# Write every cell with power. The table keeps six decimals of a milliwatt, because a register
+# draws a few microwatts and an inverter less than one.
 set table $out_dir/instances.tsv
 set channel [open $table w]
 puts $channel "# Power of each cell over the window $window, written by scripts/power_window.tcl from $activity"
@@ -399,7 +400,8 @@ foreach name [lsort [array names cell_info]] {
     if {$total == 0.0} {
         continue
     }
-    puts $channel [join [list $name $master $level $unit $group [mw $internal] [mw $switching] [mw $leakage] [mw $total]] \t]
+    puts $channel [join [list $name $master $level $unit $group [mw $internal 6] [mw $switching 6] [mw $leakage 6] \
+        [mw $total 6]] \t]
 }
 close $channel
 
