@@ -24,6 +24,7 @@ proc bank_load {stage {built 1}} {
     if {$built} {
         set_propagated_clock [all_clocks]
         bank_shift_ports
+        bank_hold_margins
     }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
     foreach {layer adjustment} $::route_adjustments {
@@ -44,6 +45,19 @@ proc bank_propagate {} {
     flow_read_constraints $::layout_mode
     set_propagated_clock [all_clocks]
     bank_shift_ports
+    bank_hold_margins
+}
+
+# Ask the repairs for more hold at the counter banks, whose write data and address need
+# about 0.9 ns of hold at the slow corner. The margin lives in the session only.
+proc bank_hold_margins {} {
+    set pins {}
+    foreach inst [flow_macros $::counter_macro] {
+        foreach pin $::counter_clock_pins {
+            lappend pins [$inst getName]/$pin
+        }
+    }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::counter_hold_margin}] [get_pins $pins]
 }
 
 # Time the ports of the bank's own registers against scan_clk too, as the shift mode does
@@ -202,3 +216,38 @@ proc bank_arrival {pin clock corner} {
     }
     return $early
 }
+
+# Early insertion of the partition's port registers at the fast corner, from its view session
+proc bank_port_insertion {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^early_port_mean ([0-9.]+)$} $text -> insertion]} {
+        error "no early_port_mean in $file"
+    }
+    return $insertion
+}
+
+# Mean early rising arrival of a clock at the bank's own registers, partitions and SRAMs left out
+proc bank_register_mean {clock corner} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master in [list $::partition $::counter_macro]} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+        if {![regexp -line "^\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+            continue
+        }
+        set sum [expr {$sum + $early}]
+        incr count
+    }
+    if {!$count} {
+        error "no bank register on $clock"
+    }
+    puts [format "flow: %d bank registers on %s, mean arrival %.4f ns at the %s corner" $count $clock [expr {$sum / $count}] $corner]
+    return [expr {$sum / $count}]
+}
+

@@ -163,10 +163,14 @@ set place_seed 1
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 
-# Timing repair. The counter banks need about 0.9 ns of hold on their write data and
-# address at the slow corner, so hold is padded beyond the uncertainty.
+# Timing repair. The counter banks' clock pins take more hold uncertainty in the session
+# than the rest, which keeps their margin at 0.1 ns. A margin of 0.1 ns everywhere padded
+# the feedthroughs into the partitions once the trees were balanced.
 set setup_margin 0.05
-set hold_margin 0.1
+set hold_margin 0.05
+set hold_uncertainty 0.05
+set counter_clock_pins {A_CLK B_CLK}
+set counter_hold_margin 0.05
 
 # Shift: ports of the bank's own registers, held to this much more hold, which covers the
 # trim tolerance below, by which flat and bank-alone mean scan_clk arrivals can differ
@@ -186,6 +190,14 @@ set corner_capacitance_scale {slow 1.12 fast 0.88}
 # Extraction takes each cut's resistance in ohms from the technology LEF. The platform's
 # wire estimates set a tenth of it, which left a 2.9 mm net at a third of sign-off's slew.
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Tree: trim of the partitions' core_clk branches, a cell at a time up to this many, until
+# each partition's port registers lie within the tolerance (ns) of the bank's registers at
+# the fast corner
+set port_insertion_file $root/build/pnr/pcs_lane/views_port_insertion_fast.txt
+set core_trim_cell sg13g2_buf_1
+set core_trim_cells 4
+set core_trim_tolerance 0.02
 
 # ECO: trim of the partitions' scan_clk branches, a cell at a time up to this many, until
 # each lies within the tolerance (ns) of its target at the slow corner
