@@ -28,10 +28,10 @@ the cells will have after routing, not for the synthesized area:
 * the scan swap is counted exactly, as the area of each flop's scan twin less its own
   (``sg13g2_dfrbpq_1`` is 49.0 um2, ``sg13g2_sdfrbpq_1`` 63.5 um2);
 * the clock tree, timing repair, hold buffers and port buffers are allowed 12% on top
-  in the partition, which is what they added in its routed layouts, and 20.4% at the
-  bank, which also takes the diodes at the partition pins. The bank's figure is what the
-  routed bank of the last build before the outline was frozen measured: 494,758 um2 of
-  cells against 410,900 um2 after the scan swap.
+  in the partition, which is what they added in its routed layouts, and 17.2% at the
+  bank, which also takes the diodes at the partition pins. The bank's figure is what a
+  routed trial of the bank measured once its tree was balanced to the partitions: 482,469
+  um2 of cells against 411,539 um2 after the scan swap.
 
 Rows are 3.78 um high and sites 0.48 um wide, so every outline is rounded up to whole
 rows and sites.
@@ -152,41 +152,46 @@ on the channel between lanes 2 and 3. Each has a keep-out of 20 um on its pin si
      - Value
      - Derivation
    * - Synthesized cell area
-     - 347,440 um2
-     - cells besides the partitions and SRAMs, 4,372 flops
+     - 348,049 um2
+     - cells besides the partitions and SRAMs, 4,374 flops
    * - Scan swap
-     - 63,461 um2
-     - 4,372 flops at 14.5 um2 each
+     - 63,490 um2
+     - 4,374 flops at 14.5 um2 each
    * - Planned cell area
-     - 494,724 um2
-     - (347,440 + 63,461) x 1.204
+     - 482,323 um2
+     - (348,049 + 63,490) x 1.172
    * - Die height
      - 3008.88 um
      - 4 x 714.42 + 3 x 30 + 2 x 30, rounded to rows
    * - Keep-outs
-     - 4,572,122 um2
-     - partitions with their east halos, channels, margins over the partitions, counter banks with halos to the east edge
+     - partitions with their east halos, channels, counter banks with halos
+       to the east edge
+     - the counter banks stand on a 7.2 um global routing cell boundary, so
+       their keep-outs grow by a cell's width at every step of that grid
    * - Die width from area
-     - 1809.57 um
-     - 494,724 / 0.54 plus keep-outs, over the core height
+     - 1803.84 um
+     - the width in whole sites whose planned utilization comes nearest 54%:
+       54.25% over 889,025 um2 (1804.32 um would give 53.58% over 900,180 um2)
    * - Die width from structure
      - 1719.89 um
      - 30 + 1417.92 + 5 + 60 (accumulators) + 30 + 136.97 + 10 + 30
    * - Die
-     - 1809.60 x 3008.88 um
-     - the larger width rounded up to sites, core 4.8 um (x) and 3.78 um (y) inside;
-       5,444,869 um2 against the specification's limit of 5,449,500 um2
+     - 1803.84 x 3008.88 um
+     - the larger width, core 4.8 um (x) and 3.78 um (y) inside;
+       5,427,538 um2 against the specification's limit of 5,449,500 um2
    * - Placeable area
-     - 830,254 um2
-     - 59.6% planned over the area the keep-outs leave; 908,394 um2 and 54.1% after
-       routing by the specification's definition, which counts the margins as placeable
+     - 889,025 um2
+     - by the specification's definition, which counts the margins as
+       placeable; 810,885 um2 without the margins
 
-The strip east of the partitions is 310.3 um wide. The outline that the specification
-froze (at most 5,449,500 um2, 54% of the routed cell area of the build before it) leaves
-at most 1811.13 um of width at this height. The allowance above gives 1809.60 um, 4.32 um
-narrower than that build's 1813.92 um. If the bank logic shrinks below the
-structural width, the strip keeps its structural width and the utilization falls below
-54%.
+The growth allowance of 17.2% is what the routed bank took over its scan
+netlist once its clock tree was balanced to the partitions' port registers
+(``runs/hold_repair.rst``, trial T5). Release 1.2 had 20.4%, measured before
+that fix, and a die of 1809.60 um. The strip east of the partitions is
+therefore 5.76 um narrower than release 1.2's, and the partitions, their
+channels and the die height are unchanged. If the bank logic shrinks below
+the structural width, the strip keeps its structural width and the
+utilization falls below 54%.
 
 Bank pins
 ~~~~~~~~~
@@ -199,6 +204,13 @@ Metal5, north pins Metal4, all at least 1.68 um apart and 40 um from the corners
 east edge offers 2 x (3008.88 - 80) / 1.68 = 3,487 places, of which 40% are used. The GMII wires cross the strip from east to west over the
 counter banks on Metal5, since the banks block Metal1 to Metal4 and TopMetal1 runs north
 to south.
+
+From release 1.2.1 the floorplan places every signal pin from a table of release 1.2's
+LEF (``flow/pcs_bank/pins_release_1_2.txt``, written by ``scripts/lef_pins.py``). West
+pins keep their positions, and east and north pins keep their distance from the
+north-east corner, so they move west with the narrower die. ``make check-bank-pins``
+compares the routed bank's pins with the table, edge by edge and in order, and its bad
+case swaps two north pins in a copy of the table.
 
 Bank power grid
 ~~~~~~~~~~~~~~~

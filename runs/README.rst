@@ -12,7 +12,9 @@ partition, ``pcs_bank_route.rst`` for the bank, ``scan_balance.rst`` for the
 runs S1 to S10 that froze the bank's outline and balanced ``scan_clk``,
 ``final.rst`` for the final build, ``eco_line_slip.rst`` for the runs E1
 to E4 of the line slip ECO on the release's partition, and ``power.rst`` for
-the runs W0 to W5 of release 1.2, whose figures are lane / bank. The S runs give the flow's own figures
+the runs W0 to W5 of release 1.2, whose figures are lane / bank, and ``hold_repair.rst``
+for the bank trials T1 to T12 of release 1.2.1, whose figures are the flow's own after the
+finish. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -279,3 +281,40 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0
      - 368,955 (52.6%) / 500,167 (55.1%)
+   * - T1
+     - bank
+     - release 1.2.1: tree view at the partition's port registers, release 1.2's outline
+     - ECO
+     - 0.880
+     - 0.087
+     - 0
+     - 0 (flow)
+     - 481,152 (53.0%)
+   * - T5
+     - bank
+     - T1 on an outline 5.76 um narrower, pins from release 1.2's table
+     - final
+     - 0.927
+     - 0.089
+     - 0
+     - 0 (flow)
+     - 482,469 (54.3%)
+   * - T6
+     - both
+     - first clean build of release 1.2.1 (commit b3808b4), partition without the stamps' hold multiplexers
+     - partition sign-off PASS; bank not signed off
+     - 1.183 (bank)
+     - 0.040 (bank)
+     - 0
+     - 0 (flow)
+     - 365,883 (52.1%) / 485,127 (54.6%)
+   * - T9
+     - bank
+     - T6 with the partitions' core_clk pins trimmed and a hold margin of 0.05 ns (0.1 ns at the counter banks)
+     - final
+     - 0.943
+     - 0.031
+     - 0
+     - 0 (flow)
+     - 483,458 (54.4%)
+

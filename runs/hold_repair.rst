@@ -208,6 +208,170 @@ T1's view on the narrower outline and is what the flow now does. The clock
 stayed met in every trial (worst bank setup slack 0.47 to 1.07 ns at the slow
 corner, worst hold 0.08 to 0.09 ns at the fast corner, the flow's extraction).
 
+On the release partition
+------------------------
+
+The first clean build with the fix (commit b3808b4, T6 below) took release
+1.2.1's partition, whose transmit stamps no longer have hold multiplexers.
+Its core tree came out later than release 1.2's (port registers 1.175 ns
+early at the slow corner, against 1.017 ns), the tree view followed, and the
+bank's registers again landed 0.02 to 0.03 ns after the port registers. The
+bank routed with 898 hold buffers and 485,127 um2 of cells, 54.6%, 0.07 point
+over the band. This was the second attempt at the band, after release 1.2.
+
+Its classification showed the rest of the cause. With the trees balanced,
+the hold repair's margin of 0.1 ns, which the flow applied to every end at the
+tree and global route stages for the sake of the counter banks, padded the
+paths between the partitions and the east ports that meet hold by 0.0 to
+0.1 ns: the east feedthroughs into the partitions when the partitions were
+late (T8: 407 buffers), the partitions' outputs when the bank was late. The
+trials T7 to T12 ran on that partition from the floorplan, 6 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Die width (um)
+     - Hold buffers (tree, global route, ECO = total)
+     - Cell area (um2)
+     - Utilization
+   * - T6
+     - first clean build of the fix (b3808b4)
+     - 1803.84
+     - 363 + 141 + 391 = 898
+     - 485,127
+     - 54.6%
+   * - T7
+     - allowance 17.9% as T6 measured, so the next die step
+     - 1804.32
+     - 308 + 757 + 467 = 1,532
+     - 493,880
+     - 54.9%
+   * - T8
+     - T6 with the partitions' ``core_clk`` pins trimmed to the bank's registers
+     - 1803.84
+     - 477 + 386 + 86 = 952
+     - 488,241
+     - 54.9%
+   * - T9
+     - T8 with a margin of 0.05 ns, and 0.1 ns at the counter banks alone
+     - 1803.84
+     - 229 + 330 + 149 = 711
+     - 483,458
+     - 54.4%
+   * - T10
+     - T9 without the trim
+     - 1803.84
+     - 226 + 121 + 393 = 743
+     - 483,441
+     - 54.4%
+   * - T11
+     - T9 on the next die step
+     - 1804.32
+     - 285 + 590 + 236 = 1,111
+     - 489,531
+     - 54.4%
+   * - T12
+     - T10 on the next die step
+     - 1804.32
+     - 249 + 745 + 628 = 1,622
+     - 495,074
+     - 55.0%
+
+The trim of T8 brought every partition's port registers within 0.02 ns of the
+bank's registers (the tree stage delays lanes 1 and 2 by one ``sg13g2_buf_1``
+each), but with the margin of 0.1 ns the buffers moved to the feedthroughs
+into the partitions. The margin is now 0.05 ns at every end, as in the
+partition, and the counter banks' clock pins take 0.05 ns more hold
+uncertainty in the session, so their margin stays 0.1 ns. T9 and T10 then
+route at 54.4% with or without the trim. The flow keeps the trim (T9), since
+the specification balances ``core_clk`` neighbours to equal insertion and the
+trim holds the level skew whatever the tree builder does. On the next die
+step, with 11,155 um2 more placeable area, the bank took 400 to 900 more
+hold buffers at global route in every trial (T7, T11, T12), so that outline
+gives no margin either. This third attempt, T9's flow on a clean build, is
+the release build (below).
+
+Release 1.2.1
+-------------
+
+The release build (commit 32b97de) repeats T9 exactly. Its bank holds 711
+hold buffers (6,987 um2, 1.4% of its cell area) and its cells 483,458 um2,
+54.4%. At the fast corner the partitions' port registers see 0.513 to 0.561 +
+0.471 ns and the bank's registers about 1.00 ns, within 0.03 ns of each
+other.
+
+.. list-table:: Hold buffers by class, release 1.2 and release 1.2.1, fast corner
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 buffers
+     - Release 1.2.1 buffers
+     - Release 1.2.1 area (um2)
+     - Release 1.2.1 worst / mean slack without (ns)
+     - Release 1.2.1 paths that miss without
+   * - partition to east output port
+     - 1,288
+     - 138
+     - 1,011
+     - 0.116 / 0.147
+     - 0
+   * - partition pin into a bank register
+     - 839
+     - 28
+     - 221
+     - 0.107 / 0.165
+     - 0
+   * - bank register into a counter SRAM
+     - 166
+     - 203
+     - 2,916
+     - -0.425 / -0.280
+     - 203
+   * - north input port into a bank register
+     - 144
+     - 69
+     - 697
+     - -0.191 / 0.019
+     - 35
+   * - within the bank, register to register
+     - 69
+     - 41
+     - 452
+     - -0.003 / 0.225
+     - 1
+   * - partition to west output port
+     - 53
+     - 0
+     - 0
+     -
+     -
+   * - east input port into a partition
+     - 4
+     - 229
+     - 1,662
+     - 0.019 / 0.059
+     - 0
+   * - to the north ports
+     - 3
+     - 3
+     - 29
+     - -0.023 / -0.023
+     - 3
+   * - total
+     - 2,566
+     - 711
+     - 6,987
+     -
+     - 242
+
+The buffers that the hold checks need (on paths that miss without them) are
+about as many as before (242 against 295). The rest pad paths that meet hold
+by less than the margins: the east feedthroughs into the partitions, which
+the balanced trees left 0.02 to 0.1 ns of hold, and the paths out of the
+partitions.
+
 Outline
 -------
 
@@ -216,8 +380,13 @@ With the cause fixed the bank's cells take 17.2% over the scan netlist (T5:
 that allowance and chooses the die width, in whole sites, whose planned
 utilization comes nearest 54%, counting the step by which the counter banks'
 keep-outs grow when the banks move to the next global routing cell boundary.
-The die is 1803.84 um wide, 5.76 um narrower than release 1.2's, and the
-partitions, their channels and the die height stay. The bank's pins are
+That step makes the placeable area jump by 11,155 um2 (1.2 points) between
+1803.84 and 1804.32 um, so no outline lies nearer 54% than 54.25% (planned)
+or 53.6%, and the trials on the next step routed worse (above). The die is
+1803.84 um wide, 5.76 um narrower than release 1.2's, and the partitions,
+their channels and the die height stay. The release build measured 17.5%
+over the scan netlist, which would choose the next step, so the allowance
+stays T5's. The bank's pins are
 placed from a table of release 1.2's LEF (``flow/pcs_bank/pins_release_1_2.txt``),
 the east and north pins 5.76 um further west, so every port keeps its edge and
 order (``make check-bank-pins``; a fresh pin placement, as in W0, moved them).

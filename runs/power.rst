@@ -496,6 +496,55 @@ from 48 mW to 32 mW, and in W1 to 20 mW, so 15 to 28 mW more could be had
 with a stronger gate cell or with a tree built by hand behind the gates,
 which the kit and the flow don't offer now.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 brings both levels back into the utilization band without
+giving power away (``hold_repair.rst``). The sign-off's power check on the
+release build of commit 32b97de, workload seed 1, typical corner:
+
+.. list-table:: Power by group, release 1.2 and release 1.2.1 (mW)
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Clock network
+     - Registers
+     - Logic
+     - SRAMs and partitions
+   * - partition, release 1.2
+     - 41.94
+     - 5.16
+     - 16.73
+     - 3.60
+     - 16.45
+   * - partition, release 1.2.1
+     - 41.40
+     - 4.79
+     - 16.72
+     - 3.44
+     - 16.45
+   * - bank, release 1.2
+     - 208.16
+     - 8.49
+     - 23.11
+     - 2.25
+     - 174.31
+   * - bank, release 1.2.1
+     - 206.53
+     - 8.75
+     - 23.19
+     - 2.45
+     - 172.13
+
+The partition saves 0.54 mW, mostly in its clock network and logic, where
+the transmit stamps lost their multiplexers and the tree changed. The bank's
+own cells take 40.94 mW (release 1.2: 40.39 mW). Its hold buffers fell from
+2,566 to 711, and its clock network took 0.26 mW more, which was not traced
+further. The hold repair by class, before and after, is in
+``hold_repair.rst``. The power-window figures above are release 1.2's and
+were not run again.
+
 What more could be had
 ----------------------
 
