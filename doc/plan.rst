@@ -623,7 +623,10 @@ below come from the release build (``runs/release.rst``).
      - 1809.60 x 3008.88 um (5,444,869 um2)
 
 In release 1.2 the partition synthesizes to 15,654 cells and routes at
-52.6%, and the bank to 19,032 of its own and 55.1% (``runs/power.rst``).
+52.6%, and the bank to 19,032 of its own and 55.1% (``runs/power.rst``). In
+release 1.2.1 the partition synthesizes to 15,393 cells and routes at 52.1%,
+and the bank, whose die is 1803.84 x 3008.88 um (5,427,538 um2), routes at
+54.4% (``runs/hold_repair.rst``).
 
 Utilization is the standard-cell area after routing, fill, decap and tap cells
 excluded, over the placeable area. The placeable area is the core less the

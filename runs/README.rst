@@ -317,4 +317,13 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (flow)
      - 483,458 (54.4%)
+   * - R1.2.1
+     - both
+     - release 1.2.1: T9's flow on a clean build of commit 32b97de
+     - whole sign-off with ``--release`` (release build of commit 32b97de)
+     - 0.173 / 0.991
+     - 0.095 / 0.085
+     - 0
+     - 0
+     - 365,883 (52.1%) / 483,458 (54.4%)
 

@@ -296,7 +296,28 @@ the release build (below).
 Release 1.2.1
 -------------
 
-The release build (commit 32b97de) repeats T9 exactly. Its bank holds 711
+The release build is a clean clone of commit 32b97de, on which ``make
+signoff SIGNOFF_FLAGS="--record -j 14"`` built both levels and ran the
+sign-off and every project check in 48 minutes::
+
+    SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pcs_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff: every level and check ran, none failed
+
+On the same build the ``--release`` runs gave, the partition's at 32b97de and
+the bank's after the checkout moved to the records of commit dcae09a, which
+change no input of the build::
+
+    SIGNOFF PASS pcs_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcs_bank: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their output is in ``pcs_lane_signoff_excerpt.txt`` and
+``pcs_bank_signoff_excerpt.txt``. ``make handoff`` then wrote and checked the
+22 views, ``make reset-record`` wrote ``reset_distribution.rst`` anew, and
+``make stop-restart-record`` wrote ``stop_restart.rst`` with the same figures
+as before, each beside its refused bad input.
+
+The bank's layout repeats T9 exactly. Its bank holds 711
 hold buffers (6,987 um2, 1.4% of its cell area) and its cells 483,458 um2,
 54.4%. At the fast corner the partitions' port registers see 0.513 to 0.561 +
 0.471 ns and the bank's registers about 1.00 ns, within 0.03 ns of each
