@@ -216,38 +216,3 @@ proc bank_arrival {pin clock corner} {
     }
     return $early
 }
-
-# Early insertion of the partition's port registers at the fast corner, from its view session
-proc bank_port_insertion {file} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^early_port_mean ([0-9.]+)$} $text -> insertion]} {
-        error "no early_port_mean in $file"
-    }
-    return $insertion
-}
-
-# Mean early rising arrival of a clock at the bank's own registers, partitions and SRAMs left out
-proc bank_register_mean {clock corner} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {$master in [list $::partition $::counter_macro]} {
-            continue
-        }
-        with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-        if {![regexp -line "^\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
-            continue
-        }
-        set sum [expr {$sum + $early}]
-        incr count
-    }
-    if {!$count} {
-        error "no bank register on $clock"
-    }
-    puts [format "flow: %d bank registers on %s, mean arrival %.4f ns at the %s corner" $count $clock [expr {$sum / $count}] $corner]
-    return [expr {$sum / $count}]
-}
-

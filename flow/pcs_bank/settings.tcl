@@ -191,14 +191,6 @@ set corner_capacitance_scale {slow 1.12 fast 0.88}
 # wire estimates set a tenth of it, which left a 2.9 mm net at a third of sign-off's slew.
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
-# Tree: trim of the partitions' core_clk branches, a cell at a time up to this many, until
-# each partition's port registers lie within the tolerance (ns) of the bank's registers at
-# the fast corner
-set port_insertion_file $root/build/pnr/pcs_lane/views_port_insertion_fast.txt
-set core_trim_cell sg13g2_buf_1
-set core_trim_cells 4
-set core_trim_tolerance 0.02
-
 # ECO: trim of the partitions' scan_clk branches, a cell at a time up to this many, until
 # each lies within the tolerance (ns) of its target at the slow corner
 set core_mux_output u_core_clock_mux.u_mux/X
