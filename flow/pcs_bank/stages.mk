@@ -51,7 +51,14 @@ hold-classes: $(BANK_DIR)/final.def scripts/hold_classes.tcl
 	    > $(BANK_CHECKS)/logs/hold_classes.log 2>&1 || { tail -n 20 $(BANK_CHECKS)/logs/hold_classes.log; exit 1; }
 	@grep "^hold_classes:" $(BANK_CHECKS)/logs/hold_classes.log
 
-.PHONY: hold-classes
+# Mean clock arrival at each partition's port registers against the bank's registers
+level-skew: $(BANK_FLAT_INPUTS) scripts/level_skew.tcl
+	@mkdir -p $(BANK_CHECKS)/logs
+	@$(LAYOUT_RUN) scripts/level_skew.tcl > $(BANK_CHECKS)/logs/level_skew.log 2>&1 \
+	    || { tail -n 20 $(BANK_CHECKS)/logs/level_skew.log; exit 1; }
+	@grep "^level_skew:" $(BANK_CHECKS)/logs/level_skew.log
+
+.PHONY: hold-classes level-skew
 
 # Flat checks through both levels, from each level's final netlist and parasitics. The
 # partition's files are read as they stand, and a missing one fails the check.
