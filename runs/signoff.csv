@@ -10,19 +10,19 @@ pcs_bank,bench_slip_autoneg_cycles,536
 pcs_bank,bench_slip_resync_max_cycles,1527
 pcs_bank,bench_stop_flag_max_cycles,14
 pcs_bank,bench_tx_latency_cycles,5
-pcs_bank,cell_area_um2,483458
+pcs_bank,cell_area_um2,483441
 pcs_bank,core_area_um2,5.38509e+06
 pcs_bank,die_area_um2,5.42754e+06
-pcs_bank,excepted_endpoints,306
+pcs_bank,excepted_endpoints,304
 pcs_bank,exceptions,17
-pcs_bank,hold_slack_ns,0.084817
+pcs_bank,hold_slack_ns,0.099492
 pcs_bank,max_delays_ns,18
 pcs_bank,period_ns,8
-pcs_bank,power_mw,206.528
-pcs_bank,setup_slack_ns,0.990914
+pcs_bank,power_mw,206.328
+pcs_bank,setup_slack_ns,1.249
 pcs_bank,synth_cells,19032
-pcs_bank,timed_endpoints,25961
-pcs_bank,wire_length_um,2.65585e+06
+pcs_bank,timed_endpoints,25960
+pcs_bank,wire_length_um,2.64358e+06
 pcs_bank_eco,bench_cycles,26916
 pcs_bank_eco,bench_port_bytes_per_cycle,1
 pcs_bank_eco,bench_qsgmii_stamp_offset_max,4.98
