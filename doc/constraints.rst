@@ -163,14 +163,14 @@ registers, the registers that launch to or capture from its data ports on
 the partition's latest sinks 0.14 ns later, the bank's registers followed them,
 and at the fast corner they were clocked 0.106 ns after the port registers,
 past the allowance. Hold repair then padded about 2,000 paths out of the
-partitions that met hold without it (``runs/hold_repair.rst``). Because the
-tree builder still lands the bank's registers 0.02 to 0.07 ns after the
-insertion it is given, the bank's tree stage then delays each partition's
-``core_clk`` pin, a ``sg13g2_buf_1`` at a time, until the partition's port
-registers lie within 0.02 ns of the mean arrival at the bank's registers at
-the fast corner. The constraints did not change: the budgets still count
-from the register nearest the mean arrival, which now lies close to the
-partitions' port registers as well.
+partitions that met hold without it (``runs/hold_repair.rst``). With the
+new view every partition's port registers lie within 0.082 ns of the bank's
+registers at both corners in flat timing (``make level-skew``). A trim of the
+partitions' ``core_clk`` pins after the tree was tried and taken out again,
+because it counted the port registers' insertion at zero input slew and left
+two lanes 0.15 and 0.21 ns late at the slow corner. The constraints did not
+change: the budgets still count from the register nearest the mean arrival,
+which now lies close to the partitions' port registers as well.
 
 The other partition ports meet the bank's own ``core_clk`` registers. Their
 budgets split the 8 ns cycle so that the bank side covers a register, up to

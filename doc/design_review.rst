@@ -339,3 +339,56 @@ release does about each.
        sign-off configuration.
      - ``workload`` power run, goals in ``signoff/pcs_lane.toml`` and
        ``signoff/pcs_bank.toml``
+
+Utilization change (release 1.2.1)
+----------------------------------
+
+The changes of release 1.2.1 (the transmit stamps without their hold
+multiplexers, the bank's tree balanced to the partitions' port registers,
+the trim of the partitions' ``core_clk`` pins as first built, the hold
+margins and the narrower outline) were reviewed from the specification and
+the plan, against the cases of scan shift and capture through the stamp
+registers, a core reset asserted and released mid-frame behind the stamp
+gate, a lane stop and restart, setup at the slow corner after a trim
+computed at the fast corner, ``scan_clk`` at the trimmed pins, the level skew
+of the port budgets, an integrator of release 1.2 taking the new outline,
+and the power grid of the narrower strip. The stamp, the outline, the grid
+and the integration cases showed no fault. The table gives what did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The trim only adds delay and stops below +0.02 ns, with no lower
+       bound. One ``sg13g2_buf_1`` adds 0.03 to 0.07 ns at the fast corner,
+       so a lane at +0.025 ns ends further off on the other side, and after
+       four cells the loop ends without a word.
+     - low
+     - The trim is taken out (commit a60491b).
+     - ``make level-skew`` on the release build
+   * - U2
+     - The trim counted the port registers' insertion at zero input slew,
+       about 0.04 ns short of what they see at a pin with 0.1 ns of slew, so
+       trimmed lanes ended late. Flat timing of the build of commit 32b97de
+       put lanes 1 and 2 0.15 and 0.21 ns after the bank's registers at the
+       slow corner, past the level skew of 0.10 ns.
+     - low
+     - The trim is taken out. The tree view still takes the port registers'
+       insertion at zero slew, and the tree builder lands every lane within
+       0.082 ns of the bank's registers at both corners.
+     - ``make level-skew`` (``runs/hold_repair.rst``)
+   * - U3
+     - ``a_stamp_gate`` restates the assignment of the gate's enable and is
+       disabled in reset, so it proves nothing about the stamp's load
+       condition: with ``stamp_hold`` changed it still proves.
+     - low
+     - None in the RTL. The documents no longer claim it; the equivalence
+       with release 1.2's RTL shows that the enable is release 1.2's load
+       condition, and ``a_stamp_held`` that the stamp holds.
+     - ``equiv-lane-release-1-2``, ``check-gate-assertions``

@@ -29,7 +29,7 @@ four threads and took 41 s on the release build.
 
 The head builds release 1.2.1 only, so ``make handoff`` writes release
 1.2.1's views, whose bank LEF is 1803.840 x 3008.880 um (release build of
-commit 32b97de, all checks passed). Release 1.2's views come from ``make
+commit a60491b, all checks passed). Release 1.2's views come from ``make
 handoff`` at commit c02d4b5, and release 1.1's from ``make handoff`` at its
 own commit (e3b292e), which writes them into ``build/eco/handoff/``.
 

@@ -568,9 +568,10 @@ Checks
 - An assertion beside each gate whose enable is not a term of every load
   condition checks that no register behind the closed gate would have taken a
   new value. The transmit stamp's assertion checks instead that its gate's
-  enable is exactly the stamp's load condition of release 1.2, and a second
-  one checks that the stamp is unchanged after every cycle in which it was
-  held. The simulator runs them in a bench build with assertions on,
+  enable is ``!stamp_hold`` outside reset, which restates the enable's
+  assignment (the equivalence with release 1.2's RTL shows that this is
+  release 1.2's load condition), and a second one checks that the stamp is
+  unchanged after every cycle in which it was held. The simulator runs them in a bench build with assertions on,
   because sign-off's bench runs leave them out.
 - The scan flush shifts through every chain with the gates open, and the
   four-state reset check runs on the RTL and the routed netlists.

@@ -953,10 +953,13 @@ changes a header. The checks below cover the stamp:
    * - Gate property check
      - ``check-gate-proofs`` (task ``transmit_stamp``)
      - ``a_stamp_gate`` is proved from any state: outside reset the gate's
-       enable equals the load condition of release 1.2 (the stamp is not
-       held), in both directions. The property checks take the gate for a
-       wire, so they say nothing about the value that the stamp holds. An
-       enable with one more term fails in the first step.
+       enable equals ``!stamp_hold``. The gate's enable is assigned from
+       ``stamp_hold`` in the same module, so the property only restates that
+       assignment and would still prove with ``stamp_hold`` itself changed.
+       The equivalence with release 1.2 is what shows that the enable is
+       release 1.2's load condition. An enable with one more term fails in
+       the first step. The property checks take the gate for a wire, so they
+       say nothing about the value that the stamp holds.
    * - Gate assertions
      - ``check-gate-assertions``
      - ``a_stamp_held`` checks in every run, with the kit gate's model, that

@@ -317,13 +317,22 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (flow)
      - 483,458 (54.4%)
-   * - R1.2.1
+   * - R1.2.1a
      - both
-     - release 1.2.1: T9's flow on a clean build of commit 32b97de
-     - whole sign-off with ``--release`` (release build of commit 32b97de)
+     - first release build of release 1.2.1: T9's flow on a clean build of commit 32b97de; superseded, its trim left two lanes late
+     - whole sign-off with ``--release``
      - 0.173 / 0.991
      - 0.095 / 0.085
      - 0
      - 0
      - 365,883 (52.1%) / 483,458 (54.4%)
+   * - R1.2.1
+     - both
+     - release 1.2.1: T10's flow (no trim) on a clean build of commit a60491b
+     - whole sign-off with ``--release`` (release build of commit a60491b)
+     - 0.173 / 1.249
+     - 0.095 / 0.100
+     - 0
+     - 0
+     - 365,883 (52.1%) / 483,441 (54.4%)
 

@@ -279,34 +279,71 @@ trials T7 to T12 ran on that partition from the floorplan, 6 threads.
      - 495,074
      - 55.0%
 
-The trim of T8 brought every partition's port registers within 0.02 ns of the
-bank's registers (the tree stage delays lanes 1 and 2 by one ``sg13g2_buf_1``
-each), but with the margin of 0.1 ns the buffers moved to the feedthroughs
-into the partitions. The margin is now 0.05 ns at every end, as in the
-partition, and the counter banks' clock pins take 0.05 ns more hold
-uncertainty in the session, so their margin stays 0.1 ns. T9 and T10 then
-route at 54.4% with or without the trim. The flow keeps the trim (T9), since
-the specification balances ``core_clk`` neighbours to equal insertion and the
-trim holds the level skew whatever the tree builder does. On the next die
-step, with 11,155 um2 more placeable area, the bank took 400 to 900 more
-hold buffers at global route in every trial (T7, T11, T12), so that outline
-gives no margin either. This third attempt, T9's flow on a clean build, is
-the release build (below).
+The trim of T8 delayed the ``core_clk`` pins of lanes 1 and 2 by one
+``sg13g2_buf_1`` each, until the tree stage read every partition's port
+registers within 0.02 ns of the bank's registers, but with the margin of
+0.1 ns the buffers moved to the feedthroughs into the partitions. The margin
+is now 0.05 ns at every end, as in the partition, and the counter banks'
+clock pins take 0.05 ns more hold uncertainty in the session, so their
+margin stays 0.1 ns. T9 and T10 then route at 54.4% with or without the trim.
+On the next die step, with 11,155 um2 more placeable area, the bank took 400
+to 900 more hold buffers at global route in every trial (T7, T11, T12), so
+that outline gives no margin either.
+
+The trim and the level skew
+---------------------------
+
+The first release build of release 1.2.1, a clean clone of commit 32b97de
+with T9's flow, passed the sign-off and every project check at both levels,
+with ``--release`` too (partition 30 checks, bank 31). A review of the
+release's changes then showed that the trim added the port registers'
+insertion as the partition's view session measured it, with no driving cell
+and so at zero input slew, while the pin sees about 0.1 ns of slew, where
+the same registers are about 0.04 ns later. The trim therefore delayed lanes
+that were already balanced. ``scripts/level_skew.tcl`` (``make level-skew``)
+compares, in flat timing of both routed levels, the mean early arrival at
+each partition's 1,172 port registers with that at the bank's 4,281
+registers:
+
+.. list-table:: Port registers against the bank's registers, flat timing (ns)
+   :header-rows: 1
+
+   * - Build
+     - Fast corner, lanes 0 to 3
+     - Slow corner, lanes 0 to 3
+   * - release 1.2 (c02d4b5)
+     - -0.058, -0.051, -0.074, -0.064
+     - -0.158, -0.149, -0.178, -0.163
+   * - T9, trim (32b97de)
+     - +0.021, +0.070, +0.090, +0.030
+     - +0.014, +0.149, +0.208, +0.037
+   * - T10, no trim (a60491b, the release)
+     - +0.015, +0.015, +0.035, +0.037
+     - +0.003, +0.007, +0.082, +0.047
+
+In release 1.2 the bank's registers were late against every lane by more
+than the level skew of 0.10 ns at the slow corner. With the trim, lanes 1 and
+2 were late against the bank by 0.15 and 0.21 ns at the slow corner. Without
+it the balanced tree view alone keeps every lane within 0.082 ns at both
+corners, and the bank routes at the same 54.4% with 743 hold buffers (T10).
+The figures come from each build's sign-off parasitics.
+Commit a60491b takes the trim out, and its clean build is the release build
+of release 1.2.1 (below). The flow of commit a60491b was run on the release
+partition from the floorplan before the clean build and gave T10's database
+exactly.
 
 Release 1.2.1
 -------------
 
-The release build is a clean clone of commit 32b97de, on which ``make
+The release build is a clean clone of commit a60491b, on which ``make
 signoff SIGNOFF_FLAGS="--record -j 14"`` built both levels and ran the
-sign-off and every project check in 48 minutes::
+sign-off and every project check in 62 minutes, with other runs beside it::
 
     SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS pcs_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
     signoff: every level and check ran, none failed
 
-On the same build the ``--release`` runs gave, the partition's at 32b97de and
-the bank's after the checkout moved to the records of commit dcae09a, which
-change no input of the build::
+On the same build and checkout the ``--release`` runs gave::
 
     SIGNOFF PASS pcs_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pcs_bank: 31 passed; not applicable: frozen, rebuilt, faults
@@ -315,13 +352,11 @@ Their output is in ``pcs_lane_signoff_excerpt.txt`` and
 ``pcs_bank_signoff_excerpt.txt``. ``make handoff`` then wrote and checked the
 22 views, ``make reset-record`` wrote ``reset_distribution.rst`` anew, and
 ``make stop-restart-record`` wrote ``stop_restart.rst`` with the same figures
-as before, each beside its refused bad input.
+as before, each beside its refused bad input. The build of commit 32b97de,
+whose figures ``runs/README.rst`` keeps as R1.2.1a, is superseded.
 
-The bank's layout repeats T9 exactly. Its bank holds 711
-hold buffers (6,987 um2, 1.4% of its cell area) and its cells 483,458 um2,
-54.4%. At the fast corner the partitions' port registers see 0.513 to 0.561 +
-0.471 ns and the bank's registers about 1.00 ns, within 0.03 ns of each
-other.
+The bank's layout repeats T10 exactly. It holds 743 hold buffers (7,436 um2,
+1.5% of its cell area) and its cells 483,441 um2, 54.4%.
 
 .. list-table:: Hold buffers by class, release 1.2 and release 1.2.1, fast corner
    :header-rows: 1
@@ -334,33 +369,33 @@ other.
      - Release 1.2.1 paths that miss without
    * - partition to east output port
      - 1,288
-     - 138
-     - 1,011
-     - 0.116 / 0.147
+     - 262
+     - 1,916
+     - 0.126 / 0.158
      - 0
    * - partition pin into a bank register
      - 839
-     - 28
-     - 221
-     - 0.107 / 0.165
+     - 151
+     - 1,306
+     - 0.101 / 0.155
      - 0
    * - bank register into a counter SRAM
      - 166
-     - 203
-     - 2,916
-     - -0.425 / -0.280
-     - 203
+     - 211
+     - 2,981
+     - -0.438 / -0.290
+     - 211
    * - north input port into a bank register
      - 144
      - 69
-     - 697
-     - -0.191 / 0.019
-     - 35
+     - 713
+     - -0.181 / 0.025
+     - 33
    * - within the bank, register to register
      - 69
-     - 41
-     - 452
-     - -0.003 / 0.225
+     - 46
+     - 483
+     - -0.001 / 0.261
      - 1
    * - partition to west output port
      - 53
@@ -370,28 +405,27 @@ other.
      -
    * - east input port into a partition
      - 4
-     - 229
-     - 1,662
-     - 0.019 / 0.059
+     - 1
+     - 7
+     - 0.074 / 0.074
      - 0
    * - to the north ports
      - 3
      - 3
      - 29
-     - -0.023 / -0.023
+     - -0.022 / -0.022
      - 3
    * - total
      - 2,566
-     - 711
-     - 6,987
+     - 743
+     - 7,436
      -
-     - 242
+     - 248
 
-The buffers that the hold checks need (on paths that miss without them) are
-about as many as before (242 against 295). The rest pad paths that meet hold
-by less than the margins: the east feedthroughs into the partitions, which
-the balanced trees left 0.02 to 0.1 ns of hold, and the paths out of the
-partitions.
+The buffers that the hold checks need, on paths that miss without them, are
+about as many as before (248 against 295). The other 495 pad paths out of
+the partitions that meet hold by less than the margins of 0.05 ns at the tree
+and global route stages and 0.02 ns in the routed ECO.
 
 Outline
 -------

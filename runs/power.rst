@@ -501,7 +501,7 @@ Release 1.2.1
 
 Release 1.2.1 brings both levels back into the utilization band without
 giving power away (``hold_repair.rst``). The sign-off's power check on the
-release build of commit 32b97de, workload seed 1, typical corner:
+release build of commit a60491b, workload seed 1, typical corner:
 
 .. list-table:: Power by group, release 1.2 and release 1.2.1 (mW)
    :header-rows: 1
@@ -531,16 +531,16 @@ release build of commit 32b97de, workload seed 1, typical corner:
      - 2.25
      - 174.31
    * - bank, release 1.2.1
-     - 206.53
-     - 8.75
-     - 23.19
-     - 2.45
+     - 206.33
+     - 8.74
+     - 23.20
+     - 2.25
      - 172.13
 
 The partition saves 0.54 mW, mostly in its clock network and logic, where
 the transmit stamps lost their multiplexers and the tree changed. The bank's
-own cells take 40.94 mW (release 1.2: 40.39 mW). Its hold buffers fell from
-2,566 to 711, and its clock network took 0.26 mW more, which was not traced
+own cells take 40.74 mW (release 1.2: 40.39 mW). Its hold buffers fell from
+2,566 to 743, and its clock network took 0.25 mW more, which was not traced
 further. The hold repair by class, before and after, is in
 ``hold_repair.rst``. The power-window figures above are release 1.2's and
 were not run again.
