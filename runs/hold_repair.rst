@@ -204,7 +204,7 @@ bank's registers came within 0.03 ns of them and the buffers fell to 520. At
 so the outline follows the cells (below). T3 and T4 gave the tree builder a
 later insertion and it placed the bank's registers 0.04 to 0.07 ns after the
 port registers, later than asked, and the ECO's padding came back. T5 repeats
-T1's view on the narrower outline and is what the flow now does. The clock
+T1's view on the narrower outline, and the flow keeps that view. The clock
 stayed met in every trial (worst bank setup slack 0.47 to 1.07 ns at the slow
 corner, worst hold 0.08 to 0.09 ns at the fast corner, the flow's extraction).
 
