@@ -541,8 +541,42 @@ The partition saves 0.54 mW, mostly in its clock network and logic, where
 the transmit stamps lost their multiplexers and the tree changed. The bank's
 own cells take 40.74 mW (release 1.2: 40.39 mW). Its hold buffers fell from
 2,566 to 743, and its clock network took 0.25 mW more, which was not traced
-further. The hold repair by class, before and after, is in
-``hold_repair.rst``. The power-window figures above are release 1.2's and
+further. The hold repair by class, before and after, from ``make
+hold-classes`` on both release builds (``hold_repair.rst`` gives the slacks):
+
+.. list-table:: Bank hold buffers by the path they repair
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.2.1
+   * - partition to east output port
+     - 1,288
+     - 262
+   * - partition pin into a bank register
+     - 839
+     - 151
+   * - bank register into a counter SRAM
+     - 166
+     - 211
+   * - north input port into a bank register
+     - 144
+     - 69
+   * - within the bank
+     - 69
+     - 46
+   * - partition to west output port
+     - 53
+     - 0
+   * - east input port into a partition
+     - 4
+     - 1
+   * - to the north ports
+     - 3
+     - 3
+   * - total (area)
+     - 2,566 (22,762 um2)
+     - 743 (7,436 um2) The power-window figures above are release 1.2's and
 were not run again.
 
 What more could be had
