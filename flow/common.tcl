@@ -215,6 +215,23 @@ proc flow_check_timed {stage} {
     puts "flow: every endpoint is timed in $::sdc_modes"
 }
 
+# Repair hold to a margin beyond the constraints. The margin is held as session hold
+# uncertainty on every clock, and on top of their own at the macro clock pins in
+# ::hold_pin_margins, and the repair itself runs at a margin just below zero. At a margin of
+# zero or more the router also pads every end that meets hold narrowly, for coupling and
+# variation that the sign-off's hold check does not add (tools/README.rst).
+proc flow_repair_hold {margin} {
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
+    dict for {pins extra} $::hold_pin_margins {
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra + $margin}] [get_pins $pins]
+    }
+    repair_timing -hold -hold_margin $::hold_repair_floor
+    set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+    dict for {pins extra} $::hold_pin_margins {
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] [get_pins $pins]
+    }
+}
+
 proc flow_report_timing {stage} {
     estimate_parasitics -placement
     report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 \

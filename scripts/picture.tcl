@@ -19,7 +19,35 @@ puts "picture: read $def_file"
 
 # Draw the whole level
 file mkdir [file dirname $png_file]
-if {![info exists ::env(PICTURE_NETS)] || $::env(PICTURE_NETS) eq ""} {
+if {[info exists ::env(PICTURE_INSTS)] && $::env(PICTURE_INSTS) ne ""} {
+    # Highlight the instances that match PICTURE_INSTS, a list of name patterns, over the
+    # whole layout. Highlights exist only in the viewer's GUI mode.
+    if {![gui::enabled]} {
+        puts "picture: FAIL highlighted instances need the viewer in GUI mode"
+        exit 1
+    }
+    set found 0
+    foreach pattern $::env(PICTURE_INSTS) {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                incr found
+            }
+        }
+        select -type Inst -name $pattern -highlight 0
+    }
+    if {!$found} {
+        puts "picture: FAIL no instance matches $::env(PICTURE_INSTS)"
+        exit 1
+    }
+    puts "picture: $found instances highlighted"
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    set die [[ord::get_db_block] getDieArea]
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }] \
+        -width $width $png_file
+    puts "picture: wrote $png_file"
+} elseif {![info exists ::env(PICTURE_NETS)] || $::env(PICTURE_NETS) eq ""} {
     save_image -width $width $png_file
     puts "picture: wrote $png_file"
 } else {

@@ -58,6 +58,7 @@ proc bank_hold_margins {} {
         }
     }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::counter_hold_margin}] [get_pins $pins]
+    set ::hold_pin_margins [dict create $pins $::counter_hold_margin]
 }
 
 # Time the ports of the bank's own registers against scan_clk too, as the shift mode does

@@ -20,7 +20,7 @@ detailed_placement
 
 # Repair hold and removal at both corners
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

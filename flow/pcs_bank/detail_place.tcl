@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-flow_load 5_stitch
+flow_load 5_spares
 
 # Buffer the high fanout nets, scan_en among them, and repair slew and load
 estimate_parasitics -placement

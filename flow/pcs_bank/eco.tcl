@@ -47,7 +47,7 @@ foreach lane [lsort [lmap inst [flow_macros $partition] {$inst getName}]] {
 
 # Repair slew, load, hold and setup on the extracted wires
 repair_design
-repair_timing -hold -hold_margin $routed_hold_margin
+flow_repair_hold $routed_hold_margin
 repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental

@@ -36,7 +36,7 @@ foreach inst [[ord::get_db_block] getInsts] {
             + ([flow_microns [$twin getWidth]] - [flow_microns [[$inst getMaster] getWidth]]) * $row_height}]
     }
 }
-set planned_area [expr {($cell_area + $scan_area) * (1.0 + $growth_allowance)}]
+set planned_area [expr {($cell_area + $scan_area) * (1.0 + $growth_allowance) + [spare_planned_area]}]
 set die_height [flow_snap [expr {2 * $edge_margin + 4 * $lane_height + 3 * $channel}] $row_height]
 set lane_blocked [expr {4 * ($lane_width + $partition_halo_east) * $lane_height + 3 * $lane_width * $channel}]
 set structure_width [expr {$edge_margin + $lane_width + $partition_halo_east + $accumulator_width
@@ -55,11 +55,11 @@ proc planned_placeable {die_width} {
 }
 
 # Widen the die a site at a time until the planned cells fall below the target
-# utilization, and take the width that comes nearest the target
+# utilization, and take the width that comes nearest the target within the die area goal
 set width [flow_snap $structure_width $site_width]
 set area_width $width
 set nearest inf
-while {1} {
+while {$width * $die_height <= $die_area_goal} {
     set share [expr {$planned_area / [planned_placeable $width]}]
     if {abs($share - $target_utilization) < $nearest} {
         set nearest [expr {abs($share - $target_utilization)}]
@@ -196,6 +196,7 @@ if {$pin_table eq ""} {
 set report [open [flow_report_file floorplan.rpt] w]
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "scan_area_um2 [format %.1f $scan_area]"
+puts $report "spare_area_um2 [format %.1f [spare_planned_area]]"
 puts $report "planned_area_um2 [format %.1f $planned_area]"
 puts $report "partition_um [format %.2f $lane_width] [format %.2f $lane_height]"
 puts $report "area_width_um [format %.2f $area_width]"

@@ -76,6 +76,7 @@ set target_utilization 0.54
 # scan netlist's area in the routed bank once its tree was balanced to the partitions'
 # port registers (482,469 against 411,539 um2, trial T5 of runs/hold_repair.rst)
 set growth_allowance 0.172
+set die_area_goal 5449500.0
 set edge_margin 30.0
 set core_margin_x 4.8
 set core_margin_y 3.78
@@ -159,6 +160,19 @@ set port_buffer sg13g2_buf_4
 set place_density 0.75
 set place_seed 1
 
+# Spare cells: a group in two rows, ties first, for metal-only fixes (doc/floorplan.rst)
+set spare_prefix spare
+set spare_rows {
+    {tie sg13g2_tielo nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 inv sg13g2_inv_1 mux2 sg13g2_mux2_1 tie sg13g2_tielo}
+    {tie sg13g2_tielo a21oi sg13g2_a21oi_1 xor2 sg13g2_xor2_1 buf sg13g2_buf_4 flop sg13g2_sdfrbpq_1}
+}
+set spare_tie_fanout 8
+set spare_clock_pin CLK
+set spare_groups 20
+set spare_pitch 300.0
+set spare_dense_pitch 212.0
+set spare_gap 0.96
+
 # Clock tree: leaves within the fanout limit of 8
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
@@ -171,6 +185,10 @@ set hold_margin 0.05
 set hold_uncertainty 0.05
 set counter_clock_pins {A_CLK B_CLK}
 set counter_hold_margin 0.05
+# Every repair runs just below zero, with its margin as session uncertainty, which keeps the
+# router from padding ends that already meet it (flow_repair_hold). Release 1.2.1 had 495
+# such buffers at the bank.
+set hold_repair_floor -0.001
 
 # Shift: ports of the bank's own registers, held to this much more hold, which covers the
 # trim tolerance below, by which flat and bank-alone mean scan_clk arrivals can differ
@@ -198,10 +216,10 @@ set scan_trim_cell sg13g2_buf_2
 set scan_trim_cells 6
 set scan_trim_tolerance 0.04
 
-# ECO: the routed hold margin. The router pads endpoints that meet hold narrowly on its own,
-# and the sign-off read hold within 10 ps of the flow's on the last build, so 20 ps are kept
-# beyond that. At 50 ps the padding put 1.2% on the bank's routed cell area.
+# ECO: the routed hold margin. The sign-off read hold within 10 ps of the flow's on the last
+# builds, so 20 ps are kept beyond that.
 set routed_hold_margin 0.02
 
 source $root/flow/common.tcl
 source $root/flow/scan.tcl
+source $root/flow/spares.tcl

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-flow_load 5_stitch
+flow_load 5_spares
 
 # Put a buffer on every port, so that no port meets logic directly
 buffer_ports

@@ -32,7 +32,7 @@ set before [flow_masters]
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+flow_repair_hold $routed_hold_margin
 repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental

@@ -40,8 +40,8 @@ proc lane_propagate {} {
     lane_hold_margins
 }
 
-# Ask the repairs for more hold at the buffer SRAMs, whose hold checks are tight at the fast
-# corner, and at the inputs in shift. Both live in the session only, never in the constraints.
+# Give the buffer SRAMs' clock pins their own session hold margin, which flow_repair_hold
+# adds to its own, and time the functional inputs against scan_clk in the session.
 proc lane_hold_margins {} {
     set pins {}
     foreach inst [flow_macros $::buffer_macro] {
@@ -50,6 +50,7 @@ proc lane_hold_margins {} {
         }
     }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::macro_hold_margin}] [get_pins $pins]
+    set ::hold_pin_margins [dict create $pins $::macro_hold_margin]
 
     # Time the functional inputs against scan_clk too, as the shift mode does while the
     # tester holds them. The layout mode times them on the functional clocks only, which

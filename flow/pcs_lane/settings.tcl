@@ -5,6 +5,9 @@ set root [file normalize [file join [file dirname [info script]] ../..]]
 set build_dir $root/build/pnr/$design
 set views_dir $root/build/views
 set thread_count 8
+if {[info exists ::env(PNR_THREADS)]} {
+    set thread_count $::env(PNR_THREADS)
+}
 
 # Inputs
 set netlist $root/build/synth/$design/$design.v
@@ -123,6 +126,20 @@ set scan_column_width 40.0
 set place_density 0.60
 set place_seed 1
 
+# Spare cells: a group in two rows, ties first, for metal-only fixes (doc/floorplan.rst)
+set spare_prefix spare
+set spare_rows {
+    {tie sg13g2_tielo nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 inv sg13g2_inv_1 mux2 sg13g2_mux2_1 tie sg13g2_tielo}
+    {tie sg13g2_tielo a21oi sg13g2_a21oi_1 xor2 sg13g2_xor2_1 buf sg13g2_buf_4 flop sg13g2_sdfrbpq_1}
+}
+set spare_tie_fanout 8
+set spare_clock_pin CLK
+set spare_groups 20
+set spare_pitch 300.0
+set spare_dense_pitch 212.0
+set spare_gap 0.96
+set spare_pin_keepout 20.0
+
 # Timing repair
 set repair_corners {slow fast}
 set extraction_rules $platform/IHP_rcx_patterns.rules
@@ -131,7 +148,15 @@ set setup_margin 0.1
 set hold_margin 0.05
 set hold_uncertainty 0.05
 set macro_clock_pins {A_CLK B_CLK}
-set macro_hold_margin 0.1
+# The buffer SRAMs' pins took 0.1 ns more in release 1.2.1 and ended 0.20 ns over the
+# sign-off's hold at the fast corner, where the flow's timing came within 7 ps of it
+set macro_hold_margin 0.0
+# Every repair runs just below zero, with its margin as session uncertainty, which keeps the
+# router from padding ends that already meet it (flow_repair_hold)
+set hold_repair_floor -0.001
+
+# Routed hold margin, as at the bank: the sign-off read hold within 10 ps of the flow's
+set routed_hold_margin 0.02
 set shift_held_inputs {rx_word[*] gmii_* core_rst_n lane_lock tod[*] csr_*}
 
 # Clock trees, with the router's own options from the make include
@@ -151,3 +176,4 @@ set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 source $root/flow/common.tcl
 source $root/flow/scan.tcl
+source $root/flow/spares.tcl
