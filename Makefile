@@ -13,6 +13,7 @@ include tools/flow.mk
 -include tools/checks.mk
 -include tests/checks.mk
 -include tests/records.mk
+-include tests/spares.mk
 include flow/handoff.mk
 -include tools/power.mk
 
@@ -52,7 +53,8 @@ SIGNOFF_NETLISTS := SCAN_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v SCAN_BANK_NETL
 SIGNOFF_CHECKS := check-reset-x check-reset-x-bad check-latency check-scan-flush check-scan-flush-bad \
     check-reset-x-netlist check-bank check-bank-scripts-test check-floorplan check-floorplan-test \
     check-gate-assertions check-gate-assertions-bad check-gate-proofs check-gate-proofs-bad check-counter-skip \
-    check-counter-skip-bad equiv-lane-gates equiv-lane-release-1-2 check-lane-lef check-lane-lef-bad check-bank-pins check-bank-pins-bad
+    check-counter-skip-bad equiv-lane-gates equiv-lane-release-1-2 check-lane-lef check-lane-lef-bad check-bank-pins check-bank-pins-bad \
+    check-spares check-spares-bad
 
 signoff: pnr pictures
 	@failed=""; \

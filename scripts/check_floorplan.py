@@ -393,7 +393,10 @@ def check_chains(level, design, cells, settings):
                 reached += next_links(pin_net.get((instance, "Y"), ""), seen)
         return reached
 
-    scan_cells = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    # Spare flops stay out of the chains until a fix takes one; make check-spares holds them
+    spares = {name for name, c in components.items()
+              if c["master"].startswith("sg13g2_sdf") and re.fullmatch(r"spare_g\d+_flop_\d+", unescape(name))}
+    scan_cells = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")} - spares
     first_stages = settings.get("sync_first_stages", "*u_first").split()
     chained = set()
     per_clock = defaultdict(int)
@@ -441,6 +444,10 @@ def check_chains(level, design, cells, settings):
         passed(f"chains by clock {dict(per_clock)}")
     else:
         fault(f"chains by clock {dict(per_clock)}, not {TARGETS[level]['chains']}")
+    if spares & chained:
+        fault(f"{len(spares & chained)} spare flops in a chain, such as {unescape(sorted(spares & chained)[0])}")
+    elif spares:
+        passed(f"{len(spares)} spare flops kept out of the chains")
     loose = scan_cells - chained
     if loose:
         fault(f"{len(loose)} scan flops in no chain, such as {unescape(sorted(loose)[0])}")
