@@ -247,6 +247,219 @@ Metal4 supply pins running east to west, parallel to Metal5 and TopMetal2, so th
 grid lays TopMetal1 straps across them and joins Metal4 to TopMetal1 with stacked vias.
 Signals route on Metal2 to TopMetal1.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their base layers, so that a later
+fix can be wired from them by changing metal and via masks alone. Spares are placed in
+groups. Each group holds the cells that one small logic fix takes, with the tie cells
+that hold their inputs, and the groups lie on a lattice over each level's
+standard-cell area. ``doc/metal_eco.rst`` gives the procedure for a metal-only fix.
+
+Mix
+~~~
+
+The mix follows the fixes that this design is most likely to take, which are those
+that the listed weaknesses point at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Likely fix
+     - Where
+     - What it takes
+   * - Slot map clear after a slip by whole code groups, when a whole frame is
+       delivered on another port
+     - lane, slot map (west of the middle band)
+     - a term in the clear condition (a two-input gate and an inverter) and a flop
+       that remembers the slip
+   * - Slip rule on repeated-byte payloads and 10/100 replication
+     - lane, aligner and replication removal (west of the band)
+     - a qualifier on the slip decision (an and-or-invert or a multiplexer) and an
+       exclusive-or on the compared byte
+   * - Autonegotiation link timer running with autonegotiation off
+     - lane, core side
+     - one gate on the timer's enable
+   * - Register port, reset and lane control
+     - bank, north end of the strip
+     - a decode term (two-input gates), a read-back multiplexer, a flop for a new
+       control bit
+   * - Counter accumulators
+     - bank, beside each partition
+     - a carry or saturation term (exclusive-or, and-or-invert)
+
+A fix of this kind takes one to four two-input gates or inverters, at most one
+multiplexer, one and-or-invert, one exclusive-or and one flop, and a buffer where its
+wire is long. A group holds exactly that:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cells
+     - Cell
+     - Area (um2)
+     - Use
+   * - 2
+     - ``sg13g2_nand2_1``
+     - 14.52
+     - two-input gate, and with an inverter the AND
+   * - 2
+     - ``sg13g2_nor2_1``
+     - 14.52
+     - two-input gate of the other polarity, and the OR
+   * - 2
+     - ``sg13g2_inv_1``
+     - 10.89
+     - inversion, or a second gate level
+   * - 1
+     - ``sg13g2_mux2_1``
+     - 18.14
+     - select, or a hold multiplexer in front of the flop
+   * - 1
+     - ``sg13g2_a21oi_1``
+     - 9.07
+     - and-or-invert for a condition of three terms
+   * - 1
+     - ``sg13g2_xor2_1``
+     - 14.52
+     - compare or toggle
+   * - 1
+     - ``sg13g2_buf_4``
+     - 14.52
+     - drives a long ECO wire
+   * - 1
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - the design's own flop, with its asynchronous reset and scan input
+   * - 3
+     - ``sg13g2_tielo``
+     - 21.77
+     - hold the group's 23 inputs, at most 8 each (the fanout limit)
+   * - 14
+     -
+     - 181.44
+     -
+
+The gates are the smallest drive of each kind, because a fix drives one or two loads
+within its group's reach. The flop is the scan flop that the scan swap gives every
+register, so a fix can put it into a chain by metal alone.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare must reach its source and its load without a new buffer. At 125 MHz the wire's
+own delay is not what limits it: 400 um of signal wire (2.07 ohm and 0.173 fF a micron,
+the platform's average) adds about 0.03 ns. The limit is the edge. An output slew of
+1.0 ns at the slow corner keeps a receiving gate's delay within about 0.5 ns of its
+nominal and far from the libraries' table edge of 2.5 ns.
+
+.. list-table:: Load at 1.0 ns rising output slew, slow corner, input slew 0.33 ns
+   :header-rows: 1
+
+   * - Spare output
+     - Load
+     - Wire, less two input pins
+   * - ``nor2_1``, ``a21oi_1``, ``xor2_1``
+     - 0.078 pF
+     - 416 um
+   * - ``nand2_1``, ``inv_1``, ``mux2_1``, ``sdfrbpq_1``
+     - 0.158 pF
+     - 879 um
+   * - ``buf_4``
+     - 0.631 pF
+     - 3,610 um
+
+Routed wires run about 1.25 times their Manhattan length, so the weakest spare reaches
+any load within 330 um (Manhattan) of it. On a square lattice of pitch p with a group
+near the middle of each tile, no point lies farther than p from its tile's group, so
+the pitch is 300 um. A register then has a group within 300 um and, on average, two
+within that distance. Where the likely fixes land, a fix may take four groups' cells
+(the slot map and slip rule act on four slots in parallel), so the lattice there is
+denser by a factor of two in area: 300 / sqrt(2) = 212 um.
+
+Places
+~~~~~~
+
+The spare stage (``flow/spares.tcl``, run by ``flow/LEVEL/spares.tcl`` after the scan
+stitch) lays the lattice by query. It reads the core, the rows as cut around the
+macros, the placement keep-outs and the macro outlines, and keeps a band along every
+edge that carries pins free for the port buffers. Each region is divided into
+tiles no wider or taller than the pitch, and each tile gets one group at the free
+place of two abutting rows nearest its centre. Tiles of the general lattice whose
+centre lies in a dense box give way to the dense box's own tiles. A tile with no room
+(inside a macro keep-out) gets none. The stage stops if the count differs from the
+plan's (``spare_groups`` in each level's settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - General lattice
+     - Dense box
+     - Groups
+   * - ``pcs_lane``
+     - the core, 5 x 3 tiles of 279.7 x 233.1 um, pin bands of 20 um on the west
+       and east edges
+     - the west of the middle band, from the core's west edge to the buffer SRAMs'
+       centre line (x 9.6 to 709.4 um) and between the SRAMs' keep-outs
+       (y 164.5 to 549.9 um), 4 x 2 tiles of 175.0 x 192.7 um
+     - 12 general (3 give way) and 8 dense: 20
+   * - ``pcs_bank``
+     - the strip east of the partitions, 2 x 11 tiles of about 173 x 273 um, pin
+       bands of 30 um on the north, east and south edges
+     - the strip north of the north counter bank's keep-out (y 2610.9 to 3005.1 um),
+       2 x 2 tiles
+     - 16 general (2 give way, 4 lie in the counter banks' keep-outs) and 4 dense: 20
+
+Each level therefore holds 20 groups: 280 cells and 3,628.8 um2. In the routed trial
+layout T3 of ``runs/spares.rst`` every partition register lay within 234 um of a group
+(95% within 200 um, the second nearest within 334 um for 95%). At the bank 95% of the
+registers lay within 187 um. The exceptions are 77 accumulator and time-of-day
+registers that the placer leaves in the west margin, 1.4 to 1.7 mm from the strip,
+where a fix must drive its wire with the group's ``buf_4``.
+
+.. image:: images/pcs_lane_spares.png
+   :width: 560
+
+.. image:: images/pcs_bank_spares.png
+   :width: 400
+
+Handling
+~~~~~~~~
+
+* The groups are created after global placement and the scan stitch, at fixed places.
+  Detailed placement then moves the design's cells off them.
+* Every input of a gate, and the flop's data, scan data, scan enable and reset, is tied
+  low by its group's ``sg13g2_tielo`` cells. Outputs are open. Gates, tie cells and
+  the tie nets are ``dont_touch``, so repairs neither resize, remove nor use them.
+* The flops are not ``dont_touch``, because the tree builder stops on such a flop. A
+  flop with a tied or open clock pin counts as unconstrained at the sign-off (its
+  ``check_setup`` reports an unclocked register, and ``[[allow]]`` does not cover
+  that), and with open clock pins the tree builder kept to buffers alone and built
+  272 more cells. Each spare flop's clock pin is therefore put on the clock net of the
+  nearest register of a main clock net (one that clocks a tenth of the level's
+  registers or more), and the tree builder gives it a leaf like any register. Held in
+  reset with its data tied, it never changes state. The scan stitch runs before the
+  spares exist, so no spare flop is in a chain.
+* A fix that takes a spare flop keeps its clock if the flop already sits on the right
+  tree, or moves the clock pin in metal to a nearby leaf net of the right clock.
+* The project's check (``make check-spares``) holds the routed database and the netlist
+  to the plan of the build: every planned cell there, of its planned cell, fixed at its
+  planned place, inputs on its group's ties, flop clocks on the design's clock nets, and
+  outputs open.
+
+Area
+~~~~
+
+The spares are counted in each level's utilization. The partition's outline is held
+from release 1.1, which left 2,800 um2 below the band's upper edge of 52.5%, less than
+the 3,629 um2 of spares. The area came back from the partition's hold buffers
+(``runs/spares.rst``): the SRAM pins' extra hold margin of 0.1 ns, which ended 0.2 ns
+over the sign-off's hold, is dropped, and no hold repair at either level pads ends
+that already meet its margin (the router's narrow-hold padding). At the bank the die
+follows the cells within the die-area goal, and the floorplan stage counts the
+planned spares into the cells it sizes the strip for.
+
 Scan
 ----
 
@@ -277,7 +490,7 @@ Bank ports ``scan_in[4n+3:4n]`` and ``scan_out[4n+3:4n]`` connect to lane n.
 Building the layout
 -------------------
 
-Each level runs as six stages, each a script under ``flow/LEVEL`` that reads the previous
+Each level runs as seven stages, each a script under ``flow/LEVEL`` that reads the previous
 stage's database and writes its own database and DEF under ``build/pnr/LEVEL``. A stage
 runs again only when the content of one of its inputs changes (its scripts, the
 settings, the constraints, the netlist or the previous stage's DEF), and you can restart
@@ -304,11 +517,14 @@ the flow at any stage with its own target.
    * - ``pnr-LEVEL-scan_stitch``
      - scan chains
      - ``5_stitch``
+   * - ``pnr-LEVEL-spares``
+     - spare cells, and the build's plan of them (``spares.txt``)
+     - ``5_spares``
    * - ``pnr-LEVEL-detail_place``
      - design repair, setup repair, detailed placement
      - ``6_detail_place``
 
-Behind the six placement stages come the clock tree (``7_cts``), routing
+Behind the seven placement stages come the clock tree (``7_cts``), routing
 (``8_route`` in the partition; ``8_grt`` and ``9_route`` at the bank, with global and
 detailed routing apart) and the finish (``final``: checks, ``final.odb``, ``.def`` and
 ``.v``, and parasitics for each corner), then the GDS merge (``pnr-LEVEL-gds``). Their

@@ -593,6 +593,12 @@ and 3, with their pins toward the accumulators. ``doc/floorplan.rst`` derives
 every outline, keep-out, pin pitch and grid pitch, and ``doc/constraints.rst``
 derives the partition's port budgets from the bank's.
 
+From release 1.3 each level also holds 20 groups of spare cells (280 cells,
+3,628.8 um2), placed on a lattice of 300 um with 212 um over the lane logic and
+the bank's control end, for fixes in metal alone (``doc/floorplan.rst``,
+section Spare cells, and ``doc/metal_eco.rst``). They change no function, take
+no part in scan, and count in each level's utilization.
+
 Sizes and RTL freeze
 --------------------
 

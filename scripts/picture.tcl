@@ -42,6 +42,12 @@ if {[info exists ::env(PICTURE_INSTS)] && $::env(PICTURE_INSTS) ne ""} {
     puts "picture: $found instances highlighted"
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible false
+
+    # Show the routing demand estimated from the placed wires, if asked
+    if {[info exists ::env(PICTURE_HEAT)] && $::env(PICTURE_HEAT) ne ""} {
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+        puts "picture: estimated routing demand shown"
+    }
     set die [[ord::get_db_block] getDieArea]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }] \

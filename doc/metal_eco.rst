@@ -1,0 +1,243 @@
+Metal-only fixes
+================
+
+From release 1.3 both levels carry 20 groups of spare cells in their base layers,
+placed and tied off by the spare stage of the layout (Floorplan, section Spare cells). A
+metal-only fix builds a small logic change from these spares by changing metal and via
+layers alone, and the masks of the base layers are reused as released.
+
+Use one for a change of a few gates and at most one register at each place it touches.
+A group holds two nand2, two nor2, two inverters, a mux2, an a21oi, an xor2, a buf_4
+and a scan flop. A change that needs more cells than the spares within reach, a wider
+register or a new pin cannot be made in metal. It takes an ECO that places new cells,
+which changes the base layers, or a new release.
+
+Starting point
+--------------
+
+A fix starts from the routed database of the level (``build/pnr/LEVEL/final.odb``), the
+spare list of the same build (``build/pnr/LEVEL/spares.txt``) and the release's commit,
+from which ``make`` rebuilds both. The released RTL, constraints and flow scripts stay
+as they are. The fix is a script on the released database. It writes a stage database
+under a new name in the ECO's build folder (for example
+``build/eco/pnr/pcs_lane/metal_eco.odb``), then ``final.odb``, ``final.def``,
+``final.v``, ``final_<corner>.spef`` and ``final.gds`` beside it. The released files
+stay in place, because the sign-off compares the fix with them. The scripts, make targets
+and sign-off configurations of the fix are new files.
+
+A change of function is written as patches in ``eco/`` to the RTL, and to the testbench
+and model where they change, and ``make`` applies them to a copy of the released
+sources. Synthesis of the patched copy gives a netlist that is only a reference and is
+not placed. You read from it which gates the change takes and wire those gates from
+spares, and the sign-off proves the routed netlist of the fix equal to it.
+
+What must not change
+--------------------
+
+.. table::
+
+   ===========================  ============================  ===============================
+   Item                         ``pcs_lane``                  ``pcs_bank``
+   ===========================  ============================  ===============================
+   Cells and fill               kept                          kept
+   Outline, pins and pin order  kept                          kept
+   Supply straps                TopMetal1, kept               TopMetal2, kept
+   Signal wires and vias        Metal1 to Metal5, may change  Metal1 to TopMetal1, may change
+   ===========================  ============================  ===============================
+
+Each cell keeps its master, place and orientation, and none is added or removed. The
+script must therefore not place, size or legalize a cell. Leave out
+``detailed_placement``, ``remove_fillers``, ``filler_placement``, ``repair_design``,
+``repair_timing``, ``insert_buffer`` and antenna repair with diodes. The repair stage of
+the flow (``flow/LEVEL/eco.tcl``) runs most of them and cannot serve as the fix.
+
+Choosing spares
+---------------
+
+``spares.txt`` has one line for each spare: name, master, lower left corner in um,
+orientation, group, kind, and the tile that placed the group. Spares are named
+``spare_gNN_<kind>_<i>`` and tie nets ``spare_gNN_low_K``. To list the xor2 spares
+nearest the point (420, 380) of the partition, for example::
+
+    awk -v x=420 -v y=380 '$7 == "xor2" {
+        print ($3 > x ? $3 - x : x - $3) + ($4 > y ? $4 - y : y - $4), $1 }' \
+        build/pnr/pcs_lane/spares.txt | sort -n | head -3
+
+The list does not show what an earlier fix took. Before you take a spare, check in the
+database that its inputs are still on the tie nets of its group.
+
+Take each spare nearest the logic it joins, and keep the pins it drives within the reach
+of its output. A reach is a Manhattan distance, derived from the wire that the output
+drives at 1.0 ns slew (Floorplan, section Reach and pitch) with routed wires 1.25 times
+their Manhattan length.
+
+.. table::
+
+   =======  ====================  ========  =====================  ======  =========
+   Kind     Cell                  In group  Inputs                 Output  Reach
+   =======  ====================  ========  =====================  ======  =========
+   nand2    ``sg13g2_nand2_1``    2         A, B                   Y       700 um
+   nor2     ``sg13g2_nor2_1``     2         A, B                   Y       330 um
+   inv      ``sg13g2_inv_1``      2         A                      Y       700 um
+   mux2     ``sg13g2_mux2_1``     1         A0, A1, S              X       700 um
+   a21oi    ``sg13g2_a21oi_1``    1         A1, A2, B1             Y       330 um
+   xor2     ``sg13g2_xor2_1``     1         A, B                   X       330 um
+   buf      ``sg13g2_buf_4``      1         A                      X       2,880 um
+   flop     ``sg13g2_sdfrbpq_1``  1         D, SCD, SCE, RESET_B   Q       700 um
+   tie      ``sg13g2_tielo``      3         none                   L_LO    its group
+   =======  ====================  ========  =====================  ======  =========
+
+A load beyond reach is driven through the group's buf_4. At the bank this holds for the
+77 registers in the west margin, 1.4 to 1.7 mm from the strip. Each touched net must
+also stay within the fanout limit of 8 that the constraints set. Where a design net
+already has 8 loads, take the signal from a net of the same buffer tree that has room.
+
+Connecting a spare
+------------------
+
+Gates, tie cells and tie nets are ``dont_touch``, and odb refuses to connect or
+disconnect a pin of a ``dont_touch`` instance or net. Clear the flag on the spare and its
+tie net, take the inputs off the tie net, and connect them and the output::
+
+    set block [ord::get_db_block]
+    set spare [$block findInst spare_g05_nor2_0]
+    [$block findNet spare_g05_low_1] setDoNotTouch 0
+    $spare setDoNotTouch 0
+    [$spare findITerm A] disconnect
+    [$spare findITerm B] disconnect
+    [$spare findITerm A] connect $source_a
+    [$spare findITerm B] connect $source_b
+    [$spare findITerm Y] connect [odb::dbNet_create $block $new_net_name]
+
+Inputs that the fix does not use stay on the tie net (an a21oi with B1 held low is a
+NAND). When the fix takes every load of a tie net, the tie cell stays where it is. Clear
+its flag too, disconnect its output and delete the empty net, which leaves it with an
+open output like an unused spare. The spares that the fix does not take stay tied,
+``dont_touch`` and with their outputs open.
+
+Spare flops
+-----------
+
+Each spare flop has its CLK on a leaf net of the tree of the register nearest it, and
+held in reset it never changes state. Connect RESET_B to the reset net of the flop's
+clock domain, D to the new logic and Q to its loads. If the fix needs another clock,
+move CLK in metal to a nearby leaf net of that clock with fewer than 8 sinks, because the
+fanout limit binds the clock tree too.
+
+Scan can be handled in two ways:
+
+* Keep the flop out of the chains. SCE and SCD stay tied and scan does not test the
+  flop, which the release notes must state.
+* Put it into a chain of the flop's clock by metal. SCD takes the previous flop's Q, SCE
+  goes on ``scan_en``, and Q drives the next flop's SCD. The chain grows by one, and the
+  fix writes ``reports/scan_chains.rpt`` with the new length, which the scan flush check
+  compares with the chain it traces.
+
+Routing the fix
+---------------
+
+Make the connection edits inside an incremental global route, destroy the wires of each
+touched net, and route again::
+
+    global_route -start_incremental
+    # connection edits
+    foreach net $touched_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [flow_report_file metal_eco_drc.rpt]
+
+Touched nets are those that gained or lost a pin, tie nets and clock leaf nets included.
+Keep the routing layers that the settings of the level give, and stop on any violation
+in the routing report. The router may also move wires of nets that the fix did not
+touch, which a metal-only fix allows.
+
+Run ``check_antennas`` next. A diode is a new cell, so a violation is mended by routing,
+with a jumper to a higher metal layer (``repair_antennas -jumper_only``) and another
+``detailed_route``. In the partition the jumper must stay on Metal5 or below.
+
+Write ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops the
+router's patches from the database. Then extract, write the parasitics of each corner as
+the finish stage of the level does, and time setup and hold at each corner in ``func``
+and ``shift``. A miss cannot be repaired with new cells. Mend it with another spare or a
+shorter route, or for hold with a spare inverter pair or buf_4 on the path. Last, write
+the GDS from the new DEF with the GDS script of the level.
+
+Sign-off
+--------
+
+Each level that the fix changes takes a sign-off configuration, a copy of the level's
+under ``signoff/`` (for example ``signoff/pcs_lane_eco.toml``) that includes the same
+limits file. Its ``[files]`` name the netlist of the patched copy as ``synth`` and the
+DEF and GDS of the fix, and where the RTL changes ``design`` names a design file of the
+patched sources. The ``[frozen]`` table compares the fix with the release::
+
+    [frozen]
+    start = "build/pnr/pcs_lane/final.def"
+    keep = ["base_layers", "pins", "pin_order", "outline"]
+    layers = ["TopMetal1"]
+
+``base_layers`` holds each instance with its master, place and orientation, fill
+included. ``layers`` names the layers whose wires and vias must stay as released, here
+the supply layer. Add ``except`` only with a written ``reason``. The goals are
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at a maximum
+of 0, a bound on ``nets_rerouted`` set from the size of the fix, the power goal of the
+level, and a testbench figure for the behaviour that the fix mends. Run it with the
+release bars, which must give SIGNOFF PASS::
+
+    signoff run signoff/pcs_lane_eco.toml --release
+
+Bank after a partition fix
+--------------------------
+
+A partition fix keeps the pins and outline of the partition, and its new LEF must still
+match the pin table of the release (``scripts/lef_pins.py --compare``, as
+``make check-lane-lef`` runs it). Its timing views and GDS change. Rebuild the views from the
+final database of the fix into a views folder of the ECO, and the bank's GDS and hand-off
+views with them.
+
+The bank's database stays as released. Its configuration (``signoff/pcs_bank_eco.toml``)
+names the new partition views and GDS under ``[[macro]]``. Its ``[frozen]`` table keeps
+``ports``, ``netlist``, ``clock_tree``, ``logic``, ``placement``, ``base_layers``,
+``pins``, ``pin_order`` and ``outline``, and the layers Metal1 to TopMetal2. The frozen
+check refuses a start that is the final layout itself, so save the bank's DEF as the
+ECO's copy with a first comment line that names it. Run the bank's sign-off with
+``--release`` too. If the bank misses timing with the new views, it takes a metal-only
+fix under the same rules, with ``layers = ["TopMetal2"]``.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On the fix
+   * - Spares (``make check-spares``)
+     - Fails on each spare that the fix took, whose inputs have left the ties. The next
+       release must add a list of taken spares that the fix writes and the check reads,
+       holding those spares to master and place alone. Until then the check fails on a
+       fixed build.
+   * - Scan flush (``make check-scan-flush``)
+     - ``SCAN_LANE_NETLIST`` and ``SCAN_BANK_NETLIST`` set to the new ``final.v`` of
+       each level, and ``SCAN_LANE_REPORT`` and ``SCAN_BANK_REPORT`` to its chain reports
+   * - Reset simulation (``make check-reset-x-netlist``)
+     - ``RESET_X_LANE_NETLIST`` and ``RESET_X_BANK_NETLIST`` set to the new netlists
+   * - Flat timing (``make check-flat-timing``)
+     - ``FLAT_LANE_NETLIST`` and ``FLAT_BANK_NETLIST`` set to the new netlists, and
+       ``FLAT_SIGNOFF_DIR`` to a folder whose ``pcs_lane`` and ``pcs_bank`` entries link
+       to the sign-off runs of the fix. The check reads the parasitics of the sign-off
+       run named after the level where it is newer than the netlist, and would otherwise
+       time the new netlist with the released wires.
+
+What is untried
+---------------
+
+No metal-only fix has been made on this design. Taking spares, incremental routing of
+the routed levels, jumper repair, the frozen check with ``base_layers``, and equivalence
+with a spare flop in place of a new register are all untried here. Keep the names of the
+spares you take. The equivalence check is meant to pair renamed registers, but a renamed
+instance may read as a changed cell in the frozen check.
