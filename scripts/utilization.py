@@ -26,6 +26,9 @@ LEFS = [
     ROOT / "build/views/pcs_lane.lef",
 ]
 
+# Spare cells, standard cells that the definition counts
+SPARE = re.compile(r"spare_g\d+_[a-z0-9]+_\d+")
+
 # Physical cells that the definition leaves out
 EXCLUDED = re.compile(r"^sg13g2_(fill|decap)_")
 
@@ -105,6 +108,8 @@ def measure(level, def_path, cells):
 
     cell_area = 0.0
     cell_count = 0
+    spare_area = 0.0
+    spare_count = 0
     macros = []
     for name, master, x, y, orient in components:
         if master not in cells:
@@ -118,6 +123,9 @@ def measure(level, def_path, cells):
         elif kind.startswith("CORE") and not EXCLUDED.match(master) and "WELLTAP" not in kind:
             cell_area += width * height
             cell_count += 1
+            if SPARE.fullmatch(name):
+                spare_area += width * height
+                spare_count += 1
 
     # Macro footprints, the keep-outs over them, and the channels between stacked partitions
     blocked = [clip(box, core) for _, _, box in macros]
@@ -136,6 +144,8 @@ def measure(level, def_path, cells):
     print(f"utilization: {level} core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
           f"{len(macros)} macros, {channels} channels")
     print(f"utilization: {level} cells {cell_count}, area {cell_area:.0f} um2, placeable {placeable:.0f} um2")
+    print(f"utilization: {level} spares {spare_count}, area {spare_area:.0f} um2, counted above; without them "
+          f"{100.0 * (cell_area - spare_area) / placeable:.2f}%, with them {utilization:.2f}%")
     target = TARGETS[level]
     verdict = "PASS" if abs(utilization - target) <= TOLERANCE else "FAIL"
     print(f"utilization: {verdict} {level} {utilization:.1f}% against the target {target:.0f}% "
