@@ -28,6 +28,10 @@ PIN = re.compile(r"\s*\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)\s*(,?)", re.S)
 faults = []
 level = ""
 prefix = "spare"
+taken = set()
+
+# Registers of the design: the kit's flops, scan flops and latches
+REGISTER = re.compile(r"sg13g2_(s?df|dl[lh])")
 
 
 def fault(text):
@@ -339,9 +343,11 @@ def check_connections(plan, design, cells, fanout, clock_pin, source):
         return [pin for pin, info in sorted(pins.items())
                 if pin not in SUPPLIES and info["use"] not in ("POWER", "GROUND") and info["direction"] == direction]
 
-    present = {name: cell for name, cell in plan.items() if name in instances}
+    present = {name: cell for name, cell in plan.items() if name in instances and name not in taken}
     group_inputs = defaultdict(set)
-    for name, cell in present.items():
+    for name, cell in plan.items():
+        if name not in instances:
+            continue
         if cell["kind"] != "tie":
             group_inputs[cell["group"]] |= {(name, pin) for pin in signal_pins(name, "INPUT")
                                              if not (cell["kind"] == "flop" and pin == clock_pin)}
@@ -390,8 +396,50 @@ def check_connections(plan, design, cells, fanout, clock_pin, source):
                       f"{', '.join(describe(other) for other in others[:3])}")
 
 
+def check_reach(plan, layout, reach):
+    """Every register of the design within reach of a spare group."""
+    groups = defaultdict(list)
+    for name, cell in plan.items():
+        groups[cell["group"]].append((cell["x"], cell["y"]))
+    centres = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+               for cells in groups.values()]
+    distances = []
+    for name, master in layout["instances"].items():
+        if name in plan or not REGISTER.match(master):
+            continue
+        status, x, y, _ = layout["places"][name]
+        if x is None:
+            fault(f"register {name} is not placed in the DEF")
+            continue
+        distances.append((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), name))
+    if not distances:
+        fault("the DEF holds no register of the design")
+        return
+    distances.sort()
+    far = [entry for entry in distances if entry[0] > reach]
+    for distance, name in far[:10]:
+        fault(f"register {name} lies {distance:.0f} um from the nearest spare group, beyond the reach of {reach:.0f} um")
+    if len(far) > 10:
+        fault(f"{len(far) - 10} more registers lie beyond the reach of {reach:.0f} um")
+    share = distances[int(0.95 * (len(distances) - 1))][0]
+    progress(f"{len(distances)} registers: the farthest {distances[-1][0]:.0f} um from a group "
+             f"({distances[-1][1]}), 95% within {share:.0f} um, reach {reach:.0f} um")
+
+
+def read_taken(path):
+    """Spares that a metal-only fix took, one name a line."""
+    if path is None:
+        return set()
+    names = set()
+    for line in read_text(path, "list of taken spares").splitlines():
+        line = line.split("#", 1)[0].strip()
+        if line:
+            names.add(line)
+    return names
+
+
 def check_level(arguments):
-    global prefix
+    global prefix, taken
     settings = read_settings(arguments.settings)
     mix, groups, fanout = group_mix(settings)
     prefix = settings.get("spare_prefix", "spare")
@@ -401,6 +449,11 @@ def check_level(arguments):
     # Plan
     plan = read_plan(arguments.plan)
     progress(f"{len(plan)} cells in the plan")
+    taken = read_taken(arguments.taken)
+    for name in sorted(taken - set(plan)):
+        fault(f"the list of taken spares names {name}, which the plan lacks")
+    if taken:
+        progress(f"{len(taken)} spares taken by a fix, held to their cell and place alone")
     check_plan(plan, mix, groups, cells)
     if not plan:
         return
@@ -412,6 +465,9 @@ def check_level(arguments):
         fault(f"the DEF is of design {layout['design']}")
     check_cells(plan, layout["instances"], "DEF", layout["places"])
     check_connections(plan, layout, cells, fanout, settings["spare_clock_pin"], "DEF")
+    if "spare_reach" not in settings:
+        raise Unreadable("settings give no spare_reach")
+    check_reach(plan, layout, float(settings["spare_reach"]))
 
     # Netlist
     netlist = read_netlist(arguments.netlist, level)
@@ -423,7 +479,7 @@ def check_level(arguments):
         return
     area = sum(cells[cell["master"]]["size"][0] * cells[cell["master"]]["size"][1] for cell in plan.values())
     print(f"check_spares: PASS {level}: {groups} groups, {len(plan)} cells, {area:.1f} um2, "
-          f"all in place, tied, clocked with the design and open")
+          f"all in place, tied, clocked with the design and open, every register in reach")
     kinds = Counter((cell["kind"], cell["master"]) for cell in plan.values())
     for (kind, master), count in sorted(kinds.items()):
         print(f"check_spares: {level}:   {kind:6s} {master:18s} {count}")
@@ -437,6 +493,7 @@ def main():
     parser.add_argument("--settings", type=Path)
     parser.add_argument("--def", dest="def_file", type=Path)
     parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--taken", type=Path, help="spares that a metal-only fix took, one name a line")
     arguments = parser.parse_args()
     level = arguments.level
     build = ROOT / "build" / "pnr" / level

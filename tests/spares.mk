@@ -21,7 +21,8 @@ check-spares-bad:
 	@mkdir -p $(PNR_DIR)
 	@echo "check_spares: expecting faults on $(SPARES_BAD)"
 	@$(PYTHON) scripts/check_spares.py pcs_lane --settings $(SPARES_BAD)/settings.tcl --plan $(SPARES_BAD)/spares.txt \
-	    --def $(SPARES_BAD)/pcs_lane.def --netlist $(SPARES_BAD)/pcs_lane.v > $(PNR_DIR)/check_spares_bad.log; \
+	    --def $(SPARES_BAD)/pcs_lane.def --netlist $(SPARES_BAD)/pcs_lane.v --taken $(SPARES_BAD)/taken.txt \
+	    > $(PNR_DIR)/check_spares_bad.log; \
 	status=$$?; cat $(PNR_DIR)/check_spares_bad.log; \
 	if [ $$status -ne 1 ]; then echo "check-spares-bad: FAIL, the bad case gave status $$status, not 1"; exit 1; fi; \
 	while read -r line; do \

@@ -1,11 +1,12 @@
-# Bad case of the spare check: spares missing, resized, moved, taken into the design and retied, a flop's clock tied
+# Bad case of the spare check: spares missing, resized, moved, taken into the design and retied, a flop's clock tied, a register out of reach
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pcs_lane ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 100000 50000 ) ;
-COMPONENTS 21 ;
+DIEAREA ( 0 0 ) ( 1000000 50000 ) ;
+COMPONENTS 22 ;
+    - _1601_ sg13g2_sdfrbpq_1 + PLACED ( 900000 30240 ) N ;
     - _1600_ sg13g2_sdfrbpq_1 + PLACED ( 30240 22680 ) N ;
     - clkbuf_leaf_3 sg13g2_buf_4 + PLACED ( 40000 22680 ) N ;
     - _1520_ sg13g2_inv_1 + PLACED ( 67200 15120 ) N ;
