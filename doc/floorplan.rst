@@ -348,34 +348,50 @@ Reach and pitch
 ~~~~~~~~~~~~~~~
 
 A spare must reach its source and its load without a new buffer. At 125 MHz the wire's
-own delay is not what limits it: 400 um of signal wire (2.07 ohm and 0.173 fF a micron,
-the platform's average) adds about 0.03 ns. The limit is the edge. An output slew of
-1.0 ns at the slow corner keeps a receiving gate's delay within about 0.5 ns of its
-nominal and far from the libraries' table edge of 2.5 ns.
+delay is not what limits it. The limit is the edge. An output slew of 1.0 ns at the slow
+corner keeps a receiving gate's delay within about 0.5 ns of its nominal and far from
+the libraries' table edge of 2.5 ns. The SRAMs' inputs allow 0.60 ns.
 
-.. list-table:: Load at 1.0 ns rising output slew, slow corner, input slew 0.33 ns
+The reach below is the routed wire at whose far end the slew reaches the limit, on an RC
+ladder of the platform's average signal wire (2.07 ohm and 0.173 fF a micron) with two
+input pins at the end. Each output is a resistance fitted to its slew of 1.0 ns at the
+load that the slow Liberty gives (input slew 0.33 ns, rising). Routed wires run about
+1.25 times their Manhattan length.
+
+.. list-table:: Reach of each spare output, slow corner (estimate)
    :header-rows: 1
 
    * - Spare output
-     - Load
-     - Wire, less two input pins
+     - Load at 1.0 ns
+     - Routed wire to 1.0 ns
+     - Manhattan reach
+     - Manhattan reach to an SRAM input (0.60 ns)
    * - ``nor2_1``, ``a21oi_1``, ``xor2_1``
      - 0.078 pF
-     - 416 um
+     - 380 um
+     - 300 um
+     - 220 um
    * - ``nand2_1``, ``inv_1``, ``mux2_1``, ``sdfrbpq_1``
      - 0.158 pF
-     - 879 um
+     - 720 um
+     - 570 um
+     - 320 um
    * - ``buf_4``
      - 0.631 pF
-     - 3,610 um
+     - 1,400 um
+     - 1,120 um
+     - 750 um
 
-Routed wires run about 1.25 times their Manhattan length, so the weakest spare reaches
-any load within 330 um (Manhattan) of it. On a square lattice of pitch p with a group
-near the middle of each tile, no point lies farther than p from its tile's group, so
-the pitch is 300 um. A register then has a group within 300 um and, on average, two
-within that distance. Where the likely fixes land, a fix may take four groups' cells
-(the slot map and slip rule act on four slots in parallel), so the lattice there is
-denser by a factor of two in area: 300 / sqrt(2) = 212 um.
+The wire's resistance costs the weakest outputs little, 36 um against their load
+alone, but the buffer its third: its 0.631 pF would be 3.6 mm of wire. On a square
+lattice of pitch p with a group near the middle of each tile, no point lies farther than
+p from its tile's group, so the pitch is 300 um, the weakest reach. A register then has
+a group within 300 um and, on average, two within that distance. Where the likely fixes
+land, a fix may take four groups' cells (the slot map and slip rule act on four slots in
+parallel), so the lattice there is denser by a factor of two in area: 300 / sqrt(2) =
+212 um. Each level's settings hold the weakest reach (``spare_reach``, 300 um), and
+``make check-spares`` fails on any register of the routed level farther than that from
+a group.
 
 Places
 ~~~~~~
@@ -411,12 +427,18 @@ plan's (``spare_groups`` in each level's settings).
        2 x 2 tiles
      - 16 general (2 give way, 4 lie in the counter banks' keep-outs) and 4 dense: 20
 
+The bank's strip is only about 346 um wide, so its general lattice already needs two
+columns of 173 um, and its tiles are 1.9 times as dense as the nominal pitch gives. Its
+dense tiles (173 x 197 um) are 2.6 times the nominal density and 1.4 times the strip's
+own.
+
 Each level therefore holds 20 groups: 280 cells and 3,628.8 um2. In the routed trial
-layout T3 of ``runs/spares.rst`` every partition register lay within 234 um of a group
-(95% within 200 um, the second nearest within 334 um for 95%). At the bank 95% of the
-registers lay within 187 um. The exceptions are 77 accumulator and time-of-day
-registers that the placer leaves in the west margin, 1.4 to 1.7 mm from the strip,
-where a fix must drive its wire with the group's ``buf_4``.
+layout SP4 of ``runs/spares.rst`` every partition register lay within 234 um of a group
+(95% within 200 um, the second nearest within 334 um for 95%). At the bank 50 registers
+then lay in the west margin, 1.5 to 1.7 mm from any group, because legalizing took the
+cells that global placement had left over a partition's west half there. The bank's
+place stage now moves those cells to the strip's west edge before legalizing, and in
+trial SP5 the farthest bank register lay 225 um from a group (95% within 181 um).
 
 .. image:: images/pcs_lane_spares.png
    :width: 560
@@ -452,11 +474,13 @@ Area
 ~~~~
 
 The spares are counted in each level's utilization. The partition's outline is held
-from release 1.1, which left 2,800 um2 below the band's upper edge of 52.5%, less than
-the 3,629 um2 of spares. The area came back from the partition's hold buffers
-(``runs/spares.rst``): the SRAM pins' extra hold margin of 0.1 ns, which ended 0.2 ns
-over the sign-off's hold, is dropped, and no hold repair at either level pads ends
-that already meet its margin (the router's narrow-hold padding). At the bank the die
+from release 1.1, which left 368,490 - 365,883 = 2,607 um2 below the band's upper edge
+of 52.5%, less than the 3,629 um2 of spares. The area came back from the partition's
+hold buffers (``runs/spares.rst``): the SRAM pins' extra hold margin of 0.1 ns, which
+ended 0.2 ns over the sign-off's hold, is dropped, the partition's routed repair keeps
+0.02 ns beyond the constraints as the bank's does (0.05 ns before), and no hold repair
+at either level pads ends that already meet its margin (the router's narrow-hold
+padding). At the bank the die
 follows the cells within the die-area goal, and the floorplan stage counts the
 planned spares into the cells it sizes the strip for.
 

@@ -67,30 +67,33 @@ The list does not show what an earlier fix took. Before you take a spare, check 
 database that its inputs are still on the tie nets of its group.
 
 Take each spare nearest the logic it joins, and keep the pins it drives within the reach
-of its output. A reach is a Manhattan distance, derived from the wire that the output
-drives at 1.0 ns slew (Floorplan, section Reach and pitch) with routed wires 1.25 times
-their Manhattan length.
+of its output. A reach is a Manhattan distance, the routed wire at whose far end the
+slew reaches 1.0 ns at the slow corner, or 0.60 ns at an SRAM input (Floorplan, section
+Reach and pitch), with routed wires 1.25 times their Manhattan length.
 
 .. table::
 
-   =======  ====================  ========  =====================  ======  =========
-   Kind     Cell                  In group  Inputs                 Output  Reach
-   =======  ====================  ========  =====================  ======  =========
-   nand2    ``sg13g2_nand2_1``    2         A, B                   Y       700 um
-   nor2     ``sg13g2_nor2_1``     2         A, B                   Y       330 um
-   inv      ``sg13g2_inv_1``      2         A                      Y       700 um
-   mux2     ``sg13g2_mux2_1``     1         A0, A1, S              X       700 um
-   a21oi    ``sg13g2_a21oi_1``    1         A1, A2, B1             Y       330 um
-   xor2     ``sg13g2_xor2_1``     1         A, B                   X       330 um
-   buf      ``sg13g2_buf_4``      1         A                      X       2,880 um
-   flop     ``sg13g2_sdfrbpq_1``  1         D, SCD, SCE, RESET_B   Q       700 um
+   =======  ====================  ========  =====================  ======  =======  ==========
+   Kind     Cell                  In group  Inputs                 Output  Reach    SRAM input
+   =======  ====================  ========  =====================  ======  =======  ==========
+   nand2    ``sg13g2_nand2_1``    2         A, B                   Y       570 um   320 um
+   nor2     ``sg13g2_nor2_1``     2         A, B                   Y       300 um   220 um
+   inv      ``sg13g2_inv_1``      2         A                      Y       570 um   320 um
+   mux2     ``sg13g2_mux2_1``     1         A0, A1, S              X       570 um   320 um
+   a21oi    ``sg13g2_a21oi_1``    1         A1, A2, B1             Y       300 um   220 um
+   xor2     ``sg13g2_xor2_1``     1         A, B                   X       300 um   220 um
+   buf      ``sg13g2_buf_4``      1         A                      X       1,120 um 750 um
+   flop     ``sg13g2_sdfrbpq_1``  1         D, SCD, SCE, RESET_B   Q       570 um   320 um
    tie      ``sg13g2_tielo``      3         none                   L_LO    its group
-   =======  ====================  ========  =====================  ======  =========
+   =======  ====================  ========  =====================  ======  =======  ==========
 
-A load beyond reach is driven through the group's buf_4. At the bank this holds for the
-77 registers in the west margin, 1.4 to 1.7 mm from the strip. Each touched net must
-also stay within the fanout limit of 8 that the constraints set. Where a design net
-already has 8 loads, take the signal from a net of the same buffer tree that has room.
+Every register of either level lies within 300 um of a group (``make check-spares``
+fails otherwise), so a load beyond a spare's reach is taken through the group's buf_4,
+or through a spare of a group nearer the load. The existing driver of a net that the
+fix taps also takes the new wire, and its own reach counts from the same table. Each
+touched net must also stay within the fanout limit of 8 that the constraints set.
+Where a design net already has 8 loads, take the signal from a net of the same buffer
+tree that has room.
 
 Connecting a spare
 ------------------
@@ -122,7 +125,12 @@ Each spare flop has its CLK on a leaf net of the tree of the register nearest it
 held in reset it never changes state. Connect RESET_B to the reset net of the flop's
 clock domain, D to the new logic and Q to its loads. If the fix needs another clock,
 move CLK in metal to a nearby leaf net of that clock with fewer than 8 sinks, because the
-fanout limit binds the clock tree too.
+fanout limit binds the clock tree too. The sign-off holds clock slew at the registers to
+150 ps at the typical corner, which about 250 um of added clock wire on a leaf already
+uses up. Most leaves hold 8 sinks (143 of the partition's 146 ``core_clk`` leaves in
+the trial layout), so a spare flop in the west of the partition, on the lane clock, may
+have no ``core_clk`` leaf with room within that distance. Such a fix takes a spare flop
+of a neighbouring group that already sits on the right tree.
 
 Scan can be handled in two ways:
 
@@ -217,10 +225,10 @@ Project checks
    * - Check
      - On the fix
    * - Spares (``make check-spares``)
-     - Fails on each spare that the fix took, whose inputs have left the ties. The next
-       release must add a list of taken spares that the fix writes and the check reads,
-       holding those spares to master and place alone. Until then the check fails on a
-       fixed build.
+     - The fix writes the names of the spares it took, one a line, and the check reads
+       them (``make check-spares SPARES_TAKEN_LANE=FILE``, or ``SPARES_TAKEN_BANK``). It holds those spares to their cell and place alone, and
+       every other spare to its ties and open outputs as before. Without the list it
+       fails on each spare that the fix took.
    * - Scan flush (``make check-scan-flush``)
      - ``SCAN_LANE_NETLIST`` and ``SCAN_BANK_NETLIST`` set to the new ``final.v`` of
        each level, and ``SCAN_LANE_REPORT`` and ``SCAN_BANK_REPORT`` to its chain reports

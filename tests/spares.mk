@@ -6,12 +6,16 @@ SPARES_BAD := tests/cases/check_spares_bad
 
 .PHONY: check-spares check-spares-bad
 
-# Check both routed levels against their plans, the second even where the first fails
+# Check both routed levels against their plans, the second even where the first fails. A
+# metal-only fix names the spares it took in SPARES_TAKEN_LANE or SPARES_TAKEN_BANK.
 check-spares:
 	@failed=""; \
 	for level in pcs_lane pcs_bank; do \
+	    taken=""; \
+	    if [ $$level = pcs_lane ] && [ -n "$(SPARES_TAKEN_LANE)" ]; then taken="--taken $(SPARES_TAKEN_LANE)"; fi; \
+	    if [ $$level = pcs_bank ] && [ -n "$(SPARES_TAKEN_BANK)" ]; then taken="--taken $(SPARES_TAKEN_BANK)"; fi; \
 	    $(PYTHON) scripts/check_spares.py $$level --plan $(PNR_DIR)/$$level/spares.txt \
-	        --def $(PNR_DIR)/$$level/final.def --netlist $(PNR_DIR)/$$level/final.v || failed="$$failed $$level"; \
+	        --def $(PNR_DIR)/$$level/final.def --netlist $(PNR_DIR)/$$level/final.v $$taken || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-spares: FAIL on$$failed"; exit 1; fi; \
 	echo "check-spares: PASS on pcs_lane and pcs_bank"

@@ -172,7 +172,7 @@ set spare_groups 20
 set spare_pitch 300.0
 set spare_dense_pitch 212.0
 # Reach of the weakest spare output at 1.0 ns slew, Manhattan (doc/floorplan.rst)
-set spare_reach 330.0
+set spare_reach 300.0
 set spare_gap 0.96
 
 # Clock tree: leaves within the fanout limit of 8

@@ -7,4 +7,4 @@ set spare_rows {
 set spare_tie_fanout 8
 set spare_clock_pin CLK
 set spare_groups 2
-set spare_reach 330.0
+set spare_reach 300.0
