@@ -392,3 +392,89 @@ and the integration cases showed no fault. The table gives what did.
        with release 1.2's RTL shows that the enable is release 1.2's load
        condition, and ``a_stamp_held`` that the stamp holds.
      - ``equiv-lane-release-1-2``, ``check-gate-assertions``
+
+Spare cells (release 1.3)
+-------------------------
+
+The plan for spare cells (``doc/floorplan.rst``, section Spare cells, and
+``doc/metal_eco.rst``) was reviewed from the specification and the plan,
+against the group's area, pin count and tie fanout, the reach of each output
+from the slow Liberty and the platform's wire values, the distance of every
+register from its nearest group in the trial layout SP4, a saturation fix on
+an accumulator and a fix needing the other clock, the hold-repair change, the
+scan and equivalence cases of extra flops, a metal-only fix through the frozen
+check, and the utilization at both levels. The group, the tie fanout, the
+partition's lattice, the handling of the spares through the repairs and the
+tree, power and the antenna repair by jumpers showed no fault. The table
+gives what did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The bank's lattice covered only the strip, and 50 bank registers stood
+       in the west margin, 1.5 to 1.7 mm from any group. A saturation fix
+       reading ``event_q[77]`` at (19.4, 791.9) into the a21oi of group 8
+       needs about 2 mm of wire, 0.35 pF on a flop output whose limit is
+       0.3 pF.
+     - high
+     - The bank's place stage moves every cell that global placement left
+       west of the strip, port buffers aside, to the strip's west edge before
+       legalizing, so no logic lands in the margin. ``make check-spares``
+       fails on any register farther than the weakest reach from a group.
+     - trial SP5 (farthest register 225 um), ``make check-spares``
+   * - V2
+     - The buffer's reach of 2,880 um counted the wire's load but not its
+       resistance: 3.6 mm of wire holds 7.5 kohm, and the far end's slew
+       reaches 3.5 ns.
+     - medium
+     - Every reach is taken from an RC ladder with the output fitted to its
+       Liberty slew: 300 um Manhattan for the weakest outputs (330 before),
+       1,120 um for the buffer. ``spare_reach`` is 300 um.
+     - ``doc/floorplan.rst``, section Reach and pitch
+   * - V3
+     - ``make check-spares`` fails on any spare that a metal-only fix takes,
+       so the next release's sign-off would fail until the frozen check
+       script changes.
+     - medium
+     - The check reads a list of taken spares (``--taken``,
+       ``SPARES_TAKEN_LANE`` and ``SPARES_TAKEN_BANK``) and holds those to
+       their cell and place alone.
+     - ``check-spares-bad`` (a taken spare that moved still fails)
+   * - V4
+     - A spare flop moved to the other clock needs a leaf with room. 143 of
+       the partition's 146 ``core_clk`` leaves hold 8 sinks, and the nearest
+       with room lies 474 and 558 um from the lane-clock flops of groups 4 and
+       15, where the added wire breaks the clock slew limit of 150 ps.
+     - low
+     - None in the layout. ``doc/metal_eco.rst`` bounds a moved clock pin by
+       the slew limit and takes the flop of a neighbouring group on the right
+       tree instead.
+     - ``doc/metal_eco.rst``, section Spare flops
+   * - V5
+     - The reach table did not hold for SRAM inputs, whose slew limit is
+       0.60 ns at the slow corner.
+     - low
+     - A column of reach to an SRAM input is added (220 um for the weakest
+       outputs).
+     - ``doc/floorplan.rst`` and ``doc/metal_eco.rst``
+   * - V6
+     - The documents gave release 1.2.1's bank outline, a partition headroom
+       of 2,800 um2 where 2,607 um2 is right, a run record that did not yet
+       exist, no word on the partition's routed hold margin, and a dense
+       factor of two where the bank's strip gives 1.4.
+     - low
+     - The figures are corrected, the bank's outline comes from the release
+       build, and ``runs/spares.rst`` records the trials.
+     - ``doc/floorplan.rst``, ``runs/spares.rst``
+
+A fix that takes spare cells was not made, so the incremental route, the
+frozen check with ``base_layers`` and equivalence with a spare flop in place
+of a new register stay untried. The gate count of a slip-rule fix was not
+derived from the RTL.
