@@ -101,3 +101,81 @@ because the bank's own logic (accumulators for 512 counters with their
 selects and adders) is larger than its estimate while the partition is
 smaller than its own. The level table above was measured at a width of 4,
 before the choice.
+
+Spare cells
+-----------
+
+From release 1.3 each level's layout adds 20 spare groups after placement
+(``doc/floorplan.rst``, section Spare cells). They are not in the synthesized
+netlists above and serve no function until a fix takes them. The table counts
+them apart, from the spare stage's plan, which ``make check-spares`` holds the
+routed levels to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - A group
+     - ``pcs_lane``
+     - ``pcs_bank``
+     - Placed (four partitions and the bank)
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 40
+     - 40
+     - 200
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 40
+     - 40
+     - 200
+   * - ``sg13g2_inv_1``
+     - 2
+     - 40
+     - 40
+     - 200
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 20
+     - 20
+     - 100
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 20
+     - 20
+     - 100
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 20
+     - 20
+     - 100
+   * - ``sg13g2_buf_4``
+     - 1
+     - 20
+     - 20
+     - 100
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 20
+     - 20
+     - 100
+   * - ``sg13g2_tielo``
+     - 3
+     - 60
+     - 60
+     - 300
+   * - All
+     - 14
+     - 280
+     - 280
+     - 1,400
+   * - Area (um2)
+     - 181.44
+     - 3,628.8
+     - 3,628.8
+     - 18,144.0
+
+In the release build of commit ca0b664 the routed partition holds 20,311
+standard cells (fill left out), of which 280 are spares and 20,031 serve the
+function, and the routed bank 27,932, of which 280 are spares and 27,652
+serve the function (``scripts/utilization.py``).

@@ -25,13 +25,15 @@ make prerequisite on them: the stages depend on checksums in ``build/pnr/sums/``
 prerequisite, even an order-only one, would let make rebuild the layout from synthesis
 whenever those checksums are newer than the routed files or missing. Instead the target
 stops at once, naming each file that is missing. Its sessions run one after another on
-four threads and took 41 s on the release build.
+four threads and took 35 s on the release build of release 1.3.
 
-The head builds release 1.2.1 only, so ``make handoff`` writes release
-1.2.1's views, whose bank LEF is 1803.840 x 3008.880 um (release build of
-commit a60491b, all checks passed). Release 1.2's views come from ``make
-handoff`` at commit c02d4b5, and release 1.1's from ``make handoff`` at its
-own commit (e3b292e), which writes them into ``build/eco/handoff/``.
+The head builds release 1.3 only, so ``make handoff`` writes release 1.3's
+views, whose bank LEF is 1804.320 x 3008.880 um (release build of commit
+ca0b664, all checks passed, 22 files). The netlists and GDS of both levels
+hold the spare cells. Release 1.2.1's views come from ``make handoff`` at
+commit a60491b, release 1.2's at commit c02d4b5, and release 1.1's from
+``make handoff`` at its own commit (e3b292e), which writes them into
+``build/eco/handoff/``.
 
 Views
 -----

@@ -633,7 +633,10 @@ In release 1.2 the partition synthesizes to 15,654 cells and routes at
 52.6%, and the bank to 19,032 of its own and 55.1% (``runs/power.rst``). In
 release 1.2.1 the partition synthesizes to 15,393 cells and routes at 52.1%,
 and the bank, whose die is 1803.84 x 3008.88 um (5,427,538 um2), routes at
-54.4% (``runs/hold_repair.rst``).
+54.4% (``runs/hold_repair.rst``). In release 1.3, with 280 spare cells
+(3,628.8 um2) in each level, the partition routes at 52.4% (51.9% without its
+spares) and the bank, whose die is 1804.32 x 3008.88 um (5,428,982 um2), at
+53.7% (53.3% without), release build of commit ca0b664 (``runs/spares.rst``).
 
 Utilization is the standard-cell area after routing, fill, decap and tap cells
 excluded, over the placeable area. The placeable area is the core less the

@@ -14,7 +14,8 @@ runs S1 to S10 that froze the bank's outline and balanced ``scan_clk``,
 to E4 of the line slip ECO on the release's partition, and ``power.rst`` for
 the runs W0 to W5 of release 1.2, whose figures are lane / bank, and ``hold_repair.rst``
 for the bank trials T1 to T12 of release 1.2.1, whose figures are the flow's own after the
-finish. The S runs give the flow's own figures
+finish, and ``spares.rst`` for the trials SP1 to SP5 of release 1.3's spare cells, whose
+figures are the flow's own after the finish where no sign-off is named. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -335,4 +336,49 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0
      - 365,883 (52.1%) / 483,441 (54.4%)
+   * - SP1
+     - lane
+     - spare groups, the spare flops' clock pins left open (d9f6c6c's stage before its fix)
+     - partition sign-off in part: structure and constrained fail on the spare flops
+     - 0.064
+     - 0.068
+     - 0
+     - not run
+     - 373,148 (53.2%)
+   * - SP2
+     - lane
+     - spare flops on the clock net of their nearest register
+     - final
+     - 0.226
+     - 0.071
+     - 0
+     - 0 (flow)
+     - 369,419 (52.6%)
+   * - SP3
+     - both
+     - partition: SRAM pins' extra hold margin 0, routed hold margin 0.02 ns
+     - final
+     - 0.163 / 1.235
+     - 0.049 / 0.066
+     - 0
+     - 0 (flow)
+     - 367,510 (52.4%) / 497,557 (55.3%)
+   * - SP4
+     - both
+     - every hold repair just below zero, its margin as session uncertainty (commit d9f6c6c)
+     - partition: whole sign-off, SIGNOFF PASS; bank: final
+     - 0.180 / 0.690
+     - 0.066 / 0.054
+     - 0
+     - 0 (partition sign-off) / 0 (flow)
+     - 367,708 (52.4%) / 488,458 (54.3%)
+   * - SP5
+     - bank
+     - SP4 with the bank's logic moved out of the west margin before legalizing (commit 4d4b6b8)
+     - final
+     - 1.178
+     - 0.038
+     - 0
+     - 0 (flow)
+     - 483,307 (53.7%)
 
