@@ -161,11 +161,17 @@ touched net, and route again::
 Touched nets are those that gained or lost a pin, tie nets and clock leaf nets included.
 Keep the routing layers that the settings of the level give, and stop on any violation
 in the routing report. The router may also move wires of nets that the fix did not
-touch, which a metal-only fix allows.
+touch, clock trunks included, which a metal-only fix allows; marking wires fixed or
+``dont_touch`` does not stop it. Lowering the top routing layer on the routed database
+is not possible, because the router stops at the old guides. If the router stops on a
+pin that has no access point, on a net that the fix did not touch, destroy that net's
+wires as well and route again.
 
 Run ``check_antennas`` next. A diode is a new cell, so a violation is mended by routing,
 with a jumper to a higher metal layer (``repair_antennas -jumper_only``) and another
-``detailed_route``. In the partition the jumper must stay on Metal5 or below.
+``detailed_route``. In the partition the jumper must stay on Metal5 or below. A long
+rerouted net can break the rule again after that route: repeat the check, the jumper
+repair and the route until the check is clean.
 
 Write ``final.odb``, ``final.def`` and ``final.v`` before extraction, which drops the
 router's patches from the database. Then extract, write the parasitics of each corner as
