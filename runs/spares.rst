@@ -141,10 +141,21 @@ Release build
 -------------
 
 The release build is a clean clone of commit ca0b664 with ``make signoff
-SIGNOFF_FLAGS="--record -j 12"`` (57 minutes), then ``signoff run ...
---release`` for each level with its own ``--out``, ``make handoff``, ``make
-reset-record`` and ``make stop-restart-record`` on the same build. It gave
-the layouts of SP4 (partition) and SP5 (bank) again, cell for cell.
+SIGNOFF_FLAGS="--record -j 12"``. A first such build (57 minutes) passed
+every level and project check, and ``make reset-record`` and ``make
+stop-restart-record`` ran on it, but its ``--release`` runs were cut off when
+the machine was replaced, and the build folder was lost with it. A second
+clean clone of ca0b664, built the same way (about 55 minutes), passed every
+level and project check again, and wrote the same sign-off record
+(``runs/signoff.csv``) and the same six layout pictures, byte for byte, as
+the first. That clone was then checked out at commit d1b6343, whose changes
+since ca0b664 are documents, records and the width of the demand pictures,
+and ``make handoff`` (PASS, 22 views written and checked), ``signoff run
+... --release`` for each level with its own ``--out``, ``make reset-record``
+and ``make stop-restart-record`` ran on it. The reset record came out equal
+to the first build's but for its build folder and commit, and the stop and
+restart record unchanged. The build gave the layouts of SP4 (partition)
+and SP5 (bank) again, cell for cell.
 
 At global route the partition stood at 367,708 um2 with setup 0.184 ns and
 hold 0.058 ns (flow's figures), and the bank at 482,676 um2 with setup
@@ -204,10 +215,23 @@ route 49 and 19. Routing in detail and the ECO added none at either level.
      - 0.13% / 0.14%
      - 0.11% / 0.14%
 
-RELEASEVERDICTS13
+The second build's ``make signoff`` gave::
+
+    SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pcs_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff: every level and check ran, none failed
+
+and of its ``--release`` runs, which also hold every figure to the record::
+
+    SIGNOFF PASS pcs_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcs_bank: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their output is in ``pcs_lane_signoff_excerpt.txt`` and
+``pcs_bank_signoff_excerpt.txt``.
 
 Not run or not checked: no metal-only fix was made with the spares, so the
 incremental route, the frozen check and the taken-spare list of the spare
 check are untried on a real fix. The reaches are estimates (``doc/floorplan.rst``).
 ``runs/stop_restart.rst`` was written again from the release build's runs and
-came out unchanged.
+came out unchanged. The demand pictures were drawn from the first build; the
+second build was not drawn again.
