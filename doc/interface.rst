@@ -209,7 +209,20 @@ The slot map is set when two K28.1 in a row are seen in the same slot, and
 only from a slot that is in sync. It is cleared whenever the boundary
 moves, and when a K28.5 is seen in the slot of port 0 while that slot is in
 sync, because port 0 sends K28.1 only. A K28.5 can't be made from a K28.1
-by a single bit error. Boundary and slot map are kept through a software
+by a single bit error.
+
+The map is also cleared when two or more slots see code-group errors close
+together. A slot in sync that receives a code error or a disparity error
+is erring from the next code group until it has received four good groups
+in a row, which is the time its synchronization state machine spends in
+SYNC_ACQUIRED_2 to SYNC_ACQUIRED_4A (Clause 36, figure 36-9). In a cycle
+in which two or more slots are erring, the map is cleared, and it is not
+set in that cycle. Single errors in two slots therefore clear the map when
+they arrive at most three words apart, and errors in one slot alone never
+do. Such a clear costs every port of the lane its frames until the map is
+set again at port 0's next idle gap. Each port ends an open frame with
+``gmii_rx_er`` and delivers again from its first frame start after the map
+is set. Line slip gives the reason for the rule. Boundary and slot map are kept through a software
 stop (the lane's clock gate closes but the CDR stays locked), and are
 cleared by a low ``lane_lock``, a software lane reset or the core reset.
 
@@ -420,6 +433,22 @@ is out of sync. A slot whose new port sends its idles at the other parity
 sees a comma at the wrong parity and acquires sync again from that comma,
 so the commas of one 12-byte gap suffice.
 
+A slip by whole code groups also shows in the running disparity. Each slot
+keeps its old port's disparity until the new port's first code group whose
+encoding depends on it, and that group is a disparity error where the two
+ports' disparities differ. The slot follows its new port from then on, so
+it flags once. A slip by 10 or 30 bits changes the disparity of 0, 2 or 4
+slots, and a slip by 20 bits of 0, 2 or 4 slots in pairs. With independent
+disparities, 7 in 8 slips by 10 or 30 bits and 3 in 4 slips by 20 bits
+change two or more slots. Inside frames most data groups depend on the
+disparity, so these errors come within a few words of the slip. When two of
+them arrive at most three words apart, the map is cleared at once (see
+Alignment and slot map) and set again at the next idle gap of port 0 or of
+the port now in port 0's slot. Ports in an idle gap at the slip send groups
+of one parity, so their slots change disparity only where their idles have
+the other parity, and those slots see a comma at the wrong parity and lose
+sync instead of erring.
+
 A move of the boundary or a new slot map puts every port of the lane out of
 sync for at least one code group. Each port then ends an open frame with
 ``gmii_rx_er``, and syncs again on the commas of its next idle gap. At
@@ -443,16 +472,20 @@ can't be told from good data:
   sequence of the MAC rejects such a frame.
 - After a slip by whole code groups, every code group is still valid, so a
   port's slot carries another port's groups until the slot map is cleared
-  or set again. A frame open at the slip continues with the other port's
-  groups and ends with its /T/. Where the two ports' running disparities
-  differ, the first group after the slip is a disparity error and the frame
-  carries ``gmii_rx_er`` there, as any error inside a frame does (see
-  Frames); otherwise only its frame check sequence shows the splice. A
-  frame that another port of the lane starts and ends before the slot map
-  is cleared is delivered whole, with a good frame check sequence, on the
-  wrong port. This lasts until port 0 or the port now in port 0's slot
-  sends an idle gap, at most one frame of 1,522 bytes and its gap (about
-  1,540 cycles).
+  or set again. Where two slots' disparity errors arrive at most three
+  words apart, the map is cleared within a few words of the slip. Every
+  port of the lane then ends its open frame with ``gmii_rx_er``, and no
+  frame of another port is delivered. After a slip that shows one such
+  error or none, or errors further apart, a frame open at the slip
+  continues with the other port's groups and ends with its /T/. Where the
+  two ports' running disparities differ, the first group after the slip
+  that depends on the disparity is a disparity error and the frame carries
+  ``gmii_rx_er`` there, as any error inside a frame does (see Frames).
+  Otherwise only its frame check sequence shows the splice. A frame that
+  another port of the lane starts and ends before the slot map is cleared
+  is delivered whole, with a good frame check sequence, on the wrong port.
+  This lasts until port 0 or the port now in port 0's slot sends an idle
+  gap, at most one frame of 1,522 bytes and its gap (about 1,540 cycles).
 
 Software sees a slip through ``LANE_RX_STATUS`` (a new boundary offset or
 slot of port 0, and ``slot map valid`` low while the map is cleared),
@@ -464,6 +497,10 @@ the data groups decoded outside frames at the old boundary, and
 ``rx_code_errors`` and ``rx_disparity_errors`` the errors decoded while in
 sync. ``LANE_RX_STATUS.boundary locked`` stays 1 and ``stopped`` stays 0,
 because the lane clock keeps running.
+
+Release 1.3 and earlier did not clear the map on disparity errors, so every
+slip by whole code groups could deliver frames of another port until the
+next idle gap of port 0 or of the port in its slot.
 
 Release 1.0 moved the boundary only while no slot was in sync, set the slot
 map from slots out of sync, and never cleared it on K28.5. Its slots lost
