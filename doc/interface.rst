@@ -437,10 +437,9 @@ A slip by whole code groups also shows in the running disparity. Each slot
 keeps its old port's disparity until the new port's first code group whose
 encoding depends on it, and that group is a disparity error where the two
 ports' disparities differ. The slot follows its new port from then on, so
-it flags once. A slip by 10 or 30 bits changes the disparity of 0, 2 or 4
-slots, and a slip by 20 bits of 0, 2 or 4 slots in pairs. With independent
-disparities, 7 in 8 slips by 10 or 30 bits and 3 in 4 slips by 20 bits
-change two or more slots. Inside frames most data groups depend on the
+it flags once. A slip can change the disparity of any number of slots from
+none to four, because a slot's new port sends its groups a word earlier or
+later than the old one. Inside frames most data groups depend on the
 disparity, so these errors come within a few words of the slip. When two of
 them arrive at most three words apart, the map is cleared at once (see
 Alignment and slot map) and set again at the next idle gap of port 0 or of

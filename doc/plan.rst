@@ -277,6 +277,155 @@ each port syncs on its own next gap, and port 0's gap, or that of the port
 that a slip by whole code groups moved into its slot, sets the slot map.
 ``line_slip`` measured at most 1,527 cycles over 45 slips.
 
+Slot map after a slip by whole code groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 clears the slot map when two or more slots err within four code
+groups (Chongqing-PCS interface, section Alignment and slot map). It mends
+review item S2, where a slip by 10, 20 or 30 bits hands each slot another
+port's groups and a frame of another port can reach the wrong port whole for
+up to about 1,540 cycles. Every group stays valid after such a slip, so only
+the running disparity shows it. A slot whose new port has the other disparity
+flags a disparity error once, on the new port's first group whose code
+depends on the disparity.
+
+The window comes from the synchronization state machine. A slot in sync that
+receives a bad group spends the next four groups in SYNC_ACQUIRED_2 to
+SYNC_ACQUIRED_4A (Clause 36, figure 36-9), so a slot is erring for four words
+after its error and two errors in different slots clear the map when they
+fall at most three words apart. Two slots are needed because one bit error
+gives one slot a code or disparity error, and a second one later in the same
+slot where it turned the disparity. The rule needs no register of its own.
+
+The spacing of the slots' first errors was measured on release 1.3's RTL by
+the unit bench ``tests/unit/slip_window`` (seed 1, 400 slips for each amount
+and class of traffic, counted from the slip in words of four groups). In the
+data class every port is inside a frame of random bytes at the slip, in the
+idle class every port is in an idle gap. Where two or more slots flag, the
+first two errors fall at most 4 words apart in data (median 1), and the
+table gives the share of all slips detected by a window of W words, and the
+share at which the rule fired within 64 words.
+
+.. list-table:: Detection after slips by whole code groups, release 1.3's RTL
+   :header-rows: 1
+
+   * - Slip, traffic
+     - W = 1
+     - W = 2
+     - W = 4
+     - W = 16
+     - Rule fired
+     - Fewer than two slots changed
+   * - 10 bits, data
+     - 40.2%
+     - 62.8%
+     - 69.0%
+     - 69.2%
+     - 69.0%
+     - 30.8%
+   * - 20 bits, data
+     - 43.8%
+     - 61.2%
+     - 69.2%
+     - 69.8%
+     - 69.2%
+     - 30.2%
+   * - 30 bits, data
+     - 40.0%
+     - 62.8%
+     - 68.8%
+     - 69.2%
+     - 68.8%
+     - 30.8%
+   * - 10 bits, idle
+     - 25.0%
+     - 25.0%
+     - 25.0%
+     - 25.0%
+     - 14.2%
+     - 75.0%
+   * - 20 bits, idle
+     - 75.5%
+     - 100%
+     - 100%
+     - 100%
+     - 39.0%
+     - 0%
+
+A window of four words detects all but 0.5% of the slips in data that a
+window of 16 would. The rest, about 31% of slips in data, change the
+disparity of one slot or none, and the exposure after them stays as in
+release 1.3, which the specification states. In idles a slot whose new port
+sends its idles at the other parity sees its comma at the wrong parity and
+leaves sync instead of erring, so the rule fires less often there. Port 0's
+slot then carries another port's K28.5 within 5 words, which clears the map
+by the rule of release 1.1.
+
+False clears were measured by the same bench with no slip. Single bit
+errors injected one slot at a time, 108 to 208 words apart, never fired the
+rule (2,000 errors). At an error rate of 10^-3 a group in each slot the rule
+fired 0.0104 times for each injected error, and at 10^-2 0.097 times, close
+to half of 1-(1-r)^21 for the 21 groups of three other slots within three
+words. A working link with a bit error ratio of 10^-12 has about one error a
+slot every 800 s, and the chance that it clears the map is about 10^-10. A
+false clear costs every port of the lane its frames until port 0's next idle
+gap, at most one frame of 1,522 bytes and its gap.
+
+Synthesis of the patched RTL (``eco/slip_disparity_rtl.patch``) grows the
+cone of the map's valid register from 49 to 73 gates and adds no register.
+In metal the change takes 18 spare cells of three groups and one NOR that
+already forms state bits 1 and 0 of slot 3. Slots 0 and 3 form their erring
+term with an a21oi, and slots 1 and 2 with a nand2 and a mux2 on state bit
+3, because each group holds one a21oi. A third group counts two or more
+erring slots next to the valid register and gates its next state.
+
+.. list-table:: Spares taken by release 1.3.1 in ``pcs_lane``
+   :header-rows: 1
+
+   * - Group
+     - Place (um)
+     - Cells taken
+     - Function
+   * - 5
+     - 258 to 270, 450 to 454
+     - 2 nor2, 2 nand2, a21oi, mux2
+     - slot 0 and slot 1 erring, slots 0 and 1 both erring
+   * - 1
+     - 258 to 270, 257 to 261
+     - 2 nor2, 2 nand2, a21oi, mux2, inv
+     - slot 2 and slot 3 erring, slots 2 and 3 both or either erring
+   * - 6
+     - 433 to 445, 450 to 454
+     - nor2, nand2, a21oi, mux2, inv
+     - slots 0 or 1 erring, two or more erring, next state of the map
+
+The slots' state registers lie 250 to 315 um from the west edge and 355 to
+446 um from the south edge, and the map's valid register at (336, 352).
+Every driver of the fix reaches its loads: the farthest a21oi output runs
+about 175 um (reach 300 um), and the nand2 and inverter outputs that cross
+from group 1 to group 6 about 370 um (reach 570 um). No spare flop is taken,
+so no clock leaf, reset or scan chain changes.
+
+The rule meets the design's mode changes as follows:
+
+* A clear and a set of the map in one cycle leave it cleared, and it is set
+  at the next two K28.1 in a row. A map that is already cleared stays so. A
+  new slot for port 0 (``remap``) marks the ports out of sync for one group,
+  which a clear in the same cycle only prolongs.
+* A lane stop or reset holds the slots' state machines in LOSS_OF_SYNC, and
+  only a slot in sync can err, so a restart never clears the map that a gate
+  stop keeps. A loss of lock clears the map anyway.
+* An autonegotiation restart sends configuration sets from each port with
+  its own disparity, which gives no error.
+* At 10 and 100 Mb/s each byte repeats 10 or 100 times. A slot whose new
+  port repeats a byte whose code doesn't depend on the disparity flags only
+  at the next byte that does, so errors can fall further apart and fewer
+  slips are detected. This was not measured.
+* The QUSGMII stamp header is data as any other, and is not affected.
+* In ``shift`` the valid register takes its scan input, and the fix changes
+  only its functional input, so the chains and their lengths stay. Nothing in
+  the fix depends on ``test_mode``.
+
 Transmit path
 -------------
 
