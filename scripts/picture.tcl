@@ -40,6 +40,14 @@ if {[info exists ::env(PICTURE_INSTS)] && $::env(PICTURE_INSTS) ne ""} {
         exit 1
     }
     puts "picture: $found instances highlighted"
+
+    # Highlight the nets that match PICTURE_NETS as well, in a second colour
+    if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+        foreach pattern $::env(PICTURE_NETS) {
+            select -type Net -name $pattern -highlight 1
+        }
+        puts "picture: [llength $::env(PICTURE_NETS)] net patterns highlighted"
+    }
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/StdCells/*" visible false
 
@@ -50,8 +58,11 @@ if {[info exists ::env(PICTURE_INSTS)] && $::env(PICTURE_INSTS) ne ""} {
     }
     set die [[ord::get_db_block] getDieArea]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
-    save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }] \
-        -width $width $png_file
+    set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $micron} }]
+    if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+        set area $::env(PICTURE_AREA)
+    }
+    save_image -area $area -width $width $png_file
     puts "picture: wrote $png_file"
 } elseif {![info exists ::env(PICTURE_NETS)] || $::env(PICTURE_NETS) eq ""} {
     save_image -width $width $png_file
