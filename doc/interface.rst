@@ -219,7 +219,8 @@ SYNC_ACQUIRED_2 to SYNC_ACQUIRED_4A (Clause 36, figure 36-9). In a cycle
 in which two or more slots are erring, the map is cleared, and it is not
 set in that cycle. Single errors in two slots therefore clear the map when
 they arrive at most three words apart, and errors in one slot alone never
-do. Such a clear costs every port of the lane its frames until the map is
+do. A burst of bit errors that runs from one slot's code group into the next
+gives errors in two slots and clears the map too. Such a clear costs every port of the lane its frames until the map is
 set again at port 0's next idle gap. Each port ends an open frame with
 ``gmii_rx_er`` and delivers again from its first frame start after the map
 is set. Line slip gives the reason for the rule. Boundary and slot map are kept through a software

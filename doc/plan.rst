@@ -298,13 +298,14 @@ gives one slot a code or disparity error, and a second one later in the same
 slot where it turned the disparity. The rule needs no register of its own.
 
 The spacing of the slots' first errors was measured on release 1.3's RTL by
-the unit bench ``tests/unit/slip_window`` (seed 1, 400 slips for each amount
-and class of traffic, counted from the slip in words of four groups). In the
-data class every port is inside a frame of random bytes at the slip, in the
-idle class every port is in an idle gap. Where two or more slots flag, the
-first two errors fall at most 4 words apart in data (median 1), and the
-table gives the share of all slips detected by a window of W words, and the
-share at which the rule fired within 64 words.
+the unit bench ``tests/unit/slip_window`` (``make -C tests/unit/slip_window``,
+seed 1, 1,000 slips for each amount and class of traffic, counted from the
+slip in words of four groups). In the data class every port is inside a frame
+of random bytes at the slip, in the idle class every port is in an idle gap.
+Where two or more slots flag, the first two errors fall at most one word
+apart in 88 to 92% of slips and at most three in 97 to 99%, and the largest
+gap seen was 9 words. The table gives the share of all slips that a window of
+W words detects, and the share at which the rule fired within 64 words.
 
 .. list-table:: Detection after slips by whole code groups, release 1.3's RTL
    :header-rows: 1
@@ -317,59 +318,64 @@ share at which the rule fired within 64 words.
      - Rule fired
      - Fewer than two slots changed
    * - 10 bits, data
-     - 40.2%
-     - 62.8%
-     - 69.0%
-     - 69.2%
-     - 69.0%
-     - 30.8%
+     - 42.5%
+     - 60.9%
+     - 67.4%
+     - 68.3%
+     - 67.4%
+     - 31.7%
    * - 20 bits, data
-     - 43.8%
-     - 61.2%
+     - 41.0%
+     - 64.1%
      - 69.2%
-     - 69.8%
+     - 69.5%
      - 69.2%
-     - 30.2%
+     - 30.5%
    * - 30 bits, data
-     - 40.0%
-     - 62.8%
-     - 68.8%
-     - 69.2%
-     - 68.8%
-     - 30.8%
+     - 43.2%
+     - 65.1%
+     - 71.0%
+     - 71.6%
+     - 71.0%
+     - 28.4%
    * - 10 bits, idle
      - 25.0%
      - 25.0%
      - 25.0%
      - 25.0%
-     - 14.2%
+     - 11.7%
      - 75.0%
    * - 20 bits, idle
-     - 75.5%
+     - 72.9%
      - 100%
      - 100%
      - 100%
-     - 39.0%
+     - 38.5%
      - 0%
 
-A window of four words detects all but 0.5% of the slips in data that a
-window of 16 would. The rest, about 31% of slips in data, change the
+A window of four words detects all but 0.3 to 0.9% of the slips in data that a
+window of 16 would. The rest, about 30% of slips in data, change the
 disparity of one slot or none, and the exposure after them stays as in
-release 1.3, which the specification states. In idles a slot whose new port
-sends its idles at the other parity sees its comma at the wrong parity and
-leaves sync instead of erring, so the rule fires less often there. Port 0's
-slot then carries another port's K28.5 within 5 words, which clears the map
-by the rule of release 1.1.
+release 1.3, which the specification states. With the rule the map leaves
+port 0's old slot at a median of 2 words after slips in data, against 56 to
+104 words before, and it still takes more than 64 words in 13 to 23% of them.
+In idles a slot whose new port sends its idles at the other parity sees its
+comma at the wrong parity and leaves sync instead of erring, so the rule
+fires less often there. Port 0's slot then carries another port's K28.5
+within 5 words, which clears the map by the rule of release 1.1.
 
 False clears were measured by the same bench with no slip. Single bit
 errors injected one slot at a time, 108 to 208 words apart, never fired the
 rule (2,000 errors). At an error rate of 10^-3 a group in each slot the rule
-fired 0.0104 times for each injected error, and at 10^-2 0.097 times, close
-to half of 1-(1-r)^21 for the 21 groups of three other slots within three
-words. A working link with a bit error ratio of 10^-12 has about one error a
-slot every 800 s, and the chance that it clears the map is about 10^-10. A
-false clear costs every port of the lane its frames until port 0's next idle
-gap, at most one frame of 1,522 bytes and its gap.
+fired 0.0100 times for each injected error, and at 10^-2 0.094 times, which
+is half of 1-(1-r)^21 for the 21 groups of three other slots within three
+words, because each firing takes two errors. A working link with a bit error
+ratio of 10^-12 has about one error a slot every 800 s, and the chance that
+it clears the map is about 10^-10. Bursts are another matter: of 1,000
+bursts of 2 to 8 bits, 423 crossed from one slot's group into the next and
+265 cleared the map, so a link whose errors come in bursts clears the map on
+about a quarter of them. A clear costs every port of the lane its frames
+until port 0's next idle gap, at most one frame of 1,522 bytes and its gap.
 
 Synthesis of the patched RTL (``eco/slip_disparity_rtl.patch``) grows the
 cone of the map's valid register from 49 to 73 gates and adds no register.
