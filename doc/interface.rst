@@ -213,19 +213,25 @@ by a single bit error.
 
 The map is also cleared when two or more slots see code-group errors close
 together. A slot in sync that receives a code error or a disparity error
-is erring from the next code group until it has received four good groups
-in a row, which is the time its synchronization state machine spends in
-SYNC_ACQUIRED_2 to SYNC_ACQUIRED_4A (Clause 36, figure 36-9). In a cycle
-in which two or more slots are erring, the map is cleared, and it is not
-set in that cycle. Single errors in two slots therefore clear the map when
-they arrive at most three words apart, and errors in one slot alone never
-do. A burst of bit errors that runs from one slot's code group into the next
-gives errors in two slots and clears the map too. Such a clear costs every port of the lane its frames until the map is
-set again at port 0's next idle gap. Each port ends an open frame with
-``gmii_rx_er`` and delivers again from its first frame start after the map
-is set. Line slip gives the reason for the rule. Boundary and slot map are kept through a software
-stop (the lane's clock gate closes but the CDR stays locked), and are
-cleared by a low ``lane_lock``, a software lane reset or the core reset.
+is erring from that group through the next three, and longer while more
+errors come, which is the time its synchronization state machine spends in
+SYNC_ACQUIRED_2 to SYNC_ACQUIRED_4A (Clause 36, figure 36-9). A slot that
+loses sync is erring for the group on which it does. After a word in which
+two or more slots are erring, the map is cleared, and it is not set in that
+word. The groups of that word still reach the ports as mapped. Single
+errors in two slots therefore clear the map when they arrive at most three
+words apart, and errors in one slot alone never do. A burst of bit errors
+that runs from one slot's code group into the next gives errors in two
+slots and clears the map too. So can a single bit error that turns a data
+group of port 0 into a valid K28.5 (D3.2, D11.2 and D19.2 at positive
+disparity, D12.5, D20.5 and D28.5 at negative), by the rule above.
+
+A clear costs every port of the lane its frames until the map is set again
+at port 0's next idle gap. That is at most one frame of 1,522 bytes and its
+gap while port 0 runs at 1000 Mb/s, and 10 or 100 times as long at 100 or
+10 Mb/s. Each port ends an open frame with ``gmii_rx_er`` and delivers
+again from its first frame start after the map is set. Line slip gives the
+reason for the rule.
 
 Decode and synchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,14 +446,16 @@ encoding depends on it, and that group is a disparity error where the two
 ports' disparities differ. The slot follows its new port from then on, so
 it flags once. A slip can change the disparity of any number of slots from
 none to four, because a slot's new port sends its groups a word earlier or
-later than the old one. Inside frames most data groups depend on the
-disparity, so these errors come within a few words of the slip. When two of
-them arrive at most three words apart, the map is cleared at once (see
-Alignment and slot map) and set again at the next idle gap of port 0 or of
-the port now in port 0's slot. Ports in an idle gap at the slip send groups
-of one parity, so their slots change disparity only where their idles have
-the other parity, and those slots see a comma at the wrong parity and lose
-sync instead of erring.
+later than the old one. A slot whose new port sends its idles at the other
+parity sees a comma at the wrong parity and loses sync, which counts as
+erring too. When two slots err at most three words apart, the map is
+cleared (see Alignment and slot map) and set again at the next idle gap of
+port 0 or of the port now in port 0's slot. Inside frames of varied data
+most groups depend on the disparity, so the errors come within a few words
+of the slip. A port that sends groups whose code doesn't depend on it (the
+preamble, payload of such bytes, or one such byte repeated at 10 and 100
+Mb/s) delays its slot's error to its next group that does, at the latest
+its /T/.
 
 A move of the boundary or a new slot map puts every port of the lane out of
 sync for at least one code group. Each port then ends an open frame with
@@ -456,8 +464,13 @@ sync for at least one code group. Each port then ends an open frame with
 and autonegotiation complete, every port of the lane is in sync and
 delivers every frame that starts from then on within 2,000 ``core_clk``
 cycles of the slip, as after a lane restart. The exception is a slip while
-every slot stays in sync at the old boundary (above). At 10 and 100 Mb/s a
-port that lost sync inside a frame waits for its next idle gap, ten or a
+every slot stays in sync at the old boundary (above). Another is a slip
+after which two ports whose slots kept the old disparity send long runs of
+groups whose code doesn't depend on it. Their first errors, at the latest
+their /T/, can fall within three words of each other after the map was set
+at the new slot. The map is then cleared again and waits for port 0's next
+idle gap, so the lane resumes within about 3,100 cycles. At 10 and 100 Mb/s
+a port that lost sync inside a frame waits for its next idle gap, ten or a
 hundred times later. For a slip while the lane is stopped, the bound counts
 from the restart. The other lanes are not disturbed, and the transmit side
 keeps running.
@@ -472,20 +485,22 @@ can't be told from good data:
   sequence of the MAC rejects such a frame.
 - After a slip by whole code groups, every code group is still valid, so a
   port's slot carries another port's groups until the slot map is cleared
-  or set again. Where two slots' disparity errors arrive at most three
-  words apart, the map is cleared within a few words of the slip. Every
-  port of the lane then ends its open frame with ``gmii_rx_er``, and no
-  frame of another port is delivered. After a slip that shows one such
-  error or none, or errors further apart, a frame open at the slip
-  continues with the other port's groups and ends with its /T/. Where the
-  two ports' running disparities differ, the first group after the slip
-  that depends on the disparity is a disparity error and the frame carries
-  ``gmii_rx_er`` there, as any error inside a frame does (see Frames).
-  Otherwise only its frame check sequence shows the splice. A frame that
-  another port of the lane starts and ends before the slot map is cleared
-  is delivered whole, with a good frame check sequence, on the wrong port.
-  This lasts until port 0 or the port now in port 0's slot sends an idle
-  gap, at most one frame of 1,522 bytes and its gap (about 1,540 cycles).
+  or set again. Where two slots err at most three words apart, the map is
+  cleared after the second error, and every port of the lane then ends its
+  open frame with ``gmii_rx_er``. Until then a frame open at the slip may
+  end with the new port's /T/, and a frame that another port starts and
+  ends in that time is delivered whole on the wrong port. After a slip that
+  shows one such error or none, or errors further apart, a frame open at
+  the slip continues with the other port's groups and ends with its /T/.
+  Where the two ports' running disparities differ, the first group after
+  the slip that depends on the disparity is a disparity error and the frame
+  carries ``gmii_rx_er`` there, as any error inside a frame does (see
+  Frames). Otherwise only its frame check sequence shows the splice. A
+  frame that another port of the lane starts and ends before the slot map
+  is cleared is delivered whole, with a good frame check sequence, on the
+  wrong port. This lasts until port 0 or the port now in port 0's slot
+  sends an idle gap, at most one frame of 1,522 bytes and its gap (about
+  1,540 cycles).
 
 Software sees a slip through ``LANE_RX_STATUS`` (a new boundary offset or
 slot of port 0, and ``slot map valid`` low while the map is cleared),

@@ -113,10 +113,11 @@ tie net, take the inputs off the tie net, and connect them and the output::
     [$spare findITerm Y] connect [odb::dbNet_create $block $new_net_name]
 
 Inputs that the fix does not use stay on the tie net (an a21oi with B1 held low is a
-NAND). When the fix takes every load of a tie net, the tie cell stays where it is. Clear
-its flag too, disconnect its output and delete the empty net, which leaves it with an
-open output like an unused spare. The spares that the fix does not take stay tied,
-``dont_touch`` and with their outputs open.
+NAND, and a mux2 with A0 held low an AND). When the fix takes every load of a tie net,
+keep the net with its tie cell alone on it. A tie cell left with no net at all counts as
+a removed cell in the frozen check (``cells_removed`` was 2 in the first routing of
+release 1.3.1). The spares that the fix does not take stay tied, ``dont_touch`` and with
+their outputs open.
 
 Spare flops
 -----------
@@ -247,11 +248,27 @@ Project checks
        run named after the level where it is newer than the netlist, and would otherwise
        time the new netlist with the released wires.
 
-What is untried
----------------
+What release 1.3.1 found
+------------------------
 
-No metal-only fix has been made on this design. Taking spares, incremental routing of
-the routed levels, jumper repair, the frozen check with ``base_layers``, and equivalence
-with a spare flop in place of a new register are all untried here. Keep the names of the
-spares you take. The equivalence check is meant to pair renamed registers, but a renamed
-instance may read as a changed cell in the frozen check.
+Release 1.3.1 is the first metal-only fix on this design (``runs/metal_eco.rst``). It
+took 18 spares of groups 5, 1 and 6 of the partition and no flop, and tapped one
+existing gate. The stage (``flow/pcs_lane/metal_eco.tcl``) takes about 5 s, and the
+release's finish script then extracts and times the result unchanged.
+
+* The router: the incremental global route and one detailed route rerouted the 40
+  touched nets in under a second. Its first pass left one short on Metal2, which its
+  second pass cleared. It moved the wires of one net that the fix did not touch, and
+  changed no clock net. No pin-access stop was met.
+* Antennas: ``check_antennas`` found nothing after the route, so no jumper was needed,
+  and ``repair_antennas -jumper_only`` is still untried on a real violation.
+* The frozen check: ``base_layers``, ``pins``, ``pin_order``, ``outline`` and the
+  TopMetal1 layer showed no change, with ``nets_rerouted`` at 41 (40 touched nets and the
+  moved one). A tie net must keep its tie cell, as said above.
+* Equivalence: the sign-off proved the routed netlist equal to the synthesis of the
+  patched RTL. No register was renamed, because the fix took no flop, so pairing a spare
+  flop with a new register of the RTL is still untried.
+* The spare check: with the taken list it holds the 18 spares to their cell and place
+  and passes, and without it it fails on each of them.
+* The partition's LEF came out equal to the release's, byte for byte, and the bank's
+  database stayed as released.

@@ -290,12 +290,15 @@ flags a disparity error once, on the new port's first group whose code
 depends on the disparity.
 
 The window comes from the synchronization state machine. A slot in sync that
-receives a bad group spends the next four groups in SYNC_ACQUIRED_2 to
+receives a bad group spends four groups in SYNC_ACQUIRED_2 to
 SYNC_ACQUIRED_4A (Clause 36, figure 36-9), so a slot is erring for four words
-after its error and two errors in different slots clear the map when they
-fall at most three words apart. Two slots are needed because one bit error
-gives one slot a code or disparity error, and a second one later in the same
-slot where it turned the disparity. The rule needs no register of its own.
+from its error and two errors in different slots clear the map when they
+fall at most three words apart. A slot whose new port sends its comma at the
+other parity leaves sync at once instead, so a slot also counts as erring
+for the group on which it loses sync. Two slots are needed because one bit
+error gives one slot a code or disparity error, and a second one later in
+the same slot where it turned the disparity. The rule needs no register of
+its own.
 
 The spacing of the slots' first errors was measured on release 1.3's RTL by
 the unit bench ``tests/unit/slip_window`` (``make -C tests/unit/slip_window``,
@@ -356,9 +359,32 @@ W words detects, and the share at which the rule fired within 64 words.
 A window of four words detects all but 0.3 to 0.9% of the slips in data that a
 window of 16 would. The rest, about 30% of slips in data, change the
 disparity of one slot or none, and the exposure after them stays as in
-release 1.3, which the specification states. With the rule the map leaves
-port 0's old slot at a median of 2 words after slips in data, against 56 to
-104 words before, and it still takes more than 64 words in 13 to 23% of them.
+release 1.3, which the specification states. The table above monitors the
+rule on release 1.3's RTL. The same bench on the patched RTL, which also
+counts a slot that loses sync, gives the share of slips after which the map
+leaves port 0's old slot within 8 words, against release 1.3:
+
+.. list-table:: Map off port 0's old slot within 8 words of the slip
+   :header-rows: 1
+
+   * - Traffic
+     - Release 1.3, 10 / 20 / 30 bits
+     - Release 1.3.1, 10 / 20 / 30 bits
+   * - data
+     - 0 / 0.2 / 0.2%
+     - 67.4 / 67.4 / 72.2%
+   * - random moment
+     - 10.4 / 10.9 / 10.2%
+     - 74.3 / 70.0 / 71.5%
+   * - mixed
+     - 72.6 / 70.2 / 63.3%
+     - 92.5 / 94.2 / 87.8%
+   * - idle
+     - 100%
+     - 100%
+
+Single bit errors 108 to 208 words apart cleared the patched map in none of
+2,000 cases.
 In idles a slot whose new port sends its idles at the other parity sees its
 comma at the wrong parity and leaves sync instead of erring, so the rule
 fires less often there. Port 0's slot then carries another port's K28.5
@@ -378,12 +404,17 @@ about a quarter of them. A clear costs every port of the lane its frames
 until port 0's next idle gap, at most one frame of 1,522 bytes and its gap.
 
 Synthesis of the patched RTL (``eco/slip_disparity_rtl.patch``) grows the
-cone of the map's valid register from 49 to 73 gates and adds no register.
-In metal the change takes 18 spare cells of three groups and one NOR that
-already forms state bits 1 and 0 of slot 3. Slots 0 and 3 form their erring
-term with an a21oi, and slots 1 and 2 with a nand2 and a mux2 on state bit
-3, because each group holds one a21oi. A third group counts two or more
-erring slots next to the valid register and gates its next state.
+cone of the map's valid register from 49 to 76 gates and adds no register.
+In metal the change takes 21 spare cells of four groups. Each slot forms its
+erring term with a nor2 and a nand2 (any of state bits 2 to 0 set) and a
+mux2 on the inverse of state bit 3, which picks that term in sync and the
+status register (``in_sync``) out of it, so that the group on which the slot
+loses sync counts. Three groups hold the slots' terms and count two or more
+erring slots, and the fourth, next to the valid register, gates its next
+state. Some state bits already drive 8 pins, the fan-out limit, so the fix
+takes their function from gates that the release already has: the inverters
+of state bits 2 and 3, the NOR of bits 1 and 0 of slot 3, and the AND of bit
+1 and the inverse of bit 0 of slot 0. No touched net has more than 8 loads.
 
 .. list-table:: Spares taken by release 1.3.1 in ``pcs_lane``
    :header-rows: 1
@@ -394,23 +425,29 @@ erring slots next to the valid register and gates its next state.
      - Function
    * - 5
      - 258 to 270, 450 to 454
-     - 2 nor2, 2 nand2, a21oi, mux2
-     - slot 0 and slot 1 erring, slots 0 and 1 both erring
-   * - 1
-     - 258 to 270, 257 to 261
-     - 2 nor2, 2 nand2, a21oi, mux2, inv
-     - slot 2 and slot 3 erring, slots 2 and 3 both or either erring
+     - 2 nor2, 2 nand2, mux2, inv
+     - slot 0 erring, slots 0 and 1 both or either erring
    * - 6
      - 433 to 445, 450 to 454
-     - nor2, nand2, a21oi, mux2, inv
-     - slots 0 or 1 erring, two or more erring, next state of the map
+     - nor2, 2 nand2, mux2
+     - slot 1 erring, a pair of slots erring
+   * - 1
+     - 258 to 270, 257 to 261
+     - nor2, 2 nand2, mux2, inv
+     - slot 3 erring, slots 2 and 3 both or either erring
+   * - 2
+     - 432 to 445, 257 to 261
+     - nor2, 2 nand2, mux2, a21oi, inv
+     - slot 2 erring, two or more erring, next state of the map
 
 The slots' state registers lie 250 to 315 um from the west edge and 355 to
 446 um from the south edge, and the map's valid register at (336, 352).
-Every driver of the fix reaches its loads: the farthest a21oi output runs
-about 175 um (reach 300 um), and the nand2 and inverter outputs that cross
-from group 1 to group 6 about 370 um (reach 570 um). No spare flop is taken,
-so no clock leaf, reset or scan chain changes.
+Every driver of the fix reaches its loads. The mux2, nand2 and inverter
+outputs run at most about 370 um (reach 570 um), from group 1 to group 6,
+and the a21oi output stays inside group 2 (reach 300 um). The released
+drivers that the fix taps run at most about 310 um to group 2 (reach 570 um
+for the inverters and registers). No spare flop is taken, so no clock leaf,
+reset or scan chain changes.
 
 The rule meets the design's mode changes as follows:
 

@@ -90,12 +90,14 @@ diff -ru a/rtl/pcs_rx_sync.sv b/rtl/pcs_rx_sync.sv
  );
  
    // States of Clause 36 figure 36-9; bit 3 marks sync acquired
-@@ -99,6 +100,9 @@
+@@ -99,6 +100,11 @@
      endcase
    end
  
-+  // Mark the groups after a bad one, until four good groups in a row
-+  assign erring = state[3] & (state[2:0] != 3'b000);
++  // Mark the groups after a bad one, until four good groups in a row, and the group on
++  // which the slot leaves sync. A slot whose new port sends its comma at the other parity
++  // leaves sync at once, and would otherwise never count.
++  assign erring = (state[3] & (state[2:0] != 3'b000)) | (in_sync & ~state[3]);
 +
    // Report the status under which each group arrived
    always_ff @(posedge clk or negedge rst_n) begin

@@ -38,11 +38,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The fix touches 40 nets: 18 new, 20 that gain or lose a pin and 2 emptied tie nets. The
+# The fix touches 50 nets: 22 new, 20 that gain a pin and the 8 tie nets of its spares. The
 # bound leaves half as many again for wires of other nets that the router moves.
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 75
 
 # The slip bound of the specification, worst over every slip and port
 [[goal]]

@@ -54,9 +54,10 @@ proc eco_check_untaken {spare} {
     }
 }
 
-# Sources of the fix in the released netlist: each slot's sync state and its inverses, the
-# slot 3 NOR of state bits 1 and 0, and the next state of the slot map's valid register
+# Sources of the fix in the released netlist: each slot's sync state, its status register
+# and the inverses of state bits 2 and 3, and the next state of the slot map's valid register
 set state_register {u_lane_rx.g_slot\[%d\].u_sync.state\[%d\]$_DFF_PP0_}
+set sync_register {u_lane_rx.g_slot\[%d\].u_sync.in_sync$_DFF_PP0_}
 set map_register {u_lane_rx.u_slot_map.map_valid$_DFFE_PP0P_}
 foreach slot {0 1 2 3} {
     foreach bit {0 1 2 3} {
@@ -64,54 +65,73 @@ foreach slot {0 1 2 3} {
     }
     set state_inverted($slot,2) [eco_inverted [format $state_register $slot 2]]
     set state_inverted($slot,3) [eco_inverted [format $state_register $slot 3]]
+    set in_sync($slot) [eco_pin_net [format $sync_register $slot] Q]
 }
+set map_next [eco_pin_net $map_register D]
+
+# Bit 1 of slot 0 and bit 3 of slots 1 and 2 already drive 8 pins, the fan-out limit, and
+# bit 1 of slot 3 too. Slot 3 takes the NOR of its bits 1 and 0 from the release, and slot
+# 0 the AND of its bit 1 and the inverse of bit 0. Every slot takes ~state[3].
 set slot3_low_bits_clear [eco_pin_net _21597_ Y]
 foreach {pin bit} {A 1 B 0} {
     if {[eco_pin_net _21597_ $pin] ne $state(3,$bit)} {
         error "eco: _21597_/$pin is not on state bit $bit of slot 3"
     }
 }
-set map_next [eco_pin_net $map_register D]
+set slot0_bit1_only [eco_pin_net _21553_ X]
+if {[eco_pin_net _21553_ A] ne $state(0,1) || [eco_pin_net _21553_ B] ne [eco_inverted [format $state_register 0 0]]} {
+    error "eco: _21553_ is not state bit 1 and not state bit 0 of slot 0"
+}
 
 # Connections of the spares, input pins first and the output last. A slot is erring while
-# state[3] and any of state[2:0] are set. Slots 0 and 3 form it with an a21oi, slots 1 and
-# 2 with a mux2 on state[3]. The map keeps its next state while fewer than two slots err.
+# state[3] and any of state[2:0] are set, and in the cycle after it leaves sync, when its
+# status register still shows sync and state[3] is clear. A mux2 on ~state[3] picks one or
+# the other. The map keeps its next state while fewer than two slots err.
 set new_nets {}
 proc eco_new_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     lappend ::new_nets $net
     return $net
 }
+foreach slot {0 1 2 3} {
+    foreach name {low_clear any erring} {
+        set fix_net(eco_slot${slot}_$name) [eco_new_net eco_slot${slot}_$name]
+    }
+}
 foreach name {
-    eco_slot0_low_clear eco_slot0_erring eco_slot1_low_clear eco_slot1_any eco_slot1_erring
-    eco_slot2_low_clear eco_slot2_any eco_slot2_erring eco_slot3_erring
     eco_slots01_both_n eco_slots23_both_n eco_slots01_none eco_slots23_none eco_slots01_any
-    eco_slots23_any eco_pair_both eco_map_keep eco_map_next
+    eco_slots23_any eco_pair_both eco_map_keep eco_map_next_n eco_map_next
 } {
     set fix_net($name) [eco_new_net $name]
 }
+set fix_net(eco_slot3_low_clear) $slot3_low_bits_clear
 set plan [list \
-    spare_g05_nor2_0   [list A $state(0,1) B $state(0,0) Y $fix_net(eco_slot0_low_clear)] \
-    spare_g05_a21oi_0  [list A1 $state_inverted(0,2) A2 $fix_net(eco_slot0_low_clear) B1 $state_inverted(0,3) \
-                            Y $fix_net(eco_slot0_erring)] \
-    spare_g05_nor2_1   [list A $state(1,1) B $state(1,0) Y $fix_net(eco_slot1_low_clear)] \
-    spare_g05_nand2_0  [list A $state_inverted(1,2) B $fix_net(eco_slot1_low_clear) Y $fix_net(eco_slot1_any)] \
-    spare_g05_mux2_0   [list A1 $fix_net(eco_slot1_any) S $state(1,3) X $fix_net(eco_slot1_erring)] \
-    spare_g01_nor2_1   [list A $state(2,1) B $state(2,0) Y $fix_net(eco_slot2_low_clear)] \
-    spare_g01_nand2_0  [list A $state_inverted(2,2) B $fix_net(eco_slot2_low_clear) Y $fix_net(eco_slot2_any)] \
-    spare_g01_mux2_0   [list A1 $fix_net(eco_slot2_any) S $state(2,3) X $fix_net(eco_slot2_erring)] \
-    spare_g01_a21oi_0  [list A1 $state_inverted(3,2) A2 $slot3_low_bits_clear B1 $state_inverted(3,3) \
-                            Y $fix_net(eco_slot3_erring)] \
+    spare_g05_nor2_0   [list A $slot0_bit1_only B $state(0,0) Y $fix_net(eco_slot0_low_clear)] \
+    spare_g05_nand2_0  [list A $state_inverted(0,2) B $fix_net(eco_slot0_low_clear) Y $fix_net(eco_slot0_any)] \
+    spare_g05_mux2_0   [list A0 $fix_net(eco_slot0_any) A1 $in_sync(0) S $state_inverted(0,3) \
+                            X $fix_net(eco_slot0_erring)] \
+    spare_g06_nor2_0   [list A $state(1,1) B $state(1,0) Y $fix_net(eco_slot1_low_clear)] \
+    spare_g06_nand2_0  [list A $state_inverted(1,2) B $fix_net(eco_slot1_low_clear) Y $fix_net(eco_slot1_any)] \
+    spare_g06_mux2_0   [list A0 $fix_net(eco_slot1_any) A1 $in_sync(1) S $state_inverted(1,3) \
+                            X $fix_net(eco_slot1_erring)] \
+    spare_g02_nor2_0   [list A $state(2,1) B $state(2,0) Y $fix_net(eco_slot2_low_clear)] \
+    spare_g02_nand2_0  [list A $state_inverted(2,2) B $fix_net(eco_slot2_low_clear) Y $fix_net(eco_slot2_any)] \
+    spare_g02_mux2_0   [list A0 $fix_net(eco_slot2_any) A1 $in_sync(2) S $state_inverted(2,3) \
+                            X $fix_net(eco_slot2_erring)] \
+    spare_g01_nand2_0  [list A $state_inverted(3,2) B $fix_net(eco_slot3_low_clear) Y $fix_net(eco_slot3_any)] \
+    spare_g01_mux2_0   [list A0 $fix_net(eco_slot3_any) A1 $in_sync(3) S $state_inverted(3,3) \
+                            X $fix_net(eco_slot3_erring)] \
     spare_g05_nand2_1  [list A $fix_net(eco_slot0_erring) B $fix_net(eco_slot1_erring) Y $fix_net(eco_slots01_both_n)] \
+    spare_g05_nor2_1   [list A $fix_net(eco_slot0_erring) B $fix_net(eco_slot1_erring) Y $fix_net(eco_slots01_none)] \
+    spare_g05_inv_0    [list A $fix_net(eco_slots01_none) Y $fix_net(eco_slots01_any)] \
     spare_g01_nand2_1  [list A $fix_net(eco_slot2_erring) B $fix_net(eco_slot3_erring) Y $fix_net(eco_slots23_both_n)] \
     spare_g01_nor2_0   [list A $fix_net(eco_slot2_erring) B $fix_net(eco_slot3_erring) Y $fix_net(eco_slots23_none)] \
     spare_g01_inv_0    [list A $fix_net(eco_slots23_none) Y $fix_net(eco_slots23_any)] \
-    spare_g06_nor2_0   [list A $fix_net(eco_slot0_erring) B $fix_net(eco_slot1_erring) Y $fix_net(eco_slots01_none)] \
-    spare_g06_inv_0    [list A $fix_net(eco_slots01_none) Y $fix_net(eco_slots01_any)] \
-    spare_g06_nand2_0  [list A $fix_net(eco_slots01_both_n) B $fix_net(eco_slots23_both_n) Y $fix_net(eco_pair_both)] \
-    spare_g06_a21oi_0  [list A1 $fix_net(eco_slots01_any) A2 $fix_net(eco_slots23_any) B1 $fix_net(eco_pair_both) \
+    spare_g06_nand2_1  [list A $fix_net(eco_slots01_both_n) B $fix_net(eco_slots23_both_n) Y $fix_net(eco_pair_both)] \
+    spare_g02_a21oi_0  [list A1 $fix_net(eco_slots01_any) A2 $fix_net(eco_slots23_any) B1 $fix_net(eco_pair_both) \
                             Y $fix_net(eco_map_keep)] \
-    spare_g06_mux2_0   [list A1 $map_next S $fix_net(eco_map_keep) X $fix_net(eco_map_next)] \
+    spare_g02_nand2_1  [list A $map_next B $fix_net(eco_map_keep) Y $fix_net(eco_map_next_n)] \
+    spare_g02_inv_0    [list A $fix_net(eco_map_next_n) Y $fix_net(eco_map_next)] \
 ]
 
 # Take the spares off their ties and connect them inside an incremental global route
