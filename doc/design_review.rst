@@ -478,3 +478,100 @@ A fix that takes spare cells was not made, so the incremental route, the
 frozen check with ``base_layers`` and equivalence with a spare flop in place
 of a new register stay untried. The gate count of a slip-rule fix was not
 derived from the RTL.
+
+Slot map rule (release 1.3.1)
+-----------------------------
+
+The change for release 1.3.1 (the specification's clear of the slot map
+when two or more slots err, the plan's section Slot map after a slip by
+whole code groups, the RTL patch and the metal-only fix) was reviewed from
+the specification, the plan and the requirements, with cases worked cycle
+by cycle on the patched receive path in a bench of its own: slips by 10, 20
+and 30 bits in frames, idles and mixed traffic, single and burst errors,
+the rules of release 1.1, mode changes and the spares' reach. The erring
+term, the order of a clear and a set, boundary moves, stop and restart, the
+scan input of the map's register, the spare counts and reaches and the
+false-clear arithmetic showed no fault. The table gives what did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Slip by 10 bits with port 0 and 1 in frames and port 2 idle with
+       its commas at the other parity. Slot 0 errs at the slip, slot 1 sees
+       port 2's K28.5 at the wrong parity and leaves sync without erring, so
+       the map stays on the old slot for 967 words and six whole frames of
+       port 2 reach port 1.
+     - high
+     - A slot that loses sync counts as erring for that group (RTL patch,
+       and a mux2 on the inverse of state bit 3 in each slot's spares).
+       Slips where a slot leaves sync a word or more before the other
+       slot's first error still go unseen.
+     - ``line_slip`` (new rule check), ``tests/unit/slip_window`` on the
+       patched RTL (map off the old slot within 8 words)
+   * - W2
+     - Slip by 10 bits while ports 1 and 2 send 1,300-byte frames of
+       bytes whose code doesn't depend on the disparity, port 0 idle. The
+       map is set right 7 words after the slip, and the two ports' /T/,
+       their first errors, clear it again 1,000 words later. Port 0 is then
+       in a 1,522-byte frame, and the lane resumes after 2,525 cycles.
+     - high
+     - No fix in metal: re-seeding every slot's disparity at a new map
+       takes about ten more spares and leaves errors unseen after every
+       set of the map. The specification states the exception and its
+       bound of about 3,100 cycles.
+     - not covered by a test: the benches send random payload
+   * - W3
+     - Slip while ports send the preamble or payload of bytes whose code
+       doesn't depend on the disparity. The first errors come 270 words
+       after the slip, and two whole frames of another port are delivered
+       before the clear.
+     - medium
+     - The specification ties the errors to each new port's first group
+       whose code depends on the disparity, and keeps the exposure for
+       frames that start and end before the clear.
+     - ``tests/unit/slip_window`` (largest gap and latest error measured)
+   * - W4
+     - A frame open at the slip is written ending with the other port's
+       /T/, with no error, one word before the second slot errs.
+     - medium
+     - The specification's exception says that a frame open at the slip may
+       end with the new port's /T/ before the clear.
+     - ``line_slip``
+   * - W5
+     - State bit 1 of slot 0 and bit 3 of slots 1 and 2 already drive 8
+       pins, and the first fix gave each a ninth. The sign-off failed the
+       fan-out limit of 8 on all three.
+     - medium
+     - The fix takes those terms from gates of the release: the AND of bit
+       1 and the inverse of bit 0 of slot 0, and the inverters of bit 3.
+     - sign-off ``electrical`` of ``pcs_lane_eco``
+   * - W6
+     - One bit error turns port 0's D3.2 at positive disparity into a valid
+       K28.5 in port 0's slot, which clears the map by the rule of release
+       1.1 and cuts every port's open frame. Six data groups can do so,
+       about one clear in eight days a lane at a bit error ratio of 10^-12.
+     - medium
+     - No fix in metal: asking for the K28.5 twice takes a spare flop on the
+       lane clock. The specification states it.
+     - ``tests/unit/slip_window`` (clears by the release rule counted)
+   * - W7
+     - A clear while port 0 runs at 10 Mb/s stops every port of the lane
+       until port 0's next idle gap, about 153,000 cycles for a 1,522-byte
+       frame.
+     - medium
+     - The specification gives the cost of a clear by port 0's speed.
+     - not simulated
+   * - W8
+     - The specification had erring start from the group after the bad one,
+       and left open which groups of the clearing word reach the ports.
+     - low
+     - The specification states that a slot errs from its bad group, and
+       that the map is cleared after the word in which two slots err.
+     - ``line_slip`` (errors three words apart clear, four apart don't)

@@ -252,23 +252,28 @@ What release 1.3.1 found
 ------------------------
 
 Release 1.3.1 is the first metal-only fix on this design (``runs/metal_eco.rst``). It
-took 18 spares of groups 5, 1 and 6 of the partition and no flop, and tapped one
-existing gate. The stage (``flow/pcs_lane/metal_eco.tcl``) takes about 5 s, and the
-release's finish script then extracts and times the result unchanged.
+took 21 spares of groups 5, 6, 1 and 2 of the partition and no flop, and tapped the
+outputs of eight released inverters, a NOR and an AND besides registers. The stage
+(``flow/pcs_lane/metal_eco.tcl``) takes about 5 s, and the release's finish script then
+extracts and times the result unchanged.
 
-* The router: the incremental global route and one detailed route rerouted the 40
-  touched nets in under a second. Its first pass left one short on Metal2, which its
-  second pass cleared. It moved the wires of one net that the fix did not touch, and
-  changed no clock net. No pin-access stop was met.
-* Antennas: ``check_antennas`` found nothing after the route, so no jumper was needed,
-  and ``repair_antennas -jumper_only`` is still untried on a real violation.
+* Fan-out: three state registers that the first form of the fix tapped already drove 8
+  pins, and the sign-off's fan-out check failed at 9. Count the loads of every net that
+  you tap, and take the same function from a gate of the release where one has none to
+  spare.
+* The router: the incremental global route and one detailed route rerouted the touched
+  nets (50 in the released fix) in under a second. In one attempt its first pass left a
+  short on Metal2, which its second pass cleared, and it moved the wires of one data
+  net that the fix did not touch. No clock net moved and no pin-access stop was met.
+* Antennas: ``check_antennas`` found nothing after any attempt, so no jumper was
+  needed, and ``repair_antennas -jumper_only`` is still untried on a real violation.
 * The frozen check: ``base_layers``, ``pins``, ``pin_order``, ``outline`` and the
-  TopMetal1 layer showed no change, with ``nets_rerouted`` at 41 (40 touched nets and the
-  moved one). A tie net must keep its tie cell, as said above.
+  TopMetal1 layer showed no change. A tie net must keep its tie cell, as said above.
+  ``nets_rerouted`` counts every net whose pins or wires changed.
 * Equivalence: the sign-off proved the routed netlist equal to the synthesis of the
   patched RTL. No register was renamed, because the fix took no flop, so pairing a spare
   flop with a new register of the RTL is still untried.
-* The spare check: with the taken list it holds the 18 spares to their cell and place
-  and passes, and without it it fails on each of them.
+* The spare check: with the taken list it holds the taken spares to their cell and
+  place and passes, and without it it fails on each of them.
 * The partition's LEF came out equal to the release's, byte for byte, and the bank's
   database stayed as released.
