@@ -52,6 +52,14 @@ max = 0
 figure = "bench_slip_resync_max_cycles"
 max = 2000
 
+# Whole frames of another port over the slips of line_slip. Release 1.3's RTL gives 208 on
+# this testbench, and the fix must at least halve it: the bench fails on any such frame
+# after a slip where two slots err, and the half of its slips steered to show one error
+# or none keep theirs (98).
+[[goal]]
+figure = "bench_slip_foreign_frames"
+max = 104
+
 # Modes
 [[mode]]
 name = "func"
