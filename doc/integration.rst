@@ -20,6 +20,19 @@ SIGNOFF PASS at both levels, with the ``--release`` bars too, the project's
 flat clock tree and timing checks pass in both modes, and ``signoff/pending``
 lists no open item (see Open items and weaknesses).
 
+Moving from release 1.3 to release 1.3.1
+----------------------------------------
+
+Release 1.3.1 is a metal-only fix of release 1.3's partition. It clears a lane's
+slot map when two or more of its slots err within four code groups, so that after a
+slip of the CDR by whole code groups no frame of another port is delivered once two
+slots have erred within three words (Chongqing-PCS interface, section Line slip). Only metal and
+via layers of the partition change. Its outline, pins, pin order and supply straps,
+and the bank's database, are release 1.3's, and the partition's LEF is unchanged.
+Take the partition's GDS, netlist, SPEF and timing views, and the bank's GDS, from
+release 1.3.1's hand-off (``doc/handoff.rst``). Registers, timing budgets and clocks
+do not change.
+
 Moving from release 1.2.1 to release 1.3
 ----------------------------------------
 
