@@ -31,22 +31,23 @@ pcs_bank_eco,bench_resume_max_cycles,1570
 pcs_bank_eco,bench_rx_latency_max_cycles,21.61
 pcs_bank_eco,bench_rx_latency_min_cycles,20.51
 pcs_bank_eco,bench_slip_autoneg_cycles,536
+pcs_bank_eco,bench_slip_foreign_frames,98
 pcs_bank_eco,bench_slip_resync_max_cycles,1527
 pcs_bank_eco,bench_stop_flag_max_cycles,14
 pcs_bank_eco,bench_tx_latency_cycles,5
-pcs_bank_eco,cell_area_um2,493989
-pcs_bank_eco,core_area_um2,5.40238e+06
-pcs_bank_eco,die_area_um2,5.44487e+06
+pcs_bank_eco,cell_area_um2,483307
+pcs_bank_eco,core_area_um2,5.38653e+06
+pcs_bank_eco,die_area_um2,5.42898e+06
 pcs_bank_eco,excepted_endpoints,304
 pcs_bank_eco,exceptions,17
-pcs_bank_eco,hold_slack_ns,0.097976
+pcs_bank_eco,hold_slack_ns,0.107125
 pcs_bank_eco,max_delays_ns,18
 pcs_bank_eco,period_ns,8
-pcs_bank_eco,power_mw,241.823
-pcs_bank_eco,setup_slack_ns,0.763174
-pcs_bank_eco,synth_cells,19017
-pcs_bank_eco,timed_endpoints,25950
-pcs_bank_eco,wire_length_um,2.44211e+06
+pcs_bank_eco,power_mw,205.708
+pcs_bank_eco,setup_slack_ns,1.15335
+pcs_bank_eco,synth_cells,19032
+pcs_bank_eco,timed_endpoints,25960
+pcs_bank_eco,wire_length_um,2.30372e+06
 pcs_lane,bench_cycles,26916
 pcs_lane,bench_port_bytes_per_cycle,1
 pcs_lane,bench_qsgmii_stamp_offset_max,4.98
@@ -79,19 +80,20 @@ pcs_lane_eco,bench_resume_max_cycles,1570
 pcs_lane_eco,bench_rx_latency_max_cycles,21.61
 pcs_lane_eco,bench_rx_latency_min_cycles,20.51
 pcs_lane_eco,bench_slip_autoneg_cycles,536
+pcs_lane_eco,bench_slip_foreign_frames,98
 pcs_lane_eco,bench_slip_resync_max_cycles,1527
 pcs_lane_eco,bench_stop_flag_max_cycles,14
 pcs_lane_eco,bench_tx_latency_cycles,5
-pcs_lane_eco,cell_area_um2,368069
+pcs_lane_eco,cell_area_um2,367708
 pcs_lane_eco,core_area_um2,978125
 pcs_lane_eco,die_area_um2,1.01299e+06
 pcs_lane_eco,excepted_endpoints,252
 pcs_lane_eco,exceptions,14
-pcs_lane_eco,hold_slack_ns,0.086305
+pcs_lane_eco,hold_slack_ns,0.066291
 pcs_lane_eco,max_delays_ns,17
 pcs_lane_eco,period_ns,8
-pcs_lane_eco,power_mw,48.2351
-pcs_lane_eco,setup_slack_ns,0.224774
-pcs_lane_eco,synth_cells,15708
-pcs_lane_eco,timed_endpoints,20525
-pcs_lane_eco,wire_length_um,1.01493e+06
+pcs_lane_eco,power_mw,41.3745
+pcs_lane_eco,setup_slack_ns,0.180205
+pcs_lane_eco,synth_cells,15370
+pcs_lane_eco,timed_endpoints,20561
+pcs_lane_eco,wire_length_um,977269
