@@ -15,7 +15,8 @@ to E4 of the line slip ECO on the release's partition, and ``power.rst`` for
 the runs W0 to W5 of release 1.2, whose figures are lane / bank, and ``hold_repair.rst``
 for the bank trials T1 to T12 of release 1.2.1, whose figures are the flow's own after the
 finish, and ``spares.rst`` for the trials SP1 to SP5 of release 1.3's spare cells, whose
-figures are the flow's own after the finish where no sign-off is named. The S runs give the flow's own figures
+figures are the flow's own after the finish where no sign-off is named, and ``metal_eco.rst`` for the attempts M1 to M4 of release 1.3.1's
+metal-only fix on release 1.3's routed partition. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -381,4 +382,39 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (flow)
      - 483,307 (53.7%)
-
+   * - M1
+     - lane
+     - metal-only fix from 18 spares of three groups, tie nets that lost every load deleted
+     - metal_eco and finish; frozen check
+     - 0.150 (flow)
+     - 0.064 (flow)
+     - 0
+     - 0 (router)
+     - 367,708 (52.4%)
+   * - M2
+     - lane
+     - M1 with every tie net kept
+     - sign-off frozen and electrical: fan-out 9 on three state registers
+     - 0.150 (flow)
+     - 0.064 (flow)
+     - 0
+     - 0 (router)
+     - 367,708 (52.4%)
+   * - M3
+     - lane
+     - M2 with the full registers' terms taken from released gates
+     - sign-off of layout, timing and decks: all pass
+     - 0.180
+     - 0.066
+     - 0
+     - 0 (sign-off)
+     - 367,708 (52.4%)
+   * - M4
+     - both
+     - after review: a slot that loses sync counts, 21 spares of four groups (release 1.3.1, build of b0c8f71)
+     - whole sign-off of both levels, SIGNOFF PASS
+     - 0.180 / 1.153
+     - 0.066 / 0.107
+     - 0
+     - 0 (sign-off)
+     - 367,708 (52.4%) / 483,307 (53.7%)
