@@ -156,7 +156,91 @@ and the list of nets whose wires changed (``make eco-check-routes``).
        50 nets touched (22 new, 20 design nets that gained a pin, 8 tie nets);
        every layout, timing and deck check passes at both levels
 
-M4 is the released fix. The router moved no wire of a net that the fix did not
+M1 to M3 were routed while the plan was written and under review, to try the
+spares' reach, the router and the frozen check on the real database before the
+plan named its groups. M4 follows the reviewed plan and is the released fix. The router moved no wire of a net that the fix did not
 touch, so no clock trunk changed, and no jumper was needed.
 
-@RESULTS@
+Timing of the fix
+-----------------
+
+The fix's own path ends at the slot map's valid register. On the fix's database
+with its extracted wires (the router's timer, the release's constraints), its
+setup slack is 4.225 ns at the slow corner and its hold slack 0.408 ns at the
+fast one. The worst paths of the partition are elsewhere and did not move: the
+sign-off gives setup 0.180 ns and hold 0.066 ns, as for release 1.3.
+
+Sign-off
+--------
+
+The release build is a clean clone of commit b0c8f71 with ``make signoff
+SIGNOFF_FLAGS="--record -j 12"`` (2 hours 1 minute). It built release 1.3 from
+synthesis to GDS, then the fix on its databases, and ended::
+
+    SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pcs_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS pcs_lane_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS pcs_bank_eco: 31 passed; not applicable: rebuilt, faults, record
+    signoff: every level and check ran, none failed
+
+Release 1.3's routed DEFs came out equal, byte for byte, to those of its own
+release build (commit ca0b664), and its sign-off figures equal its record. The
+frozen check of ``pcs_lane_eco`` found no change in ``base_layers``, ``pins``,
+``pin_order``, ``outline`` or TopMetal1, with 0 cells added, removed, resized
+or moved and 49 nets rerouted (goal at most 75). That of ``pcs_bank_eco`` found
+no change in any of its 16 items. The sign-off proved the routed netlist equal
+to the synthesis of the patched RTL, and its gate simulation ran every run,
+``line_slip`` with its slips of both disparity cases among them, on the fix's
+synthesized and routed netlists from four starts each. ``signoff run --release`` on the same build gave SIGNOFF PASS at ``pcs_lane``
+(30 checks) and ``pcs_bank`` (31).
+
+.. list-table:: Release 1.3 and release 1.3.1 in the same build
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.3.1
+   * - Setup slack, slow corner, partition / bank / flat
+     - 0.180 / 1.153 / 1.162 ns
+     - 0.180 / 1.153 / 1.162 ns
+   * - Hold slack, partition / bank / flat func / flat shift
+     - 0.066 / 0.107 / 0.081 / 0.023 ns
+     - 0.066 / 0.107 / 0.081 / 0.020 ns
+   * - Flat ``core_clk`` insertion / skew, slow corner
+     - 2.706 / 0.191 ns
+     - 2.706 / 0.190 ns
+   * - Partitions' port registers against the bank's, slow corner
+     - -0.051 to +0.002 ns
+     - -0.051 to +0.002 ns
+   * - Workload power, partition / bank
+     - 41.37 / 205.69 mW
+     - 41.374 / 205.71 mW
+   * - Wire length, partition
+     - 972,320 um
+     - 977,269 um
+   * - ``slip_foreign_frames``
+     - 208 (release 1.3's RTL with the new testbench)
+     - 98
+   * - Mutants, partition / bank
+     - 27 of 30 and 15 of 20 / 27 of 30 and 19 of 20
+     - the same draw and survivors
+   * - Coverage, lines and branches, partition
+     - 99.6% and 98.9%
+     - 99.6% and 98.9%
+
+The project's checks on the fix passed: the spare check with the taken list
+(and, without it, the fix's spares fail as they must), the four-state reset on
+the patched RTL and the fix's netlists, the scan flush through all 4 and 20
+chains, flat clock trees and timing of both modes at both corners, the level
+skew, utilization (52.4% and 53.7%), the floorplan check, the partition's LEF
+against release 1.1's pin table, and the routing changes (28 nets rerouted, 22
+new, no untouched net moved). The flat shift hold slack fell by 3 ps, because
+the fix loads registers whose outputs also feed a scan input.
+
+Not run or not checked: the resumption of about 3,100 cycles that the
+specification states for stale disparity after a slip (review finding W2),
+bursts across two slots and single bit errors that make a K28.5, slips at 10
+and 100 Mb/s, and slips while stopped or during autonegotiation under the new
+rule. No spare flop was taken, so scan chain lengths and clock leaves did not
+change. Jumper repair was not needed and is untried.
+
