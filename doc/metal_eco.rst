@@ -73,19 +73,19 @@ Reach and pitch), with routed wires 1.25 times their Manhattan length.
 
 .. table::
 
-   =======  ====================  ========  =====================  ======  =======  ==========
-   Kind     Cell                  In group  Inputs                 Output  Reach    SRAM input
-   =======  ====================  ========  =====================  ======  =======  ==========
-   nand2    ``sg13g2_nand2_1``    2         A, B                   Y       570 um   320 um
-   nor2     ``sg13g2_nor2_1``     2         A, B                   Y       300 um   220 um
-   inv      ``sg13g2_inv_1``      2         A                      Y       570 um   320 um
-   mux2     ``sg13g2_mux2_1``     1         A0, A1, S              X       570 um   320 um
-   a21oi    ``sg13g2_a21oi_1``    1         A1, A2, B1             Y       300 um   220 um
-   xor2     ``sg13g2_xor2_1``     1         A, B                   X       300 um   220 um
-   buf      ``sg13g2_buf_4``      1         A                      X       1,120 um 750 um
-   flop     ``sg13g2_sdfrbpq_1``  1         D, SCD, SCE, RESET_B   Q       570 um   320 um
-   tie      ``sg13g2_tielo``      3         none                   L_LO    its group
-   =======  ====================  ========  =====================  ======  =======  ==========
+   =======  ====================  ========  =====================  ======  ========  ==========
+   Kind     Cell                  In group  Inputs                 Output  Reach     SRAM input
+   =======  ====================  ========  =====================  ======  ========  ==========
+   nand2    ``sg13g2_nand2_1``    2         A, B                   Y       570 um    320 um
+   nor2     ``sg13g2_nor2_1``     2         A, B                   Y       300 um    220 um
+   inv      ``sg13g2_inv_1``      2         A                      Y       570 um    320 um
+   mux2     ``sg13g2_mux2_1``     1         A0, A1, S              X       570 um    320 um
+   a21oi    ``sg13g2_a21oi_1``    1         A1, A2, B1             Y       300 um    220 um
+   xor2     ``sg13g2_xor2_1``     1         A, B                   X       300 um    220 um
+   buf      ``sg13g2_buf_4``      1         A                      X       1,120 um  750 um
+   flop     ``sg13g2_sdfrbpq_1``  1         D, SCD, SCE, RESET_B   Q       570 um    320 um
+   tie      ``sg13g2_tielo``      3         none                   L_LO    in group  in group
+   =======  ====================  ========  =====================  ======  ========  ==========
 
 Every register of either level lies within 300 um of a group (``make check-spares``
 fails otherwise), so a load beyond a spare's reach is taken through the group's buf_4,
