@@ -191,8 +191,20 @@ or moved and 49 nets rerouted (goal at most 75). That of ``pcs_bank_eco`` found
 no change in any of its 16 items. The sign-off proved the routed netlist equal
 to the synthesis of the patched RTL, and its gate simulation ran every run,
 ``line_slip`` with its slips of both disparity cases among them, on the fix's
-synthesized and routed netlists from four starts each. ``signoff run --release`` on the same build gave SIGNOFF PASS at ``pcs_lane``
-(30 checks) and ``pcs_bank`` (31).
+synthesized and routed netlists from four starts each. ``signoff run --release`` on the same build, each level with its own
+``--out``, gave::
+
+    SIGNOFF PASS pcs_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pcs_bank: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS pcs_lane_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pcs_bank_eco: 32 passed; not applicable: rebuilt, faults
+
+``make handoff`` then wrote and checked 22 views of release 1.3 and 22 of
+release 1.3.1 (PASS). The output of the release runs is in
+``pcs_lane_signoff_excerpt.txt``, ``pcs_bank_signoff_excerpt.txt``,
+``pcs_lane_eco_signoff_excerpt.txt`` and ``pcs_bank_eco_signoff_excerpt.txt``.
+A dry run of CI (``.ci/run`` on a clean clone of commit cb7c7a4 with an empty
+``HOME``) passed 13 steps and failed none, in 34 minutes beside the release runs.
 
 .. list-table:: Release 1.3 and release 1.3.1 in the same build
    :header-rows: 1
