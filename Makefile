@@ -15,8 +15,6 @@ include tools/flow.mk
 -include tests/records.mk
 -include tests/spares.mk
 include flow/handoff.mk
-include tools/eco.mk
-include eco/eco.mk
 -include tools/power.mk
 
 all: synth pnr pictures
@@ -48,9 +46,8 @@ ci:
 check-latency:
 	bash tests/latency/run.sh
 
-# Every level from a clean checkout to GDS, release 1.3.1's metal-only fix on release 1.3's
-# databases, then sign-off and the project's own checks of both. Every step runs, and the
-# target fails at the end if any failed.
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks.
+# Every step runs, and the target fails at the end if any failed.
 SIGNOFF_NETLISTS := SCAN_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v SCAN_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v \
     RESET_X_LANE_NETLIST=$(PNR_DIR)/pcs_lane/final.v RESET_X_BANK_NETLIST=$(PNR_DIR)/pcs_bank/final.v
 SIGNOFF_CHECKS := check-reset-x check-reset-x-bad check-latency check-scan-flush check-scan-flush-bad \
@@ -59,16 +56,13 @@ SIGNOFF_CHECKS := check-reset-x check-reset-x-bad check-latency check-scan-flush
     check-counter-skip-bad equiv-lane-gates equiv-lane-release-1-2 check-lane-lef check-lane-lef-bad check-bank-pins check-bank-pins-bad \
     check-spares check-spares-bad
 
-signoff: pnr pictures eco-pnr eco-picture
+signoff: pnr pictures
 	@failed=""; \
-	for level in pcs_lane pcs_bank pcs_lane_eco pcs_bank_eco; do \
+	for level in pcs_lane pcs_bank; do \
 	    $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(SIGNOFF_NETLISTS) || failed="$$failed $$check"; \
-	done; \
-	for check in $(ECO_SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check ran, none failed"

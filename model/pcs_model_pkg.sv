@@ -1192,6 +1192,7 @@ package pcs_model_pkg;
     logic [7:0] bytes[$];
     bit error[$];
     longint start_cycle;
+    bit failed;
   endclass
 
   // Check of one port's receive GMII against the frames sent
@@ -1243,8 +1244,11 @@ package pcs_model_pkg;
     longint resume_cycle;
 
     // After a line slip, frames that match nothing are handed to the bench, and the first whole
-    // frame sent after the slip ends the slip
+    // frame sent after the slip ends the slip. Once the slip's disparity errors have cleared the
+    // slot map, such a frame must end with rx_er, and a whole frame of another port is a failure.
+    // The bench still counts a failed frame.
     bit slip_mode;
+    bit slip_cleared;
     bit carriers_free;
     real resume_west;
     bit resume_strict;
@@ -1259,6 +1263,7 @@ package pcs_model_pkg;
       resume_cycle = -1;
       resume_west = -1.0;
       slip_mode = 0;
+      slip_cleared = 0;
       carriers_free = 0;
       resume_strict = 0;
       resumed = 0;
@@ -1353,6 +1358,10 @@ package pcs_model_pkg;
         record.bytes = got_value;
         record.error = got_error;
         record.start_cycle = start_cycle;
+        record.failed = slip_cleared && !is_cut;
+        if (record.failed)
+          fail($sformatf("port %0d frame at cycle %0d ends without rx_er after a slip whose disparity errors cleared the slot map: %s",
+                         port, start_cycle, describe()));
         unmatched.push_back(record);
         previous_frame = null;
         return;
@@ -1402,6 +1411,7 @@ package pcs_model_pkg;
           if (resume_strict) begin
             foreach (expected[i]) expected[i].droppable = 0;
             slip_mode = 0;
+            slip_cleared = 0;
             carriers_free = 0;
             resumed = 1;
           end

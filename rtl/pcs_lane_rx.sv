@@ -41,6 +41,7 @@ module pcs_lane_rx (
   logic        settle;
   logic        slot_sync;
   logic        slot_sync_all;
+  logic [3:0]  slot_erring;
 
   logic [51:0] slot_groups;
   logic [47:0] port_groups;
@@ -110,7 +111,8 @@ module pcs_lane_rx (
       .comma(comma),
       .invalid(invalid),
       .data(data),
-      .in_sync(slot_groups[13 * s + 12])
+      .in_sync(slot_groups[13 * s + 12]),
+      .erring(slot_erring[s])
     );
   end
 
@@ -126,6 +128,7 @@ module pcs_lane_rx (
     .clear(moved),
     .settle(settle),
     .slot_groups(slot_groups),
+    .slot_erring(slot_erring),
     .port_groups(port_groups),
     .port_groups_next(port_groups_next),
     .map_valid(status_slot_map_valid),

@@ -6,6 +6,7 @@ module pcs_rx_slot_map (
   input  logic        clear,
   input  logic        settle,
   input  logic [51:0] slot_groups,
+  input  logic [3:0]  slot_erring,
   output logic [47:0] port_groups,
   output logic [47:0] port_groups_next,
   output logic        map_valid,
@@ -33,6 +34,7 @@ module pcs_rx_slot_map (
   logic [3:0] port_in_sync;
   logic [3:0] idle_comma;
   logic       stray_comma;
+  logic       error_burst;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -45,6 +47,10 @@ module pcs_rx_slot_map (
   // Port 0 sends K28.1 only, so a K28.5 in its slot means that a slip by whole code
   // groups has moved the ports to other slots
   assign stray_comma = map_valid & idle_comma[slot0] & ~settle;
+
+  // A slip by whole code groups gives disparity errors in each slot whose new port has
+  // the other running disparity. Errors in two slots at once mean that the map is wrong.
+  assign error_burst = $countones(slot_erring) > 1;
 
   // Find the lowest slot carrying a K28.1
   assign marker_seen = |marker & ~settle;
@@ -60,7 +66,8 @@ module pcs_rx_slot_map (
 
   // Set the map on two K28.1 in a row in one slot that is in sync. A new slot marks
   // every port out of sync for one group, so that no frame continues from another
-  // slot. A K28.5 in the slot of port 0 clears the map.
+  // slot. A K28.5 in the slot of port 0 clears the map, and so do errors in two or more
+  // slots, which also keep it from being set.
   always_ff @(posedge clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       map_valid <= 1'b0;
@@ -87,6 +94,9 @@ module pcs_rx_slot_map (
         end
         last_valid <= 1'b1;
         last_slot <= marker_slot;
+      end
+      if (error_burst) begin
+        map_valid <= 1'b0;
       end
     end
   end

@@ -9,7 +9,8 @@ module pcs_rx_sync (
   input  logic comma,
   input  logic invalid,
   input  logic data,
-  output logic in_sync
+  output logic in_sync,
+  output logic erring
 );
 
   // States of Clause 36 figure 36-9; bit 3 marks sync acquired
@@ -98,6 +99,11 @@ module pcs_rx_sync (
       default: good_count_next = good_count;
     endcase
   end
+
+  // Mark the groups after a bad one, until four good groups in a row, and the group on
+  // which the slot leaves sync. A slot whose new port sends its comma at the other parity
+  // leaves sync at once, and would otherwise never count.
+  assign erring = (state[3] & (state[2:0] != 3'b000)) | (in_sync & ~state[3]);
 
   // Report the status under which each group arrived
   always_ff @(posedge clk or negedge rst_n) begin

@@ -25,8 +25,6 @@ step() {
 }
 
 step function signoff run signoff/pcs_bank.toml --only lock,design,bench,coverage,mutants
-step fix-source make eco-source
-step fix-function signoff run signoff/pcs_bank_eco.toml --only design,bench,coverage,mutants --out build/signoff/ci_pcs_bank_eco
 step flow make pnr-pcs_lane-detail_place
 step equivalence make equiv-lane EQUIV_LANE_NETLIST=build/pnr/pcs_lane/6_detail_place.v
 step early-lane make early-lane

@@ -159,3 +159,15 @@ reason = "the bank's register bus is 32 bits wide and the widest lane register (
 [[goal]]
 figure = "power_mw"
 max = 43.4
+
+# The slip bound of the specification, worst over every slip and port
+[[goal]]
+figure = "bench_slip_resync_max_cycles"
+max = 2000
+
+# Whole frames of another port over the slips of line_slip. Release 1.3's RTL gives 208 on
+# this testbench and release 1.3.1's 98, all after slips in which one slot or none errs. The
+# bench fails on any such frame after a slip in which two slots err.
+[[goal]]
+figure = "bench_slip_foreign_frames"
+max = 98
