@@ -87,6 +87,17 @@ EQUIV_LANE_DIR ?= $(SYNTH_DIR)/pcs_lane/equiv
 equiv-lane: $(EQUIV_LANE_NETLIST)
 	$(call equiv_run,pcs_lane,$(EQUIV_LANE_NETLIST),$(LANE_FILES),tools/eqcheck/pcs_lane.yaml,$(EQUIV_LANE_DIR),)
 
+# Receive changes since release 1.3 (the slot map of release 1.3.1 and the fixes of release
+# 1.4), which hold no clock gate. Both older references below take them, so that they differ
+# from the RTL only in what each proof is about.
+EQUIV_RELEASE_1_3_COMMIT ?= ca0b664
+EQUIV_RECEIVE_PATCH := $(SYNTH_DIR)/receive_since_1_3.patch
+
+$(EQUIV_RECEIVE_PATCH): $(LANE_FILES)
+	@mkdir -p $(@D)
+	git diff $(EQUIV_RELEASE_1_3_COMMIT) -- rtl/ > $@
+	@grep -c "^diff" $@
+
 # Prove that the partition's clock gates change no register: release 1.2's netlist against
 # release 1.1's RTL, taken from its commit, which has the stop gate and no other, from a reset
 EQUIV_BASE_COMMIT ?= 3e193b6
@@ -96,9 +107,10 @@ EQUIV_BASE_DIR := $(SYNTH_DIR)/release_1_1
 # is equal only in the states that the reset leads to. The checker finds no such relation, so
 # the reference takes release 1.2's lane registers, with the gates' test enable held low as
 # the job holds scan_en, and the property check proves that gate.
-$(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv
+$(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv $(EQUIV_RECEIVE_PATCH)
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(EQUIV_BASE_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
+	patch -s -d $(@D) -p1 < $(EQUIV_RECEIVE_PATCH)
 	sed -e '/^  input  logic        scan_en,$$/d' -e 's/\.test_enable(scan_en)/.test_mode(1'"'"'b0)/' \
 		rtl/pcs_lane_csr.sv > $(@D)/rtl/pcs_lane_csr.sv
 	! grep -n "scan_en\|test_enable" $(@D)/rtl/pcs_lane_csr.sv
@@ -115,9 +127,10 @@ equiv-lane-gates: $(LANE_NETLIST) $(EQUIV_BASE_DIR)/rtl.txt
 EQUIV_RELEASE_1_2_COMMIT ?= c02d4b5
 EQUIV_RELEASE_1_2_DIR := $(SYNTH_DIR)/release_1_2
 
-$(EQUIV_RELEASE_1_2_DIR)/rtl.txt:
+$(EQUIV_RELEASE_1_2_DIR)/rtl.txt: $(EQUIV_RECEIVE_PATCH)
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(EQUIV_RELEASE_1_2_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
+	patch -s -d $(@D) -p1 < $(EQUIV_RECEIVE_PATCH)
 	cd $(@D) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/pcs_lane.json"))["files"]))' > rtl.txt
 
 equiv-lane-release-1-2: $(LANE_NETLIST) $(EQUIV_RELEASE_1_2_DIR)/rtl.txt
