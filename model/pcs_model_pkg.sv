@@ -247,6 +247,13 @@ package pcs_model_pkg;
     return $sformatf("%s%0d.%0d", entry.k ? "K" : "D", entry.value[4:0], entry.value[7:5]);
   endfunction
 
+  // A frame from the switch that rises gap_cycles after the previous frame's last byte is dropped
+  // when it rises three cycles or less after it. Cycles count at the line rate, so the rule acts
+  // at 1000 Mb/s only.
+  function automatic bit short_gap_drop(int gap_cycles, bit odd_end);
+    return gap_cycles >= 1 && gap_cycles <= 3;
+  endfunction
+
   // Clause 36 transmit of one port, one code group a cycle
   typedef enum int {TX_IDLE, TX_IDLE_SECOND, TX_DATA, TX_END_FIRST, TX_END_SECOND, TX_CONFIG} transmit_state_t;
 
@@ -338,7 +345,7 @@ package pcs_model_pkg;
       bit sent_enable = enable;
 
       // A frame that rises three groups or less after the previous one ends is dropped whole
-      if (rise && drop_short && had_frame && low_run <= 3) dropping = 1;
+      if (rise && drop_short && had_frame && short_gap_drop(low_run, 0)) dropping = 1;
       if (!enable) dropping = 0;
       if (dropping) sent_enable = 0;
       if (enable) low_run = 0;
@@ -905,11 +912,14 @@ package pcs_model_pkg;
     bit last_enable;
     bit last_error;
     logic [7:0] last_value;
-    int previous_gap;
     bit active_dropped;
     int frames_dropped;
     bit drop_all;
     longint first_start;
+    int replication;
+    frame run;
+    bit joining;
+    int idle_bytes;
 
     function new(int port_index, counter_model model);
       port = port_index;
@@ -922,20 +932,29 @@ package pcs_model_pkg;
       bytes_in_frames = 0;
       cycles_in_frames = 0;
       frames_sent = 0;
-      previous_gap = 1000;
       frames_dropped = 0;
       drop_all = 0;
       first_start = -1;
+      replication = 1;
+      joining = 0;
+      idle_bytes = 1000;
     endfunction
 
     function bit busy();
       return active != null || queue.size() > 0 || gap_left > 0;
     endfunction
 
+    // Count a run of tx_en, which may hold several frames sent with no gap
+    function void count_run(frame f);
+      if (active_dropped) counters.add(port, TX_OCTETS, f.bytes.size());
+      else counters.transmit_frame(port, f);
+    endfunction
+
     // Drop the frame in progress, which a core reset has cut
     function void abandon();
       active = null;
       gap_left = 0;
+      joining = 0;
     endfunction
 
     function void drive(bit ce, longint cycle, output bit enable, output bit error, output logic [7:0] value);
@@ -964,17 +983,21 @@ package pcs_model_pkg;
               active = queue.pop_front();
               position = 0;
 
-              // The transmitter drops a frame that starts three bytes or less after the previous one,
-              // or while autonegotiation sends configuration sets
-              active_dropped = previous_gap <= 3 || drop_all;
-              if (active_dropped) frames_dropped++;
-              else frames_sent++;
+              // The transmitter drops a frame that starts too soon after the previous one, or while
+              // autonegotiation sends configuration sets. A frame that follows with no gap at all
+              // only extends the run of tx_en.
+              if (!joining) begin
+                active_dropped = short_gap_drop(idle_bytes * replication, 0) || drop_all;
+                if (active_dropped) frames_dropped++;
+                else frames_sent++;
+              end
             end
           end
         end
       end
 
       if (active != null) begin
+        idle_bytes = 0;
         enable = 1;
         value = active.bytes[position];
         error = active.error[position];
@@ -983,13 +1006,27 @@ package pcs_model_pkg;
         if (log_octets) octet_cycles.push_back(cycle);
         position++;
         if (position == active.bytes.size()) begin
-          if (active_dropped) counters.add(port, TX_OCTETS, active.bytes.size());
-          else counters.transmit_frame(port, active);
+          bit more = active.gap == 0 && queue.size() > 0 && !hold;
+          if (joining) begin
+            foreach (active.bytes[i]) begin
+              run.bytes.push_back(active.bytes[i]);
+              run.error.push_back(active.error[i]);
+            end
+            run.has_error |= active.has_error;
+          end else if (more) begin
+            run = new();
+            run.port = port;
+            run.bytes = active.bytes;
+            run.error = active.error;
+            run.has_error = active.has_error;
+          end
+          if (!more) count_run(joining ? run : active);
+          joining = more;
           gap_left = active.gap;
-          previous_gap = active.gap;
           active = null;
         end
       end else begin
+        if (idle_bytes < 1000) idle_bytes++;
         enable = 0;
         error = junk ? r[3:0] == 0 : 0;
         value = junk ? r[15:8] : 8'h00;
@@ -1029,6 +1066,7 @@ package pcs_model_pkg;
     int odd_starts;
     int checked_groups;
     int reported;
+    int even_phase;
 
     function new(int port_index);
       port = port_index;
@@ -1039,6 +1077,7 @@ package pcs_model_pkg;
       odd_starts = 0;
       checked_groups = 0;
       reported = 0;
+      even_phase = -1;
       held_enable = 0;
       held_error = 0;
       held_value = 0;
@@ -1169,6 +1208,9 @@ package pcs_model_pkg;
         end
         3: begin
           expected = expect_at(reference, cycle, transmit_latency);
+
+          // GMII cycles of this parity reach the line in even positions
+          even_phase = int'((cycle + (reference.even ? 1 : 0) - transmit_latency) % 2);
           checked_groups++;
           if (reference.started) frames++;
           odd_starts += reference.odd_rises;
@@ -1231,6 +1273,8 @@ package pcs_model_pkg;
     logic [31:0] tod_base;
     real offsets[$];
     real offset_west_times[$];
+    int offset_frames[$];
+    logic [31:0] offset_stamps[$];
     longint idle_cycles;
     longint idle_gap;
     longint last_byte_cycle;
@@ -1438,8 +1482,16 @@ package pcs_model_pkg;
             if (frame_stamp !== f.stamp)
               fail($sformatf("port %0d frame %0d: rx_ts %08h, the header carried %08h", port, f.id, frame_stamp, f.stamp));
           end else if (f.west_time >= 0.0) begin
-            offsets.push_back(real'(int'(frame_stamp - tod_base)) - (f.west_time - time_zero) / period);
+            real offset = real'(int'(frame_stamp - tod_base)) - (f.west_time - time_zero) / period;
+
+            // A pause can only make a stamp late, so an early one fails here and a late one at the end
+            if (offset < -1.0)
+              fail($sformatf("port %0d frame %0d: rx_ts %08h, %0.2f cycles from the /S/ at the west pins", port, f.id,
+                             frame_stamp, offset));
+            offsets.push_back(offset);
             offset_west_times.push_back(f.west_time);
+            offset_frames.push_back(f.id);
+            offset_stamps.push_back(frame_stamp);
           end
         end
       end else begin

@@ -157,6 +157,9 @@ module pcs_bank_tb;
   real lane_disturbed_until [4];
   int false_comma_count [4];
   bit count_false_commas [4];
+  int comma_hits [4][40];
+  int comma_spaced [4][40];
+  bit comma_last [4][40];
   logic [39:0] last_lane_word [4];
   frame recent_frames [4][$];
   localparam int HISTORY_WORDS = 4096;
@@ -279,7 +282,13 @@ module pcs_bank_tb;
       logic [79:0] both = {word, last_lane_word[n]};
       for (int bit_index = 40; bit_index < 80; bit_index++) begin
         logic [9:0] window = both[bit_index - 40 +: 10];
-        if (is_comma(window) && ((bit_index - 40) % 10) != (far_lanes[n].shift % 10)) false_comma_count[n]++;
+        bit hit = is_comma(window) && ((bit_index - 40) % 10) != (far_lanes[n].shift % 10);
+        if (hit) begin
+          false_comma_count[n]++;
+          comma_hits[n][bit_index - 40]++;
+          if (!comma_last[n][bit_index - 40]) comma_spaced[n][bit_index - 40]++;
+        end
+        comma_last[n][bit_index - 40] = hit;
       end
     end
     last_lane_word[n] = word;
@@ -295,12 +304,15 @@ module pcs_bank_tb;
   // Flipped bits on the line, one in a code group of a frame. The bit is chosen so that the group
   // becomes a code or disparity error and leaves the running disparity as sent. The port's later
   // groups then decode without error.
+  localparam int GROUP_COMMA = 3;
+
   class line_flip;
     int port;
     frame target;
     int position;
     int kind;
     bit done;
+    bit shifted;
     int result;
     longint window;
     int slot;
@@ -316,6 +328,7 @@ module pcs_bank_tb;
     request.position = far_lanes[n].ports[q].position + distance;
     request.kind = kind;
     request.done = 0;
+    request.shifted = 0;
     flips[n].push_back(request);
     return request;
   endfunction
@@ -343,17 +356,33 @@ module pcs_bank_tb;
         continue;
       end
       if (port.position != request.position) continue;
-      flips[n].delete(i);
       group = encode(request.target.bytes[request.position], 0, rd).code;
-      for (int b = 0; b < 10; b++) begin
-        logic [9:0] flipped = group ^ (10'b1 << b);
-        int result = classify(flipped, rd);
-        if (result == GROUP_GOOD || is_comma(flipped) || group_rd(flipped, rd) !== group_rd(group, rd)) continue;
-        if (chosen < 0 || (result == request.kind && request.result != request.kind)) begin
-          chosen = b;
-          request.result = result;
+
+      // A comma flip takes a data group that one bit turns into a valid K28.5 at the disparity it
+      // is sent at, this byte or the next
+      if (request.kind == GROUP_COMMA) begin
+        for (int b = 0; b < 10; b++) begin
+          logic [9:0] flipped = group ^ (10'b1 << b);
+          if (is_special(flipped, K28_5) && classify(flipped, rd) == GROUP_GOOD) chosen = b;
+        end
+        request.result = GROUP_COMMA;
+        if (chosen < 0 && !request.shifted) begin
+          request.position++;
+          request.shifted = 1;
+          continue;
+        end
+      end else begin
+        for (int b = 0; b < 10; b++) begin
+          logic [9:0] flipped = group ^ (10'b1 << b);
+          int result = classify(flipped, rd);
+          if (result == GROUP_GOOD || is_comma(flipped) || group_rd(flipped, rd) !== group_rd(group, rd)) continue;
+          if (chosen < 0 || (result == request.kind && request.result != request.kind)) begin
+            chosen = b;
+            request.result = result;
+          end
         end
       end
+      flips[n].delete(i);
       if (chosen < 0) begin
         fail($sformatf("lane %0d port %0d: no single flipped bit of %s gives an error", n, request.port, symbol_name(group)));
         continue;
@@ -366,7 +395,7 @@ module pcs_bank_tb;
       request.target.error[request.position] = 1;
       request.target.has_error = 1;
       if (request.result == GROUP_CODE_ERROR) request.target.code_errors++;
-      else request.target.disparity_errors++;
+      else if (request.result == GROUP_DISPARITY_ERROR) request.target.disparity_errors++;
     end
   endfunction
 
@@ -892,6 +921,7 @@ module pcs_bank_tb;
       far_lanes[p / 4].ports[p % 4].replication = replication;
       far_lanes[p / 4].ports[p % 4].pcs.qusgmii = lane_qusgmii[p / 4];
       far_lanes[p / 4].ports[p % 4].pcs.replication = replication;
+      sources[p].replication = replication;
       transmit_checks[p].replication = replication;
       receive_checks[p].replication = replication;
       transmit_checks[p].qusgmii = lane_qusgmii[p / 4];
@@ -1033,6 +1063,9 @@ module pcs_bank_tb;
         if (offset > late) late = offset;
         if (allowance > 0.0) paused++;
         if (offset - allowance > high) high = offset - allowance;
+        if (offset - allowance > real'(STAMP_OFFSET_LIMIT) + 1.0)
+          fail($sformatf("port %0d frame %0d: rx_ts %08h, %0.2f cycles after the /S/ at the west pins, %0.2f of them allowed for pauses",
+                         p, receive_checks[p].offset_frames[i], receive_checks[p].offset_stamps[i], offset, allowance));
         count++;
       end
     end
@@ -1778,7 +1811,28 @@ module pcs_bank_tb;
       end
       else fill_traffic(p, 8000, 64, 900);
     end
+
+    // Short gaps at 100 Mb/s on port 6 and at 10 Mb/s spread over ports 2, 7, 8 and 13
+    fork
+      for (int gap = 0; gap <= 4; gap++) gap_pair(6, gap, 0, 8);
+      for (int gap = 0; gap <= 1; gap++) gap_pair(2, gap, 0, 1);
+      gap_pair(7, 2, 0, 1);
+      gap_pair(8, 3, 0, 1);
+      gap_pair(13, 4, 0, 1);
+    join_none
     progress("speeds_stamps", 30000);
+    drain(4000);
+
+    // Repeated and replicated bytes on two neighbouring ports while another port of the lane is out
+    // of sync. Lanes 1 and 2 send repeated bytes at 1000 Mb/s, lane 0 at 100 and 10 Mb/s, and lane 3
+    // random bytes replicated at 10 and 100 Mb/s.
+    $display("speeds_stamps: boundary hold with a slot out of sync from cycle %0d", cycle);
+    fork
+      boundary_hold(0, 3, 1, '{-1, 'h60, -1}, '{'h08});
+      boundary_hold(1, 2, 0, '{'h68, 'h00, 'h55, 'hFF, -1, 'h60}, '{'h68, 'h00, 'h55, 'hFF, -1, 'h08});
+      boundary_hold(2, 3, 1, '{'h67, 'h77, -1, 'h61, -1}, '{'h67, 'h77, -1, 'h17, -1});
+      boundary_hold(3, 3, 1, '{-1}, '{-1, 'h68, 'hFF});
+    join
     drain(4000);
     for (int p = 0; p < 16; p++) begin
       $display("port %0d at %0d Mb/s: %0d frames received, %0d transmitted, %0d started on an odd code group",
@@ -1791,6 +1845,127 @@ module pcs_bank_tb;
     check_entries('{counter_entry(2, RX_FRAMES), counter_entry(2, TX_OCTETS), counter_entry(5, RX_OCTETS), counter_entry(14, TX_FRAMES)});
     finish_run();
   endtask
+
+  // Frame of one repeated byte after the SFD, or of random bytes where the value is negative
+  function automatic frame make_fill_frame(int p, int payload, int value, int gap = 12);
+    frame f = make_frame(p, payload, gap);
+    if (value >= 0) for (int i = 8; i < f.bytes.size(); i++) f.bytes[i] = 8'(value);
+    return f;
+  endfunction
+
+  // Hold the lane's ports until every one is idle, with their queues emptied
+  task automatic quiet_lane(int n);
+    int waited = 0;
+    for (int q = 0; q < 4; q++) begin
+      far_lanes[n].ports[q].hold = 1;
+      far_lanes[n].ports[q].queue.delete();
+    end
+    while (waited < 20000) begin
+      bit busy = 0;
+      for (int q = 0; q < 4; q++) if (far_lanes[n].ports[q].current != null || far_lanes[n].ports[q].gap_left > 0) busy = 1;
+      if (!busy) break;
+      wait_cycles(2);
+      waited += 2;
+    end
+  endtask
+
+  // Port late is inside a long frame when the lane restarts, so its slot syncs only at its first
+  // idle. Until then the neighbouring ports first and first + 1 send frames of the byte values given
+  // (random where negative) and the fourth port a long frame, so that no comma comes at the
+  // boundary. The boundary must stay, and every frame of the ports in sync must arrive whole.
+  task automatic boundary_hold(int n, int late, int first, int first_values [$], int second_values [$]);
+    int second = (first + 1) % 4;
+    int other = 6 - late - first - second;
+    int lengths [3] = '{16, 40, 150};
+    int long_lengths [3] = '{16, 300, 3000};
+    logic [31:0] at_start;
+    logic [31:0] status = 0;
+    real restart_time;
+    int polls = 0;
+    bit moved = 0;
+    string outcome;
+    frame last;
+    quiet_lane(n);
+    send_receive(make_frame(4 * n + late, long_lengths[port_speed[4 * n + late]], 12));
+    far_lanes[n].ports[late].hold = 0;
+    while (far_lanes[n].ports[late].current == null) wait_cycles(1);
+    $display("speeds_stamps: lane %0d restarts with port %0d inside a frame at cycle %0d", n, 4 * n + late, cycle);
+    lane_event(LOCK_PULSE, n, restart_time);
+    wait_cycles(120);
+
+    // Boundary, slot map and sync of the three other ports
+    while (!(status[0] && status[1] && !status[8]) && polls < 100) begin
+      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+      polls++;
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (q == late) continue;
+      polls = 0;
+      status = 0;
+      while (!status[0] && polls < 40) begin
+        reg_read_word(port_address(4 * n + q, PORT_STATUS), status);
+        polls++;
+      end
+      if (!status[0]) fail($sformatf("port %0d never syncs after the restart of lane %0d", 4 * n + q, n));
+    end
+    reg_read_word(port_address(4 * n + late, PORT_STATUS), status);
+    if (status[0]) fail($sformatf("port %0d in sync inside its frame after the restart of lane %0d", 4 * n + late, n));
+    reg_read_word(lane_address(n, LANE_RX_STATUS), at_start);
+    if (!at_start[0] || !at_start[1] || at_start[5:2] != 4'(far_lanes[n].shift % 10) || at_start[7:6] != 2'(far_lanes[n].shift / 10))
+      fail($sformatf("lane %0d LANE_RX_STATUS %08h after the restart, line shift %0d", n, at_start, far_lanes[n].shift));
+    settle(n, $realtime, 0);
+
+    // Traffic of the neighbours and the fourth port, started together
+    foreach (first_values[i]) send_receive(make_fill_frame(4 * n + first, lengths[port_speed[4 * n + first]], first_values[i]));
+    foreach (second_values[i]) send_receive(make_fill_frame(4 * n + second, lengths[port_speed[4 * n + second]], second_values[i]));
+    send_receive(make_frame(4 * n + other, long_lengths[port_speed[4 * n + other]], 12));
+    count_false_commas[n] = 1;
+    false_comma_count[n] = 0;
+    for (int i = 0; i < 40; i++) begin
+      comma_hits[n][i] = 0;
+      comma_spaced[n][i] = 0;
+      comma_last[n][i] = 0;
+    end
+    far_lanes[n].ports[first].hold = 0;
+    far_lanes[n].ports[second].hold = 0;
+    far_lanes[n].ports[other].hold = 0;
+    $display("speeds_stamps: lane %0d ports %0d and %0d at %0d and %0d Mb/s send their frames while port %0d is out of sync, cycle %0d",
+             n, 4 * n + first, 4 * n + second, speed_mbps(4 * n + first), speed_mbps(4 * n + second), 4 * n + late, cycle);
+
+    // Poll the boundary until the late port's frame ends
+    while (far_lanes[n].ports[late].current != null) begin
+      wait_cycles(16);
+      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+      if (status[7:0] != at_start[7:0] && !moved) begin
+        moved = 1;
+        fail($sformatf("lane %0d LANE_RX_STATUS %08h, was %08h: the boundary moved at cycle %0d while port %0d was out of sync, ports %0d and %0d at bytes %0d and %0d of their frames, %0d false commas so far",
+                       n, status, at_start, cycle, 4 * n + late, 4 * n + first, 4 * n + second, far_lanes[n].ports[first].position,
+                       far_lanes[n].ports[second].position, false_comma_count[n]));
+      end
+    end
+    count_false_commas[n] = 0;
+    for (int i = 0; i < 40; i++)
+      if (comma_hits[n][i] > 0)
+        $display("speeds_stamps: lane %0d commas at bit %0d (offset %0d, ports %0d and %0d): %0d, %0d of them after a word without",
+                 n, i, i % 10, 4 * n + port_at(i, far_lanes[n].shift), 4 * n + port_at((i + 6) % 40, far_lanes[n].shift),
+                 comma_hits[n][i], comma_spaced[n][i]);
+
+    // The late port syncs at its idle and delivers its next frame
+    last = make_frame(4 * n + late, 64, 12);
+    send_receive(last);
+    polls = 0;
+    while (far_lanes[n].ports[late].busy() && polls < 40000) begin
+      wait_cycles(10);
+      polls += 10;
+    end
+    outcome = moved ? "moved its boundary" : "held its boundary";
+    $display("speeds_stamps: lane %0d %s while port %0d was out of sync, %0d commas off the boundary, cycle %0d", n, outcome,
+             4 * n + late, false_comma_count[n], cycle);
+  endtask
+
+  function automatic int speed_mbps(int p);
+    return port_speed[p] == 2 ? 1000 : (port_speed[p] == 1 ? 100 : 10);
+  endfunction
 
   // Read one counter of every port into the model, at a time when it can't move
   task automatic take_counter(int index);
@@ -2056,13 +2231,48 @@ module pcs_bank_tb;
     end
   endtask
 
+  // Two frames from the switch, the second gap bytes after the first. At 1000 Mb/s the first starts
+  // on an even position of the line, and its length puts its /T/ on an even or an odd one. A gap of
+  // no bytes joins the two into one run of tx_en.
+  task automatic gap_pair(int p, int gap, int odd_end, int payload);
+    frame first = make_frame(p, payload, gap);
+    frame second = make_frame(p, payload, 1);
+    int dropped = sources[p].frames_dropped;
+    int waited = 0;
+    longint start;
+    string alignment;
+    string outcome;
+    while ((sources[p].busy() || transmit_checks[p].mode != 3) && waited < 40000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (port_speed[p] == 2 && first.bytes.size() % 2 != odd_end) begin
+      first.bytes.push_back(8'(random32()));
+      first.error.push_back(0);
+    end
+    start = cycle + 4;
+    if (port_speed[p] == 2 && int'(start % 2) != transmit_checks[p].even_phase) start++;
+    sources[p].first_start = start;
+    send_transmit(first);
+    send_transmit(second);
+    waited = 0;
+    while (sources[p].busy() && waited < 40000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    sources[p].first_start = -1;
+    alignment = odd_end ? "odd" : "even";
+    outcome = gap == 0 ? "joined" : (sources[p].frames_dropped > dropped ? "dropped" : "sent");
+    $display("%s: port %0d frame %0d, %0d bytes, then frame %0d after a gap of %0d bytes, /T/ in an %s position, %s by the model, cycle %0d",
+             test, p, first.id, first.bytes.size(), second.id, gap, alignment, outcome, cycle);
+  endtask
+
   // Code and disparity errors, sync loss, fragments, false carrier and a false comma
   task automatic run_errors();
     logic [31:0] status_before;
     logic [31:0] status_after;
     real restart_time;
     int error_ports [5] = '{2, 5, 9, 12, 15};
-    int short_gaps [4] = '{3, 2, 1, 4};
     int carriers_before;
     lane_qusgmii = '{0, 0, 0, 0};
     bring_up();
@@ -2229,26 +2439,17 @@ module pcs_bank_tb;
     send_receive(make_frame(13, 64, 3));
     send_receive(make_frame(13, 64, 12));
     send_receive(make_frame(13, 64, 12));
-    begin
-      frame gap_frames [$];
-      foreach (short_gaps[i]) begin
-        gap_frames.push_back(make_frame(13, random_range(64, 80), short_gaps[i]));
-        gap_frames.push_back(make_frame(13, random_range(64, 80), 12));
-      end
-
-      // Start the first frame where its /T/ falls in an odd position, so that /R/ /R/ and a whole
-      // idle follow it and the frame after three bytes must be dropped. After a /T/ in an even
-      // position the transmitter takes such a frame, which completes the idle in an odd position,
-      // while the rule of three bytes drops it. That disagreement is open and left out here. The
-      // next frame's first byte is sent in the next cycle and reaches the line after the transmit
-      // latency.
-      while (transmit_checks[13].mode == 3 &&
-             (transmit_checks[13].reference.even ^ transmit_latency[0]) != gap_frames[0].bytes.size() % 2)
-        wait_cycles(1);
-      foreach (gap_frames[i]) send_transmit(gap_frames[i]);
-    end
     drain(4000);
-    if (sources[13].frames_dropped != 3) fail($sformatf("%0d transmit frames after short gaps instead of 3", sources[13].frames_dropped));
+    begin
+      int dropped = 0;
+      for (int odd_end = 0; odd_end < 2; odd_end++)
+        for (int gap = 0; gap <= 4; gap++) begin
+          gap_pair(13, gap, odd_end, random_range(64, 80));
+          dropped += short_gap_drop(gap, odd_end);
+        end
+      if (sources[13].frames_dropped != dropped)
+        fail($sformatf("%0d transmit frames dropped after short gaps, %0d by the rule", sources[13].frames_dropped, dropped));
+    end
 
     // False comma from port 8's D21.3 at positive disparity and port 9's D23.0 at negative disparity
     $display("errors: false commas on lane 2 at cycle %0d", cycle);
@@ -2643,7 +2844,7 @@ module pcs_bank_tb;
   endtask
 
   // Line slip record, one entry a slip
-  localparam int SLIP_LIMIT = 160;
+  localparam int SLIP_LIMIT = 220;
   localparam int SLIP_ROUNDS = 15;
   localparam int GROUP_SLIPS = 25;
   localparam int ROUND_BUSY = 0;
@@ -3337,17 +3538,19 @@ module pcs_bank_tb;
   // must arrive whole as well. A port that is idle at the slip stays idle until LANE_RX_STATUS shows the
   // new boundary and slot map and PORT_STATUS shows the port in sync, so that the resumption of an idle
   // lane can't come from the traffic that follows.
-  task automatic follow_resumption(int s, int next_round, bit idle [4], bit port_reads = 1);
+  task automatic follow_resumption(int s, int next_round, bit idle [4], bit port_reads = 1, logic [3:0] keep = 4'h0,
+                                  int extra = 300);
     int n = slip_lane[s];
     longint origin = slip_origin[s];
-    longint deadline = origin + RESUME_LIMIT + 300;
+    longint deadline = origin + RESUME_LIMIT + extra;
     longint next_poll = cycle + 20;
     bit held [4];
     logic [31:0] status;
     logic [31:0] port_status;
     for (int q = 0; q < 4; q++) begin
       held[q] = idle[q];
-      if (!idle[q]) queue_fillers(4 * n + q);
+      if (keep[q]) filler_frames[4 * n + q].delete();
+      else if (!idle[q]) queue_fillers(4 * n + q);
     end
     while (cycle < deadline) begin
       bit all = 1;
@@ -3408,7 +3611,7 @@ module pcs_bank_tb;
                        p, RESUME_LIMIT, slip_name(s), slip_phase[s]));
       else if (slip_resume[s][q] < 0)
         fail($sformatf("port %0d delivers no whole frame within %0d cycles of %s, phase %0d ps, port at %s", p,
-                       RESUME_LIMIT + 300, slip_name(s), slip_phase[s], inflight));
+                       RESUME_LIMIT + extra, slip_name(s), slip_phase[s], inflight));
       else if (slip_resume[s][q] > RESUME_LIMIT)
         fail($sformatf("port %0d resumes %0d cycles after %s, phase %0d ps, port at %s", p, slip_resume[s][q],
                        slip_name(s), slip_phase[s], inflight));
@@ -3751,7 +3954,7 @@ module pcs_bank_tb;
     logic [31:0] status;
     while (map_watch[n]) begin
       reg_read_word(lane_address(n, LANE_RX_STATUS), status);
-      if (!status[1]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map cleared during single errors, cycle %0d", n, status, cycle));
+      if (!status[1]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map cleared by errors in one slot, cycle %0d", n, status, cycle));
       wait_cycles(random_range(8, 16));
     end
   endtask
@@ -3894,6 +4097,7 @@ module pcs_bank_tb;
   // Single errors on one lane, then two pairs that clear the map
   task automatic error_clears(int n);
     single_errors(n);
+    comma_error(n);
     error_pair(n, n, (n + 1) % 4, n);
     error_pair(n, n, (n + 2) % 4, 3 - n);
   endtask
@@ -3911,6 +4115,242 @@ module pcs_bank_tb;
       error_clears(2);
       error_clears(3);
     join
+  endtask
+
+  // One bit error turns a data group of port 0 into a valid K28.5 in port 0's slot. Port 0's frame
+  // carries 0x43 and 0xAC there, D3.2 and D12.5, whose codes keep the disparity, so one of them is
+  // sent at the disparity that gives the K28.5. The slot map stays valid, port 0's frame ends with
+  // rx_er at that byte, and the other ports' frames arrive whole.
+  task automatic comma_error(int n);
+    frame open [4];
+    line_flip request;
+    far_end_port port0 = far_lanes[n].ports[0];
+    int waited = 0;
+    int failures_before = failures;
+    quiet_lane(n);
+    for (int q = 0; q < 4; q++) begin
+      open[q] = make_frame(4 * n + q, 152, q == 0 ? 40 : 12);
+      send_receive(open[q]);
+      repeat (4) send_receive(make_frame(4 * n + q, 64, 12));
+    end
+    open[0].bytes[60] = 8'h43;
+    open[0].bytes[61] = 8'hAC;
+    free_receive_counters(4 * n);
+    counters.free(4 * n, RX_SYNC_LOSSES);
+    receive_checks[4 * n].carriers_free = 1;
+    map_watch[n] = 1;
+    fork
+      watch_map(n);
+    join_none
+    for (int q = 0; q < 4; q++) far_lanes[n].ports[q].hold = 0;
+    while (port0.current != open[0] && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    open[0].droppable = 1;
+    request = plan_flip(n, 0, 60 - port0.position, GROUP_COMMA);
+    while (!request.done && port0.current == open[0]) wait_cycles(1);
+    if (!request.done) fail($sformatf("lane %0d: no byte of port %0d's frame %0d turned into a K28.5", n, 4 * n, open[0].id));
+    else $display("line_slip: lane %0d K28.5 in port %0d's slot from byte %0d of frame %0d, slot %0d, cycle %0d", n, 4 * n,
+                  request.position, open[0].id, request.slot, cycle);
+    while (port0.current == open[0]) wait_cycles(1);
+    wait_cycles(120);
+    map_watch[n] = 0;
+    receive_checks[4 * n].carriers_free = 0;
+    for (int q = 1; q < 4; q++)
+      if (!open[q].delivered) fail($sformatf("port %0d frame %0d was not delivered whole around the K28.5 in port %0d's slot", 4 * n + q, open[q].id, 4 * n));
+
+    // Once a failure is reported, let the frames lost with it go, so that they don't fail every later frame
+    if (failures > failures_before) begin
+      disturb(n);
+      settle(n, $realtime, 0);
+    end
+  endtask
+
+  // Slip by whole code groups while port 0 is inside a 1,522-byte frame and the port whose groups
+  // reach port 0's slot sends idles or configuration sets. Their K28.5 must clear the slot map
+  // within a few words, long before port 0's frame ends.
+  task automatic comma_slip(int round_number, int n, int bits, bit configuration);
+    int source = marker_source(n, bits);
+    int s;
+    int waited = 0;
+    string sets;
+    bit idle [4] = '{0, 0, 0, 0};
+    far_end_port port0 = far_lanes[n].ports[0];
+    quiet_lane(n);
+    idle[source] = 1;
+    send_receive(make_frame(4 * n, 1522, 12));
+    for (int q = 0; q < 4; q++) if (q != source) queue_random(4 * n + q, 2000, ROUND_BUSY);
+    if (configuration) begin
+      far_lanes[n].ports[source].pcs.config_word = 16'h4001;
+      far_lanes[n].ports[source].pcs.send_config = 1;
+    end
+    for (int q = 0; q < 4; q++) far_lanes[n].ports[q].hold = 0;
+    while (!(port0.current != null && port0.position > 100) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    s = open_slip(round_number, n, bits, SLIP_RUNNING, ROUND_BUSY);
+    disturb(n);
+    apply_slip(s);
+    settle(n, slip_time[s], RESUME_LIMIT);
+    slip_origin[s] = slip_cycle[s];
+    for (int q = 0; q < 4; q++) begin
+      receive_checks[4 * n + q].resume_from = slip_origin[s];
+      receive_checks[4 * n + q].resume_west = slip_time[s];
+    end
+    sets = configuration ? "configuration sets" : "idles";
+    $display("line_slip: lane %0d slips by %0d bits (shift %0d to %0d) at cycle %0d, port %0d sends %s into port %0d's slot", n, bits,
+             slip_shift_from[s], slip_shift_to[s], slip_cycle[s], 4 * n + source, sets, 4 * n);
+    fork
+      begin
+        automatic int lane = n;
+        automatic int slip = s;
+        automatic frame open = slip_open[s][0];
+        automatic logic [31:0] read;
+        while (far_lanes[lane].word_index < slip_word[slip] + 24) wait_cycles(1);
+        reg_read_word(lane_address(lane, LANE_RX_STATUS), read);
+        if (far_lanes[lane].ports[0].current != open) fail($sformatf("lane %0d port 0 left its frame before the status read", lane));
+        else if (read[1])
+          fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map valid %0d cycles after %s, with K28.5 in port 0's slot", lane,
+                         read, cycle - slip_cycle[slip], slip_name(slip)));
+        else slip_map_cleared[slip] = 1;
+        for (int q = 0; q < 4; q++) far_lanes[lane].ports[q].pcs.send_config = 0;
+      end
+    join_none
+    follow_resumption(s, SLIP_ROUNDS + 1, idle, 0);
+  endtask
+
+  // Slip by 10 bits while ports 1 to 3 send 1,300-byte frames whose payload has codes that don't
+  // depend on the running disparity, ports 1 and 3 at positive disparity and port 2 at negative, so
+  // that the slots of ports 2 and 3 kept the other disparity of their new ports. Port 0 is idle at
+  // the slip and starts a 1,522-byte frame shortly before the others end. The map is set at the new
+  // slot soon after the slip, and every port must resume within the slip bound.
+  task automatic stale_disparity_slip(int round_number, int n);
+    frame long_frames [4];
+    int s;
+    int waited = 0;
+    bit idle [4] = '{0, 0, 0, 0};
+    far_end_port port1 = far_lanes[n].ports[1];
+    quiet_lane(n);
+    for (int q = 1; q < 4; q++) begin
+      long_frames[q] = neutral_frame(4 * n + q, 1292, q != 2);
+      send_receive(long_frames[q]);
+      repeat (12) send_receive(make_frame(4 * n + q, random_range(64, 200), 12));
+    end
+    for (int q = 1; q < 4; q++) far_lanes[n].ports[q].hold = 0;
+    while (!(port1.current == long_frames[1] && port1.position >= 300) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    s = open_slip(round_number, n, 10, SLIP_RUNNING, ROUND_BUSY);
+    disturb(n);
+    apply_slip(s);
+
+    // Frames may be lost for as long as the resumption takes, which the bound then judges
+    settle(n, slip_time[s], RESUME_LIMIT + 3000);
+    slip_origin[s] = slip_cycle[s];
+    for (int q = 0; q < 4; q++) begin
+      receive_checks[4 * n + q].resume_from = slip_origin[s];
+      receive_checks[4 * n + q].resume_west = slip_time[s];
+    end
+    $display("line_slip: lane %0d slips by 10 bits (shift %0d to %0d) at cycle %0d, ports %0d to %0d at byte %0d of frames whose codes keep the disparity",
+             n, slip_shift_from[s], slip_shift_to[s], slip_cycle[s], 4 * n + 1, 4 * n + 3, port1.position);
+    fork
+      begin
+        automatic int lane = n;
+        automatic frame end_frame = long_frames[1];
+        while (far_lanes[lane].ports[1].current == end_frame && far_lanes[lane].ports[1].position < end_frame.bytes.size() - 40)
+          wait_cycles(1);
+        send_receive(make_frame(4 * lane, 1522, 12));
+        repeat (12) send_receive(make_frame(4 * lane, random_range(64, 200), 12));
+        far_lanes[lane].ports[0].hold = 0;
+        $display("line_slip: lane %0d port %0d starts a 1,522-byte frame at cycle %0d", lane, 4 * lane, cycle);
+      end
+    join_none
+    follow_resumption(s, SLIP_ROUNDS + 1, idle, 0, 4'hF, 3000);
+  endtask
+
+  // Frame whose payload codes don't depend on the running disparity, after one byte that leaves it
+  // positive where asked. The QUSGMII stamp bytes are chosen the same way.
+  function automatic frame neutral_frame(int p, int payload, bit positive);
+    frame f = make_frame(p, payload, 12);
+    logic [7:0] neutral [$];
+    for (int v = 0; v < 256; v++) if (encode(8'(v), 0, 1'b0).code == encode(8'(v), 0, 1'b1).code) neutral.push_back(8'(v));
+    for (int i = 8; i < f.bytes.size(); i++) f.bytes[i] = neutral[random_range(0, neutral.size() - 1)];
+    for (int i = 0; i < 4; i++) f.stamp[8 * i +: 8] = neutral[random_range(0, neutral.size() - 1)];
+    if (positive) begin
+      int v = 0;
+      while (encode(8'(v), 0, 1'b0).rd != 1'b1) v++;
+      f.bytes[8] = 8'(v);
+    end
+    return f;
+  endfunction
+
+  int stamp_offsets_seen [2][4][7];
+
+  // Slip by whole code groups, steered to two erring slots so that the map is cleared, after which
+  // every port starts a frame 11 to 17 words after port 0's /T/, just after the new slot map. Ports 1
+  // to 3 send a /S/ and one byte 12 words before that, around the set of the map, so that a slot
+  // still read by another port carries a start while the map is cleared. Offsets share the parity
+  // of port 0's length, odd slips taking 11, 13, 15 and 17 and even ones 12, 14 and 16.
+  task automatic stamp_slip(int round_number, int n, int bits, int k);
+    int odd_offsets [4] = '{11, 13, 15, 17};
+    int even_offsets [3] = '{12, 14, 16};
+    int offset [4];
+    int length = 120 + (k + 1) % 2;
+    frame first [4];
+    frame runt [4];
+    frame next [4];
+    int s;
+    string text = "";
+    string format;
+    bit idle [4] = '{0, 0, 0, 0};
+    quiet_lane(n);
+    for (int q = 0; q < 4; q++) begin
+      offset[q] = length % 2 ? odd_offsets[(k / 2 + q) % 4] : even_offsets[(k / 2 + q) % 3];
+      next[q] = make_frame(4 * n + q, 64, 12);
+      if (q == 0) begin
+        first[q] = make_frame(4 * n, length - 8, offset[q]);
+        send_receive(first[q]);
+      end else begin
+        first[q] = make_frame(4 * n + q, length + offset[q] - 12 - 12 - 8, 12);
+        runt[q] = make_runt(4 * n + q, 10);
+        send_receive(first[q]);
+        send_receive(runt[q]);
+      end
+      send_receive(next[q]);
+      repeat (8) send_receive(make_frame(4 * n + q, 64, 12));
+    end
+    for (int q = 0; q < 4; q++) far_lanes[n].ports[q].hold = 0;
+    wait_cycles(12);
+    s = open_slip(round_number, n, bits, SLIP_RUNNING, ROUND_BUSY);
+    disturb(n);
+    apply_slip(s, 1);
+    settle(n, slip_time[s], RESUME_LIMIT);
+    slip_origin[s] = slip_cycle[s];
+    for (int q = 0; q < 4; q++) begin
+      receive_checks[4 * n + q].resume_from = slip_origin[s];
+      receive_checks[4 * n + q].resume_west = slip_time[s];
+    end
+    follow_resumption(s, SLIP_ROUNDS + 1, idle, 0, 4'hF);
+    for (int q = 0; q < 4; q++) begin
+      int start = int'(next[q].start_group - first[0].end_group - 1);
+      text = {text, q > 0 ? "," : "", $sformatf("%0d", start)};
+      if (start >= 11 && start <= 17) stamp_offsets_seen[lane_qusgmii[n]][q][start - 11]++;
+    end
+    format = lane_qusgmii[n] ? "QUSGMII" : "QSGMII";
+    $display("line_slip: lane %0d slips by %0d bits (shift %0d to %0d) at cycle %0d, ports 0 to 3 start %s words after port 0's /T/, %s",
+             n, bits, slip_shift_from[s], slip_shift_to[s], slip_cycle[s], text, format);
+  endtask
+
+  task automatic stamp_slips(int n);
+    for (int k = 0; k < 7; k++) stamp_slip(SLIP_ROUNDS + GROUP_SLIPS + k, n, 10 * (1 + (k + n) % 3), k);
+  endtask
+
+  task automatic comma_slips(int n);
+    comma_slip(SLIP_ROUNDS + GROUP_SLIPS + 7, n, 10 * (1 + n % 3), 0);
+    comma_slip(SLIP_ROUNDS + GROUP_SLIPS + 8, n, 10 * (1 + (n + 1) % 3), 1);
   endtask
 
   function automatic void print_slips();
@@ -4046,6 +4486,38 @@ module pcs_bank_tb;
       group_slips(2);
       group_slips(3);
     join
+
+    // First frames just after a new slot map, in both formats
+    $display("line_slip: first frames after a new slot map on every lane from cycle %0d", cycle);
+    fork
+      stamp_slips(0);
+      stamp_slips(1);
+      stamp_slips(2);
+      stamp_slips(3);
+    join
+    for (int format = 0; format < 2; format++) begin
+      string name = format ? "QUSGMII" : "QSGMII";
+      for (int q = 0; q < 4; q++)
+        for (int offset = 0; offset < 7; offset++)
+          if (stamp_offsets_seen[format][q][offset] == 0)
+            $display("line_slip: no %s frame of port %0d of a lane started %0d words after port 0's /T/", name, q, offset + 11);
+    end
+
+    // K28.5 of idles and configuration sets in port 0's slot after a slip
+    $display("line_slip: slips into K28.5 on every lane from cycle %0d", cycle);
+    fork
+      comma_slips(0);
+      comma_slips(1);
+      comma_slips(2);
+      comma_slips(3);
+    join
+
+    // Payload whose codes keep the disparity across a slip by 10 bits
+    $display("line_slip: slips under payload that keeps the disparity on lanes 0 and 3 from cycle %0d", cycle);
+    fork
+      stale_disparity_slip(SLIP_ROUNDS + GROUP_SLIPS + 9, 0);
+      stale_disparity_slip(SLIP_ROUNDS + GROUP_SLIPS + 9, 3);
+    join
     run_error_clears();
 
     // No slip is left, so the sync losses are read while the last frames drain
@@ -4075,6 +4547,7 @@ module pcs_bank_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("failure_limit=%d", failure_limit)) ;
     random_seed(seed);
     build_tables();
     // Start tod a few thousand cycles before it wraps, so that every stamp bit is seen at 1 and at 0

@@ -1,0 +1,40 @@
+// Behavioural models of the kit cells behind the wrappers
+
+module sg13g2_dfrbpq_1 (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESET_B,
+  output logic Q
+);
+  always_ff @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B) begin
+      Q <= 1'b0;
+    end else begin
+      Q <= D;
+    end
+  end
+endmodule
+
+module sg13g2_mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+  assign X = S ? A1 : A0;
+endmodule
+
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE || SCE;
+    end
+  end
+  assign GCLK = CLK && enable_latched;
+endmodule

@@ -1,0 +1,1038 @@
+// Receive path fault bench
+`timescale 1ns / 1ps
+
+module tb_lane_rx_faults;
+
+  import pcs_pkg::*;
+
+  localparam int MAX_WORDS = 400000;
+  localparam real LANE_HALF = 3.9995;
+  localparam real CORE_HALF = 4.0;
+
+  // Symbol kinds in the port queues
+  localparam int SYM_DATA = 0;
+  localparam int SYM_CONTROL = 1;
+  localparam int SYM_IDLE_COMMA = 2;
+  localparam int SYM_IDLE_DATA = 3;
+  localparam int SYM_RAW = 4;
+  localparam int SYM_FLIP = 5;
+  localparam int SYM_BIT_FLIP = 6;
+  localparam int SYM_DATA_FLIP = 7;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [7:0]  value;
+    logic [9:0]  raw;
+    logic [15:0] frame;
+  } symbol_t;
+
+  // Clocks and resets
+  logic lane_clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic datapath_rst_n = 1'b0;
+  logic pointer_rst_n = 1'b0;
+  logic align_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+
+  initial begin
+    #1.3;
+    forever #(LANE_HALF) lane_clk = ~lane_clk;
+  end
+
+  initial begin
+    forever #(CORE_HALF) core_clk = ~core_clk;
+  end
+
+  // Lane side
+  logic [39:0]  rx_word = '0;
+  logic         qusgmii = 1'b0;
+  logic [7:0]   port_speed = 8'hAA;
+  logic [35:0]  rd_ptr_gray;
+  logic [3:0]   ram_write_enable;
+  logic [31:0]  ram_write_addr;
+  logic [63:0]  ram_write_data;
+  logic [35:0]  wr_ptr_gray;
+  logic [3:0]   sof_toggle;
+  logic [1:0]   heartbeat_gray;
+  logic         status_boundary_locked;
+  logic         status_slot_map_valid;
+  logic [3:0]   status_offset;
+  logic [1:0]   status_slot0;
+  logic [3:0]   status_port_sync;
+
+  // Core side
+  logic [3:0]   read_enable;
+  logic [31:0]  read_addr;
+  logic [63:0]  read_data;
+  logic [31:0]  gmii_rxd;
+  logic [3:0]   gmii_rx_dv;
+  logic [3:0]   gmii_rx_er;
+  logic [3:0]   gmii_rx_ce;
+  logic [127:0] gmii_rx_ts;
+  logic         stopped;
+  logic [35:0]  buffer_fill;
+  logic [3:0]   port_in_sync;
+  logic [3:0]   config_valid;
+  logic [63:0]  config_word;
+  logic [3:0]   idle_valid;
+  logic [127:0] rx_stat_event;
+  logic [31:0]  tod = '0;
+
+  pcs_lane_rx u_rx (
+    .lane_clk(lane_clk),
+    .datapath_rst_n(datapath_rst_n),
+    .pointer_rst_n(pointer_rst_n),
+    .align_rst_n(align_rst_n),
+    .rx_word(rx_word),
+    .qusgmii(qusgmii),
+    .port_speed(port_speed),
+    .rd_ptr_gray(rd_ptr_gray),
+    .ram_write_enable(ram_write_enable),
+    .ram_write_addr(ram_write_addr),
+    .ram_write_data(ram_write_data),
+    .wr_ptr_gray(wr_ptr_gray),
+    .sof_toggle(sof_toggle),
+    .heartbeat_gray(heartbeat_gray),
+    .status_boundary_locked(status_boundary_locked),
+    .status_slot_map_valid(status_slot_map_valid),
+    .status_offset(status_offset),
+    .status_slot0(status_slot0),
+    .status_port_sync(status_port_sync)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_ram
+    pcs_buffer_ram u_ram (
+      .write_clk(lane_clk),
+      .write_enable(ram_write_enable[p]),
+      .write_addr(ram_write_addr[8*p+7:8*p]),
+      .write_data(ram_write_data[16*p+15:16*p]),
+      .read_clk(core_clk),
+      .read_enable(read_enable[p]),
+      .read_addr(read_addr[8*p+7:8*p]),
+      .read_data(read_data[16*p+15:16*p])
+    );
+  end
+
+  pcs_lane_rxcore u_core (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .heartbeat_gray(heartbeat_gray),
+    .wr_ptr_gray(wr_ptr_gray),
+    .sof_toggle(sof_toggle),
+    .tod(tod),
+    .qusgmii(qusgmii),
+    .port_speed(port_speed),
+    .read_enable(read_enable),
+    .read_addr(read_addr),
+    .read_data(read_data),
+    .rd_ptr_gray(rd_ptr_gray),
+    .gmii_rxd(gmii_rxd),
+    .gmii_rx_dv(gmii_rx_dv),
+    .gmii_rx_er(gmii_rx_er),
+    .gmii_rx_ce(gmii_rx_ce),
+    .gmii_rx_ts(gmii_rx_ts),
+    .stopped(stopped),
+    .buffer_fill(buffer_fill),
+    .port_in_sync(port_in_sync),
+    .config_valid(config_valid),
+    .config_word(config_word),
+    .idle_valid(idle_valid),
+    .an_event_restart(4'h0),
+    .rx_stat_event(rx_stat_event)
+  );
+
+  // Core cycle count as tod
+  longint core_cycle = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    tod <= tod + 32'd1;
+  end
+
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR at %0t: %s", $realtime, message);
+    end
+  endfunction
+
+  // 8b/10b encoder from the sub-block rules
+  function automatic logic [5:0] six_minus(input int x);
+    case (x)
+      0: return 6'b100111;   1: return 6'b011101;   2: return 6'b101101;   3: return 6'b110001;
+      4: return 6'b110101;   5: return 6'b101001;   6: return 6'b011001;   7: return 6'b111000;
+      8: return 6'b111001;   9: return 6'b100101;  10: return 6'b010101;  11: return 6'b110100;
+      12: return 6'b001101;  13: return 6'b101100;  14: return 6'b011100;  15: return 6'b010111;
+      16: return 6'b011011;  17: return 6'b100011;  18: return 6'b010011;  19: return 6'b110010;
+      20: return 6'b001011;  21: return 6'b101010;  22: return 6'b011010;  23: return 6'b111010;
+      24: return 6'b110011;  25: return 6'b100110;  26: return 6'b010110;  27: return 6'b110110;
+      28: return 6'b001110;  29: return 6'b101110;  30: return 6'b011110;
+      default: return 6'b101011;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] four_minus(input int y);
+    case (y)
+      0: return 4'b1011;  1: return 4'b1001;  2: return 4'b0101;  3: return 4'b1100;
+      4: return 4'b1101;  5: return 4'b1010;
+      default: return 4'b0110;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] k28_four_minus(input int y);
+    case (y)
+      0: return 4'b1011;  1: return 4'b0110;  2: return 4'b1010;  3: return 4'b1100;
+      4: return 4'b1101;  5: return 4'b0101;  6: return 4'b1001;
+      default: return 4'b0111;
+    endcase
+  endfunction
+
+  function automatic int ones(input logic [9:0] value);
+    int count = 0;
+    for (int i = 0; i < 10; i++) begin
+      count += int'(value[i]);
+    end
+    return count;
+  endfunction
+
+  function automatic logic after_six(input logic [5:0] six, input logic rd);
+    int count = ones({4'b0, six});
+    if (count > 3 || six == 6'b000111) return 1'b1;
+    if (count < 3 || six == 6'b111000) return 1'b0;
+    return rd;
+  endfunction
+
+  function automatic logic after_four(input logic [3:0] four, input logic rd);
+    int count = ones({6'b0, four});
+    if (count > 2 || four == 4'b0011) return 1'b1;
+    if (count < 2 || four == 4'b1100) return 1'b0;
+    return rd;
+  endfunction
+
+  function automatic logic [9:0] join_code(input logic [5:0] six, input logic [3:0] four);
+    return {four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]};
+  endfunction
+
+  function automatic logic [9:0] encode(input logic [7:0] value, input logic k, input logic rd);
+    int x = int'(value[4:0]);
+    int y = int'(value[7:5]);
+    logic [5:0] six;
+    logic [3:0] four;
+    logic rd4;
+    logic alternate;
+    if (k && x == 28) begin
+      six = rd ? 6'b110000 : 6'b001111;
+    end else begin
+      six = six_minus(x);
+      if (rd && (ones({4'b0, six}) != 3 || x == 7)) six = ~six;
+    end
+    rd4 = after_six(six, rd);
+    if (k && x == 28) begin
+      four = k28_four_minus(y);
+      if (rd4) four = ~four;
+    end else if (k) begin
+      four = rd4 ? 4'b1000 : 4'b0111;
+    end else if (y == 7) begin
+      alternate = rd4 ? (x == 11 || x == 13 || x == 14) : (x == 17 || x == 18 || x == 20);
+      four = alternate ? 4'b0111 : 4'b1110;
+      if (rd4) four = ~four;
+    end else begin
+      four = four_minus(y);
+      if (rd4 && (ones({6'b0, four}) != 2 || four == 4'b1100)) four = ~four;
+    end
+    return join_code(six, four);
+  endfunction
+
+  function automatic logic disparity_after(input logic [9:0] code, input logic rd);
+    logic [5:0] six = {code[0], code[1], code[2], code[3], code[4], code[5]};
+    logic [3:0] four = {code[6], code[7], code[8], code[9]};
+    return after_four(four, after_six(six, rd));
+  endfunction
+
+  // Port streams: queued symbols, one a word, idles when a queue runs dry
+  symbol_t queue [4][$];
+  logic    port_rd [4];
+  bit      config_idle [4];
+  logic [15:0] config_value [4];
+  int      config_phase [4];
+  int      port_phase [4] = '{0, 0, 0, 0};
+
+  int      flips = 0;
+
+  // Word counter and line
+  int          word = 0;
+  logic [39:0] line [];
+  int          shift = 0;
+  int          slip_words [$];
+
+  // Per-frame records
+  int          frame_count = 0;
+  int          frame_port [int];
+  int          frame_start_word [int];
+  int          frame_length [int];
+  realtime     frame_west [int];
+  logic [31:0] frame_stamp [int];
+  int          frame_seen [int];
+
+  function automatic int queued_end(int p);
+    return word + queue[p].size();
+  endfunction
+
+  function automatic void push_symbol(int p, int kind, logic [7:0] value, int frame = 0);
+    symbol_t s;
+    s.kind = 3'(kind);
+    s.value = value;
+    s.raw = '0;
+    s.frame = 16'(frame);
+    queue[p].push_back(s);
+  endfunction
+
+  function automatic void push_raw(int p, logic [9:0] raw);
+    symbol_t s;
+    s.kind = 3'(SYM_RAW);
+    s.value = 8'h00;
+    s.raw = raw;
+    s.frame = 0;
+    queue[p].push_back(s);
+  endfunction
+
+  function automatic void push_idle(int p);
+    push_symbol(p, SYM_IDLE_COMMA, (p == 0) ? K28_1 : K28_5);
+    push_symbol(p, SYM_IDLE_DATA, 8'h00);
+  endfunction
+
+  // Queue configuration sets for some words
+  function automatic void push_config(int p, int words);
+    for (int i = 0; i < words / 8; i++) begin
+      push_symbol(p, SYM_IDLE_COMMA, (p == 0) ? K28_1 : K28_5);
+      push_symbol(p, SYM_DATA, D21_5);
+      push_symbol(p, SYM_DATA, 8'h01);
+      push_symbol(p, SYM_DATA, 8'h98);
+      push_symbol(p, SYM_IDLE_COMMA, (p == 0) ? K28_1 : K28_5);
+      push_symbol(p, SYM_DATA, D2_2);
+      push_symbol(p, SYM_DATA, 8'h01);
+      push_symbol(p, SYM_DATA, 8'h98);
+    end
+  endfunction
+
+  // Queue idles until the next symbol falls at or after the word given
+  function automatic void idle_until(int p, int target);
+    while (queued_end(p) < target) begin
+      push_idle(p);
+    end
+  endfunction
+
+  // Queue a frame: /S/, preamble or stamp, SFD, payload, /T/ and /R/ to an even end
+  function automatic int push_frame(int p, int payload, logic [7:0] fill = 8'h00, bit random_fill = 1, int flip_at = -1);
+    int id;
+    logic [31:0] stamp;
+    if ((queued_end(p) + port_phase[p]) % 2 == 1) $display("ERROR: port %0d frame queued at an odd position", p);
+    frame_count++;
+    id = frame_count;
+    stamp = {8'hA5, 8'(p), 16'(id)};
+    frame_port[id] = p;
+    frame_start_word[id] = queued_end(p);
+    frame_length[id] = payload;
+    frame_stamp[id] = stamp;
+    frame_seen[id] = 0;
+    push_symbol(p, SYM_CONTROL, K27_7, id);
+    for (int i = 1; i <= 6; i++) begin
+      if (qusgmii && i <= 4) push_symbol(p, SYM_DATA, stamp[8 * (i - 1) +: 8]);
+      else push_symbol(p, SYM_DATA, 8'h55);
+    end
+    push_symbol(p, SYM_DATA, 8'hD5);
+    if (random_fill) begin
+      push_symbol(p, SYM_DATA, 8'(p));
+      push_symbol(p, SYM_DATA, 8'(id));
+      push_symbol(p, SYM_DATA, 8'(id >> 8));
+    end
+    for (int i = random_fill ? 3 : 0; i < payload; i++) begin
+      if (i == flip_at) push_symbol(p, SYM_FLIP, 8'h00);
+      else push_symbol(p, SYM_DATA, (random_fill || i < 14) ? 8'($urandom()) : fill);
+    end
+    push_symbol(p, SYM_CONTROL, K29_7);
+    push_symbol(p, SYM_CONTROL, K23_7);
+    if ((queued_end(p) + port_phase[p]) % 2 == 1) push_symbol(p, SYM_CONTROL, K23_7);
+    return id;
+  endfunction
+
+  // Queue a control group sent with some of its bits inverted on the line
+  function automatic void push_bit_flip(int p, logic [7:0] value, logic [9:0] mask, bit control = 1'b1);
+    symbol_t s;
+    s.kind = 3'(control ? SYM_BIT_FLIP : SYM_DATA_FLIP);
+    s.value = value;
+    s.raw = mask;
+    s.frame = 0;
+    queue[p].push_back(s);
+  endfunction
+
+  // Encode the next group of a port
+  function automatic logic [9:0] next_group(int p, output int frame);
+    symbol_t s;
+    logic [9:0] code;
+    if (queue[p].size() == 0) push_idle(p);
+    s = queue[p].pop_front();
+    frame = int'(s.frame);
+    case (int'(s.kind))
+      SYM_IDLE_COMMA: code = encode(s.value, 1'b1, port_rd[p]);
+      SYM_IDLE_DATA: code = encode(port_rd[p] ? D16_2 : D5_6, 1'b0, port_rd[p]);
+      SYM_CONTROL: code = encode(s.value, 1'b1, port_rd[p]);
+      SYM_RAW: code = s.raw;
+      SYM_FLIP: code = encode(K28_5, 1'b1, port_rd[p]);
+      SYM_BIT_FLIP: code = encode(s.value, 1'b1, port_rd[p]);
+      SYM_DATA_FLIP: code = encode(s.value, 1'b0, port_rd[p]);
+      default: code = encode(s.value, 1'b0, port_rd[p]);
+    endcase
+    if (int'(s.kind) == SYM_IDLE_DATA) begin
+      code = encode(port_rd[p] ? D16_2 : D5_6, 1'b0, port_rd[p]);
+    end
+    if (int'(s.kind) == SYM_FLIP) begin
+      flips++;
+      return code;
+    end
+    port_rd[p] = disparity_after(code, port_rd[p]);
+    if (int'(s.kind) == SYM_BIT_FLIP || int'(s.kind) == SYM_DATA_FLIP) begin
+      flips++;
+      return code ^ s.raw;
+    end
+    return code;
+  endfunction
+
+  // Drive one word a lane cycle. Pin bit x carries line bit x - shift.
+  always @(posedge lane_clk) begin
+    logic [39:0] pins;
+    logic [39:0] groups;
+    logic [39:0] held;
+    int frame;
+    int index;
+    for (int p = 0; p < 4; p++) begin
+      groups[10 * p +: 10] = next_group(p, frame);
+      if (frame != 0) begin
+        frame_west[frame] = $realtime;
+      end
+    end
+    line[word] = groups;
+    for (int i = 0; i < 40; i++) begin
+      index = 40 * word + i - shift;
+      held = (index < 0) ? 40'd0 : line[index / 40];
+      pins[i] = (index < 0) ? 1'b0 : held[index % 40];
+    end
+    rx_word <= pins;
+    word++;
+  end
+
+  // Slip the line by some bits from the next word on
+  task automatic slip(int bits);
+    @(negedge lane_clk);
+    shift = (shift + bits) % 40;
+    slip_words.push_back(word);
+    $display("slip by %0d bits at word %0d, shift now %0d", bits, word, shift);
+  endtask
+
+  // Watch the slot map
+  logic map_valid_last = 1'b0;
+  logic [1:0] slot0_last = 2'd0;
+  int   map_set_word = -1;
+  int   map_clear_word = -1;
+  bit   watch_map = 1'b1;
+  int   map_clears = 0;
+  int   stray_clears = 0;
+  int   burst_clears = 0;
+  int   last_unsync_word = 0;
+
+  int   clear_words [$];
+  bit   trace_bursts = 1'b0;
+  int   trace_from = -1;
+  int   trace_to = -1;
+
+  // Trace the slot state, on sources that have the reseed pulse
+`ifdef TRACE
+  always @(posedge lane_clk) begin
+    if (word >= trace_from && word <= trace_to) begin
+      $display("window word %0d: erring %b known %b%b%b%b pos %b%b%b%b derr %b%b%b%b state %h %h %h %h even %b%b%b%b sym %h %h %h %h",
+               word, u_rx.slot_erring,
+               u_rx.g_slot[3].u_decode.disparity_known, u_rx.g_slot[2].u_decode.disparity_known,
+               u_rx.g_slot[1].u_decode.disparity_known, u_rx.g_slot[0].u_decode.disparity_known,
+               u_rx.g_slot[3].u_decode.disparity_positive, u_rx.g_slot[2].u_decode.disparity_positive,
+               u_rx.g_slot[1].u_decode.disparity_positive, u_rx.g_slot[0].u_decode.disparity_positive,
+               u_rx.g_slot[3].u_decode.disparity_error, u_rx.g_slot[2].u_decode.disparity_error,
+               u_rx.g_slot[1].u_decode.disparity_error, u_rx.g_slot[0].u_decode.disparity_error,
+               u_rx.g_slot[3].u_sync.state, u_rx.g_slot[2].u_sync.state, u_rx.g_slot[1].u_sync.state, u_rx.g_slot[0].u_sync.state,
+               u_rx.g_slot[3].u_sync.rx_even, u_rx.g_slot[2].u_sync.rx_even, u_rx.g_slot[1].u_sync.rx_even, u_rx.g_slot[0].u_sync.rx_even,
+               u_rx.g_slot[3].u_decode.symbol, u_rx.g_slot[2].u_decode.symbol,
+               u_rx.g_slot[1].u_decode.symbol, u_rx.g_slot[0].u_decode.symbol);
+    end
+    if (trace_bursts && (u_rx.u_slot_map.error_burst || u_rx.reseed || u_rx.u_slot_map.stray_comma)) begin
+      $display("trace word %0d: burst %b stray %b reseed %b erring %b known %b%b%b%b derr %b%b%b%b cerr %b%b%b%b sync %b%b%b%b sym %h %h %h %h",
+               word, u_rx.u_slot_map.error_burst, u_rx.u_slot_map.stray_comma, u_rx.reseed, u_rx.slot_erring,
+               u_rx.g_slot[3].u_decode.disparity_known, u_rx.g_slot[2].u_decode.disparity_known,
+               u_rx.g_slot[1].u_decode.disparity_known, u_rx.g_slot[0].u_decode.disparity_known,
+               u_rx.g_slot[3].u_decode.disparity_error, u_rx.g_slot[2].u_decode.disparity_error,
+               u_rx.g_slot[1].u_decode.disparity_error, u_rx.g_slot[0].u_decode.disparity_error,
+               u_rx.g_slot[3].u_decode.code_error, u_rx.g_slot[2].u_decode.code_error,
+               u_rx.g_slot[1].u_decode.code_error, u_rx.g_slot[0].u_decode.code_error,
+               u_rx.g_slot[3].u_sync.in_sync, u_rx.g_slot[2].u_sync.in_sync,
+               u_rx.g_slot[1].u_sync.in_sync, u_rx.g_slot[0].u_sync.in_sync,
+               u_rx.g_slot[3].u_decode.symbol, u_rx.g_slot[2].u_decode.symbol,
+               u_rx.g_slot[1].u_decode.symbol, u_rx.g_slot[0].u_decode.symbol);
+    end
+  end
+`endif
+
+  function automatic int map_clear_word_after(int from);
+    foreach (clear_words[i]) begin
+      if (clear_words[i] >= from) return clear_words[i];
+    end
+    return -1;
+  endfunction
+
+  always @(posedge lane_clk) begin
+    if (status_port_sync != 4'hF) last_unsync_word = word;
+    if (status_slot_map_valid && u_rx.u_slot_map.stray_comma) stray_clears++;
+    if (status_slot_map_valid && u_rx.u_slot_map.error_burst) burst_clears++;
+    if (status_slot_map_valid != map_valid_last || (status_slot_map_valid && status_slot0 != slot0_last)) begin
+      if (status_slot_map_valid) map_set_word = word;
+      else begin
+        map_clear_word = word;
+        map_clears++;
+        clear_words.push_back(word);
+      end
+      if (watch_map) begin
+        $display("word %0d: map %s, slot0 %0d", word, status_slot_map_valid ? "set" : "cleared", status_slot0);
+      end
+    end
+    map_valid_last <= status_slot_map_valid;
+    slot0_last <= status_slot0;
+  end
+
+  // Note /S/ entries as they are written, with their sync mark
+  int      start_write_word [4][$];
+  bit      start_write_sync [4][$];
+  int      start_write_fill [4][$];
+
+  always @(posedge lane_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (ram_write_enable[p] && ram_write_data[16 * p + ENTRY_CTRL] && ram_write_data[16 * p +: 8] == K27_7) begin
+        start_write_word[p].push_back(word);
+        start_write_sync[p].push_back(!ram_write_data[16 * p + ENTRY_NO_SYNC]);
+        start_write_fill[p].push_back(int'(buffer_fill[9 * p +: 9]));
+        if (start_write_word[p].size() > 4) begin
+          void'(start_write_word[p].pop_front());
+          void'(start_write_sync[p].pop_front());
+          void'(start_write_fill[p].pop_front());
+        end
+      end
+    end
+  end
+
+  function automatic string start_history(int p);
+    string text = "";
+    foreach (start_write_word[p][i]) begin
+      text = {text, $sformatf(" word %0d %s fill %0d;", start_write_word[p][i], start_write_sync[p][i] ? "in sync" : "out of sync",
+                              start_write_fill[p][i])};
+    end
+    return text;
+  endfunction
+
+  // Collect received frames on GMII
+  int      rx_bytes [4][$];
+  bit      rx_open [4];
+  bit      rx_error [4];
+  bit      rx_sfd [4];
+  logic [31:0] rx_stamp [4];
+  longint  rx_start_cycle [4];
+  int      delivered [4];
+  int      untagged [4];
+  int      spliced [4];
+  int      foreign [4];
+  int      cut [4];
+  int      stamp_zero = 0;
+  int      stamp_wrong = 0;
+  int      stamp_checked = 0;
+  real     stamp_offset_low = 1.0e9;
+  real     stamp_offset_high = -1.0e9;
+  bit      verbose = 1'b0;
+
+  task automatic close_frame(int p);
+    int id;
+    string text;
+    if (rx_bytes[p].size() < 11) begin
+      if (verbose) $display("port %0d: fragment of %0d bytes", p, rx_bytes[p].size());
+      cut[p]++;
+      return;
+    end
+    id = rx_bytes[p][9] | (rx_bytes[p][10] << 8);
+    if (rx_bytes[p][8] != p) begin
+      untagged[p]++;
+      if (!rx_error[p] && rx_bytes[p][8] < 4) begin
+        foreign[p]++;
+        $display("port %0d: clean frame %0d of port %0d, %0d bytes, delivered at %0t", p, id, rx_bytes[p][8],
+                 rx_bytes[p].size(), $realtime);
+      end
+      return;
+    end
+    if (!frame_port.exists(id) || frame_port[id] != p) begin
+      $display("port %0d: frame of %0d bytes matches no frame sent, a splice of a slip", p, rx_bytes[p].size());
+      spliced[p]++;
+      return;
+    end
+    if (rx_error[p]) begin
+      cut[p]++;
+      if (verbose) $display("port %0d: frame %0d with rx_er, %0d bytes", p, id, rx_bytes[p].size());
+      return;
+    end
+    frame_seen[id]++;
+    delivered[p]++;
+    if (rx_bytes[p].size() != frame_length[id] + 8 && verbose) begin
+      fail($sformatf("port %0d: frame %0d of %0d bytes, sent %0d", p, id, rx_bytes[p].size(), frame_length[id] + 8));
+    end
+    stamp_checked++;
+    if (qusgmii) begin
+      if (rx_stamp[p] != frame_stamp[id]) begin
+        stamp_wrong++;
+        fail($sformatf("port %0d: frame %0d stamp %h, sent %h", p, id, rx_stamp[p], frame_stamp[id]));
+      end
+    end else begin
+      real offset = real'(rx_stamp[p]) - frame_west[id] / (2.0 * CORE_HALF);
+      if (rx_stamp[p] == 32'd0) begin
+        stamp_zero++;
+        fail($sformatf("port %0d: frame %0d (start word %0d) has stamp 0; /S/ entries written:%s", p, id, frame_start_word[id],
+                       start_history(p)));
+      end else begin
+        if (offset < stamp_offset_low) stamp_offset_low = offset;
+        if (offset > stamp_offset_high) stamp_offset_high = offset;
+        if (verbose) $display("port %0d: frame %0d stamp offset %0.2f", p, id, offset);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (gmii_rx_ce[p]) begin
+        if (gmii_rx_dv[p]) begin
+          if (!rx_open[p]) begin
+            rx_open[p] = 1'b1;
+            rx_error[p] = 1'b0;
+            rx_sfd[p] = 1'b0;
+            rx_bytes[p].delete();
+            rx_start_cycle[p] = core_cycle;
+          end
+          rx_bytes[p].push_back(int'(gmii_rxd[8 * p +: 8]));
+          if (gmii_rx_er[p]) rx_error[p] = 1'b1;
+          if (!rx_sfd[p] && gmii_rxd[8 * p +: 8] == 8'hD5) begin
+            rx_sfd[p] = 1'b1;
+            rx_stamp[p] = gmii_rx_ts[32 * p +: 32];
+          end
+        end else if (rx_open[p]) begin
+          rx_open[p] = 1'b0;
+          close_frame(p);
+        end
+      end
+    end
+  end
+
+  // Bring the lane up with every port idle, one of them at the odd parity if asked
+  int odd_port = -1;
+
+  task automatic bring_up();
+    for (int p = 0; p < 4; p++) begin
+      port_rd[p] = 1'b0;
+      queue[p].delete();
+      rx_open[p] = 1'b0;
+      delivered[p] = 0;
+      cut[p] = 0;
+      untagged[p] = 0;
+      spliced[p] = 0;
+      foreign[p] = 0;
+    end
+    void'($value$plusargs("odd_port=%d", odd_port));
+    if (odd_port >= 0) begin
+      port_phase[odd_port] = 1;
+      push_symbol(odd_port, SYM_IDLE_DATA, 8'h00);
+    end
+    repeat (4) @(posedge lane_clk);
+    pointer_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge lane_clk);
+    align_rst_n = 1'b1;
+    repeat (16) @(posedge lane_clk);
+    datapath_rst_n = 1'b1;
+    repeat (600) @(posedge lane_clk);
+    if (!status_slot_map_valid) fail("no slot map after bring-up");
+    $display("lane up at word %0d, offset %0d, slot0 %0d, ports in sync %b", word, status_offset, status_slot0,
+             status_port_sync);
+  endtask
+
+  task automatic wait_word(int target);
+    while (word < target) @(posedge lane_clk);
+  endtask
+
+  // F2: frames of every port start some words after port 0's frame ends, just after a new map
+  task automatic run_stamp_after_map();
+    int bits_list [3] = '{10, 20, 30};
+    for (int delay = 8; delay <= 22; delay++) begin
+      for (int b = 0; b < 3; b++) begin
+        int start;
+        int port0_end;
+        int id;
+        wait_word(word + 200);
+        start = queued_end(0) + 40;
+        for (int p = 0; p < 4; p++) idle_until(p, start);
+        id = push_frame(0, 300);
+        port0_end = frame_start_word[id] + 8 + 300;
+        for (int p = 1; p < 4; p++) begin
+          idle_until(p, port0_end + delay);
+          void'(push_frame(p, 100 + 10 * p));
+        end
+        wait_word(start + 150);
+        slip(bits_list[b]);
+        wait_word(port0_end + delay + 400);
+        $display("delay %0d, slip %0d: port 0 /T/ at word %0d, map set at word %0d (%0d after the /T/), zero stamps so far %0d",
+                 delay, bits_list[b], port0_end, map_set_word, map_set_word - port0_end, stamp_zero);
+      end
+    end
+  endtask
+
+  // F2 sweep: other ports idle or in frames across the slip, then frames near the new map
+  task automatic run_stamp_sweep();
+    int trials = 300;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int id;
+      int port0_end;
+      int bits = 10 * $urandom_range(1, 3);
+      bit neutral = $urandom_range(0, 1);
+      int mode [4];
+      int delay [4];
+      int errors_before = errors;
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      id = push_frame(0, 300, 8'hAA, !neutral);
+      port0_end = frame_start_word[id] + 8 + 300;
+      for (int p = 1; p < 4; p++) begin
+        mode[p] = $urandom_range(0, 2);
+        delay[p] = $urandom_range(6, 24);
+        if (mode[p] != 0) begin
+          idle_until(p, start + $urandom_range(0, 40));
+          void'(push_frame(p, $urandom_range(100, 250), 8'hAA, mode[p] == 1));
+        end
+        idle_until(p, port0_end + delay[p]);
+        void'(push_frame(p, 80 + 10 * p));
+      end
+      wait_word(start + 150);
+      slip(bits);
+      wait_word(port0_end + 400);
+      $display("trial %0d: slip %0d, port 0 %s, modes %0d %0d %0d, delays %0d %0d %0d, /T/ word %0d, map set %0d after it, %s",
+               t, bits, neutral ? "neutral" : "random", mode[1], mode[2], mode[3], delay[1], delay[2], delay[3],
+               port0_end, map_set_word - port0_end, errors == errors_before ? "ok" : "STAMP ERRORS");
+    end
+  endtask
+
+  // W2: ports 1 and 2 in long frames of a byte whose code doesn't depend on the disparity, port 0 idle, slip
+  task automatic run_w2();
+    int trials = 48;
+    int worst = 0;
+    logic [7:0] neutral [4] = '{8'hAA, 8'hA5, 8'h4A, 8'hB5};
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int slip_at;
+      int clears;
+      int resume;
+      int bits = 10 * (1 + t % 3);
+      logic [7:0] fill = neutral[(t / 3) % 4];
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_frame(1, 1300, fill, 0));
+      idle_until(2, start + 2 * $urandom_range(0, 1));
+      void'(push_frame(2, 1300, fill, 0));
+      slip_at = start + 100 + $urandom_range(0, 40);
+      idle_until(0, slip_at + 1000);
+      void'(push_frame(0, 1514));
+      wait_word(slip_at);
+      clears = map_clears;
+      slip(bits);
+      wait_word(slip_at + 4000);
+      resume = map_set_word - slip_at;
+      if (resume > worst) worst = resume;
+      if (map_clear_word > map_set_word || !status_slot_map_valid) fail($sformatf("W2 trial %0d: no slot map at the end", t));
+      $display("W2 trial %0d: slip %0d bits, payload %h, map cleared %0d times after the slip, valid for good %0d words after the slip%s",
+               t, bits, fill, map_clears - clears, resume, resume > 2000 ? ", over the bound of 2,000" : "");
+      if (resume > 2000) fail($sformatf("W2 trial %0d: map set for good %0d words after the slip", t, resume));
+    end
+    $display("W2 map valid for good within %0d words of the slip", worst);
+  endtask
+
+  // W6: one bit error turns a data group of port 0 into a K28.5; then slips that bring K28.5 into port 0's slot
+  task automatic run_w6();
+    int trials = 40;
+    int clears_single = 0;
+    int worst_clear = 0;
+    int worst_resume = 0;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int clears;
+      int cuts;
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_frame(0, 600, 8'h00, 1, 200 + $urandom_range(0, 200)));
+      for (int p = 1; p < 4; p++) begin
+        idle_until(p, start + 2 * $urandom_range(0, 20));
+        void'(push_frame(p, 400 + 50 * p));
+      end
+      clears = map_clears;
+      cuts = cut[1] + cut[2] + cut[3];
+      wait_word(start + 1200);
+      clears_single += map_clears - clears;
+      $display("W6 error %0d: map cleared %0d times, frames of ports 1 to 3 cut %0d", t, map_clears - clears,
+               cut[1] + cut[2] + cut[3] - cuts);
+    end
+    $display("W6 single errors: %0d flips, %0d map clears", flips, clears_single);
+    if (clears_single != 0) fail($sformatf("%0d single bit errors cleared the map %0d times", flips, clears_single));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int slip_at;
+      int clear_after;
+      int resume;
+      int bits = 10 * (1 + t % 3);
+      bit config_sets = (t / 3) % 2;
+      int clears;
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_frame(0, 1000));
+      for (int p = 1; p < 4; p++) begin
+        if (config_sets) push_config(p, 1200);
+      end
+      slip_at = start + 200 + $urandom_range(0, 40);
+      wait_word(slip_at);
+      clears = map_clears;
+      slip(bits);
+      wait_word(slip_at + 3000);
+      for (int p = 1; p < 4; p++) begin
+        while (queue[p].size() > 0 && queued_end(p) % 2 == 1) void'(queue[p].pop_back());
+        while (queue[p].size() > 1) begin
+          void'(queue[p].pop_back());
+          void'(queue[p].pop_back());
+        end
+      end
+      clear_after = (map_clears == clears) ? -1 : map_clear_word_after(slip_at) - slip_at;
+      resume = last_unsync_word - slip_at;
+      if (clear_after > worst_clear) worst_clear = clear_after;
+      if (resume > worst_resume) worst_resume = resume;
+      $display("W6 slip %0d: %0d bits, others %s, map cleared %0d words after the slip (%0d by K28.5, %0d by errors so far), in sync for good after %0d words",
+               t, bits, config_sets ? "in configuration sets" : "idle", clear_after, stray_clears, burst_clears, resume);
+      if (clear_after < 0) fail($sformatf("W6 slip %0d did not clear the map", t));
+      if (resume > 2000) fail($sformatf("W6 slip %0d resumed after %0d words", t, resume));
+    end
+    $display("W6 slips: map cleared within %0d words, ports in sync within %0d words", worst_clear, worst_resume);
+  endtask
+
+
+  // W2: as w2, with port 0 idle until long after the other ports' frames end
+  task automatic run_w2late();
+    int trials = 12;
+    int port0_delay = 1150;
+    int worst = 0;
+    logic [7:0] neutral [4] = '{8'hAA, 8'hA5, 8'h4A, 8'hB5};
+    void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("p0=%d", port0_delay));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int slip_at;
+      int clears;
+      int resume;
+      int bits = 10 * (1 + t % 3);
+      logic [7:0] fill = neutral[(t / 3) % 4];
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_frame(1, 1300, fill, 0));
+      idle_until(2, start + 2 * $urandom_range(0, 1));
+      void'(push_frame(2, 1300, fill, 0));
+      slip_at = start + 100 + $urandom_range(0, 40);
+      idle_until(0, slip_at + port0_delay);
+      void'(push_frame(0, 1514));
+      wait_word(slip_at);
+      clears = map_clears;
+      slip(bits);
+      wait_word(slip_at + 5000);
+      resume = map_set_word - slip_at;
+      if (resume > worst) worst = resume;
+      if (map_clear_word > map_set_word || !status_slot_map_valid) fail($sformatf("W2 late trial %0d: no slot map at the end", t));
+      $display("W2 late trial %0d: slip %0d bits, payload %h, map cleared %0d times after the slip, valid for good %0d words after the slip",
+               t, bits, fill, map_clears - clears, resume);
+      if (resume > 2000) fail($sformatf("W2 late trial %0d: map set for good %0d words after the slip", t, resume));
+    end
+    $display("W2 late: map valid for good within %0d words of the slip", worst);
+  endtask
+
+  // W6: slip by 10 bits 0 to 15 words before a /S/ of port 3, which the slip puts into port 0's slot
+  task automatic run_gap_slip();
+    int trials = 16;
+    int bits = 10;
+    int late = 0;
+    int foreign_total = 0;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int start_word;
+      int slip_at;
+      int ahead = t % 16;
+      int foreign_before;
+      int clears;
+      int clear_after;
+      wait_word(word + 400);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_frame(0, 1400));
+      for (int p = 1; p < 3; p++) void'(push_frame(p, 1300, 8'hAA, 0));
+      void'(push_frame(3, 200));
+      for (int i = 0; i < 5; i++) push_idle(3);
+      start_word = queued_end(3);
+      void'(push_frame(3, 64));
+      for (int i = 0; i < 5; i++) push_idle(3);
+      void'(push_frame(3, 64));
+      slip_at = start_word - ahead;
+      foreign_before = foreign[0] + foreign[1] + foreign[2] + foreign[3];
+      clears = map_clears;
+      wait_word(slip_at - 1);
+      slip(bits);
+      wait_word(slip_at + 2500);
+      clear_after = (map_clears == clears) ? -1 : map_clear_word_after(slip_at) - slip_at;
+      foreign_total += foreign[0] + foreign[1] + foreign[2] + foreign[3] - foreign_before;
+      $display("GAP trial %0d: slip %0d words before the /S/ of port 3 (word %0d), map cleared %0d words after the slip, clean foreign frames %0d",
+               t, ahead, start_word, clear_after, foreign[0] + foreign[1] + foreign[2] + foreign[3] - foreign_before);
+      if (clear_after < 0) fail($sformatf("GAP trial %0d: map not cleared", t));
+      if (ahead >= 2 && clear_after > ahead + 8) begin
+        late++;
+        fail($sformatf("GAP trial %0d: map cleared %0d words after the slip, %0d after the /S/", t, clear_after, clear_after - ahead));
+      end
+
+      // Undo the slip, so that every trial starts alike
+      wait_word(word + 10);
+      slip(40 - bits);
+      wait_word(word + 3000);
+    end
+    $display("GAP slips: %0d clean foreign frames, %0d late clears", foreign_total, late);
+    if (foreign_total > 0) fail($sformatf("%0d clean frames delivered to another port", foreign_total));
+  endtask
+
+  // W6: one bit error in a K28.1 of port 0 shortly before its /S/
+  task automatic run_marker_flip();
+    int trials = 24;
+    int clears_total = 0;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int clears;
+      int ahead = (t % 2 == 0) ? 2 : 4;
+      int bit_index = 7 + (t / 2) % 3;
+      logic [9:0] mask = 10'(1 << bit_index);
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_frame(0, 300));
+      for (int p = 1; p < 4; p++) begin
+        idle_until(p, start + 2 * $urandom_range(0, 20));
+        void'(push_frame(p, 300 + 50 * p));
+      end
+      for (int i = 0; i < 4; i++) push_idle(0);
+      if (ahead == 4) push_bit_flip(0, K28_1, mask);
+      else push_symbol(0, SYM_IDLE_COMMA, K28_1);
+      push_symbol(0, SYM_IDLE_DATA, 8'h00);
+      if (ahead == 2) push_bit_flip(0, K28_1, mask);
+      else push_symbol(0, SYM_IDLE_COMMA, K28_1);
+      push_symbol(0, SYM_IDLE_DATA, 8'h00);
+      void'(push_frame(0, 200));
+      clears = map_clears;
+      wait_word(start + 1000);
+      clears_total += map_clears - clears;
+      $display("FLIP trial %0d: bit %0d of the K28.1 %0d words before the /S/ of port 0, map cleared %0d times", t, bit_index,
+               ahead, map_clears - clears);
+    end
+    $display("FLIP: %0d single bit errors in K28.1, %0d map clears", trials, clears_total);
+    if (clears_total != 0) fail($sformatf("%0d single bit errors in a K28.1 of port 0 cleared the map %0d times", trials, clears_total));
+  endtask
+
+  // Errors in two slots in one word while port 0 is idle: the map is cleared and set again
+  task automatic run_burst_reset();
+    int trials = 8;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int clears;
+      int sets;
+      bit odd = t % 2;
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      for (int p = 1; p < 3; p++) begin
+        if (odd) begin
+          push_symbol(p, SYM_IDLE_COMMA, K28_5);
+          push_bit_flip(p, 8'h00, 10'h001, 1'b0);
+        end else begin
+          push_bit_flip(p, K28_5, 10'h001);
+          push_symbol(p, SYM_IDLE_DATA, 8'h00);
+        end
+      end
+      clears = map_clears;
+      sets = map_set_word;
+      wait_word(start + 100);
+      $display("BURST trial %0d: errors in ports 1 and 2 at the %s word of an idle, map cleared at word %0d, set again at word %0d, %0d words later",
+               t, odd ? "second" : "first", map_clear_word, map_set_word, map_set_word - map_clear_word);
+      if (map_clears - clears != 1) fail($sformatf("BURST trial %0d: %0d clears", t, map_clears - clears));
+      if (map_set_word - map_clear_word != (odd ? 5 : 4)) fail($sformatf("BURST trial %0d: map set again %0d words after the clear", t,
+                                                                    map_set_word - map_clear_word));
+    end
+  endtask
+
+  string test;
+
+  initial begin
+    line = new[MAX_WORDS];
+    if (!$value$plusargs("test=%s", test)) test = "stamp_after_map";
+    if ($test$plusargs("qusgmii")) qusgmii = 1'b1;
+    if ($test$plusargs("verbose")) verbose = 1'b1;
+    if ($test$plusargs("trace")) trace_bursts = 1'b1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    if (test == "gap_slip_odd") odd_port = 3;
+    $display("lane_rx_faults: test %s, %s", test, qusgmii ? "QUSGMII" : "QSGMII");
+    bring_up();
+    case (test)
+      "stamp_after_map": run_stamp_after_map();
+      "stamp_sweep": run_stamp_sweep();
+      "w2": run_w2();
+      "w2late": run_w2late();
+      "w6": run_w6();
+      "gap_slip", "gap_slip_odd": run_gap_slip();
+      "marker_flip": run_marker_flip();
+      "burst_reset": run_burst_reset();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    repeat (600) @(posedge lane_clk);
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d frames delivered, %0d cut or fragments, %0d spliced, %0d untagged, %0d clean of another port", p,
+               delivered[p], cut[p], spliced[p], untagged[p], foreign[p]);
+    end
+    $display("stamps: %0d checked, %0d zero, %0d wrong, QSGMII offset %0.2f to %0.2f", stamp_checked, stamp_zero,
+             stamp_wrong, stamp_offset_low, stamp_offset_high);
+    if (!qusgmii && stamp_checked > 0 && stamp_offset_high - stamp_offset_low > 2.0) begin
+      fail($sformatf("QSGMII stamp offsets spread over %0.2f cycles", stamp_offset_high - stamp_offset_low));
+    end
+    if (errors == 0) $display("lane_rx_faults: %s PASS", test);
+    else $display("lane_rx_faults: %s FAIL, %0d errors", test, errors);
+    $finish;
+  end
+
+endmodule
