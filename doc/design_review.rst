@@ -575,3 +575,130 @@ false-clear arithmetic showed no fault. The table gives what did.
      - The specification states that a slot errs from its bad group, and
        that the map is cleared after the word in which two slots err.
      - ``line_slip`` (errors three words apart clear, four apart don't)
+
+Faults fixed in release 1.4
+---------------------------
+
+Release 1.4's plan (the plan's section Faults fixed in release 1.4 and the
+specification's changes to Alignment and slot map, Decode and
+synchronization, Line slip and Transmit) was reviewed from the requirements
+and the plan, with cases worked word by word and run on the receive lane's
+unit bench against release 1.3.1's RTL and the first version of the fixes.
+The stamp fix, the re-seed timing, the list of data groups that one bit
+error turns into a K28.5, the transmit rule against the RTL and the Clause 36
+receive state machine showed no fault. Rows F1 to S4 are the faults that the
+release fixes, rows X1 to X6 what the review and the testing of the fixes
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A frame after a gap of three bytes that follows a /T/ in an even
+       position is sent by the transmitter (/T/ /R/ K28.5 D /S/, an odd
+       start), and the specification and the model drop it.
+     - medium
+     - The specification changes, because that line is a normal end, idle
+       and start for a Clause 36 receiver. The bound is two bytes after a
+       /T/ in an even position, three after one in an odd position, and no
+       bound at 10 and 100 Mb/s.
+     - ``errors`` (gaps of 0 to 4 bytes at both alignments),
+       ``speeds_stamps`` (the same at 100 and 10 Mb/s),
+       ``tests/unit/lane_tx_gaps``
+   * - F2
+     - In QSGMII format a port's first frame 11 to 17 words after port 0's
+       /T/ that sets a new map gets ``gmii_rx_ts`` 0: the reader pops a stamp
+       for another port's /S/ written out of sync while the map was cleared.
+     - high
+     - The reader pops only for a /S/ written in sync, the entries for which
+       the writer pushes.
+     - ``line_slip`` (28 slips with frames of every port across the window,
+       both formats), ``tests/unit/lane_rx_faults`` (``stamp_sweep``)
+   * - W2
+     - Row W2 of release 1.3.1: after a slip under payload whose code
+       doesn't depend on the disparity, two ports' /T/ clear a map that was
+       set right, and the lane resumes after 2,654 cycles.
+     - high
+     - Each slot's disparity becomes unknown at a new map and is seeded by
+       its next group valid at only one disparity, or a comma.
+     - ``line_slip`` (the W2 slips on lanes 0 and 3),
+       ``tests/unit/lane_rx_faults`` (``w2``)
+   * - W6
+     - Row W6 of release 1.3.1: one bit error that makes a K28.5 of a data
+       group of port 0 clears the map and cuts every open frame of the lane.
+     - medium
+     - The map is cleared on the second K28.5 in port 0's slot within four
+       words, or on a /S/ there within four words after one (X1).
+     - ``line_slip`` (one such error on every lane; slips that bring idles
+       or configuration sets into port 0's slot),
+       ``tests/unit/lane_rx_faults`` (``w6``)
+   * - S1, S4
+     - Rows S1 and S4 of release 1.1: a lane restarted while one port is in a
+       long frame keeps that slot out of sync on a good boundary, and false
+       commas every second word across two neighbours' repeated or
+       replicated bytes moved the boundary on every lane.
+     - high
+     - A fire counts toward a slip only after a code or disparity error in
+       a slot out of sync since the last fire that counted (X6).
+     - ``speeds_stamps`` (boundary holds at 1000, 100 and 10 Mb/s and mixed)
+   * - X1
+     - With the second-K28.5 rule alone, a slip that leaves one K28.5 of the
+       new port's gap in port 0's slot before its /S/, or whose first K28.5
+       is a disparity error or falls at the other parity and takes the slot
+       out of sync, lets that port's frame reach port 0 whole. In a sweep of
+       16 slips 3 frames did, and the map stayed wrong for 84 to 91 words.
+     - high
+     - A K28.5 is marked by its bits, at either disparity and in sync or
+       not, and a /S/ within four words after a mark clears the map too.
+     - ``tests/unit/lane_rx_faults`` (``gap_slip``, ``gap_slip_odd``)
+   * - X2
+     - The re-seed mends the disparity but not the code group parity. After
+       the new map the new port's first idle after a long frame brings its
+       comma at the wrong parity, the slot leaves sync, which counts as
+       erring, and two such slots clear the right map: 2,680 words in the
+       review's case with port 0's frame starting 1,150 words after the
+       slip.
+     - high
+     - The new map's pulse also makes each slot's parity unknown until its
+       next comma, which sets it without a loss of sync.
+     - ``tests/unit/lane_rx_faults`` (``w2late``), ``line_slip`` (W2 slips)
+   * - X3
+     - The plan left out the model and bench changes for F1, so the model
+       would still drop the frame after a gap of three bytes.
+     - medium
+     - The plan states them, and the model drops by the parity of the /T/.
+     - ``errors``
+   * - X4
+     - A frame whose first byte arrives just after configuration sets stop
+       has no stated outcome: the set in progress is finished, and the frame
+       is dropped until an idle's first group has been sent.
+     - low
+     - The specification states the rule.
+     - not run by a check of its own
+   * - X5
+     - The specification did not say at which word a new map makes the
+       disparity unknown, the plan said that a cleared map is set again two
+       words later, the transmit rule named K28.5 where port 0 sends K28.1,
+       and the plan said that a clear empties the marks.
+     - low
+     - Each is stated as the RTL does it: the second word after the K28.1
+       that sets the map, the first K28.1 of port 0 once no slot errs, K28.1
+       on port 0, and marks that run out within four words.
+     - ``tests/unit/lane_rx_faults`` (``burst_reset``)
+   * - X6
+     - Found while testing the fixes. With every comma but K28.1 marked, one
+       bit error in bit g, h or j of port 0's K28.1 two or four words before
+       its /S/ cleared the map (24 of 24 flips). With code errors alone
+       counting toward a slip, a slip of 36 bits while every port sent idles
+       left the lane without sync, because its slots lost sync on disparity
+       errors.
+     - high
+     - Only the K28.5 pattern is marked, and code and disparity errors both
+       count toward a slip.
+     - ``tests/unit/lane_rx_faults`` (``marker_flip``), ``line_slip``

@@ -189,7 +189,9 @@ in two cases:
 - while no slot of the lane is in sync;
 - while some slots are in sync and others are not, after a slip (see
   Line slip). A fire counts toward a slip when its comma did not also come
-  at that position in the word before. Counted fires at one offset (the
+  at that position in the word before, and only when a slot that is out of
+  sync has received a code error (a code group in neither column) since the
+  last fire that counted. Counted fires at one offset (the
   bit position within the code group, in any slot) add up while no comma
   comes at the current boundary, and the next such fire after five counted
   ones moves the boundary. A fire is counted one word after it occurs, so
@@ -201,15 +203,29 @@ words, so an idle gap of 12 bytes holds five or six. The first lock after a
 reset follows the first rule. Data can form a false comma across two ports'
 code groups, about three times in a hundred words when every port is inside
 a frame, and repeated payload bytes can form one at the same position in
-every word or every second word. None of these can move a boundary on
-which every slot is in sync. A boundary taken from them while no slot is in
-sync is left again, because no slot can sync on it.
+every word or every second word, also at 10 and 100 Mb/s where each byte
+repeats. None of these can move a boundary on which every slot is in sync,
+or one on which the slots that are out of sync decode valid code groups,
+such as a port still inside a frame that began before the lane locked. A
+boundary taken from them while no slot is in sync is left again, because
+no slot can sync on it.
 
 The slot map is set when two K28.1 in a row are seen in the same slot, and
 only from a slot that is in sync. It is cleared whenever the boundary
-moves, and when a K28.5 is seen in the slot of port 0 while that slot is in
-sync, because port 0 sends K28.1 only. A K28.5 can't be made from a K28.1
-by a single bit error.
+moves, and when port 0's slot carries the code groups of another port.
+Port 0 sends K28.1 only, so while the map is valid every K28.5 in its slot,
+at either running disparity and in sync or not, is marked. The map is
+cleared on a marked K28.5 when another was marked in the four words before
+it, and on a /S/ in port 0's slot within four words after a marked K28.5. Another port's idles put a K28.5 into the slot every second
+word and its configuration sets every fourth, and its /S/ follows an idle's
+K28.5 by two words, so they clear the map on their second K28.5 or on the
+/S/ after the first. Marks are not taken in the three words after a move of
+the boundary, and the marks of the last four words are dropped when the map
+is set at a new slot. A single K28.5 in port 0's slot clears nothing. One bit error can make a K28.5 from a data group of port 0
+(D3.2, D11.2 and D19.2 at positive disparity, D12.5, D20.5 and D28.5 at
+negative), and that error then reaches port 0 alone, inside its frame.
+Port 0's own /S/ comes at least 13 words after its last data group, after
+an idle of K28.1. A K28.5 can't be made from a K28.1 by a single bit error.
 
 The map is also cleared when two or more slots see code-group errors close
 together. A slot in sync that receives a code error or a disparity error
@@ -222,9 +238,7 @@ word. The groups of that word still reach the ports as mapped. Single
 errors in two slots therefore clear the map when they arrive at most three
 words apart, and errors in one slot alone never do. A burst of bit errors
 that runs from one slot's code group into the next gives errors in two
-slots and clears the map too. So can a single bit error that turns a data
-group of port 0 into a valid K28.5 (D3.2, D11.2 and D19.2 at positive
-disparity, D12.5, D20.5 and D28.5 at negative), by the rule above.
+slots and clears the map too.
 
 A clear costs every port of the lane its frames until the map is set again
 at port 0's next idle gap. That is at most one frame of 1,522 bytes and its
@@ -243,13 +257,27 @@ machine with the commas already seen at its position of the new boundary
 counted, at most two, so the slot whose commas moved the boundary acquires
 sync on its next comma, and a gap that straddles the move is not lost. A port therefore needs four commas of one idle gap to find
 the boundary and sync, and a 12-byte gap holds five. The state moves with its slot to the port that
-the slot map gives. A slot's running disparity is seeded by the comma on
-which it acquires synchronization, and again after every loss and regain
-(reference document on the USB 3.0 physical layer, section 6.3.2, rules 2
-and 3). It then updates once a cycle from each received code group.
+the slot map gives.
 
-The state machine departs from figure 36-9 in one place. A slot in sync
-that sees a comma in an odd code group position leaves sync at once and
+A slot's running disparity is unknown after a reset, after every move of
+the boundary and whenever the slot map is set to a new slot (from cleared,
+or to another slot for port 0). After a new map it is unknown from the
+second word after the K28.1 that sets the map, and the word between is
+still checked against the disparity held before. A map that is set again
+on the same slot, as every idle gap of port 0 does, leaves it known. While it is unknown, a
+code group that is valid at either running disparity is taken without a
+disparity error, and the first code group that is valid at only one of
+them, or a comma, seeds it (reference document on the USB 3.0 physical
+layer, section 6.3.2, rules 2 and 3). It then updates once a cycle from
+each received code group. Groups whose code is the same at both
+disparities can't show a disparity error, so only the seeding group goes
+unchecked. A new slot map also makes the code group parity of every slot
+unknown, from the same word. The slot's next comma then sets the parity in
+whichever position it comes, and the slot stays in sync.
+
+The state machine departs from figure 36-9 in two places. One is the
+parity after a new slot map (above). The other: a slot in sync whose parity
+is known and that sees a comma in an odd code group position leaves sync at once and
 starts acquisition from that comma, as from the first comma after a loss
 of sync, where Clause 36 counts it as one bad group of four. Inside a
 frame such a comma ends the frame with an error either way, and after a
@@ -432,23 +460,28 @@ suffice. While every slot stays in sync at the old boundary, the aligner
 doesn't move, and the ports show false carriers and deliver no frame.
 
 After a slip by whole code groups, the boundary stays and each slot
-carries another port's code groups. The slot map is cleared by the first
-K28.5 in port 0's old slot and set again by the second K28.1 in a row in
-port 0's new slot, so it follows at the first idle gap of port 0 or of the
-port now in port 0's slot. While the map is cleared every port of the lane
-is out of sync. A slot whose new port sends its idles at the other parity
-sees a comma at the wrong parity and acquires sync again from that comma,
-so the commas of one 12-byte gap suffice.
+carries another port's code groups. The slot map is cleared by the second
+K28.5 of an idle gap or of configuration sets in port 0's old slot, or by
+the /S/ that follows the gap's last K28.5, and set again by the second
+K28.1 in a row in port 0's new slot, so it follows at the first idle gap of
+port 0 or of the port now in port 0's slot. While the map is cleared every
+port of the lane is out of sync. A slot whose new port sends its idles at
+the other parity sees a comma at the wrong parity and acquires sync again
+from that comma, so the commas of one 12-byte gap suffice. Once the map is
+set at the new slot, a slot takes the parity of its next comma and stays
+in sync.
 
 A slip by whole code groups also shows in the running disparity. Each slot
 keeps its old port's disparity until the new port's first code group whose
 encoding depends on it, and that group is a disparity error where the two
 ports' disparities differ. The slot follows its new port from then on, so
-it flags once. A slip can change the disparity of any number of slots from
+it flags once. A map set at the new slot makes every slot's disparity
+unknown (see Decode and synchronization), so a slot that has not flagged
+by then never does. A slip can change the disparity of any number of slots from
 none to four, because a slot's new port sends its groups a word earlier or
 later than the old one. A slot whose new port sends its idles at the other
 parity sees a comma at the wrong parity and loses sync, which counts as
-erring too. When two slots err at most three words apart, the map is
+erring too, until the map is set at the new slot. When two slots err at most three words apart, the map is
 cleared (see Alignment and slot map) and set again at the next idle gap of
 port 0 or of the port now in port 0's slot. Inside frames of varied data
 most groups depend on the disparity, so the errors come within a few words
@@ -464,12 +497,7 @@ sync for at least one code group. Each port then ends an open frame with
 and autonegotiation complete, every port of the lane is in sync and
 delivers every frame that starts from then on within 2,000 ``core_clk``
 cycles of the slip, as after a lane restart. The exception is a slip while
-every slot stays in sync at the old boundary (above). Another is a slip
-after which two ports whose slots kept the old disparity send long runs of
-groups whose code doesn't depend on it. Their first errors, at the latest
-their /T/, can fall within three words of each other after the map was set
-at the new slot. The map is then cleared again and waits for port 0's next
-idle gap, so the lane resumes within about 3,100 cycles. At 10 and 100 Mb/s
+every slot stays in sync at the old boundary (above). At 10 and 100 Mb/s
 a port that lost sync inside a frame waits for its next idle gap, ten or a
 hundred times later. For a slip while the lane is stopped, the bound counts
 from the restart. The other lanes are not disturbed, and the transmit side
@@ -515,7 +543,11 @@ because the lane clock keeps running.
 
 Release 1.3 and earlier did not clear the map on disparity errors, so every
 slip by whole code groups could deliver frames of another port until the
-next idle gap of port 0 or of the port in its slot.
+next idle gap of port 0 or of the port in its slot. Release 1.3.1 cleared
+the map on a single K28.5 in port 0's slot and kept each slot's disparity
+and parity when the map was set at a new slot, so the late errors of a slip
+could clear a map that was already right, and the lane then resumed after
+about 3,100 cycles.
 
 Release 1.0 moved the boundary only while no slot was in sync, set the slot
 map from slots out of sync, and never cleared it on K28.5. Its slots lost
@@ -551,10 +583,22 @@ start on an even code group.
 
 A frame whose first byte is sampled while autonegotiation sends
 configuration sets is dropped. A frame already running when
-configuration sets begin is finished first. A frame whose first byte
-arrives before the previous frame's /T/, /R/ and one whole idle have been
-sent (a gap of three bytes or less at 1000 Mb/s) is dropped as well,
-because the latency is fixed and the frame can't be delayed. A dropped frame
+configuration sets begin is finished first. When autonegotiation stops
+sending them, the configuration set in progress is completed, and a frame
+is sent only when its first byte arrives after that set and the first code
+group of an idle. A frame is dropped as well when
+its first byte arrives before the previous frame's /T/, the one or two /R/
+that end it, and the first code group of an idle (K28.5, or K28.1 on port
+0) have been sent, because the latency
+is fixed and the frame can't be delayed. At 1000 Mb/s that is a gap of two
+bytes or less after a /T/ in an even position, and of three bytes or less
+after a /T/ in an odd position. After a gap of three bytes at the even
+alignment the frame starts in an odd position and loses its first byte as
+above, and the line carries /T/ /R/ K28.5 D16.2 (or D5.6) /S/, with
+K28.1 on port 0, which a
+Clause 36 receiver takes as the end of one frame, an idle and the start of
+the next. At 10 and 100 Mb/s every gap lasts at least 10 cycles and no
+frame is dropped for it. A dropped frame
 is not counted, except in ``tx_octets``, which counts every byte accepted
 with ``gmii_tx_en``, the first byte of an odd start included.
 ``gmii_tx_er`` outside a frame is ignored.

@@ -469,6 +469,207 @@ The rule meets the design's mode changes as follows:
   only its functional input, so the chains and their lengths stay. Nothing in
   the fix depends on ``test_mode``.
 
+Faults fixed in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 folds release 1.3.1 into the sources and fixes the faults below
+at their cause, with the whole design laid out again at release 1.3's
+outlines and pins. Each fault was first shown by a run that fails on release
+1.3.1's sources (``runs/release_1_4.rst``).
+
+*Transmit gap (F1).* The transmitter sends a frame only after the previous
+frame's /T/, its one or two /R/ and the K28.5 of an idle. After a /T/ in an
+even position the line carries /T/ and /R/, then the K28.5, so a first byte
+three bytes after the frame's end falls in the odd position that completes
+the idle, and is sent as an odd start. After a /T/ in an odd position two
+/R/ follow, and the same first byte falls on the K28.5 and is dropped. The
+specification gave one bound of three bytes for both alignments and the
+model followed it. The RTL is kept and the specification changed, because
+the line /T/ /R/ K28.5 D16.2 /S/ ends one frame and starts the next for a
+Clause 36 receiver, and dropping the frame would lose it for nothing. The
+bound is now two bytes after a /T/ in an even position and three after one
+in an odd position. At 10 and 100 Mb/s every byte lasts 10 or 100 cycles,
+so no frame is dropped for its gap. The model drops a frame by the parity
+of the previous /T/ and the gap, and the ``errors`` run sends gaps of 0 to
+4 bytes at both alignments and at the lower speeds.
+
+*QSGMII receive stamp after a new slot map (F2).* In QSGMII format each
+port's write side pushes the ``tod`` of every /S/ that it writes in sync into
+a small queue, and the read side pops one stamp for each /S/ that it reads.
+The reader popped for every K27.7 entry, also one written out of sync. While
+the map is cleared every port's buffer takes the groups of its old slot
+marked out of sync, so a frame that another port starts in that time leaves
+an out-of-sync /S/ in this port's buffer. When this port's own first frame
+after the new map has already pushed its stamp, the reader's pop for the
+foreign /S/ takes it, and the frame's own pop finds the queue empty and
+delivers the queue's stale head, 0 after a reset. The reader keeps the fill
+near its low mark, so it reads an entry 15 to 16 cycles after it was
+written, and the own /S/ must come within about 12 words of the foreign
+one. The map is set 10 to 15 words after port 0's /T/, which gives the
+window of 11 to 17 words. The reader now pops only for a /S/ entry written
+in sync, which are exactly the entries for which the writer pushes. In
+QUSGMII format the stamp comes from the frame's header, and the queue's
+head is not used.
+
+*Disparity after a new slot map (W2).* After a slip by whole code groups
+each slot keeps its old port's running disparity until the new port's first
+group whose code depends on it. Where ports send long runs of groups that
+don't depend on it, that group can be their /T/, a thousand words after port
+0's idle gap has set the map at the new slot. Two such slots then err within
+three words and clear a map that is already right, and the lane waits for
+port 0's next gap, up to about 3,100 cycles. Each slot's decoder now also
+forgets its disparity when the map is set at a new slot (from cleared, or
+moved), and takes it again from its next group that is valid at only one
+disparity, or a comma. The same seeding now follows a reset and a boundary
+move, where release 1.3.1 waited for a comma. The slot map sets a
+registered pulse with the map, so that the decoders' check does not wait on
+the marker's compare. The first group re-seeded is that of the second word
+after the K28.1 that sets the map. The word between is still checked
+against the old disparity, and errors in two slots there clear the map,
+which is then set again by port 0's next K28.1 once no slot errs, in the
+same gap, or at port 0's next gap.
+
+A slot also keeps its old port's code group parity across the new map, and
+the new port's first idle after a long frame can then bring its comma at
+the wrong parity. The slot leaves sync on it, which counts as erring, and
+two such slots within three words clear the right map again. The same
+pulse therefore makes each slot's parity unknown until its next comma,
+which then sets the parity in whichever position it comes without a loss
+of sync. A slot whose parity is known still leaves sync on a comma at the
+wrong parity, so the slip rule of release 1.3.1 is unchanged. A map set again on the same
+slot, which each idle gap of port 0 does, changes nothing. No other group
+goes unchecked, because a group whose code is the same at both disparities
+can't show a disparity error. The erring rule of release 1.3.1 is unchanged,
+and a slip's errors before the new map still clear the wrong one.
+
+*One K28.5 in port 0's slot (W6).* Release 1.1 cleared the map on any K28.5
+in port 0's slot, since port 0 sends K28.1 only. One bit error turns six
+data groups of port 0 into a valid K28.5, which then cut every open frame of
+the lane. The map is now cleared on the second of two K28.5 in port 0's
+slot within four words, or on a /S/ there within four words after one. A
+K28.5 is marked by its bits, at either disparity and in sync or not,
+because after a slip the first K28.5 in the slot can be a disparity error
+or come at the wrong parity and take the slot out of sync, and the /S/ rule
+covers the gap whose last K28.5 is the only one after the slip. Only the
+K28.5 pattern is marked. A mark on any comma other than K28.1 would let one
+bit error in port 0's K28.1 (bits g, h or j) two or four words before its
+/S/ clear the map. Another
+port's idles give a K28.5 every second word, its configuration sets one
+every fourth, and its /S/ follows an idle's K28.5 by two words, so a slip
+that moves them into port 0's slot still clears the map, at most four words
+later than release 1.3.1. Port 0's own /S/ follows an idle of K28.1 and
+comes at least 13 words after its last data group, so one bit error in its
+frame clears nothing. A history of four bits holds the words of the last
+four that marked a K28.5. It is emptied by a boundary move and when the map
+is set at a new slot, whose marks then belong to another slot, and takes no
+mark while the map is cleared or in the three words after a move.
+
+*Boundary moves with a slot out of sync (S1, S4).* The slip rule of release
+1.1 moves the boundary on the sixth counted fire at one offset while some
+slots are in sync and others are not. A run that restarts a lane while one
+port is inside a long frame keeps that port's slot out of sync on a good
+boundary until the frame ends, and moved the boundary on every lane: pairs
+of repeated bytes on two neighbouring ports (390 pairs of bytes, such as
+0x60 and 0x08) and bytes replicated at 10 and 100 Mb/s form a comma at one
+position every second word, so every other one counts as spaced. A slot out
+of sync on a good boundary decodes valid groups, while after a slip by 1
+to 9 bits a slot out of sync decodes groups at a wrong boundary, most of
+which are in neither column. A fire now counts only after a code error in a
+slot out of sync since the last fire that counted, which one register in
+the aligner holds. A port whose slot is out of sync and that also receives
+code errors on a good boundary can still let neighbours' false commas move
+it, where such code errors keep coming, one between each two counted fires.
+The register is cleared by the align reset and by every move. A lane stop,
+an autonegotiation restart (whose configuration sets put a comma at the
+boundary every fourth word), both formats and every speed leave the rule as
+it was, and the register is in the scan chains like the aligner's others.
+
+The fixes meet the design's mode changes as follows. F1 changes no RTL.
+
+.. list-table:: Release 1.4's receive fixes under mode changes
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Change
+     - Stamp pop (F2)
+     - Re-seed at a new map (W2)
+     - K28.5 marks in port 0's slot (W6)
+   * - Map cleared
+     - Entries written while the map is cleared are out of sync and neither
+       push nor pop.
+     - No pulse. Errors after a clear are seen as before.
+     - No mark is taken while the map is cleared, so the marks run out
+       within four words.
+   * - Map set
+     - The group that ``remap`` marks out of sync neither pushes nor pops.
+     - A pulse only for a set from cleared or to a new slot. A set that
+       errors in two slots block gives none.
+     - The marks are dropped at a set to a new slot.
+   * - Boundary move
+     - As for a clear.
+     - The move clears the map and the pulse and resets the decoders as
+       before. Seeding then also takes a group valid at one disparity.
+     - The move drops the marks, and ``settle`` keeps new ones out for
+       three words.
+   * - Lane stop and restart
+     - The queue is flushed while the lane is flagged stopped, as before.
+     - The datapath reset clears every decoder's disparity and every slot's
+       parity flag. A pulse held over a stop acts under that reset.
+     - The datapath reset clears the decoders' K28.5 flags, and the slots
+       are out of sync for several words after the restart, during which
+       the marks run out.
+   * - Autonegotiation restart
+     - Configuration sets hold no /S/. A start that the reader rejects is in
+       sync and still pushes and pops once.
+     - Port 0's configuration sets carry K28.1, so a set during
+       autonegotiation pulses as with idles. Their commas set the parity.
+     - Port 0 sends K28.1 only. Another port's configuration sets in port
+       0's slot give a K28.5 every fourth word, within the marks.
+   * - 10 and 100 Mb/s
+     - The /S/ is written once, and popped once.
+     - A repeated byte whose code doesn't depend on the disparity keeps the
+       slot unseeded until the port's next group that does.
+     - Ordered sets run on code groups, so their spacing holds at every
+       speed.
+   * - QUSGMII stamp header
+     - The stamp comes from the header. The queue runs as in QSGMII and its
+       head is unused.
+     - Stamp bytes are data groups like any other.
+     - No effect.
+   * - ``test_mode`` and ``scan_en``
+     - No register or gate is added, and the queue's clock gate keeps its
+       test enable.
+     - One register in the slot map and one in each slot's synchronization
+       machine, on the lane clock, in the scan chains. No clock gate.
+     - Four mark registers in the slot map and two K28.5 registers in each
+       decoder, on the lane clock, in the scan chains. No clock gate.
+
+Synthesis of the changed modules alone, against release 1.3.1's, gives the
+cost of the fixes in each partition. The partition's total moves by some tens
+of cells from any change, so the modules are compared on their own.
+
+.. list-table:: Cost of release 1.4's fixes, one partition
+   :header-rows: 1
+
+   * - Fix
+     - Registers
+     - Cells
+   * - Stamp pop (F2), ``pcs_rx_read``
+     - none
+     - about 1 a port (the pop takes the start's sync bit)
+   * - Re-seed at a new map (W2), ``pcs_rx_slot_map``, ``pcs_rx_decode``, ``pcs_rx_sync``
+     - 1 pulse, 4 parity flags
+     - about 40 (seeding terms in each decoder, the parity flag's logic in each synchronization machine)
+   * - K28.5 marks (W6), ``pcs_rx_decode``, ``pcs_rx_slot_map``
+     - 8 K28.5 flags (2 a decoder), 4 marks
+     - about 10 (the K28.5 compare in each decoder; the map's clear logic stays at its size)
+   * - Slip rule (S1, S4), ``pcs_rx_align``, ``pcs_lane_rx``
+     - 1
+     - about 6
+   * - Modules together: decoders 4 x 170 to 179 cells (29 to 31 registers), synchronization machines 4 x 66 to 74 (8 to 9), slot map 255 to 257 (55 to 60), aligner 1,848 to 1,841 (345 to 346)
+     - 18
+     - about 60
+
 Transmit path
 -------------
 
