@@ -190,8 +190,8 @@ in two cases:
 - while some slots are in sync and others are not, after a slip (see
   Line slip). A fire counts toward a slip when its comma did not also come
   at that position in the word before, and only when a slot that is out of
-  sync has received a code error (a code group in neither column) since the
-  last fire that counted. Counted fires at one offset (the
+  sync has received a code error or a disparity error since the last fire
+  that counted. Counted fires at one offset (the
   bit position within the code group, in any slot) add up while no comma
   comes at the current boundary, and the next such fire after five counted
   ones moves the boundary. A fire is counted one word after it occurs, so

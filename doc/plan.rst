@@ -574,11 +574,14 @@ of repeated bytes on two neighbouring ports (390 pairs of bytes, such as
 position every second word, so every other one counts as spaced. A slot out
 of sync on a good boundary decodes valid groups, while after a slip by 1
 to 9 bits a slot out of sync decodes groups at a wrong boundary, most of
-which are in neither column. A fire now counts only after a code error in a
-slot out of sync since the last fire that counted, which one register in
-the aligner holds. A port whose slot is out of sync and that also receives
-code errors on a good boundary can still let neighbours' false commas move
-it, where such code errors keep coming, one between each two counted fires.
+which are in neither column or in the other one. A fire now counts only
+after a code or disparity error in a slot out of sync since the last fire
+that counted, which one register in the aligner holds. Code errors alone
+were tried first, and a slip of 36 bits while every port sent idles then
+left the lane without sync, because its slots had lost sync on disparity
+errors. A port whose slot is out of sync and that also receives errors on a
+good boundary can still let neighbours' false commas move it, where such
+errors keep coming, one between each two counted fires.
 The register is cleared by the align reset and by every move. A lane stop,
 an autonegotiation restart (whose configuration sets put a comma at the
 boundary every fourth word), both formats and every speed leave the rule as
