@@ -13,7 +13,7 @@ cd "$root"
 echo "lane_core: building in $build"
 verilator --binary --timing -j 4 --top-module tb_lane_core -Mdir "$build/obj" \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
-  rtl/pcs_pkg.sv rtl/pcs_sync_cell.sv rtl/pcs_buffer_ram.sv \
+  rtl/pcs_pkg.sv rtl/pcs_sync_cell.sv rtl/pcs_clock_gate.sv rtl/pcs_buffer_ram.sv \
   rtl/pcs_stop_detect.sv rtl/pcs_rx_stamp.sv rtl/pcs_rx_read.sv rtl/pcs_rx_stats.sv \
   rtl/pcs_lane_rxcore.sv rtl/pcs_an.sv rtl/pcs_lane_csr.sv \
   "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
