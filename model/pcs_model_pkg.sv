@@ -247,11 +247,12 @@ package pcs_model_pkg;
     return $sformatf("%s%0d.%0d", entry.k ? "K" : "D", entry.value[4:0], entry.value[7:5]);
   endfunction
 
-  // A frame from the switch that rises gap_cycles after the previous frame's last byte is dropped
-  // when it rises three cycles or less after it. Cycles count at the line rate, so the rule acts
-  // at 1000 Mb/s only.
+  // A frame from the switch is sent when its first byte comes after the previous frame's /T/, its
+  // one or two /R/ and the K28.5 of an idle, so gap_cycles after the /T/ must be three or more after
+  // a /T/ in an even position and four or more after one in an odd position. Cycles count at the
+  // line rate, so the rule acts at 1000 Mb/s only.
   function automatic bit short_gap_drop(int gap_cycles, bit odd_end);
-    return gap_cycles >= 1 && gap_cycles <= 3;
+    return gap_cycles >= 1 && gap_cycles < (odd_end ? 4 : 3);
   endfunction
 
   // Clause 36 transmit of one port, one code group a cycle
@@ -344,8 +345,10 @@ package pcs_model_pkg;
       bit stamp_byte;
       bit sent_enable = enable;
 
-      // A frame that rises three groups or less after the previous one ends is dropped whole
-      if (rise && drop_short && had_frame && short_gap_drop(low_run, 0)) dropping = 1;
+      // A frame that rises before the K28.5 after the previous frame's /T/ and /R/ is dropped whole
+      if (rise && drop_short && had_frame &&
+          (state == TX_END_FIRST || state == TX_END_SECOND || (state == TX_IDLE && last_k && last_value == K23_7)))
+        dropping = 1;
       if (!enable) dropping = 0;
       if (dropping) sent_enable = 0;
       if (enable) low_run = 0;
@@ -920,6 +923,8 @@ package pcs_model_pkg;
     frame run;
     bit joining;
     int idle_bytes;
+    int even_phase;
+    longint end_cycle;
 
     function new(int port_index, counter_model model);
       port = port_index;
@@ -938,6 +943,8 @@ package pcs_model_pkg;
       replication = 1;
       joining = 0;
       idle_bytes = 1000;
+      even_phase = -1;
+      end_cycle = 0;
     endfunction
 
     function bit busy();
@@ -987,7 +994,8 @@ package pcs_model_pkg;
               // autonegotiation sends configuration sets. A frame that follows with no gap at all
               // only extends the run of tx_en.
               if (!joining) begin
-                active_dropped = short_gap_drop(idle_bytes * replication, 0) || drop_all;
+                bit odd_end = even_phase >= 0 && int'(end_cycle % 2) != even_phase;
+                active_dropped = short_gap_drop(idle_bytes * replication, odd_end) || drop_all;
                 if (active_dropped) frames_dropped++;
                 else frames_sent++;
               end
@@ -1026,6 +1034,8 @@ package pcs_model_pkg;
           active = null;
         end
       end else begin
+        // The /T/ takes the place of the first byte after a frame
+        if (idle_bytes == 0) end_cycle = cycle;
         if (idle_bytes < 1000) idle_bytes++;
         enable = 0;
         error = junk ? r[3:0] == 0 : 0;

@@ -574,6 +574,7 @@ module pcs_bank_tb;
       if (rx_ce_check[p] && port_speed[p] == 2 && gmii_rx_ce[p] !== 1'b1)
         fail($sformatf("port %0d gmii_rx_ce low at 1000 Mb/s in cycle %0d", p, cycle));
 
+      sources[p].even_phase = transmit_checks[p].even_phase;
       sources[p].drive(ce, cycle, enable, error, value);
       txd[8 * p +: 8] = value;
       tx_en[p] = enable;
@@ -2432,7 +2433,7 @@ module pcs_bank_tb;
       fail($sformatf("port 10 shows %0d false carriers for one injected", receive_checks[10].false_carriers));
 
     // Frames after short gaps: a /S/ right after /T/ /R/ is a false carrier, and the transmitter
-    // drops a frame that starts three bytes or less after the previous one
+    // drops a frame that starts before the K28.5 that follows the previous frame's /T/ and /R/
     $display("errors: short gaps on port 13 at cycle %0d", cycle);
     send_receive(make_runt(13, 2));
     send_receive(make_runt(13, 4));
@@ -2844,7 +2845,7 @@ module pcs_bank_tb;
   endtask
 
   // Line slip record, one entry a slip
-  localparam int SLIP_LIMIT = 220;
+  localparam int SLIP_LIMIT = 280;
   localparam int SLIP_ROUNDS = 15;
   localparam int GROUP_SLIPS = 25;
   localparam int ROUND_BUSY = 0;
@@ -2972,8 +2973,9 @@ module pcs_bank_tb;
     return both[start +: 10];
   endfunction
 
-  // Synchronization of one slot as in Clause 36 figure 36-9, except that a slot in sync leaves it
-  // on a comma at an odd position
+  // Synchronization of one slot as in Clause 36 figure 36-9, except that a slot in sync whose parity
+  // is known leaves it on a comma at an odd position. After a new slot map the slot takes the parity
+  // of its next comma wherever it comes.
   localparam int LOSS_OF_SYNC = 0;
   localparam int COMMA_DETECT_1 = 1;
   localparam int ACQUIRE_SYNC_1 = 2;
@@ -2993,14 +2995,20 @@ module pcs_bank_tb;
     bit rx_even;
     int good;
     logic rd;
+    bit rd_known;
+    bit parity_unknown;
     bit left;
+    bit valid;
 
     function new(logic disparity, bit last_even);
       state = SYNC_ACQUIRED_1;
       rx_even = last_even;
       good = 0;
       rd = disparity;
+      rd_known = 1;
+      parity_unknown = 0;
       left = 0;
+      valid = 1;
     endfunction
 
     function bit in_sync();
@@ -3013,14 +3021,22 @@ module pcs_bank_tb;
       return state > SYNC_ACQUIRED_1 || left;
     endfunction
 
-    // Take one group; the result is the error seen while in sync
-    function int step(logic [9:0] group);
-      int result = classify(group, rd);
+    // Take one group; the result is the error seen while in sync. The pulse of a new slot map
+    // leaves the disparity unknown until a group valid at one disparity only or a comma, and the
+    // parity unknown until the next comma, from the group that it comes with.
+    function int step(logic [9:0] group, bit reseed = 0);
+      decoded_t entry = decode_table[group];
+      bit checked = rd_known && !reseed;
+      bit one_column = entry.valid_minus != entry.valid_plus;
+      int result = checked ? classify(group, rd) : (entry.valid_minus || entry.valid_plus ? GROUP_GOOD : GROUP_CODE_ERROR);
       bit comma = is_comma(group);
-      bit data = result == GROUP_GOOD && !decode_table[group].k;
-      bit bad = result != GROUP_GOOD || (comma && rx_even);
       bit synced = in_sync();
+      bit parity_open = synced && (parity_unknown || reseed);
+      bit wrong_parity = comma && rx_even && !parity_open;
+      bit data = result == GROUP_GOOD && !decode_table[group].k;
+      bit bad = result != GROUP_GOOD || wrong_parity;
       int next;
+      valid = result == GROUP_GOOD;
       case (state)
         LOSS_OF_SYNC: next = comma ? COMMA_DETECT_1 : LOSS_OF_SYNC;
         COMMA_DETECT_1: next = data ? ACQUIRE_SYNC_1 : LOSS_OF_SYNC;
@@ -3037,15 +3053,22 @@ module pcs_bank_tb;
         default: next = bad ? LOSS_OF_SYNC : (good == 3 ? SYNC_ACQUIRED_3 : SYNC_ACQUIRED_4A);
       endcase
 
-      // A comma at an odd position in sync starts acquisition from that comma
-      if (synced && comma && rx_even) begin
+      // A comma at the wrong parity in sync starts acquisition from that comma
+      if (synced && wrong_parity) begin
         next = COMMA_DETECT_1;
         result = GROUP_GOOD;
       end
       rx_even = (next == COMMA_DETECT_1 || next == COMMA_DETECT_2 || next == COMMA_DETECT_3) ? 1'b1 : !rx_even;
+      if (parity_open && comma) rx_even = 1'b1;
+      if (comma) parity_unknown = 0;
+      else if (reseed) parity_unknown = 1;
       if (next == SYNC_ACQUIRED_2 || next == SYNC_ACQUIRED_3 || next == SYNC_ACQUIRED_4) good = 0;
       else if (next == SYNC_ACQUIRED_2A || next == SYNC_ACQUIRED_3A || next == SYNC_ACQUIRED_4A) good++;
-      rd = group_rd(group, rd);
+
+      // Groups valid at one disparity only set it from their own sub-blocks
+      rd = group_rd(group, rd_known || !one_column ? rd : entry.valid_plus);
+      if (comma || one_column) rd_known = 1;
+      else if (reseed) rd_known = 0;
       state = next;
       left = synced && !in_sync();
       return synced ? result : GROUP_GOOD;
@@ -3062,15 +3085,23 @@ module pcs_bank_tb;
   // parity of its old port's last group before the slip. Words count from the first slipped word. A
   // slot errs from its bad group through the next three, or on the group on which it leaves sync,
   // and the map is cleared for the word after the one in which two slots err. That word is the
-  // clear word here, and a /T/ there or later is cut.
+  // clear word here, and a /T/ there or later is cut. The map is also cleared for the word after a
+  // K28.5 or a /S/ in port 0's slot that follows a K28.5 there by at most four words.
   localparam int NO_WORD = 1 << 30;
   localparam int REPLAY_WORDS = 400;
   int slip_error_word [SLIP_LIMIT][4];
   int slip_error_kind [SLIP_LIMIT][4];
   int slip_lost_word [SLIP_LIMIT][4];
   int slip_clear_word [SLIP_LIMIT];
+  int slip_stray_word [SLIP_LIMIT];
   slot_decoder slip_slots [SLIP_LIMIT][4];
   longint slip_slot_begin [SLIP_LIMIT][4];
+  bit slip_map_valid [SLIP_LIMIT];
+  int slip_map_slot [SLIP_LIMIT];
+  int slip_marker_slot [SLIP_LIMIT];
+  int slip_set_word [SLIP_LIMIT];
+  longint slip_reseed_word [SLIP_LIMIT];
+  logic [3:0] slip_marks [SLIP_LIMIT];
   longint slip_replay_next [SLIP_LIMIT];
   longint slip_replay_last [SLIP_LIMIT];
 
@@ -3078,8 +3109,15 @@ module pcs_bank_tb;
     int n = slip_lane[s];
     int from = slip_shift_from[s];
     slip_clear_word[s] = NO_WORD;
+    slip_stray_word[s] = NO_WORD;
     slip_replay_next[s] = slip_word[s] - 1;
     slip_replay_last[s] = slip_word[s] + REPLAY_WORDS - 1;
+    slip_map_valid[s] = 1;
+    slip_map_slot[s] = from / 10;
+    slip_marker_slot[s] = from / 10;
+    slip_set_word[s] = NO_WORD;
+    slip_reseed_word[s] = -1;
+    slip_marks[s] = 4'h0;
     for (int k = 0; k < 4; k++) begin
       int start = from % 10 + 10 * k;
       int old_port = port_at(start, from);
@@ -3093,6 +3131,10 @@ module pcs_bank_tb;
     end
   endfunction
 
+  function automatic bit k28_5_bits(logic [9:0] group);
+    return group == encode(K28_5, 1, 1'b0).code || group == encode(K28_5, 1, 1'b1).code;
+  endfunction
+
   // Carry the replay on to the newest word whose groups are all at the pins, and no further than the
   // end of the slip's resumption
   function automatic void replay_slots(int s);
@@ -3102,28 +3144,68 @@ module pcs_bank_tb;
     if (!slip_replayed[s]) return;
     for (longint j = slip_replay_next[s]; j <= newest && j <= slip_replay_last[s]; j++) begin
       int erring = 0;
-      for (int k = 0; k < 4; k++) if (j >= slip_slot_begin[s][k] && slip_slots[s][k].erring()) erring++;
-      if (erring >= 2 && slip_clear_word[s] == NO_WORD) slip_clear_word[s] = int'(j - slip_word[s]);
+      int marker = -1;
+      bit mark = 0;
+      bit start = 0;
+      bit was_valid = slip_map_valid[s];
+      bit reseed = j == slip_reseed_word[s];
       for (int k = 0; k < 4; k++) begin
         bit synced;
         int result;
+        logic [9:0] group = pin_group(n, j, offset + 10 * k);
         if (j < slip_slot_begin[s][k]) continue;
         synced = slip_slots[s][k].in_sync();
-        result = slip_slots[s][k].step(pin_group(n, j, offset + 10 * k));
+        result = slip_slots[s][k].step(group, reseed);
         if (result != GROUP_GOOD && slip_error_word[s][k] == NO_WORD) begin
           slip_error_word[s][k] = int'(j - slip_word[s]);
           slip_error_kind[s][k] = result;
         end
         if (synced && !slip_slots[s][k].in_sync() && slip_lost_word[s][k] == NO_WORD) slip_lost_word[s][k] = int'(j - slip_word[s]);
+        if (slip_slots[s][k].erring()) erring++;
+
+        // A K28.1 in sync marks a slot for the map
+        if (slip_slots[s][k].in_sync() && is_special(group, K28_1) && marker < 0) marker = k;
+
+        // Port 0's slot: K28.5 by its bits alone, and a /S/ that decodes
+        if (k == slip_map_slot[s]) begin
+          mark = was_valid && k28_5_bits(group);
+          start = was_valid && slip_slots[s][k].valid && decode_table[group].k && decode_table[group].value == K27_7;
+        end
+      end
+
+      // A second K28.5, or a /S/, within four words of a K28.5 clears the map
+      if ((mark || start) && slip_marks[s] != 0) begin
+        slip_map_valid[s] = 0;
+        if (slip_stray_word[s] == NO_WORD) slip_stray_word[s] = int'(j + 1 - slip_word[s]);
+      end
+      slip_marks[s] = {slip_marks[s][2:0], mark};
+
+      // Two K28.1 in a row in one slot set the map in a word in which at most one slot errs. A new
+      // slot drops the marks and leaves every slot's disparity and parity unknown from the second
+      // word after.
+      if (marker >= 0 && erring < 2 && marker == slip_marker_slot[s]) begin
+        if (!(was_valid && slip_map_slot[s] == marker)) begin
+          slip_reseed_word[s] = j + 2;
+          slip_marks[s] = 4'h0;
+          if (slip_set_word[s] == NO_WORD) slip_set_word[s] = int'(j - slip_word[s]);
+        end
+        slip_map_valid[s] = 1;
+        slip_map_slot[s] = marker;
+      end
+      if (marker >= 0) slip_marker_slot[s] = marker;
+      if (erring >= 2) begin
+        slip_map_valid[s] = 0;
+        if (slip_clear_word[s] == NO_WORD) slip_clear_word[s] = int'(j + 1 - slip_word[s]);
       end
       slip_replay_next[s] = j + 1;
     end
   endfunction
 
-  // Word after slip s in which its disparity errors clear the map, or NO_WORD
+  // Word after slip s from which its disparity errors or the K28.5 in port 0's slot clear the map, or NO_WORD
   function automatic int clear_word(int s);
     replay_slots(s);
-    return slip_replayed[s] ? slip_clear_word[s] : NO_WORD;
+    if (!slip_replayed[s]) return NO_WORD;
+    return slip_clear_word[s] < slip_stray_word[s] ? slip_clear_word[s] : slip_stray_word[s];
   endfunction
 
   // First /T/ that the old slot of port q decodes after slip s, in words after the slip
@@ -3284,10 +3366,10 @@ module pcs_bank_tb;
   endfunction
 
   // A frame without rx_er at its end is allowed after a slip by whole code groups only where its /T/
-  // came before the word in which the slip's disparity errors clear the slot map
+  // came before the word from which the slip's errors or the K28.5 in port 0's slot clear the slot map
   function automatic void cleared_before_end(received_frame r, int s, int ending, int clear);
     if (r.failed || clear == NO_WORD || ending < clear) return;
-    fail($sformatf("port %0d frame from cycle %0d (%0d bytes) ends without rx_er at word %0d after %s, whose disparity errors (%s) clear the slot map at word %0d",
+    fail($sformatf("port %0d frame from cycle %0d (%0d bytes) ends without rx_er at word %0d after %s, whose errors (%s) or K28.5 in port 0's slot clear the slot map at word %0d",
                    r.port, r.start_cycle, r.bytes.size(), ending, slip_name(s), error_text(s), clear));
   endfunction
 
@@ -3575,13 +3657,13 @@ module pcs_bank_tb;
           fail($sformatf("lane %0d LANE_RX_STATUS %08h %0d cycles after %s", n, status, cycle - slip_cycle[s], slip_name(s)));
         if (!status[1]) slip_map_cleared[s] = 1;
 
-        // Port 0 has sent no idle since the slip, so a map cleared by the disparity errors is not set again
+        // Port 0 has sent no idle since the slip, so a map cleared after the slip is not set again
         clear = clear_word(s);
         if (clear != NO_WORD && last_request_cycle >= slip_cycle[s] + clear + CLEAR_READ_MARGIN && slip_open[s][0] != null &&
             far_lanes[n].ports[0].current == slip_open[s][0]) begin
           slip_map_checked[s] = 1;
           if (status[1])
-            fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map valid %0d cycles after %s, whose disparity errors (%s) clear it at word %0d",
+            fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map valid %0d cycles after %s, whose errors (%s) or K28.5 in port 0's slot clear it at word %0d",
                            n, status, cycle - slip_cycle[s], slip_name(s), error_text(s), clear));
         end
         if (waiting && cycle <= origin + RESUME_LIMIT && status[1] && status[5:2] == 4'(far_lanes[n].shift % 10) &&
@@ -3624,14 +3706,14 @@ module pcs_bank_tb;
     replay_slots(s);
     if (slip_replay_next[s] - 1 < slip_replay_last[s]) slip_replay_last[s] = slip_replay_next[s] - 1;
 
-    // Where the disparity errors clear the map, every frame still open then ends with rx_er
+    // Where the disparity errors or the K28.5 clear the map, every frame still open then ends with rx_er
     if (clear_word(s) != NO_WORD) begin
       for (int q = 0; q < 4; q++) begin
         int p = 4 * n + q;
         int cuts = receive_checks[p].cut - slip_cut_base[s][q] + slip_cut_frames[s][q];
-        if (slip_open[s][q] != null && end_word(s, q) >= slip_clear_word[s] && cuts == 0)
-          fail($sformatf("port %0d frame %0d, open at %s, did not end with rx_er although the disparity errors (%s) clear the slot map at word %0d",
-                         p, slip_open[s][q].id, slip_name(s), error_text(s), slip_clear_word[s]));
+        if (slip_open[s][q] != null && end_word(s, q) >= clear_word(s) && cuts == 0)
+          fail($sformatf("port %0d frame %0d, open at %s, did not end with rx_er although the slot map is cleared at word %0d (errors %s, K28.5 at %s)",
+                         p, slip_open[s][q].id, slip_name(s), clear_word(s), error_text(s), word_text(slip_stray_word[s])));
       end
     end
 
@@ -3886,9 +3968,8 @@ module pcs_bank_tb;
   // two, each followed by frames of 72 bytes. The other two ports' second frames start after the
   // slip and end before port 0's frame, so that they arrive whole on another port where the map
   // stays. No port but port 0 starts a frame from 8 words before to 25 words after port 0's
-  // frame ends. A frame cut there by the new map would carry little more than its preamble, and
-  // a frame that starts just after the new map can lose its QSGMII stamp, which is an open fault
-  // of the receive stamps.
+  // frame ends, because a frame cut there by the new map would carry little more than its
+  // preamble. The stamp slips cover the frames that start just after the new map.
   task automatic group_slip(int round_number, int n, int bits, int steer);
     int lengths [4] = '{8, 8, 8, 8};
     int s;
@@ -3954,7 +4035,7 @@ module pcs_bank_tb;
     logic [31:0] status;
     while (map_watch[n]) begin
       reg_read_word(lane_address(n, LANE_RX_STATUS), status);
-      if (!status[1]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map cleared by errors in one slot, cycle %0d", n, status, cycle));
+      if (!status[1]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map cleared during single errors, cycle %0d", n, status, cycle));
       wait_cycles(random_range(8, 16));
     end
   endtask
@@ -4006,11 +4087,12 @@ module pcs_bank_tb;
   endtask
 
   // Two errors in different slots, the second one apart words after the first. Port 0 sends a
-  // 150-byte frame and the others 100 bytes, all started together. The map is cleared one word after
+  // 600-byte frame and the others 100 bytes, all started together. Port 0's frame outlasts a status
+  // read that waits behind the other lanes' reads. The map is cleared one word after
   // the second error and stays cleared while port 0 is inside its frame. Every port ends its open
   // frame with rx_er and delivers no frame that starts before port 0's idle gap, then delivers again.
   task automatic error_pair(int n, int first_port, int second_port, int apart);
-    int lengths [4] = '{142, 92, 92, 92};
+    int lengths [4] = '{592, 92, 92, 92};
     frame open [4];
     int cut_before [4];
     frame lost [$];
@@ -4094,12 +4176,12 @@ module pcs_bank_tb;
              lost.size(), failures);
   endtask
 
-  // Single errors on one lane, then two pairs that clear the map
+  // Single errors on one lane, two pairs that clear the map, then a K28.5 from one bit error
   task automatic error_clears(int n);
     single_errors(n);
-    comma_error(n);
     error_pair(n, n, (n + 1) % 4, n);
     error_pair(n, n, (n + 2) % 4, 3 - n);
+    comma_error(n);
   endtask
 
   // Single errors never clear the slot map, two in different slots at most three words apart do
@@ -4138,10 +4220,6 @@ module pcs_bank_tb;
     free_receive_counters(4 * n);
     counters.free(4 * n, RX_SYNC_LOSSES);
     receive_checks[4 * n].carriers_free = 1;
-    map_watch[n] = 1;
-    fork
-      watch_map(n);
-    join_none
     for (int q = 0; q < 4; q++) far_lanes[n].ports[q].hold = 0;
     while (port0.current != open[0] && waited < 200) begin
       wait_cycles(1);
@@ -4151,20 +4229,32 @@ module pcs_bank_tb;
     request = plan_flip(n, 0, 60 - port0.position, GROUP_COMMA);
     while (!request.done && port0.current == open[0]) wait_cycles(1);
     if (!request.done) fail($sformatf("lane %0d: no byte of port %0d's frame %0d turned into a K28.5", n, 4 * n, open[0].id));
-    else $display("line_slip: lane %0d K28.5 in port %0d's slot from byte %0d of frame %0d, slot %0d, cycle %0d", n, 4 * n,
-                  request.position, open[0].id, request.slot, cycle);
+    else begin
+      logic [31:0] status;
+      $display("line_slip: lane %0d K28.5 in port %0d's slot from byte %0d of frame %0d, slot %0d, cycle %0d", n, 4 * n,
+               request.position, open[0].id, request.slot, cycle);
+
+      // Read the map 8 and 40 words after the K28.5, while port 0 is still inside its frame
+      for (int k = 0; k < 2; k++) begin
+        while (far_lanes[n].word_index < request.window + (k ? 40 : 8)) wait_cycles(1);
+        reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+        if (!status[1])
+          fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map cleared by one K28.5 in port %0d's slot, cycle %0d", n, status,
+                         4 * n, cycle));
+      end
+    end
     while (port0.current == open[0]) wait_cycles(1);
     wait_cycles(120);
-    map_watch[n] = 0;
     receive_checks[4 * n].carriers_free = 0;
     for (int q = 1; q < 4; q++)
       if (!open[q].delivered) fail($sformatf("port %0d frame %0d was not delivered whole around the K28.5 in port %0d's slot", 4 * n + q, open[q].id, 4 * n));
 
     // Once a failure is reported, let the frames lost with it go, so that they don't fail every later frame
-    if (failures > failures_before) begin
-      disturb(n);
-      settle(n, $realtime, 0);
-    end
+    if (failures > failures_before)
+      for (int q = 0; q < 4; q++) begin
+        foreach (receive_checks[4 * n + q].expected[i]) receive_checks[4 * n + q].expected[i].droppable = 1;
+        receive_checks[4 * n + q].previous_frame = null;
+      end
   endtask
 
   // Slip by whole code groups while port 0 is inside a 1,522-byte frame and the port whose groups
@@ -4225,15 +4315,19 @@ module pcs_bank_tb;
   // depend on the running disparity, ports 1 and 3 at positive disparity and port 2 at negative, so
   // that the slots of ports 2 and 3 kept the other disparity of their new ports. Port 0 is idle at
   // the slip and starts a 1,522-byte frame shortly before the others end. The map is set at the new
-  // slot soon after the slip, and every port must resume within the slip bound.
-  task automatic stale_disparity_slip(int round_number, int n);
+  // slot soon after the slip, and every port must resume within the slip bound. With late set, port
+  // 3 stays idle and port 0 starts its frame 1,150 words after the slip, after the others' /T/, so
+  // that a late error there would keep the map cleared until port 0's gap after its long frame.
+  task automatic stale_disparity_slip(int round_number, int n, bit late = 0);
     frame long_frames [4];
     int s;
     int waited = 0;
+    int last = late ? 2 : 3;
     bit idle [4] = '{0, 0, 0, 0};
     far_end_port port1 = far_lanes[n].ports[1];
     quiet_lane(n);
-    for (int q = 1; q < 4; q++) begin
+    idle[3] = late;
+    for (int q = 1; q <= last; q++) begin
       long_frames[q] = neutral_frame(4 * n + q, 1292, q != 2);
       send_receive(long_frames[q]);
       repeat (12) send_receive(make_frame(4 * n + q, random_range(64, 200), 12));
@@ -4255,20 +4349,25 @@ module pcs_bank_tb;
       receive_checks[4 * n + q].resume_west = slip_time[s];
     end
     $display("line_slip: lane %0d slips by 10 bits (shift %0d to %0d) at cycle %0d, ports %0d to %0d at byte %0d of frames whose codes keep the disparity",
-             n, slip_shift_from[s], slip_shift_to[s], slip_cycle[s], 4 * n + 1, 4 * n + 3, port1.position);
+             n, slip_shift_from[s], slip_shift_to[s], slip_cycle[s], 4 * n + 1, 4 * n + last, port1.position);
     fork
       begin
         automatic int lane = n;
+        automatic int slip = s;
+        automatic bit wait_words = late;
         automatic frame end_frame = long_frames[1];
-        while (far_lanes[lane].ports[1].current == end_frame && far_lanes[lane].ports[1].position < end_frame.bytes.size() - 40)
-          wait_cycles(1);
+        if (wait_words) while (far_lanes[lane].word_index < slip_word[slip] + 1150) wait_cycles(1);
+        else
+          while (far_lanes[lane].ports[1].current == end_frame && far_lanes[lane].ports[1].position < end_frame.bytes.size() - 40)
+            wait_cycles(1);
         send_receive(make_frame(4 * lane, 1522, 12));
         repeat (12) send_receive(make_frame(4 * lane, random_range(64, 200), 12));
         far_lanes[lane].ports[0].hold = 0;
-        $display("line_slip: lane %0d port %0d starts a 1,522-byte frame at cycle %0d", lane, 4 * lane, cycle);
+        $display("line_slip: lane %0d port %0d starts a 1,522-byte frame at cycle %0d, %0d words after the slip", lane, 4 * lane, cycle,
+                 far_lanes[lane].word_index - slip_word[slip]);
       end
     join_none
-    follow_resumption(s, SLIP_ROUNDS + 1, idle, 0, 4'hF, 3000);
+    follow_resumption(s, SLIP_ROUNDS + 1, idle, 0, late ? 4'h7 : 4'hF, 3000);
   endtask
 
   // Frame whose payload codes don't depend on the running disparity, after one byte that leaves it
@@ -4353,6 +4452,114 @@ module pcs_bank_tb;
     comma_slip(SLIP_ROUNDS + GROUP_SLIPS + 8, n, 10 * (1 + (n + 1) % 3), 1);
   endtask
 
+  // Slip by whole code groups distance words before the /S/ of the port whose groups then reach port
+  // 0's slot, so that the slot takes the last K28.5 of that port's 12-byte idle gap, or none, before
+  // its /S/. Port 0 is inside a 400-byte frame and the other two ports are idle. The slip is chosen so
+  // that the port's groups come at the slot's parity or at the other one. No frame of the port may
+  // arrive whole on another port, and where the slot takes a K28.5 the map must be cleared 8 words
+  // after the /S/.
+  int gap_slips_seen [2][16];
+
+  task automatic gap_slip(int round_number, int n, int distance, bit other_parity);
+    int from = far_lanes[n].shift;
+    int bits = 0;
+    int source;
+    int s;
+    int waited = 0;
+    int commas = 0;
+    int measured;
+    bit parity;
+    bit idle [4] = '{0, 1, 1, 1};
+    frame first;
+    frame second;
+    frame open;
+    longint start_word;
+    longint target;
+    logic [31:0] status;
+    far_end_port sender;
+
+    // Take the first slip that puts the port's groups at the parity asked for
+    for (int b = 10; b <= 30 && bits == 0; b += 10)
+      if (((10 * marker_source(n, b) + (from + b) % 40) >= 40) == other_parity) bits = b;
+    if (bits == 0) bits = 10;
+    source = marker_source(n, bits);
+    parity = (10 * source + (from + bits) % 40) >= 40;
+    sender = far_lanes[n].ports[source];
+    idle[source] = 0;
+
+    // Port 0's long frame and the port's two frames start in one word
+    quiet_lane(n);
+    open = make_frame(4 * n, 392, 12);
+    send_receive(open);
+    first = make_frame(4 * n + source, 100, 12);
+    second = make_frame(4 * n + source, 56, 12);
+    send_receive(first);
+    send_receive(second);
+    repeat (24) send_receive(make_frame(4 * n + source, 64, 12));
+    for (int q = 0; q < 4; q++) far_lanes[n].ports[q].hold = 0;
+    while (sender.current != first && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+
+    // The /S/ of the second frame follows the /T/, one or two /R/ and the idle gap, at an even group
+    start_word = first.start_group + first.bytes.size() + 12 + first.bytes.size() % 2 - 1 + parity;
+    target = start_word - distance;
+    forever begin
+      @(posedge lane_clock[n]);
+      #(0.5);
+      if (far_lanes[n].word_index >= target - 1) break;
+    end
+    s = open_slip(round_number, n, bits, SLIP_RUNNING, ROUND_MIXED);
+    disturb(n);
+    apply_slip(s);
+    settle(n, slip_time[s], RESUME_LIMIT);
+    slip_origin[s] = slip_cycle[s];
+    for (int q = 0; q < 4; q++) begin
+      receive_checks[4 * n + q].resume_from = slip_origin[s];
+      receive_checks[4 * n + q].resume_west = slip_time[s];
+    end
+
+    // Count the K28.5 that port 0's slot takes before the /S/, from the pins
+    while (far_lanes[n].word_index < slip_word[s] + distance + 4) wait_cycles(1);
+    measured = -1;
+    for (longint j = slip_word[s]; j <= slip_word[s] + distance + 2 && measured < 0; j++) begin
+      logic [9:0] group = pin_group(n, j, from);
+      if (decode_table[group].k && decode_table[group].value == K27_7) measured = int'(j - slip_word[s]);
+      else if (k28_5_bits(group)) commas++;
+    end
+    if (measured != distance)
+      fail($sformatf("lane %0d: the /S/ of port %0d came %0d words after %s, %0d planned", n, 4 * n + source, measured,
+                     slip_name(s), distance));
+    $display("line_slip: lane %0d slips by %0d bits (shift %0d to %0d) at cycle %0d, %0d words before the /S/ of port %0d at the %s parity, %0d K28.5 before it in port %0d's slot",
+             n, bits, slip_shift_from[s], slip_shift_to[s], slip_cycle[s], distance, 4 * n + source, parity ? "other" : "same",
+             commas, 4 * n);
+    if (measured == distance) gap_slips_seen[parity][distance]++;
+
+    // From two words ahead, the K28.5 and the /S/ clear the map while port 0 is still inside its frame
+    if (measured >= 2) begin
+      while (far_lanes[n].word_index < slip_word[s] + measured + 8 + CLEAR_READ_MARGIN) wait_cycles(1);
+      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+      if (far_lanes[n].ports[0].current != open) fail($sformatf("lane %0d port 0 left its frame before the status read", n));
+      else if (status[1])
+        fail($sformatf("lane %0d LANE_RX_STATUS %08h shows the slot map valid %0d cycles after %s, %0d K28.5 of port %0d before its /S/ in port %0d's slot",
+                       n, status, cycle - slip_cycle[s], slip_name(s), commas, 4 * n + source, 4 * n));
+      else slip_map_cleared[s] = 1;
+    end
+    follow_resumption(s, SLIP_ROUNDS + 1, idle, 0, 4'h1 << source);
+    if (slip_second_kind[s] > 0)
+      fail($sformatf("%0d whole frames of another port delivered after %s, %0d words before the /S/ of port %0d", slip_second_kind[s],
+                     slip_name(s), distance, 4 * n + source));
+  endtask
+
+  // Eight slips a lane, over 1 to 15 words before the /S/ at both parities
+  task automatic gap_slips(int n);
+    for (int i = 0; i < 8; i++) begin
+      int c = 8 * n + i;
+      gap_slip(SLIP_ROUNDS + GROUP_SLIPS + 10 + i, n, 1 + c % 15, (c / 15) % 2);
+    end
+  endtask
+
   function automatic void print_slips();
     int worst = 0;
     int errors = 0;
@@ -4410,8 +4617,9 @@ module pcs_bank_tb;
         cleared++;
         if (slip_second_kind[s] > 0) cleared_exposed++;
       end
-      $display("line_slip: slip %0d by %0d bits on lane %0d, steer %0d, errors %s, clear %s, rule %0d, map_cleared %0d (read while due %0d), foreign_frames %0d",
-               s, slip_bits[s], slip_lane[s], slip_steer[s], error_text(s), word_text(slip_clear_word[s]),
+      $display("line_slip: slip %0d by %0d bits on lane %0d, steer %0d, errors %s, clear %s, K28.5 clear %s, set %s, rule %0d, map_cleared %0d (read while due %0d), foreign_frames %0d",
+               s, slip_bits[s], slip_lane[s], slip_steer[s], error_text(s), word_text(slip_clear_word[s]), word_text(slip_stray_word[s]),
+               word_text(slip_set_word[s]),
                slip_clear_word[s] != NO_WORD, slip_map_cleared[s], slip_map_checked[s], slip_second_kind[s]);
     end
     $display("line_slip: %0d slips by whole code groups (%0d, %0d and %0d by 10, 20 and 30 bits), %0d with two erring slots that clear the map and %0d with one or none; %0d and %0d steered to each",
@@ -4512,11 +4720,27 @@ module pcs_bank_tb;
       comma_slips(3);
     join
 
+    // Slips that leave port 0's slot the end of another port's idle gap before its /S/
+    $display("line_slip: slips before a /S/ of the port reaching port 0's slot on every lane from cycle %0d", cycle);
+    fork
+      gap_slips(0);
+      gap_slips(1);
+      gap_slips(2);
+      gap_slips(3);
+    join
+    for (int parity = 0; parity < 2; parity++) begin
+      string missed = "";
+      for (int distance = 1; distance <= 15; distance++)
+        if (gap_slips_seen[parity][distance] == 0) missed = {missed, $sformatf(" %0d", distance)};
+      $display("line_slip: slips before a /S/ at the %s parity, words before it not covered:%s", parity ? "other" : "same",
+               missed == "" ? " none" : missed);
+    end
+
     // Payload whose codes keep the disparity across a slip by 10 bits
     $display("line_slip: slips under payload that keeps the disparity on lanes 0 and 3 from cycle %0d", cycle);
     fork
       stale_disparity_slip(SLIP_ROUNDS + GROUP_SLIPS + 9, 0);
-      stale_disparity_slip(SLIP_ROUNDS + GROUP_SLIPS + 9, 3);
+      stale_disparity_slip(SLIP_ROUNDS + GROUP_SLIPS + 9, 3, 1);
     join
     run_error_clears();
 
