@@ -41,7 +41,10 @@ module pcs_lane_rx (
   logic        settle;
   logic        slot_sync;
   logic        slot_sync_all;
+  logic        slot_misaligned;
   logic [3:0]  slot_erring;
+  logic [3:0]  comma_k28_5;
+  logic        reseed;
 
   logic [51:0] slot_groups;
   logic [47:0] port_groups;
@@ -58,6 +61,7 @@ module pcs_lane_rx (
     .rx_word(rx_word),
     .slot_sync(slot_sync),
     .slot_sync_all(slot_sync_all),
+    .slot_misaligned(slot_misaligned),
     .aligned(aligned),
     .locked(status_boundary_locked),
     .moved(moved),
@@ -90,12 +94,14 @@ module pcs_lane_rx (
       .clk(lane_clk),
       .rst_n(datapath_rst_n),
       .restart(restart),
+      .reseed(reseed),
       .group(aligned[10 * s +: 10]),
       .symbol(slot_groups[13 * s +: 8]),
       .control(slot_groups[13 * s + 8]),
       .code_error(slot_groups[13 * s + 9]),
       .disparity_error(slot_groups[13 * s + 10]),
       .marker(slot_groups[13 * s + 11]),
+      .comma_k28_5(comma_k28_5[s]),
       .comma(comma),
       .invalid(invalid),
       .data(data)
@@ -105,6 +111,7 @@ module pcs_lane_rx (
       .clk(lane_clk),
       .rst_n(datapath_rst_n),
       .restart(restart),
+      .reseed(reseed),
       .credit(credit[2 * s +: 2]),
       .credit_comma(credit_comma[s]),
       .credit_even(credit_even[s]),
@@ -120,6 +127,15 @@ module pcs_lane_rx (
   assign slot_sync = slot_groups[12] | slot_groups[25] | slot_groups[38] | slot_groups[51];
   assign slot_sync_all = slot_groups[12] & slot_groups[25] & slot_groups[38] & slot_groups[51];
 
+  // Flag a code or disparity error in a slot out of sync, which a slip to a wrong
+  // boundary gives
+  always_comb begin
+    slot_misaligned = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      slot_misaligned = slot_misaligned | ((slot_groups[13 * s + 9] | slot_groups[13 * s + 10]) & ~slot_groups[13 * s + 12]);
+    end
+  end
+
   // Map slots to ports
   pcs_rx_slot_map u_slot_map (
     .clk(lane_clk),
@@ -129,10 +145,12 @@ module pcs_lane_rx (
     .settle(settle),
     .slot_groups(slot_groups),
     .slot_erring(slot_erring),
+    .comma_k28_5(comma_k28_5),
     .port_groups(port_groups),
     .port_groups_next(port_groups_next),
     .map_valid(status_slot_map_valid),
-    .slot0(status_slot0)
+    .slot0(status_slot0),
+    .reseed(reseed)
   );
 
   // Watch the datapath reset from the pointer side

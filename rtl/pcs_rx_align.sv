@@ -6,6 +6,7 @@ module pcs_rx_align (
   input  logic [39:0] rx_word,
   input  logic        slot_sync,
   input  logic        slot_sync_all,
+  input  logic        slot_misaligned,
   output logic [39:0] aligned,
   output logic        locked,
   output logic        moved,
@@ -46,6 +47,8 @@ module pcs_rx_align (
   logic        slip;
   logic [9:0]  slip_select;
   logic [2:0]  slip_count;
+  logic        misaligned_seen;
+  logic        held_counts;
 
   // Join the captured word with the next word straight from the pins
   assign window = {rx_word, captured};
@@ -98,7 +101,14 @@ module pcs_rx_align (
   // between moves it, even though slots that decode valid groups at the old boundary
   // stay in sync. On a good boundary every slot is in sync, or a comma at the
   // boundary comes with every idle gap.
-  assign slip = (slip_count == 3'd5) & sync_partial & |(spaced_fire & {4{slip_select}});
+  //
+  // A fire counts only after a code or disparity error in a slot out of sync since the
+  // last one that counted. A slot that is out of sync on a good boundary, such as a port
+  // still inside a frame that started before the lane locked, decodes valid groups, while
+  // false commas across two neighbours' repeated or replicated bytes can come every
+  // second word for as long as their frames last.
+  assign slip = (slip_count == 3'd5) & sync_partial & misaligned_seen & |(spaced_fire & {4{slip_select}});
+  assign held_counts = |held & misaligned_seen;
 
   // Take the lowest offset of the held fires, which are counted a word later
   always_comb begin
@@ -173,6 +183,7 @@ module pcs_rx_align (
       slip_select <= 10'b00_0000_0001;
       held <= 10'h000;
       slip_count <= 3'd0;
+      misaligned_seen <= 1'b0;
       offset <= 4'd0;
       locked <= 1'b0;
       moved <= 1'b0;
@@ -200,9 +211,18 @@ module pcs_rx_align (
       end
       if (moved | boundary_hit) begin
         slip_count <= 3'd0;
-      end else if (|held) begin
+      end else if (held_counts) begin
         slip_select <= held_first;
         slip_count <= |(held_first & slip_select) ? slip_count + 3'd1 : 3'd1;
+      end
+
+      // Note an error in a slot out of sync, and take it with the fire that counts
+      if (moved) begin
+        misaligned_seen <= 1'b0;
+      end else if (held_counts) begin
+        misaligned_seen <= slot_misaligned;
+      end else if (slot_misaligned) begin
+        misaligned_seen <= 1'b1;
       end
       if (move) begin
         offset_select <= class_first;

@@ -3,12 +3,14 @@ module pcs_rx_decode (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       restart,
+  input  logic       reseed,
   input  logic [9:0] group,
   output logic [7:0] symbol,
   output logic       control,
   output logic       code_error,
   output logic       disparity_error,
   output logic       marker,
+  output logic       comma_k28_5,
   output logic       comma,
   output logic       invalid,
   output logic       data
@@ -52,11 +54,14 @@ module pcs_rx_decode (
   logic       table_valid_plus;
   logic       table_comma;
   logic       table_marker;
+  logic       table_k28_5;
   logic       table_forces;
   logic       table_sets;
 
   logic       disparity_positive;
   logic       disparity_known;
+  logic       disparity_checked;
+  logic       one_column;
   logic       valid_column;
   logic       valid_now;
 
@@ -237,6 +242,7 @@ module pcs_rx_decode (
       table_valid_plus <= 1'b0;
       table_comma <= 1'b0;
       table_marker <= 1'b0;
+      table_k28_5 <= 1'b0;
       table_forces <= 1'b0;
       table_sets <= 1'b0;
     end else begin
@@ -251,22 +257,27 @@ module pcs_rx_decode (
       table_valid_plus <= six_plus & (six_unbalanced ? four_ok_minus : four_ok_plus);
       table_comma <= ({six, group[6]} == 7'b0011111) | ({six, group[6]} == 7'b1100000);
       table_marker <= ({six, four} == 10'b001111_1001) | ({six, four} == 10'b110000_0110);
+      table_k28_5 <= ({six, four} == 10'b001111_1010) | ({six, four} == 10'b110000_0101);
       table_forces <= six_forces | four_forces;
       table_sets <= four_forces ? four_sets : six_sets;
     end
   end
 
-  // Check against the running disparity. Until a comma has seeded it after a
-  // reset or a move, a group of either column is taken, because the groups
-  // before it may have been decoded at another boundary.
+  // Check against the running disparity. Until it is seeded again after a reset, a
+  // move or a new slot map, a group of either column is taken, because the groups
+  // before it may have been decoded at another boundary or come from another port.
+  // The new map's pulse already applies to the group decoded with it.
+  assign disparity_checked = disparity_known & ~reseed;
   assign valid_column = disparity_positive ? table_valid_plus : table_valid_minus;
-  assign valid_now = disparity_known ? valid_column : (table_valid_minus | table_valid_plus);
+  assign valid_now = disparity_checked ? valid_column : (table_valid_minus | table_valid_plus);
   assign invalid = ~valid_now;
   assign comma = table_comma;
   assign data = valid_now & ~table_control;
 
-  // Update the disparity from every received group. A comma sets it by its own
-  // sub-blocks, so the comma that starts acquisition seeds it.
+  // Update the disparity from every received group. A comma, or any group that is
+  // valid at one disparity only, sets it by its own sub-blocks and so seeds it.
+  assign one_column = table_valid_minus ^ table_valid_plus;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disparity_positive <= 1'b0;
@@ -276,20 +287,27 @@ module pcs_rx_decode (
       code_error <= 1'b0;
       disparity_error <= 1'b0;
       marker <= 1'b0;
+      comma_k28_5 <= 1'b0;
     end else begin
       if (table_forces) begin
         disparity_positive <= table_sets;
       end
       if (restart) begin
         disparity_known <= 1'b0;
-      end else if (table_comma) begin
+      end else if (table_comma | one_column) begin
         disparity_known <= 1'b1;
+      end else if (reseed) begin
+        disparity_known <= 1'b0;
       end
       symbol <= valid_now ? table_byte : K28_4;
       control <= table_control | ~valid_now;
       code_error <= ~table_valid_minus & ~table_valid_plus;
       disparity_error <= ~valid_now & (table_valid_minus | table_valid_plus);
       marker <= table_marker & valid_now;
+
+      // Flag a K28.5 from its bits alone, so that a disparity error doesn't hide it.
+      // One bit error can't make it from a K28.1.
+      comma_k28_5 <= table_k28_5;
     end
   end
 

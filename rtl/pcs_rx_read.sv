@@ -353,8 +353,11 @@ module pcs_rx_read
   assign config_word = {entry_byte, config_low};
   assign idle_valid = accept && after_comma && is_idle_data && !entry_no_sync;
 
-  // Collect the frame's stamp: the queued tod in QSGMII, the header bytes in QUSGMII
-  assign stamp_pop = accept && is_start_code;
+  // Collect the frame's stamp: the queued tod in QSGMII, the header bytes in QUSGMII.
+  // Pop only for a /S/ in sync, the entries for which the write side queued a stamp. A
+  // /S/ of another port written out of sync while the slot map is cleared would
+  // otherwise take the stamp of this port's next frame.
+  assign stamp_pop = accept && is_start;
 
   always_comb begin
     stamp_pending_next = stamp_pending;

@@ -7,10 +7,12 @@ module pcs_rx_slot_map (
   input  logic        settle,
   input  logic [51:0] slot_groups,
   input  logic [3:0]  slot_erring,
+  input  logic [3:0]  comma_k28_5,
   output logic [47:0] port_groups,
   output logic [47:0] port_groups_next,
   output logic        map_valid,
-  output logic [1:0]  slot0
+  output logic [1:0]  slot0,
+  output logic        reseed
 );
 
   import pcs_pkg::*;
@@ -32,21 +34,29 @@ module pcs_rx_slot_map (
   logic [1:0] slot_index [4];
   logic [12:0] source [4];
   logic [3:0] port_in_sync;
-  logic [3:0] idle_comma;
+  logic [12:0] slot0_group;
+  logic       slot0_mark;
+  logic [3:0] slot0_marks;
+  logic       slot0_start;
   logic       stray_comma;
   logic       error_burst;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       marker[s] = slot_groups[SLOT_WIDTH * s + SLOT_MARKER] & slot_groups[SLOT_WIDTH * s + SLOT_IN_SYNC];
-      idle_comma[s] = slot_groups[SLOT_WIDTH * s + SLOT_IN_SYNC] & slot_groups[SLOT_WIDTH * s + ENTRY_CTRL]
-          & (slot_groups[SLOT_WIDTH * s +: 8] == K28_5);
     end
   end
 
-  // Port 0 sends K28.1 only, so a K28.5 in its slot means that a slip by whole code
-  // groups has moved the ports to other slots
-  assign stray_comma = map_valid & idle_comma[slot0] & ~settle;
+  // Mark the K28.5 of another port in port 0's slot
+  assign slot0_group = slot_groups[SLOT_WIDTH * slot0 +: SLOT_WIDTH];
+  assign slot0_mark = map_valid & comma_k28_5[slot0] & ~settle;
+  assign slot0_start = map_valid & slot0_group[ENTRY_CTRL] & (slot0_group[7:0] == K27_7);
+
+  // Clear on a second mark, or on a /S/, within four words of a mark. Port 0 sends
+  // K28.1 only, but one bit error can turn a data group of port 0 into a K28.5, so
+  // one mark alone clears nothing. The /S/ counts in sync or not, because the
+  // first K28.5 of a port at the other parity takes the slot out of sync.
+  assign stray_comma = (slot0_mark | slot0_start) & |slot0_marks;
 
   // A slip by whole code groups gives disparity errors in each slot whose new port has
   // the other running disparity. Errors in two slots at once mean that the map is wrong.
@@ -64,25 +74,33 @@ module pcs_rx_slot_map (
     end
   end
 
-  // Set the map on two K28.1 in a row in one slot that is in sync. A new slot marks
-  // every port out of sync for one group, so that no frame continues from another
-  // slot. A K28.5 in the slot of port 0 clears the map, and so do errors in two or more
-  // slots, which also keep it from being set.
+  // Set the map on two K28.1 in a row in one slot that is in sync. A move to another
+  // slot marks every port out of sync for one group, so that no frame continues from
+  // another slot. A set from a cleared map or to another slot pulses reseed, because
+  // after a slip by whole code groups each slot still holds its old port's running
+  // disparity and parity. Errors in two or more slots clear the map and keep it from
+  // being set.
   always_ff @(posedge clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       map_valid <= 1'b0;
       slot0 <= 2'd0;
       remap <= 1'b0;
+      reseed <= 1'b0;
+      slot0_marks <= 4'h0;
       last_valid <= 1'b0;
       last_slot <= 2'd0;
     end else if (clear) begin
       map_valid <= 1'b0;
       slot0 <= 2'd0;
       remap <= 1'b0;
+      reseed <= 1'b0;
+      slot0_marks <= 4'h0;
       last_valid <= 1'b0;
       last_slot <= 2'd0;
     end else begin
       remap <= 1'b0;
+      reseed <= 1'b0;
+      slot0_marks <= {slot0_marks[2:0], slot0_mark};
       if (stray_comma) begin
         map_valid <= 1'b0;
       end
@@ -91,12 +109,17 @@ module pcs_rx_slot_map (
           map_valid <= 1'b1;
           slot0 <= marker_slot;
           remap <= map_valid & (slot0 != marker_slot);
+          if (~map_valid | (slot0 != marker_slot)) begin
+            reseed <= 1'b1;
+            slot0_marks <= 4'h0;
+          end
         end
         last_valid <= 1'b1;
         last_slot <= marker_slot;
       end
       if (error_burst) begin
         map_valid <= 1'b0;
+        reseed <= 1'b0;
       end
     end
   end

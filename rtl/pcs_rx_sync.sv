@@ -3,6 +3,7 @@ module pcs_rx_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic restart,
+  input  logic reseed,
   input  logic [1:0] credit,
   input  logic credit_comma,
   input  logic credit_even,
@@ -36,9 +37,19 @@ module pcs_rx_sync (
   logic [1:0] good_count_next;
   logic       bad;
   logic       good_run;
+  logic       parity_unknown;
+  logic       parity_open;
+  logic       wrong_parity;
+
+  // Take the parity from the first comma in sync after a new slot map. The slot may
+  // now carry another port, whose commas fall at the other parity, and losing sync
+  // on them would count as erring and clear the new map. The pulse also applies to
+  // the group that arrives with it.
+  assign parity_open = state[3] & (parity_unknown | reseed);
 
   // Classify the group; rx_even tells the parity of the previous group
-  assign bad = invalid | (comma & rx_even);
+  assign wrong_parity = comma & rx_even & ~parity_open;
+  assign bad = invalid | wrong_parity;
   assign good_run = (good_count == 2'd3);
 
   // Step the state machine once a group
@@ -63,7 +74,7 @@ module pcs_rx_sync (
     // Acquire again from a comma at the wrong parity. A slip by whole code groups can
     // hand the slot another port's groups, whose idles have the other parity, and the
     // commas of one short idle gap then suffice.
-    if (state[3] & comma & rx_even) begin
+    if (state[3] & wrong_parity) begin
       state_next = COMMA_DETECT_1;
     end
 
@@ -86,6 +97,9 @@ module pcs_rx_sync (
       COMMA_DETECT_3: rx_even_next = 1'b1;
       default: rx_even_next = ~rx_even;
     endcase
+    if (parity_open & comma) begin
+      rx_even_next = 1'b1;
+    end
     if (restart & |credit) begin
       rx_even_next = credit_even;
     end
@@ -112,11 +126,19 @@ module pcs_rx_sync (
       rx_even <= 1'b0;
       good_count <= 2'd0;
       in_sync <= 1'b0;
+      parity_unknown <= 1'b0;
     end else begin
       state <= state_next;
       rx_even <= rx_even_next;
       good_count <= good_count_next;
       in_sync <= state[3];
+
+      // Hold the parity open from the pulse to the next comma
+      if (comma) begin
+        parity_unknown <= 1'b0;
+      end else if (reseed) begin
+        parity_unknown <= 1'b1;
+      end
     end
   end
 

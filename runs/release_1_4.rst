@@ -92,3 +92,101 @@ cleared the map on 40 of 40 single bit errors, and ``gap_slip`` in QUSGMII
 left the map wrong for 86 words after slips 1 and 5 words before another
 port's /S/. ``tests/unit/lane_tx_gaps`` drives the transmit port alone and
 gives the gaps that it sends and drops.
+
+Causes and fixes
+----------------
+
+*F1.* The transmitter sends a frame once the previous /T/, its /R/ and the
+K28.5 of an idle are on the line. After a /T/ in an even position that takes
+three positions, so a first byte three bytes after the frame's end is an odd
+start, while after a /T/ in an odd position a second /R/ follows and the same
+byte falls on the K28.5. The specification gave one bound for both. The RTL
+stays, because /T/ /R/ K28.5 D /S/ is a normal end and start for a Clause 36
+receiver, and the specification and the model now drop by the parity of the
+/T/.
+
+*F2.* ``pcs_rx_read`` popped the QSGMII stamp queue for every /S/ entry, while
+``pcs_rx_port`` pushed only for a /S/ written in sync. While the map was
+cleared another port's /S/ reached this port's buffer out of sync, and its
+pop took the stamp of this port's next frame, which then read the queue's
+stale head. The reader now pops only for a /S/ in sync.
+
+*W2.* A slip by whole code groups leaves each slot with its old port's
+running disparity and code group parity. Where the new ports send groups
+whose code doesn't depend on the disparity, their first errors, or their
+first commas at the wrong parity, came long after port 0's gap had set the
+map right, and two of them within three words cleared it again. The slot map
+now pulses ``reseed`` when it is set at a new slot, each decoder forgets its
+disparity and seeds it from the next group valid at only one disparity or a
+comma, and each synchronization machine takes the parity of its next comma
+without leaving sync.
+
+*W6.* The map was cleared on any K28.5 in port 0's slot, which one bit error
+in a data group of port 0 can make. It is now cleared on the second of two
+K28.5 there within four words, or on a /S/ within four words after one, with
+the K28.5 marked by its bits at either disparity and in sync or not (review
+item X1), and only the K28.5 pattern marked (X6).
+
+*S1, S4.* The slip rule counted spaced fires while some slot was out of sync,
+and a slot can be out of sync on a good boundary for as long as its port's
+frame lasts, while neighbours' repeated or replicated bytes give a false
+comma every second word. The aligner now counts a fire only after a code or
+disparity error in a slot out of sync since the last fire that counted,
+which a slot at a wrong boundary gives and one at a good boundary does not.
+Code errors alone were tried first and left an idle lane without sync after a
+slip of 36 bits in ``line_slip``, because its slots had lost sync on disparity
+errors (X6).
+
+The unit bench on the final RTL, in QSGMII and QUSGMII:
+
+.. list-table:: ``tests/unit/lane_rx_faults``
+   :header-rows: 1
+
+   * - Test
+     - Release 1.3.1
+     - Release 1.4
+   * - ``stamp_sweep``
+     - 15 of 887 QSGMII stamps 0 (fail)
+     - 0 of 888, offsets 8.34 to 9.34 cycles (pass)
+   * - ``w2``
+     - map cleared for 2,531 words after 13 of 48 slips (fail)
+     - map valid for good within 15 words of every slip (pass)
+   * - ``w2late``
+     - 2,681 words (fail)
+     - within 14 words (pass)
+   * - ``w6``
+     - 40 of 40 single bit errors clear the map (fail)
+     - none does; slips clear it within 14 words (pass)
+   * - ``gap_slip``, ``gap_slip_odd``
+     - QUSGMII map wrong for 86 words after two slips (fail)
+     - no foreign frame, cleared within 14 words, 83 when the slip falls on
+       the /S/ itself (pass)
+   * - ``marker_flip``
+     - 0 of 24 bit errors in K28.1 clear the map (pass)
+     - 0 of 24 (pass); 24 of 24 with every comma but K28.1 marked
+   * - ``burst_reset``
+     - map set again 4 or 5 words after a clear by two slots' errors (pass)
+     - the same (pass)
+
+``tests/unit/slip_window`` on the final RTL, seed 1, 1,000 slips a class and
+amount, gives the share of slips after which the map leaves port 0's old slot
+within 8 words (release 1.3.1 in brackets): data 70.3 / 67.2 / 70.1% (67.4 /
+67.4 / 72.2%), mixed 91.0 / 93.3 / 88.1% (92.5 / 94.2 / 87.8%), random 72.0 /
+73.9 / 69.8% (74.3 / 70.0 / 71.5%), idle 100% (100%), for slips by 10, 20
+and 30 bits. The traffic after the first slip differs once the two RTLs
+behave differently, so only the first slips of a class are compared one for
+one. False clears: none of 2,000 isolated single errors (none), 44 at an
+error rate of 10^-3 a group (54), and 274 of 1,000 bursts of 2 to 8 bits
+(249 on release 1.3.1 in the same run, 265 in its record), every one by
+errors in two slots.
+
+The older unit bench ``tests/unit/lane_rx`` fails 12 of its checks on
+release 1.3.1 already (shifts 3, 5 and 15, the long run at shift 17 and the
+relock case at shift 7) and 14 on release 1.4's RTL: the two more are
+injected disparity errors in a slot's first group that depends on the
+disparity after the map is set again (shift 14, port 2 group 234, and shift
+24), which the re-seed takes as the seeding group, as the specification
+states. It is listed as a miss in ``doc/verification.rst``. The unit bench
+``tests/unit/lane_core`` did not build on either release, because its file
+list lacked ``pcs_clock_gate.sv``. With the file added it passes its four runs
+on release 1.4's RTL.

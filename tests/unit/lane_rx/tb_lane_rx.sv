@@ -294,6 +294,7 @@ module tb_lane_rx;
     .clk(lane_clk),
     .rst_n(probe_rst_n),
     .restart(1'b0),
+    .reseed(1'b0),
     .group(probe_group),
     .symbol(probe_symbol),
     .control(probe_control),
