@@ -311,6 +311,94 @@ proc spare_clock_flops {flops} {
     }
 }
 
+# Move a spare flop that the tree builder left alone on a leaf to the nearest leaf of its
+# clock that clocks registers of the design and has room, and take out the leaf buffer that
+# it leaves without a load. The spare check holds each spare flop to a clock net of the
+# design, and a leaf of its own would be one more sink group for the tree to balance.
+proc spare_join_leaves {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match $::spare_prefix* [$inst getName]]} continue
+        if {![string match *df* [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm $::spare_clock_pin]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        lappend registers [list $inst [$clock getNet]]
+    }
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match $::spare_prefix*_flop_* [$inst getName]]} {
+            lappend flops $inst
+        }
+    }
+    set moved 0
+    foreach flop $flops {
+        set pin [$flop findITerm $::spare_clock_pin]
+        set net [$pin getNet]
+        set design 0
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[[$load getMTerm] getName] eq $::spare_clock_pin && [string match *df* [[$inst getMaster] getName]]
+                && ![string match $::spare_prefix* [$inst getName]]} {
+                set design 1
+            }
+        }
+        if {$design} continue
+
+        # Find the nearest register of the same clock whose leaf has room
+        set clocks [lsort [lmap clock [get_property [get_pins [$flop getName]/$::spare_clock_pin] clocks] {get_name $clock}]]
+        lassign [$flop getLocation] x y
+        set nearest ""
+        set best 1e18
+        foreach entry $registers {
+            lassign $entry inst leaf
+            if {[spare_net_loads $leaf] >= $::cts_cluster_size} continue
+            lassign [$inst getLocation] rx ry
+            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+            if {$distance >= $best} continue
+            set other [lsort [lmap clock [get_property [get_pins [$inst getName]/$::spare_clock_pin] clocks] {get_name $clock}]]
+            if {$other ne $clocks} continue
+            set best $distance
+            set nearest $entry
+        }
+        if {$nearest eq ""} {
+            error "no leaf with room for [$flop getName] on $clocks"
+        }
+        lassign $nearest inst leaf
+        $pin disconnect
+        $pin connect $leaf
+        puts "spares: [$flop getName] moved from [$net getName] to [$leaf getName], beside [$inst getName],\
+            [format %.1f [flow_microns $best]] um away"
+        incr moved
+
+        # Take out the leaf buffer that drives nothing now
+        if {![spare_net_loads $net]} {
+            foreach iterm [$net getITerms] {
+                set driver [$iterm getInst]
+                puts "spares: [$driver getName] drives nothing now and is taken out"
+                foreach other [$driver getITerms] {
+                    if {[$other getSigType] ni {POWER GROUND}} {
+                        $other disconnect
+                    }
+                }
+                odb::dbInst_destroy $driver
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "spares: $moved flops moved to leaves of the design"
+}
+
+proc spare_net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # Write the plan of this build: one line a cell
 proc spare_write_plan {file plan created} {
     set channel [open $file w]

@@ -13,12 +13,37 @@ if {[info exists ::env(HOLD_OUTPUT)]} {
 }
 set corner fast
 
-# Load the routed bank with its parasitics at both corners
+# Note the stage that added each hold buffer, from the stage DEFs
+set repair_stages {7_cts 8_grt 10_eco}
+set added [dict create]
+foreach repair_stage [concat $repair_stages final] {
+    set def $build_dir/$repair_stage.def
+    if {![file exists $def]} {
+        continue
+    }
+    set channel [open $def]
+    set found 0
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*- (hold\S*) } $line -> name]} {
+            incr found
+            if {![dict exists $added $name]} {
+                dict set added $name $repair_stage
+            }
+        }
+    }
+    close $channel
+    puts "hold_classes: $found hold buffers in $repair_stage.def"
+}
+
+# Load the routed bank with its parasitics at both corners, or a stage without them on
+# placement estimates, as the tree stage's repair saw it
 bank_load $stage
 if {[file exists $build_dir/${stage}_fast.spef]} {
     bank_read_spef $stage
     puts "hold_classes: parasitics of $stage read"
 } else {
+    estimate_parasitics -placement
+    bank_propagate
     estimate_parasitics -placement
     puts "hold_classes: no parasitics of $stage, placement estimate used"
 }
@@ -108,21 +133,29 @@ puts "hold_classes: core_clk ports count from [get_full_name $core_reference] at
 
 # Take each buffer's worst hold path and the share of its delay that hold cells add
 set channel [open $output w]
-puts $channel [join {buffer master area_um2 class start end slack_ns hold_delay_ns slack_without_ns launch_clock_ns capture_clock_ns} \t]
+puts $channel [join {buffer master area_um2 stage class start end slack_ns hold_delay_ns slack_without_ns launch_clock_ns capture_clock_ns} \t]
 set unparsed 0
 foreach name $hold_cells {
     set inst [$block findInst $name]
     set master [$inst getMaster]
     set area [expr {[flow_microns [$master getWidth]] * [flow_microns [$master getHeight]]}]
+    set added_at [expr {[dict exists $added $name] ? [dict get $added $name] : "-"}]
     set output_pin [get_pins $name/X]
     set path_ends [find_timing_paths -path_delay min -corner $corner -through $output_pin \
         -group_path_count 1 -endpoint_path_count 1]
     if {![llength $path_ends]} {
-        puts $channel [join [list $name [$master getName] $area unconstrained - - - - - - -] \t]
+        puts $channel [join [list $name [$master getName] $area $added_at unconstrained - - - - - - -] \t]
         incr unparsed
         continue
     }
+
+    # Take the worst of the groups, which come in the order of their clocks
     set path_end [lindex $path_ends 0]
+    foreach other [lrange $path_ends 1 end] {
+        if {[get_property $other slack] < [get_property $path_end slack]} {
+            set path_end $other
+        }
+    }
     set start [get_property $path_end startpoint]
     set end [get_property $path_end endpoint]
     set slack [get_property $path_end slack]
@@ -163,16 +196,16 @@ foreach name $hold_cells {
     }
     set class "$start_kind>$end_kind"
     set without [expr {$slack - $hold_delay}]
-    puts $channel [join [list $name [$master getName] [format %.3f $area] $class \
+    puts $channel [join [list $name [$master getName] [format %.3f $area] $added_at $class \
         [get_full_name $start] [get_full_name $end] [format %.4f $slack] [format %.4f $hold_delay] \
         [format %.4f $without] $launch $capture] \t]
-    dict lappend summary $class [list $area $without $launch $capture]
+    dict lappend summary $class [list $area $without $launch $capture $added_at]
 }
 close $channel
 
 # Sum up each class
-puts [format "hold_classes: %-30s %6s %9s %8s %8s %9s %9s %6s" class buffers area_um2 launch capture \
-    worst_ns mean_ns missed]
+puts [format "hold_classes: %-30s %6s %9s %8s %8s %9s %9s %6s  %s" class buffers area_um2 launch capture \
+    worst_ns mean_ns missed [join $repair_stages /]]
 foreach class [lsort [dict keys $summary]] {
     set rows [dict get $summary $class]
     set count [llength $rows]
@@ -196,7 +229,8 @@ foreach class [lsort [dict keys $summary]] {
         set values [lsearch -all -inline -not [lmap row $rows {lindex $row $column}] {}]
         lappend means [expr {[llength $values] ? [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] : "-"}]
     }
-    puts [format "hold_classes: %-30s %6d %9.1f %8s %8s %9.3f %9.3f %6d" $class $count $area {*}$means \
-        $worst [expr {$total / $count}] $missed]
+    set by_stage [lmap repair_stage $repair_stages {llength [lsearch -all -index 4 $rows $repair_stage]}]
+    puts [format "hold_classes: %-30s %6d %9.1f %8s %8s %9.3f %9.3f %6d  %s" $class $count $area {*}$means \
+        $worst [expr {$total / $count}] $missed [join $by_stage /]]
 }
 puts "hold_classes: wrote $output, $unparsed buffers on no constrained path"

@@ -11,6 +11,14 @@ if {[info exists ::env(HOLD_OUTPUT)]} {
     set output $::env(HOLD_OUTPUT)
 }
 set stages {7_cts 8_route 9_eco final}
+set timed_stage final
+if {[info exists ::env(HOLD_STAGE)]} {
+    set timed_stage $::env(HOLD_STAGE)
+}
+if {$timed_stage ni $stages} {
+    puts "lane_hold_classes: FAIL HOLD_STAGE must be one of $stages"
+    exit 1
+}
 
 # Note the stage that added each hold buffer, and its first master, from the stage DEFs
 set added [dict create]
@@ -34,21 +42,30 @@ foreach stage $stages {
     puts "lane_hold_classes: $found hold buffers in $stage.def"
 }
 
-# Load the routed partition with the parasitics of both corners, as the finish stage does
-lane_load final
-foreach spef_corner $repair_corners {
-    set spef $build_dir/final_$spef_corner.spef
-    if {![file exists $spef]} {
-        puts "lane_hold_classes: FAIL no $spef"
-        exit 1
+# Load the routed partition with the parasitics of both corners, as the finish stage does,
+# or an earlier stage on placement estimates, as the tree stage's repair saw it
+lane_load $timed_stage
+if {$timed_stage eq "final"} {
+    foreach spef_corner $repair_corners {
+        set spef $build_dir/final_$spef_corner.spef
+        if {![file exists $spef]} {
+            puts "lane_hold_classes: FAIL no $spef"
+            exit 1
+        }
+        read_spef -corner $spef_corner $spef
     }
-    read_spef -corner $spef_corner $spef
+    lane_propagate
+    foreach spef_corner $repair_corners {
+        read_spef -corner $spef_corner $build_dir/final_$spef_corner.spef
+    }
+    set parasitics "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    lane_propagate
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
 }
-lane_propagate
-foreach spef_corner $repair_corners {
-    read_spef -corner $spef_corner $build_dir/final_$spef_corner.spef
-}
-puts "lane_hold_classes: final read with the session's hold margins, $thread_count threads"
+puts "lane_hold_classes: $timed_stage read on $parasitics with the session's hold margins, $thread_count threads"
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -195,7 +212,7 @@ foreach inst [$block getInsts] {
         lappend hold_cells [$inst getName]
     }
 }
-puts "lane_hold_classes: [llength $hold_cells] hold buffers in final"
+puts "lane_hold_classes: [llength $hold_cells] hold buffers in $timed_stage"
 if {![llength $hold_cells]} {
     puts "lane_hold_classes: FAIL no hold buffers found"
     exit 1
@@ -300,7 +317,7 @@ foreach name $hold_cells {
 # Write a row for each buffer, classed by the corner where its path has least slack without
 # hold cells, which is the path that the buffer repairs
 set channel [open $output w]
-puts $channel "# Written by scripts/lane_hold_classes.tcl from $build_dir/final.odb"
+puts $channel "# Written by scripts/lane_hold_classes.tcl from $build_dir/$timed_stage.odb on $parasitics"
 puts $channel [join {buffer master area_um2 stage first_master corner class start end start_clock end_clock \
     slack_ns hold_delay_ns hold_cells slack_without_ns signoff_without_ns launch_clock_ns capture_clock_ns \
     fast_own_delay_ns slow_own_delay_ns fast_cts_delay_ns fast_route_delay_ns fast_eco_delay_ns \

@@ -65,14 +65,30 @@ proc bank_hold_margins {} {
 # while the tester holds them, with more hold on either side. The layout mode times them on
 # the functional clocks only. The flat mean scan_clk arrival also takes in the partitions'
 # registers, so flat timing counts these ports from an edge up to the trim tolerance away.
-# The delays live in the session only.
+# An output's minimum delay is the hold that it gives away, so the outputs take the margin
+# below zero; a margin above zero had relaxed their hold. The delays live in the session only.
 proc bank_shift_ports {} {
-
     set scan_mean [at_mean_arrival scan_clk]
     set inputs [get_ports -filter "direction == input" $::shift_register_inputs]
     set_input_delay {*}$scan_mean -min [expr {-$::shift_hold_margin}] -add_delay $inputs
     set outputs [get_ports -filter "direction == output" $::shift_register_outputs]
-    set_output_delay {*}$scan_mean -min $::shift_hold_margin -add_delay $outputs
+    set_output_delay {*}$scan_mean -min [expr {-$::shift_hold_margin}] -add_delay $outputs
+
+    # Time the east inputs into the partitions in shift too, with the routed margin. Flat
+    # shift hold read 0.003 ns on them without one, because a trim cell on a partition's
+    # scan_clk branch lands up to 0.05 ns off its target once routed. A margin of 0.05 ns
+    # padded about 300 feedthroughs while the partitions shifted 0.05 to 0.15 ns before
+    # the bank's registers behind a late core tree.
+    set inputs [get_ports -filter "direction == input" $::shift_partition_inputs]
+    set_input_delay {*}$scan_mean -min [expr {-$::shift_partition_hold_margin}] -add_delay $inputs
+}
+
+# Read the figures that a partition's view session writes about its insertion
+proc bank_insertion_figures {file} {
+    set channel [open $file]
+    set figures [regsub -all {\s+} [string trim [read $channel]] " "]
+    close $channel
+    return $figures
 }
 
 # Router options that go beyond OpenROAD's, kept with the tools
@@ -139,6 +155,28 @@ proc bank_extract {name} {
     puts "flow: wrote $spef and one file a corner"
 }
 
+# Give the wire estimates the spread and cut resistance that the routed extraction uses.
+# The platform's layer values hold for every corner and take a tenth of each cut's
+# resistance, so the slow corner read the bank's long core tree 0.18 ns early against its
+# routed wires and the partitions' short branches only 0.05 to 0.09 ns early.
+proc bank_corner_estimates {} {
+    set channel [open $::rc_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    dict for {corner scale} $::corner_capacitance_scale {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+            }
+        }
+        foreach {layer ohms} $::cut_resistance {
+            if {$layer ne "Cont"} {
+                set_layer_rc -corner $corner -via $layer -resistance [expr {$ohms / 1000.0}]
+            }
+        }
+    }
+}
+
 # Check the routed wires against the rules and return the count of markers
 proc bank_check_route {report} {
     detailed_route -check_only -output_drc $report
@@ -195,18 +233,20 @@ proc bank_buffer_ports {} {
     puts "flow: $added port buffers added, $kept kept"
 }
 
-# Late insertion of a partition clock pin in its view, at the third slew of the table
-proc bank_view_insertion {lib pin} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set start [string first "pin(\"$pin\")" $text]
-    set end [string first "\n    pin(" $text [expr {$start + 1}]]
-    set block [string range $text $start $end]
-    if {$start < 0 || ![regexp {max_clock_tree_path;.*?cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"} $block -> values]} {
-        error "no max_clock_tree_path for $pin in $lib"
+# Mean early rising arrival of a clock at the bank's own registers, at one corner
+proc bank_register_mean {clock corner} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+        if {[regexp -line "^\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+            lappend arrivals $early
+        }
     }
-    return [lindex [split $values ,] 2]
+    if {![llength $arrivals]} {
+        error "no register of the bank on $clock"
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
 # Early rising arrival of a clock at a pin, at one corner

@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] bank.tcl]
 
+# Time the east inputs in shift without their margin here. Placement estimates read these
+# feedthroughs 0.05 to 0.12 ns worse than the routed wires, and with the margin this stage
+# padded about 80 of them. Global route and the ECO repair them to the margin.
+set shift_partition_hold_margin 0.0
+
 bank_load 7_tree
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -20,7 +25,7 @@ detailed_placement
 
 # Repair hold and removal at both corners
 estimate_parasitics -placement
-flow_repair_hold $hold_margin
+flow_repair_hold $tree_hold_margin
 detailed_placement
 check_placement -verbose
 

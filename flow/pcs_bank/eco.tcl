@@ -18,31 +18,61 @@ set before [flow_masters]
 remove_fillers
 global_route -start_incremental
 
-# Trim each partition's scan_clk branch. The tree stage balances it on placement estimates,
-# but routing adds more delay to the core tree, through which the bank's registers shift,
-# than to the short scan branches, so the partitions would shift early. Delay a branch
-# until its lag behind the partition's core_clk pin matches the bank's: the lag of
-# scan_clk behind core_clk at the core mux output, less the partition's extra scan_clk
-# insertion, at the slow corner.
-set views_slow [lindex [dict get $corner_lib_files slow] end]
-set insertion_gap [expr {[bank_view_insertion $views_slow scan_clk] - [bank_view_insertion $views_slow core_clk]}]
-set mux_lag [expr {[bank_arrival $core_mux_output scan_clk slow] - [bank_arrival $core_mux_output core_clk slow]}]
-set target [expr {$mux_lag - $insertion_gap}]
-puts [format "eco: scan_clk arrives %.3f ns after core_clk at the core mux, partitions add %.3f ns of insertion" \
-    $mux_lag $insertion_gap]
+# Trim each partition's scan_clk branch. The bank's timing takes a partition's shift paths
+# through its core_clk pin, which the core mux puts on scan_clk, and its view's core_clk
+# insertion. The partition's registers shift from its scan_clk pin through their own
+# insertion, and routing adds more delay to the core tree than to the short scan branches.
+# Delay a branch until the port registers, at the scan_clk pin's arrival plus their mean
+# scan_clk insertion, shift where the bank's timing puts them, at the core_clk pin's scan_clk
+# arrival plus their mean core_clk insertion. Judge it at the fast corner, where shift hold
+# binds: a target at the slow corner left a partition 0.006 ns short at the fast one. A target
+# from the views' latest insertions left them 0.17 to 0.26 ns early, and flat shift hold
+# missed into the accumulators.
+set core_insertion [dict get [bank_insertion_figures $partition_core_insertion] early_port_mean]
+set shift_insertion [dict get [bank_insertion_figures $partition_shift_insertion] early_port_mean]
+puts [format "eco: port registers %.3f ns behind a partition's core_clk pin, %.3f ns behind its scan_clk pin" \
+    $core_insertion $shift_insertion]
+proc eco_shift_offset {lane} {
+    expr {[bank_arrival $lane/core_clk scan_clk $::scan_trim_corner] + $::core_insertion
+        - [bank_arrival $lane/scan_clk scan_clk $::scan_trim_corner] - $::shift_insertion}
+}
 foreach lane [lsort [lmap inst [flow_macros $partition] {$inst getName}]] {
-    set scan_pin $lane/scan_clk
-    for {set step 0} {1} {incr step} {
-        set lag [expr {[bank_arrival $scan_pin scan_clk slow] - [bank_arrival $lane/core_clk core_clk slow]}]
-        set early [expr {$target - $lag}]
-        puts [format "eco: %s scan_clk lag %.3f ns against a target of %.3f ns" $lane $lag $target]
-        if {$early < $scan_trim_tolerance || $step >= $scan_trim_cells} {
-            break
+    set offset [eco_shift_offset $lane]
+    puts [format "eco: %s port registers shift %.3f ns before the bank's timing of them" $lane $offset]
+
+    # Add cells until the branch is late, and note for each count the master of the last
+    # cell that lands nearest. A whole buffer steps about 0.09 ns at the slow corner and
+    # less at the fast one, about as much as flat shift hold leaves there.
+    set best [list [expr {abs($offset - $scan_trim_target)}] 0 $scan_trim_cell]
+    set trims {}
+    while {[llength $trims] < $scan_trim_cells && $offset > $scan_trim_target} {
+        set step [llength $trims]
+        lappend trims [get_full_name [insert_buffer -buffer_cell $scan_trim_cell -load_pins [get_pins $lane/scan_clk] \
+            -buffer_name ${lane}_scan_trim_$step -net_name ${lane}_scan_trim_$step]]
+        foreach master $scan_trim_sizes {
+            replace_cell [lindex $trims end] $master
+            set miss [expr {abs([eco_shift_offset $lane] - $scan_trim_target)}]
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss [llength $trims] $master]
+            }
         }
-        set net [get_nets -of_objects [get_pins $scan_pin]]
-        insert_buffer -buffer_cell $scan_trim_cell -net [get_full_name $net] -load_pins [get_pins $scan_pin] \
-            -buffer_name ${lane}_scan_trim_$step -net_name ${lane}_scan_trim_$step
+        replace_cell [lindex $trims end] $scan_trim_cell
+        set offset [eco_shift_offset $lane]
     }
+
+    # Keep the nearest count and master
+    lassign $best miss count master
+    foreach trim [lrange $trims $count end] {
+        remove_buffers $trim
+    }
+    set trims [lrange $trims 0 [expr {$count - 1}]]
+    if {$count} {
+        replace_cell [lindex $trims end] $master
+    }
+    foreach trim $trims {
+        set_dont_touch [get_cells $trim]
+    }
+    puts [format "eco: %s trimmed by %d cells, the last %s, %.3f ns early" $lane $count $master [eco_shift_offset $lane]]
 }
 
 # Repair slew, load, hold and setup on the extracted wires

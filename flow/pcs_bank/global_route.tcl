@@ -55,7 +55,7 @@ bank_report_timing 8_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-flow_repair_hold $hold_margin
+flow_repair_hold $global_route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report_file 8_grt_congestion_incremental.rpt]
 

@@ -74,7 +74,8 @@ set row_height 3.78
 set target_utilization 0.54
 # The tree, repairs, hold buffers, port buffers and partition diodes added 17.2% to the
 # scan netlist's area in the routed bank once its tree was balanced to the partitions'
-# port registers (482,469 against 411,539 um2, trial T5 of runs/hold_repair.rst)
+# port registers (482,469 against 411,539 um2, trial T5 of runs/hold_repair.rst). It sets
+# the bank's outline, which stays release 1.3's.
 set growth_allowance 0.172
 set die_area_goal 5449500.0
 set edge_margin 30.0
@@ -179,12 +180,18 @@ set spare_gap 0.96
 set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 
-# Timing repair. The counter banks' clock pins take more hold uncertainty in the session
-# than the rest, which keeps their margin at 0.1 ns. A margin of 0.1 ns everywhere padded
-# the feedthroughs into the partitions once the trees were balanced.
+# Timing repair. The counter banks' clock pins take 0.05 ns more hold uncertainty in the
+# session than the rest, at every stage. A margin of 0.1 ns everywhere padded the
+# feedthroughs into the partitions once the trees were balanced.
 set setup_margin 0.05
-set hold_margin 0.05
 set hold_uncertainty 0.05
+# Hold margins by stage. The tree stage's placement estimates read the paths from the east
+# ports into the partitions 0.05 to 0.12 ns worse than the routed extraction, and with a
+# margin of 0.05 ns it padded about 150 paths that meet hold once routed. It now repairs only
+# ends that miss by more than 0.1 ns, global route repairs to the constraints, and the
+# routed repair keeps its own margin.
+set tree_hold_margin -0.1
+set global_route_hold_margin 0.0
 set counter_clock_pins {A_CLK B_CLK}
 set counter_hold_margin 0.05
 # Every repair runs just below zero, with its margin as session uncertainty, which keeps the
@@ -192,11 +199,13 @@ set counter_hold_margin 0.05
 # such buffers at the bank.
 set hold_repair_floor -0.001
 
-# Shift: ports of the bank's own registers, held to this much more hold, which covers the
-# trim tolerance below, by which flat and bank-alone mean scan_clk arrivals can differ
+# Shift: ports of the bank's own registers, held to this much more hold on either side, which
+# covers the ECO's trim, by which flat and bank-alone mean scan_clk arrivals can differ
 set shift_register_inputs {tod[*] reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
 set shift_register_outputs {reg_ack reg_rdata[*] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+set shift_partition_inputs {gmii_txd[*] gmii_tx_en[*] gmii_tx_er[*] gmii_tx_ts[*]}
 set shift_hold_margin 0.05
+set shift_partition_hold_margin 0.02
 
 # Routing
 set antenna_cell sg13g2_antennanp
@@ -211,12 +220,21 @@ set corner_capacitance_scale {slow 1.12 fast 0.88}
 # wire estimates set a tenth of it, which left a 2.9 mm net at a third of sign-off's slew.
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
-# ECO: trim of the partitions' scan_clk branches, a cell at a time up to this many, until
-# each lies within the tolerance (ns) of its target at the slow corner
-set core_mux_output u_core_clock_mux.u_mux/X
+# ECO: trim of the partitions' scan_clk branches, up to this many cells each, at the fast
+# corner, where shift hold binds. The partition's view sessions write its port registers'
+# core_clk and scan_clk insertion.
+set scan_trim_corner fast
+set partition_core_insertion $root/build/pnr/$partition/views_port_insertion_$scan_trim_corner.txt
+set partition_shift_insertion $root/build/pnr/$partition/views_port_insertion_shift_$scan_trim_corner.txt
 set scan_trim_cell sg13g2_buf_2
+set scan_trim_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
 set scan_trim_cells 6
-set scan_trim_tolerance 0.04
+# Aim the partitions' port registers this much after the bank's timing of them (a negative
+# offset), because the east inputs into the partitions carry the shift hold margin above
+# and the partitions' own outputs into the accumulators none. With the target at zero,
+# flat shift hold missed by 0.006 ns from lane 1's stat_event into an accumulator clocked
+# 0.26 ns after it, and a target of -0.01 ns took no trim cell.
+set scan_trim_target -0.03
 
 # ECO: the routed hold margin. The sign-off read hold within 10 ps of the flow's on the last
 # builds, so 20 ps are kept beyond that.

@@ -10,7 +10,8 @@ $(eval $(call layout_stage,pcs_bank,7_tree,tree,$(BANK_DIR)/6_detail_place.def))
 $(eval $(call layout_stage,pcs_bank,7_cts,cts,$(BANK_DIR)/7_tree.def))
 $(eval $(call layout_stage,pcs_bank,8_grt,global_route,$(BANK_DIR)/7_cts.def))
 $(eval $(call layout_stage,pcs_bank,9_route,route,$(BANK_DIR)/8_grt.def))
-$(eval $(call layout_stage,pcs_bank,10_eco,eco,$(BANK_DIR)/9_route.def))
+$(eval $(call layout_stage,pcs_bank,10_eco,eco,$(BANK_DIR)/9_route.def \
+    $(PNR_DIR)/pcs_lane/views_port_insertion_fast.txt $(PNR_DIR)/pcs_lane/views_port_insertion_shift_fast.txt))
 $(eval $(call layout_stage,pcs_bank,final,finish,$(BANK_DIR)/10_eco.def))
 
 # The later stages also read the bank's procedures, the router options and the fast views

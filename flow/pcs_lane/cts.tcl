@@ -10,6 +10,7 @@ lane_load 6_detail_place 0
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
 report_cts -out_file [flow_report_file 7_cts_tree.rpt]
+spare_join_leaves
 detailed_placement
 
 # Count port budgets from the built trees
@@ -25,7 +26,7 @@ detailed_placement
 
 # Repair hold and removal at both corners
 estimate_parasitics -placement
-flow_repair_hold $hold_margin
+flow_repair_hold $tree_hold_margin
 detailed_placement
 check_placement -verbose
 

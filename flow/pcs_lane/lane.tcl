@@ -55,8 +55,43 @@ proc lane_hold_margins {} {
     # Time the functional inputs against scan_clk too, as the shift mode does while the
     # tester holds them. The layout mode times them on the functional clocks only, which
     # left their hold in shift unrepaired.
+    set reference [lane_reference_at scan_clk fast]
     set held [get_ports -filter "direction == input" $::shift_held_inputs]
-    set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 -add_delay $held
+    set_input_delay {*}$reference -min 0.0 -add_delay $held
+
+    # Hold the chain inputs to more hold. Flat timing counts them from the mean of the whole
+    # chip through the bank's scan tree, without reconvergence credit, and read a chain head
+    # 0.044 ns worse at the fast corner than the partition alone does.
+    set_input_delay {*}$reference -min [expr {-$::scan_in_hold_margin}] -add_delay [get_ports {scan_in[*]}]
+}
+
+# Return the clock and reference pin of a port budget that counts from the register nearest
+# the mean early arrival of the clock at one corner. The sign-off loads one corner and counts
+# from the register nearest that corner's mean; the budgets of the constraints count from
+# one register for both corners together. In the layout mode the late arrival of scan_clk
+# also runs from the free test_mode input through the root muxes (about 9.4 ns), so the
+# register that they pick for scan_clk was not the one that the sign-off counts from at the
+# fast corner, where shift hold binds.
+proc lane_reference_at {clock corner} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+        if {[regexp -line "^\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+            lappend arrivals [list $pin $early]
+        }
+    }
+    if {![llength $arrivals]} {
+        return [list -clock $clock]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals {lindex $arrival 1}]] / [llength $arrivals]}]
+    set nearest [lindex $arrivals 0]
+    foreach arrival $arrivals {
+        if {abs([lindex $arrival 1] - $mean) < abs([lindex $nearest 1] - $mean)} {
+            set nearest $arrival
+        }
+    }
+    return [list -clock $clock -reference_pin [lindex $nearest 0]]
 }
 
 # Write slack at each corner, the limits and the clock latency and skew

@@ -37,7 +37,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-flow_repair_hold $hold_margin
+flow_repair_hold $global_route_hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -147,8 +147,12 @@ set repair_corners {slow fast}
 set extraction_rules $platform/IHP_rcx_patterns.rules
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set setup_margin 0.1
-set hold_margin 0.05
 set hold_uncertainty 0.05
+# The tree stage repairs hold to the constraints alone, on placement estimates, and global
+# route to the routed margin. A margin of 0.05 ns at both padded about 200 ends that meet
+# hold at the sign-off without a buffer, and no later stage takes a buffer out.
+set tree_hold_margin 0.0
+set global_route_hold_margin 0.02
 set macro_clock_pins {A_CLK B_CLK}
 # The buffer SRAMs' pins took 0.1 ns more in release 1.2.1 and ended 0.20 ns over the
 # sign-off's hold at the fast corner, where the flow's timing came within 7 ps of it
@@ -160,6 +164,7 @@ set hold_repair_floor -0.001
 # Routed hold margin, as at the bank: the sign-off read hold within 10 ps of the flow's
 set routed_hold_margin 0.02
 set shift_held_inputs {rx_word[*] gmii_* core_rst_n lane_lock tod[*] csr_*}
+set scan_in_hold_margin 0.05
 
 # Clock trees, with the router's own options from the make include
 set cts_cluster_size 8

@@ -83,6 +83,8 @@ if {$view_mode eq "layout"} {
     set view $build_dir/views_${view_mode}_$corner.lib
     write_timing_model -library_name ${design}_${view_mode}_$corner $view
     puts "flow: wrote $view"
+    lane_write_port_insertion scan_clk $core_data_inputs $core_data_outputs \
+        $build_dir/views_port_insertion_${view_mode}_$corner.txt
 } else {
     write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
     puts "flow: wrote $views_dir/${design}_$corner.lib"
