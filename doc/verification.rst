@@ -1079,3 +1079,78 @@ fails on, and both are listed in the README:
   stamps on release 1.3.1, 12 on release 1.3, in a draft of the new slips).
   The delivered slips start no frame but port 0's in that window, so the
   fault is not exercised.
+
+Release 1.4: faults fixed at their cause
+----------------------------------------
+
+Release 1.4 folds release 1.3.1's testbench and model into ``tb/`` and
+``model/``. Each fault that it fixes was first shown by a run that fails on
+release 1.3.1's RTL (``runs/release_1_4.rst``), and the same runs pass on
+release 1.4's. The runs gain these cases:
+
+- ``errors``: port 13 at 1000 Mb/s sends a frame whose /T/ falls in an even
+  or an odd position, then a frame after 0 to 4 bytes. ``speeds_stamps``
+  sends the same gaps at 100 Mb/s (port 6) and 10 Mb/s (ports 2, 7, 8 and
+  13). The model drops a frame by the parity of the previous /T/, and the
+  transmit checker compares ``tx_word`` cycle by cycle and the counters.
+- ``line_slip``: 28 slips steered to two erring slots, after each of which
+  every port of the lane starts a frame 11 to 17 words after port 0's /T/,
+  in QSGMII (lanes 0 and 3) and QUSGMII (lanes 1 and 2). Every QSGMII stamp
+  is checked as it arrives, where release 1.3.1's bench checked only the
+  spread of the offsets at the end.
+- ``line_slip``: a slip by 10 bits while ports 1 to 3 send 1,300-byte frames
+  of bytes whose code doesn't depend on the disparity and port 0 is idle, on
+  lane 0, and the review's case with port 0's 1,522-byte frame starting
+  about 1,150 words after the slip, on lane 3. Every port must resume within
+  2,000 cycles.
+- ``line_slip``: one bit error on every lane that turns D3.2 (positive) or
+  D12.5 (negative) of port 0's frame into a valid K28.5, with all four ports
+  inside frames. The map must read valid 8 and 40 words later and the other
+  ports' frames arrive whole. Eight slips bring another port's idles or
+  configuration sets into port 0's slot, and the map must read cleared 24
+  words later.
+- ``line_slip``: 32 slips 1 to 15 words before the /S/ of the port that then
+  reaches port 0's slot, after a 12-byte gap, at both parities of that port.
+  No whole frame of another port may be delivered, and from 2 words ahead the
+  map must read cleared 8 words after the /S/.
+- ``speeds_stamps``: each lane restarts while one port is inside a long frame
+  (3,000 bytes at 1000 Mb/s, 300 at 100 Mb/s), so that its slot stays out of
+  sync on a good boundary, and two neighbouring ports send frames of
+  repeated bytes (0x68, 0x00, 0x55, 0xFF, 0x67, 0x77, the pairs 0x60/0x08
+  and 0x61/0x17) or random bytes at 1000, 100 and 10 Mb/s and mixed.
+  ``LANE_RX_STATUS`` is read every 16 cycles until that frame ends and must
+  not change, and every frame of the ports in sync must arrive whole.
+
+The slip replay of ``line_slip`` now follows the new map's re-seed and
+parity, the K28.5 marks and the /S/ clear, and sets the map again after a
+clear by errors at port 0's first K28.1 in a word in which at most one slot
+errs. In ``run_error_clears`` port 0's frame is 600 bytes, so that it
+outlasts a status read queued behind the other lanes' reads.
+
+``tests/unit/lane_rx_faults`` drives the receive lane and its core side alone
+in both formats (``make -C tests/unit/lane_rx_faults run``), and
+``tests/unit/lane_tx_gaps`` the transmit port alone. Their figures on both
+releases are in ``runs/release_1_4.rst``.
+
+Not covered, or covered only in part:
+
+- The review's case X4, a frame whose first byte arrives just after
+  configuration sets stop: the specification states the rule, but the model
+  does not apply it and no run sends such a frame.
+- Of the 30 pairs of distance (1 to 15 words) and parity that the X1 slips
+  aim at, 24 are reached, because each slip's parity follows the lane's
+  current shift.
+- The review's late W2 case fails release 1.3.1 in the unit bench in 2 of 12
+  slips, and the bank's single slip of that kind passes there, so only the
+  unit bench shows that fault on release 1.3.1.
+- A bit error in port 0's K28.1 just before its /S/ is run only in the unit
+  bench (``marker_flip``).
+- Slips at 10 and 100 Mb/s, and slips while the lane is stopped or during
+  autonegotiation, as before.
+- The older unit bench ``tests/unit/lane_rx`` fails 12 of its checks on
+  release 1.3.1 and 14 on release 1.4 (``runs/release_1_4.rst``). The two
+  that release 1.4 adds are injected disparity errors that the re-seed takes
+  as seeding groups, as the specification states. The twelve older ones were
+  not analysed, and the bench stays as a listed miss.
+- The twelve runs take about 63 s of simulator time, against the aim of
+  40 s.
