@@ -1886,6 +1886,9 @@ module pcs_bank_tb;
     bit moved = 0;
     string outcome;
     frame last;
+    int candidates [3] = '{other, first, second};
+    int flipper = -1;
+    int flips_made = 0;
     quiet_lane(n);
     send_receive(make_frame(4 * n + late, long_lengths[port_speed[4 * n + late]], 12));
     far_lanes[n].ports[late].hold = 0;
@@ -1933,18 +1936,39 @@ module pcs_bank_tb;
     $display("speeds_stamps: lane %0d ports %0d and %0d at %0d and %0d Mb/s send their frames while port %0d is out of sync, cycle %0d",
              n, 4 * n + first, 4 * n + second, speed_mbps(4 * n + first), speed_mbps(4 * n + second), 4 * n + late, cycle);
 
-    // Poll the boundary until the late port's frame ends
-    while (far_lanes[n].ports[late].current != null) begin
-      wait_cycles(16);
-      reg_read_word(lane_address(n, LANE_RX_STATUS), status);
-      if (status[7:0] != at_start[7:0] && !moved) begin
-        moved = 1;
-        fail($sformatf("lane %0d LANE_RX_STATUS %08h, was %08h: the boundary moved at cycle %0d while port %0d was out of sync, ports %0d and %0d at bytes %0d and %0d of their frames, %0d false commas so far",
-                       n, status, at_start, cycle, 4 * n + late, 4 * n + first, 4 * n + second, far_lanes[n].ports[first].position,
-                       far_lanes[n].ports[second].position, false_comma_count[n]));
+    // Poll the boundary until the late port's frame ends. Meanwhile flip a bit every 6 cycles
+    // in a port at 1000 Mb/s that is in sync: errors in a slot in sync must not count toward a
+    // slip, or the neighbours' false commas would move the boundary. Six words apart, one
+    // slot's errors neither take it out of sync nor clear the map.
+    foreach (candidates[i]) if (flipper < 0 && port_speed[4 * n + candidates[i]] == 2) flipper = candidates[i];
+    fork
+      while (far_lanes[n].ports[late].current != null) begin
+        wait_cycles(16);
+        reg_read_word(lane_address(n, LANE_RX_STATUS), status);
+        if (status[7:0] != at_start[7:0] && !moved) begin
+          moved = 1;
+          fail($sformatf("lane %0d LANE_RX_STATUS %08h, was %08h: the boundary moved at cycle %0d while port %0d was out of sync, ports %0d and %0d at bytes %0d and %0d of their frames, %0d false commas so far",
+                         n, status, at_start, cycle, 4 * n + late, 4 * n + first, 4 * n + second, far_lanes[n].ports[first].position,
+                         far_lanes[n].ports[second].position, false_comma_count[n]));
+        end
       end
-    end
+      while (flipper >= 0 && far_lanes[n].ports[late].current != null) begin
+        wait_cycles(6);
+        foreach (candidates[i]) begin
+          if (port_speed[4 * n + candidates[i]] == 2 && flip_room(n, candidates[i], 8, 16)) begin
+            void'(plan_flip(n, candidates[i], 8, flips_made % 2 ? GROUP_DISPARITY_ERROR : GROUP_CODE_ERROR));
+            flips_made++;
+            break;
+          end
+        end
+      end
+    join
     count_false_commas[n] = 0;
+    if (flipper >= 0) begin
+      $display("speeds_stamps: lane %0d flipped %0d bits in ports in sync at 1000 Mb/s while port %0d was out of sync", n,
+               flips_made, 4 * n + late);
+      if (flips_made == 0) fail($sformatf("lane %0d: no bit flipped in a port in sync during the boundary hold", n));
+    end
     for (int i = 0; i < 40; i++)
       if (comma_hits[n][i] > 0)
         $display("speeds_stamps: lane %0d commas at bit %0d (offset %0d, ports %0d and %0d): %0d, %0d of them after a word without",
