@@ -307,3 +307,17 @@ functional arcs, and the flat timing check (``make check-flat-timing``) times
 them through the partitions' netlists as they shift. The bank's tree stage
 alone reads views of both clock sets, written in ``layout``, because the tree
 builder counts a pin's insertion only where the pin clocks a check.
+
+Release 1.4 keeps these budgets and changes how the layout meets them. The
+bank's tree stage balances the trees on placement estimates that carry the
+routed wires' corner spread (each corner's capacitance and the vias' full
+resistance), because on the platform's estimates the bank's registers landed
+about 0.1 ns later than the partitions' port registers once routed, past the
+level skew allowance at the slow corner. The bank's ECO trims each
+partition's ``scan_clk`` branch at the fast corner, where shift hold binds,
+and aims the partition's port registers 0.03 ns after the bank's timing of
+them, because the east inputs into the partitions carry 0.02 ns more hold in
+shift from global route on and the partitions' own outputs into the
+accumulators none. The partition counts its held inputs in shift from the
+register nearest the mean early ``scan_clk`` arrival at the fast corner, as
+the sign-off does at that corner.

@@ -27,17 +27,14 @@ whenever those checksums are newer than the routed files or missing. Instead the
 stops at once, naming each file that is missing. Its sessions run one after another on
 four threads and took 35 s on the release build of release 1.3.
 
-The head builds release 1.3 and its metal-only fix, release 1.3.1, so ``make
-handoff`` writes release 1.3's views into ``build/handoff/`` and release 1.3.1's
-into ``build/eco/handoff/``, by the same steps and checks. Release 1.3.1 is the one
-to take. Its partition netlist, GDS, SPEF and timing views are the fix's, its bank
-netlist, SPEF and LEF are release 1.3's, and its bank GDS holds the fixed partition.
-The partition's LEF is release 1.3's byte for byte, and the bank LEF is 1804.320 x
-3008.880 um in both. The netlists and GDS of both levels hold the spare cells, and
-those of release 1.3.1's partition the 21 that the fix took. Release 1.2.1's views come from ``make handoff`` at
-commit a60491b, release 1.2's at commit c02d4b5, and release 1.1's from
-``make handoff`` at its own commit (e3b292e), which writes them into
-``build/eco/handoff/``.
+The head builds release 1.4, and ``make handoff`` writes its views into
+``build/handoff/``. The partition's LEF has release 1.3's outline, pins and
+supply straps, and the bank LEF is 1804.320 x 3008.880 um, as in release 1.3.
+Release 1.3.1's views come from ``make handoff`` at its own commit (b0c8f71),
+which writes them into ``build/eco/handoff/``, release 1.3's and release
+1.2.1's from the same target at commits ca0b664 and a60491b, release 1.2's at
+commit c02d4b5, and release 1.1's from ``make handoff`` at its own commit
+(e3b292e), which writes them into ``build/eco/handoff/``.
 
 Views
 -----

@@ -20,6 +20,30 @@ SIGNOFF PASS at both levels, with the ``--release`` bars too, the project's
 flat clock tree and timing checks pass in both modes, and ``signoff/pending``
 lists no open item (see Open items and weaknesses).
 
+Moving from release 1.3.1 to release 1.4
+----------------------------------------
+
+Release 1.4 is a new base: both levels were laid out again from synthesis, so
+take every hand-off view anew (``doc/handoff.rst``). The partition's outline,
+pins, pin order and supply straps are release 1.3's, and so is the bank's
+outline (1804.32 x 3008.88 um) and its pins (``make check-lane-lef``, ``make
+check-bank-pins``). Registers, port budgets and clocks do not change. What
+changes at the pins:
+
+- A transmitted frame after a gap of three bytes that follows a /T/ in an
+  even position is sent, as release 1.3.1 already did, and the specification
+  now says so (Chongqing-PCS interface, section Transmit).
+- In QSGMII format every frame's ``gmii_rx_ts`` is its own stamp, also for a
+  port's first frame after a new slot map, where release 1.3.1 could give 0.
+- One bit error that makes a K28.5 in port 0's slot no longer clears the slot
+  map. The map is cleared on two K28.5 there within four words, or on a K28.5
+  and a /S/ (section Alignment and slot map).
+- After a new slot map each slot's running disparity and parity are taken
+  afresh, so a lane resumes within 2,000 cycles after a slip followed by
+  payload whose code doesn't depend on the disparity (section Line slip).
+- False commas on neighbouring ports no longer move a good boundary while a
+  port is out of sync on it (section Alignment and slot map).
+
 Moving from release 1.3 to release 1.3.1
 ----------------------------------------
 

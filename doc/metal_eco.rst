@@ -277,3 +277,24 @@ extracts and times the result unchanged.
   place and passes, and without it it fails on each of them.
 * The partition's LEF came out equal to the release's, byte for byte, and the bank's
   database stayed as released.
+
+Spare places in release 1.4
+---------------------------
+
+Release 1.4 is a new base: its RTL holds release 1.3.1's fix and five more,
+and both levels were laid out again from synthesis. The spare stage placed
+the groups again with the same mix, because the one fix made so far took cells
+of four groups and gave no reason for another. At both levels every spare has
+the name, master, place and orientation that it had in release 1.3 (the two
+builds' ``spares.txt`` agree line for line in these columns), so the lattice,
+the group places and the reaches above stand. The 21 cells that release
+1.3.1 took are spares again, because its fix is now synthesized logic.
+
+One thing changed: the tree builder can leave a spare flop alone on a clock
+leaf of its own, which the spare check fails, because a spare flop must hang
+on a clock net of the design. The tree stage of each level now moves such a
+flop to the nearest leaf of its clock that clocks design registers and has
+room, and takes out the leaf buffer that it leaves without a load
+(``spare_join_leaves`` in ``flow/spares.tcl``). The leaf that a spare flop
+hangs on is in the database, not in ``spares.txt``. Read it from there before
+you take a spare flop.

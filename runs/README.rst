@@ -15,8 +15,10 @@ to E4 of the line slip ECO on the release's partition, and ``power.rst`` for
 the runs W0 to W5 of release 1.2, whose figures are lane / bank, and ``hold_repair.rst``
 for the bank trials T1 to T12 of release 1.2.1, whose figures are the flow's own after the
 finish, and ``spares.rst`` for the trials SP1 to SP5 of release 1.3's spare cells, whose
-figures are the flow's own after the finish where no sign-off is named, and ``metal_eco.rst`` for the attempts M1 to M4 of release 1.3.1's
-metal-only fix on release 1.3's routed partition. The S runs give the flow's own figures
+figures are the flow's own after the finish where no sign-off is named, ``metal_eco.rst`` for the attempts M1 to M4 of release 1.3.1's
+metal-only fix on release 1.3's routed partition, and ``release_1_4.rst`` for the
+layouts L1 to L7 of release 1.4, whose figures are the flow's own after the finish
+and whose Hold column also gives the flat shift hold. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -418,3 +420,66 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (sign-off)
      - 367,708 (52.4%) / 483,307 (53.7%)
+   * - L1
+     - both
+     - release 1.3.1's flow on the folded sources (before release 1.4's changes)
+     - finish; flat shift hold fails, utilization out of band at both levels
+     - 0.227 / 0.824
+     - 0.069 / 0.038; flat shift -0.081
+     - 0
+     - 0 (router)
+     - 368,512 (52.50%) / 481,456 (53.48%)
+   * - L2
+     - both
+     - hold margins by stage, shift reference at the fast corner, 0.05 ns shift margin on the east inputs, scan trim aimed from the bank's own timing (folded RTL)
+     - finish; sign-off slack and electrical pass; level skew -0.155 ns at the slow corner
+     - 0.256 / 1.304
+     - 0.044 / 0.046; flat shift 0.019
+     - 0
+     - 0 (router)
+     - (52.18%) / (53.84%)
+   * - L3
+     - both
+     - release 1.4's RTL; bank tree balanced on estimates with the routed corner spread; no east margin; bank outline one site narrower
+     - finish; flat shift hold fails (a weak trim cell landed 0.05 ns late); outline not release 1.3's
+     - 0.054 / 0.798
+     - 0.020 / 0.020; flat shift -0.016
+     - 1 (bank)
+     - 0 (router)
+     - (52.41%) / (54.04%)
+   * - L4
+     - bank
+     - L3 at release 1.3's outline, 0.02 ns shift margin on the east inputs, no buf_1 in the trim
+     - finish; flat shift hold fails, bank utilization under the band
+     - 0.823 (flat)
+     - flat shift -0.006
+     - 0
+     - 0 (router)
+     - 480,798 (53.41%)
+   * - L5
+     - bank
+     - L4 with the trim judged at the fast corner, aimed at 0 and -0.01 ns
+     - finish; no trim cell chosen; flat shift hold fails as L4
+     - 0.823 (flat)
+     - flat shift -0.006
+     - 0
+     - 0 (router)
+     - (53.41%)
+   * - L6
+     - bank
+     - L5 aimed at -0.03 ns (partitions after the bank's timing of them)
+     - finish; every check but the bank's utilization passes
+     - 0.823 (flat)
+     - flat shift 0.028
+     - 0
+     - 0 (router)
+     - (53.42%)
+   * - L7
+     - both
+     - L6 with the east inputs' shift margin from global route on (release 1.4's layout)
+     - finish; every check but the bank's utilization passes
+     - 0.054 / 1.198
+     - 0.020 / 0.017; flat shift 0.014
+     - 0
+     - 0 (router)
+     - 367,833 (52.41%) / 480,740 (53.40%)

@@ -190,3 +190,94 @@ states. It is listed as a miss in ``doc/verification.rst``. The unit bench
 ``tests/unit/lane_core`` did not build on either release, because its file
 list lacked ``pcs_clock_gate.sv``. With the file added it passes its four runs
 on release 1.4's RTL.
+
+Layout
+------
+
+Both levels were laid out again from synthesis at release 1.3's outlines,
+pins and supply straps (``make check-lane-lef`` and ``make check-bank-pins``
+pass, and the bank's die is 1804.32 x 3008.88 um as in release 1.3). The
+spare stage placed the groups again with the same mix: every spare has its
+release 1.3 name, master and place at both levels.
+
+*Hold padding.* About 190 of the partition's hold buffers and 96 of the
+bank's sat on paths that meet hold without them. Timed on the tree stage's
+own estimates and again on the routed extraction, the partition's were placed
+by the tree stage's margin of 0.05 ns on top of the constraints, on estimates
+that were right (the shift inputs from the east ports read -0.010 / 0.012 ns
+worst / mean without their buffers on the estimates and -0.004 / 0.015 ns
+routed), and the bank's by estimates that read the feedthroughs from the east
+ports 0.05 to 0.12 ns worse than the routed wires, plus the same margin. No
+later stage takes a buffer out. The partition's tree stage now repairs hold to
+the constraints alone and global route to the routed margin of 0.02 ns, and
+counts its shift inputs from the register nearest the mean early
+``scan_clk`` arrival at the fast corner, as the sign-off does. The bank's tree
+stage repairs only misses deeper than 0.1 ns and global route to the
+constraints.
+
+*Level skew and flat shift hold.* The first layouts of release 1.4's RTL put
+the partitions 0.09 to 0.16 ns before the bank's registers at the slow corner
+(L2), past the allowance of 0.10 ns, because the bank's tree was balanced on
+estimates that left out the routed wires' corner spread and most of the vias'
+resistance. The tree stage now balances on estimates with both. Flat shift
+hold then bound on two sides within a few hundredths of a nanosecond: lane
+1's ``stat_event`` into an accumulator clocked 0.26 ns after it, and the east
+inputs into lane 3 behind a trim cell that landed 0.05 ns later than timed.
+The east inputs now take a shift margin of 0.02 ns from global route on, the
+trim leaves out the weak buf_1, is judged at the fast corner, where shift hold
+binds, and aims the partitions 0.03 ns after the bank's timing of them (L4 to
+L7 of ``runs/README.rst``).
+
+.. list-table:: Release 1.3.1's flow on the folded sources (L1) and release 1.4 (L7), the flow's own figures
+   :header-rows: 1
+
+   * - Figure
+     - L1
+     - L7
+   * - Hold buffers, partition (tree / global route)
+     - 627 (580 / 47), 186 on paths that meet hold without them
+     - 535 (450 / 85), 17 on such paths
+   * - Hold buffers, bank (tree / global route / ECO)
+     - 450 (424 / 26 / 0)
+     - 347 (175 / 159 / 13), 48 on such paths, 35 of them the east inputs' shift margin
+   * - Flat hold, func, slow / fast
+     - 0.243 / 0.069 ns
+     - 0.136 / 0.044 ns
+   * - Flat hold, shift, slow / fast
+     - -0.017 / -0.081 ns (fails)
+     - 0.121 / 0.014 ns
+   * - Flat setup, func, slow
+     - 0.903 ns
+     - 0.823 ns
+   * - Level skew, fast / slow
+     - -0.010 to -0.042 / -0.031 to -0.109 ns
+     - -0.010 to -0.034 / -0.027 to -0.086 ns
+   * - Flat ``core_clk`` insertion / skew, slow
+     - 2.505 / 0.258 ns
+     - 2.822 / 0.236 ns
+   * - Utilization, partition / bank
+     - 52.50% / 53.48% (both out of the band)
+     - 52.41% / 53.40% (bank under the band)
+
+The bank's hold buffers by path in L7 (``make hold-classes``): 167 from its
+registers into the counter SRAMs, 128 from the north ports, 35 from the east
+ports into the partitions, 13 into the north ports and 4 between its own
+registers, 299 of them on paths that miss hold without them. In release 1.3.1
+(build of b0c8f71) the bank held 439, of which 96 sat on paths that meet hold
+without them. The partition's (``make lane-hold-classes``): 173 on the shift
+inputs from the east ports, 89 on the transmit words, 88 and 30 into the
+buffer SRAMs' data and address on the lane clock, 87 on the receive words and
+39 into the SRAMs on the core clock, with 518 of the 535 on paths that miss
+hold without them.
+
+*Utilization.* The bank routes at 53.40%, 0.1 point under its band, with
+about 2,700 um2 fewer cells than release 1.3.1 (53.7%) once the padding came
+out. Its outline stays release 1.3's, and no cell is added to reach the band.
+A layout with an outline one site narrower (L3) came to 54.04% and was not
+taken. The item stands in ``signoff/pending``.
+
+*Partition setup.* The partition's setup slack at the slow corner fell to
+0.054 ns in the flow's timing, on the reader's path from its entry register
+to the issue pointer on ``core_clk``, which no fix touches. Synthesis of the
+changed RTL already read 0.005 ns on that path, against 0.08 ns for release
+1.3.1's.
