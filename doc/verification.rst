@@ -1132,6 +1132,29 @@ in both formats (``make -C tests/unit/lane_rx_faults run``), and
 ``tests/unit/lane_tx_gaps`` the transmit port alone. Their figures on both
 releases are in ``runs/release_1_4.rst``.
 
+Three mutants of the sign-off's draws in logic that release 1.4 added survive
+the bank's testbench, and the unit bench catches each of them in both formats:
+
+- ``slot_misaligned`` counting errors of slots in sync instead of slots out of
+  sync (the bank's draw). In ``speeds_stamps`` the boundary holds flip a bit
+  every 6 cycles in a port in sync at 1000 Mb/s, 132 and 110 flips on lanes 1
+  and 2, and the mutant still holds the boundary there: the one error between
+  two counted fires meets fires at several offsets, which restart the count.
+  ``comma_hold`` sends 0x60 and 0x08 repeated on two ports, takes a third out
+  of sync with four code errors and gives the fourth 63 single errors 5 or 6
+  words apart: the boundary holds on the RTL and moves twice on the mutant in
+  each of its four trials. ``idle_slip`` catches it too.
+- ``slot_misaligned`` stuck at 0, so that no fire counts toward a slip (the
+  partition's draw). ``idle_slip`` slips by 36, 4, 33, 7, 39, 1, 31 and 9 bits
+  while every port sends idles. After a slip of 36 bits three slots stay in
+  sync at the old boundary, and the RTL moves after 18 words with every port
+  in sync after 27; the mutant never moves.
+- The seeding condition of ``disparity_known`` inverted, so that a group that
+  is neither a comma nor valid at only one disparity seeds the disparity (the
+  partition's draw). ``w2``, ``w2late`` and ``burst_reset`` fail on it, the
+  first two with the map set for good only 2,531 and 2,681 words after the
+  slip.
+
 Not covered, or covered only in part:
 
 - The review's case X4, a frame whose first byte arrives just after

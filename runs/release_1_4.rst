@@ -167,6 +167,14 @@ The unit bench on the final RTL, in QSGMII and QUSGMII:
    * - ``burst_reset``
      - map set again 4 or 5 words after a clear by two slots' errors (pass)
      - the same (pass)
+   * - ``comma_hold``
+     - not run
+     - boundary holds with a slot out of sync, false commas every second word
+       and 63 single errors in a slot in sync (pass)
+   * - ``idle_slip``
+     - not run
+     - eight slips by 1 to 9 bits while every port sends idles; every port in
+       sync within 27 words (pass)
 
 ``tests/unit/slip_window`` on the final RTL, seed 1, 1,000 slips a class and
 amount, gives the share of slips after which the map leaves port 0's old slot

@@ -5,7 +5,8 @@ RTL_DIR ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/unit/lane_rx_faults
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 DEFINES ?= +define+TRACE
-TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd marker_flip burst_reset
+JOBS ?= 4
+TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd marker_flip burst_reset comma_hold idle_slip
 RTL := $(addprefix $(RTL_DIR)/, pcs_pkg.sv pcs_sync_cell.sv pcs_clock_gate.sv pcs_buffer_ram.sv \
        pcs_rx_align.sv pcs_rx_decode.sv pcs_rx_sync.sv pcs_rx_slot_map.sv pcs_rx_port.sv pcs_heartbeat.sv \
        pcs_lane_rx.sv pcs_stop_detect.sv pcs_rx_stamp.sv pcs_rx_read.sv pcs_rx_stats.sv pcs_lane_rxcore.sv)
@@ -20,7 +21,7 @@ run: $(BUILD)/Vtb_lane_rx_faults
 	  for mode in "" "+qusgmii"; do \
 	    echo "lane_rx_faults: running $$test $$mode"; \
 	    $(BUILD)/Vtb_lane_rx_faults +test=$$test $$mode $(PLUSARGS) > $(BUILD)/$$test$$mode.log 2>&1; \
-	    grep -E "^ERROR|^stamps|^W2 map|^W2 late:|^W6 single|^W6 slips|^GAP slips|^FLIP:|^BURST|lane_rx_faults: .* (PASS|FAIL)" $(BUILD)/$$test$$mode.log | head -40; \
+	    grep -E "^ERROR|^stamps|^W2 map|^W2 late:|^W6 single|^W6 slips|^GAP slips|^FLIP:|^BURST|^HOLD|^IDLE|lane_rx_faults: .* (PASS|FAIL)" $(BUILD)/$$test$$mode.log | head -40; \
 	    grep -q "lane_rx_faults: .* PASS" $(BUILD)/$$test$$mode.log || status=1; \
 	  done; \
 	done; \
@@ -31,7 +32,7 @@ build: $(BUILD)/Vtb_lane_rx_faults
 $(BUILD)/Vtb_lane_rx_faults: $(RTL) $(BENCH)
 	@echo "lane_rx_faults: building from $(RTL_DIR) in $(BUILD)"
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL $(DEFINES) \
+	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL $(DEFINES) \
 	  --top-module tb_lane_rx_faults --Mdir $(BUILD) -o Vtb_lane_rx_faults $(RTL) $(MACROS) $(BENCH) > $(BUILD)/build.log 2>&1 \
 	  || { tail -30 $(BUILD)/build.log; exit 1; }
 

@@ -19,6 +19,10 @@ module tb_lane_rx_faults;
   localparam int SYM_BIT_FLIP = 6;
   localparam int SYM_DATA_FLIP = 7;
 
+  // Code error sent in place of a data group. Its runs of equal bits are too short to
+  // join a neighbour into a comma.
+  localparam logic [9:0] CODE_ERROR = 10'b10_1011_1101;
+
   typedef struct packed {
     logic [2:0]  kind;
     logic [7:0]  value;
@@ -360,6 +364,16 @@ module tb_lane_rx_faults;
     return id;
   endfunction
 
+  // Send a code error in place of a queued group
+  function automatic void spoil(int p, int at_word);
+    symbol_t s;
+    s.kind = 3'(SYM_RAW);
+    s.value = 8'h00;
+    s.raw = CODE_ERROR;
+    s.frame = 0;
+    queue[p][at_word - word] = s;
+  endfunction
+
   // Queue a control group sent with some of its bits inverted on the line
   function automatic void push_bit_flip(int p, logic [7:0] value, logic [9:0] mask, bit control = 1'b1);
     symbol_t s;
@@ -507,6 +521,25 @@ module tb_lane_rx_faults;
     end
     map_valid_last <= status_slot_map_valid;
     slot0_last <= status_slot0;
+  end
+
+  // Count boundary moves and the fires held toward a slip
+  int   moves = 0;
+  int   move_word = -1;
+  int   held_fires = 0;
+  int   counted_fires = 0;
+
+  function automatic logic [3:0] slot_sync_now();
+    return {u_rx.slot_groups[51], u_rx.slot_groups[38], u_rx.slot_groups[25], u_rx.slot_groups[12]};
+  endfunction
+
+  always @(posedge lane_clk) begin
+    if (u_rx.moved) begin
+      moves++;
+      move_word = word;
+    end
+    if (u_rx.u_align.held != 10'h000) held_fires++;
+    if (u_rx.u_align.held_counts) counted_fires++;
   end
 
   // Note /S/ entries as they are written, with their sync mark
@@ -996,6 +1029,95 @@ module tb_lane_rx_faults;
     end
   endtask
 
+  // S1: false commas across ports 1 and 2 every second word while one slot is out of sync
+  // on a good boundary and another errs alone
+  task automatic run_comma_hold();
+    int trials = 4;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int id;
+      int at;
+      int spoiled = 0;
+      int moves_before;
+      int held_before;
+      int counted_before;
+      int unsynced = (t % 2 == 0) ? 3 : 0;
+      int erring = 3 - unsynced;
+      bit lost = 1'b0;
+      bit dropped = 1'b0;
+      wait_word(word + 300);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+
+      // Queue the frames of repeated bytes
+      void'(push_frame(1, 400, 8'h60, 0));
+      void'(push_frame(2, 400, 8'h08, 0));
+
+      // Take one slot out of sync with four code errors in a row
+      id = push_frame(unsynced, 400);
+      for (int i = 0; i < 4; i++) spoil(unsynced, frame_start_word[id] + 28 + i);
+
+      // Give another slot single errors 5 or 6 words apart, which keep it in sync. The
+      // mixed spacing makes them meet the false commas at both word parities.
+      id = push_frame(erring, 400);
+      at = frame_start_word[id] + 48;
+      while (at < frame_start_word[id] + 400) begin
+        spoil(erring, at);
+        at += (spoiled % 3 == 0) ? 5 : 6;
+        spoiled++;
+      end
+      moves_before = moves;
+      held_before = held_fires;
+      counted_before = counted_fires;
+
+      // Watch until every port is idle again
+      while (word < start + 440) begin
+        @(posedge lane_clk);
+        if (!status_port_sync[unsynced]) lost = 1'b1;
+        if (!status_port_sync[erring]) dropped = 1'b1;
+      end
+      $display("HOLD trial %0d: port %0d %s sync, port %0d %s sync with %0d single errors, %0d fires held, %0d counted, boundary moved %0d times, offset %0d",
+               t, unsynced, lost ? "lost" : "kept", erring, dropped ? "lost" : "kept", spoiled,
+               held_fires - held_before, counted_fires - counted_before, moves - moves_before, status_offset);
+      if (!lost) fail($sformatf("HOLD trial %0d: port %0d stayed in sync", t, unsynced));
+      if (dropped) fail($sformatf("HOLD trial %0d: port %0d lost sync on single errors", t, erring));
+      if (held_fires == held_before) fail($sformatf("HOLD trial %0d: no false comma fired", t));
+      if (moves != moves_before) fail($sformatf("HOLD trial %0d: boundary moved %0d times on false commas", t, moves - moves_before));
+    end
+  endtask
+
+  // S1: slips by a few bits while every port sends idles
+  task automatic run_idle_slip();
+    int trials = 8;
+    int amounts [8] = '{36, 4, 33, 7, 39, 1, 31, 9};
+    int worst = 0;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int bits = amounts[t % 8];
+      int slip_at;
+      int moves_before;
+      int resume;
+      logic [3:0] old_sync;
+      wait_word(word + 300);
+      slip_at = word;
+      moves_before = moves;
+      slip(bits);
+      wait_word(slip_at + 12);
+      old_sync = slot_sync_now();
+      wait_word(slip_at + 2000);
+      resume = last_unsync_word - slip_at;
+      if (resume > worst) worst = resume;
+      $display("IDLE slip %0d: %0d bits, slots in sync 12 words after %b, boundary moved %0d times (last %0d words after), offset %0d, ports in sync %b, for good after %0d words",
+               t, bits, old_sync, moves - moves_before, (moves == moves_before) ? -1 : move_word - slip_at, status_offset,
+               status_port_sync, resume);
+      if (moves == moves_before) fail($sformatf("IDLE slip %0d: boundary never moved", t));
+      if (status_port_sync != 4'hF || !status_slot_map_valid) fail($sformatf("IDLE slip %0d: ports in sync %b, map %s after 2,000 words",
+                                                                           t, status_port_sync, status_slot_map_valid ? "set" : "cleared"));
+    end
+    $display("IDLE slips: ports out of sync for at most %0d words after a slip", worst);
+  endtask
+
   string test;
 
   initial begin
@@ -1018,6 +1140,8 @@ module tb_lane_rx_faults;
       "gap_slip", "gap_slip_odd": run_gap_slip();
       "marker_flip": run_marker_flip();
       "burst_reset": run_burst_reset();
+      "comma_hold": run_comma_hold();
+      "idle_slip": run_idle_slip();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
