@@ -1155,6 +1155,18 @@ the bank's testbench, and the unit bench catches each of them in both formats:
   first two with the map set for good only 2,531 and 2,681 words after the
   slip.
 
+One more survivor of the bank's draw lies in logic that release 1.4 changed
+the use of: the stamp queue's ``!empty`` stuck at 1 in ``take``. Since the fix
+of F2 the reader pops only for a /S/ written in sync, for which the writer has
+pushed a stamp 3 to 4 cycles after the write, about 12 cycles before the
+read, and a lane stop flushes the queue and the reader skips every entry
+written before it. So no pop meets an empty queue in any case that the
+specification allows. The term matters only after the queue has dropped a
+stamp for being full, past the specified fill. The other survivors are of kinds argued above
+for earlier releases (the comma count's age, the read pointer's Gray
+decoding, the link timer's reload, the configuration gate's clock, and
+``stat_event`` without reset).
+
 Not covered, or covered only in part:
 
 - The review's case X4, a frame whose first byte arrives just after
