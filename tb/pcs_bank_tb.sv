@@ -2305,24 +2305,33 @@ module pcs_bank_tb;
     free_counter(RX_IDLE_DELETES);
     free_counter(AN_RESTARTS);
 
-    // Errors inside frames, one bad group among five at most
-    foreach (error_ports[i]) begin
-      int p = error_ports[i];
-      for (int k = 0; k < 4; k++) begin
-        frame f = make_frame(p, random_range(80, 300), 12);
-        frame t = make_frame(p, random_range(80, 300), 12);
-        int position = 12 + random_range(0, 5);
-        while (position < f.bytes.size() - 4) begin
-          inject(f, position, random_range(INJECT_CODE_ERROR, INJECT_VIOLATION));
-          position += random_range(5, 40);
+    // Errors inside frames, one bad group among five at most. Ports 12 and 15 share lane 3,
+    // where errors in two slots within four words clear the slot map, so port 15 sends its
+    // frames once port 12's are through.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        progress("errors", 20000);
+        drain(4000);
+      end
+      foreach (error_ports[i]) begin
+        int p = error_ports[i];
+        if ((p == 15) != (round == 1)) continue;
+        for (int k = 0; k < 4; k++) begin
+          frame f = make_frame(p, random_range(80, 300), 12);
+          frame t = make_frame(p, random_range(80, 300), 12);
+          int position = 12 + random_range(0, 5);
+          while (position < f.bytes.size() - 4) begin
+            inject(f, position, random_range(INJECT_CODE_ERROR, INJECT_VIOLATION));
+            position += random_range(5, 40);
+          end
+          if (k % 2 == 0) begin
+            t.error[20] = 1;
+            t.has_error = 1;
+          end
+          send_receive(f);
+          send_transmit(t);
+          send_receive(make_frame(p, 64, 12));
         end
-        if (k % 2 == 0) begin
-          t.error[20] = 1;
-          t.has_error = 1;
-        end
-        send_receive(f);
-        send_transmit(t);
-        send_receive(make_frame(p, 64, 12));
       end
     end
     progress("errors", 20000);
