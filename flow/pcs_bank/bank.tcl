@@ -74,11 +74,12 @@ proc bank_shift_ports {} {
     set outputs [get_ports -filter "direction == output" $::shift_register_outputs]
     set_output_delay {*}$scan_mean -min [expr {-$::shift_hold_margin}] -add_delay $outputs
 
-    # Time the east inputs into the partitions in shift too, with the routed margin. Flat
-    # shift hold read 0.003 ns on them without one, because a trim cell on a partition's
-    # scan_clk branch lands up to 0.05 ns off its target once routed. A margin of 0.05 ns
-    # padded about 300 feedthroughs while the partitions shifted 0.05 to 0.15 ns before
-    # the bank's registers behind a late core tree.
+    # Time the east inputs into the partitions in shift too, with a margin. Flat shift hold
+    # read 0.003 ns on them without one, because a trim cell on a partition's scan_clk branch
+    # lands up to 0.05 ns off its target once routed, and with 0.02 ns the sign-off's
+    # extraction read them 0.021 ns worse than the flow's (-0.007 ns into lane 0). A margin
+    # of 0.05 ns padded about 300 feedthroughs while the partitions shifted 0.05 to 0.15 ns
+    # before the bank's registers behind a late core tree.
     set inputs [get_ports -filter "direction == input" $::shift_partition_inputs]
     set_input_delay {*}$scan_mean -min [expr {-$::shift_partition_hold_margin}] -add_delay $inputs
 }

@@ -205,7 +205,7 @@ set shift_register_inputs {tod[*] reg_req reg_write reg_addr[*] reg_wdata[*] sca
 set shift_register_outputs {reg_ack reg_rdata[*] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set shift_partition_inputs {gmii_txd[*] gmii_tx_en[*] gmii_tx_er[*] gmii_tx_ts[*]}
 set shift_hold_margin 0.05
-set shift_partition_hold_margin 0.02
+set shift_partition_hold_margin 0.04
 
 # Routing
 set antenna_cell sg13g2_antennanp
