@@ -17,8 +17,9 @@ for the bank trials T1 to T12 of release 1.2.1, whose figures are the flow's own
 finish, and ``spares.rst`` for the trials SP1 to SP5 of release 1.3's spare cells, whose
 figures are the flow's own after the finish where no sign-off is named, ``metal_eco.rst`` for the attempts M1 to M4 of release 1.3.1's
 metal-only fix on release 1.3's routed partition, and ``release_1_4.rst`` for the
-layouts L1 to L7 of release 1.4, whose figures are the flow's own after the finish
-and whose Hold column also gives the flat shift hold. The S runs give the flow's own figures
+layouts L1 to L8 of release 1.4, whose figures are the flow's own after the finish
+and whose Hold column also gives the flat shift hold, on the sign-off's parasitics
+where the row says so. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -476,10 +477,19 @@ after the finish, and the flat shift hold in the Hold column.
      - (53.42%)
    * - L7
      - both
-     - L6 with the east inputs' shift margin from global route on (release 1.4's layout)
-     - finish; every check but the bank's utilization passes
+     - L6 with the east inputs' shift margin from global route on (release build of 78d7d66)
+     - whole sign-off, SIGNOFF PASS at both levels; flat shift hold on the sign-off's parasitics -0.007 ns (four east inputs into lane 0), bank utilization under the band
      - 0.054 / 1.198
      - 0.020 / 0.017; flat shift 0.014
      - 0
      - 0 (router)
      - 367,833 (52.41%) / 480,740 (53.40%)
+   * - L8
+     - bank
+     - L7 with 0.04 ns of shift margin on the east inputs (release 1.4's layout)
+     - finish; flat timing on the sign-off's parasitics passes, bank utilization under the band
+     - 0.853 (flat)
+     - flat shift 0.018 (sign-off's parasitics)
+     - 0
+     - 0 (router)
+     - (53.47%)
