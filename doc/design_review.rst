@@ -680,7 +680,8 @@ found.
        is dropped until an idle's first group has been sent.
      - low
      - The specification states the rule.
-     - not run by a check of its own
+     - ``tests/unit/an_tx_stop`` (stop at every group of /C1/ and /C2/, first
+       byte 6 cycles before to 16 after it, frames running when sets begin)
    * - X5
      - The specification did not say at which word a new map makes the
        disparity unknown, the plan said that a cleared map is set again two
