@@ -583,7 +583,9 @@ start on an even code group.
 
 A frame whose first byte is sampled while autonegotiation sends
 configuration sets is dropped. A frame already running when
-configuration sets begin is finished first. When autonegotiation stops
+configuration sets begin is finished first, and its /T/ and /R/ are followed
+directly by /C1/, with no idle between. Otherwise configuration sets begin
+with /C1/ in the first even position after the request. When autonegotiation stops
 sending them, the configuration set in progress is completed, and a frame
 is sent only when its first byte arrives after that set and the first code
 group of an idle. A frame is dropped as well when
