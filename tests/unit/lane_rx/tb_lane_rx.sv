@@ -791,6 +791,10 @@ module tb_lane_rx;
       error_entries[p] = 0;
     end
     build_streams(words, speeds, with_stamps);
+    // Pad with idles for the edges that the datapath resets add
+    for (int p = 0; p < 4; p++) begin
+      while (length[p] < words + 16 + 24 * resets) push_idle(p);
+    end
     repeat (4) @(negedge lane_clk);
     check_from = 0;
     // Number the edges so that edge n captures word n
