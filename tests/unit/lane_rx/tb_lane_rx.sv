@@ -66,6 +66,7 @@ module tb_lane_rx;
   int          gap_checks;
   int          reset_assert_edge;
   int          reset_release_edge;
+  int          reset_end_edge;
 
   // Buffer model and checker state
   logic [15:0] memory [4][256];
@@ -77,6 +78,30 @@ module tb_lane_rx;
   logic        sof_previous [4];
   logic [1:0]  heartbeat_previous;
   int          heartbeat_still;
+
+  // Slot map model, started in steady state once every port's first idles have passed
+  localparam int MODEL_START = 32;
+  localparam int MODEL_LAG = 8;
+  logic [8:0]  sent [4][MAX_GROUPS];
+  int          injected [4][MAX_GROUPS];
+  bit          seeding_error [4][MAX_GROUPS];
+  bit          column_minus [1024];
+  bit          column_plus [1024];
+  bit          model_on = 1'b0;
+  int          model_word;
+  bit          model_map;
+  int          model_clears;
+  int          last_clear_word;
+  int          open_from;
+  int          sync_level [4];
+  int          good_count [4];
+  int          comma_count [4];
+  bit          after_comma [4];
+  bit          disparity_open [4];
+  bit          map_history [MAX_GROUPS];
+  logic [3:0]  sync_history [MAX_GROUPS];
+  logic        map_seen [MAX_GROUPS];
+  logic [3:0]  sync_seen [MAX_GROUPS];
 
   function automatic void fail(input string message);
     errors++;
@@ -278,6 +303,18 @@ module tb_lane_rx;
     endcase
   endfunction
 
+  // Mark the groups of each column of the code table
+  function automatic void fill_code_columns();
+    for (int symbol = 0; symbol < 268; symbol++) begin
+      logic k = (symbol >= 256);
+      logic [7:0] value = k ? k_value(symbol - 256) : 8'(symbol);
+      column_minus[encode(value, k, 1'b0)] = 1'b1;
+      column_plus[encode(value, k, 1'b1)] = 1'b1;
+    end
+  endfunction
+
+  initial fill_code_columns();
+
   // Decode every group at both disparities through one slot decoder
   logic [9:0] probe_group = '0;
   logic       probe_rst_n = 1'b0;
@@ -468,6 +505,9 @@ module tb_lane_rx;
     end
     port_rd[p] = disparity_after(code, port_rd[p]);
     line_code[p][g] = code;
+    sent[p][g] = {k, value};
+    injected[p][g] = inject;
+    seeding_error[p][g] = 1'b0;
     keep[p][g] = kept;
     outside[p][g] = !frame_group;
     idle_pair[p][g] = 1'b0;
@@ -669,6 +709,139 @@ module tb_lane_rx;
     return binary;
   endfunction
 
+  // Start the model in sync on every slot with the map set
+  function automatic void model_start();
+    model_map = 1'b1;
+    open_from = -1;
+    for (int p = 0; p < 4; p++) begin
+      sync_level[p] = 1;
+      good_count[p] = 0;
+      comma_count[p] = 0;
+      after_comma[p] = 1'b0;
+      disparity_open[p] = 1'b0;
+    end
+  endfunction
+
+  // Step one slot through Clause 36 synchronization and tell whether it errs. Level 0
+  // is acquisition, levels 1 to 4 are SYNC_ACQUIRED_1 to SYNC_ACQUIRED_4.
+  function automatic bit sync_step(input int p, input bit comma, input bit bad, input bit data);
+    if (sync_level[p] == 0) begin
+      if (after_comma[p]) begin
+        after_comma[p] = 1'b0;
+        if (!data) comma_count[p] = 0;
+        else if (comma_count[p] == 3) sync_level[p] = 1;
+      end else if (bad) begin
+        comma_count[p] = 0;
+      end else if (comma) begin
+        comma_count[p]++;
+        after_comma[p] = 1'b1;
+      end
+      good_count[p] = 0;
+      return 1'b0;
+    end
+    if (bad) begin
+      good_count[p] = 0;
+      if (sync_level[p] == 4) begin
+        sync_level[p] = 0;
+        comma_count[p] = 0;
+        return 1'b1;
+      end
+      sync_level[p]++;
+    end else if (sync_level[p] > 1) begin
+      if (good_count[p] == 3) begin
+        sync_level[p]--;
+        good_count[p] = 0;
+      end else begin
+        good_count[p]++;
+      end
+    end
+    return sync_level[p] > 1;
+  endfunction
+
+  // Run one word through the model: each port's group, then the map. Errors in two
+  // slots clear the map, and port 0's next K28.1 in sync sets it again and re-seeds
+  // every slot's disparity from the second word after it.
+  function automatic void model_step(input int n);
+    int erring = 0;
+    bit marker = 1'b0;
+    bit in_reset;
+    // A datapath reset clears the groups of the three words before it in the pipeline
+    in_reset = reset_assert_edge > 0 && n >= reset_assert_edge - 3
+               && (reset_end_edge < reset_assert_edge || n <= reset_end_edge);
+    if (open_from >= 0 && n >= open_from) begin
+      disparity_open = '{4{1'b1}};
+      open_from = -1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      int g = n - (10 * p + shift_of(n)) / 40;
+      logic [9:0] code;
+      bit k;
+      bit comma;
+      bit bad;
+      if (in_reset || g < 0 || g >= length[p]) begin
+        sync_level[p] = 0;
+        comma_count[p] = 0;
+        after_comma[p] = 1'b0;
+        disparity_open[p] = 1'b1;
+        continue;
+      end
+      code = line_code[p][g];
+      k = sent[p][g][8];
+      comma = k && (sent[p][g][7:0] == K28_1 || sent[p][g][7:0] == K28_5);
+      bad = injected[p][g] == 1 || (injected[p][g] == 2 && !disparity_open[p]);
+      if (injected[p][g] == 2 && disparity_open[p]) seeding_error[p][g] = 1'b1;
+      if (comma || column_minus[code] != column_plus[code]) disparity_open[p] = 1'b0;
+      if (p == 0 && sync_level[0] > 0 && k && sent[0][g][7:0] == K28_1) marker = 1'b1;
+      if (sync_step(p, comma, bad, !bad && !k)) erring++;
+    end
+    if (erring > 1) begin
+      if (model_map) begin
+        model_clears++;
+        last_clear_word = n;
+      end
+      model_map = 1'b0;
+    end else if (marker && !model_map) begin
+      model_map = 1'b1;
+      open_from = n + 2;
+    end
+    map_history[n] = model_map;
+    for (int p = 0; p < 4; p++) begin
+      sync_history[n][p] = model_map && sync_level[p] > 0;
+    end
+  endfunction
+
+  // Tell whether the model's map and sync held over the pipeline's length up to word n
+  function automatic bit model_held(input int n);
+    for (int i = n - LATENCY; i < n; i++) begin
+      if (map_history[i] != map_history[n] || sync_history[i] != sync_history[n]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Skip the words of a slip's transient and restart the model where the checks do
+  function automatic void model_advance();
+    if (slip_word < 0 || model_word < slip_word || model_word >= check_from) begin
+      if (slip_word >= 0 && model_word == check_from) model_start();
+      model_step(model_word);
+    end
+    model_word++;
+  endfunction
+
+  // Keep the model a few words behind the pins, ahead of the entry checks
+  always @(posedge lane_clk) begin
+    if (model_on) begin
+      while (model_word <= edge_index - MODEL_LAG) model_advance();
+    end
+  end
+
+  // Record the status after every edge
+  always @(negedge lane_clk) begin
+    if (model_on && edge_index >= 0 && edge_index < MAX_GROUPS) begin
+      map_seen[edge_index] = status_slot_map_valid;
+      sync_seen[edge_index] = status_port_sync;
+    end
+  end
+
   // Check one committed entry against the stream
   task automatic check_entry(input int p, input logic [15:0] entry, input int written_edge);
     int n = written_edge - LATENCY;
@@ -689,6 +862,12 @@ module tb_lane_rx;
       fail($sformatf("port %0d committed a write made during the reset (edge %0d)", p, written_edge));
     end
     expected = expect_entry[p][g];
+    // The group that seeds a slot's disparity after a new map is taken at the disparity
+    // it carries (Chongqing-PCS interface, Decode and synchronization)
+    if (seeding_error[p][g]) begin
+      expected = {expected[15:11], 11'h000};
+      $display("port %0d group %0d: the injected disparity error seeds the disparity after a new map and is expected as its byte", p, g);
+    end
     if (entry[11:0] != expected[11:0] || entry[15:14] != 2'b00) begin
       fail($sformatf("port %0d group %0d: entry %h, expected %h", p, g, entry, expected));
     end
@@ -765,9 +944,15 @@ module tb_lane_rx;
   task automatic run_position(input int shift, input int words, input logic [7:0] speeds, input bit with_stamps,
                               input int lag, input int resets, input int slip_to);
     bit synced;
+    int status_edge;
+    bit expect_map;
+    logic [3:0] expect_sync;
+    logic seen_map;
+    logic [3:0] seen_sync;
     // Reset everything between positions, away from the checker's edge
     @(negedge lane_clk);
     #1;
+    model_on = 1'b0;
     pointer_rst_n = 1'b0;
     align_rst_n = 1'b0;
     datapath_rst_n = 1'b0;
@@ -776,6 +961,7 @@ module tb_lane_rx;
     slip_word = -1;
     reset_assert_edge = 0;
     reset_release_edge = 0;
+    reset_end_edge = 0;
     read_lag = lag;
     port_speed = speeds;
     qusgmii = with_stamps;
@@ -804,6 +990,11 @@ module tb_lane_rx;
     pointer_rst_n = 1'b1;
     align_rst_n = 1'b1;
     datapath_rst_n = 1'b1;
+    model_word = MODEL_START;
+    model_clears = 0;
+    last_clear_word = -1;
+    model_start();
+    model_on = !false_comma_run && !relock_run;
     synced = 1'b0;
     for (int w = 0; w < words; w++) begin
       @(negedge lane_clk);
@@ -821,6 +1012,7 @@ module tb_lane_rx;
         reset_release_edge = edge_index;
         #0.5;
         datapath_rst_n = 1'b1;
+        reset_end_edge = edge_index;
         resets--;
         if (heartbeat_still < 16) fail($sformatf("heartbeat stopped only %0d cycles", heartbeat_still));
       end
@@ -845,21 +1037,44 @@ module tb_lane_rx;
         check_from = slip_word + 100;
       end
     end
-    if (status_boundary_locked !== 1'b1 || status_slot_map_valid !== 1'b1) fail("boundary or slot map not found");
+    // Compare the map and sync with the model at the last edge at which the model had
+    // held for the pipeline's length, so that the status shows that state
+    status_edge = edge_index;
+    expect_map = 1'b1;
+    expect_sync = 4'hF;
+    seen_map = status_slot_map_valid;
+    seen_sync = status_port_sync;
+    if (model_on) begin
+      while (model_word <= edge_index) model_advance();
+      map_seen[edge_index] = status_slot_map_valid;
+      sync_seen[edge_index] = status_port_sync;
+      while (status_edge > MODEL_START + LATENCY && !model_held(status_edge)) status_edge--;
+      expect_map = map_history[status_edge];
+      expect_sync = sync_history[status_edge];
+      seen_map = map_seen[status_edge];
+      seen_sync = sync_seen[status_edge];
+      model_on = 1'b0;
+      if (!map_history[edge_index]) begin
+        $display("shift %2d: slot map cleared by errors in two slots at word %0d and not set again by the end",
+                 shift, last_clear_word);
+      end
+    end
+    if (status_boundary_locked !== 1'b1) fail("boundary not found");
     if (status_offset != 4'(shift_after % 10) || status_slot0 != 2'(shift_after / 10)) begin
       fail($sformatf("offset %0d slot0 %0d, expected %0d and %0d", status_offset, status_slot0, shift_after % 10, shift_after / 10));
     end
-    if (status_port_sync != 4'hF) fail("ports not in sync at the end");
+    if (seen_map !== expect_map) fail($sformatf("slot map valid %b at edge %0d, expected %b", seen_map, status_edge, expect_map));
+    if (seen_sync != expect_sync) fail($sformatf("ports in sync %b at edge %0d, expected %b", seen_sync, status_edge, expect_sync));
     for (int p = 0; p < 4; p++) begin
       int least = (speeds[2 * p +: 2] == SPEED_1000) ? words / 8 : 20;
       if (checked[p] < least) fail($sformatf("port %0d: only %0d entries checked", p, checked[p]));
     end
-    $display("shift %2d: checked %0d %0d %0d %0d, out of sync %0d, deleted pairs %0d, stamps %0d, error entries %0d",
+    $display("shift %2d: checked %0d %0d %0d %0d, out of sync %0d, deleted pairs %0d, stamps %0d, error entries %0d, map clears %0d",
              shift, checked[0], checked[1], checked[2], checked[3],
              skipped_out_of_sync[0] + skipped_out_of_sync[1] + skipped_out_of_sync[2] + skipped_out_of_sync[3],
              deletions[0] + deletions[1] + deletions[2] + deletions[3],
              stamps[0] + stamps[1] + stamps[2] + stamps[3],
-             error_entries[0] + error_entries[1] + error_entries[2] + error_entries[3]);
+             error_entries[0] + error_entries[1] + error_entries[2] + error_entries[3], model_clears);
   endtask
 
   initial begin
