@@ -38,10 +38,11 @@ module tb_lane_rx_faults;
   logic align_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
   logic scan_en = 1'b0;
+  logic lane_run = 1'b1;
 
   initial begin
     #1.3;
-    forever #(LANE_HALF) lane_clk = ~lane_clk;
+    forever #(LANE_HALF) lane_clk = lane_run ? ~lane_clk : 1'b0;
   end
 
   initial begin
@@ -662,6 +663,7 @@ module tb_lane_rx_faults;
           end
         end else if (rx_open[p]) begin
           rx_open[p] = 1'b0;
+          if (byte_checks) check_frame(p);
           close_frame(p);
         end
       end
@@ -1118,11 +1120,626 @@ module tb_lane_rx_faults;
     $display("IDLE slips: ports out of sync for at most %0d words after a slip", worst);
   endtask
 
+  // Frame records for the byte rule
+  typedef int byte_list_t [$];
+
+  localparam int LONG_WORDS = 4000000;
+
+  // Words of the line that a slip can still reach behind it, because a code group may
+  // straddle two words
+  localparam int SLIP_REACH = 2;
+
+  // Core cycles from a buffer read to the byte at the east pins, which may still carry
+  // bytes read before the stop flag
+  localparam int STOP_GRACE = 5;
+
+  // Words between a group at the pins and its configuration word at the core side: the
+  // lane pipeline, a buffer fill of 24 entries and the reader
+  localparam int CONFIG_LAG = 48;
+
+  bit          byte_checks = 1'b0;
+  byte_list_t  sent_bytes [int];
+  int          frame_end_word [int];
+  bit          frame_whole [int];
+  int          port_last_end [4];
+  int          strobe_base = 0;
+  int          strobe_step = 2;
+
+  // Per slip
+  int          trial_first_id = 1;
+  int          trial_slip_word = -1;
+  bit          trial_whole_groups = 1'b0;
+  bit          trial_excuse_open = 1'b1;
+  bit          trial_losses = 1'b1;
+  int          trial_excused [4];
+  int          trial_foreign = 0;
+  int          trial_breaks = 0;
+
+  // Per case
+  int          case_slips = 0;
+  int          case_checked = 0;
+  int          case_misses = 0;
+  int          case_excused = 0;
+  int          case_foreign = 0;
+  real         case_worst = 0.0;
+
+  function automatic bit same_bytes(int p, int id);
+    byte_list_t expected = sent_bytes[id];
+    if (rx_bytes[p].size() != expected.size()) return 1'b0;
+    foreach (expected[i]) begin
+      if (rx_bytes[p][i] != expected[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Count each port's losses of sync
+  int          sync_losses [4];
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (rx_stat_event[32 * p + STAT_RX_SYNC_LOSSES]) sync_losses[p]++;
+    end
+  end
+
+  // Watch the lane's sync and the slot map's moves
+  int          last_unlocked_word = 0;
+  int          map_change_words [$];
+  bit          map_valid_seen = 1'b0;
+  logic [1:0]  slot0_seen = 2'd0;
+
+  always @(posedge lane_clk) begin
+    if (!status_boundary_locked || !status_slot_map_valid || status_port_sync != 4'hF) last_unlocked_word = word;
+    if (map_valid_seen && (!status_slot_map_valid || status_slot0 != slot0_seen)) map_change_words.push_back(word);
+    map_valid_seen = status_slot_map_valid;
+    slot0_seen = status_slot0;
+  end
+
+  function automatic int map_change_after(int from);
+    foreach (map_change_words[i]) begin
+      if (map_change_words[i] >= from) return map_change_words[i];
+    end
+    return -1;
+  endfunction
+
+  function automatic bit open_at_slip(int p);
+    for (int id = trial_first_id; id <= frame_count; id++) begin
+      if (frame_port[id] == p && frame_start_word[id] < trial_slip_word && frame_end_word[id] + SLIP_REACH >= trial_slip_word) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Judge a frame closed on GMII: whole on its own port, or marked with rx_er, or one of the
+  // two exceptions of a slip
+  function automatic void check_frame(int p);
+    int id = -1;
+    int tag_port = -1;
+    int change;
+    bit whole;
+    if (rx_error[p]) return;
+    if (rx_bytes[p].size() >= 11) begin
+      tag_port = rx_bytes[p][8];
+      id = rx_bytes[p][9] | (rx_bytes[p][10] << 8);
+    end
+    whole = sent_bytes.exists(id) && frame_port[id] == tag_port && same_bytes(p, id);
+    if (whole && tag_port == p) begin
+      frame_whole[id] = 1'b1;
+      return;
+    end
+
+    // Whole frame of the port whose groups took the slot, before the map moved
+    change = map_change_after(trial_slip_word);
+    if (whole && trial_whole_groups && frame_start_word[id] >= trial_slip_word - SLIP_REACH
+        && (change < 0 || frame_start_word[id] < change)) begin
+      trial_foreign++;
+      $display("port %0d: whole frame %0d of port %0d, sent from word %0d after the slip at word %0d, map moved at word %0d",
+               p, id, tag_port, frame_start_word[id], trial_slip_word, change);
+      return;
+    end
+
+    // Frame open at the slip, decoded at the old boundary or continued with another port's groups
+    if (!whole && trial_excuse_open && trial_excused[p] == 0 && open_at_slip(p)) begin
+      trial_excused[p]++;
+      $display("port %0d: frame of %0d bytes without rx_er open at the slip, tagged port %0d frame %0d, differs from what was sent",
+               p, rx_bytes[p].size(), tag_port, id);
+      return;
+    end
+    trial_breaks++;
+    fail($sformatf("port %0d: frame of %0d bytes without rx_er, tagged port %0d frame %0d, is not a frame sent on the port (slip at word %0d, now word %0d)",
+                   p, rx_bytes[p].size(), tag_port, id, trial_slip_word, word));
+  endfunction
+
+  // Frames start on a strobe shared by the ports
+  function automatic int strobe_after(int at);
+    int offset = (at - strobe_base) % strobe_step;
+    return (offset == 0) ? at : at + strobe_step - offset;
+  endfunction
+
+  // Queue a frame whose bytes are each sent some number of times: /S/, preamble or stamp,
+  // SFD and a tagged payload, then /T/ and /R/ to an even end
+  function automatic int push_paced_frame(int p, int payload, int replication);
+    int id;
+    logic [31:0] stamp;
+    logic [7:0] value;
+    byte_list_t expected;
+    if ((queued_end(p) + port_phase[p]) % 2 == 1) $display("ERROR: port %0d frame queued at an odd position", p);
+    frame_count++;
+    id = frame_count;
+    stamp = {8'hA5, 8'(p), 16'(id)};
+    frame_port[id] = p;
+    frame_start_word[id] = queued_end(p);
+    frame_length[id] = payload;
+    frame_stamp[id] = stamp;
+    frame_seen[id] = 0;
+    frame_whole[id] = 1'b0;
+    for (int i = 0; i < 8 + payload; i++) begin
+      if (qusgmii && i >= 1 && i <= 4) value = stamp[8 * (i - 1) +: 8];
+      else if (i < 7) value = 8'h55;
+      else if (i == 7) value = 8'hD5;
+      else if (i == 8) value = 8'(p);
+      else if (i == 9) value = 8'(id);
+      else if (i == 10) value = 8'(id >> 8);
+      else value = 8'($urandom());
+      expected.push_back((qusgmii && i >= 1 && i <= 4) ? 32'h55 : int'(value));
+      for (int copy = 0; copy < replication; copy++) begin
+        if (i == 0 && copy == 0) push_symbol(p, SYM_CONTROL, K27_7, id);
+        else push_symbol(p, SYM_DATA, value);
+      end
+    end
+    frame_end_word[id] = queued_end(p);
+    push_symbol(p, SYM_CONTROL, K29_7);
+    push_symbol(p, SYM_CONTROL, K23_7);
+    if ((queued_end(p) + port_phase[p]) % 2 == 1) push_symbol(p, SYM_CONTROL, K23_7);
+    sent_bytes[id] = expected;
+    port_last_end[p] = frame_end_word[id];
+    return id;
+  endfunction
+
+  // Queue a frame after a gap of 12 to 30 bytes
+  function automatic int push_after_gap(int p, int payload, int replication);
+    int gap = $urandom_range(12, 30) * replication;
+    int at = queued_end(p);
+    if (port_last_end[p] + gap > at) at = port_last_end[p] + gap;
+    idle_until(p, strobe_after(at));
+    return push_paced_frame(p, payload, replication);
+  endfunction
+
+  // Queue frames of random length until the word given
+  function automatic void push_traffic(int p, int last_word, int replication, int shortest, int longest);
+    while (queued_end(p) < last_word) begin
+      void'(push_after_gap(p, $urandom_range(shortest, longest), replication));
+    end
+  endfunction
+
+  // Queue configuration sets of one word for some words, /C1/ and /C2/ in turn
+  function automatic void push_config_word(int p, int words, logic [15:0] value);
+    for (int i = 0; i < words / 8; i++) begin
+      push_symbol(p, SYM_IDLE_COMMA, (p == 0) ? K28_1 : K28_5);
+      push_symbol(p, SYM_DATA, D21_5);
+      push_symbol(p, SYM_DATA, value[7:0]);
+      push_symbol(p, SYM_DATA, value[15:8]);
+      push_symbol(p, SYM_IDLE_COMMA, (p == 0) ? K28_1 : K28_5);
+      push_symbol(p, SYM_DATA, D2_2);
+      push_symbol(p, SYM_DATA, value[7:0]);
+      push_symbol(p, SYM_DATA, value[15:8]);
+    end
+  endfunction
+
+  function automatic int traffic_end();
+    int last = word;
+    for (int p = 0; p < 4; p++) begin
+      if (queued_end(p) > last) last = queued_end(p);
+    end
+    return last;
+  endfunction
+
+  // Line up every port at a strobe after the queued traffic
+  function automatic void line_up();
+    int start = traffic_end() + 40;
+    strobe_base = start + (start % 2);
+    for (int p = 0; p < 4; p++) begin
+      idle_until(p, strobe_base);
+      port_last_end[p] = strobe_base;
+    end
+  endfunction
+
+  // Start a slip's record
+  task automatic open_trial(bit whole_groups, bit excuse_open, bit count_losses = 1'b1);
+    trial_first_id = frame_count + 1;
+    trial_losses = count_losses;
+    for (int p = 0; p < 4; p++) sync_losses[p] = 0;
+    trial_slip_word = 32'h7FFF_FFFF;
+    trial_whole_groups = whole_groups;
+    trial_excuse_open = excuse_open;
+    trial_foreign = 0;
+    trial_breaks = 0;
+    for (int p = 0; p < 4; p++) trial_excused[p] = 0;
+    byte_checks = 1'b1;
+  endtask
+
+  // Judge a slip once its traffic has drained. The lane counts as synced again from the
+  // first word after which every port stays in sync and the map stays valid, and after a
+  // slip by whole code groups no sooner than the map leaves port 0's old slot.
+  task automatic close_trial(string label, int reference_word, real bound, output int sync_word);
+    int change = map_change_after(trial_slip_word);
+    int checked [4] = '{0, 0, 0, 0};
+    int missed = 0;
+    real resume;
+    sync_word = last_unlocked_word + 1;
+    if (sync_word < trial_slip_word) sync_word = trial_slip_word;
+    if (trial_whole_groups) begin
+      if (change < 0) fail($sformatf("%s: slot map never left port 0's old slot", label));
+      else if (sync_word < change) sync_word = change;
+    end
+    resume = real'(sync_word - reference_word) * LANE_HALF / CORE_HALF;
+
+    // Check every frame sent from then on
+    for (int id = trial_first_id; id <= frame_count; id++) begin
+      if (frame_start_word[id] >= sync_word) begin
+        checked[frame_port[id]]++;
+        if (!frame_whole[id]) begin
+          missed++;
+          fail($sformatf("%s: frame %0d of port %0d sent at word %0d, after the lane synced at word %0d, not delivered whole",
+                         label, id, frame_port[id], frame_start_word[id], sync_word));
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (checked[p] == 0) fail($sformatf("%s: no frame of port %0d sent after the lane synced", label, p));
+      if (trial_losses && (sync_losses[p] < 1 || sync_losses[p] > 2)) begin
+        fail($sformatf("%s: port %0d lost sync %0d times", label, p, sync_losses[p]));
+      end
+    end
+    if (bound > 0.0 && resume > bound) fail($sformatf("%s: lane synced %0.0f cycles after the reference, over %0.0f", label, resume, bound));
+    if (resume > case_worst) case_worst = resume;
+    case_slips++;
+    case_checked += checked[0] + checked[1] + checked[2] + checked[3];
+    case_misses += missed;
+    case_excused += trial_excused[0] + trial_excused[1] + trial_excused[2] + trial_excused[3];
+    case_foreign += trial_foreign;
+    $display("%s: lane in sync after %0.0f cycles, frames checked %0d %0d %0d %0d, missed %0d, open at the slip %0d, other port's %0d, rule breaks %0d, sync losses %0d %0d %0d %0d",
+             label, resume, checked[0], checked[1], checked[2], checked[3], missed,
+             trial_excused[0] + trial_excused[1] + trial_excused[2] + trial_excused[3], trial_foreign, trial_breaks,
+             sync_losses[0], sync_losses[1], sync_losses[2], sync_losses[3]);
+  endtask
+
+  task automatic drain_trial(int replication);
+    wait_word(traffic_end() + 40 * replication + 400);
+  endtask
+
+  function automatic void print_case_summary(string name, real bound);
+    $display("SLIPS %s: %0d slips, resumption worst %0.0f cycles (%s), %0d frames checked, %0d misses, %0d open at a slip, %0d of another port",
+             name, case_slips, case_worst, bound > 0.0 ? $sformatf("bound %0.0f", bound) : "no bound stated", case_checked,
+             case_misses, case_excused, case_foreign);
+  endfunction
+
+  // Slips at 10 or 100 Mb/s. Each falls at one phase of one port's frame while every port
+  // runs frames of random bytes.
+  task automatic run_speed_slips(int replication);
+    int trials = 16;
+    int amounts [16] = '{10, 3, 20, 17, 30, 36, 1, 25, 10, 7, 20, 33, 30, 14, 39, 22};
+    string phases [4] = '{"preamble", "payload", "frame end", "gap"};
+    int shortest = 46;
+    int longest = (replication == 100) ? 150 : 600;
+    real bound = 2000.0 * replication;
+    string name = (replication == 100) ? "slip_10" : "slip_100";
+    void'($value$plusargs("trials=%d", trials));
+
+    // Switch every port to the speed while the lane is idle
+    port_speed = (replication == 100) ? 8'h00 : 8'h55;
+    strobe_step = replication;
+    wait_word(word + 200);
+
+    for (int t = 0; t < trials; t++) begin
+      int bits = amounts[t % 16];
+      int target = (t / 4) % 4;
+      int phase = t % 4;
+      int witness = (target + 2) % 4;
+      int id;
+      int slip_at;
+      int tail;
+      int sync_word;
+      int payload;
+      int witness_start;
+      string label;
+
+      if (traffic_end() + (1600 + 8 * (40 + longest)) * replication > line.size()) begin
+        fail($sformatf("%s: line record full before trial %0d", name, t));
+        break;
+      end
+      line_up();
+      open_trial(bits % 10 == 0, 1'b1);
+
+      // Queue one frame on each port but the witness, then the target's frame of the slip
+      for (int p = 0; p < 4; p++) begin
+        idle_until(p, strobe_after(strobe_base + $urandom_range(0, 20) * replication));
+        if (p != witness) void'(push_after_gap(p, $urandom_range(shortest, longest), replication));
+      end
+      payload = (t == 0 || t == 9) ? 1514 : $urandom_range(shortest, longest);
+      id = push_after_gap(target, payload, replication);
+      case (phase)
+        0: slip_at = frame_start_word[id] + $urandom_range(1, 8 * replication - 1);
+        1: slip_at = frame_start_word[id] + (11 + $urandom_range(0, payload - 14)) * replication;
+        2: slip_at = frame_end_word[id] - 2 * replication + $urandom_range(0, 2 * replication + 1);
+        default: slip_at = frame_end_word[id] + 2 + $urandom_range(0, 10 * replication - 4);
+      endcase
+
+      // Keep the witness port inside a frame across the slip, so that some slot errs
+      forever begin
+        witness_start = queued_end(witness);
+        if (port_last_end[witness] + 12 * replication > witness_start) witness_start = port_last_end[witness] + 12 * replication;
+        witness_start = strobe_after(witness_start);
+        payload = (slip_at + 20 * replication - witness_start) / replication - 7;
+        if (payload <= longest + 40) break;
+        void'(push_after_gap(witness, $urandom_range(shortest, longest), replication));
+      end
+      if (payload < shortest) payload = shortest;
+      idle_until(witness, witness_start);
+      void'(push_paced_frame(witness, payload, replication));
+      if (witness_start + 16 * replication > slip_at) $display("%s trial %0d: witness port %0d starts its frame too late", name, t, witness);
+
+      // Run frames on every port until each has had its next gap and a few frames more
+      tail = frame_end_word[id];
+      if (tail < slip_at) tail = slip_at;
+      tail += 4 * (40 + longest) * replication;
+      for (int p = 0; p < 4; p++) push_traffic(p, tail, replication, shortest, longest);
+
+      wait_word(slip_at - 1);
+      slip(bits);
+      trial_slip_word = slip_words[$];
+      drain_trial(replication);
+      label = $sformatf("%s trial %0d: %0d bits in the %s of port %0d's frame %0d (%0d bytes)", name, t, bits, phases[phase],
+                        target, id, frame_length[id]);
+      close_trial(label, trial_slip_word, bound, sync_word);
+    end
+    print_case_summary(name, bound);
+  endtask
+
+  // Slips while some ports send configuration sets and the others run frames
+  logic [15:0] far_config [4] = '{16'h9801, 16'h9811, 16'h9821, 16'h9831};
+  bit          config_record = 1'b0;
+  int          config_arrival [4][$];
+  logic [15:0] config_taken [4][$];
+
+  always @(posedge core_clk) begin
+    if (config_record) begin
+      for (int p = 0; p < 4; p++) begin
+        if (config_valid[p]) begin
+          config_arrival[p].push_back(word);
+          config_taken[p].push_back(config_word[16 * p +: 16]);
+        end
+      end
+    end
+  end
+
+  task automatic run_config_slips();
+    int trials = 16;
+    int amounts [16] = '{10, 3, 20, 17, 30, 36, 1, 25, 10, 7, 20, 33, 30, 14, 39, 22};
+    logic [3:0] negotiating [8] = '{4'b1111, 4'b0001, 4'b1110, 4'b0010, 4'b0101, 4'b1000, 4'b1011, 4'b0100};
+    int foreign_before = 0;
+    int foreign_after = 0;
+    int own_after = 0;
+    void'($value$plusargs("trials=%d", trials));
+    strobe_step = 2;
+    config_record = 1'b1;
+    for (int t = 0; t < trials; t++) begin
+      int bits = amounts[t % 16];
+      logic [3:0] set = negotiating[t % 8];
+      int first;
+      int slip_at;
+      int config_end;
+      int sync_word;
+      string label;
+
+      line_up();
+      open_trial(bits % 10 == 0, 1'b1);
+      for (int p = 0; p < 4; p++) begin
+        config_arrival[p].delete();
+        config_taken[p].delete();
+      end
+
+      // Slip at one of the eight groups of the first negotiating port's /C1/ /C2/ pair. The
+      // other negotiating ports start their sets 2, 4 or 6 groups later.
+      first = 0;
+      while (!set[first]) first++;
+      slip_at = strobe_base + 400 + 8 * $urandom_range(0, 30) + t % 8;
+      config_end = slip_at + 1200 + 8 * $urandom_range(0, 40);
+      for (int p = 0; p < 4; p++) begin
+        if (set[p]) begin
+          idle_until(p, strobe_base + 2 * ((p - first + 4) % 4));
+          push_config_word(p, config_end - queued_end(p), far_config[p]);
+          port_last_end[p] = queued_end(p);
+        end
+        push_traffic(p, config_end + 3000, 1, 46, 1500);
+      end
+
+      wait_word(slip_at - 1);
+      slip(bits);
+      trial_slip_word = slip_words[$];
+      drain_trial(1);
+      label = $sformatf("slip_an trial %0d: %0d bits, ports %b in configuration sets, slip %0d groups into port %0d's pair of sets",
+                        t, bits, set, (trial_slip_word - strobe_base) % 8, first);
+      close_trial(label, trial_slip_word, 0.0, sync_word);
+      if (sync_word >= config_end) $display("%s: lane synced only after the configuration sets ended", label);
+
+      // Check that configuration words after the sync come from the port's own partner
+      for (int p = 0; p < 4; p++) begin
+        foreach (config_taken[p][i]) begin
+          int source = -1;
+          for (int q = 0; q < 4; q++) begin
+            if (q != p && config_taken[p][i] == far_config[q]) source = q;
+          end
+          if (config_arrival[p][i] >= sync_word + CONFIG_LAG) begin
+            if (config_taken[p][i] == far_config[p]) own_after++;
+            else begin
+              foreign_after++;
+              fail($sformatf("%s: port %0d took configuration word %h at word %0d, after the lane synced at word %0d",
+                             label, p, config_taken[p][i], config_arrival[p][i], sync_word));
+            end
+          end else if (source >= 0) begin
+            foreign_before++;
+            $display("%s: port %0d took the configuration word of port %0d (%h) at word %0d, %0d words after the slip, in sync",
+                     label, p, source, config_taken[p][i], config_arrival[p][i], config_arrival[p][i] - trial_slip_word);
+          end
+        end
+      end
+    end
+    config_record = 1'b0;
+    $display("SLIPS slip_an configuration words: %0d of the own partner after sync, %0d of another port after sync, %0d of another port before",
+             own_after, foreign_after, foreign_before);
+    print_case_summary("slip_an", 0.0);
+  endtask
+
+  // Watch a stopped lane: no new frame, an open frame ends with rx_er, and no receive
+  // event but those of the cut frame
+  bit          stop_checks = 1'b0;
+  logic        stopped_last = 1'b0;
+  longint      stopped_rise = -1;
+  realtime     stopped_rise_time = -1.0;
+  realtime     stopped_fall_time = -1.0;
+  bit          east_open [4];
+  bit          cut_open [4];
+  int          cut_cycles [4];
+  int          stop_breaks = 0;
+  int          stop_cuts = 0;
+  logic [31:0] stop_events_allowed = (32'(1) << STAT_RX_FRAGMENTS) | (32'(1) << STAT_RX_ERROR_FRAMES)
+                                     | (32'(1) << STAT_RX_CUT_FRAMES);
+
+  always @(posedge core_clk) begin
+    if (stop_checks) begin
+      bit late;
+      if (stopped && !stopped_last) begin
+        stopped_rise = core_cycle;
+        stopped_rise_time = $realtime;
+        for (int p = 0; p < 4; p++) begin
+          cut_open[p] = east_open[p];
+          cut_cycles[p] = 0;
+          if (east_open[p]) stop_cuts++;
+        end
+      end
+      if (!stopped && stopped_last) stopped_fall_time = $realtime;
+      late = stopped && core_cycle > stopped_rise + STOP_GRACE;
+      for (int p = 0; p < 4; p++) begin
+        if (gmii_rx_ce[p]) begin
+          if (late && gmii_rx_dv[p]) begin
+            if (!cut_open[p]) begin
+              stop_breaks++;
+              fail($sformatf("port %0d: byte delivered %0d cycles after the stop flag", p, core_cycle - stopped_rise));
+            end else begin
+              cut_cycles[p]++;
+              if (!gmii_rx_er[p] || cut_cycles[p] > 1) begin
+                stop_breaks++;
+                fail($sformatf("port %0d: open frame goes on %0d cycles after the stop flag", p, core_cycle - stopped_rise));
+              end
+            end
+          end
+          if (!gmii_rx_dv[p]) cut_open[p] = 1'b0;
+          east_open[p] = gmii_rx_dv[p];
+        end
+        if (late && (rx_stat_event[32 * p +: 32] & ~stop_events_allowed) != 32'd0) begin
+          stop_breaks++;
+          fail($sformatf("port %0d: receive events %h while stopped", p, rx_stat_event[32 * p +: 32]));
+        end
+      end
+      stopped_last = stopped;
+    end
+  end
+
+  // Slips while the lane is stopped by clearing run, by a loss of lock or by a lane reset
+  task automatic run_stopped_slips();
+    int trials = 12;
+    int amounts [12] = '{10, 3, 20, 17, 30, 36, 10, 25, 20, 7, 30, 33};
+    string kinds [3] = '{"run cleared", "lock lost", "lane reset"};
+    string phases [4] = '{"preamble", "payload", "frame end", "gap"};
+    real worst_flag = 0.0;
+    void'($value$plusargs("trials=%d", trials));
+    strobe_step = 2;
+    stop_checks = 1'b1;
+    for (int t = 0; t < trials; t++) begin
+      int bits = amounts[t % 12];
+      int kind = t % 3;
+      int phase = (t / 3) % 4;
+      int target = t % 4;
+      int id;
+      int payload;
+      int stop_at;
+      int length;
+      int slip_delay;
+      int restart_word;
+      int sync_word;
+      realtime last_edge;
+      realtime restart_time;
+      real flag_delay;
+      string label;
+
+      line_up();
+      open_trial(kind == 0 && bits % 10 == 0, 1'b0, 1'b0);
+      for (int p = 0; p < 4; p++) begin
+        idle_until(p, strobe_after(strobe_base + $urandom_range(0, 20)));
+        void'(push_after_gap(p, $urandom_range(46, 600), 1));
+      end
+      payload = (t % 2 == 0) ? 1514 : $urandom_range(46, 600);
+      id = push_after_gap(target, payload, 1);
+      case (phase)
+        0: stop_at = frame_start_word[id] + $urandom_range(1, 7);
+        1: stop_at = frame_start_word[id] + 11 + $urandom_range(0, payload - 14);
+        2: stop_at = frame_end_word[id] - 2 + $urandom_range(0, 3);
+        default: stop_at = frame_end_word[id] + 2 + $urandom_range(0, 6);
+      endcase
+      length = $urandom_range(40, 1500);
+      for (int p = 0; p < 4; p++) push_traffic(p, stop_at + length + 6000, 1, 46, 1514);
+
+      label = $sformatf("slip_stopped trial %0d: %s in the %s of port %0d's frame %0d (%0d bytes), %0d bits, stop of %0d cycles",
+                        t, kinds[kind], phases[phase], target, id, frame_length[id], bits, length);
+      $display("%s: stopping at word %0d", label, stop_at);
+
+      // Stop just after a lane edge: the gate closes or the clock stops, and the resets assert
+      wait_word(stop_at);
+      last_edge = $realtime;
+      stopped_rise_time = -1.0;
+      #1;
+      if (kind != 2) lane_run = 1'b0;
+      datapath_rst_n = 1'b0;
+      if (kind != 0) align_rst_n = 1'b0;
+
+      // Slip somewhere in the stop
+      slip_delay = $urandom_range(1, length - 1);
+      #(2.0 * CORE_HALF * slip_delay);
+      shift = (shift + bits) % 40;
+      slip_words.push_back(word);
+      trial_slip_word = word;
+      $display("slip by %0d bits at word %0d while stopped, shift now %0d", bits, word, shift);
+      #(2.0 * CORE_HALF * (length - slip_delay));
+
+      // Restart as the lane does: the clock first, then the alignment and datapath resets
+      flag_delay = (stopped_rise_time - last_edge) / (2.0 * CORE_HALF);
+      if (stopped_rise_time < 0.0 || !stopped) fail($sformatf("%s: stop flag not set", label));
+      else if (flag_delay > 16.0) fail($sformatf("%s: stop flag set %0.1f cycles after the last lane edge", label, flag_delay));
+      if (flag_delay > worst_flag) worst_flag = flag_delay;
+      restart_time = $realtime;
+      lane_run = 1'b1;
+      restart_word = word;
+      repeat (2) @(posedge lane_clk);
+      align_rst_n = 1'b1;
+      repeat (16) @(posedge lane_clk);
+      datapath_rst_n = 1'b1;
+
+      drain_trial(1);
+      close_trial(label, restart_word, 2000.0, sync_word);
+      if (stopped) fail($sformatf("%s: stop flag still set", label));
+      $display("%s: stop flag set %0.1f cycles after the last lane edge, cleared %0.0f cycles after the restart", label, flag_delay,
+               (stopped_fall_time - restart_time) / (2.0 * CORE_HALF));
+    end
+    stop_checks = 1'b0;
+    $display("SLIPS slip_stopped stop flag: set within %0.1f cycles of the last lane edge, %0d frames open at it, %0d breaks of the stop rules",
+             worst_flag, stop_cuts, stop_breaks);
+    print_case_summary("slip_stopped", 2000.0);
+  endtask
+
   string test;
 
   initial begin
-    line = new[MAX_WORDS];
     if (!$value$plusargs("test=%s", test)) test = "stamp_after_map";
+    line = new[(test.substr(0, 4) == "slip_") ? LONG_WORDS : MAX_WORDS];
     if ($test$plusargs("qusgmii")) qusgmii = 1'b1;
     if ($test$plusargs("verbose")) verbose = 1'b1;
     if ($test$plusargs("trace")) trace_bursts = 1'b1;
@@ -1142,6 +1759,10 @@ module tb_lane_rx_faults;
       "burst_reset": run_burst_reset();
       "comma_hold": run_comma_hold();
       "idle_slip": run_idle_slip();
+      "slip_100": run_speed_slips(10);
+      "slip_10": run_speed_slips(100);
+      "slip_an": run_config_slips();
+      "slip_stopped": run_stopped_slips();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
