@@ -1132,6 +1132,47 @@ in both formats (``make -C tests/unit/lane_rx_faults run``), and
 ``tests/unit/lane_tx_gaps`` the transmit port alone. Their figures on both
 releases are in ``runs/release_1_4.rst``.
 
+The receive unit bench also slips the line where ``line_slip`` does not. In
+``slip_100`` and ``slip_10`` every port runs frames of random bytes at the
+lower speed, in ``slip_an`` one to four ports send configuration sets of
+their own word while the others run frames, and in ``slip_stopped`` the line
+slips while the lane is stopped by clearing ``run`` (the clock gated), by a
+loss of lock (the clock stopped) or by a lane reset (the clock running).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Slips
+     - Resumption bound
+   * - ``slip_100``, ``slip_10``
+     - 16 each, by 10, 20, 30 and ten other bit counts, in the preamble,
+       payload, end and gap of one port's frame, two of them in a frame of
+       1,522 bytes
+     - 20,000 and 200,000 cycles from the slip
+   * - ``slip_an``
+     - 16, at each of the eight groups of a /C1/ /C2/ pair
+     - none stated, measured
+   * - ``slip_stopped``
+     - 12, with the stop in the preamble, payload, end or gap of a frame of up
+       to 1,522 bytes
+     - 2,000 cycles from the restart
+
+A frame without ``gmii_rx_er`` must be one sent on its port, whole, or one of
+the two exceptions of the byte rule. The lane counts as in sync again from
+the first word after which every port stays in sync and the slot map stays
+valid, and after a slip by whole code groups no sooner than the map leaves
+port 0's old slot. Every frame sent from then on must arrive whole, and each
+port must lose sync once or twice for each slip. The bounds at the lower
+speeds take the 2,000 cycles of a slip at 1000 Mb/s ten and a hundred times,
+as the wait for a port's next idle gap grows (Chongqing-PCS interface,
+section Line slip). In ``slip_an`` the configuration words that a port takes
+after the sync must be its own partner's. In ``slip_stopped`` the stop flag
+must rise within 16 cycles of the last lane edge, and while it is set no new
+byte is delivered, an open frame ends with ``gmii_rx_er`` and no receive
+event but the cut frame's is counted. Each case prints a ``SLIPS`` line with
+its slips, worst resumption, frames checked and misses.
+
 Three mutants of the sign-off's draws in logic that release 1.4 added survive
 the bank's testbench, and the unit bench catches each of them in both formats:
 
@@ -1180,8 +1221,10 @@ Not covered, or covered only in part:
   unit bench shows that fault on release 1.3.1.
 - A bit error in port 0's K28.1 just before its /S/ is run only in the unit
   bench (``marker_flip``).
-- Slips at 10 and 100 Mb/s, and slips while the lane is stopped or during
-  autonegotiation, as before.
+- Slips at 10 and 100 Mb/s, during configuration sets and while the lane is
+  stopped run only in the receive unit bench, without the transmit side,
+  the other lanes or autonegotiation itself. Its stops run at 1000 Mb/s
+  only.
 - The older unit bench ``tests/unit/lane_rx`` fails 12 of its checks on
   release 1.3.1 and 14 on release 1.4 (``runs/release_1_4.rst``). The two
   that release 1.4 adds are injected disparity errors that the re-seed takes
