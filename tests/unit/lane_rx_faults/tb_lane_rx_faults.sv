@@ -452,6 +452,7 @@ module tb_lane_rx_faults;
   logic map_valid_last = 1'b0;
   logic [1:0] slot0_last = 2'd0;
   int   map_set_word = -1;
+  int   map_set_words [$];
   int   map_clear_word = -1;
   bit   watch_map = 1'b1;
   int   map_clears = 0;
@@ -510,8 +511,10 @@ module tb_lane_rx_faults;
     if (status_slot_map_valid && u_rx.u_slot_map.stray_comma) stray_clears++;
     if (status_slot_map_valid && u_rx.u_slot_map.error_burst) burst_clears++;
     if (status_slot_map_valid != map_valid_last || (status_slot_map_valid && status_slot0 != slot0_last)) begin
-      if (status_slot_map_valid) map_set_word = word;
-      else begin
+      if (status_slot_map_valid) begin
+        map_set_word = word;
+        map_set_words.push_back(word);
+      end else begin
         map_clear_word = word;
         map_clears++;
         clear_words.push_back(word);
@@ -527,6 +530,7 @@ module tb_lane_rx_faults;
   // Count boundary moves and the fires held toward a slip
   int   moves = 0;
   int   move_word = -1;
+  int   move_words [$];
   int   held_fires = 0;
   int   counted_fires = 0;
 
@@ -538,6 +542,7 @@ module tb_lane_rx_faults;
     if (u_rx.moved) begin
       moves++;
       move_word = word;
+      move_words.push_back(word);
     end
     if (u_rx.u_align.held != 10'h000) held_fires++;
     if (u_rx.u_align.held_counts) counted_fires++;
@@ -1294,9 +1299,9 @@ module tb_lane_rx_faults;
     return id;
   endfunction
 
-  // Queue a frame after a gap of 12 to 30 bytes
-  function automatic int push_after_gap(int p, int payload, int replication);
-    int gap = $urandom_range(12, 30) * replication;
+  // Queue a frame after a gap of 12 to 30 bytes, or of the range given
+  function automatic int push_after_gap(int p, int payload, int replication, int gap_low = 12, int gap_high = 30);
+    int gap = $urandom_range(gap_low, gap_high) * replication;
     int at = queued_end(p);
     if (port_last_end[p] + gap > at) at = port_last_end[p] + gap;
     idle_until(p, strobe_after(at));
@@ -1304,9 +1309,10 @@ module tb_lane_rx_faults;
   endfunction
 
   // Queue frames of random length until the word given
-  function automatic void push_traffic(int p, int last_word, int replication, int shortest, int longest);
+  function automatic void push_traffic(int p, int last_word, int replication, int shortest, int longest, int gap_low = 12,
+                                      int gap_high = 30);
     while (queued_end(p) < last_word) begin
-      void'(push_after_gap(p, $urandom_range(shortest, longest), replication));
+      void'(push_after_gap(p, $urandom_range(shortest, longest), replication, gap_low, gap_high));
     end
   endfunction
 
@@ -1735,11 +1741,197 @@ module tb_lane_rx_faults;
     print_case_summary("slip_stopped", 2000.0);
   endtask
 
+  // Restarts that leave the boundary to port 0's first idle gap
+  localparam real RESUME_BOUND = 2000.0;
+
+  // Words from the restart to the first word at the pins whose commas the aligner counts,
+  // and from a comma at the pins to the move that it fires, as measured on this bench
+  localparam int COUNT_LAG = 17;
+  localparam int MOVE_LAG = 4;
+
+  function automatic int word_after(int words [$], int from);
+    foreach (words[i]) begin
+      if (words[i] >= from) return words[i];
+    end
+    return -1;
+  endfunction
+
+  task automatic run_relock_bound();
+    string kinds [2] = '{"lane reset", "lock lost"};
+    string alignments [2] = '{"even", "odd"};
+    int far_leads [13] = '{1250, 1150, 1050, 950, 850, 750, 650, 550, 450, 350, 250, 150, 50};
+    int shifts [6] = '{7, 23, 0, 14, 30, 3};
+    int phases = 19;
+    int trials = 4 * phases;
+    int finds [2][2][3];
+    int checked_total = 0;
+    int missed_total = 0;
+    int worst_trial = -1;
+    real worst = 0.0;
+    string over = "";
+    void'($value$plusargs("trials=%d", trials));
+    strobe_step = 2;
+    stop_checks = 1'b1;
+
+    for (int t = 0; t < trials; t++) begin
+      int phase = t % phases;
+      int kind = (t / phases) % 2;
+      int odd = (t / (2 * phases)) % 2;
+
+      // Restart far ahead of port 0's gap, where the boundary comes on its third comma, or
+      // close to it, so that the first comma counted steps from the gap's first to its third
+      int lead = (phase < 13) ? far_leads[phase] : COUNT_LAG + 1 - (phase - 13);
+      int length = (kind == 0) ? $urandom_range(40, 100) : $urandom_range(40, 1500);
+      int long_id;
+      int next_id;
+      int first_comma;
+      int last_comma;
+      int restart_at;
+      int stop_at;
+      int restart_word;
+      int sync_word;
+      int find = -1;
+      int early_moves = 0;
+      int map_word;
+      int checked [4] = '{0, 0, 0, 0};
+      int missed = 0;
+      real resume;
+      real map_cycles;
+      string label;
+      string verdict = "";
+
+      if (traffic_end() + 8000 > line.size()) begin
+        fail($sformatf("relock_bound: line record full before trial %0d", t));
+        break;
+      end
+      line_up();
+      open_trial(1'b0, 1'b0, 1'b0);
+
+      // Queue port 0's long frame, its gap of 12 bytes and a frame of 1,520 bytes
+      idle_until(0, strobe_after(strobe_base + $urandom_range(0, 20)));
+      long_id = push_paced_frame(0, 2 * $urandom_range(730, 756) + odd, 1);
+      idle_until(0, strobe_after(frame_end_word[long_id] + 12));
+      next_id = push_paced_frame(0, 1512, 1);
+      first_comma = frame_start_word[next_id] - 10;
+      last_comma = frame_start_word[next_id] - 2;
+      restart_at = first_comma - lead;
+      stop_at = (kind == 0) ? restart_at - length : restart_at;
+
+      // Keep the other ports inside frames from before the stop until after that gap
+      for (int p = 1; p < 4; p++) begin
+        int start = strobe_after(stop_at - $urandom_range(16, 40));
+        if (start < queued_end(p)) start = strobe_after(queued_end(p));
+        idle_until(p, start);
+        void'(push_paced_frame(p, last_comma + $urandom_range(4, 30) - start - 8, 1));
+      end
+
+      // Run frames with minimum gaps on every port
+      for (int p = 0; p < 4; p++) push_traffic(p, restart_at + 5200, 1, 46, 1514, 12, 12);
+
+      label = $sformatf("relock_bound trial %0d: %s, port 0's /T/ %s", t, kinds[kind], alignments[odd]);
+      $display("%s: stopping at word %0d, restart at word %0d, port 0's gap from word %0d", label, stop_at, restart_at, first_comma);
+
+      // Stop the lane inside the frames
+      wait_word(stop_at);
+      stopped_rise_time = -1.0;
+      #1;
+      if (kind == 1) lane_run = 1'b0;
+      datapath_rst_n = 1'b0;
+      align_rst_n = 1'b0;
+      trial_slip_word = word;
+
+      // Lock again at another bit phase, or hold the reset with the line running
+      if (kind == 1) begin
+        #(2.0 * CORE_HALF * (length / 2));
+        shift = shifts[(t / 2) % 6];
+        slip_words.push_back(word);
+        $display("lock lost at word %0d, shift now %0d", word, shift);
+        #(2.0 * CORE_HALF * (length - length / 2));
+      end else begin
+        wait_word(restart_at);
+      end
+
+      // Restart as the lane does
+      if (stopped_rise_time < 0.0 || !stopped) fail($sformatf("%s: stop flag not set", label));
+      lane_run = 1'b1;
+      restart_word = word;
+      repeat (2) @(posedge lane_clk);
+      align_rst_n = 1'b1;
+      repeat (16) @(posedge lane_clk);
+      datapath_rst_n = 1'b1;
+
+      drain_trial(1);
+      close_trial(label, restart_word, 0.0, sync_word);
+      if (stopped) fail($sformatf("%s: stop flag still set", label));
+
+      // Find the comma of port 0's gap that moved the boundary
+      foreach (move_words[i]) begin
+        int offset = move_words[i] - MOVE_LAG - first_comma;
+        if (move_words[i] < restart_word) continue;
+        if (offset >= 0 && offset <= 8 && offset % 2 == 0) find = offset / 2 + 1;
+        else begin
+          if (offset < 0) early_moves++;
+          $display("%s: boundary moved at word %0d, %0d words after port 0's first comma", label, move_words[i],
+                   move_words[i] - first_comma);
+        end
+      end
+      if (find < 3) fail($sformatf("%s: port 0's gap did not find the boundary", label));
+      else finds[kind][odd][find - 3]++;
+
+      // Check every frame that starts 2,000 cycles or more after the restart
+      for (int id = trial_first_id; id <= frame_count; id++) begin
+        if (real'(frame_start_word[id] - restart_word) * LANE_HALF / CORE_HALF >= RESUME_BOUND) begin
+          checked[frame_port[id]]++;
+          if (!frame_whole[id]) begin
+            missed++;
+            $display("%s: frame %0d of port %0d, sent %0.0f cycles after the restart, not delivered whole", label, id,
+                     frame_port[id], real'(frame_start_word[id] - restart_word) * LANE_HALF / CORE_HALF);
+          end
+        end
+      end
+
+      resume = real'(sync_word - restart_word) * LANE_HALF / CORE_HALF;
+      map_word = word_after(map_set_words, restart_word);
+      if (map_word < 0) fail($sformatf("%s: no slot map after the restart", label));
+      map_cycles = real'(map_word - restart_word) * LANE_HALF / CORE_HALF;
+      if (resume > worst) begin
+        worst = resume;
+        worst_trial = t;
+      end
+      checked_total += checked[0] + checked[1] + checked[2] + checked[3];
+      missed_total += missed;
+      if (resume > RESUME_BOUND || missed > 0) begin
+        over = {over, $sformatf(" %0d", t)};
+        verdict = ", over the bound";
+        fail($sformatf("%s: lane in sync %0.0f cycles after the restart, %0d of the frames sent from 2,000 cycles on not delivered whole",
+                       label, resume, missed));
+      end
+      $display("%s: restart %0d words ahead of port 0's gap, boundary found on its comma %0d of 5 (%0d moves before), map set after %0.0f cycles, resumption %0.0f cycles, frames from 2,000 cycles on %0d %0d %0d %0d, missed %0d%s",
+               label, first_comma - restart_word, find, early_moves, map_cycles, resume, checked[0], checked[1], checked[2],
+               checked[3], missed, verdict);
+    end
+    stop_checks = 1'b0;
+
+    $display("RELOCK relock_bound: %0d restarts, resumption worst %0.0f cycles in trial %0d (bound 2000), %0d frames checked from 2,000 cycles on, %0d misses",
+             trials, worst, worst_trial, checked_total, missed_total);
+    $display("RELOCK relock_bound finds on comma 3, 4, 5: lane reset %0d %0d %0d at an even /T/, %0d %0d %0d at an odd one; lock lost %0d %0d %0d and %0d %0d %0d",
+             finds[0][0][0], finds[0][0][1], finds[0][0][2], finds[0][1][0], finds[0][1][1], finds[0][1][2],
+             finds[1][0][0], finds[1][0][1], finds[1][0][2], finds[1][1][0], finds[1][1][1], finds[1][1][2]);
+    if (over == "") over = " none";
+    $display("RELOCK relock_bound trials over the bound:%s", over);
+    if (trials >= 4 * phases) begin
+      foreach (finds[k, a, c]) begin
+        if (finds[k][a][c] == 0) fail($sformatf("relock_bound: no %s trial found the boundary on comma %0d at an %s /T/", kinds[k],
+                                                c + 3, alignments[a]));
+      end
+    end
+  endtask
+
   string test;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "stamp_after_map";
-    line = new[(test.substr(0, 4) == "slip_") ? LONG_WORDS : MAX_WORDS];
+    line = new[(test.substr(0, 4) == "slip_" || test == "relock_bound") ? LONG_WORDS : MAX_WORDS];
     if ($test$plusargs("qusgmii")) qusgmii = 1'b1;
     if ($test$plusargs("verbose")) verbose = 1'b1;
     if ($test$plusargs("trace")) trace_bursts = 1'b1;
@@ -1763,6 +1955,7 @@ module tb_lane_rx_faults;
       "slip_10": run_speed_slips(100);
       "slip_an": run_config_slips();
       "slip_stopped": run_stopped_slips();
+      "relock_bound": run_relock_bound();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
