@@ -587,7 +587,7 @@ unit bench against release 1.3.1's RTL and the first version of the fixes.
 The stamp fix, the re-seed timing, the list of data groups that one bit
 error turns into a K28.5, the transmit rule against the RTL and the Clause 36
 receive state machine showed no fault. Rows F1 to S4 are the faults that the
-release fixes, rows X1 to X6 what the review and the testing of the fixes
+release fixes, rows X1 to X7 what the review and the testing of the fixes
 found.
 
 .. list-table::
@@ -703,3 +703,15 @@ found.
      - Only the K28.5 pattern is marked, and code and disparity errors both
        count toward a slip.
      - ``tests/unit/lane_rx_faults`` (``marker_flip``), ``line_slip``
+   * - X7
+     - Found while testing the fixes, present since release 1.1. The map
+       needs two K28.1 in a row in one slot, both in sync. When port 0's
+       12-byte gap is the one that finds the boundary after a restart, only
+       its fifth K28.1 is in sync, so the map waits for port 0's next gap:
+       with a long frame between, the other ports lose their frames for about
+       3,000 cycles after the restart, against the bound of 2,000.
+     - high
+     - The first of the two K28.1 may come while the slot acquires sync.
+       The K28.1 that sets the map must still be in sync.
+     - ``tests/unit/lane_rx`` (relock at shift 7), ``tests/unit/lane_rx_faults``
+       (``relock_bound``)

@@ -210,8 +210,10 @@ such as a port still inside a frame that began before the lane locked. A
 boundary taken from them while no slot is in sync is left again, because
 no slot can sync on it.
 
-The slot map is set when two K28.1 in a row are seen in the same slot, and
-only from a slot that is in sync. It is cleared whenever the boundary
+The slot map is set when two K28.1 in a row are seen in the same slot, the
+second while that slot is in sync. The first may come while the slot is
+still acquiring sync, so the idle gap of port 0 that finds the boundary also
+sets the map. It is cleared whenever the boundary
 moves, and when port 0's slot carries the code groups of another port.
 Port 0 sends K28.1 only, so while the map is valid every K28.5 in its slot,
 at either running disparity and in sync or not, is marked. The map is
@@ -256,7 +258,9 @@ known, before the slot map. When the boundary moves, every slot starts its state
 machine with the commas already seen at its position of the new boundary
 counted, at most two, so the slot whose commas moved the boundary acquires
 sync on its next comma, and a gap that straddles the move is not lost. A port therefore needs four commas of one idle gap to find
-the boundary and sync, and a 12-byte gap holds five. The state moves with its slot to the port that
+the boundary and sync, and a 12-byte gap holds five. In port 0's slot the
+fourth K28.1 is the first of the two that set the map, and the fifth sets
+it. The state moves with its slot to the port that
 the slot map gives.
 
 A slot's running disparity is unknown after a reset, after every move of
@@ -548,6 +552,11 @@ the map on a single K28.5 in port 0's slot and kept each slot's disparity
 and parity when the map was set at a new slot, so the late errors of a slip
 could clear a map that was already right, and the lane then resumed after
 about 3,100 cycles.
+
+Releases 1.1 to 1.3.1 set the map only from two K28.1 that were both
+received in sync. When port 0's gap was the one that found the boundary,
+only its fifth K28.1 was in sync, and the map waited for port 0's next gap,
+up to about 3,000 cycles after a restart when a long frame followed.
 
 Release 1.0 moved the boundary only while no slot was in sync, set the slot
 map from slots out of sync, and never cleared it on K28.5. Its slots lost

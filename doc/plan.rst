@@ -258,8 +258,11 @@ Resumption after a loss of lock takes the datapath reset (2 synchronizer
 cycles and 16 hold cycles), the boundary, the per-slot synchronization and the
 slot map. The boundary moves after three commas at one position, and the slot
 that gave them starts its synchronization with two of them counted, so one
-idle gap with four commas sets both. A 12-byte gap holds five commas (after
-/T/ and /R/), which leaves one to spare. The longest wait is for an idle gap
+idle gap with four commas sets both. The map is set by two K28.1 in a row
+in one slot of which only the second must be in sync, so in port 0's slot
+the fifth comma sets it. A 12-byte gap holds five commas (after /T/ and
+/R/), so the gap that finds the boundary also sets the map, with no comma to
+spare. The longest wait is for an idle gap
 on every port. With frames of up to 1,522 bytes and a 12-cycle minimum gap,
 every port has had a gap within about 1,540 cycles, and each port needs only
 its own gap because synchronization runs per slot. Port 0's gap sets the slot
@@ -587,6 +590,23 @@ an autonegotiation restart (whose configuration sets put a comma at the
 boundary every fourth word), both formats and every speed leave the rule as
 it was, and the register is in the scan chains like the aligner's others.
 
+*Slot map after a relock (X7).* The map is set by two K28.1 in a row in
+one slot. Up to release 1.3.1 both had to arrive while the slot was in
+sync. When port 0's idle gap is the one that finds the boundary after a
+restart, its third comma moves the boundary, the fourth takes the slot to
+COMMA_DETECT_3 and the following data group into sync, so only the fifth
+K28.1 of a 12-byte gap is in sync, and the map waits for port 0's next gap.
+With a long frame after that gap the other ports lose their frames for
+about 3,000 cycles, past the bound of 2,000. The slot map now remembers the
+slot of the last K28.1 whether or not that slot is in sync, and still sets
+the map only on a K28.1 in sync, so the fourth and fifth commas of the gap
+set it. A K28.1 in sync takes precedence when two slots carry one in the
+same word. The register that holds the last slot is cleared by the align
+reset and by every move, as before, so a lane stop, a loss of lock and an
+autonegotiation restart meet the rule as they did. The speeds, the QUSGMII
+header and ``test_mode`` don't touch it, and in ``shift`` the two registers
+take their scan inputs as before.
+
 The fixes meet the design's mode changes as follows. F1 changes no RTL.
 
 .. list-table:: Release 1.4's receive fixes under mode changes
@@ -669,9 +689,12 @@ of cells from any change, so the modules are compared on their own.
    * - Slip rule (S1, S4), ``pcs_rx_align``, ``pcs_lane_rx``
      - 1
      - about 6
-   * - Modules together: decoders 4 x 170 to 179 cells (29 to 31 registers), synchronization machines 4 x 66 to 74 (8 to 9), slot map 255 to 257 (55 to 60), aligner 1,848 to 1,841 (345 to 346)
+   * - Slot map after a relock (X7), ``pcs_rx_slot_map``
+     - none
+     - 10 (257 to 267 cells in the slot map)
+   * - Modules together: decoders 4 x 170 to 179 cells (29 to 31 registers), synchronization machines 4 x 66 to 74 (8 to 9), slot map 255 to 267 (55 to 60), aligner 1,848 to 1,841 (345 to 346)
      - 18
-     - about 60
+     - about 70
 
 Transmit path
 -------------
