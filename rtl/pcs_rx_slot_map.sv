@@ -28,6 +28,9 @@ module pcs_rx_slot_map (
   logic [3:0] marker;
   logic       marker_seen;
   logic [1:0] marker_slot;
+  logic [3:0] marker_any;
+  logic       marker_any_seen;
+  logic [1:0] marker_any_slot;
   logic       remap;
   logic       last_valid;
   logic [1:0] last_slot;
@@ -43,7 +46,8 @@ module pcs_rx_slot_map (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      marker[s] = slot_groups[SLOT_WIDTH * s + SLOT_MARKER] & slot_groups[SLOT_WIDTH * s + SLOT_IN_SYNC];
+      marker_any[s] = slot_groups[SLOT_WIDTH * s + SLOT_MARKER];
+      marker[s] = marker_any[s] & slot_groups[SLOT_WIDTH * s + SLOT_IN_SYNC];
     end
   end
 
@@ -74,7 +78,19 @@ module pcs_rx_slot_map (
     end
   end
 
-  // Set the map on two K28.1 in a row in one slot that is in sync. A move to another
+  // Find the lowest slot carrying a K28.1, in sync or not
+  assign marker_any_seen = |marker_any & ~settle;
+
+  always_comb begin
+    marker_any_slot = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      if (marker_any[s]) begin
+        marker_any_slot = 2'(s);
+      end
+    end
+  end
+
+  // Set the map on two K28.1 in a row in one slot, the second in sync. A move to another
   // slot marks every port out of sync for one group, so that no frame continues from
   // another slot. A set from a cleared map or to another slot pulses reseed, because
   // after a slip by whole code groups each slot still holds its old port's running
@@ -114,8 +130,17 @@ module pcs_rx_slot_map (
             slot0_marks <= 4'h0;
           end
         end
+      end
+
+      // Take the first of the two K28.1 while the slot is still acquiring sync, so
+      // that the idle gap that finds the boundary also sets the map. Its four
+      // commas take the slot into sync, and a 12-byte gap holds only one more.
+      if (marker_seen) begin
         last_valid <= 1'b1;
         last_slot <= marker_slot;
+      end else if (marker_any_seen) begin
+        last_valid <= 1'b1;
+        last_slot <= marker_any_slot;
       end
       if (error_burst) begin
         map_valid <= 1'b0;
