@@ -765,6 +765,7 @@ package pcs_model_pkg;
     bit config_control;
     frame started;
     frame ended;
+    frame ended_before;
     bit hold;
     int frames_sent;
     longint group_count;
@@ -795,6 +796,7 @@ package pcs_model_pkg;
       int kind = 0;
       logic [9:0] code;
       started = null;
+      ended_before = ended;
       ended = null;
       group_count++;
 

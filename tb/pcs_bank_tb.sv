@@ -3635,6 +3635,13 @@ module pcs_bank_tb;
         slip_open[s][q] = far_lanes[n].ports[q].ended;
         slip_position[s][q] = slip_open[s][q].bytes.size();
       end
+
+      // A port whose groups begin in the next word at the old shift reaches the pins a word late,
+      // so a frame whose last byte went out a word earlier still has its /T/ in the word of the slip
+      if (slip_open[s][q] == null && 10 * q + slip_shift_from[s] >= 40 && far_lanes[n].ports[q].ended_before != null) begin
+        slip_open[s][q] = far_lanes[n].ports[q].ended_before;
+        slip_position[s][q] = slip_open[s][q].bytes.size();
+      end
     end
     slip_word[s] = far_lanes[n].word_index;
     far_lanes[n].shift = slip_shift_to[s];
