@@ -708,10 +708,36 @@ found.
        needs two K28.1 in a row in one slot, both in sync. When port 0's
        12-byte gap is the one that finds the boundary after a restart, only
        its fifth K28.1 is in sync, so the map waits for port 0's next gap:
-       with a long frame between, the other ports lose their frames for about
-       3,000 cycles after the restart, against the bound of 2,000.
+       with a long frame between, the other ports lose their frames for up
+       to 2,789 cycles after the restart, against the bound of 2,000.
      - high
      - The first of the two K28.1 may come while the slot acquires sync.
        The K28.1 that sets the map must still be in sync.
      - ``tests/unit/lane_rx`` (relock at shift 7), ``tests/unit/lane_rx_faults``
        (``relock_bound``)
+   * - X8
+     - Found in the review of X7. Ports 1 and 2 repeating 0x63 and 0x28 (one
+       of 95 such pairs) form K28.1 and D24.1 at offset 6 across their slots.
+       After a lane reset inside frames, 10 such bytes moved the boundary to
+       offset 6 and set the map there (``slot0`` 1, the line has 0). Port 0
+       showed sync for about 10 words and counted a code error, a loss of
+       sync and in one trial a false carrier. With X7's rule five false
+       K28.1 suffice, against six before.
+     - low
+     - None. A 12-byte gap holds five commas, so a rule that sets the map
+       within the restart bound can't ask for more. No byte is delivered, and
+       the specification now states the case.
+     - review bench, not committed
+   * - X9
+     - Found in the review of X7, present since release 1.1. False commas
+       that move the boundary while no slot is in sync keep clearing the comma
+       counts at the real offset, so a real gap can't reach its third comma.
+       With ports 1 and 2 sending 880 bytes of 0x60 and 0x08 across a lane
+       reset and port 0's gap followed by a 1,514-byte frame, the lane was in
+       sync 2,147 cycles after the restart on release 1.4's RTL and before
+       X7's fix. With random payload 2 of 2,160 restarts lost a gap this way.
+     - medium
+     - Open. A fix changes the aligner's count rule, on which the slip rule
+       also rests, and is left to a later release. ``signoff/pending`` lists
+       it.
+     - review bench, not committed

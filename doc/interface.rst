@@ -208,7 +208,14 @@ repeats. None of these can move a boundary on which every slot is in sync,
 or one on which the slots that are out of sync decode valid code groups,
 such as a port still inside a frame that began before the lane locked. A
 boundary taken from them while no slot is in sync is left again, because
-no slot can sync on it.
+no slot can sync on it, with one exception. Of the byte pairs that
+neighbouring ports can repeat, 95 (such as 0x63 and 0x28) form a valid
+K28.1 and data group at one offset across the two slots, and a slot can
+sync on them and set the slot map at that offset after five of them. The
+port whose slot that is then shows sync for a few words, counts a code
+error and a loss of sync when the pattern ends, and may flag a false
+carrier. No byte is delivered from it, and the boundary moves back on the
+first idle gap after the pattern ends.
 
 The slot map is set when two K28.1 in a row are seen in the same slot, the
 second while that slot is in sync. The first may come while the slot is
@@ -556,7 +563,8 @@ about 3,100 cycles.
 Releases 1.1 to 1.3.1 set the map only from two K28.1 that were both
 received in sync. When port 0's gap was the one that found the boundary,
 only its fifth K28.1 was in sync, and the map waited for port 0's next gap,
-up to about 3,000 cycles after a restart when a long frame followed.
+2,789 cycles after a restart in the receive unit bench, when a long frame
+followed.
 
 Release 1.0 moved the boundary only while no slot was in sync, set the slot
 map from slots out of sync, and never cleared it on K28.5. Its slots lost

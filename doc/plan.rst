@@ -597,7 +597,7 @@ restart, its third comma moves the boundary, the fourth takes the slot to
 COMMA_DETECT_3 and the following data group into sync, so only the fifth
 K28.1 of a 12-byte gap is in sync, and the map waits for port 0's next gap.
 With a long frame after that gap the other ports lose their frames for
-about 3,000 cycles, past the bound of 2,000. The slot map now remembers the
+up to 2,789 cycles, past the bound of 2,000. The slot map now remembers the
 slot of the last K28.1 whether or not that slot is in sync, and still sets
 the map only on a K28.1 in sync, so the fourth and fifth commas of the gap
 set it. A K28.1 in sync takes precedence when two slots carry one in the
