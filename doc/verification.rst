@@ -1211,8 +1211,10 @@ decoding, the link timer's reload, the configuration gate's clock, and
 Not covered, or covered only in part:
 
 - The review's case X4, a frame whose first byte arrives just after
-  configuration sets stop: the specification states the rule, but the model
-  does not apply it and no run sends such a frame.
+  configuration sets stop, runs only in the transmit unit test
+  ``tests/unit/an_tx_stop`` (every stop group, first byte 6 cycles before to
+  16 after, 1000 and 100 Mb/s). The model does not apply the rule, and no run
+  of the bank's testbench sends such a frame.
 - Of the 30 pairs of distance (1 to 15 words) and parity that the X1 slips
   aim at, 24 are reached, because each slip's parity follows the lane's
   current shift.
@@ -1225,10 +1227,21 @@ Not covered, or covered only in part:
   stopped run only in the receive unit bench, without the transmit side,
   the other lanes or autonegotiation itself. Its stops run at 1000 Mb/s
   only.
-- The older unit bench ``tests/unit/lane_rx`` fails 12 of its checks on
-  release 1.3.1 and 14 on release 1.4 (``runs/release_1_4.rst``). The two
-  that release 1.4 adds are injected disparity errors that the re-seed takes
-  as seeding groups, as the specification states. The twelve older ones were
-  not analysed, and the bench stays as a listed miss.
+- The older unit bench ``tests/unit/lane_rx`` failed 12 of its checks on
+  release 1.3.1 and 14 on release 1.4 before X7's fix. Ten were faults of the
+  bench (it expected the map valid after errors in two slots, read past its
+  streams in the runs with resets, and took the seeding group as a checked
+  one), and it now models the slot map word by word. The other four were the
+  fault X7 (relock at shift 7), which the slot map fix mends. It passes on
+  release 1.4's RTL (``runs/release_1_4.rst``).
+- The restart case of review row X9 fails in ``tests/unit/lane_rx_faults``
+  (``false_comma_restart``) and stays as a listed miss.
+- The slips during configuration sets show that a port still in sync can
+  take another port's configuration word up to three times before the slot
+  map moves (``slip_an``, QUSGMII), which a Clause 37 receiver counts as an
+  ability match. The bench has no autonegotiation block, so the effect on
+  autonegotiation is not run. The specification states no bound for a slip
+  during configuration sets, and none for slips at 10 and 100 Mb/s beyond
+  the wait for the next idle gap.
 - The twelve runs take about 63 s of simulator time, against the aim of
   40 s.
