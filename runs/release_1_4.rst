@@ -93,6 +93,31 @@ left the map wrong for 86 words after slips 1 and 5 words before another
 port's /S/. ``tests/unit/lane_tx_gaps`` drives the transmit port alone and
 gives the gaps that it sends and drops.
 
+A seventh fault (review row X7) was found while the older unit bench
+``tests/unit/lane_rx`` was mended. It is older than release 1.3.1 and fails
+there in the same runs:
+
+.. list-table:: X7 on release 1.3.1 and on release 1.4 before its fix
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Release 1.3.1 (RTL of ed276d4)
+     - Release 1.4 before the fix (RTL of 892d528)
+   * - ``tests/unit/lane_rx``, relock at shift 7
+     - 4 checks fail: ``relock: port 0 not in sync at the end of its gap``,
+       the same for ports 1 to 3
+     - the same 4 checks
+   * - ``tests/unit/lane_rx_faults``, ``relock_bound`` (76 restarts, both
+       formats)
+     - 32 restarts over the bound, worst 2,789 cycles against 2,000, 60
+       frames of ports 1 to 3 lost
+     - the same
+
+The case ``relock_bound`` reads a register of release 1.4's aligner for a
+count that it prints, so it ran on release 1.3.1 from a scratch copy without
+that line.
+
 Causes and fixes
 ----------------
 
@@ -136,6 +161,17 @@ which a slot at a wrong boundary gives and one at a good boundary does not.
 Code errors alone were tried first and left an idle lane without sync after a
 slip of 36 bits in ``line_slip``, because its slots had lost sync on disparity
 errors (X6).
+
+*X7.* The slot map is set by two K28.1 in a row in one slot, and both had
+to arrive in sync. When port 0's 12-byte gap is the one that finds the
+boundary after a restart, its third comma moves the boundary and its fourth
+and the data group after it take the slot into sync, so only its fifth
+K28.1 was in sync. The map then waited for port 0's next gap, which came
+after a frame of up to 1,522 bytes. The slot map now remembers the slot of
+the last K28.1 in sync or not, and sets the map on a K28.1 in sync whose slot
+carried the one before, so the fifth comma sets it. The review of the fix
+found no fault in it, and two older weaknesses of the aligner on false commas
+(rows X8 and X9, section Open below).
 
 The unit bench on the final RTL, in QSGMII and QUSGMII:
 
@@ -188,13 +224,53 @@ error rate of 10^-3 a group (54), and 274 of 1,000 bursts of 2 to 8 bits
 (249 on release 1.3.1 in the same run, 265 in its record), every one by
 errors in two slots.
 
-The older unit bench ``tests/unit/lane_rx`` fails 12 of its checks on
-release 1.3.1 already (shifts 3, 5 and 15, the long run at shift 17 and the
-relock case at shift 7) and 14 on release 1.4's RTL: the two more are
-injected disparity errors in a slot's first group that depends on the
-disparity after the map is set again (shift 14, port 2 group 234, and shift
-24), which the re-seed takes as the seeding group, as the specification
-states. It is listed as a miss in ``doc/verification.rst``. The unit bench
+The older unit bench ``tests/unit/lane_rx`` failed 12 of its checks on
+release 1.3.1 (shifts 3, 5 and 15, the long run at shift 17 and the relock
+case at shift 7) and 14 on release 1.4's RTL before X7's fix. Ten were
+faults of the bench: it expected the map valid at the end of runs in which
+its own injected errors fell in two slots within three words, its runs with
+resets read up to 60 words past their streams into the previous run's data,
+and it checked the two injected disparity errors that the re-seed takes as
+seeding groups. The bench now pads those runs and follows each slot's
+synchronization and the slot map word by word. The other four were X7. On
+release 1.4's RTL it passes (``UNIT PASS``); on release 1.3.1's it fails 6,
+the two seeding groups and X7's four.
+
+The receive unit bench also runs what the bank's testbench does not:
+
+.. list-table:: Further cases of ``tests/unit/lane_rx_faults`` and ``tests/unit/an_tx_stop`` on release 1.4's RTL
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - ``relock_bound``
+     - 76 restarts, worst resumption 1,555 cycles, no frame lost (pass)
+   * - ``slip_100``, ``slip_10``
+     - 16 slips each, worst resumption 15,213 and 151,946 cycles against
+       20,000 and 200,000, no frame lost (pass)
+   * - ``slip_an``
+     - 16 slips during configuration sets, worst resumption 1,296 cycles,
+       configuration words of another port taken before the map moves in 2
+       (QSGMII) and 5 (QUSGMII) cases (pass, no bound stated)
+   * - ``slip_stopped``
+     - 12 slips while stopped, stop flag within 13.8 cycles, worst
+       resumption 1,535 cycles from the restart (pass)
+   * - ``an_tx_stop`` (X4, transmit)
+     - 18,849 checks over every stop group and first byte 6 cycles before to
+       16 after the stop, 1000 and 100 Mb/s (pass)
+
+A line slip in the bank's testbench can fall in the word that carries a
+port's /T/ at the pins. For a port whose groups begin in the next word at
+the old shift, that /T/ reaches the receiver after the slip, so the frame is
+still open there and continues with another port's groups, as the
+specification allows. The testbench took such a frame as ended before the
+slip and failed it: the four-state run of ``line_slip`` in the gate
+assertion check of the build of commit 1605761 failed on ``port 11 frame
+from cycle 24420 ends without rx_er and carries bytes not sent on the port``,
+and the sign-off's bench on X7's fix on ``port 3 frame from cycle 23800``.
+The testbench now counts such a frame as open (commit 68380f6). The same
+testbench passes in the sign-off's simulator on the RTL before X7's fix (the
+bank's 21 runs) and after it (the partition's 17). The unit bench
 ``tests/unit/lane_core`` did not build on either release, because its file
 list lacked ``pcs_clock_gate.sv``. With the file added it passes its four runs
 on release 1.4's RTL.
