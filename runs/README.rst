@@ -493,3 +493,12 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (router)
      - (53.47%)
+   * - L9
+     - both
+     - L8 from a clean clone of commit 1605761
+     - whole sign-off, SIGNOFF PASS at both levels; flat timing passes on the sign-off's parasitics; the four-state run of ``line_slip`` fails on a testbench fault, bank utilization under the band
+     - 0.075 / 1.214; flat 0.853
+     - 0.049 / 0.086; flat func 0.030, flat shift 0.018
+     - 0
+     - 0 (sign-off)
+     - 367,833 (52.41%) / 481,360 (53.47%)
