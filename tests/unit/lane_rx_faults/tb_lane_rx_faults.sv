@@ -1260,8 +1260,10 @@ module tb_lane_rx_faults;
   endfunction
 
   // Queue a frame whose bytes are each sent some number of times: /S/, preamble or stamp,
-  // SFD and a tagged payload, then /T/ and /R/ to an even end
-  function automatic int push_paced_frame(int p, int payload, int replication);
+  // SFD and a tagged payload, then /T/ and /R/ to an even end. The payload is random but for
+  // an optional run of one byte from the frame byte given.
+  function automatic int push_paced_frame(int p, int payload, int replication, int run_at = -1, int run_length = 0,
+                                          logic [7:0] run_byte = 8'h00);
     int id;
     logic [31:0] stamp;
     logic [7:0] value;
@@ -1283,6 +1285,7 @@ module tb_lane_rx_faults;
       else if (i == 8) value = 8'(p);
       else if (i == 9) value = 8'(id);
       else if (i == 10) value = 8'(id >> 8);
+      else if (i >= run_at && i < run_at + run_length) value = run_byte;
       else value = 8'($urandom());
       expected.push_back((qusgmii && i >= 1 && i <= 4) ? 32'h55 : int'(value));
       for (int copy = 0; copy < replication; copy++) begin
@@ -1745,9 +1748,11 @@ module tb_lane_rx_faults;
   localparam real RESUME_BOUND = 2000.0;
 
   // Words from the restart to the first word at the pins whose commas the aligner counts,
-  // and from a comma at the pins to the move that it fires, as measured on this bench
+  // from a comma at the pins to the move that it fires, and from the K28.1 that sets the
+  // slot map to the map's status, as measured on this bench
   localparam int COUNT_LAG = 17;
   localparam int MOVE_LAG = 4;
+  localparam int MAP_LAG = 6;
 
   function automatic int word_after(int words [$], int from);
     foreach (words[i]) begin
@@ -1927,6 +1932,356 @@ module tb_lane_rx_faults;
     end
   endtask
 
+  // Hold a lane reset with the clock running, then restart as the lane does
+  task automatic reset_lane(int stop_at, int restart_at, string label, output int restart_word);
+    wait_word(stop_at);
+    stopped_rise_time = -1.0;
+    #1;
+    datapath_rst_n = 1'b0;
+    align_rst_n = 1'b0;
+    trial_slip_word = word;
+    wait_word(restart_at);
+    if (stopped_rise_time < 0.0 || !stopped) fail($sformatf("%s: stop flag not set", label));
+    restart_word = word;
+    repeat (2) @(posedge lane_clk);
+    align_rst_n = 1'b1;
+    repeat (16) @(posedge lane_clk);
+    datapath_rst_n = 1'b1;
+  endtask
+
+  // Watch a restart until the slot map is set again at the lane's own boundary and slot
+  bit          home_watch = 1'b0;
+  int          home_offset = 0;
+  int          home_slot0 = 0;
+  int          home_map_word = -1;
+  int          home_move_word = -1;
+  int          stray_move_word = -1;
+  int          stray_map_word = -1;
+  int          stray_offset = -1;
+  int          stray_slot0 = -1;
+  logic [3:0]  stray_sync = 4'h0;
+  int          stray_clear_words [$];
+  int          stray_bytes [4];
+  int          stray_code_errors [4];
+  int          stray_disparity_errors [4];
+  int          stray_sync_losses [4];
+  int          stray_false_carriers [4];
+  int          stray_rate_events [4];
+  int          stray_other_events [4];
+  logic [31:0] stray_events_known = (32'(1) << STAT_RX_CODE_ERRORS) | (32'(1) << STAT_RX_DISPARITY_ERRORS)
+                                    | (32'(1) << STAT_RX_SYNC_LOSSES) | (32'(1) << STAT_RX_FALSE_CARRIERS)
+                                    | (32'(1) << STAT_RX_IDLE_INSERTS) | (32'(1) << STAT_RX_IDLE_DELETES);
+
+  task automatic watch_home(int offset, int slot0);
+    home_offset = offset;
+    home_slot0 = slot0;
+    home_map_word = -1;
+    home_move_word = -1;
+    stray_move_word = -1;
+    stray_map_word = -1;
+    stray_offset = -1;
+    stray_slot0 = -1;
+    stray_sync = 4'h0;
+    stray_clear_words.delete();
+    for (int p = 0; p < 4; p++) begin
+      stray_bytes[p] = 0;
+      stray_code_errors[p] = 0;
+      stray_disparity_errors[p] = 0;
+      stray_sync_losses[p] = 0;
+      stray_false_carriers[p] = 0;
+      stray_rate_events[p] = 0;
+      stray_other_events[p] = 0;
+    end
+    home_watch = 1'b1;
+  endtask
+
+  always @(posedge lane_clk) begin
+    if (home_watch && home_map_word < 0) begin
+      if (status_slot_map_valid && status_offset == home_offset && status_slot0 == home_slot0) home_map_word = word;
+      else begin
+        if (status_boundary_locked && status_offset != home_offset && stray_move_word < 0) stray_move_word = word;
+        if (status_boundary_locked && status_offset == home_offset && stray_move_word >= 0 && home_move_word < 0) home_move_word = word;
+        if (status_slot_map_valid && stray_map_word < 0) begin
+          stray_map_word = word;
+          stray_offset = status_offset;
+          stray_slot0 = status_slot0;
+        end
+        stray_sync |= status_port_sync;
+        if (u_rx.u_align.boundary_hit && status_offset != home_offset) stray_clear_words.push_back(word);
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (home_watch && home_map_word < 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (gmii_rx_ce[p] && gmii_rx_dv[p]) stray_bytes[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_CODE_ERRORS]) stray_code_errors[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_DISPARITY_ERRORS]) stray_disparity_errors[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_SYNC_LOSSES]) stray_sync_losses[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_FALSE_CARRIERS]) stray_false_carriers[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_IDLE_INSERTS] || rx_stat_event[32 * p + STAT_RX_IDLE_DELETES]) stray_rate_events[p]++;
+        if ((rx_stat_event[32 * p +: 32] & ~stray_events_known) != 32'd0) stray_other_events[p]++;
+      end
+    end
+  end
+
+  // Ports 1 and 2 repeat one of the 95 byte pairs that form K28.1 and a data group at offset 6
+  // across their slots, inside frames, just after a lane reset. Port 0's gap of 12 bytes is
+  // the lane's first after the pattern.
+  task automatic run_false_idle();
+    logic [7:0] first_bytes [5] = '{8'h63, 8'h6C, 8'h75, 8'h7A, 8'h66};
+    logic [7:0] second_bytes [5] = '{8'h28, 8'h48, 8'hA8, 8'hC8, 8'h68};
+    int trials = 25;
+    int moved_trials = 0;
+    int mapped_trials = 0;
+    int shown_trials = 0;
+    int code_errors = 0;
+    int disparity_errors = 0;
+    int most_errors = 0;
+    int rate_events = 0;
+    int late_moves = 0;
+    int lost_gaps = 0;
+    int losses = 0;
+    int false_carriers = 0;
+    int bytes_total = 0;
+    int checked_total = 0;
+    int missed_total = 0;
+    void'($value$plusargs("trials=%d", trials));
+    strobe_step = 2;
+    stop_checks = 1'b1;
+
+    for (int t = 0; t < trials; t++) begin
+      int pair = t % 5;
+      int run_length = 8 + (t / 5) % 5;
+      int offset;
+      int slot0;
+      int restart_at;
+      int stop_at;
+      int run_word;
+      int long_id;
+      int next_id;
+      int first_comma;
+      int last_comma;
+      int restart_word;
+      int sync_word;
+      int checked = 0;
+      int missed = 0;
+      string gap_clears = "";
+      string label;
+
+      if (traffic_end() + 7000 > line.size()) begin
+        fail($sformatf("false_idle: line record full before trial %0d", t));
+        break;
+      end
+      line_up();
+      open_trial(1'b0, 1'b0, 1'b0);
+      if (!status_slot_map_valid) fail($sformatf("false_idle trial %0d: no slot map before the reset", t));
+      offset = status_offset;
+      slot0 = status_slot0;
+      restart_at = strobe_base + $urandom_range(120, 160);
+      stop_at = restart_at - $urandom_range(40, 100);
+      run_word = restart_at + $urandom_range(30, 60);
+
+      // Queue port 0's long frame across the pattern, its gap of 12 bytes and a frame of 1,514 bytes
+      long_id = push_paced_frame(0, run_word - strobe_base + $urandom_range(200, 1000), 1);
+      idle_until(0, strobe_after(frame_end_word[long_id] + 12));
+      next_id = push_paced_frame(0, 1514, 1);
+      first_comma = frame_start_word[next_id] - 10;
+      last_comma = frame_start_word[next_id] - 2;
+
+      // Queue the pattern in frames of ports 1 and 2 that start together, and a frame of
+      // port 3, each ending after port 0's gap
+      void'(push_paced_frame(1, last_comma + $urandom_range(4, 30) - strobe_base - 8, 1, run_word - strobe_base, run_length,
+                             first_bytes[pair]));
+      void'(push_paced_frame(2, last_comma + $urandom_range(4, 30) - strobe_base - 8, 1, run_word - strobe_base, run_length,
+                             second_bytes[pair]));
+      void'(push_paced_frame(3, last_comma + $urandom_range(4, 30) - strobe_base - 8, 1));
+      for (int p = 0; p < 4; p++) push_traffic(p, restart_at + 4500, 1, 46, 1514, 12, 12);
+
+      label = $sformatf("false_idle trial %0d: %0d bytes of %h and %h", t, run_length, first_bytes[pair], second_bytes[pair]);
+      $display("%s: stopping at word %0d, restart at word %0d, pattern from word %0d, port 0's gap from word %0d", label, stop_at,
+               restart_at, run_word, first_comma);
+
+      // Reset the lane inside the frames and watch until the map is home again
+      reset_lane(stop_at, restart_at, label, restart_word);
+      watch_home(offset, slot0);
+      drain_trial(1);
+      home_watch = 1'b0;
+      close_trial(label, restart_word, 0.0, sync_word);
+      if (stopped) fail($sformatf("%s: stop flag still set", label));
+
+      // List the commas at the stray boundary that cleared the counts during port 0's gap
+      foreach (stray_clear_words[i]) begin
+        if (stray_clear_words[i] >= first_comma && stray_clear_words[i] <= last_comma + MOVE_LAG) begin
+          gap_clears = {gap_clears, $sformatf(" %0d", stray_clear_words[i])};
+        end
+      end
+      if (gap_clears == "") gap_clears = " none";
+
+      // Check that the boundary and the map come home in port 0's gap, and every frame sent after
+      if (stray_move_word >= 0 && (home_move_word < first_comma || home_move_word > last_comma + MOVE_LAG)) begin
+        late_moves++;
+        fail($sformatf("%s: boundary home at word %0d, outside port 0's gap; commas at the stray boundary in the gap at words%s",
+                       label, home_move_word, gap_clears));
+      end
+      if (home_map_word < 0) fail($sformatf("%s: slot map never set again at offset %0d, slot0 %0d", label, home_offset, home_slot0));
+      else if (home_map_word < first_comma || home_map_word > last_comma + MAP_LAG) begin
+        lost_gaps++;
+        fail($sformatf("%s: slot map home at word %0d, outside port 0's gap; commas at the stray boundary in the gap at words%s",
+                       label, home_map_word, gap_clears));
+      end
+      for (int id = trial_first_id; id <= frame_count; id++) begin
+        if (home_map_word >= 0 && frame_start_word[id] >= home_map_word) begin
+          checked++;
+          if (!frame_whole[id]) begin
+            missed++;
+            fail($sformatf("%s: frame %0d of port %0d sent at word %0d, after the map came back, not delivered whole", label, id,
+                           frame_port[id], frame_start_word[id]));
+          end
+        end
+      end
+
+      // Check what the ports delivered and counted before. The port shown in sync receives
+      // the false idles, so its reader may also insert or delete an idle.
+      for (int p = 0; p < 4; p++) begin
+        int errors_counted = stray_code_errors[p] + stray_disparity_errors[p];
+        if (stray_bytes[p] != 0) fail($sformatf("%s: port %0d delivered %0d bytes before the map came back", label, p, stray_bytes[p]));
+        if (stray_other_events[p] != 0) begin
+          fail($sformatf("%s: port %0d counted %0d other receive events before the map came back", label, p, stray_other_events[p]));
+        end
+        if (stray_sync[p] ? (stray_sync_losses[p] > 1 || stray_false_carriers[p] > 1)
+                          : (errors_counted + stray_sync_losses[p] + stray_false_carriers[p] + stray_rate_events[p] != 0)) begin
+          fail($sformatf("%s: port %0d, %s in sync, counted %0d code errors, %0d disparity errors, %0d sync losses, %0d false carriers and %0d idles inserted or deleted",
+                         label, p, stray_sync[p] ? "shown" : "never", stray_code_errors[p], stray_disparity_errors[p],
+                         stray_sync_losses[p], stray_false_carriers[p], stray_rate_events[p]));
+        end
+        if (errors_counted > most_errors) most_errors = errors_counted;
+        code_errors += stray_code_errors[p];
+        disparity_errors += stray_disparity_errors[p];
+        losses += stray_sync_losses[p];
+        false_carriers += stray_false_carriers[p];
+        rate_events += stray_rate_events[p];
+        bytes_total += stray_bytes[p];
+      end
+      if (stray_move_word >= 0) moved_trials++;
+      if (stray_map_word >= 0) mapped_trials++;
+      if (stray_sync != 4'h0) shown_trials++;
+      checked_total += checked;
+      missed_total += missed;
+      $display("%s: boundary left offset %0d at word %0d, map set at word %0d (offset %0d, slot0 %0d), ports shown in sync %b, errors counted %0d %0d %0d %0d, commas at the stray boundary in port 0's gap at words%s, boundary home at word %0d and map at word %0d (%0d and %0d words after port 0's first comma), frames after it %0d, missed %0d",
+               label, home_offset, stray_move_word, stray_map_word, stray_offset, stray_slot0, stray_sync,
+               stray_code_errors[0] + stray_disparity_errors[0], stray_code_errors[1] + stray_disparity_errors[1],
+               stray_code_errors[2] + stray_disparity_errors[2], stray_code_errors[3] + stray_disparity_errors[3], gap_clears, home_move_word,
+               home_map_word, home_move_word - first_comma, home_map_word - first_comma, checked, missed);
+    end
+    stop_checks = 1'b0;
+
+    $display("FALSE idle: %0d restarts, boundary taken by the pattern in %0d, map set on it in %0d, a port shown in sync in %0d; before the map came back %0d bytes delivered, %0d code and %0d disparity errors (at most %0d a trial), %0d sync losses, %0d false carriers, %0d idles inserted or deleted; boundary home outside port 0's gap in %0d, map in %0d; %0d frames checked after it, %0d misses",
+             trials, moved_trials, mapped_trials, shown_trials, bytes_total, code_errors, disparity_errors, most_errors, losses,
+             false_carriers, rate_events, late_moves, lost_gaps, checked_total, missed_total);
+    if (trials >= 5 && mapped_trials == 0) fail("false_idle: the pattern never set the slot map");
+  endtask
+
+  // Ports 1 and 2 send 0x60 and 0x08 for 880 bytes across a lane reset and port 0's first gap,
+  // which a frame of 1,514 bytes follows
+  task automatic run_false_comma_restart();
+    string alignments [2] = '{"even", "odd"};
+    int leads [3] = '{600, 560, 640};
+    int trials = 6;
+    int checked_total = 0;
+    int missed_total = 0;
+    int worst_trial = -1;
+    real worst = 0.0;
+    void'($value$plusargs("trials=%d", trials));
+    strobe_step = 2;
+    stop_checks = 1'b1;
+
+    for (int t = 0; t < trials; t++) begin
+      int odd = t % 2;
+      int lead = leads[(t / 2) % 3];
+      int restart_at;
+      int stop_at;
+      int long_id;
+      int next_id;
+      int first_comma;
+      int restart_word;
+      int sync_word;
+      int gap_offset;
+      int moves_before;
+      int map_word;
+      int checked [4] = '{0, 0, 0, 0};
+      int missed = 0;
+      real resume;
+      string label;
+
+      if (traffic_end() + 8000 > line.size()) begin
+        fail($sformatf("false_comma_restart: line record full before trial %0d", t));
+        break;
+      end
+      line_up();
+      open_trial(1'b0, 1'b0, 1'b0);
+      restart_at = strobe_base + 100;
+      stop_at = restart_at - $urandom_range(40, 80);
+
+      // Queue port 0's frame, its gap of 12 bytes some words after the restart and a frame of 1,514 bytes
+      long_id = push_paced_frame(0, 2 * ((restart_at + lead - strobe_base - 10) / 2) + odd, 1);
+      idle_until(0, strobe_after(frame_end_word[long_id] + 12));
+      next_id = push_paced_frame(0, 1514, 1);
+      first_comma = frame_start_word[next_id] - 10;
+
+      // Queue the repeated bytes on ports 1 and 2 and a long frame on port 3
+      void'(push_paced_frame(1, 900, 1, 11, 880, 8'h60));
+      void'(push_paced_frame(2, 900, 1, 11, 880, 8'h08));
+      void'(push_paced_frame(3, 800, 1));
+      for (int p = 0; p < 4; p++) push_traffic(p, restart_at + 5200, 1, 46, 1514, 12, 12);
+
+      label = $sformatf("false_comma_restart trial %0d: port 0's /T/ %s", t, alignments[odd]);
+      $display("%s: stopping at word %0d, restart at word %0d, port 0's gap from word %0d", label, stop_at, restart_at, first_comma);
+      moves_before = moves;
+      reset_lane(stop_at, restart_at, label, restart_word);
+
+      // Note the boundary during port 0's gap
+      wait_word(first_comma + 4);
+      gap_offset = status_offset;
+      drain_trial(1);
+      close_trial(label, restart_word, 0.0, sync_word);
+      if (stopped) fail($sformatf("%s: stop flag still set", label));
+
+      // Check every frame that starts 2,000 cycles or more after the restart
+      for (int id = trial_first_id; id <= frame_count; id++) begin
+        if (real'(frame_start_word[id] - restart_word) * LANE_HALF / CORE_HALF >= RESUME_BOUND) begin
+          checked[frame_port[id]]++;
+          if (!frame_whole[id]) begin
+            missed++;
+            $display("%s: frame %0d of port %0d, sent %0.0f cycles after the restart, not delivered whole", label, id,
+                     frame_port[id], real'(frame_start_word[id] - restart_word) * LANE_HALF / CORE_HALF);
+          end
+        end
+      end
+
+      resume = real'(sync_word - restart_word) * LANE_HALF / CORE_HALF;
+      map_word = word_after(map_set_words, restart_word);
+      if (resume > worst) begin
+        worst = resume;
+        worst_trial = t;
+      end
+      checked_total += checked[0] + checked[1] + checked[2] + checked[3];
+      missed_total += missed;
+      if (resume > RESUME_BOUND || missed > 0) begin
+        fail($sformatf("%s: lane in sync %0.0f cycles after the restart, %0d of the frames sent from 2,000 cycles on not delivered whole",
+                       label, resume, missed));
+      end
+      $display("%s: restart %0d words ahead of port 0's gap, boundary at offset %0d in the gap (%0d moves), map set %0d words after the restart, resumption %0.0f cycles, frames from 2,000 cycles on %0d %0d %0d %0d, missed %0d",
+               label, first_comma - restart_word, gap_offset, moves - moves_before, map_word - restart_word, resume, checked[0],
+               checked[1], checked[2], checked[3], missed);
+    end
+    stop_checks = 1'b0;
+
+    $display("FALSE commas: %0d restarts, resumption worst %0.0f cycles in trial %0d (bound 2000), %0d frames checked from 2,000 cycles on, %0d misses",
+             trials, worst, worst_trial, checked_total, missed_total);
+  endtask
+
   string test;
 
   initial begin
@@ -1956,6 +2311,8 @@ module tb_lane_rx_faults;
       "slip_an": run_config_slips();
       "slip_stopped": run_stopped_slips();
       "relock_bound": run_relock_bound();
+      "false_idle": run_false_idle();
+      "false_comma_restart": run_false_comma_restart();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
