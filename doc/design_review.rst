@@ -727,7 +727,9 @@ found.
      - None. A 12-byte gap holds five commas, so a rule that sets the map
        within the restart bound can't ask for more. No byte is delivered, and
        the specification now states the case.
-     - review bench, not committed
+     - ``tests/unit/lane_rx_faults`` (``false_idle``, which fails in 2 of 25
+       restarts in QUSGMII format, where a false comma at the boundary that
+       the pattern left cost port 0's gap as in X9)
    * - X9
      - Found in the review of X7, present since release 1.1. False commas
        that move the boundary while no slot is in sync keep clearing the comma
@@ -740,4 +742,5 @@ found.
      - Open. A fix changes the aligner's count rule, on which the slip rule
        also rests, and is left to a later release. ``signoff/pending`` lists
        it.
-     - review bench, not committed
+     - ``tests/unit/lane_rx_faults`` (``false_comma_restart``, which fails
+       with the lane in sync 2,107 to 2,189 cycles after the restart)

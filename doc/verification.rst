@@ -1173,6 +1173,23 @@ byte is delivered, an open frame ends with ``gmii_rx_er`` and no receive
 event but the cut frame's is counted. Each case prints a ``SLIPS`` line with
 its slips, worst resumption, frames checked and misses.
 
+Two cases restart the lane by a lane reset inside frames while ports 1 and 2
+repeat bytes that form false commas across their slots, and each prints a
+``FALSE`` line. In ``false_idle`` they send 8 to 12 bytes of one of five of
+the 95 pairs that form K28.1 and a data group (0x63 and 0x28 among them)
+just after the restart. No port may deliver a byte before the slot map is
+set again at the lane's own boundary, and only the port shown in sync may
+count errors, a loss of sync or a false carrier. The boundary and the map
+must come back in port 0's gap, the first of the lane after the pattern,
+and every frame sent after it must arrive whole. In ``false_comma_restart``
+they send 880 bytes of 0x60 and 0x08 across the restart and port 0's gap,
+which a frame of 1,514 bytes follows, and the restart bound of 2,000 cycles
+applies. That case fails as a listed miss (the review's X9), with the lane in
+sync 2,107 to 2,189 cycles after the restart. ``false_idle`` fails for the
+same cause in 2 of its 25 restarts in QUSGMII format, because a false comma
+of the other ports' data at the boundary that the pattern left clears the
+comma counts during port 0's gap.
+
 Three mutants of the sign-off's draws in logic that release 1.4 added survive
 the bank's testbench, and the unit bench catches each of them in both formats:
 
