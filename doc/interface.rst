@@ -212,10 +212,12 @@ no slot can sync on it, with one exception. Of the byte pairs that
 neighbouring ports can repeat, 95 (such as 0x63 and 0x28) form a valid
 K28.1 and data group at one offset across the two slots, and a slot can
 sync on them and set the slot map at that offset after five of them. The
-port whose slot that is then shows sync for a few words, counts a code
-error and a loss of sync when the pattern ends, and may flag a false
-carrier. No byte is delivered from it, and the boundary moves back on the
-first idle gap after the pattern ends.
+port whose slot that is then shows sync for a few words, counts code and
+disparity errors and a loss of sync when the pattern ends, and may flag a
+false carrier or insert an idle. No byte is delivered from it. The boundary
+moves back on the first idle gap after the pattern ends, unless a false
+comma at the pattern's boundary cancels that gap's count, which can cost the
+restart bound (see Lane stop and restart).
 
 The slot map is set when two K28.1 in a row are seen in the same slot, the
 second while that slot is in sync. The first may come while the slot is
@@ -267,7 +269,9 @@ counted, at most two, so the slot whose commas moved the boundary acquires
 sync on its next comma, and a gap that straddles the move is not lost. A port therefore needs four commas of one idle gap to find
 the boundary and sync, and a 12-byte gap holds five. In port 0's slot the
 fourth K28.1 is the first of the two that set the map, and the fifth sets
-it. The state moves with its slot to the port that
+it. Port 0 is then in sync only from the data group after that comma, so a
+frame that port 0 starts directly after this gap is lost, as is any frame
+that starts before its port is in sync. The state moves with its slot to the port that
 the slot map gives.
 
 A slot's running disparity is unknown after a reset, after every move of
@@ -439,6 +443,11 @@ every lane reset, however short, is handled the same way:
    Data resumes within 2,000 cycles of the restart (autonegotiation aside),
    with every port in sync and every frame that starts from then on
    delivered, for frames up to 1,522 bytes. Other lanes are not disturbed.
+   Release 1.4 misses this bound where neighbouring ports repeat bytes that
+   form false commas across the restart: their commas can move the boundary
+   while no slot is in sync and cancel the count of port 0's gap, and the
+   lane then resumes at port 0's next gap (2,189 cycles in the receive unit
+   bench, review row X9).
 
 A read that would reach the write pointer inside a frame, before the stop
 flag, ends the frame with ``gmii_rx_er`` at once and freezes the port as the
