@@ -502,3 +502,21 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (sign-off)
      - 367,833 (52.41%) / 481,360 (53.47%)
+   * - L10
+     - both
+     - L9 with the slot map fix X7 (commit 781ecde)
+     - whole sign-off stopped after the partition: ``goals`` failed on workload power, 44.05 mW against 43.4, because the tree builder kept to buffers alone (412 buf_8); the bank laid out with 347 hold buffers
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+   * - L11
+     - both
+     - L10 with the kit's buffers and inverters listed for the partition's tree
+     - sign-off of power and slack at the partition: 41.70 mW; the bank's hold buffers rose to 669, 372 of them on the east inputs into the partitions (164 needed there without them)
+     - 0.288 / flat 1.051 (router)
+     - 0.049 / flat 0.041 (router)
+     - 0
+     - 0 (router)
+     - 368,087 (52.44%) / 486,194 (54.01%)
