@@ -100,6 +100,10 @@ the kit's ``sg13g2_mux2_2``:
   reaches the bank's muxes and the partitions' ``scan_clk`` pins, balanced the
   same way, so that every register shifts within the flat skew of ``core_clk``.
 
+The partition's trees are built from the kit's buffers and inverters, with
+leaf clusters of eight. A tree of buffers alone drew 2.3 mW more in the
+partition's workload, over its power goal, and was 17% longer.
+
 .. list-table:: Clock tree targets
    :header-rows: 1
 

@@ -366,14 +366,72 @@ check failed on the ``errors`` run in the four-state simulator: errors of ports
 cleared the slot map. The testbench now sends port 15's frames after port
 12's, and the run passes in both simulators.
 
-*Utilization.* The bank routes at 53.40%, 0.1 point under its band, with
-about 2,700 um2 fewer cells than release 1.3.1 (53.7%) once the padding came
-out. Its outline stays release 1.3's, and no cell is added to reach the band.
-A layout with an outline one site narrower (L3) came to 54.04% and was not
-taken. The item stands in ``signoff/pending``.
+*Utilization.* Up to L9 the bank routed at 53.40 to 53.47%, under its band,
+with about 2,000 um2 fewer cells than release 1.3.1 (53.7%) once the padding
+came out. A layout with an outline one site narrower (L3) came to 54.04% and
+was not taken, because the outline stays release 1.3's.
 
-*Partition setup.* The partition's setup slack at the slow corner fell to
-0.054 ns in the flow's timing, on the reader's path from its entry register
-to the issue pointer on ``core_clk``, which no fix touches. Synthesis of the
-changed RTL already read 0.005 ns on that path, against 0.08 ns for release
-1.3.1's.
+*Partition tree and power (L10, L11).* The first build with X7's fix (commit
+781ecde) failed the partition's sign-off on its power goal, 44.05 mW against
+43.4. The tree builder had kept the partition's trees to buffers alone, with
+412 buf_8, where the build of commit 1605761 had mixed buffers and inverters
+(its log line is in ``tools/logs``). The leaves alone drew 1.8 mW more. The tree stage now
+names the kit's buffers and inverters, and the partition draws 41.70 mW with
+0.288 ns of setup slack. A try that kept buffers and made buf_4 drive the
+leaves put the partition at 52.7%, out of its band, and was not taken.
+
+The new tree is shorter: the port registers' ``core_clk`` insertion fell by
+0.03 ns at the fast corner and their ``scan_clk`` insertion by 0.13 ns. The
+bank's tree stage left lanes 1 to 3 up to 0.018 ns later than its timing of
+them, and its global route and ECO gave the east inputs into the partitions
+372 hold buffers at their shift margin of 0.04 ns, against 122 in the build
+of commit 1605761; 164 of them are needed without the margin. The bank now
+routes at 54.01%, in its band, through these buffers, not through any cell
+added for it.
+
+.. list-table:: Hold buffers by class, build of commit BUILD (``make hold-classes``)
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Needed without them
+     - Placed at tree / global route / ECO
+   * - bank register to counter SRAM
+     - 163
+     - 163
+     - 132 / 26 / 5
+   * - east port to partition
+     - 372
+     - 164
+     - 6 / 148 / 218
+   * - north port to bank register
+     - 94
+     - 90
+     - 20 / 70 / 4
+   * - bank register to north port
+     - 38
+     - 38
+     - 26 / 0 / 12
+   * - bank register to bank register
+     - 2
+     - 0
+     - 0 / 2 / 0
+
+The partition holds 498 hold buffers (416 from the tree stage, 82 from
+routing), 462 of them on paths that miss hold without them: 175 on the shift
+inputs from the east ports, 87 on the receive words, 80 on the transmit
+words, 78 and 21 into the buffer SRAMs' data and address on the lane clock,
+33 into the SRAMs' read address on the core clock, and the rest on scan
+inputs and into the SRAMs in shift.
+
+*Level skew.* On the sign-off's parasitics the partitions' port registers
+are clocked +0.014 to +0.103 ns after the bank's registers at the slow corner
+and +0.029 to +0.064 ns at the fast one, lane 0 at the slow corner 0.003 ns
+past the allowance of 0.10 ns. On the flow's own extraction the same layout
+reads -0.056 to +0.055 ns: the sign-off reads the bank's registers about 0.1
+ns earlier. Flat timing passes across the levels. The item stands in
+``signoff/pending``.
+
+*Partition setup.* Up to L9 the partition's setup slack at the slow corner
+was 0.054 to 0.075 ns, on the reader's path from its entry register to the
+issue pointer on ``core_clk``. With the shorter tree of L11 it is 0.288 ns.
