@@ -587,7 +587,7 @@ unit bench against release 1.3.1's RTL and the first version of the fixes.
 The stamp fix, the re-seed timing, the list of data groups that one bit
 error turns into a K28.5, the transmit rule against the RTL and the Clause 36
 receive state machine showed no fault. Rows F1 to S4 are the faults that the
-release fixes, rows X1 to X7 what the review and the testing of the fixes
+release fixes, rows X1 to X9 what the review and the testing of the fixes
 found.
 
 .. list-table::

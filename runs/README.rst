@@ -520,3 +520,12 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (router)
      - 368,087 (52.44%) / 486,194 (54.01%)
+   * - L12
+     - both
+     - L11 from a clean clone of commit f352fb3 (release 1.4's build)
+     - whole sign-off, SIGNOFF PASS at both levels, also with ``--release`` (30 and 31 checks); every project check passes; ``make handoff`` passes
+     - 0.288 / 1.042; flat 0.912
+     - 0.049 / 0.087; flat func 0.038, flat shift 0.022
+     - 0
+     - 0 (sign-off)
+     - 368,087 (52.44%) / 486,194 (54.01%)

@@ -389,7 +389,7 @@ of commit 1605761; 164 of them are needed without the margin. The bank now
 routes at 54.01%, in its band, through these buffers, not through any cell
 added for it.
 
-.. list-table:: Hold buffers by class, build of commit BUILD (``make hold-classes``)
+.. list-table:: Hold buffers by class, build of commit f352fb3 (``make hold-classes``)
    :header-rows: 1
 
    * - Class
@@ -435,3 +435,66 @@ ns earlier. Flat timing passes across the levels. The item stands in
 *Partition setup.* Up to L9 the partition's setup slack at the slow corner
 was 0.054 to 0.075 ns, on the reader's path from its entry register to the
 issue pointer on ``core_clk``. With the shorter tree of L11 it is 0.288 ns.
+
+Release build
+-------------
+
+A clean clone of commit f352fb3 was built on this machine with ``make signoff
+SIGNOFF_FLAGS="--record -j 12"``, then ``signoff run signoff/NAME.toml
+--release`` for each level and ``make handoff``. The layout is the same as the
+build of commit fb3c98c, which the four-state run of ``resets`` failed on a
+testbench fault (the read of port 8's status right after lane 2's software
+restart expected the sync bit clear; the lane keeps its boundary and map
+through a software reset, and the testbench now leaves that bit out, commit
+d26f060). The earlier build of commit 1605761 failed the four-state run of
+``line_slip`` on the testbench fault of a /T/ in the word of a slip (commit
+68380f6)::
+
+    SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pcs_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    check-gate-assertions: PASS, 12 runs with every assertion held
+    utilization: PASS pcs_bank 54.0% against the target 54% (within 0.5 point)
+    flat_timing: shift fast hold  WNS   0.022 ns  TNS     0.000 ns  met
+    signoff: every level and check ran, none failed
+
+.. list-table:: Slack by mode and corner, build of commit f352fb3 (ns)
+   :header-rows: 1
+
+   * - Level
+     - Setup func slow / typ / fast
+     - Hold func slow / typ / fast
+     - Hold shift slow / typ / fast
+   * - partition
+     - 0.288 / 1.118 / 1.582
+     - 0.163 / 0.117 / 0.059
+     - 0.163 / 0.108 / 0.049
+   * - bank
+     - 1.042 / 2.690 / 3.110
+     - 0.187 / 0.150 / 0.087
+     - 0.187 / 0.149 / 0.087
+   * - flat (slow and fast)
+     - 0.912 / - / 3.010
+     - 0.130 / - / 0.038
+     - 0.125 / - / 0.022
+
+The release runs gave ``SIGNOFF PASS pcs_lane: 30 passed`` and ``SIGNOFF
+PASS pcs_bank: 31 passed``, and ``make handoff`` ``handoff: PASS, every check
+of both levels`` with 22 files in its manifest
+(``runs/pcs_lane_signoff_excerpt.txt``, ``runs/pcs_bank_signoff_excerpt.txt``).
+
+Release 1.3.1's ECO folder is retired. A clean clone of its commit b0c8f71 ran
+``make pnr eco-pnr eco-picture`` on this machine to its ECO databases, views
+and pictures (exit 0); its sign-off was not run again.
+
+Open
+----
+
+``signoff/pending`` lists three items, none of which a check of ``make
+signoff`` fails on: the restart bound under false commas (X9, 2,189 cycles
+against 2,000 in ``false_comma_restart``), lane 0's level skew at the slow
+corner on the sign-off's parasitics (0.103 ns against 0.10), and the slip
+detection in data at 20 bits (66.0% against release 1.3.1's 67.4%, within
+the bench's spread). X8 is a weakness that the specification states. The
+bank's 208 hold buffers on the east inputs that meet hold without them are
+recorded above and in the README.
+
