@@ -1,0 +1,188 @@
+# Lane partition, line slip ECO on release 1.0
+include = "signoff/pcs_lane.limits.toml"
+design = "eco/pcs_lane.json"
+
+[vars]
+synth = "build/eco/synth/pcs_lane"
+pnr = "build/eco/pnr/pcs_lane"
+release = "build/pnr/pcs_lane"
+
+[files]
+synth = "$synth/pcs_lane.v"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
+
+# The ECO starts from release 1.0's routed and repaired database. The bank's floorplan and
+# routing rely on the partition's pins, their order and its outline, and on its supply
+# straps on TopMetal1. Other layers carry the ECO's new wires.
+[frozen]
+start = "$release/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
+
+# The slip bound of the specification, worst over every slip and port
+[[goal]]
+figure = "bench_slip_resync_max_cycles"
+max = 2000
+
+# The ECO's size, against a budget: at most 5% of the partition's 20,400 placed cells
+# added, removed or resized, and at most a fifth of its 20,500 nets rerouted
+[[goal]]
+figure = "cells_added"
+max = 1020
+
+[[goal]]
+figure = "cells_removed"
+max = 1020
+
+[[goal]]
+figure = "cells_resized"
+max = 1020
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4100
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pcs_lane.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcs_lane.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Fan-out limit, which the SDC sets
+[timing]
+max_fanout = 8
+
+# Port budgets, derived from the bank's in doc/constraints.rst
+[[timing.port]]
+name = ["rx_word"]
+modes = ["func"]
+input_ns = [0.5, 3.1]
+against = "pin"
+
+[[timing.port]]
+name = ["tx_word"]
+modes = ["func"]
+output_ns = [-0.35, 3.25]
+against = "mean"
+
+[[timing.port]]
+name = ["gmii_*"]
+modes = ["func"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+against = "mean"
+
+[[timing.port]]
+name = ["csr_*"]
+modes = ["func"]
+input_ns = [0.2, 4.0]
+output_ns = [0.0, 4.0]
+against = "mean"
+
+[[timing.port]]
+name = ["tod"]
+modes = ["func"]
+input_ns = [0.2, 2.5]
+against = "mean"
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.2, 3.5]
+against = "mean"
+
+[[timing.port]]
+name = ["stat_event"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+against = "mean"
+
+# Shift: every port against the mean scan_clk arrival
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# The partition is tested where it stands, by the bank's bench, whose counter banks need
+# their model too. Without it the workload for power and static drop does not build.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "chains are stitched after placement, and the RTL ties scan_out low"
+
+# Resets into the lane clock, each taken by a reset synchronizer of the lane
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "lane_lock", "u_csr.soft_reset"]
+to = ["u_lane_reset.*", "u_lane_clock.u_run_sync.*"]
+reason = "core reset, loss of lock and software lane reset assert at once and release on the lane clock"
+
+# Crossings between the lane clock and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx.g_port[*].u_port.wr_ptr_gray"]
+reason = "Gray write pointers of the elastic buffers, taken into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rxcore.g_port[*].u_read.rd_ptr_gray"]
+reason = "Gray read pointers, back to the lane clock for the buffer fill"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx.u_heartbeat.heartbeat_gray"]
+reason = "two-bit Gray heartbeat, whose standstill flags a stopped lane"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx.g_port[*].u_port.sof_toggle"]
+reason = "start-of-frame toggles that take the receive stamp from tod"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.run"]
+reason = "run bit, taken on the ungated lane clock ahead of the stop gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.qusgmii", "g_an[*].u_an.speed"]
+reason = "quasi-static configuration, which changes only while its port carries no frame"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx.u_align.locked", "u_lane_rx.u_align.offset", "u_lane_rx.u_slot_map.map_valid", "u_lane_rx.u_slot_map.port_groups", "u_lane_rx.u_slot_map.slot0"]
+reason = "alignment and slot map status, which software reads as levels"
+
+# Lock status into core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_lock"]
+reason = "lock status of the CDR, an outside pin with no clock"
+
+# Register bus bits that no lane register holds
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the bank's register bus is 32 bits wide and the widest lane register (LINK_TIMER) holds 18"
