@@ -812,7 +812,9 @@ Bring the block up in this order:
    later cycle, at most 8 ``core_clk`` cycles after the core reset ends
    (Chongqing-PCS interface, section Speeds and replication).
    ``lane<n>_tx_word`` is all zeros during the core reset and for one cycle
-   after it, and then carries idles.
+   after it. It then carries the D5.6 that ends an idle and one whole idle,
+   and then configuration sets, because autonegotiation is on at reset
+   (``PORT_CONFIG`` bit 2).
 5. The counter banks are written by an initial sweep of 256 cycles, because
    the SRAMs start unknown. ``COUNTER_STATUS`` bit 0 reads 1 when it has ended,
    and counter accesses are held until then.

@@ -632,8 +632,9 @@ with ``gmii_tx_en``, the first byte of an odd start included.
 ``gmii_tx_er`` outside a frame is ignored.
 
 ``tx_word`` is all zeros while the core domain is in reset and for one cycle
-after it. The line then carries the D5.6 that ends an idle, followed by
-whole idles.
+after it. The line then carries the D5.6 that ends an idle and one whole
+idle, followed by the configuration sets of autonegotiation where it is on,
+as it is at reset (``PORT_CONFIG`` bit 2), and by idles where it is off.
 
 Autonegotiation
 ---------------
@@ -833,7 +834,7 @@ visits of the sweep (see the plan for the sizes).
    * - 15
      - ``an_restarts``
      - fragment
-     - start of autonegotiation
+     - start of autonegotiation after the one at the core reset
    * - 16 to 22
      - ``rx_frames_64``, ``_65_127``, ``_128_255``, ``_256_511``, ``_512_1023``, ``_1024_1518``, ``_oversize``
      - frame

@@ -711,18 +711,20 @@ Transmit path
    * - 1
      - capture of the GMII inputs
    * - 2
-     - QUSGMII header from ``gmii_tx_ts``
+     - QUSGMII header from ``gmii_tx_ts``, each byte held until the next
+       strobe (replication)
    * - 3
-     - replication and ordered sets
+     - ordered sets
    * - 4
      - 8b/10b encode with the port's running disparity
    * - 5
-     - interleave into ``tx_word``
-   * - 6
-     - output register
+     - ``tx_word``, the four ports' code groups in the output register at the
+       west edge
 
-The latency is constant, because a frame whose first byte falls on an odd
-code group drops that byte instead of moving the frame (review case C4).
+Stage 1 is the edge that samples a byte at the pins, so its code group
+leaves stage 5 four edges later. The latency is constant, because a frame
+whose first byte falls on an odd code group drops that byte instead of
+moving the frame (review case C4).
 
 Counters
 --------

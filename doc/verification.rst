@@ -64,7 +64,11 @@ The checks are these:
        group of every slot (idles, /I1/ or /I2/, K28.1 on port 0, /S/, the
        QUSGMII stamp, data, /V/, /T/, /R/, the dropped first byte of an odd
        start, frames dropped after a short gap, replication). All zeros
-       during the core reset, then D5.6 in every slot.
+       during the core reset, then D5.6 in every slot. The latency found is
+       the figure ``tx_latency_cycles``, counted from the falling edge that
+       drives a byte to the falling edge that samples its code group. That is
+       one cycle more than the specification's count from the edge that
+       samples the byte to the edge that launches the group (5 against 4).
    * - ``gmii_rx_*``
      - Every frame (a run of ``gmii_rx_dv`` at ``gmii_rx_ce``) equals a frame
        sent, with ``gmii_rx_er`` exactly where an error was sent. A frame that
