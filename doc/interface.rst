@@ -247,7 +247,9 @@ loses sync is erring for the group on which it does. After a word in which
 two or more slots are erring, the map is cleared, and it is not set in that
 word. The groups of that word still reach the ports as mapped. Single
 errors in two slots therefore clear the map when they arrive at most three
-words apart, and errors in one slot alone never do. A burst of bit errors
+words apart, and errors in one slot alone never do. Words here start at the
+boundary offset, and slot k holds bits offset + 10k to offset + 10k + 9,
+which may run into the next lane word. A burst of bit errors
 that runs from one slot's code group into the next gives errors in two
 slots and clears the map too.
 
@@ -365,7 +367,8 @@ hundred times, idles included. The receiver keeps one copy of each byte and
 marks the cycle that carries it with ``gmii_rx_ce``, one cycle in ten (or a
 hundred). ``gmii_rxd``, ``gmii_rx_dv`` and ``gmii_rx_er`` are valid only
 where ``gmii_rx_ce`` is 1. Copies are counted from the /S/, so the first copy
-of each byte is kept. A port's speed is the one that autonegotiation found,
+of each byte is kept. An error in a copy that is not kept doesn't mark the
+frame. A port's speed is the one that autonegotiation found,
 or the forced speed when autonegotiation is off.
 
 Timestamps
@@ -380,7 +383,9 @@ The receiver presents them on ``gmii_rxd`` as 0x55 and places the stamp on
 
 In QSGMII format ``gmii_rx_ts`` carries the value of ``tod`` at which the
 frame's /S/ entered the elastic buffer. The offset between the cycle in which
-the /S/ code group is at the west pins and the ``tod`` value in the stamp is
+the lane word holding the first bit of the /S/ code group is at the west pins
+(the first of the two words where the /S/ straddles them) and the ``tod``
+value in the stamp is
 the same for every frame, port and buffer fill, within one ``core_clk``
 cycle. It is at most 16 cycles. A pause of the lane clock while a /S/ is
 in the lane's receive pipeline (the 7 lane cycles from the west pins to the
@@ -388,7 +393,9 @@ buffer) delays that frame's stamp by the length of the pause.
 
 In both formats ``gmii_rx_ts`` is valid from the cycle that presents the
 SFD (the first byte 0xD5 of the frame) and holds until the SFD of the
-port's next frame.
+port's next frame. For a frame whose SFD cycle carries ``gmii_rx_er``,
+``gmii_rx_ts`` may or may not change in that cycle, and it may change at a
+later byte 0xD5 of the same frame.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -425,12 +432,15 @@ Lane stop and restart
 ~~~~~~~~~~~~~~~~~~~~~
 
 A lane stops when ``lane_lock`` falls (the CDR may then stop its clock), when
-``LANE_CONTROL.run`` is cleared, or while ``LANE_CONTROL.reset`` holds it. Every stop and
+``LANE_CONTROL.run`` is cleared, when its clock stops for 16 ``core_clk``
+cycles or more, or while ``LANE_CONTROL.reset`` holds it. A clock stop with
+``lane_lock`` high keeps the boundary and the slot map. Every stop and
 every lane reset, however short, is handled the same way:
 
 1. The core side sets ``LANE_RX_STATUS.stopped`` within 16 ``core_clk``
    cycles of the lane's last clock edge. A pause of the lane clock shorter
-   than 6 ``core_clk`` cycles is never flagged. It loses no data when the
+   than 6 ``core_clk`` cycles is never flagged. A pause of N cycles is a gap
+   of N + 1 lane periods between two rising edges. It loses no data when the
    pauses that fall within one received frame add up to less than 6 cycles.
    Otherwise the frame may end with ``gmii_rx_er``, as for a read that
    reaches the write pointer, because the buffer can't be refilled inside a
@@ -648,6 +658,11 @@ The reserved code 11, from the partner or forced in ``PORT_CONFIG``, runs
 the port at 1000 Mb/s.
 Configuration sets received after completion restart it.
 
+A write to ``AN_ADVERT`` changes the word sent at once. Set
+``PORT_CONFIG.restart`` after it, because a negotiation under way may
+complete with the old word. When the word changes, one configuration set may
+carry the low byte of the old word and the high byte of the new.
+
 Registers
 ---------
 
@@ -757,6 +772,13 @@ Address a is the partition's ``csr_addr``.
      -
      - bits 8:0, the read side's view of the fill
 
+In ``LANE_RX_STATUS``, bits 5:2 give the bit of the lane word at which port
+0's code group starts, modulo 10, and bits 7:6 give that bit divided by 10.
+
+Change ``LANE_CONFIG`` only while the lane's frames are idle both ways, and
+``PORT_CONFIG`` only while the port's frames are. A frame in flight at the
+change may be cut, lose or repeat bytes, or carry a wrong stamp.
+
 Counters
 --------
 
@@ -857,7 +879,9 @@ end of the frame, with the frame check sequence. A frame without an SFD has
 length zero. A frame of fewer than 64 bytes counts as a fragment, with or
 without an error, and never in a length class. ``rx_octets`` counts the bytes
 taken from the buffer; the closing cycle of a frame cut by a stop or an
-underrun carries no byte and is not counted. A loss of sync inside a frame
+underrun carries no byte and is not counted. The closing cycle of a frame
+ended by a loss of sync counts in ``rx_octets`` but not in the frame's
+length. A loss of sync inside a frame
 makes it an error frame, not a cut frame. While a lane is stopped its ports
 count no receive event and no start of autonegotiation, the cut frames
 aside. The write side removes at most one /I2/ pair between two written
