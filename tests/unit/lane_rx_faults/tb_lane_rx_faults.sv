@@ -39,10 +39,18 @@ module tb_lane_rx_faults;
   logic core_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic lane_run = 1'b1;
+  realtime lane_delay = 0.0;
 
+  // Delay the edge after the next one once when asked, so that the clock restarts at another phase
   initial begin
     #1.3;
-    forever #(LANE_HALF) lane_clk = lane_run ? ~lane_clk : 1'b0;
+    forever begin
+      #(LANE_HALF) lane_clk = lane_run ? ~lane_clk : 1'b0;
+      if (lane_delay > 0.0) begin
+        #(lane_delay);
+        lane_delay = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -669,6 +677,7 @@ module tb_lane_rx_faults;
         end else if (rx_open[p]) begin
           rx_open[p] = 1'b0;
           if (byte_checks) check_frame(p);
+          if (restart_checks) judge_restart_frame(p);
           close_frame(p);
         end
       end
@@ -2282,6 +2291,174 @@ module tb_lane_rx_faults;
              trials, worst, worst_trial, checked_total, missed_total);
   endtask
 
+  // Judge frames across clock stops: a frame without rx_er must be one sent on its port, whole
+  bit          restart_checks = 1'b0;
+  string       restart_label = "";
+  int          restart_whole = 0;
+  int          restart_marked = 0;
+  int          restart_spliced = 0;
+  int          restart_carriers = 0;
+
+  function automatic void judge_restart_frame(int p);
+    int id = -1;
+    string head = "";
+    if (rx_error[p]) begin
+      restart_marked++;
+      return;
+    end
+    if (rx_bytes[p].size() >= 11 && rx_bytes[p][8] == p) id = rx_bytes[p][9] | (rx_bytes[p][10] << 8);
+    if (sent_bytes.exists(id) && frame_port[id] == p && same_bytes(p, id)) begin
+      frame_whole[id] = 1'b1;
+      restart_whole++;
+      return;
+    end
+    for (int i = 0; i < 9 && i < rx_bytes[p].size(); i++) head = {head, $sformatf(" %02x", rx_bytes[p][i])};
+    restart_spliced++;
+    fail($sformatf("%s: port %0d delivers %0d bytes without rx_er that the far end never sent as a frame, beginning%s",
+                   restart_label, p, rx_bytes[p].size(), head));
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (restart_checks) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rx_stat_event[32 * p + STAT_RX_FALSE_CARRIERS]) restart_carriers++;
+      end
+    end
+  end
+
+  // Stop the lane clock low for 100 cycles with lane_lock high, 1 to 6 edges after the capture
+  // of a word that holds a /S/, and restart it at a random phase with the same alignment. The
+  // far end keeps sending, so the words of the stop never reach the pins.
+  localparam int STOP_CYCLES = 100;
+  localparam real FLAG_BOUND = 16.0;
+
+  task automatic run_clock_stop_splice();
+    int stops = 24;
+    int over = 0;
+    real worst_flag = 0.0;
+    real first_clear = 1.0e9;
+    real last_clear = 0.0;
+    real worst_resume = 0.0;
+    void'($value$plusargs("trials=%d", stops));
+    strobe_step = 2;
+    stop_checks = 1'b1;
+    restart_checks = 1'b1;
+
+    for (int t = 0; t < stops; t++) begin
+      int target = t % 4;
+      int edges = 1 + (t / 4) % 6;
+      int first_id;
+      int id;
+      int stop_word;
+      int restart_word;
+      int lost;
+      int frame;
+      int spliced_before = restart_spliced;
+      int resume_word = 0;
+      int whole [4] = '{0, 0, 0, 0};
+      logic [39:0] groups;
+      realtime last_edge;
+      realtime restart_time;
+      real phase;
+      real flag_delay = -1.0;
+      real clear_delay = -1.0;
+      real resume;
+
+      if (traffic_end() + 8000 > line.size()) begin
+        fail($sformatf("clock_stop_splice: line record full before stop %0d", t));
+        break;
+      end
+      line_up();
+      first_id = frame_count + 1;
+      restart_label = $sformatf("clock_stop_splice stop %0d", t);
+
+      // Queue frames of 200 to 600 bytes with gaps of 12 to 20 on every port, the target's frame
+      // of the stop among them
+      for (int p = 0; p < 4; p++) begin
+        idle_until(p, strobe_after(strobe_base + $urandom_range(0, 20)));
+        push_traffic(p, strobe_base + 800, 1, 200, 600, 12, 20);
+      end
+      id = push_after_gap(target, $urandom_range(200, 600), 1, 12, 20);
+      for (int p = 0; p < 4; p++) push_traffic(p, frame_start_word[id] + STOP_CYCLES + 4000, 1, 200, 600, 12, 20);
+
+      // Stop just after the edge that lies the given number of edges past the /S/ capture
+      stop_word = frame_start_word[id] + 2 + edges;
+      while (word < stop_word) begin
+        @(posedge lane_clk);
+        last_edge = $realtime;
+        #0.5;
+      end
+      if (word != stop_word) fail($sformatf("%s: stopped at word %0d, meant %0d", restart_label, word, stop_word));
+      stopped_rise_time = -1.0;
+      stopped_fall_time = -1.0;
+      lane_run = 1'b0;
+
+      // Hold the clock low until the restart edge, STOP_CYCLES cycles and a random phase later
+      phase = real'($urandom_range(0, 7999)) / 1000.0;
+      restart_time = last_edge + 2.0 * CORE_HALF * STOP_CYCLES + phase;
+      lane_delay = restart_time - last_edge - 2.0 * LANE_HALF;
+
+      // Send the far end's words of the stop into the record only
+      lost = int'($ceil((restart_time - last_edge) / (2.0 * LANE_HALF))) - 1;
+      for (int i = 0; i < lost; i++) begin
+        for (int p = 0; p < 4; p++) groups[10 * p +: 10] = next_group(p, frame);
+        line[word] = groups;
+        word++;
+      end
+      restart_word = word;
+
+      #(restart_time - 1.0 - $realtime);
+      if (stopped_rise_time < 0.0 || !stopped) fail($sformatf("%s: stop flag not set", restart_label));
+      else begin
+        flag_delay = (stopped_rise_time - last_edge) / (2.0 * CORE_HALF);
+        if (flag_delay > FLAG_BOUND) fail($sformatf("%s: stop flag set %0.1f cycles after the last lane edge", restart_label, flag_delay));
+        if (flag_delay > worst_flag) worst_flag = flag_delay;
+      end
+      lane_run = 1'b1;
+      @(posedge lane_clk);
+      if ($realtime - restart_time > 0.01 || restart_time - $realtime > 0.01) begin
+        fail($sformatf("%s: lane clock restarted at %0t, meant %0t", restart_label, $realtime, restart_time));
+      end
+
+      drain_trial(1);
+      if (stopped || stopped_fall_time < restart_time) fail($sformatf("%s: stop flag still set", restart_label));
+      else begin
+        clear_delay = (stopped_fall_time - restart_time) / (2.0 * CORE_HALF);
+        if (clear_delay < first_clear) first_clear = clear_delay;
+        if (clear_delay > last_clear) last_clear = clear_delay;
+      end
+
+      // Find each port's first frame after the restart from which every frame arrives whole
+      for (int p = 0; p < 4; p++) begin
+        int from = -1;
+        for (int f = frame_count; f >= first_id; f--) begin
+          if (frame_port[f] != p || frame_start_word[f] < restart_word) continue;
+          if (!frame_whole[f]) break;
+          from = frame_start_word[f];
+          whole[p]++;
+        end
+        if (from < 0) fail($sformatf("%s: port %0d delivers no frame whole after the restart", restart_label, p));
+        else if (from > resume_word) resume_word = from;
+      end
+      resume = real'(resume_word - restart_word) * LANE_HALF / CORE_HALF;
+      if (resume > RESUME_BOUND) begin
+        over++;
+        fail($sformatf("%s: data resumes %0.0f cycles after the restart", restart_label, resume));
+      end
+      if (resume > worst_resume) worst_resume = resume;
+      $display("%s: port %0d, %0d edges after the /S/ capture, restart phase %0.3f ns, %0d words lost, flag set after %0.1f cycles, cleared %0.0f cycles after the restart, resumption %0.0f cycles, frames whole from then on %0d %0d %0d %0d, spliced %0d",
+               restart_label, target, edges, phase, lost, flag_delay, clear_delay, resume, whole[0], whole[1], whole[2], whole[3],
+               restart_spliced - spliced_before);
+    end
+    stop_checks = 1'b0;
+    restart_checks = 1'b0;
+
+    $display("CLOCKSTOP clock_stop_splice: stops %0d spliced %0d, frames whole %0d, with rx_er %0d, false carriers %0d",
+             stops, restart_spliced, restart_whole, restart_marked, restart_carriers);
+    $display("CLOCKSTOP clock_stop_splice: flag set within %0.1f cycles of the last edge (bound 16), cleared %0.0f to %0.0f cycles after the restart, resumption worst %0.0f cycles (bound 2000), %0d over",
+             worst_flag, first_clear, last_clear, worst_resume, over);
+  endtask
+
   string test;
 
   initial begin
@@ -2313,6 +2490,7 @@ module tb_lane_rx_faults;
       "relock_bound": run_relock_bound();
       "false_idle": run_false_idle();
       "false_comma_restart": run_false_comma_restart();
+      "clock_stop_splice": run_clock_stop_splice();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
