@@ -439,7 +439,8 @@ every lane reset, however short, is handled the same way:
    ``gmii_rx_er``, delivers no bytes, generates no receive counter events
    except those of the cut frame, and keeps its transmit side running.
 3. When the lane clock runs again and the lane is out of reset, the core side
-   clears ``stopped`` and delivers from the next frame start of each port.
+   clears ``stopped`` once it has seen 12 lane clock edges, and delivers from
+   the next frame start of each port.
    Data resumes within 2,000 cycles of the restart (autonegotiation aside),
    with every port in sync and every frame that starts from then on
    delivered, for frames up to 1,522 bytes. Other lanes are not disturbed.
@@ -448,6 +449,14 @@ every lane reset, however short, is handled the same way:
    while no slot is in sync and cancel the count of port 0's gap, and the
    lane then resumes at port 0's next gap (2,189 cycles in the receive unit
    bench, review row X9).
+
+A clock stop with ``lane_lock`` high resets nothing on the lane side. The code
+groups that are in the receive pipeline, and the word held at the west pins,
+reach the buffer only after the restart, directly ahead of groups that the far
+end sent much later. Their entries are committed by the tenth lane clock edge
+after the restart, and each port skips them while ``stopped`` is still set, as
+it skips what the buffer held at the stop. None of these groups is delivered,
+stamped or counted, so a frame whose /S/ was among them is lost.
 
 A read that would reach the write pointer inside a frame, before the stop
 flag, ends the frame with ``gmii_rx_er`` at once and freezes the port as the
