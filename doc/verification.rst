@@ -1190,6 +1190,22 @@ same cause in 2 of its 25 restarts in QUSGMII format, because a false comma
 of the other ports' data at the boundary that the pattern left clears the
 comma counts during port 0's gap.
 
+``clock_stop_splice`` stops the lane clock low for 100 cycles without a
+reset, as a CDR with ``lane_lock`` high may do, 1 to 6 lane edges after the
+capture of a word that holds one port's /S/. Its 24 stops take each pair of
+port and edge count once. Every port sends frames of 200 to 600 bytes with
+gaps of 12 to 20 bytes, the far end's words of the stop never reach the pins,
+and the clock restarts at a random phase with the same alignment. A frame
+without ``gmii_rx_er`` must be one sent on its port, whole, and the stop rules
+of ``slip_stopped`` apply. The flag must rise within 16 cycles of the last
+lane edge and clear after the restart, and from a frame that starts within
+2,000 cycles of the restart every frame of every port must arrive whole. Two
+``CLOCKSTOP`` lines give the spliced frames, the false carriers counted and
+the flag and resumption figures. On release 1.4's RTL 6 of the stops deliver
+a spliced frame in each format (301 bytes on port 1 in stop 9, beginning 55
+55 55 55 55 ab 51 6c 29) and 2 false carriers are counted. With the fix there
+are none, and the flag clears 14 to 15 cycles after the restart.
+
 Three mutants of the sign-off's draws in logic that release 1.4 added survive
 the bank's testbench, and the unit bench catches each of them in both formats:
 
