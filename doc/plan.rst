@@ -255,8 +255,10 @@ last lane edge, two cycles of synchronizer and at most one partial cycle
 included. Because the datapath reset is held at least 16 lane cycles,
 every lane reset stops the heartbeat long enough to be seen (review R2).
 The flag freezes the lane's core side as the specification states, and
-transmit continues. When the heartbeat moves again, each reader skips to the
-synchronized write pointer and delivers from the next frame start in sync.
+transmit continues. The flag clears on the twelfth heartbeat step after the
+stop, and until then each reader follows the synchronized write pointer, so
+the groups that were in flight at a clock stop without a reset are skipped.
+Each reader then delivers from the next frame start in sync.
 
 Resumption after a loss of lock takes the datapath reset (2 synchronizer
 cycles and 16 hold cycles), the boundary, the per-slot synchronization and the
