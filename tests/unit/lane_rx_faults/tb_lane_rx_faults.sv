@@ -18,13 +18,14 @@ module tb_lane_rx_faults;
   localparam int SYM_FLIP = 5;
   localparam int SYM_BIT_FLIP = 6;
   localparam int SYM_DATA_FLIP = 7;
+  localparam int SYM_OTHER_COLUMN = 8;
 
   // Code error sent in place of a data group. Its runs of equal bits are too short to
   // join a neighbour into a comma.
   localparam logic [9:0] CODE_ERROR = 10'b10_1011_1101;
 
   typedef struct packed {
-    logic [2:0]  kind;
+    logic [3:0]  kind;
     logic [7:0]  value;
     logic [9:0]  raw;
     logic [15:0] frame;
@@ -39,10 +40,11 @@ module tb_lane_rx_faults;
   logic core_rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic lane_run = 1'b1;
+  real  lane_half = LANE_HALF;
 
   initial begin
     #1.3;
-    forever #(LANE_HALF) lane_clk = lane_run ? ~lane_clk : 1'b0;
+    forever #(lane_half) lane_clk = lane_run ? ~lane_clk : 1'b0;
   end
 
   initial begin
@@ -289,7 +291,7 @@ module tb_lane_rx_faults;
 
   function automatic void push_symbol(int p, int kind, logic [7:0] value, int frame = 0);
     symbol_t s;
-    s.kind = 3'(kind);
+    s.kind = 4'(kind);
     s.value = value;
     s.raw = '0;
     s.frame = 16'(frame);
@@ -298,7 +300,7 @@ module tb_lane_rx_faults;
 
   function automatic void push_raw(int p, logic [9:0] raw);
     symbol_t s;
-    s.kind = 3'(SYM_RAW);
+    s.kind = 4'(SYM_RAW);
     s.value = 8'h00;
     s.raw = raw;
     s.frame = 0;
@@ -368,7 +370,7 @@ module tb_lane_rx_faults;
   // Send a code error in place of a queued group
   function automatic void spoil(int p, int at_word);
     symbol_t s;
-    s.kind = 3'(SYM_RAW);
+    s.kind = 4'(SYM_RAW);
     s.value = 8'h00;
     s.raw = CODE_ERROR;
     s.frame = 0;
@@ -378,7 +380,7 @@ module tb_lane_rx_faults;
   // Queue a control group sent with some of its bits inverted on the line
   function automatic void push_bit_flip(int p, logic [7:0] value, logic [9:0] mask, bit control = 1'b1);
     symbol_t s;
-    s.kind = 3'(control ? SYM_BIT_FLIP : SYM_DATA_FLIP);
+    s.kind = 4'(control ? SYM_BIT_FLIP : SYM_DATA_FLIP);
     s.value = value;
     s.raw = mask;
     s.frame = 0;
@@ -400,6 +402,7 @@ module tb_lane_rx_faults;
       SYM_FLIP: code = encode(K28_5, 1'b1, port_rd[p]);
       SYM_BIT_FLIP: code = encode(s.value, 1'b1, port_rd[p]);
       SYM_DATA_FLIP: code = encode(s.value, 1'b0, port_rd[p]);
+      SYM_OTHER_COLUMN: code = encode(s.value, 1'b0, !port_rd[p]);
       default: code = encode(s.value, 1'b0, port_rd[p]);
     endcase
     if (int'(s.kind) == SYM_IDLE_DATA) begin
@@ -2282,6 +2285,271 @@ module tb_lane_rx_faults;
              trials, worst, worst_trial, checked_total, missed_total);
   endtask
 
+  // Short lane clock pauses in port 0's frames, with short gaps between the frames
+  bit          pause_watch = 1'b0;
+  int          pause_cut_events = 0;
+  int          pause_stop_flags = 0;
+  int          pause_bytes = 0;
+  bit          pause_error = 1'b0;
+  int          pause_first_cut = -1;
+  logic        pause_stopped_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (pause_watch) begin
+      if (rx_stat_event[STAT_RX_CUT_FRAMES]) pause_cut_events++;
+      if (stopped && !pause_stopped_last) pause_stop_flags++;
+      if (gmii_rx_ce[0] && gmii_rx_dv[0]) begin
+        pause_bytes++;
+        if (gmii_rx_er[0]) pause_error = 1'b1;
+      end else if (gmii_rx_ce[0] && pause_bytes > 0) begin
+        if (pause_error && pause_first_cut < 0) pause_first_cut = pause_bytes - 1;
+        pause_bytes = 0;
+        pause_error = 1'b0;
+      end
+    end
+    pause_stopped_last <= stopped;
+  end
+
+  // Hold the lane clock low for some of its rising edges, starting just after a rising edge.
+  // Missing N edges leaves N + 1 periods between two rising edges.
+  task automatic miss_edges(int edges);
+    @(posedge lane_clk);
+    #(0.5 * lane_half);
+    lane_run = 1'b0;
+    #((2 * edges + 1) * lane_half);
+    lane_run = 1'b1;
+  endtask
+
+  task automatic run_pause_gaps();
+    int settings [5][2] = '{'{4, 4}, '{3, 4}, '{5, 4}, '{5, 6}, '{5, 8}};
+    int frames = 48;
+    int failed_settings = 0;
+    void'($value$plusargs("frames=%d", frames));
+
+    // Run the lane at the core clock's rate
+    lane_half = CORE_HALF;
+    strobe_step = 2;
+    byte_checks = 1'b1;
+    foreach (settings[s]) begin
+      int missing = settings[s][0];
+      int gap = settings[s][1];
+      int first_id = frame_count + 1;
+      int whole = 0;
+      int first_broken = -1;
+
+      // Queue 500-code-group frames on port 0, each after /T/, /R/ and the idles of the gap
+      line_up();
+      idle_until(0, strobe_after(queued_end(0)));
+      for (int k = 0; k < frames; k++) begin
+        void'(push_paced_frame(0, 492, 1));
+        for (int i = 0; i < (gap - 2) / 2; i++) push_idle(0);
+      end
+      $display("pause_gaps: %0d frames of 500 code groups with %0d-byte gaps, %0d rising edges missed in each, from word %0d",
+               frames, gap, missing, frame_start_word[first_id]);
+
+      // Pause the lane clock 250 code groups into every frame
+      pause_cut_events = 0;
+      pause_stop_flags = 0;
+      pause_bytes = 0;
+      pause_error = 1'b0;
+      pause_first_cut = -1;
+      pause_watch = 1'b1;
+      for (int id = first_id; id <= frame_count; id++) begin
+        wait_word(frame_start_word[id] + 250);
+        miss_edges(missing);
+      end
+      wait_word(traffic_end() + 400);
+      pause_watch = 1'b0;
+
+      // Judge every frame
+      for (int id = first_id; id <= frame_count; id++) begin
+        if (frame_whole[id]) whole++;
+        else if (first_broken < 0) first_broken = id - first_id;
+      end
+      $display("PAUSES %0d missed edges, %0d-byte gaps: %0d of %0d frames whole, %0d cut frames counted, %0d stop flags%s",
+               missing, gap, whole, frames, pause_cut_events, pause_stop_flags,
+               first_broken < 0 ? "" : $sformatf(", first broken frame is number %0d, cut after %0d bytes", first_broken + 1,
+                                                 pause_first_cut));
+      if (whole != frames || pause_cut_events != 0 || pause_stop_flags != 0) begin
+        failed_settings++;
+        fail($sformatf("%0d missed edges with %0d-byte gaps: %0d of %0d frames whole, %0d cut frames counted, %0d stop flags",
+                       missing, gap, whole, frames, pause_cut_events, pause_stop_flags));
+      end
+    end
+    byte_checks = 1'b0;
+    lane_half = LANE_HALF;
+    $display("PAUSES: %0d of %0d settings lose frames", failed_settings, $size(settings));
+  endtask
+
+  // Code and disparity errors in the copies of one byte at 10 and 100 Mb/s
+  bit          copy_watch = 1'b0;
+  int          copy_code_events [4];
+  int          copy_disparity_events [4];
+  int          copy_error_frames [4];
+  int          copy_cut_events [4];
+  int          copy_sync_events [4];
+  int          copy_unsync_words = 0;
+
+  always @(posedge core_clk) begin
+    if (copy_watch) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rx_stat_event[32 * p + STAT_RX_CODE_ERRORS]) copy_code_events[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_DISPARITY_ERRORS]) copy_disparity_events[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_ERROR_FRAMES]) copy_error_frames[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_CUT_FRAMES]) copy_cut_events[p]++;
+        if (rx_stat_event[32 * p + STAT_RX_SYNC_LOSSES]) copy_sync_events[p]++;
+      end
+    end
+  end
+
+  always @(posedge lane_clk) begin
+    if (copy_watch && status_port_sync != 4'hF) copy_unsync_words++;
+  end
+
+  // Send a byte's group from the column of the other running disparity in place of a queued group
+  function automatic void spoil_column(int p, int at_word, logic [7:0] value);
+    symbol_t s;
+    s.kind = 4'(SYM_OTHER_COLUMN);
+    s.value = value;
+    s.raw = '0;
+    s.frame = 0;
+    queue[p][at_word - word] = s;
+  endfunction
+
+  // Copies of the spoiled byte and their kinds (1 for a disparity error) in each round. Rounds 0
+  // to 7 spoil one copy, the others two to 22 copies of one byte, which keeps the port in sync.
+  function automatic void copy_pattern(int round, int p, int replication, ref int copies [$], ref bit kinds [$]);
+    int single_10 [8] = '{0, 1, 9, 5, 3, 7, 2, 8};
+    int single_100 [8] = '{0, 1, 99, 50, 23, 77, 2, 98};
+    copies.delete();
+    kinds.delete();
+    if (round < 8) begin
+      copies.push_back(replication == 10 ? single_10[(round + 3 * p) % 8] : single_100[(round + 3 * p) % 8]);
+      kinds.push_back(1'((round / 2 + p) % 2));
+      return;
+    end
+    case (round)
+      8: begin
+        copies = '{1, 2};
+        kinds = '{1'(p % 2), 1'(p % 2)};
+      end
+      9: begin
+        copies = '{0, replication == 10 ? 6 : 60};
+        kinds = '{1'(1 - p % 2), 1'(1 - p % 2)};
+      end
+      10: begin
+        copies = '{3, 4, 5};
+        kinds = '{1'b0, 1'b1, 1'b0};
+        if (replication == 100) begin
+          copies.push_back(40);
+          copies.push_back(80);
+          kinds.push_back(1'b1);
+          kinds.push_back(1'b0);
+        end
+      end
+      default: begin
+        copies = '{1, 2, 3, 8};
+        if (replication == 100) for (int c = 13; c < 100; c += 5) copies.push_back(c);
+        foreach (copies[i]) kinds.push_back(1'(p % 2));
+      end
+    endcase
+  endfunction
+
+  task automatic run_copy_errors();
+    int speeds [2] = '{10, 100};
+    int rounds = 12;
+    int misses = 0;
+    void'($value$plusargs("rounds=%d", rounds));
+    foreach (speeds[s]) begin
+      int replication = speeds[s];
+      int first_id;
+      int code_sent [4] = '{0, 0, 0, 0};
+      int disparity_sent [4] = '{0, 0, 0, 0};
+      int kept_sent [4] = '{0, 0, 0, 0};
+      int most_copies [4] = '{0, 0, 0, 0};
+      int whole [4] = '{0, 0, 0, 0};
+      int whole_expected [4] = '{0, 0, 0, 0};
+      bit kept [int];
+
+      // Switch every port to the speed while the lane is idle
+      port_speed = (replication == 100) ? 8'h00 : 8'h55;
+      strobe_step = replication;
+      wait_word(word + 200);
+      line_up();
+      byte_checks = 1'b1;
+      first_id = frame_count + 1;
+
+      // Queue the rounds, one frame of 30 bytes on every port at a shared strobe. Each port spoils
+      // its own byte, five bytes after the port before, so that no two slots err in one word.
+      for (int r = 0; r < rounds; r++) begin
+        int start = strobe_after(traffic_end() + 12 * replication);
+        for (int p = 0; p < 4; p++) begin
+          int index = 12 + 5 * p;
+          int id;
+          int copies [$];
+          bit kinds [$];
+          copy_pattern(r, p, replication, copies, kinds);
+          idle_until(p, start);
+          id = push_paced_frame(p, 22, replication, index, 1, 8'h00);
+          kept[id] = 1'b0;
+          foreach (copies[i]) begin
+            int at = frame_start_word[id] + index * replication + copies[i];
+            if (kinds[i]) begin
+              spoil_column(p, at, 8'h00);
+              disparity_sent[p]++;
+            end else begin
+              spoil(p, at);
+              code_sent[p]++;
+            end
+            if (copies[i] == 0) kept[id] = 1'b1;
+          end
+          if (kept[id]) kept_sent[p]++;
+          else whole_expected[p]++;
+          if (copies.size() > most_copies[p]) most_copies[p] = copies.size();
+        end
+      end
+      $display("copy_errors: %0d Mb/s, %0d rounds from word %0d to word %0d", 1000 / replication, rounds,
+               frame_start_word[first_id], traffic_end());
+
+      // Count the events until the traffic has drained
+      for (int p = 0; p < 4; p++) begin
+        copy_code_events[p] = 0;
+        copy_disparity_events[p] = 0;
+        copy_error_frames[p] = 0;
+        copy_cut_events[p] = 0;
+        copy_sync_events[p] = 0;
+      end
+      copy_unsync_words = 0;
+      copy_watch = 1'b1;
+      wait_word(traffic_end() + 40 * replication + 400);
+      copy_watch = 1'b0;
+      byte_checks = 1'b0;
+
+      // Compare with what was sent
+      for (int id = first_id; id <= frame_count; id++) begin
+        if (!kept[id] && frame_whole[id]) whole[frame_port[id]]++;
+        if (kept[id] && frame_whole[id]) fail($sformatf("frame %0d with an error in its kept copy delivered whole", id));
+      end
+      for (int p = 0; p < 4; p++) begin
+        bit good = copy_code_events[p] == code_sent[p] && copy_disparity_events[p] == disparity_sent[p]
+                   && copy_error_frames[p] == kept_sent[p] && whole[p] == whole_expected[p] && copy_cut_events[p] == 0
+                   && copy_sync_events[p] == 0;
+        $display("COPIES %0d Mb/s port %0d: code errors %0d sent, %0d counted; disparity errors %0d sent, %0d counted; error frames %0d expected, %0d counted; frames whole %0d of %0d; cut %0d, sync losses %0d, most errors in one byte %0d",
+                 1000 / replication, p, code_sent[p], copy_code_events[p], disparity_sent[p], copy_disparity_events[p],
+                 kept_sent[p], copy_error_frames[p], whole[p], whole_expected[p], copy_cut_events[p], copy_sync_events[p],
+                 most_copies[p]);
+        if (!good) begin
+          misses++;
+          fail($sformatf("%0d Mb/s port %0d: events differ from the errors sent", 1000 / replication, p));
+        end
+      end
+      if (copy_unsync_words != 0) fail($sformatf("%0d Mb/s: a port was out of sync for %0d words", 1000 / replication,
+                                                 copy_unsync_words));
+    end
+    port_speed = 8'hAA;
+    $display("COPIES: %0d of 8 port and speed pairs miscount", misses);
+  endtask
+
   string test;
 
   initial begin
@@ -2313,6 +2581,8 @@ module tb_lane_rx_faults;
       "relock_bound": run_relock_bound();
       "false_idle": run_false_idle();
       "false_comma_restart": run_false_comma_restart();
+      "pause_gaps": run_pause_gaps();
+      "copy_errors": run_copy_errors();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
