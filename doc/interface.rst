@@ -306,6 +306,14 @@ disparity error. Either kind is replaced by the error code K28.4 and
 counted while the port is in sync. Errors are not counted while a port is out
 of sync.
 
+At 10 and 100 Mb/s the errors in the copies of a byte that are not kept are
+counted too. The write side holds up to 31 of each kind and adds one of each
+to every buffer entry that it writes without an error of that kind, so they
+are counted a few cycles late. Inside a frame that is one entry per byte.
+Errors are lost only when more than 31 of one kind wait, which takes more
+such errors than bytes over a stretch of a frame. The copies of one byte
+hold at most 23 errors while the port stays in sync.
+
 Frames
 ~~~~~~
 
@@ -395,9 +403,13 @@ Elastic buffer
 
 Each port has a 256-entry buffer, written on the lane clock and read on
 ``core_clk``. The write side removes an /I2/ pair when its view of the fill
-is at or above 24 entries. The read side inserts an /I2/ pair (two idle
-cycles on GMII) when its view is at or below 8 entries. Neither happens
-inside a frame or a configuration set. The read side never reads an entry
+is at or above 24 entries. The read side inserts /I2/ pairs (two idle cycles
+on GMII each) after an idle for as long as its view is at or below 8
+entries, so a single idle between two frames refills the buffer. At 10 and
+100 Mb/s it inserts at most one pair after each idle, because inside a frame
+the write side stores one entry per byte and the view stays low ahead of
+every frame start. Neither happens inside a frame or a configuration set.
+The read side never reads an entry
 that the write side has not committed. A write is committed three lane
 cycles after it, so that entries written while a lane reset was reaching the
 write pointer are never read.
