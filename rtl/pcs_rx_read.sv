@@ -337,12 +337,15 @@ module pcs_rx_read
         end
       end
 
+      // Keep inserting after an idle while the fill stays low. At 10 and 100 Mb/s insert
+      // once an idle, because past a /S/ the write side stores one entry a byte and the
+      // fill would stay low however long the frame start waited.
       if (accept) begin
         idle_done <= after_comma && is_idle_data;
         if (config_left == 2'd2) begin
           config_low <= entry_byte;
         end
-      end else if (reject_insert) begin
+      end else if (reject_insert && slow) begin
         idle_done <= 1'b0;
       end
     end
