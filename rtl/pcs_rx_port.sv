@@ -42,6 +42,10 @@ module pcs_rx_port (
   logic       skip_second;
   logic       delete_pair;
   logic       write;
+  logic [4:0] code_held;
+  logic [4:0] disparity_held;
+  logic       code_carry;
+  logic       disparity_carry;
 
   logic [8:0] write_pointer;
   logic [8:0] committed_pointer;
@@ -103,6 +107,10 @@ module pcs_rx_port (
   assign write = ~skip_second & ~delete_pair & (out_of_sync | is_start | is_end | ~in_frame | (copy_count == 7'd0));
   assign stamp = in_frame & ~out_of_sync & ~is_start & ~is_end & (copy_count == 7'd0) & (stamp_count != 3'd0);
 
+  // Carry errors of dropped copies to the next entries, one of each kind an entry
+  assign code_carry = write & (code_held != 5'd0) & ~group[ENTRY_CODE_ERROR];
+  assign disparity_carry = write & (disparity_held != 5'd0) & ~group[ENTRY_DISPARITY_ERROR];
+
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       in_frame <= 1'b0;
@@ -110,6 +118,8 @@ module pcs_rx_port (
       stamp_count <= 3'd0;
       idle_pending <= 1'b0;
       skip_second <= 1'b0;
+      code_held <= 5'd0;
+      disparity_held <= 5'd0;
       write_data <= 16'h0000;
     end else begin
       in_frame <= ~out_of_sync & (is_start | (in_frame & ~is_end));
@@ -129,7 +139,20 @@ module pcs_rx_port (
       end
       idle_pending <= delete_pair | (idle_pending & ~write);
       skip_second <= delete_pair;
-      write_data <= {2'b00, stamp, idle_pending, group};
+
+      // Hold the errors of dropped copies, saturating past the 23 that one byte can carry in sync
+      if (~write & group[ENTRY_CODE_ERROR]) begin
+        if (code_held != 5'd31) code_held <= code_held + 5'd1;
+      end else if (code_carry) begin
+        code_held <= code_held - 5'd1;
+      end
+      if (~write & group[ENTRY_DISPARITY_ERROR]) begin
+        if (disparity_held != 5'd31) disparity_held <= disparity_held + 5'd1;
+      end else if (disparity_carry) begin
+        disparity_held <= disparity_held - 5'd1;
+      end
+
+      write_data <= {2'b00, stamp, idle_pending, group[11], group[10] | disparity_carry, group[9] | code_carry, group[8:0]};
     end
   end
 
