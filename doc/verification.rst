@@ -1262,3 +1262,52 @@ Not covered, or covered only in part:
   the wait for the next idle gap.
 - The twelve runs take about 63 s of simulator time, against the aim of
   40 s.
+
+Idle insertion and errors in dropped copies
+-------------------------------------------
+
+Two cases of ``tests/unit/lane_rx_faults`` cover the read side's idle
+insertion and the error counts at the lower speeds. Run them with
+``make -C tests/unit/lane_rx_faults run TESTS="pause_gaps copy_errors"``.
+
+In ``pause_gaps`` the lane clock runs at the core clock's rate, and port 0
+sends frames of 500 code groups, each followed by /T/, /R/ and one to three
+idles. About 250 groups into every frame the lane clock misses 3, 4 or 5
+rising edges. Each setting runs 48 frames, and every frame must arrive
+whole, with no cut frame counted and no stop flag.
+
+In ``copy_errors`` every port sends 30-byte frames at 100 Mb/s and then at
+10 Mb/s, 12 rounds at each speed. One byte of each frame has a code error,
+or its group from the column of the other running disparity, in some of its
+copies. In eight rounds that is one copy (any of 0 to 9, or 0 to 99), and in
+the other four it is 2 to 4 copies at 100 Mb/s and 2 to 22 at 10 Mb/s, with
+copy 0 among them in one round. The ports err five bytes apart, so that no
+two slots err in the same word. For each port the code and disparity error
+events must equal the errors sent, a frame must end with ``gmii_rx_er``
+exactly when its kept copy errs, and no port may lose sync.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.4
+     - With the fixes
+   * - ``pause_gaps``, 3, 4 and 5 missed edges, one idle
+     - 44, 46 and 47 of 48 frames cut
+     - 48 of 48 whole
+   * - ``pause_gaps``, 5 missed edges, two idles
+     - 46 of 48 frames cut
+     - 48 of 48 whole
+   * - ``pause_gaps``, 5 missed edges, three idles
+     - 48 of 48 whole
+     - 48 of 48 whole
+   * - ``copy_errors``, port 0 at 100 Mb/s
+     - 1 of 12 code and 1 of 7 disparity errors counted
+     - all counted
+   * - ``copy_errors``, port 0 at 10 Mb/s
+     - 1 of 31 code and 1 of 8 disparity errors counted
+     - all counted
+
+Both formats give the same figures. Errors that wait past the write side's
+hold of 31 are not run, because a port in sync can't put that many into
+the copies of one byte.
