@@ -1308,6 +1308,7 @@ exactly when its kept copy errs, and no port may lose sync.
      - 1 of 31 code and 1 of 8 disparity errors counted
      - all counted
 
-Both formats give the same figures. Errors that wait past the write side's
-hold of 31 are not run, because a port in sync can't put that many into
-the copies of one byte.
+Both formats give the same figures. The write side's hold of 31 errors is
+not run full. One byte's copies hold at most 23 errors while the port stays
+in sync, but a frame with errors in more copies than it has bytes, over a
+long stretch, would fill it and lose counts.
