@@ -69,7 +69,9 @@ The checks are these:
      - Every frame (a run of ``gmii_rx_dv`` at ``gmii_rx_ce``) equals a frame
        sent, with ``gmii_rx_er`` exactly where an error was sent. A frame that
        ends with ``gmii_rx_er`` is accepted only where a stop may cut it, and
-       must then be a prefix of a frame sent. Between frames ``gmii_rxd`` is 0
+       must then be a prefix of a frame sent, except after a clock stop with
+       ``lane_lock`` high, where it may hold bytes from both sides of the
+       stop. Between frames ``gmii_rxd`` is 0
        and ``gmii_rx_er`` is 0, except in a false carrier (0x0E), which must
        have been caused. Frames may be lost only around a stop.
    * - ``gmii_rx_ts``
@@ -143,12 +145,13 @@ the parity of their length, so every run receives both, and the runts of
        ``rx_latency_min_cycles``, ``rx_latency_max_cycles``,
        ``qsgmii_stamp_offset_min``, ``qsgmii_stamp_offset_max``, ``cycles``
    * - ``stop_restart``
-     - Sixteen stops at random phase inside frames, four on each lane,
+     - Twenty stops at random phase inside frames, five on each lane,
        staggered over the lanes, each lane seeing every kind once in a
        random order: software stops, software lane resets, losses of lock
        with the clock stopped for 100 to 1,200 cycles and a new line shift,
-       and one-cycle ``lane_lock`` pulses with the clock running. Frames are
-       mostly 1,522 bytes. After each restart the lane's ports go on with
+       one-cycle ``lane_lock`` pulses with the clock running, and clock
+       stops of 16 to 400 cycles with ``lane_lock`` high (see below). Frames
+       are mostly 1,522 bytes. After each restart the lane's ports go on with
        frames of 64 to 200 bytes for about 2,000 cycles, so that the first
        good byte shows when the port is ready again, and the lane's next
        event follows 100 to 400 cycles after the resumption check, inside
@@ -161,7 +164,8 @@ the parity of their length, so every run receives both, and the runts of
        new shift) and the other lanes. Prints one line for each event (see
        below).
      - R2, R3, R4, R9; write data cleared while writes continue; resumption
-       with 1,522-byte frames after a loss of lock
+       with 1,522-byte frames after a loss of lock; a frame spliced across a
+       clock stop with ``lane_lock`` high
      - as above, ``stop_flag_max_cycles``, ``resume_max_cycles``
    * - ``resets``
      - Each reset alone in mid-traffic: ``core_rst_n``, ``reg_rst_n`` during a
@@ -270,6 +274,25 @@ the parity of their length, so every run receives both, and the runts of
      - short pauses are never flagged, stamps of paused frames
      - as above
 
+A clock stop with ``lane_lock`` high stands for a CDR that stops its clock
+while it stays locked, and its words are lost. The lane clock is held low
+for 16 to 400 core cycles, so the stop is always flagged, while the far end
+goes on sending. The stop is placed 1 to 6 lane clock edges after the edge
+that captures the word holding the /S/ of port 1, 2 or 3, with port 0 inside
+a frame, so that the /S/ and a few bytes of that frame are in the receive
+pipeline. The lane's ports send frames of 200 to 600 bytes with gaps of 12 to
+20 bytes around the stop. The restart keeps the line shift and comes at a
+random phase, at the first word from which the aimed port's next whole code
+group is sent at the running disparity that its last group before the stop
+left. The line code then shows nothing of the lost groups, and only the stop
+flag can tell the core side that the stream has a gap. A stop of 60 cycles or
+more reads ``LANE_RX_STATUS`` during the stop, which must show ``stopped``
+with ``lane_lock`` high. The run fails on a frame delivered without a final
+``gmii_rx_er`` that is not a frame sent, whole, and names the frame when it
+is the start of one frame followed by bytes of the same or a later one
+(spliced) or the start of a frame alone. A frame that ends with
+``gmii_rx_er`` after the stop is accepted and printed, whatever it holds.
+
 The restarts of port 3 in ``autoneg`` aim a frame at one core cycle. The
 register clock is 2.5 core cycles, so a write started in a cycle whose
 number ends in 0 (phase 0) or in 5 (phase 1) always crosses with the same
@@ -332,9 +355,10 @@ other 100 to 400 cycles after the resumption check instead of 1,600 to
 1,800, which brings each run from 209 to 168 µs, the fast far ends of
 ``errors`` were cut from 4,000 to 3,000 cycles of traffic, and the restart
 of lane 3 on a clean stream in ``errors`` waits for the lane to be ready
-instead of the full 2,000 cycles. The sixteen events take 15,570 and
-15,573 cycles on seeds 1 and 4, under the 50,000 that the specification's
-exit criteria allow.
+instead of the full 2,000 cycles. The clock stops later made
+``stop_restart`` twenty events long. They take 16,827 and 18,204
+cycles on seeds 1 and 4, under the 50,000 that the specification's exit
+criteria allow for sixteen.
 
 The time that the sign-off's bench check (``signoff run
 signoff/pcs_bank.toml --only lock,design,bench``) measures depends on the
@@ -347,10 +371,14 @@ limit of 40 seconds is as small as it was. The three runs that read all 512
 counters spend about 20,000 cycles each on the reads, which follow the
 sweep one register round trip apart and can't be made faster.
 
+The clock stops add about 0.3 seconds of processor time to each
+``stop_restart`` run. Run one after the other twice under a load of about 3,
+seed 1 took 1.95 seconds before and 2.33 after, and seed 4 1.96 and 2.24.
+
 Stop and restart figures
 ------------------------
 
-Each ``stop_restart`` run prints one line for each of its sixteen events
+Each ``stop_restart`` run prints one line for each of its twenty events
 before its result, for example::
 
     stop_restart: event 4 lane 0 cycle 5793 phase_ps 6628 kind lock flag_cycles 12 resume_cycles 147,165,287,278 other_lane_bytes 2893
@@ -361,7 +389,7 @@ before its result, for example::
    * - Field
      - Meaning
    * - ``event``
-     - number of the event, 0 to 15, in the order in which they start
+     - number of the event, 0 to 19, in the order in which they start
    * - ``lane``
      - lane stopped
    * - ``cycle``
@@ -374,7 +402,8 @@ before its result, for example::
      - ``gate`` for a software stop (``LANE_CONTROL.run`` cleared),
        ``reset`` for a software lane reset, ``lock`` for ``lane_lock`` low
        with the lane clock stopped, ``lock_pulse`` for a one-cycle
-       ``lane_lock`` low with the clock running
+       ``lane_lock`` low with the clock running, ``clock_stop`` for the lane
+       clock stopped with ``lane_lock`` high
    * - ``flag_cycles``
      - F, defined below
    * - ``resume_cycles``
@@ -395,7 +424,10 @@ latest cycle that carries such a ``gmii_rx_er`` on the lane. That cycle
 follows the flag by the read pipeline, so F can only be larger than the
 flag's own delay. For ``lock`` and ``lock_pulse`` the last edge is the last
 rising edge of the lane clock pin before ``lane_lock`` falls, because the
-lane reset asserts with it. For ``gate`` and ``reset`` the lane clock stops,
+lane reset asserts with it. For ``clock_stop`` it is the last rising edge
+before the stop, and only frames whose first byte left the east pins before
+the restart time the flag, because a short stop may end before its flag
+cuts them. For ``gate`` and ``reset`` the lane clock stops,
 or the datapath resets, inside the bank, where the pins can't show it. F
 then counts from the acknowledge of the ``LANE_CONTROL`` write, by which the
 write has taken effect, and it is negative when the lane froze before the
@@ -406,8 +438,9 @@ R is the number of ``core_clk`` cycles from the first rising edge of the
 lane clock after the restart to the first byte, at the east pins, of the
 first frame that the port delivers whole after the restart. The restart is
 the acknowledge of the write that sets ``LANE_CONTROL`` back to 1 for
-``gate`` and ``reset``, and the rise of ``lane_lock`` for ``lock`` and
-``lock_pulse``. Autonegotiation is off in this run.
+``gate`` and ``reset``, the rise of ``lane_lock`` for ``lock`` and
+``lock_pulse``, and the release of the clock for ``clock_stop``.
+Autonegotiation is off in this run.
 
 ``FIGURE stop_flag_max_cycles`` is the largest F of the run and ``FIGURE
 resume_max_cycles`` the largest R, both printed before the result. The run
@@ -418,7 +451,7 @@ bounds.
 reads the logs of both ``stop_restart`` runs of the bank's sign-off, on RTL
 and on the synthesized and routed netlists from every start, and writes
 ``runs/stop_restart.rst``. It fails on a missing log, an event line it
-can't read or a count other than sixteen, and ``make
+can't read or a count other than twenty, and ``make
 check-stop-restart-record-bad`` shows that on the logs in
 ``tests/cases/stop_restart_record_bad``.
 
@@ -596,8 +629,9 @@ Limits used by the checks
        covers the lag of the write side's view of the read pointer.
 
 The restart time is the acknowledge of the register write for software stops
-and resets, the rise of ``lane_lock`` for losses of lock, and the end of the
-pulse for a one-cycle pulse.
+and resets, the rise of ``lane_lock`` for losses of lock, the end of the
+pulse for a one-cycle pulse, and the release of the clock for a clock stop
+with ``lane_lock`` high.
 
 Readings of the specification
 -----------------------------
@@ -661,6 +695,16 @@ below. A design that takes the other reading fails the run named.
   from the restart write for software stops and resets, from the return of
   the clock for losses of lock, and from the fall of ``lane_lock`` for a
   pulse. (``stop_restart``)
+- A stop of the lane clock of 16 cycles or more with ``lane_lock`` high is
+  none of the three stops that the specification lists, but it is flagged,
+  so items 2 and 3 of its lane stop and restart apply. Because the lock
+  holds, the lane may keep its boundary, slot map and sync through it. The
+  sync check 150 cycles after the restart is left out, and each port may
+  count one code or disparity error and show false carriers as the groups
+  after the stop meet those before it. A frame that ends with
+  ``gmii_rx_er`` may join bytes from both sides of the stop, and it takes
+  its first 0xD5 as the SFD for the stamp. A frame without a final
+  ``gmii_rx_er`` must be a frame sent, whole. (``stop_restart``)
 - A port whose lane stops loses sync, which restarts its autonegotiation.
   That start comes while the lane is stopped, so ``an_restarts`` does not
   count it. (``resets``)
@@ -978,11 +1022,25 @@ registers shifts.
 Open faults
 -----------
 
-None. Every run passes on the current RTL. ``stop_restart`` with seed 4,
-which left port 11 out of sync after a one-cycle ``lane_lock`` pulse, passes
-since the aligner change. ``pauses`` failed only on the QSGMII stamps of two
-frames whose /S/ was in a paused pipeline (offsets up to 8.17 cycles), which
-the specification now allows.
+Both ``stop_restart`` runs fail on release 1.4's RTL, and they stay in the
+bench entry as listed misses until the RTL is fixed. After a clock stop with
+``lane_lock`` high the lane resumes with the groups that its receive
+pipeline held at the stop, so a /S/ captured just before the stop starts a
+frame that goes on with the bytes received after the restart. It reaches a
+later /T/ without ``gmii_rx_er`` and is counted as a good frame. Seed 1
+fails on one such frame and seed 4 on two:
+
+.. code-block:: text
+
+   BENCH FAIL at 48024.000 ns: port 13 delivers a spliced frame, its first 5 bytes those of frame 548 (499 bytes), the other 319 bytes 180 to 498 of frame 548 (499 bytes), 0 with rx_er, from cycle 5678 without rx_er at its end: 324 bytes     : 55  55  55  55  55  6a  c0  2c  ff  13  98  e0  ... 65  c3  b1  f4
+   BENCH FAIL at 32624.000 ns: port 6 delivers a spliced frame, its first 3 bytes those of frame 244 (568 bytes), the other 529 bytes 39 to 567 of frame 244 (568 bytes), 0 with rx_er, from cycle 3545 without rx_er at its end: 532 bytes     : 55  55  55  27  54  b2  75  15  62  6b  47  38  ... 1d  34  cc  90
+   BENCH FAIL at 135192.000 ns: port 10 delivers a spliced frame, its first 7 bytes those of frame 1461 (389 bytes), the other 265 bytes 124 to 388 of frame 1461 (389 bytes), 0 with rx_er, from cycle 16626 without rx_er at its end: 272 bytes     : 55  55  55  55  55  55  55  86  e3  9f  ab  49  ... ba  d5  9d  e8
+
+The other runs pass. ``stop_restart`` with seed 4, which left port 11 out
+of sync after a one-cycle ``lane_lock`` pulse, passes since the aligner
+change. ``pauses`` failed only on the QSGMII stamps of two frames whose /S/
+was in a paused pipeline (offsets up to 8.17 cycles), which the
+specification now allows.
 
 What is not covered
 -------------------
@@ -991,6 +1049,13 @@ What is not covered
   which reaches the scan input of every root clock mux and the test enable
   of the lane clock gates, but the shift through the chains is the
   separate scan flush script, and ``scan_en`` stays low in every run.
+- A spliced frame that the stop flag lets through is seen only when it
+  reaches its /T/ before an underrun or an error at the join ends it with
+  ``gmii_rx_er``, and each run has one clock stop a lane. On release 1.4,
+  seeds 1, 2, 4, 5 and 7 of ``stop_restart`` fail on a frame named as
+  spliced or cut short, and seeds 3, 6 and 8 pass. Stops are aimed only
+  at the /S/ of ports 1 to 3, and only restarts without a disparity error
+  at the aimed port's join are aimed at.
 - A pause of the lane clock of 6 to 15 cycles, which the specification
   leaves open, and pauses that add up to 6 cycles or more inside one frame,
   which may cut it.

@@ -1296,8 +1296,14 @@ package pcs_model_pkg;
     bit log_octets;
     longint octet_cycles[$];
     longint last_cut_cycle;
+    longint cut_start_last;
     longint resume_from;
     longint resume_cycle;
+
+    // After a stop of the lane clock with lane_lock high, a frame that ends with rx_er may join bytes
+    // from before the stop to bytes from after it. A frame without rx_er must still be one sent.
+    bit splice_allowed;
+    int spliced;
 
     // After a line slip, frames that match nothing are handed to the bench, and the first whole
     // frame sent after the slip ends the slip. Once the slip's disparity errors have cleared the
@@ -1315,6 +1321,9 @@ package pcs_model_pkg;
       port = port_index;
       counters = model;
       last_cut_cycle = -1;
+      cut_start_last = -1;
+      splice_allowed = 0;
+      spliced = 0;
       resume_from = -1;
       resume_cycle = -1;
       resume_west = -1.0;
@@ -1388,6 +1397,38 @@ package pcs_model_pkg;
       return $sformatf("%0d bytes%s:%s", got_value.size(), got_error.size() > 0 && got_error[$] ? ", cut" : "", text);
     endfunction
 
+    // A frame that begins as one frame sent and goes on with bytes of the same or a later one, as
+    // when code groups are lost in between, or one that ends early. A byte with rx_er stands for any
+    // byte, and a join needs four bytes after it to be told from chance. Empty when the bytes don't
+    // fit either way.
+    function string splice_text();
+      int size = got_value.size() - (got_error.size() > 0 && got_error[$] ? 1 : 0);
+      int errors = 0;
+      for (int b = 0; b < size; b++) errors += got_error[b];
+      for (int i = 0; i < expected.size() && i < 8; i++) begin
+        int head = 0;
+        while (head < size && head < expected[i].bytes.size() && (got_error[head] || got_value[head] === expected[i].bytes[head]))
+          head++;
+        if (head == size && size > 0 && size < expected[i].bytes.size())
+          return $sformatf("a frame cut short, its %0d bytes the first of frame %0d (%0d bytes), %0d with rx_er", size, expected[i].id,
+                           expected[i].bytes.size(), errors);
+        for (int j = i; j < expected.size() && j < i + 8; j++) begin
+          for (int h = head < size - 4 ? head : size - 4; h >= 1; h--) begin
+            for (int start = j == i ? h + 1 : 0; start + size - h <= expected[j].bytes.size(); start++) begin
+              bit same = 1;
+              for (int b = h; same && b < size; b++)
+                same = got_error[b] || got_value[b] === expected[j].bytes[start + b - h];
+              if (same)
+                return $sformatf("a spliced frame, its first %0d bytes those of frame %0d (%0d bytes), the other %0d bytes %0d to %0d of frame %0d (%0d bytes), %0d with rx_er",
+                                 h, expected[i].id, expected[i].bytes.size(), size - h, start, start + size - h - 1,
+                                 expected[j].id, expected[j].bytes.size(), errors);
+            end
+          end
+        end
+      end
+      return "";
+    endfunction
+
     function void finish_frame(longint cycle);
       int index = -1;
       bit is_whole = 0;
@@ -1422,8 +1463,25 @@ package pcs_model_pkg;
         previous_frame = null;
         return;
       end
+      if (index < 0 && is_cut && splice_allowed) begin
+        string splice = splice_text();
+        $display("port %0d frame at cycle %0d ends with rx_er after a clock stop%s: %s", port, start_cycle,
+                 splice == "" ? "" : {", ", splice}, describe());
+        spliced++;
+        cut++;
+        previous_frame = null;
+        counters.add(port, RX_CUT_FRAMES);
+        counters.add_maybe(port, RX_FRAMES);
+        counters.add_maybe(port, RX_OCTETS, got_value.size());
+        counters.add_maybe(port, RX_ERROR_FRAMES);
+        counters.add_maybe(port, RX_FRAGMENTS);
+        return;
+      end
       if (index < 0) begin
-        if (is_cut && expected.size() > 0 && prefix(expected[0]))
+        string splice = splice_allowed ? splice_text() : "";
+        if (!is_cut && splice != "")
+          fail($sformatf("port %0d delivers %s, from cycle %0d without rx_er at its end: %s", port, splice, start_cycle, describe()));
+        else if (is_cut && expected.size() > 0 && prefix(expected[0]))
           fail($sformatf("port %0d frame %0d (%0d bytes) from cycle %0d cut with rx_er after %0d bytes, on a lane that was not stopped",
                          port, expected[0].id, expected[0].bytes.size(), start_cycle, got_value.size()));
         else if (expected.size() == 0) fail($sformatf("port %0d spurious frame at cycle %0d, none expected: %s", port, start_cycle, describe()));
@@ -1508,7 +1566,7 @@ package pcs_model_pkg;
         end
       end else begin
         cut++;
-        last_cut_cycle = last_byte_cycle;
+        if (cut_start_last < 0 || start_cycle <= cut_start_last) last_cut_cycle = last_byte_cycle;
         previous_frame = null;
         counters.receive_frame(f, 0);
         counters.add(port, RX_CUT_FRAMES);
@@ -1535,8 +1593,10 @@ package pcs_model_pkg;
       // Stamp holds from one SFD to the next
       sfd_now = ce && dv && in_frame && !frame_sfd && value == SFD && !er;
       if (sfd_now) foreach (got_value[i]) if (got_value[i] != PREAMBLE || got_error[i]) sfd_now = 0;
-      // A frame decoded from a slipped line may carry 0xD5 anywhere
+      // A frame decoded from a slipped line may carry 0xD5 anywhere, and one spliced across a clock
+      // stop takes its first 0xD5 as the SFD
       if (slip_mode && ce && dv && value == SFD) sfd_now = 1;
+      if (splice_allowed && ce && dv && in_frame && !frame_sfd && value == SFD && !er) sfd_now = 1;
       if (stamp_valid && !sfd_now && stamp !== held_stamp) begin
         fail($sformatf("port %0d rx_ts changed from %08h to %08h outside an SFD", port, held_stamp, stamp));
         held_stamp = stamp;

@@ -240,12 +240,22 @@ module pcs_bank_tb;
     end
   end
 
+  // Lane clock edges, and the edge that captured the latest frame start of each port
+  longint lane_edges [4];
+  longint lane_captured [4];
+  longint start_edge [4][4];
+
   // Pin word and capture time of each frame start
   function automatic void lane_edge(int n);
     longint captured = far_lanes[n].word_index - 1;
     lane_last_edge[n] = $realtime;
+    lane_edges[n]++;
+    lane_captured[n] = captured;
     while (pending_words[n].size() > 0 && pending_words[n][0] <= captured) begin
-      if (pending_words[n][0] == captured) pending_frames[n][0].west_time = scan_clocking ? -1.0 : $realtime;
+      if (pending_words[n][0] == captured) begin
+        pending_frames[n][0].west_time = scan_clocking ? -1.0 : $realtime;
+        start_edge[n][pending_frames[n][0].port % 4] = lane_edges[n];
+      end
       void'(pending_frames[n].pop_front());
       void'(pending_words[n].pop_front());
     end
@@ -1110,6 +1120,7 @@ module pcs_bank_tb;
 
   // Lane stop bookkeeping
   bit lane_stopped [4];
+  real lane_restart_time [4];
 
   function automatic void free_counter(int index);
     for (int p = 0; p < 16; p++) counters.free(p, index);
@@ -1124,17 +1135,21 @@ module pcs_bank_tb;
     end
   endfunction
 
-  // The open frame of every port of a stopped lane ends with rx_er in time
-  task automatic watch_detection(int n, real cause_time);
+  // The open frame of every port of a stopped lane ends with rx_er in time. A clock stop may end
+  // before that time, so a frame that starts after its restart is left to the frame checks.
+  task automatic watch_detection(int n, real cause_time, bit clock_stop = 0);
     fork
       begin
         automatic int lane = n;
         automatic real due = cause_time + real'(STOP_FLAG_LIMIT + READ_PIPELINE + 8) * period;
         if (due > $realtime) #(due - $realtime);
-        for (int q = 0; q < 4; q++)
-          if (receive_checks[4 * lane + q].enabled && receive_checks[4 * lane + q].in_frame)
+        for (int q = 0; q < 4; q++) begin
+          rx_checker check = receive_checks[4 * lane + q];
+          bit restarted = clock_stop && !lane_stopped[lane] && check.start_cycle >= cycle_at(lane_restart_time[lane]);
+          if (check.enabled && check.in_frame && !restarted)
             fail($sformatf("port %0d frame still open %0d cycles after lane %0d stopped", 4 * lane + q,
                            STOP_FLAG_LIMIT + READ_PIPELINE + 8, lane));
+        end
         if (lane_stopped[lane]) for (int q = 0; q < 4; q++) receive_checks[4 * lane + q].quiet = 1;
       end
     join_none
@@ -1142,15 +1157,17 @@ module pcs_bank_tb;
 
   function automatic void lane_restarted(int n, real restart_time);
     lane_stopped[n] = 0;
+    lane_restart_time[n] = restart_time;
     for (int q = 0; q < 4; q++) receive_checks[4 * n + q].quiet = 0;
     settle(n, restart_time, RESUME_LIMIT);
   endfunction
 
-  task automatic expect_stopped(int n, bit lock_low);
+  task automatic expect_stopped(int n, bit lock_low, bit lock_high = 0);
     logic [31:0] status;
     reg_read_word(lane_address(n, LANE_RX_STATUS), status);
     if (!status[8]) fail($sformatf("lane %0d LANE_RX_STATUS %08h does not show the stop", n, status));
     if (lock_low && status[9]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows lane_lock high", n, status));
+    if (lock_high && !status[9]) fail($sformatf("lane %0d LANE_RX_STATUS %08h shows lane_lock low", n, status));
   endtask
 
   // Resumed lane: stop flag clear, boundary and slot map valid, every port in sync
@@ -1167,6 +1184,13 @@ module pcs_bank_tb;
   localparam int SOFTWARE_RESET = 1;
   localparam int LOCK_LOSS = 2;
   localparam int LOCK_PULSE = 3;
+  localparam int CLOCK_STOP = 4;
+  localparam int STOP_KINDS = 5;
+
+  // Clock stops with lane_lock high, in core cycles. The status read needs a stop of about 50.
+  localparam int CLOCK_STOP_MIN = 16;
+  localparam int CLOCK_STOP_MAX = 400;
+  localparam int CLOCK_STOP_READ = 60;
 
   // Last lane clock edge of the current stop of each lane, as the bench sees it
   real flag_reference [4];
@@ -1175,6 +1199,36 @@ module pcs_bank_tb;
   function automatic longint cycle_at(real t);
     return longint'($floor((t - time_zero) / period + 0.001));
   endfunction
+
+  // Wait for the capture of a frame start of port 1, 2 or 3 while port 0 is well inside a frame,
+  // then for a number of lane edges. The port is -1 when no start came.
+  task automatic aim_clock_stop(int n, int distance, output int port);
+    far_end_port port0 = far_lanes[n].ports[0];
+    int waited = 0;
+    port = -1;
+    while (port < 0 && waited < 4000) begin
+      @(posedge lane_clock[n]);
+      waited++;
+      for (int q = 1; q < 4; q++)
+        if (start_edge[n][q] == lane_edges[n] && port0.current != null && port0.position > 40
+            && port0.position + 100 < port0.current.bytes.size()) port = q;
+    end
+    if (port >= 0) repeat (distance) @(posedge lane_clock[n]);
+  endtask
+
+  // Hold a clock stop until the word that the next edge captures gives the aimed port its first whole
+  // group at the running disparity that its last group before the stop left. The line code then
+  // shows nothing of the groups lost in the stop.
+  task automatic match_disparity(int n, int q);
+    int first_offset = (10 * q + far_lanes[n].shift) / 40;
+    int last_offset = (10 * q + far_lanes[n].shift + 9) / 40;
+    logic rd_stop = rd_history[n][q][int'((lane_captured[n] - last_offset) % HISTORY_WORDS)];
+    for (int tries = 0; tries < 64; tries++) begin
+      longint mark = far_lanes[n].word_index;
+      while (far_lanes[n].word_index == mark) #(0.5);
+      if (rd_history[n][q][int'((far_lanes[n].word_index - 2 - first_offset) % HISTORY_WORDS)] == rd_stop) break;
+    end
+  endtask
 
   task automatic lane_event(int kind, int n, output real restart_time);
     real cause_time;
@@ -1210,6 +1264,43 @@ module pcs_bank_tb;
         wait_cycles(random_range(0, 20));
         #(real'(random_range(0, 7999)) / 1000.0);
         lane_lock[n] = 1'b1;
+        restart_time = $realtime;
+      end
+      CLOCK_STOP: begin
+        int length = random_range(CLOCK_STOP_MIN, CLOCK_STOP_MAX);
+        int distance = random_range(1, 6);
+        int port;
+        real due;
+        aim_clock_stop(n, distance, port);
+        lane_running[n] = 0;
+        flag_reference[n] = lane_last_edge[n];
+        cause_time = lane_last_edge[n];
+        if (port < 0) $display("stop_restart: lane %0d clock stopped for %0d cycles at cycle %0d, no frame start to aim at", n, length, cycle);
+        else $display("stop_restart: lane %0d clock stopped for %0d cycles at cycle %0d, %0d lane edges after the /S/ of port %0d",
+                      n, length, cycle, distance, 4 * n + port);
+
+        // Frames that end with rx_er may now hold bytes from both sides of the stop. The lane may keep
+        // sync, so the first groups after it can count one code or disparity error on each port and
+        // show data outside a frame as a false carrier.
+        for (int q = 0; q < 4; q++) begin
+          receive_checks[4 * n + q].splice_allowed = 1;
+          receive_checks[4 * n + q].carriers_free = 1;
+          counters.add_maybe(4 * n + q, RX_CODE_ERRORS);
+          counters.add_maybe(4 * n + q, RX_DISPARITY_ERRORS);
+        end
+        watch_detection(n, cause_time, 1);
+        if (length >= CLOCK_STOP_READ) begin
+          wait_cycles(20);
+          expect_stopped(n, 0, 1);
+        end
+
+        // Restart at a random phase with the same line shift. The far end has gone on sending.
+        due = cause_time + real'(length + 1) * period;
+        if (due > $realtime) #(due - $realtime);
+        if (port >= 0) match_disparity(n, port);
+        lane_pause[n] = real'(random_range(0, 7999)) / 1000.0;
+        take_comma_snapshot(n);
+        lane_running[n] = 1;
         restart_time = $realtime;
       end
       default: begin
@@ -1308,20 +1399,22 @@ module pcs_bank_tb;
       SOFTWARE_STOP: return "software stop";
       SOFTWARE_RESET: return "software reset";
       LOCK_LOSS: return "loss of lock with the clock stopped";
+      CLOCK_STOP: return "clock stop with lane_lock high";
       default: return "one-cycle lock pulse";
     endcase
   endfunction
 
   // Stop and restart record, one entry an event
+  localparam int STOP_EVENTS = 4 * STOP_KINDS;
   int event_count = 0;
-  int event_lane [16];
-  int event_kind [16];
-  longint event_cycle [16];
-  longint event_restart [16];
-  int event_phase [16];
-  int event_flag [16];
-  int event_resume [16][4];
-  longint event_other_bytes [16];
+  int event_lane [STOP_EVENTS];
+  int event_kind [STOP_EVENTS];
+  longint event_cycle [STOP_EVENTS];
+  longint event_restart [STOP_EVENTS];
+  int event_phase [STOP_EVENTS];
+  int event_flag [STOP_EVENTS];
+  int event_resume [STOP_EVENTS][4];
+  longint event_other_bytes [STOP_EVENTS];
   int lane_last_event [4] = '{-1, -1, -1, -1};
   longint comma_snapshot [4][4];
 
@@ -1363,6 +1456,7 @@ module pcs_bank_tb;
       SOFTWARE_STOP: return "gate";
       SOFTWARE_RESET: return "reset";
       LOCK_LOSS: return "lock";
+      CLOCK_STOP: return "clock_stop";
       default: return "lock_pulse";
     endcase
   endfunction
@@ -1388,9 +1482,22 @@ module pcs_bank_tb;
     if (resume_worst > RESUME_LIMIT) fail($sformatf("resumption %0d cycles after the restart, limit %0d", resume_worst, RESUME_LIMIT));
   endfunction
 
+  // Frames of 200 to 600 bytes with gaps of 12 to 20 bytes around a clock stop. A frame spliced
+  // across the stop then reaches its /T/ before an underrun or a disparity error can cut it, which
+  // a 1,522-byte frame seldom does.
+  function automatic void splice_frames(int p, int bytes);
+    int used = 0;
+    while (used < bytes) begin
+      int length = random_range(192, 592);
+      int gap = random_range(12, 20);
+      send_receive(make_frame(p, length, gap));
+      used += length + 8 + gap;
+    end
+  endfunction
+
   // Follow the frames in flight with short ones, so that every port starts a frame soon after the
   // slot map returns and the first good byte measures the resumption rather than the traffic
-  function automatic void shorten_frames(int n);
+  function automatic void shorten_frames(int n, bit clock_next);
     for (int q = 0; q < 4; q++) begin
       int p = 4 * n + q;
       frame rest [$] = far_lanes[n].ports[q].queue;
@@ -1401,17 +1508,18 @@ module pcs_bank_tb;
         send_receive(make_frame(p, length, 12));
         used += length + 20;
       end
+      if (clock_next) splice_frames(p, 2500);
       foreach (rest[i]) far_lanes[n].ports[q].queue.push_back(rest[i]);
     end
   endfunction
 
-  // Four stops and restarts on one lane, each mid-frame, each followed by the resumption check
-  task automatic lane_events(int n, int kinds [16], int delay);
+  // Five stops and restarts on one lane, each mid-frame, each followed by the resumption check
+  task automatic lane_events(int n, int kinds [STOP_EVENTS], int delay);
     real restart_time;
     real restart_edge;
     int number = -1;
     wait_cycles(delay);
-    for (int k = 4 * n; k < 4 * n + 4; k++) begin
+    for (int k = STOP_KINDS * n; k < STOP_KINDS * n + STOP_KINDS; k++) begin
       int waited = 0;
       logic [31:0] status;
       far_end_port port0 = far_lanes[n].ports[0];
@@ -1429,6 +1537,7 @@ module pcs_bank_tb;
         receive_checks[4 * n + q].last_cut_cycle = -1;
         receive_checks[4 * n + q].resume_from = -1;
         receive_checks[4 * n + q].resume_cycle = -1;
+        receive_checks[4 * n + q].cut_start_last = -1;
       end
       $display("stop_restart: %s on lane %0d at cycle %0d", event_name(kinds[k]), n, cycle);
       lane_event(kinds[k], n, restart_time);
@@ -1439,12 +1548,16 @@ module pcs_bank_tb;
       event_restart[number] = cycle_at(restart_edge);
       event_phase[number] = int'((restart_edge - time_zero - real'(cycle_at(restart_edge)) * period) * 1000.0);
       for (int q = 0; q < 4; q++) receive_checks[4 * n + q].resume_from = event_restart[number];
-      shorten_frames(n);
 
-      // A port can't be back in sync before its far end has sent three commas since the restart
+      // The flag of a clock stop may cut frames after the restart. Only frames open before it time the flag.
+      if (kinds[k] == CLOCK_STOP) for (int q = 0; q < 4; q++) receive_checks[4 * n + q].cut_start_last = event_restart[number];
+      shorten_frames(n, k + 1 < STOP_KINDS * n + STOP_KINDS && kinds[k + 1] == CLOCK_STOP);
+
+      // A port can't be back in sync before its far end has sent three commas since the restart. A
+      // clock stop with lane_lock high may leave the lane in sync.
       wait_cycles(150);
       record_flag(number);
-      for (int q = 0; q < 4; q++) begin
+      for (int q = 0; q < 4 && kinds[k] != CLOCK_STOP; q++) begin
         reg_read_word(port_address(4 * n + q, PORT_STATUS), status);
         if (status[0] && far_lanes[n].ports[q].commas_sent - comma_snapshot[n][q] < 3)
           fail($sformatf("port %0d in sync %0d cycles after the restart, after %0d commas", 4 * n + q,
@@ -1453,25 +1566,29 @@ module pcs_bank_tb;
 
       #(restart_time + real'(RESUME_LIMIT + 50) * period - $realtime);
       expect_resumed(n);
+      for (int q = 0; q < 4; q++) begin
+        receive_checks[4 * n + q].splice_allowed = 0;
+        receive_checks[4 * n + q].carriers_free = 0;
+      end
       wait_cycles(random_range(100, 400));
     end
     lane_last_event[n] = number;
   endtask
 
-  // Sixteen stops and restarts of four kinds at random phase, staggered over the lanes
+  // Twenty stops and restarts of five kinds at random phase, staggered over the lanes
   task automatic run_stop_restart();
-    int kinds [16];
+    int kinds [STOP_EVENTS];
     longint first_event;
     lane_qusgmii = '{1, 0, 0, 1};
 
     // Every lane sees each kind once, in a random order
-    for (int k = 0; k < 16; k++) kinds[k] = k % 4;
+    for (int k = 0; k < STOP_EVENTS; k++) kinds[k] = k % STOP_KINDS;
     for (int n = 0; n < 4; n++) begin
-      for (int k = 3; k > 0; k--) begin
+      for (int k = STOP_KINDS - 1; k > 0; k--) begin
         int j = random_range(0, k);
-        int swap = kinds[4 * n + k];
-        kinds[4 * n + k] = kinds[4 * n + j];
-        kinds[4 * n + j] = swap;
+        int swap = kinds[STOP_KINDS * n + k];
+        kinds[STOP_KINDS * n + k] = kinds[STOP_KINDS * n + j];
+        kinds[STOP_KINDS * n + j] = swap;
       end
     end
     bring_up();
@@ -1479,9 +1596,10 @@ module pcs_bank_tb;
     free_counter(RX_IDLE_DELETES);
     free_counter(AN_RESTARTS);
 
-    // Mostly maximum-length frames with minimum gaps
+    // Mostly maximum-length frames with minimum gaps, after shorter ones where a lane starts with a clock stop
     for (int p = 0; p < 16; p++) begin
       int used = 0;
+      if (kinds[STOP_KINDS * (p / 4)] == CLOCK_STOP) splice_frames(p, 2000 + 950 * (p / 4));
       while (used < 26000) begin
         int length = random_range(0, 4) == 0 ? random_length() : 1522;
         send_receive(make_frame(p, length, 12));
@@ -1497,8 +1615,8 @@ module pcs_bank_tb;
       lane_events(2, kinds, 1900);
       lane_events(3, kinds, 2850);
     join
-    $display("stop_restart: 16 events in %0d cycles", cycle - first_event);
-    if (cycle - first_event >= 50000) fail("the sixteen events took 50,000 cycles or more");
+    $display("stop_restart: %0d events in %0d cycles", STOP_EVENTS, cycle - first_event);
+    if (cycle - first_event >= 50000) fail($sformatf("the %0d events took 50,000 cycles or more", STOP_EVENTS));
 
     flush_queues();
     drain(8000);
@@ -1509,9 +1627,12 @@ module pcs_bank_tb;
       for (int q = 0; q < 4; q++) begin
         $display("port %0d: %0d frames whole, %0d cut, %0d lost", 4 * n + q, receive_checks[4 * n + q].delivered,
                  receive_checks[4 * n + q].cut, receive_checks[4 * n + q].lost);
+        if (receive_checks[4 * n + q].spliced > 0)
+          $display("port %0d: %0d of the cut frames joined bytes from both sides of a clock stop", 4 * n + q,
+                   receive_checks[4 * n + q].spliced);
         cut += receive_checks[4 * n + q].cut;
       end
-      if (cut == 0) fail($sformatf("no frame of lane %0d was cut by its four stops", n));
+      if (cut == 0) fail($sformatf("no frame of lane %0d was cut by its five stops", n));
     end
     check_entries('{counter_entry(0, TX_FRAMES), counter_entry(3, TX_FRAMES), counter_entry(6, TX_FRAMES), counter_entry(9, TX_FRAMES),
                     counter_entry(12, TX_FRAMES), counter_entry(15, TX_FRAMES), counter_entry(3, TX_OCTETS),

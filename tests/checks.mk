@@ -180,7 +180,7 @@ STOP_RESTART_BAD := tests/cases/stop_restart_record_bad
 stop-restart-record:
 	$(PYTHON) scripts/stop_restart_record.py --signoff $(STOP_RESTART_SIGNOFF) --design design.json --out runs/stop_restart.rst
 
-# The bad logs hold 15 events in one run, an unknown kind in the other and no gate-level logs
+# The bad logs hold 19 events in one run, an unknown kind in the other and no gate-level logs
 check-stop-restart-record-bad:
 	@mkdir -p $(CHECKS_DIR)/stop_restart
 	@$(PYTHON) scripts/stop_restart_record.py --signoff $(STOP_RESTART_BAD) --design design.json \
