@@ -374,6 +374,29 @@ sweep one register round trip apart and can't be made faster.
 The clock stops add about 0.3 seconds of processor time to each
 ``stop_restart`` run. Run one after the other twice under a load of about 3,
 seed 1 took 1.95 seconds before and 2.33 after, and seed 4 1.96 and 2.24.
+All twelve runs took 31.7 and 32.9 seconds before and 33.1 and 34.4 after in
+the same two passes. No run was shortened for it. The sign-off's bench check,
+with three runs at a time beside other work, gave these totals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - RTL
+     - Result
+     - Runs in all
+   * - before the clock stops
+     - release 1.4
+     - pass
+     - 42 s
+   * - with the clock stops
+     - release 1.4
+     - both ``stop_restart`` runs fail
+     - 42 s
+   * - with the clock stops
+     - with the held stop flag
+     - pass
+     - under 40 s (not printed)
 
 Stop and restart figures
 ------------------------
@@ -704,7 +727,9 @@ below. A design that takes the other reading fails the run named.
   after the stop meet those before it. A frame that ends with
   ``gmii_rx_er`` may join bytes from both sides of the stop, and it takes
   its first 0xD5 as the SFD for the stamp. A frame without a final
-  ``gmii_rx_er`` must be a frame sent, whole. (``stop_restart``)
+  ``gmii_rx_er`` must be a frame sent, whole. The specification now drops
+  the groups in flight at such a stop, so that none is delivered, stamped
+  or counted, and these allowances are looser than that. (``stop_restart``)
 - A port whose lane stops loses sync, which restarts its autonegotiation.
   That start comes while the lane is stopped, so ``an_restarts`` does not
   count it. (``resets``)
@@ -1022,13 +1047,15 @@ registers shifts.
 Open faults
 -----------
 
-Both ``stop_restart`` runs fail on release 1.4's RTL, and they stay in the
-bench entry as listed misses until the RTL is fixed. After a clock stop with
-``lane_lock`` high the lane resumes with the groups that its receive
-pipeline held at the stop, so a /S/ captured just before the stop starts a
-frame that goes on with the bytes received after the restart. It reaches a
-later /T/ without ``gmii_rx_er`` and is counted as a good frame. Seed 1
-fails on one such frame and seed 4 on two:
+None. Every run passes on the current RTL.
+
+Both ``stop_restart`` runs failed on release 1.4's RTL before the stop flag
+was held for 12 lane clock edges after a restart. After a clock stop with
+``lane_lock`` high the lane resumed with the groups that its receive
+pipeline held at the stop, so a /S/ captured just before the stop started a
+frame that went on with the bytes received after the restart. It reached a
+later /T/ without ``gmii_rx_er`` and was counted as a good frame. Seed 1
+failed on one such frame and seed 4 on two:
 
 .. code-block:: text
 
@@ -1036,8 +1063,11 @@ fails on one such frame and seed 4 on two:
    BENCH FAIL at 32624.000 ns: port 6 delivers a spliced frame, its first 3 bytes those of frame 244 (568 bytes), the other 529 bytes 39 to 567 of frame 244 (568 bytes), 0 with rx_er, from cycle 3545 without rx_er at its end: 532 bytes     : 55  55  55  27  54  b2  75  15  62  6b  47  38  ... 1d  34  cc  90
    BENCH FAIL at 135192.000 ns: port 10 delivers a spliced frame, its first 7 bytes those of frame 1461 (389 bytes), the other 265 bytes 124 to 388 of frame 1461 (389 bytes), 0 with rx_er, from cycle 16626 without rx_er at its end: 272 bytes     : 55  55  55  55  55  55  55  86  e3  9f  ab  49  ... ba  d5  9d  e8
 
-The other runs pass. ``stop_restart`` with seed 4, which left port 11 out
-of sync after a one-cycle ``lane_lock`` pulse, passes since the aligner
+With the held flag the groups in flight are skipped (Chongqing-PCS
+interface, section Lane stop and restart), and seeds 1 to 8 of
+``stop_restart`` pass with no frame ending in ``gmii_rx_er`` after any of
+their clock stops. ``stop_restart`` with seed 4, which left port 11 out of
+sync after a one-cycle ``lane_lock`` pulse, passes since the aligner
 change. ``pauses`` failed only on the QSGMII stamps of two frames whose /S/
 was in a paused pipeline (offsets up to 8.17 cycles), which the
 specification now allows.
