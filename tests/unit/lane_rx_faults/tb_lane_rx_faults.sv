@@ -2282,6 +2282,175 @@ module tb_lane_rx_faults;
              trials, worst, worst_trial, checked_total, missed_total);
   endtask
 
+  // Tell whether two bytes, repeated side by side on ports 1 and 2 from any running
+  // disparity, form a comma across their slots within every two words
+  function automatic bit pair_comma(logic [7:0] first, logic [7:0] second);
+    for (int start = 0; start < 4; start++) begin
+      logic rd_first = start[0];
+      logic rd_second = start[1];
+      bit found = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        logic [9:0] code_first = encode(first, 1'b0, rd_first);
+        logic [9:0] code_second = encode(second, 1'b0, rd_second);
+        logic [19:0] joined = {code_second, code_first};
+        rd_first = disparity_after(code_first, rd_first);
+        rd_second = disparity_after(code_second, rd_second);
+        for (int k = 1; k < 14 && w >= 2; k++) begin
+          if (joined[k +: 7] == 7'b1111100 || joined[k +: 7] == 7'b0000011) found = 1'b1;
+        end
+      end
+      if (!found) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Queue frames of one repeated byte on ports 1 and 2, side by side, after a tag of four
+  // bytes, with gaps of 12 bytes
+  function automatic void push_pattern_traffic(int last_word, logic [7:0] first, logic [7:0] second, int shortest, int longest);
+    while (queued_end(1) < last_word) begin
+      int at = (queued_end(1) > queued_end(2)) ? queued_end(1) : queued_end(2);
+      int payload = $urandom_range(shortest, longest);
+      for (int p = 1; p <= 2; p++) begin
+        if (port_last_end[p] + 12 > at) at = port_last_end[p] + 12;
+      end
+      at = strobe_after(at);
+      idle_until(1, at);
+      idle_until(2, at);
+      void'(push_paced_frame(1, payload, 1, 12, payload - 4, first));
+      void'(push_paced_frame(2, payload, 1, 12, payload - 4, second));
+    end
+  endfunction
+
+  // Lock losses of 100 cycles while ports 1 and 2 repeat a byte pair that forms false
+  // commas: first 0x6D and 0x48 in frames of 1,500 bytes with ports 0 and 3 in frames of
+  // 946 bytes, at twelve phases of the pattern, then random pairs and lengths
+  task automatic run_false_comma_pairs();
+    int fixed_trials = 12;
+    int random_trials = 12;
+    int over = 0;
+    int stray_maps = 0;
+    int false_syncs = 0;
+    int false_sync_over = 0;
+    int worst_trial = -1;
+    real worst = 0.0;
+    int comma_pairs = 0;
+    string over_list = "";
+    void'($value$plusargs("trials=%d", random_trials));
+    strobe_step = 2;
+    stop_checks = 1'b1;
+
+    // Count the pairs that the random trials draw from
+    for (int pair = 0; pair < 65536; pair++) begin
+      if (pair_comma(8'(pair >> 8), 8'(pair))) comma_pairs++;
+    end
+    $display("FALSE pairs: %0d of the 65,536 byte pairs form a comma across slots 1 and 2 within every two words", comma_pairs);
+
+    for (int t = 0; t < fixed_trials + random_trials; t++) begin
+      bit fixed = (t < fixed_trials);
+      logic [7:0] first = 8'h6D;
+      logic [7:0] second = 8'h48;
+      int restart_at;
+      int restart_word;
+      int sync_word;
+      int moves_before;
+      int maps_before;
+      bit false_sync = 1'b0;
+      int drain_word;
+      real resume;
+      string label;
+
+      // Draw a pair that forms false commas from every disparity
+      if (!fixed) begin
+        do begin
+          first = 8'($urandom());
+          second = 8'($urandom());
+        end while (!pair_comma(first, second));
+      end
+
+      if (traffic_end() + 12000 > line.size()) begin
+        fail($sformatf("false_comma_pairs: line record full before trial %0d", t));
+        break;
+      end
+      line_up();
+      open_trial(1'b0, 1'b0, 1'b0);
+
+      // Queue the traffic and pick the phase of the lock loss
+      if (fixed) begin
+        push_pattern_traffic(strobe_base + 9000, first, second, 1500, 1500);
+        for (int p = 0; p < 4; p += 3) push_traffic(p, strobe_base + 9000, 1, 946, 946, 12, 12);
+        restart_at = strobe_base + 300 + 127 * t + $urandom_range(0, 20);
+      end else begin
+        push_pattern_traffic(strobe_base + 9000, first, second, 46, 1500);
+        for (int p = 0; p < 4; p += 3) push_traffic(p, strobe_base + 9000, 1, 46, 1514, 12, 30);
+        restart_at = strobe_base + $urandom_range(300, 2000);
+      end
+      label = $sformatf("false_comma_pairs trial %0d: %h and %h", t, first, second);
+      $display("%s: lock lost at word %0d", label, restart_at);
+      moves_before = moves;
+      maps_before = map_set_words.size();
+
+      // Lose lock for 100 cycles and come back at a random bit
+      wait_word(restart_at);
+      stopped_rise_time = -1.0;
+      #1;
+      lane_run = 1'b0;
+      datapath_rst_n = 1'b0;
+      align_rst_n = 1'b0;
+      trial_slip_word = word;
+      #(2.0 * CORE_HALF * 50);
+      shift = $urandom_range(0, 39);
+      slip_words.push_back(word);
+      #(2.0 * CORE_HALF * 50);
+      if (stopped_rise_time < 0.0 || !stopped) fail($sformatf("%s: stop flag not set", label));
+
+      // Restart as the lane does
+      lane_run = 1'b1;
+      restart_word = word;
+      repeat (2) @(posedge lane_clk);
+      align_rst_n = 1'b1;
+      repeat (16) @(posedge lane_clk);
+      datapath_rst_n = 1'b1;
+
+      // Watch the boundary and the map until the traffic has drained, then judge the restart
+      watch_home(shift % 10, shift / 10);
+      drain_word = traffic_end() + 440;
+      while (word < drain_word) begin
+        @(posedge lane_clk);
+        if (status_boundary_locked && status_offset != shift % 10 && slot_sync_now() != 4'h0) false_sync = 1'b1;
+      end
+      home_watch = 1'b0;
+      close_trial(label, restart_word, RESUME_BOUND, sync_word);
+      if (stopped) fail($sformatf("%s: stop flag still set", label));
+      for (int p = 0; p < 4; p++) begin
+        if (stray_bytes[p] != 0) fail($sformatf("%s: port %0d delivered %0d bytes before the map came home", label, p, stray_bytes[p]));
+      end
+      if (stray_map_word >= 0) stray_maps++;
+      if (false_sync) false_syncs++;
+      resume = real'(sync_word - restart_word) * LANE_HALF / CORE_HALF;
+      if (resume > RESUME_BOUND) begin
+        over++;
+        if (false_sync) false_sync_over++;
+        over_list = {over_list, $sformatf(" %0d", t)};
+      end
+      if (resume > worst) begin
+        worst = resume;
+        worst_trial = t;
+      end
+      $display("%s: shift %0d, %0d moves and %0d maps set after the restart, %s, %s, map home at word %0d (%0d after the restart), resumption %0.0f cycles",
+               label, shift, moves - moves_before, map_set_words.size() - maps_before,
+               false_sync ? "a slot in sync at a false boundary" : "no slot in sync at a false boundary",
+               (stray_map_word < 0) ? "no map set elsewhere" : $sformatf("map set first at offset %0d slot0 %0d at word %0d", stray_offset, stray_slot0, stray_map_word),
+               home_map_word, home_map_word - restart_word, resume);
+    end
+    stop_checks = 1'b0;
+
+    if (over_list == "") over_list = " none";
+    $display("FALSE pairs restarts %0d worst %0.0f over_bound %0d (bound 2000, worst in trial %0d, over in trials%s)",
+             fixed_trials + random_trials, worst, over, worst_trial, over_list);
+    $display("FALSE pairs false sync: a slot in sync at a false boundary in %0d restarts, %0d of them over the bound; map set away from home in %0d",
+             false_syncs, false_sync_over, stray_maps);
+  endtask
+
   string test;
 
   initial begin
@@ -2313,6 +2482,7 @@ module tb_lane_rx_faults;
       "relock_bound": run_relock_bound();
       "false_idle": run_false_idle();
       "false_comma_restart": run_false_comma_restart();
+      "false_comma_pairs": run_false_comma_pairs();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
