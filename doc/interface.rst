@@ -181,12 +181,26 @@ The aligner looks for the comma pattern (0011111 or 1100000 in bits a to
 f and i) at each of the 40 bit positions of every word, and counts the
 commas at each position. A count goes up for each comma at its position
 that comes at most four words after the one before, and restarts after a
-longer gap, after every comma at the current boundary in any slot, and
-after every move. A position fires when its count is three or more, that
-is on its third comma and on every later one. The aligner then moves to it
-in two cases:
+longer gap and after every move. A position other than the current
+boundary fires when its count is three or more, that is on its third comma
+and on every later one.
 
-- while no slot of the lane is in sync;
+A comma at the current boundary, in any slot, restarts every count and
+stops every fire in its word, but only while the boundary is trusted. The
+boundary is trusted while some slot is in sync, or while no slot out of
+sync has received a code error or a disparity error since the boundary last
+moved. Errors of the groups still decoded at the old boundary after a move
+are not taken. On a good boundary the slots out of sync decode valid
+groups, so the commas of every idle gap protect it while its slots acquire
+sync. On a boundary taken from false commas the slots err within a few
+words, and the false commas at that boundary then no longer cancel the
+count of a real idle gap.
+
+A fire moves the boundary to its position in two cases:
+
+- while no slot of the lane is in sync, once a slot out of sync has
+  received a code error or a disparity error since the boundary last moved,
+  or at any time before the first lock after a reset;
 - while some slots are in sync and others are not, after a slip (see
   Line slip). A fire counts toward a slip when its comma did not also come
   at that position in the word before, and only when a slot that is out of
@@ -199,24 +213,34 @@ in two cases:
 
 When several positions fire in one word, the lowest offset is taken. Idles
 and configuration sets repeat a comma in their slot every two or four
-words, so an idle gap of 12 bytes holds five or six. The first lock after a
-reset follows the first rule. Data can form a false comma across two ports'
-code groups, about three times in a hundred words when every port is inside
-a frame, and repeated payload bytes can form one at the same position in
-every word or every second word, also at 10 and 100 Mb/s where each byte
-repeats. None of these can move a boundary on which every slot is in sync,
-or one on which the slots that are out of sync decode valid code groups,
-such as a port still inside a frame that began before the lane locked. A
-boundary taken from them while no slot is in sync is left again, because
-no slot can sync on it, with one exception. Of the byte pairs that
-neighbouring ports can repeat, 95 (such as 0x63 and 0x28) form a valid
-K28.1 and data group at one offset across the two slots, and a slot can
-sync on them and set the slot map at that offset after five of them. The
-port whose slot that is then shows sync for a few words, counts code and
-disparity errors and a loss of sync when the pattern ends, and may flag a
-false carrier or insert an idle. No byte is delivered from it. The boundary
-moves back on the first idle gap after the pattern ends, unless a false
-comma at the pattern's boundary cancels that gap's count, which can cost the
+words, so an idle gap of 12 bytes holds five or six. Data can form a false
+comma across two ports' code groups, about three times in a hundred words
+when every port is inside a frame, and repeated payload bytes can form one
+at the same position in every word or every second word, also at 10 and
+100 Mb/s where each byte repeats. Of the 65,536 pairs of bytes that ports 1
+and 2 can repeat side by side, 390 (such as 0x60 and 0x08) form a comma
+across their slots within every two words, whatever their running
+disparities. None of these false commas can move a boundary on which every
+slot is in sync, or one on which the slots that are out of sync decode
+valid code groups, such as a port still inside a frame that began before
+the lane locked. A boundary taken from them while no slot is in sync is
+left again on the next idle gap of any port, because no slot can sync on
+it and its slots soon err.
+
+The exception is 190 of the 390 pairs, which form a valid K28.1 (95 pairs,
+such as 0x63 and 0x28, or 0x6D and 0x48) or K28.5 (95 pairs, such as 0x6E
+and 0x37) across the two slots, alternating with D24.1, D24.2, D24.5 or
+D24.6. A slot can sync on them, and the K28.1 pairs set the slot map at
+that offset after five of them. The port whose slot that is then shows
+sync, counts code and disparity errors and a loss of sync when the pattern
+ends, and may flag a false carrier or insert an idle. No byte is delivered
+from it. The slot in sync holds the boundary for as long as the pattern
+lasts, and for several words after it, until its synchronization state
+machine has counted enough bad groups (Clause 36, figure 36-9). The
+boundary then moves back on the next idle gap. Where the pattern ends with
+the 12-byte gap of the ports that send it, the move can come on that gap's
+last comma, too late for those ports to sync, and they then wait for their
+next gap. A pattern that runs through a long frame can therefore cost the
 restart bound (see Lane stop and restart).
 
 The slot map is set when two K28.1 in a row are seen in the same slot, the
@@ -443,11 +467,13 @@ every lane reset, however short, is handled the same way:
    Data resumes within 2,000 cycles of the restart (autonegotiation aside),
    with every port in sync and every frame that starts from then on
    delivered, for frames up to 1,522 bytes. Other lanes are not disturbed.
-   Release 1.4 misses this bound where neighbouring ports repeat bytes that
-   form false commas across the restart: their commas can move the boundary
-   while no slot is in sync and cancel the count of port 0's gap, and the
-   lane then resumes at port 0's next gap (2,189 cycles in the receive unit
-   bench, review row X9).
+   The bound is missed where neighbouring ports repeat, across the restart
+   and through a long frame, one of the byte pairs on which a slot can sync
+   (see Alignment and slot map). The lane then resumes only once those ports
+   have synced on an idle gap of their own after the pattern ends, and port
+   0 has set the slot map on one of its gaps (up to 2,992 cycles in the
+   receive unit bench with 1,500-byte frames of 0x6D and 0x48 on ports 1
+   and 2, review row X9).
 
 A read that would reach the write pointer inside a frame, before the stop
 flag, ends the frame with ``gmii_rx_er`` at once and freezes the port as the
@@ -474,7 +500,8 @@ old boundary and stay in sync, because neighbouring code groups join into
 regular patterns, but they see no comma there. The aligner moves on the
 slip rule once some slot has lost sync and the commas of an idle port have
 fired six times at the new offset (about 16 words of idles), or on the
-third comma once every slot has lost sync. Counted fires keep adding up
+third comma once every slot has lost sync and a slot out of sync has
+received a code error or a disparity error. Counted fires keep adding up
 across idle gaps, so the five or six commas of several 12-byte gaps
 suffice. While every slot stays in sync at the old boundary, the aligner
 doesn't move, and the ports show false carriers and deliver no frame.
