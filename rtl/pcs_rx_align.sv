@@ -25,6 +25,9 @@ module pcs_rx_align (
   logic [9:0]  offset_select;
   logic [39:0] boundary_mask;
   logic        boundary_hit;
+  logic        boundary_clear;
+  logic        boundary_doubted;
+  logic [1:0]  moved_late;
   logic        sync_hold;
   logic        sync_partial;
   logic [1:0]  comma_count [40];
@@ -77,16 +80,20 @@ module pcs_rx_align (
     end
   end
 
-  // A comma at the current boundary in any slot clears every candidate
+  // A comma at the current boundary in any slot clears every candidate while the boundary
+  // is trusted: some slot is in sync, or no slot out of sync has erred since the move. A
+  // boundary taken from false commas is not, so its own commas can't cancel the idle gap
+  // that moves it back.
   assign boundary_mask = {4{offset_select}};
   assign boundary_hit = locked & |(comma_hit & boundary_mask);
+  assign boundary_clear = boundary_hit & (sync_hold | ~boundary_doubted);
 
-  // Fire on the third and every later comma at one position. Only a comma that did not
-  // also come in the word before counts toward a slip, because repeated payload bytes
-  // can form a false comma at one position in every word.
+  // Fire on the third and every later comma at a position off the boundary. Only a comma
+  // that did not also come in the word before counts toward a slip, because repeated
+  // payload bytes can form a false comma at one position in every word.
   always_comb begin
     for (int p = 0; p < 40; p++) begin
-      fire[p] = comma_hit[p] & comma_count[p][1] & ~boundary_hit;
+      fire[p] = comma_hit[p] & comma_count[p][1] & ~(locked & boundary_mask[p]) & ~boundary_clear;
       spaced_fire[p] = fire[p] & (comma_age[p] != 2'd0);
     end
     for (int j = 0; j < 10; j++) begin
@@ -96,11 +103,15 @@ module pcs_rx_align (
 
   // Hold the boundary while any slot is in sync. False commas across two ports'
   // data can't move it then, and a boundary taken from them is left again because
-  // no slot syncs on it. A slip is the exception: while some slots are in sync and
-  // others are not, the sixth held fire at one offset with no comma at the boundary
-  // between moves it, even though slots that decode valid groups at the old boundary
-  // stay in sync. On a good boundary every slot is in sync, or a comma at the
-  // boundary comes with every idle gap.
+  // no slot syncs on it. With no slot in sync, a boundary is left only once a slot
+  // out of sync has erred on it. On a good boundary those slots decode valid groups,
+  // and false commas could otherwise take it from a slot still acquiring sync.
+  //
+  // A slip is the exception: while some slots are in sync and others are not, the
+  // sixth held fire at one offset with no comma at the boundary between moves it,
+  // even though slots that decode valid groups at the old boundary stay in sync. On
+  // a good boundary every slot is in sync, or a comma at the boundary comes with
+  // every idle gap.
   //
   // A fire counts only after a code or disparity error in a slot out of sync since the
   // last one that counted. A slot that is out of sync on a good boundary, such as a port
@@ -120,7 +131,9 @@ module pcs_rx_align (
       end
     end
   end
-  assign move = (|class_fire & ~sync_hold) | slip;
+
+  // Move on a fire while no slot is in sync, or on a slip
+  assign move = (|class_fire & ~sync_hold & (~locked | boundary_doubted)) | slip;
 
   // Take the lowest offset when several fire together
   always_comb begin
@@ -169,10 +182,10 @@ module pcs_rx_align (
   end
 
   // Count commas per position and move the boundary. A count restarts after three words
-  // without a comma at its position and on a comma at the boundary, and holds once it has
-  // seen two. Idles and configuration sets repeat a comma at least every fourth word,
-  // while false commas in frame data are scattered, so they can't add up to a move in the
-  // long gaps between idles on every port.
+  // without a comma at its position and on a comma at a trusted boundary, and holds once
+  // it has seen two. Idles and configuration sets repeat a comma at least every fourth
+  // word, while false commas in frame data are scattered, so they can't add up to a move
+  // in the long gaps between idles on every port.
   always_ff @(posedge clk or negedge align_rst_n) begin
     if (!align_rst_n) begin
       for (int p = 0; p < 40; p++) begin
@@ -184,6 +197,8 @@ module pcs_rx_align (
       held <= 10'h000;
       slip_count <= 3'd0;
       misaligned_seen <= 1'b0;
+      boundary_doubted <= 1'b0;
+      moved_late <= 2'b00;
       offset <= 4'd0;
       locked <= 1'b0;
       moved <= 1'b0;
@@ -193,7 +208,7 @@ module pcs_rx_align (
       credit_even <= 4'h0;
     end else begin
       for (int p = 0; p < 40; p++) begin
-        if (move | boundary_hit) begin
+        if (move | boundary_clear) begin
           comma_count[p] <= 2'd0;
         end else if (comma_hit[p]) begin
           comma_count[p] <= comma_count[p] | {comma_count[p][0], 1'b1};
@@ -224,6 +239,16 @@ module pcs_rx_align (
       end else if (slot_misaligned) begin
         misaligned_seen <= 1'b1;
       end
+
+      // Doubt the boundary on an error in a slot out of sync. The errors of the two words
+      // after moved still come from groups decoded at the old boundary.
+      moved_late <= {moved_late[0], moved};
+      if (moved) begin
+        boundary_doubted <= 1'b0;
+      end else if (slot_misaligned & ~|moved_late) begin
+        boundary_doubted <= 1'b1;
+      end
+
       if (move) begin
         offset_select <= class_first;
         offset <= offset_next;
