@@ -739,8 +739,18 @@ found.
        sync 2,147 cycles after the restart on release 1.4's RTL and before
        X7's fix. With random payload 2 of 2,160 restarts lost a gap this way.
      - medium
-     - Open. A fix changes the aligner's count rule, on which the slip rule
-       also rests, and is left to a later release. ``signoff/pending`` lists
-       it.
-     - ``tests/unit/lane_rx_faults`` (``false_comma_restart``, which fails
-       with the lane in sync 2,107 to 2,189 cycles after the restart)
+     - A comma at the current boundary restarts the counts and stops the
+       fires only while the boundary is trusted: some slot is in sync, or no
+       slot out of sync has erred since the last move. A position never fires
+       at the current boundary, and with no slot in sync a fire moves a
+       locked boundary only once a slot out of sync has erred on it. The
+       slip rule is unchanged. The fix leaves one case: 190 of the 390
+       comma-forming byte pairs give a valid K28.1 or K28.5 and a D24 group,
+       a slot syncs on them (row X8) and holds the boundary while the pattern
+       lasts, so with 1,500-byte frames of 0x6D and 0x48 on ports 1 and 2 the
+       lane resumes up to 2,992 cycles after a restart. ``signoff/pending``
+       lists it.
+     - ``tests/unit/lane_rx_faults``: ``false_comma_restart`` (worst 822
+       cycles, 2,189 before), ``false_idle`` (25 of 25 in both formats) and
+       ``false_comma_pairs`` (24 lock losses under repeated pairs, 7 over the
+       bound in each format, every one with a slot in sync on the pattern)

@@ -1173,8 +1173,8 @@ byte is delivered, an open frame ends with ``gmii_rx_er`` and no receive
 event but the cut frame's is counted. Each case prints a ``SLIPS`` line with
 its slips, worst resumption, frames checked and misses.
 
-Two cases restart the lane by a lane reset inside frames while ports 1 and 2
-repeat bytes that form false commas across their slots, and each prints a
+Three cases restart the lane inside frames while ports 1 and 2 repeat
+bytes that form false commas across their slots, and each prints a
 ``FALSE`` line. In ``false_idle`` they send 8 to 12 bytes of one of five of
 the 95 pairs that form K28.1 and a data group (0x63 and 0x28 among them)
 just after the restart. No port may deliver a byte before the slot map is
@@ -1184,11 +1184,33 @@ must come back in port 0's gap, the first of the lane after the pattern,
 and every frame sent after it must arrive whole. In ``false_comma_restart``
 they send 880 bytes of 0x60 and 0x08 across the restart and port 0's gap,
 which a frame of 1,514 bytes follows, and the restart bound of 2,000 cycles
-applies. That case fails as a listed miss (the review's X9), with the lane in
-sync 2,107 to 2,189 cycles after the restart. ``false_idle`` fails for the
-same cause in 2 of its 25 restarts in QUSGMII format, because a false comma
-of the other ports' data at the boundary that the pattern left clears the
-comma counts during port 0's gap.
+applies. Both cases use a lane reset.
+
+``false_comma_pairs`` drops ``lane_lock`` for 100 cycles 24 times and brings
+the CDR back at a random bit. In the first twelve restarts ports 1 and 2
+send frames of 1,500 bytes with 12-byte gaps, in which every byte after a
+four-byte tag is 0x6D on port 1 and 0x48 on port 2, and ports 0 and 3 send
+frames of 946 bytes. These restarts are spread over the pattern's period. The other
+twelve draw a pair from the 390 that form a comma within every two words
+(see Chongqing-PCS interface, section Alignment and slot map) and use random
+frame lengths. Each restart must resume within 2,000 cycles, with every
+frame sent from then on delivered whole, no other frame without
+``gmii_rx_er`` and no byte delivered before the map is set at the line's own
+boundary and slot. The case prints the worst resumption, the restarts over
+the bound and those in which a slot was in sync at a false boundary.
+
+On release 1.4 the false commas at a boundary that they had taken cleared
+the comma counts of every real idle gap (the review's X9).
+``false_comma_restart`` then resumed after 2,107 to 2,189 cycles,
+``false_idle`` failed 2 of its 25 restarts in QUSGMII format, and
+``false_comma_pairs`` had 12 of 24 restarts over the bound in QSGMII format
+(worst 4,406 cycles) and 10 in QUSGMII (worst 6,278). With the count rule
+that trusts the boundary only while its slots decode without error, the first
+two pass, ``false_comma_restart`` with a worst resumption of 822 cycles.
+``false_comma_pairs`` still fails as a listed miss, with 7 of 24 restarts
+over the bound in each format (worst 2,745 and 2,992 cycles). All seven are
+restarts under 0x6D and 0x48, a pair that forms K28.1 and D24.1 on which a
+slot syncs, and that slot holds the boundary until the pattern ends.
 
 Three mutants of the sign-off's draws in logic that release 1.4 added survive
 the bank's testbench, and the unit bench catches each of them in both formats:
@@ -1251,8 +1273,10 @@ Not covered, or covered only in part:
   one), and it now models the slot map word by word. The other four were the
   fault X7 (relock at shift 7), which the slot map fix mends. It passes on
   release 1.4's RTL (``runs/release_1_4.rst``).
-- The restart case of review row X9 fails in ``tests/unit/lane_rx_faults``
-  (``false_comma_restart``) and stays as a listed miss.
+- Restarts under a long run of a byte pair on which a slot can sync fail in
+  ``tests/unit/lane_rx_faults`` (``false_comma_pairs``) and stay as a listed
+  miss. Six of its random restarts drew such pairs in QSGMII format and
+  passed, the slowest after 1,924 cycles.
 - The slips during configuration sets show that a port still in sync can
   take another port's configuration word up to three times before the slot
   map moves (``slip_an``, QUSGMII), which a Clause 37 receiver counts as an
