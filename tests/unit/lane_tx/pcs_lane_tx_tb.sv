@@ -32,6 +32,7 @@ module pcs_lane_tx_tb;
   pcs_lane_tx dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .gmii_txd(gmii_txd),
     .gmii_tx_en(gmii_tx_en),
     .gmii_tx_er(gmii_tx_er),
@@ -200,13 +201,38 @@ module pcs_lane_tx_tb;
   bit  generate_frames;
   bit  short_gaps;
   int  max_payload [4];
+  bit  start_errors;
+  int  max_errors = 20;
   int  errors;
   longint edge_count;
+
+  // Frames with gmii_tx_er on a start byte: speed (1000, 100, 10 Mb/s), format, and case
+  // (first byte at an even start, second byte at an odd start, first byte at an odd start)
+  int  start_frames [3][2][3];
+  int  start_marked [3][2][3];
+
+  function automatic string format_name(input int f);
+    if (f != 0) return "QUSGMII";
+    return "QSGMII";
+  endfunction
+
+  task automatic report_start_errors();
+    string speed_names [3] = '{"1000 Mb/s", "100 Mb/s", "10 Mb/s"};
+    for (int s = 0; s < 3; s++) begin
+      for (int f = 0; f < 2; f++) begin
+        if (start_frames[s][f][0] + start_frames[s][f][1] + start_frames[s][f][2] == 0) continue;
+        $display("START_ERRORS %s %s: first byte at an even start %0d of %0d, second byte at an odd start %0d of %0d, first byte at an odd start %0d of %0d frames with /V/ after /S/",
+                 speed_names[s], format_name(f), start_marked[s][f][0], start_frames[s][f][0],
+                 start_marked[s][f][1], start_frames[s][f][1], start_marked[s][f][2], start_frames[s][f][2]);
+      end
+    end
+  endtask
 
   task automatic fail(input string text);
     errors++;
     $display("BENCH FAIL at edge %0d: %s", edge_count, text);
-    if (errors > 20) begin
+    if (errors > max_errors) begin
+      report_start_errors();
       $display("BENCH FAIL: too many errors");
       $finish;
     end
@@ -224,6 +250,7 @@ module pcs_lane_tx_tb;
 
   // Expected figures of each generated frame
   int         frame_octets [4][MAX_FRAMES];
+  int         frame_error_at [4][MAX_FRAMES];
   int         frame_after_sfd [4][MAX_FRAMES];
   bit         frame_has_error [4][MAX_FRAMES];
   logic [31:0] frame_stamp [4][MAX_FRAMES];
@@ -279,7 +306,9 @@ module pcs_lane_tx_tb;
       frame_error[p][n] = 1'b0;
       n++;
     end
-    if ($urandom_range(0, 9) == 0) begin
+    if (start_errors) begin
+      frame_error[p][$urandom_range(0, 1)] = 1'b1;
+    end else if ($urandom_range(0, 9) == 0) begin
       frame_error[p][$urandom_range(0, n - 1)] = 1'b1;
     end
     frame_length[p] = n;
@@ -299,9 +328,11 @@ module pcs_lane_tx_tb;
     frame_octets[p][frame_id[p] % MAX_FRAMES] = n;
     frame_after_sfd[p][frame_id[p] % MAX_FRAMES] = after;
     frame_has_error[p][frame_id[p] % MAX_FRAMES] = 1'b0;
-    for (int i = 0; i < n; i++) begin
+    frame_error_at[p][frame_id[p] % MAX_FRAMES] = -1;
+    for (int i = n - 1; i >= 0; i--) begin
       if (frame_error[p][i]) begin
         frame_has_error[p][frame_id[p] % MAX_FRAMES] = 1'b1;
+        frame_error_at[p][frame_id[p] % MAX_FRAMES] = i;
       end
     end
   endtask
@@ -335,7 +366,7 @@ module pcs_lane_tx_tb;
       gmii_txd[8*p +: 8] <= frame_data[p][frame_position[p]];
     end else begin
       gmii_tx_en[p] <= 1'b0;
-      gmii_tx_er[p] <= ($urandom_range(0, 15) == 0);
+      gmii_tx_er[p] <= !start_errors && ($urandom_range(0, 15) == 0);
       gmii_txd[8*p +: 8] <= 8'($urandom());
     end
   endtask
@@ -408,6 +439,9 @@ module pcs_lane_tx_tb;
   longint     held_edge [4];
   int         start_index [4];
   int         current_frame [4];
+  bit         start_odd [4];
+  bit         start_error [4];
+  bit         after_start [4];
 
   // Byte strobe history
   longint ce_last [4];
@@ -446,6 +480,8 @@ module pcs_lane_tx_tb;
       mode[p] = M_IDLE;
       idle_done[p] = 1'b0;
       pending[p] = 1'b0;
+      start_error[p] = 1'b0;
+      after_start[p] = 1'b0;
       config_step[p] = 0;
       held_en[p] = 1'b0;
       held_er[p] = 1'b0;
@@ -477,6 +513,10 @@ module pcs_lane_tx_tb;
     logic [7:0] comma;
     int mode_in;
     logic [15:0] word;
+    bit first_after;
+    int speed;
+    int place;
+    int kind;
 
     slot = tx_word[10*p +: 10];
     comma = (p == 0) ? 8'h3C : 8'hBC;
@@ -534,6 +574,7 @@ module pcs_lane_tx_tb;
 
     // Expected group: kind 0 ends an idle, 1 data, 2 control
     mode_in = mode[p];
+    first_after = 1'b0;
     expect_kind = 2;
     expect_value = comma;
     case (mode[p])
@@ -543,6 +584,8 @@ module pcs_lane_tx_tb;
           if (taken && record_rise[p][r]) begin
             if (!send_config) begin
               pending[p] = 1'b1;
+              start_odd[p] = 1'b1;
+              start_error[p] = held_er[p];
               mode[p] = M_FRAME;
               current_frame[p] = held_frame[p];
               frames_odd[p]++;
@@ -556,6 +599,9 @@ module pcs_lane_tx_tb;
           mode[p] = M_FRAME;
           current_frame[p] = held_frame[p];
           start_index[p] = held_index[p];
+          start_odd[p] = 1'b0;
+          start_error[p] = held_er[p];
+          after_start[p] = 1'b1;
           frames_even[p]++;
           expected_events[p][7]++;
           note_latency(1'b0, m - frame_rise_edge[p][held_frame[p] % MAX_FRAMES]);
@@ -594,15 +640,23 @@ module pcs_lane_tx_tb;
           pending[p] = 1'b0;
           expect_value = 8'hFB;
           start_index[p] = held_index[p];
+          start_error[p] = start_error[p] || held_er[p];
+          after_start[p] = 1'b1;
           note_latency(1'b0, m - frame_rise_edge[p][current_frame[p] % MAX_FRAMES] - 1);
         end else if (!held_en[p]) begin
           expect_value = 8'hFD;
           mode[p] = M_END;
+          after_start[p] = 1'b0;
           expect_frame_end(p, current_frame[p]);
           note_latency(1'b1, m - frame_end_edge[p][current_frame[p] % MAX_FRAMES]);
-        end else if (held_er[p]) begin
+        end else if (held_er[p] || (after_start[p] && start_error[p])) begin
+          // The error of the byte that /S/ replaced, or of the dropped first byte, goes out next
           expect_value = 8'hFE;
+          first_after = after_start[p];
+          after_start[p] = 1'b0;
         end else begin
+          first_after = after_start[p];
+          after_start[p] = 1'b0;
           expect_kind = 1;
           expect_value = held_data[p];
           if (held_qusgmii[p] && held_index[p] > start_index[p] && held_index[p] <= start_index[p] + 4) begin
@@ -627,6 +681,20 @@ module pcs_lane_tx_tb;
     end
     if (control && (value == 8'hBC || value == 8'h3C)) begin
       rd_before_comma[p] = rd_in;
+    end
+
+    // Tally the frames whose error sits on a start byte
+    if (first_after) begin
+      speed = port_speed[2*p +: 2] == 2'b10 ? 0 : (port_speed[2*p +: 2] == 2'b01 ? 1 : 2);
+      place = frame_error_at[p][current_frame[p] % MAX_FRAMES];
+      kind = -1;
+      if (!start_odd[p] && place == 0) kind = 0;
+      if (start_odd[p] && place == 1) kind = 1;
+      if (start_odd[p] && place == 0) kind = 2;
+      if (kind >= 0) begin
+        start_frames[speed][held_qusgmii[p]][kind]++;
+        if (control && value == 8'hFE) start_marked[speed][held_qusgmii[p]][kind]++;
+      end
     end
 
     if ((expect_kind == 2) != control || expect_value != value) begin
@@ -782,10 +850,51 @@ module pcs_lane_tx_tb;
     an_send_config <= '0;
   endtask
 
+  // Send frames with gmii_tx_er on their first or second byte alone, at each speed and in both
+  // formats. Only 1000 Mb/s frames can start in an odd position.
+  task automatic run_start_errors();
+    logic [1:0] codes [3] = '{2'b10, 2'b01, 2'b00};
+    int cycles [3] = '{8000, 14000, 30000};
+    int payloads [3] = '{120, 30, 10};
+    string names [3] = '{"1000 Mb/s", "100 Mb/s", "10 Mb/s"};
+    start_errors = 1'b1;
+    for (int s = 0; s < 3; s++) begin
+      for (int f = 0; f < 2; f++) begin
+        port_speed = {4{codes[s]}};
+        qusgmii = f[0];
+        short_gaps = (s == 0);
+        for (int p = 0; p < 4; p++) max_payload[p] = payloads[s];
+        $display("lane_tx: start errors at %s, %s", names[s], format_name(f));
+        run_frames(cycles[s]);
+        wait_quiet();
+        compare_events($sformatf("start errors at %s", names[s]));
+        clear_events();
+      end
+    end
+    start_errors = 1'b0;
+    report_start_errors();
+
+    // Every case must be seen and marked by /V/
+    for (int s = 0; s < 3; s++) begin
+      for (int f = 0; f < 2; f++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (s == 0 || k == 0) begin
+            if (start_frames[s][f][k] == 0) fail($sformatf("start error case %0d not reached at %s", k, names[s]));
+          end
+          if (start_marked[s][f][k] != start_frames[s][f][k]) begin
+            fail($sformatf("%s, %s: %0d of %0d frames of start error case %0d without /V/ after /S/", names[s],
+                           format_name(f), start_frames[s][f][k] - start_marked[s][f][k], start_frames[s][f][k], k));
+          end
+        end
+      end
+    end
+  endtask
+
   int seed;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($test$plusargs("start_errors")) max_errors = 2000;
     void'($urandom(seed));
     $display("lane_tx: seed %0d, latency under test %0d", seed, LATENCY);
     latency_start_min = 1000;
@@ -812,69 +921,75 @@ module pcs_lane_tx_tb;
     #1;
     rst_n = 1'b1;
 
-    $display("lane_tx: phase 1, 1000 Mb/s, QSGMII");
-    phase = PH_1000;
-    run_frames(30000);
-    wait_quiet();
-    compare_events("1000 Mb/s");
-    clear_events();
+    // Run the start byte case alone with +start_errors
+    if (!$test$plusargs("start_errors")) begin
+      $display("lane_tx: phase 1, 1000 Mb/s, QSGMII");
+      phase = PH_1000;
+      run_frames(30000);
+      wait_quiet();
+      compare_events("1000 Mb/s");
+      clear_events();
 
-    $display("lane_tx: phase 2, 1000 Mb/s, QUSGMII stamps");
-    phase = PH_STAMP;
-    qusgmii = 1'b1;
-    run_frames(30000);
-    wait_quiet();
-    compare_events("stamps");
-    clear_events();
+      $display("lane_tx: phase 2, 1000 Mb/s, QUSGMII stamps");
+      phase = PH_STAMP;
+      qusgmii = 1'b1;
+      run_frames(30000);
+      wait_quiet();
+      compare_events("stamps");
+      clear_events();
 
-    $display("lane_tx: phase 3, 1000, 100, 10 and 100 Mb/s");
-    phase = PH_SPEEDS;
-    port_speed = 8'b01_00_01_10;
-    max_payload[1] = 200;
-    max_payload[2] = 40;
-    max_payload[3] = 100;
-    short_gaps = 1'b0;
-    run_frames(40000);
-    wait_quiet();
-    compare_events("speeds");
-    clear_events();
+      $display("lane_tx: phase 3, 1000, 100, 10 and 100 Mb/s");
+      phase = PH_SPEEDS;
+      port_speed = 8'b01_00_01_10;
+      max_payload[1] = 200;
+      max_payload[2] = 40;
+      max_payload[3] = 100;
+      short_gaps = 1'b0;
+      run_frames(40000);
+      wait_quiet();
+      compare_events("speeds");
+      clear_events();
 
-    $display("lane_tx: phase 4, configuration sets");
-    phase = PH_CONFIG;
-    port_speed = 8'b10_10_10_10;
-    for (int p = 0; p < 4; p++) max_payload[p] = 300;
-    short_gaps = 1'b1;
-    qusgmii = 1'b0;
-    run_config(20000);
-    wait_quiet();
-    compare_events("configuration");
-    clear_events();
+      $display("lane_tx: phase 4, configuration sets");
+      phase = PH_CONFIG;
+      port_speed = 8'b10_10_10_10;
+      for (int p = 0; p < 4; p++) max_payload[p] = 300;
+      short_gaps = 1'b1;
+      qusgmii = 1'b0;
+      run_config(20000);
+      wait_quiet();
+      compare_events("configuration");
+      clear_events();
 
-    $display("lane_tx: phase 5, reset in mid-frame");
-    phase = PH_RESET;
-    generate_frames = 1'b1;
-    qusgmii = 1'b1;
-    repeat (1000 + $urandom_range(0, 200)) @(posedge clk);
-    #3;
-    rst_n = 1'b0;
-    #0.5;
-    if (tx_word !== '0 || gmii_tx_ce !== '0) fail("outputs not cleared at once by reset");
-    model_reset();
-    for (int p = 0; p < 4; p++) begin
-      sending[p] = 1'b0;
-      gap_left[p] = 30;
-      gmii_tx_en[p] <= 1'b0;
+      $display("lane_tx: phase 5, reset in mid-frame");
+      phase = PH_RESET;
+      generate_frames = 1'b1;
+      qusgmii = 1'b1;
+      repeat (1000 + $urandom_range(0, 200)) @(posedge clk);
+      #3;
+      rst_n = 1'b0;
+      #0.5;
+      if (tx_word !== '0 || gmii_tx_ce !== '0) fail("outputs not cleared at once by reset");
+      model_reset();
+      for (int p = 0; p < 4; p++) begin
+        sending[p] = 1'b0;
+        gap_left[p] = 30;
+        gmii_tx_en[p] <= 1'b0;
+      end
+      repeat (12) @(posedge clk);
+      #1;
+      clear_events();
+      rst_n = 1'b1;
+
+      $display("lane_tx: phase 6, traffic after reset");
+      phase = PH_AFTER;
+      run_frames(10000);
+      wait_quiet();
+      compare_events("after reset");
     end
-    repeat (12) @(posedge clk);
-    #1;
-    clear_events();
-    rst_n = 1'b1;
 
-    $display("lane_tx: phase 6, traffic after reset");
-    phase = PH_AFTER;
-    run_frames(10000);
-    wait_quiet();
-    compare_events("after reset");
+    $display("lane_tx: phase 7, gmii_tx_er on a start byte at 1000, 100 and 10 Mb/s");
+    run_start_errors();
 
     // Coverage of the code
     begin
@@ -886,13 +1001,13 @@ module pcs_lane_tx_tb;
                control_seen[0][0], control_seen[1][0], control_seen[0][1], control_seen[1][1],
                control_seen[0][2], control_seen[1][2], control_seen[0][3], control_seen[1][3],
                control_seen[0][4], control_seen[1][4], control_seen[0][5], control_seen[1][5]);
-      if (data_count != 512) fail("not every data group was sent");
+      if (data_count != 512 && !$test$plusargs("start_errors")) fail("not every data group was sent");
     end
     for (int p = 0; p < 4; p++) begin
       $display("lane_tx: port %0d: %0d even starts, %0d odd starts, %0d dropped in configuration, %0d dropped after a short gap, %0d configuration sets",
                p, frames_even[p], frames_odd[p], frames_dropped_config[p], frames_dropped_gap[p], config_sets[p]);
       if (frames_even[p] == 0 || frames_odd[p] == 0) fail("both start positions must be seen");
-      if (frames_dropped_config[p] == 0 || config_sets[p] == 0) fail("configuration not exercised");
+      if ((frames_dropped_config[p] == 0 || config_sets[p] == 0) && !$test$plusargs("start_errors")) fail("configuration not exercised");
     end
     $display("lane_tx: measured latency, /S/ %0d to %0d cycles after the first byte's sample (odd starts: after the second byte's), /T/ %0d to %0d cycles after the sample that ends the frame",
              latency_start_min, latency_start_max, latency_end_min, latency_end_max);
