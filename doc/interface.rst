@@ -593,14 +593,21 @@ is in reset, so no byte is accepted then.
 A frame is the run of ``gmii_tx_en``. Its first byte must be a preamble byte
 and the frame must hold at least seven bytes before the SFD. The transmitter
 replaces the first byte by /S/, sends the data, then /T/ and /R/ (and one more
-/R/ if needed to end on an even position), then idles. ``gmii_tx_er`` inside
-a frame sends /V/. If ``gmii_tx_en`` rises in an odd position, the
-transmitter completes the idle and drops the frame's first byte, as in
-Clause 36, so every byte of the frame still leaves after the same number of
-cycles. In QUSGMII format the four bytes after /S/ are replaced by
+/R/ if needed to end on an even position), then idles. If ``gmii_tx_en``
+rises in an odd position, the transmitter completes the idle and drops the
+frame's first byte, as in Clause 36, so every byte of the frame still leaves
+after the same number of cycles. In QUSGMII format the four bytes after /S/ are replaced by
 ``gmii_tx_ts``, least significant byte first, sampled in the cycle in which
 ``gmii_tx_en`` rises. Because at least five bytes follow the /S/ before the
 SFD even when a preamble byte is dropped, the stamp always fits.
+
+``gmii_tx_er`` inside a frame sends /V/ in place of the byte, or of the
+stamp byte in QUSGMII format. An error on the byte that /S/ replaces, or on
+the first byte that an odd start drops, sends /V/ in the code group directly
+after the /S/, as Clause 36 does for a start with TX_ER, and the byte (or
+stamp byte) of that position is lost. The /S/ keeps its latency and the
+frame counts in ``tx_error_frames``. At 10 and 100 Mb/s the later copies of
+the byte carry /V/ in any case.
 
 At 10 and 100 Mb/s the stamp replaces the four bytes after the /S/ byte,
 and each of them is sent ten or a hundred times like any other byte. All

@@ -284,6 +284,8 @@ package pcs_model_pkg;
     bit idle_since_end;
     bit start_after_idle;
     int marker_budget;
+    bit dropped_error;
+    bit start_error;
 
     function new(bit marker_port = 0);
       build_tables();
@@ -306,6 +308,8 @@ package pcs_model_pkg;
       low_run = 1000;
       idle_since_end = 1;
       marker_budget = -1;
+      dropped_error = 0;
+      start_error = 0;
     endfunction
 
     function pcs_transmitter copy();
@@ -328,6 +332,8 @@ package pcs_model_pkg;
       other.had_frame = had_frame;
       other.low_run = low_run;
       other.idle_since_end = idle_since_end;
+      other.dropped_error = dropped_error;
+      other.start_error = start_error;
       return other;
     endfunction
 
@@ -359,6 +365,10 @@ package pcs_model_pkg;
       if (rise && !dropping) stamp = timestamp;
       if (rise && !dropping && state == TX_IDLE_SECOND) odd_rises++;
       started = 0;
+
+      // An error on the byte that /S/ replaces, or on the first byte that an odd start drops,
+      // goes out as /V/ in the next position
+      if (state == TX_IDLE_SECOND) dropped_error = rise && !dropping && error;
       case (state)
         TX_IDLE: begin
           if (!even) begin
@@ -374,6 +384,7 @@ package pcs_model_pkg;
           end else if (enable) begin
             symbol = K27_7;
             k = 1;
+            start_error = error || dropped_error;
             since_start = 0;
             state = TX_DATA;
             started = 1;
@@ -386,6 +397,7 @@ package pcs_model_pkg;
             state = TX_IDLE_SECOND;
             idle_since_end = 1;
           end
+          dropped_error = 0;
         end
         TX_IDLE_SECOND: begin
           // A frame that rises here loses its first byte
@@ -416,16 +428,17 @@ package pcs_model_pkg;
             k = 1;
             idle_since_end = 0;
             state = TX_END_FIRST;
+          end else if (error || start_error) begin
+            symbol = K30_7;
+            k = 1;
           end else if (stamp_byte) begin
             symbol = stamp[8 * (since_start / replication - 1) +: 8];
             k = 0;
-          end else if (error) begin
-            symbol = K30_7;
-            k = 1;
           end else begin
             symbol = value;
             k = 0;
           end
+          start_error = 0;
         end
         TX_END_FIRST: begin
           symbol = K23_7;
