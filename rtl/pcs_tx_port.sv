@@ -62,6 +62,8 @@ module pcs_tx_port
   line_state_t line_state_next;
   logic        start_pending;
   logic        start_pending_next;
+  logic        start_error;
+  logic        start_error_next;
   logic        idle_ready;
   logic [1:0]  config_step;
   logic [1:0]  config_step_next;
@@ -200,11 +202,14 @@ module pcs_tx_port
   // position that completes an idle with /S/ in the next one. A frame whose first byte comes
   // with configuration requested, or while the line still ends a frame or a configuration set,
   // is dropped whole, because the fixed latency leaves no room to delay it. Only its octets count.
+  // An error on the byte that /S/ replaces, or on the dropped first byte of an odd start, is
+  // carried to the next position, as Clause 36 sends /V/ after the /S/ of a start with TX_ER.
   assign frame_start = header_first && header_start;
 
   always_comb begin
     line_state_next = line_state;
     start_pending_next = 1'b0;
+    start_error_next = 1'b0;
     config_step_next = config_step;
     symbol_data_next = 1'b0;
     symbol_control_next = 1'b0;
@@ -217,10 +222,12 @@ module pcs_tx_port
           if (frame_start && !header_config) begin
             frame_accepted = 1'b1;
             start_pending_next = 1'b1;
+            start_error_next = header_er;
             line_state_next = LINE_FRAME;
           end
         end else if (frame_start && !header_config && idle_ready) begin
           frame_accepted = 1'b1;
+          start_error_next = header_er;
           symbol_control_next = 1'b1;
           symbol_byte_next = K27_7;
           line_state_next = LINE_FRAME;
@@ -263,6 +270,7 @@ module pcs_tx_port
       end
       LINE_FRAME: begin
         if (start_pending) begin
+          start_error_next = start_error || header_er;
           symbol_control_next = 1'b1;
           symbol_byte_next = K27_7;
         end else if (!header_en) begin
@@ -270,7 +278,7 @@ module pcs_tx_port
           symbol_control_next = 1'b1;
           symbol_byte_next = K29_7;
           line_state_next = LINE_END;
-        end else if (header_er) begin
+        end else if (header_er || start_error) begin
           symbol_control_next = 1'b1;
           symbol_byte_next = K30_7;
         end else begin
@@ -299,6 +307,7 @@ module pcs_tx_port
     if (!rst_n) begin
       line_state <= LINE_IDLE;
       start_pending <= 1'b0;
+      start_error <= 1'b0;
       idle_ready <= 1'b0;
       config_step <= '0;
       symbol_data <= 1'b0;
@@ -307,6 +316,7 @@ module pcs_tx_port
     end else begin
       line_state <= line_state_next;
       start_pending <= start_pending_next;
+      start_error <= start_error_next;
       idle_ready <= (line_state == LINE_IDLE) && odd_position;
       config_step <= config_step_next;
       symbol_data <= symbol_data_next;
