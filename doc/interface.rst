@@ -763,6 +763,13 @@ Address a is the partition's ``csr_addr``.
      -
      - bits 8:0, the read side's view of the fill
 
+Bits 7:0 of ``LANE_RX_STATUS`` cross from the lane clock as one word, so a
+read returns a boundary offset, slot and flags that the lane had together
+at some time in the last 12 cycles. While the lane clock is stopped they
+keep the last word that crossed, so a loss of lock that stops the clock
+shows in them only when the clock runs again. Bit 9 and ``PORT_STATUS`` bit
+0 are synchronized bit by bit.
+
 Counters
 --------
 
