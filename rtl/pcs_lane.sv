@@ -224,6 +224,8 @@ module pcs_lane (
   pcs_lane_csr u_csr (
     .clk(core_root),
     .rst_n(core_rst_n),
+    .lane_clk(lane_clk),
+    .lane_rst_n(pointer_rst_n),
     .scan_en(scan_en),
     .csr_req(csr_req),
     .csr_write(csr_write),

@@ -2,6 +2,8 @@
 module pcs_lane_csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        lane_clk,
+  input  logic        lane_rst_n,
   input  logic        scan_en,
   input  logic        csr_req,
   input  logic        csr_write,
@@ -40,8 +42,16 @@ module pcs_lane_csr (
   localparam logic [3:0] AN_PARTNER = 4'h3;
   localparam logic [3:0] BUFFER_FILL = 4'h4;
 
-  logic [12:0] status_raw;
-  logic [12:0] status_sync;
+  logic [4:0]  level_raw;
+  logic [4:0]  level_sync;
+  logic [7:0]  status_live;
+  logic [7:0]  status_held;
+  logic        status_send;
+  logic        status_toggle;
+  logic        status_toggle_sync;
+  logic        status_taken;
+  logic        status_taken_sync;
+  logic [7:0]  status_word;
   logic        request_pending;
   logic        read_pending;
   logic [11:0] read_addr;
@@ -56,20 +66,62 @@ module pcs_lane_csr (
   logic        read_enable;
   logic [31:0] csr_rdata_next;
 
-  // Synchronize the lane status and lock, one cell a bit
-  assign status_raw = {lane_lock, status_port_sync, status_slot0, status_offset, status_slot_map_valid,
-                       status_boundary_locked};
+  // Synchronize the lock and each port's sync, one cell a bit
+  assign level_raw = {lane_lock, status_port_sync};
 
-  for (genvar b = 0; b < 13; b++) begin : g_status_sync
+  for (genvar b = 0; b < 5; b++) begin : g_level_sync
     pcs_sync_cell u_sync (
       .clk(clk),
       .rst_n(rst_n),
-      .d(status_raw[b]),
-      .q(status_sync[b])
+      .d(level_raw[b]),
+      .q(level_sync[b])
     );
   end
 
-  assign port_sync = status_sync[11:8];
+  assign port_sync = level_sync[3:0];
+
+  // Hold the boundary and slot map status on the lane clock until the core side has taken it.
+  // A read then returns a value that the lane had, where bits synchronized one by one could
+  // mix two values when the boundary moves.
+  assign status_live = {status_slot0, status_offset, status_slot_map_valid, status_boundary_locked};
+  assign status_send = status_live != status_held && status_taken_sync == status_toggle;
+
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      status_held <= 8'd0;
+      status_toggle <= 1'b0;
+    end else if (status_send) begin
+      status_held <= status_live;
+      status_toggle <= !status_toggle;
+    end
+  end
+
+  pcs_sync_cell u_taken_sync (
+    .clk(lane_clk),
+    .rst_n(lane_rst_n),
+    .d(status_taken),
+    .q(status_taken_sync)
+  );
+
+  // Take the held word when its toggle arrives, and answer with the toggle
+  pcs_sync_cell u_toggle_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(status_toggle),
+    .q(status_toggle_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_taken <= 1'b0;
+      status_word <= 8'd0;
+    end else begin
+      status_taken <= status_toggle_sync;
+      if (status_toggle_sync != status_taken) begin
+        status_word <= status_held;
+      end
+    end
+  end
 
   // Write in the request cycle
   assign write_now = csr_req && csr_write;
@@ -148,9 +200,9 @@ module pcs_lane_csr (
     end else if (read_addr == LINK_TIMER) begin
       read_value[17:0] = link_timer;
     end else if (read_addr == LANE_RX_STATUS) begin
-      read_value[7:0] = status_sync[7:0];
+      read_value[7:0] = status_word;
       read_value[8] = stopped;
-      read_value[9] = status_sync[12];
+      read_value[9] = level_sync[4];
     end else if (read_addr == LANE_CONTROL) begin
       read_value[0] = run;
       read_value[1] = soft_reset;
