@@ -92,11 +92,16 @@ module tb_lane_status;
     end
   end
 
-  // Check that a value read was the lane's within the window
+  // Check that a value read was the lane's within the window, and note how old it is
+  int oldest = 0;
+
   function automatic bit lane_had(logic [7:0] value, longint now);
-    for (int i = 0; i < history_value.size(); i++) begin
+    for (int i = history_value.size() - 1; i >= 0; i--) begin
       longint ended = (i + 1 < history_value.size()) ? history_from[i + 1] : now;
-      if (history_value[i] == value && ended >= now - WINDOW && history_from[i] <= now) return 1'b1;
+      if (history_value[i] == value && ended >= now - WINDOW && history_from[i] <= now) begin
+        if (now - ended > oldest) oldest = int'(now - ended);
+        return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
@@ -155,6 +160,7 @@ module tb_lane_status;
     $display("FIGURE status_reads %0d", reads);
     $display("FIGURE status_torn_reads %0d", torn);
     $display("FIGURE status_offsets_over_9 %0d", high_offsets);
+    $display("FIGURE status_age_max_cycles %0d", oldest);
     if (torn == 0) $display("lane_status: PASS");
     else $display("lane_status: FAIL, %0d of %0d reads returned a value that the lane never had", torn, reads);
     $finish;
