@@ -42,8 +42,8 @@ module pcs_lane_csr (
   localparam logic [3:0] AN_PARTNER = 4'h3;
   localparam logic [3:0] BUFFER_FILL = 4'h4;
 
-  logic [4:0]  level_raw;
-  logic [4:0]  level_sync;
+  logic [12:8] status_raw;
+  logic [12:8] status_sync;
   logic [7:0]  status_live;
   logic [7:0]  status_held;
   logic        status_send;
@@ -66,19 +66,20 @@ module pcs_lane_csr (
   logic        read_enable;
   logic [31:0] csr_rdata_next;
 
-  // Synchronize the lock and each port's sync, one cell a bit
-  assign level_raw = {lane_lock, status_port_sync};
+  // Synchronize each port's sync and the lock, one cell a bit. The bits keep their old
+  // numbers, so that the cells keep the instance names that the layout settings give.
+  assign status_raw = {lane_lock, status_port_sync};
 
-  for (genvar b = 0; b < 5; b++) begin : g_level_sync
+  for (genvar b = 8; b < 13; b++) begin : g_status_sync
     pcs_sync_cell u_sync (
       .clk(clk),
       .rst_n(rst_n),
-      .d(level_raw[b]),
-      .q(level_sync[b])
+      .d(status_raw[b]),
+      .q(status_sync[b])
     );
   end
 
-  assign port_sync = level_sync[3:0];
+  assign port_sync = status_sync[11:8];
 
   // Hold the boundary and slot map status on the lane clock until the core side has taken it.
   // A read then returns a value that the lane had, where bits synchronized one by one could
@@ -202,7 +203,7 @@ module pcs_lane_csr (
     end else if (read_addr == LANE_RX_STATUS) begin
       read_value[7:0] = status_word;
       read_value[8] = stopped;
-      read_value[9] = level_sync[4];
+      read_value[9] = status_sync[12];
     end else if (read_addr == LANE_CONTROL) begin
       read_value[0] = run;
       read_value[1] = soft_reset;
