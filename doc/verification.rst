@@ -1132,6 +1132,30 @@ in both formats (``make -C tests/unit/lane_rx_faults run``), and
 ``tests/unit/lane_tx_gaps`` the transmit port alone. Their figures on both
 releases are in ``runs/release_1_4.rst``.
 
+``tests/unit/lane_tx`` drives the lane's transmit side against a line model
+of every code group (``tests/unit/lane_tx/run.sh``, seeds 1 to 3). Its last
+case, ``start_errors``, sends frames whose first or second byte alone carries
+``gmii_tx_er``, at 1000, 100 and 10 Mb/s in both formats, and runs alone with
+``PLUSARGS=+start_errors``. The code group after /S/ must be /V/ when the
+byte that /S/ replaces or the dropped first byte of an odd start carries the
+error, the /S/ must keep its latency of 4 cycles at the port, and the frame
+must count in ``tx_error_frames``. Each speed and format prints a
+``START_ERRORS`` line. Release 1.4 sends data after the /S/ in all 601 such
+frames of seed 1 at 1000 Mb/s, and passes at the lower speeds, where the
+byte's later copies carry /V/.
+
+``tests/unit/lane_status`` reads ``LANE_RX_STATUS`` in every cycle for
+200,000 cycles while the boundary offset, the slot of port 0 and the locked
+and valid bits change at random lane edges, a third of the moves between
+offsets 7 and 8 (``make -C tests/unit/lane_status run``). It replaces the
+synchronizer cell by a model whose first stage takes a change one cycle late
+at random, each cell on its own draw, as a first stage that resolves slowly
+does. Every read must return a value of bits 7:0 that the lane had in the
+last 40 cycles, and the lane's last value once it holds still. Release 1.4
+returns 11,812 values that the lane never had in 200,160 reads, 1,956 of
+them with offsets 10 to 15. With the status crossed as one word none is
+torn, and the oldest value read is 11 cycles behind the lane.
+
 The receive unit bench also slips the line where ``line_slip`` does not. In
 ``slip_100`` and ``slip_10`` every port runs frames of random bytes at the
 lower speed, in ``slip_an`` one to four ports send configuration sets of
@@ -1227,6 +1251,11 @@ decoding, the link timer's reload, the configuration gate's clock, and
 
 Not covered, or covered only in part:
 
+- No run of the bank's testbench puts ``gmii_tx_er`` on the first two bytes
+  of a frame, so the /V/ after /S/ runs only in the transmit unit bench's
+  ``start_errors`` case. The crossing of ``LANE_RX_STATUS`` is shown torn and
+  whole only in ``tests/unit/lane_status``, because the bank's testbench
+  models no synchronizer that resolves late.
 - The review's case X4, a frame whose first byte arrives just after
   configuration sets stop, runs only in the transmit unit test
   ``tests/unit/an_tx_stop`` (every stop group, first byte 6 cycles before to
