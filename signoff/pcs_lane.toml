@@ -140,8 +140,18 @@ reason = "quasi-static configuration, which changes only while its port carries 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_rx.u_align.locked", "u_lane_rx.u_align.offset", "u_lane_rx.u_slot_map.map_valid", "u_lane_rx.u_slot_map.port_groups", "u_lane_rx.u_slot_map.slot0"]
-reason = "alignment and slot map status, which software reads as levels"
+from = ["u_lane_rx.u_slot_map.port_groups"]
+reason = "sync of each port, one bit a port, which PORT_STATUS reads alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.status_toggle", "u_csr.status_taken"]
+reason = "toggle that offers the held status word to core_clk, and its answer back to the lane clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.status_held"]
+reason = "boundary and slot map status, held on the lane clock until the core side has taken it on the synchronized toggle, so that a read never mixes two values"
 
 # Lock status into core_clk
 [[crossing]]
