@@ -727,9 +727,8 @@ found.
      - None. A 12-byte gap holds five commas, so a rule that sets the map
        within the restart bound can't ask for more. No byte is delivered, and
        the specification now states the case.
-     - ``tests/unit/lane_rx_faults`` (``false_idle``, which fails in 2 of 25
-       restarts in QUSGMII format, where a false comma at the boundary that
-       the pattern left cost port 0's gap as in X9)
+     - ``tests/unit/lane_rx_faults`` (``false_idle``, 25 of 25 restarts in
+       both formats since the fix of X9)
    * - X9
      - Found in the review of X7, present since release 1.1. False commas
        that move the boundary while no slot is in sync keep clearing the comma
@@ -754,3 +753,115 @@ found.
        cycles, 2,189 before), ``false_idle`` (25 of 25 in both formats) and
        ``false_comma_pairs`` (24 lock losses under repeated pairs, 7 over the
        bound in each format, every one with a slot in sync on the pattern)
+
+Release 1.5
+-----------
+
+Release 1.5 fixes six faults that simulation at the bank's pins found in
+release 1.4 (rows P1 to P6). Each has a case that fails on release 1.4's RTL
+and passes on release 1.5's. Rows W1 to W5 are weaknesses that the work on
+the fixes found and that no check fails on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The lane clock stops for 100 cycles with ``lane_lock`` high, 1 to 6
+       lane edges after the capture of a word that holds a /S/. The groups in
+       the lane's pipeline are written only after the restart, after the
+       reader has taken the write pointer, so the /S/ starts a frame that is
+       spliced to the bytes after the restart and delivered as good.
+     - high
+     - The stop flag clears on the twelfth heartbeat step after a stop, and
+       the readers follow the write pointer until then, so the groups in
+       flight are skipped, and their stamp toggles dropped.
+     - ``stop_restart`` (clock stops with ``lane_lock`` high, every lane in
+       each run), ``tests/unit/lane_rx_faults`` (``clock_stop_splice``)
+   * - P2
+     - False commas from neighbours' repeated bytes move the boundary after
+       a loss of lock, and each comma at that boundary clears the counts of
+       port 0's real commas: restarts took up to 8,249 cycles.
+     - high
+     - The count rule of X9. The case of W1 stays open.
+     - ``tests/unit/lane_rx_faults`` (``false_comma_pairs``,
+       ``false_comma_restart``, ``false_idle``)
+   * - P3
+     - One short lane clock pause in each 500-byte frame with one-idle gaps:
+       the reader inserted one pair for each idle, so the buffer underran
+       inside the next frame and 44 to 47 of 48 frames were cut.
+     - medium
+     - At 1000 Mb/s the read side inserts pairs after an idle for as long as
+       its view stays at or below 8 entries. At 10 and 100 Mb/s it inserts
+       once an idle.
+     - ``tests/unit/lane_rx_faults`` (``pause_gaps``)
+   * - P4
+     - At 10 and 100 Mb/s errors in the copies of a byte that are not kept
+       were dropped with them and never counted.
+     - medium
+     - The write side holds up to 31 errors of each kind from the dropped
+       copies and adds one of each to every later entry that has none of its
+       own.
+     - ``tests/unit/lane_rx_faults`` (``copy_errors``, up to 22 errors in the
+       copies of one byte)
+   * - P5
+     - ``gmii_tx_er`` on the byte that /S/ replaces, or on the dropped first
+       byte of an odd start, never reached the line.
+     - medium
+     - The error goes with the code group after the /S/, which carries /V/.
+       The latency is unchanged.
+     - ``tests/unit/lane_tx`` (``start_errors``)
+   * - P6
+     - The boundary offset and slot of ``LANE_RX_STATUS`` crossed one
+       synchronizer a bit, so a read could return offsets 10 to 15 or a slot
+       that never existed.
+     - low
+     - They cross as one word held on the lane clock, with a toggle and its
+       answer, declared as such in the partition's crossing configuration.
+     - ``tests/unit/lane_status`` (synchronizers that resolve a random cycle
+       late)
+   * - W1
+     - 190 byte pairs form a valid K28.1 or K28.5 followed by a D24 group
+       across two slots. Repeated through a long frame after a loss of lock,
+       a slot acquires sync on them and holds the false boundary, and the lane
+       resumes up to 2,992 cycles after the restart.
+     - medium
+     - None in release 1.5. A fix would refuse such a comma for
+       synchronization, which changes Decode and synchronization.
+       ``signoff/pending`` lists it.
+     - ``tests/unit/lane_rx_faults`` (``false_comma_pairs``, a listed miss)
+   * - W2
+     - A port keeps sync with errors in about one group in five. At 10 and
+       100 Mb/s the held errors of P4 drain one an entry, so a long frame
+       with errors in more dropped copies than it has bytes can fill the hold
+       of 31 and lose counts.
+     - low
+     - None. The case is not run.
+     - none
+   * - W3
+     - A restart of autonegotiation at 10 or 100 Mb/s sets the write side's
+       speed to 1000 Mb/s outside the link state, so a frame open at that
+       moment may be delivered with its copies as bytes or cut by an
+       underrun. The frame is not cut by the restart itself.
+     - low
+     - None. Autonegotiation restarts are a link change.
+     - none
+   * - W4
+     - The port speed crosses to the lane clock one synchronizer a bit, so
+       for one lane cycle after a change it can read 00 or 11.
+     - low
+     - None. The speed is configuration, changed only while the port is
+       idle (Lane registers).
+     - none
+   * - W5
+     - While the lane clock is stopped, bits 7:0 of ``LANE_RX_STATUS`` keep
+       the last word that crossed, so a loss of lock that stops the clock
+       shows there only when the clock runs again.
+     - low
+     - None. The specification states it.
+     - ``tests/unit/lane_status``
