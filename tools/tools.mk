@@ -87,8 +87,8 @@ EQUIV_LANE_DIR ?= $(SYNTH_DIR)/pcs_lane/equiv
 equiv-lane: $(EQUIV_LANE_NETLIST)
 	$(call equiv_run,pcs_lane,$(EQUIV_LANE_NETLIST),$(LANE_FILES),tools/eqcheck/pcs_lane.yaml,$(EQUIV_LANE_DIR),)
 
-# Receive changes since release 1.3 (the slot map of release 1.3.1 and the fixes of release
-# 1.4), which hold no clock gate. Both older references below take them, so that they differ
+# Changes since release 1.3 (the slot map of release 1.3.1 and the fixes of releases 1.4 and
+# 1.5), which hold no clock gate. Both older references below take them, so that they differ
 # from the RTL only in what each proof is about.
 EQUIV_RELEASE_1_3_COMMIT ?= ca0b664
 EQUIV_RECEIVE_PATCH := $(SYNTH_DIR)/receive_since_1_3.patch
@@ -107,10 +107,23 @@ EQUIV_BASE_DIR := $(SYNTH_DIR)/release_1_1
 # is equal only in the states that the reset leads to. The checker finds no such relation, so
 # the reference takes release 1.2's lane registers, with the gates' test enable held low as
 # the job holds scan_en, and the property check proves that gate.
-$(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv $(EQUIV_RECEIVE_PATCH)
+# The lane registers' status word crosses from the lane clock, so the reference takes their
+# wiring into release 1.1's partition by hand: the patch's context there holds the test
+# enable, which release 1.1 lacks.
+EQUIV_BASE_PATCH := $(SYNTH_DIR)/receive_since_1_3_base.patch
+
+$(EQUIV_BASE_PATCH): $(LANE_FILES)
+	@mkdir -p $(@D)
+	git diff $(EQUIV_RELEASE_1_3_COMMIT) -- rtl/ ':!rtl/pcs_lane.sv' ':!rtl/pcs_lane_csr.sv' > $@
+	@grep -c "^diff" $@
+
+$(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv $(EQUIV_BASE_PATCH)
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(EQUIV_BASE_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
-	patch -s -d $(@D) -p1 < $(EQUIV_RECEIVE_PATCH)
+	patch -s -d $(@D) -p1 < $(EQUIV_BASE_PATCH)
+	sed -i '/pcs_lane_csr u_csr (/,/);/ s/^    \.rst_n(core_rst_n),$$/&\n    .lane_clk(lane_clk),\n    .lane_rst_n(pointer_rst_n),/' \
+		$(@D)/rtl/pcs_lane.sv
+	grep -q "lane_rst_n(pointer_rst_n)" $(@D)/rtl/pcs_lane.sv
 	sed -e '/^  input  logic        scan_en,$$/d' -e 's/\.test_enable(scan_en)/.test_mode(1'"'"'b0)/' \
 		rtl/pcs_lane_csr.sv > $(@D)/rtl/pcs_lane_csr.sv
 	! grep -n "scan_en\|test_enable" $(@D)/rtl/pcs_lane_csr.sv
