@@ -103,10 +103,6 @@ $(EQUIV_RECEIVE_PATCH): $(LANE_FILES)
 EQUIV_BASE_COMMIT ?= 3e193b6
 EQUIV_BASE_DIR := $(SYNTH_DIR)/release_1_1
 
-# The lane registers' read data gate holds a register that release 1.1 clears to zero, which
-# is equal only in the states that the reset leads to. The checker finds no such relation, so
-# the reference takes release 1.2's lane registers, with the gates' test enable held low as
-# the job holds scan_en, and the property check proves that gate.
 # The lane registers' status word crosses from the lane clock, so the reference takes their
 # wiring into release 1.1's partition by hand: the patch's context there holds the test
 # enable, which release 1.1 lacks.
@@ -117,6 +113,10 @@ $(EQUIV_BASE_PATCH): $(LANE_FILES)
 	git diff $(EQUIV_RELEASE_1_3_COMMIT) -- rtl/ ':!rtl/pcs_lane.sv' ':!rtl/pcs_lane_csr.sv' > $@
 	@grep -c "^diff" $@
 
+# The lane registers' read data gate holds a register that release 1.1 clears to zero, which
+# is equal only in the states that the reset leads to. The checker finds no such relation, so
+# the reference takes release 1.2's lane registers, with the gates' test enable held low as
+# the job holds scan_en, and the property check proves that gate.
 $(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv $(EQUIV_BASE_PATCH)
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(EQUIV_BASE_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
