@@ -19,7 +19,7 @@ figures are the flow's own after the finish where no sign-off is named, ``metal_
 metal-only fix on release 1.3's routed partition, and ``release_1_4.rst`` for the
 layouts L1 to L8 of release 1.4, whose figures are the flow's own after the finish
 and whose Hold column also gives the flat shift hold, on the sign-off's parasitics
-where the row says so. The S runs give the flow's own figures
+where the row says so, and ``release_1_5.rst`` for the layouts L13 to L16 of release 1.5. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -529,3 +529,39 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (sign-off)
      - 368,087 (52.44%) / 486,194 (54.01%)
+   * - L13
+     - both
+     - fixes P1, P3 and P4 of release 1.5 on release 1.4's flow
+     - routed, flow's own timing and ``check-bank``
+     - 0.222 / 1.386 (router)
+     - 0.025 / 0.020 (router)
+     - 0
+     - 0 (router)
+     - 373,541 (53.22%) / 481,603 (53.50%)
+   * - L14
+     - both
+     - all six fixes of release 1.5
+     - routed, flow's own timing and utilization
+     - 0.259 / 0.633 (router)
+     - 0.037 / 0.020 (router)
+     - 0
+     - 0 (router)
+     - 53.52% / 53.59%
+   * - L15
+     - partition
+     - L14 placed without the timing-driven placer's kept buffers
+     - routed; setup slack fell and utilization rose, not kept
+     - 0.108 (router)
+     - 0.021 (router)
+     - 0
+     - 0 (router)
+     - 379,110 (54.01%)
+   * - L16
+     - both
+     - L14 from a clean clone of commit a5e2a13 (release 1.5's build)
+     - whole sign-off, SIGNOFF OPEN at both levels (goal ``bench_slip_foreign_frames`` 101 against 98); the partition's utilization fails its band
+     - 0.270 / 0.827; flat 1.044
+     - 0.053 / 0.042; flat func 0.027, flat shift 0.011
+     - 0
+     - 0 (sign-off)
+     - 375,680 (53.52%) / 482,378 (53.59%)
