@@ -528,15 +528,15 @@ false-clear arithmetic showed no fault. The table gives what did.
        bound of about 3,100 cycles.
      - not covered by a test: the benches send random payload
    * - W3
-     - Slip while ports send the preamble or payload of bytes whose code
-       doesn't depend on the disparity. The first errors come 270 words
-       after the slip, and two whole frames of another port are delivered
-       before the clear.
-     - medium
-     - The specification ties the errors to each new port's first group
-       whose code depends on the disparity, and keeps the exposure for
-       frames that start and end before the clear.
-     - ``tests/unit/slip_window`` (largest gap and latest error measured)
+     - At 10 and 100 Mb/s the write side keeps one group of each byte's copies
+       inside a frame, so configuration sets that a far end starts inside a
+       frame without a /T/ never reach autonegotiation. The frame ends with
+       ``gmii_rx_er`` on the K28.5, the port stays in its link state, and
+       the next frame is counted as a false carrier, because no idle reached
+       the reader.
+     - low
+     - None. A far end ends its frame before it sends configuration sets.
+     - a probe of the receive unit bench, not kept
    * - W4
      - A frame open at the slip is written ending with the other port's
        /T/, with no error, one word before the second slot errs.

@@ -376,7 +376,8 @@ The receive function of Clause 36 maps code groups to GMII:
      - 0
      - 1
      - 0x0E
-   * - a frame cut by loss of sync, lane stop or buffer underrun
+   * - a frame cut by loss of sync, lane stop, buffer underrun or, at 10 and
+       100 Mb/s, a restart of autonegotiation
      - 1
      - 1 in its last cycle
      - undefined
@@ -909,7 +910,8 @@ visits of the sweep (see the plan for the sizes).
    * - 13
      - ``rx_cut_frames``
      - fragment
-     - received frame cut by a stop or an underrun
+     - received frame cut by a stop, an underrun or an autonegotiation
+       restart
    * - 14
      - ``rx_sync_losses``
      - fragment
@@ -939,8 +941,11 @@ The byte counts and length classes count the bytes after the SFD up to the
 end of the frame, with the frame check sequence. A frame without an SFD has
 length zero. A frame of fewer than 64 bytes counts as a fragment, with or
 without an error, and never in a length class. ``rx_octets`` counts the bytes
-taken from the buffer; the closing cycle of a frame cut by a stop or an
-underrun carries no byte and is not counted. The closing cycle of a frame
+taken from the buffer; the closing cycle of a frame cut by a stop, an
+underrun or an autonegotiation restart carries no byte and is not counted.
+At 10 and 100 Mb/s a restart of autonegotiation returns the port's receive
+side to 1000 Mb/s, so its open frame ends with ``gmii_rx_er`` as an underrun
+does. At 1000 Mb/s the open frame goes on. The closing cycle of a frame
 ended by a loss of sync counts in ``rx_octets`` but not in the frame's
 length. A loss of sync inside a frame
 makes it an error frame, not a cut frame. While a lane is stopped its ports
