@@ -254,8 +254,8 @@ What release 1.3.1 found
 Release 1.3.1 is the first metal-only fix on this design (``runs/metal_eco.rst``). It
 took 21 spares of groups 5, 6, 1 and 2 of the partition and no flop, and tapped the
 outputs of eight released inverters, a NOR and an AND besides registers. The stage
-(``flow/pcs_lane/metal_eco.tcl``) takes about 5 s, and the release's finish script then
-extracts and times the result unchanged.
+(``flow/pcs_lane/metal_eco.tcl`` at commit b0c8f71, kept in ``eco/release_1_3_1``) takes
+about 5 s, and the release's finish script then extracts and times the result unchanged.
 
 * Fan-out: three state registers that the first form of the fix tapped already drove 8
   pins, and the sign-off's fan-out check failed at 9. Count the loads of every net that
