@@ -1335,6 +1335,18 @@ over the bound in each format (worst 2,745 and 2,992 cycles). All seven are
 restarts under 0x6D and 0x48, a pair that forms K28.1 and D24.1 on which a
 slot syncs, and that slot holds the boundary until the pattern ends.
 
+``comma_age`` resets the lane 36 times and then puts single commas, of both
+polarities in turn, at one bit position of a line of alternating bits
+(positions 3, 17, 20 and 36: every slot, offsets 0, 3, 6 and 7), with gaps of
+2 to 6 words. Before the first lock, ten commas 5 or 6 words apart, or pairs
+2 or 4 words apart with gaps of 6 or 5 between the pairs, must never move the
+boundary, while a run of three with gaps of at most four words must move it
+to that position on the run's third comma, 4 words later at the pins, and
+the case prints an ``AGE`` line. With the comma count's ageing stuck at 0
+(the restart on ``comma_age[p] == 2'd3`` removed), a mutant that the bank's
+testbench leaves alive, all 16 spread trials move on their third comma and 8
+of the 20 runs move early, 24 errors in each format.
+
 ``clock_stop_splice`` stops the lane clock low for 100 cycles without a
 reset, as a CDR with ``lane_lock`` high may do, 1 to 6 lane edges after the
 capture of a word that holds one port's /S/. Its 24 stops take each pair of

@@ -11,7 +11,8 @@ TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd marker_flip burst_reset 
          clock_stop_splice \
          pause_gaps \
          copy_errors \
-         false_comma_pairs
+         false_comma_pairs \
+         comma_age
 RTL := $(addprefix $(RTL_DIR)/, pcs_pkg.sv pcs_sync_cell.sv pcs_clock_gate.sv pcs_buffer_ram.sv \
        pcs_rx_align.sv pcs_rx_decode.sv pcs_rx_sync.sv pcs_rx_slot_map.sv pcs_rx_port.sv pcs_heartbeat.sv \
        pcs_lane_rx.sv pcs_stop_detect.sv pcs_rx_stamp.sv pcs_rx_read.sv pcs_rx_stats.sv pcs_lane_rxcore.sv)
@@ -26,7 +27,7 @@ run: $(BUILD)/Vtb_lane_rx_faults
 	  for mode in "" "+qusgmii"; do \
 	    echo "lane_rx_faults: running $$test $$mode"; \
 	    $(BUILD)/Vtb_lane_rx_faults +test=$$test $$mode $(PLUSARGS) > $(BUILD)/$$test$$mode.log 2>&1; \
-	    grep -E "^ERROR|^stamps|^W2 map|^W2 late:|^W6 single|^W6 slips|^GAP slips|^FLIP:|^BURST|^HOLD|^IDLE|^SLIPS|^RELOCK|^FALSE|^CLOCKSTOP|^PAUSES|^COPIES|lane_rx_faults: .* (PASS|FAIL)" $(BUILD)/$$test$$mode.log | head -40; \
+	    grep -E "^ERROR|^stamps|^W2 map|^W2 late:|^W6 single|^W6 slips|^GAP slips|^FLIP:|^BURST|^HOLD|^IDLE|^SLIPS|^RELOCK|^FALSE|^CLOCKSTOP|^PAUSES|^COPIES|^AGE|lane_rx_faults: .* (PASS|FAIL)" $(BUILD)/$$test$$mode.log | head -40; \
 	    grep -q "lane_rx_faults: .* PASS" $(BUILD)/$$test$$mode.log || status=1; \
 	  done; \
 	done; \

@@ -2896,6 +2896,161 @@ module tb_lane_rx_faults;
              false_syncs, false_sync_over, stray_maps);
   endtask
 
+  // Count the commas at one position as the specification does, and give the comma on
+  // which the count first reaches three, or -1
+  function automatic int age_fire_comma(int gaps [$]);
+    int count = 1;
+    foreach (gaps[i]) begin
+      if (gaps[i] > 4) count = 0;
+      count++;
+      if (count >= 3) return i + 1;
+    end
+    return -1;
+  endfunction
+
+  // Just after a lane reset, put single commas at one bit position of a line of
+  // alternating bits, with the gaps between them given in words. A count of commas more
+  // than four words apart restarts, so only a run of three with short gaps may move the
+  // boundary, and it moves to that position on the run's third comma.
+  localparam int AGE_LEAD = 48;
+  localparam int AGE_TAIL = 16;
+
+  task automatic run_comma_age();
+    int positions [4] = '{3, 17, 20, 36};
+    // Gaps between commas in words, ended by 0
+    int gap_lists [9][10] = '{'{6, 6, 6, 6, 6, 6, 6, 6, 6, 0}, '{5, 5, 5, 5, 5, 5, 5, 5, 5, 0},
+                              '{2, 6, 2, 6, 2, 6, 2, 6, 2, 0}, '{4, 5, 4, 5, 4, 5, 4, 5, 4, 0},
+                              '{2, 2, 2, 0, 0, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0, 0, 0},
+                              '{4, 4, 4, 0, 0, 0, 0, 0, 0, 0}, '{6, 6, 4, 4, 4, 0, 0, 0, 0, 0},
+                              '{2, 5, 4, 4, 0, 0, 0, 0, 0, 0}};
+    int spread_trials = 0;
+    int spread_commas = 0;
+    int spread_moves = 0;
+    int close_trials = 0;
+    int close_found = 0;
+    int close_wrong = 0;
+    string position_list = "";
+
+    foreach (positions[i]) position_list = {position_list, $sformatf(" %0d", positions[i])};
+    foreach (positions[n]) begin
+      for (int g = 0; g < 9; g++) begin
+        int position = positions[n];
+        int gaps [$];
+        int fire_comma;
+        int comma_words [$];
+        logic [39:0] words [];
+        logic [79:0] pair;
+        int length;
+        int base;
+        int expected_move;
+        int trial_moves [$];
+        string gap_text = "";
+        string lock_text;
+        string label;
+
+        // Place the commas, both polarities in turn, on a line with no other comma
+        for (int i = 0; i < 10 && gap_lists[g][i] > 0; i++) gaps.push_back(gap_lists[g][i]);
+        fire_comma = age_fire_comma(gaps);
+        comma_words.push_back(AGE_LEAD);
+        foreach (gaps[i]) begin
+          comma_words.push_back(comma_words[i] + gaps[i]);
+          gap_text = {gap_text, $sformatf(" %0d", gaps[i])};
+        end
+        length = comma_words[comma_words.size() - 1] + AGE_TAIL;
+        words = new[length];
+        foreach (words[w]) words[w] = 40'hAA_AAAA_AAAA;
+        foreach (comma_words[c]) begin
+          pair = {words[comma_words[c] + 1], words[comma_words[c]]};
+          pair[position +: 7] = c[0] ? 7'b0000011 : 7'b1111100;
+          {words[comma_words[c] + 1], words[comma_words[c]]} = pair;
+        end
+        label = $sformatf("comma_age position %0d (slot %0d, offset %0d), gaps%s", position, position / 10, position % 10,
+                          gap_text);
+
+        // Queue the words in place of every port's stream and reset the lane with them
+        @(negedge lane_clk);
+        for (int p = 0; p < 4; p++) begin
+          queue[p].delete();
+          foreach (words[w]) push_raw(p, words[w][10 * p +: 10]);
+        end
+        base = word;
+        datapath_rst_n = 1'b0;
+        align_rst_n = 1'b0;
+        repeat (2) @(posedge lane_clk);
+        align_rst_n = 1'b1;
+        repeat (16) @(posedge lane_clk);
+        datapath_rst_n = 1'b1;
+        wait_word(base + length - 1);
+
+        // Take the moves of this trial's words
+        foreach (move_words[i]) begin
+          if (move_words[i] >= base) trial_moves.push_back(move_words[i]);
+        end
+        expected_move = (fire_comma < 0) ? -1 : base + comma_words[fire_comma] + MOVE_LAG;
+        if (status_boundary_locked) lock_text = "locked";
+        else lock_text = "unlocked";
+
+        // Check that spread commas never move the boundary, and that a run moves it on its third comma
+        if (fire_comma < 0) begin
+          spread_trials++;
+          spread_commas += comma_words.size();
+          spread_moves += trial_moves.size();
+          if (trial_moves.size() != 0) begin
+            fail($sformatf("%s: boundary moved %0d times, first at word %0d on comma %0d of %0d, to offset %0d; no three commas came within four words of each other",
+                           label, trial_moves.size(), trial_moves[0],
+                           1 + age_comma_before(comma_words, trial_moves[0] - base - MOVE_LAG), comma_words.size(), status_offset));
+          end else if (status_boundary_locked) begin
+            fail($sformatf("%s: boundary locked at offset %0d with no move seen", label, status_offset));
+          end
+        end else begin
+          close_trials++;
+          if (trial_moves.size() == 1 && trial_moves[0] == expected_move && status_boundary_locked
+              && status_offset == position % 10) begin
+            close_found++;
+          end else begin
+            close_wrong++;
+            if (trial_moves.size() == 0) begin
+              fail($sformatf("%s: boundary never moved, expected on comma %0d of %0d", label, fire_comma + 1, comma_words.size()));
+            end else begin
+              fail($sformatf("%s: %0d moves, first at word %0d on comma %0d, to offset %0d %s; expected one on comma %0d at word %0d to offset %0d",
+                             label, trial_moves.size(), trial_moves[0], 1 + age_comma_before(comma_words, trial_moves[0] - base - MOVE_LAG),
+                             status_offset, lock_text, fire_comma + 1, expected_move,
+                             position % 10));
+            end
+          end
+        end
+        $display("%s: %0d commas from word %0d, %0d moves%s, boundary %s at offset %0d, expected %s", label, comma_words.size(),
+                 base + AGE_LEAD, trial_moves.size(), (trial_moves.size() > 0) ? $sformatf(" (first at word %0d)", trial_moves[0]) : "",
+                 lock_text, status_offset,
+                 (fire_comma < 0) ? "none" : $sformatf("a move on comma %0d at word %0d", fire_comma + 1, expected_move));
+      end
+    end
+
+    // Bring the lane up again on idles
+    @(negedge lane_clk);
+    for (int p = 0; p < 4; p++) queue[p].delete();
+    datapath_rst_n = 1'b0;
+    align_rst_n = 1'b0;
+    repeat (2) @(posedge lane_clk);
+    align_rst_n = 1'b1;
+    repeat (16) @(posedge lane_clk);
+    datapath_rst_n = 1'b1;
+    repeat (600) @(posedge lane_clk);
+    if (!status_slot_map_valid) fail("comma_age: no slot map on idles after the last trial");
+
+    $display("AGE: positions%s; commas more than four words apart: %0d trials, %0d commas, %0d moves (expected 0); runs within four words: %0d trials, %0d moved on the comma expected, %0d wrong",
+             position_list, spread_trials, spread_commas, spread_moves, close_trials, close_found, close_wrong);
+  endtask
+
+  // Give the last comma at or before a word of the trial
+  function automatic int age_comma_before(int comma_words [$], int at);
+    int last = -1;
+    foreach (comma_words[c]) begin
+      if (comma_words[c] <= at) last = c;
+    end
+    return last;
+  endfunction
+
   string test;
 
   initial begin
@@ -2931,6 +3086,7 @@ module tb_lane_rx_faults;
       "pause_gaps": run_pause_gaps();
       "copy_errors": run_copy_errors();
       "false_comma_pairs": run_false_comma_pairs();
+      "comma_age": run_comma_age();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
