@@ -605,10 +605,9 @@ specification defines, or need a case it doesn't define:
 - Two comma count terms of the aligner (partition, ``pcs_rx_align.sv``): a
   count that restarts at 1 instead of 0 after a move, a boundary hit or a
   slot in sync, and a count that never restarts after three words without a
-  comma. Both let the aligner move earlier, never later. Only a run in which
-  every slot of a lane loses sync while the boundary is held, with false
-  commas at another position, could show it, and a slip of a running line
-  can hang the lane (see below), so no run does that.
+  comma. Both let the aligner move earlier, never later. The bank's
+  testbench shows neither. The receive unit bench's ``comma_age`` catches
+  the second, which lets spaced commas fire before the first lock.
 
 Limits used by the checks
 -------------------------
@@ -1394,7 +1393,7 @@ read, and a lane stop flushes the queue and the reader skips every entry
 written before it. So no pop meets an empty queue in any case that the
 specification allows. The term matters only after the queue has dropped a
 stamp for being full, past the specified fill. The other survivors are of kinds argued above
-for earlier releases (the comma count's age, the read pointer's Gray
+for earlier releases (the comma count's age, which ``comma_age`` now catches, the read pointer's Gray
 decoding, the link timer's reload, the configuration gate's clock, and
 ``stat_event`` without reset).
 
