@@ -258,10 +258,34 @@ and flat timing::
      - 84
      - 101
 
+The release runs, ``signoff run signoff/NAME.toml --release`` for each level
+on the same build, failed on the open goal alone, which a release counts as a
+failure::
+
+    SIGNOFF FAIL pcs_lane (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL pcs_bank (not signed off): 29 passed; failed: levels, goals; not applicable: frozen, rebuilt, faults
+
+``make handoff`` wrote and checked the views (``handoff: PASS, every check of
+both levels``, 22 files). ``make level-skew`` on the sign-off's parasitics
+gives the partitions' port registers +0.007 to +0.035 ns after the bank's at
+the slow corner and +0.024 to +0.035 ns at the fast corner, inside the
+allowance of 0.10 ns (release 1.4: up to +0.103 ns, lane 0 at the slow
+corner), so that item left ``signoff/pending``. ``make hold-classes`` counts
+382 hold buffers in the bank (669 in release 1.4), 113 of them on paths that
+meet hold without them, 59 of those on the east inputs into the partitions
+(372 in release 1.4)::
+
+    hold_classes: bank_register>counter_sram        184    2293.4    1.036    1.008    -0.352    -0.267    183  135/40/9
+    hold_classes: east_port>partition                59     428.2        -    0.539     0.022     0.061      0  0/59/0
+    level_skew: slow u_lane0 port registers 1172, mean 2.471 ns, +0.007 ns against the bank's
+
+A dry run of CI on a clean clone of commit 5ebda45 with an empty home folder
+passed every step (``11 passed, 0 failed``).
+
 Open
 ----
 
 ``signoff/pending`` lists the items that stay open: the foreign frames goal
 above, the partition's utilization, the restart bound under the byte pairs
-of W1 (2,992 cycles against 2,000), lane 0's level skew at the slow corner
-and the slip detection in data at 20 bits. Release 1.5 is not signed off.
+of W1 (2,992 cycles against 2,000) and the slip detection in data at 20 bits.
+Release 1.5 is not signed off.
