@@ -63,8 +63,13 @@ set placed_cells [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2 || 
 puts "synth: [llength $placed_cells] instantiated clock and synchronizer cells kept"
 set_dont_touch $placed_cells
 
-# Build
-synthesize -stages $out_dir/stages
+# Build, at the effort that the make include gives the level
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+    set effort $::env(SYNTH_EFFORT)
+}
+puts "synth: effort $effort"
+synthesize -effort $effort -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt

@@ -24,10 +24,14 @@ synth: synth-lane synth-bank
 synth-lane: $(LANE_NETLIST)
 synth-bank: $(BANK_NETLIST)
 
-# Synthesize the partition alone
+# Synthesize the partition alone. Its outline is held at the die-area goal, so it is built at
+# the highest effort: on release 1.5's RTL the routed partition then had 1.2% less cell area
+# than at the default effort (371,038 against 375,677 um2), for under a minute more.
+LANE_SYNTH_EFFORT ?= max
+
 $(LANE_NETLIST): tools/synth.tcl constraints/pcs_lane.sdc designs/pcs_lane.json $(LANE_FILES)
 	@mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl pcs_lane $(@D) constraints/pcs_lane.sdc $(LANE_FILES) > $(@D)/synth.log 2>&1 \
+	SYNTH_EFFORT=$(LANE_SYNTH_EFFORT) $(GATESYN) tools/synth.tcl pcs_lane $(@D) constraints/pcs_lane.sdc $(LANE_FILES) > $(@D)/synth.log 2>&1 \
 		|| { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
