@@ -488,10 +488,12 @@ ended 0.2 ns over the sign-off's hold, is dropped, the partition's routed repair
 0.02 ns beyond the constraints as the bank's does (0.05 ns before), and no hold repair
 at either level pads ends that already meet its margin (the router's narrow-hold
 padding). Later fixes added logic, and the partition's area is held inside the band by
-two steps. The partition is synthesized at the highest effort, and the detailed
+three steps. The partition is synthesized at the highest effort. The detailed
 placement stage lets one tie cell serve up to eight neighbouring constant pins of an
 SRAM, the library's fanout limit, where timing repair gives each pin its own (568 tie
-cells for the four SRAMs' test and delay pins, against 76 shared). At the bank the die
+cells for the four SRAMs' test and delay pins, against 76 shared). On the global routes,
+after setup repair, the slack to spare is given back to area and power before hold is
+repaired. At the bank the die
 follows the cells within the die-area goal, and the floorplan stage counts the
 planned spares into the cells it sizes the strip for.
 
