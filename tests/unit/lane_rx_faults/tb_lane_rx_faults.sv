@@ -2750,21 +2750,46 @@ module tb_lane_rx_faults;
   endfunction
 
   // Queue frames of one repeated byte on ports 1 and 2, side by side, after a tag of four
-  // bytes, with gaps of 12 bytes
-  function automatic void push_pattern_traffic(int last_word, logic [7:0] first, logic [7:0] second, int shortest, int longest);
+  // bytes, with gaps of 12 bytes, each byte sent some number of times
+  function automatic void push_pattern_traffic(int last_word, logic [7:0] first, logic [7:0] second, int shortest, int longest,
+                                               int replication = 1);
     while (queued_end(1) < last_word) begin
       int at = (queued_end(1) > queued_end(2)) ? queued_end(1) : queued_end(2);
       int payload = $urandom_range(shortest, longest);
       for (int p = 1; p <= 2; p++) begin
-        if (port_last_end[p] + 12 > at) at = port_last_end[p] + 12;
+        if (port_last_end[p] + 12 * replication > at) at = port_last_end[p] + 12 * replication;
       end
       at = strobe_after(at);
       idle_until(1, at);
       idle_until(2, at);
-      void'(push_paced_frame(1, payload, 1, 12, payload - 4, first));
-      void'(push_paced_frame(2, payload, 1, 12, payload - 4, second));
+      void'(push_paced_frame(1, payload, replication, 12, payload - 4, first));
+      void'(push_paced_frame(2, payload, replication, 12, payload - 4, second));
     end
   endfunction
+
+  // Lose lock for 100 cycles at the word given, come back at a random bit and restart as
+  // the lane does
+  task automatic lose_lock(int at, string label, output int restart_word);
+    wait_word(at);
+    stopped_rise_time = -1.0;
+    #1;
+    lane_run = 1'b0;
+    datapath_rst_n = 1'b0;
+    align_rst_n = 1'b0;
+    trial_slip_word = word;
+    #(2.0 * CORE_HALF * 50);
+    shift = $urandom_range(0, 39);
+    slip_words.push_back(word);
+    #(2.0 * CORE_HALF * 50);
+    if (stopped_rise_time < 0.0 || !stopped) fail($sformatf("%s: stop flag not set", label));
+
+    lane_run = 1'b1;
+    restart_word = word;
+    repeat (2) @(posedge lane_clk);
+    align_rst_n = 1'b1;
+    repeat (16) @(posedge lane_clk);
+    datapath_rst_n = 1'b1;
+  endtask
 
   // Lock losses of 100 cycles while ports 1 and 2 repeat a byte pair that forms false
   // commas: first 0x6D and 0x48 in frames of 1,500 bytes with ports 0 and 3 in frames of
@@ -2834,27 +2859,7 @@ module tb_lane_rx_faults;
       moves_before = moves;
       maps_before = map_set_words.size();
 
-      // Lose lock for 100 cycles and come back at a random bit
-      wait_word(restart_at);
-      stopped_rise_time = -1.0;
-      #1;
-      lane_run = 1'b0;
-      datapath_rst_n = 1'b0;
-      align_rst_n = 1'b0;
-      trial_slip_word = word;
-      #(2.0 * CORE_HALF * 50);
-      shift = $urandom_range(0, 39);
-      slip_words.push_back(word);
-      #(2.0 * CORE_HALF * 50);
-      if (stopped_rise_time < 0.0 || !stopped) fail($sformatf("%s: stop flag not set", label));
-
-      // Restart as the lane does
-      lane_run = 1'b1;
-      restart_word = word;
-      repeat (2) @(posedge lane_clk);
-      align_rst_n = 1'b1;
-      repeat (16) @(posedge lane_clk);
-      datapath_rst_n = 1'b1;
+      lose_lock(restart_at, label, restart_word);
 
       // Watch the boundary and the map until the traffic has drained, then judge the restart
       watch_home(shift % 10, shift / 10);
@@ -2894,6 +2899,107 @@ module tb_lane_rx_faults;
              fixed_trials + random_trials, worst, over, worst_trial, over_list);
     $display("FALSE pairs false sync: a slot in sync at a false boundary in %0d restarts, %0d of them over the bound; map set away from home in %0d",
              false_syncs, false_sync_over, stray_maps);
+  endtask
+
+  // Lock losses of 100 cycles while ports 1 and 2 repeat 0x6D and 0x48 through frames of
+  // 1,500 bytes at 100 Mb/s and then at 10 Mb/s, and ports 0 and 3 run frames of 946 bytes
+  // at 1000 Mb/s. The losses fall at eight phases of the pattern's frame.
+  task automatic run_false_comma_speeds();
+    int replications [2] = '{10, 100};
+    logic [7:0] settings [2] = '{8'h96, 8'h82};
+    int phases = 8;
+    void'($value$plusargs("trials=%d", phases));
+    strobe_step = 2;
+    stop_checks = 1'b1;
+
+    foreach (replications[r]) begin
+      int replication = replications[r];
+      int rate = 1000 / replication;
+      int period = (1520 * replication) + 2;
+      int over = 0;
+      int checked_total = 0;
+      int missed_total = 0;
+      real worst = 0.0;
+      string first_list = "";
+      string over_list = "";
+
+      // Switch ports 1 and 2 to the speed while the lane is idle
+      port_speed = settings[r];
+      wait_word(traffic_end() + 200);
+
+      for (int t = 0; t < phases; t++) begin
+        int restart_at;
+        int last_word;
+        int restart_word;
+        int sync_word;
+        int checked [4] = '{0, 0, 0, 0};
+        int first_word [4] = '{-1, -1, -1, -1};
+        real first [4];
+        real later;
+        int missed = 0;
+        string label;
+
+        if (traffic_end() + 3 * period + 4000 > line.size()) begin
+          fail($sformatf("false_comma_speeds: line record full before trial %0d at %0d Mb/s", t, rate));
+          break;
+        end
+        line_up();
+        open_trial(1'b0, 1'b0, 1'b0);
+
+        // Queue the traffic, with a frame of ports 1 and 2 that starts 2,000 cycles or more
+        // after the restart, and place the lock loss at one phase of the pattern's first frame
+        restart_at = strobe_base + 300 + t * (1500 * replication / phases) + $urandom_range(0, 20);
+        last_word = restart_at + 2100 + period;
+        push_pattern_traffic(last_word, 8'h6D, 8'h48, 1500, 1500, replication);
+        for (int p = 0; p < 4; p += 3) push_traffic(p, last_word, 1, 946, 946, 12, 12);
+        label = $sformatf("false_comma_speeds trial %0d at %0d Mb/s", t, rate);
+        $display("%s: lock lost at word %0d, %0d words into the pattern's frame", label, restart_at, restart_at - strobe_base);
+
+        lose_lock(restart_at, label, restart_word);
+        watch_home(shift % 10, shift / 10);
+        drain_trial(replication);
+        home_watch = 1'b0;
+        close_trial(label, restart_word, 0.0, sync_word);
+        if (stopped) fail($sformatf("%s: stop flag still set", label));
+        for (int p = 0; p < 4; p++) begin
+          if (stray_bytes[p] != 0) fail($sformatf("%s: port %0d delivered %0d bytes before the map came home", label, p, stray_bytes[p]));
+        end
+
+        // Find each port's first whole frame after the restart and check every frame that
+        // starts 2,000 cycles or more after it
+        for (int id = trial_first_id; id <= frame_count; id++) begin
+          int p = frame_port[id];
+          if (frame_whole[id] && frame_start_word[id] >= restart_word && first_word[p] < 0) first_word[p] = frame_start_word[id];
+          if (real'(frame_start_word[id] - restart_word) * LANE_HALF / CORE_HALF >= RESUME_BOUND) begin
+            checked[p]++;
+            if (!frame_whole[id]) missed++;
+          end
+        end
+        for (int p = 0; p < 4; p++) begin
+          first[p] = (first_word[p] < 0) ? -1.0 : real'(first_word[p] - restart_word) * LANE_HALF / CORE_HALF;
+          if (checked[p] == 0) fail($sformatf("%s: no frame of port %0d starts 2,000 cycles or more after the restart", label, p));
+        end
+        later = (first[0] < 0.0 || first[3] < 0.0) ? -1.0 : ((first[0] > first[3]) ? first[0] : first[3]);
+        first_list = {first_list, (later < 0.0) ? " none" : $sformatf(" %0.0f", later)};
+        if (later > worst) worst = later;
+        if (missed > 0) begin
+          over++;
+          over_list = {over_list, $sformatf(" %0d", t)};
+          fail($sformatf("%s: %0d of the frames that start 2,000 cycles or more after the restart not delivered whole", label, missed));
+        end
+        checked_total += checked[0] + checked[1] + checked[2] + checked[3];
+        missed_total += missed;
+        $display("%s: shift %0d, map home %0d words after the restart, first whole frames start %0.0f %0.0f %0.0f %0.0f cycles after it, frames from 2,000 cycles on %0d %0d %0d %0d, missed %0d",
+                 label, shift, home_map_word - restart_word, first[0], first[1], first[2], first[3], checked[0], checked[1],
+                 checked[2], checked[3], missed);
+      end
+
+      if (over_list == "") over_list = " none";
+      $display("FALSE speeds %0d Mb/s: %0d restarts, first whole frame of ports 0 and 3 after%s cycles (worst %0.0f), %0d frames checked from 2,000 cycles on, %0d misses, restarts with misses%s",
+               rate, phases, first_list, worst, checked_total, missed_total, over_list);
+    end
+    port_speed = 8'hAA;
+    stop_checks = 1'b0;
   endtask
 
   // Count the commas at one position as the specification does, and give the comma on
@@ -3055,7 +3161,7 @@ module tb_lane_rx_faults;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "stamp_after_map";
-    line = new[(test.substr(0, 4) == "slip_" || test == "relock_bound") ? LONG_WORDS : MAX_WORDS];
+    line = new[(test.substr(0, 4) == "slip_" || test == "relock_bound" || test == "false_comma_speeds") ? LONG_WORDS : MAX_WORDS];
     if ($test$plusargs("qusgmii")) qusgmii = 1'b1;
     if ($test$plusargs("verbose")) verbose = 1'b1;
     if ($test$plusargs("trace")) trace_bursts = 1'b1;
@@ -3087,6 +3193,7 @@ module tb_lane_rx_faults;
       "copy_errors": run_copy_errors();
       "false_comma_pairs": run_false_comma_pairs();
       "comma_age": run_comma_age();
+      "false_comma_speeds": run_false_comma_speeds();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (600) @(posedge lane_clk);
