@@ -220,28 +220,16 @@ at the same position in every word or every second word, also at 10 and
 100 Mb/s where each byte repeats. Of the 65,536 pairs of bytes that ports 1
 and 2 can repeat side by side, 390 (such as 0x60 and 0x08) form a comma
 across their slots within every two words, whatever their running
-disparities. None of these false commas can move a boundary on which every
-slot is in sync, or one on which the slots that are out of sync decode
-valid code groups, such as a port still inside a frame that began before
-the lane locked. A boundary taken from them while no slot is in sync is
-left again on the next idle gap of any port, because no slot can sync on
-it and its slots soon err.
-
-The exception is 190 of the 390 pairs, which form a valid K28.1 (95 pairs,
-such as 0x63 and 0x28, or 0x6D and 0x48) or K28.5 (95 pairs, such as 0x6E
-and 0x37) across the two slots, alternating with D24.1, D24.2, D24.5 or
-D24.6. A slot can sync on them, and the K28.1 pairs set the slot map at
-that offset after five of them. The port whose slot that is then shows
-sync, counts code and disparity errors and a loss of sync when the pattern
-ends, and may flag a false carrier or insert an idle. No byte is delivered
-from it. The slot in sync holds the boundary for as long as the pattern
-lasts, and for several words after it, until its synchronization state
-machine has counted enough bad groups (Clause 36, figure 36-9). The
-boundary then moves back on the next idle gap. Where the pattern ends with
-the 12-byte gap of the ports that send it, the move can come on that gap's
-last comma, too late for those ports to sync, and they then wait for their
-next gap. A pattern that runs through a long frame can therefore cost the
-restart bound (see Lane stop and restart).
+disparities. Of these, 190 form a valid K28.1 (such as 0x63 and 0x28, or
+0x6D and 0x48) or K28.5 (such as 0x6E and 0x37) across the two slots, but
+the next code group in that slot is D24.1, D24.2, D24.5 or D24.6, so no
+slot acquires sync on them (see Decode and synchronization). None of these
+false commas can move a boundary on which every slot is in sync, or one on
+which the slots that are out of sync decode valid code groups, such as a
+port still inside a frame that began before the lane locked. A boundary
+taken from them is left again on the next idle gap of any port, because no
+slot can sync on it and its slots soon err, and the slot map is not set
+there.
 
 The slot map is set when two K28.1 in a row are seen in the same slot, the
 second while that slot is in sync. The first may come while the slot is
@@ -316,15 +304,20 @@ unchecked. A new slot map also makes the code group parity of every slot
 unknown, from the same word. The slot's next comma then sets the parity in
 whichever position it comes, and the slot stays in sync.
 
-The state machine departs from figure 36-9 in two places. One is the
-parity after a new slot map (above). The other: a slot in sync whose parity
-is known and that sees a comma in an odd code group position leaves sync at once and
-starts acquisition from that comma, as from the first comma after a loss
-of sync, where Clause 36 counts it as one bad group of four. Inside a
-frame such a comma ends the frame with an error either way, and after a
-slip by whole code groups the commas of the slot's new port can all fall
-at odd positions, which Clause 36 would not acquire from within one short
-idle gap.
+The state machine departs from figure 36-9 in three places. First, in
+COMMA_DETECT_1, COMMA_DETECT_2 and COMMA_DETECT_3 only the data group of an
+idle or a configuration set (D5.6, D16.2, D21.5 or D2.2) moves it on, and
+any other code group, a valid data group included, returns it to
+LOSS_OF_SYNC. A slot therefore enters sync only on one of these four groups
+received directly after a comma. Every port sends one of them after each of
+its commas. Second, the parity after a new slot map (above). Third, a slot
+in sync whose parity is known and that sees a comma in an odd code group
+position leaves sync at once and starts acquisition from that comma, as
+from the first comma after a loss of sync, where Clause 36 counts it as one
+bad group of four. Inside a frame such a comma ends the frame with an error
+either way, and after a slip by whole code groups the commas of the slot's
+new port can all fall at odd positions, which Clause 36 would not acquire
+from within one short idle gap.
 
 A code group that is in neither column of the code table is a code error. A
 code group that is in the column for the other running disparity is a
@@ -489,15 +482,10 @@ every lane reset, however short, is handled the same way:
    clears ``stopped`` once it has seen 12 lane clock edges, and delivers from
    the next frame start of each port.
    Data resumes within 2,000 cycles of the restart (autonegotiation aside),
-   with every port in sync and every frame that starts from then on
-   delivered, for frames up to 1,522 bytes. Other lanes are not disturbed.
-   The bound is missed where neighbouring ports repeat, across the restart
-   and through a long frame, one of the byte pairs on which a slot can sync
-   (see Alignment and slot map). The lane then resumes only once those ports
-   have synced on an idle gap of their own after the pattern ends, and port
-   0 has set the slot map on one of its gaps (up to 2,992 cycles in the
-   receive unit bench with 1,500-byte frames of 0x6D and 0x48 on ports 1
-   and 2, review row X9).
+   and every frame that starts from then on is delivered, for frames up to
+   1,522 bytes, at 10, 100 and 1000 Mb/s. Every port is then in sync, except
+   that a port at 10 or 100 Mb/s that is inside a frame at the restart syncs
+   on its next idle gap. Other lanes are not disturbed.
 
 A clock stop with ``lane_lock`` high resets nothing on the lane side. The code
 groups that are in the receive pipeline, and the word held at the west pins,
