@@ -2192,7 +2192,10 @@ module tb_lane_rx_faults;
     $display("FALSE idle: %0d restarts, boundary taken by the pattern in %0d, map set on it in %0d, a port shown in sync in %0d; before the map came back %0d bytes delivered, %0d code and %0d disparity errors (at most %0d a trial), %0d sync losses, %0d false carriers, %0d idles inserted or deleted; boundary home outside port 0's gap in %0d, map in %0d; %0d frames checked after it, %0d misses",
              trials, moved_trials, mapped_trials, shown_trials, bytes_total, code_errors, disparity_errors, most_errors, losses,
              false_carriers, rate_events, late_moves, lost_gaps, checked_total, missed_total);
-    if (trials >= 5 && mapped_trials == 0) fail("false_idle: the pattern never set the slot map");
+    if (mapped_trials != 0 || shown_trials != 0) begin
+      fail($sformatf("false_idle: the pattern set the slot map in %0d restarts and showed a port in sync in %0d", mapped_trials,
+                     shown_trials));
+    end
   endtask
 
   // Ports 1 and 2 send 0x60 and 0x08 for 880 bytes across a lane reset and port 0's first gap,
