@@ -88,7 +88,7 @@ module pcs_lane_rx (
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic comma;
     logic invalid;
-    logic data;
+    logic set_data;
 
     pcs_rx_decode u_decode (
       .clk(lane_clk),
@@ -104,7 +104,7 @@ module pcs_lane_rx (
       .comma_k28_5(comma_k28_5[s]),
       .comma(comma),
       .invalid(invalid),
-      .data(data)
+      .set_data(set_data)
     );
 
     pcs_rx_sync u_sync (
@@ -117,7 +117,7 @@ module pcs_lane_rx (
       .credit_even(credit_even[s]),
       .comma(comma),
       .invalid(invalid),
-      .data(data),
+      .set_data(set_data),
       .in_sync(slot_groups[13 * s + 12]),
       .erring(slot_erring[s])
     );

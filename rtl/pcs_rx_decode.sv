@@ -13,7 +13,7 @@ module pcs_rx_decode (
   output logic       comma_k28_5,
   output logic       comma,
   output logic       invalid,
-  output logic       data
+  output logic       set_data
 );
 
   import pcs_pkg::*;
@@ -272,7 +272,11 @@ module pcs_rx_decode (
   assign valid_now = disparity_checked ? valid_column : (table_valid_minus | table_valid_plus);
   assign invalid = ~valid_now;
   assign comma = table_comma;
-  assign data = valid_now & ~table_control;
+
+  // Pass only the data group of an idle or a configuration set, the one group that a port
+  // sends after a comma. False commas from two ports' repeated bytes come with a D24 group.
+  assign set_data = valid_now & ~table_control
+                    & ((table_byte == D5_6) | (table_byte == D16_2) | (table_byte == D21_5) | (table_byte == D2_2));
 
   // Update the disparity from every received group. A comma, or any group that is
   // valid at one disparity only, sets it by its own sub-blocks and so seeds it.

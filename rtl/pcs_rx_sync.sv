@@ -9,7 +9,7 @@ module pcs_rx_sync (
   input  logic credit_even,
   input  logic comma,
   input  logic invalid,
-  input  logic data,
+  input  logic set_data,
   output logic in_sync,
   output logic erring
 );
@@ -52,15 +52,16 @@ module pcs_rx_sync (
   assign bad = invalid | wrong_parity;
   assign good_run = (good_count == 2'd3);
 
-  // Step the state machine once a group
+  // Step the state machine once a group. Unlike figure 36-9, a comma counts toward
+  // acquisition only when the data group of an idle or a configuration set follows it.
   always_comb begin
     case (state)
       LOSS_OF_SYNC: state_next = comma ? COMMA_DETECT_1 : LOSS_OF_SYNC;
-      COMMA_DETECT_1: state_next = data ? ACQUIRE_SYNC_1 : LOSS_OF_SYNC;
+      COMMA_DETECT_1: state_next = set_data ? ACQUIRE_SYNC_1 : LOSS_OF_SYNC;
       ACQUIRE_SYNC_1: state_next = bad ? LOSS_OF_SYNC : (comma ? COMMA_DETECT_2 : ACQUIRE_SYNC_1);
-      COMMA_DETECT_2: state_next = data ? ACQUIRE_SYNC_2 : LOSS_OF_SYNC;
+      COMMA_DETECT_2: state_next = set_data ? ACQUIRE_SYNC_2 : LOSS_OF_SYNC;
       ACQUIRE_SYNC_2: state_next = bad ? LOSS_OF_SYNC : (comma ? COMMA_DETECT_3 : ACQUIRE_SYNC_2);
-      COMMA_DETECT_3: state_next = data ? SYNC_ACQUIRED_1 : LOSS_OF_SYNC;
+      COMMA_DETECT_3: state_next = set_data ? SYNC_ACQUIRED_1 : LOSS_OF_SYNC;
       SYNC_ACQUIRED_1: state_next = bad ? SYNC_ACQUIRED_2 : SYNC_ACQUIRED_1;
       SYNC_ACQUIRED_2: state_next = bad ? SYNC_ACQUIRED_3 : SYNC_ACQUIRED_2A;
       SYNC_ACQUIRED_2A: state_next = bad ? SYNC_ACQUIRED_3 : (good_run ? SYNC_ACQUIRED_1 : SYNC_ACQUIRED_2A);

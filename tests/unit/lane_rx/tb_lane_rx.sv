@@ -325,7 +325,7 @@ module tb_lane_rx;
   logic       probe_marker;
   logic       probe_comma;
   logic       probe_invalid;
-  logic       probe_data;
+  logic       probe_set_data;
 
   pcs_rx_decode probe (
     .clk(lane_clk),
@@ -340,7 +340,7 @@ module tb_lane_rx;
     .marker(probe_marker),
     .comma(probe_comma),
     .invalid(probe_invalid),
-    .data(probe_data)
+    .set_data(probe_set_data)
   );
 
   task automatic check_decoder();
