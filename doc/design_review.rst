@@ -760,7 +760,8 @@ Release 1.5
 Release 1.5 fixes six faults that simulation at the bank's pins found in
 release 1.4 (rows P1 to P6). Each has a case that fails on release 1.4's RTL
 and passes on release 1.5's. Rows W1 to W5 are weaknesses that the work on
-the fixes found and that no check fails on.
+the fixes found. W1 is now mended, and its case ``false_comma_speeds`` fails
+on release 1.5's RTL. No check fails on the other four.
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +789,8 @@ the fixes found and that no check fails on.
        a loss of lock, and each comma at that boundary clears the counts of
        port 0's real commas: restarts took up to 8,249 cycles.
      - high
-     - The count rule of X9. The case of W1 stays open.
+     - The count rule of X9, and the synchronization rule of W1 for the byte
+       pairs on which a slot could sync.
      - ``tests/unit/lane_rx_faults`` (``false_comma_pairs``,
        ``false_comma_restart``, ``false_idle``)
    * - P3
@@ -828,13 +830,19 @@ the fixes found and that no check fails on.
    * - W1
      - 190 byte pairs form a valid K28.1 or K28.5 followed by a D24 group
        across two slots. Repeated through a long frame after a loss of lock,
-       a slot acquires sync on them and holds the false boundary, and the lane
-       resumes up to 2,992 cycles after the restart.
-     - medium
-     - None in release 1.5. A fix would refuse such a comma for
-       synchronization, which changes Decode and synchronization.
-       ``signoff/pending`` lists it.
-     - ``tests/unit/lane_rx_faults`` (``false_comma_pairs``, a listed miss)
+       they let a slot acquire sync and hold the false boundary while the
+       pattern lasted. With 1,500-byte frames of 0x6D and 0x48 on ports 1 and
+       2 the lane resumed up to 2,992 cycles after the restart at 1000 Mb/s,
+       and with those ports at 100 or 10 Mb/s ports 0 and 3 delivered their
+       first frame up to 15,158 or 133,566 cycles after it.
+     - high
+     - A comma counts toward acquisition only when D5.6, D16.2, D21.5 or
+       D2.2 follows it, and COMMA_DETECT_1 to COMMA_DETECT_3 fall to
+       LOSS_OF_SYNC on any other group. Every path into sync passes
+       COMMA_DETECT_3, so the aligner's credit after a move, the re-acquire
+       at the wrong parity and the slot map's K28.1 rule take the check too.
+     - ``tests/unit/lane_rx_faults`` (``false_comma_speeds`` at 100 and
+       10 Mb/s, ``false_comma_pairs``, ``false_idle``)
    * - W2
      - A port keeps sync with errors in about one group in five. At 10 and
        100 Mb/s the held errors of P4 drain one an entry, so a long frame

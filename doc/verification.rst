@@ -1295,18 +1295,18 @@ byte is delivered, an open frame ends with ``gmii_rx_er`` and no receive
 event but the cut frame's is counted. Each case prints a ``SLIPS`` line with
 its slips, worst resumption, frames checked and misses.
 
-Three cases restart the lane inside frames while ports 1 and 2 repeat
-bytes that form false commas across their slots, and each prints a
-``FALSE`` line. In ``false_idle`` they send 8 to 12 bytes of one of five of
-the 95 pairs that form K28.1 and a data group (0x63 and 0x28 among them)
-just after the restart. No port may deliver a byte before the slot map is
-set again at the lane's own boundary, and only the port shown in sync may
-count errors, a loss of sync or a false carrier. The boundary and the map
-must come back in port 0's gap, the first of the lane after the pattern,
-and every frame sent after it must arrive whole. In ``false_comma_restart``
-they send 880 bytes of 0x60 and 0x08 across the restart and port 0's gap,
-which a frame of 1,514 bytes follows, and the restart bound of 2,000 cycles
-applies. Both cases use a lane reset.
+Four cases restart the lane inside frames while ports 1 and 2 repeat bytes
+that form false commas across their slots, and each prints a ``FALSE`` line.
+In ``false_idle`` they send 8 to 12 bytes of one of five of the 95 pairs
+that form K28.1 and a D24 group (0x63 and 0x28 among them) just after the
+restart. The pattern must never set the slot map or show a port in sync, and
+no port may deliver a byte or count an error, a loss of sync or a false
+carrier before the map is set again at the lane's own boundary. The boundary
+and the map must come back in port 0's gap, the first of the lane after the
+pattern, and every frame sent after it must arrive whole. In
+``false_comma_restart`` they send 880 bytes of 0x60 and 0x08 across the
+restart and port 0's gap, which a frame of 1,514 bytes follows, and the
+restart bound of 2,000 cycles applies. Both cases use a lane reset.
 
 ``false_comma_pairs`` drops ``lane_lock`` for 100 cycles 24 times and brings
 the CDR back at a random bit. In the first twelve restarts ports 1 and 2
@@ -1321,18 +1321,44 @@ frame sent from then on delivered whole, no other frame without
 boundary and slot. The case prints the worst resumption, the restarts over
 the bound and those in which a slot was in sync at a false boundary.
 
-On release 1.4 the false commas at a boundary that they had taken cleared
-the comma counts of every real idle gap (the review's X9).
-``false_comma_restart`` then resumed after 2,107 to 2,189 cycles,
-``false_idle`` failed 2 of its 25 restarts in QUSGMII format, and
-``false_comma_pairs`` had 12 of 24 restarts over the bound in QSGMII format
-(worst 4,406 cycles) and 10 in QUSGMII (worst 6,278). With the count rule
-that trusts the boundary only while its slots decode without error, the first
-two pass, ``false_comma_restart`` with a worst resumption of 822 cycles.
-``false_comma_pairs`` still fails as a listed miss, with 7 of 24 restarts
-over the bound in each format (worst 2,745 and 2,992 cycles). All seven are
-restarts under 0x6D and 0x48, a pair that forms K28.1 and D24.1 on which a
-slot syncs, and that slot holds the boundary until the pattern ends.
+``false_comma_speeds`` sends the traffic of the first twelve restarts of
+``false_comma_pairs`` (0x6D and 0x48 in frames of 1,500 bytes on ports 1 and
+2, frames of 946 bytes on ports 0 and 3) with ports 1 and 2 at 100 Mb/s and
+then at 10 Mb/s, while ports 0 and 3 stay at 1000 Mb/s. Run it alone with
+``make -C tests/unit/lane_rx_faults run TESTS=false_comma_speeds``. At each
+speed ``lane_lock`` falls for 100 cycles at eight phases spread over the
+pattern's frame, and the CDR comes back at a random bit. Every frame of
+every port that starts 2,000 cycles or more after the restart must arrive
+whole, each port must have such a frame, and no byte may be delivered before
+the map is set at the line's own boundary and slot. The case prints, for
+each speed, when ports 0 and 3 deliver their first whole frame after each
+restart and the restarts that lose a frame.
+
+.. list-table:: Restarts under repeated byte pairs, release 1.5's RTL and the sync rule of review row W1
+   :header-rows: 1
+
+   * - Case
+     - Release 1.5
+     - With the sync rule
+   * - ``false_comma_pairs``, QSGMII / QUSGMII
+     - 7 of 24 over the bound, worst 2,745 / 2,992 cycles, a slot in sync at
+       a false boundary in 18
+     - none over, worst 1,476 cycles, no slot in sync at a false boundary
+   * - ``false_comma_speeds``, 100 Mb/s
+     - 7 of 8 restarts lose frames (112 of 266), first whole frame of ports
+       0 and 3 up to 15,158 cycles after the restart
+     - no frame lost, first whole frame at most 1,912 cycles after it
+   * - ``false_comma_speeds``, 10 Mb/s
+     - 7 of 8 restarts lose frames (1,084 of 2,534), first whole frame up to
+       133,566 cycles after the restart
+     - no frame lost, first whole frame at most 1,801 cycles after it
+   * - ``false_idle``
+     - map set on the pattern in 19 of 25 restarts, a port shown in sync in 19
+     - never
+
+Both formats give the same figures for ``false_comma_speeds`` and
+``false_idle``. ``false_comma_restart`` resumes after at most 822 cycles on
+both RTLs.
 
 ``comma_age`` resets the lane 36 times and then puts single commas, of both
 polarities in turn, at one bit position of a line of alternating bits
@@ -1428,10 +1454,11 @@ Not covered, or covered only in part:
   one), and it now models the slot map word by word. The other four were the
   fault X7 (relock at shift 7), which the slot map fix mends. It passes on
   release 1.4's RTL (``runs/release_1_4.rst``).
-- Restarts under a long run of a byte pair on which a slot can sync fail in
-  ``tests/unit/lane_rx_faults`` (``false_comma_pairs``) and stay as a listed
-  miss. Six of its random restarts drew such pairs in QSGMII format and
-  passed, the slowest after 1,924 cycles.
+- The slip replay of the bank's testbench steps its slots out of
+  COMMA_DETECT_1 to COMMA_DETECT_3 on any valid data group, as figure 36-9
+  does, so it does not check the rule that only an idle's or a
+  configuration set's data group counts there. Restarts under repeated byte
+  pairs run only in the receive unit bench.
 - The slips during configuration sets show that a port still in sync can
   take another port's configuration word up to three times before the slot
   map moves (``slip_an``, QUSGMII), which a Clause 37 receiver counts as an
