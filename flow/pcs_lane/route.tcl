@@ -38,10 +38,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Give the slack that the repairs leave to area and power, then repair hold. The partition's
-# outline is held at the die-area goal, and earlier stages buffer and size on placement
-# estimates that the global routes no longer bear out.
-repair_timing -recover_power 100
+# Give the slack that the repairs leave to area and power, between two hold repairs, since
+# the recovery is taken back where it costs hold slack. The partition's outline is held at
+# the die-area goal, and earlier stages buffer and size on placement estimates that the
+# global routes no longer bear out.
+flow_repair_hold $global_route_hold_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
 flow_repair_hold $global_route_hold_margin
 detailed_placement
 global_route -end_incremental
