@@ -86,6 +86,12 @@ on Metal2 at about 2 um spacing, and 10 um on its ends. The two SRAMs of a pair 
 The outline is close to the first estimate of 1,380 x 690 um. The margin between core and
 die keeps the first TopMetal1 strap and its via stack clear of the edge pins.
 
+Global placement aims at a density of 0.70, where the global routes take under a fifth of
+the tracks. After it, the three lane reset synchronizers and the gates that combine their
+reset sources are moved beside the ``core_rst_n`` pin on the east edge, because the
+crossing bound leaves about 1 ns from that pin to their reset pins, while their outputs have
+a whole lane cycle to the lane logic.
+
 Partition pins
 ~~~~~~~~~~~~~~
 
@@ -488,12 +494,12 @@ ended 0.2 ns over the sign-off's hold, is dropped, the partition's routed repair
 0.02 ns beyond the constraints as the bank's does (0.05 ns before), and no hold repair
 at either level pads ends that already meet its margin (the router's narrow-hold
 padding). Later fixes added logic, and the partition's area is held inside the band by
-three steps. The partition is synthesized at the highest effort. The detailed
+three steps besides the placement density above. The partition is synthesized at the highest effort. The detailed
 placement stage lets one tie cell serve up to eight neighbouring constant pins of an
 SRAM, the library's fanout limit, where timing repair gives each pin its own (568 tie
 cells for the four SRAMs' test and delay pins, against 76 shared). On the global routes,
-after setup repair, the slack to spare is given back to area and power before hold is
-repaired. At the bank the die
+after setup repair, the slack beyond the setup margin is given back to area and power. At
+the bank the die
 follows the cells within the die-area goal, and the floorplan stage counts the
 planned spares into the cells it sizes the strip for.
 
