@@ -11,10 +11,10 @@ mkdir -p "$build"
 cd "$root"
 
 echo "lane_core: building in $build"
-verilator --binary --timing -j 4 --top-module tb_lane_core -Mdir "$build/obj" \
+verilator --binary --timing -j "${JOBS:-4}" --top-module tb_lane_core -Mdir "$build/obj" \
   -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   rtl/pcs_pkg.sv rtl/pcs_sync_cell.sv rtl/pcs_clock_gate.sv rtl/pcs_buffer_ram.sv \
-  rtl/pcs_stop_detect.sv rtl/pcs_rx_stamp.sv rtl/pcs_rx_read.sv rtl/pcs_rx_stats.sv \
+  rtl/pcs_stop_detect.sv rtl/pcs_rx_stamp.sv rtl/pcs_rx_read.sv rtl/pcs_rx_stats.sv rtl/pcs_rx_port.sv \
   rtl/pcs_lane_rxcore.sv rtl/pcs_an.sv rtl/pcs_lane_csr.sv \
   "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$here/kit_cells.sv" "$here/tb_lane_core.sv" > "$build/build.log" 2>&1 || {
@@ -31,6 +31,15 @@ for run in "+lane_slow=1 +qusgmii=0" "+lane_slow=0 +qusgmii=1" "+lane_slow=1 +qu
   "$build/obj/Vtb_lane_core" $run > "$build/$name.log" 2>&1 || true
   grep -E "FAIL|PASS|flagged|resumed|negotiated|^port|checks" "$build/$name.log" | head -60
   if ! grep -q "lane_core: PASS" "$build/$name.log" || grep -q "FAIL" "$build/$name.log"; then
+    status=1
+  fi
+done
+
+for case in ${CASES-local_restart partner_restart partner_restart_down}; do
+  echo "lane_core: case $case"
+  "$build/obj/Vtb_lane_core" +case="$case" > "$build/$case.log" 2>&1 || true
+  grep -E "^lane_core:|FAIL|^port" "$build/$case.log" | head -60
+  if ! grep -q "lane_core: $case PASS" "$build/$case.log"; then
     status=1
   fi
 done

@@ -11,6 +11,7 @@ module tb_lane_core;
     bit           optional;
     bit           written;
     bit           expect_error;
+    bit           restart_open;
     int           start_addr;
     longint       start_tod;
     logic [31:0]  stamp;
@@ -82,6 +83,18 @@ module tb_lane_core;
   logic         soft_reset;
   logic [63:0]  an_advert;
 
+  // Lane side of the buffers, driven by the port writers in the line cases
+  string        case_name;
+  bit           line_writers;
+  logic         writer_rst_n;
+  logic [47:0]  line_now;
+  logic [47:0]  line_ahead;
+  logic [3:0]   port_write_enable;
+  logic [31:0]  port_write_addr;
+  logic [63:0]  port_write_data;
+  logic [35:0]  port_wr_ptr_gray;
+  logic [3:0]   port_sof_toggle;
+
   // Clocks
   initial begin
     core_clk = 1'b0;
@@ -113,9 +126,9 @@ module tb_lane_core;
   for (genvar p = 0; p < 4; p++) begin : g_ram
     pcs_buffer_ram u_ram (
       .write_clk(lane_clk),
-      .write_enable(ram_write_enable[p]),
-      .write_addr(ram_write_addr[8*p+7:8*p]),
-      .write_data(ram_write_data[16*p+15:16*p]),
+      .write_enable(line_writers ? port_write_enable[p] : ram_write_enable[p]),
+      .write_addr(line_writers ? port_write_addr[8*p+7:8*p] : ram_write_addr[8*p+7:8*p]),
+      .write_data(line_writers ? port_write_data[16*p+15:16*p] : ram_write_data[16*p+15:16*p]),
       .read_clk(core_clk),
       .read_enable(read_enable[p]),
       .read_addr(read_addr[8*p+7:8*p]),
@@ -127,8 +140,8 @@ module tb_lane_core;
     .clk(core_clk),
     .rst_n(core_rst_n),
     .heartbeat_gray(heartbeat_gray),
-    .wr_ptr_gray(wr_ptr_gray),
-    .sof_toggle(sof_toggle),
+    .wr_ptr_gray(line_writers ? port_wr_ptr_gray : wr_ptr_gray),
+    .sof_toggle(line_writers ? port_sof_toggle : sof_toggle),
     .tod(tod),
     .qusgmii(qusgmii_reg),
     .port_speed(port_speed),
@@ -202,6 +215,25 @@ module tb_lane_core;
     .an_restart(an_restart),
     .an_advert(an_advert)
   );
+
+  for (genvar p = 0; p < 4; p++) begin : g_writer
+    pcs_rx_port u_port (
+      .clk(lane_clk),
+      .datapath_rst_n(writer_rst_n),
+      .pointer_rst_n(writer_rst_n),
+      .datapath_active(writer_rst_n),
+      .qusgmii(qusgmii_reg),
+      .speed(port_speed[2*p+1:2*p]),
+      .rd_ptr_gray(rd_ptr_gray[9*p+8:9*p]),
+      .group(line_now[12*p+11:12*p]),
+      .group_next(line_ahead[12*p+11:12*p]),
+      .write_enable(port_write_enable[p]),
+      .write_addr(port_write_addr[8*p+7:8*p]),
+      .write_data(port_write_data[16*p+15:16*p]),
+      .wr_ptr_gray(port_wr_ptr_gray[9*p+8:9*p]),
+      .sof_toggle(port_sof_toggle[p])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Lane writer model: one code group entry a lane cycle a port, commits the
@@ -507,6 +539,194 @@ module tb_lane_core;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Far end of port 0 in the line cases. It sends code groups as the slot map
+  // hands them to the writer: idles, Clause 37 configuration sets and frames with
+  // every byte repeated at 10 and 100 Mb/s. Ports 1 to 3 send idles.
+
+  localparam logic [15:0] FAR_1000 = 16'h9801;
+  localparam logic [15:0] FAR_100 = 16'h9401;
+  localparam logic [15:0] FAR_10 = 16'h9001;
+  localparam int FAR_RESTART = 0;
+  localparam int FAR_ABILITY = 1;
+  localparam int FAR_COMPLETE = 2;
+  localparam int FAR_IDLE_DETECT = 3;
+  localparam int FAR_LINK_OK = 4;
+
+  int          far_state;
+  logic [15:0] far_word;
+  logic [15:0] far_next_word;
+  int          far_timer;
+  int          far_seen;
+  int          far_acked;
+  logic [15:0] far_last_seen;
+  bit          far_odd;
+  bit          far_second;
+  logic [11:0] far_groups[$];
+  int          far_group_byte[$];
+  bit          far_in_frame;
+  frame_t      far_current;
+  frame_t      far_queue[$];
+  int          far_gap;
+  bit          far_restart_pending;
+  bit          far_leave_frame;
+  frame_t      far_target;
+  int          far_target_byte;
+  bit          far_leaves_target;
+  bit          far_at_target;
+  int          far_frames;
+  int          far_restarts;
+  int          idle_odd[4];
+
+  function automatic int far_copies();
+    return far_word[11:10] == 2'b10 ? 1 : (far_word[11:10] == 2'b01 ? 10 : 100);
+  endfunction
+
+  function automatic void far_restart();
+    far_state = FAR_RESTART;
+    far_timer = $urandom_range(300, 800);
+    far_seen = 0;
+    far_acked = 0;
+    far_last_seen = 16'hFFFF;
+    far_restarts++;
+  endfunction
+
+  function automatic void far_push(input logic [11:0] group, input int index);
+    far_groups.push_back(group);
+    far_group_byte.push_back(index);
+  endfunction
+
+  // Queue a frame with payload bytes after the SFD
+  function automatic frame_t far_send(input int payload);
+    frame_t record;
+    record = new();
+    record.length = payload;
+    for (int i = 0; i < 7; i++) record.bytes.push_back(8'h55);
+    record.bytes.push_back(8'hD5);
+    for (int i = 0; i < payload; i++) record.bytes.push_back(8'($urandom()));
+    far_queue.push_back(record);
+    return record;
+  endfunction
+
+  // Start the next frame, with /S/ in place of its first byte, then /T/ /R/ and the /R/ that ends it even
+  function automatic void far_start_frame();
+    int copies;
+    copies = far_copies();
+    far_current = far_queue.pop_front();
+    far_in_frame = 1'b1;
+    far_frames++;
+    expect_frames[0].push_back(far_current);
+    far_push(ctrl(K27_7), 0);
+    for (int c = 1; c < copies; c++) far_push(data(8'h55), 0);
+    for (int b = 1; b < far_current.bytes.size(); b++) begin
+      for (int c = 0; c < copies; c++) far_push(data(far_current.bytes[b]), b);
+    end
+    far_push(ctrl(K29_7), -1);
+    far_push(ctrl(K23_7), -1);
+    if (far_groups.size() % 2 == 1) far_push(ctrl(K23_7), -1);
+    if (far_current == far_target) begin
+      far_target_byte = far_leaves_target ? $urandom_range(1, far_current.bytes.size() - 1)
+                                          : $urandom_range(0, far_current.bytes.size() - 2);
+    end
+  endfunction
+
+  // Send one configuration set with the word of the far end's state
+  function automatic void far_start_config();
+    logic [15:0] ours;
+    logic [15:0] word;
+    ours = an_send_config[0] ? an_send_word[15:0] : 16'hFFFF;
+    word = 16'h0000;
+    if (far_state == FAR_ABILITY) begin
+      if (ours != 16'hFFFF && ours != 16'h0000 && (ours & 16'hBFFF) == (far_last_seen & 16'hBFFF)) far_seen++;
+      else far_seen = 0;
+      far_last_seen = ours;
+      if (far_seen >= 3 && ours[14]) far_acked++;
+      word = far_seen >= 3 ? far_word | 16'h4000 : far_word;
+      if (far_acked >= 3) begin
+        far_state = FAR_COMPLETE;
+        far_timer = $urandom_range(300, 800);
+      end
+    end else if (far_state == FAR_COMPLETE) begin
+      word = far_word | 16'h4000;
+    end
+    far_push(ctrl(K28_5), -1);
+    far_push(data(far_second ? D2_2 : D21_5), -1);
+    far_push(data(word[7:0]), -1);
+    far_push(data(word[15:8]), -1);
+    far_second = !far_second;
+  endfunction
+
+  function automatic logic [11:0] far_end_group();
+    logic [11:0] group;
+    int          index;
+    if (far_timer > 0) far_timer--;
+    if (far_gap > 0) far_gap--;
+
+    // Restart after our configuration sets once the frame on the line is over
+    if (far_state == FAR_LINK_OK && an_send_config[0]) far_restart_pending = 1'b1;
+
+    // Leave the frame at an even position for configuration sets, without /T/
+    if (far_leave_frame && !far_odd) begin
+      far_groups.delete();
+      far_group_byte.delete();
+      far_in_frame = 1'b0;
+      far_leave_frame = 1'b0;
+      far_word = far_next_word;
+      far_restart();
+    end
+
+    // Choose what starts at an even position
+    if (far_groups.size() == 0 && !far_odd) begin
+      if (far_in_frame) begin
+        far_in_frame = 1'b0;
+        far_gap = $urandom_range(12, 16) * far_copies();
+      end
+      if (far_restart_pending && far_state == FAR_LINK_OK) begin
+        far_restart_pending = 1'b0;
+        far_word = far_next_word;
+        far_restart();
+      end
+      if (far_state == FAR_RESTART && far_timer == 0) far_state = FAR_ABILITY;
+      if (far_state == FAR_COMPLETE && far_timer == 0) begin
+        far_state = FAR_IDLE_DETECT;
+        far_timer = $urandom_range(300, 800);
+      end
+      if (far_state == FAR_IDLE_DETECT && far_timer == 0) far_state = FAR_LINK_OK;
+      if (far_state == FAR_LINK_OK && !far_restart_pending && far_gap == 0 && far_queue.size() != 0) begin
+        far_start_frame();
+      end else if (far_state <= FAR_COMPLETE) begin
+        far_start_config();
+      end else begin
+        far_push(ctrl(K28_5), -1);
+        far_push(data(D16_2), -1);
+      end
+    end
+
+    group = far_groups.pop_front();
+    index = far_group_byte.pop_front();
+    if (far_in_frame && far_current == far_target && index == far_target_byte && !far_at_target) begin
+      far_at_target = 1'b1;
+      far_leave_frame = far_leaves_target;
+    end
+    far_odd = !far_odd;
+    return group;
+  endfunction
+
+  function automatic logic [11:0] idle_group(input int p);
+    idle_odd[p] = 1 - idle_odd[p];
+    return idle_odd[p] == 1 ? ctrl(K28_5) : data(D16_2);
+  endfunction
+
+  always @(posedge lane_clk) begin
+    if (line_writers) begin
+      line_now <= line_ahead;
+      line_ahead[11:0] <= far_end_group();
+      for (int p = 1; p < 4; p++) begin
+        line_ahead[12*p+:12] <= idle_group(p);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // GMII monitor and scoreboard, sampled on the core clock
 
   byte unsigned current[4][$];
@@ -533,8 +753,86 @@ module tb_lane_core;
     errors++;
   endtask
 
+  // Match a frame of the line cases. Frames arrive whole and in order, except one open at a
+  // restart, which must end with rx_er after a run of its first bytes.
+  int line_cut_frames;
+  int line_whole_open;
+  int line_copied;
+  int line_lost;
+
+  function automatic bit starts_with(input byte unsigned whole[$], input byte unsigned part[$]);
+    if (part.size() > whole.size()) return 1'b0;
+    foreach (part[i]) begin
+      if (part[i] != whole[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string first_bytes(input byte unsigned a[$]);
+    string text;
+    text = "";
+    for (int i = 0; i < a.size() && i < 12; i++) text = {text, $sformatf(" %02h", a[i])};
+    return text;
+  endfunction
+
+  task automatic finish_line_frame(input int p);
+    frame_t head;
+    if (expect_frames[p].size() == 0) begin
+      fail($sformatf("port %0d: spurious frame of %0d bytes%s", p, current[p].size(), current_er[p] ? " with rx_er" : ""));
+      current[p].delete();
+      return;
+    end
+    head = expect_frames[p].pop_front();
+    if (head.restart_open) begin
+      if (!current_er[p]) begin
+        good_frames[p]++;
+        if (current[p] == head.bytes) begin
+          line_whole_open++;
+          fail($sformatf("port %0d: frame of %0d bytes open at the restart delivered whole without rx_er", p,
+                         head.bytes.size()));
+        end else begin
+          line_copied++;
+          fail($sformatf("port %0d: frame of %0d bytes open at the restart delivered as %0d bytes without rx_er, first bytes%s",
+                         p, head.bytes.size(), current[p].size(), first_bytes(current[p])));
+        end
+      end else begin
+        error_frames[p]++;
+        if (!head.expect_error) expected_cuts[p]++;
+        if (!starts_with(head.bytes, current[p])) begin
+          fail($sformatf("port %0d: frame of %0d bytes open at the restart ended with rx_er after %0d bytes that are not its first, first bytes%s",
+                         p, head.bytes.size(), current[p].size(), first_bytes(current[p])));
+        end else begin
+          line_cut_frames++;
+          $display("lane_core: frame of %0d bytes open at the restart ended with rx_er after %0d bytes", head.bytes.size(),
+                   current[p].size());
+        end
+      end
+    end else if (current_er[p]) begin
+      error_frames[p]++;
+      expected_cuts[p]++;
+      fail($sformatf("port %0d: frame of %0d bytes ended with rx_er after %0d bytes", p, head.bytes.size(), current[p].size()));
+    end else if (current[p] == head.bytes) begin
+      good_frames[p]++;
+    end else if (expect_frames[p].size() != 0 && current[p] == expect_frames[p][0].bytes) begin
+      good_frames[p]++;
+      line_lost++;
+      void'(expect_frames[p].pop_front());
+      fail($sformatf("port %0d: frame of %0d bytes lost without rx_er, the next one of %0d bytes delivered", p,
+                     head.bytes.size(), current[p].size()));
+    end else begin
+      good_frames[p]++;
+      fail($sformatf("port %0d: frame of %0d bytes delivered as %0d bytes, first difference %0d", p, head.bytes.size(),
+                     current[p].size(), first_difference(head.bytes, current[p])));
+    end
+    current[p].delete();
+  endtask
+
   task automatic finish_frame(input int p);
     frame_t head;
+    if (line_writers) begin
+      finish_line_frame(p);
+      return;
+    end
     if (current_er[p]) begin
       error_frames[p]++;
       if (expect_frames[p].size() == 0) begin
@@ -653,7 +951,7 @@ module tb_lane_core;
             current[p].push_back(gmii_rxd[8*p+:8]);
           end
           // Check the stamp from the SFD on
-          if (!sfd_checked[p] && gmii_rxd[8*p+:8] == 8'hD5 && !gmii_rx_er[p] && expect_frames[p].size() != 0) begin
+          if (!line_writers && !sfd_checked[p] && gmii_rxd[8*p+:8] == 8'hD5 && !gmii_rx_er[p] && expect_frames[p].size() != 0) begin
             frame_t head;
             head = expect_frames[p][0];
             sfd_checked[p] = 1'b1;
@@ -772,6 +1070,126 @@ module tb_lane_core;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Line cases: autonegotiation restarts inside frames received on port 0
+
+  function automatic int mbps(input logic [15:0] word);
+    return word[11:10] == 2'b10 ? 1000 : (word[11:10] == 2'b01 ? 100 : 10);
+  endfunction
+
+  task automatic wait_negotiated(input string what, output bit ok);
+    longint start;
+    logic [1:0] expected;
+    start = cycle;
+    while (!(an_complete[0] && far_state == FAR_LINK_OK) && cycle - start < 200000) begin
+      @(posedge core_clk);
+    end
+    ok = an_complete[0] && far_state == FAR_LINK_OK;
+    if (!ok) begin
+      fail($sformatf("port 0: %s, neither end completes within 200000 cycles (ours %0d, far end state %0d)",
+                     what, an_complete[0], far_state));
+      return;
+    end
+    expected = far_word[11:10];
+    if (port_speed[1:0] != expected) fail($sformatf("port 0 runs at speed %0d, the far end offers %0d", port_speed[1:0], expected));
+    $display("lane_core: %s, both ends complete after %0d cycles at %0d Mb/s", what, cycle - start, mbps(far_word));
+  endtask
+
+  task automatic drain_line();
+    while (far_queue.size() != 0 || far_in_frame) begin
+      @(posedge core_clk);
+    end
+    repeat (far_copies() * 40) @(posedge core_clk);
+  endtask
+
+  // Renegotiate from idle when the far end should offer another speed
+  task automatic offer(input logic [15:0] word, output bit ok);
+    ok = 1'b1;
+    if (far_word == word) return;
+    far_next_word = word;
+    far_restart_pending = 1'b1;
+    wait (far_state != FAR_LINK_OK);
+    wait_negotiated($sformatf("renegotiation to %0d Mb/s from idle", mbps(word)), ok);
+  endtask
+
+  function automatic int payload(input logic [15:0] word);
+    return word == FAR_10 ? $urandom_range(4, 12) : $urandom_range(12, 72);
+  endfunction
+
+  // Three frames, and a restart at a random byte of the second
+  task automatic line_trial(input int number, input logic [15:0] word, input logic [15:0] next_word, output bit ok);
+    frame_t target;
+    longint start;
+    logic [31:0] value;
+    void'(far_send(payload(word)));
+    target = far_send(payload(word));
+    void'(far_send(payload(word)));
+    target.restart_open = 1'b1;
+    target.expect_error = case_name != "local_restart";
+    far_leaves_target = case_name != "local_restart";
+    far_next_word = next_word;
+    far_at_target = 1'b0;
+    far_target = target;
+    wait (far_at_target);
+    if (case_name == "local_restart") begin
+      csr_access(1'b1, 12'h010, 32'hC, value);
+    end
+    $display("lane_core: trial %0d at %0d Mb/s, %s restart at byte %0d of a frame of %0d bytes", number, mbps(word),
+             case_name == "local_restart" ? "local" : "far end", far_target_byte, target.bytes.size());
+    start = cycle;
+    while (far_state == FAR_LINK_OK && cycle - start < 20000) begin
+      @(posedge core_clk);
+    end
+    wait_negotiated($sformatf("trial %0d", number), ok);
+    if (!ok) return;
+    void'(far_send(payload(next_word)));
+    void'(far_send(payload(next_word)));
+    drain_line();
+  endtask
+
+  task automatic run_line_case();
+    logic [31:0] value;
+    bit          ok;
+    int          restarts;
+    int          trials;
+    if (case_name != "local_restart" && case_name != "partner_restart" && case_name != "partner_restart_down") begin
+      fail($sformatf("unknown case %s", case_name));
+      return;
+    end
+    csr_access(1'b1, 12'h001, 300, value);
+    csr_access(1'b1, 12'h000, 32'd0, value);
+    far_word = case_name == "partner_restart_down" ? FAR_1000 : FAR_100;
+    far_next_word = far_word;
+    far_restart();
+    wait_negotiated("first negotiation", ok);
+    restarts = 0;
+    trials = case_name == "partner_restart_down" ? 12 : 24;
+    for (int t = 0; t < trials && ok; t++) begin
+      if (case_name == "partner_restart_down") begin
+        offer(FAR_1000, ok);
+        if (ok) line_trial(t, FAR_1000, t % 2 == 0 ? FAR_100 : FAR_10, ok);
+      end else begin
+        offer(t < trials / 2 ? FAR_100 : FAR_10, ok);
+        if (ok) line_trial(t, far_word, far_word, ok);
+      end
+      restarts++;
+    end
+    repeat (200) @(posedge core_clk);
+
+    foreach (expect_frames[0][i]) fail($sformatf("port 0: frame of %0d bytes never delivered", expect_frames[0][i].bytes.size()));
+    $display("lane_core: %s: %0d restarts, %0d open frames ended with rx_er, %0d delivered with extra bytes, %0d whole, %0d later frames lost",
+             case_name, restarts, line_cut_frames, line_copied, line_whole_open, line_lost);
+    $display("port 0: %0d good, %0d with rx_er (%0d cut), %0d false carriers, %0d restarts", good_frames[0], error_frames[0],
+             expected_cuts[0], event_count[0][STAT_RX_FALSE_CARRIERS], event_count[0][STAT_AN_RESTARTS]);
+    check_count(0, "rx_frames", STAT_RX_FRAMES, good_frames[0] + error_frames[0]);
+    check_count(0, "rx_error_frames", STAT_RX_ERROR_FRAMES, error_frames[0]);
+    check_count(0, "rx_cut_frames", STAT_RX_CUT_FRAMES, expected_cuts[0]);
+    check_count(0, "rx_octets", STAT_RX_OCTETS, octet_cycles[0] - expected_cuts[0]);
+    check_count(0, "rx_false_carriers", STAT_RX_FALSE_CARRIERS, 0);
+    check_count(0, "rx_code_errors", STAT_RX_CODE_ERRORS, 0);
+    check_count(0, "rx_sync_losses", STAT_RX_SYNC_LOSSES, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
 
   int          sizes[6] = '{64, 65, 128, 300, 1018, 1518};
@@ -784,6 +1202,10 @@ module tb_lane_core;
     if (!$value$plusargs("qusgmii=%d", qusgmii)) begin
       qusgmii = 1'b0;
     end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "";
+    end
+    line_writers = case_name != "";
     // 200 ppm either way, twice the line tolerance, to exercise both marks
     lane_half = lane_slow ? 4.0008 : 3.9992;
     $display("lane_core: lane clock %s, %s", lane_slow ? "slow" : "fast", qusgmii ? "QUSGMII" : "QSGMII");
@@ -818,8 +1240,40 @@ module tb_lane_core;
       idle_phase[p] = 0;
     end
 
+    writer_rst_n = 1'b0;
+    line_now = {4{ctrl(K28_5)}};
+    line_ahead = {4{data(D16_2)}};
+    for (int p = 0; p < 4; p++) begin
+      idle_odd[p] = 1;
+    end
+    far_odd = 1'b0;
+    far_second = 1'b0;
+    far_state = FAR_LINK_OK;
+    far_target = null;
+    far_in_frame = 1'b0;
+    far_gap = 0;
+    far_timer = 0;
+    far_restart_pending = 1'b0;
+    far_leave_frame = 1'b0;
+    far_restarts = 0;
+    far_frames = 0;
+
     repeat (5) @(posedge core_clk);
     core_rst_n = 1'b1;
+    writer_rst_n = 1'b1;
+
+    // Run a line case instead of the sequence
+    if (line_writers) begin
+      $display("lane_core: case %s", case_name);
+      writer_active = 1'b1;
+      run_line_case();
+      if (errors == 0) begin
+        $display("lane_core: %s PASS", case_name);
+      end else begin
+        $display("lane_core: %s FAIL with %0d errors", case_name, errors);
+      end
+      $finish;
+    end
 
     // Check the register defaults and set up: port 0 negotiates, port 1 forced 1000,
     // port 2 forced 10, port 3 forced 100
@@ -1021,6 +1475,7 @@ module tb_lane_core;
   // Watchdog
   initial begin
     #(3ms);
+    if (line_writers) #(5ms);
     $display("lane_core: FAIL, watchdog");
     $finish;
   end
