@@ -100,6 +100,7 @@ module tb_an_tx_stop;
   int         config_to [4] = '{-1, -1, -1, -1};
   int         frame_at [4] = '{-1, -1, -1, -1};
   int         frame_index [4];
+  int         speed_at [4] = '{-1, -1, -1, -1};
   logic [7:0] frame_bytes [4][FRAME_LENGTH];
 
   int checks = 0;
@@ -238,6 +239,7 @@ module tb_an_tx_stop;
   always @(negedge clk) begin
     for (int p = 0; p < 4; p++) begin
       an_send_config[p] <= cycle >= config_from[p] && cycle < config_to[p];
+      if (cycle == speed_at[p]) port_speed[2*p +: 2] = 2'b10;
       if (gmii_tx_ce[p]) begin
         if (frame_at[p] >= 0 && cycle >= frame_at[p] && frame_index[p] < FRAME_LENGTH) begin
           gmii_tx_en[p] <= 1'b1;
@@ -507,6 +509,21 @@ module tb_an_tx_stop;
     else mark = trial_expect_sent ? "s" : "d";
   endtask
 
+  // Count the bytes of the frame sampled from first_at whose strobe is not rate cycles after the last
+  function automatic int off_pace(int port, int first_at, int last_edge, int rate);
+    int last;
+    int count;
+    last = -1;
+    count = 0;
+    for (int k = first_at; k <= last_edge; k++) begin
+      if (sample_ce[port][k % RING] && sample_en[port][k % RING]) begin
+        if (last >= 0 && k - last != rate) count++;
+        last = k;
+      end
+    end
+    return count;
+  endfunction
+
   // Send one frame on a port and return the line position of its /S/ and its first edge
   task automatic measure_start(input int port, input int first_at, output int start, output int first);
     frame_index[port] = 0;
@@ -675,6 +692,34 @@ module tb_an_tx_stop;
     end
     $display("an_tx_stop: stop at 100 Mb/s: %0d trials, %0d sent, %0d dropped, %0d wrong",
              sweep_trials, sweep_sent, sweep_trials - sweep_sent - sweep_failed, sweep_failed);
+
+    // Autonegotiation restart inside a running 100 Mb/s frame: the speed goes to 1000 Mb/s with the
+    // request, and the frame must still leave at 100 Mb/s before the sets
+    sweep_trials = 0;
+    sweep_failed = 0;
+    for (int port = 0; port < 4; port++) begin
+      for (int step = 0; step < 8; step++) begin
+        int base;
+        int first_at;
+        int restart_at;
+        int late;
+        base = next_base();
+        first_at = base + 6;
+        restart_at = first_at + 10 * (3 + 3 * step) + port;
+        speed_at[port] = restart_at;
+        label = $sformatf("100 Mb/s port %0d, restart %0d cycles after the first byte", port, restart_at - first_at);
+        run_trial(port, restart_at, first_at + 10 * FRAME_LENGTH + 40, first_at, label, mark);
+        late = off_pace(port, first_at, first_at + 10 * FRAME_LENGTH + 40, 10);
+        check(late == 0, $sformatf("%s: %0d of %0d bytes not 10 cycles after the one before", label, late, FRAME_LENGTH - 1));
+        sweep_trials++;
+        sweep_failed += int'(mark == "X" || late != 0);
+        speed_at[port] = -1;
+        @(negedge clk);
+        port_speed[2*port +: 2] = 2'b01;
+        repeat (40) @(posedge clk);
+      end
+    end
+    $display("an_tx_stop: restart inside 100 Mb/s frames: %0d trials, %0d wrong", sweep_trials, sweep_failed);
 
     check(line_errors == 0, $sformatf("line: %0d code or disparity errors", line_errors));
     $display("an_tx_stop: %0d checks, %0d failed", checks, failures);
