@@ -376,8 +376,8 @@ The receive function of Clause 36 maps code groups to GMII:
      - 0
      - 1
      - 0x0E
-   * - a frame cut by loss of sync, lane stop, buffer underrun or, at 10 and
-       100 Mb/s, a restart of autonegotiation
+   * - a frame cut by loss of sync, lane stop, buffer underrun or a change
+       of the port's speed
      - 1
      - 1 in its last cycle
      - undefined
@@ -385,6 +385,13 @@ The receive function of Clause 36 maps code groups to GMII:
 As in Clause 36, a /S/ starts a frame only when it follows an idle or a
 configuration set. A /S/ anywhere else outside a frame is a false carrier.
 Frame starts are therefore at least six cycles apart on a port.
+
+A K28.5 inside a frame ends it, as in Clause 36. Its cycle carries
+``gmii_rx_er`` and is the frame's last. A far end that restarts
+autonegotiation inside a frame sends configuration sets without /T/
+(Clause 36, figure 36-5), so its frame ends this way at every speed. Such a
+frame counts in ``rx_error_frames`` and not in ``rx_cut_frames``, and the
+K28.5 cycle counts in ``rx_octets`` but not in the frame's length.
 
 A frame is either delivered whole or ends with ``gmii_rx_er``. Idles
 between frames may be added or removed by the elastic buffer, so you can't
@@ -646,7 +653,9 @@ Transmit
 Each port takes one byte a ``gmii_tx_ce`` cycle: every cycle at 1000 Mb/s,
 one in ten at 100 Mb/s and one in a hundred at 10 Mb/s. Bytes are sampled in
 the cycle in which ``gmii_tx_ce`` is 1, and each byte is sent ten or a
-hundred times at the lower speeds. ``gmii_tx_ce`` is 0 while the core domain
+hundred times at the lower speeds. A change of the port's speed reaches
+``gmii_tx_ce`` only while ``gmii_tx_en`` is 0 and the last byte sampled was
+outside a frame, so a frame is always taken and sent at one speed. ``gmii_tx_ce`` is 0 while the core domain
 is in reset, so no byte is accepted then.
 
 A frame is the run of ``gmii_tx_en``. Its first byte must be a preamble byte
@@ -838,8 +847,11 @@ shows in them only when the clock runs again. Bit 9 and ``PORT_STATUS`` bit
 0 are synchronized bit by bit.
 
 Change ``LANE_CONFIG`` only while the lane's frames are idle both ways, and
-``PORT_CONFIG`` only while the port's frames are. A frame in flight at the
-change may be cut, lose or repeat bytes, or carry a wrong stamp.
+the speed and autonegotiation fields of ``PORT_CONFIG`` only while the
+port's frames are. A frame in flight at the change may be cut, lose or repeat
+bytes, or carry a wrong stamp. ``PORT_CONFIG.restart`` may be set at any
+time, with the forced speed rewritten while autonegotiation stays on. Section
+Counters gives what happens to a received frame open at the restart.
 
 Counters
 --------
@@ -910,8 +922,7 @@ visits of the sweep (see the plan for the sizes).
    * - 13
      - ``rx_cut_frames``
      - fragment
-     - received frame cut by a stop, an underrun or an autonegotiation
-       restart
+     - received frame cut by a stop, an underrun or a change of speed
    * - 14
      - ``rx_sync_losses``
      - fragment
@@ -942,10 +953,14 @@ end of the frame, with the frame check sequence. A frame without an SFD has
 length zero. A frame of fewer than 64 bytes counts as a fragment, with or
 without an error, and never in a length class. ``rx_octets`` counts the bytes
 taken from the buffer; the closing cycle of a frame cut by a stop, an
-underrun or an autonegotiation restart carries no byte and is not counted.
-At 10 and 100 Mb/s a restart of autonegotiation returns the port's receive
-side to 1000 Mb/s, so its open frame ends with ``gmii_rx_er`` as an underrun
-does. At 1000 Mb/s the open frame goes on. The closing cycle of a frame
+underrun or a change of speed carries no byte and is not counted.
+A change of the port's speed ends the frame open on the port, one whose /S/
+is still in the elastic buffer included, with ``gmii_rx_er`` as an underrun
+does. No copy received at the other speed is delivered as a byte, and the
+rest of that frame is dropped without a false carrier. At 10 and 100 Mb/s a
+restart of autonegotiation is such a change, because it returns the port to
+1000 Mb/s until autonegotiation completes. At 1000 Mb/s the open frame goes
+on. The closing cycle of a frame
 ended by a loss of sync counts in ``rx_octets`` but not in the frame's
 length. A loss of sync inside a frame
 makes it an error frame, not a cut frame. While a lane is stopped its ports
