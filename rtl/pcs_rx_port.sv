@@ -19,6 +19,8 @@ module pcs_rx_port (
   import pcs_pkg::*;
 
   logic [1:0] speed_sync;
+  logic [1:0] speed_last;
+  logic       speed_cut;
   logic [8:0] read_gray_sync;
   logic [8:0] read_binary;
   logic [8:0] read_pointer;
@@ -30,6 +32,7 @@ module pcs_rx_port (
   logic       is_idle_comma;
   logic       is_start;
   logic       is_end;
+  logic       is_close;
   logic       next_is_idle_data;
   logic [6:0] copy_last;
   logic [6:0] copy_count;
@@ -74,9 +77,11 @@ module pcs_rx_port (
     if (!pointer_rst_n) begin
       read_pointer <= 9'd0;
       fill_high <= 1'b0;
+      speed_last <= 2'b00;
     end else begin
       read_pointer <= read_binary;
       fill_high <= (fill >= 9'(BUFFER_HIGH_MARK));
+      speed_last <= speed_sync;
     end
   end
 
@@ -86,6 +91,7 @@ module pcs_rx_port (
   assign is_idle_comma = is_control & (group[7:0] == K28_5);
   assign is_start = is_control & (group[7:0] == K27_7);
   assign is_end = is_control & (group[7:0] == K29_7);
+  assign is_close = is_end | is_idle_comma;
   assign next_is_idle_data = ~group_next[ENTRY_NO_SYNC] & ~group_next[ENTRY_CTRL] & (group_next[7:0] == D16_2);
 
   // Count copies from the start of frame
@@ -97,15 +103,21 @@ module pcs_rx_port (
     endcase
   end
 
+  // Mark the first entry after a speed change inside a frame, or a /S/ that meets the change,
+  // because the reader can't tell which entries were kept at which speed
+  assign speed_cut = (speed_sync != speed_last) & (in_frame | is_start);
+
   assign copy_after_start = (copy_last == 7'd0) ? 7'd0 : 7'd1;
   assign copy_after_current = (copy_count >= copy_last) ? 7'd0 : copy_count + 7'd1;
 
   // Remove an idle pair only outside a frame, and never two pairs ahead of one entry
   assign delete_pair = fill_high & ~in_frame & ~skip_second & ~idle_pending & is_idle_comma & next_is_idle_data;
 
-  // Keep every group outside frames and the counted copies inside
-  assign write = ~skip_second & ~delete_pair & (out_of_sync | is_start | is_end | ~in_frame | (copy_count == 7'd0));
-  assign stamp = in_frame & ~out_of_sync & ~is_start & ~is_end & (copy_count == 7'd0) & (stamp_count != 3'd0);
+  // Keep every group outside frames and the counted copies inside. A K28.5 ends the frame as
+  // /T/ does, because a far end restarting autonegotiation leaves its frame for configuration sets.
+  assign write = ~skip_second & ~delete_pair
+                 & (out_of_sync | is_start | is_close | speed_cut | ~in_frame | (copy_count == 7'd0));
+  assign stamp = in_frame & ~out_of_sync & ~is_start & ~is_close & (copy_count == 7'd0) & (stamp_count != 3'd0);
 
   // Carry errors of dropped copies to the next entries, one of each kind an entry
   assign code_carry = write & (code_held != 5'd0) & ~group[ENTRY_CODE_ERROR];
@@ -122,7 +134,7 @@ module pcs_rx_port (
       disparity_held <= 5'd0;
       write_data <= 16'h0000;
     end else begin
-      in_frame <= ~out_of_sync & (is_start | (in_frame & ~is_end));
+      in_frame <= ~out_of_sync & (is_start | (in_frame & ~is_close));
       if (is_start) begin
         copy_count <= copy_after_start;
       end else if (in_frame) begin
@@ -132,7 +144,7 @@ module pcs_rx_port (
       end
       if (is_start) begin
         stamp_count <= qusgmii ? 3'd4 : 3'd0;
-      end else if (out_of_sync | is_end) begin
+      end else if (out_of_sync | is_close) begin
         stamp_count <= 3'd0;
       end else if (stamp) begin
         stamp_count <= stamp_count - 3'd1;
@@ -152,7 +164,8 @@ module pcs_rx_port (
         disparity_held <= disparity_held - 5'd1;
       end
 
-      write_data <= {2'b00, stamp, idle_pending, group[11], group[10] | disparity_carry, group[9] | code_carry, group[8:0]};
+      write_data <= {1'b0, speed_cut, stamp, idle_pending, group[11], group[10] | disparity_carry, group[9] | code_carry,
+                     group[8:0]};
     end
   end
 
@@ -172,7 +185,7 @@ module pcs_rx_port (
       wr_ptr_gray <= 9'd0;
     end else begin
       write_enable <= write & datapath_active;
-      sof_toggle <= sof_toggle ^ (is_start & write & datapath_active);
+      sof_toggle <= sof_toggle ^ (is_start & ~speed_cut & write & datapath_active);
       if (datapath_active) begin
         write_pointer <= write_pointer + 9'(write_enable);
         write_age <= {write_age[1:0], write_enable};

@@ -57,6 +57,8 @@ module pcs_rx_read
   logic        entry_ce;
   logic [15:0] entry;
   logic [6:0]  slot_count;
+  logic [1:0]  speed_last;
+  logic        speed_change;
   logic        slot_now;
   logic        slow;
   logic        paced;
@@ -88,6 +90,7 @@ module pcs_rx_read
   logic        entry_no_sync;
   logic        is_comma;
   logic        is_start_code;
+  logic        speed_cut;
   logic        is_start;
   logic        is_end;
   logic        is_extend;
@@ -104,6 +107,7 @@ module pcs_rx_read
   logic        start_now;
   logic        stop_cut;
   logic        underrun_cut;
+  logic        mark_cut;
   logic        cut_now;
   logic        cut_pending;
   logic        frame_entry;
@@ -150,6 +154,16 @@ module pcs_rx_read
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      speed_last <= SPEED_1000;
+    end else begin
+      speed_last <= speed;
+    end
+  end
+
+  assign speed_change = speed != speed_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot_count <= 7'd0;
     end else if (!slow) begin
       slot_count <= 7'd0;
@@ -166,7 +180,8 @@ module pcs_rx_read
   assign entry_no_sync = entry[ENTRY_NO_SYNC];
   assign is_comma = entry_ctrl && entry_byte == K28_5;
   assign is_start_code = entry_ctrl && entry_byte == K27_7;
-  assign is_start = is_start_code && !entry_no_sync;
+  assign speed_cut = entry[ENTRY_SPEED_CUT];
+  assign is_start = is_start_code && !entry_no_sync && !speed_cut;
   assign is_end = entry_ctrl && entry_byte == K29_7 && !entry_no_sync;
   assign is_extend = entry_ctrl && entry_byte == K23_7;
   assign is_idle_data = !entry_ctrl && (entry_byte == D5_6 || entry_byte == D16_2);
@@ -193,11 +208,14 @@ module pcs_rx_read
   assign rewind = reject || (start_now && slow);
 
   // Cut an open frame on a byte slot with no entry. A frame that a stop caught between
-  // 10/100 slots stays open, with reads held off, until its next slot carries the cut.
+  // 10/100 slots stays open, with reads held off, until its next slot carries the cut. A
+  // speed change cuts the open frame the same way, and the write side marks the entry at
+  // which its own view of the speed changed inside a frame.
   assign cut_pending = in_frame && hunt;
   assign stop_cut = stopped && in_frame && entry_ce;
   assign underrun_cut = !stopped && !entry_valid && in_frame && entry_ce;
-  assign cut_now = stop_cut || underrun_cut;
+  assign mark_cut = accept && in_frame && speed_cut;
+  assign cut_now = stop_cut || underrun_cut || mark_cut;
 
   // Classify frame entries
   assign frame_entry = accept && in_frame;
@@ -289,9 +307,9 @@ module pcs_rx_read
         in_frame <= 1'b0;
       end
 
-      // Hunt after a stop, cut or loss of sync until an idle or a frame start, because
-      // the reader may resume inside a frame
-      if (stopped || underrun_cut || (accept && entry_no_sync)) begin
+      // Hunt after a stop, cut, speed change or loss of sync until an idle or a frame start,
+      // because the reader may resume inside a frame
+      if (stopped || underrun_cut || mark_cut || speed_change || (accept && entry_no_sync)) begin
         hunt <= 1'b1;
       end else if (start_now || (accept && idle_end)) begin
         hunt <= 1'b0;
@@ -439,7 +457,7 @@ module pcs_rx_read
       gmii_rx_dv <= dv_next;
       gmii_rx_er <= er_next;
       gmii_rx_ce <= entry_ce;
-      frame_byte <= frame_entry && sfd_seen && !frame_close;
+      frame_byte <= frame_entry && sfd_seen && !frame_close && !speed_cut;
       frame_end <= cut_now || frame_close;
       frame_bad <= cut_now || frame_error || frame_error_entry;
       frame_cut <= cut_now;
@@ -447,7 +465,7 @@ module pcs_rx_read
   end
 
   // Count events. A stopped lane counts only its cut frame, through frame_end.
-  assign event_octet = accept && (start_now || (frame_entry && !is_end)) && entry_ce;
+  assign event_octet = accept && (start_now || (frame_entry && !is_end && !speed_cut)) && entry_ce;
   assign event_code_error = accept && entry[ENTRY_CODE_ERROR];
   assign event_disparity_error = accept && entry[ENTRY_DISPARITY_ERROR];
   assign event_idle_insert = reject_insert;

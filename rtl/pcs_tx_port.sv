@@ -35,6 +35,7 @@ module pcs_tx_port
   } line_state_t;
 
   logic        ce_next;
+  logic [1:0]  frame_speed;
   logic        capture_valid;
   logic        capture_en;
   logic        capture_er;
@@ -80,11 +81,12 @@ module pcs_tx_port
   logic [7:0]  symbol_byte_next;
 
   // Derive the byte strobe from the shared phase. Bytes at 10 and 100 Mb/s then always reach
-  // the ordered sets in an even position, and only 1000 Mb/s frames can start odd.
+  // the ordered sets in an even position, and only 1000 Mb/s frames can start odd. A speed
+  // change waits for the end of the frame, which a restart of autonegotiation finishes first.
   always_comb begin
-    if (speed[1]) begin
+    if (frame_speed[1]) begin
       ce_next = 1'b1;
-    end else if (speed[0]) begin
+    end else if (frame_speed[0]) begin
       ce_next = tick_100;
     end else begin
       ce_next = tick_10;
@@ -94,8 +96,12 @@ module pcs_tx_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_ce <= 1'b0;
+      frame_speed <= SPEED_1000;
     end else begin
       tx_ce <= ce_next;
+      if (!tx_en && !stamp_hold) begin
+        frame_speed <= speed;
+      end
     end
   end
 
