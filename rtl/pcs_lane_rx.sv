@@ -43,6 +43,10 @@ module pcs_lane_rx (
   logic        slot_sync_all;
   logic        slot_misaligned;
   logic [3:0]  slot_erring;
+  logic [3:0]  slot_parity_watch;
+  logic [3:0]  slot_parity_changed;
+  logic [3:0]  slot_parity_held;
+  logic        parity_pending;
   logic [3:0]  comma_k28_5;
   logic        reseed;
 
@@ -118,8 +122,12 @@ module pcs_lane_rx (
       .comma(comma),
       .invalid(invalid),
       .set_data(set_data),
+      .parity_pending(parity_pending),
       .in_sync(slot_groups[13 * s + 12]),
-      .erring(slot_erring[s])
+      .erring(slot_erring[s]),
+      .parity_watch(slot_parity_watch[s]),
+      .parity_changed(slot_parity_changed[s]),
+      .parity_held(slot_parity_held[s])
     );
   end
 
@@ -145,12 +153,16 @@ module pcs_lane_rx (
     .settle(settle),
     .slot_groups(slot_groups),
     .slot_erring(slot_erring),
+    .slot_parity_watch(slot_parity_watch),
+    .slot_parity_changed(slot_parity_changed),
+    .slot_parity_held(slot_parity_held),
     .comma_k28_5(comma_k28_5),
     .port_groups(port_groups),
     .port_groups_next(port_groups_next),
     .map_valid(status_slot_map_valid),
     .slot0(status_slot0),
-    .reseed(reseed)
+    .reseed(reseed),
+    .parity_pending(parity_pending)
   );
 
   // Watch the datapath reset from the pointer side

@@ -7,12 +7,16 @@ module pcs_rx_slot_map (
   input  logic        settle,
   input  logic [51:0] slot_groups,
   input  logic [3:0]  slot_erring,
+  input  logic [3:0]  slot_parity_watch,
+  input  logic [3:0]  slot_parity_changed,
+  input  logic [3:0]  slot_parity_held,
   input  logic [3:0]  comma_k28_5,
   output logic [47:0] port_groups,
   output logic [47:0] port_groups_next,
   output logic        map_valid,
   output logic [1:0]  slot0,
-  output logic        reseed
+  output logic        reseed,
+  output logic        parity_pending
 );
 
   import pcs_pkg::*;
@@ -43,6 +47,7 @@ module pcs_rx_slot_map (
   logic       slot0_start;
   logic       stray_comma;
   logic       error_burst;
+  logic       parity_witness;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -65,6 +70,12 @@ module pcs_rx_slot_map (
   // A slip by whole code groups gives disparity errors in each slot whose new port has
   // the other running disparity. Errors in two slots at once mean that the map is wrong.
   assign error_burst = $countones(slot_erring) > 1;
+
+  // A slip by whole code groups moves the idles of one to three slots to the other parity
+  // and leaves the rest, while a loss of an odd number of words moves all four. So clear
+  // the map when a slot whose parity was checked before the change keeps its parity after
+  // another slot has changed. A change is held while some slot is still watched.
+  assign parity_witness = map_valid & parity_pending & |slot_parity_held & ~settle;
 
   // Find the lowest slot carrying a K28.1
   assign marker_seen = |marker & ~settle;
@@ -105,6 +116,7 @@ module pcs_rx_slot_map (
       slot0_marks <= 4'h0;
       last_valid <= 1'b0;
       last_slot <= 2'd0;
+      parity_pending <= 1'b0;
     end else if (clear) begin
       map_valid <= 1'b0;
       slot0 <= 2'd0;
@@ -113,11 +125,13 @@ module pcs_rx_slot_map (
       slot0_marks <= 4'h0;
       last_valid <= 1'b0;
       last_slot <= 2'd0;
+      parity_pending <= 1'b0;
     end else begin
       remap <= 1'b0;
       reseed <= 1'b0;
       slot0_marks <= {slot0_marks[2:0], slot0_mark};
-      if (stray_comma) begin
+      parity_pending <= map_valid & (parity_pending | |slot_parity_changed) & |slot_parity_watch;
+      if (stray_comma | parity_witness) begin
         map_valid <= 1'b0;
       end
       if (marker_seen) begin
@@ -128,6 +142,7 @@ module pcs_rx_slot_map (
           if (~map_valid | (slot0 != marker_slot)) begin
             reseed <= 1'b1;
             slot0_marks <= 4'h0;
+            parity_pending <= 1'b0;
           end
         end
       end

@@ -10,8 +10,12 @@ module pcs_rx_sync (
   input  logic comma,
   input  logic invalid,
   input  logic set_data,
+  input  logic parity_pending,
   output logic in_sync,
-  output logic erring
+  output logic erring,
+  output logic parity_watch,
+  output logic parity_changed,
+  output logic parity_held
 );
 
   // States of Clause 36 figure 36-9; bit 3 marks sync acquired
@@ -40,6 +44,7 @@ module pcs_rx_sync (
   logic       parity_unknown;
   logic       parity_open;
   logic       wrong_parity;
+  logic       parity_watch_next;
 
   // Take the parity from the first comma in sync after a new slot map. The slot may
   // now carry another port, whose commas fall at the other parity, and losing sync
@@ -115,6 +120,29 @@ module pcs_rx_sync (
     endcase
   end
 
+  // Watch the parity. In sync, the watch is set by a comma at the known parity, but not
+  // while the slot map holds a parity change that no other slot has answered yet, and a
+  // comma that takes the parity after a new slot map leaves it clear. The watch is kept
+  // through the acquisition that a comma at the wrong parity starts, up to the data group
+  // after its second comma. A single bit error can make one comma at the wrong parity,
+  // but the port's own commas then fall at the other parity of that acquisition and end it.
+  always_comb begin
+    case (state_next)
+      COMMA_DETECT_1, ACQUIRE_SYNC_1, COMMA_DETECT_2: parity_watch_next = parity_watch;
+      ACQUIRE_SYNC_2: parity_watch_next = parity_watch & (state == COMMA_DETECT_2);
+      default: parity_watch_next = state[3] & state_next[3]
+                                   & (comma ? ~parity_open & (parity_watch | ~parity_pending) : parity_watch);
+    endcase
+    if (restart | reseed) begin
+      parity_watch_next = 1'b0;
+    end
+  end
+
+  // Flag the port's idles at the other parity after the second comma of that acquisition,
+  // and a comma at the watched parity
+  assign parity_changed = parity_watch & (state == ACQUIRE_SYNC_2);
+  assign parity_held = parity_watch & state[3] & comma & ~rx_even & ~parity_open;
+
   // Mark the groups after a bad one, until four good groups in a row, and the group on
   // which the slot leaves sync. A slot whose new port sends its comma at the other parity
   // leaves sync at once, and would otherwise never count.
@@ -128,8 +156,10 @@ module pcs_rx_sync (
       good_count <= 2'd0;
       in_sync <= 1'b0;
       parity_unknown <= 1'b0;
+      parity_watch <= 1'b0;
     end else begin
       state <= state_next;
+      parity_watch <= parity_watch_next;
       rx_even <= rx_even_next;
       good_count <= good_count_next;
       in_sync <= state[3];
