@@ -6,7 +6,7 @@ BUILD ?= $(ROOT)/build/unit/lane_rx_faults
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 DEFINES ?= +define+TRACE
 JOBS ?= 4
-TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd marker_flip burst_reset comma_hold idle_slip \
+TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd parity_slip word_loss marker_flip burst_reset comma_hold idle_slip \
          slip_100 slip_10 slip_an slip_stopped relock_bound false_idle false_comma_restart \
          clock_stop_splice \
          pause_gaps \
@@ -28,7 +28,7 @@ run: $(BUILD)/Vtb_lane_rx_faults
 	  for mode in "" "+qusgmii"; do \
 	    echo "lane_rx_faults: running $$test $$mode"; \
 	    $(BUILD)/Vtb_lane_rx_faults +test=$$test $$mode $(PLUSARGS) > $(BUILD)/$$test$$mode.log 2>&1; \
-	    grep -E "^ERROR|^stamps|^W2 map|^W2 late:|^W6 single|^W6 slips|^GAP slips|^FLIP:|^BURST|^HOLD|^IDLE|^SLIPS|^RELOCK|^FALSE|^CLOCKSTOP|^PAUSES|^COPIES|^AGE|lane_rx_faults: .* (PASS|FAIL)" $(BUILD)/$$test$$mode.log | head -40; \
+	    grep -E "^ERROR|^stamps|^W2 map|^W2 late:|^W6 single|^W6 slips|^GAP slips|^PARITY slips|^WORDS losses|^FLIP:|^BURST|^HOLD|^IDLE|^SLIPS|^RELOCK|^FALSE|^CLOCKSTOP|^PAUSES|^COPIES|^AGE|lane_rx_faults: .* (PASS|FAIL)" $(BUILD)/$$test$$mode.log | head -40; \
 	    grep -q "lane_rx_faults: .* PASS" $(BUILD)/$$test$$mode.log || status=1; \
 	  done; \
 	done; \

@@ -979,6 +979,73 @@ module tb_lane_rx_faults;
     if (foreign_total > 0) fail($sformatf("%0d clean frames delivered to another port", foreign_total));
   endtask
 
+  // Slips by 20 bits under frames. Ports 1 and 3 trade slots, and port 3's groups reach
+  // slot 1 a word late, so its idles fall there at the other parity. Ports 0 and 2 stay
+  // inside 1,000-byte frames, so no K28.1 or K28.5 comes in port 0's slots for that time.
+  task automatic run_parity_slip();
+    int trials = 16;
+    int foreign_total = 0;
+    int late = 0;
+    int by_errors = 0;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int slip_at;
+      int gap_start;
+      int next_start;
+      int id;
+      int foreign_before;
+      int clears;
+      int bursts;
+      int clear_after;
+      string cause;
+      wait_word(word + 400);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_frame(0, 1000));
+      void'(push_frame(2, 1000));
+      for (int p = 1; p < 4; p += 2) begin
+        id = push_frame(p, 40 + 2 * (t % 4));
+        gap_start = queued_end(p);
+        for (int f = 0; f < 6; f++) begin
+          for (int i = 0; i < 6; i++) push_idle(p);
+          id = push_frame(p, 64);
+          if (f == 0) next_start = frame_start_word[id];
+        end
+      end
+      slip_at = start + 12 + 2 * (t % 8);
+      foreign_before = foreign[0] + foreign[1] + foreign[2] + foreign[3];
+      clears = map_clears;
+      bursts = burst_clears;
+
+      // Slip inside the first frames of ports 1 and 3
+      wait_word(slip_at - 1);
+      slip(20);
+      wait_word(slip_at + 1200);
+      clear_after = (map_clears == clears) ? -1 : map_clear_word_after(slip_at) - slip_at;
+      cause = "";
+      if (burst_clears != bursts) begin
+        by_errors++;
+        cause = " (errors in two slots)";
+      end
+      foreign_total += foreign[0] + foreign[1] + foreign[2] + foreign[3] - foreign_before;
+      $display("PARITY trial %0d: slip at word %0d, gap of port 3 from word %0d, next /S/ at word %0d, map cleared %0d words after the slip%s, clean foreign frames %0d",
+               t, slip_at, gap_start, next_start, clear_after, cause, foreign[0] + foreign[1] + foreign[2] + foreign[3] - foreign_before);
+      if (clear_after < 0 || slip_at + clear_after > next_start) begin
+        late++;
+        fail($sformatf("PARITY trial %0d: map not cleared before the /S/ after port 3's first gap", t));
+      end
+
+      // Undo the slip, so that every trial starts alike
+      wait_word(word + 10);
+      slip(20);
+      wait_word(word + 3000);
+    end
+    $display("PARITY slips: %0d slips by 20 bits, %0d cleared by errors in two slots, %0d clean foreign frames, %0d late clears",
+             trials, by_errors, foreign_total, late);
+    if (foreign_total > 0) fail($sformatf("%0d clean frames delivered to another port", foreign_total));
+  endtask
+
   // W6: one bit error in a K28.1 of port 0 shortly before its /S/
   task automatic run_marker_flip();
     int trials = 24;
@@ -1432,6 +1499,82 @@ module tb_lane_rx_faults;
              name, case_slips, case_worst, bound > 0.0 ? $sformatf("bound %0.0f", bound) : "no bound stated", case_checked,
              case_misses, case_excused, case_foreign);
   endfunction
+
+  // Drop whole words from the line, as a clock stop with lane_lock high does
+  task automatic lose_words(int count);
+    int frame;
+    logic [39:0] groups;
+    @(negedge lane_clk);
+    repeat (count) begin
+      for (int p = 0; p < 4; p++) groups[10 * p +: 10] = next_group(p, frame);
+      line[word] = groups;
+      word++;
+    end
+    $display("%0d words lost, next word %0d", count, word);
+  endtask
+
+  // Count map clears with no error burst, stray K28.5 or boundary move in the word before
+  int   unexplained_clears = 0;
+  logic map_valid_before = 1'b0;
+  logic clear_explained = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (map_valid_before && !status_slot_map_valid && !clear_explained) unexplained_clears++;
+    map_valid_before <= status_slot_map_valid;
+    clear_explained <= u_rx.u_slot_map.error_burst | u_rx.u_slot_map.stray_comma | u_rx.moved;
+  end
+
+  // Odd numbers of whole words lost under frames. Every slot's idles then fall at the other
+  // parity while each port keeps its slot, so the map must stay unless errors clear it.
+  task automatic run_word_loss();
+    int trials = 16;
+    int other_total = 0;
+    int by_errors = 0;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int loss_at;
+      int count = 1 + 2 * (t % 3);
+      int clears;
+      int bursts;
+      int others;
+      int losses_before [4];
+      string cause;
+      wait_word(word + 400);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) begin
+        idle_until(p, start + 2 * p);
+        for (int f = 0; f < 4; f++) begin
+          void'(push_frame(p, 100 + $urandom_range(0, 400)));
+          for (int i = 0; i < 6; i++) push_idle(p);
+        end
+        losses_before[p] = sync_losses[p];
+      end
+      loss_at = start + 60 + $urandom_range(0, 40);
+      clears = map_clears;
+      bursts = burst_clears;
+      others = unexplained_clears;
+
+      // Lose the words inside frames of every port
+      wait_word(loss_at);
+      lose_words(count);
+      wait_word(loss_at + 2500);
+      cause = "";
+      if (burst_clears != bursts) begin
+        by_errors++;
+        cause = ", errors in two slots cleared it";
+      end
+      other_total += unexplained_clears - others;
+      $display("WORDS trial %0d: %0d words lost at word %0d, map cleared %0d times%s, %0d times otherwise, sync losses %0d %0d %0d %0d, map valid %b, ports in sync %b",
+               t, count, loss_at, map_clears - clears, cause, unexplained_clears - others, sync_losses[0] - losses_before[0],
+               sync_losses[1] - losses_before[1], sync_losses[2] - losses_before[2], sync_losses[3] - losses_before[3],
+               status_slot_map_valid, status_port_sync);
+      if (unexplained_clears != others) fail($sformatf("WORDS trial %0d: map cleared without errors after a loss of whole words", t));
+      if (!status_slot_map_valid || status_port_sync != 4'hF) fail($sformatf("WORDS trial %0d: lane not back in sync", t));
+    end
+    $display("WORDS losses: %0d losses of whole words, %0d cleared by errors in two slots, %0d other clears", trials, by_errors,
+             other_total);
+  endtask
 
   // Slips at 10 or 100 Mb/s. Each falls at one phase of one port's frame while every port
   // runs frames of random bytes.
@@ -3180,6 +3323,8 @@ module tb_lane_rx_faults;
       "w2late": run_w2late();
       "w6": run_w6();
       "gap_slip", "gap_slip_odd": run_gap_slip();
+      "parity_slip": run_parity_slip();
+      "word_loss": run_word_loss();
       "marker_flip": run_marker_flip();
       "burst_reset": run_burst_reset();
       "comma_hold": run_comma_hold();
