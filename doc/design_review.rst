@@ -760,8 +760,9 @@ Release 1.5
 Release 1.5 fixes six faults that simulation at the bank's pins found in
 release 1.4 (rows P1 to P6). Each has a case that fails on release 1.4's RTL
 and passes on release 1.5's. Rows W1 to W5 are weaknesses that the work on
-the fixes found. W1 is now mended, and its case ``false_comma_speeds`` fails
-on release 1.5's RTL. No check fails on the other four.
+the fixes found, and W6 is the miss of the foreign frames goal. W1 and W6 are
+now mended, and their cases ``false_comma_speeds`` and ``parity_slip`` fail
+on release 1.5's RTL. No check fails on W2 to W5.
 
 .. list-table::
    :header-rows: 1
@@ -873,3 +874,19 @@ on release 1.5's RTL. No check fails on the other four.
      - low
      - None. The specification states it.
      - ``tests/unit/lane_status``
+   * - W6
+     - After a slip by whole code groups in which one slot or none errs,
+       ports whose slots trade places exchange whole frames with a good
+       frame check sequence until port 0's next idle gap. ``line_slip``
+       delivered 101 such frames against the goal of 98: 15 after slip 11
+       (20 bits, lane 2, ports 0 and 2 inside 1,530-byte frames) and 2 after
+       each of 43 slips of short frames.
+     - medium
+     - A slot whose checked parity changes over two commas of idles or
+       configuration sets holds a parity change, and a comma at the checked
+       parity in another slot then clears the map. A loss of an odd number
+       of whole words moves every slot and clears nothing. One register a
+       slot and one a lane.
+     - ``line_slip`` (61 frames, 1 after slip 11 and none after slips by
+       20 bits), ``tests/unit/lane_rx_faults`` (``parity_slip``,
+       ``word_loss``)

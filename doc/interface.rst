@@ -265,6 +265,31 @@ which may run into the next lane word. A burst of bit errors
 that runs from one slot's code group into the next gives errors in two
 slots and clears the map too.
 
+The map is also cleared when the code group parity of one slot changes and
+that of another slot holds. A slot's parity is checked once the slot has
+received a comma in sync at the parity it holds. The comma that takes the
+parity after a new slot map does not check it, and a loss of sync, a new
+slot map or a move of the boundary clears the check. A checked slot that
+receives a comma at the wrong parity starts acquisition from it (see Decode
+and synchronization). When that acquisition reaches ACQUIRE_SYNC_2, on the
+data group after its second comma, the lane holds a parity change from the
+second word after that data group. The change is held until the map is
+cleared or set at a new slot, or until no slot is checked or in such an
+acquisition, and while it is held no slot's parity becomes checked. A comma
+that a checked slot receives in sync at its parity while a change is held
+clears the map from the word of that comma.
+
+Every port sends its commas in even code group positions. After a slip by
+whole code groups, a slot's idles fall at the other parity where its new
+port reaches the pins a word earlier or later than its old one, or where
+the two ports' positions differ in parity. When the four ports run at one
+parity, one, two or three slots change and the rest hold. A loss of an odd
+number of whole words, as across a clock stop with ``lane_lock`` high,
+moves all four slots alike, so each acquires sync again on its own and the
+map stays. A single bit error can make one comma at the wrong parity, but
+the port's own commas then fall at the other parity of the acquisition
+that it starts, which ends before a second comma.
+
 A clear costs every port of the lane its frames until the map is set again
 at port 0's next idle gap. That is at most one frame of 1,522 bytes and its
 gap while port 0 runs at 1000 Mb/s, and 10 or 100 times as long at 100 or
@@ -541,9 +566,10 @@ K28.1 in a row in port 0's new slot, so it follows at the first idle gap of
 port 0 or of the port now in port 0's slot. While the map is cleared every
 port of the lane is out of sync. A slot whose new port sends its idles at
 the other parity sees a comma at the wrong parity and acquires sync again
-from that comma, so the commas of one 12-byte gap suffice. Once the map is
-set at the new slot, a slot takes the parity of its next comma and stays
-in sync.
+from that comma, so the commas of one 12-byte gap suffice. That gap holds a
+parity change, and the next comma of a port in a slot that kept its parity
+clears the map. Once the map is set at the new slot, a slot takes the
+parity of its next comma and stays in sync.
 
 A slip by whole code groups also shows in the running disparity. Each slot
 keeps its old port's disparity until the new port's first code group whose
@@ -601,7 +627,9 @@ can't be told from good data:
   frame that another port of the lane starts and ends before the slot map
   is cleared is delivered whole, with a good frame check sequence, on the
   wrong port. This lasts until port 0 or the port now in port 0's slot
-  sends an idle gap, at most one frame of 1,522 bytes and its gap (about
+  sends an idle gap, or until a port whose idles now fall at the other
+  parity has sent two commas and a port in a slot that kept its parity
+  sends one after them, at most one frame of 1,522 bytes and its gap (about
   1,540 cycles).
 
 Software sees a slip through ``LANE_RX_STATUS`` (a new boundary offset or
@@ -622,6 +650,11 @@ the map on a single K28.5 in port 0's slot and kept each slot's disparity
 and parity when the map was set at a new slot, so the late errors of a slip
 could clear a map that was already right, and the lane then resumed after
 about 3,100 cycles.
+
+Release 1.5 and earlier did not clear the map on a change of parity, so
+after a slip by 20 bits in which one slot or none errs, the two ports that
+trade slots outside port 0's could exchange whole frames until port 0's
+next idle gap.
 
 Releases 1.1 to 1.3.1 set the map only from two K28.1 that were both
 received in sync. When port 0's gap was the one that found the boundary,

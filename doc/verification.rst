@@ -1518,3 +1518,37 @@ Both formats give the same figures. The write side's hold of 31 errors is
 not run full. One byte's copies hold at most 23 errors while the port stays
 in sync, but a frame with errors in more copies than it has bytes, over a
 long stretch, would fill it and lose counts.
+
+Parity change after a slip
+--------------------------
+
+Two cases of ``tests/unit/lane_rx_faults`` cover the slot map's parity rule
+(Chongqing-PCS interface, section Alignment and slot map). Run them with
+``make -C tests/unit/lane_rx_faults run TESTS="parity_slip word_loss"``.
+
+In ``parity_slip`` the line slips by 20 bits 16 times while ports 0 and 2
+are inside 1,000-byte frames and ports 1 and 3 end a short frame and then
+send six 64-byte frames behind 12-group gaps. Port 3's groups reach their
+new slot a word late, so its idles fall there at the other parity, while
+port 1's keep theirs. No whole frame of another port may be delivered, and
+the map must read cleared before the /S/ that follows port 3's first gap.
+In ``word_loss`` the line loses 1, 3 or 5 whole words 16 times while every
+port is inside a frame, and the map must not be cleared other than by
+errors in two slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.5
+     - With the parity rule
+   * - ``parity_slip``
+     - 72 whole frames of another port in the 6 slips that errors in two
+       slots do not clear
+     - none, the map cleared 41 to 49 words after the slip
+   * - ``word_loss``
+     - no other clear, 11 of 16 cleared by errors in two slots
+     - the same
+
+A parity rule without the second slot's comma cleared the map in 8 of the
+16 losses of ``word_loss``. Both formats give the same figures.
