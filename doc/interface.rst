@@ -265,6 +265,31 @@ which may run into the next lane word. A burst of bit errors
 that runs from one slot's code group into the next gives errors in two
 slots and clears the map too.
 
+The map is also cleared when the code group parity of one slot changes and
+that of another slot holds. A slot's parity is checked once the slot has
+received a comma in sync at the parity it holds. The comma that takes the
+parity after a new slot map does not check it, and a loss of sync, a new
+slot map or a move of the boundary clears the check. A checked slot that
+receives a comma at the wrong parity starts acquisition from it (see Decode
+and synchronization). When that acquisition reaches ACQUIRE_SYNC_2, on the
+data group after its second comma, the lane holds a parity change from the
+second word after that data group. The change is held until the map is
+cleared or set at a new slot, or until no slot is checked or in such an
+acquisition, and while it is held no slot's parity becomes checked. A comma
+that a checked slot receives in sync at its parity while a change is held
+clears the map from the word of that comma.
+
+Every port sends its commas in even code group positions. After a slip by
+whole code groups, a slot's idles fall at the other parity where its new
+port reaches the pins a word earlier or later than its old one, or where
+the two ports' positions differ in parity. When the four ports run at one
+parity, one, two or three slots change and the rest hold. A loss of an odd
+number of whole words, as across a clock stop with ``lane_lock`` high,
+moves all four slots alike, so each acquires sync again on its own and the
+map stays. A single bit error can make one comma at the wrong parity, but
+the port's own commas then fall at the other parity of the acquisition
+that it starts, which ends before a second comma.
+
 A clear costs every port of the lane its frames until the map is set again
 at port 0's next idle gap. That is at most one frame of 1,522 bytes and its
 gap while port 0 runs at 1000 Mb/s, and 10 or 100 times as long at 100 or
@@ -369,8 +394,8 @@ The receive function of Clause 36 maps code groups to GMII:
      - 0
      - 1
      - 0x0E
-   * - a frame cut by loss of sync, lane stop, buffer underrun or, at 10 and
-       100 Mb/s, a restart of autonegotiation
+   * - a frame cut by loss of sync, lane stop, buffer underrun or a change
+       of the port's speed
      - 1
      - 1 in its last cycle
      - undefined
@@ -378,6 +403,13 @@ The receive function of Clause 36 maps code groups to GMII:
 As in Clause 36, a /S/ starts a frame only when it follows an idle or a
 configuration set. A /S/ anywhere else outside a frame is a false carrier.
 Frame starts are therefore at least six cycles apart on a port.
+
+A K28.5 inside a frame ends it, as in Clause 36. Its cycle carries
+``gmii_rx_er`` and is the frame's last. A far end that restarts
+autonegotiation inside a frame sends configuration sets without /T/
+(Clause 36, figure 36-5), so its frame ends this way at every speed. Such a
+frame counts in ``rx_error_frames`` and not in ``rx_cut_frames``, and the
+K28.5 cycle counts in ``rx_octets`` but not in the frame's length.
 
 A frame is either delivered whole or ends with ``gmii_rx_er``. Idles
 between frames may be added or removed by the elastic buffer, so you can't
@@ -534,9 +566,10 @@ K28.1 in a row in port 0's new slot, so it follows at the first idle gap of
 port 0 or of the port now in port 0's slot. While the map is cleared every
 port of the lane is out of sync. A slot whose new port sends its idles at
 the other parity sees a comma at the wrong parity and acquires sync again
-from that comma, so the commas of one 12-byte gap suffice. Once the map is
-set at the new slot, a slot takes the parity of its next comma and stays
-in sync.
+from that comma, so the commas of one 12-byte gap suffice. That gap holds a
+parity change, and the next comma of a port in a slot that kept its parity
+clears the map. Once the map is set at the new slot, a slot takes the
+parity of its next comma and stays in sync.
 
 A slip by whole code groups also shows in the running disparity. Each slot
 keeps its old port's disparity until the new port's first code group whose
@@ -594,7 +627,9 @@ can't be told from good data:
   frame that another port of the lane starts and ends before the slot map
   is cleared is delivered whole, with a good frame check sequence, on the
   wrong port. This lasts until port 0 or the port now in port 0's slot
-  sends an idle gap, at most one frame of 1,522 bytes and its gap (about
+  sends an idle gap, or until a port whose idles now fall at the other
+  parity has sent two commas and a port in a slot that kept its parity
+  sends one after them, at most one frame of 1,522 bytes and its gap (about
   1,540 cycles).
 
 Software sees a slip through ``LANE_RX_STATUS`` (a new boundary offset or
@@ -616,6 +651,11 @@ and parity when the map was set at a new slot, so the late errors of a slip
 could clear a map that was already right, and the lane then resumed after
 about 3,100 cycles.
 
+Release 1.5 and earlier did not clear the map on a change of parity, so
+after a slip by 20 bits in which one slot or none errs, the two ports that
+trade slots outside port 0's could exchange whole frames until port 0's
+next idle gap.
+
 Releases 1.1 to 1.3.1 set the map only from two K28.1 that were both
 received in sync. When port 0's gap was the one that found the boundary,
 only its fifth K28.1 was in sync, and the map waited for port 0's next gap,
@@ -634,7 +674,9 @@ Transmit
 Each port takes one byte a ``gmii_tx_ce`` cycle: every cycle at 1000 Mb/s,
 one in ten at 100 Mb/s and one in a hundred at 10 Mb/s. Bytes are sampled in
 the cycle in which ``gmii_tx_ce`` is 1, and each byte is sent ten or a
-hundred times at the lower speeds. ``gmii_tx_ce`` is 0 while the core domain
+hundred times at the lower speeds. A change of the port's speed reaches
+``gmii_tx_ce`` only while ``gmii_tx_en`` is 0 and the last byte sampled was
+outside a frame, so a frame is always taken and sent at one speed. ``gmii_tx_ce`` is 0 while the core domain
 is in reset, so no byte is accepted then.
 
 A frame is the run of ``gmii_tx_en``. Its first byte must be a preamble byte
@@ -826,8 +868,11 @@ shows in them only when the clock runs again. Bit 9 and ``PORT_STATUS`` bit
 0 are synchronized bit by bit.
 
 Change ``LANE_CONFIG`` only while the lane's frames are idle both ways, and
-``PORT_CONFIG`` only while the port's frames are. A frame in flight at the
-change may be cut, lose or repeat bytes, or carry a wrong stamp.
+the speed and autonegotiation fields of ``PORT_CONFIG`` only while the
+port's frames are. A frame in flight at the change may be cut, lose or repeat
+bytes, or carry a wrong stamp. ``PORT_CONFIG.restart`` may be set at any
+time, with the forced speed rewritten while autonegotiation stays on. Section
+Counters gives what happens to a received frame open at the restart.
 
 Counters
 --------
@@ -898,8 +943,7 @@ visits of the sweep (see the plan for the sizes).
    * - 13
      - ``rx_cut_frames``
      - fragment
-     - received frame cut by a stop, an underrun or an autonegotiation
-       restart
+     - received frame cut by a stop, an underrun or a change of speed
    * - 14
      - ``rx_sync_losses``
      - fragment
@@ -930,10 +974,14 @@ end of the frame, with the frame check sequence. A frame without an SFD has
 length zero. A frame of fewer than 64 bytes counts as a fragment, with or
 without an error, and never in a length class. ``rx_octets`` counts the bytes
 taken from the buffer; the closing cycle of a frame cut by a stop, an
-underrun or an autonegotiation restart carries no byte and is not counted.
-At 10 and 100 Mb/s a restart of autonegotiation returns the port's receive
-side to 1000 Mb/s, so its open frame ends with ``gmii_rx_er`` as an underrun
-does. At 1000 Mb/s the open frame goes on. The closing cycle of a frame
+underrun or a change of speed carries no byte and is not counted.
+A change of the port's speed ends the frame open on the port, one whose /S/
+is still in the elastic buffer included, with ``gmii_rx_er`` as an underrun
+does. No copy received at the other speed is delivered as a byte, and the
+rest of that frame is dropped without a false carrier. At 10 and 100 Mb/s a
+restart of autonegotiation is such a change, because it returns the port to
+1000 Mb/s until autonegotiation completes. At 1000 Mb/s the open frame goes
+on. The closing cycle of a frame
 ended by a loss of sync counts in ``rx_octets`` but not in the frame's
 length. A loss of sync inside a frame
 makes it an error frame, not a cut frame. While a lane is stopped its ports
