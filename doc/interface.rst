@@ -654,8 +654,9 @@ Each port takes one byte a ``gmii_tx_ce`` cycle: every cycle at 1000 Mb/s,
 one in ten at 100 Mb/s and one in a hundred at 10 Mb/s. Bytes are sampled in
 the cycle in which ``gmii_tx_ce`` is 1, and each byte is sent ten or a
 hundred times at the lower speeds. A change of the port's speed reaches
-``gmii_tx_ce`` only while ``gmii_tx_en`` is 0 and the last byte sampled was
-outside a frame, so a frame is always taken and sent at one speed. ``gmii_tx_ce`` is 0 while the core domain
+``gmii_tx_ce`` only while the last byte sampled was outside a frame, so a
+running frame is taken and sent to its end at the speed at which it
+started. ``gmii_tx_ce`` is 0 while the core domain
 is in reset, so no byte is accepted then.
 
 A frame is the run of ``gmii_tx_en``. Its first byte must be a preamble byte
