@@ -36,6 +36,7 @@ module pcs_tx_port
 
   logic        ce_next;
   logic [1:0]  frame_speed;
+  logic [1:0]  pace_speed;
   logic        capture_valid;
   logic        capture_en;
   logic        capture_er;
@@ -83,10 +84,12 @@ module pcs_tx_port
   // Derive the byte strobe from the shared phase. Bytes at 10 and 100 Mb/s then always reach
   // the ordered sets in an even position, and only 1000 Mb/s frames can start odd. A speed
   // change waits for the end of the frame, which a restart of autonegotiation finishes first.
+  assign pace_speed = stamp_hold ? frame_speed : speed;
+
   always_comb begin
-    if (frame_speed[1]) begin
+    if (pace_speed[1]) begin
       ce_next = 1'b1;
-    end else if (frame_speed[0]) begin
+    end else if (pace_speed[0]) begin
       ce_next = tick_100;
     end else begin
       ce_next = tick_10;
@@ -99,9 +102,7 @@ module pcs_tx_port
       frame_speed <= SPEED_1000;
     end else begin
       tx_ce <= ce_next;
-      if (!tx_en && !stamp_hold) begin
-        frame_speed <= speed;
-      end
+      frame_speed <= pace_speed;
     end
   end
 
