@@ -534,9 +534,14 @@ false-clear arithmetic showed no fault. The table gives what did.
        ``gmii_rx_er`` on the K28.5, the port stays in its link state, and
        the next frame is counted as a false carrier, because no idle reached
        the reader.
-     - low
-     - None. A far end ends its frame before it sends configuration sets.
-     - a probe of the receive unit bench, not kept
+     - high
+     - Clause 36 lets a far end leave a frame for configuration sets
+       without /T/. The write side ends a frame on a K28.5 as on /T/, so
+       the sets reach autonegotiation whole. The frame ends with
+       ``gmii_rx_er`` and counts in ``rx_error_frames``, and the next frame
+       arrives (Frames).
+     - ``tests/unit/lane_core`` (``partner_restart``,
+       ``partner_restart_down``)
    * - W4
      - A frame open at the slip is written ending with the other port's
        /T/, with no error, one word before the second slot errs.
@@ -848,15 +853,22 @@ the fixes found and that no check fails on.
        speed to 1000 Mb/s outside the link state, so a frame open at that
        moment may be delivered with its copies as bytes or cut by an
        underrun. The frame is not cut by the restart itself.
-     - low
-     - None. Autonegotiation restarts are a link change.
-     - none
+     - high
+     - The write side marks the entry at which its view of the speed
+       changes inside a frame, or a /S/ that meets the change, and the
+       reader cuts the frame there and at its own change. The open frame
+       ends with ``gmii_rx_er`` and counts in ``rx_cut_frames``, and no copy
+       is delivered as a byte (Counters). The transmit side keeps the speed
+       of a running frame to its end.
+     - ``tests/unit/lane_core`` (``local_restart``),
+       ``tests/unit/an_tx_stop`` (restart inside 100 Mb/s frames)
    * - W4
      - The port speed crosses to the lane clock one synchronizer a bit, so
        for one lane cycle after a change it can read 00 or 11.
      - low
-     - None. The speed is configuration, changed only while the port is
-       idle (Lane registers).
+     - None. The speed field is changed only while the port is idle (Lane
+       registers), and a change inside a frame from a restart of
+       autonegotiation cuts the frame at its first cycle (row W3).
      - none
    * - W5
      - While the lane clock is stopped, bits 7:0 of ``LANE_RX_STATUS`` keep

@@ -1491,3 +1491,78 @@ Both formats give the same figures. The write side's hold of 31 errors is
 not run full. One byte's copies hold at most 23 errors while the port stays
 in sync, but a frame with errors in more copies than it has bytes, over a
 long stretch, would fill it and lose counts.
+
+Autonegotiation restarts inside frames
+--------------------------------------
+
+Three cases of the lane core bench (``tests/unit/lane_core``) and one of the
+transmit stop bench (``tests/unit/an_tx_stop``) cover restarts of
+autonegotiation inside frames. In the lane core cases the port writers take
+code groups from a far end on port 0 in place of the bench's writer model,
+so the write side, the reader and autonegotiation run together. The far end
+negotiates as in Clause 37 with a link timer of 300 to 800 cycles, against
+a ``LINK_TIMER`` of 300. It sends frames of 20 to 80 bytes (12 to 20 at
+10 Mb/s) with every byte repeated at 10 and 100 Mb/s, and gaps of 12 to 16
+bytes. Each trial queues three frames and acts at a random byte of the
+second. Both ends must then complete within 200,000 cycles, and every later
+frame must arrive whole.
+
+- ``local_restart`` runs 12 trials at 100 Mb/s and 12 at 10 Mb/s. Software
+  writes ``PORT_CONFIG`` = 0xC as the far end sends the first copy of the
+  chosen byte, and the far end restarts once that frame has ended. The frame
+  must end with ``gmii_rx_er`` after a run of its first bytes, and count in
+  ``rx_cut_frames``.
+- ``partner_restart`` runs at the same speeds. The far end leaves the frame
+  at the next even position for configuration sets, word 0 first, with no
+  /T/. The frame must end with ``gmii_rx_er`` after a run of its first bytes,
+  and count in ``rx_error_frames``.
+- ``partner_restart_down`` runs 12 trials from 1000 Mb/s. The far end leaves
+  the frame in the same way and renegotiates 100 and 10 Mb/s in turn, and
+  returns to 1000 Mb/s from idle before the next trial.
+
+At the end of each case ``rx_frames``, ``rx_error_frames``,
+``rx_cut_frames`` and ``rx_octets`` must match the frames seen, with no false
+carrier, code error or loss of sync. ``tests/unit/lane_core/run.sh`` runs
+the cases after its four sequence runs, and ``CASES`` picks some of them (an
+empty list skips them). You can also run the bench's binary with
+``+case=NAME``.
+
+The transmit case sends a 32-byte frame at 100 Mb/s on each port, 8 times,
+and moves the port to 1000 Mb/s with the configuration request 3 to 24 bytes
+into it, as a restart of autonegotiation does. Every byte of the frame must
+be sampled 10 cycles after the one before, and the sets must follow its /T/
+and /R/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.5
+     - With the fixes
+   * - ``local_restart``
+     - 5 of 24 open frames delivered with their copies as bytes and without
+       ``gmii_rx_er`` (a 48-byte frame at 100 Mb/s as 477 bytes, a 14-byte
+       frame at 10 Mb/s as 1,396 bytes)
+     - 24 of 24 cut, no false carrier
+   * - ``partner_restart``
+     - neither end completes within 200,000 cycles after the first restart
+     - 24 of 24 complete, the slowest after 2,398 cycles
+   * - ``partner_restart_down``
+     - the first frame after the renegotiation lost without ``gmii_rx_er`` in
+       12 of 12 trials, with 12 false carriers
+     - none lost, the slowest completion after 2,276 cycles
+   * - ``tests/unit/an_tx_stop``, restart inside 100 Mb/s frames
+     - 32 of 32 trials wrong, up to 29 of 31 bytes taken one a cycle
+     - 32 of 32 right
+
+On release 1.5 the 5 local restarts that failed came at byte 0 or 1, while
+the frame's /S/ was still in the buffer. The later ones already ended with
+``gmii_rx_er``, by an underrun, because the reader drained the buffer at
+1000 Mb/s before the write side changed speed. With the fixes the write
+side's mark cuts such a frame, and a bench with the mark taken out fails the
+same 5 trials.
+
+The bank's testbench runs no restart inside a frame, and its model applies
+neither rule. Not run either is a far end that completes before this end
+and sends frames while this end is still in its idle detect state, at
+1000 Mb/s.

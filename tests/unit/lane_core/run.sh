@@ -38,7 +38,7 @@ done
 for case in ${CASES-local_restart partner_restart partner_restart_down}; do
   echo "lane_core: case $case"
   "$build/obj/Vtb_lane_core" +case="$case" > "$build/$case.log" 2>&1 || true
-  grep -E "^lane_core:|FAIL|^port" "$build/$case.log" | head -60
+  grep -E "FAIL|PASS|restarts, |^port 0" "$build/$case.log" | head -40
   if ! grep -q "lane_core: $case PASS" "$build/$case.log"; then
     status=1
   fi
