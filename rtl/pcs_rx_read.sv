@@ -224,7 +224,7 @@ module pcs_rx_read
   assign sfd_now = frame_entry && !sfd_seen && !entry_ctrl && !entry[ENTRY_STAMP_BYTE] && entry_byte == 8'hD5;
 
   // Find false carrier outside frames, once an idle has shown where frames lie
-  assign carrier_start = accept && !in_frame && !hunt && !entry_no_sync && !is_comma && !start_now
+  assign carrier_start = accept && !in_frame && !hunt && !entry_no_sync && !speed_cut && !is_comma && !start_now
                          && !after_comma && config_left == 2'd0 && !(after_end && is_extend);
 
   always_comb begin
@@ -309,7 +309,7 @@ module pcs_rx_read
 
       // Hunt after a stop, cut, speed change or loss of sync until an idle or a frame start,
       // because the reader may resume inside a frame
-      if (stopped || underrun_cut || mark_cut || speed_change || (accept && entry_no_sync)) begin
+      if (stopped || underrun_cut || speed_change || (accept && (entry_no_sync || speed_cut))) begin
         hunt <= 1'b1;
       end else if (start_now || (accept && idle_end)) begin
         hunt <= 1'b0;
