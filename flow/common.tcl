@@ -219,13 +219,20 @@ proc flow_check_timed {stage} {
 # uncertainty on every clock, and on top of their own at the macro clock pins in
 # ::hold_pin_margins, and the repair itself runs at a margin just below zero. At a margin of
 # zero or more the router also pads every end that meets hold narrowly, for coupling and
-# variation that the sign-off's hold check does not add (tools/README.rst).
+# variation that the sign-off's hold check does not add (tools/README.rst). The nets in
+# ::hold_repair_kept_nets take no hold buffer.
 proc flow_repair_hold {margin} {
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $margin}] [all_clocks]
     dict for {pins extra} $::hold_pin_margins {
         set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra + $margin}] [get_pins $pins]
     }
+    if {[llength $::hold_repair_kept_nets]} {
+        set_dont_touch [get_nets $::hold_repair_kept_nets]
+    }
     repair_timing -hold -hold_margin $::hold_repair_floor
+    if {[llength $::hold_repair_kept_nets]} {
+        unset_dont_touch [get_nets $::hold_repair_kept_nets]
+    }
     set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
     dict for {pins extra} $::hold_pin_margins {
         set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] [get_pins $pins]

@@ -72,11 +72,11 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set target_utilization 0.54
-# The tree, repairs, hold buffers, port buffers and partition diodes added 17.2% to the
-# scan netlist's area in the routed bank once its tree was balanced to the partitions'
-# port registers (482,469 against 411,539 um2, trial T5 of runs/hold_repair.rst). It sets
-# the bank's outline, which stays release 1.3's.
-set growth_allowance 0.172
+# The tree, repairs, hold buffers, port buffers and partition diodes added 16.0% to the
+# scan netlist's area in the routed bank of release 1.6's layout trials (480,966 um2 with
+# 3,629 um2 of spares, against 411,539 um2), against 17.2% in trial T5 of
+# runs/hold_repair.rst, which set the outline of releases 1.2 to 1.5.
+set growth_allowance 0.160
 set die_area_goal 5449500.0
 set edge_margin 30.0
 set core_margin_x 4.8
@@ -198,6 +198,8 @@ set counter_hold_margin 0.05
 # router from padding ends that already meet it (flow_repair_hold). Release 1.2.1 had 495
 # such buffers at the bank.
 set hold_repair_floor -0.001
+# Nets that take no hold buffer
+set hold_repair_kept_nets {}
 
 # Shift: ports of the bank's own registers, held to this much more hold on either side, which
 # covers the ECO's trim, by which flat and bank-alone mean scan_clk arrivals can differ

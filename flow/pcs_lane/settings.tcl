@@ -166,6 +166,11 @@ set macro_hold_margin 0.0
 # router from padding ends that already meet it (flow_repair_hold)
 set hold_repair_floor -0.001
 
+# Keep hold buffers off the net of the core_rst_n pin. Hold repair for the removal of the
+# core registers put one there, ahead of the branch to the lane reset synchronizers, whose
+# recovery has about 1 ns from the pin, and they go on the branches that need them instead.
+set hold_repair_kept_nets {core_rst_n}
+
 # Routed hold margin, as at the bank: the sign-off read hold within 10 ps of the flow's
 set routed_hold_margin 0.02
 set shift_held_inputs {rx_word[*] gmii_* core_rst_n lane_lock tod[*] csr_*}
