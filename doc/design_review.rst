@@ -765,9 +765,11 @@ Release 1.5
 Release 1.5 fixes six faults that simulation at the bank's pins found in
 release 1.4 (rows P1 to P6). Each has a case that fails on release 1.4's RTL
 and passes on release 1.5's. Rows W1 to W5 are weaknesses that the work on
-the fixes found, and W6 is the miss of the foreign frames goal. W1 and W6 are
-now mended, and their cases ``false_comma_speeds`` and ``parity_slip`` fail
-on release 1.5's RTL. No check fails on W2 to W5.
+the fixes found, and W6 is the miss of the foreign frames goal. W1, W3 and W6
+are mended in release 1.6, and their cases ``false_comma_speeds``,
+``local_restart`` and ``parity_slip`` fail on release 1.5's RTL. Rows W7 to W9
+are weaknesses that the work on release 1.6 found. No check fails on W2, W4,
+W5 and W7 to W9.
 
 .. list-table::
    :header-rows: 1
@@ -902,3 +904,32 @@ on release 1.5's RTL. No check fails on W2 to W5.
      - ``line_slip`` (61 frames, 1 after slip 11 and none after slips by
        20 bits), ``tests/unit/lane_rx_faults`` (``parity_slip``,
        ``word_loss``)
+   * - W7
+     - A far end that completes autonegotiation at 10 or 100 Mb/s before this
+       end does, and sends frames while this end still waits in its idle
+       detect state, is received at 1000 Mb/s, so those frames arrive with
+       their copies as bytes. Only the frame open when this end's speed
+       changes is cut.
+     - medium
+     - None. The case is not run.
+     - none
+   * - W8
+     - At 10 and 100 Mb/s a bit error that forms a K28.5 in any copy of a
+       byte inside a frame now ends the frame with ``gmii_rx_er`` (row W3 of
+       release 1.3.1), and the rest of the frame counts as one false
+       carrier. Before release 1.6 only a K28.5 in the kept copy did so.
+     - low
+     - None.
+     - none
+   * - W9
+     - The parity rule of W6 can clear the map after a loss of whole words
+       when a slot that was out of sync at the loss syncs again and has its
+       parity checked before another slot's change is held, or when a bit
+       error forms a comma at the checked parity while a change is held.
+       Where the ports' idles run at different parities, a slip by whole
+       code groups can move no slot or all four, and the rule clears
+       nothing.
+     - low
+     - None. A clear costs the frames in flight and sets the map again at
+       port 0's next gap.
+     - ``tests/unit/lane_rx_faults`` (``word_loss`` for the plain loss)
