@@ -20,6 +20,54 @@ SIGNOFF PASS at both levels, with the ``--release`` bars too, the project's
 flat clock tree and timing checks pass in both modes, and ``signoff/pending``
 lists no open item (see Open items and weaknesses).
 
+Moving from release 1.5 to release 1.6
+--------------------------------------
+
+Release 1.6 is a new base: both levels were laid out again from synthesis, so
+take every hand-off view anew (``doc/handoff.rst``). The partition's outline,
+pins, pin order and supply straps are release 1.3's (``make check-lane-lef``).
+The bank's die is one site narrower, 1803.84 x 3008.88 um, because its outline
+follows its cells, which now take 16.0% over the scan netlist against 17.2%
+before. The partitions stand where they stood, and every bank pin keeps its
+edge, layer, shape and order. West pins keep their positions, and east and
+north pins move 0.48 um west with the north-east corner (``make
+check-bank-pins``). Registers, port budgets and clocks do not change. What
+changes at the pins (Chongqing-PCS interface):
+
+- A comma counts toward a slot's synchronization only when D5.6, D16.2, D21.5
+  or D2.2 follows it, so repeated payload on two ports no longer holds a lane
+  down after a restart, at any speed (section Decode and synchronization).
+- A K28.5 inside a received frame ends it with ``gmii_rx_er`` at every speed,
+  so a far end that leaves a frame for configuration sets is answered, and
+  the frame counts in ``rx_error_frames`` (section Frames).
+- A change of a port's receive speed, as a restart of autonegotiation at 10
+  or 100 Mb/s makes, cuts the open frame with ``gmii_rx_er``, also one still
+  in the elastic buffer, and delivers no copy as a byte. ``PORT_CONFIG.restart``
+  may be set at any time (section Counters).
+- The transmit side keeps a running frame's speed to its end.
+- A lane clears its slot map when the idle parity of one slot changes and a
+  slot whose parity held answers with a comma, which cuts the frames of
+  another port delivered after a line slip by whole code groups (section
+  Alignment and slot map).
+
+Moving from release 1.4 to release 1.5
+--------------------------------------
+
+Release 1.5 was laid out again from synthesis at release 1.3's outlines and
+pins, and fixed six faults at the pins:
+
+- After a lane clock stop with ``lane_lock`` high, the groups in the lane's
+  pipeline at the stop are dropped, so no spliced frame is delivered
+  (section Lane stop and restart).
+- The aligner trusts its boundary only while its slots decode without
+  error, so false commas hold a lane down for less time after a restart.
+- At 1000 Mb/s the read side inserts idle pairs after an idle while its
+  fill is at or below 8 entries, so short lane clock pauses no longer cut
+  frames (section Elastic buffer).
+- At 10 and 100 Mb/s errors in the copies that are not kept are counted.
+- ``gmii_tx_er`` on the byte that /S/ replaces sends /V/ after the /S/.
+- ``LANE_RX_STATUS`` reads a whole word, never a torn one.
+
 Moving from release 1.3.1 to release 1.4
 ----------------------------------------
 
