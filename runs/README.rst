@@ -19,7 +19,8 @@ figures are the flow's own after the finish where no sign-off is named, ``metal_
 metal-only fix on release 1.3's routed partition, and ``release_1_4.rst`` for the
 layouts L1 to L8 of release 1.4, whose figures are the flow's own after the finish
 and whose Hold column also gives the flat shift hold, on the sign-off's parasitics
-where the row says so, and ``release_1_5.rst`` for the layouts L13 to L16 of release 1.5. The S runs give the flow's own figures
+where the row says so, ``release_1_5.rst`` for the layouts L13 to L16 of release 1.5, and ``release_1_6.rst`` for the
+layouts L17 to L35 of release 1.6, whose figures are the flow's own after the finish where no sign-off is named. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -565,3 +566,165 @@ after the finish, and the flat shift hold in the Hold column.
      - 0
      - 0 (sign-off)
      - 375,680 (53.52%) / 482,378 (53.59%)
+   * - L17
+     - partition
+     - release 1.5's RTL synthesized at the highest effort
+     - routed; kept (commit 8cfcb59)
+     - 0.193 (router)
+     - not read
+     - not read
+     - 0 (router)
+     - 371,038 (52.86%)
+   * - L18
+     - both
+     - L17 with one tie cell for up to eight neighbouring SRAM pins
+     - routed; kept (commit e0873f2)
+     - 0.232 / 0.919 (router)
+     - 0.020 / 0.019 (router)
+     - not read
+     - 0 (router)
+     - 367,538 (52.36%) / 53.84%
+   * - L19
+     - partition
+     - L18 with the autonegotiation fixes' RTL (28 more registers)
+     - routed
+     - 0.204 (router)
+     - 0.021 (router)
+     - not read
+     - 0 (router)
+     - 370,600 (52.80%)
+   * - L20
+     - partition
+     - L19 placed at a density of 0.70
+     - routed; setup slack fell, not kept then
+     - 0.041 (router)
+     - 0.025 (router)
+     - not read
+     - 0 (router)
+     - 52.58%
+   * - L21
+     - partition
+     - L19 with setup repair to no margin
+     - routed; not kept
+     - 0.112 (router)
+     - 0.021 (router)
+     - not read
+     - 0 (router)
+     - 52.75%
+   * - L22
+     - partition
+     - L19 with area recovery after setup repair at detailed placement
+     - routed; not kept
+     - 0.280 (router)
+     - 0.019 (router)
+     - not read
+     - 0 (router)
+     - 52.47%
+   * - L23
+     - partition
+     - L19 with area recovery after setup repair at the tree
+     - routed; not kept
+     - 0.226 (router)
+     - 0.022 (router)
+     - not read
+     - 0 (router)
+     - 52.48%
+   * - L24
+     - partition
+     - L19 with area recovery after setup repair on the global routes
+     - routed; kept (commit 8d5f274)
+     - 0.169 (router)
+     - 0.021 (router)
+     - not read
+     - 0 (router)
+     - 366,394 (52.20%)
+   * - L25
+     - partition
+     - L24 with the synchronization rule's RTL
+     - routed; the lane reset synchronizers' recovery missed on the global routes and the area recovery was taken back
+     - -0.015 (router)
+     - 0.022 (router)
+     - not read
+     - 0 (router)
+     - 372,357 (53.05%)
+   * - L26
+     - partition
+     - L25 with the reset synchronizers and the gates of their sources beside ``core_rst_n``
+     - routed; kept
+     - 0.068 (router)
+     - 0.025 (router)
+     - not read
+     - 0 (router)
+     - 52.43%
+   * - L27
+     - partition
+     - L26 with the recovery between two hold repairs, at the setup margin
+     - routed; kept (commit 8d219f9)
+     - 0.205 (router)
+     - 0.029 (router)
+     - not read
+     - 0 (router)
+     - 52.43%
+   * - L28
+     - both
+     - L27 placed at a density of 0.70
+     - routed; wires 6% shorter; kept (commit 086054f)
+     - 0.184 / 0.806 (router)
+     - 0.027 / 0.019 (router)
+     - 0
+     - 0 (router)
+     - 52.12% / 53.53%
+   * - L29
+     - both
+     - L28 with the parity rule's RTL
+     - routed
+     - 0.149 / 0.744 (router)
+     - 0.020 / 0.019 (router)
+     - not read
+     - 0 (router)
+     - 52.42% / 53.64%
+   * - L30
+     - partition
+     - L29 placed at a density of 0.75, and of 0.80
+     - routed; not kept
+     - 0.180, 0.232 (router)
+     - 0.019, 0.025 (router)
+     - not read
+     - 0 (router)
+     - 52.61%, 52.39%
+   * - L31
+     - partition
+     - L29 with area recovery also in the routed ECO, and also at detailed placement
+     - routed; not kept
+     - 0.182, 0.102 (router)
+     - 0.020, 0.028 (router)
+     - not read
+     - 0 (router)
+     - 52.41%, 52.33%
+   * - L32
+     - both
+     - L29 with the last autonegotiation fixes' RTL
+     - routed; a hold buffer on the ``core_rst_n`` net left the synchronizers 0.028 ns, and the bank fell below its band
+     - 0.028 / 1.155 (router)
+     - 0.038 / 0.021 (router)
+     - not read
+     - 0 (router)
+     - 52.42% / 53.32%
+   * - L33
+     - both
+     - L32 with no hold buffer on the ``core_rst_n`` net
+     - routed; the bank still below its band
+     - 0.190 / 0.973 (router)
+     - 0.039 / 0.019 (router)
+     - not read
+     - 0 (router)
+     - 52.29% / 53.43%
+   * - L34
+     - both
+     - L33 with the bank's die sized for 16.0% growth (1803.84 um)
+     - routed; kept (commit 33e685a)
+     - 0.190 / 1.084 (router)
+     - 0.039 / 0.019 (router)
+     - not read
+     - 0 (router)
+     - 52.29% / 53.95%
