@@ -120,11 +120,14 @@ $(EQUIV_BASE_PATCH): $(LANE_FILES)
 # The lane registers' read data gate holds a register that release 1.1 clears to zero, which
 # is equal only in the states that the reset leads to. The checker finds no such relation, so
 # the reference takes release 1.2's lane registers, with the gates' test enable held low as
-# the job holds scan_en, and the property check proves that gate.
+# the job holds scan_en, and the property check proves that gate. Release 1.1's reader loads
+# its stamp between the output registers and frame_byte, so the patch's hunk there applies
+# only without its leading context lines, and the recipe checks that it landed.
 $(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv $(EQUIV_BASE_PATCH)
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(EQUIV_BASE_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
-	patch -s -d $(@D) -p1 < $(EQUIV_BASE_PATCH)
+	patch -s -F3 -d $(@D) -p1 < $(EQUIV_BASE_PATCH)
+	grep -q "frame_byte <= frame_entry && sfd_seen && !frame_close && !speed_cut;" $(@D)/rtl/pcs_rx_read.sv
 	sed -i '/pcs_lane_csr u_csr (/,/);/ s/^    \.rst_n(core_rst_n),$$/&\n    .lane_clk(lane_clk),\n    .lane_rst_n(pointer_rst_n),/' \
 		$(@D)/rtl/pcs_lane.sv
 	grep -q "lane_rst_n(pointer_rst_n)" $(@D)/rtl/pcs_lane.sv
