@@ -207,7 +207,10 @@ set shift_register_inputs {tod[*] reg_req reg_write reg_addr[*] reg_wdata[*] sca
 set shift_register_outputs {reg_ack reg_rdata[*] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set shift_partition_inputs {gmii_txd[*] gmii_tx_en[*] gmii_tx_er[*] gmii_tx_ts[*]}
 set shift_hold_margin 0.05
-set shift_partition_hold_margin 0.04
+# The east inputs into the partitions take 0.08 ns: with 0.04 ns the flat shift hold of
+# release 1.6's build read -0.011 ns into lane 1, whose scan_clk registers stood 0.28 ns
+# after the bank's mean arrival at the fast corner
+set shift_partition_hold_margin 0.08
 
 # Routing
 set antenna_cell sg13g2_antennanp
