@@ -1064,11 +1064,16 @@ and the bank, whose die is 1803.84 x 3008.88 um (5,427,538 um2), routes at
 (3,628.8 um2) in each level, the partition routes at 52.4% (51.9% without its
 spares) and the bank, whose die is 1804.32 x 3008.88 um (5,428,982 um2), at
 53.7% (53.3% without), release build of commit ca0b664 (``runs/spares.rst``).
+In release 1.6 the partition, synthesized at the highest effort, has 15,166
+cells and routes at 52.3% (51.8% without its spares), and the bank, whose die
+is 1803.84 x 3008.88 um (5,427,538 um2), routes at 54.2% (53.8% without),
+release build of commit 4eb4d45 (``runs/release_1_6.rst``).
 
 Utilization is the standard-cell area after routing, fill, decap and tap cells
 excluded, over the placeable area. The placeable area is the core less the
 macros with their halos, and at the bank also less the partitions and the
-channels. All levels together hold 78,591 cells against the planned 78,500.
+channels. All levels together hold 79,696 cells in release 1.6 against the planned
+78,500 (``make cell-counts``).
 
 Scan
 ----

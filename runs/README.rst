@@ -20,7 +20,7 @@ metal-only fix on release 1.3's routed partition, and ``release_1_4.rst`` for th
 layouts L1 to L8 of release 1.4, whose figures are the flow's own after the finish
 and whose Hold column also gives the flat shift hold, on the sign-off's parasitics
 where the row says so, ``release_1_5.rst`` for the layouts L13 to L16 of release 1.5, and ``release_1_6.rst`` for the
-layouts L17 to L35 of release 1.6, whose figures are the flow's own after the finish where no sign-off is named. The S runs give the flow's own figures
+layouts L17 to L36 of release 1.6, whose figures are the flow's own after the finish where no sign-off is named. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -728,3 +728,21 @@ after the finish, and the flat shift hold in the Hold column.
      - not read
      - 0 (router)
      - 52.29% / 53.95%
+   * - L35
+     - bank
+     - L34 with 0.08 ns of shift margin on the east inputs into the partitions
+     - routed; flat shift hold of the release build met; kept (commit 4eb4d45)
+     - 1.103 (router)
+     - 0.019 (router)
+     - not read
+     - 0 (router)
+     - 54.20%
+   * - L36
+     - both
+     - L34 and L35 from a clean clone of commit 33e685a, made again at 4eb4d45 (release 1.6's build)
+     - whole sign-off, SIGNOFF PASS at both levels (29 and 30 checks); every project check passes; ``make handoff`` passes
+     - 0.215 / 1.127; flat 0.958
+     - 0.051 / 0.083; flat func 0.032, flat shift 0.026
+     - not read
+     - 0 (sign-off)
+     - 367,011 (52.29%) / 481,825 (54.20%)
