@@ -1,0 +1,267 @@
+Release 1.6
+===========
+
+Release 1.6 is a base-layer respin of release 1.5. Three faults that
+simulation at the bank's pins found in release 1.5 are fixed at their cause,
+the goal on whole frames of another port after a line slip is met, and both
+levels are laid out again from synthesis. The partition keeps release 1.3's
+outline and pins. The bank's die is one site narrower (1803.84 um), because
+it follows the bank's cells. Each fault has a case that fails on release
+1.5's RTL (commit a5e2a13) and passes on release 1.6's. The review table
+gives the cases, the fixes and the weaknesses found on the way (rows W1, W3
+and W6 to W9 of the release 1.5 table).
+
+Runs that fail on release 1.5
+-----------------------------
+
+Each case was committed before its fix and run on release 1.5's RTL.
+
+Restart under false commas at every speed (row W1). Ports 1 and 2 send
+1,500-byte frames of 0x6D and 0x48 at 100 or 10 Mb/s while ports 0 and 3 run
+at 1000 Mb/s, and the lane loses lock eight times at phases spread over the
+pattern. A slot at a false boundary synchronized on K28.1 or K28.5 followed
+by a D24 group and held the boundary for as long as the pattern lasted. A
+comma now counts toward acquisition only when D5.6, D16.2, D21.5 or D2.2
+follows it::
+
+    release 1.5  FALSE speeds 100 Mb/s: ... first whole frame of ports 0 and 3 after
+                 15158 13290 11412 9529 7663 5775 3901 2025 cycles, 112 of 266 frames missed
+                 FALSE speeds 10 Mb/s: 1,084 of 2,534 frames missed, worst 133,566 cycles
+    release 1.6  FALSE speeds 100 Mb/s: 8 restarts, first whole frame of ports 0 and 3 after
+                 1636 1700 1753 1802 1868 1912 1003 1059 cycles (worst 1912), 266 frames checked
+                 from 2,000 cycles on, 0 misses
+                 FALSE speeds 10 Mb/s: ... (worst 1801), 2534 frames checked from 2,000 cycles on, 0 misses
+                 FALSE pairs restarts 24 worst 1476 over_bound 0 (7 over, worst 2,992, on release 1.5)
+
+A local restart of autonegotiation at 10 or 100 Mb/s (row W3). The reader took
+1000 Mb/s at once and the write side a few lane cycles later, so a frame still
+in the elastic buffer was read copy by copy. The write side now marks the
+entry at which its view of the speed changes inside a frame, the reader cuts
+the frame there and at its own change, and the transmit side keeps a running
+frame's speed::
+
+    release 1.5  local_restart: 5 of 24 open frames delivered with their copies as bytes,
+                 without rx_er (a 48-byte frame as 477 bytes, a 14-byte frame at 10 Mb/s as 1,396)
+                 an_tx_stop, restart inside 100 Mb/s frames: 32 of 32 trials wrong
+    release 1.6  local_restart: 24 restarts, 24 open frames ended with rx_er, 0 delivered with
+                 extra bytes, 0 whole, 0 later frames lost
+                 an_tx_stop: 19137 checks, 0 failed
+
+A far end that restarts autonegotiation inside a frame (row W3 of release
+1.3.1). At 10 and 100 Mb/s the write side kept one group in 10 or 100 inside
+a frame, so the configuration sets never reached autonegotiation. A K28.5 now
+ends a frame as /T/ does::
+
+    release 1.5  partner_restart: neither end completes within 200000 cycles
+                 partner_restart_down: the first frame after the renegotiation lost in 12 of 12
+    release 1.6  partner_restart: 24 restarts, 24 open frames ended with rx_er, 0 later frames lost
+                 partner_restart_down: none lost, the slowest completion after 2,276 cycles
+
+Whole frames of another port after a line slip (row W6). After a slip by whole
+code groups in which one slot or none errs, ports whose slots trade places
+exchanged whole frames until port 0's next gap: 101 in ``line_slip`` against
+the goal of 98, 15 of them after slip 11. A slot whose idles change parity,
+answered by a comma at the kept parity in another slot, now clears the map::
+
+    release 1.5  PARITY slips: 72 whole frames of another port in 6 slips
+                 FIGURE slip_foreign_frames 101
+    release 1.6  PARITY slips: 16 slips by 20 bits, 10 cleared by errors in two slots,
+                 0 clean foreign frames, 0 late clears
+                 WORDS losses: 16 losses of whole words, 11 cleared by errors in two slots, 0 other clears
+                 FIGURE slip_foreign_frames 61
+
+Every case of ``tests/unit/lane_rx_faults`` (25 cases, both formats),
+``lane_rx``, ``slip_window``, ``lane_core`` (four sequence runs and three
+restart cases), ``an_tx_stop``, ``lane_status``, ``lane_tx_gaps``,
+``lane_tx`` and ``bank`` passed on the RTL of the release build, in a clone
+of commit bf1d65e, whose RTL is the build's. ``slip_window`` gives 66.0%,
+68.3% and 66.0% of slips by 20 bits in data taking the map off port 0's old
+slot within 8 words (seeds 1 to 3), against 66.0%, 67.9% and 66.0% on
+release 1.5.
+
+Layout
+------
+
+The fixes add 33 registers to the partition, and its utilization was already
+out of its band in release 1.5 (53.52% against 52% within 0.5 point, with the
+outline at the die-area goal). The layouts L17 to L34 (``runs/README.rst``)
+took it back, each judged after the flow's own finish:
+
+- The partition is synthesized at the highest effort, 1.2% less routed cell
+  area (L17).
+- Timing repair gave each constant pin of the SRAMs its own tie cell, 568 in
+  all. One tie cell now serves up to eight neighbouring pins, the library's
+  fanout limit, and those nets are kept whole: 76 tie cells (L18).
+- On the global routes the slack beyond the setup margin is given back to
+  area and power, between two hold repairs (L24, L27). Recovery at detailed
+  placement, at the tree or in the routed ECO gained nothing more (L22,
+  L23, L31).
+- The worst path of the partition is the recovery of the lane reset
+  synchronizers from ``core_rst_n``, which has about 1 ns from the east pin
+  within the crossing bound of 6 ns. With the synchronization rule's RTL the
+  placer left them 400 to 800 um from the pin, the reset tree's buffers on
+  the way missed by 15 ps, and the area recovery was taken back (L25). The
+  synchronizers and the gates of their reset sources now stand beside the
+  pin (L26), and hold repair puts no buffer on the pin's net, where one had
+  left the path 0.028 ns (L32, L33).
+- Placement at a density of 0.70 took the routed wires 6% shorter (918,629
+  against 981,739 um) with the global routes at 17% of the tracks and the
+  routes clean (L28). 0.75 and 0.80 gained nothing (L30).
+
+The bank's cells took 16.0% over its scan netlist in these layouts, against
+the 17.2% that sized its die since release 1.2, and its utilization fell to
+53.32 to 53.43% (L32, L33). Its die is sized by the same rule with the new
+figure, which takes it one site narrower, where the counter banks' keep-outs
+step with the routing grid (L34).
+
+The flat shift hold of the first release build read -0.011 ns on the east
+inputs into lane 1, whose ``scan_clk`` registers stood 0.28 ns after the
+bank's mean arrival at the fast corner (20 ends, all ``gmii_tx*`` into
+``u_lane_tx``). The bank timed those inputs in shift with 0.04 ns of margin.
+With 0.08 ns the bank holds 322 hold buffers on them (59 in release 1.5),
+routes at 54.20%, and flat shift hold reads 0.026 ns (L35).
+
+Release build
+-------------
+
+A clean clone of commit 33e685a was built on this machine with ``make
+signoff SIGNOFF_FLAGS="--record -j 12"``. The partition ended SIGNOFF FAIL on
+one item alone: ``signoff/pending`` still listed the foreign frames goal,
+which nothing failed any more (``fail pending/bench_slip_foreign_frames:
+nothing fails under the pending row``). The run was stopped during the bank's
+sign-off. Commit b64997c removed that row and the two project rows now met,
+and ``make signoff`` ran again in the same clone. Both levels passed, and
+two project checks failed:
+
+- ``equiv-lane-gates`` could not build its reference: the reader's new cut
+  no longer patched into release 1.1's partition, whose stamp load stands
+  between the output registers and ``frame_byte``. Commit 5abd8fb applies
+  that hunk without its leading context and checks that it landed. The
+  proof then passed on the same build.
+- ``check-bank``: flat shift hold -0.011 ns (above). Commit 4eb4d45 raises
+  the bank's margin.
+
+``make signoff`` then ran again in the same clone at commit 4eb4d45. Only
+the bank's stages ran again, since no input of the partition's changed. Both
+levels passed and every project check passed. A clean clone of commit
+91a6302, whose commits after 4eb4d45 change only records and documents, was
+then built on this machine with one ``make signoff SIGNOFF_FLAGS="--record
+-j 12"`` (43 minutes). It gave the same verdicts and figures, and wrote
+``runs/signoff.csv`` byte for byte as the build of 4eb4d45 had::
+
+    SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pcs_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    signoff: every level and check ran, none failed
+    utilization: PASS pcs_lane 52.3% against the target 52% (within 0.5 point)
+    utilization: PASS pcs_bank 54.2% against the target 54% (within 0.5 point)
+    flat_timing: func  slow setup WNS   0.958 ns  TNS     0.000 ns  met
+    flat_timing: func  fast hold  WNS   0.032 ns  TNS     0.000 ns  met
+    flat_timing: shift fast hold  WNS   0.026 ns  TNS     0.000 ns  met
+    clock_tree: core_clk      slow   14341     2.681     5.100   0.226 0.800  ok
+    clock_tree: scan_clk      slow   18578     3.697     5.100   0.488 0.800  ok
+    equiv-lane-gates: PASS
+    equiv-lane-release-1-2: PASS
+
+.. list-table:: Slack by mode and corner, build of commit 4eb4d45 (ns)
+   :header-rows: 1
+
+   * - Level
+     - Setup and recovery func slow / typ / fast
+     - Hold and removal func slow / typ / fast
+     - Hold shift slow / typ / fast
+   * - partition
+     - 0.215 / 1.071 / 1.553
+     - 0.098 / 0.113 / 0.051
+     - 0.157 / 0.113 / 0.051
+   * - bank
+     - 1.127 / 2.647 / 3.060
+     - 0.176 / 0.154 / 0.083
+     - 0.176 / 0.154 / 0.083
+   * - flat (slow and fast)
+     - 0.958 / - / 3.024
+     - 0.123 / - / 0.032
+     - 0.123 / - / 0.026
+
+The partition's worst setup path is the recovery of
+``u_lane_reset.u_datapath_sync`` from ``core_rst_n`` (0.215 ns).
+
+.. list-table:: Release 1.5 and release 1.6 (builds of commits a5e2a13 and 4eb4d45)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Setup slack, slow corner, partition / bank / flat
+     - 0.270 / 0.827 / 1.044 ns
+     - 0.215 / 1.127 / 0.958 ns
+   * - Hold slack, partition / bank / flat func / flat shift
+     - 0.053 / 0.042 / 0.027 / 0.011 ns
+     - 0.051 / 0.083 / 0.032 / 0.026 ns
+   * - Flat ``core_clk`` insertion / skew, slow corner
+     - 2.875 / 0.212 ns
+     - 2.681 / 0.226 ns
+   * - ``scan_clk`` insertion / skew, slow corner
+     - 3.742 / 0.515 ns
+     - 3.697 / 0.488 ns
+   * - Workload power, partition / bank (goals 43.4 / 217.6 mW)
+     - 42.09 / 208.72 mW
+     - 42.02 / 208.85 mW
+   * - Utilization, partition / bank (52% / 54%, within 0.5 point)
+     - 53.52% / 53.59%
+     - 52.29% / 54.20%
+   * - Registers and synthesized cells, partition; cells in all levels
+     - 3,484 and 15,917; 79,515
+     - 3,517 and 15,166; 79,696
+   * - Mutants caught, partition / bank (control logic)
+     - 26 of 30 (16 of 20) / 27 of 30 (18 of 20)
+     - 26 of 30 (16 of 20) / 27 of 30 (18 of 20)
+   * - Coverage of lines and branches, partition / bank
+     - 99.6 and 98.9% / 99.3 and 98.7%
+     - 99.0 and 97.6% / 98.8 and 97.5%
+   * - Static IR drop, partition / bank
+     - 0.14% / 0.15%
+     - 0.13% / 0.13%
+   * - Stop flag / resumption after a stop, sign-off's runs (16 / 2,000 cycles)
+     - 14 / 1,527
+     - 14 / 1,527
+   * - Resumption after a line slip (2,000 cycles)
+     - 1,762
+     - 1,762
+   * - ``slip_foreign_frames`` (goal at most 98)
+     - 101
+     - 61
+   * - Bank hold buffers, on the east inputs into the partitions
+     - 382, 59
+     - 619, 322
+
+``make handoff`` wrote and checked the views (``handoff: PASS, every check of
+both levels``, 22 files). ``make level-skew`` gives the partitions' port
+registers +0.025 to +0.055 ns after the bank's at the slow corner and +0.031
+to +0.041 ns at the fast corner, inside the allowance of 0.10 ns. Both gave
+the same on the build of 4eb4d45 and on that of the clean clone of 91a6302,
+and so did ``make hold-classes`` (619 hold buffers, 322 on the east inputs
+into the partitions, 168 of those on paths that miss hold without them).
+
+The release runs, ``signoff run signoff/NAME.toml --release`` for each level
+on the build of the clean clone of 91a6302, gave::
+
+    SIGNOFF PASS pcs_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  goals        6 of 6 items passed
+    PASS  record       27 of 27 items passed
+    SIGNOFF PASS pcs_bank: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  levels       1 of 1 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       27 of 27 items passed
+
+Every unit bench passed on the build's RTL (above). A dry run of CI on a
+clean clone of commit 91a6302, with an empty home folder, passed every step
+(``11 passed, 0 failed``, 816 s).
+
+Not run or open
+---------------
+
+The survivors of the sign-off's draws are the mutants that release 1.5's
+draws left, and their hand runs in the unit benches (README, Open items and
+weaknesses) were not repeated on release 1.6's RTL. Rows W7 to W9 of the
+review table are weaknesses that no case runs. ``signoff/pending`` keeps the
+slip detection in data at 20 bits.
