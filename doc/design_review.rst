@@ -767,9 +767,9 @@ release 1.4 (rows P1 to P6). Each has a case that fails on release 1.4's RTL
 and passes on release 1.5's. Rows W1 to W5 are weaknesses that the work on
 the fixes found, and W6 is the miss of the foreign frames goal. W1, W3 and W6
 are mended in release 1.6, and their cases ``false_comma_speeds``,
-``local_restart`` and ``parity_slip`` fail on release 1.5's RTL. Rows W7 to W9
+``local_restart`` and ``parity_slip`` fail on release 1.5's RTL. Rows W7 to W10
 are weaknesses that the work on release 1.6 found. No check fails on W2, W4,
-W5 and W7 to W9.
+W5 and W7 to W10.
 
 .. list-table::
    :header-rows: 1
@@ -933,3 +933,17 @@ W5 and W7 to W9.
      - None. A clear costs the frames in flight and sets the map again at
        port 0's next gap.
      - ``tests/unit/lane_rx_faults`` (``word_loss`` for the plain loss)
+   * - W10
+     - After a stop, the reader resumes at the write pointer that it has
+       seen, a few entries behind the writes whose stamp pushes the stop
+       flag flushed. A /S/ among them is read and its pop meets an empty
+       stamp queue. In QSGMII format the frame carries its own stamp only
+       because the flushed push still wrote the queue's first slot. The
+       sign-off's surviving mutant ``!empty`` stuck at 1 had been argued
+       unreachable within the specification.
+     - low
+     - None. The stamp stays right while at most one push of a port falls
+       in that window, which a frame's minimum length ensures; no proof.
+     - ``tests/unit/lane_rx_faults`` (``slip_stopped`` catches the mutant;
+       a probe of ``clock_stop_splice``: 14 such pops in 12 seeds, every
+       stamp within its offset)

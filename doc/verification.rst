@@ -1412,16 +1412,12 @@ the bank's testbench, and the unit bench catches each of them in both formats:
   slip.
 
 One more survivor of the bank's draw lies in logic that release 1.4 changed
-the use of: the stamp queue's ``!empty`` stuck at 1 in ``take``. Since the fix
-of F2 the reader pops only for a /S/ written in sync, for which the writer has
-pushed a stamp 3 to 4 cycles after the write, about 12 cycles before the
-read, and a lane stop flushes the queue and the reader skips every entry
-written before it. So no pop meets an empty queue in any case that the
-specification allows. The term matters only after the queue has dropped a
-stamp for being full, past the specified fill. The other survivors are of kinds argued above
-for earlier releases (the comma count's age, which ``comma_age`` now catches, the read pointer's Gray
-decoding, the link timer's reload, the configuration gate's clock, and
-``stat_event`` without reset).
+the use of: the stamp queue's ``!empty`` stuck at 1 in ``take``. The other
+survivors are of kinds argued above for earlier releases (the comma count's
+age, the read pointer's Gray decoding, the link timer's reload, the
+configuration gate's clock, and ``stat_event`` without reset). Section
+Survivors of release 1.6's draws gives the unit bench runs of those that
+remain.
 
 Not covered, or covered only in part:
 
@@ -1627,3 +1623,91 @@ The bank's testbench runs no restart inside a frame, and its model applies
 neither rule. Not run either is a far end that completes before this end
 and sends frames while this end is still in its idle detect state, at
 1000 Mb/s.
+
+Survivors of release 1.6's draws
+--------------------------------
+
+The sign-off's draws on release 1.6's build leave 4 of 30 mutants (4 of 20
+in control logic) in the partition and 3 of 30 (2 of 20) in the bank.
+``tests/unit/lane_rx_faults/survivors.sh`` applies each to a copy of
+release 1.6's RTL and runs a unit bench on it: the receive fault bench in
+both formats, or the lane core bench (``tests/unit/lane_core``) for the
+mutants outside the receive path. An edit is applied to every instance of
+its module, where the draw changed one instance or one bit, and the script
+stops if an edit does not change its file. Run it with
+``bash tests/unit/lane_rx_faults/survivors.sh [NAME...]``; it writes
+``build/unit/survivors/``. It is not part of CI. With a sed expression that
+matched nothing it printed ``ERROR, the edit did not apply`` and failed.
+
+.. list-table:: Hand runs of the survivors, release 1.6's RTL
+   :header-rows: 1
+
+   * - Survivor (draw)
+     - Script name
+     - Result
+   * - held copy code error count, bit 2 of the increment inverted (partition)
+     - ``code_held_bit2``
+     - caught by ``copy_errors``, both formats
+   * - held copy disparity error count, ``~write`` stuck at 1 (bank)
+     - ``disparity_held_write``
+     - caught by ``copy_errors``, both formats
+   * - ``slot_misaligned``, ``~slot_groups[13 * s + 12]`` stuck at 0
+       (partition)
+     - ``misaligned_stuck0``
+     - caught by ``idle_slip``, ``slip_100``, ``slip_10``, ``slip_an``,
+       ``slip_stopped``, the four false comma cases and ``relock_bound``
+   * - ``slot_misaligned``, the same term inverted (bank)
+     - ``misaligned_inverted``
+     - caught by ``comma_hold``, ``idle_slip``, the slip and false comma
+       cases and ``relock_bound``
+   * - seeding condition of ``disparity_known`` inverted (partition)
+     - ``disparity_known_inverted``
+     - caught by ``w2``, ``w2late`` and ``burst_reset``, both formats
+   * - comma count's ageing, ``comma_age[p] == 2'd3`` stuck at 0 (partition,
+       two draws)
+     - ``comma_age_stuck0``
+     - caught by ``comma_age``, both formats
+   * - one position's comma count, bit 0 inverted in its update (bank)
+     - ``comma_count12_inverted``
+     - not caught
+   * - stamp shift condition stuck at 1 (partition)
+     - ``stamp_shift_stuck1``
+     - caught in every case, by the assertion ``a_stamp_gate``
+   * - stamp queue's ``!empty`` stuck at 1 in ``take`` (bank)
+     - ``stamp_take_not_empty``
+     - caught by ``slip_stopped`` in QSGMII format: frames of port 3 then
+       carry stamp 0
+   * - link timer's reload, bit 1 inverted (bank)
+     - ``link_timer_bit1``
+     - not caught by the lane core bench
+   * - configuration gate's clock inverted (partition)
+     - ``config_gate_clock``
+     - not caught by the lane core bench
+   * - ``stat_event`` never reset (partition)
+     - none
+     - not run: two-state simulation starts the register at 0
+
+None of the three that were run and not caught changed an output of its
+bench. The inverted comma count bit acts on one of 40 positions; the link
+timer's reload moves by 2 cycles, where the bench's far end uses link timers
+of 300 to 800 cycles; the inverted gate clock moves the configuration
+registers' capture to the falling edge of ``core_clk``, which no case tells
+apart in zero-delay simulation.
+
+The stamp queue's ``!empty`` is reached after a stop. The stop flag flushes
+the queue, and while it is set the reader follows the write pointer that it
+has seen, which lags the writes by more than the stamp's toggle does. A /S/
+written in the last few cycles before the flag clears is therefore read
+after the restart, although the flag flushed its push, and its pop meets an
+empty queue. The flushed push still wrote its stamp into slot 0, which the
+empty queue presents, so the frame carries its own stamp. With the mutant
+the pop takes from the empty queue, the count wraps, and later frames carry
+stamp 0. A probe of ``clock_stop_splice`` with 12 simulator seeds and up to
+66 stops each, on an instrumented copy of the RTL that printed each pop on
+an empty queue, found 14 such pops, 8 of them starting a frame; every stamp
+checked stayed within 7.50 to 8.50 cycles of its /S/, and the first frame
+of port 0 after the first such pop had 7.54. ``slip_stopped`` has one such
+pop in each format. The stamp is right only while at most one flushed push
+of a port lands in that window, which holds because a frame is at least 64
+bytes long; no proof covers it.
+

@@ -9,7 +9,7 @@ outline and pins. The bank's die is one site narrower (1803.84 um), because
 it follows the bank's cells. Each fault has a case that fails on release
 1.5's RTL (commit a5e2a13) and passes on release 1.6's. The review table
 gives the cases, the fixes and the weaknesses found on the way (rows W1, W3
-and W6 to W9 of the release 1.5 table).
+and W6 to W10 of the release 1.5 table).
 
 Runs that fail on release 1.5
 -----------------------------
@@ -261,7 +261,13 @@ Not run or open
 ---------------
 
 The survivors of the sign-off's draws are the mutants that release 1.5's
-draws left, and their hand runs in the unit benches (README, Open items and
-weaknesses) were not repeated on release 1.6's RTL. Rows W7 to W9 of the
-review table are weaknesses that no case runs. ``signoff/pending`` keeps the
-slip detection in data at 20 bits.
+draws left. ``tests/unit/lane_rx_faults/survivors.sh`` ran each on release
+1.6's RTL in a unit bench (``doc/verification.rst``, section Survivors of
+release 1.6's draws): of its 12 edits, two survivors sharing one, 8 are caught, 3 not caught (one comma count bit, the link
+timer's bit 1, the configuration gate's clock) and ``stat_event`` without
+reset not run. The stamp queue's ``!empty`` survivor, argued before as
+unreachable within the specification, is caught by ``slip_stopped``: after
+a stop the reader pops for a /S/ whose stamp push the stop flag flushed, and
+the frame keeps its own stamp only because that push wrote slot 0. Rows W7
+to W9 of the review table are weaknesses that no case runs.
+``signoff/pending`` keeps the slip detection in data at 20 bits.
