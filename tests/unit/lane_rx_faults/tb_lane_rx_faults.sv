@@ -3168,7 +3168,8 @@ module tb_lane_rx_faults;
   localparam int AGE_TAIL = 16;
 
   task automatic run_comma_age();
-    int positions [4] = '{3, 17, 20, 36};
+    // Every bit position of the lane word, since each has its own count
+    int positions [40];
     // Gaps between commas in words, ended by 0
     int gap_lists [9][10] = '{'{6, 6, 6, 6, 6, 6, 6, 6, 6, 0}, '{5, 5, 5, 5, 5, 5, 5, 5, 5, 0},
                               '{2, 6, 2, 6, 2, 6, 2, 6, 2, 0}, '{4, 5, 4, 5, 4, 5, 4, 5, 4, 0},
@@ -3183,6 +3184,7 @@ module tb_lane_rx_faults;
     int close_wrong = 0;
     string position_list = "";
 
+    foreach (positions[i]) positions[i] = i;
     foreach (positions[i]) position_list = {position_list, $sformatf(" %0d", positions[i])};
     foreach (positions[n]) begin
       for (int g = 0; g < 9; g++) begin
