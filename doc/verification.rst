@@ -1360,17 +1360,19 @@ Both formats give the same figures for ``false_comma_speeds`` and
 ``false_idle``. ``false_comma_restart`` resumes after at most 822 cycles on
 both RTLs.
 
-``comma_age`` resets the lane 36 times and then puts single commas, of both
-polarities in turn, at one bit position of a line of alternating bits
-(positions 3, 17, 20 and 36: every slot, offsets 0, 3, 6 and 7), with gaps of
-2 to 6 words. Before the first lock, ten commas 5 or 6 words apart, or pairs
+``comma_age`` resets the lane 360 times and then puts single commas, of both
+polarities in turn, at one bit position of a line of alternating bits (each
+of the 40 positions of the lane word in turn, since each has its own count),
+with gaps of 2 to 6 words. Before the first lock, ten commas 5 or 6 words apart, or pairs
 2 or 4 words apart with gaps of 6 or 5 between the pairs, must never move the
 boundary, while a run of three with gaps of at most four words must move it
 to that position on the run's third comma, 4 words later at the pins, and
 the case prints an ``AGE`` line. With the comma count's ageing stuck at 0
 (the restart on ``comma_age[p] == 2'd3`` removed), a mutant that the bank's
-testbench leaves alive, all 16 spread trials move on their third comma and 8
-of the 20 runs move early, 24 errors in each format.
+testbench leaves alive, all 160 spread trials move and 80 of the 200 runs
+move early, 240 errors in each format. With bit 0 of position 12's count
+inverted in its update, a survivor of release 1.6's bank draw, runs at that
+position move on their second comma, 7 errors in each format.
 
 ``clock_stop_splice`` stops the lane clock low for 100 cycles without a
 reset, as a CDR with ``lane_lock`` high may do, 1 to 6 lane edges after the
@@ -1669,7 +1671,8 @@ matched nothing it printed ``ERROR, the edit did not apply`` and failed.
      - caught by ``comma_age``, both formats
    * - one position's comma count, bit 0 inverted in its update (bank)
      - ``comma_count12_inverted``
-     - not caught
+     - caught by ``comma_age``, both formats, once the case covers all 40
+       bit positions (it covered 4 before, and the mutant was not caught)
    * - stamp shift condition stuck at 1 (partition)
      - ``stamp_shift_stuck1``
      - caught in every case, by the assertion ``a_stamp_gate``
@@ -1687,9 +1690,8 @@ matched nothing it printed ``ERROR, the edit did not apply`` and failed.
      - none
      - not run: two-state simulation starts the register at 0
 
-None of the three that were run and not caught changed an output of its
-bench. The inverted comma count bit acts on one of 40 positions; the link
-timer's reload moves by 2 cycles, where the bench's far end uses link timers
+Neither of the two that were run and not caught changed an output of its
+bench. The link timer's reload moves by 2 cycles, where the bench's far end uses link timers
 of 300 to 800 cycles; the inverted gate clock moves the configuration
 registers' capture to the falling edge of ``core_clk``, which no case tells
 apart in zero-delay simulation.

@@ -261,11 +261,13 @@ Not run or open
 ---------------
 
 The survivors of the sign-off's draws are the mutants that release 1.5's
-draws left. ``tests/unit/lane_rx_faults/survivors.sh`` ran each on release
-1.6's RTL in a unit bench (``doc/verification.rst``, section Survivors of
-release 1.6's draws): of its 12 edits, two survivors sharing one, 8 are caught, 3 not caught (one comma count bit, the link
-timer's bit 1, the configuration gate's clock) and ``stat_event`` without
-reset not run. The stamp queue's ``!empty`` survivor, argued before as
+draws left. ``tests/unit/lane_rx_faults/survivors.sh`` ran them on release
+1.6's RTL in the unit benches (``doc/verification.rst``, section Survivors
+of release 1.6's draws), as 11 edits for 13 survivors (two share an edit,
+and ``stat_event`` without reset has none): 9 caught, one of them only once
+``comma_age`` covered all 40 bit positions, and 2 not caught (the link
+timer's bit 1, the configuration gate's clock). ``stat_event`` without
+reset is not run. The stamp queue's ``!empty`` survivor, argued before as
 unreachable within the specification, is caught by ``slip_stopped``: after
 a stop the reader pops for a /S/ whose stamp push the stop flag flushed, and
 the frame keeps its own stamp only because that push wrote slot 0. Rows W7
