@@ -253,6 +253,11 @@ on the build of the clean clone of 91a6302, gave::
     PASS  goals        8 of 8 items passed
     PASS  record       27 of 27 items passed
 
+Their whole output is in ``runs/pcs_lane_signoff_excerpt.txt`` and
+``runs/pcs_bank_signoff_excerpt.txt``, with the build folder's path
+shortened to ``build/`` (the runs of earlier releases are in those files'
+history).
+
 Every unit bench passed on the build's RTL (above). A dry run of CI on a
 clean clone of commit 91a6302, with an empty home folder, passed every step
 (``11 passed, 0 failed``, 816 s).
