@@ -258,9 +258,9 @@ Their whole output is in ``runs/pcs_lane_signoff_excerpt.txt`` and
 shortened to ``build/`` (the runs of earlier releases are in those files'
 history).
 
-Every unit bench passed on the build's RTL (above). A dry run of CI on a
-clean clone of commit 91a6302, with an empty home folder, passed every step
-(``11 passed, 0 failed``, 816 s).
+Every unit bench passed on the build's RTL (above). Dry runs of CI on clean
+clones of commits 91a6302 and 20dabd6, with an empty home folder, passed
+every step (``11 passed, 0 failed``, 816 s and 722 s).
 
 Not run or open
 ---------------
