@@ -704,11 +704,17 @@ and each of them is sent ten or a hundred times like any other byte. All
 ports at the lower speeds share one strobe phase, so their frames always
 start on an even code group.
 
-A frame whose first byte is sampled while autonegotiation sends
-configuration sets is dropped. A frame already running when
-configuration sets begin is finished first, and its /T/ and /R/ are followed
-directly by /C1/, with no idle between. Otherwise configuration sets begin
-with /C1/ in the first even position after the request. When autonegotiation stops
+Autonegotiation's request for configuration sets takes the transmit
+latency, as a byte sampled in its cycle does. A frame whose first byte is
+sampled in that cycle, so that its /S/ would fall in the position of the
+first /C1/, is dropped, and so is a frame whose first byte is sampled while
+configuration sets are requested. A frame whose first byte is sampled before the
+request is finished first, and its /T/ and /R/ are followed directly by
+/C1/, with no idle between. This holds for an odd start whose first byte is
+sampled one cycle before the request, whose /S/ takes the position that the
+first /C1/ would otherwise have had. Otherwise configuration sets begin with
+/C1/ in the first even position at or after the request's position. When
+autonegotiation stops
 sending them, the configuration set in progress is completed, and a frame
 is sent only when its first byte arrives after that set and the first code
 group of an idle. A frame is dropped as well when
