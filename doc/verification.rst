@@ -1254,6 +1254,33 @@ returns 11,812 values that the lane never had in 200,160 reads, 1,956 of
 them with offsets 10 to 15. With the status crossed as one word none is
 torn, and the oldest value read is 11 cycles behind the lane.
 
+Three small benches check what the sign-off's surviving mutants showed to be
+unchecked. Each runs with ``make -C tests/unit/NAME run``.
+
+- ``an_timer`` drives one port's autonegotiation with a scripted partner at
+  14 values of ``LINK_TIMER`` (every value of bits 1:0 at 16 to 19, 301 to
+  304 and 4,097 to 4,100, the default 200,000 and the largest, 262,143). It
+  restarts by request and by a loss of sync, and by the partner's word 0
+  from idle detect. Word 0 after a restart, the acknowledge and idle detect
+  must each last ``LINK_TIMER`` + 1 cycles, counted from the rising edge
+  that enters the state. The timer loads on that edge and the state ends at
+  the edge after the one that brings it to 0. 85 checks.
+- ``lane_config`` sends 20,000 register requests to the lane registers
+  alone, at random addresses among those of the register table and unused
+  ones, and compares every read with a model of the table. It drives each
+  request 1 ns after a rising edge, as the bank's registers do, and checks
+  every configuration output 1 ns after each rising edge and 1 ns before the
+  next. A write must change its register at the rising edge that ends the
+  request cycle, and a restart bit must give a pulse of one cycle.
+- ``lane_reset`` runs the whole partition with 1,000-byte frames on every
+  port, so that ``stat_event`` carries ``tx_octets`` events in almost every
+  cycle. It asserts ``core_rst_n`` 200 times, at random phases between two
+  rising edges, and checks 0.1 ns later and before each edge of the reset
+  that ``stat_event``, ``tx_word``, ``gmii_tx_ce``, ``gmii_rx_dv``,
+  ``gmii_rx_er``, ``csr_ack`` and ``csr_rdata`` are 0. It reads
+  ``LINK_TIMER`` in the first cycle after each reset ends and needs its
+  reset value, and it needs ``tx_word`` at 0 in that cycle and the next.
+
 The receive unit bench also slips the line where ``line_slip`` does not. In
 ``slip_100`` and ``slip_10`` every port runs frames of random bytes at the
 lower speed, in ``slip_an`` one to four ports send configuration sets of
@@ -1633,8 +1660,9 @@ The sign-off's draws on release 1.6's build leave 4 of 30 mutants (4 of 20
 in control logic) in the partition and 3 of 30 (2 of 20) in the bank.
 ``tests/unit/lane_rx_faults/survivors.sh`` applies each to a copy of
 release 1.6's RTL and runs a unit bench on it: the receive fault bench in
-both formats, or the lane core bench (``tests/unit/lane_core``) for the
-mutants outside the receive path. An edit is applied to every instance of
+both formats, the lane core bench (``tests/unit/lane_core``) for the
+mutants outside the receive path, or ``an_timer``, ``lane_config`` or
+``lane_reset`` for the three that the lane core bench does not catch. An edit is applied to every instance of
 its module, where the draw changed one instance or one bit, and the script
 stops if an edit does not change its file. Run it with
 ``bash tests/unit/lane_rx_faults/survivors.sh [NAME...]``; it writes
@@ -1682,19 +1710,27 @@ matched nothing it printed ``ERROR, the edit did not apply`` and failed.
        carry stamp 0
    * - link timer's reload, bit 1 inverted (bank)
      - ``link_timer_bit1``
-     - not caught by the lane core bench
+     - caught by ``an_timer``: the acknowledge and idle detect last 2 cycles
+       more or less than ``LINK_TIMER`` + 1, by bit 1 of the value
    * - configuration gate's clock inverted (partition)
      - ``config_gate_clock``
-     - not caught by the lane core bench
+     - caught by ``lane_config``: written registers change at the falling
+       edge inside the request cycle, and the check 1 ns before the rising
+       edge sees them
    * - ``stat_event`` never reset (partition)
-     - none
-     - not run: two-state simulation starts the register at 0
+     - ``stat_event_no_reset``
+     - caught by ``lane_reset``: the events out at the assertion stay until
+       the next rising edge, in 199 of the 200 resets
 
-Neither of the two that were run and not caught changed an output of its
-bench. The link timer's reload moves by 2 cycles, where the bench's far end uses link timers
-of 300 to 800 cycles; the inverted gate clock moves the configuration
-registers' capture to the falling edge of ``core_clk``, which no case tells
-apart in zero-delay simulation.
+The lane core bench does not tell the first two from the correct design.
+Its far ends use link timers of 300 to 800 cycles and check only
+that autonegotiation completes, and its register accesses are read back
+cycles after the write. The inverted gate clock loads the registers half a
+cycle early, before any reader in the partition samples them, so only a
+check of the outputs between the edges tells it apart in zero-delay
+simulation. Two-state simulation starts ``stat_event`` at 0, and the
+register takes its input at the first edge of a reset, so the missing reset
+shows only between the assertion and that edge.
 
 The stamp queue's ``!empty`` is reached after a stop. The stop flag flushes
 the queue, and while it is set the reader follows the write pointer that it
