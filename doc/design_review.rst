@@ -911,8 +911,12 @@ W5 and W7 to W10.
        their copies as bytes. Only the frame open when this end's speed
        changes is cut.
      - medium
-     - None. The case is not run.
-     - none
+     - None. The specification runs the receive side at 1000 Mb/s until
+       autonegotiation completes. With the far end's link timer of 300 to
+       800 cycles against a ``LINK_TIMER`` of 3,000, 22 of the 29 frames
+       that it started in its lead in 8 negotiations arrived with their
+       copies as bytes, and 7 were cut.
+     - ``tests/unit/lane_core`` (``early_partner``)
    * - W8
      - At 10 and 100 Mb/s a bit error that forms a K28.5 in any copy of a
        byte inside a frame now ends the frame with ``gmii_rx_er`` (row W3 of

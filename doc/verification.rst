@@ -1648,10 +1648,24 @@ the frame's /S/ was still in the buffer. The later ones already ended with
 side's mark cuts such a frame, and a bench with the mark taken out fails the
 same 5 trials.
 
+A fourth case, ``early_partner``, runs review row W7. Its far end's link
+timer of 300 to 800 cycles runs against a ``LINK_TIMER`` of 3,000, and in
+idle detect the far end also waits for this end's idles, as Clause 37's
+idle match does. The far end therefore completes first and sends frames
+while this end waits in idle detect. The case negotiates 4 times at
+100 Mb/s and 4 times at 10 Mb/s, each from a local restart on an idle line
+with 16 frames queued at the far end. The specification runs the receive
+side at 1000 Mb/s until autonegotiation completes. Every frame that starts
+before this end completes, or within 20 cycles after, must therefore arrive
+with each copy as a byte and without ``gmii_rx_er``, arrive whole, or end
+with ``gmii_rx_er`` after a run of its copies. Every later frame must arrive
+whole, and the counters must match. On release 1.6's RTL the far end
+started 29 frames in its lead (4 to 7 at 100 Mb/s, 1 or 2 at 10 Mb/s): 22
+arrived with their copies as bytes, 7 were cut at the change of speed, and
+none arrived whole.
+
 The bank's testbench runs no restart inside a frame, and its model applies
-neither rule. Not run either is a far end that completes before this end
-and sends frames while this end is still in its idle detect state, at
-1000 Mb/s.
+neither rule. A far end that completes first at 1000 Mb/s is not run.
 
 Survivors of release 1.6's draws
 --------------------------------
@@ -1660,9 +1674,9 @@ The sign-off's draws on release 1.6's build leave 4 of 30 mutants (4 of 20
 in control logic) in the partition and 3 of 30 (2 of 20) in the bank.
 ``tests/unit/lane_rx_faults/survivors.sh`` applies each to a copy of
 release 1.6's RTL and runs a unit bench on it: the receive fault bench in
-both formats, the lane core bench (``tests/unit/lane_core``) for the
-mutants outside the receive path, or ``an_timer``, ``lane_config`` or
-``lane_reset`` for the three that the lane core bench does not catch. An edit is applied to every instance of
+both formats, or ``an_timer``, ``lane_config`` or ``lane_reset`` for the
+three mutants outside the receive path. The script can also run the lane
+core bench (``tests/unit/lane_core``), which catches none of those three. An edit is applied to every instance of
 its module, where the draw changed one instance or one bit, and the script
 stops if an edit does not change its file. Run it with
 ``bash tests/unit/lane_rx_faults/survivors.sh [NAME...]``; it writes

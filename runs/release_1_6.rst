@@ -278,3 +278,26 @@ a stop the reader pops for a /S/ whose stamp push the stop flag flushed, and
 the frame keeps its own stamp only because that push wrote slot 0. Rows W7
 to W9 of the review table are weaknesses that no case runs.
 ``signoff/pending`` keeps the slip detection in data at 20 bits.
+
+Later unit bench runs on release 1.6's RTL
+------------------------------------------
+
+These runs changed no RTL, constraint or layout file, so the build and its
+verdicts above stand. Commit 9ec7c7c adds three unit benches for the three
+survivors that were not caught: ``an_timer`` catches the link timer's bit 1
+(the acknowledge and idle detect then last ``LINK_TIMER`` + 1 ± 2 cycles),
+``lane_config`` catches the configuration gate's inverted clock (the
+registers change at the falling edge inside the request cycle), and
+``lane_reset`` catches ``stat_event`` without its reset (events stay out
+after the assertion in 199 of 200 resets). ``survivors.sh`` now runs all 12
+edits, and the three benches pass on the RTL (85, 1,794,503 and 11,971
+checks)::
+
+    survivors: link_timer_bit1: caught (...) by: an_timer
+    survivors: config_gate_clock: caught (...) by: lane_config
+    survivors: stat_event_no_reset: caught (...) by: lane_reset
+
+The lane core bench's new case ``early_partner`` runs row W7: 29 frames
+started in the far end's lead in 8 negotiations, 22 delivered with their
+copies as bytes and 7 cut, as the specification's rule of 1000 Mb/s until
+completion gives. Rows W8 and W9 are still run by no case.

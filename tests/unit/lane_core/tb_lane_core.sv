@@ -12,6 +12,8 @@ module tb_lane_core;
     bit           written;
     bit           expect_error;
     bit           restart_open;
+    bit           early;
+    int           copies;
     int           start_addr;
     longint       start_tod;
     logic [31:0]  stamp;
@@ -576,6 +578,7 @@ module tb_lane_core;
   int          far_frames;
   int          far_restarts;
   int          idle_odd[4];
+  longint      complete_cycle;
 
   function automatic int far_copies();
     return far_word[11:10] == 2'b10 ? 1 : (far_word[11:10] == 2'b01 ? 10 : 100);
@@ -614,6 +617,8 @@ module tb_lane_core;
     far_current = far_queue.pop_front();
     far_in_frame = 1'b1;
     far_frames++;
+    far_current.copies = copies;
+    far_current.early = case_name == "early_partner" && (!an_complete[0] || cycle - complete_cycle < 20);
     expect_frames[0].push_back(far_current);
     far_push(ctrl(K27_7), 0);
     for (int c = 1; c < copies; c++) far_push(data(8'h55), 0);
@@ -690,7 +695,10 @@ module tb_lane_core;
         far_state = FAR_IDLE_DETECT;
         far_timer = $urandom_range(300, 800);
       end
-      if (far_state == FAR_IDLE_DETECT && far_timer == 0) far_state = FAR_LINK_OK;
+      // In early_partner the far end also waits for our idles, as Clause 37's idle match does
+      if (far_state == FAR_IDLE_DETECT && far_timer == 0 && (case_name != "early_partner" || !an_send_config[0])) begin
+        far_state = FAR_LINK_OK;
+      end
       if (far_state == FAR_LINK_OK && !far_restart_pending && far_gap == 0 && far_queue.size() != 0) begin
         far_start_frame();
       end else if (far_state <= FAR_COMPLETE) begin
@@ -759,6 +767,9 @@ module tb_lane_core;
   int line_whole_open;
   int line_copied;
   int line_lost;
+  int early_copied;
+  int early_whole;
+  int early_cut;
 
   function automatic bit starts_with(input byte unsigned whole[$], input byte unsigned part[$]);
     if (part.size() > whole.size()) return 1'b0;
@@ -783,6 +794,30 @@ module tb_lane_core;
       return;
     end
     head = expect_frames[p].pop_front();
+    if (head.early) begin
+      byte unsigned copied[$];
+      foreach (head.bytes[i]) begin
+        for (int c = 0; c < head.copies; c++) copied.push_back(head.bytes[i]);
+      end
+      if (!current_er[p] && current[p] == copied) begin
+        good_frames[p]++;
+        early_copied++;
+      end else if (!current_er[p] && current[p] == head.bytes) begin
+        good_frames[p]++;
+        early_whole++;
+      end else if (current_er[p] && starts_with(copied, current[p])) begin
+        error_frames[p]++;
+        expected_cuts[p]++;
+        early_cut++;
+      end else begin
+        if (current_er[p]) error_frames[p]++;
+        else good_frames[p]++;
+        fail($sformatf("port %0d: frame of %0d bytes sent before completion delivered as %0d bytes%s, first bytes%s", p,
+                       head.bytes.size(), current[p].size(), current_er[p] ? " with rx_er" : "", first_bytes(current[p])));
+      end
+      current[p].delete();
+      return;
+    end
     if (head.restart_open) begin
       if (!current_er[p]) begin
         good_frames[p]++;
@@ -1090,6 +1125,8 @@ module tb_lane_core;
       return;
     end
     expected = far_word[11:10];
+    // The speed in use follows our completion by a few cycles
+    for (int k = 0; k < 8 && port_speed[1:0] != expected; k++) @(posedge core_clk);
     if (port_speed[1:0] != expected) fail($sformatf("port 0 runs at speed %0d, the far end offers %0d", port_speed[1:0], expected));
     $display("lane_core: %s, both ends complete after %0d cycles at %0d Mb/s", what, cycle - start, mbps(far_word));
   endtask
@@ -1146,11 +1183,64 @@ module tb_lane_core;
     drain_line();
   endtask
 
+  // Review row W7: the far end completes first, with a link timer of 300 to 800 cycles
+  // against our 3,000, and sends frames at 100 or 10 Mb/s before this end completes
+  task automatic run_early_case();
+    logic [31:0] value;
+    bit          ok;
+    int          sent_early;
+    int          trial_frames;
+    longint      start;
+    csr_access(1'b1, 12'h001, 3000, value);
+    csr_access(1'b1, 12'h000, 32'd0, value);
+    far_word = FAR_100;
+    far_next_word = far_word;
+    far_restart();
+    wait_negotiated("first negotiation", ok);
+    sent_early = 0;
+    for (int t = 0; t < 8 && ok; t++) begin
+      offer(t < 4 ? FAR_100 : FAR_10, ok);
+      if (!ok) break;
+      drain_line();
+
+      // Restart here while the line is idle, with frames queued for the far end's completion
+      trial_frames = far_frames;
+      csr_access(1'b1, 12'h010, 32'hC, value);
+      start = cycle;
+      while ((an_complete[0] || far_state == FAR_LINK_OK) && cycle - start < 2000) @(posedge core_clk);
+      for (int f = 0; f < 16; f++) void'(far_send(payload(far_word)));
+      wait_negotiated($sformatf("trial %0d", t), ok);
+      complete_cycle = cycle;
+      if (!ok) break;
+      $display("lane_core: trial %0d at %0d Mb/s, %0d frames started before this end completed", t, mbps(far_word),
+               far_frames - trial_frames);
+      sent_early += far_frames - trial_frames;
+      drain_line();
+    end
+    repeat (200) @(posedge core_clk);
+
+    foreach (expect_frames[0][i]) fail($sformatf("port 0: frame of %0d bytes never delivered", expect_frames[0][i].bytes.size()));
+    $display("lane_core: early_partner: %0d frames started in the far end's lead in 8 negotiations: %0d delivered with their copies as bytes, %0d cut with rx_er, %0d whole",
+             sent_early, early_copied, early_cut, early_whole);
+    if (early_copied + early_cut + early_whole == 0) fail("no frame started before this end completed");
+    $display("port 0: %0d good, %0d with rx_er (%0d cut), %0d false carriers, %0d restarts", good_frames[0], error_frames[0],
+             expected_cuts[0], event_count[0][STAT_RX_FALSE_CARRIERS], event_count[0][STAT_AN_RESTARTS]);
+    check_count(0, "rx_frames", STAT_RX_FRAMES, good_frames[0] + error_frames[0]);
+    check_count(0, "rx_error_frames", STAT_RX_ERROR_FRAMES, error_frames[0]);
+    check_count(0, "rx_cut_frames", STAT_RX_CUT_FRAMES, expected_cuts[0]);
+    check_count(0, "rx_code_errors", STAT_RX_CODE_ERRORS, 0);
+    check_count(0, "rx_sync_losses", STAT_RX_SYNC_LOSSES, 0);
+  endtask
+
   task automatic run_line_case();
     logic [31:0] value;
     bit          ok;
     int          restarts;
     int          trials;
+    if (case_name == "early_partner") begin
+      run_early_case();
+      return;
+    end
     if (case_name != "local_restart" && case_name != "partner_restart" && case_name != "partner_restart_down") begin
       fail($sformatf("unknown case %s", case_name));
       return;
@@ -1257,6 +1347,7 @@ module tb_lane_core;
     far_leave_frame = 1'b0;
     far_restarts = 0;
     far_frames = 0;
+    complete_cycle = 0;
 
     repeat (5) @(posedge core_clk);
     core_rst_n = 1'b1;

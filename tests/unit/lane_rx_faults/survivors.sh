@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Apply each surviving mutant of the sign-off's draws to a copy of rtl/, module-wide, and run
 # a unit bench on it: the receive fault bench in both formats (faults), the lane core-side
-# bench in its four runs and three restart cases (core), or one of the unit benches an_timer,
+# bench in its four runs and four line cases (core), or one of the unit benches an_timer,
 # lane_config and lane_reset (named so). A mutant is caught when any run fails.
 # Usage: survivors.sh [NAME...]   (default: every mutant below); writes build/unit/survivors/
 # Not part of CI. Each edit is checked to have changed its file, or the script stops.
