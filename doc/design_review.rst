@@ -923,8 +923,9 @@ W5 and W7 to W10.
        release 1.3.1), and the rest of the frame counts as one false
        carrier. Before release 1.6 only a K28.5 in the kept copy did so.
      - low
-     - None.
-     - none
+     - None. The specification states it, and that a comma at an odd
+       position takes the slot out of sync.
+     - ``tests/unit/lane_rx_faults`` (``copy_comma``)
    * - W9
      - The parity rule of W6 can clear the map after a loss of whole words
        when a slot that was out of sync at the loss syncs again and has its

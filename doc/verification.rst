@@ -1544,6 +1544,20 @@ not run full. One byte's copies hold at most 23 errors while the port stays
 in sync, but a frame with errors in more copies than it has bytes, over a
 long stretch, would fill it and lose counts.
 
+``copy_comma`` runs review row W8 at the same speeds, 8 rounds at each. In
+each round every port sends a 30-byte frame with a K28.5 in place of one
+copy of one byte, never the kept one, and then a clean frame. The copy is
+1, 2, 3, 5, the last, the one before it, or one of the two in the middle,
+so 5 of each port's 8 commas fall at odd positions. The specification gives
+the outcome: the frame ends with ``gmii_rx_er`` and counts as an error
+frame and not a cut one, the rest of it is one false carrier after a comma
+at an even position, and a comma at an odd position takes the slot out of
+sync until the next idle gap. Every clean frame must arrive whole. On
+release 1.6's RTL every port of both formats gives 8 error frames, 3 false
+carriers and 5 losses of sync at each speed, and no frame with the comma
+arrives whole. On release 1.5's RTL the 3 frames with the comma at an even
+position arrive whole.
+
 Parity change after a slip
 --------------------------
 

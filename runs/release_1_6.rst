@@ -289,10 +289,20 @@ survivors that were not caught: ``an_timer`` catches the link timer's bit 1
 ``lane_config`` catches the configuration gate's inverted clock (the
 registers change at the falling edge inside the request cycle), and
 ``lane_reset`` catches ``stat_event`` without its reset (events stay out
-after the assertion in 199 of 200 resets). ``survivors.sh`` now runs all 12
-edits, and the three benches pass on the RTL (85, 1,794,503 and 11,971
-checks)::
+after the assertion in 199 of 200 resets). The three benches pass on the
+RTL (85, 1,794,503 and 11,971 checks). A run of ``survivors.sh`` on the RTL
+of commit ab96e5c, which is release 1.6's, catches all 12 edits (excerpt,
+with each list of failing cases cut short)::
 
+    survivors: code_held_bit2: caught (...) by: copy_errors+qusgmii copy_errors
+    survivors: disparity_held_write: caught (...) by: copy_errors+qusgmii copy_errors
+    survivors: misaligned_stuck0: caught (...) by: false_comma_pairs+qusgmii ...
+    survivors: misaligned_inverted: caught (...) by: comma_hold+qusgmii ...
+    survivors: disparity_known_inverted: caught (...) by: burst_reset+qusgmii ...
+    survivors: comma_age_stuck0: caught (...) by: comma_age+qusgmii comma_age
+    survivors: comma_count12_inverted: caught (...) by: comma_age+qusgmii comma_age
+    survivors: stamp_shift_stuck1: caught (...) by: burst_reset+qusgmii ...
+    survivors: stamp_take_not_empty: caught (...) by: slip_stopped
     survivors: link_timer_bit1: caught (...) by: an_timer
     survivors: config_gate_clock: caught (...) by: lane_config
     survivors: stat_event_no_reset: caught (...) by: lane_reset
@@ -300,4 +310,8 @@ checks)::
 The lane core bench's new case ``early_partner`` runs row W7: 29 frames
 started in the far end's lead in 8 negotiations, 22 delivered with their
 copies as bytes and 7 cut, as the specification's rule of 1000 Mb/s until
-completion gives. Rows W8 and W9 are still run by no case.
+completion gives. The receive fault bench's new case ``copy_comma`` runs
+row W8: every frame with a K28.5 in a dropped copy ends with
+``gmii_rx_er``, in both formats and at both speeds (release 1.5's RTL
+delivers the 3 of 8 with the comma at an even position whole). Row W9 is
+still run by no case.

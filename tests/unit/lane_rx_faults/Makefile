@@ -11,6 +11,7 @@ TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd parity_slip word_loss ma
          clock_stop_splice \
          pause_gaps \
          copy_errors \
+         copy_comma \
          false_comma_pairs \
          comma_age \
          false_comma_speeds

@@ -2705,6 +2705,112 @@ module tb_lane_rx_faults;
     $display("COPIES: %0d of 8 port and speed pairs miscount", misses);
   endtask
 
+  // Review row W8: a K28.5 in a copy that is not kept, inside a frame at 10 or 100 Mb/s. The frame
+  // must end with rx_er, as a K28.5 inside a frame does at every speed, and count as an error frame
+  // and not a cut one. At an even position the rest of the frame is one false carrier, and at an
+  // odd one the slot leaves sync. The frame after it on the port must arrive whole.
+  int          comma_carrier_events [4];
+
+  always @(posedge core_clk) begin
+    if (copy_watch) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rx_stat_event[32 * p + STAT_RX_FALSE_CARRIERS]) comma_carrier_events[p]++;
+      end
+    end
+  end
+
+  task automatic run_copy_comma();
+    int speeds [2] = '{10, 100};
+    int rounds = 8;
+    int misses = 0;
+    foreach (speeds[s]) begin
+      int replication = speeds[s];
+      int first_id;
+      int spoiled_sent [4] = '{0, 0, 0, 0};
+      int clean_sent [4] = '{0, 0, 0, 0};
+      int clean_whole [4] = '{0, 0, 0, 0};
+      int spoiled_whole [4] = '{0, 0, 0, 0};
+      int odd_sent [4] = '{0, 0, 0, 0};
+      bit spoiled [int];
+      int at_copy [8];
+
+      // Copies 1, 2, 3 and the last, and four between, at both parities
+      at_copy = '{1, 2, 3, replication - 1, replication / 2, replication / 2 + 1, replication - 2, 5};
+
+      // Switch every port to the speed while the lane is idle
+      port_speed = (replication == 100) ? 8'h00 : 8'h55;
+      strobe_step = replication;
+      wait_word(word + 200);
+      line_up();
+      byte_checks = 1'b1;
+      first_id = frame_count + 1;
+
+      // Each round sends a frame with the comma and a clean one on every port
+      for (int r = 0; r < rounds; r++) begin
+        int start = strobe_after(traffic_end() + 12 * replication);
+        for (int p = 0; p < 4; p++) begin
+          int index = 12 + 5 * p;
+          int id;
+          symbol_t sym;
+          idle_until(p, start);
+          id = push_paced_frame(p, 22, replication);
+          sym.kind = 4'(SYM_CONTROL);
+          sym.value = K28_5;
+          sym.raw = '0;
+          sym.frame = 0;
+          queue[p][frame_start_word[id] + index * replication + at_copy[(r + p) % 8] - word] = sym;
+          spoiled[id] = 1'b1;
+          spoiled_sent[p]++;
+          if (at_copy[(r + p) % 8] % 2 == 1) odd_sent[p]++;
+          idle_until(p, strobe_after(queued_end(p) + 12 * replication));
+          id = push_paced_frame(p, 22, replication);
+          spoiled[id] = 1'b0;
+          clean_sent[p]++;
+        end
+      end
+      $display("copy_comma: %0d Mb/s, %0d rounds from word %0d to word %0d", 1000 / replication, rounds,
+               frame_start_word[first_id], traffic_end());
+
+      // Count the events until the traffic has drained
+      for (int p = 0; p < 4; p++) begin
+        copy_code_events[p] = 0;
+        copy_disparity_events[p] = 0;
+        copy_error_frames[p] = 0;
+        copy_cut_events[p] = 0;
+        copy_sync_events[p] = 0;
+        comma_carrier_events[p] = 0;
+      end
+      copy_unsync_words = 0;
+      copy_watch = 1'b1;
+      wait_word(traffic_end() + 40 * replication + 400);
+      copy_watch = 1'b0;
+      byte_checks = 1'b0;
+
+      // Compare with what was sent
+      for (int id = first_id; id <= frame_count; id++) begin
+        if (spoiled[id] && frame_whole[id]) spoiled_whole[frame_port[id]]++;
+        if (!spoiled[id] && frame_whole[id]) clean_whole[frame_port[id]]++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        bit good = spoiled_whole[p] == 0 && clean_whole[p] == clean_sent[p] && copy_error_frames[p] == spoiled_sent[p]
+                   && copy_cut_events[p] == 0 && copy_sync_events[p] == odd_sent[p]
+                   && comma_carrier_events[p] == spoiled_sent[p] - odd_sent[p];
+        $display("COMMA %0d Mb/s port %0d: frames with the comma %0d (%0d at odd positions), delivered whole %0d; error frames %0d; cut %0d; clean frames whole %0d of %0d; false carriers %0d; sync losses %0d; code errors %0d; disparity errors %0d",
+                 1000 / replication, p, spoiled_sent[p], odd_sent[p], spoiled_whole[p], copy_error_frames[p],
+                 copy_cut_events[p], clean_whole[p], clean_sent[p], comma_carrier_events[p], copy_sync_events[p],
+                 copy_code_events[p], copy_disparity_events[p]);
+        if (!good) begin
+          misses++;
+          fail($sformatf("%0d Mb/s port %0d: a frame with the comma delivered whole, a clean frame lost, or the counts differ",
+                         1000 / replication, p));
+        end
+      end
+      $display("COMMA %0d Mb/s: ports out of sync for %0d words in all", 1000 / replication, copy_unsync_words);
+    end
+    port_speed = 8'hAA;
+    $display("COMMA: %0d of 8 port and speed pairs wrong", misses);
+  endtask
+
   // Judge frames across clock stops: a frame without rx_er must be one sent on its port, whole
   bit          restart_checks = 1'b0;
   string       restart_label = "";
@@ -3341,6 +3447,7 @@ module tb_lane_rx_faults;
       "clock_stop_splice": run_clock_stop_splice();
       "pause_gaps": run_pause_gaps();
       "copy_errors": run_copy_errors();
+      "copy_comma": run_copy_comma();
       "false_comma_pairs": run_false_comma_pairs();
       "comma_age": run_comma_age();
       "false_comma_speeds": run_false_comma_speeds();
