@@ -937,7 +937,9 @@ W5 and W7 to W10.
      - low
      - None. A clear costs the frames in flight and sets the map again at
        port 0's next gap.
-     - ``tests/unit/lane_rx_faults`` (``word_loss`` for the plain loss)
+     - ``tests/unit/lane_rx_faults`` (``word_loss`` for the plain loss;
+       ``word_loss_unsynced`` for the first case: 4 of 12 losses cleared by
+       the rule alone; the other two cases are not run)
    * - W10
      - After a stop, the reader resumes at the write pointer that it has
        seen, a few entries behind the writes whose stamp pushes the stop

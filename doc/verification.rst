@@ -1592,6 +1592,19 @@ errors in two slots.
 A parity rule without the second slot's comma cleared the map in 8 of the
 16 losses of ``word_loss``. Both formats give the same figures.
 
+``word_loss_unsynced`` runs the first case of review row W9. The line loses
+1, 3 or 5 whole words 12 times while port 1, 2 or 3 is out of sync, after
+four code errors in a row inside a 100-byte frame, and the other ports are
+inside frames of 400 to 500 bytes. That port syncs again in its next gap,
+before the others end their frames. The case counts the clears, and needs
+the lane in sync with the map set 2,500 words after each loss. Every frame
+without ``gmii_rx_er`` must be one sent on its port, except one frame open
+at the loss on each port, which can lose the words as after a slip. On
+release 1.6's RTL the map is cleared after all 12 losses, in 8 by errors in
+two slots as in ``word_loss`` and in 4 by the parity rule alone. 6 frames
+open at a loss arrive without ``gmii_rx_er`` and short of the lost words.
+Both formats give the same figures.
+
 Autonegotiation restarts inside frames
 --------------------------------------
 

@@ -313,5 +313,7 @@ copies as bytes and 7 cut, as the specification's rule of 1000 Mb/s until
 completion gives. The receive fault bench's new case ``copy_comma`` runs
 row W8: every frame with a K28.5 in a dropped copy ends with
 ``gmii_rx_er``, in both formats and at both speeds (release 1.5's RTL
-delivers the 3 of 8 with the comma at an even position whole). Row W9 is
-still run by no case.
+delivers the 3 of 8 with the comma at an even position whole). Its case
+``word_loss_unsynced`` runs the first case of row W9: with one slot out of
+sync at a loss of whole words, the parity rule alone clears the map after 4
+of 12 losses. The other two cases of row W9 are not run.

@@ -12,6 +12,7 @@ TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd parity_slip word_loss ma
          pause_gaps \
          copy_errors \
          copy_comma \
+         word_loss_unsynced \
          false_comma_pairs \
          comma_age \
          false_comma_speeds

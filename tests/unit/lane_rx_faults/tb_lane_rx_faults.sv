@@ -1256,6 +1256,18 @@ module tb_lane_rx_faults;
     return 1'b1;
   endfunction
 
+  // Describe where a frame differs from the one sent with its tag
+  function automatic string first_change(int p, int id);
+    byte_list_t expected;
+    if (!sent_bytes.exists(id)) return "";
+    expected = sent_bytes[id];
+    foreach (expected[i]) begin
+      if (i >= rx_bytes[p].size()) return $sformatf(", %0d bytes short of the %0d sent", expected.size() - i, expected.size());
+      if (rx_bytes[p][i] != expected[i]) return $sformatf(", byte %0d is %02h, sent %02h", i, rx_bytes[p][i], expected[i]);
+    end
+    return $sformatf(", %0d bytes more than the %0d sent", rx_bytes[p].size() - expected.size(), expected.size());
+  endfunction
+
   // Count each port's losses of sync
   int          sync_losses [4];
 
@@ -1328,8 +1340,8 @@ module tb_lane_rx_faults;
       return;
     end
     trial_breaks++;
-    fail($sformatf("port %0d: frame of %0d bytes without rx_er, tagged port %0d frame %0d, is not a frame sent on the port (slip at word %0d, now word %0d)",
-                   p, rx_bytes[p].size(), tag_port, id, trial_slip_word, word));
+    fail($sformatf("port %0d: frame of %0d bytes without rx_er, tagged port %0d frame %0d, is not a frame sent on the port (slip at word %0d, now word %0d)%s",
+                   p, rx_bytes[p].size(), tag_port, id, trial_slip_word, word, first_change(p, id)));
   endfunction
 
   // Frames start on a strobe shared by the ports
@@ -1574,6 +1586,71 @@ module tb_lane_rx_faults;
     end
     $display("WORDS losses: %0d losses of whole words, %0d cleared by errors in two slots, %0d other clears", trials, by_errors,
              other_total);
+  endtask
+
+  // Review row W9, its first case: an odd number of whole words lost while one slot is out of
+  // sync. That slot syncs again in its next gap and has its parity checked there, before the other
+  // slots end their frames and hold their parity change. Any clear that follows is counted. Every
+  // frame without rx_er must be one sent on its port, but for one open at the loss on each port,
+  // as after a slip, and the lane must be back.
+  task automatic run_word_loss_unsynced();
+    int trials = 12;
+    int cleared_trials = 0;
+    int rule_trials = 0;
+    int other_total = 0;
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int loss_at;
+      int count = 1 + 2 * (t % 3);
+      int unsynced = 1 + t % 3;
+      int id;
+      int clears;
+      int others;
+      int losses_before [4];
+      wait_word(word + 400);
+      open_trial(1'b0, 1'b1, 1'b0);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) begin
+        idle_until(p, start + 2 * p);
+        losses_before[p] = sync_losses[p];
+      end
+
+      // Take one slot out of sync inside a short frame, with the others in long ones
+      id = push_paced_frame(unsynced, 100, 1);
+      for (int i = 0; i < 4; i++) spoil(unsynced, frame_start_word[id] + 28 + i);
+      for (int i = 0; i < 60; i++) push_idle(unsynced);
+      void'(push_paced_frame(unsynced, 200, 1));
+      for (int i = 0; i < 6; i++) push_idle(unsynced);
+      for (int p = 0; p < 4; p++) begin
+        if (p == unsynced) continue;
+        void'(push_paced_frame(p, 400 + 2 * $urandom_range(0, 50), 1));
+        for (int i = 0; i < 6; i++) push_idle(p);
+        void'(push_paced_frame(p, 100, 1));
+        for (int i = 0; i < 6; i++) push_idle(p);
+      end
+      loss_at = frame_start_word[id] + 40 + $urandom_range(0, 8);
+      trial_slip_word = loss_at;
+      clears = map_clears;
+      others = unexplained_clears;
+
+      // Lose the words while that slot is out of sync
+      wait_word(loss_at);
+      if (status_port_sync[unsynced]) fail($sformatf("WORDS_UNSYNCED trial %0d: port %0d still in sync at the loss", t, unsynced));
+      lose_words(count);
+      wait_word(loss_at + 2500);
+      if (map_clears != clears) cleared_trials++;
+      if (unexplained_clears != others) rule_trials++;
+      other_total += unexplained_clears - others;
+      $display("WORDS_UNSYNCED trial %0d: %0d words lost at word %0d with port %0d out of sync, map cleared %0d times, %0d without errors, sync losses %0d %0d %0d %0d, map valid %b, ports in sync %b",
+               t, count, loss_at, unsynced, map_clears - clears, unexplained_clears - others,
+               sync_losses[0] - losses_before[0], sync_losses[1] - losses_before[1], sync_losses[2] - losses_before[2],
+               sync_losses[3] - losses_before[3], status_slot_map_valid, status_port_sync);
+      if (!status_slot_map_valid || status_port_sync != 4'hF) fail($sformatf("WORDS_UNSYNCED trial %0d: lane not back in sync", t));
+    end
+    byte_checks = 1'b0;
+    $display("WORDS_UNSYNCED: %0d losses of whole words with one slot out of sync, map cleared in %0d, in %0d of them without an error burst, stray K28.5 or move (%0d such clears)",
+             trials, cleared_trials, rule_trials, other_total);
   endtask
 
   // Slips at 10 or 100 Mb/s. Each falls at one phase of one port's frame while every port
@@ -3448,6 +3525,7 @@ module tb_lane_rx_faults;
       "pause_gaps": run_pause_gaps();
       "copy_errors": run_copy_errors();
       "copy_comma": run_copy_comma();
+      "word_loss_unsynced": run_word_loss_unsynced();
       "false_comma_pairs": run_false_comma_pairs();
       "comma_age": run_comma_age();
       "false_comma_speeds": run_false_comma_speeds();
