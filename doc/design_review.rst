@@ -931,15 +931,12 @@ W5 and W7 to W10.
        when a slot that was out of sync at the loss syncs again and has its
        parity checked before another slot's change is held, or when a bit
        error forms a comma at the checked parity while a change is held.
-       Where the ports' idles run at different parities, a slip by whole
-       code groups can move no slot or all four, and the rule clears
-       nothing.
      - low
      - None. A clear costs the frames in flight and sets the map again at
        port 0's next gap.
      - ``tests/unit/lane_rx_faults`` (``word_loss`` for the plain loss;
        ``word_loss_unsynced`` for the first case: 4 of 12 losses cleared by
-       the rule alone; the other two cases are not run)
+       the rule alone; the second case is not run)
    * - W10
      - After a stop, the reader resumes at the write pointer that it has
        seen, a few entries behind the writes whose stamp pushes the stop

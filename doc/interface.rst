@@ -282,8 +282,8 @@ clears the map from the word of that comma.
 Every port sends its commas in even code group positions. After a slip by
 whole code groups, a slot's idles fall at the other parity where its new
 port reaches the pins a word earlier or later than its old one, or where
-the two ports' positions differ in parity. When the four ports run at one
-parity, one, two or three slots change and the rest hold. A loss of an odd
+the two ports' positions differ in parity. Whatever parities the ports run
+at, one, two or three slots change and the rest hold. A loss of an odd
 number of whole words, as across a clock stop with ``lane_lock`` high,
 moves all four slots alike, so each acquires sync again on its own and the
 map stays. A single bit error can make one comma at the wrong parity, but

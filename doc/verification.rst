@@ -1592,6 +1592,18 @@ errors in two slots.
 A parity rule without the second slot's comma cleared the map in 8 of the
 16 losses of ``word_loss``. Both formats give the same figures.
 
+``parity_slip_odd`` runs ``parity_slip`` with port 3's idles at the odd
+parity, or those of the port that ``+odd_port=N`` names. Whatever parities
+the ports run at, a slip by 10, 20 or 30 bits changes the parity of one,
+two or three slots. The four slots' changes add up to the number of slots
+that take their groups from the next word, which is odd at 10 and 30 bits.
+At 20 bits slots 0 and 2 trade ports, one of them across a word boundary,
+so the two always differ, as do slots 1 and 3. On
+release 1.6's RTL every one of the 16 slips clears the map before the /S/
+after port 3's first gap, and no whole frame of another port arrives, with
+port 3 at the odd parity (10 clears by errors in two slots, both formats)
+and with ports 0, 1 and 2 (14, 12 and 12, QSGMII format).
+
 ``word_loss_unsynced`` runs the first case of review row W9. The line loses
 1, 3 or 5 whole words 12 times while port 1, 2 or 3 is out of sync, after
 four code errors in a row inside a 100-byte frame, and the other ports are

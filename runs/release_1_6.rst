@@ -316,4 +316,10 @@ row W8: every frame with a K28.5 in a dropped copy ends with
 delivers the 3 of 8 with the comma at an even position whole). Its case
 ``word_loss_unsynced`` runs the first case of row W9: with one slot out of
 sync at a loss of whole words, the parity rule alone clears the map after 4
-of 12 losses. The other two cases of row W9 are not run.
+of 12 losses. The row's second case, a bit error that forms a comma at the
+checked parity while a change is held, is not run. The receive fault
+bench's case ``parity_slip_odd`` runs ``parity_slip`` with one port's idles
+at the odd parity: the map is cleared before the /S/ after port 3's first
+gap in each of the 16 slips, with no whole frame of another port, with port
+3 at the odd parity in both formats and with ports 0, 1 and 2 in QSGMII
+format.

@@ -1041,8 +1041,8 @@ module tb_lane_rx_faults;
       slip(20);
       wait_word(word + 3000);
     end
-    $display("PARITY slips: %0d slips by 20 bits, %0d cleared by errors in two slots, %0d clean foreign frames, %0d late clears",
-             trials, by_errors, foreign_total, late);
+    $display("PARITY slips: %0d slips by 20 bits, %0d cleared by errors in two slots, %0d clean foreign frames, %0d late clears%s",
+             trials, by_errors, foreign_total, late, (odd_port >= 0) ? $sformatf(", port %0d's idles at the odd parity", odd_port) : "");
     if (foreign_total > 0) fail($sformatf("%0d clean frames delivered to another port", foreign_total));
   endtask
 
@@ -3498,7 +3498,7 @@ module tb_lane_rx_faults;
     if ($test$plusargs("trace")) trace_bursts = 1'b1;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
-    if (test == "gap_slip_odd") odd_port = 3;
+    if (test == "gap_slip_odd" || test == "parity_slip_odd") odd_port = 3;
     $display("lane_rx_faults: test %s, %s", test, qusgmii ? "QUSGMII" : "QSGMII");
     bring_up();
     case (test)
@@ -3508,6 +3508,7 @@ module tb_lane_rx_faults;
       "w2late": run_w2late();
       "w6": run_w6();
       "gap_slip", "gap_slip_odd": run_gap_slip();
+      "parity_slip_odd": run_parity_slip();
       "parity_slip": run_parity_slip();
       "word_loss": run_word_loss();
       "marker_flip": run_marker_flip();
