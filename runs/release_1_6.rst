@@ -323,3 +323,12 @@ at the odd parity: the map is cleared before the /S/ after port 3's first
 gap in each of the 16 slips, with no whole frame of another port, with port
 3 at the odd parity in both formats and with ports 0, 1 and 2 in QSGMII
 format.
+
+Every unit bench passed on the tree of commit c82f867, whose RTL is release
+1.6's: ``an_tx_stop``, ``an_timer``, ``lane_config``, ``lane_reset``,
+``lane_status``, ``lane_tx`` (seeds 1 to 3), ``lane_tx_gaps``, ``lane_rx``,
+``lane_rx_faults`` (27 cases in both formats), ``lane_core`` (four runs
+and four line cases), ``bank`` and ``slip_window`` (seed 1). After commit
+b267276 the receive fault bench's 28 cases passed in both formats. A dry
+run of CI on a clean clone of c82f867, with an empty home folder, passed
+every step (``11 passed, 0 failed``, 657 s).
