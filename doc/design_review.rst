@@ -857,8 +857,9 @@ W5 and W7 to W10.
        with errors in more dropped copies than it has bytes can fill the hold
        of 31 and lose counts.
      - low
-     - None. The case is not run.
-     - none
+     - None. The specification states when errors are lost. With 20 errors
+       in each of 8 bytes at 10 Mb/s a port counts 38 of 160 a frame.
+     - ``tests/unit/lane_rx_faults`` (``copy_errors_full``)
    * - W3
      - A restart of autonegotiation at 10 or 100 Mb/s sets the write side's
        speed to 1000 Mb/s outside the link state, so a frame open at that

@@ -1539,10 +1539,17 @@ exactly when its kept copy errs, and no port may lose sync.
      - 1 of 31 code and 1 of 8 disparity errors counted
      - all counted
 
-Both formats give the same figures. The write side's hold of 31 errors is
-not run full. One byte's copies hold at most 23 errors while the port stays
-in sync, but a frame with errors in more copies than it has bytes, over a
-long stretch, would fill it and lose counts.
+Both formats give the same figures.
+
+``copy_errors_full`` runs review row W2 and fills the write side's hold of
+31 errors. Each port in turn sends a 30-byte frame at 100 Mb/s and then at
+10 Mb/s, twice at each, with a code error in every fifth group of bytes 12
+to 19, never in a kept copy, which keeps the port in sync. That is 2 errors
+a byte at 100 Mb/s, where every one must be counted, and 20 at 10 Mb/s,
+where the hold drains one an entry and the count may fall short. Every
+frame must arrive whole, with no error frame and no loss of sync. On
+release 1.6's RTL each port counts 32 of 32 at 100 Mb/s and 76 of 320 at
+10 Mb/s, in both formats.
 
 ``copy_comma`` runs review row W8 at the same speeds, 8 rounds at each. In
 each round every port sends a 30-byte frame with a K28.5 in place of one

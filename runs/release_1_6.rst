@@ -324,11 +324,18 @@ gap in each of the 16 slips, with no whole frame of another port, with port
 3 at the odd parity in both formats and with ports 0, 1 and 2 in QSGMII
 format.
 
+The receive fault bench's case ``copy_errors_full`` runs row W2 of the
+release 1.5 table: with a code error in every fifth group of 8 bytes, a
+port counts 32 of 32 at 100 Mb/s and 76 of 320 at 10 Mb/s, where each byte
+brings 20 errors to the write side's hold of 31, and every frame arrives
+whole.
+
 Every unit bench passed on the tree of commit c82f867, whose RTL is release
 1.6's: ``an_tx_stop``, ``an_timer``, ``lane_config``, ``lane_reset``,
 ``lane_status``, ``lane_tx`` (seeds 1 to 3), ``lane_tx_gaps``, ``lane_rx``,
 ``lane_rx_faults`` (27 cases in both formats), ``lane_core`` (four runs
 and four line cases), ``bank`` and ``slip_window`` (seed 1). After commit
-b267276 the receive fault bench's 28 cases passed in both formats. A dry
+b267276 the receive fault bench's 28 cases passed in both formats, and with
+``copy_errors_full`` its 29. A dry
 run of CI on a clean clone of c82f867, with an empty home folder, passed
 every step (``11 passed, 0 failed``, 657 s).

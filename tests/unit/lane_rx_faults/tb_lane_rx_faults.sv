@@ -2782,6 +2782,78 @@ module tb_lane_rx_faults;
     $display("COPIES: %0d of 8 port and speed pairs miscount", misses);
   endtask
 
+  // Review row W2: a code error in every fifth group of 8 bytes of a frame at 10 or 100 Mb/s, never
+  // in a kept copy, which keeps the port in sync. Each port errs in a round of its own, so that no
+  // two slots err close together. At 100 Mb/s every error must be counted. At 10 Mb/s each byte
+  // brings 20 errors and the hold of 31 drains one an entry, so the count falls short.
+  task automatic run_copy_errors_full();
+    int speeds [2] = '{100, 10};
+    int misses = 0;
+    foreach (speeds[s]) begin
+      int replication = speeds[s];
+      int first_id;
+      int code_sent [4] = '{0, 0, 0, 0};
+      int whole [4] = '{0, 0, 0, 0};
+      int sent [4] = '{0, 0, 0, 0};
+
+      // Switch every port to the speed while the lane is idle
+      port_speed = (replication == 100) ? 8'h00 : 8'h55;
+      strobe_step = replication;
+      wait_word(word + 200);
+      line_up();
+      byte_checks = 1'b1;
+      first_id = frame_count + 1;
+
+      // Two rounds a port, one port erring in each
+      for (int r = 0; r < 8; r++) begin
+        int p = r % 4;
+        int start = strobe_after(traffic_end() + 12 * replication);
+        int id;
+        idle_until(p, start);
+        id = push_paced_frame(p, 22, replication);
+        sent[p]++;
+        for (int at = frame_start_word[id] + 12 * replication + 1; at < frame_start_word[id] + 20 * replication; at += 5) begin
+          if ((at - frame_start_word[id]) % replication == 0) continue;
+          spoil(p, at);
+          code_sent[p]++;
+        end
+        for (int q = 0; q < 4; q++) begin
+          if (q != p) idle_until(q, queued_end(p));
+        end
+      end
+
+      // Count the events until the traffic has drained
+      for (int p = 0; p < 4; p++) begin
+        copy_code_events[p] = 0;
+        copy_error_frames[p] = 0;
+        copy_sync_events[p] = 0;
+      end
+      copy_unsync_words = 0;
+      copy_watch = 1'b1;
+      wait_word(traffic_end() + 40 * replication + 400);
+      copy_watch = 1'b0;
+      byte_checks = 1'b0;
+      for (int id = first_id; id <= frame_count; id++) begin
+        if (frame_whole[id]) whole[frame_port[id]]++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        bit good = whole[p] == sent[p] && copy_error_frames[p] == 0 && copy_sync_events[p] == 0
+                   && copy_code_events[p] <= code_sent[p] && (replication == 100 || copy_code_events[p] == code_sent[p]);
+        $display("HOLD %0d Mb/s port %0d: code errors %0d sent in dropped copies, %0d counted; frames whole %0d of %0d; error frames %0d; sync losses %0d",
+                 1000 / replication, p, code_sent[p], copy_code_events[p], whole[p], sent[p], copy_error_frames[p],
+                 copy_sync_events[p]);
+        if (!good) begin
+          misses++;
+          fail($sformatf("%0d Mb/s port %0d: frame not whole, port out of sync, or errors miscounted", 1000 / replication, p));
+        end
+      end
+      if (copy_unsync_words != 0) fail($sformatf("%0d Mb/s: a port was out of sync for %0d words", 1000 / replication,
+                                                 copy_unsync_words));
+    end
+    port_speed = 8'hAA;
+    $display("HOLD: %0d of 8 port and speed pairs wrong", misses);
+  endtask
+
   // Review row W8: a K28.5 in a copy that is not kept, inside a frame at 10 or 100 Mb/s. The frame
   // must end with rx_er, as a K28.5 inside a frame does at every speed, and count as an error frame
   // and not a cut one. At an even position the rest of the frame is one false carrier, and at an
@@ -3526,6 +3598,7 @@ module tb_lane_rx_faults;
       "pause_gaps": run_pause_gaps();
       "copy_errors": run_copy_errors();
       "copy_comma": run_copy_comma();
+      "copy_errors_full": run_copy_errors_full();
       "word_loss_unsynced": run_word_loss_unsynced();
       "false_comma_pairs": run_false_comma_pairs();
       "comma_age": run_comma_age();
