@@ -1467,7 +1467,16 @@ Not covered, or covered only in part:
   slips, and the bank's single slip of that kind passes there, so only the
   unit bench shows that fault on release 1.3.1.
 - A bit error in port 0's K28.1 just before its /S/ is run only in the unit
-  bench (``marker_flip``).
+  bench (``marker_flip``), and so is a K28.5 in place of one of port 0's two
+  last configuration data groups before a /S/ that directly follows the set
+  (``config_flip``, 16 trials, the far end's running disparity unchanged as
+  after one bit error in a balanced group). In place of the word's low byte,
+  with an unbalanced high byte (0xD8), the /S/ rule clears the map in 4 of 4
+  trials. With a balanced high byte (0x4B) the /S/ decodes as a disparity
+  error, and in place of the high byte, at an odd position, the K28.5 takes
+  port 0 out of sync. The map stays in those 12 trials. Port 0's frame is
+  lost in all 16, every frame without ``gmii_rx_er`` is one sent on its
+  port, and the lane is back.
 - Slips at 10 and 100 Mb/s, during configuration sets and while the lane is
   stopped run only in the receive unit bench, without the transmit side,
   the other lanes or autonegotiation itself. Its stops run at 1000 Mb/s

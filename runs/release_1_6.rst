@@ -335,7 +335,11 @@ Every unit bench passed on the tree of commit c82f867, whose RTL is release
 ``lane_status``, ``lane_tx`` (seeds 1 to 3), ``lane_tx_gaps``, ``lane_rx``,
 ``lane_rx_faults`` (27 cases in both formats), ``lane_core`` (four runs
 and four line cases), ``bank`` and ``slip_window`` (seed 1). After commit
-b267276 the receive fault bench's 28 cases passed in both formats, and with
-``copy_errors_full`` its 29. A dry
+b267276 the receive fault bench's 28 cases passed in both formats, with
+``copy_errors_full`` its 29, and with ``config_flip`` its 30. That case
+puts a K28.5 in place of one of port 0's two last configuration data groups
+before a /S/: the /S/ rule clears the map in the 4 trials with the K28.5 in
+the low byte and an unbalanced high byte, and port 0's frame is lost in all
+16. A dry
 run of CI on a clean clone of c82f867, with an empty home folder, passed
 every step (``11 passed, 0 failed``, 657 s).

@@ -1588,6 +1588,60 @@ module tb_lane_rx_faults;
              other_total);
   endtask
 
+  // A K28.5 in place of one of port 0's two last configuration data groups, with a /S/ directly
+  // after the set. The far end's running disparity goes on as before, as after one bit error in
+  // D3.2, D11.2 or D19.2 at positive disparity, which are balanced. The last group sits at an odd
+  // position, the one before at an even one, and the word's high byte is balanced (0x4B, D11.2)
+  // or not (0xD8, D24.6). The lane must be back, and every frame without rx_er must be one sent
+  // on its port.
+  task automatic run_config_flip();
+    int trials = 16;
+    int cleared [4] = '{0, 0, 0, 0};
+    int lost [4] = '{0, 0, 0, 0};
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int clears;
+      int strays;
+      symbol_t flip;
+      int losses;
+      int delivered_before;
+      wait_word(word + 400);
+      open_trial(1'b0, 1'b0, 1'b0);
+      losses = sync_losses[0];
+      delivered_before = delivered[0];
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      for (int p = 1; p < 4; p++) begin
+        void'(push_paced_frame(p, 200 + 2 * $urandom_range(0, 50), 1));
+        for (int i = 0; i < 6; i++) push_idle(p);
+      end
+      push_config_word(0, 8 * (2 + t % 3), (t % 4 < 2) ? 16'h4B01 : 16'hD801);
+      flip.kind = 4'(SYM_FLIP);
+      flip.value = K28_5;
+      flip.raw = '0;
+      flip.frame = 0;
+      queue[0][queued_end(0) - 1 - t % 2 - word] = flip;
+      void'(push_paced_frame(0, 100, 1));
+      for (int i = 0; i < 6; i++) push_idle(0);
+      clears = map_clears;
+      strays = stray_clears;
+      wait_word(start + 2500);
+      if (map_clears != clears) cleared[t % 4]++;
+      if (delivered[0] == delivered_before) lost[t % 4]++;
+      $display("CONFIG_FLIP trial %0d: K28.5 in port 0's %s data group of %0d configuration sets of word %h, /S/ directly after, map cleared %0d times (%0d by the marked K28.5 rules), port 0 lost sync %0d times and delivered %0d frames, map valid %b, ports in sync %b",
+               t, (t % 2 == 0) ? "last" : "second last", 2 + t % 3, (t % 4 < 2) ? 16'h4B01 : 16'hD801, map_clears - clears,
+               stray_clears - strays, sync_losses[0] - losses, delivered[0] - delivered_before, status_slot_map_valid,
+               status_port_sync);
+      if (!status_slot_map_valid || status_port_sync != 4'hF) fail($sformatf("CONFIG_FLIP trial %0d: lane not back in sync", t));
+    end
+    byte_checks = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      $display("CONFIG_FLIP: K28.5 in the %s data group, high byte %h: map cleared in %0d of %0d trials, port 0's frame lost in %0d",
+               (k % 2 == 0) ? "last" : "second last", (k < 2) ? 8'h4B : 8'hD8, cleared[k], trials / 4, lost[k]);
+    end
+  endtask
+
   // Review row W9, its first case: an odd number of whole words lost while one slot is out of
   // sync. That slot syncs again in its next gap and has its parity checked there, before the other
   // slots end their frames and hold their parity change. Any clear that follows is counted. Every
@@ -3598,6 +3652,7 @@ module tb_lane_rx_faults;
       "pause_gaps": run_pause_gaps();
       "copy_errors": run_copy_errors();
       "copy_comma": run_copy_comma();
+      "config_flip": run_config_flip();
       "copy_errors_full": run_copy_errors_full();
       "word_loss_unsynced": run_word_loss_unsynced();
       "false_comma_pairs": run_false_comma_pairs();
