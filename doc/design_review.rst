@@ -767,9 +767,10 @@ release 1.4 (rows P1 to P6). Each has a case that fails on release 1.4's RTL
 and passes on release 1.5's. Rows W1 to W5 are weaknesses that the work on
 the fixes found, and W6 is the miss of the foreign frames goal. W1, W3 and W6
 are mended in release 1.6, and their cases ``false_comma_speeds``,
-``local_restart`` and ``parity_slip`` fail on release 1.5's RTL. Rows W7 to W10
+``local_restart`` and ``parity_slip`` fail on release 1.5's RTL. Rows W7 to W11
 are weaknesses that the work on release 1.6 found. No check fails on W2, W4,
-W5 and W7 to W10.
+W5 and W7 to W10. W11 fails the receive fault bench's case
+``slip_an_links``, which is left out of the bench's default list.
 
 .. list-table::
    :header-rows: 1
@@ -952,3 +953,18 @@ W5 and W7 to W10.
      - ``tests/unit/lane_rx_faults`` (``slip_stopped`` catches the mutant;
        a probe of ``clock_stop_splice``: 14 such pops in 12 seeds, every
        stamp within its offset)
+   * - W11
+     - A slip by whole code groups during another port's configuration sets
+       takes every port of the lane out of sync, so each restarts
+       autonegotiation. A port whose slot carries the other port's groups
+       until the map moves syncs on them, completes the acknowledge on the
+       other port's word and, once its own idles arrive, completes on that
+       word. A far end that sends no configuration sets, as one with
+       autonegotiation off, leaves the port at the other port's speed.
+     - low
+     - None in release 1.6. A far end that answers the restart with
+       configuration sets restarts the port again when they arrive, which
+       is not run.
+     - ``tests/unit/lane_rx_faults`` (``slip_an_links``, run by name: one
+       port complete on another port's word in 1 of 64 slips in each
+       format; fails)

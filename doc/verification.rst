@@ -1322,6 +1322,22 @@ byte is delivered, an open frame ends with ``gmii_rx_er`` and no receive
 event but the cut frame's is counted. Each case prints a ``SLIPS`` line with
 its slips, worst resumption, frames checked and misses.
 
+``slip_an_links`` runs review row W11 and is run by name, because it fails
+on release 1.6's RTL (``make -C tests/unit/lane_rx_faults run
+TESTS=slip_an_links``). The bench then runs Clause 37 autonegotiation on
+each port from the words that the read side takes, with a link timer of
+300 cycles. Every port first completes on its partner's word, which the far
+ends send with the acknowledge bit. Each of 16 trials then slips the line,
+as ``slip_an`` does, while one to three ports renegotiate and the others
+hold their links. A far end that holds its link sends frames and idles only
+and doesn't answer a restart, as one with autonegotiation off does. No port
+may ever be complete on another port's word. Every slip takes every port
+out of sync, so every held link restarts (35 restarts on 34 held links in
+QSGMII format). In QSGMII format port 3 completes on port 1's word after
+the 20-bit slip of trial 10. With ``+trials=64`` each format gives one such
+completion in 64 slips, and 116 of the 120 renegotiating ports end the
+trial complete on their own word.
+
 Four cases restart the lane inside frames while ports 1 and 2 repeat bytes
 that form false commas across their slots, and each prints a ``FALSE`` line.
 In ``false_idle`` they send 8 to 12 bytes of one of five of the 95 pairs

@@ -343,3 +343,17 @@ the low byte and an unbalanced high byte, and port 0's frame is lost in all
 16. A dry
 run of CI on a clean clone of c82f867, with an empty home folder, passed
 every step (``11 passed, 0 failed``, 657 s).
+
+The receive fault bench's case ``slip_an_links``, run by name, adds
+autonegotiation on every port behind the read side and slips the line while
+some ports renegotiate and the others hold their links, whose far ends then
+send no configuration sets. It fails on release 1.6's RTL, which is listed
+as review row W11::
+
+    ERROR at 555324000: slip_an_links: port 3 complete on word d811 at word 69415, its partner sends d831
+    SLIPS slip_an_links: 35 restarts on the 34 links held through a slip, 29 of 30 renegotiating ports complete on their own word, 1 completions on another port's word
+    lane_rx_faults: slip_an_links FAIL, 1 errors
+
+That is QSGMII format. QUSGMII format passes the 16 trials, and with
+``+trials=64`` each format has one such completion. The other 30 cases
+pass in both formats with the autonegotiation instances in the bench.

@@ -21,7 +21,7 @@ TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd parity_slip word_loss ma
          false_comma_speeds
 RTL := $(addprefix $(RTL_DIR)/, pcs_pkg.sv pcs_sync_cell.sv pcs_clock_gate.sv pcs_buffer_ram.sv \
        pcs_rx_align.sv pcs_rx_decode.sv pcs_rx_sync.sv pcs_rx_slot_map.sv pcs_rx_port.sv pcs_heartbeat.sv \
-       pcs_lane_rx.sv pcs_stop_detect.sv pcs_rx_stamp.sv pcs_rx_read.sv pcs_rx_stats.sv pcs_lane_rxcore.sv)
+       pcs_lane_rx.sv pcs_stop_detect.sv pcs_rx_stamp.sv pcs_rx_read.sv pcs_rx_stats.sv pcs_lane_rxcore.sv pcs_an.sv)
 MACROS := $(SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH := kit_cells.sv tb_lane_rx_faults.sv
 

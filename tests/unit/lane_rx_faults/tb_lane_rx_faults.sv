@@ -158,6 +158,38 @@ module tb_lane_rx_faults;
     .rx_stat_event(rx_stat_event)
   );
 
+  // Autonegotiation of each port on the words that the read side takes, for slip_an_links alone
+  logic [3:0]  an_complete;
+  logic [63:0] an_partner;
+  logic [3:0]  an_event;
+
+  for (genvar p = 0; p < 4; p++) begin : g_an
+    logic [1:0]  an_speed;
+    logic        an_send_config;
+    logic [15:0] an_send_word;
+
+    pcs_an u_an (
+      .clk(core_clk),
+      .rst_n(core_rst_n),
+      .scan_en(1'b0),
+      .enable(1'b1),
+      .forced_speed(2'b10),
+      .restart(1'b0),
+      .advert(16'h4001),
+      .link_timer(18'd300),
+      .sync(port_in_sync[p]),
+      .config_valid(config_valid[p]),
+      .config_word(config_word[16*p+15:16*p]),
+      .idle_valid(idle_valid[p]),
+      .send_config(an_send_config),
+      .send_word(an_send_word),
+      .speed(an_speed),
+      .complete(an_complete[p]),
+      .partner(an_partner[16*p+15:16*p]),
+      .event_restart(an_event[p])
+    );
+  end
+
   // Core cycle count as tod
   longint core_cycle = 0;
 
@@ -1882,6 +1914,116 @@ module tb_lane_rx_faults;
     $display("SLIPS slip_an configuration words: %0d of the own partner after sync, %0d of another port after sync, %0d of another port before",
              own_after, foreign_after, foreign_before);
     print_case_summary("slip_an", 0.0);
+  endtask
+
+  // Slips while some ports renegotiate and the others hold a completed link. The far ends send
+  // their words with the acknowledge bit, so that each port's autonegotiation completes on them
+  // alone, and they don't answer a restart: a far end that holds its link sends frames and idles
+  // only, as one with autonegotiation off does. No port may ever be complete on another port's
+  // word.
+  int          an_restarts [4];
+  bit          links_watch = 1'b0;
+  bit          wrong_seen [4];
+  int          wrong_completions = 0;
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (core_rst_n && an_event[p]) an_restarts[p]++;
+      if (links_watch && an_complete[p] && an_partner[16*p +: 16] != (far_config[p] | 16'h4000) && !wrong_seen[p]) begin
+        wrong_seen[p] = 1'b1;
+        wrong_completions++;
+        fail($sformatf("slip_an_links: port %0d complete on word %h at word %0d, its partner sends %h", p,
+                       an_partner[16*p +: 16], word, far_config[p] | 16'h4000));
+      end
+    end
+  end
+
+  task automatic run_config_slip_links();
+    int trials = 16;
+    int amounts [16] = '{10, 3, 20, 17, 30, 36, 1, 25, 10, 7, 20, 33, 30, 14, 39, 22};
+    logic [3:0] negotiating [8] = '{4'b0001, 4'b1110, 4'b0010, 4'b0101, 4'b1000, 4'b1011, 4'b0100, 4'b0111};
+    int held_restarts = 0;
+    int held_links = 0;
+    int renegotiated = 0;
+    int completed = 0;
+    void'($value$plusargs("trials=%d", trials));
+    strobe_step = 2;
+
+    // Complete every port's link first
+    line_up();
+    for (int p = 0; p < 4; p++) begin
+      idle_until(p, strobe_base + 2 * p);
+      push_config_word(p, 800, far_config[p] | 16'h4000);
+      port_last_end[p] = queued_end(p);
+      push_traffic(p, strobe_base + 3000, 1, 46, 600);
+    end
+    wait_word(traffic_end() + 400);
+    for (int p = 0; p < 4; p++) begin
+      if (!an_complete[p] || an_partner[16*p +: 16] != (far_config[p] | 16'h4000)) begin
+        fail($sformatf("slip_an_links: port %0d not complete on its partner's word before the slips (complete %0d, partner %h)",
+                       p, an_complete[p], an_partner[16*p +: 16]));
+      end
+    end
+
+    for (int t = 0; t < trials; t++) begin
+      int bits = amounts[t % 16];
+      logic [3:0] set = negotiating[t % 8];
+      int restarts_before [4];
+      int first;
+      int slip_at;
+      int config_end;
+      int sync_word;
+      string label;
+      string counts;
+
+      line_up();
+      open_trial(bits % 10 == 0, 1'b1);
+      for (int p = 0; p < 4; p++) begin
+        restarts_before[p] = an_restarts[p];
+        wrong_seen[p] = an_complete[p] && an_partner[16*p +: 16] != (far_config[p] | 16'h4000);
+      end
+      links_watch = 1'b1;
+
+      // Slip inside the first renegotiating port's sets, as slip_an does
+      first = 0;
+      while (!set[first]) first++;
+      slip_at = strobe_base + 400 + 8 * $urandom_range(0, 30) + t % 8;
+      config_end = slip_at + 1200 + 8 * $urandom_range(0, 40);
+      for (int p = 0; p < 4; p++) begin
+        if (set[p]) begin
+          idle_until(p, strobe_base + 2 * ((p - first + 4) % 4));
+          push_config_word(p, config_end - queued_end(p), far_config[p] | 16'h4000);
+          port_last_end[p] = queued_end(p);
+        end
+        push_traffic(p, config_end + 3000, 1, 46, 1500);
+      end
+
+      wait_word(slip_at - 1);
+      slip(bits);
+      trial_slip_word = slip_words[$];
+      drain_trial(1);
+      label = $sformatf("slip_an_links trial %0d: %0d bits, ports %b renegotiating", t, bits, set);
+      close_trial(label, trial_slip_word, 0.0, sync_word);
+
+      // Count the restarts, and the renegotiating ports that complete on their own word
+      links_watch = 1'b0;
+      counts = "";
+      for (int p = 0; p < 4; p++) begin
+        int restarts = an_restarts[p] - restarts_before[p];
+        counts = {counts, $sformatf(" %0d", restarts)};
+        if (!set[p]) begin
+          held_links++;
+          held_restarts += restarts;
+        end else begin
+          renegotiated++;
+          if (an_complete[p] && an_partner[16*p +: 16] == (far_config[p] | 16'h4000)) completed++;
+        end
+      end
+      $display("%s: autonegotiation restarts by port%s, complete %b", label, counts, an_complete);
+    end
+    $display("SLIPS slip_an_links: %0d restarts on the %0d links held through a slip, %0d of %0d renegotiating ports complete on their own word, %0d completions on another port's word",
+             held_restarts, held_links, completed, renegotiated, wrong_completions);
+    print_case_summary("slip_an_links", 0.0);
   endtask
 
   // Watch a stopped lane: no new frame, an open frame ends with rx_er, and no receive
@@ -3644,6 +3786,7 @@ module tb_lane_rx_faults;
       "slip_100": run_speed_slips(10);
       "slip_10": run_speed_slips(100);
       "slip_an": run_config_slips();
+      "slip_an_links": run_config_slip_links();
       "slip_stopped": run_stopped_slips();
       "relock_bound": run_relock_bound();
       "false_idle": run_false_idle();
