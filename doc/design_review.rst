@@ -938,7 +938,8 @@ W5 and W7 to W10. W11 fails the receive fault bench's case
        port 0's next gap.
      - ``tests/unit/lane_rx_faults`` (``word_loss`` for the plain loss;
        ``word_loss_unsynced`` for the first case: 4 of 12 losses cleared by
-       the rule alone; the second case is not run)
+       the rule alone; ``word_loss_comma`` for the second: cleared in each
+       of the 4 of 24 trials whose loss gave no error burst)
    * - W10
      - After a stop, the reader resumes at the write pointer that it has
        seen, a few entries behind the writes whose stamp pushes the stop

@@ -1649,6 +1649,18 @@ two slots as in ``word_loss`` and in 4 by the parity rule alone. 6 frames
 open at a loss arrive without ``gmii_rx_er`` and short of the lost words.
 Both formats give the same figures.
 
+``word_loss_comma`` runs the second case of row W9. The line loses 1, 3 or
+5 whole words while every port is inside a frame. Port 2's frame ends soon
+after, so that its idles at the other parity start an acquisition and the
+lane holds a change, while port 1 is still inside a frame of 600 bytes and
+checked at its old parity. A K28.5 then takes the place of one group of
+port 1's frame, 12 or 13 groups after port 2's frame ends, in turn. The case
+counts the clears that no error burst, stray K28.5 or move explains, and
+needs the lane back 2,500 words after each loss. With ``+trials=48``, in
+both formats, every one of the 24 trials at 12 groups has an error burst.
+At 13 groups 20 have one, and the parity rule clears the map in each of
+the other 4. The default run of 12 trials has one such clear.
+
 Autonegotiation restarts inside frames
 --------------------------------------
 

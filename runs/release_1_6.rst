@@ -317,7 +317,9 @@ delivers the 3 of 8 with the comma at an even position whole). Its case
 ``word_loss_unsynced`` runs the first case of row W9: with one slot out of
 sync at a loss of whole words, the parity rule alone clears the map after 4
 of 12 losses. The row's second case, a bit error that forms a comma at the
-checked parity while a change is held, is not run. The receive fault
+checked parity while a change is held, is run by ``word_loss_comma``: with
+``+trials=48`` the rule clears the map in each of the 4 trials whose loss
+gave no error burst, in both formats. The receive fault
 bench's case ``parity_slip_odd`` runs ``parity_slip`` with one port's idles
 at the odd parity: the map is cleared before the /S/ after port 3's first
 gap in each of the 16 slips, with no whole frame of another port, with port
@@ -356,4 +358,7 @@ as review row W11::
 
 That is QSGMII format. QUSGMII format passes the 16 trials, and with
 ``+trials=64`` each format has one such completion. The other 30 cases
-pass in both formats with the autonegotiation instances in the bench.
+pass in both formats with the autonegotiation instances in the bench, and
+with ``word_loss_comma`` the 31 default cases do. A dry run of CI on a
+clean clone of commit ca88b32, with an empty home folder, passed every step
+(``11 passed, 0 failed``, 579 s).

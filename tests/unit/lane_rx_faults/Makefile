@@ -15,6 +15,7 @@ TESTS ?= stamp_sweep w2 w2late w6 gap_slip gap_slip_odd parity_slip word_loss ma
          copy_errors_full \
          config_flip \
          word_loss_unsynced \
+         word_loss_comma \
          parity_slip_odd \
          false_comma_pairs \
          comma_age \

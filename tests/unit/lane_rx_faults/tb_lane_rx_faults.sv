@@ -1674,6 +1674,65 @@ module tb_lane_rx_faults;
     end
   endtask
 
+  // Review row W9, its second case: an odd number of whole words lost inside frames, then a K28.5
+  // in place of one group of port 1's frame, as one bit error can make, while port 2's idles at the
+  // other parity hold a change and port 1 is still checked. The K28.5 goes 12 or 13 groups after
+  // port 2's frame ends, so that one trial in two puts it at port 1's old parity. Clears without an
+  // error burst, stray K28.5 or move are counted for each; the lane must be back.
+  task automatic run_word_loss_comma();
+    int trials = 12;
+    int rule_clears [2] = '{0, 0};
+    int burst_trials [2] = '{0, 0};
+    void'($value$plusargs("trials=%d", trials));
+    for (int t = 0; t < trials; t++) begin
+      int start;
+      int loss_at;
+      int count = 1 + 2 * ((t / 2) % 3);
+      int id;
+      int flip_word;
+      int clears;
+      int others;
+      int bursts;
+      symbol_t flip;
+      wait_word(word + 400);
+      open_trial(1'b0, 1'b1, 1'b0);
+      start = queued_end(0) + 40;
+      for (int p = 0; p < 4; p++) idle_until(p, start);
+      void'(push_paced_frame(0, 400, 1));
+      void'(push_paced_frame(1, 600, 1));
+      id = push_paced_frame(2, 60, 1);
+      for (int i = 0; i < 30; i++) push_idle(2);
+      void'(push_paced_frame(2, 200, 1));
+      void'(push_paced_frame(3, 400, 1));
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 6; i++) push_idle(p);
+      end
+      loss_at = frame_start_word[id] + 30;
+      flip_word = frame_end_word[id] + 12 + t % 2;
+      flip.kind = 4'(SYM_FLIP);
+      flip.value = K28_5;
+      flip.raw = '0;
+      flip.frame = 0;
+      queue[1][flip_word - word] = flip;
+      trial_slip_word = loss_at;
+      clears = map_clears;
+      others = unexplained_clears;
+      bursts = burst_clears;
+      wait_word(loss_at);
+      lose_words(count);
+      wait_word(loss_at + 2500);
+      rule_clears[t % 2] += unexplained_clears - others;
+      if (burst_clears != bursts) burst_trials[t % 2]++;
+      $display("WORDS_COMMA trial %0d: %0d words lost at word %0d, K28.5 in port 1's frame at word %0d, map cleared %0d times, %0d without an error burst, stray K28.5 or move, map valid %b, ports in sync %b",
+               t, count, loss_at, flip_word, map_clears - clears, unexplained_clears - others, status_slot_map_valid,
+               status_port_sync);
+      if (!status_slot_map_valid || status_port_sync != 4'hF) fail($sformatf("WORDS_COMMA trial %0d: lane not back in sync", t));
+    end
+    byte_checks = 1'b0;
+    $display("WORDS_COMMA: K28.5 12 groups after port 2's frame: %0d clears by the rule alone, %0d trials with an error burst; 13 groups after: %0d and %0d",
+             rule_clears[0], burst_trials[0], rule_clears[1], burst_trials[1]);
+  endtask
+
   // Review row W9, its first case: an odd number of whole words lost while one slot is out of
   // sync. That slot syncs again in its next gap and has its parity checked there, before the other
   // slots end their frames and hold their parity change. Any clear that follows is counted. Every
@@ -3798,6 +3857,7 @@ module tb_lane_rx_faults;
       "config_flip": run_config_flip();
       "copy_errors_full": run_copy_errors_full();
       "word_loss_unsynced": run_word_loss_unsynced();
+      "word_loss_comma": run_word_loss_comma();
       "false_comma_pairs": run_false_comma_pairs();
       "comma_age": run_comma_age();
       "false_comma_speeds": run_false_comma_speeds();
