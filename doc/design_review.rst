@@ -768,8 +768,9 @@ and passes on release 1.5's. Rows W1 to W5 are weaknesses that the work on
 the fixes found, and W6 is the miss of the foreign frames goal. W1, W3 and W6
 are mended in release 1.6, and their cases ``false_comma_speeds``,
 ``local_restart`` and ``parity_slip`` fail on release 1.5's RTL. Rows W7 to W11
-are weaknesses that the work on release 1.6 found. No check fails on W2, W4,
-W5 and W7 to W10. W11 fails the receive fault bench's case
+are weaknesses that the work on release 1.6 found. W7 is mended in release
+1.7, and its case ``early_partner`` fails on release 1.6's RTL. No check
+fails on W2, W4, W5 and W8 to W10. W11 fails the receive fault bench's case
 ``slip_an_links``, which is left out of the bench's default list.
 
 .. list-table::
@@ -911,14 +912,17 @@ W5 and W7 to W10. W11 fails the receive fault bench's case
        end does, and sends frames while this end still waits in its idle
        detect state, is received at 1000 Mb/s, so those frames arrive with
        their copies as bytes. Only the frame open when this end's speed
-       changes is cut.
-     - medium
-     - None. The specification runs the receive side at 1000 Mb/s until
-       autonegotiation completes. With the far end's link timer of 300 to
-       800 cycles against a ``LINK_TIMER`` of 3,000, 22 of the 29 frames
-       that it started in its lead in 8 negotiations arrived with their
-       copies as bytes, and 7 were cut.
-     - ``tests/unit/lane_core`` (``early_partner``)
+       changes is cut. With the far end's link timer of 300 to 800 cycles
+       against a ``LINK_TIMER`` of 3,000, 22 of the 29 frames that it
+       started in its lead in 8 negotiations arrived with their copies as
+       bytes on release 1.6's RTL, and 7 were cut.
+     - serious
+     - Release 1.7: while autonegotiation is on and not complete a /S/
+       starts no frame, as in Clause 36. The write side marks every /S/
+       that it writes while autonegotiation is under way, or in the cycle
+       after it completes, and the reader starts no frame on a marked /S/.
+       All 29 frames are dropped.
+     - ``tests/unit/lane_core`` (``early_partner``), ``autoneg_early``
    * - W8
      - At 10 and 100 Mb/s a bit error that forms a K28.5 in any copy of a
        byte inside a frame now ends the frame with ``gmii_rx_er`` (row W3 of

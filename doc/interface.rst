@@ -751,6 +751,18 @@ The reserved code 11, from the partner or forced in ``PORT_CONFIG``, runs
 the port at 1000 Mb/s.
 Configuration sets received after completion restart it.
 
+While autonegotiation is on and not complete, a /S/ starts no frame, as in
+Clause 36, where a receiver takes no packet until ``xmit`` is DATA (figure
+36-7a). The frame is dropped with no ``gmii_rx_er``, no false carrier and
+no count, and so is a frame whose /S/ is still in the elastic buffer when
+autonegotiation completes. A far end whose link timer runs out first sends
+frames before this end completes, and those frames are lost. Frames whose
+/S/ reaches the west pins more than 16 cycles after completion are
+delivered whole, and one whose /S/ comes within 16 cycles of it, either way,
+is either dropped or delivered whole. After a restart of autonegotiation, a
+/S/ that reaches the west pins more than 16 cycles later starts no frame.
+Section Counters gives what happens to a frame that is open at the restart.
+
 A write to ``AN_ADVERT`` changes the word sent at once. Set
 ``PORT_CONFIG.restart`` after it, because a negotiation under way may
 complete with the old word. When the word changes, one configuration set may

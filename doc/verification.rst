@@ -1737,15 +1737,34 @@ idle detect the far end also waits for this end's idles, as Clause 37's
 idle match does. The far end therefore completes first and sends frames
 while this end waits in idle detect. The case negotiates 4 times at
 100 Mb/s and 4 times at 10 Mb/s, each from a local restart on an idle line
-with 16 frames queued at the far end. The specification runs the receive
-side at 1000 Mb/s until autonegotiation completes. Every frame that starts
-before this end completes, or within 20 cycles after, must therefore arrive
-with each copy as a byte and without ``gmii_rx_er``, arrive whole, or end
-with ``gmii_rx_er`` after a run of its copies. Every later frame must arrive
-whole, and the counters must match. On release 1.6's RTL the far end
-started 29 frames in its lead (4 to 7 at 100 Mb/s, 1 or 2 at 10 Mb/s): 22
-arrived with their copies as bytes, 7 were cut at the change of speed, and
-none arrived whole.
+with 16 frames queued at the far end. A frame that starts before this end
+completes, or within 20 cycles after, may be dropped, arrive whole or end
+with ``gmii_rx_er`` after a run of its bytes, and a copy delivered as a byte
+fails the case. Every later frame must arrive whole, and the counters must
+match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``early_partner``
+     - Release 1.6
+     - Release 1.7
+   * - frames started in the far end's lead (4 to 7 at 100 Mb/s, 1 or 2 at
+       10 Mb/s)
+     - 29
+     - 29
+   * - delivered with every copy as a byte
+     - 22
+     - 0
+   * - cut after a run of copies
+     - 7
+     - 0
+   * - dropped
+     - 0
+     - 29
+   * - verdict
+     - FAIL (29 errors)
+     - PASS
 
 The bank's testbench runs no restart inside a frame, and its model applies
 neither rule. A far end that completes first at 1000 Mb/s is not run.

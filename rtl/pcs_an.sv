@@ -18,6 +18,7 @@ module pcs_an
   output logic [15:0] send_word,
   output logic [1:0]  speed,
   output logic        complete,
+  output logic        negotiating,
   output logic [15:0] partner,
   output logic        event_restart
 );
@@ -246,11 +247,15 @@ module pcs_an
     end
   end
 
+  // Flag a negotiation under way, in step with the speed, so that the write side starts no
+  // frame until it completes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       speed <= SPEED_1000;
+      negotiating <= 1'b0;
     end else begin
       speed <= speed_next;
+      negotiating <= state != LINK_OK && state != DISABLED;
     end
   end
 

@@ -75,6 +75,7 @@ module pcs_lane (
   logic [3:0]   an_send_config;
   logic [63:0]  an_config_word;
   logic [3:0]   an_complete;
+  logic [3:0]   an_negotiating;
   logic [63:0]  an_partner;
   logic [3:0]   an_event_restart;
 
@@ -120,6 +121,7 @@ module pcs_lane (
     .rx_word(rx_word),
     .qusgmii(qusgmii),
     .port_speed(port_speed),
+    .port_negotiating(an_negotiating),
     .rd_ptr_gray(rd_ptr_gray),
     .ram_write_enable(ram_write_enable),
     .ram_write_addr(ram_write_addr),
@@ -197,6 +199,7 @@ module pcs_lane (
       .send_word(an_config_word[16*p+15:16*p]),
       .speed(port_speed[2*p+1:2*p]),
       .complete(an_complete[p]),
+      .negotiating(an_negotiating[p]),
       .partner(an_partner[16*p+15:16*p]),
       .event_restart(an_event_restart[p])
     );

@@ -9,7 +9,7 @@ package pcs_pkg;
   localparam int ENTRY_NO_SYNC = 11;
   localparam int ENTRY_IDLE_DELETED = 12;
   localparam int ENTRY_STAMP_BYTE = 13;
-  localparam int ENTRY_SPEED_CUT = 14;
+  localparam int ENTRY_CUT = 14;
 
   // Control code groups as decoded bytes
   localparam logic [7:0] K28_1 = 8'h3C;

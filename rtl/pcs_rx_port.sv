@@ -6,6 +6,7 @@ module pcs_rx_port (
   input  logic        datapath_active,
   input  logic        qusgmii,
   input  logic [1:0]  speed,
+  input  logic        negotiating,
   input  logic [8:0]  rd_ptr_gray,
   input  logic [11:0] group,
   input  logic [11:0] group_next,
@@ -21,6 +22,10 @@ module pcs_rx_port (
   logic [1:0] speed_sync;
   logic [1:0] speed_last;
   logic       speed_cut;
+  logic       negotiating_sync;
+  logic       negotiating_last;
+  logic       start_held;
+  logic       cut;
   logic [8:0] read_gray_sync;
   logic [8:0] read_binary;
   logic [8:0] read_pointer;
@@ -60,6 +65,8 @@ module pcs_rx_port (
     pcs_sync_cell u_sync (.clk(clk), .rst_n(pointer_rst_n), .d(speed[i]), .q(speed_sync[i]));
   end
 
+  pcs_sync_cell u_negotiating_sync (.clk(clk), .rst_n(pointer_rst_n), .d(negotiating), .q(negotiating_sync));
+
   for (genvar i = 0; i < 9; i++) begin : g_read_sync
     pcs_sync_cell u_sync (.clk(clk), .rst_n(pointer_rst_n), .d(rd_ptr_gray[i]), .q(read_gray_sync[i]));
   end
@@ -78,10 +85,12 @@ module pcs_rx_port (
       read_pointer <= 9'd0;
       fill_high <= 1'b0;
       speed_last <= 2'b00;
+      negotiating_last <= 1'b0;
     end else begin
       read_pointer <= read_binary;
       fill_high <= (fill >= 9'(BUFFER_HIGH_MARK));
       speed_last <= speed_sync;
+      negotiating_last <= negotiating_sync;
     end
   end
 
@@ -107,6 +116,12 @@ module pcs_rx_port (
   // because the reader can't tell which entries were kept at which speed
   assign speed_cut = (speed_sync != speed_last) & (in_frame | is_start);
 
+  // Mark a /S/ written while autonegotiation is under way, and one cycle after it completes,
+  // because its copies are counted at a speed that may not be the frame's. The two flags cross
+  // bit by bit, so the extra cycle covers a speed that arrives one cycle after the completion.
+  assign start_held = is_start & (negotiating_sync | negotiating_last);
+  assign cut = speed_cut | start_held;
+
   assign copy_after_start = (copy_last == 7'd0) ? 7'd0 : 7'd1;
   assign copy_after_current = (copy_count >= copy_last) ? 7'd0 : copy_count + 7'd1;
 
@@ -116,7 +131,7 @@ module pcs_rx_port (
   // Keep every group outside frames and the counted copies inside. A K28.5 ends the frame as
   // /T/ does, because a far end restarting autonegotiation leaves its frame for configuration sets.
   assign write = ~skip_second & ~delete_pair
-                 & (out_of_sync | is_start | is_close | speed_cut | ~in_frame | (copy_count == 7'd0));
+                 & (out_of_sync | is_start | is_close | cut | ~in_frame | (copy_count == 7'd0));
   assign stamp = in_frame & ~out_of_sync & ~is_start & ~is_close & (copy_count == 7'd0) & (stamp_count != 3'd0);
 
   // Carry errors of dropped copies to the next entries, one of each kind an entry
@@ -164,7 +179,7 @@ module pcs_rx_port (
         disparity_held <= disparity_held - 5'd1;
       end
 
-      write_data <= {1'b0, speed_cut, stamp, idle_pending, group[11], group[10] | disparity_carry, group[9] | code_carry,
+      write_data <= {1'b0, cut, stamp, idle_pending, group[11], group[10] | disparity_carry, group[9] | code_carry,
                      group[8:0]};
     end
   end
@@ -185,7 +200,7 @@ module pcs_rx_port (
       wr_ptr_gray <= 9'd0;
     end else begin
       write_enable <= write & datapath_active;
-      sof_toggle <= sof_toggle ^ (is_start & ~speed_cut & write & datapath_active);
+      sof_toggle <= sof_toggle ^ (is_start & ~cut & write & datapath_active);
       if (datapath_active) begin
         write_pointer <= write_pointer + 9'(write_enable);
         write_age <= {write_age[1:0], write_enable};

@@ -90,7 +90,7 @@ module pcs_rx_read
   logic        entry_no_sync;
   logic        is_comma;
   logic        is_start_code;
-  logic        speed_cut;
+  logic        entry_cut;
   logic        is_start;
   logic        is_end;
   logic        is_extend;
@@ -180,8 +180,10 @@ module pcs_rx_read
   assign entry_no_sync = entry[ENTRY_NO_SYNC];
   assign is_comma = entry_ctrl && entry_byte == K28_5;
   assign is_start_code = entry_ctrl && entry_byte == K27_7;
-  assign speed_cut = entry[ENTRY_SPEED_CUT];
-  assign is_start = is_start_code && !entry_no_sync && !speed_cut;
+  // The write side marks a /S/ that starts no frame, and the entry at which its own view of
+  // the speed changed inside a frame
+  assign entry_cut = entry[ENTRY_CUT];
+  assign is_start = is_start_code && !entry_no_sync && !entry_cut;
   assign is_end = entry_ctrl && entry_byte == K29_7 && !entry_no_sync;
   assign is_extend = entry_ctrl && entry_byte == K23_7;
   assign is_idle_data = !entry_ctrl && (entry_byte == D5_6 || entry_byte == D16_2);
@@ -209,12 +211,11 @@ module pcs_rx_read
 
   // Cut an open frame on a byte slot with no entry. A frame that a stop caught between
   // 10/100 slots stays open, with reads held off, until its next slot carries the cut. A
-  // speed change cuts the open frame the same way, and the write side marks the entry at
-  // which its own view of the speed changed inside a frame.
+  // speed change cuts the open frame the same way, and so does a marked entry.
   assign cut_pending = in_frame && hunt;
   assign stop_cut = stopped && in_frame && entry_ce;
   assign underrun_cut = !stopped && !entry_valid && in_frame && entry_ce;
-  assign mark_cut = accept && in_frame && speed_cut;
+  assign mark_cut = accept && in_frame && entry_cut;
   assign cut_now = stop_cut || underrun_cut || mark_cut;
 
   // Classify frame entries
@@ -224,7 +225,7 @@ module pcs_rx_read
   assign sfd_now = frame_entry && !sfd_seen && !entry_ctrl && !entry[ENTRY_STAMP_BYTE] && entry_byte == 8'hD5;
 
   // Find false carrier outside frames, once an idle has shown where frames lie
-  assign carrier_start = accept && !in_frame && !hunt && !entry_no_sync && !speed_cut && !is_comma && !start_now
+  assign carrier_start = accept && !in_frame && !hunt && !entry_no_sync && !entry_cut && !is_comma && !start_now
                          && !after_comma && config_left == 2'd0 && !(after_end && is_extend);
 
   always_comb begin
@@ -309,7 +310,7 @@ module pcs_rx_read
 
       // Hunt after a stop, cut, speed change or loss of sync until an idle or a frame start,
       // because the reader may resume inside a frame
-      if (stopped || underrun_cut || speed_change || (accept && (entry_no_sync || speed_cut))) begin
+      if (stopped || underrun_cut || speed_change || (accept && (entry_no_sync || entry_cut))) begin
         hunt <= 1'b1;
       end else if (start_now || (accept && idle_end)) begin
         hunt <= 1'b0;
@@ -457,7 +458,7 @@ module pcs_rx_read
       gmii_rx_dv <= dv_next;
       gmii_rx_er <= er_next;
       gmii_rx_ce <= entry_ce;
-      frame_byte <= frame_entry && sfd_seen && !frame_close && !speed_cut;
+      frame_byte <= frame_entry && sfd_seen && !frame_close && !entry_cut;
       frame_end <= cut_now || frame_close;
       frame_bad <= cut_now || frame_error || frame_error_entry;
       frame_cut <= cut_now;
@@ -465,7 +466,7 @@ module pcs_rx_read
   end
 
   // Count events. A stopped lane counts only its cut frame, through frame_end.
-  assign event_octet = accept && (start_now || (frame_entry && !is_end && !speed_cut)) && entry_ce;
+  assign event_octet = accept && (start_now || (frame_entry && !is_end && !entry_cut)) && entry_ce;
   assign event_code_error = accept && entry[ENTRY_CODE_ERROR];
   assign event_disparity_error = accept && entry[ENTRY_DISPARITY_ERROR];
   assign event_idle_insert = reject_insert;

@@ -140,6 +140,11 @@ reason = "quasi-static configuration, which changes only while its port carries 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_an[*].u_an.negotiating"]
+reason = "one bit a port, taken alone by the write side, which marks each /S/ written while it is set or in the cycle after it falls"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_lane_rx.u_slot_map.port_groups"]
 reason = "sync of each port, one bit a port, which PORT_STATUS reads alone"
 

@@ -70,6 +70,7 @@ module tb_lane_core;
   logic [63:0]  an_send_word;
   logic [7:0]   port_speed;
   logic [3:0]   an_complete;
+  logic [3:0]   an_negotiating;
   logic [63:0]  an_partner;
   logic [3:0]   an_event_restart;
 
@@ -183,6 +184,7 @@ module tb_lane_core;
       .send_word(an_send_word[16*p+15:16*p]),
       .speed(port_speed[2*p+1:2*p]),
       .complete(an_complete[p]),
+      .negotiating(an_negotiating[p]),
       .partner(an_partner[16*p+15:16*p]),
       .event_restart(an_event_restart[p])
     );
@@ -226,6 +228,7 @@ module tb_lane_core;
       .datapath_active(writer_rst_n),
       .qusgmii(qusgmii_reg),
       .speed(port_speed[2*p+1:2*p]),
+      .negotiating(an_negotiating[p]),
       .rd_ptr_gray(rd_ptr_gray[9*p+8:9*p]),
       .group(line_now[12*p+11:12*p]),
       .group_next(line_ahead[12*p+11:12*p]),
@@ -578,7 +581,15 @@ module tb_lane_core;
   int          far_frames;
   int          far_restarts;
   int          idle_odd[4];
-  longint      complete_cycle;
+  longint      complete_cycle = 0;
+
+  // Note the cycle in which port 0 completes
+  bit complete_last;
+
+  always @(posedge core_clk) begin
+    complete_last <= an_complete[0];
+    if (an_complete[0] && !complete_last) complete_cycle <= cycle;
+  end
 
   function automatic int far_copies();
     return far_word[11:10] == 2'b10 ? 1 : (far_word[11:10] == 2'b01 ? 10 : 100);
@@ -770,6 +781,7 @@ module tb_lane_core;
   int early_copied;
   int early_whole;
   int early_cut;
+  int early_dropped;
 
   function automatic bit starts_with(input byte unsigned whole[$], input byte unsigned part[$]);
     if (part.size() > whole.size()) return 1'b0;
@@ -793,27 +805,42 @@ module tb_lane_core;
       current[p].delete();
       return;
     end
+    // A frame that the far end started before this end completed, or within 20 cycles after,
+    // may be dropped, cut or whole, but no copy may come out as a byte
     head = expect_frames[p].pop_front();
-    if (head.early) begin
+    while (head.early) begin
       byte unsigned copied[$];
       foreach (head.bytes[i]) begin
         for (int c = 0; c < head.copies; c++) copied.push_back(head.bytes[i]);
       end
-      if (!current_er[p] && current[p] == copied) begin
-        good_frames[p]++;
-        early_copied++;
-      end else if (!current_er[p] && current[p] == head.bytes) begin
+      if (!current_er[p] && current[p] == head.bytes) begin
         good_frames[p]++;
         early_whole++;
-      end else if (current_er[p] && starts_with(copied, current[p])) begin
+      end else if (current_er[p] && starts_with(head.bytes, current[p])) begin
         error_frames[p]++;
         expected_cuts[p]++;
         early_cut++;
+      end else if (!current_er[p] && current[p] == copied) begin
+        good_frames[p]++;
+        early_copied++;
+        fail($sformatf("port %0d: frame of %0d bytes sent before completion delivered with its copies as %0d bytes", p,
+                       head.bytes.size(), current[p].size()));
+      end else if (current_er[p] && starts_with(copied, current[p])) begin
+        error_frames[p]++;
+        expected_cuts[p]++;
+        early_copied++;
+        fail($sformatf("port %0d: frame of %0d bytes sent before completion cut after %0d bytes of its copies", p,
+                       head.bytes.size(), current[p].size()));
       end else begin
-        if (current_er[p]) error_frames[p]++;
-        else good_frames[p]++;
-        fail($sformatf("port %0d: frame of %0d bytes sent before completion delivered as %0d bytes%s, first bytes%s", p,
-                       head.bytes.size(), current[p].size(), current_er[p] ? " with rx_er" : "", first_bytes(current[p])));
+        early_dropped++;
+        if (expect_frames[p].size() == 0) begin
+          fail($sformatf("port %0d: frame of %0d bytes%s matches no frame sent, first bytes%s", p, current[p].size(),
+                         current_er[p] ? " with rx_er" : "", first_bytes(current[p])));
+          current[p].delete();
+          return;
+        end
+        head = expect_frames[p].pop_front();
+        continue;
       end
       current[p].delete();
       return;
@@ -1210,7 +1237,6 @@ module tb_lane_core;
       while ((an_complete[0] || far_state == FAR_LINK_OK) && cycle - start < 2000) @(posedge core_clk);
       for (int f = 0; f < 16; f++) void'(far_send(payload(far_word)));
       wait_negotiated($sformatf("trial %0d", t), ok);
-      complete_cycle = cycle;
       if (!ok) break;
       $display("lane_core: trial %0d at %0d Mb/s, %0d frames started before this end completed", t, mbps(far_word),
                far_frames - trial_frames);
@@ -1219,10 +1245,13 @@ module tb_lane_core;
     end
     repeat (200) @(posedge core_clk);
 
-    foreach (expect_frames[0][i]) fail($sformatf("port 0: frame of %0d bytes never delivered", expect_frames[0][i].bytes.size()));
-    $display("lane_core: early_partner: %0d frames started in the far end's lead in 8 negotiations: %0d delivered with their copies as bytes, %0d cut with rx_er, %0d whole",
-             sent_early, early_copied, early_cut, early_whole);
-    if (early_copied + early_cut + early_whole == 0) fail("no frame started before this end completed");
+    foreach (expect_frames[0][i]) begin
+      if (expect_frames[0][i].early) early_dropped++;
+      else fail($sformatf("port 0: frame of %0d bytes never delivered", expect_frames[0][i].bytes.size()));
+    end
+    $display("lane_core: early_partner: %0d frames started in the far end's lead in 8 negotiations: %0d dropped, %0d cut with rx_er, %0d whole, %0d delivered with their copies as bytes",
+             sent_early, early_dropped, early_cut, early_whole, early_copied);
+    if (sent_early == 0) fail("no frame started before this end completed");
     $display("port 0: %0d good, %0d with rx_er (%0d cut), %0d false carriers, %0d restarts", good_frames[0], error_frames[0],
              expected_cuts[0], event_count[0][STAT_RX_FALSE_CARRIERS], event_count[0][STAT_AN_RESTARTS]);
     check_count(0, "rx_frames", STAT_RX_FRAMES, good_frames[0] + error_frames[0]);
@@ -1347,7 +1376,6 @@ module tb_lane_core;
     far_leave_frame = 1'b0;
     far_restarts = 0;
     far_frames = 0;
-    complete_cycle = 0;
 
     repeat (5) @(posedge core_clk);
     core_rst_n = 1'b1;

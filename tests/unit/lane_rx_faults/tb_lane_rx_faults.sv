@@ -102,6 +102,7 @@ module tb_lane_rx_faults;
     .rx_word(rx_word),
     .qusgmii(qusgmii),
     .port_speed(port_speed),
+    .port_negotiating(4'h0),
     .rd_ptr_gray(rd_ptr_gray),
     .ram_write_enable(ram_write_enable),
     .ram_write_addr(ram_write_addr),

@@ -63,6 +63,7 @@ module tb_slip_window;
   logic [39:0] rx_word = '0;
   logic        qusgmii = 1'b0;
   logic [7:0]  port_speed = 8'hAA;
+  logic [3:0]  port_negotiating = 4'h0;
   logic [35:0] rd_ptr_gray = '0;
   logic [3:0]  ram_write_enable;
   logic [31:0] ram_write_addr;
