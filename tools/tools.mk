@@ -127,10 +127,15 @@ $(EQUIV_BASE_DIR)/rtl.txt: rtl/pcs_lane_csr.sv $(EQUIV_BASE_PATCH)
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(EQUIV_BASE_COMMIT) rtl designs/pcs_lane.json | tar -x -C $(@D)
 	patch -s -F3 -d $(@D) -p1 < $(EQUIV_BASE_PATCH)
-	grep -q "frame_byte <= frame_entry && sfd_seen && !frame_close && !speed_cut;" $(@D)/rtl/pcs_rx_read.sv
+	grep -q "frame_byte <= frame_entry && sfd_seen && !frame_close && !entry_cut;" $(@D)/rtl/pcs_rx_read.sv
 	sed -i '/pcs_lane_csr u_csr (/,/);/ s/^    \.rst_n(core_rst_n),$$/&\n    .lane_clk(lane_clk),\n    .lane_rst_n(pointer_rst_n),/' \
 		$(@D)/rtl/pcs_lane.sv
 	grep -q "lane_rst_n(pointer_rst_n)" $(@D)/rtl/pcs_lane.sv
+	sed -i -e 's/^  logic \[3:0\]   an_complete;$$/&\n  logic [3:0]   an_negotiating;/' \
+		-e '/pcs_lane_rx u_lane_rx (/,/);/ s/^    \.port_speed(port_speed),$$/&\n    .port_negotiating(an_negotiating),/' \
+		-e '/pcs_an u_an (/,/);/ s/^      \.complete(an_complete\[p\]),$$/&\n      .negotiating(an_negotiating[p]),/' \
+		$(@D)/rtl/pcs_lane.sv
+	test $$(grep -c "an_negotiating" $(@D)/rtl/pcs_lane.sv) -eq 3
 	sed -e '/^  input  logic        scan_en,$$/d' -e 's/\.test_enable(scan_en)/.test_mode(1'"'"'b0)/' \
 		rtl/pcs_lane_csr.sv > $(@D)/rtl/pcs_lane_csr.sv
 	! grep -n "scan_en\|test_enable" $(@D)/rtl/pcs_lane_csr.sv
