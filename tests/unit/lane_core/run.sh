@@ -35,7 +35,7 @@ for run in "+lane_slow=1 +qusgmii=0" "+lane_slow=0 +qusgmii=1" "+lane_slow=1 +qu
   fi
 done
 
-for case in ${CASES-local_restart partner_restart partner_restart_down early_partner}; do
+for case in ${CASES-local_restart partner_restart partner_restart_down early_partner early_buffered}; do
   echo "lane_core: case $case"
   "$build/obj/Vtb_lane_core" +case="$case" > "$build/$case.log" 2>&1 || true
   grep -E "FAIL|PASS|restarts, |^port 0" "$build/$case.log" | head -40

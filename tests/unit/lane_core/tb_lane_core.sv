@@ -584,11 +584,31 @@ module tb_lane_core;
   longint      complete_cycle = 0;
 
   // Note the cycle in which port 0 completes
-  bit complete_last;
+  bit     early_case;
+  longint far_aim = -1;
+  bit     complete_last;
 
   always @(posedge core_clk) begin
     complete_last <= an_complete[0];
     if (an_complete[0] && !complete_last) complete_cycle <= cycle;
+  end
+
+  // Count marked /S/ entries of port 0 that are read after port 0 completes
+  bit held_start[256];
+  int held_read_after;
+
+  always @(posedge lane_clk) begin
+    if (line_writers && port_write_enable[0]) begin
+      held_start[port_write_addr[7:0]] = port_write_data[ENTRY_CUT] && port_write_data[ENTRY_CTRL]
+                                          && port_write_data[7:0] == K27_7;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (line_writers && read_enable[0] && held_start[read_addr[7:0]]) begin
+      held_start[read_addr[7:0]] = 1'b0;
+      if (an_complete[0]) held_read_after++;
+    end
   end
 
   function automatic int far_copies();
@@ -629,7 +649,7 @@ module tb_lane_core;
     far_in_frame = 1'b1;
     far_frames++;
     far_current.copies = copies;
-    far_current.early = case_name == "early_partner" && (!an_complete[0] || cycle - complete_cycle < 20);
+    far_current.early = early_case && (!an_complete[0] || cycle - complete_cycle < 20);
     expect_frames[0].push_back(far_current);
     far_push(ctrl(K27_7), 0);
     for (int c = 1; c < copies; c++) far_push(data(8'h55), 0);
@@ -707,10 +727,11 @@ module tb_lane_core;
         far_timer = $urandom_range(300, 800);
       end
       // In early_partner the far end also waits for our idles, as Clause 37's idle match does
-      if (far_state == FAR_IDLE_DETECT && far_timer == 0 && (case_name != "early_partner" || !an_send_config[0])) begin
+      if (far_state == FAR_IDLE_DETECT && far_timer == 0 && (!early_case || !an_send_config[0])) begin
         far_state = FAR_LINK_OK;
       end
-      if (far_state == FAR_LINK_OK && !far_restart_pending && far_gap == 0 && far_queue.size() != 0) begin
+      if (far_state == FAR_LINK_OK && !far_restart_pending && far_gap == 0 && far_queue.size() != 0
+          && (far_aim < 0 || cycle >= far_aim)) begin
         far_start_frame();
       end else if (far_state <= FAR_COMPLETE) begin
         far_start_config();
@@ -1261,6 +1282,66 @@ module tb_lane_core;
     check_count(0, "rx_sync_losses", STAT_RX_SYNC_LOSSES, 0);
   endtask
 
+  // A far end that completes first sends one frame aimed at port 0's completion, from 29
+  // cycles before it to 16 after, so that some /S/ are written before the completion and
+  // read after it
+  task automatic run_buffered_case();
+    logic [31:0] value;
+    bit          ok;
+    longint      idle_start;
+    longint      start;
+    int          offset;
+    int          link_timer;
+    link_timer = 3000;
+    csr_access(1'b1, 12'h001, 32'(link_timer), value);
+    csr_access(1'b1, 12'h000, 32'd0, value);
+    far_word = FAR_100;
+    far_next_word = far_word;
+    far_restart();
+    wait_negotiated("first negotiation", ok);
+    for (int t = 0; t < 16 && ok; t++) begin
+      offer(t % 2 == 0 ? FAR_100 : FAR_10, ok);
+      if (!ok) break;
+      drain_line();
+
+      // Restart, find the start of this end's idle detect, and aim the frame from there
+      csr_access(1'b1, 12'h010, 32'hC, value);
+      start = cycle;
+      while ((an_complete[0] || far_state == FAR_LINK_OK) && cycle - start < 2000) @(posedge core_clk);
+      while (!an_send_config[0] && cycle - start < 20000) @(posedge core_clk);
+      while (an_send_config[0] && cycle - start < 40000) @(posedge core_clk);
+      idle_start = cycle;
+      offset = 3 * t - 30;
+      far_aim = idle_start + link_timer + offset;
+      void'(far_send(payload(far_word)));
+      void'(far_send(payload(far_word)));
+      wait_negotiated($sformatf("trial %0d", t), ok);
+      if (!ok) break;
+      $display("lane_core: trial %0d at %0d Mb/s, idle detect from cycle %0d, completion at %0d, frame aimed at %0d",
+               t, mbps(far_word), idle_start, complete_cycle, far_aim);
+      drain_line();
+      far_aim = -1;
+    end
+    repeat (200) @(posedge core_clk);
+
+    foreach (expect_frames[0][i]) begin
+      if (expect_frames[0][i].early) early_dropped++;
+      else fail($sformatf("port 0: frame of %0d bytes never delivered", expect_frames[0][i].bytes.size()));
+    end
+    $display("lane_core: early_buffered: %0d frames started around completion: %0d dropped, %0d cut with rx_er, %0d whole, %0d delivered with their copies as bytes; %0d marked /S/ read after completion",
+             early_dropped + early_cut + early_whole + early_copied, early_dropped, early_cut, early_whole, early_copied,
+             held_read_after);
+    if (held_read_after == 0) fail("no marked /S/ was read after completion");
+    $display("port 0: %0d good, %0d with rx_er (%0d cut), %0d false carriers, %0d restarts", good_frames[0], error_frames[0],
+             expected_cuts[0], event_count[0][STAT_RX_FALSE_CARRIERS], event_count[0][STAT_AN_RESTARTS]);
+    check_count(0, "rx_frames", STAT_RX_FRAMES, good_frames[0] + error_frames[0]);
+    check_count(0, "rx_error_frames", STAT_RX_ERROR_FRAMES, error_frames[0]);
+    check_count(0, "rx_cut_frames", STAT_RX_CUT_FRAMES, expected_cuts[0]);
+    check_count(0, "rx_false_carriers", STAT_RX_FALSE_CARRIERS, 0);
+    check_count(0, "rx_code_errors", STAT_RX_CODE_ERRORS, 0);
+    check_count(0, "rx_sync_losses", STAT_RX_SYNC_LOSSES, 0);
+  endtask
+
   task automatic run_line_case();
     logic [31:0] value;
     bit          ok;
@@ -1268,6 +1349,10 @@ module tb_lane_core;
     int          trials;
     if (case_name == "early_partner") begin
       run_early_case();
+      return;
+    end
+    if (case_name == "early_buffered") begin
+      run_buffered_case();
       return;
     end
     if (case_name != "local_restart" && case_name != "partner_restart" && case_name != "partner_restart_down") begin
@@ -1325,6 +1410,7 @@ module tb_lane_core;
       case_name = "";
     end
     line_writers = case_name != "";
+    early_case = case_name == "early_partner" || case_name == "early_buffered";
     // 200 ppm either way, twice the line tolerance, to exercise both marks
     lane_half = lane_slow ? 4.0008 : 3.9992;
     $display("lane_core: lane clock %s, %s", lane_slow ? "slow" : "fast", qusgmii ? "QUSGMII" : "QSGMII");
