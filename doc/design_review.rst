@@ -919,9 +919,8 @@ fails on W2, W4, W5 and W8 to W10. W11 fails the receive fault bench's case
      - serious
      - Release 1.7: while autonegotiation is on and not complete a /S/
        starts no frame, as in Clause 36. The write side marks every /S/
-       that it writes while autonegotiation is under way, or in the cycle
-       after it completes, and the reader starts no frame on a marked /S/.
-       All 29 frames are dropped.
+       that it writes while autonegotiation is under way, and the reader
+       starts no frame on a marked /S/. All 29 frames are dropped.
      - ``tests/unit/lane_core`` (``early_partner``), ``autoneg_early``
    * - W8
      - At 10 and 100 Mb/s a bit error that forms a K28.5 in any copy of a
@@ -973,3 +972,36 @@ fails on W2, W4, W5 and W8 to W10. W11 fails the receive fault bench's case
      - ``tests/unit/lane_rx_faults`` (``slip_an_links``, run by name: one
        port complete on another port's word in 1 of 64 slips in each
        format; fails)
+
+Release 1.7
+-----------
+
+Release 1.7 mends row W7 of the release 1.5 table (serious). The change was
+worked through the cases at its edges against the RTL:
+
+- The speed and the flag of autonegotiation under way cross to the write
+  side bit by bit, so either may arrive a cycle before the other. The flag
+  rises in the cycle in which the speed changes at a restart and falls one
+  cycle after it at completion. A /S/ written while only the speed has
+  changed is marked as a speed change, so no /S/ is written unmarked at the
+  old speed. The speed now changes in the cycle in which completion is
+  flagged, so ``PORT_STATUS`` never shows completion with the old speed.
+- A /S/ still in the elastic buffer at completion keeps its mark, because the
+  reader never looks at autonegotiation.
+- A marked /S/ pushes no QSGMII stamp and pops none, so the queue stays in
+  step.
+- At 1000 Mb/s a frame open at a local restart goes on, because the mark
+  falls only on a /S/.
+- The flag's synchronizer is cleared by the lane pointer reset, which only
+  the core reset asserts. A lane stop leaves it running with the clock, and
+  the datapath reset of at least 16 lane cycles covers its two stale cycles
+  after a restart.
+- The bank's testbench found the speed one cycle behind completion in
+  ``PORT_STATUS`` on the first version of the change (``autoneg_early``,
+  seeds 9 to 11 of 20), as in release 1.6. The speed is now taken from the
+  next state.
+
+No fault was found. The cases are ``early_partner`` and ``early_buffered`` of
+``tests/unit/lane_core`` and ``autoneg_early`` of the bank's testbench, each
+failing on release 1.6's RTL.
+

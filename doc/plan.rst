@@ -230,11 +230,24 @@ Each port writes one 16-bit entry a code group into its buffer
      - an /I2/ pair was removed ahead of this entry
    * - 13
      - QUSGMII stamp byte
-   * - 15:14
+   * - 14
+     - cut: a /S/ that starts no frame, or the entry at which the write
+       side's speed changed inside a frame
+   * - 15
      - zero
 
 The stamp bytes are written as received and flagged, so the timestamp
 crosses with its frame and adds no lane cycle.
+
+The write side takes each port's speed and a flag of autonegotiation under
+way from ``core_clk`` through synchronizers, and sets the cut bit on every
+/S/ that it writes while the flag is set. The two cross bit by bit, so the
+flag rises in the cycle in which the speed changes at a restart and falls
+one cycle after it at completion. No /S/ is then written at the old speed
+without either the flag or the speed change that marks it. Such a /S/ queues
+no QSGMII stamp, and the reader starts no frame on it, so a frame that a far
+end starts before this end completes is dropped even when its /S/ is still
+in the buffer at completion.
 
 The core side reads each buffer on ``core_clk`` (port B). It reads one
 entry a cycle at 1000 Mb/s, and one a byte slot inside frames at 10 and

@@ -235,9 +235,9 @@ module pcs_an
   assign complete = state == LINK_OK;
 
   always_comb begin
-    if (state == LINK_OK) begin
+    if (state_next == LINK_OK) begin
       speed_next = partner[11:10];
-    end else if (state == DISABLED) begin
+    end else if (state_next == DISABLED) begin
       speed_next = forced_speed;
     end else begin
       speed_next = SPEED_1000;
@@ -247,15 +247,16 @@ module pcs_an
     end
   end
 
-  // Flag a negotiation under way, in step with the speed, so that the write side starts no
-  // frame until it completes
+  // Flag a negotiation under way, so that the write side starts no frame until it completes.
+  // The flag rises with the speed's change and falls a cycle after it, because the two cross
+  // bit by bit and a /S/ must never be taken at the old speed without the flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       speed <= SPEED_1000;
       negotiating <= 1'b0;
     end else begin
       speed <= speed_next;
-      negotiating <= state != LINK_OK && state != DISABLED;
+      negotiating <= (state != LINK_OK && state != DISABLED) || (state_next != LINK_OK && state_next != DISABLED);
     end
   end
 

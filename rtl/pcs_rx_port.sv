@@ -23,7 +23,6 @@ module pcs_rx_port (
   logic [1:0] speed_last;
   logic       speed_cut;
   logic       negotiating_sync;
-  logic       negotiating_last;
   logic       start_held;
   logic       cut;
   logic [8:0] read_gray_sync;
@@ -85,12 +84,10 @@ module pcs_rx_port (
       read_pointer <= 9'd0;
       fill_high <= 1'b0;
       speed_last <= 2'b00;
-      negotiating_last <= 1'b0;
     end else begin
       read_pointer <= read_binary;
       fill_high <= (fill >= 9'(BUFFER_HIGH_MARK));
       speed_last <= speed_sync;
-      negotiating_last <= negotiating_sync;
     end
   end
 
@@ -116,10 +113,9 @@ module pcs_rx_port (
   // because the reader can't tell which entries were kept at which speed
   assign speed_cut = (speed_sync != speed_last) & (in_frame | is_start);
 
-  // Mark a /S/ written while autonegotiation is under way, and one cycle after it completes,
-  // because its copies are counted at a speed that may not be the frame's. The two flags cross
-  // bit by bit, so the extra cycle covers a speed that arrives one cycle after the completion.
-  assign start_held = is_start & (negotiating_sync | negotiating_last);
+  // Mark a /S/ written while autonegotiation is under way, because its copies are counted at
+  // a speed that may not be the frame's
+  assign start_held = is_start & negotiating_sync;
   assign cut = speed_cut | start_held;
 
   assign copy_after_start = (copy_last == 7'd0) ? 7'd0 : 7'd1;
