@@ -490,7 +490,11 @@ package pcs_model_pkg;
     int gap;
     int payload;
     bit droppable;
+    bit drop_silent;
     bit delivered;
+    bit cut_short;
+    bit copies;
+    int replication;
     bit needs_resume;
     real west_time;
     real sent_time;
@@ -505,7 +509,11 @@ package pcs_model_pkg;
 
     function new();
       droppable = 0;
+      drop_silent = 0;
       delivered = 0;
+      cut_short = 0;
+      copies = 0;
+      replication = 1;
       needs_resume = 0;
       west_time = -1.0;
       end_time = -1.0;
@@ -1291,6 +1299,7 @@ package pcs_model_pkg;
     int cut;
     int sync_cut;
     int lost;
+    int copied;
     real latency_min;
     real latency_max;
     real period;
@@ -1360,6 +1369,7 @@ package pcs_model_pkg;
       cut = 0;
       sync_cut = 0;
       lost = 0;
+      copied = 0;
       latency_min = 1.0e9;
       latency_max = -1.0;
       log_octets = 0;
@@ -1442,6 +1452,23 @@ package pcs_model_pkg;
       return "";
     endfunction
 
+    // A frame received at the wrong speed: every copy of each byte delivered as a byte, whole or
+    // up to a cut. In QUSGMII the copies of the four bytes after the /S/ byte carry the stamp.
+    // Bytes that would also begin the frame itself don't tell.
+    function bit copies_of(frame f);
+      int size = got_value.size() - (got_error.size() > 0 && got_error[$] ? 1 : 0);
+      bit plain = size <= f.bytes.size();
+      if (f.replication <= 1 || size == 0 || size > f.bytes.size() * f.replication) return 0;
+      for (int k = 0; k < size; k++) begin
+        int i = k / f.replication;
+        if (got_error[k]) continue;
+        if (plain && got_value[k] !== f.bytes[k]) plain = 0;
+        if (f.qusgmii && i >= 1 && i <= 4) continue;
+        if (got_value[k] !== f.bytes[i]) return 0;
+      end
+      return !plain;
+    endfunction
+
     function void finish_frame(longint cycle);
       int index = -1;
       bit is_whole = 0;
@@ -1476,6 +1503,35 @@ package pcs_model_pkg;
         previous_frame = null;
         return;
       end
+      if (index < 0) begin
+        for (int i = 0; i < expected.size(); i++) begin
+          if (copies_of(expected[i])) begin
+            index = i;
+            break;
+          end
+          if (!expected[i].droppable) break;
+        end
+        if (index >= 0) begin
+          for (int i = 0; i < index; i++) begin
+            f = expected.pop_front();
+            if (!f.drop_silent) counters.receive_frame(f, 0);
+            lost++;
+          end
+          f = expected.pop_front();
+          f.copies = 1;
+          f.cut_short = is_cut;
+          copied++;
+          previous_frame = null;
+          fail($sformatf("port %0d frame %0d (%0d bytes, sent at %0d Mb/s) arrives from cycle %0d with its copies as bytes, %0d for each byte sent: %s",
+                         port, f.id, f.bytes.size(), 1000 / f.replication, start_cycle, f.replication, describe()));
+          counters.add_maybe(port, RX_FRAMES);
+          counters.add_maybe(port, RX_OCTETS, got_value.size());
+          counters.add_maybe(port, RX_FRAGMENTS);
+          counters.add_maybe(port, RX_ERROR_FRAMES);
+          counters.add_maybe(port, RX_CUT_FRAMES);
+          return;
+        end
+      end
       if (index < 0 && is_cut && splice_allowed) begin
         string splice = splice_text();
         $display("port %0d frame at cycle %0d ends with rx_er after a clock stop%s: %s", port, start_cycle,
@@ -1507,7 +1563,7 @@ package pcs_model_pkg;
       for (int i = 0; i < index; i++) begin
         f = expected.pop_front();
         if (f.sync_loss) fail($sformatf("port %0d frame %0d, which loses sync, was never delivered", port, f.id));
-        counters.receive_frame(f, 0);
+        if (!f.drop_silent) counters.receive_frame(f, 0);
         lost++;
       end
       f = expected.pop_front();
@@ -1579,6 +1635,10 @@ package pcs_model_pkg;
         end
       end else begin
         cut++;
+        f.cut_short = 1;
+        if (f.drop_silent)
+          fail($sformatf("port %0d frame %0d (%0d bytes, sent at %0d Mb/s) from cycle %0d ends with rx_er after %0d bytes; it may only be dropped or delivered whole",
+                         port, f.id, f.bytes.size(), 1000 / f.replication, start_cycle, got_value.size()));
         if (cut_start_last < 0 || start_cycle <= cut_start_last) last_cut_cycle = last_byte_cycle;
         previous_frame = null;
         counters.receive_frame(f, 0);

@@ -141,6 +141,10 @@ module pcs_bank_tb;
   int forced_code [16];
   int next_frame_id = 0;
 
+  // Completion not yet bracketed, far ends held until their link
+  bit completion_open [16];
+  bit link_hold [16];
+
   // Lane clocks: far-end clock always runs, the pin clock stops with lane_running
   bit lane_running [4];
   real lane_high [4];
@@ -269,6 +273,13 @@ module pcs_bank_tb;
       f.sent_time = now;
       f.qusgmii = lane_qusgmii[n];
       f.droppable = (lane_disturbed[n] || now < lane_disturbed_until[n]) && !receive_checks[f.port].resumed;
+      f.replication = far_lanes[n].ports[f.port % 4].replication;
+
+      // Allow a frame that starts before this end may have completed to be dropped, with no count
+      if (completion_open[f.port]) begin
+        f.droppable = 1;
+        f.drop_silent = 1;
+      end
       recent_frames[n].push_back(f);
       if (recent_frames[n].size() > 64) void'(recent_frames[n].pop_front());
 
@@ -498,6 +509,9 @@ module pcs_bank_tb;
     partners[p].tick();
     far_lanes[p / 4].ports[p % 4].pcs.send_config = partners[p].sending(word);
     far_lanes[p / 4].ports[p % 4].pcs.config_word = word;
+
+    // Hold frames until the link is up, because Clause 37 sends data only in LINK_OK
+    if (link_hold[p]) far_lanes[p / 4].ports[p % 4].hold = partners[p].state != AN_LINK_OK;
   endfunction
 
   function automatic void watch_arm();
@@ -1010,7 +1024,7 @@ module pcs_bank_tb;
         frame f = receive_checks[p].expected.pop_front();
         if (!f.droppable || f.sync_loss) fail($sformatf("port %0d frame %0d (%0d bytes) was never delivered", p, f.id, f.bytes.size()));
         else begin
-          counters.receive_frame(f, 0);
+          if (!f.drop_silent) counters.receive_frame(f, 0);
           receive_checks[p].lost++;
         end
       end
@@ -2378,6 +2392,295 @@ module pcs_bank_tb;
       if ((partners[p].partner_word & 16'hBFFF) != 16'h0001)
         fail($sformatf("port %0d advertised %04h, AN_ADVERT holds 4001", p, partners[p].partner_word));
     end
+  endtask
+
+  // Far ends that complete autonegotiation first. A far end with a short link timer reaches
+  // LINK_OK on this end's idles while this end still waits out LINK_TIMER in its idle detect
+  // state, and sends short frames from then on.
+  localparam int EARLY_ROUNDS = 2;
+  localparam int EARLY_WINDOW = 16;
+  localparam int EARLY_POLL_AHEAD = 200;
+  localparam int EARLY_LIMIT = 40000;
+
+  int early_timer [4];
+  logic [15:0] early_words [16];
+  longint link_cycle [16];
+  longint complete_low [16];
+  longint complete_high [16];
+  frame early_frames [16][$];
+  int early_total = 0;
+  int early_near = 0;
+  int early_dropped = 0;
+  int early_whole = 0;
+  int early_copies = 0;
+  int early_cut = 0;
+  int later_total = 0;
+  int later_whole = 0;
+
+  function automatic real west_cycle(frame f);
+    return (f.west_time - time_zero) / period;
+  endfunction
+
+  // Note the cycle in which each far end reaches its link
+  task automatic watch_links();
+    forever begin
+      wait_cycles(1);
+      for (int p = 0; p < 16; p++)
+        if (partner_active[p] && link_cycle[p] < 0 && partners[p].state == AN_LINK_OK) link_cycle[p] = cycle;
+    end
+  endtask
+
+  // Restart port p from this end or from its far end, then queue short frames that the far
+  // end holds until its link is up
+  task automatic early_restart(int p, int round_number, bit local_restart);
+    far_end_port port = far_lanes[p / 4].ports[p % 4];
+    int timer = random_range(300, 800);
+    int budget = early_timer[p / 4] + (port.replication == 100 ? 6000 : 3000);
+    int used = 0;
+    int waited = 0;
+    if (round_number == 0) partners[p] = new(early_words[p], timer);
+    else partners[p].link_timer = timer;
+    if (local_restart) reg_write_word(port_address(p, PORT_CONFIG), 32'hE);
+    if (round_number == 0 || !local_restart) partners[p].restart();
+    partner_active[p] = 1;
+    if (round_number > 0) counters.add(p, AN_RESTARTS);
+
+    // Wait for the far end to leave its link, which takes three of this end's words after a local restart
+    while (partners[p].state == AN_LINK_OK && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (partners[p].state == AN_LINK_OK)
+      fail($sformatf("the far end of port %0d keeps its link %0d cycles after the restart", p, waited));
+    link_cycle[p] = -1;
+
+    // Queue the frames behind the hold
+    link_hold[p] = 1;
+    port.hold = 1;
+    while (used < budget) begin
+      frame f = make_frame(p, random_range(8, 40), random_range(12, 16));
+      send_receive(f);
+      early_frames[p].push_back(f);
+      used += (f.bytes.size() + f.gap) * port.replication;
+    end
+  endtask
+
+  // Close the bracket of port p: frames whose /S/ reaches the west pins more than 16 cycles
+  // after it must arrive whole, at the negotiated speed
+  function automatic void release_port(int p);
+    real bound = real'(complete_high[p] + EARLY_WINDOW);
+    completion_open[p] = 0;
+    receive_checks[p].replication = far_lanes[p / 4].ports[p % 4].replication;
+    foreach (receive_checks[p].expected[i]) begin
+      frame f = receive_checks[p].expected[i];
+      if (f.west_time < 0.0 || west_cycle(f) > bound) begin
+        f.droppable = 0;
+        f.drop_silent = 0;
+      end
+    end
+  endfunction
+
+  // Bracket each port's completion between the request of the last PORT_STATUS read of 0 and
+  // the acknowledge of the first read of 1. Each port is read once soon after its far end's
+  // link and then in turn with the others due, from shortly before its LINK_TIMER runs out.
+  task automatic bracket_completions(int round_number);
+    longint next_poll [16];
+    bit done [16];
+    bit released [16];
+    int open_ports = 16;
+    longint start = cycle;
+    logic [31:0] status;
+    for (int p = 0; p < 16; p++) begin
+      next_poll[p] = -1;
+      done[p] = 0;
+      released[p] = 0;
+      complete_low[p] = -1;
+      complete_high[p] = -1;
+    end
+    while (open_ports > 0 && cycle - start < EARLY_LIMIT) begin
+      int pick = -1;
+
+      // Release ports whose bracket closed more than 16 cycles ago
+      for (int p = 0; p < 16; p++) begin
+        if (done[p] && !released[p] && cycle > complete_high[p] + EARLY_WINDOW) begin
+          release_port(p);
+          released[p] = 1;
+          open_ports--;
+        end
+      end
+
+      // Pick the port due first
+      for (int p = 0; p < 16; p++) begin
+        if (done[p]) continue;
+        if (next_poll[p] < 0 && link_cycle[p] >= 0) next_poll[p] = link_cycle[p];
+        if (next_poll[p] >= 0 && next_poll[p] <= cycle && (pick < 0 || next_poll[p] < next_poll[pick])) pick = p;
+      end
+      if (pick < 0) begin
+        wait_cycles(1);
+        continue;
+      end
+
+      reg_read_word(port_address(pick, PORT_STATUS), status);
+      if (!status[1]) begin
+        complete_low[pick] = last_request_cycle;
+        next_poll[pick] = link_cycle[pick] + early_timer[pick / 4] - EARLY_POLL_AHEAD;
+        if (next_poll[pick] <= cycle) next_poll[pick] = cycle + 1;
+        continue;
+      end
+      complete_high[pick] = last_ack_cycle;
+      done[pick] = 1;
+      if (!status[2] || status[4:3] != early_words[pick][11:10])
+        fail($sformatf("port %0d PORT_STATUS %08h: complete with speed code %0d and partner link %0b, the far end offers %04h",
+                       pick, status, status[4:3], status[2], early_words[pick]));
+      if (complete_low[pick] < 0)
+        $display("autoneg_early: round %0d port %0d reads complete at its first poll, so no frame of it must be dropped",
+                 round_number, pick);
+      $display("autoneg_early: round %0d port %0d at %0d Mb/s complete between cycles %0d and %0d, %0d cycles after its far end's link",
+               round_number, pick, speed_mbps(pick), complete_low[pick], complete_high[pick], complete_high[pick] - link_cycle[pick]);
+    end
+    for (int p = 0; p < 16; p++)
+      if (!released[p]) fail($sformatf("port %0d autonegotiation not seen complete in round %0d (far end in state %0d)",
+                                       p, round_number, partners[p].state));
+  endtask
+
+  // Sort the round's frames by where their /S/ reached the west pins against the bracket
+  function automatic void tally_round(int round_number);
+    for (int p = 0; p < 16; p++) begin
+      int earlier = 0;
+      int near_window = 0;
+      int later = 0;
+      int dropped = 0;
+      for (int i = 0; i < early_frames[p].size(); i++) begin
+        frame f = early_frames[p][i];
+        real west;
+        if (f.west_time < 0.0) begin
+          fail($sformatf("port %0d frame %0d never reached the west pins", p, f.id));
+          continue;
+        end
+        west = west_cycle(f);
+
+        // Frames after completion
+        if (west > real'(complete_high[p] + EARLY_WINDOW)) begin
+          later++;
+          later_total++;
+          if (f.delivered && !f.cut_short && !f.copies) later_whole++;
+          else fail($sformatf("port %0d frame %0d (%0d bytes), its /S/ at the west pins %0.1f cycles after completion was seen, did not arrive whole",
+                              p, f.id, f.bytes.size(), west - real'(complete_high[p])));
+          continue;
+        end
+
+        // Frames before completion or near it
+        early_total++;
+        if (complete_low[p] >= 0 && west < real'(complete_low[p] - EARLY_WINDOW)) earlier++;
+        else begin
+          near_window++;
+          early_near++;
+        end
+        if (f.cut_short) early_cut++;
+        else if (f.copies) early_copies++;
+        else if (f.delivered) begin
+          early_whole++;
+          if (complete_low[p] >= 0 && west < real'(complete_low[p] - EARLY_WINDOW))
+            fail($sformatf("port %0d frame %0d (%0d bytes at %0d Mb/s) arrives whole, its /S/ at the west pins %0.1f cycles before this end was last seen incomplete",
+                           p, f.id, f.bytes.size(), speed_mbps(p), real'(complete_low[p]) - west));
+        end else begin
+          early_dropped++;
+          dropped++;
+        end
+      end
+      $display("autoneg_early: round %0d port %0d at %0d Mb/s, %s: %0d frames before completion, %0d near it, %0d of these dropped; %0d after",
+               round_number, p, speed_mbps(p), lane_qusgmii[p / 4] ? "QUSGMII" : "QSGMII", earlier, near_window, dropped, later);
+      early_frames[p].delete();
+    end
+  endfunction
+
+  // One negotiation on every port, started in a random order with the restarts a little apart
+  task automatic early_round(int round_number);
+    int patterns [6] = '{3, 5, 6, 9, 10, 12};
+    int order [16];
+    int all_ports [$];
+    int indices [$] = '{RX_FRAMES, RX_OCTETS, RX_FRAGMENTS, RX_FALSE_CARRIERS, RX_ERROR_FRAMES, RX_CUT_FRAMES};
+
+    // Draw timers, and in the first round the speeds, two ports of each lane at 10 Mb/s and two
+    // at 100 Mb/s. Speeds stay for the run, because the receive latency is judged at the last one.
+    for (int n = 0; n < 4; n++) begin
+      early_timer[n] = random_range(1500, 3000);
+      reg_write_word(lane_address(n, LINK_TIMER), 32'(early_timer[n]));
+      if (round_number == 0) begin
+        int fast = patterns[random_range(0, 5)];
+        for (int q = 0; q < 4; q++) begin
+          port_speed[4 * n + q] = fast[q] ? 1 : 0;
+          early_words[4 * n + q] = 16'h9001 | (fast[q] ? 16'h0400 : 16'h0000);
+        end
+      end
+      $display("autoneg_early: round %0d lane %0d %s, LINK_TIMER %0d, far ends at %0d, %0d, %0d and %0d Mb/s", round_number, n,
+               lane_qusgmii[n] ? "QUSGMII" : "QSGMII", early_timer[n], speed_mbps(4 * n), speed_mbps(4 * n + 1),
+               speed_mbps(4 * n + 2), speed_mbps(4 * n + 3));
+    end
+    apply_speeds();
+    for (int p = 0; p < 16; p++) begin
+      receive_checks[p].replication = 1;
+      receive_checks[p].previous_frame = null;
+      completion_open[p] = 1;
+      order[p] = p;
+      all_ports.push_back(p);
+    end
+
+    // Shuffle the order of the restarts
+    for (int k = 15; k > 0; k--) begin
+      int j = random_range(0, k);
+      int kept = order[k];
+      order[k] = order[j];
+      order[j] = kept;
+    end
+
+    // Restart, from this end in the first round and from either end after it
+    foreach (order[k]) begin
+      bit local_restart = round_number == 0 || random_range(0, 1) == 1;
+      early_restart(order[k], round_number, local_restart);
+      wait_cycles(random_range(40, 160));
+    end
+    $display("autoneg_early: round %0d, every port restarted by cycle %0d", round_number, cycle);
+
+    bracket_completions(round_number);
+    progress("autoneg_early", 30000);
+    drain(4000);
+    wait_cycles(300);
+    tally_round(round_number);
+    check_counters(all_ports, indices);
+    if (round_number == 0) take_counter(AN_RESTARTS);
+  endtask
+
+  // Frames from far ends that complete autonegotiation before this end
+  task automatic run_autoneg_early();
+    lane_qusgmii[0] = random_range(0, 1) == 1;
+    lane_qusgmii[1] = !lane_qusgmii[0];
+    lane_qusgmii[2] = random_range(0, 1) == 1;
+    lane_qusgmii[3] = random_range(0, 1) == 1;
+    for (int p = 0; p < 16; p++) port_an[p] = 1;
+    power_up();
+    wait_sweep();
+    configure();
+    free_counter(RX_IDLE_INSERTS);
+    free_counter(RX_IDLE_DELETES);
+    free_counter(AN_RESTARTS);
+    for (int n = 0; n < 4; n++) wait_ready(n);
+    for (int p = 0; p < 16; p++) receive_checks[p].enable();
+    an_comma_check = 1;
+    fork
+      watch_links();
+    join_none
+
+    for (int r = 0; r < EARLY_ROUNDS; r++) begin
+      $display("autoneg_early: round %0d starts at cycle %0d", r, cycle);
+      early_round(r);
+    end
+    $display("autoneg_early: %0d frames started before this end completed (%0d near it, within %0d cycles of the bracket): %0d dropped, %0d whole, %0d with copies as bytes, %0d cut; %0d frames after completion, %0d whole",
+             early_total, early_near, EARLY_WINDOW, early_dropped, early_whole, early_copies, early_cut, later_total, later_whole);
+    if (early_total < 40) fail($sformatf("only %0d frames started before this end completed", early_total));
+    $display("autoneg_early: reading all 512 counters at cycle %0d", cycle);
+    check_all_counters();
+    finish_run();
   endtask
 
   // Two frames from the switch, the second gap bytes after the first. At 1000 Mb/s the first starts
@@ -4962,6 +5265,8 @@ module pcs_bank_tb;
       receive_checks[p].tod_base = tod_base;
       partners[p] = new(16'h0000, 0);
       partner_active[p] = 0;
+      completion_open[p] = 0;
+      link_hold[p] = 0;
       port_speed[p] = 2;
       port_an[p] = 0;
       forced_code[p] = -1;
@@ -4982,7 +5287,7 @@ module pcs_bank_tb;
 
     known = test == "workload" || test == "stop_restart" || test == "resets" || test == "speeds_stamps" ||
             test == "autoneg" || test == "errors" || test == "counters" || test == "latency" || test == "pauses" ||
-            test == "line_slip";
+            test == "line_slip" || test == "autoneg_early";
     if (!known) begin
       $display("BENCH FAIL: unknown test %s", test);
       $finish;
@@ -5001,6 +5306,7 @@ module pcs_bank_tb;
   initial begin wait (set_up); if (test == "latency") run_latency(); end
   initial begin wait (set_up); if (test == "pauses") run_pauses(); end
   initial begin wait (set_up); if (test == "line_slip") run_line_slip(); end
+  initial begin wait (set_up); if (test == "autoneg_early") run_autoneg_early(); end
 
   initial begin
     // Record the time origin when the receive checkers need it
