@@ -1282,8 +1282,8 @@ module tb_lane_core;
     check_count(0, "rx_sync_losses", STAT_RX_SYNC_LOSSES, 0);
   endtask
 
-  // A far end that completes first sends one frame aimed at port 0's completion, from 29
-  // cycles before it to 16 after, so that some /S/ are written before the completion and
+  // A far end that completes first sends one frame aimed at port 0's completion, from 31
+  // cycles before it to 14 after, so that some /S/ are written before the completion and
   // read after it
   task automatic run_buffered_case();
     logic [31:0] value;
@@ -1292,6 +1292,8 @@ module tb_lane_core;
     longint      start;
     int          offset;
     int          link_timer;
+    int          whole_before;
+    string       outcome;
     link_timer = 3000;
     csr_access(1'b1, 12'h001, 32'(link_timer), value);
     csr_access(1'b1, 12'h000, 32'd0, value);
@@ -1315,11 +1317,14 @@ module tb_lane_core;
       far_aim = idle_start + link_timer + offset;
       void'(far_send(payload(far_word)));
       void'(far_send(payload(far_word)));
+      whole_before = early_whole;
       wait_negotiated($sformatf("trial %0d", t), ok);
       if (!ok) break;
-      $display("lane_core: trial %0d at %0d Mb/s, idle detect from cycle %0d, completion at %0d, frame aimed at %0d",
-               t, mbps(far_word), idle_start, complete_cycle, far_aim);
       drain_line();
+      if (early_whole > whole_before) outcome = "delivered whole";
+      else outcome = "not delivered whole";
+      $display("lane_core: trial %0d at %0d Mb/s, frame aimed %0d cycles from completion (cycle %0d), %s",
+               t, mbps(far_word), far_aim - complete_cycle, complete_cycle, outcome);
       far_aim = -1;
     end
     repeat (200) @(posedge core_clk);
