@@ -72,11 +72,11 @@ set site CoreSite
 set site_width 0.48
 set row_height 3.78
 set target_utilization 0.54
-# The tree, repairs, hold buffers, port buffers and partition diodes added 16.0% to the
-# scan netlist's area in the routed bank of release 1.6's layout trials (480,966 um2 with
-# 3,629 um2 of spares, against 411,539 um2), against 17.2% in trial T5 of
-# runs/hold_repair.rst, which set the outline of releases 1.2 to 1.5.
-set growth_allowance 0.160
+# The tree, repairs, hold buffers, port buffers and partition diodes added 17.4% to the
+# scan netlist's area in the routed bank of release 1.7's layout trials (486,582 um2 with
+# 3,629 um2 of spares, against 411,539 um2), where the partition's views ask more hold of
+# the east inputs. Release 1.6 took 16.0%, and trial T5 of runs/hold_repair.rst 17.2%.
+set growth_allowance 0.174
 set die_area_goal 5449500.0
 set edge_margin 30.0
 set core_margin_x 4.8

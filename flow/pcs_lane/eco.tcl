@@ -31,6 +31,15 @@ set before [flow_masters]
 # Repair slew, load, hold and setup on the extracted wires
 remove_fillers
 global_route -start_incremental
+
+# Take out the hold buffers of the earlier stages, which were placed on estimated wires,
+# and repair hold again on the extracted ones. The tree stage's repair padded ends that meet
+# hold once routed, and the partition's outline leaves no area for them.
+set hold_buffers [lmap inst [get_cells hold*] {get_full_name $inst}]
+puts "flow: removing [llength $hold_buffers] hold buffers"
+if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+}
 repair_design
 flow_repair_hold $routed_hold_margin
 repair_timing -setup -setup_margin 0
