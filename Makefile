@@ -54,7 +54,7 @@ SIGNOFF_CHECKS := check-reset-x check-reset-x-bad check-latency check-scan-flush
     check-reset-x-netlist check-bank check-bank-scripts-test check-floorplan check-floorplan-test \
     check-gate-assertions check-gate-assertions-bad check-gate-proofs check-gate-proofs-bad check-counter-skip \
     check-counter-skip-bad equiv-lane-gates equiv-lane-release-1-2 check-lane-lef check-lane-lef-bad check-bank-pins check-bank-pins-bad \
-    check-spares check-spares-bad
+    check-spares check-spares-bad check-autoneg-early check-autoneg-early-bad
 
 signoff: pnr pictures
 	@failed=""; \

@@ -108,8 +108,7 @@
       "+test=stop_restart +seed=4",
       "+test=resets +seed=2",
       "+test=pauses +seed=1",
-      "+test=line_slip +seed=1",
-      "+test=autoneg_early +seed=1"
+      "+test=line_slip +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,7 +20,7 @@ metal-only fix on release 1.3's routed partition, and ``release_1_4.rst`` for th
 layouts L1 to L8 of release 1.4, whose figures are the flow's own after the finish
 and whose Hold column also gives the flat shift hold, on the sign-off's parasitics
 where the row says so, ``release_1_5.rst`` for the layouts L13 to L16 of release 1.5, and ``release_1_6.rst`` for the
-layouts L17 to L36 of release 1.6, whose figures are the flow's own after the finish where no sign-off is named. The S runs give the flow's own figures
+layouts L17 to L36 of release 1.6, and ``release_1_7.rst`` for the layouts L37 to L46 of release 1.7, whose figures are the flow's own after the finish where no sign-off is named. The S runs give the flow's own figures
 after the finish, and the flat shift hold in the Hold column.
 
 .. list-table::
@@ -746,3 +746,84 @@ after the finish, and the flat shift hold in the Hold column.
      - not read
      - 0 (sign-off)
      - 367,011 (52.29%) / 481,825 (54.20%)
+   * - L37
+     - both
+     - release 1.6's flow with the first autonegotiation fix (commit 78a134a)
+     - whole sign-off, SIGNOFF PASS at both levels; utilization out of band at both
+     - 0.254 / 0.518 (router); flat 0.629
+     - 0.022 / 0.018 (router); flat func 0.044, flat shift 0.032
+     - not read
+     - 0 (sign-off)
+     - 52.55% / 54.91%
+   * - L38
+     - partition
+     - L37 with the tree's skew bound at 0.10 ns
+     - routed; 397 leaf buffers against 453, but the repairs added more
+     - 0.207 (router)
+     - 0.024 (router)
+     - not read
+     - 0 (router)
+     - 52.85%
+   * - L39
+     - both
+     - L37 with the leaner flag, 4 registers fewer (commit 726f335)
+     - routed; the partition 0.02 point over its band
+     - 0.144 (router)
+     - 0.032 (router)
+     - not read
+     - 0 (router)
+     - 52.52% / 54.22%
+   * - L40
+     - partition
+     - L39 synthesized for area
+     - the same netlist as L39
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - L41
+     - partition
+     - L39 with four synthesis tries, the best by the estimate kept
+     - routed
+     - not kept
+     - not kept
+     - not read
+     - 0 (router)
+     - 52.63%
+   * - L42
+     - bank
+     - L39 with the die for 17.7% growth (1806.72 um)
+     - routed; below the band
+     - not kept
+     - not kept
+     - not read
+     - 0 (router)
+     - 53.25%
+   * - L43
+     - both
+     - L39 with the partition's hold buffers taken out and repaired again in its routed ECO
+     - routed; the bank over its band
+     - 0.143 (router)
+     - 0.018 (router)
+     - not read
+     - 0 (router)
+     - 52.35% / 54.73%
+   * - L44
+     - bank
+     - L43 with the bank's hold buffers repaired again in its routed ECO as well
+     - routed; fast hold -0.030 ns in the flow, taken back
+     - 0.314 (router)
+     - -0.030 (router)
+     - not read
+     - 0 (router)
+     - 54.60%
+   * - L45
+     - bank
+     - L43 with the die for 17.4% growth (1805.28 um)
+     - routed; kept (commit b832011)
+     - 0.802 (router)
+     - 0.019 (router)
+     - not read
+     - 0 (router)
+     - 54.03%

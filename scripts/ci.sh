@@ -35,6 +35,8 @@ step gate-proofs make check-gate-proofs
 step gate-proofs-bad-input make check-gate-proofs-bad
 step counter-skip make check-counter-skip
 step counter-skip-bad-input make check-counter-skip-bad
+step autoneg-early make check-autoneg-early
+step autoneg-early-bad-input make check-autoneg-early-bad
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"

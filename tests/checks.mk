@@ -193,6 +193,53 @@ check-stop-restart-record-bad:
 	done < $(STOP_RESTART_BAD)/expected.txt; \
 	echo "check-stop-restart-record-bad: PASS, the script refused the bad logs"
 
+# Far ends that complete autonegotiation first. The sign-off's bench holds twelve runs at
+# most, so the testbench's autoneg_early runs here, in the four-state simulator, at three
+# seeds. The bad case takes the write side's mark off the /S/, which must let frames through
+# with their copies as bytes.
+EARLY_CHECK_DIR := $(CHECKS_DIR)/autoneg_early
+EARLY_CHECK_SEEDS := 1 2 3
+EARLY_CHECK_BAD := tests/cases/autoneg_early_bad/pcs_rx_port.sed
+
+.PHONY: check-autoneg-early check-autoneg-early-bad
+
+# Run the test at one seed in the shell variable seed: file list, log name
+define early_check_run
+	log=$(EARLY_CHECK_DIR)/$(2)_seed_$$seed.log; \
+	echo "autoneg_early: $(2) seed $$seed"; \
+	$(call four_state_sim,$(1),pcs_bank_tb,$$seed,--timescale 1ns/1ps +test=autoneg_early +seed=$$seed,$$log); \
+	status=$$?; \
+	grep -m 1 "frames started before this end completed" $$log; \
+	passed=$$(grep -c "^BENCH PASS" $$log); \
+	failures=$$(grep -c "BENCH FAIL\|concurrent assertion failed" $$log); \
+	copies=$$(grep -c "with its copies as bytes" $$log)
+endef
+
+check-autoneg-early:
+	@mkdir -p $(EARLY_CHECK_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(BANK_FILES) tests/reset_x/kit_cells.sv $(CHECK_SRAM_MODELS) \
+		$(GATE_CHECK_BENCH) > $(EARLY_CHECK_DIR)/rtl.f
+	@for seed in $(EARLY_CHECK_SEEDS); do \
+		$(call early_check_run,$(EARLY_CHECK_DIR)/rtl.f,rtl); \
+		if [ $$status -ne 0 ] || [ $$passed -ne 1 ] || [ $$failures -ne 0 ]; then \
+			grep -m 5 "BENCH FAIL\|ERROR" $$log; echo "check-autoneg-early: FAIL at seed $$seed"; exit 1; \
+		fi; \
+	done
+	@echo "check-autoneg-early: PASS at seeds $(EARLY_CHECK_SEEDS)"
+
+check-autoneg-early-bad:
+	@mkdir -p $(EARLY_CHECK_DIR)
+	@sed -f $(EARLY_CHECK_BAD) rtl/pcs_rx_port.sv > $(EARLY_CHECK_DIR)/pcs_rx_port.sv
+	@grep -q "assign start_held = 1'b0;" $(EARLY_CHECK_DIR)/pcs_rx_port.sv \
+		|| { echo "check-autoneg-early-bad: FAIL, the bad case's edit did not apply"; exit 1; }
+	@printf '%s\n' +define+FUNCTIONAL $(subst rtl/pcs_rx_port.sv,$(EARLY_CHECK_DIR)/pcs_rx_port.sv,$(BANK_FILES)) \
+		tests/reset_x/kit_cells.sv $(CHECK_SRAM_MODELS) $(GATE_CHECK_BENCH) > $(EARLY_CHECK_DIR)/bad.f
+	@seed=1; $(call early_check_run,$(EARLY_CHECK_DIR)/bad.f,bad); \
+		if [ $$passed -ne 0 ] || [ $$copies -eq 0 ]; then \
+			echo "check-autoneg-early-bad: FAIL, frames with their copies as bytes went unseen"; exit 1; \
+		fi; \
+		echo "check-autoneg-early-bad: PASS, the test failed with $$copies lines on frames with their copies as bytes"
+
 # Clock gate assertions. Sign-off's bench runs leave the design's assertions out, so every
 # run of the bench is repeated in the four-state simulator, which checks them. The bad case
 # drops the take from the receive stamp queue's gate enable, which the queue's assertion
