@@ -1766,8 +1766,81 @@ match.
      - FAIL (29 errors)
      - PASS
 
-The bank's testbench runs no restart inside a frame, and its model applies
-neither rule. A far end that completes first at 1000 Mb/s is not run.
+A fifth case, ``early_buffered``, aims one frame of such a far end at this
+end's completion, from 31 cycles before it to 14 after, 8 times at 100 Mb/s
+and 8 times at 10 Mb/s, so that some /S/ are written before completion and
+read after it. The bench counts the marked /S/ entries that the reader takes
+after completion, and the case fails when there are none. On release 1.6's
+RTL 7 of the 16 frames arrive with their copies as bytes and 4 are cut. On
+release 1.7's RTL the 11 aimed up to 1 cycle before completion are dropped,
+the 5 aimed 2 to 14 cycles after arrive whole, and 8 marked /S/ are read
+after completion.
+
+The bank's testbench runs no restart inside a frame. A far end that
+completes first at 1000 Mb/s is not run.
+
+Far ends that complete first at the pins
+----------------------------------------
+
+The testbench's test ``autoneg_early`` runs review row W7 at the bank's
+pins. Every port runs autonegotiation twice. Each round draws a
+``LINK_TIMER`` of 1,500 to 3,000 cycles for each lane and a link timer of
+300 to 800 cycles for each far end, which offers 10 or 100 Mb/s (two ports of
+each on every lane, lanes 0 and 1 in different formats). The first round
+restarts from this end and the second from either end. A far end holds its
+frames until its own link and then sends frames of 8 to 40 bytes after the
+SFD with gaps of 12 to 16 bytes. The bench reads each port's
+``PORT_STATUS`` from 200 cycles before its link timer runs out and brackets
+the completion between the last read of 0 and the first read of 1. A frame
+whose /S/ reaches the west pins more than 16 cycles before the bracket must
+be dropped, one more than 16 cycles after it must arrive whole and in order,
+and one between may do either. A frame delivered with its copies as bytes
+fails the test wherever it falls, as it does in every other test, because
+the receive checker looks for such copies in every frame that matches
+nothing. Six receive counters are checked after each round and all 512 at
+the end.
+
+The sign-off's bench holds twelve runs at most, so ``make
+check-autoneg-early`` runs the test in the four-state simulator at seeds 1,
+2 and 3, in ``make signoff`` and in CI. ``make check-autoneg-early-bad`` runs
+it with the write side's mark taken off the /S/ and must see it fail on
+frames with their copies as bytes.
+
+.. list-table:: ``autoneg_early`` in the four-state simulator
+   :header-rows: 1
+
+   * - Seed
+     - Frames started before completion (near the bracket)
+     - Dropped / whole / as copies / cut
+     - Later frames whole
+   * - 1, release 1.6's write side
+     - 109 (6)
+     - 0 / 4 / 87 / 18
+     - 122 of 122
+   * - 1
+     - 109 (6)
+     - 105 / 4 / 0 / 0
+     - 122 of 122
+   * - 2
+     - 103 (2)
+     - 103 / 0 / 0 / 0
+     - 117 of 117
+   * - 3
+     - 103 (3)
+     - 100 / 3 / 0 / 0
+     - 125 of 125
+
+The first row is the check's bad case. On release 1.6's whole RTL (commit
+51ed9ed) seed 1 gave 104 frames before completion in Verilator, 77 of them
+with their copies as bytes and 26 cut. Seeds 1 to 3 also pass in Verilator.
+Of seeds 4 to 20 in Verilator, seeds 6, 7 and 9 fail on the bench's receive
+latency limit at 10 Mb/s (142.6 to 148.7 cycles against 142.0), because
+that limit, 42 cycles and one byte time, leaves out the reader's 16-cycle
+start margin at 10 Mb/s. No other check fails at those seeds. The test
+brackets completion within 63 to 205 cycles, so 2 to 6 frames of a run fall
+in the window where either outcome is allowed. No frame is open at a
+restart, because the far ends send idles first, and the speeds do not
+change between the rounds.
 
 Survivors of release 1.6's draws
 --------------------------------

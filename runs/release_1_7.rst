@@ -41,23 +41,28 @@ Each case was run on release 1.6's RTL (commit 51ed9ed) and on the fix::
                  copies as bytes (22 whole, 7 cut after their copies); FAIL with 29 errors
                  lane_core early_buffered: 16 frames started around completion: 0 dropped,
                  4 cut with rx_er, 5 whole, 7 delivered with their copies as bytes; FAIL
-                 autoneg_early +seed=1: 104 frames started before this end completed: 0 dropped,
-                 1 whole, 77 with copies as bytes, 26 cut; BENCH FAIL: 144 failures
+                 autoneg_early +seed=1 (Verilator): 104 frames started before this end
+                 completed: 0 dropped, 1 whole, 77 with copies as bytes, 26 cut;
+                 BENCH FAIL: 144 failures
     release 1.7  lane_core early_partner: 29 dropped, 0 cut, 0 whole, 0 as copies; PASS
                  lane_core early_buffered: 11 dropped, 0 cut, 5 whole, 0 as copies;
                  8 marked /S/ read after completion; PASS
-                 autoneg_early +seed=1: 104 frames started before this end completed (2 near it):
-                 103 dropped, 1 whole, 0 with copies as bytes, 0 cut; 126 frames after
-                 completion, 126 whole; BENCH PASS
+                 check-autoneg-early, seed 1: 109 frames started before this end completed
+                 (6 near it): 105 dropped, 4 whole, 0 with copies as bytes, 0 cut; 122 frames
+                 after completion, 122 whole; seeds 2 and 3 alike; PASS
 
 ``early_buffered`` aims one frame at the completion, from 31 cycles before
 it to 14 after. The frames aimed 2 to 14 cycles after completion arrive
 whole, the earlier ones are dropped, and 8 marked /S/ entries are read after
 completion, which runs the case of a /S/ still in the buffer.
-``autoneg_early`` passes seeds 1 to 3 in both simulators. Of seeds 4 to 20,
+``autoneg_early`` is a test of the bank's testbench. The sign-off's bench
+holds twelve runs at most, so ``make check-autoneg-early`` runs it at seeds 1
+to 3 in the four-state simulator, in ``make signoff`` and in CI, and its bad
+case (the write side's mark taken off) fails with 87 of 109 frames as copies.
+It passes seeds 1 to 3 in Verilator as well. Of seeds 4 to 20 in Verilator,
 seeds 6, 7 and 9 fail on the bench's receive latency limit at 10 Mb/s
 (142.6 to 148.7 cycles against 142.0), because that limit leaves out the
-reader's 16-cycle start margin at 10 Mb/s. The bench's runs use seed 1. Every
+reader's 16-cycle start margin at 10 Mb/s. Every
 case of ``tests/unit/lane_rx_faults`` (31 cases, both formats), every run and
 case of ``tests/unit/lane_core``, ``an_timer``, ``an_tx_stop`` and
 ``lane_rx`` passed on the RTL of commit 726f335, and ``lane_status``,
@@ -108,5 +113,5 @@ Not run or open
   RTL.
 - ``autoneg_early`` fails at seeds 6, 7 and 9 on the bench's receive latency
   limit at 10 Mb/s, which leaves out the reader's start margin. The limit is
-  the bench's own, and the bench's runs use seed 1.
+  the bench's own, and the check runs seeds 1 to 3.
 - ``signoff/pending`` keeps the slip detection in data at 20 bits.
