@@ -202,11 +202,13 @@ set hold_repair_floor -0.001
 set hold_repair_kept_nets {}
 
 # Shift: ports of the bank's own registers, held to this much more hold on either side, which
-# covers the ECO's trim, by which flat and bank-alone mean scan_clk arrivals can differ
+# covers the ECO's trim, by which flat and bank-alone mean scan_clk arrivals can differ. With
+# 0.05 ns the flat shift hold of release 1.7's first build read -0.001 ns on reg_rdata[11],
+# where the partitions' scan trees had moved the chip's mean arrival later.
 set shift_register_inputs {tod[*] reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
 set shift_register_outputs {reg_ack reg_rdata[*] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
 set shift_partition_inputs {gmii_txd[*] gmii_tx_en[*] gmii_tx_er[*] gmii_tx_ts[*]}
-set shift_hold_margin 0.05
+set shift_hold_margin 0.08
 # The east inputs into the partitions take 0.08 ns: with 0.04 ns the flat shift hold of
 # release 1.6's build read -0.011 ns into lane 1, whose scan_clk registers stood 0.28 ns
 # after the bank's mean arrival at the fast corner
