@@ -167,8 +167,8 @@ on the channel between lanes 2 and 3. Each has a keep-out of 20 um on its pin si
      - 3,629 um2
      - 20 groups of 181.44 um2 (section Spare cells)
    * - Planned cell area
-     - 481,014 um2
-     - (348,049 + 63,490) x 1.160 + 3,629
+     - 486,775 um2
+     - (348,049 + 63,490) x 1.174 + 3,629
    * - Die height
      - 3008.88 um
      - 4 x 714.42 + 3 x 30 + 2 x 30, rounded to rows
@@ -178,29 +178,29 @@ on the channel between lanes 2 and 3. Each has a keep-out of 20 um on its pin si
      - the counter banks stand on a 7.2 um global routing cell boundary, so
        their keep-outs grow by a cell's width at every step of that grid
    * - Die width from area
-     - 1803.84 um
+     - 1805.28 um
      - the width in whole sites whose planned utilization comes nearest 54%
-       within the die-area goal: 54.11% over 889,025 um2 (1804.32 um would
-       give 53.44% over 900,180 um2)
+       within the die-area goal: 53.99% over 901,674 um2, the first width at
+       or below 54% (1803.84 um would give 54.75% over 889,025 um2)
    * - Die width from structure
      - 1719.89 um
      - 30 + 1417.92 + 5 + 60 (accumulators) + 30 + 136.97 + 10 + 30
    * - Die
-     - 1803.84 x 3008.88 um
+     - 1805.28 x 3008.88 um
      - the larger width, core 4.8 um (x) and 3.78 um (y) inside;
-       5,427,538 um2 against the specification's limit of 5,449,500 um2
+       5,431,871 um2 against the specification's limit of 5,449,500 um2
    * - Placeable area
-     - 889,025 um2
+     - 901,674 um2
      - by the specification's definition, which counts the margins as
-       placeable; 810,885 um2 without the margins
+       placeable; 823,534 um2 without the margins
 
-The growth allowance of 16.0% is what the routed bank took over its scan
-netlist in release 1.6's layout trials (``runs/release_1_6.rst``). From
-release 1.2 to 1.5 it was 17.2%, from trial T5 of ``runs/hold_repair.rst``,
-and release 1.3's planned spares took the die across the counter banks' next
-routing-grid step to 1804.32 um. With 16.0% the die is one site narrower
-again, 1803.84 um, where the counter banks' keep-outs are one grid cell
-wider. The stage only widens the die while it stays within the die-area
+The growth allowance of 17.4% is what the routed bank took over its scan
+netlist in release 1.7's layout trials (``runs/release_1_7.rst``, trial L43),
+where the partitions' views ask more hold of the east inputs. It was 16.0%
+in release 1.6, which gave a die one site narrower (1803.84 um), and 17.2%
+from release 1.2 to 1.5, from trial T5 of ``runs/hold_repair.rst``. The
+counter banks' keep-outs step with the routing grid, so the blocked area and
+the placeable area change unevenly with the width. The stage only widens the die while it stays within the die-area
 goal. The partitions, their channels and the die height are unchanged. If
 the bank logic shrinks below the structural width, the strip keeps its
 structural width and the utilization falls below 54%.

@@ -27,11 +27,12 @@ whenever those checksums are newer than the routed files or missing. Instead the
 stops at once, naming each file that is missing. Its sessions run one after another on
 four threads and took 35 s on the release build of release 1.3.
 
-The head builds release 1.6, and ``make handoff`` writes its views into
+The head builds release 1.7, and ``make handoff`` writes its views into
 ``build/handoff/``. The partition's LEF has release 1.3's outline, pins and
-supply straps, and the bank LEF is 1803.840 x 3008.880 um, one site narrower
-than in releases 1.3 to 1.5. Release 1.5's and release 1.4's views come from
-``make handoff`` at their own commits (a5e2a13 and f352fb3). Release 1.3.1's views come from ``make handoff`` at its own commit (b0c8f71),
+supply straps, and the bank LEF is 1805.280 x 3008.880 um, three sites wider
+than in release 1.6. Release 1.6's, release 1.5's and release 1.4's views
+come from ``make handoff`` at their own commits (4eb4d45, a5e2a13 and
+f352fb3). Release 1.3.1's views come from ``make handoff`` at its own commit (b0c8f71),
 which writes them into ``build/eco/handoff/``, release 1.3's and release
 1.2.1's from the same target at commits ca0b664 and a60491b, release 1.2's at
 commit c02d4b5, and release 1.1's from ``make handoff`` at its own commit

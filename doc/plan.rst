@@ -1080,7 +1080,11 @@ spares) and the bank, whose die is 1804.32 x 3008.88 um (5,428,982 um2), at
 In release 1.6 the partition, synthesized at the highest effort, has 15,166
 cells and routes at 52.3% (51.8% without its spares), and the bank, whose die
 is 1803.84 x 3008.88 um (5,427,538 um2), routes at 54.2% (53.8% without),
-release build of commit 4eb4d45 (``runs/release_1_6.rst``).
+release build of commit 4eb4d45 (``runs/release_1_6.rst``). In release 1.7
+the partition has 15,356 cells and routes at 52.3% (51.8% without its
+spares), and the bank, whose die is 1805.28 x 3008.88 um (5,431,871 um2),
+routes at 54.1% (53.7% without), release build of commit bbce0f4
+(``runs/release_1_7.rst``).
 
 Utilization is the standard-cell area after routing, fill, decap and tap cells
 excluded, over the placeable area. The placeable area is the core less the

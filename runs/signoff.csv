@@ -11,19 +11,19 @@ pcs_bank,bench_slip_foreign_frames,61
 pcs_bank,bench_slip_resync_max_cycles,1762
 pcs_bank,bench_stop_flag_max_cycles,14
 pcs_bank,bench_tx_latency_cycles,5
-pcs_bank,cell_area_um2,481825
-pcs_bank,core_area_um2,5.38509e+06
-pcs_bank,die_area_um2,5.42754e+06
+pcs_bank,cell_area_um2,487760
+pcs_bank,core_area_um2,5.38941e+06
+pcs_bank,die_area_um2,5.43187e+06
 pcs_bank,excepted_endpoints,304
 pcs_bank,exceptions,17
-pcs_bank,hold_slack_ns,0.082612
+pcs_bank,hold_slack_ns,0.084871
 pcs_bank,max_delays_ns,18
 pcs_bank,period_ns,8
-pcs_bank,power_mw,208.848
-pcs_bank,setup_slack_ns,1.12737
+pcs_bank,power_mw,209.823
+pcs_bank,setup_slack_ns,0.657171
 pcs_bank,synth_cells,19032
 pcs_bank,timed_endpoints,25960
-pcs_bank,wire_length_um,2.34393e+06
+pcs_bank,wire_length_um,2.35106e+06
 pcs_bank_eco,bench_cycles,26916
 pcs_bank_eco,bench_port_bytes_per_cycle,1
 pcs_bank_eco,bench_qsgmii_stamp_offset_max,4.98
@@ -61,19 +61,19 @@ pcs_lane,bench_slip_foreign_frames,61
 pcs_lane,bench_slip_resync_max_cycles,1762
 pcs_lane,bench_stop_flag_max_cycles,14
 pcs_lane,bench_tx_latency_cycles,5
-pcs_lane,cell_area_um2,367011
+pcs_lane,cell_area_um2,367423
 pcs_lane,core_area_um2,978125
 pcs_lane,die_area_um2,1.01299e+06
-pcs_lane,excepted_endpoints,256
+pcs_lane,excepted_endpoints,264
 pcs_lane,exceptions,14
-pcs_lane,hold_slack_ns,0.050904
+pcs_lane,hold_slack_ns,0.03028
 pcs_lane,max_delays_ns,17
 pcs_lane,period_ns,8
-pcs_lane,power_mw,42.0203
-pcs_lane,setup_slack_ns,0.214525
-pcs_lane,synth_cells,15166
-pcs_lane,timed_endpoints,21132
-pcs_lane,wire_length_um,924059
+pcs_lane,power_mw,42.1782
+pcs_lane,setup_slack_ns,0.156034
+pcs_lane,synth_cells,15356
+pcs_lane,timed_endpoints,21196
+pcs_lane,wire_length_um,927648
 pcs_lane_eco,bench_cycles,26916
 pcs_lane_eco,bench_port_bytes_per_cycle,1
 pcs_lane_eco,bench_qsgmii_stamp_offset_max,4.98
