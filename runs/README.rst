@@ -827,3 +827,12 @@ after the finish, and the flat shift hold in the Hold column.
      - not read
      - 0 (router)
      - 54.03%
+   * - L46
+     - both
+     - L43 and L45 from a clean clone of commit 7622320, made again at bbce0f4 with 0.08 ns of hold margin on the bank's own shift ports (release 1.7's build)
+     - whole sign-off, SIGNOFF PASS at both levels (29 and 30 checks, 30 and 31 with ``--release``); every project check passes; ``make handoff`` passes
+     - 0.156 / 0.657; flat 0.325
+     - 0.030 / 0.085; flat func 0.018, flat shift 0.018
+     - not read
+     - 0 (sign-off)
+     - 367,423 (52.35%) / 487,760 (54.09%)

@@ -104,7 +104,125 @@ after the flow's finish:
 Release build
 -------------
 
-The release build is described in the section below once it has run.
+A clean clone of commit 7622320 was built on this machine with ``make
+signoff SIGNOFF_FLAGS="--record -j 12"``. Both levels ended SIGNOFF PASS
+(29 and 30 checks), and every project check passed but one: the flat shift
+hold read -0.001 ns at the fast corner, from ``u_reg_slave.reg_rdata[11]``
+to its north pin, timed against the chip's mean ``scan_clk`` arrival, which
+the partitions' scan trees had moved later. The bank held its own shift ports
+to 0.05 ns more hold than its own timing gives, and commit bbce0f4 raises
+that margin to 0.08 ns. In the same clone at bbce0f4 the bank's stages ran
+again, since no input of the partition's changed, and then each level's
+``signoff run signoff/NAME.toml --record -j 12``, the project checks of
+``make signoff`` and the release runs. The commits after bbce0f4 change only
+records and documents::
+
+    SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pcs_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+    checks: every check ran, none failed
+    utilization: PASS pcs_lane 52.3% against the target 52% (within 0.5 point)
+    utilization: PASS pcs_bank 54.1% against the target 54% (within 0.5 point)
+    flat_timing: func  slow setup WNS   0.325 ns  TNS     0.000 ns  met
+    flat_timing: func  fast hold  WNS   0.018 ns  TNS     0.000 ns  met
+    flat_timing: shift fast hold  WNS   0.018 ns  TNS     0.000 ns  met
+    clock_tree: core_clk      slow   14357     2.559     5.100   0.312 0.800  ok
+    clock_tree: scan_clk      slow   18626     3.912     5.100   0.485 0.800  ok
+    check-autoneg-early: PASS at seeds 1 2 3
+    equiv-lane-gates: PASS
+    equiv-lane-release-1-2: PASS
+
+.. list-table:: Slack by mode and corner, build of commit bbce0f4 (ns)
+   :header-rows: 1
+
+   * - Level
+     - Setup and recovery func slow / typ / fast
+     - Hold and removal func slow / typ / fast
+     - Hold shift slow / typ / fast
+   * - partition
+     - 0.156 / 1.043 / 1.541
+     - 0.091 / 0.085 / 0.030
+     - 0.145 / 0.085 / 0.030
+   * - bank
+     - 0.657 / 2.512 / 3.044
+     - 0.189 / 0.146 / 0.085
+     - 0.189 / 0.146 / 0.085
+   * - flat (slow and fast)
+     - 0.325 / - / 2.948
+     - 0.112 / - / 0.018
+     - 0.112 / - / 0.018
+
+The partition's worst setup path is the recovery of
+``u_lane_clock.u_run_sync`` from ``core_rst_n`` (0.156 ns), and its worst
+hold the write enable into a buffer SRAM at the fast corner (0.030 ns).
+
+.. list-table:: Release 1.6 and release 1.7 (builds of commits 4eb4d45 and bbce0f4)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Setup slack, slow corner, partition / bank / flat
+     - 0.215 / 1.127 / 0.958 ns
+     - 0.156 / 0.657 / 0.325 ns
+   * - Hold slack, partition / bank / flat func / flat shift
+     - 0.051 / 0.083 / 0.032 / 0.026 ns
+     - 0.030 / 0.085 / 0.018 / 0.018 ns
+   * - Flat ``core_clk`` insertion / skew, slow corner
+     - 2.681 / 0.226 ns
+     - 2.559 / 0.312 ns
+   * - ``scan_clk`` insertion / skew, slow corner
+     - 3.697 / 0.488 ns
+     - 3.912 / 0.485 ns
+   * - Workload power, partition / bank (goals 43.4 / 217.6 mW)
+     - 42.02 / 208.85 mW
+     - 42.18 / 209.82 mW
+   * - Utilization, partition / bank (52% / 54%, within 0.5 point)
+     - 52.29% / 54.20%
+     - 52.35% / 54.09%
+   * - Registers and synthesized cells, partition; cells in all levels
+     - 3,517 and 15,166; 79,696
+     - 3,529 and 15,356; 80,456
+   * - Mutants caught, partition / bank (control logic)
+     - 26 of 30 (16 of 20) / 27 of 30 (18 of 20)
+     - 26 of 30 (15 of 20) / 27 of 30 (18 of 20)
+   * - Coverage of lines and branches, partition / bank
+     - 99.0 and 97.6% / 98.8 and 97.5%
+     - 99.0 and 97.6% / 98.8 and 97.5%
+   * - Static IR drop, partition / bank
+     - 0.13% / 0.13%
+     - 0.12% / 0.16%
+   * - Stop flag / resumption after a stop / after a line slip
+     - 14 / 1,527 / 1,762 cycles
+     - 14 / 1,527 / 1,762 cycles
+   * - ``slip_foreign_frames`` (goal at most 98)
+     - 61
+     - 61
+   * - Bank's die
+     - 1803.84 x 3008.88 um
+     - 1805.28 x 3008.88 um
+
+The release runs, ``signoff run signoff/NAME.toml --release -j 10`` for each
+level on that build, each with its own ``--out``, gave::
+
+    SIGNOFF PASS pcs_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  goals        6 of 6 items passed
+    PASS  record       27 of 27 items passed
+    SIGNOFF PASS pcs_bank: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  levels       1 of 1 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       27 of 27 items passed
+
+Their whole output is in ``runs/pcs_lane_signoff_excerpt.txt`` and
+``runs/pcs_bank_signoff_excerpt.txt``, with the build folder's path
+shortened to ``build/``. ``make handoff`` wrote and checked the views
+(``handoff: PASS, every check of both levels``, 22 files). ``make
+level-skew`` gives the partitions' port registers +0.005 to +0.067 ns after
+the bank's at the slow corner and +0.044 to +0.061 ns at the fast corner,
+inside the allowance of 0.10 ns, and ``make hold-classes`` counts 1,060 hold
+buffers at the bank, 729 on the east inputs into the partitions, 288 of
+those on paths that meet hold without them. A dry run of CI on a clean clone
+of commit 7622320, with an empty home folder, passed every step (``13
+passed, 0 failed``).
 
 Not run or open
 ---------------
