@@ -220,9 +220,10 @@ level-skew`` gives the partitions' port registers +0.005 to +0.067 ns after
 the bank's at the slow corner and +0.044 to +0.061 ns at the fast corner,
 inside the allowance of 0.10 ns, and ``make hold-classes`` counts 1,060 hold
 buffers at the bank, 729 on the east inputs into the partitions, 288 of
-those on paths that meet hold without them. A dry run of CI on a clean clone
-of commit 7622320, with an empty home folder, passed every step (``13
-passed, 0 failed``).
+those on paths that meet hold without them. Dry runs of CI on clean clones of
+commits 7622320 and eb9fcee, with an empty home folder, passed every step
+(``13 passed, 0 failed``). The commits after eb9fcee change only records and
+documents.
 
 Not run or open
 ---------------
